@@ -79,6 +79,13 @@ pnr7-%: $(BUILD)/synth7/scp_top.json
 	python3 flow/crossing_report.py $(BUILD)/pnr7_s$*/report.json flow/crossings.csv > $(BUILD)/pnr7_s$*/crossings.txt; \
 	crossings=$$?; cat $(BUILD)/pnr7_s$*/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
 
+# pnr8x7-<seed>: the 80 MHz processing structure on the grade 8 device.
+pnr8x7-%: $(BUILD)/synth7/scp_top.json
+	$(STAGE) --out $(BUILD)/pnr8x7_s$* --inputs $< constraints/scp.lpf constraints/clocks_g7.lpf flow/pnr.sh flow/floorplan.py \
+	  -- flow/pnr.sh 8 $* $< $(BUILD)/pnr8x7_s$* constraints/clocks_g7.lpf; status=$$?; \
+	python3 flow/crossing_report.py $(BUILD)/pnr8x7_s$*/report.json flow/crossings.csv > $(BUILD)/pnr8x7_s$*/crossings.txt; \
+	crossings=$$?; cat $(BUILD)/pnr8x7_s$*/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
+
 pnr: pnr8-$(SEED)
 pnr7: pnr7-$(SEED)
 
