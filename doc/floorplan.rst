@@ -155,3 +155,185 @@ Routing pressure points
 
 The EBR grouping above is the plan, not a constraint, and the runs recorded did not check where
 the placer put the EBRs.
+
+Closure plan
+------------
+
+About forty full-size runs of path-by-path fixes left every clock but ``clk_xing`` 15 to 45% short
+at grade 8, and the fixes that raised the placement estimates cost routing (runs AF to AK). This
+plan starts from the routes that the architecture cannot avoid. Each one gets its distance, the
+routed delay that our own runs give for that distance, and the register-only hops that keep every
+hop within about 70% of its clock period, so that the complete image can take back the rest.
+
+Routed delay against distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/route_reach.py`` takes every routed connection of a run (driver and sink placement from the
+routed netlist, delay from the detailed timing report) and bins it by Manhattan distance in tiles.
+Run AK (seed 3, the last routed grade 8 image, 118,123 connections) gives:
+
+============  ===========  ==========  ========
+Tiles         Connections  Median ns   90% ns
+============  ===========  ==========  ========
+0 to 4        54,300       3.10        6.25
+5 to 9        15,661       2.07        6.82
+10 to 19      14,938       2.39        6.96
+20 to 39      15,345       2.95        5.17
+40 to 59      7,142        4.00        5.55
+60 to 79      4,471        5.09        6.95
+80 to 119     4,607        6.18        8.35
+120 to 250    1,659        8.86        10.87
+============  ===========  ==========  ========
+
+Beyond 20 tiles the median grows by about 0.05 ns per tile from about 2.5 ns, so a register-only
+hop of ``d`` tiles costs about ``2.5 + 0.05 d`` ns of routing, plus 0.4 ns clock to output and
+0.2 ns setup. The short connections are slow because router2 detours in the congested middle of
+the die, which is why the 90% figures of the short bins are no better than those of the long ones.
+The die is 126 tiles wide and 95 high, so a route from one side to the other is 120 to 160 tiles,
+about 9 to 11 ns.
+
+Within 70% of the period, a register-only hop may span about this much:
+
+=================  ======  ===============  ====================
+Clock              Period  70% of period    Tiles per hop
+=================  ======  ===============  ====================
+``clk_proc`` 120   8.33    5.8              about 50
+80 MHz clocks      12.5    8.75             about 110
+``clk_eth``        8.0     5.6              about 45
+=================  ======  ===============  ====================
+
+Long routes per clock
+~~~~~~~~~~~~~~~~~~~~~
+
+These are the routes that any placement of this architecture has, measured in run AK (tiles from
+driver to farthest sink, routed delay of the slowest connection):
+
+==================================  ===========  ======  ========  =====================================
+Route                               Clock        Tiles   AK ns     Hops built and planned
+==================================  ===========  ======  ========  =====================================
+Receive reader to crossbar columns  ``clk_proc`` 143     12.98     grade 8: lane copies, one hop;
+(lanes from both edges)                                            planned: lane selection at each
+                                                                   side inside the receive crossing,
+                                                                   then one hop with a 2-to-1
+Selection to the output banks       ``clk_proc`` 102     10.32     grade 8: output handover;
+(top and bottom)                    ``clk_out``  171     10.24     planned: one hop per bank group
+Framer to the pins of four banks    ``clk_out``  182     20.49     planned: one framer per bank,
+                                                                   placed beside it
+Ethernet block to the pages         ``clk_eth``  96-136  7.6-8.1   two request registers per page;
+(register bus)                                                     planned: Ethernet region at bank 3
+Ethernet reset copies to pages      ``clk_eth``  119     8.96      16 copies; planned: one per region
+Word reset to the receive groups    word clocks  162     11.54     one per group; planned: group
+                                                                   regions beside their banks
+Receive group internal              word clocks  161     13.82     planned: group regions
+Record to the latency buffer EBRs   ``clk_proc`` 106     9.19      write registers per EBR row
+Coefficient copy and filter cells   ``clk_proc`` 112     10.30     copy engine per band (open)
+Crossing phase and accept nets      ``clk_proc`` 74-97   4.4-5.9   register copies (met at 80 MHz)
+==================================  ===========  ======  ========  =====================================
+
+At 120 MHz the lane route alone needs three hops of at most 50 tiles, two of them register-only,
+and the selection-to-output route two, while the latency leaves no stage at all (timing budgets,
+latency allocation). At 80 MHz every route above fits in one hop of 110 tiles or two, and the two
+that do not (lanes, framer) are removed by the structure below rather than by added stages.
+
+Processing structure
+~~~~~~~~~~~~~~~~~~~~
+
+Both processing structures were placed and routed on the grade 8 device from commit 74c8743, the
+120 MHz structure as run AL and the 80 MHz structure (four multipliers and two slots per
+supercell, ``clk_proc`` equal to ``clk_out``) as run AM, with the same flow and floorplan bands.
+The machine was shared with eight other jobs, so each router iteration took 5 to 10 minutes, and
+seeds 2 and 4 of both runs were stopped during the first iterations to make room.
+
+=========================  ===========================  ===========================
+Figure                     120 MHz structure (AL)       80 MHz structure (AM)
+=========================  ===========================  ===========================
+Logic cells after packing  61,128 (73%)                 59,521 (71%)
+Flip-flops                 45,692                       36,078
+LUT4 (synthesis)           38,201                       32,424
+Multipliers                96 of 156                    128 of 156
+Wires after iteration 7    1,268,451 to 1,278,210       1,167,457 to 1,172,299
+Least overused wires       7,216 (seed 3, iteration     5,098 (seed 1, iteration
+                           16), 8,426 (seed 1, 12)      16), 7,298 (seed 3, 15)
+Placement estimates        ``clk_proc`` 58 to 66 of     ``clk_proc`` 58 to 62 of 80,
+(seeds 1 to 4, MHz)        120, ``clk_eth`` 95 to 104,  ``clk_eth`` 79 to 90, right
+                           right word clock 50 to 59,   word clock 44 to 45,
+                           ``clk_out`` 55 to 60 of 80   RGMII 114 to 136
+=========================  ===========================  ===========================
+
+The 80 MHz structure needs 9,600 fewer flip-flops and 5,800 fewer LUT4, because its two slots need
+no third coefficient set, no output handover and no lane copies, and it uses a tenth fewer wires.
+Its placement estimate of ``clk_proc`` is at 75% of its target where the 120 MHz structure is at
+50%, and its slowest paths are the lane routes of its one-stage crossbar, which the lane selection
+below removes. The 120 MHz structure would need three more register hops on the lane route and two
+on the output route within the 6.0 ns that the latency leaves (timing budgets, latency
+allocation), so it has no credible path to 120 MHz. We therefore make the 80 MHz structure the
+grade 8 structure as well: 128 of the 156 multipliers (four per supercell), the same 162.5 ns, and
+one netlist for both grades, so grade 7 closure becomes the same netlist at the slower speed grade.
+The external rates, the latency and the features do not change. The 256 products per crossing take
+128 multipliers over two 80 MHz cycles, as the specification's filter section sets out for grade 7.
+
+Crossbar options
+~~~~~~~~~~~~~~~~
+
+The one-stage crossbar of the 80 MHz structure sends 448 lane bits from the left and right edges to
+32 column multiplexers spread over the three bands, and each column picks one of 32 lanes in the
+same cycle. Every lane bit is then a net with 32 sinks across the whole die. We weighed three
+changes that keep every map the specification allows (any lane to any supercell, two maps):
+
+=====================  ===============  =========  =============================  ==============
+Option                 LUT4 (image)     FF         Wires across the die           Latency
+=====================  ===============  =========  =============================  ==============
+Today, one stage       32,424           36,078     448 nets of 32 sinks, with a   none added
+                                                   32-to-1 in the same cycle
+A, two 7-bit halves    see below        see below  224 nets of 32 sinks, with a   none, if the
+in consecutive cycles                              32-to-1 in the same cycle      first halves
+                                                                                  cross one word
+                                                                                  early
+B, selection at each   32,000 (est.)    37,000     896 nets of one sink           +12.5 ns, one
+side as its own stage                                                             stage (not
+                                                                                  available)
+C, selection at each   27,945 + 3,584   36,848     896 nets of one sink, with     none
+side inside the        PFUMX + 2,688                one 2-to-1 at the supercell
+receive crossing       L6MUX21
+=====================  ===============  =========  =============================  ==============
+
+Option A halves the multiplexers and the lane wires, but each half still runs from the edge to all
+32 columns through a 32-to-1 in one cycle, so the slowest route of the structure stays. Option B
+shortens every route but needs a stage that the latency does not have. Option C spends the 13.9 ns
+margin of the receive crossing at 80 MHz (timing budgets, latency allocation): at each side a 4-to-1
+picks each group's entry and a 16-to-1 per supercell picks its lane among the side's 16, both
+between the word-clock entry registers and the crossing register, which sits at the side. The only
+route across the die is then a register-to-register hop through one 2-to-1 beside the supercell, in
+the cycle of the former one-stage crossbar. Each 16-to-1 is built from 8 LUT4, 4 PFUMX and 3 L6MUX21
+in one PFU at the die's edges, where the logic is sparse. We choose option C. The crossing path
+from the entry registers to the side's register gets a routed-delay bound of 11.4 ns (13.9 ns less
+2.5 ns of clock uncertainty), checked by the crossing report on every routed run.
+
+The other clocks
+~~~~~~~~~~~~~~~~
+
+- Word clocks. The receive groups are placed freely today, and group 2's logic spread over 161
+  tiles in run AK, with the right word reset 162 tiles from its loads. Each group, its reset copy,
+  its word-clock entry registers and, with option C, its side's selection go into a region beside
+  its bank. The earlier attempt at group regions (run AE) confined registers without the LUTs that
+  drive them, so the regions now hold whole groups.
+- ``clk_eth``. The Ethernet block, its five EBRs and its reset copies go into a region at the
+  lower right beside bank 3 and the RGMII pins. At 125 MHz a register-only hop spans about 45
+  tiles, and the pages lie up to 136 tiles away, so each remote page's two request registers and
+  its registered answer make three hops of at most 45 tiles only if the first register sits halfway
+  and the second with the page. These registers get regions of their own along the route.
+- ``clk_out``. With ``clk_proc`` equal to ``clk_out`` the output handover disappears. The framer
+  keeps a send decision per output group and its slot registers are placed beside their bank (top
+  banks for groups 0 to 2, bottom bank for group 3), so the hop from the selection to the framer is
+  the one long route, with no logic after it.
+
+Routing margin
+~~~~~~~~~~~~~~
+
+The release needs every clock met on the committed seed and on one of three others, so the plan
+aims at three seeds of four that route. Option C takes 4,500 logic cells out of the 80 MHz
+structure (55,020 against 59,521 after packing, 65% of the device) and turns 448 die-wide nets of
+32 sinks into 896 nets of one sink. The copies that served the 120 MHz structure only (the eight
+lane-register copies, the output handover's write copies and the ``xb_valid`` copies for its
+five-stage filter) leave the image with that structure. Each full-size run from here decides one
+question and is recorded with its cause, fix and placement picture (full-size run record).
