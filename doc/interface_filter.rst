@@ -480,3 +480,13 @@ can restore the bank from before that swap, because the register side has not ye
 
 A reset of the Ethernet domain clears the page's registers (``STAGE_SET`` returns to 0), cancels a pending
 swap and aborts a running copy on the processing side, and keeps the active bank and the staged sets.
+
+The swap and copy commands cross into ``clk_proc`` through ``cdc_bus`` with a valid bit above the word
+(``VALID_BIT``). A reset of the register side clears only that bit and leaves the word still, and the
+processing side passes on a command only if it sampled the bit set. The bit is judged one ``clk_proc``
+cycle after the word is loaded, because the reset can clear it at the sampling edge, so a command
+reaches the array one cycle later than a plain transfer would. An Ethernet reset in the first cycles
+after an accepted ``SWAP_TARGET`` or ``COPY`` write therefore either lets the written command through,
+which the restart then cancels, or drops it. Without the bit the reset word could pass as a swap with
+target 1 or a copy of set 0. The testbench resets ``clk_eth`` in each of the first six cycles after the
+page takes a swap and a copy, at four points of each cycle, and fails on any other command.

@@ -564,7 +564,10 @@ takes effect at once, because the clock is then lost anyway.
 
 The settings of each unit live in its own register block in ``clk_eth`` and are moved into its
 domain by ``cdc_bus``, so a reset of a processing-side domain does not lose them. They are loaded
-again into the domain when its reset ends. A page whose state comes from the reset domain answers
+again into the domain when its reset ends. The filter's swap and copy commands cross with a valid
+bit that a reset of the register side clears, and the processing side takes a command only with that
+bit set. A ``clk_eth`` reset in the first cycles after a command therefore lets the written command
+through, to be cancelled by the restart, or drops it, and never passes the reset word on as a command. A page whose state comes from the reset domain answers
 with an error until that state has reached ``clk_eth`` again (a few ``clk_eth`` cycles, and for the
 filter page until the bank is restored). An access in the first cycle after a reset ends must get
 an answer, an error or the correct value, never a wrong value. The top-level testbench cannot place

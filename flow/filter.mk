@@ -92,7 +92,7 @@ filter-ooc7: $(FILTER_BUILD)/ooc7/filter.json $(FILTER_BUILD)/ooc7/clocks.py
 
 # PLANTED FAULTS
 # Each copy of the RTL carries one fault; the testbench must report FAIL on every one of them.
-FILTER_PLANTS := round swap mixed restore oklag kept lead adder
+FILTER_PLANTS := round swap mixed restore oklag kept lead valid adder
 
 filter-plant: $(addprefix filter-plant-,$(FILTER_PLANTS))
 

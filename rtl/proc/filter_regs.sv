@@ -220,27 +220,32 @@ module filter_regs
   assign swap_pending = swap_issue ^ status_swap_done;
   assign copy_busy    = copy_issue ^ status_copy_done;
 
-  cdc_bus #(.WIDTH(XNUM_W)) swap_bus (
+  // Each command carries a valid bit, so that a clk_eth reset just after it cannot pass the reset
+  // word on as a swap decided at crossing 0 or a copy of set 0.
+  logic swap_word_valid;
+  logic copy_word_valid;
+
+  cdc_bus #(.WIDTH(XNUM_W + 1), .VALID_BIT(1'b1)) swap_bus (
     .clk_src    (clk_eth),
     .rst_src    (rst_link),
-    .data_src   (act_wdata - 32'd1),
+    .data_src   ({1'b1, act_wdata - 32'd1}),
     .load_src   (swap_load),
     .busy_src   (swap_bus_busy),
     .clk_dst    (clk_proc),
     .rst_dst    (rst_proc),
-    .data_dst   (swap_target),
+    .data_dst   ({swap_word_valid, swap_target}),
     .update_dst (swap_update)
   );
 
-  cdc_bus #(.WIDTH(3)) copy_bus (
+  cdc_bus #(.WIDTH(4), .VALID_BIT(1'b1)) copy_bus (
     .clk_src    (clk_eth),
     .rst_src    (rst_link),
-    .data_src   (act_wdata[2:0]),
+    .data_src   ({1'b1, act_wdata[2:0]}),
     .load_src   (copy_load),
     .busy_src   (copy_bus_busy),
     .clk_dst    (clk_proc),
     .rst_dst    (rst_proc),
-    .data_dst   (copy_set),
+    .data_dst   ({copy_word_valid, copy_set}),
     .update_dst (copy_update)
   );
 

@@ -18,6 +18,9 @@ FAULTS = {
     "kept": ("filter_regs.sv", ".data_src   (kept_bank),", ".data_src   (1'b0),"),
     # the select adder's carry generate term reads the select input
     "adder": ("filter_cell.sv", "16'b0101_1001_0110_1010", "16'b0101_1001_0110_1110"),
+    # the swap command crosses without its valid bit, so an Ethernet reset can pass on the reset word
+    "valid": ("filter_regs.sv", "cdc_bus #(.WIDTH(XNUM_W + 1), .VALID_BIT(1'b1)) swap_bus",
+              "cdc_bus #(.WIDTH(XNUM_W + 1), .VALID_BIT(1'b0)) swap_bus"),
     # the leading crossing number is too close to cover the command crossing
     "lead": ("filter_unit.sv", "parameter int XNUM_LEAD   = 16", "parameter int XNUM_LEAD   = 1"),
 }

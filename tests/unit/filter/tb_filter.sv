@@ -661,6 +661,102 @@ module tb_filter
     $display("register side answered %0d accesses after the Ethernet reset", tries);
   endtask
 
+  // ETHERNET RESET AFTER A COMMAND
+  // clk_eth is reset in each of the first cycles after the page has taken a swap or a copy, at
+  // four points of the cycle, so every phase against clk_proc is met. The processing side may
+  // take the command as written or not at all, and the restart then cancels it. It must never take
+  // another word, which with the reset value would be a swap at crossing 0 or a copy of set 0.
+  bit                trial_on = 1'b0;
+  bit                trial_swap;
+  logic [XNUM_W-1:0] trial_target;
+  logic [2:0]        trial_set;
+  string             trial_name;
+  int                trial_taken;
+  int                trials_taken = 0;
+
+  always @(posedge clk_proc)
+    if (trial_on && !rst_proc && dut.command_enable) begin
+      if (dut.swap_request) begin
+        trial_taken++;
+        if (!trial_swap || dut.swap_target != trial_target - 1) begin
+          $display("%0t ERROR: swap with target %0d taken after an Ethernet reset (%s)", $time, dut.swap_target + 1, trial_name);
+          errors++;
+        end
+      end
+      if (dut.copy_request) begin
+        trial_taken++;
+        if (trial_swap || dut.copy_set != trial_set) begin
+          $display("%0t ERROR: copy of set %0d taken after an Ethernet reset (%s)", $time, dut.copy_set, trial_name);
+          errors++;
+        end
+      end
+    end
+
+  task automatic command_reset(input bit swap, input int cycle, input int offset);
+    logic [31:0] status;
+    bit          err;
+    int          tries = 0;
+    trial_swap   = swap;
+    trial_target = xnum_next + 400;
+    trial_set    = 3'd6;
+    trial_name   = $sformatf("%s written, reset in cycle %0d at %0d ps", swap ? $sformatf("swap at %0d", trial_target)
+                             : $sformatf("copy of set %0d", trial_set), cycle, offset);
+    trial_taken  = 0;
+    trial_on     = 1'b1;
+
+    @(posedge clk_eth);
+    reg_req   <= 1'b1;
+    reg_wr    <= 1'b1;
+    reg_addr  <= swap ? SWAP_TARGET : COPY;
+    reg_wdata <= swap ? trial_target : 32'(trial_set);
+    @(posedge clk_eth);
+    reg_req   <= 1'b0;
+    // the page loads the handshake bus at the edge after swap_load or copy_load
+    #1;
+    while (!(swap ? dut.regs.swap_load : dut.regs.copy_load) && tries < 8) begin
+      @(posedge clk_eth);
+      #1;
+      tries++;
+    end
+    if (tries >= 8) begin
+      $display("%0t ERROR: %s command not taken by the page", $time, swap ? "swap" : "copy");
+      errors++;
+    end
+    @(posedge clk_eth);
+    repeat (cycle) @(posedge clk_eth);
+    #(offset);
+    rst_eth <= 1'b1;
+    repeat (10) @(posedge clk_eth);
+    rst_eth <= 1'b0;
+
+    tries = 0;
+    do begin
+      reg_access(1'b0, STATUS, 32'h0, err, status);
+      tries++;
+    end while (err && tries < 50);
+    if (err || status[0] != ref_bank || status[2:1] != 2'b00) begin
+      $display("%0t ERROR: status 0x%08h (err %0d), bank %0d expected (%s)", $time, status, err, ref_bank, trial_name);
+      errors++;
+    end
+    wait_crossings(10);
+    trial_on = 1'b0;
+    if (trial_taken > 1) begin
+      $display("%0t ERROR: %0d commands taken (%s)", $time, trial_taken, trial_name);
+      errors++;
+    end
+    if (trial_taken != 0) trials_taken++;
+    // an aborted copy leaves the inactive bank part written
+    if (!swap) work_loaded[!ref_bank] = 1'b0;
+  endtask
+
+  task automatic command_resets();
+    for (int swap = 1; swap >= 0; swap--)
+      for (int cycle = 0; cycle <= 5; cycle++)
+        for (int offset = 1000; offset < ETH_PERIOD; offset += 2000)
+          command_reset(swap != 0, cycle, offset);
+    $display("Ethernet resets after a command: the processing side took %0d of 48 commands", trials_taken);
+  endtask
+
   initial begin
     logic [31:0] value;
     string       vector_path;
@@ -746,6 +842,8 @@ module tb_filter
     // bank 1, which the register side must restore
     swap_boundary();
     eth_reset();
+    command_resets();
+    copy_set(1);
     wait_crossings(500);
     if (!ref_bank) schedule_swap(30);
     wait_crossings(20);
