@@ -127,6 +127,11 @@ An output-domain reset is asserted asynchronously. If it arrives in the second c
 ODDRX1F cells clear slots 2 and 3 of that crossing, and the link device sees one frame with its upper
 half at zero. Frames after the reset are whole and come at the same latency.
 
+A stop of clk_out between the two cycles of a frame has the same outcome. ``clock_stopped`` from
+page 5 clears ``second_cycle`` and the pad line's send flags asynchronously, so the first fallback
+edges carry idle instead of slots 2 and 3 microseconds late. Its release is not synchronized to
+clk_out. By then the output is disarmed, so the registers it clears load 0 on either side of it.
+
 .. list-table:: Framer ports (``out_framer``, clk_out)
    :header-rows: 1
 
@@ -136,6 +141,9 @@ half at zero. Frames after the reset are whole and come at the same latency.
    * - ``clk_out90``
      - 1
      - clk_out shifted by 90 degrees, for the clock lines
+   * - ``clock_stopped``
+     - 1
+     - clk_out seen stopped, from page 5 in clk_eth, asynchronous
    * - ``ho_start``, ``ho_send``, ``ho_code``
      - 1, 1, 32 x 10
      - from the handover
@@ -190,7 +198,7 @@ The path is armed when enable is set and the supervisor reports the path up. The
 clk_out through a two-register synchronizer. The synchronizer is also reset while clk_out is stopped,
 as seen from clk_eth (a clk_out toggle unchanged over five clk_eth samples), because a stopped clock
 cannot take the disarm, and the read pending at the stop would otherwise leave on the first edges of
-the fallback clock. A running clk_out changes the toggle at least every second sample, at 80 MHz and
+the fallback clock. The same flag leaves the page as ``clock_stopped`` for the framer. A running clk_out changes the toggle at least every second sample, at 80 MHz and
 at the 75 MHz fallback alike.
 
 Where requests meet
@@ -215,9 +223,9 @@ Where requests meet
      - no read slots, so no frames and no counting; the data and frame lines go idle after the last
        crossing already read
    * - clk_out stops with the crossings (PLL_LL outputs stopped)
-     - the arming is cleared within 40 ns plus the synchronizer, before the supervisor switches to
-       the fallback, so the fallback clock starts with an idle output; a frame cut by the stop ends
-       on the first fallback edges with its own upper codes or with zeros
+     - the arming and the framer's second cycle are cleared within 40 ns plus the synchronizer,
+       before the supervisor switches to the fallback, so the fallback clock starts with an idle
+       output; a frame cut by the stop after its first cycle ends with idle slots 2 and 3
    * - output reset in mid-frame
      - as described above, one frame loses slots 2 and 3; counters restart from 0
 
@@ -232,4 +240,7 @@ from the frame line and checks each code of each line against the crossing writt
 that the latency from crossing start to slot 0 is the same on every frame (90.625 ns to the slot-0
 centre with ``LAT_OUT = 2`` and ``PAD_CYCLES = 1`` in the testbench's timing), that idle slots carry zeros,
 that unwritten crossings are never framed, that the clock line runs through an output reset and
-after the crossings stop, and that the counters match the decoded frames.
+after the crossings stop, and that the counters match the decoded frames. It stops clk_out and
+clk_out90 after the first cycle of a frame for 3 us and requires every slot of the cut frame after the
+stop to be idle, and every frame before and after it to be whole at the fixed latency. It runs once
+more with ``PAD_CYCLES = 0``, the image's form.

@@ -252,6 +252,12 @@ Idle is all data lines and the frame line at 0 while the clock line keeps toggli
 while the path is not armed, while the clocks are lost (on the fallback clock) and for any crossing
 whose handover entry does not carry the expected crossing number.
 
+A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except where clk_out
+stops, or the output domain is reset by the PLL lock, after its first cycle. Slots 0 and 1 of such a
+frame have left already and cannot be recalled, slots 2 and 3 go out idle, and the link device takes
+the frame with zero codes in its upper half. No slot of any frame leaves on the fallback clock, which
+starts with idle.
+
 Latency
 -------
 
@@ -684,15 +690,16 @@ are not sent. No frame is left pending for the fallback clock:
 
 - the output register page watches clk_out from ``clk_eth`` and clears the output arming
   asynchronously once clk_out has not toggled for five ``clk_eth`` samples (40 ns);
+- the same detector clears the framer's second cycle (and its pad line, if any), so the upper half
+  of a frame cut by the stop is not kept for the fallback clock;
 - the supervisor switches clk_out to the fallback 128 ns (``FALLBACK_DELAY``, 16 cycles) after the
   path goes down, after the stop detector or, with a running clk_out, the arming synchronizer has
   acted.
 
 The link device then sees the clock line run on the fallback clock with every data and frame line
-at 0. It takes the rest of a cut frame on the first fallback clock edges, as the frame's own upper
-codes or as zeros, depending on where clk_out stopped. If PLL_LL runs on, its lost lock resets the
-crossing and processing domains, so the crossings in flight go out idle and the frames already read
-leave on time.
+at 0. It takes the rest of a cut frame on the first fallback clock edges as zeros. If PLL_LL runs
+on, its lost lock resets the crossing and processing domains, so the crossings in flight go out idle
+and the frames already read leave on time.
 
 Readout
 -------

@@ -60,11 +60,17 @@ $(XSO_BUILD)/tb_out7/tb: $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv $(XSO_T
 	verilator $(XSO_VFLAGS) -GSAME_CLOCK=1 --top-module tb_out -Mdir $(@D) -o tb \
 	  $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv
 
+# The image's framer form, with no pad cycles.
+$(XSO_BUILD)/tb_out8p0/tb: $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv $(XSO_TESTS)/reg_tasks.svh
+	mkdir -p $(@D)
+	verilator $(XSO_VFLAGS) -GPAD_CYCLES=0 -GLATENCY_PS=78125 --top-module tb_out -Mdir $(@D) -o tb \
+	  $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv
+
 $(XSO_BUILD)/tb_dcsc/tb: sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	mkdir -p $(@D)
 	verilator $(XSO_VFLAGS) --top-module tb_dcsc -Mdir $(@D) -o tb sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 
-XSO_RUNS := tb_crossbar8 tb_crossbar8m tb_crossbar7 tb_select8 tb_select7 tb_out8 tb_out7 tb_dcsc
+XSO_RUNS := tb_crossbar8 tb_crossbar8m tb_crossbar7 tb_select8 tb_select7 tb_out8 tb_out8p0 tb_out7 tb_dcsc
 
 xso-test: xso-lint $(foreach run,$(XSO_RUNS),$(XSO_BUILD)/$(run)/tb)
 	passed=0; failed=0; \
@@ -131,6 +137,14 @@ xso-plant:
 	  $(XSO_TESTS)/tb_out.sv
 	! $(XSO_PLANT)/no_label_check/tb > $(XSO_PLANT)/no_label_check.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/no_label_check.log
+	sed 's/assign stop_clear = rst_out || clock_stopped;/assign stop_clear = rst_out;/' \
+	  rtl/out/out_framer.sv > $(XSO_PLANT)/out_framer_stop.sv
+	! cmp -s rtl/out/out_framer.sv $(XSO_PLANT)/out_framer_stop.sv
+	verilator $(XSO_VFLAGS) -GPAD_CYCLES=0 -GLATENCY_PS=78125 --top-module tb_out -Mdir $(XSO_PLANT)/late_half -o tb \
+	  $(XSO_COMMON) $(subst rtl/out/out_framer.sv,$(XSO_PLANT)/out_framer_stop.sv,$(XSO_OUT)) \
+	  $(XSO_TESTS)/tb_out.sv
+	! $(XSO_PLANT)/late_half/tb > $(XSO_PLANT)/late_half.log 2>&1
+	grep -c ERROR $(XSO_PLANT)/late_half.log
 	verilator $(XSO_VFLAGS) -GMODESEL=1 --top-module tb_dcsc -Mdir $(XSO_PLANT)/dcsc_plain -o tb \
 	  sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	! $(XSO_PLANT)/dcsc_plain/tb > $(XSO_PLANT)/dcsc_plain.log 2>&1

@@ -7,6 +7,7 @@ module out_framer
   input  logic                           clk_out,
   input  logic                           clk_out90,
   input  logic                           rst_out,
+  input  logic                           clock_stopped,  // from out_regs in clk_eth, asynchronous
 
   // HANDOVER SIDE
   input  logic [GROUPS-1:0]              ho_start,     // per output group, equal values
@@ -22,6 +23,15 @@ module out_framer
   output logic                           crossing_sent,   // one cycle per crossing framed
   output logic                           crossing_idle    // one cycle per crossing left idle
 );
+
+  // STOP CLEAR
+  // The send line and the second cycle are cleared while clk_out is seen stopped, because the
+  // first edges of the fallback clock would otherwise send the rest of a cut frame, or a frame
+  // read before the stop, microseconds late. The release is not synchronized. By then the output
+  // is disarmed, so every register cleared here loads 0 at the edges around it.
+  logic stop_clear;
+
+  assign stop_clear = rst_out || clock_stopped;
 
   // PADDING DELAY
   logic [GROUPS-1:0]              start;
@@ -39,13 +49,12 @@ module out_framer
       logic [PAD_CYCLES-1:0][CELLS-1:0][CODE_W-1:0]      word_line;
 
       always_ff @(posedge clk_out or posedge rst_out)
-        if (rst_out) begin
-          start_line <= '0;
-          send_line  <= '0;
-        end else begin
-          start_line <= (PAD_CYCLES*GROUPS)'({start_line, ho_start});
-          send_line  <= (PAD_CYCLES*GROUPS)'({send_line, ho_send & ho_start});
-        end
+        if (rst_out) start_line <= '0;
+        else         start_line <= (PAD_CYCLES*GROUPS)'({start_line, ho_start});
+
+      always_ff @(posedge clk_out or posedge stop_clear)
+        if (stop_clear) send_line <= '0;
+        else            send_line <= (PAD_CYCLES*GROUPS)'({send_line, ho_send & ho_start});
 
       always_ff @(posedge clk_out)
         word_line <= (PAD_CYCLES*CELLS*CODE_W)'({word_line, ho_code});
@@ -69,13 +78,15 @@ module out_framer
 
   assign first_cycle = start & send;
 
+  always_ff @(posedge clk_out or posedge stop_clear)
+    if (stop_clear) second_cycle <= '0;
+    else            second_cycle <= first_cycle;
+
   always_ff @(posedge clk_out or posedge rst_out)
     if (rst_out) begin
-      second_cycle  <= '0;
       crossing_sent <= 1'b0;
       crossing_idle <= 1'b0;
     end else begin
-      second_cycle  <= first_cycle;
       crossing_sent <= start[0] && send[0];
       crossing_idle <= start[0] && !send[0];
     end

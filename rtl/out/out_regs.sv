@@ -23,6 +23,7 @@ module out_regs
   input  logic        clk_out,
   input  logic        rst_out,
   output logic        armed,
+  output logic        clock_stopped,    // clk_out seen stopped, asynchronous to it
   input  logic        crossing_sent,
   input  logic        crossing_idle
 );
@@ -80,6 +81,8 @@ module out_regs
 
   cdc_sync arm_sync (.clk(clk_out), .rst(rst_out || out_stopped), .d(armed_eth), .q(armed));
   cdc_sync arm_back (.clk(clk_eth), .rst(rst_eth), .d(armed), .q(armed_seen));
+
+  assign clock_stopped = out_stopped;
 
   // COUNTERS IN CLK_OUT
   logic [31:0] sent_count;

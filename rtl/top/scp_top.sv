@@ -361,6 +361,7 @@ module scp_top #(
   logic [31:0] ho_xnum;
   logic [31:0][9:0] ho_code;
   logic        out_armed;
+  logic        out_clock_stopped;
   logic        crossing_sent, crossing_idle;
 
   // The entry of crossing n is written at 133.3 ns (grade 8) or 150.0 ns (grade 7) after its
@@ -372,7 +373,7 @@ module scp_top #(
   );
 
   out_framer #(.PAD_CYCLES(0)) framer (
-    .clk_out, .clk_out90, .rst_out, .ho_start, .ho_send, .ho_code,
+    .clk_out, .clk_out90, .rst_out, .clock_stopped(out_clock_stopped), .ho_start, .ho_send, .ho_code,
     .out_data(trig_data), .out_frame(trig_frame), .out_clock(trig_clk),
     .crossing_sent, .crossing_idle
   );
@@ -418,7 +419,8 @@ module scp_top #(
   out_regs output_page (
     .clk_eth, .rst_eth(rst_eth[7]), .reg_req(page_req[PAGE_OUTPUT]), .reg_wr(page_wr[PAGE_OUTPUT]), .reg_addr(page_addr[PAGE_OUTPUT]), .reg_wdata(page_wdata[PAGE_OUTPUT]),
     .reg_ack(page_ack[PAGE_OUTPUT]), .reg_err(page_err[PAGE_OUTPUT]), .reg_rdata(page_rdata[PAGE_OUTPUT]),
-    .path_up(path_up && !domain_reset[2]), .clk_out, .rst_out, .armed(out_armed), .crossing_sent, .crossing_idle
+    .path_up(path_up && !domain_reset[2]), .clk_out, .rst_out, .armed(out_armed), .clock_stopped(out_clock_stopped),
+    .crossing_sent, .crossing_idle
   );
 
   rx_regs rx_page (

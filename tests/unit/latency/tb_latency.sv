@@ -184,7 +184,7 @@ module tb_latency;
     .ho_start, .ho_send, .ho_xnum, .ho_code);
 
   out_framer #(.PAD_CYCLES(0)) framer (
-    .clk_out, .clk_out90, .rst_out, .ho_start, .ho_send, .ho_code,
+    .clk_out, .clk_out90, .rst_out, .clock_stopped(1'b0), .ho_start, .ho_send, .ho_code,
     .out_data(trig_data), .out_frame(trig_frame), .out_clock(trig_clk),
     .crossing_sent(), .crossing_idle());
 

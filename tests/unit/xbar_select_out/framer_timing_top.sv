@@ -44,7 +44,7 @@ module framer_timing_top
 
   // FRAMER
   out_framer #(.PAD_CYCLES(CODE_STAGE ? 0 : 1)) framer (
-    .clk_out, .clk_out90, .rst_out,
+    .clk_out, .clk_out90, .rst_out, .clock_stopped(1'b0),
     .ho_start({GROUPS{phase}}), .ho_send({GROUPS{send}}), .ho_code(codes),
     .out_data(trig_data), .out_frame(trig_frame), .out_clock(trig_clk),
     .crossing_sent(), .crossing_idle());

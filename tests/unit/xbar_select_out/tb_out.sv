@@ -19,21 +19,30 @@ module tb_out;
   int errors = 0;
 
   // CLOCKS
-  // Edges are placed from absolute times so the three clocks keep their phase exactly.
+  // Edges are placed from absolute times so the three clocks keep their phase exactly. A clk_out
+  // cycle that starts inside the stop window is not run, by clk_out or clk_out90, as when the PLL
+  // output stops, and the clocks come back on the same grid as from the fallback source.
   logic clk_out = 0, clk_out90 = 0, clk_proc_own = 0, clk_eth = 0;
   logic clk_proc;
+  longint stop_from = -1, stop_to = -1;
+
+  function automatic bit cycle_runs(input longint start);
+    return !(start >= stop_from && start < stop_to);
+  endfunction
 
   initial begin
     #(T0);
     forever begin
-      clk_out = 1; #6250; clk_out = 0; #6250;
+      if (cycle_runs($time)) clk_out = 1;
+      #6250; clk_out = 0; #6250;
     end
   end
 
   initial begin
     #(T0 + 3125);
     forever begin
-      clk_out90 = 1; #6250; clk_out90 = 0; #6250;
+      if (cycle_runs($time - 3125)) clk_out90 = 1;
+      #6250; clk_out90 = 0; #6250;
     end
   end
 
@@ -128,15 +137,15 @@ module tb_out;
   select_word_t [CELLS-1:0]      word;
   bit                            writing = 0;
   bit                            skipped [logic [31:0]];
-  int                            proc_cycle = 0;
 
   function automatic bit skip(input logic [31:0] n);
     return (n % 37 == 5) || (n % 37 == 6);
   endfunction
 
+  // Cycles are counted from the time, so they stay in step with the crossings across a clock stop.
   always @(posedge clk_proc) begin
-    int n;
-    proc_cycle <= proc_cycle + 1;
+    int proc_cycle, n;
+    proc_cycle = int'((($time - T0) * PROC_SLOTS + CROSSING_PS / 2) / CROSSING_PS);
     n = proc_cycle / PROC_SLOTS;
     sel_valid <= 1'b0;
     if (writing && proc_cycle % PROC_SLOTS == WRITE_SLOT) begin
@@ -154,11 +163,11 @@ module tb_out;
   logic              xing_start_out = 0;
   logic [XNUM_W-1:0] xnum_out = 0;
   bit                crossings_run = 0;
-  int                out_cycle = 0;
   int                read_slots = 0;
 
   always @(posedge clk_out) begin
-    out_cycle <= out_cycle + 1;
+    int out_cycle;
+    out_cycle = int'(($time - T0) / 12500);
     xing_start_out <= 1'b0;
     if (crossings_run && out_cycle % 2 == 1) begin
       xing_start_out <= 1'b1;
@@ -176,6 +185,7 @@ module tb_out;
 
   // DUT
   logic                          armed;
+  logic                          clock_stopped;
   logic [GROUPS-1:0]             ho_start, ho_send;
   logic [XNUM_W-1:0]             ho_xnum;
   logic [CELLS-1:0][CODE_W-1:0]  ho_code;
@@ -190,12 +200,12 @@ module tb_out;
     .ho_start, .ho_send, .ho_xnum, .ho_code);
 
   out_framer #(.PAD_CYCLES(PAD_CYCLES)) framer (
-    .clk_out, .clk_out90, .rst_out, .ho_start, .ho_send, .ho_code,
+    .clk_out, .clk_out90, .rst_out, .clock_stopped, .ho_start, .ho_send, .ho_code,
     .out_data, .out_frame, .out_clock, .crossing_sent, .crossing_idle);
 
   out_regs regs (
     .clk_eth, .rst_eth, .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
-    .path_up, .clk_out, .rst_out, .armed, .crossing_sent, .crossing_idle);
+    .path_up, .clk_out, .rst_out, .armed, .clock_stopped, .crossing_sent, .crossing_idle);
 
   // RECEIVER
   // Each group is sampled on both edges of its own forwarded clock, as the link device does.
@@ -212,13 +222,36 @@ module tb_out;
   longint  latency_ps = -1;
   bit      framed [logic [31:0]];
   logic [31:0] last_frame_xnum [GROUPS];
+  int      cut_frames [GROUPS];
+  logic [31:0] cut_xnum = '1;
 
   task automatic receive(input int q, input logic [OUT_LINES-1:0] data, input logic frame);
     for (int i = 3; i > 0; i--) history[q][i] = history[q][i-1];
     history[q][0] = '{data, frame, $time};
 
+    // slot 3 of a frame cut by a clk_out stop: every slot after the stop must be idle, so no part
+    // of the frame leaves on the fallback clock
+    if (!history[q][0].frame && !history[q][1].frame && history[q][2].frame && history[q][3].frame
+        && history[q][0].at - history[q][3].at != 3 * 6250) begin
+      int gap;
+      gap = 0;
+      for (int t = 1; t < 4; t++)
+        if (history[q][3-t].at - history[q][4-t].at != 6250) gap = t;
+      cut_frames[q]++;
+      if (q == 0) cut_xnum = {12'd0, history[q][3].data};
+      for (int t = gap; t < 4; t++) begin
+        checks++;
+        if (history[q][3-t].data !== '0 || history[q][3-t].frame !== 1'b0) begin
+          $display("ERROR: group %0d slot %0d of a cut frame left %0d ns late with data %h frame %b",
+                   q, t, (history[q][3-t].at - history[q][3].at - t * 6250) / 1000, history[q][3-t].data,
+                   history[q][3-t].frame);
+          errors++;
+        end
+      end
+    end
+
     // slot 3 of a frame: decode the whole word
-    if (!history[q][0].frame && !history[q][1].frame && history[q][2].frame && history[q][3].frame) begin
+    else if (!history[q][0].frame && !history[q][1].frame && history[q][2].frame && history[q][3].frame) begin
       logic [8*CODE_W-1:0] word;
       logic [31:0] n;
       for (int t = 0; t < 4; t++) word[OUT_LINES*t +: OUT_LINES] = history[q][3-t].data;
@@ -306,7 +339,7 @@ module tb_out;
 
   initial begin
     logic [31:0] value, sent, idle;
-    int edges_before, reads_at_reset, mark_disable, mark_enable, mark_down, mark_up, mark_reset;
+    int edges_before, reads_at_reset, mark_disable, mark_enable, mark_down, mark_up, mark_reset, mark_back;
     word = '0;
 
     #(T0 + 50000);
@@ -364,7 +397,20 @@ module tb_out;
     wait_crossings(30);
     path_up = 1;
     mark_up = xnum_out;
-    wait_crossings(CROSSINGS - 200);
+    wait_crossings(60);
+
+    // clk_out and clk_out90 stop after the first cycle of a frame and return 3 us later, as from
+    // the fallback source; the supervisor takes the path down 200 ns into the stop and keeps it
+    // down for 20 crossings after the return
+    @(posedge out_frame[0]);
+    stop_from = $time + 12500;
+    stop_to   = stop_from + 240 * 12500;
+    #200000 path_up = 0;
+    wait (clk_out === 1'b1 && $time >= stop_to);
+    wait_crossings(20);
+    path_up = 1;
+    mark_back = xnum_out;
+    wait_crossings(CROSSINGS - 260);
 
     // crossings stop: no read slot, no frame, clock still running
     crossings_run = 0;
@@ -393,8 +439,9 @@ module tb_out;
       int framed_after_reset = 0;
       foreach (framed[n]) if (counted_read.exists(n + LAT_OUT)) framed_after_reset++;
       checks++;
-      if (sent != framed_after_reset) begin
-        $display("ERROR: sent counter %0d, frames decoded since reset %0d", sent, framed_after_reset);
+      if (sent != framed_after_reset + cut_frames[0]) begin
+        $display("ERROR: sent counter %0d, frames decoded since reset %0d and %0d cut", sent, framed_after_reset,
+                 cut_frames[0]);
         errors++;
       end
     end
@@ -405,10 +452,25 @@ module tb_out;
     expect_framed(mark_disable + 8, mark_enable - LAT_OUT - 4, 1'b0);
     expect_framed(mark_enable + 8, mark_down - LAT_OUT - 4, 1'b1);
     expect_framed(mark_down + 8, mark_up - LAT_OUT - 4, 1'b0);
-    expect_framed(mark_up + 8, mark_up + CROSSINGS - 250, 1'b1);
+    expect_framed(mark_up + 8, cut_xnum - 1, 1'b1);
+    expect_framed(cut_xnum, mark_back - LAT_OUT - 4, 1'b0);
+    expect_framed(mark_back + 8, mark_back + CROSSINGS - 320, 1'b1);
 
-    $display("tb_out SAME_CLOCK=%0d: %0d checks, %0d errors, %0d frames decoded, latency %0d ps from crossing start to slot 0 centre",
-             SAME_CLOCK, checks, errors, frames_decoded, latency_ps);
+    // exactly one frame of every group was cut by the stop
+    for (int q = 0; q < GROUPS; q++) begin
+      checks++;
+      if (cut_frames[q] != 1) begin
+        $display("ERROR: group %0d: %0d frames cut by the clock stop, expected 1", q, cut_frames[q]);
+        errors++;
+      end
+    end
+    if (cut_xnum < mark_up || cut_xnum > mark_back) begin
+      $display("ERROR: cut frame of crossing %0d outside the stop", cut_xnum);
+      errors++;
+    end
+
+    $display("tb_out SAME_CLOCK=%0d: %0d checks, %0d errors, %0d frames decoded, latency %0d ps from crossing start to slot 0 centre, crossing %0d cut by the clock stop",
+             SAME_CLOCK, checks, errors, frames_decoded, latency_ps, cut_xnum);
     if (frames_decoded < 200) begin
       $display("ERROR: only %0d frames decoded", frames_decoded);
       errors++;
