@@ -252,6 +252,12 @@ Idle is all data lines and the frame line at 0 while the clock line keeps toggli
 while the path is not armed, while the clocks are lost (on the fallback clock) and for any crossing
 whose handover entry does not carry the expected crossing number.
 
+A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except where clk_out
+stops, or the output domain is reset by the PLL lock, after its first cycle. Slots 0 and 1 of such a
+frame have left already and cannot be recalled, slots 2 and 3 go out idle, and the link device takes
+the frame with zero codes in its upper half. No slot of any frame leaves on the fallback clock, which
+starts with idle.
+
 Latency
 -------
 
@@ -564,7 +570,10 @@ takes effect at once, because the clock is then lost anyway.
 
 The settings of each unit live in its own register block in ``clk_eth`` and are moved into its
 domain by ``cdc_bus``, so a reset of a processing-side domain does not lose them. They are loaded
-again into the domain when its reset ends. A page whose state comes from the reset domain answers
+again into the domain when its reset ends. The filter's swap and copy commands cross with a valid
+bit that a reset of the register side clears, and the processing side takes a command only with that
+bit set. A ``clk_eth`` reset in the first cycles after a command therefore lets the written command
+through, to be cancelled by the restart, or drops it, and never passes the reset word on as a command. A page whose state comes from the reset domain answers
 with an error until that state has reached ``clk_eth`` again (a few ``clk_eth`` cycles, and for the
 filter page until the bank is restored). An access in the first cycle after a reset ends must get
 an answer, an error or the correct value, never a wrong value. The top-level testbench cannot place
@@ -681,15 +690,16 @@ are not sent. No frame is left pending for the fallback clock:
 
 - the output register page watches clk_out from ``clk_eth`` and clears the output arming
   asynchronously once clk_out has not toggled for five ``clk_eth`` samples (40 ns);
+- the same detector clears the framer's second cycle (and its pad line, if any), so the upper half
+  of a frame cut by the stop is not kept for the fallback clock;
 - the supervisor switches clk_out to the fallback 128 ns (``FALLBACK_DELAY``, 16 cycles) after the
   path goes down, after the stop detector or, with a running clk_out, the arming synchronizer has
   acted.
 
 The link device then sees the clock line run on the fallback clock with every data and frame line
-at 0. It takes the rest of a cut frame on the first fallback clock edges, as the frame's own upper
-codes or as zeros, depending on where clk_out stopped. If PLL_LL runs on, its lost lock resets the
-crossing and processing domains, so the crossings in flight go out idle and the frames already read
-leave on time.
+at 0. It takes the rest of a cut frame on the first fallback clock edges as zeros. If PLL_LL runs
+on, its lost lock resets the crossing and processing domains, so the crossings in flight go out idle
+and the frames already read leave on time.
 
 Readout
 -------
