@@ -208,27 +208,27 @@ Long routes per clock
 These are the routes that any placement of this architecture has, measured in run AK (tiles from
 driver to farthest sink, routed delay of the slowest connection):
 
-==================================  ===========  ======  ========  =====================================
-Route                               Clock        Tiles   AK ns     Hops built and planned
-==================================  ===========  ======  ========  =====================================
-Receive reader to crossbar columns  ``clk_proc`` 143     12.98     grade 8: lane copies, one hop;
-(lanes from both edges)                                            planned: lane selection at each
-                                                                   side inside the receive crossing,
-                                                                   then one hop with a 2-to-1
-Selection to the output banks       ``clk_proc`` 102     10.32     grade 8: output handover;
-(top and bottom)                    ``clk_out``  171     10.24     planned: one hop per bank group
-Framer to the pins of four banks    ``clk_out``  182     20.49     planned: one framer per bank,
-                                                                   placed beside it
-Ethernet block to the pages         ``clk_eth``  96-136  7.6-8.1   two request registers per page;
-(register bus)                                                     planned: Ethernet region at bank 3
-Ethernet reset copies to pages      ``clk_eth``  119     8.96      16 copies; planned: one per region
-Word reset to the receive groups    word clocks  162     11.54     one per group; planned: group
-                                                                   regions beside their banks
-Receive group internal              word clocks  161     13.82     planned: group regions
-Record to the latency buffer EBRs   ``clk_proc`` 106     9.19      write registers per EBR row
-Coefficient copy and filter cells   ``clk_proc`` 112     10.30     copy engine per band (open)
-Crossing phase and accept nets      ``clk_proc`` 74-97   4.4-5.9   register copies (met at 80 MHz)
-==================================  ===========  ======  ========  =====================================
+==================================  ============  ======  ========  =====================================
+Route                               Clock         Tiles   AK ns     Hops built and planned
+==================================  ============  ======  ========  =====================================
+Receive reader to crossbar columns  ``clk_proc``  143     12.98     grade 8: lane copies, one hop;
+(lanes from both edges)                                             planned: lane selection at each
+                                                                    side inside the receive crossing,
+                                                                    then one hop with a 2-to-1
+Selection to the output banks       ``clk_proc``  102     10.32     grade 8: output handover;
+(top and bottom)                    ``clk_out``   171     10.24     planned: one hop per bank group
+Framer to the pins of four banks    ``clk_out``   182     20.49     planned: one framer per bank,
+                                                                    placed beside it
+Ethernet block to the pages         ``clk_eth``   96-136  7.6-8.1   two request registers per page;
+(register bus)                                                      planned: Ethernet region at bank 3
+Ethernet reset copies to pages      ``clk_eth``   119     8.96      16 copies; planned: one per region
+Word reset to the receive groups    word clocks   162     11.54     one per group; planned: group
+                                                                    regions beside their banks
+Receive group internal              word clocks   161     13.82     planned: group regions
+Record to the latency buffer EBRs   ``clk_proc``  106     9.19      write registers per EBR row
+Coefficient copy and filter cells   ``clk_proc``  112     10.30     copy engine per band (open)
+Crossing phase and accept nets      ``clk_proc``  74-97   4.4-5.9   register copies (met at 80 MHz)
+==================================  ============  ======  ========  =====================================
 
 At 120 MHz the lane route alone needs three hops of at most 50 tiles, two of them register-only,
 and the selection-to-output route two, while the latency leaves no stage at all (timing budgets,
