@@ -411,6 +411,122 @@ a settings change between the stages, a bank swap, the rewriting of an entry, th
 the fallback clock, grade 7 or the latency, and it noted that the out-of-context harness of the
 selection does not time the entries' write enables of the image.
 
+Review of the closure plan
+--------------------------
+
+The closure plan (floorplan note, closure plan, and timing budgets, latency allocation) makes the
+80 MHz processing structure the grade 8 structure as well and moves the lane selection into the
+receive crossing at each side. A review that had no part in the plan got the requirements and the
+plan with the specification's latency and handover sections, worked cases through them with the
+plan's own delay model and the device database, and reported thirteen faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Frame clock 0 cannot reach both PLL_UL and PLL_LL on a dedicated input, so PLL_LL takes it
+       through the fabric, and that delay (about 5 ns by the plan's model for 52 tiles) is in
+       neither the write window nor the I/O allowance. With it the hardware latency becomes 174.1
+       to 175.75 ns, and the grade 7 arming margin after the read becomes negative.
+     - high
+     - Not fixed. Run PLL_LL's VCO at 560 MHz so that it also makes the left edge clock and frame
+       clock 0 feeds one PLL only, or measure the routed delay and carry it in the window, the
+       bounds and the latency budget.
+     - Open, in the known issues.
+   * - P2
+     - With lane selection at the sides, the lane index acts at the read edge (75.0 ns) and the
+       side bit beside the supercell one cycle later. A map switch that lands between them gives a
+       supercell a lane that neither map names.
+     - high
+     - See the lane selection's switch rule in the specification (Crossbar): the side bit must be
+       taken from the same map as the lane index of the same crossing.
+     - ``xso-test`` (crossbar at 80 MHz with the real reader, map switch at every phase) and
+       ``xso-plant``, when the lane selection lands.
+   * - P3
+     - With the CLKDIVF output high for 5.4 ns (the shorter of the two assumed high times) and the
+       early write at 46.8 ns, the arming source of crossing ``n + 1`` changes 2.2 ns after the
+       75.0 ns read, below the 4.0 ns the test requires. The testbench models 7.1 ns only.
+     - high
+     - See receive handover window (D7 below).
+     - ``rx-test`` with the window checked by default.
+   * - P4
+     - The crossing toggle is taken on an edge coincident with its launch (O1 above), and since
+       ``clk_proc`` is now ``clk_out`` behind a DCSC, the grade 8 processing path has it too.
+     - high
+     - See O1.
+     - See O1.
+   * - P5
+     - Option C removes the fanout of the lane route but not its length: 143 tiles from a side to
+       the farthest supercell is 10.4 ns by the plan's model at grade 8 and 12.1 ns at grade 7,
+       13.5 ns with the 90% figure, above 12.5 ns.
+     - medium
+     - Not fixed. Place the 2-to-1 and the supercell input register in the middle of the die, so
+       the pedestal stage carries the second half of the route.
+     - Open; full-size run AN routes option C without it.
+   * - P6
+     - The stage from 137.5 to 150.0 ns holds the selection compare, the code and the route to
+       the output banks (102 to 171 tiles), which leaves 0.85 ns for the logic at grade 8 and
+       does not fit at grade 7.
+     - medium
+     - Not fixed. Place the supercells by output group (groups 0 to 2 in the upper two multiplier
+       rows, group 3 in the lowest), so this hop stays near 70 tiles.
+     - Open.
+   * - P7
+     - The tiles-per-hop limits were taken from median delays at grade 8. A hop is set by its
+       slowest connection, and run AK's 106 to 119 tile connections took 8.96 to 10.30 ns.
+     - medium
+     - The floorplan note now sizes hops on the 90% figures and on grade 7 delays (80 and 60
+       tiles at 80 MHz, 25 and under 20 at 125 MHz).
+     - Floorplan note, closure plan.
+   * - P8
+     - The ``clk_eth`` hops of the plan do not fit 8.0 ns: an answer from a page 136 tiles away
+       is 9.9 ns by the model, and the reset copies at 119 tiles 9.6 ns.
+     - medium
+     - Not fixed. Pipeline the request, answer and reset paths in hops of 25 tiles or less.
+     - Open.
+   * - P9
+     - The arming crossing (``cdc_last_seq``, 4.3 ns) allows about 24 tiles of route at grade 8
+       and 12 at grade 7.
+     - medium
+     - Not fixed. Keep each group's arming registers inside the group's region.
+     - Open; the crossing report checks the bound on every routed run.
+   * - P10
+     - Output group 3 does not fit the bottom bank: bank 4 has 14 of its 22 pins, and 8 are in
+       bank 8, 90 to 117 tiles away.
+     - medium
+     - The plan now places group 3's slot registers at both bottom corners. The pin and bank plan
+       already has the split.
+     - Floorplan note, closure plan.
+   * - P11
+     - The choice of the 80 MHz structure rests on placement estimates of runs that did not
+       route, and run AM is worse than AL on ``clk_eth`` and the right word clock.
+     - medium
+     - The choice rests on the latency arithmetic (no hop can be added at 120 MHz), and the lane
+       selection is routed on two seeds (run AN) before the structure replaces the 120 MHz one in
+       the build.
+     - Run AN (full-size run record).
+   * - P12
+     - The specification still describes grade 8 as the 120 MHz structure.
+     - low
+     - Not fixed until the grade 8 build takes the 80 MHz structure.
+     - Open, in the known issues.
+   * - P13
+     - Document errors: option A had no figures, 55,020 cells are 66% of the device, AM has 8%
+       fewer wires than AL, a PLL phase moves in steps of 0.26 ns, and the device data gives
+       0.74 ns (grade 8) and 0.87 ns (grade 7) for the ODDRX1F clock to output against the
+       assumed 0.5 ns.
+     - low
+     - The plan's figures are corrected. The ODDRX1F figure raises the assumed I/O delay to at
+       most 6.9 ns and the hardware latency to 169.4 ns, still inside 175 ns; the specification's
+       table is not changed yet.
+     - Floorplan note and timing budgets.
+
 Open after the review
 ---------------------
 

@@ -192,15 +192,22 @@ the die, which is why the 90% figures of the short bins are no better than those
 The die is 126 tiles wide and 95 high, so a route from one side to the other is 120 to 160 tiles,
 about 9 to 11 ns.
 
-Within 70% of the period, a register-only hop may span about this much:
+Within 70% of the period, less 0.6 ns for the registers, a register-only hop may span about this
+much. A hop is set by its slowest connection, so the span is taken from the 90% figures of the bins
+from 20 tiles up, and at grade 7 every routed delay is taken 1.16 times longer (the median ratio
+of the grade 7 to the grade 8 delays in the device's timing data):
 
-=================  ======  ===============  ====================
-Clock              Period  70% of period    Tiles per hop
-=================  ======  ===============  ====================
-``clk_proc`` 120   8.33    5.8              about 50
-80 MHz clocks      12.5    8.75             about 110
-``clk_eth``        8.0     5.6              about 45
-=================  ======  ===============  ====================
+=================  ======  ============  ===============  ===============
+Clock              Period  Routing       Tiles, grade 8   Tiles, grade 7
+=================  ======  ============  ===============  ===============
+``clk_proc`` 120   8.33    5.2           about 30         under 20
+80 MHz clocks      12.5    8.15          about 80         about 60
+``clk_eth``        8.0     5.0           about 25         under 20
+=================  ======  ============  ===============  ===============
+
+The short bins' 90% figures (6.25 ns at 0 to 4 tiles) come from detours in the congested middle
+of the die and from high-fanout nets, so they say more about congestion than about distance, and
+a hop of any length in that area is at risk until the congestion falls.
 
 Long routes per clock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -230,10 +237,12 @@ Coefficient copy and filter cells   ``clk_proc``  112     10.30     copy engine 
 Crossing phase and accept nets      ``clk_proc``  74-97   4.4-5.9   register copies (met at 80 MHz)
 ==================================  ============  ======  ========  =====================================
 
-At 120 MHz the lane route alone needs three hops of at most 50 tiles, two of them register-only,
-and the selection-to-output route two, while the latency leaves no stage at all (timing budgets,
-latency allocation). At 80 MHz every route above fits in one hop of 110 tiles or two, and the two
-that do not (lanes, framer) are removed by the structure below rather than by added stages.
+At 120 MHz the lane route alone needs five hops of at most 30 tiles, four of them register-only,
+and the selection-to-output route three or more, while the latency leaves no stage at all (timing budgets,
+latency allocation). At 80 MHz the routes above need one or two hops of 80 tiles at grade 8 and 60 at grade 7. The
+lanes and the framer are shortened by the structure below rather than by added stages. The
+Ethernet paths need hops of 25 tiles at most, which the Ethernet region below provides for the
+block itself but not for the register bus to distant pages (design review, closure plan P8).
 
 Processing structure
 ~~~~~~~~~~~~~~~~~~~~
@@ -256,15 +265,15 @@ Least overused wires       7,216 (seed 3, iteration     5,098 (seed 1, iteration
                            16), 8,426 (seed 1, 12)      16), 7,298 (seed 3, 15)
 Placement estimates        ``clk_proc`` 58 to 66 of     ``clk_proc`` 58 to 62 of 80,
 (seeds 1 to 4, MHz)        120, ``clk_eth`` 95 to 104,  ``clk_eth`` 79 to 90, right
-                           right word clock 50 to 59,   word clock 44 to 45,
+                           right word clock 50 to 59,   word clock 42 to 45,
                            ``clk_out`` 55 to 60 of 80   RGMII 114 to 136
 =========================  ===========================  ===========================
 
 The 80 MHz structure needs 9,600 fewer flip-flops and 5,800 fewer LUT4, because its two slots need
-no third coefficient set, no output handover and no lane copies, and it uses a tenth fewer wires.
-Its placement estimate of ``clk_proc`` is at 75% of its target where the 120 MHz structure is at
-50%, and its slowest paths are the lane routes of its one-stage crossbar, which the lane selection
-below removes. The 120 MHz structure would need three more register hops on the lane route and two
+no third coefficient set, no output handover and no lane copies, and it uses 8% fewer wires.
+Its placement estimate of ``clk_proc`` is at 73 to 78% of its target where the 120 MHz structure
+is at 48 to 55%. Neither structure routed: both came down to several thousand overused wires and
+then rose, and both runs were stopped, so neither reported its critical paths. The 120 MHz structure would need three more register hops on the lane route and two
 on the output route within the 6.0 ns that the latency leaves (timing budgets, latency
 allocation), so it has no credible path to 120 MHz. We therefore make the 80 MHz structure the
 grade 8 structure as well: 128 of the 156 multipliers (four per supercell), the same 162.5 ns, and
@@ -318,21 +327,24 @@ The other clocks
   its bank. The earlier attempt at group regions (run AE) confined registers without the LUTs that
   drive them, so the regions now hold whole groups.
 - ``clk_eth``. The Ethernet block, its five EBRs and its reset copies go into a region at the
-  lower right beside bank 3 and the RGMII pins. At 125 MHz a register-only hop spans about 45
-  tiles, and the pages lie up to 136 tiles away, so each remote page's two request registers and
-  its registered answer make three hops of at most 45 tiles only if the first register sits halfway
-  and the second with the page. These registers get regions of their own along the route.
+  lower right beside bank 3 and the RGMII pins. At 125 MHz a register-only hop spans about 25
+  tiles at grade 8, and the pages lie up to 136 tiles away, so a distant page needs five request
+  hops, five answer hops and a reset copy every 25 tiles. The register bus tolerates about ten
+  added cycles, since it times out an access after 64 cycles without an acknowledge, but the two
+  request registers per page of today do not reach, and the placement of the registers along the route is not planned
+  yet (design review, closure plan P8).
 - ``clk_out``. With ``clk_proc`` equal to ``clk_out`` the output handover disappears. The framer
-  keeps a send decision per output group and its slot registers are placed beside their bank (top
-  banks for groups 0 to 2, bottom bank for group 3), so the hop from the selection to the framer is
-  the one long route, with no logic after it.
+  keeps a send decision per output group and its slot registers are placed beside their banks (top
+  banks for groups 0 to 2, bottom banks 4 and 8 for group 3, 90 to 117 tiles apart, so group 3
+  needs slot registers at both bottom corners), and the hop from the selection to the framer is the
+  one long route, with no logic after it.
 
 Routing margin
 ~~~~~~~~~~~~~~
 
 The release needs every clock met on the committed seed and on one of three others, so the plan
 aims at three seeds of four that route. Option C takes 4,500 logic cells out of the 80 MHz
-structure (55,020 against 59,521 after packing, 65% of the device) and turns 448 die-wide nets of
+structure (55,020 against 59,521 after packing, 66% of the device) and turns 448 die-wide nets of
 32 sinks into 896 nets of one sink. The copies that served the 120 MHz structure only (the eight
 lane-register copies, the output handover's write copies and the ``xb_valid`` copies for its
 five-stage filter) leave the image with that structure. Each full-size run from here decides one

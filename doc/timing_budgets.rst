@@ -200,7 +200,7 @@ The pin-to-pin latency is fixed at 162.5 ns in simulation and 169.0 ns with the 
 (specification, Latency), against the specification's limit of 175 ns, so 6.0 ns are left and no
 stage of any clock can be added. The allocation below places every register hop of the trigger path
 on a clock edge. All clocks of the processing side come from PLL_LL, whose VCO runs at 480 MHz, so
-an output phase can be moved in steps of 2.08 ns. Every figure counts from the frame edge of
+an output phase can be moved in whole VCO periods of 2.08 ns and in eighths of one (0.26 ns). Every figure counts from the frame edge of
 crossing ``n`` at 0 ns.
 
 The receive handover entry is written between 48.6 and 61.1 ns (seven CLKDIVF restart phases and
