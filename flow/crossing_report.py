@@ -11,21 +11,29 @@ CDC_CELL = re.compile(r"(?:^|\.)(cdc_[a-z0-9_]*?[a-z0-9])(?:\[\d+\])?(?:_TRELLIS
 BASE_NAME = re.compile(r"(?:\[\d+\])?(?:_TRELLIS_FF_Q(?:_\d+)?)?$")
 
 
+COLUMNS = {"name", "scheme", "source", "destination", "registers", "ports", "bound_ns", "lower_bound_ns"}
+
+
 def load_crossings(path):
     rows = list(csv.DictReader(open(path)))
+    if not rows or COLUMNS - set(rows[0]):
+        sys.exit(f"crossing_report: {path} lacks the columns {sorted(COLUMNS - set(rows[0] if rows else []))}")
     for row in rows:
         row["pattern"] = re.compile(row["registers"])
         row["ports"] = set(row["ports"].split())
         row["bound_ns"] = float(row["bound_ns"])
+        row["lower_ns"] = float(row["lower_bound_ns"]) if row["lower_bound_ns"] else None
         row["worst"] = None
+        row["least"] = None
         row["endpoints"] = 0
     return rows
 
 
 def write_doc(crossings_path, doc_path, template_path):
     rows = list(csv.DictReader(open(crossings_path)))
-    header = ["Crossing", "Scheme", "From", "To", "Registers", "Bound (ns)"]
-    body = [[r["name"], r["scheme"], r["source"], r["destination"], f"``{r['registers']}``", r["bound_ns"]]
+    header = ["Crossing", "Scheme", "From", "To", "Registers", "Bound (ns)", "Lower bound (ns)"]
+    body = [[r["name"], r["scheme"], r["source"], r["destination"], f"``{r['registers']}``", r["bound_ns"],
+             r["lower_bound_ns"] or "none"]
             for r in rows]
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + body:
@@ -75,22 +83,37 @@ def main():
             if endpoint["port"] not in crossing["ports"]:
                 continue
             delay = max(endpoint["delay"])
+            least = min(endpoint["delay"])
             crossing["endpoints"] += 1
             if crossing["worst"] is None or delay > crossing["worst"][0]:
                 crossing["worst"] = (delay, net["net"], endpoint["cell"])
+            if crossing["least"] is None or least < crossing["least"][0]:
+                crossing["least"] = (least, endpoint["cell"])
 
     # TABLE
-    print(f"{'crossing':38} {'regs':>5} {'worst ns':>9} {'bound ns':>9}  worst endpoint")
+    print(f"{'crossing':38} {'regs':>5} {'worst ns':>9} {'bound ns':>9} {'least ns':>9} {'lower ns':>9}  worst endpoint")
     for crossing in crossings:
+        lower = crossing["lower_ns"]
+        lower_text = "-" if lower is None else f"{lower:.2f}"
         if crossing["worst"] is None:
             faults.append(f"{crossing['name']}: no routed net into a matching cdc_ register")
-            print(f"{crossing['name']:38} {0:5d} {'-':>9} {crossing['bound_ns']:9.2f}  MISSING")
+            print(f"{crossing['name']:38} {0:5d} {'-':>9} {crossing['bound_ns']:9.2f} {'-':>9} {lower_text:>9}  MISSING")
             continue
         delay, net, cell = crossing["worst"]
         verdict = "" if delay <= crossing["bound_ns"] else "  EXCEEDED"
         if verdict:
             faults.append(f"{crossing['name']}: {delay:.2f} ns into {cell} exceeds {crossing['bound_ns']:.2f} ns")
-        print(f"{crossing['name']:38} {crossing['endpoints']:5d} {delay:9.2f} {crossing['bound_ns']:9.2f}  {cell}{verdict}")
+
+        # Lower bound: only crossings between outputs of one PLL carry one.
+        least_text = "-"
+        if lower is not None:
+            least, least_cell = crossing["least"]
+            least_text = f"{least:.2f}"
+            if least < lower:
+                verdict += f"  BELOW at {least_cell}"
+                faults.append(f"{crossing['name']}: {least:.2f} ns into {least_cell} is below {lower:.2f} ns")
+        print(f"{crossing['name']:38} {crossing['endpoints']:5d} {delay:9.2f} {crossing['bound_ns']:9.2f} "
+              f"{least_text:>9} {lower_text:>9}  {cell}{verdict}")
     for cell, net in sorted(unlisted.items()):
         faults.append(f"{cell}: cdc_ register in no listed crossing (net {net})")
 

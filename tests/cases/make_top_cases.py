@@ -29,10 +29,11 @@ open(os.path.join(HERE, "pins_bad.lpf"), "w").write(text)
 
 
 # ROUTED CROSSING REPORT
-# A report in the layout of nextpnr's detailed net timings with three planted faults: the
-# processing phase register 9.1 ns from its source (bound 7.0), no net into the receive handover,
-# and a cdc_ register that belongs to no listed crossing. Every other listed crossing has one
-# endpoint inside its bound, so the check must report exactly these three.
+# A report in the layout of nextpnr's detailed net timings with four planted faults: the
+# processing phase register 9.1 ns from its source, no net into the receive handover, a cdc_
+# register that belongs to no listed crossing, and the accept register reached in 0.9 ns at the
+# least (lower bound 1.3). Every other listed crossing has one endpoint inside its bounds, so the
+# check must report exactly these four.
 def endpoint(cell, delay, event="posedge clk_proc"):
     return {"cell": cell, "port": "DI", "event": event, "delay": [round(delay * 0.9, 3), delay]}
 
@@ -45,8 +46,8 @@ nets = [
     net("xnum[3]", "crossings.xnum_TRELLIS_FF_Q_3", "posedge clk_xing",
         endpoint("phase_proc.cdc_xnum_TRELLIS_FF_Q_3", 9.1)),
     net("xing_toggle", "crossings.xing_toggle_TRELLIS_FF_Q", "posedge clk_xing",
-        endpoint("phase_proc.cdc_toggle_TRELLIS_FF_Q", 1.2),
-        endpoint("phase_out.cdc_toggle_TRELLIS_FF_Q", 1.4, "posedge clk_out")),
+        endpoint("phase_proc.cdc_toggle_TRELLIS_FF_Q", 2.9),
+        endpoint("phase_out.cdc_toggle_TRELLIS_FF_Q", 3.0, "posedge clk_out")),
     net("handover_out.buffered.entry_code_buf[7]", "handover_out.buffered.entry_code_buf_TRELLIS_FF_Q_7", "posedge clk_proc",
         endpoint("handover_out.buffered.read_group[0].cdc_entry_TRELLIS_FF_Q_7", 2.0, "posedge clk_out")),
     net("readout_unit.stream.open_base[0]", "readout_unit.stream.open_base_TRELLIS_FF_Q", "posedge clk_proc",
@@ -64,7 +65,8 @@ nets = [
 ]
 planted = ["crossing phase to processing: 9.10 ns",
            "receive handover: no routed net",
-           "stray.cdc_level: cdc_ register in no listed crossing"]
+           "stray.cdc_level: cdc_ register in no listed crossing",
+           "accept to processing: 0.90 ns"]
 report = {"generator": "python3 tests/cases/make_top_cases.py; do not edit", "planted": planted,
           "fmax": {}, "utilization": {}, "critical_paths": [], "detailed_net_timings": nets}
 with open(os.path.join(HERE, "crossing_report_bad.json"), "w") as handle:
