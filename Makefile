@@ -57,6 +57,9 @@ test-top:
 	iverilog -g2012 -o $(BUILD)/test/tb_pll.vvp tests/unit/top/tb_pll.sv sim/prims/EHXPLLL.v
 	vvp -n $(BUILD)/test/tb_pll.vvp | tee $(BUILD)/test/tb_pll.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_pll.log
+	iverilog -g2012 -o $(BUILD)/test/tb_crossing_phase.vvp tests/unit/top/tb_crossing_phase.sv rtl/top/crossing_phase.sv
+	vvp -n $(BUILD)/test/tb_crossing_phase.vvp | tee $(BUILD)/test/tb_crossing_phase.log
+	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_crossing_phase.log
 
 # SYNTHESIS
 $(BUILD)/synth%/scp_top.json: FORCE

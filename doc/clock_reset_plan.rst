@@ -74,13 +74,41 @@ Crossing phase
 --------------
 
 The crossing domain toggles ``xing_toggle`` and counts ``xnum`` once per
-crossing. clk_proc and clk_out take both in a single register
-(``crossing_phase``), whose output edge gives ``xing_start`` in slot 0 and the
-crossing number for the whole crossing. A synchronizer here could move the
-crossing start by a cycle after a relock, so we use one register and bound its
-routed delay instead (see the crossing list). The external bc reset line
-clears ``xnum`` at the next crossing, and the accept pin is sampled on
-clk_xing, which fixes the crossing it refers to.
+crossing. clk_proc and clk_out take both in a single register on the falling
+edge of their own clock (``crossing_phase``) and copy it onto the next rising
+edge, where the toggle's edge gives ``xing_start`` in slot 0 and the crossing
+number for the whole crossing. A synchronizer here could move the crossing
+start by a cycle after a relock, so we use one register and bound its routed
+delay on both sides instead (see the crossing list).
+
+The falling edge is used because one rising edge of each reading clock
+coincides with the clk_xing edge that launches the toggle. clk_out lags
+clk_xing by the DCSC and the insertion delay that the PLL does not compensate
+(2.0 ns assumed), and the toggle reached its registers in 1.72 to 2.24 ns in
+the routed runs, so a rising-edge register could take the toggle at the
+coincident edge or one cycle later. The crossing start, the read slots and the
+latency would then move by a cycle. The falling edge comes half a cycle after
+the launch and half a cycle before the next one:
+
+==================  ============  ==============  ================  ===========
+Reading clock       Period        Falling edge    Rising-edge copy  Slot 0
+==================  ============  ==============  ================  ===========
+clk_proc, grade 8   8.33 ns       4.17 ns         8.33 ns           16.67 ns
+clk_proc, grade 7   12.5 ns       6.25 ns         12.5 ns           25.0 ns
+clk_out             12.5 ns       6.25 ns         12.5 ns           25.0 ns
+==================  ============  ==============  ================  ===========
+
+Times count from the clk_xing edge with no lag, and a lagging reading clock
+moves all of them by its lag. Slot 0 falls where the rising-edge register put
+it when the toggle arrived after the coincident edge, so every read slot and
+the latency of 162.5 ns stay as they were. The copy onto the rising edge is a
+half-cycle path inside the reading clock, which nextpnr times. The register
+takes no crossing start until three rising edges have passed after its reset,
+because a release just before a rising edge lets that edge copy the reset
+value of the falling-edge register.
+
+The external bc reset line clears ``xnum`` at the next crossing, and the
+accept pin is sampled on clk_xing, which fixes the crossing it refers to.
 
 Resets
 ------

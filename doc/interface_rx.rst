@@ -514,7 +514,8 @@ of the testbench):
      - 66.7 ns (75.0 ns)
 
 In the image ``xing_start`` comes from ``crossing_phase``, which takes the
-crossing toggle at the processing edge after the crossing edge, so slot 0 starts
+crossing toggle on the falling edge after the crossing edge and copies it onto
+the next rising edge, so slot 0 starts
 16.7 ns (grade 8) or 25.0 ns (grade 7) after the frame edge. The top level
 therefore sets ``READ_SLOT`` to 5 at grade 8 and 3 at grade 7, which puts the
 read at 66.7 ns and 75.0 ns. At grade 7 the next crossing's earliest write

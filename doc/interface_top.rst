@@ -80,4 +80,7 @@ xnum_local    out   32     number of the current crossing, valid from slot 0
 
 xing_start rises on the second destination edge after the clk_xing edge that
 starts the crossing, in clk_proc and in clk_out alike, and carries that
-crossing's number.
+crossing's number. The toggle and the number are taken on the falling edge
+between the crossing edge and the first of these, never on a rising edge that
+coincides with the crossing edge. After the reset is released, no crossing
+start is taken until three rising edges have passed.

@@ -261,9 +261,12 @@ in hardware, identical on both grades and after every reset and relock. In simul
 I/O buffer delay, the fixed figure is 162.5 ns (6.5 crossings, 13 output clock cycles).
 
 Every figure below counts from the frame edge at 0 ns, with the processing and output clocks phase
-aligned to frame clock 0. ``crossing_phase`` takes the crossing toggle at the first processing edge
-after the crossing edge, so slot 0 of ``clk_proc`` starts 16.7 ns after the frame edge at grade 8
-and 25.0 ns at grade 7. The handover entry of crossing ``n`` is written between 48.6 and 61.1 ns
+aligned to frame clock 0. ``crossing_phase`` takes the crossing toggle on the first falling edge
+after the crossing edge and copies it onto the next rising edge, so slot 0 of ``clk_proc`` starts
+16.7 ns after the frame edge at grade 8 and 25.0 ns at grade 7, and slot 0 of ``clk_out`` at
+25.0 ns. No rising edge that could take the toggle coincides with its launch, so these times hold
+whatever the reading clock's lag and the toggle's routed delay within the bounds of the crossing
+list, and each clock's edges are only moved by its own lag (see Clocks). The handover entry of crossing ``n`` is written between 48.6 and 61.1 ns
 over all seven CLKDIVF restart phases and frame-clock skews from -1.0 to +1.0 ns, for both kinds of
 receive group (see Word-to-processing handover). The output is read at a ``clk_out`` edge, and the
 ODDRX1F puts slot 0 on the pins one ``clk_out`` cycle after the read.
@@ -271,7 +274,9 @@ ODDRX1F puts slot 0 on the pins one ``clk_out`` cycle after the read.
 The allocation below is the one built, and the latency testbench (``make -f flow/xso.mk
 latency-test``, from the handover buffer through the trigger path to the pins) measures it on both
 grades with every entry written at 48.6, 54.85 or 61.1 ns, after the start and after a processing
-and an output reset.
+and an output reset. It also runs with ``clk_proc`` 1.3 ns and ``clk_out`` 2.0 ns behind
+``clk_xing`` (entries at 48.6 and 61.1 ns), where the pins follow ``clk_out`` and the latency
+must be 162.5 ns plus its lag.
 
 Grade 8 (``clk_proc`` at 120 MHz, three multipliers and three slots per supercell):
 
@@ -315,6 +320,8 @@ before that label carry crossings read while the groups armed (at most one read 
 status is synchronized, the arming crossing and the run of 5 matches). They belong to no input
 crossing, so no latency can be assigned to them, and they must carry code zero. At most 7 of them
 may come before the first accepted crossing, and each part of the run must check at least 100
+frames. The crossings already written into the output handover when a processing reset begins still
+leave after it. They were read before the reset, so they are neither checked nor counted among those
 frames. A reader that arms on the wrong crossing still passes the group check, so it shows in the
 checked frames as a latency one crossing short, or as no accepted crossing at all
 (``make -f flow/xso.mk latency-plant`` plants both kinds).
@@ -376,8 +383,11 @@ so CLKOS of PLL_LL is unused there. Every transfer between two clocks, including
 is a listed crossing with its own scheme and a routed-delay bound.
 
 The crossing clock toggles ``xing_toggle`` every crossing. ``clk_proc`` and ``clk_out`` each take it
-in one register (a listed crossing between outputs of PLL_LL at a fixed phase) and form
-``xing_start``, a one-cycle pulse in slot 0. The 32-bit crossing number ``xnum`` belongs to
+in one register on the falling edge of their own clock, half a cycle from the ``clk_xing`` edge that
+launches it (a listed crossing between outputs of PLL_LL at a fixed phase), and form
+``xing_start``, a one-cycle pulse in slot 0. A rising-edge register would share an edge with that
+launch, and with the reading clock lagging by about the toggle's routed delay it could start the
+crossing a cycle early. The 32-bit crossing number ``xnum`` belongs to
 ``clk_xing``, advances by one per crossing and is cleared by the external reset line, which is
 synchronous to the crossings. The line is registered once and the counter clears at the next edge, so
 the second crossing after the one in which the line is high carries number 0. An accept is sampled

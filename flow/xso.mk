@@ -276,11 +276,16 @@ $(LAT_BUILD)/grade7/tb_latency: $(LAT_SOURCES)
 	mkdir -p $(@D)
 	verilator $(LAT_VFLAGS) -GGRADE7=1 -Mdir $(@D) -o tb_latency $(LAT_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
+# The lagged runs delay clk_proc by 1.3 ns and clk_out by 2.0 ns behind clk_xing, the allowance
+# into clk_proc and the assumed DCSC and insertion delay of clk_out.
+LAT_LAGS := +proc_lag_ps=1300 +out_lag_ps=2000
+
 latency-test: $(LAT_BUILD)/grade8/tb_latency $(LAT_BUILD)/grade7/tb_latency
 	passed=0; failed=0; \
-	for grade in 8 7; do for write in $(LAT_WRITES); do \
+	for grade in 8 7; do for write in $(LAT_WRITES) lag48600 lag61100; do \
 	  log=$(LAT_BUILD)/grade$$grade/write$$write.log; \
-	  $(LAT_BUILD)/grade$$grade/tb_latency +write_ps=$$write > $$log 2>&1; \
+	  case $$write in lag*) args="+write_ps=$${write#lag} $(LAT_LAGS)";; *) args="+write_ps=$$write";; esac; \
+	  $(LAT_BUILD)/grade$$grade/tb_latency $$args > $$log 2>&1; \
 	  grep -E '^(after|tb_latency)' $$log; \
 	  if grep -q '^1 passed, 0 failed' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); grep -m 5 ERROR $$log; fi; \
 	done; done; \

@@ -72,6 +72,7 @@ module tb_top;
   bit    transparent   = 0;        // behavioural stand-in: code = adc[9:0] of the lane
   int    seed          = 1;
   int    xnum_delay    = 2;        // crossings from the bc_reset crossing to xnum 0
+  int    output_lag_ps = 0;        // DCSC delay of the output clocks set by the scenario
 
   // EXPECTATIONS
   logic [9:0]  expected_code [MAX_ROWS * 32];      // line 32 i + s of the case
@@ -2391,6 +2392,7 @@ module tb_top;
     void'($value$plusargs("xnum_delay=%d", xnum_delay));
     void'($value$plusargs("swap_lead=%d", swap_lead));
     if ($value$plusargs("latency_ps=%d", value)) latency_ps = value;
+    if ($value$plusargs("DCSC_DELAY_PS=%d", value)) latency_ps += value;
     if ($value$plusargs("tolerance_ps=%d", value)) tolerance_ps = value;
     void'($value$plusargs("accept_xnum_offset=%d", accept_xnum_offset));
     transparent = $test$plusargs("transparent");
@@ -2424,8 +2426,19 @@ module tb_top;
       "reset_xing", "reset_proc", "reset_out", "reset_word", "reset_rx":
                                  begin scenario_case = "pileup"; scenario_disturbance = scenario; scenario_row = 60; end
       "trigger_continuous":      scenario_case = "pileup";
+      "output_clock_lag":        begin scenario_case = "pileup"; output_lag_ps = 2000; end
       default: ;
     endcase
+
+    // The output clocks lag clk_xing by the assumed DCSC and insertion delay, which the crossing
+    // phase must not turn into an early crossing start. The pins follow clk_out by the same lag.
+    if (output_lag_ps != 0) begin
+      #1;
+      dut.clocks.switch_out.delay_ps   = output_lag_ps;
+      dut.clocks.switch_out90.delay_ps = output_lag_ps;
+      latency_ps += output_lag_ps;
+      progress($sformatf("clk_out and clk_out90 delayed by %0d ps", output_lag_ps));
+    end
 
     if (transparent && scenario == "smoke") run_transparent(scenario);
     else if (scenario_case != "")          run_case(scenario, scenario_case, scenario_disturbance, scenario_row);

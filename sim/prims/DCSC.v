@@ -7,6 +7,10 @@
 // In the glitch-free modes a change waits for the old clock to reach the idle level (falling
 // edge for POS, rising edge for NEG), holds the output there, and hands over at the new clock's
 // edge of the same kind. Other DCSMODE values are not modelled and are reported at start.
+// The output follows the selected clock at once unless delay_ps, written hierarchically by a
+// testbench or set with +DCSC_DELAY_PS=<n>, delays it by that many picoseconds, standing for the
+// DCSC and the clock insertion behind it.
+`timescale 1ps / 1fs
 module DCSC (
   input  CLK1,
   input  CLK0,
@@ -59,5 +63,18 @@ module DCSC (
   wire glitch_free = holding ? IDLE_LEVEL : selected;
   wire plain = SEL0 ? CLK1 : CLK0;
 
-  assign DCSOUT = MODESEL ? plain : glitch_free;
+  wire direct = MODESEL ? plain : glitch_free;
+
+  // OUTPUT DELAY
+  integer delay_ps;
+  reg     delayed;
+
+  initial begin
+    delayed = 1'b0;
+    if (!$value$plusargs("DCSC_DELAY_PS=%d", delay_ps)) delay_ps = 0;
+  end
+
+  always @(direct) delayed <= #(delay_ps) direct;
+
+  assign DCSOUT = (delay_ps == 0) ? direct : delayed;
 endmodule

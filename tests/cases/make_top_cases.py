@@ -44,10 +44,10 @@ def net(name, driver, event, *endpoints):
 
 nets = [
     net("xnum[3]", "crossings.xnum_TRELLIS_FF_Q_3", "posedge clk_xing",
-        endpoint("phase_proc.cdc_xnum_TRELLIS_FF_Q_3", 9.1)),
+        endpoint("phase_proc.cdc_xnum_TRELLIS_FF_Q_3", 9.1, "negedge clk_proc")),
     net("xing_toggle", "crossings.xing_toggle_TRELLIS_FF_Q", "posedge clk_xing",
-        endpoint("phase_proc.cdc_toggle_TRELLIS_FF_Q", 2.9),
-        endpoint("phase_out.cdc_toggle_TRELLIS_FF_Q", 3.0, "posedge clk_out")),
+        endpoint("phase_proc.cdc_toggle_TRELLIS_FF_Q", 1.2, "negedge clk_proc"),
+        endpoint("phase_out.cdc_toggle_TRELLIS_FF_Q", 1.4, "negedge clk_out")),
     net("handover_out.buffered.entry_code_buf[7]", "handover_out.buffered.entry_code_buf_TRELLIS_FF_Q_7", "posedge clk_proc",
         endpoint("handover_out.buffered.read_group[0].cdc_entry_TRELLIS_FF_Q_7", 2.0, "posedge clk_out")),
     net("readout_unit.stream.open_base[0]", "readout_unit.stream.open_base_TRELLIS_FF_Q", "posedge clk_proc",

@@ -39,10 +39,23 @@ module tb_latency;
     end
   endtask
 
+  // +proc_lag_ps= and +out_lag_ps= delay clk_proc and clk_out behind clk_xing, as their clock
+  // insertion and the DCSC do. The pins then follow clk_out by its lag.
+  function automatic real lag_setting(string name);
+    real value;
+    if (!$value$plusargs({name, "=%f"}, value)) value = 0.0;
+    return value;
+  endfunction
+
+  real out_lag_ps;
+
   initial run_clock(clk_xing, XING, 0.0);
-  initial run_clock(clk_proc_own, XING / 3.0, 0.0);
-  initial run_clock(clk_out, XING / 2.0, 0.0);
-  initial run_clock(clk_out90, XING / 2.0, XING / 8.0);
+  initial run_clock(clk_proc_own, XING / 3.0, lag_setting("proc_lag_ps"));
+  initial begin
+    out_lag_ps = lag_setting("out_lag_ps");
+    run_clock(clk_out, XING / 2.0, out_lag_ps);
+  end
+  initial run_clock(clk_out90, XING / 2.0, XING / 8.0 + lag_setting("out_lag_ps"));
 
   assign clk_proc = GRADE7 ? clk_out : clk_proc_own;
 
@@ -60,7 +73,7 @@ module tb_latency;
     .xing_toggle, .xnum, .accept_pulse(), .accept_xnum());
 
   // The crossing clock's registers switch 100 ps after the common edge, as clock to output does,
-  // so the processing and output clocks take the toggle at their next edge.
+  // so a reading clock that lags by more than that finds the new toggle at its coincident edge.
   logic        xing_toggle_late;
   logic [31:0] xnum_late;
 
@@ -223,12 +236,24 @@ module tb_latency;
       offset_known = 1;
     end
 
+  // FRAMES IN FLIGHT AT A PROCESSING RESET
+  // Crossings written into the output handover before a processing reset still leave after it.
+  // They were read before the reset, so they are neither checked nor counted among the frames
+  // before the first accepted crossing.
+  longint written_label = -1;
+  longint flushed_label = -1;
+
+  always @(posedge clk_proc)
+    if (rst_proc)          flushed_label = written_label;
+    else if (sel_valid[0]) written_label = longint'(sel_xnum);
+
   // PIN LATENCY
   // Each frame line rise is slot 0 of the crossing that the read just before it sent.
   longint sent_labels [$];
   bit     sent_zero [$];
   int     frames = 0;
   int     skipped = 0;
+  int     flushed = 0;
   real    latency_min = 1.0e12, latency_max = -1.0e12;
 
   always @(posedge clk_out)
@@ -243,6 +268,10 @@ module tb_latency;
     bit     zero;
     if (sent_labels.size() == 0) begin
       fail("frame line rose with no crossing sent");
+    end else if (sent_labels[0] <= flushed_label) begin
+      void'(sent_labels.pop_front());
+      void'(sent_zero.pop_front());
+      flushed++;
     end else if (first_label < 0 || sent_labels[0] < first_label) begin
       label = sent_labels.pop_front();
       zero  = sent_zero.pop_front();
@@ -259,9 +288,9 @@ module tb_latency;
       if (latency > latency_max) latency_max = latency;
       checks++;
       frames++;
-      if (latency < EXPECTED_PS - 1.0 || latency > EXPECTED_PS + 1.0)
+      if (latency < EXPECTED_PS + out_lag_ps - 1.0 || latency > EXPECTED_PS + out_lag_ps + 1.0)
         fail($sformatf("crossing %0d: slot 0 at the pins %0.1f ps after its frame edge, expected %0.1f ps",
-                       k, latency, EXPECTED_PS));
+                       k, latency, EXPECTED_PS + out_lag_ps));
     end
   end
 
@@ -274,14 +303,15 @@ module tb_latency;
   // The labels before the first accepted crossing are the arming crossing, the match run and at most
   // one read made before the aligned status has passed its synchronizer.
   task automatic report(string phase);
-    $display("%s: %0d frames, latency %0.1f to %0.1f ps, %0d frames before the first accepted crossing",
-             phase, frames, latency_min, latency_max, skipped);
+    $display("%s: %0d frames, latency %0.1f to %0.1f ps, %0d frames before the first accepted crossing, %0d read before the reset",
+             phase, frames, latency_min, latency_max, skipped, flushed);
     if (frames < 100) fail($sformatf("%s: only %0d frames", phase, frames));
     if (skipped > ACCEPT_RUN + 2)
       fail($sformatf("%s: %0d frames before the first accepted crossing, at most %0d expected",
                      phase, skipped, ACCEPT_RUN + 2));
     frames = 0;
     skipped = 0;
+    flushed = 0;
     latency_min = 1.0e12;
     latency_max = -1.0e12;
   endtask
@@ -317,7 +347,8 @@ module tb_latency;
     #(200 * XING);
     report("after an output reset");
 
-    $display("tb_latency GRADE7=%0d write %0.1f ps: %0d checks, %0d errors", GRADE7, write_ps, checks, errors);
+    $display("tb_latency GRADE7=%0d write %0.1f ps, clk_proc lag %0.1f ps, clk_out lag %0.1f ps: %0d checks, %0d errors",
+             GRADE7, write_ps, lag_setting("proc_lag_ps"), out_lag_ps, checks, errors);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end
