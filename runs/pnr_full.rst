@@ -673,6 +673,60 @@ So the output code stage is what stopped AJ from routing. Its wider words need e
 bits (the clamp done in the first stage leaves 21 bits) or storage that routes less, such as
 distributed RAM for the four entries, before it can route beside the other changes.
 
+Runs AL to AO: the two processing structures and the lane selection
+-------------------------------------------------------------------
+
+These runs decide the structure of the closure plan (floorplan note). They ran while eight other
+jobs shared the machine, so one router iteration took 5 to 10 minutes, and the runs were stopped
+once their overuse had turned up or stayed flat for several iterations. No run of this section
+routed, so none has a routed timing report or a placement picture.
+
+Run AL is the 120 MHz structure of commit 74c8743 (with the register path changes of 072bffb to
+7fdda98), and run AM the 80 MHz structure of the same commit on the grade 8 device
+(``make pnr8x7-<seed>``, the grade 7 netlist with the grade 7 clock constraints and
+``--speed 8``). Seeds 2 and 4 of both were stopped in the first iterations to free the machine.
+
+===================  ============================  ============================
+Figure               AL (120 MHz structure)        AM (80 MHz structure)
+===================  ============================  ============================
+Logic cells          61,128                        59,521
+Flip-flops           45,692                        36,078
+Overused wires,      18,302 / 17,356 (seeds 1, 3)  13,732 / 16,006 (seeds 1, 3)
+iteration 6
+Least overuse        7,216 at iteration 16 (s3)    5,098 at iteration 16 (s1)
+                     8,426 at iteration 12 (s1)    7,298 at iteration 15 (s3)
+Then                 stopped at 8,426 (s1), rose   rose to 6,120 by iteration
+                     to 7,689 (s3)                 21 (s1), 7,373 (s3)
+===================  ============================  ============================
+
+AL followed run AJ, whose netlist differs only in the register path, so the register path changes
+do not make the 120 MHz structure route. AM came lower than any run of the 80 MHz structure so
+far (the grade 7 runs of 68a6aac bottomed at 9,559 and 10,402 at the slower speed grade) but did
+not route either. The placement estimates are in the floorplan note.
+
+Run AN is the 80 MHz structure with the lane selection at each side inside the receive crossing
+(option C of the floorplan note), built on a branch for this run. It packs into 55,020 logic cells,
+4,500 fewer than AM, and its placement estimates rose against AM (processing clock 64.1 and 65.2
+MHz against 58 to 62, right word clock 52 against 42 to 45, RGMII 195 and 227 MHz). Routing went
+the other way:
+
+==========  ============  ============  ============  ============
+Iteration   AM seed 1     AM seed 3     AN seed 1     AN seed 3
+==========  ============  ============  ============  ============
+2           51,778        53,036        48,925        48,685
+4           23,568        26,219        23,944        24,522
+6           13,732        16,006        16,433        17,039
+8           9,453         11,724        14,765        13,584
+10          6,875         9,176         13,938        13,013
+==========  ============  ============  ============  ============
+
+AN used 4% fewer wires than AM but stalled near 13,000 overused wires from iteration 9. The side
+selection keeps all 14,336 multiplexer inputs of the crossbar, as 224 picked lane bits per side
+fanning out to 32 trees each, and places them in the two narrow strips beside the I/O columns,
+where the hand-built 16-to-1 trees fill whole PFUs. The crossbar's multiplexer inputs were spread
+over the bands before. So option C as built moves the congestion to the edges instead of removing
+it, and the plan's choice does not hold without a change that reduces the multiplexer inputs.
+
 Not run
 -------
 
