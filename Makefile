@@ -4,7 +4,7 @@ SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
 RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell find rtl -name '*.sv')))
 STAGE := python3 flow/stage.py
 
-.PHONY: all ci ci-top test-top pins check-pins check-pins-bad synth synth7 pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
+.PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth synth7 pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
         lint docs pack faults
 all: synth
 
@@ -47,7 +47,7 @@ check-pins:
 check-pins-bad:
 	python3 flow/check_pins.py --expect-fail tests/cases/pins_bad.lpf rtl/top/scp_top.sv
 
-# TOP-LEVEL UNIT TEST
+# TOP-LEVEL AND COMMON UNIT TESTS
 test-top:
 	mkdir -p $(BUILD)/test
 	iverilog -g2012 -o $(BUILD)/test/tb_supervisor.vvp tests/unit/top/tb_supervisor.sv \
@@ -57,6 +57,37 @@ test-top:
 	iverilog -g2012 -o $(BUILD)/test/tb_pll.vvp tests/unit/top/tb_pll.sv sim/prims/EHXPLLL.v
 	vvp -n $(BUILD)/test/tb_pll.vvp | tee $(BUILD)/test/tb_pll.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_pll.log
+	iverilog -g2012 -o $(BUILD)/test/tb_decode_reset.vvp tests/unit/top/tb_decode_reset.sv rtl/common/copy_reg.sv rtl/top/reg_decode.sv
+	vvp -n $(BUILD)/test/tb_decode_reset.vvp | tee $(BUILD)/test/tb_decode_reset.log
+	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_decode_reset.log
+	iverilog -g2012 -o $(BUILD)/test/tb_cdc_bus_reset.vvp tests/unit/common/tb_cdc_bus_reset.sv rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv
+	vvp -n $(BUILD)/test/tb_cdc_bus_reset.vvp | tee $(BUILD)/test/tb_cdc_bus_reset.log
+	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_cdc_bus_reset.log
+
+# Each fault removes a reset gate in a copy of the decoder or the handshake bus, and the reset
+# testbench must fail on it. Outside CI.
+TOP_PLANT := $(BUILD)/plant
+
+test-top-plant:
+	mkdir -p $(TOP_PLANT)
+	sed "s/      request_near <= '0;/      for (int p = 0; p < 16; p++) request_near[p] <= reg_req \&\& reg_addr[15:12] == p[3:0] \&\& PAGES_REMOTE[p];/" \
+	  rtl/top/reg_decode.sv > $(TOP_PLANT)/reg_decode.sv
+	sed "s/    if (rst_src) begin/    if (rst_src \&\& !load_src) begin/" rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_source.sv
+	sed -e "s/    if (rst_dst) begin/    if (1'b0) begin/" -e "s/req_sync (.clk(clk_dst), .rst(rst_dst),/req_sync (.clk(clk_dst), .rst(1'b0),/" \
+	  rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_destination.sv
+	! cmp -s rtl/top/reg_decode.sv $(TOP_PLANT)/reg_decode.sv
+	! cmp -s rtl/common/cdc_bus.sv $(TOP_PLANT)/cdc_bus_source.sv
+	! cmp -s rtl/common/cdc_bus.sv $(TOP_PLANT)/cdc_bus_destination.sv
+	iverilog -g2012 -o $(TOP_PLANT)/decode.vvp tests/unit/top/tb_decode_reset.sv rtl/common/copy_reg.sv $(TOP_PLANT)/reg_decode.sv
+	for bus in source destination; do \
+	  iverilog -g2012 -o $(TOP_PLANT)/$$bus.vvp tests/unit/common/tb_cdc_bus_reset.sv rtl/common/cdc_sync.sv \
+	    $(TOP_PLANT)/cdc_bus_$$bus.sv || exit 1; \
+	done
+	for run in decode source destination; do \
+	  vvp -n $(TOP_PLANT)/$$run.vvp > $(TOP_PLANT)/$$run.log; \
+	  grep -q '^0 passed, 1 failed' $(TOP_PLANT)/$$run.log || { echo "MISSED $$run"; exit 1; }; \
+	  echo "caught $$run: $$(grep -m 1 ERROR $(TOP_PLANT)/$$run.log)"; \
+	done
 
 # SYNTHESIS
 $(BUILD)/synth%/scp_top.json: FORCE
