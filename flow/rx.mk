@@ -19,6 +19,48 @@ rx-test:
 	  $(RX_COMMON) $(RX_RTL) $(RX_PRIMS) tests/unit/rx/tb_rx.sv
 	$(RX_BUILD)/obj_tb_rx/tb_rx | tee $(RX_BUILD)/tb_rx.log
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx.log
+	$(MAKE) -f flow/rx.mk rx-reset
+
+# Page 1 and the handover reader at the end of a word or processing reset, with the read slots of both grades.
+RX_RESET_VFLAGS := --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+  --top-module tb_rx_reset
+RX_RESET_RTL    := $(RX_COMMON) rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv tests/unit/rx/tb_rx_reset.sv
+
+.PHONY: rx-reset
+
+rx-reset:
+	mkdir -p $(RX_BUILD)
+	verilator $(RX_RESET_VFLAGS) --Mdir $(RX_BUILD)/obj_reset8 -o tb_rx_reset $(RX_RESET_RTL) > $(RX_BUILD)/reset8_build.log
+	verilator $(RX_RESET_VFLAGS) -GSLOTS=2 -GREAD_SLOT=3 --Mdir $(RX_BUILD)/obj_reset7 -o tb_rx_reset $(RX_RESET_RTL) \
+	  > $(RX_BUILD)/reset7_build.log
+	$(RX_BUILD)/obj_reset8/tb_rx_reset > $(RX_BUILD)/reset8.log; grep -E 'checks|passed' $(RX_BUILD)/reset8.log
+	$(RX_BUILD)/obj_reset7/tb_rx_reset > $(RX_BUILD)/reset7.log; grep -E 'checks|passed' $(RX_BUILD)/reset7.log
+	grep -q '^1 passed, 0 failed' $(RX_BUILD)/reset8.log
+	grep -q '^1 passed, 0 failed' $(RX_BUILD)/reset7.log
+
+# Each fault removes a reset gate of page 1 or of the reader in a copy, and rx-reset must fail on it.
+RX_RESET_PLANT_fresh   := rx_regs/s/        group_read_ok = word_fresh\[group_index\] \&\& !word_in_reset\[group_index\];/        group_read_ok = !word_in_reset[group_index];/
+RX_RESET_PLANT_realign := rx_regs/s/          if (reg_wr \&\& (reg_wdata\[GROUPS-1:0\] \& word_in_reset) != '0)/          if (1'b0)/
+RX_RESET_PLANT_start   := rx_handover_rd/s/      start_delay\[READ_SLOT:1\] <= '0;/      start_delay[READ_SLOT:1] <= start_delay[READ_SLOT-1:0];/
+
+.PHONY: rx-reset-plant
+
+rx-reset-plant:
+	for fault in fresh realign start; do \
+	  dir=$(RX_BUILD)/reset-plant-$$fault; mkdir -p $$dir; cp rtl/rx/rx_regs.sv rtl/rx/rx_handover_rd.sv $$dir/; \
+	  case $$fault in \
+	    fresh)   plant="$(RX_RESET_PLANT_fresh)";; \
+	    realign) plant="$(RX_RESET_PLANT_realign)";; \
+	    start)   plant="$(RX_RESET_PLANT_start)";; \
+	  esac; \
+	  file=$${plant%%/*}; sed -i "$${plant#*/}" $$dir/$$file.sv; \
+	  ! cmp -s rtl/rx/$$file.sv $$dir/$$file.sv || { echo "fault $$fault not planted"; exit 1; }; \
+	  verilator $(RX_RESET_VFLAGS) --Mdir $$dir/obj -o tb_rx_reset $(RX_COMMON) $$dir/rx_handover_rd.sv $$dir/rx_regs.sv \
+	    tests/unit/rx/tb_rx_reset.sv > $$dir/build.log || exit 1; \
+	  $$dir/obj/tb_rx_reset > $$dir/run.log; \
+	  grep -q '^0 passed, 1 failed' $$dir/run.log || { echo "MISSED $$fault"; exit 1; }; \
+	  echo "caught $$fault: $$(grep -m 1 ERROR $$dir/run.log)"; \
+	done
 
 # Groups 0 and 2 of the image leave their frame lane uncaptured, so the check-lane variant is timed by default.
 RX_FRAME_CAPTURED ?= 0
