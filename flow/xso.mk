@@ -9,7 +9,7 @@ XSO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-
 
 CI_TARGETS += xso-test xso-plant
 
-.PHONY: xso-lint xso-test xso-plant xso-ooc xso-ooc-crossbar8 xso-ooc-crossbar7 xso-ooc-select8 xso-ooc-select7
+.PHONY: xso-lint xso-test xso-plant xso-reset-plant xso-ooc xso-ooc-crossbar8 xso-ooc-crossbar7 xso-ooc-select8 xso-ooc-select7
 
 # LINT
 # SYNCASYNCNET is off because the register pages bring the far domain's reset into clk_eth
@@ -60,11 +60,22 @@ $(XSO_BUILD)/tb_out7/tb: $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv $(XSO_T
 	verilator $(XSO_VFLAGS) -GSAME_CLOCK=1 --top-module tb_out -Mdir $(@D) -o tb \
 	  $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv
 
+# Pages 2, 4 and 5 and the output handover at the end of a processing or output reset.
+XSO_RESET := $(XSO_COMMON) $(XSO_XBAR) rtl/proc/select_regs.sv $(XSO_OUT) $(XSO_TESTS)/tb_reset_edge.sv
+
+$(XSO_BUILD)/tb_reset_edge8/tb: $(XSO_RESET)
+	mkdir -p $(@D)
+	verilator $(XSO_VFLAGS) --top-module tb_reset_edge -Mdir $(@D) -o tb $(XSO_RESET)
+
+$(XSO_BUILD)/tb_reset_edge7/tb: $(XSO_RESET)
+	mkdir -p $(@D)
+	verilator $(XSO_VFLAGS) -GSAME_CLOCK=1 --top-module tb_reset_edge -Mdir $(@D) -o tb $(XSO_RESET)
+
 $(XSO_BUILD)/tb_dcsc/tb: sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	mkdir -p $(@D)
 	verilator $(XSO_VFLAGS) --top-module tb_dcsc -Mdir $(@D) -o tb sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 
-XSO_RUNS := tb_crossbar8 tb_crossbar8m tb_crossbar7 tb_select8 tb_select7 tb_out8 tb_out7 tb_dcsc
+XSO_RUNS := tb_crossbar8 tb_crossbar8m tb_crossbar7 tb_select8 tb_select7 tb_out8 tb_out7 tb_dcsc tb_reset_edge8 tb_reset_edge7
 
 xso-test: xso-lint $(foreach run,$(XSO_RUNS),$(XSO_BUILD)/$(run)/tb)
 	passed=0; failed=0; \
@@ -136,6 +147,30 @@ xso-plant:
 	! $(XSO_PLANT)/dcsc_plain/tb > $(XSO_PLANT)/dcsc_plain.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/dcsc_plain.log
 	@echo "xso-plant: every planted bug was caught"
+
+# PLANTED RESET FAULTS
+# Each copy loses a reset gate of a page or of the handover read, and the reset testbench must fail
+# on it. Outside CI.
+XSO_RESET_PLANT := $(XSO_BUILD)/reset-plant
+
+xso-reset-plant:
+	for fault in xbar_ready select_reload out_ready read_gate; do \
+	  case $$fault in \
+	    xbar_ready)    file=rtl/proc/xbar_regs.sv;    edit="s/    else if (proc_in_reset) ready <= 1'b0;/    else if (1'b0) ready <= 1'b0;/";; \
+	    select_reload) file=rtl/proc/select_regs.sv;  edit="/      if (proc_in_reset)$$/{n;s/        settings_dirty <= 1'b1;/        settings_dirty <= settings_dirty;/}";; \
+	    out_ready)     file=rtl/out/out_regs.sv;      edit="s/    else if (out_in_reset)    ready <= 1'b0;/    else if (1'b0)    ready <= 1'b0;/";; \
+	    read_gate)     file=rtl/out/out_handover.sv;  edit="s/.d  ({!rst_out \&\& slot_next == 2'(READ_SLOT),/.d  ({slot_next == 2'(READ_SLOT),/";; \
+	  esac; \
+	  mkdir -p $(XSO_RESET_PLANT)/$$fault; \
+	  sed "$$edit" $$file > $(XSO_RESET_PLANT)/$$fault/$$(basename $$file); \
+	  ! cmp -s $$file $(XSO_RESET_PLANT)/$$fault/$$(basename $$file) || { echo "fault $$fault not planted"; exit 1; }; \
+	  verilator $(XSO_VFLAGS) --top-module tb_reset_edge -Mdir $(XSO_RESET_PLANT)/$$fault -o tb \
+	    $$(echo $(XSO_RESET) | sed "s|$$file|$(XSO_RESET_PLANT)/$$fault/$$(basename $$file)|") \
+	    > $(XSO_RESET_PLANT)/$$fault/build.log 2>&1 || exit 1; \
+	  $(XSO_RESET_PLANT)/$$fault/tb > $(XSO_RESET_PLANT)/$$fault.log 2>&1; \
+	  ! grep -q ' 0 errors' $(XSO_RESET_PLANT)/$$fault.log || { echo "MISSED $$fault"; exit 1; }; \
+	  echo "caught $$fault: $$(grep -m 1 ERROR $(XSO_RESET_PLANT)/$$fault.log)"; \
+	done
 
 # SYNTHESIZED SELECTION
 # The selection testbench runs on the yosys ECP5 netlists of the array and of the code stage, with
