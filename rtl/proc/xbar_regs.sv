@@ -100,12 +100,15 @@ module xbar_regs
     .data_dst(map), .update_dst(map_update_unused));
 
   // SWITCH REQUEST TRANSFER
+  // The source side restarts while the processing domain is in reset. Otherwise the destination,
+  // cleared by that reset, would take the held target again when it leaves reset and schedule a
+  // switch that the reset dropped.
   logic [XNUM_W-1:0] switch_target;
   logic              switch_load;
   logic              switch_busy;
 
   cdc_bus #(.WIDTH(XNUM_W)) switch_bus (
-    .clk_src(clk_eth), .rst_src(rst_eth[0]),
+    .clk_src(clk_eth), .rst_src(rst_eth[0] || proc_in_reset),
     .data_src(switch_target), .load_src(switch_load), .busy_src(switch_busy),
     .clk_dst(clk_proc), .rst_dst(rst_proc),
     .data_dst(switch_xnum), .update_dst(switch_request));
