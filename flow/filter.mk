@@ -7,9 +7,9 @@ FILTER_GRADE8  := -GMULT_PER_SC=3 -GSLOTS=3 -GBANK_STAGE=0 -GPED_STAGE=1 -GMULT_
 FILTER_GRADE7  := -GMULT_PER_SC=4 -GSLOTS=2 -GBANK_STAGE=0 -GPED_STAGE=1 -GMULT_PIPE=0 -GSAT_STAGE=0 -GOK_LAG=1
 FILTER_VFLAGS  := --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top-module tb_filter -O2
 
-.PHONY: filter-test filter-test8 filter-test7 filter-test8-ok0 filter-ooc filter-ooc7 filter-adder-check
+.PHONY: filter-test filter-test8 filter-test7 filter-test8-ok0 filter-reset8 filter-reset7 filter-reset-plant filter-ooc filter-ooc7 filter-adder-check
 
-filter-test: filter-test8 filter-test7 filter-test8-ok0 filter-adder-check
+filter-test: filter-test8 filter-test7 filter-test8-ok0 filter-reset8 filter-reset7 filter-adder-check
 
 $(FILTER_BUILD)/model_vectors.txt: tests/unit/filter/model_vectors.py model/scpmodel/datapath.py
 	mkdir -p $(FILTER_BUILD)
@@ -30,6 +30,34 @@ filter-test7: $(FILTER_BUILD)/model_vectors.txt
 	verilator $(FILTER_VFLAGS) $(FILTER_GRADE7) --Mdir $(FILTER_BUILD)/sim7 $(FILTER_RTL) $(FILTER_TB)
 	$(FILTER_BUILD)/sim7/Vtb_filter +vectors=$(FILTER_BUILD)/model_vectors.txt | tee $(FILTER_BUILD)/sim7.log
 	grep -q '^PASS' $(FILTER_BUILD)/sim7.log
+
+# The register page at the end of a processing or Ethernet reset.
+FILTER_RESET_VFLAGS := $(subst tb_filter,tb_filter_reset,$(FILTER_VFLAGS))
+
+filter-reset8:
+	mkdir -p $(FILTER_BUILD)
+	verilator $(FILTER_RESET_VFLAGS) $(FILTER_GRADE8) --Mdir $(FILTER_BUILD)/reset8 $(FILTER_RTL) $(filter-out %/tb_filter.sv,$(FILTER_TB)) \
+	  tests/unit/filter/tb_filter_reset.sv > $(FILTER_BUILD)/reset8_build.log
+	$(FILTER_BUILD)/reset8/Vtb_filter_reset | tee $(FILTER_BUILD)/reset8.log
+	grep -q '^PASS' $(FILTER_BUILD)/reset8.log
+
+filter-reset7:
+	mkdir -p $(FILTER_BUILD)
+	verilator $(FILTER_RESET_VFLAGS) $(FILTER_GRADE7) --Mdir $(FILTER_BUILD)/reset7 $(FILTER_RTL) $(filter-out %/tb_filter.sv,$(FILTER_TB)) \
+	  tests/unit/filter/tb_filter_reset.sv > $(FILTER_BUILD)/reset7_build.log
+	$(FILTER_BUILD)/reset7/Vtb_filter_reset | tee $(FILTER_BUILD)/reset7.log
+	grep -q '^PASS' $(FILTER_BUILD)/reset7.log
+
+# The page answers before the bank is restored when its freshness gate is removed.
+filter-reset-plant:
+	mkdir -p $(FILTER_BUILD)/reset-plant
+	sed "s/ || link_down || !status_fresh;/ || link_down;/" rtl/proc/filter_regs.sv > $(FILTER_BUILD)/reset-plant/filter_regs.sv
+	! cmp -s rtl/proc/filter_regs.sv $(FILTER_BUILD)/reset-plant/filter_regs.sv
+	verilator $(FILTER_RESET_VFLAGS) $(FILTER_GRADE8) --Mdir $(FILTER_BUILD)/reset-plant/obj \
+	  $(subst rtl/proc/filter_regs.sv,$(FILTER_BUILD)/reset-plant/filter_regs.sv,$(FILTER_RTL)) \
+	  $(filter-out %/tb_filter.sv,$(FILTER_TB)) tests/unit/filter/tb_filter_reset.sv > $(FILTER_BUILD)/reset-plant/build.log
+	$(FILTER_BUILD)/reset-plant/obj/Vtb_filter_reset > $(FILTER_BUILD)/reset-plant/run.log || true
+	grep -m 1 'before the bank is restored' $(FILTER_BUILD)/reset-plant/run.log
 
 # SELECT ADDER PROOF
 # The CCU2C form of filter_select_add, flattened through the library model of the cell, is proved equal
