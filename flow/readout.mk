@@ -10,12 +10,12 @@ READOUT_VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top
 
 CI_TARGETS     += readout-ci
 
-readout-ci: readout-lint readout-test8 readout-test7 readout-planted
+readout-ci: readout-lint readout-test8 readout-test7 readout-reset8 readout-reset7 readout-planted
 
-.PHONY: readout-ci readout-test readout-test8 readout-test7 readout-lint readout-planted readout-ooc readout-ooc7 monitor-ooc \
-        monitor-ooc7
+.PHONY: readout-ci readout-test readout-test8 readout-test7 readout-reset8 readout-reset7 readout-reset-plant readout-lint readout-planted \
+        readout-ooc readout-ooc7 monitor-ooc monitor-ooc7
 
-readout-test: readout-lint readout-test8 readout-test7
+readout-test: readout-lint readout-test8 readout-test7 readout-reset8 readout-reset7
 
 readout-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module readout $(READOUT_RTL) sim/prims/DP16KD.v
@@ -33,6 +33,44 @@ readout-test7:
 	verilator $(READOUT_VFLAGS) -GSLOTS=2 --Mdir $(READOUT_BUILD)/sim7 $(READOUT_RTL) $(MONITOR_RTL) $(READOUT_TB)
 	$(READOUT_BUILD)/sim7/Vtb_readout | tee $(READOUT_BUILD)/sim7.log
 	grep -q '^PASS' $(READOUT_BUILD)/sim7.log
+
+# Pages 6 and 7, the event FIFO and the accept capture at the end of a crossing, processing or Ethernet reset.
+READOUT_RESET_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv rtl/readout/accept_capture.sv \
+                     rtl/readout/event_fifo.sv rtl/readout/readout_regs.sv $(MONITOR_RTL) sim/prims/DP16KD.v \
+                     tests/unit/readout/tb_readout_reset.sv
+READOUT_RESET_VFLAGS := $(subst tb_readout,tb_readout_reset,$(READOUT_VFLAGS))
+
+readout-reset8 readout-reset7: readout-reset%:
+	mkdir -p $(READOUT_BUILD)
+	verilator $(READOUT_RESET_VFLAGS) -GSLOTS=$(if $(filter 8,$*),3,2) --Mdir $(READOUT_BUILD)/reset$* $(READOUT_RESET_RTL) \
+	  > $(READOUT_BUILD)/reset$*_build.log
+	$(READOUT_BUILD)/reset$*/Vtb_readout_reset | tee $(READOUT_BUILD)/reset$*.log
+	grep -q '^PASS' $(READOUT_BUILD)/reset$*.log
+
+# Each fault removes a reset gate in a copy, and the reset testbench must report the failure named.
+# Outside CI.
+readout-reset-plant:
+	for fault in held capture latency issue rewind; do \
+	  dir=$(READOUT_BUILD)/reset-plant/$$fault; rm -rf $$dir; mkdir -p $$dir; cp rtl/readout/*.sv $$dir/; \
+	  case $$fault in \
+	    held)    file=accept_capture.sv; sed -i "s/      held_accept <= 1'b0;/      held_accept <= accept_xing;/" $$dir/$$file; \
+	             expect='crossing reset, accept at release edge -1: 1 accepts';; \
+	    capture) file=accept_capture.sv; sed -i "s/      captured        <= 1'b0;/      captured        <= capture;/; s/      cdc_accept      <= 1'b0;/      cdc_accept      <= held_accept;/" $$dir/$$file; \
+	             expect='processing reset, capture at release edge -1: 1 accepts';; \
+	    latency) file=readout_regs.sv; sed -i "/A_ACCEPT_LATENCY:/{n;s/            if (proc_in_reset)/            if (1'b0)/}" $$dir/$$file; \
+	             expect='ACCEPT_LATENCY.*in the last cycle of the reset';; \
+	    issue)   file=event_fifo.sv; sed -i "s/      read_issue    <= 1'b0;/      read_issue    <= rd_en;/" $$dir/$$file; \
+	             expect='a read in reset changed the read word';; \
+	    rewind)  file=event_fifo.sv; sed -i "s/    if (!rewound)   rd_ptr <= boundary_ptr;/    if (1'b0)   rd_ptr <= boundary_ptr;/" $$dir/$$file; \
+	             expect='word 0 of event';; \
+	  esac; \
+	  if cmp -s $$dir/$$file rtl/readout/$$file; then echo "FAIL fault $$fault was not planted"; exit 1; fi; \
+	  verilator $(READOUT_RESET_VFLAGS) -GSLOTS=3 --Mdir $$dir/sim \
+	    $$(echo $(READOUT_RESET_RTL) | sed "s|rtl/readout/|$$dir/|g") > $$dir/build.log 2>&1 || { echo "FAIL fault $$fault does not build"; exit 1; }; \
+	  $$dir/sim/Vtb_readout_reset > $$dir/sim.log 2>&1; \
+	  grep -q "$$expect" $$dir/sim.log || { echo "FAIL fault $$fault was not caught"; exit 1; }; \
+	  echo "fault $$fault caught: $$(grep -m 1 "$$expect" $$dir/sim.log)"; \
+	done
 
 # OUT-OF-CONTEXT TIMING
 # DP16KD is instantiated by name; its parameters come from the yosys cell library, and the cell
