@@ -569,7 +569,10 @@ with an error until that state has reached ``clk_eth`` again (a few ``clk_eth`` 
 filter page until the bank is restored). An access in the first cycle after a reset ends must get
 an answer, an error or the correct value, never a wrong value. The top-level testbench cannot place
 an access over RGMII on that cycle, so its reset scenarios access each page about 15 ``clk_eth``
-cycles after the release (a known issue).
+cycles after the release (a known issue). The reset testbenches of the units place the transfer
+in the first cycles after each reset ends and in its last cycle, at the register decoder, every
+page with a crossing, the handshake bus, both handover buffers, the event FIFO and the accept
+capture.
 
 Lost clocks and recovery
 ------------------------
