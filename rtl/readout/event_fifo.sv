@@ -181,8 +181,17 @@ module event_fifo #(
 
   assign ready_count = commit_count - read_events - (AW+1)'(event_done);
 
+  // An Ethernet reset clears the synchronized commit count but keeps read_events, so the count
+  // is held at zero until the synchronizer and commit_count carry the write side's count again.
+  logic [1:0] settle;
+
   always_ff @(posedge clk_eth or posedge rst_eth)
-    if (rst_eth) events_ready <= '0;
-    else         events_ready <= ready_count[AW-1:0];   // at most 2**AW / 4 events fit
+    if (rst_eth)            settle <= '0;
+    else if (settle != 2'd3) settle <= settle + 2'd1;
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth)             events_ready <= '0;
+    else if (settle != 2'd3) events_ready <= '0;
+    else                     events_ready <= ready_count[AW-1:0];   // at most 2**AW / 4 events fit
 
 endmodule
