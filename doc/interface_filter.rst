@@ -376,7 +376,9 @@ access is answered three ``clk_eth`` cycles after the request.
 An access is refused with ``reg_err`` and has no effect when:
 
 - the processing domain is in reset, or its bank has not yet been restored after the reset (see Resets),
-- the Ethernet domain left reset less than 20 cycles ago,
+- the Ethernet domain left reset and the page has not yet taken a second status word from the processing
+  side since then (the first status after the reset can be one held from before it), which with both
+  clocks running ends 18 cycles after the release,
 - the address is not in the table, or a read-only register is written,
 - the value does not fit (a coefficient outside -131072 to 131071, a pedestal above 16383, a set above 7),
 - a ``SWAP_TARGET`` value is not ahead of ``XNUM``: ``(target - XNUM) mod 2^32`` must lie in 1 to 2^31 - 1,

@@ -242,7 +242,7 @@ module tb_filter_reset
     if (swap_requests != swaps_before) fail($sformatf("%s: a swap reached the processing side", label));
   endtask
 
-  // An access less than 20 cycles after the Ethernet reset is refused (the edge edge_index is
+  // An access less than 18 cycles after the Ethernet reset is refused (the edge edge_index is
   // edge_index + 1 cycles after the releasing edge); in the last cycle of the reset the page takes
   // nothing.
   task automatic eth_case(input int edge_index);
@@ -256,9 +256,9 @@ module tb_filter_reset
     checks++;
     if (edge_index < 0 && answered)
       fail($sformatf("%s: answered a request taken in the last cycle of the reset", label));
-    else if (edge_index >= 0 && edge_index + 1 < 20 && (!answered || !err))
-      fail($sformatf("%s: answered %0d err %0d 0x%08h within 20 cycles of the reset", label, answered, err, rdata));
-    else if (edge_index + 1 >= 20 && (!answered || (!err && rdata[2:0] != {2'b00, bank_in_use})))
+    else if (edge_index >= 0 && edge_index + 1 < 18 && (!answered || !err))
+      fail($sformatf("%s: answered %0d err %0d 0x%08h within 18 cycles of the reset", label, answered, err, rdata));
+    else if (edge_index + 1 >= 18 && (!answered || (!err && rdata[2:0] != {2'b00, bank_in_use})))
       fail($sformatf("%s: answered %0d err %0d 0x%08h", label, answered, err, rdata));
     $display("%s: %s", label, !answered ? "no answer" : (err ? "err" : $sformatf("0x%08h", rdata)));
     check_after(label);
