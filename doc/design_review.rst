@@ -387,11 +387,14 @@ simulating one of them with two output handovers and the crossing phase in a sep
        at 3 and 8 ns the simulation sent 373 of 374 frames with the codes of crossing ``n - 4``.
        Before the change the early read found no entry and every frame left idle.
      - high
-     - Not fixed. The crossing report has no lower bound. Sampling the toggle on a falling edge of
-       the reading clock, or launching it where no reading edge coincides, and deriving the read
-       slots again would remove the ambiguity.
-     - Not yet run in the design's own tests; the simulation above was made for the review and
-       not kept. Listed in the known issues.
+     - ``crossing_phase`` takes the toggle and the crossing number on the falling edge of the
+       reading clock, half a period from the ``clk_xing`` launch, and copies them onto the next
+       rising edge. Slot 0, the read slots and the 162.5 ns are unchanged. A reset now waits for
+       three rising edges before it takes a crossing start (45cf85d).
+     - ``tb_crossing_phase`` in ``test-top`` (26 of 104 cases fail on the old form), the lagged
+       runs of ``latency-test`` (fail on the old form at 152.0 and 177.0 ns) and the
+       ``output_clock_lag`` scenario (DCSC model 2.0 ns late; 1,016 latency errors on the old
+       form, 164.5 ns with the lag on the new form, at both grades).
    * - O2
      - The framer with the code stage in front, in its out-of-context harness, reaches 102.1 MHz
        against the 107 MHz target, so ``make -f flow/xso.mk xso-ooc`` fails.
@@ -526,6 +529,83 @@ plan's own delay model and the device database, and reported thirteen faults.
        most 6.9 ns and the hardware latency to 169.4 ns, still inside 175 ns; the specification's
        table is not changed yet.
      - Floorplan note and timing budgets.
+
+Defects found after the reviews
+-------------------------------
+
+These faults came from reading the known issues and the run records again, from a probe of the
+place and route tool, and from testbenches that present a transfer in the first cycle after each
+domain reset ends (the reset-edge testbenches of each unit). Each was fixed at its cause, or is
+listed as open, and each covering test was seen to fail on the old form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``clk_eth`` is reset 0 to 5 cycles after the filter page takes a swap or copy command: the
+       processing side takes the reset word, a swap at crossing 0 or a copy of set 0 (3 and 4 of
+       48 trials at grade 8, 7 and 5 at grade 7).
+     - medium (in the image an Ethernet reset also resets the processing domain)
+     - The swap and copy words cross with a valid bit (``cdc_bus`` ``VALID_BIT``). A reset of the
+       register side clears only that bit, and the processing side judges it a cycle after the
+       load (2db9dd9).
+     - ``filter-test`` (48 trials per grade) and ``filter-plant-valid``.
+   * - D10
+     - ``clk_out`` stops between the two cycles of a frame: slots 2 and 3 leave on the first edges
+       of the fallback clock, 3 us late in ``tb_out``.
+     - medium
+     - The ``clk_out`` stop flag of the output page also clears the framer's second cycle and the
+       pad line's send flags, so slots 2 and 3 go out idle and nothing leaves on the fallback clock
+       (f556ace). Slots 0 and 1 have left before the stop, so the link device sees that crossing
+       with zero upper codes (specification, output).
+     - ``xso-test`` (``tb_out8``, ``tb_out8p0``, ``tb_out7``; 8 errors on the old form) and
+       ``xso-plant`` ``late_half``.
+   * - D5
+     - No test presented a transfer in the first cycle after a reset ends. The new reset-edge
+       testbenches found that after a processing reset the crossbar page's switch bus delivered
+       the last switch target again, so a dropped switch returned and ``STATUS`` could show a
+       switch pending for good.
+     - high
+     - The switch bus's source side is held in reset while the processing domain is (719e5ad).
+     - ``xso-test`` ``tb_reset_edge8/7`` (16 errors on the old form). The reset-edge testbenches
+       cover the decoder, the handshake buses, pages 1 to 7, both handovers, the event FIFO and
+       the accept capture, each with a planted fault caught (``*-reset-plant`` targets).
+   * - D5a
+     - The event FIFO's ready count (and page 6 ``FIFO_EVENTS``) showed up to 1,022 events for three
+       ``clk_eth`` cycles after an Ethernet reset, because the reset cleared the synchronized
+       commit count and kept the read count.
+     - low (the event stream ignores the count while closed)
+     - The count is held at zero for three cycles after the reset.
+     - ``readout-reset8/7`` (3 errors each on the old form).
+   * - D5b
+     - The filter page answered 18 cycles after an Ethernet reset, where its note said it refuses
+       for 20.
+     - low (the answers were correct)
+     - The note now gives the page's rule: refused until the second status word after the reset
+       (18 cycles with both clocks running).
+     - ``filter-reset8/7``, and ``filter-reset-plant`` for the gate itself.
+   * - X1
+     - The hold probe (``make hold-probe``) places a register pair whose capture clock passes
+       through 12 LUTs: by nextpnr's own routed delays hold is violated by about 5.9 ns, and
+       nextpnr 0.11.1 reports nothing, while it reports a violation of 7.55 ns on the mirrored pair,
+       which has 6.7 ns of margin.
+     - medium (a tool fault: hold is checked in part)
+     - The crossing report checks the least routed delay of every crossing between outputs of one
+       PLL against a lower bound. Crossings between PLLs have none.
+     - ``make hold-probe`` (outside CI) and ``make crossings-bad`` (a fourth planted fault).
+   * - X2
+     - At grade 8 the accept register loads at 25.0 ns, on the ``clk_proc`` edge that coincides with
+       the ``clk_xing`` launch. A routed report gave 0.70 ns against the new lower bound of 1.3 ns.
+     - medium
+     - Not fixed. Capturing one slot later (33.3 ns) leaves 7.0 ns and no lower bound, and moves
+       the event builder by a cycle.
+     - Crossing report lower bound. Open, in the known issues.
 
 Open after the review
 ---------------------

@@ -46,25 +46,21 @@ Timing closure
   and that of 32fb122 to 11,599.
 - **The monitor's out-of-context margin is small:** 168.2 MHz on ``clk_proc`` against 160 MHz at
   seed 1 (181.5 and 180.9 MHz at seeds 2 and 3), ``runs/rx_monitor_area.rst``.
-- **Hold is unchecked.** nextpnr 0.11.1 reports no hold analysis for ECP5, and the crossing report
-  gives maximum routed delays only.
+- **Hold is checked in part.** nextpnr 0.11.1 analyses hold and fails a run that shows a
+  violation, but ``make hold-probe`` shows that it misses a capture clock 12 LUTs late and flags
+  the mirrored pair instead (design review X1). The crossing report checks the least routed delay
+  of the crossings between outputs of one PLL against lower bounds. Crossings between PLLs and
+  into ``clk_eth`` have none, and no full-size run of this session routed, so no routed netlist
+  has been checked this way.
 
 Function and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-- **An Ethernet reset just after a swap or copy command can send a stray command.** If clk_eth is
-  reset within about two or three cycles after the filter page accepts a swap or copy command, the
-  handshake bus's source side restarts while the processing side may still take a word, which then
-  carries the reset value (a swap at crossing 0). Found while changing the filter page's read
-  timing, not by a test of the design as it stands. A valid bit in the transferred word would close
-  it.
-- **The crossing phase can take the crossing toggle on the coincident edge.** ``clk_out`` (and
-  ``clk_proc``) sample ``xing_toggle`` in one register on edges of the same VCO as ``clk_xing``.
-  With the assumed 2.0 ns lag of ``clk_out`` behind ``clk_xing`` and routed toggle arrivals of 1.72
-  to 2.24 ns, the coincident edge can take the toggle, which moves the output read to 137.5 ns and
-  shortens the latency by 12.5 ns. Since 6c7f1a8 such a read lands 6.2 ns after the entry write and
-  can send the codes of crossing ``n - 4`` with a valid frame (design review, O1). The crossing
-  report checks maximum delays only and hold is not checked, so nothing in the flow rules it out.
+- **The accept register loads on the coincident ``clk_proc`` edge at grade 8.** With
+  ``ACCEPT_SLOT`` 0 it takes the accept at 25.0 ns, the edge of the ``clk_xing`` launch, and the
+  crossing report's lower bound for it is 1.3 ns, where a routed report of an earlier netlist gave
+  0.70 ns (design review X2). The crossing phase no longer has this fault (O1), but its
+  falling-edge registers and their half-cycle copy have no routed figure yet.
 - **The framer with the code stage misses its out-of-context target:** 102.1 MHz against 107 MHz
   (``make -f flow/xso.mk xso-ooc`` fails, design review O2). It still runs at its 80 MHz rate out of
   context.
@@ -96,9 +92,14 @@ Function and latency
   with an unexpected number as a lost alignment, and the reader's expected number runs free, so a
   link device that restarts its sequence without stopping its clocks leaves every group rejected
   until a realign or a reset. The testbench's link model keeps the sequence continuous.
-- **Half a frame can leave late at a clock stop.** If ``clk_out`` stops between the two cycles of
-  a frame, the second half leaves on the first edge of the fallback clock, microseconds late. It
-  carries no frame line, so a receiver that frames on that line drops it, but the lines do toggle.
+- **A frame cut by a ``clk_out`` stop reaches the link device in part.** Slots 0 and 1 have
+  left before the stop and slots 2 and 3 go out idle, so the link device takes that crossing with
+  zero upper codes. No slot leaves on the fallback clock. The top-level output monitor does not
+  check for a gap inside a frame, so the fix is shown by the output unit test only.
+- **Handshake buses without a valid bit.** The monitor's request bus can pass an all-zero request
+  after an Ethernet reset, found by reading the code and not tested. In the image an Ethernet reset
+  comes only from the lock of PLL_LR and resets the processing domain with it, and no top-level
+  scenario resets ``clk_eth`` alone.
 - **The fallback switch in mux mode** can switch between two running clocks when the PLL keeps its
   outputs after losing its reference; the output is disarmed by then, but a runt pulse could upset
   the output domain's counters. The part's behaviour is not known to us.
@@ -134,9 +135,11 @@ Verification
   but never captured, so four accepts had no event and every later event carried the record of
   the accept four places later. The readout now closes while that domain is reset, and the scenario
   passes.
-- **No top-level access lands in the first cycle after a reset ends.** The reset scenarios make
-  their register access in the operation after the release, about 15 ``clk_eth`` cycles later,
-  because an access over RGMII cannot be placed on a given cycle of another domain's release.
+- **No top-level access lands in the first cycle after a reset ends** (the RGMII path places
+  one about 15 ``clk_eth`` cycles later). The reset-edge unit testbenches present a transfer in the
+  last cycle of each reset and in the first cycles after it, for the register decoder, the
+  handshake buses, pages 1 to 7, both handovers, the event FIFO and the accept capture. Pages 0
+  and 8 have no crossing, and the receive domain reset was not tested at unit level.
 - **The reset scenarios do not show recovery.** Each compares every crossing outside an
   800-crossing window after the reset, and the case ends inside that window, so they show that no
   wrong code leaves but not how soon the codes return.

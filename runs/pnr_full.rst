@@ -720,7 +720,9 @@ Iteration   AM seed 1     AM seed 3     AN seed 1     AN seed 3
 10          6,875         9,176         13,938        13,013
 ==========  ============  ============  ============  ============
 
-AN used 4% fewer wires than AM but stalled near 13,000 overused wires from iteration 9. The side
+AN used 4% fewer wires than AM but stalled near 13,000 overused wires from iteration 9 (least
+13,938 at iteration 10 on seed 1 and 12,909 at iteration 11 on seed 3, then rising), and both seeds
+were stopped. The side
 selection keeps all 14,336 multiplexer inputs of the crossbar, as 224 picked lane bits per side
 fanning out to 32 trees each, and places them in the two narrow strips beside the I/O columns,
 where the hand-built 16-to-1 trees fill whole PFUs. The crossbar's multiplexer inputs were spread
