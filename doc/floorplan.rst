@@ -219,9 +219,9 @@ driver to farthest sink, routed delay of the slowest connection):
 Route                               Clock         Tiles   AK ns     Hops built and planned
 ==================================  ============  ======  ========  =====================================
 Receive reader to crossbar columns  ``clk_proc``  143     12.98     grade 8: lane copies, one hop;
-(lanes from both edges)                                             planned: lane selection at each
-                                                                    side inside the receive crossing,
-                                                                    then one hop with a 2-to-1
+(lanes from both edges)                                             lane selection at each side
+                                                                    inside the receive crossing
+                                                                    built, routed worse (run AN)
 Selection to the output banks       ``clk_proc``  102     10.32     grade 8: output handover;
 (top and bottom)                    ``clk_out``   171     10.24     planned: one hop per bank group
 Framer to the pins of four banks    ``clk_out``   182     20.49     planned: one framer per bank,
@@ -294,7 +294,7 @@ Option                 LUT4 (image)     FF         Wires across the die         
 =====================  ===============  =========  =============================  ==============
 Today, one stage       32,424           36,078     448 nets of 32 sinks, with a   none added
                                                    32-to-1 in the same cycle
-A, two 7-bit halves    see below        see below  224 nets of 32 sinks, with a   none, if the
+A, two 7-bit halves    26,404           35,558     224 nets of 32 sinks, with a   none, if the
 in consecutive cycles                              32-to-1 in the same cycle      first halves
                                                                                   cross one word
                                                                                   early
@@ -314,9 +314,30 @@ picks each group's entry and a 16-to-1 per supercell picks its lane among the si
 between the word-clock entry registers and the crossing register, which sits at the side. The only
 route across the die is then a register-to-register hop through one 2-to-1 beside the supercell, in
 the cycle of the former one-stage crossbar. Each 16-to-1 is built from 8 LUT4, 4 PFUMX and 3 L6MUX21
-in one PFU at the die's edges, where the logic is sparse. We choose option C. The crossing path
-from the entry registers to the side's register gets a routed-delay bound of 11.4 ns (13.9 ns less
-2.5 ns of clock uncertainty), checked by the crossing report on every routed run.
+in one PFU. Its crossing path gets a routed-delay bound of 11.4 ns (13.9 ns less 2.5 ns of clock
+uncertainty).
+
+We chose option C from this reasoning and built options A and C for the 80 MHz structure, each
+with its unit tests and the latency test passing at 162.5 ns, and placed and routed both on seeds 1
+and 3 (runs AN and AO of the full-size run record):
+
+==========================  =========================  ==================================
+Run                         Wires at iteration 4       Least overused wires
+==========================  =========================  ==================================
+AM, one-stage crossbar      1,137k and 1,142k          5,098 (seed 1), 7,298 (seed 3)
+AN, option C                1,097k and 1,096k          13,938 (seed 1), 12,909 (seed 3)
+AO, option A                1,044k and 1,043k          11,230 at iteration 9 and still
+                                                       falling (seed 1), 6,156 (seed 3)
+==========================  =========================  ==================================
+
+Neither routed. Option C keeps all 14,336 multiplexer inputs and moves them into two narrow strips
+beside the I/O columns, where they stalled the router at twice the overuse of AM. Option A uses 8%
+fewer wires than AM and routed about as far. So the crossbar's multiplexer inputs are not what
+stops the 80 MHz structure from routing, and neither option is taken into the image. The next run
+writes router2's heat map of AM seed 1 (run AP) to find where the remaining overuse lies before the
+netlist changes again. Option C's argument for timing (one route across the die with a single LUT)
+still holds, and a form of it whose side multiplexers are spread over a wider strip is the
+candidate if the heat map puts the overuse elsewhere.
 
 The other clocks
 ~~~~~~~~~~~~~~~~
@@ -343,9 +364,10 @@ Routing margin
 ~~~~~~~~~~~~~~
 
 The release needs every clock met on the committed seed and on one of three others, so the plan
-aims at three seeds of four that route. Option C takes 4,500 logic cells out of the 80 MHz
-structure (55,020 against 59,521 after packing, 66% of the device) and turns 448 die-wide nets of
-32 sinks into 896 nets of one sink. The copies that served the 120 MHz structure only (the eight
-lane-register copies, the output handover's write copies and the ``xb_valid`` copies for its
-five-stage filter) leave the image with that structure. Each full-size run from here decides one
-question and is recorded with its cause, fix and placement picture (full-size run record).
+aims at three seeds of four that route. The 80 MHz structure packs into 59,521 logic cells (71% of
+the device), option A into 53,451 (64%) and option C into 55,020 (66%), and none of them routed on
+two seeds, so the logic cell count alone does not decide routing. The copies that served the 120
+MHz structure only (the eight lane-register copies, the output handover's write copies and the
+``xb_valid`` copies for its five-stage filter) leave the image with that structure. Each full-size
+run from here decides one question and is recorded with its cause, fix and placement picture
+(full-size run record).

@@ -213,8 +213,7 @@ Step                             120 MHz structure (ns)     80 MHz structure (ns
 ===============================  =========================  =========================
 Latest handover write            61.1                       61.1
 Handover read (crossing)         66.7 (5.6 after)           75.0 (13.9 after)
-Lane selection                   75.0, 83.3 (two stages)    inside the receive
-                                                            crossing (planned), 75.0
+Lane selection                   75.0, 83.3 (two stages)    87.5 (one stage)
 Supercell input                  83.3                       87.5
 Filter                           125.0 (five stages)        137.5 (four stages)
 Selection stage 1                133.3                      150.0 with the code
@@ -231,9 +230,11 @@ VCO steps only trades one crossing margin against the other, and the receive cro
 already below the routed 6 to 8 ns of every run, so no phase gives the three extra hops that the
 long routes need at 120 MHz (floorplan, closure plan).
 
-At 80 MHz the path holds six stages of 12.5 ns after the read and one crossing with 13.9 ns. The crossing's margin
-is the slack of this structure, and the planned lane selection spends it: the 4-to-1 entry pick
-and the 16-to-1 lane pick of each side run between the entry registers and the crossing register,
-which leaves the long route from the sides to the supercells with a single 2-to-1 in the stage to
-87.5 ns. ``clk_proc`` and ``clk_out`` are one clock, so the output has no crossing, and both grades
-use the same allocation.
+At 80 MHz the path holds six stages of 12.5 ns after the read and one crossing with 13.9 ns. The
+crossing's margin is the slack of this structure. The lane selection at each side (option C of the
+floorplan note) would spend it, with the 4-to-1 entry pick and the 16-to-1 lane pick of each side
+between the entry registers and the crossing register, and leave the long route from the sides to
+the supercells with a single 2-to-1 in the stage to 87.5 ns. It was built and routed worse than the
+one-stage crossbar (run AN), so the image keeps the one-stage crossbar in the stage to 87.5 ns.
+``clk_proc`` and ``clk_out`` are one clock, so the output has no crossing, and both grades use the
+same allocation.

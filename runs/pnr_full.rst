@@ -729,6 +729,26 @@ where the hand-built 16-to-1 trees fill whole PFUs. The crossbar's multiplexer i
 over the bands before. So option C as built moves the congestion to the edges instead of removing
 it, and the plan's choice does not hold without a change that reduces the multiplexer inputs.
 
+Run AO is the 80 MHz structure with the two-halves crossbar (option A of the floorplan note), also
+built on a branch for this run: each sample crosses as two 7-bit halves in consecutive cycles and
+the first halves cross one word earlier, so the latency stays 162.5 ns. It packs into 53,451 logic
+cells and 35,558 flip-flops and used 8% fewer wires than AM, but routed about as far:
+
+==========  ============  ============  ============  ============
+Iteration   AM seed 1     AM seed 3     AO seed 1     AO seed 3
+==========  ============  ============  ============  ============
+4           23,568        26,219        23,163        20,566
+8           9,453         11,724        11,997        9,498
+12          5,744         7,834         (stopped)     6,686
+14          5,199         7,497         .             6,156
+17          5,124         (stopped)     .             6,674
+==========  ============  ============  ============  ============
+
+Seed 3 came down to 6,156 at iteration 14 and then rose, and seed 1, which ran slower on the shared
+machine, was at 11,230 by iteration 9. Both were stopped. So halving the crossbar's multiplexer
+inputs and lane wires does not make the 80 MHz structure route, and the overuse that is left lies
+elsewhere. Run AP repeats AM seed 1 with router2's heat map written at every iteration, to find it.
+
 Not run
 -------
 
