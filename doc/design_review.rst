@@ -447,10 +447,10 @@ plan's own delay model and the device database, and reported thirteen faults.
        side bit beside the supercell one cycle later. A map switch that lands between them gives a
        supercell a lane that neither map names.
      - high
-     - See the lane selection's switch rule in the specification (Crossbar): the side bit must be
-       taken from the same map as the lane index of the same crossing.
-     - ``xso-test`` (crossbar at 80 MHz with the real reader, map switch at every phase) and
-       ``xso-plant``, when the lane selection lands.
+     - The lane selection routed worse than the one-stage crossbar (run AN) and is not in the
+       image, so the case does not arise. If that form returns, the side bit must come from the
+       same map as the lane index of the same crossing, with a map switch at every phase tested.
+     - Not applicable to the image.
    * - P3
      - With the CLKDIVF output high for 5.4 ns (the shorter of the two assumed high times) and the
        early write at 46.8 ns, the arming source of crossing ``n + 1`` changes 2.2 ns after the
@@ -510,10 +510,10 @@ plan's own delay model and the device database, and reported thirteen faults.
      - The choice of the 80 MHz structure rests on placement estimates of runs that did not
        route, and run AM is worse than AL on ``clk_eth`` and the right word clock.
      - medium
-     - The choice rests on the latency arithmetic (no hop can be added at 120 MHz), and the lane
-       selection is routed on two seeds (run AN) before the structure replaces the 120 MHz one in
-       the build.
-     - Run AN (full-size run record).
+     - The choice rests on the latency arithmetic (no hop can be added at 120 MHz). Options A and C
+       were routed on two seeds each (runs AO and AN) and routed no better, so the grade 8 build
+       keeps the 120 MHz structure until a form of the 80 MHz structure routes.
+     - Runs AN, AO and AP (full-size run record). Open.
    * - P12
      - The specification still describes grade 8 as the 120 MHz structure.
      - low
