@@ -51,7 +51,7 @@ check-pins-bad:
 test-top:
 	mkdir -p $(BUILD)/test
 	iverilog -g2012 -o $(BUILD)/test/tb_supervisor.vvp tests/unit/top/tb_supervisor.sv \
-	  rtl/common/cdc_sync.sv rtl/common/hold_timer.sv rtl/top/freq_meter.sv rtl/top/side_restart.sv rtl/top/supervisor.sv
+	  rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/hold_timer.sv rtl/top/freq_meter.sv rtl/top/side_restart.sv rtl/top/supervisor.sv
 	vvp -n $(BUILD)/test/tb_supervisor.vvp | tee $(BUILD)/test/tb_supervisor.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_supervisor.log
 	iverilog -g2012 -o $(BUILD)/test/tb_pll.vvp tests/unit/top/tb_pll.sv sim/prims/EHXPLLL.v

@@ -13,14 +13,16 @@ module freq_meter #(
 );
 
   // WATCHED CLOCK DIVIDER
-  // Runs with no reset so that it keeps counting while its domain is held in reset; the
-  // initial value is the configuration value.
-  /* verilator lint_off PROCASSINIT */
-  logic [1:0] quarter = '0;
-  /* verilator lint_on PROCASSINIT */
+  // Cleared only by the Ethernet reset, through a synchronizer of its own, so that it keeps
+  // counting while the watched clock's domain is held in reset.
+  logic       rst_watch;
+  logic [1:0] quarter;
 
-  always_ff @(posedge clk_watch)
-    quarter <= quarter + 1'b1;
+  reset_sync watch_reset (.clk(clk_watch), .rst_in(rst_eth), .rst_out(rst_watch));
+
+  always_ff @(posedge clk_watch or posedge rst_watch)
+    if (rst_watch) quarter <= '0;
+    else           quarter <= quarter + 1'b1;
 
   // EDGE COUNT
   logic quarter_eth;

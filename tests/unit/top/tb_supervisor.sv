@@ -66,6 +66,18 @@ module tb_supervisor;
   always @(negedge divider_reset[0]) check(edge_stop[0], "left divider released with the edge clock running");
   always @(negedge divider_reset[1]) check(edge_stop[1], "right divider released with the edge clock running");
 
+  // The dividers start unknown, as every flip-flop does in the four-state run, and only the
+  // Ethernet reset may define them.
+  initial begin
+    force meter_l.quarter = 2'bxx;
+    force meter_r.quarter = 2'bxx;
+    force meter_x.quarter = 2'bxx;
+    #1;
+    release meter_l.quarter;
+    release meter_r.quarter;
+    release meter_x.quarter;
+  end
+
   initial begin
     #100 rst_eth = 0;
 
