@@ -571,6 +571,19 @@ an answer, an error or the correct value, never a wrong value. The top-level tes
 an access over RGMII on that cycle, so its reset scenarios access each page about 15 ``clk_eth``
 cycles after the release (a known issue).
 
+After a reset of one domain alone the codes come back by themselves, at the fixed latency. We count
+from the release of the reset at the domain to the output of the first crossing from which every
+code matches the model again. The limits are:
+
+- 2 us for the crossing, processing, output and receive domains. The processing domain is the
+  slowest of these, because the 19 windows that hold one of its 16 cleared crossings (475 ns) must
+  pass first, and the arming run of the reader overlaps them;
+- 31 us for a word domain, because its groups must realign first. This is the 30 us alignment
+  budget of the recovery below and the arming run.
+
+The reset scenarios of the top-level testbench replay their case until the codes are back, fail
+beyond these limits and compare every crossing after them without the allowance for zero codes.
+
 Lost clocks and recovery
 ------------------------
 

@@ -101,7 +101,12 @@ module tb_top;
   real   latency_min = 1.0e9;
   real   latency_max = -1.0e9;
   int    seen [][4];
+  bit    code_mismatch [];         // a frame of the crossing differed from the model or was malformed
   bit    codes_required = 1;       // cleared by the register scenarios, which run without a case
+  real   release_ps = -1.0;        // end of the domain reset of a reset scenario, as seen at the domain
+  int    release_crossing = -1;
+  real   release_latency_min = 1.0e9;
+  real   release_latency_max = -1.0e9;
 
   function automatic void fail(string reason);
     if (reasons.size() < 20) reasons.push_back(reason);
@@ -178,6 +183,7 @@ module tb_top;
       if (item.malformed) begin
         fail($sformatf("crossing %0d group %0d: malformed output frame", n, item.group));
         code_errors++;
+        code_mismatch[n] = 1;
       end
       seen[n][item.group]++;
       if (!comparable(n)) continue;
@@ -186,6 +192,10 @@ module tb_top;
       latency = item.start_ps - link.edge_ps(n, 0);
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
+      if (release_ps >= 0.0 && item.start_ps > release_ps) begin
+        if (latency < release_latency_min) release_latency_min = latency;
+        if (latency > release_latency_max) release_latency_max = latency;
+      end
       if (latency < latency_ps - tolerance_ps || latency > latency_ps + tolerance_ps) begin
         latency_errors++;
         fail($sformatf("crossing %0d group %0d: latency %0.3f ns", n, item.group, latency / 1000.0));
@@ -199,6 +209,7 @@ module tb_top;
         state = window_state(n, s);
         codes_checked++;
         if (got != 0) codes_nonzero++;
+        if (got !== want) code_mismatch[n] = 1;
         if (state == 1 ? got == 0 : state == 2 ? (got == 0 || got == want) : got == want) continue;
         code_errors++;
         shift = 0;
@@ -222,6 +233,7 @@ module tb_top;
     loose_all    = new[count];
     idle_allowed = new[count];
     seen         = new[count];
+    code_mismatch = new[count];
     for (int n = 0; n < count; n++)
       for (int q = 0; q < 4; q++) begin
         strict_bad[n][q] = 0;
@@ -541,6 +553,75 @@ module tb_top;
     report(name);
   endtask
 
+  // RECOVERY AFTER A DOMAIN RESET
+  // The case is replayed every 320 crossings (a multiple of 64, so the check-lane sequence runs
+  // on) until a replay starts after the limit, and that replay must match without the zero
+  // allowance. The codes are back at the first case row after the last compared crossing, since the
+  // release, with a code that differs from the model or a group frame missing.
+  function automatic real recovery_limit_us(string kind);
+    real value;
+    if ($value$plusargs("recovery_limit_us=%f", value)) return value;
+    return kind == "word" ? 31.0 : 2.0;
+  endfunction
+
+  task automatic finish_reset_case(string name, string kind, int first);
+    localparam int REPLAY = 320;
+    real limit_ps, back_ps;
+    int  start, strict_from, last_bad, back;
+    bit  bad;
+    if (release_ps < 0.0) begin
+      fail($sformatf("%s reset: no release seen at the domain", kind));
+      report(name);
+      return;
+    end
+    limit_ps = recovery_limit_us(kind) * 1.0e6;
+    strict_from = release_crossing + int'(limit_ps / CROSSING_PS) + 1;
+    for (int k = strict_from; k < loose_all.size(); k++) begin
+      loose_all[k] = 0;
+      idle_allowed[k] = 0;
+    end
+
+    // first run, then replays up to the first one that is compared strictly
+    start = first;
+    wait_crossing(start + rows_to_run + 12);
+    check_coverage(start + compare_from, start + rows_to_run - 1);
+    while (start < strict_from) begin
+      start += REPLAY;
+      wait_crossing(start - 30);
+      link.vector_start = start;
+      wait_crossing(start + rows_to_run + 12);
+      check_coverage(start + compare_from, start + rows_to_run - 1);
+    end
+
+    // last bad case row after the release
+    last_bad = -1;
+    back = -1;
+    for (int replay = first; replay <= start; replay += REPLAY)
+      for (int r = compare_from; r < rows_to_run; r++) begin
+        int n;
+        n = replay + r;
+        if (link.edge_ps(n, 0) + latency_ps <= release_ps) continue;
+        bad = code_mismatch[n];
+        for (int q = 0; q < 4; q++) if (seen[n][q] == 0) bad = 1;
+        if (bad) begin
+          last_bad = n;
+          back = -1;
+        end else if (back < 0) begin
+          back = n;
+        end
+      end
+    if (back < 0) fail($sformatf("codes not back at the end of the replays, last bad crossing %0d", last_bad));
+    else begin
+      back_ps = link.edge_ps(back, 0) + latency_ps - release_ps;
+      $display("  recovery: %s reset released at %0.3f us, codes back %0.3f us after it (limit %0.1f us), latency after it %0.3f to %0.3f ns",
+               kind, release_ps / 1.0e6, back_ps / 1.0e6, limit_ps / 1.0e6, release_latency_min / 1000.0,
+               release_latency_max / 1000.0);
+      if (back_ps > limit_ps) fail($sformatf("codes back %0.3f us after the %s reset, limit %0.1f us", back_ps / 1.0e6, kind,
+                                             limit_ps / 1.0e6));
+    end
+    report(name);
+  endtask
+
   // A case from the model, after lead-in and configuration; disturb runs at the given row.
   task automatic run_case(string name, string case_name, string disturbance = "", int at_row = 100);
     int first;
@@ -563,7 +644,8 @@ module tb_top;
     progress($sformatf("row 0 at link crossing %0d, crossing number %0d", first, first - xnum_zero));
     schedule_switches(first);
     if (disturbance != "") disturb(disturbance, first + at_row);
-    finish_case(name, first);
+    if (disturbance.substr(0, 5) == "reset_") finish_reset_case(name, disturbance.substr(6, disturbance.len() - 1), first);
+    else finish_case(name, first);
   endtask
 
   // Disturbances on top of a case. The affected crossings are marked loose because the model
@@ -607,7 +689,17 @@ module tb_top;
         // domain resets: xing 0, proc 1, out 2, word_l 3, word_r 4, rx 5
         bit_index = what == "reset_xing" ? 0 : what == "reset_proc" ? 1 : what == "reset_out" ? 2 :
                     what == "reset_word" ? 3 : 5;
-        mark_loose(n - 8, n + 800);
+        mark_loose(n - 8, loose_all.size());
+        fork
+          begin
+            string kind;
+            kind = what.substr(6, what.len() - 1);
+            while (domain_reset_level(kind) !== 1'b1) #1000;
+            while (domain_reset_level(kind) !== 1'b0) #1000;
+            release_ps = $realtime;
+            release_crossing = link.now_crossing();
+          end
+        join_none
         add_write(operations, 16'h0004, 32'(1 << bit_index));
         add_read(operations, 16'h0005);
         add_write(operations, 16'h0004, 32'h0);
