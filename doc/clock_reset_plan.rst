@@ -168,7 +168,7 @@ net of the grade 8 synthesized netlist.
    * - eth
      - ``rst_eth[0]``
      - supervisor, frequency meters, lock, group and status synchronizers, output reset hold
-     - 359
+     - 365
    * - eth
      - ``rst_eth[1]``
      - register decoder
@@ -275,7 +275,10 @@ The supervisor (``rtl/top/supervisor.sv``) runs in clk_eth. It watches the
 locks of PLL_UL, PLL_UR and PLL_LL, the word clocks and clk_xing against
 clk_eth (windows of 256 cycles, 2.048 us, with 41 or 20 quarter-rate edges
 expected, and a clock is taken as stopped after 32 cycles without an edge),
-the groups' alignment and the processing side's per-crossing check. Each side
+the groups' alignment and the processing side's per-crossing check. The
+quarter-rate divider of each meter runs on the watched clock and is cleared
+only by the Ethernet reset, through a reset synchronizer of its own, so it
+keeps counting while the watched domain is held in reset. Each side
 has its own restart sequence, and the master path follows the left side.
 
 When frame clock 0 stops, the left side goes down: its edge clock is stopped,
