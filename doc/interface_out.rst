@@ -191,7 +191,8 @@ clk_out through a two-register synchronizer. The synchronizer is also reset whil
 as seen from clk_eth (a clk_out toggle unchanged over five clk_eth samples), because a stopped clock
 cannot take the disarm, and the read pending at the stop would otherwise leave on the first edges of
 the fallback clock. A running clk_out changes the toggle at least every second sample, at 80 MHz and
-at the 75 MHz fallback alike.
+at the 75 MHz fallback alike. The toggle is cleared only by the Ethernet reset, through a reset
+synchronizer on clk_out, so it keeps running through an output reset.
 
 Where requests meet
 -------------------

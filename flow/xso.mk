@@ -1,6 +1,6 @@
 XSO_BUILD := build/xso
 XSO_TESTS := tests/unit/xbar_select_out
-XSO_COMMON := rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv
+XSO_COMMON := rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv
 XSO_XBAR := rtl/proc/crossbar.sv rtl/proc/xbar_regs.sv
 XSO_SELECT := rtl/proc/select_code.sv rtl/proc/select_finish.sv rtl/proc/select_array.sv rtl/proc/select_regs.sv
 XSO_OUT := rtl/proc/select_finish.sv rtl/out/out_handover.sv rtl/out/out_framer.sv rtl/out/out_regs.sv sim/prims/ODDRX1F.v

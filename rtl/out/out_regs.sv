@@ -48,16 +48,20 @@ module out_regs
   // clock starts, the frame whose read was pending would leave at once, at no fixed latency. So
   // clk_out is watched from clk_eth, and while it is stopped the arming is cleared
   // asynchronously. A running clk_out changes the toggle at least every two clk_eth samples.
-  /* verilator lint_off PROCASSINIT */
-  logic out_toggle = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  // The toggle is cleared only by the Ethernet reset, through a synchronizer of its own, so that
+  // it keeps running while the output domain is held in reset.
+  logic rst_toggle;
+  logic out_toggle;
   logic out_toggle_eth;
   logic out_toggle_seen;
   logic [2:0] still_count;
   logic out_stopped;
 
-  always_ff @(posedge clk_out)
-    out_toggle <= !out_toggle;
+  reset_sync toggle_reset (.clk(clk_out), .rst_in(rst_eth), .rst_out(rst_toggle));
+
+  always_ff @(posedge clk_out or posedge rst_toggle)
+    if (rst_toggle) out_toggle <= 1'b0;
+    else            out_toggle <= !out_toggle;
 
   cdc_sync toggle_sync (.clk(clk_eth), .rst(rst_eth), .d(out_toggle), .q(out_toggle_eth));
 
