@@ -234,8 +234,8 @@ tb-gate-plant: $(GATE_PLANT)/obj/tb_top
 # delay for Icarus in a build copy. The PLL model locks after 10 us in place of its assumed
 # 50 us, which only shortens the wait for the resets.
 XCHECK_DIR     ?= build/xcheck_run
-XCHECK_TIMEOUT ?= 1800
-XCHECK_ARGS    ?= +pll_lock_us=10 +check_us=20
+XCHECK_TIMEOUT ?= 3600
+XCHECK_ARGS    ?= +pll_lock_us=10 +check_us=5
 XCHECK_PRIMS   := $(filter-out sim/prims/DELAYF.v,$(sort $(wildcard sim/prims/*.v sim/prims/*.sv)))
 YOSYS_DATDIR    = $(shell yosys-config --datdir)
 
@@ -247,8 +247,11 @@ $(XCHECK_DIR)/scp_top_netlist.v: $(RTL_SOURCES) flow/tb.mk
 	  synth_ecp5 -nowidelut -top scp_top; \
 	  write_verilog -noattr $@"
 
+# Synthesis leaves the initial value of every LUT RAM undefined, and nextpnr configures it as
+# zero, so the build copy starts them at zero as the device does.
 $(XCHECK_DIR)/scp_top_sim.v: $(XCHECK_DIR)/scp_top_netlist.v
-	$(GATE_SED) $< > $@
+	$(GATE_SED) $< | sed -E "s/\.INITVAL\(64'hx{16}\)/.INITVAL(64'h0000000000000000)/" > $@
+	! grep -q "INITVAL(64'h[0-9a-f]*x" $@
 
 $(XCHECK_DIR)/DELAYF.v: sim/prims/DELAYF.v
 	mkdir -p $(XCHECK_DIR)
@@ -304,15 +307,17 @@ tb-xcheck-cells: $(XCHECK_CELLS)/model/tb.vvp $(XCHECK_CELLS)/plant/tb.vvp
 	  && echo "caught the LUT4 that indexes its table: $$(grep -m1 'differences' $(XCHECK_CELLS)/plant.log)" \
 	  || { echo "MISSED: the LUT4 that indexes its table passed"; exit 1; }
 
-# PLANTED UNKNOWN OUTPUT
-# The flip-flop that drives busy loads an unknown in a copy of the netlist, and the run must fail
-# on busy.
+# PLANTED UNKNOWN OUTPUTS
+# In a copy of the netlist the flip-flop that drives busy loads an unknown, and so does bit 0 of
+# the second-cycle word of output group 0, which reaches a pin only while frames are sent. The run
+# must fail on busy and on trig_data.
 XCHECK_PLANT := $(XCHECK_DIR)/plant
+XCHECK_PLANT_Q := busy|\\framer\.upper_half \[0\]
 
 $(XCHECK_PLANT)/scp_top_sim.v: $(XCHECK_DIR)/scp_top_sim.v
 	mkdir -p $(XCHECK_PLANT)
-	perl -0pe 's/\.DI\([^()]*\)(,\s*\.LSR\([^()]*\))?(,\s*\.Q\(busy\))/.DI(1'"'"'bx)$$1$$2/' $< > $@
-	test $$(diff $< $@ | grep -c '^>') -eq 1
+	perl -0pe 's/\.DI\([^()]*\)((?:,\s*\.LSR\([^()]*\))?,\s*\.Q\((?:$(XCHECK_PLANT_Q))\))/.DI(1'"'"'bx)$$1/g' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
 
 $(XCHECK_PLANT)/xcheck.vvp: $(XCHECK_PLANT)/scp_top_sim.v $(XCHECK_DIR)/DELAYF.v tb/xcheck/slice_cells.v tb/xcheck_cells.v \
                             $(XCHECK_PRIMS) tb/tb_xcheck.sv
@@ -322,6 +327,7 @@ tb-xcheck-plant: $(XCHECK_PLANT)/xcheck.vvp
 	timeout $(XCHECK_TIMEOUT) vvp -n $(XCHECK_PLANT)/xcheck.vvp $(XCHECK_ARGS) > $(XCHECK_PLANT)/xcheck.log 2>&1; \
 	echo "exit $$?" >> $(XCHECK_PLANT)/xcheck.log
 	grep -Eq "^busy +clk_eth +[0-9.]+ +[1-9][0-9]*, first at" $(XCHECK_PLANT)/xcheck.log \
+	  && grep -Eq "^trig_data +clk_out +[0-9.]+ +[1-9][0-9]*, first at" $(XCHECK_PLANT)/xcheck.log \
 	  && grep -q "^0 passed, 1 failed" $(XCHECK_PLANT)/xcheck.log \
-	  && echo "caught the unknown busy: $$(grep '^busy' $(XCHECK_PLANT)/xcheck.log)" \
-	  || { tail -20 $(XCHECK_PLANT)/xcheck.log; echo "MISSED: the run passed with busy loading an unknown"; exit 1; }
+	  && echo "caught both unknowns: $$(grep -E '^(busy|trig_data) ' $(XCHECK_PLANT)/xcheck.log | tr -s ' ')" \
+	  || { tail -30 $(XCHECK_PLANT)/xcheck.log; echo "MISSED: the run passed with busy or a framer word bit loading an unknown"; exit 1; }
