@@ -116,7 +116,7 @@ bit: pnr
 	  -- ecppack --compress $(BUILD)/pnr8_s$(SEED)/scp_top.config $(BUILD)/bit/scp_top.bit
 
 # RELEASE
-release: check-pins synth synth7 seeds seeds7 bit
+release: check-pins synth synth7 seeds seeds7 bit tb-all7
 
 clean-top:
 	rm -rf $(BUILD)

@@ -17,6 +17,7 @@ KNOWN = os.path.join(ROOT, "tests", "known_failures.txt")
 TARGETS = [
     "pack",
     "tb-ci",
+    "tb-ci7",
     "lint",
     "check-pins", "check-pins-bad", "crossings-bad", "test-top", "docs",
     "model-test",
@@ -35,6 +36,28 @@ def known_failures():
             scenario, reason = line.split(None, 1)
             known[scenario] = reason
     return known
+
+
+# A grade 7 failure is listed as grade7:<scenario>, so that it excuses nothing at grade 8.
+SCENARIO_TARGETS = {"tb-ci": "", "tb-ci7": "grade7:"}
+
+
+def judge_scenarios(target, text, known):
+    """True when exactly listed scenarios fail in a tb/run_scenarios.sh log, with a line for each."""
+    prefix = SCENARIO_TARGETS[target]
+    if not re.search(r"^\d+ passed, \d+ failed$", text, re.M):
+        print(f"FAIL {target}: no total line")
+        return False
+    failing = {prefix + name for name in re.findall(r"^FAIL (\S+?):", text, re.M)}
+    passing = {prefix + name for name in re.findall(r"^PASS (\S+)$", text, re.M)}
+    unlisted = sorted(failing - set(known))
+    for name in sorted(failing & set(known)):
+        print(f"KNOWN tb {name}: {known[name]}")
+    for name in sorted(passing & set(known)):
+        print(f"NOTE tb {name} passes and is still listed as a known failure: take it off the list")
+    for name in unlisted:
+        print(f"FAIL tb {name} fails and is not listed")
+    return not unlisted
 
 
 def run(target):
@@ -61,23 +84,8 @@ def main():
         verdict = "PASS" if code == 0 else "FAIL"
 
         # A testbench run passes when exactly the listed scenarios fail.
-        if target == "tb-ci" and code != 0:
-            text = open(log).read()
-            failing = set(re.findall(r"^FAIL (\S+?):", text, re.M))
-            passing = set(re.findall(r"^PASS (\S+)$", text, re.M))
-            if not re.search(r"^\d+ passed, \d+ failed$", text, re.M):
-                print(f"FAIL tb-ci: no total line in {log}")
-            else:
-                unlisted = sorted(failing - set(known))
-                fixed = sorted(passing & set(known))
-                for name in sorted(failing & set(known)):
-                    print(f"KNOWN tb {name}: {known[name]}")
-                for name in fixed:
-                    print(f"NOTE tb {name} passes and is still listed as a known failure: take it off the list")
-                for name in unlisted:
-                    print(f"FAIL tb {name} fails and is not listed")
-                if not unlisted:
-                    verdict = "PASS"
+        if target in SCENARIO_TARGETS and code != 0 and judge_scenarios(target, open(log).read(), known):
+            verdict = "PASS"
         print(f"{verdict} {target} ({seconds:.0f} s) {os.path.relpath(log, ROOT)}")
         if verdict == "PASS":
             passed += 1
@@ -91,4 +99,6 @@ def main():
 
 
 if __name__ == "__main__":
+    if len(sys.argv) == 4 and sys.argv[1] == "--judge":
+        sys.exit(0 if judge_scenarios(sys.argv[2], open(sys.argv[3]).read(), known_failures()) else 1)
     sys.exit(main())

@@ -38,7 +38,10 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    histogram_readout recovery_time \
                    arp_reply mdio_access register_pages reset_refusal
 
-.PHONY: tb-build tb-run tb-ci tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
+# Grade 7 subset of the CI run: smoke, a domain reset, a clock outage with accepts and event readout.
+TB_CI7_SCENARIOS ?= smoke reset_proc clock_outage_1ms replaced_sample_readout
+
+.PHONY: tb-ci7 tb-all7 tb-build tb-run tb-ci tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
 
 # BUILD
 $(TB_BUILD)/obj/tb_top: $(TB_SOURCES) $(RTL_SOURCES) $(PRIM_SOURCES) flow/tb.mk
@@ -55,6 +58,17 @@ tb-run: tb-build
 
 tb-ci: tb-build
 	TB_BUILD=$(TB_BUILD) TB_TRANSPARENT="$(TB_TRANSPARENT)" tb/run_scenarios.sh $(TB_BUILD)/obj/tb_top $(TB_CI_SCENARIOS)
+
+# GRADE 7
+# Both targets build the grade 7 image into its own folder. The release runs the whole list, and a
+# failure there is judged against the known-failure list as in CI.
+tb-ci7:
+	$(MAKE) -f flow/tb.mk tb-ci TB_GRADE7=1 TB_CI_SCENARIOS="$(TB_CI7_SCENARIOS)"
+
+tb-all7:
+	$(MAKE) -f flow/tb.mk tb-build TB_GRADE7=1
+	$(MAKE) -f flow/tb.mk tb-ci TB_GRADE7=1 > build/tb_all7.log 2>&1; cat build/tb_all7.log
+	python3 flow/ci.py --judge tb-ci7 build/tb_all7.log
 
 # The Poisson run is far longer than the per-scenario limit of the CI runner, so it runs alone.
 tb-long: tb-build
