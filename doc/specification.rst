@@ -593,6 +593,19 @@ in the first cycles after each reset ends and in its last cycle, at the register
 page with a crossing, the handshake bus, both handover buffers, the event FIFO and the accept
 capture.
 
+After a reset of one domain alone the codes come back by themselves, at the fixed latency. We count
+from the release of the reset at the domain to the output of the first crossing from which every
+code matches the model again. The limits are:
+
+- 2 us for the crossing, processing, output and receive domains. The processing domain is the
+  slowest of these, because the 19 windows that hold one of its 16 cleared crossings (475 ns) must
+  pass first, and the arming run of the reader overlaps them;
+- 31 us for a word domain, because its groups must realign first. This is the 30 us alignment
+  budget of the recovery below and the arming run.
+
+The reset scenarios of the top-level testbench replay their case until the codes are back, fail
+beyond these limits and compare every crossing after them without the allowance for zero codes.
+
 Lost clocks and recovery
 ------------------------
 
