@@ -166,44 +166,24 @@ level has lasted 37.5 ns past the start of the crossing counted last (the fifth,
 and fifteenth ``clk_eth`` cycle of the level, repeating every 25 cycles). This is correct while the
 high time of n crossings stays within 5 ns of n x 25 ns. The accept pin therefore gives one event
 per crossing whether the readout is open or closed. The testbenches cover accepts 1, 2, 3, 4 and
-5 crossings apart, a consecutive pair followed by spacings of 2, 3, 5 and 4 crossings, and the
-bursts at 2 crossings in the Poisson run.
+5 crossings apart, a consecutive pair followed by spacings of 2, 3, 5 and 4 crossings, the
+bursts at 2 crossings in the Poisson run, and pairs 1 to 4 crossings apart around a reopening.
 
 Accept index
 ------------
 
 Both clocks name each accept by one 8-bit index. ``clk_eth`` counts the accepts of the
 synchronized pin as above and sends the count to ``clk_proc`` in Gray code through a two-register
-synchronizer. The builder reads the count 3.5 crossings after it captures an accept (10
-``clk_proc`` cycles on grade 8, 7 on grade 7) and takes the next index if the count has moved
-past it. The bounds, from the pin edge, are:
+synchronizer. The builder reads the count 2 ``clk_proc`` cycles after it captures an accept on
+grade 8 and 3 on grade 7, and takes the next index if the count has moved past it. The unit
+expects the top's three ``clk_xing`` registers between the pin and the capture, two of them in
+front of ``accept_xing``, and the specification's Readout section gives the window that the read
+must meet and its bounds.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Grade 8
-     - Grade 7
-   * - Count visible in ``clk_proc`` (pin synchronizer, edge, count, Gray register, two
-       synchronizer stages, decode register)
-     - 40.6 to 81.6 ns
-     - 49 to 90 ns
-   * - Count read by the builder (capture 16.7 to 41.7 ns, or 25 to 50 ns, plus the delay)
-     - 100 to 125 ns
-     - 112.5 to 137.5 ns
-   * - Next accept, 4 crossings later, visible at the earliest
-     - 140.6 ns
-     - 149 ns
-
-The table assumes one ``clk_xing`` register between the pin and ``accept_xing``. The top has three
-(pin register, accept register and the held pair), and the top-level testbench shows the capture
-106 ns and the read 190 ns after the pin edge at grade 8. The read then always includes the accept
-itself and can include accepts up to 4 crossings later. While the readout is open this does no
-harm, because every accept is counted and a count past the next index names the next index in
-order. A count that has not moved means that the accept was counted before the builder opened,
-which occurs when an accept arrives while the readout reopens.
-
-When the builder opens it latches its next index as ``open_base`` and holds it while open.
+When the builder opens it latches its next index as ``open_base`` and holds it while open. It
+opens only once the count has not moved for 5 crossings (15 ``clk_proc`` cycles on grade 8, 10 on
+grade 7), so an accept counted before the base has its count read while the builder is still
+closed, and two accepts less than 5 crossings apart fall on the same side of the base.
 ``clk_eth`` samples ``open_base`` when it sees the acknowledge fall (a listed crossing, stable for
 at least one ``clk_eth`` cycle by then). It answers every accept below the base with an empty event
 of reason 4 and expects built events from the base on. A built event for an accept below the base
@@ -225,7 +205,8 @@ committed events, and answers every accept still open with an empty event of rea
 acknowledge never comes, ``clk_eth`` gives up after 2,048 cycles and sets a status bit.
 
 When ``path_up`` returns, ``clk_eth`` releases ``close_req``. The builder reopens after 4 more
-crossings and drops its acknowledge, and ``clk_eth`` returns to open when it sees that.
+crossings, later while the accept count still moves, and drops its acknowledge, and ``clk_eth``
+returns to open when it sees that.
 
 Busy resets to 1 and is 1 whenever the readout is not open. Otherwise it is 1 when the accepts
 whose event has not been sent in full reach ``BUSY_THRESHOLD``. The count includes the events in

@@ -94,13 +94,17 @@ monitor-ooc7:
 	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(MONITOR_OOC7)/pnr.log | tail -n 8
 
 # PLANTED FAULTS
-# Each fault is planted in a copy of the unit and the testbench must fail on it.
+# Each fault is planted in a copy of the unit and the testbench must fail on it. The match fault
+# (an accept whose count has not moved takes the next index) stays listed but is left out of the
+# run, because it is equivalent: the builder opens only on a steady count and reads the count
+# after the accept's own has arrived, so no accept reaches that branch.
+READOUT_FAULTS ?= stale bypass lost rule decode steady
 READOUT_FILES := accept_capture.sv latency_buffer.sv event_builder.sv event_fifo.sv event_stream.sv \
                  readout_regs.sv readout.sv monitor_hist.sv monitor_calib.sv monitor_counters.sv \
                  monitor_access.sv monitor_regs.sv monitor.sv
 
 readout-planted:
-	for fault in stale bypass lost match rule decode; do \
+	for fault in $(READOUT_FAULTS); do \
 	  dir=$(READOUT_BUILD)/planted/$$fault; rm -rf $$dir; mkdir -p $$dir; cp rtl/readout/*.sv $$dir/; \
 	  case $$fault in \
 	    stale)  file=latency_buffer.sv; sed -i "s/      age_next = 2'd1;/      age_next = 2'd0;/" $$dir/$$file ;; \
@@ -109,6 +113,7 @@ readout-planted:
 	    match)  file=event_builder.sv; sed -i "s/? next_index : next_index - 1'b1;/? next_index : next_index;/" $$dir/$$file ;; \
 	    rule)   file=event_builder.sv; sed -i "s/distance < 32'(RULE_GAP)/distance < 32'd1/" $$dir/$$file ;; \
 	    decode) file=monitor_regs.sv; sed -i "s/offset\[11:5\] == 7'h01;/offset[10:5] == 6'h01;/" $$dir/$$file ;; \
+	    steady) file=event_builder.sv; sed -i "s/ \&\& steady == STEADY_WIDTH'(STEADY);/;/" $$dir/$$file ;; \
 	  esac; \
 	  if cmp -s $$dir/$$file rtl/readout/$$file; then echo "FAIL fault $$fault was not planted"; exit 1; fi; \
 	  verilator $(READOUT_VFLAGS) -GSLOTS=3 --Mdir $$dir/sim rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \

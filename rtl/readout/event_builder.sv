@@ -36,10 +36,11 @@ module event_builder #(
 
   localparam int EVENT_WORDS = 36;   // words sent, after the tag word
   localparam int EMPTY_WORDS = 4;
-  localparam int TAG_DELAY   = 7 * SLOTS / 2;
+  localparam int TAG_DELAY   = SLOTS == 2 ? 3 : 2;   // cycles from the capture to the count read
   localparam int RULE_GAP    = 4;    // crossings from one accept to the next
   localparam int QUEUE_AW    = 5;
   localparam int OPEN_GUARD  = 4;   // crossings from the open request to the first accept taken
+  localparam int STEADY      = 5 * SLOTS;   // cycles without a count change before opening
 
   // CLOSE HANDSHAKE
   logic       close_sync;
@@ -50,8 +51,10 @@ module event_builder #(
 
   // ACCEPT INDEX
   // The Ethernet clock counts accepts at the pin and sends the count in Gray code. An accept is
-  // tagged with the count read 3.5 crossings after its capture, which includes that accept and,
-  // while accepts keep the rule, not the next one. Both clocks then name each accept alike.
+  // tagged with the count read TAG_DELAY cycles after its capture, which includes that accept and,
+  // while accepts keep the rule, not the next one. Both clocks then name each accept alike. The
+  // delay is set for the three crossing-clock registers that the top puts between the pin and
+  // the capture.
   logic [7:0] count_gray;
   logic [7:0] count;
 
@@ -64,10 +67,28 @@ module event_builder #(
 
   // The base is the count of the cycle before the builder opens, which the next index follows
   // while closed. The Ethernet clock answers every accept below it with an empty event and
-  // expects built events from the base on.
-  logic       opening;
-  logic [7:0] next_index;
-  assign opening = !close_sync && closed && xing_start && guard == 3'(OPEN_GUARD - 1);
+  // expects built events from the base on. The builder opens only after the count has stood
+  // still for STEADY cycles, so every accept counted before the base has had its count read
+  // while closed. An accept counted just before the base and read after the opening would find
+  // the count of a close successor and send its record under the successor's index.
+  localparam int STEADY_WIDTH = $clog2(STEADY + 1);
+
+  logic                    opening;
+  logic [7:0]              next_index;
+  logic [7:0]              count_previous;
+  logic [STEADY_WIDTH-1:0] steady;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      count_previous <= '0;
+      steady         <= '0;
+    end else begin
+      count_previous <= count;
+      if (count != count_previous) steady <= '0;
+      else if (steady != STEADY_WIDTH'(STEADY)) steady <= steady + 1'b1;
+    end
+
+  assign opening = !close_sync && closed && xing_start && guard == 3'(OPEN_GUARD - 1) && steady == STEADY_WIDTH'(STEADY);
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
@@ -82,7 +103,7 @@ module event_builder #(
         closed    <= 1'b0;
         open_base <= next_index;
       end
-      guard <= guard + 1'b1;
+      if (guard != 3'(OPEN_GUARD - 1)) guard <= guard + 1'b1;
     end
 
   // The acknowledge trails the last commit by at least one cycle, so the Ethernet clock

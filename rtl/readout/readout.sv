@@ -6,7 +6,7 @@ module readout #(
   // CROSSING CLOCK
   input  logic                  clk_xing,
   input  logic                  rst_xing,
-  input  logic                  accept_xing,    // accept pin sampled at this crossing
+  input  logic                  accept_xing,    // accept pin after two clk_xing registers
   input  logic [31:0]           accept_xnum,    // xnum at that sampling
 
   // PROCESSING CLOCK

@@ -149,10 +149,17 @@ module tb_readout;
 
   always @(posedge rst_proc) previous_sample = -1;
 
-  // Every crossing with the pin high is one accept.
+  // Every crossing with the pin high is one accept. The pin passes two crossing-clock registers
+  // before the unit, the pin register and the accept register of the top's crossing counter, so
+  // the capture and the count read keep the top's timing.
+  logic        pin_register = 0;
+  logic [31:0] pin_xnum = 0;
+
   always @(posedge clk_xing) begin
-    accept_xing <= accept_pin;
-    accept_xnum <= xnum;
+    pin_register <= accept_pin;
+    pin_xnum     <= xnum;
+    accept_xing  <= pin_register;
+    accept_xnum  <= pin_xnum;
     if (accept_pin && unsampled < accepts.size()) begin
       int x;
       x = xnum - LAT;
@@ -600,6 +607,36 @@ module tb_readout;
     wait_crossings(20);
     allow_empty = 0;
     wait_drained();
+
+    // REOPENING: a pair 1 to 4 crossings apart whose first accept comes 7 crossings before to 2
+    // crossings after path_up returns, so that in some of them it is counted before the builder
+    // takes its base and captured after it opens. Each accept gets an empty event or its own
+    // record.
+    reg_read(P6 | 16'h006, value);
+    fired = value[15:0];
+    for (int d = 1; d <= 4; d++)
+      for (int offset = -7; offset <= 2; offset++) begin
+        path_up = 0;
+        wait_crossings(40);
+        allow_empty = 1;
+        fork
+          begin
+            wait_crossings(8);
+            path_up = 1;
+          end
+          begin
+            wait_crossings(8 + offset);
+            fire_accept();
+            if (d > 1) wait_crossings(d - 1);
+            fire_accept();
+          end
+        join
+        allow_empty = 0;
+        wait_crossings(20);
+        wait_drained();
+      end
+    reg_read(P6 | 16'h006, value);
+    $display("INFO reopening: %0d built events dropped", value[15:0] - fired);
 
     // STALE RECORDS AFTER A PROCESSING RESET: accepts at R+1 .. R+1200
     for (int k = 1; k <= 24; k++) begin
