@@ -34,7 +34,7 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    side_stop group_stop lane_stuck crc_error coef_swap map_switch \
                    accept_clock_loss stale_handover replaced_sample_readout \
                    clock_outage_1ms reset_accepts_proc reset_accepts_xing reset_accepts_out \
-                   reset_accepts_word reset_accepts_rx reset_accepts_relock group3_readout \
+                   reset_accepts_word reset_accepts_rx reset_accepts_relock reopen_accepts group3_readout \
                    histogram_readout recovery_time \
                    arp_reply mdio_access register_pages reset_refusal
 

@@ -623,8 +623,8 @@ module tb_top;
   endtask
 
   // ACCEPTS AND EVENTS
-  // Accepts are driven 2 ns after a link crossing starts, held for that crossing, like the bc
-  // reset. Each one records the reasons its event may carry, as a bit mask.
+  // Accepts are driven 2 ns after a link crossing starts (accept_phase_ps), held for that
+  // crossing, like the bc reset. Each one records the reasons its event may carry, as a bit mask.
   localparam int REASONS_BUILT = 16'h0003;        // reason 0 or 1, as the model's record_valid says
   localparam int REASONS_ANY   = 16'h003F;
   localparam logic [15:0] ACCEPT_LATENCY_ADDRESS = 16'h6000;
@@ -636,10 +636,10 @@ module tb_top;
   // processing domain has stopped, which the PLL model does 25 to 31 ns after that edge.
 `ifdef TB_GRADE7
   localparam real EVENT_PS = 525000.0;           // 42 clk_proc cycles per event
-  localparam real FIRST_PS = 750000.0;           // frame edge to commit with the queue empty
+  localparam real FIRST_PS = 700000.0;           // frame edge to commit with the queue empty
 `else
   localparam real EVENT_PS = 350000.0;
-  localparam real FIRST_PS = 566667.0;
+  localparam real FIRST_PS = 500000.0;
 `endif
   localparam real CLOSE_PS = 60000.0;
 
@@ -669,6 +669,7 @@ module tb_top;
   bit          xnum_known = 0;
   int          accept_latency = 1200;
   int          accept_xnum_offset = 1;           // sampled xnum of link crossing n is n - xnum_zero + offset
+  real         accept_phase_ps = 2000.0;         // pin edge after the link crossing starts, 1 to 19 ns allowed
   bit          poisson_on = 0;
   int          poisson_per_million = 10000;      // 400 kHz at 40 MHz crossings
   int          offered = 0;
@@ -690,6 +691,7 @@ module tb_top;
   int            flagged_count = 0;
   int            rule_flag_count = 0;
   int            window_bad_seen = 0;
+  int            reason_seen [int];                // reason of the event of each accept, by accept index
 
   function automatic void event_fail(string text);
     event_errors++;
@@ -713,7 +715,7 @@ module tb_top;
     forever begin
       n = link.now_crossing() + 1;
       if (n >= link.crossings) break;
-      t = link.crossing_ps[n] + 2000.0;
+      t = link.crossing_ps[n] + accept_phase_ps;
       if (t > $realtime) #(t - $realtime);
       send = accept_plan.exists(n);
       if (poisson_on && !send && $urandom_range(0, 999999) < poisson_per_million) begin
@@ -767,6 +769,7 @@ module tb_top;
       return;
     end
     item = accepts_sent[index];
+    reason_seen[index] = reason;
     name = $sformatf("event %0d of the accept at crossing %0d (status %08h)", index, item.crossing, status);
 
     // status word and length
@@ -778,7 +781,8 @@ module tb_top;
     if (status[15] != empty || empty != (reason >= 4))
       event_fail($sformatf("%s: reason %0d with %0d words, empty bit %b", name, reason, words.size(), status[15]));
     if (status[14] != (reason != 0 || status[12])) event_fail($sformatf("%s: flagged bit", name));
-    if (status[12] != item.rule_broken) event_fail($sformatf("%s: rule-violated bit %b, expected %b", name, status[12], item.rule_broken));
+    if (status[12] != (item.rule_broken && reason < 4))
+      event_fail($sformatf("%s: rule-violated bit %b, accept rule broken %b", name, status[12], item.rule_broken));
     if (!item.reasons[reason]) event_fail($sformatf("%s: reason %0d, allowed mask %02h", name, reason, item.reasons));
     if (words.size() > 1 && words[1] != first_event_number + 32'(index))
       event_fail($sformatf("%s: event number %0d, expected %0d", name, words[1], first_event_number + 32'(index)));
@@ -1500,6 +1504,69 @@ module tb_top;
     group3_not_valid = not_valid;
   endtask
 
+  // ACCEPTS AT THE READOUT REOPENING
+  // Each processing reset closes the readout, and the builder opens again a few crossings after
+  // the release. A pair of accepts 1 to 4 crossings apart starts 1, 3, 5 or 7 crossings after the
+  // release is seen, so in the early pairs the first accept can be counted in clk_eth before the
+  // builder takes its base and be captured after it opens. Half of the pairs come at each end of
+  // the accept window (2 and 19 ns after the crossing starts). Both accepts read records from
+  // before the reset, so each gets an empty event (reason 4) or a built one of reason 2 with its
+  // own crossing numbers and rule bit. A pair must not be split by the base, and the pairs must
+  // fall on both sides of it.
+  task automatic reopen_accepts();
+    int spacings[$];
+    int pairs[$];
+    int released, last, empty_pairs, built_pairs;
+    real deadline;
+    spacings = '{1, 2, 3, 4};
+    write_register(16'h8008, 32'd125);
+    wait_crossing(link.vector_start + rows_to_run + 8);
+    for (int cycle = 0; cycle < 16; cycle++) begin
+      int spacing, offset;
+      spacing = spacings[cycle % 4];
+      offset = 1 + 2 * (cycle / 4);
+      accept_phase_ps = cycle % 2 == 0 ? 2000.0 : 19000.0;
+      fork
+        begin
+          int n;
+          @(negedge dut.rst_proc[0]);
+          n = link.now_crossing() + offset;
+          pairs.push_back(accepts_sent.size());
+          add_rule(0.0, 16'h0014, n + accept_xnum_offset - accept_latency, n + spacing + accept_xnum_offset - accept_latency);
+          accept_plan[n] = REASONS_BUILT;
+          accept_plan[n + spacing] = REASONS_BUILT;
+          progress($sformatf("accepts at link crossings %0d and %0d after the processing reset", n, n + spacing));
+        end
+      join_none
+      write_register(16'h0004, 32'h2);
+      #2000000;
+      write_register(16'h0004, 32'h0);
+      released = link.now_crossing();
+      deadline = $realtime + 60.0e6;
+      while ((accept_plan.size() != 0 || events_checked < accepts_sent.size()) && $realtime < deadline) #100000;
+      if (busy !== 1'b0) fail($sformatf("busy %b after the processing reset with accepts %0d apart", busy, spacing));
+    end
+
+    // pairs against the base
+    empty_pairs = 0;
+    built_pairs = 0;
+    foreach (pairs[i])
+      if (!reason_seen.exists(pairs[i]) || !reason_seen.exists(pairs[i] + 1))
+        fail($sformatf("pair %0d: accept %0d or %0d has no event", i, pairs[i], pairs[i] + 1));
+      else if ((reason_seen[pairs[i]] == 4) != (reason_seen[pairs[i] + 1] == 4))
+        fail($sformatf("pair %0d split by the base: reasons %0d and %0d", i, reason_seen[pairs[i]], reason_seen[pairs[i] + 1]));
+      else if (reason_seen[pairs[i]] == 4) empty_pairs++;
+      else built_pairs++;
+    $display("  reopening: %0d pairs empty, %0d pairs built", empty_pairs, built_pairs);
+    if (empty_pairs == 0 || built_pairs == 0) fail("the pairs did not fall on both sides of the reopening");
+
+    // rows compared with the model once the last reset has settled
+    accept_phase_ps = 2000.0;
+    write_register(16'h8008, 32'd2500);
+    replay_rows_after(released + 220, last);
+    wait_crossing(last + 8);
+  endtask
+
   // R10: a pedestal histogram fill over the case rows, read back over RGMII and compared bin by
   // bin with the fill rule applied to the samples the link sent.
   task automatic histogram_readout();
@@ -1672,6 +1739,7 @@ module tb_top;
       "group3_readout":    group3_readout();
       "histogram_readout": histogram_readout();
       "recovery_time":     recovery_time();
+      "reopen_accepts":    reopen_accepts();
       default:             reset_accepts(name.substr(14, name.len() - 1));
     endcase
     if (events_used) begin
@@ -2436,8 +2504,8 @@ module tb_top;
         "replaced_sample_readout": run_replaced_sample_readout(scenario);
         "accept_rate":             run_accept_rate(scenario);
         "clock_outage_1ms", "group3_readout", "histogram_readout", "recovery_time", "reset_accepts_proc",
-        "reset_accepts_xing", "reset_accepts_out", "reset_accepts_word", "reset_accepts_rx", "reset_accepts_relock":
-                                   run_review_finding(scenario);
+        "reset_accepts_xing", "reset_accepts_out", "reset_accepts_word", "reset_accepts_rx", "reset_accepts_relock",
+        "reopen_accepts":          run_review_finding(scenario);
         "arp_reply", "mdio_access", "register_pages", "reset_refusal":
                                    begin register_start = 1; wait (register_done); end
         default:                   not_built(scenario, "unknown scenario");
