@@ -17,14 +17,16 @@ module link_device #(
   localparam int  PINS = 40;           // pin 10q+l: l = 0..7 sample, 8 check, 9 frame
 
   // CONFIGURATION
-  // Set before start() or, for future crossings, while running.
+  // Set before start() or, for future crossings, while running. The defaults are initializers
+  // rather than an initial block, because the testbench sets these at time 0 and the order of
+  // two initial blocks at one time is not defined.
   real    start_ps      = 0.0;         // rising edge of crossing 0, group 0, before skew
-  real    pin_skew_ps   [PINS];        // static lane skew inside a group
-  real    group_skew_ps [4];           // frame-clock skew between groups
+  real    pin_skew_ps   [PINS] = '{default: 0.0};   // static lane skew inside a group
+  real    group_skew_ps [4] = '{default: 0.0};      // frame-clock skew between groups
   real    drift_ppm_max = 0.0;         // period error ramps between +-drift_ppm_max
   int     drift_ramp    = 400;         // crossings from zero to the peak
-  int     stop_from     [4];           // group q silent over crossings [stop_from, stop_to)
-  int     stop_to       [4];
+  int     stop_from     [4] = '{default: 0};        // group q silent over crossings [stop_from, stop_to)
+  int     stop_to       [4] = '{default: 0};
   int     stuck_pin     = -1;          // pin held high from stuck_from on
   int     stuck_from    = 0;
   int     crc_error_group    = -1;     // check-lane CRC inverted once
@@ -35,7 +37,7 @@ module link_device #(
 
   logic [13:0] words [4 * MAX_ROWS * 9];  // case rows: group q, lane l at 9 (MAX_ROWS q + row) + l, check word at l = 8
   logic [3:0]  running_groups [MAX_ROWS];
-  logic [5:0]  seq0 [4];
+  logic [5:0]  seq0 [4] = '{default: '0};
   logic [13:0] idle_word = 14'h0100;   // lead-in and tail, gain 0, adc 256
 
   // TIME BASE
@@ -184,16 +186,6 @@ module link_device #(
     for (int r = 0; r < count; r++) running_groups[r] = 4'hF;
     rows = count;
   endfunction
-
-  initial begin
-    for (int p = 0; p < PINS; p++) pin_skew_ps[p] = 0.0;
-    for (int q = 0; q < 4; q++) begin
-      group_skew_ps[q] = 0.0;
-      stop_from[q] = 0;
-      stop_to[q]   = 0;
-      seq0[q]      = '0;
-    end
-  end
 
   // SERIALIZERS
   for (genvar pin = 0; pin < PINS; pin++) begin : lane

@@ -6,11 +6,14 @@ shift
 build=${TB_BUILD:-build/tb}
 mkdir -p "$build/logs"
 
+# The runner writes the first and the last line of each log itself, so a log without them was
+# emptied or never written from outside the simulation.
 run_one() {
   local name=$1
   local extra=()
   if [ -n "${TB_COVERAGE:-}" ]; then extra+=("+verilator+coverage+file+$build/coverage_$name.dat"); fi
-  timeout 900 stdbuf -oL "$binary" +scenario="$name" ${TB_TRANSPARENT:-} "${extra[@]}" > "$build/logs/$name.log" 2>&1
+  echo "start $name $(date +%H:%M:%S)" > "$build/logs/$name.log"
+  timeout 900 stdbuf -oL "$binary" +scenario="$name" ${TB_TRANSPARENT:-} "${extra[@]}" >> "$build/logs/$name.log" 2>&1
   echo "exit $?" >> "$build/logs/$name.log"
 }
 
@@ -34,7 +37,7 @@ for name in "$@"; do
     passed=$((passed + 1))
   else
     line=$(grep -m1 "^FAIL $name" "$log" || true)
-    [ -n "$line" ] || line="FAIL $name: no result line, $(tail -1 "$log")"
+    [ -n "$line" ] || line="FAIL $name: no result line, $(wc -l < "$log") log lines, last: $(tail -1 "$log")"
     echo "$line"
     failed=$((failed + 1))
   fi
