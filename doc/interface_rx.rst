@@ -245,14 +245,25 @@ Alignment
 After ``rst_word`` or a realign command, the group searches the eye and then
 the word boundary. All DELAYF cells of the group share one control, so every
 lane gets the same delay. The sweep steps the delay up from tap 0 in steps of
-two taps, waits 4 words after each step and then observes the lanes. A run is a
-set of consecutive good steps with the same result. The delay is set to the
-middle of the widest run that is bounded by failing steps or changed results on
-both sides. If no run is bounded, it is set half a bit (35 taps) away from the
-first edge. The sweep ends before tap 127 as soon as no run can still become
-wider than the best bounded one. A run must end by tap 124 to be bounded, so the
-chosen tap is the one a sweep to tap 126 would give. In both variants a good
-step needs crossings that pass the CRC and advance the sequence, so the delay is
+two taps, waits 4 words after each step (6 after the delay is reloaded to
+tap 0) and then observes the lanes. A run is a set of consecutive good steps
+with the same result, and a run of a single step counts as failing. The delay
+is set to the middle of the highest eye in the range:
+
+- A run bounded by failing steps or changed results on both sides is an eye. A
+  later one replaces the eye found before unless it is narrower by more than
+  two steps, because two eyes of one group differ only by the step grid.
+- A run that is still good at the last step (tap 126) and follows failing
+  steps that follow a good run is taken as an eye one bit (71 taps) less those
+  failing taps wide. It is chosen if its middle lies at or below tap 126.
+- If no eye is found, the search starts again.
+
+The sweep ends before tap 127 as soon as no later eye could have its middle at
+a step. Taking the highest eye leaves the last bit of a crossing on one of two
+edge-clock edges over the assumed skews, which keeps the handover write in its
+window (specification, Word-to-processing handover). The widest eye, taken
+before, could be the lower of two equal eyes. In both variants a good step
+needs crossings that pass the CRC and advance the sequence, so the delay is
 centred on the eye common to all lanes. The variants differ in how a step finds
 the word boundary for that check.
 
@@ -402,7 +413,9 @@ data transition from the sampling edges, less the 150 ps setup or hold window
 of the IDDR71B model. It is taken for groups 1 and 3 over all ten lanes, which
 must sample the bit that the frame lane gives, and for groups 0 and 2 over the
 nine captured lanes, which must all sample the same bit. Both variants must
-write every entry in the same word-clock cycle.
+write every entry in the same word-clock cycle, inside the write window of 48.6
+to 61.1 ns. Two readers take the entries of both groups, one of each grade's
+structure (see Handover timing).
 
 Eight more cases spread the sample and check lanes evenly over -300 to +300 ps
 and put the frame lane at -300 or +300 ps, at each of the four frame-clock
@@ -414,14 +427,25 @@ eight cases (11 to 13 taps off), and so does the planted fault
 ``frame_only_eye`` of ``make -f flow/rx.mk rx-plant``, which drops the crossing
 check from the frame-lane step.
 
+Sixty-three more cases cover the corners of the assumed skew at every divider
+phase: a frame-clock skew of -1,000 or +1,000 ps with the lanes spread as above
+and the frame lane at either end, and all ten lanes at one skew of -1,300,
+-1,150, -700, +700 or +1,300 ps (a group 1.0 ns early or late with every lane
+0.3 or 0.15 ns early or 0.3 ns late). They are held to the write window and the
+eye margin like the others. The group before the highest-eye choice took the
+lower eye at -1,000 ps (frame lane at -300 ps) and at -1,300 ps and wrote at
+46.8 ns at one phase, and at -1,150 ps, where no eye is bounded at both ends, its
+frame-lane variant gave away 75 ps and its check-lane variant sampled inside the
+setup and hold window (both fail the test).
+
 Nine more cases set the lanes 1,000 ps apart (alternately -500 and +500 ps),
 beyond the lane skew of the link, at frame-clock skews from -1,000 to 1,000 ps
 in steps of 250 ps. The check-lane eye is then about 19 taps wide. These cases
 locate a boundary at tap 72 (moved one bit on) and, at a skew of 1,000 ps, only
-in the second locate at tap 12. They align within 22.4 us and give away at most
-14 ps of margin. The handover write window is not checked in them, because the
-lane skew moves the write earlier by one bit time. Both variants choose the same
-tap and write in the same cycle here too. A frame-lane group that centred on its
+in the second locate at tap 12. They align within 24.4 us and give away at most
+11 ps of margin. The handover write window is not checked in them, because the
+lane skew lies outside the assumed one (their writes fall at 50.4 to 61.1 ns).
+Both variants choose the same tap and write in the same cycle here too. A frame-lane group that centred on its
 frame lane alone chose another eye in two of these cases and wrote 12.5 ns later
 than the check-lane group, which the same-cycle check rejects.
 
@@ -429,19 +453,20 @@ Twenty-eight more cases come last, at the same divider phases and frame-clock
 skews with other random lane skews. Once both groups are aligned they are
 realigned, so the sweep reloads the delay from the chosen tap and not from
 tap 0. The command is timed so that the frame-lane settle after the reload is
-the shortest one of 5 words. Both groups must come back to the tap, boundary and
-eye that they found after the reset, within 30 us. They do in all 28 cases.
+the shortest one. Both groups must come back to the tap, boundary and eye that
+they found after the reset, within 30 us. They do in all 28 cases.
 
 A word taken in the first two bit times after a reload can hold samples of the
-old delay, and with the shortest settle the first crossing of the tap 0 step
-can include such a word. The group of commit 53e7134, run beside the group under
-test by ``rx-lockstep``, does so in 3 of the 28 cases. Its tap 0 step then fails
-and it reports tap 2 as the first edge. The group under test does not, because
-in the fourth settle word its frame word still comes through the old offset and
-the crossing starts one word later (traced in one of the three cases). By the
-same reasoning it can include such a word when the offset at tap 0 equals the
-one at the chosen tap, which none of the 28 cases shows. The settle after a
-reload has not been lengthened.
+old delay, and with the shortest settle of 5 words the first crossing of the
+tap 0 step could include such a word, because the capture and the crossing check
+take it into a crossing that is judged four words later. The group of commit
+53e7134, run beside the group under test by ``rx-lockstep``, does so in 3 of
+the 28 cases, and with the highest-eye choice the group under test did so in
+one (frame-clock skew 1,000 ps, phase 0), whose first edge moved from tap 34
+after the reset to tap 2 after the realign, as a failed tap 0 step gives. The tap 0
+step after a reload therefore settles 2 words longer, which costs 25 ns per
+sweep. ``rx-lockstep`` now differs from its reference wherever the two eye
+choices differ, as expected.
 
 .. list-table::
    :header-rows: 1
@@ -452,31 +477,37 @@ reload has not been lengthened.
    * - Eye width over 7 divider phases and 4 frame-clock skews
      - 35 to 47 taps
      - 35 to 47 taps
-   * - Longest alignment after reset
-     - 22.1 us
-     - 18.5 us
+   * - Longest alignment after reset, the corners included
+     - 23.8 us
+     - 19.4 us
    * - Largest margin given away against the best tap
-     - 15 ps
-     - 15 ps
+     - 25 ps
+     - 25 ps
+   * - Largest margin given away in the 63 corner cases
+     - 11 ps
+     - 11 ps
    * - Frame lane at the edge of the lane spread, largest distance of the
        tap from the middle of the common eye
      - 1 tap
      - 1 tap
    * - Boundary search at the eye centre, all 14 boundaries tried
      - not run
-     - 1,268 ns (bound 1,425 ns)
+     - 1,243 ns (bound 1,425 ns)
    * - Realign from the chosen tap, same tap, boundary and eye as after the
        reset
      - 28 of 28
      - 28 of 28
    * - Longest alignment after a realign
-     - 21.6 us
-     - 17.0 us
+     - 23.9 us
+     - 19.3 us
 
 The same testbench run on the earlier check-lane search (all 14 boundaries at
 every step, 8 crossings per step, full sweep) chose the same tap, boundary and
 eye in all 28 cases, gave away the same margins, and took up to 49.9 us, which
-fails the 30 us limit.
+fails the 30 us limit. Before the highest-eye choice the longest alignments were
+22.1 us (frame lane) and 18.5 us (check lane), and the largest margin given away
+15 ps. The highest eye is found later in the sweep, and the sweep more often
+runs to its end.
 
 In the 28 cases both variants choose the same tap, because they measure the
 same common eye. The lane-to-lane skew is inside the measured eye, and only its
@@ -501,8 +532,8 @@ of the testbench):
 
    * - Quantity
      - Value
-   * - Entry write, earliest and latest over 7 divider phases and +-1 ns
-       skew, both variants
+   * - Entry write, earliest and latest over 7 divider phases, +-1 ns group
+       skew and +-0.3 ns lane skew, both variants
      - 48.6 ns, 61.1 ns
    * - Read edge, ``READ_SLOT`` = 7 (grade 8)
      - 66.7 ns
@@ -523,8 +554,17 @@ read at 66.7 ns and 75.0 ns. At grade 7 the next crossing's earliest write
 connects ``last_seq_fall`` to the reader at grade 7. That copy changes 55.8 to
 68.3 ns after the frame edge in the testbench (write plus the 7.1 ns high time
 of the divider model), which leaves 6.7 ns before and 5.8 ns after the read.
-The specification derives the margins for either divider duty cycle (6.8 ns
-and 4.0 ns at worst), and the testbench requires 4.0 ns on both sides.
+The specification derives the margins for either divider duty cycle (6.7 ns
+and 3.97 ns at worst), and the testbench requires 4.0 ns on both sides.
+
+The testbench reads both groups with two readers. One has the grade 8
+structure (``SLOTS`` 3, ``READ_SLOT`` 7 at 120 MHz, arming from ``last_seq``)
+and one the grade 7 structure (``SLOTS`` 2, ``READ_SLOT`` 5 at 80 MHz, arming
+from ``last_seq_fall``). Their slot 0 starts at the frame edge, so they read at
+66.7 and 75.0 ns as the image does. Every crossing that either marks good must
+carry its own samples, each reader must give one latency to all of them (75.0
+and 87.5 ns to ``hv_valid``), and both must accept and reject the same crossings
+in the checks of each case.
 
 The spread of 12.5 ns comes from the seven restart phases of the divider and
 from the skew moving the last bit across an edge-clock edge. The two-register
@@ -533,23 +573,17 @@ path from ``hand_entry`` or ``last_seq`` through the read multiplexer to the
 with the clock insertion difference between the word and processing clocks)
 of at most 5.6 ns minus the I/O buffer delay of the frame and data inputs.
 The hold side is met while that difference stays below 6.9 ns at grade 8 and
-4.0 ns at grade 7. ``last_seq`` and ``last_seq_fall`` matter only when a group
+3.97 ns at grade 7. ``last_seq`` and ``last_seq_fall`` matter only when a group
 arms, and the same bound covers them. Because every
 entry stays in place for four crossings, a late read would still find a
 complete entry but would give a latency one crossing longer, so the testbench
 checks the margin of 1 ns on both sides in every case, requires every entry of
 both variants inside 48.6 to 61.1 ns, and requires one latency for all
-accepted crossings of both groups.
-
-The cases with the frame lane at the edge of the lane spread are not held to
-that window. One of them (frame-clock skew -1.0 ns, frame lane and lane 0 at
--0.3 ns) writes at 46.8 ns, one bit before the window, in both variants and also
-with the earlier frame-lane centring. The entry is still complete 19.8 ns
-before the grade 8 read, but the next crossing's earliest write then comes
-5.2 ns after the read edge instead of 6.9 ns, and at grade 7 ``last_seq_fall``
-changes 3.97 ns after the read edge, 29 ps inside the 4.0 ns that the testbench
-requires. The window of the specification does not yet include this case. The
-testbench checks it with ``+edge_window`` on the command line, and then fails.
+accepted crossings of both groups. The corner cases of the skew are held to the
+same window. Before the highest-eye choice one of them (frame-clock skew
+-1.0 ns, lanes spread with the frame lane at -0.3 ns) wrote at 46.8 ns, so the
+next crossing's earliest write came 5.2 ns after the grade 8 read edge and
+``last_seq_fall`` changed 3.97 ns after the grade 7 read edge in the testbench.
 
 Each lane's bit-slip multiplexer takes the slip value from its own copy
 (``copy_reg``) beside the lane, and the copies load ``slip`` itself. In run AH
@@ -693,8 +727,9 @@ the cycle after the request.
    * - block + 1
      - ``GROUP_EYE``
      - r
-     - [7:0] start tap of the chosen eye (0xFF when not bounded), [15:8] its
-       width in taps, [23:16] first edge tap (0xFF when none)
+     - [7:0] start tap of the chosen eye (0xFF when none), [15:8] its width in
+       taps (for an eye still open at tap 126, the width taken for it),
+       [23:16] first tap at which the step result changed (0xFF when none)
    * - block + 2
      - ``GROUP_CRC_ERRORS``
      - r

@@ -264,9 +264,9 @@ Every figure below counts from the frame edge at 0 ns, with the processing and o
 aligned to frame clock 0. ``crossing_phase`` takes the crossing toggle at the first processing edge
 after the crossing edge, so slot 0 of ``clk_proc`` starts 16.7 ns after the frame edge at grade 8
 and 25.0 ns at grade 7. The handover entry of crossing ``n`` is written between 48.6 and 61.1 ns
-over all seven CLKDIVF restart phases and frame-clock skews from -1.0 to +1.0 ns, for both kinds of
-receive group (see Word-to-processing handover). The output is read at a ``clk_out`` edge, and the
-ODDRX1F puts slot 0 on the pins one ``clk_out`` cycle after the read.
+over all seven CLKDIVF restart phases, frame-clock skews from -1.0 to +1.0 ns and lane skews of
++-0.3 ns, for both kinds of receive group (see Word-to-processing handover). The output is read at a
+``clk_out`` edge, and the ODDRX1F puts slot 0 on the pins one ``clk_out`` cycle after the read.
 
 The allocation below is the one built, and the latency testbench (``make -f flow/xso.mk
 latency-test``, from the handover buffer through the trigger path to the pins) measures it on both
@@ -390,24 +390,41 @@ Word-to-processing handover
 The handover buffer has 4 entries per group, indexed by ``seq[1:0]``, written in the group's word
 clock and read in ``clk_proc`` at a fixed slot without a synchronizer. The read of crossing ``n`` is
 safe when its entry was written at least the margin before the read and is not rewritten until after
-it. The write of crossing ``n`` falls between 48.6 and 61.1 ns after its frame edge. The 12.5 ns
-spread comes from the seven CLKDIVF restart phases (the divider can start on any of 7 edge-clock
-phases, 1.79 ns apart, 10.7 ns in all) and from the frame-clock skew of +-1.0 ns moving the last bit
-across an edge-clock edge. Both kinds of group write in the same word-clock cycle.
+it. The write of crossing ``n`` falls between 48.6 and 61.1 ns after its frame edge for every group
+skew of +-1.0 ns, lane skew of +-0.3 ns and CLKDIVF restart phase, in both kinds of group. The
+12.5 ns spread comes from the seven restart phases (the divider can start on any of 7 edge-clock
+phases, 1.79 ns apart, 10.7 ns in all) and from the skew, which moves the last bit of the crossing
+by one edge-clock edge. Both kinds of group write in the same word-clock cycle.
 
-The write time is made of four terms. The last bit of the crossing arrives 25 ns after the frame
-edge, moved by the group's frame-clock skew. The word alignment chooses a shifter offset of 0 to 6
-bits (and, in the check-lane groups, a half-word phase) so that every word holds one half of a
-crossing. This alignment offset follows from the restart phase and the skew, and it fixes the
-word-clock cycle that completes the crossing. The restart phase places the edge of that cycle
-anywhere in its 10.7 ns, and the capture and write pipeline adds a fixed delay. The receive-group
-testbench measures the write over every phase and skew, so the window of 48.6 to 61.1 ns holds all
-four terms for the skews it draws. One combination at the edge of the assumed skews does not fit:
-with a group skew of -1.0 ns and the frame lane and lane 0 at -0.3 ns the entry is written at
-46.8 ns, one bit early (``make -f flow/rx.mk rx-test`` with ``+edge_window``, which fails). The
-entry is still written 19.8 ns before the read, but the next crossing's write then comes earlier,
-which lowers the arming margin after the read to 5.2 ns at grade 8 and to 3.97 ns at grade 7,
-against the 4.0 ns that the receive-group testbench requires. This is open (known issues).
+We derive the window from the edge that samples the last bit. The edge clock of a side is locked to
+frame clock 0, so its edges fall at ``e + k UI`` after the frame edge, with ``UI`` = 1.786 ns and
+``e`` the phase of the edge clock at the capture cells (0.4 ns in the testbench). The lanes of a
+group arrive ``x`` after frame clock 0 (group skew plus the middle of its lane skews, -1.3 to +1.3
+ns), and their common eye has its centre at the delays ``e - x - UI/2 + j UI`` for integer ``j``. A
+group sampling eye ``j`` takes bit ``b`` of crossing ``n`` on edge ``14n + b + j``. The word clock
+completes the crossing 0 to 6 edges after its last bit, by the restart phase ``i``, and the capture
+and entry registers add a fixed 13 edges (23.2 ns). The write time is therefore
+
+``W = e + (26 + j + i) UI``
+
+and only ``j`` depends on the skew. The DELAYF range of 127 taps (3.2 ns, 1.78 bits) holds one or
+two eye centres, and the group takes the highest eye (see the receive interface). Exactly one eye
+centre lies in the upper bit of the range, so ``j`` is 1 for ``x - e`` below -0.5 ns and 2 above,
+and stays 1 or 2 for ``x - e`` from -2.3 to +1.3 ns. The assumed skews give -1.7 to +0.9 ns with
+the testbench phase, so ``W`` takes 8 values from 48.6 ns (``j`` = 1, ``i`` = 0) to 61.1 ns
+(``j`` = 2, ``i`` = 6). Another phase ``e`` moves the whole window. Over every phase it starts
+between 47.4 and 49.2 ns and stays 12.5 ns long, so the phase counts against the margins below like
+the clock insertion difference.
+
+The groups first took the widest eye. Both eyes of a group are equally wide, and the lower one
+(``j`` = 0) was taken when both were bounded by failing taps or only the lower one was. A group skew
+of -1.0 ns with early lanes then wrote at 46.8 ns at one restart phase. A group whose lanes all
+arrived at -1.15 ns found no bounded eye. Its frame-lane variant then gave away 75 ps of margin, and
+its check-lane variant took a run of one step on the eye edge and sampled inside the setup and hold
+window. The receive-group testbench (``make -f flow/rx.mk rx-test``) runs every restart phase at
+group skews of -1.0 and +1.0 ns with the frame lane at either end of the lane spread and with all
+lanes 0.3 ns early, 0.15 ns early or 0.3 ns late, and requires every write of both kinds of group
+inside the window.
 
 The read slot follows from that window. For a value that changes every crossing (``last_seq``,
 below) a read edge is safe only between the latest write of crossing ``n`` plus the margin ``m``
@@ -445,29 +462,38 @@ Latest write of crossing ``n``                     61.1 ns         61.1 ns
 Read edge                                          66.7 ns         75.0 ns
 Entry margin before the read                       5.6 ns          13.9 ns
 Arming source                                      ``last_seq``    ``last_seq_fall``
-Latest change of the arming source to ``n``        61.1 ns         68.2 ns (+7.1)
+Latest change of the arming source to ``n``        61.1 ns         68.3 ns (+7.1)
 Earliest change to ``n + 1``                       73.6 ns         79.0 ns (+5.4)
-Arming margin before the read                      5.6 ns          6.8 ns
-Arming margin after the read                       6.9 ns          4.0 ns
+Arming margin before the read                      5.6 ns          6.7 ns
+Arming margin after the read                       6.9 ns          3.97 ns
 =================================================  ==============  ===================
+
+Earlier versions of this note rounded the grade 7 margins to 6.8 and 4.0 ns. From the window
+(48.61 and 61.11 ns) and the half periods of 1.786 ns they are 6.74 ns before the read and 3.97 ns
+after it, when the divider output is high for 3 half periods. With the 4 half periods of the
+simulation model the margin after the read is 5.76 ns, which the testbench measures.
 
 The entry of crossing ``n`` is not rewritten until crossing ``n + 4``, so the entry has no margin
 after the read to keep. The routed delay from ``hand_entry``, ``last_seq`` or ``last_seq_fall`` to
 the ``cdc_`` registers, with the clock insertion difference between the word and processing clocks,
 must be at most 5.6 ns less the I/O buffer delay of the frame and data inputs, which holds for both
 grades. The hold side is met while the insertion difference stays below the margin after the read,
-6.9 ns at grade 8 and 4.0 ns at grade 7. The copy into ``last_seq_fall`` is a half-cycle path inside
+6.9 ns at grade 8 and 3.97 ns at grade 7. The copy into ``last_seq_fall`` is a half-cycle path inside
 the word clock of at least 5.4 ns, timed by nextpnr, and adds no clock crossing. The receive-group
 testbench measures ``last_seq_fall`` changing 55.8 to 68.3 ns after the frame edge over every
-restart phase and skew, and requires at least 4.0 ns to the grade 7 read edge on each side.
+restart phase and skew, and requires at least 4.0 ns to the grade 7 read edge on each side. It
+reads both groups with a reader of each grade's structure (``READ_SLOT`` 7 at 120 MHz and 5 at
+80 MHz from a slot 0 that starts at the frame edge, so the reads fall at 66.7 and 75.0 ns) and
+requires every accepted crossing of each to carry its own samples at one latency.
 
 Two entries would cover the write spread. Four are kept because the group check needs an
 acceptance run longer than the buffer and a deeper buffer costs nothing in distributed RAM.
 
 Every group finds its DELAYF setting by a sweep over the eye in which a delay step counts as good
 only if every crossing checked in it passes the CRC and the sequence check of all ten lanes, so the
-setting is centred on the eye common to all lanes. The groups differ in how they find the word
-boundary. Groups 1 and 3 take it from their frame lane. The frame clocks of groups 0 and 2 also
+setting is centred on the eye common to all lanes. Of the eyes in the delay range it takes the
+highest, which fixes the edge that samples the last bit as derived above. The groups differ in how
+they find the word boundary. Groups 1 and 3 take it from their frame lane. The frame clocks of groups 0 and 2 also
 feed PLLs, so their frame lanes are not captured, and these groups find the boundary from the check
 lane (8 crossings in a row with a good CRC and a sequence advancing by one). Within a group the
 lanes share one delay, so a group skewed by up to 1.0 ns against the side's edge clock is still

@@ -5,6 +5,7 @@ module rx_group
   parameter bit FRAME_CAPTURED = 1'b1, // 0: frame lane left uncaptured, alignment from the check lane
   parameter int SWEEP_STEP     = 2,   // taps per eye-search step
   parameter int SETTLE_WORDS   = 4,
+  parameter int RELOAD_WORDS   = 2,   // more settle after the delay is reloaded to tap 0
   parameter int OBSERVE_WORDS  = 16,  // even, frame-lane steps
   parameter int STEP_CROSSINGS = 4,   // check-lane crossings per sweep step
   parameter int LOCATE_STEP    = 24,  // taps between boundary searches before the check-lane sweep
@@ -306,6 +307,7 @@ module rx_group
   logic [3:0] track_word;      // {phase held, offset} that passed last
   logic       locate_shift;    // locate taps half a step up
   logic [2:0] step_checks;     // crossings checked in a frame-lane step
+  logic       reloaded;        // the settle follows a reload of the delay
 
   logic       in_run;
   logic       run_from_edge;
@@ -320,6 +322,10 @@ module rx_group
   logic [6:0] first_edge;
   logic       any_good;
   logic       eye_found;
+  logic [6:0] gap_start;       // first failing step after the last good run
+  logic       gap_known;
+  logic [6:0] run_gap;         // failing taps just below the current run
+  logic       run_gap_known;
 
   logic [7:0] bad_words;
   logic       aligned;
@@ -337,6 +343,7 @@ module rx_group
   logic [6:0] step_word;
   logic       step_continues;
   logic [7:0] run_width;
+  logic       run_single;
   logic       last_try;
   logic [3:0] try_word;
   logic [3:0] located_word;
@@ -404,24 +411,31 @@ module rx_group
 
   assign step_continues = step_good && in_run && (step_word == run_word);
   assign run_width      = 8'(run_last - run_start) + 8'd1;
+  assign run_single     = (run_last == run_start);
 
-  // The sweep ends early once no run can still become wider than the best bounded one. A run must
-  // end by tap 124 to be bounded, so the result is that of the full sweep.
-  assign sweep_settled = bounded &&
-                         (!in_run || !run_from_edge || 125 - int'(run_start) <= int'(best_width)) &&
-                         123 - int'(tap) <= int'(best_width);
+  // EYE CHOICE
+  // The highest eye in the delay range is taken, not the widest, so the last bit of a crossing is
+  // sampled on one of only two edge-clock edges over the assumed skews and the handover write stays
+  // inside its window. A later bounded run replaces the best one unless it is narrower by more than two
+  // steps, since two eyes of one group differ only by the step grid. A run still good at the last step
+  // is taken as one bit less the failing taps below it when its middle lies at or below that step.
+  // A run of a single step counts as failing, because a group whose lanes all switch together can
+  // pass one step inside the failing taps now and then.
+  localparam int WIDTH_SLACK = 2 * SWEEP_STEP;
+  localparam int TAP_LAST    = 127 - 127 % SWEEP_STEP;
+
+  logic [7:0] top_width;
+  logic [7:0] top_centre;
+  logic       take_top;
+
+  assign top_width  = 8'(UI_TAPS) - 8'(run_gap);
+  assign top_centre = 8'(run_start) + (top_width - 8'd1) / 8'd2;
+  assign take_top   = in_run && run_from_edge && run_gap_known && 32'(run_gap) < UI_TAPS && top_centre <= 8'(tap);
+
+  // The sweep ends early once no later eye could have its middle at a step.
+  assign sweep_settled = bounded && !in_run && 32'(tap) + SWEEP_STEP + (32'(best_width) - 1) / 2 > TAP_LAST;
   assign sweep_end     = (32'(tap) + ((FRAME_CAPTURED || located) ? SWEEP_STEP : LOCATE_STEP) > 127) ||
                          ((FRAME_CAPTURED || located) && sweep_settled);
-
-  function automatic logic [6:0] eye_centre(input logic bounded_eye, input logic [6:0] start,
-                                            input logic [7:0] width, input logic [6:0] edge_tap);
-    if (bounded_eye)
-      return 7'(8'(start) + (width - 8'd1) / 8'd2);
-    else if (edge_tap >= 7'(UI_TAPS / 2))
-      return 7'(edge_tap - UI_TAPS / 2);
-    else
-      return 7'(edge_tap + UI_TAPS / 2);
-  endfunction
 
   // WORD BOUNDARY
   // Slip, the held half-word phase and the parity are loaded from next values made once here. The
@@ -521,6 +535,7 @@ module rx_group
       track_word    <= '0;
       locate_shift  <= 1'b0;
       step_checks   <= '0;
+      reloaded      <= 1'b0;
       in_run        <= 1'b0;
       run_from_edge <= 1'b0;
       run_start     <= '0;
@@ -534,6 +549,10 @@ module rx_group
       first_edge    <= '0;
       any_good      <= 1'b0;
       eye_found     <= 1'b0;
+      gap_start     <= '0;
+      gap_known     <= 1'b0;
+      run_gap       <= '0;
+      run_gap_known <= 1'b0;
       bad_words     <= '0;
       aligned       <= 1'b0;
       lost          <= 1'b0;
@@ -561,10 +580,12 @@ module rx_group
             bounded     <= 1'b0;
             best_width  <= '0;
             edge_seen   <= 1'b0;
+            gap_known   <= 1'b0;
             any_good    <= 1'b0;
             aligned     <= 1'b0;
             slip_tries  <= '0;
             count       <= '0;
+            reloaded    <= 1'b1;
             state       <= S_SWEEP_SETTLE;
 
             // An eye narrower than the locate step can lie between its taps, so every other locate
@@ -572,15 +593,20 @@ module rx_group
             if (!FRAME_CAPTURED && !located && locate_shift) begin
               count      <= 8'(LOCATE_STEP / 2);
               move_phase <= 1'b0;
+              reloaded   <= 1'b0;
               state      <= S_SWEEP_MOVE;
             end
           end
 
           // The shifter follows the frame lane while the delay settles, so the crossings of the
-          // step are checked on the frame lane's boundary and half-word phase.
+          // step are checked on the frame lane's boundary and half-word phase. A reload from a high
+          // tap leaves edges of the old delay in flight for up to two bit times, and the capture and
+          // the crossing check take the words that hold them into the first crossing after the
+          // shortest settle, so the tap 0 step settles longer.
           S_SWEEP_SETTLE: begin
             count <= count + 8'd1;
-            if (count >= 8'(SETTLE_WORDS) && (parity == 1'b0 || !FRAME_CAPTURED)) begin
+            if (count >= 8'(SETTLE_WORDS + (reloaded ? RELOAD_WORDS : 0)) && (parity == 1'b0 || !FRAME_CAPTURED)) begin
+              reloaded    <= 1'b0;
               count       <= '0;
               first_word  <= raw[FRAME];
               stable      <= 1'b1;
@@ -634,7 +660,7 @@ module rx_group
               if (step_continues)
                 run_last <= tap;
               else begin
-                if (in_run && run_from_edge && run_width > best_width) begin
+                if (in_run && run_from_edge && !run_single && (!bounded || run_width + 8'(WIDTH_SLACK) > best_width)) begin
                   bounded    <= 1'b1;
                   best_start <= run_start;
                   best_width <= run_width;
@@ -644,6 +670,12 @@ module rx_group
                   edge_seen  <= 1'b1;
                   first_edge <= tap;
                 end
+                if (in_run && !run_single && !step_good) begin
+                  gap_start <= tap;
+                  gap_known <= 1'b1;
+                end
+                run_gap       <= tap - gap_start;
+                run_gap_known <= gap_known && (!in_run || run_single);
                 in_run        <= step_good;
                 run_from_edge <= (tap != 0);
                 run_start     <= tap;
@@ -656,10 +688,17 @@ module rx_group
           // The end is decided in the first cycle only, because the tap advances during the move.
           S_SWEEP_MOVE: begin
             if (count == 8'd0 && !move_phase && sweep_end) begin
-              eye_found <= any_good && (bounded || edge_seen);
-              centre    <= eye_centre(bounded, best_start, best_width, first_edge);
-              state     <= (any_good && (bounded || edge_seen)) ? S_CENTRE_LOAD : S_SWEEP_LOAD;
-              if (!(any_good && (bounded || edge_seen)))
+              eye_found <= bounded || take_top;
+              state     <= (bounded || take_top) ? S_CENTRE_LOAD : S_SWEEP_LOAD;
+              if (take_top) begin
+                bounded    <= 1'b1;
+                best_start <= run_start;
+                best_width <= top_width;
+                best_word  <= run_word[3:0];
+                centre     <= top_centre[6:0];
+              end else
+                centre <= 7'(8'(best_start) + (best_width - 8'd1) / 8'd2);
+              if (!(bounded || take_top))
                 located <= 1'b0;
               if (!located)
                 locate_shift <= ~locate_shift;

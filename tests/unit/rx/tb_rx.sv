@@ -10,10 +10,12 @@ module tb_rx;
   localparam real   EDGE_PHASE = 400.0;             // edge clock against frame clock 0
   localparam int    READ_SLOT  = 7;
   localparam int    SLOTS      = 3;
+  localparam int    READ_SLOT7 = 5;                 // grade 7 structure, 80 MHz, read at 75.0 ns
+  localparam int    SLOTS7     = 2;
   localparam real   MARGIN_PS  = 1000.0;            // write-to-read margin required in simulation
   localparam real   WRITE_EARLIEST = 48600.0;       // handover write window that sets the latency
   localparam real   WRITE_LATEST   = 61150.0;
-  localparam real   GRADE7_READ    = 75000.0;       // grade 7 read edge, which arms from last_seq_fall
+  localparam real   GRADE7_READ    = (READ_SLOT7 + 1) * XING / SLOTS7;  // arms from last_seq_fall
   localparam real   GRADE7_MARGIN  = 4000.0;        // least margin of last_seq_fall on either side of it
   localparam real   TAP_PS     = 25.0;              // DELAYF model step
   localparam real   WINDOW_PS  = 150.0;             // IDDR71B model setup and hold
@@ -75,6 +77,19 @@ module tb_rx;
     end
   end
 
+  logic clk_proc7 = 1'b0;
+
+  initial begin
+    automatic longint k = 0;
+    forever begin
+      automatic real t;
+      t = T0 + k * XING / 4.0 - 20.0 * XING;
+      if (t > $realtime) #(t - $realtime);
+      clk_proc7 = ~clk_proc7;
+      k++;
+    end
+  end
+
   logic clk_eth = 1'b0;
   always #4000 clk_eth = ~clk_eth;
 
@@ -86,17 +101,38 @@ module tb_rx;
     return 14'(h >> 11);
   endfunction
 
-  function automatic logic [7:0] crc_of(longint n);
+  // CRC of crossing n with its sample words, sequence number seq and lane 3 given apart.
+  function automatic logic [7:0] crc_with(longint n, logic [5:0] seq, logic [13:0] lane3);
     logic [117:0] message;
     logic [7:0]   crc = 8'hFF;
     for (int l = 0; l < 8; l++)
-      message[117 - 14*l -: 14] = sample_of(n, l);
-    message[5:0] = 6'(n);
+      message[117 - 14*l -: 14] = (l == 3) ? lane3 : sample_of(n, l);
+    message[5:0] = seq;
     for (int b = 117; b >= 0; b--) begin
       logic feedback = crc[7] ^ message[b];
       crc = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
     end
     return crc;
+  endfunction
+
+  function automatic logic [7:0] crc_of(longint n, logic [5:0] seq);
+    return crc_with(n, seq, sample_of(n, 3));
+  endfunction
+
+  // Whether crossing n passes its CRC with lane 3 held high over any part of its word. One crossing
+  // in 256 does, and the group check cannot reject it.
+  function automatic bit stuck_passes(longint n);
+    logic [13:0] ones_after;
+    for (int b = 0; b <= 14; b++) begin
+      ones_after = 14'h3FFF >> b;
+      if ((sample_of(n, 3) | ones_after) != sample_of(n, 3) &&
+          crc_with(n, 6'(n), sample_of(n, 3) | ones_after) == crc_of(n, 6'(n)))
+        return 1'b1;
+      if ((sample_of(n, 3) | ~ones_after) != sample_of(n, 3) &&
+          crc_with(n, 6'(n), sample_of(n, 3) | ~ones_after) == crc_of(n, 6'(n)))
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   logic [9:0] lane_in = '0;
@@ -114,7 +150,7 @@ module tb_rx;
           if (i == 9)
             word = 14'h3F80;
           else if (i == 8)
-            word = {6'(n), crc_of(n) ^ ((n == crc_error_at) ? 8'h01 : 8'h00)};
+            word = {6'(n), crc_of(n, 6'(n)) ^ ((n == crc_error_at) ? 8'h01 : 8'h00)};
           else
             word = sample_of(n, i);
         end
@@ -139,6 +175,17 @@ module tb_rx;
     xing_start <= (slot == 2'd2);
     if (slot == 2'd2)
       xnum <= xnum + 32'd1;
+  end
+
+  logic        slot7 = 1'b1;
+  logic        xing_start7 = 1'b0;
+  logic [31:0] xnum7 = 32'hFFFF_FFEB;
+
+  always @(posedge clk_proc7) begin
+    slot7       <= ~slot7;
+    xing_start7 <= slot7;
+    if (slot7)
+      xnum7 <= xnum7 + 32'd1;
   end
 
   // DEVICES UNDER TEST
@@ -214,6 +261,33 @@ module tb_rx;
     .seq_errors   (seq_errors)
   );
 
+  // The grade 7 structure reads the same groups at 75.0 ns and arms from the falling-edge copies.
+  logic                         hv_valid7;
+  logic [31:0]                  hv_xnum7;
+  logic [CELLS-1:0][13:0]       hv_lane7;
+  logic [3:0]                   hv_ok7;
+  logic [3:0]                   armed7;
+
+  rx_handover_rd #(.SLOTS(SLOTS7), .READ_SLOT(READ_SLOT7)) reader7 (
+    .clk_proc     (clk_proc7),
+    .rst_proc     (rst_proc),
+    .xing_start   (xing_start7),
+    .xnum         (xnum7),
+    .path_enable  (path_enable),
+    .group_enable (group_enable & regs_enable),
+    .hand_entry   ({{2{{HANDOVER_DEPTH*ENTRY_W{1'b0}}}}, hand_entry_check, hand_entry}),
+    .last_seq     ({12'd0, last_seq_fall_check, last_seq_fall}),
+    .group_aligned({2'b00, status_check[0], status[0]}),
+    .hv_valid     (hv_valid7),
+    .hv_xnum      (hv_xnum7),
+    .hv_lane      (hv_lane7),
+    .hv_ok        (hv_ok7),
+    .armed        (armed7),
+    .accepted     (),
+    .rejected     (),
+    .seq_errors   ()
+  );
+
   logic        rst_eth = 1'b1;
   logic        reg_req = 1'b0, reg_wr = 1'b0;
   logic [15:0] reg_addr = '0;
@@ -274,7 +348,6 @@ module tb_rx;
 
   // CHECKERS
   int     errors = 0;
-  int     checks = 0;
   real    write_min [2] = '{1.0e9, 1.0e9};
   real    write_max [2] = '{-1.0e9, -1.0e9};
   real    case_min [2], case_max [2];
@@ -288,9 +361,10 @@ module tb_rx;
   real    loss_max [2] = '{0.0, 0.0};
   int     located_tap;
   bit     sweeping = 1'b0;
-  real    latency_ref = -1.0;
-  bit     ok_at [2][longint];
-  longint last_xnum = -1;
+  real    latency_ref [2] = '{-1.0, -1.0};
+  bit     ok_at [2][2][longint];          // structure (grade 8, grade 7), group, crossing
+  longint last_xnum [2] = '{-1, -1};
+  int     structure_checks [2] = '{0, 0};
 
   task automatic fail(string text);
     errors++;
@@ -553,50 +627,67 @@ module tb_rx;
   end
 `endif
 
-  // Every crossing marked good must carry the samples of the crossing it is labelled with.
-  // The lanes come with hv_valid and hv_ok one cycle later, so the lanes and the label are kept
-  // for the ok cycle and checked there.
-  logic                   lanes_seen = 1'b0;
-  logic [31:0]            lanes_xnum;
-  logic [CELLS-1:0][13:0] lanes_held;
-  real                    lanes_at;
+  // Every crossing marked good must carry the samples of the crossing it is labelled with, and every
+  // structure must give all its good crossings one latency. The lanes come with hv_valid and hv_ok one
+  // cycle later, so the lanes and the label are kept for the ok cycle and checked there.
+  task automatic check_crossing(int k, logic [31:0] label, logic [3:0] ok, logic [CELLS-1:0][13:0] lanes, real at);
+    longint n;
+    real    latency;
+    string  name;
+    name = k == 0 ? "grade 8" : "grade 7";
+    n = longint'(label) - ((label[31]) ? 64'h1_0000_0000 : 0);
+    latency = at - (T0 + n * XING);
+    if (last_xnum[k] >= 0 && n != last_xnum[k] + 1)
+      fail($sformatf("%s reader: crossing label jumped from %0d to %0d", name, last_xnum[k], n));
+    last_xnum[k] = n;
+    ok_at[k][0][n] = ok[0];
+    ok_at[k][1][n] = ok[1];
+    if (ok[2] || ok[3])
+      fail($sformatf("%s reader: an undriven group is marked good", name));
+    for (int q = 0; q < 2; q++)
+      if (ok[q])
+        for (int l = 0; l < 8; l++)
+          if (lanes[8*q + l] != sample_of(n, l))
+            fail($sformatf("%s reader, group %0d crossing %0d lane %0d: read %h, sent %h (sent at crossing %0d)",
+                           name, q, n, l, lanes[8*q + l], sample_of(n, l), lanes[8*q]));
+    if (ok[0] || ok[1]) begin
+      structure_checks[k]++;
+      if (latency_ref[k] < 0)
+        latency_ref[k] = latency;
+      else if (latency > latency_ref[k] + 1.0 || latency < latency_ref[k] - 1.0)
+        fail($sformatf("%s reader: latency %0.1f ps, expected %0.1f ps", name, latency, latency_ref[k]));
+    end
+  endtask
+
+  logic                   lanes_seen [2] = '{1'b0, 1'b0};
+  logic [31:0]            lanes_xnum [2];
+  logic [CELLS-1:0][13:0] lanes_held [2];
+  real                    lanes_at [2];
 
   always @(posedge clk_proc) begin
-    if (lanes_seen) begin
-      automatic longint n;
-      automatic real    latency;
-      n = longint'(lanes_xnum) - ((lanes_xnum[31]) ? 64'h1_0000_0000 : 0);
-      latency = lanes_at - (T0 + n * XING);
-      if (last_xnum >= 0 && n != last_xnum + 1)
-        fail($sformatf("crossing label jumped from %0d to %0d", last_xnum, n));
-      last_xnum = n;
-      ok_at[0][n] = hv_ok[0];
-      ok_at[1][n] = hv_ok[1];
+    if (lanes_seen[0]) begin
+      check_crossing(0, lanes_xnum[0], hv_ok, lanes_held[0], lanes_at[0]);
       if ($test$plusargs("debug") && armed[0])
         $display("dbg t %0.0f xnum %0d ok %b expected %0d entry seq %0d crc %b lane0 %0d last_seq %0d status %h",
-                 $realtime - T0, n, hv_ok[0], reader.expected[0], reader.cdc_entry[0][117:112], reader.cdc_entry[0][118],
-                 lanes_held[0], last_seq, status);
-      if (hv_ok[2] || hv_ok[3])
-        fail("an undriven group is marked good");
-      for (int q = 0; q < 2; q++)
-        if (hv_ok[q])
-          for (int l = 0; l < 8; l++)
-            if (lanes_held[8*q + l] != sample_of(n, l))
-              fail($sformatf("group %0d crossing %0d lane %0d: read %h, sent %h (sent at crossing %0d)",
-                             q, n, l, lanes_held[8*q + l], sample_of(n, l), lanes_held[8*q]));
-      if (hv_ok[0] || hv_ok[1]) begin
-        checks++;
-        if (latency_ref < 0)
-          latency_ref = latency;
-        else if (latency > latency_ref + 1.0 || latency < latency_ref - 1.0)
-          fail($sformatf("latency %0.1f ps, expected %0.1f ps", latency, latency_ref));
-      end
+                 $realtime - T0, last_xnum[0], hv_ok[0], reader.expected[0], reader.cdc_entry[0][117:112],
+                 reader.cdc_entry[0][118], lanes_held[0][0], last_seq, status);
     end
-    lanes_seen = hv_valid;
+    lanes_seen[0] = hv_valid;
     if (hv_valid) begin
-      lanes_xnum = hv_xnum;
-      lanes_held = hv_lane;
-      lanes_at   = $realtime;
+      lanes_xnum[0] = hv_xnum;
+      lanes_held[0] = hv_lane;
+      lanes_at[0]   = $realtime;
+    end
+  end
+
+  always @(posedge clk_proc7) begin
+    if (lanes_seen[1])
+      check_crossing(1, lanes_xnum[1], hv_ok7, lanes_held[1], lanes_at[1]);
+    lanes_seen[1] = hv_valid7;
+    if (hv_valid7) begin
+      lanes_xnum[1] = hv_xnum7;
+      lanes_held[1] = hv_lane7;
+      lanes_at[1]   = $realtime;
     end
   end
 
@@ -688,22 +779,25 @@ module tb_rx;
   endtask
 
   // Crossings from first to last (inclusive) must all be good.
+  // Both structures are checked.
   task automatic expect_good(string label, longint first, longint last, int only = -1);
-    wait (last_xnum >= last);
-    for (int q = 0; q < 2; q++)
-      if (only < 0 || only == q)
-        for (longint n = first; n <= last; n++)
-          if (!ok_at[q].exists(n) || !ok_at[q][n])
-            fail($sformatf("%s: group %0d crossing %0d not good", label, q, n));
+    wait (last_xnum[0] >= last && last_xnum[1] >= last);
+    for (int k = 0; k < 2; k++)
+      for (int q = 0; q < 2; q++)
+        if (only < 0 || only == q)
+          for (longint n = first; n <= last; n++)
+            if (!ok_at[k][q].exists(n) || !ok_at[k][q][n])
+              fail($sformatf("%s: group %0d crossing %0d not good (grade %0d reader)", label, q, n, k == 0 ? 8 : 7));
   endtask
 
   task automatic expect_bad(string label, longint first, longint last, int only = -1);
-    wait (last_xnum >= last);
-    for (int q = 0; q < 2; q++)
-      if (only < 0 || only == q)
-        for (longint n = first; n <= last; n++)
-          if (!ok_at[q].exists(n) || ok_at[q][n])
-            fail($sformatf("%s: group %0d crossing %0d not rejected", label, q, n));
+    wait (last_xnum[0] >= last && last_xnum[1] >= last);
+    for (int k = 0; k < 2; k++)
+      for (int q = 0; q < 2; q++)
+        if (only < 0 || only == q)
+          for (longint n = first; n <= last; n++)
+            if (!ok_at[k][q].exists(n) || ok_at[k][q][n])
+              fail($sformatf("%s: group %0d crossing %0d not rejected (grade %0d reader)", label, q, n, k == 0 ? 8 : 7));
   endtask
 
   // COMMON EYE CENTRE
@@ -774,11 +868,11 @@ module tb_rx;
              label, (aligned_at[0] - released_at) / 1.0e6, margin[0], best[0],
              (aligned_at[1] - released_at) / 1.0e6, margin[1], best[1]);
     fork
-      wait (armed[1:0] === 2'b11);
+      wait (armed[1:0] === 2'b11 && armed7[1:0] === 2'b11);
       #(20.0 * XING);
     join_any
     disable fork;
-    if (armed[1:0] !== 2'b11)
+    if (armed[1:0] !== 2'b11 || armed7[1:0] !== 2'b11)
       fail({label, ": groups not armed"});
     start = now_xing();
     wait_crossings(20);
@@ -847,12 +941,27 @@ module tb_rx;
         run_case(p, skews[s], 17 * p + s + 1);
 
     // FRAME LANE AT THE EDGE OF THE LANE SPREAD
-    // With a group 1.0 ns early and its earliest lanes 0.3 ns earlier still, both variants write at
-    // 46.8 ns, one bit before the write window, so the window is checked here only with +edge_window.
-    sweeping = $test$plusargs("edge_window");
     foreach (skews[s]) begin
       run_case((2 * s) % phases, skews[s], 41 + s, -1.0, -SPREAD_EDGE);
       run_case((2 * s + 1) % phases, skews[s], 45 + s, -1.0, SPREAD_EDGE);
+    end
+
+    // CORNERS OF THE ASSUMED SKEW
+    // Every restart phase at a group skew of -1.0 and +1.0 ns, with the frame lane at either end of
+    // the lane spread, and with every lane at one skew. A skew of -1,300 ps with no lane skew stands for
+    // a group 1.0 ns early whose lanes are all 0.3 ns earlier still. At -1,150 ps no eye is bounded at
+    // both ends, and at -1,300 ps only the lower one is, which the widest-eye choice took.
+    begin
+      automatic real corner_edges [2] = '{-1000.0, 1000.0};
+      automatic real corner_skews [5] = '{-1300.0, -1150.0, -700.0, 700.0, 1300.0};
+      for (int p = 0; p < phases; p++) begin
+        foreach (corner_edges[c]) begin
+          run_case(p, corner_edges[c], 200 + 4 * p + 2 * c, -1.0, -SPREAD_EDGE);
+          run_case(p, corner_edges[c], 201 + 4 * p + 2 * c, -1.0, SPREAD_EDGE);
+        end
+        foreach (corner_skews[c])
+          run_case(p, corner_skews[c], 240 + 5 * p + c, 0.0);
+      end
     end
     $display("frame lane at the edge of the lane spread: largest distance from the common eye centre %0d taps (frame-lane group), %0d taps (check-lane group)",
              centre_error_max[0], centre_error_max[1]);
@@ -918,7 +1027,14 @@ module tb_rx;
     end
 
     // STUCK LANE
-    at = now_xing();
+    // The stuck crossings are placed where none passes its CRC by chance.
+    at = now_xing() + 2;
+    for (int k = -1; k <= 12; k++)
+      if (stuck_passes(at + k)) begin
+        at = at + k + 2;
+        k  = -2;
+      end
+    #(T0 + at * XING - $realtime);
     stuck_lane = 1'b1;
     wait_crossings(12);
     stuck_lane = 1'b0;
@@ -1081,12 +1197,14 @@ module tb_rx;
     end
 
     for (int q = 0; q < 2; q++) begin
-      $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edge at %0.1f ps",
+      $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edges at %0.1f ps (grade 8) and %0.1f ps (grade 7)",
                q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q],
-               (READ_SLOT + 1) * XING / SLOTS);
+               (READ_SLOT + 1) * XING / SLOTS, GRADE7_READ);
       if (write_max[q] + MARGIN_PS > (READ_SLOT + 1) * XING / SLOTS ||
           write_min[q] + XING < (READ_SLOT + 1) * XING / SLOTS + MARGIN_PS)
         fail("handover write too close to the read edge");
+      if (write_max[q] + MARGIN_PS > GRADE7_READ)
+        fail("handover write too close to the grade 7 read edge");
       $display("%s last_seq_fall changes %0.1f to %0.1f ps after the crossing start, grade 7 read edge at %0.1f ps",
                q == 0 ? "frame-lane group:" : "check-lane group:", fall_min[q], fall_max[q], GRADE7_READ);
       if (fall_max[q] < 0.0 || fall_max[q] + GRADE7_MARGIN > GRADE7_READ || fall_min[q] + XING < GRADE7_READ + GRADE7_MARGIN)
@@ -1096,10 +1214,19 @@ module tb_rx;
              align_max[0] / 1.0e6, align_max[1] / 1.0e6);
     $display("eye margin given away against the best tap, largest: %0.0f ps frame-lane group, %0.0f ps check-lane group",
              loss_max[0], loss_max[1]);
-    $display("latency from frame clock 0 to hv_valid: %0.1f ps", latency_ref);
     // hv_valid is high in the cycle after the read edge and is seen at the edge that ends it
-    if (latency_ref < (READ_SLOT + 2) * XING / SLOTS - 1.0 || latency_ref > (READ_SLOT + 2) * XING / SLOTS + 1.0)
-      fail($sformatf("hv_valid seen at %0.1f ps, expected %0.1f ps", latency_ref, (READ_SLOT + 2) * XING / SLOTS));
+    begin
+      automatic real seen_at [2] = '{(READ_SLOT + 2) * XING / SLOTS, (READ_SLOT7 + 2) * XING / SLOTS7};
+      for (int k = 0; k < 2; k++) begin
+        $display("grade %0d reader: latency from frame clock 0 to hv_valid %0.1f ps, %0d crossings checked",
+                 k == 0 ? 8 : 7, latency_ref[k], structure_checks[k]);
+        if (latency_ref[k] < seen_at[k] - 1.0 || latency_ref[k] > seen_at[k] + 1.0)
+          fail($sformatf("grade %0d reader: hv_valid seen at %0.1f ps, expected %0.1f ps", k == 0 ? 8 : 7,
+                         latency_ref[k], seen_at[k]));
+        if (structure_checks[k] == 0)
+          fail($sformatf("grade %0d reader: nothing checked", k == 0 ? 8 : 7));
+      end
+    end
     $display("slip copies differing from slip one cycle before: %0d lane cycles", slip_copy_errors);
     if (slip_copy_errors != 0) fail("a slip copy differed from slip one cycle before");
     $display("words judged off the boundary of the state machine: %0d frame-lane group, %0d check-lane group",
@@ -1110,8 +1237,6 @@ module tb_rx;
              realign_differ[0], realign_differ[1], realign_edges);
     if (lockstep_edges == 0) fail("lockstep: no edge compared");
 `endif
-    $display("%0d crossings checked", checks);
-    if (checks == 0) fail("nothing checked");
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end
