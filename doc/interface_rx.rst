@@ -189,6 +189,14 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
      - 4 x 32 each
      - per-group counters of crossings with ``hv_ok`` set, of armed crossings
        with ``hv_ok`` clear, and of sequence mismatches
+   * - ``realign_request``
+     - out
+     - 4
+     - one-cycle pulse per group after 256 rejected crossings in a row
+   * - ``realigns``
+     - out
+     - 4 x 32
+     - per-group counter of ``realign_request`` pulses
 
 rx_regs ports
 -------------
@@ -225,15 +233,20 @@ inputs are taken in each group's ``clk_word`` and the reader counters in
    * - ``group_realign``
      - out
      - 4
-     - one-cycle pulse in the group's ``clk_word``
+     - one-cycle pulse in the group's ``clk_word``, from a write to
+       ``RX_REALIGN`` or from ``realign_request``
    * - ``clk_proc``, ``rst_proc``
      - in
      - 1, 1
      - processing clock and reset
-   * - ``accepted``, ``rejected``, ``seq_errors``, ``armed``
+   * - ``accepted``, ``rejected``, ``seq_errors``, ``armed``, ``realigns``
      - in
      - from ``rx_handover_rd``
      - in ``clk_proc``
+   * - ``realign_request``
+     - in
+     - 4
+     - from ``rx_handover_rd`` in ``clk_proc``, passed to ``group_realign``
    * - ``group_enable``
      - out
      - 4
@@ -381,15 +394,50 @@ Running and lost
 ~~~~~~~~~~~~~~~~
 
 The group reports aligned from its first written entry on. A lost group stops
-writing and stays lost until a realign command or a reset. A frame-lane group
-whose frame lane stops changing writes nothing, so the per-crossing check
-rejects its stale entries, and it keeps its boundary because the edge clock of
-its side still runs. When the link resumes in phase the group is taken again
-after the usual run of matching crossings, without a realign. A link that
-resumes out of phase breaks the frame pattern and drops the alignment. Without a frame lane
-a CRC failure alone never drops the alignment, because a stuck sample lane
-fails every CRC while the boundary is still right. The expected sequence number
-runs free while aligned, so a corrupted number fails only its own crossing.
+writing and starts its search again at once, from tap 0 as after a realign
+command, and reports lost until it is aligned again. A frame-lane group whose
+frame lane stops changing writes nothing, so the per-crossing check rejects its
+stale entries, and it keeps its boundary because the edge clock of its side
+still runs. When the link resumes in phase the group is taken again after the
+usual run of matching crossings, without a realign. A link that resumes out of
+phase breaks the frame pattern and drops the alignment. Without a frame lane a
+CRC failure alone never drops the alignment, because a stuck sample lane fails
+every CRC while the boundary is still right. The expected sequence number runs
+free while aligned, so a corrupted number fails only its own crossing.
+
+A group that stays aligned can still be rejected in every crossing, for
+example a frame-lane group whose link jumped its sequence, or any group with a
+lane that stays stuck. The group check then realigns it after 256 rejected
+crossings in a row (see Per-crossing check). The two kinds of group therefore
+differ in how they come back, but both come back without a command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fault
+     - Frame lane captured (groups 1, 3)
+     - Check lane only (groups 0, 2)
+   * - Sequence jump
+     - stays aligned, rejected, realigned by the group check after 256
+       crossings
+     - lost after 2 crossings, searches again at once
+   * - Check lane stuck
+     - stays aligned and rejected, taken again after the usual run if the
+       lane clears within 256 crossings, else realigned by the group check
+     - lost after 4 words, searches again at once
+   * - Sample lane stuck
+     - rejected, realigned by the group check after 256 crossings
+     - rejected, realigned by the group check after 256 crossings
+   * - Link stopped
+     - keeps its boundary, rejected, realigned by the group check after 256
+       crossings
+     - lost after 4 words, searches again at once
+
+A search that runs while the fault lasts fails at every tap and starts again,
+so the group aligns once the fault has cleared. A frame-lane sweep that the
+fault leaves half way sees only the taps after it, and can centre the delay on
+the part of an eye that it saw (see Results).
 
 Both variants write an entry in the same word-clock cycle, because the 14
 boundaries are distinct and only the true one passes. The handover timing
@@ -465,8 +513,7 @@ the 28 cases, and with the highest-eye choice the group under test did so in
 one (frame-clock skew 1,000 ps, phase 0), whose first edge moved from tap 34
 after the reset to tap 2 after the realign, as a failed tap 0 step gives. The tap 0
 step after a reload therefore settles 2 words longer, which costs 25 ns per
-sweep. ``rx-lockstep`` now differs from its reference wherever the two eye
-choices differ, as expected.
+sweep.
 
 .. list-table::
    :header-rows: 1
@@ -500,6 +547,45 @@ choices differ, as expected.
    * - Longest alignment after a realign
      - 23.9 us
      - 19.3 us
+
+Three faults follow the single CRC error and the stuck sample lane, with no
+command given, and both groups must give good crossings again within 100 us
+of the fault's end, with the delay centred as after a reset:
+
+- the check lane stuck high for 12 crossings, which the frame-lane group rides
+  out and after which the check-lane group searches again;
+- a jump of the check-lane sequence by 21, which the check-lane group takes as
+  a lost alignment and which leaves the frame-lane group rejected until the
+  group check realigns it;
+- the check lane stuck high for 320 crossings, so that the group check also
+  realigns the frame-lane group while the lane is still stuck.
+
+``GROUP_REALIGNS`` must read 1 for the frame-lane group after the jump and 2
+after the long stuck lane, and 0 for the check-lane group throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the fault's end to the first good crossing
+     - Frame lane
+     - Check lane
+   * - Check lane stuck for 12 crossings
+     - 0.3 us
+     - 20.2 us
+   * - Sequence jump
+     - 29.2 us
+     - 16.9 us
+   * - Check lane stuck for 320 crossings
+     - 21.2 us
+     - 17.7 us
+   * - Margin given away at the tap after each recovery
+     - 11 ps
+     - 11 ps
+
+The frame-lane figure after the jump holds the 256 rejected crossings
+(6.4 us) before the realign. The group of commit 787541d, before the groups
+recovered by themselves, fails all three: the check-lane group stays lost, and
+both groups stay rejected after the jump and after the long stuck lane.
 
 The same testbench run on the earlier check-lane search (all 14 boundaries at
 every step, 8 crossings per step, full sweep) chose the same tap, boundary and
@@ -610,10 +696,12 @@ In the frame-lane sweep this is checked in the steps whose frame lane read its
 pattern in every word, because a frame lane on its eye edge changes its offset
 at random and the step fails anyway. Both counts are zero. ``make -f
 flow/rx.mk rx-lockstep`` runs both variants beside the receive group of commit
-53e7134, which had a single slip register, and finds no output that differs at
-any of the 148,164 word-clock edges before the realign cases. In the realign
-cases the reference differs for the reason given under Results, and those
-edges are only counted.
+53e7134, which had a single slip register. Up to commit 74c8743 it found no
+output that differed at any of the 148,164 word-clock edges before the realign
+cases. Since the tap 0 step after a reload settles 2 words longer and the
+highest eye is taken, the group under test leaves the reference in the first
+step after the reset, and ``rx-lockstep`` fails. It no longer shows anything
+about the slip copies, and has been kept as it was.
 
 Out of context at grade 8 (``make -f flow/rx.mk rx-ooc``, I/O cells replaced by
 fabric shift registers) and with each lane's capture registers placed beside
@@ -694,6 +782,16 @@ next read. A stopped word clock leaves four entries whose numbers match the
 expected number for at most four consecutive crossings in every 64, so it is
 never accepted. A single CRC error rejects only its own crossing.
 
+The reader counts the rejected crossings of each armed group in a row
+(``REALIGN_RUN``, 256). At the 256th it sends a one-cycle ``realign_request``,
+which ``rx_regs`` passes to the group's word clock through a pulse
+synchronizer and merges with the realign command of the register page, and it
+starts the count again. The group then drops aligned as for a realign command,
+the reader disarms it, and it arms again from ``last_seq`` once it is aligned,
+so it returns at the fixed latency. An accepted crossing, a disarmed group and
+a missed read clear the count. A request that meets a group in reset is lost
+with that reset, which realigns the group anyway.
+
 Registers (page 1)
 ------------------
 
@@ -720,7 +818,9 @@ the cycle after the request.
    * - block + 0
      - ``GROUP_STATUS``
      - r
-     - [0] aligned, [1] lost, [2] eye found, [3] frame lane active (check
+     - [0] aligned, [1] lost (set when the group loses its alignment by
+       itself, cleared when it is aligned again, by a realign command and by
+       a reset), [2] eye found, [3] frame lane active (check
        lane active when ``FRAME_CAPTURED`` = 0), [6:4] word boundary offset,
        [7] half-word phase held (``FRAME_CAPTURED`` = 0, else 0), [14:8] delay
        tap, [19:16] sequence state, [31:20] alignments completed
@@ -755,16 +855,30 @@ the cycle after the request.
      - ``GROUP_ARMED``
      - r
      - [0] armed
+   * - block + 8
+     - ``GROUP_REALIGNS``
+     - r
+     - realigns started by the group check after 256 rejected crossings in
+       a row
 
 Counters are 32 bits, wrap, and are cleared by the reset of the domain that
-counts them (``rst_word`` for block + 2 and + 3, ``rst_proc`` for + 4 to + 6).
+counts them (``rst_word`` for block + 2 and + 3, ``rst_proc`` for + 4 to + 6
+and + 8).
+
+While a group is realigned by the group check, ``GROUP_STATUS`` shows aligned
+clear, lost clear and the search in its sequence state, ``GROUP_ARMED`` reads
+0, ``GROUP_REJECTED`` stops counting once the group is disarmed, and
+``GROUP_REALIGNS`` has counted the request. A group that lost its alignment by
+itself shows lost set and aligned clear until it is aligned again, and
+``GROUP_REALIGNS`` does not count it. In both cases the alignment count in
+``GROUP_STATUS`` [31:20] goes up by one when the group is aligned again.
 
 Errors and ordering
 -------------------
 
 - A read of block + 0 to + 3 returns err while the group's ``rst_word`` is
   asserted, and until the first snapshot taken after that reset has arrived
-  (a few ``clk_eth`` cycles). Block + 4 to + 7 do the same for ``rst_proc``.
+  (a few ``clk_eth`` cycles). Block + 4 to + 8 do the same for ``rst_proc``.
   An access that arrives within those cycles after the reset ends returns err,
   and a later one answers normally.
 - A write to ``RX_REALIGN`` returns err, and realigns no group, if any group
@@ -776,7 +890,8 @@ Errors and ordering
   so no group arms early.
 - A realign command during an alignment restarts the eye search from tap 0.
   A realign command while the group is running drops aligned at once, so the
-  reader disarms the group. Two commands within three word-clock cycles merge.
+  reader disarms the group. Two commands within three word-clock cycles merge,
+  and so do a command and a request of the group check.
 - A counter read while the counter increments returns a value that the counter
   held in one source cycle within the last snapshot period (a few ``clk_eth``
   cycles). All four group words of one read come from the same ``clk_word``

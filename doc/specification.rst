@@ -74,6 +74,23 @@ longer than the buffer, so stale entries never pass: a stopped group's four entr
 expected sequence again 64 crossings later, four crossings in a row, and the fifth fails. The
 model starts a case with every group armed and accepted.
 
+A group recovers from a fault without a command:
+
+- A group that loses its alignment (a broken frame pattern, a check lane that stops changing, or
+  two crossings in a row with an unexpected sequence number without a frame lane) starts its
+  search again at once.
+- An armed group that is rejected in 256 crossings in a row (``REALIGN_RUN``) is realigned by the
+  group check, as a realign command would do. This covers a link that jumps or restarts its
+  sequence without a break in its clocks, which leaves a frame-lane group aligned but never
+  matching, and a lane that stays stuck.
+
+The group is then disarmed and its crossings are rejected until it is aligned and armed again
+and has passed the acceptance run, so it returns at the fixed latency. The run of 256 crossings
+(6.4 us) is longer than the stops and stuck lanes that a group rides out without a realign (up to
+100 crossings in the test cases) and short against the alignment that follows it. The registers
+show the realign as set out in the receive interface. The model does not time a realign and
+refuses a link that rejects a group for 256 crossings in a row.
+
 A crossing whose group is not ok contributes ``x = 0`` to every window of its supercells (the
 pedestal-subtracted value, not a raw zero). Its supercells' ``window_bad`` is set in the four
 windows that contain it, and their codes are zero. The record and event of every crossing carry

@@ -1956,7 +1956,7 @@ module tb_top;
     operation_t  operations[$];
     logic [31:0] data, aligned_before;
     logic [7:0]  status;
-    logic [15:0] unmapped [6] = '{16'h1002, 16'h1008, 16'h100F, 16'h1018, 16'h1050, 16'h1FFF};
+    logic [15:0] unmapped [6] = '{16'h1002, 16'h1008, 16'h100F, 16'h1019, 16'h1050, 16'h1FFF};
     bytes_t      payload, answer, kept;
     bit          found;
     logic [15:0] last_seq;

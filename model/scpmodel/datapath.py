@@ -10,6 +10,7 @@ ET_MIN, ET_MAX = -(1 << 23), (1 << 23) - 1
 E_SHIFT, ET_SHIFT = 13, 10
 CODE_OFFSET = 32
 RUN_TO_ACCEPT = 5
+REALIGN_RUN = 256
 HANDOVER_DEPTH = 4
 RESTORE_CROSSINGS = 16
 
@@ -43,6 +44,7 @@ class GroupCheck:
         self.entries = [None] * HANDOVER_DEPTH
         self.expected = None
         self.run = RUN_TO_ACCEPT
+        self.rejected_run = 0
 
     def write(self, words):
         seq, _ = split_check(words[8])
@@ -65,6 +67,13 @@ class GroupCheck:
         # four-entry buffer of stale words never passes. A CRC failure rejects only its own crossing.
         ok = seq_ok and crc_ok and self.run == RUN_TO_ACCEPT
         self.run = min(self.run + 1, RUN_TO_ACCEPT) if seq_ok else 0
+
+        # The group check realigns a group after REALIGN_RUN rejected crossings in a row. The time
+        # the alignment then takes is not modelled, so such a link is refused.
+        self.rejected_run = 0 if ok else self.rejected_run + 1
+        if self.rejected_run >= REALIGN_RUN:
+            raise ValueError(f"a group rejected for {REALIGN_RUN} crossings in a row is realigned, "
+                             "which the model does not time")
         if self.expected is not None:
             self.expected = (self.expected + 1) % SEQ_MOD
         return words, seq_ok and crc_ok, ok

@@ -161,7 +161,7 @@ module rx_group
   typedef enum logic [3:0] {
     S_SWEEP_LOAD, S_SWEEP_SETTLE, S_SWEEP_OBSERVE, S_SWEEP_MOVE,
     S_CENTRE_LOAD, S_CENTRE_MOVE, S_SLIP_SETTLE, S_SLIP_OBSERVE,
-    S_ALIGNED, S_LOST
+    S_ALIGNED
   } state_t;
 
   state_t state;
@@ -328,6 +328,7 @@ module rx_group
   logic       run_gap_known;
 
   logic [7:0] bad_words;
+  logic       alignment_lost;
   logic       aligned;
   logic       lost;
   logic [11:0] align_count;
@@ -436,6 +437,11 @@ module rx_group
   assign sweep_settled = bounded && !in_run && 32'(tap) + SWEEP_STEP + (32'(best_width) - 1) / 2 > TAP_LAST;
   assign sweep_end     = (32'(tap) + ((FRAME_CAPTURED || located) ? SWEEP_STEP : LOCATE_STEP) > 127) ||
                          ((FRAME_CAPTURED || located) && sweep_settled);
+
+  // LOSS OF ALIGNMENT
+  assign alignment_lost = FRAME_CAPTURED ?
+      bad_words >= 8'(2 * LOST_CROSSINGS - 1) && !frame_pattern_ok && frame_word != frame_prev :
+      !lane_active || (checked && !checked_seq_ok && bad_words >= 8'(LOST_CROSSINGS - 1));
 
   // WORD BOUNDARY
   // Slip, the held half-word phase and the parity are loaded from next values made once here. The
@@ -757,6 +763,7 @@ module rx_group
                 count <= '0;
                 if (stable && frame_pattern_ok) begin
                   aligned     <= 1'b1;
+                  lost        <= 1'b0;
                   bad_words   <= '0;
                   align_count <= align_count + 12'd1;
                   state       <= S_ALIGNED;
@@ -780,6 +787,7 @@ module rx_group
               end else if (count == 8'(SLIP_CROSSINGS - 1)) begin
                 count       <= '0;
                 aligned     <= 1'b1;
+                lost        <= 1'b0;
                 bad_words   <= '0;
                 align_count <= align_count + 12'd1;
                 state       <= S_ALIGNED;
@@ -799,23 +807,19 @@ module rx_group
                 bad_words <= '0;
               else
                 bad_words <= bad_words + 8'd1;
-              if (bad_words >= 8'(2 * LOST_CROSSINGS - 1) && !frame_pattern_ok && frame_word != frame_prev) begin
-                aligned <= 1'b0;
-                lost    <= 1'b1;
-                state   <= S_LOST;
-              end
-            end else begin
-              if (checked)
-                bad_words <= checked_seq_ok ? 8'd0 : bad_words + 8'd1;
-              if (!lane_active || (checked && !checked_seq_ok && bad_words >= 8'(LOST_CROSSINGS - 1))) begin
-                aligned <= 1'b0;
-                lost    <= 1'b1;
-                state   <= S_LOST;
-              end
+            end else if (checked)
+              bad_words <= checked_seq_ok ? 8'd0 : bad_words + 8'd1;
+
+            // A lost group searches again at once, as after a realign command, and reports lost until
+            // it is aligned again.
+            if (alignment_lost) begin
+              state        <= S_SWEEP_LOAD;
+              aligned      <= 1'b0;
+              lost         <= 1'b1;
+              located      <= 1'b0;
+              locate_shift <= 1'b0;
             end
           end
-
-          S_LOST: ;
 
           default: state <= S_SWEEP_LOAD;
         endcase

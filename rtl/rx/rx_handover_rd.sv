@@ -5,6 +5,7 @@ module rx_handover_rd
   parameter int SLOTS      = 3,
   parameter int READ_SLOT  = 7,   // clk_proc cycles from xing_start to the read
   parameter int ACCEPT_RUN = 5,   // matching crossings needed after a mismatch or arming
+  parameter int REALIGN_RUN = 256, // rejected crossings in a row that realign an armed group
   localparam int ENTRY_W   = LANES * SAMPLE_W + SEQ_W + 1
 ) (
   input  logic                                     clk_proc,
@@ -26,7 +27,9 @@ module rx_handover_rd
   output logic [GROUPS-1:0]                        armed,
   output logic [GROUPS-1:0][31:0]                  accepted,
   output logic [GROUPS-1:0][31:0]                  rejected,
-  output logic [GROUPS-1:0][31:0]                  seq_errors
+  output logic [GROUPS-1:0][31:0]                  seq_errors,
+  output logic [GROUPS-1:0]                        realign_request, // one cycle
+  output logic [GROUPS-1:0][31:0]                  realigns
 );
 
   // A stale buffer replays at most HANDOVER_DEPTH entries in sequence, so the acceptance run must
@@ -36,6 +39,8 @@ module rx_handover_rd
       $fatal(1, "rx_handover_rd: ACCEPT_RUN must exceed HANDOVER_DEPTH");
     if (HANDOVER_DEPTH != 4 || SEQ_W <= 2)
       $fatal(1, "rx_handover_rd: the entry index is two bits of a wider sequence number");
+    if (REALIGN_RUN <= ACCEPT_RUN + 1)
+      $fatal(1, "rx_handover_rd: REALIGN_RUN must exceed the arming run");
   end
 
   // READ STROBE
@@ -107,6 +112,12 @@ module rx_handover_rd
   logic [GROUPS-1:0]       count_rejected;
   logic [GROUPS-1:0]       count_seq_error;
 
+  // A group that stays aligned while its crossings are all rejected (its sequence jumped, or a lane
+  // is stuck) would otherwise stay rejected, so a long enough run of rejections realigns it.
+  localparam int REJECT_W = $clog2(REALIGN_RUN);
+
+  logic [GROUPS-1:0][REJECT_W-1:0] reject_run;
+
   // The enables are levels from synchronizers, so taking them one cycle later changes nothing but
   // the depth of the check logic.
   always_ff @(posedge clk_proc or posedge rst_proc)
@@ -128,23 +139,29 @@ module rx_handover_rd
       count_accepted  <= '0;
       count_rejected  <= '0;
       count_seq_error <= '0;
+      reject_run      <= '0;
+      realign_request <= '0;
     end else begin
       count_accepted  <= '0;
       count_rejected  <= '0;
       count_seq_error <= '0;
+      realign_request <= '0;
 
       if (read_missed) begin
-        armed <= '0;
-        hv_ok <= '0;
+        armed      <= '0;
+        hv_ok      <= '0;
+        reject_run <= '0;
       end else if (check_now) begin
         for (int q = 0; q < GROUPS; q++) begin
           hv_ok[q] <= 1'b0;
           if (!arm_allowed[q]) begin
-            armed[q] <= 1'b0;
+            armed[q]      <= 1'b0;
+            reject_run[q] <= '0;
           end else if (!armed[q]) begin
-            armed[q]     <= 1'b1;
-            expected[q]  <= cdc_last_seq[q] + SEQ_W'(1);
-            match_run[q] <= '0;
+            armed[q]      <= 1'b1;
+            expected[q]   <= cdc_last_seq[q] + SEQ_W'(1);
+            match_run[q]  <= '0;
+            reject_run[q] <= '0;
           end else begin
             expected[q] <= expected[q] + SEQ_W'(1);
             if (seq_match[q]) begin
@@ -157,8 +174,15 @@ module rx_handover_rd
             if (seq_match[q] && crc_good[q] && match_run[q] == 3'(ACCEPT_RUN)) begin
               hv_ok[q]          <= 1'b1;
               count_accepted[q] <= 1'b1;
-            end else
+              reject_run[q]     <= '0;
+            end else begin
               count_rejected[q] <= 1'b1;
+              reject_run[q]     <= reject_run[q] + REJECT_W'(1);
+              if (reject_run[q] == REJECT_W'(REALIGN_RUN - 1)) begin
+                reject_run[q]      <= '0;
+                realign_request[q] <= 1'b1;
+              end
+            end
           end
         end
       end
@@ -172,11 +196,13 @@ module rx_handover_rd
       accepted   <= '0;
       rejected   <= '0;
       seq_errors <= '0;
+      realigns   <= '0;
     end else
       for (int q = 0; q < GROUPS; q++) begin
         if (count_accepted[q])  accepted[q]   <= accepted[q] + 32'd1;
         if (count_rejected[q])  rejected[q]   <= rejected[q] + 32'd1;
         if (count_seq_error[q]) seq_errors[q] <= seq_errors[q] + 32'd1;
+        if (realign_request[q]) realigns[q]   <= realigns[q] + 32'd1;
       end
 
   // OUTPUT

@@ -28,6 +28,8 @@ module rx_regs
   input  logic [GROUPS-1:0][31:0]       rejected,
   input  logic [GROUPS-1:0][31:0]       seq_errors,
   input  logic [GROUPS-1:0]             armed,
+  input  logic [GROUPS-1:0]             realign_request,  // from the group check, one cycle
+  input  logic [GROUPS-1:0][31:0]       realigns,
   output logic [GROUPS-1:0]             group_enable
 );
 
@@ -47,6 +49,8 @@ module rx_regs
   );
 
   logic [GROUPS-1:0] realign_pulse;
+  logic [GROUPS-1:0] command_realign;
+  logic [GROUPS-1:0] check_realign;
 
   // GROUP SNAPSHOTS
   // Each snapshot reloads as soon as the previous one is acknowledged, so all words of a group are
@@ -80,8 +84,19 @@ module rx_regs
       .pulse_src(realign_pulse[q]),
       .clk_dst  (clk_word[q]),
       .rst_dst  (rst_word[q]),
-      .pulse_dst(group_realign[q])
+      .pulse_dst(command_realign[q])
     );
+
+    cdc_pulse check_realign_cdc (
+      .clk_src  (clk_proc),
+      .rst_src  (rst_proc),
+      .pulse_src(realign_request[q]),
+      .clk_dst  (clk_word[q]),
+      .rst_dst  (rst_word[q]),
+      .pulse_dst(check_realign[q])
+    );
+
+    assign group_realign[q] = command_realign[q] | check_realign[q];
 
     always_ff @(posedge clk_eth or posedge rst_group_eth)
       if (rst_group_eth)
@@ -95,15 +110,17 @@ module rx_regs
   end
 
   // READER SNAPSHOT
-  logic [GROUPS*97-1:0] proc_snapshot;
+  localparam int PROC_W = GROUPS * 129;
+
+  logic [PROC_W-1:0]    proc_snapshot;
   logic                 proc_update;
   logic                 proc_fresh;
   logic                 proc_busy;
 
-  cdc_bus #(.WIDTH(GROUPS * 97)) reader_cdc (
+  cdc_bus #(.WIDTH(PROC_W)) reader_cdc (
     .clk_src   (clk_proc),
     .rst_src   (rst_proc),
-    .data_src  ({armed, seq_errors, rejected, accepted}),
+    .data_src  ({realigns, armed, seq_errors, rejected, accepted}),
     .load_src  (!proc_busy),
     .busy_src  (proc_busy),
     .clk_dst   (clk_eth),
@@ -166,6 +183,10 @@ module rx_regs
         group_read_ok = proc_fresh && !proc_in_reset;
         group_value   = {31'd0, proc_snapshot[GROUPS*96 + 32'(group_index)]};
       end
+      4'h8: begin
+        group_read_ok = proc_fresh && !proc_in_reset;
+        group_value   = proc_snapshot[GROUPS*97 + 32*32'(group_index) +: 32];
+      end
       default: ;
     endcase
   end
@@ -194,7 +215,7 @@ module rx_regs
             reg_err <= 1'b1;
           else if (reg_wr)
             realign_pulse <= reg_wdata[GROUPS-1:0];
-        end else if (group_field && !field[3]) begin
+        end else if (group_field && field <= 4'h8) begin
           if (reg_wr || !group_read_ok)
             reg_err <= 1'b1;
           else

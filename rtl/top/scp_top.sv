@@ -261,15 +261,18 @@ module scp_top #(
   logic [3:0]  rx_group_enable;
   logic [3:0]  rx_armed;
   logic [3:0][31:0] rx_accepted, rx_rejected, rx_seq_errors;
+  logic [3:0]  rx_realign_request;
+  logic [3:0][31:0] rx_realigns;
 
   // At grade 7 the read at 75.0 ns follows the earliest write of the next crossing (73.6 ns), so the
-  // reader arms from the falling-edge copy of last_seq, which is stable from 68.2 to 80.7 ns.
+  // reader arms from the falling-edge copy of last_seq, which is stable from 68.3 to 79.0 ns.
   rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(GRADE7 ? 3 : 5)) handover_rx (
     .clk_proc, .rst_proc(rst_proc[1]), .xing_start(xing_start_proc), .xnum(xnum_proc),
     .path_enable(arm_proc[0]), .group_enable(rx_group_enable & arm_proc),
     .hand_entry, .last_seq(GRADE7 ? last_seq_fall : last_seq), .group_aligned,
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
-    .armed(rx_armed), .accepted(rx_accepted), .rejected(rx_rejected), .seq_errors(rx_seq_errors)
+    .armed(rx_armed), .accepted(rx_accepted), .rejected(rx_rejected), .seq_errors(rx_seq_errors),
+    .realign_request(rx_realign_request), .realigns(rx_realigns)
   );
 
   cdc_sync #(.WIDTH(4)) group_ok_sync (.clk(clk_eth), .rst(rst_eth[0]), .d(hv_ok), .q(group_ok_eth));
@@ -427,7 +430,7 @@ module scp_top #(
     .clk_word(clk_word_group), .rst_word(rst_word_group), .group_status, .group_eye, .group_crc_errors,
     .group_frame_errors, .group_realign,
     .clk_proc, .rst_proc(rst_proc[8]), .accepted(rx_accepted), .rejected(rx_rejected), .seq_errors(rx_seq_errors),
-    .armed(rx_armed), .group_enable(rx_group_enable)
+    .armed(rx_armed), .realign_request(rx_realign_request), .realigns(rx_realigns), .group_enable(rx_group_enable)
   );
 
   // READOUT AND MONITOR

@@ -236,6 +236,17 @@ class GroupCheck(unittest.TestCase):
         # stale entries match again 64 crossings later, four in a row, and are still refused
         self.assertEqual([i for i in range(20, 100) if good[i, 2]], [80, 81, 82, 83])
 
+    def test_realign_run_refused(self):
+        link, running = steady_link(400)
+        # a stop of k crossings rejects k + 5
+        running[20:270, 1] = False
+        link[20:270, 1] = 0
+        receive(link, running)
+        running[20:271, 1] = False
+        link[20:271, 1] = 0
+        with self.assertRaises(ValueError):
+            receive(link, running)
+
     def test_stale_entries_six_seven(self):
         link, running = steady_link(60, seq0=(0, 0, 0, (6 - 8) % 64))
         for i in range(10, 40):

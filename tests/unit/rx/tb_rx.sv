@@ -23,6 +23,8 @@ module tb_rx;
   localparam real   CENTRE_LOSS = 50.0;             // eye margin given away against the best tap
   localparam int    SWEEP_STEP  = 2;                // taps per eye-search step of both variants
   localparam real   SPREAD_EDGE = 300.0;            // lane skew of the link, each side of nominal
+  localparam int    REALIGN_RUN = 256;              // rejected crossings in a row that realign a group
+  localparam real   RECOVERY_LIMIT = 100.0e6;       // fault end to the first good crossing, both groups
 
   // Sequence states of GROUP_STATUS [19:16]
   localparam logic [3:0] SWEEP_MOVE  = 4'd3;
@@ -41,6 +43,8 @@ module tb_rx;
   bit     stuck_lane   = 1'b0;
   bit     stuck_check  = 1'b0;
   longint crc_error_at = -1;
+  longint seq_jump_at  = -1;                       // from this crossing on the sequence runs ahead
+  int     seq_jump     = 0;
 
   // CLOCKS
   logic pll_edge = 1'b0;
@@ -119,6 +123,10 @@ module tb_rx;
     return crc_with(n, seq, sample_of(n, 3));
   endfunction
 
+  function automatic logic [5:0] sent_seq(longint n);
+    return 6'(n + ((seq_jump_at >= 0 && n >= seq_jump_at) ? seq_jump : 0));
+  endfunction
+
   // Whether crossing n passes its CRC with lane 3 held high over any part of its word. One crossing
   // in 256 does, and the group check cannot reject it.
   function automatic bit stuck_passes(longint n);
@@ -150,7 +158,7 @@ module tb_rx;
           if (i == 9)
             word = 14'h3F80;
           else if (i == 8)
-            word = {6'(n), crc_of(n, 6'(n)) ^ ((n == crc_error_at) ? 8'h01 : 8'h00)};
+            word = {sent_seq(n), crc_of(n, sent_seq(n)) ^ ((n == crc_error_at) ? 8'h01 : 8'h00)};
           else
             word = sample_of(n, i);
         end
@@ -240,6 +248,8 @@ module tb_rx;
   logic [3:0]                   hv_ok;
   logic [3:0]                   armed;
   logic [3:0][31:0]             accepted, rejected, seq_errors;
+  logic [3:0]                   check_realign;
+  logic [3:0][31:0]             check_realigns;
 
   rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT)) reader (
     .clk_proc     (clk_proc),
@@ -258,7 +268,9 @@ module tb_rx;
     .armed        (armed),
     .accepted     (accepted),
     .rejected     (rejected),
-    .seq_errors   (seq_errors)
+    .seq_errors   (seq_errors),
+    .realign_request(check_realign),
+    .realigns     (check_realigns)
   );
 
   // The grade 7 structure reads the same groups at 75.0 ns and arms from the falling-edge copies.
@@ -285,7 +297,9 @@ module tb_rx;
     .armed        (armed7),
     .accepted     (),
     .rejected     (),
-    .seq_errors   ()
+    .seq_errors   (),
+    .realign_request(),
+    .realigns     ()
   );
 
   logic        rst_eth = 1'b1;
@@ -320,6 +334,8 @@ module tb_rx;
     .rejected          (rejected),
     .seq_errors        (seq_errors),
     .armed             (armed),
+    .realign_request   (check_realign),
+    .realigns          (check_realigns),
     .group_enable      (regs_enable)
   );
 
@@ -464,7 +480,7 @@ module tb_rx;
     longint n;
     real    t;
     n = longint'(($realtime - T0) / XING);
-    n = n - ((n - longint'(seq)) & 63);
+    n = n - ((n - longint'(seq - sent_seq(n) + 6'(n))) & 63);
     t = $realtime - (T0 + n * XING);
     if (sweeping) begin
       if (t < fall_min[variant]) fall_min[variant] = t;
@@ -716,6 +732,7 @@ module tb_rx;
     rst_word    = 1'b1;
     divider_rst = 1'b1;
     #(100000.0);
+    seq_jump_at = -1;
     divider.restart_phase = phase;
     group_skew = skew;
     for (int i = 0; i < 10; i++) begin
@@ -798,6 +815,63 @@ module tb_rx;
           for (longint n = first; n <= last; n++)
             if (!ok_at[k][q].exists(n) || ok_at[k][q][n])
               fail($sformatf("%s: group %0d crossing %0d not rejected (grade %0d reader)", label, q, n, k == 0 ? 8 : 7));
+  endtask
+
+  // RECOVERY WITHOUT A COMMAND
+  // Time from the end of a fault to the frame edge of each group's first good crossing. Both readers
+  // must then take every crossing of both groups.
+  real recovered_after [2];
+  real recovery_max [2] = '{0.0, 0.0};
+
+  task automatic wait_recovered(string label, real fault_end);
+    longint first;
+    first = longint'((fault_end - T0) / XING);
+    recovered_after = '{-1.0, -1.0};
+    fork
+      forever begin
+        @(posedge clk_proc);
+        for (int q = 0; q < 2; q++)
+          if (recovered_after[q] < 0.0 && last_xnum[0] >= first && ok_at[0][q].exists(last_xnum[0]) &&
+              ok_at[0][q][last_xnum[0]])
+            recovered_after[q] = T0 + last_xnum[0] * XING - fault_end;
+        if (recovered_after[0] >= 0.0 && recovered_after[1] >= 0.0)
+          break;
+      end
+      #(RECOVERY_LIMIT);
+    join_any
+    disable fork;
+    for (int q = 0; q < 2; q++) begin
+      if (recovered_after[q] < 0.0)
+        fail($sformatf("%s: %s group not valid again within %0.0f us", label, q == 0 ? "frame-lane" : "check-lane",
+                       RECOVERY_LIMIT / 1.0e6));
+      else if (recovered_after[q] > recovery_max[q])
+        recovery_max[q] = recovered_after[q];
+    end
+    if (recovered_after[0] >= 0.0 && recovered_after[1] >= 0.0)
+      $display("%s: valid again %0.1f us (frame-lane group) and %0.1f us (check-lane group) after the fault ended, no command given",
+               label, recovered_after[0] / 1.0e6, recovered_after[1] / 1.0e6);
+    wait_crossings(20);
+    expect_good(label, now_xing() - 8, now_xing() - 3);
+
+    // The delay must be centred as after a reset.
+    begin
+      real margin [2];
+      margin[0] = eye_margin(0, int'(status[14:8]));
+      margin[1] = eye_margin(1, int'(status_check[14:8]));
+      $display("%s: eye margin %0.0f of %0.0f ps (frame-lane group), %0.0f of %0.0f ps (check-lane group)",
+               label, margin[0], best_margin(0), margin[1], best_margin(1));
+      for (int q = 0; q < 2; q++)
+        if (best_margin(q) - margin[q] > CENTRE_LOSS)
+          fail($sformatf("%s: %s group eye margin %0.0f ps at its tap, %0.0f ps at the best tap", label,
+                         q == 0 ? "frame-lane" : "check-lane", margin[q], best_margin(q)));
+    end
+  endtask
+
+  // Realigns started by the group check, as read from GROUP_REALIGNS.
+  task automatic expect_check_realigns(string label, logic [31:0] frame_count, logic [31:0] check_count);
+    #(2.0e6);
+    expect_read({label, ", realigns of the frame-lane group"}, 16'h1018, 1'b0, frame_count);
+    expect_read({label, ", realigns of the check-lane group"}, 16'h1028, 1'b0, check_count);
   endtask
 
   // COMMON EYE CENTRE
@@ -918,6 +992,7 @@ module tb_rx;
   endtask
 
   initial begin
+    automatic real fault_end;
     automatic int  phases = 7;
     automatic real skews [4] = '{-1000.0, -300.0, 400.0, 1000.0};
     automatic longint at;
@@ -1044,21 +1119,61 @@ module tb_rx;
     if (status[1] !== 1'b0 || status_check[1] !== 1'b0)
       fail("stuck lane: a group reported lost");
 
-    // STUCK CHECK LANE: the check-lane group loses its alignment, the frame-lane group only rejects
+    // STUCK CHECK LANE
+    // The check-lane group loses its alignment and searches again by itself, while the frame-lane
+    // group only rejects the crossings of the fault and is taken again after the usual run.
+    expect_check_realigns("before the faults", 0, 0);
     at = now_xing();
     stuck_check = 1'b1;
     wait_crossings(12);
-    if (status_check[1] !== 1'b1)
-      fail("stuck check lane: lost not reported by the check-lane group");
-    if (status[1] !== 1'b0)
-      fail("stuck check lane: frame-lane group reported lost");
+    if (status_check[1] !== 1'b1 || status_check[0] !== 1'b0)
+      fail("stuck check lane: check-lane group did not report lost and unaligned");
+    if (status[1] !== 1'b0 || status[0] !== 1'b1)
+      fail("stuck check lane: frame-lane group lost its alignment");
     stuck_check = 1'b0;
+    fault_end = $realtime;
     expect_bad("stuck check lane", at + 3, at + 9);
     wait_crossings(12);
     expect_good("stuck check lane", now_xing() - 4, now_xing() - 2, 0);
-    pulse_realign("stuck check lane realign");
-    wait_crossings(20);
-    expect_good("stuck check lane realign", now_xing() - 8, now_xing() - 3);
+    wait_recovered("stuck check lane", fault_end);
+    if (status_check[1] !== 1'b0)
+      fail("stuck check lane: lost still reported after the alignment");
+    expect_check_realigns("stuck check lane", 0, 0);
+
+    // SEQUENCE JUMP
+    // The link restarts its sequence 21 ahead without a break in its clocks. The check-lane group
+    // takes two unexpected numbers as a lost alignment and searches again by itself. The frame-lane
+    // group stays aligned, its entries fail the per-crossing check, and the group check realigns it
+    // after REALIGN_RUN rejected crossings.
+    at = now_xing() + 2;
+    seq_jump_at = at;
+    seq_jump = 21;
+    fault_end = T0 + at * XING;
+    wait_crossings(10);
+    if (status_check[1] !== 1'b1 || status[1] !== 1'b0 || status[0] !== 1'b1)
+      fail("sequence jump: lost not reported by the check-lane group alone");
+    expect_bad("sequence jump", at, at + 7);
+    wait_crossings(REALIGN_RUN - 20);
+    if (status[0] !== 1'b1)
+      fail("sequence jump: frame-lane group realigned before the run of rejected crossings");
+    wait_recovered("sequence jump", fault_end);
+    if (recovered_after[0] >= 0.0 && recovered_after[0] < REALIGN_RUN * XING)
+      fail("sequence jump: frame-lane group valid again before the run of rejected crossings");
+    expect_check_realigns("sequence jump", 1, 0);
+
+    // STUCK CHECK LANE, LONGER THAN THE REALIGN RUN
+    // The group check also realigns the frame-lane group, whose alignment then fails until the lane
+    // is released.
+    at = now_xing();
+    stuck_check = 1'b1;
+    wait_crossings(REALIGN_RUN + 64);
+    if (status[0] !== 1'b0 || status_check[0] !== 1'b0)
+      fail("long stuck check lane: a group still aligned");
+    stuck_check = 1'b0;
+    fault_end = $realtime;
+    expect_bad("long stuck check lane", at + 3, at + REALIGN_RUN + 60);
+    wait_recovered("long stuck check lane", fault_end);
+    expect_check_realigns("long stuck check lane", 2, 0);
 
     // STOPPED GROUP: word clock stops, entries go stale
     at = now_xing();
@@ -1210,6 +1325,8 @@ module tb_rx;
       if (fall_max[q] < 0.0 || fall_max[q] + GRADE7_MARGIN > GRADE7_READ || fall_min[q] + XING < GRADE7_READ + GRADE7_MARGIN)
         fail("last_seq_fall changes too close to the grade 7 read edge");
     end
+    $display("recovery without a command, longest: %0.1f us frame-lane group, %0.1f us check-lane group",
+             recovery_max[0] / 1.0e6, recovery_max[1] / 1.0e6);
     $display("alignment after reset, longest: %0.1f us from the frame lane, %0.1f us from the check lane",
              align_max[0] / 1.0e6, align_max[1] / 1.0e6);
     $display("eye margin given away against the best tap, largest: %0.0f ps frame-lane group, %0.0f ps check-lane group",
