@@ -333,11 +333,13 @@ AO, option A                1,044k and 1,043k          11,230 at iteration 9 and
 Neither routed. Option C keeps all 14,336 multiplexer inputs and moves them into two narrow strips
 beside the I/O columns, where they stalled the router at twice the overuse of AM. Option A uses 8%
 fewer wires than AM and routed about as far. So the crossbar's multiplexer inputs are not what
-stops the 80 MHz structure from routing, and neither option is taken into the image. The next run
-writes router2's heat map of AM seed 1 (run AP) to find where the remaining overuse lies before the
-netlist changes again. Option C's argument for timing (one route across the die with a single LUT)
-still holds, and a form of it whose side multiplexers are spread over a wider strip is the
-candidate if the heat map puts the overuse elsewhere.
+stops the 80 MHz structure from routing alone, and neither option is taken into the image. The
+heat map of AM seed 1 (run AP, iteration 16) gives the crossbar a third of the overuse, the filter
+cells a fifth and the monitor with its calibration block an eighth, and puts 58% of it in 32 by 32
+tiles where band 2 meets the calibration block (x 64 to 95, y 48 to 79). The next netlist keeps the
+one-stage crossbar, moves the calibration block out of that corner and gives band 2 fewer
+supercells. Option C's argument for timing (one route across the die with a single LUT) still
+holds, and a form of it whose side multiplexers are spread over a wider strip stays a candidate.
 
 The other clocks
 ~~~~~~~~~~~~~~~~

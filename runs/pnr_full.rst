@@ -749,6 +749,28 @@ machine, was at 11,230 by iteration 9. Both were stopped. So halving the crossba
 inputs and lane wires does not make the 80 MHz structure route, and the overuse that is left lies
 elsewhere. Run AP repeats AM seed 1 with router2's heat map written at every iteration, to find it.
 
+Run AP repeats AM seed 1 (the same netlist and seed) with ``--router2-heatmap``. It retraced AM
+exactly, down to 5,098 overused wires at iteration 16 and up to 7,133 by iteration 23, where it was
+stopped. At iteration 16 (``flow/heatmap_summary.py``) the overuse was spread as follows:
+
+=========================================================  =======
+Nets                                                       Share
+=========================================================  =======
+Crossbar (lane inputs, map choice copies, columns,         32%
+selects, outputs)
+Filter cells, their labels and the coefficient row bus     22%
+Monitor, with the calibration block                        12%
+Receive groups                                             3%
+Latency buffer and readout                                 5%
+=========================================================  =======
+
+By position, 5,885 of the 10,228 units of overuse (58%) lie in the 32 by 32 tiles at x 64 to 95,
+y 48 to 79, where band 2 (tile rows 47 to 70) meets the calibration block (x 72 to 104, y 60 to
+94). The crossbar is a third of the overuse, which is why halving it (AO) did not route, and the
+rest sits in one corner of band 2. The next netlist therefore keeps the one-stage crossbar and
+moves the calibration block out of band 2's right half, with the band boundaries drawn so that band
+2 holds fewer supercells, and is routed on two seeds.
+
 Not run
 -------
 
