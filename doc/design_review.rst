@@ -456,8 +456,8 @@ plan's own delay model and the device database, and reported thirteen faults.
        early write at 46.8 ns, the arming source of crossing ``n + 1`` changes 2.2 ns after the
        75.0 ns read, below the 4.0 ns the test requires. The testbench models 7.1 ns only.
      - high
-     - See receive handover window (D7 below).
-     - ``rx-test`` with the window checked by default.
+     - See D7. The early write is fixed, but the testbench models only the 7.1 ns high time.
+     - ``rx-test`` with the window checked by default. The 5.4 ns case is open.
    * - P4
      - The crossing toggle is taken on an edge coincident with its launch (O1 above), and since
        ``clk_proc`` is now ``clk_out`` behind a DCSC, the grade 8 processing path has it too.
@@ -590,6 +590,71 @@ listed as open, and each covering test was seen to fail on the old form.
      - The note now gives the page's rule: refused until the second status word after the reset
        (18 cycles with both clocks running).
      - ``filter-reset8/7``, and ``filter-reset-plant`` for the gate itself.
+   * - D2
+     - An accept counted just before the readout reopens, followed 1 to 4 crossings later by
+       another, gave the later event the earlier accept's record, because the builder read the
+       accept count one cycle after the capture while the top puts three ``clk_xing`` registers in
+       front of it (3 of 16 pairs in the new scenario).
+     - high (wrong data in a good-looking event)
+     - The builder reads the count 2 (grade 8) or 3 (grade 7) cycles after the capture and opens
+       only after the count has stood still for 5 crossings; the readout unit testbench takes the
+       accept through the top's registers (4b644b3).
+     - Scenario ``reopen_accepts`` (CI list; 3 of 16 pairs fail on the old builder) and
+       ``readout-test`` (176 errors at grade 8 on the old builder).
+   * - D3
+     - A jump of the check-lane sequence, or a stuck check lane that later clears, left the group
+       rejected until a realign command or a reset.
+     - medium
+     - A group that loses its alignment searches again at once, and the reader realigns an armed
+       group after 256 rejected crossings in a row (``GROUP_REALIGNS`` counts them). Both kinds of
+       group are valid again within 100 us, 0.3 to 29.2 us after the fault ends in ``rx-test``
+       (53f8959).
+     - ``rx-test`` (short and long stuck check lane, sequence jump; the previous groups fail).
+       The top-level scenarios for both cases were not finished and are listed in the known
+       issues.
+   * - D4
+     - The domain reset scenarios ended inside their 800-crossing window, so they never showed
+       the codes returning.
+     - medium (verification gap)
+     - Each reset scenario replays its case every 320 crossings until a replay starts past the
+       specification's limit (2 us, 31 us for a word domain), compares that replay without the zero
+       allowance and prints the recovery time: reset_xing 0.41 us, reset_proc 0.57 us, reset_out
+       0.09 us, reset_word 17.4 us, reset_rx 0.003 us at grade 8, 162.5 ns after each (e70d849).
+     - The five reset scenarios of the CI list.
+   * - D6
+     - The frequency meters' dividers and the output page's activity toggle had no reset, so with
+       every flip-flop unknown at start the path never armed in the four-state run.
+     - medium (verification gap)
+     - Both are cleared by the Ethernet reset through a reset synchronizer on the watched clock
+       (a8d7a22, 07fc915). The four-state run now arms the path and sends register requests, an
+       accept and a processing and an output reset (70cbe7d).
+     - ``tb_supervisor`` in ``test-top`` (fails on the old divider), ``make tb-xcheck`` (outside CI;
+       840 frames, no unknown output sample to 47.6 us), and its planted unknown.
+   * - D7
+     - With a group skew of -1.0 ns and lanes at -0.3 ns the entry was written at 46.8 ns, outside
+       the window, and the grade 7 arming margin fell to 3.97 ns. With the shorter assumed CLKDIVF
+       high time (P3) it falls further.
+     - high
+     - The groups take the highest eye in the delay range instead of the widest, which fixes the
+       sampling edge of the last bit over the whole assumed skew, so every write falls in 48.6 to
+       61.1 ns again and the grade 7 margin in the testbench is 5.76 ns (787541d).
+     - ``rx-test`` checks the window in every case and adds 63 corner cases at every divider
+       phase (fails on the previous group). The testbench still models one CLKDIVF high time
+       (7.1 ns), so P3's 5.4 ns case is not simulated.
+   * - D8
+     - No top-level scenario ran at grade 7 in CI.
+     - medium (verification gap)
+     - CI runs smoke, reset_proc, clock_outage_1ms and replaced_sample_readout on the grade 7
+       image (``tb-ci7``), and ``tb-all7`` runs the whole list at grade 7 for the release (9f2e057).
+     - ``tb-ci7`` in CI. ``tb-all7`` was not run.
+   * - D9
+     - The saturation scenario once started without output in the coverage run and failed.
+     - low
+     - Not reproduced in 8 plain and 11 coverage runs (seeds 1 to 10). The link model's defaults
+       moved from an initial block to declaration initializers, since the order of two initial
+       blocks at time 0 is not defined, and the scenario runner now tells an emptied log apart
+       (8ab3d54). The cause is not shown.
+     - tb-ci (40 of 40 with the change).
    * - X1
      - The hold probe (``make hold-probe``) places a register pair whose capture clock passes
        through 12 LUTs: by nextpnr's own routed delays hold is violated by about 5.9 ns, and

@@ -4,22 +4,21 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **The current netlist does not route at grade 8.** Run AJ (netlist of 1e05ddd, which adds the
-  output code stage in ``clk_out``, reset copies per unit, band and receive group, copies of
-  ``xb_valid``, the slip copies loaded from ``slip`` and the receive reader's stages) came down to
-  5,427 to 8,607 overused wires on the four seeds and then diverged. Its placement estimates rose
-  on every clock against AH (``clk_proc`` 63.8 to 74.0 MHz, ``clk_eth`` 79.8 to 87.4, left word
-  clock 76.2 to 89.0, RGMII receive 113.6 to 135.6, ``clk_out`` 53.9 to 55.8), so the changes
-  shorten the paths but cost routing. Run AK, the same netlist with the output code stage reverted, routes on seed 3 with
-  ``clk_proc`` 77.1 MHz, ``clk_eth`` 79.7, ``clk_out`` 47.8, ``clk_word`` 67.7 and 63.7, and RGMII
-  receive 153.9 (meets 125), so the code stage's 23-bit entries are what stop AJ from routing.
-- **The register path changes of 072bffb to 7fdda98 have no routed figure.** Each remote page now
-  takes the request through two registers and registers its answer before the OR, the filter
-  page's staging read leaves through the EBR's output register, the monitor page registers its
-  decode, and the RGMII receive input cells have no reset. They came after run AJ, and the 39
-  scenarios of the CI list and the unit tests pass with them, but no full-size run includes them.
-  In run AH the Ethernet block sat across the die from the RGMII pins and its EBR outputs had 5.5
-  to 7 ns of routing to their next registers, which no change has addressed.
+- **No netlist of this session routed, and no image routes with the chosen structure.** The closure
+  plan (floorplan note) makes the 80 MHz processing structure the grade 8 structure too, because the
+  120 MHz structure has no room in the latency for the register hops its long routes need. On the
+  grade 8 device neither structure routed (runs AL and AM of commit 74c8743: least 7,216 and 5,098
+  overused wires), nor did the two crossbar forms built for the 80 MHz structure (run AN, lane
+  selection at the sides, 12,909; run AO, two 7-bit halves, 6,156), and neither form was taken into
+  the image. The heat map of AM (run AP) puts a third of the overuse on the crossbar and 58% of it
+  where band 2 meets the calibration block. The grade 8 build still synthesizes the 120 MHz
+  structure, and the specification still describes it (design review P11, P12). The machine was
+  shared with eight other jobs, so the runs were stopped after their overuse turned up, on two seeds
+  each rather than four. The earlier run AJ (1e05ddd) and AK (its ablation without the output code
+  stage, which routed on seed 3) are in the run record.
+- **The register path changes of 072bffb to 7fdda98 have no routed figure.** They are in runs AL to
+  AP, which did not route; their placement estimates of ``clk_eth`` rose to 95 to 104 MHz (AL)
+  from 80 to 87 (AJ).
 - **No clock but ``clk_xing`` meets its target in the last routed image.** The netlist of commit
   ce18b6f routes with seed 2 (run AH of ``runs/pnr_full.rst``) and gives ``clk_proc`` 81.5 MHz
   against 120, ``clk_eth`` 66.6 against 125, ``clk_out`` 61.2 against 80, ``clk_word`` 67.0 (left)
@@ -46,6 +45,13 @@ Timing closure
   and that of 32fb122 to 11,599.
 - **The monitor's out-of-context margin is small:** 168.2 MHz on ``clk_proc`` against 160 MHz at
   seed 1 (181.5 and 180.9 MHz at seeds 2 and 3), ``runs/rx_monitor_area.rst``.
+- **The crossing list gives the output handover to the grade 7 image,** where ``clk_proc`` is
+  ``clk_out`` and those registers do not exist, so the crossing report of a routed grade 7 run
+  fails on a crossing with no routed net. Found while the two crossbar forms of runs AN and AO were
+  built, whose branches gave the list a column per processing structure; that change is not in the
+  image.
+- **No release run.** ``make release`` needs every clock met, so no tagged release, bitstream of a
+  timed image, full-length rate run or gate-level run of the present RTL exists.
 - **Hold is checked in part.** nextpnr 0.11.1 analyses hold and fails a run that shows a
   violation, but ``make hold-probe`` shows that it misses a capture clock 12 LUTs late and flags
   the mirrored pair instead (design review X1). The crossing report checks the least routed delay
@@ -69,13 +75,9 @@ Function and latency
   read if the CLKDIVF output is high for 3 or 4 edge-clock half periods (assumed); the simulation
   model uses 4. The 4.0 ns hold side assumes the clock insertion difference between the word clock
   and ``clk_proc`` stays below it, which the crossing report (maximum delay only) does not check.
-- **One skew at the edge of the assumed range writes the receive handover one bit early.** With a
-  group skew of -1.0 ns and the frame lane and lane 0 at -0.3 ns the entry is written at 46.8 ns,
-  outside the specification's window of 48.6 to 61.1 ns, in both kinds of group and with the delay
-  found either way. ``make -f flow/rx.mk rx-test`` checks these cases against the window only with
-  ``+edge_window`` and then fails. The entry is still 19.8 ns ahead of its read, but the arming
-  margin after the read falls to 5.2 ns at grade 8 and 3.97 ns at grade 7, against the 4.0 ns the
-  testbench requires. The window and the read slots have not been rederived for it.
+- **The receive testbench models one CLKDIVF high time.** The early write at the edge of the skew
+  range is fixed (design review D7), but with the shorter assumed high time of 5.4 ns the grade 7
+  arming margin after the read is 2.2 ns by the review's arithmetic (P3), which no test simulates.
 - **Lost-clock recovery rests on an assumed PLL lock time.** The recovery budget of the
   specification is 83.2 us against 100 us with the assumed 50 us lock, and holds for a lock time up
   to 66.8 us. The top-level divider-phase scenario measured every group valid 70.2 to 76.4 us
@@ -86,12 +88,11 @@ Function and latency
   number in a run of eight once every 64 crossings, so three stale crossings of every 64 pass the
   five-crossing acceptance run (found with the model, review cases record). A stopped word clock
   cannot cause this, because the handover buffer holds four entries.
-- **A stuck check lane drops a check-lane group** (groups 0 and 2), which then needs a realign
-  command, where a frame-lane group only rejects the bad crossings.
-- **A jump of the check-lane sequence drops the groups.** A check-lane group takes two crossings
-  with an unexpected number as a lost alignment, and the reader's expected number runs free, so a
-  link device that restarts its sequence without stopping its clocks leaves every group rejected
-  until a realign or a reset. The testbench's link model keeps the sequence continuous.
+- **Self-recovery of a group has no top-level scenario.** A group now realigns by itself after a
+  sequence jump or a stuck check lane (design review D3), shown by ``rx-test`` at unit level only;
+  the two top-level scenarios were not finished. ``make -f flow/rx.mk rx-lockstep`` (outside CI)
+  now fails against its reference of commit 53e7134 from the first step, as intended, because the
+  tap settling and the eye choice changed (D7); it needs a new reference.
 - **A frame cut by a ``clk_out`` stop reaches the link device in part.** Slots 0 and 1 have
   left before the stop and slots 2 and 3 go out idle, so the link device takes that crossing with
   zero upper codes. No slot leaves on the fallback clock. The top-level output monitor does not
@@ -103,10 +104,6 @@ Function and latency
 - **The fallback switch in mux mode** can switch between two running clocks when the PLL keeps its
   outputs after losing its reference; the output is disarmed by then, but a runt pulse could upset
   the output domain's counters. The part's behaviour is not known to us.
-- **An accept counted just before the readout reopens**, followed within about 4 crossings by
-  another, can leave the later event with the earlier accept's record. Each accept still gets
-  exactly one event. The builder reads the accept count a fixed time after the capture, and the top
-  has three crossing-clock registers in front of the capture where the unit test has one.
 - **The accept count in clk_eth** counts a pin held for n crossings as n accepts from its high
   time, which holds while the pulse width is within 5 ns of n crossings (assumed figure for the
   trigger interface) and for bursts below about 2,000 crossings at 100 ppm.
@@ -120,13 +117,9 @@ Function and latency
 Verification
 ~~~~~~~~~~~~
 
-- **Top-level scenarios at grade 7:** at commits ff7a439 and ce18b6f smoke, relock, reset_proc,
-  accept_clock_loss, clock_outage_1ms, reset_accepts_proc, reset_accepts_xing and
-  reset_accepts_relock pass on both grades. On earlier sources reset_out and clkdivf_phases
-  passed, and so did replaced_sample_readout, group3_readout, reset_accepts_out,
-  reset_accepts_word and reset_accepts_rx on a working tree based on ef88d14. The others run at
-  grade 8 only, and CI runs none at grade 7. The relock case ends during the outage, so recovery
-  at the fixed latency is checked by clkdivf_phases alone.
+- **Top-level scenarios at grade 7:** CI runs smoke, reset_proc, clock_outage_1ms and
+  replaced_sample_readout on the grade 7 image (``tb-ci7``). The whole list at grade 7
+  (``tb-all7``) was not run.
 - **Review-finding scenarios:** ten scenarios were added for review findings that no test covered
   (a 1 ms outage at 400 kHz of accepts, accepts after each kind of reset with the stale-record
   reason required, group 3 failing on accepted rows, a histogram fill read over RGMII, and the
@@ -140,9 +133,6 @@ Verification
   last cycle of each reset and in the first cycles after it, for the register decoder, the
   handshake buses, pages 1 to 7, both handovers, the event FIFO and the accept capture. Pages 0
   and 8 have no crossing, and the receive domain reset was not tested at unit level.
-- **The reset scenarios do not show recovery.** Each compares every crossing outside an
-  800-crossing window after the reset, and the case ends inside that window, so they show that no
-  wrong code leaves but not how soon the codes return.
 - **Three scenarios predict their reasons from the builder's schedule,** not from the design.
   accept_clock_loss, clock_outage_1ms and reset_accepts_relock give every accept before the stop
   the reasons of its due time, and an event due within 60 ns after the stop may take either
@@ -155,15 +145,14 @@ Verification
   builds an event after the processing clock stops.
 - **Line coverage is met, with gaps:** 95.4% (3,111 of 3,260 RTL lines, 39 CI scenarios at commit
   6720487, ``runs/coverage.rst``). In that run the saturation scenario once started without output
-  and failed the target, and it passed when run again; the cause was not found. The largest blocks left are in the receive group's alignment
+  and failed the target, and it passed when run again. It did not come back in 25 later runs, and
+  its cause is not shown (design review D9). The largest blocks left are in the receive group's alignment
   search, the calibration start and the event stream. ICMP echo, the register bus time-out and
   damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is not checked.
-- **The four-state run checks the pins with the path down only** (``make tb-xcheck``, 13.7
-  minutes at commit dfc6b1c, no unknown output after reset, ``runs/xcheck.rst``). With every flip-flop unknown at
-  start the processing path never arms, because the quarter-rate divider of the three
-  frequency meters (``freq_meter``) has no reset and relies on its configured power-up value, so no
-  clock is reported good in a four-state simulation. No register access, accept or domain reset is
-  applied in that run.
+- **The four-state run** (``make tb-xcheck``, outside CI) arms the path, sends register requests,
+  an accept and a processing and an output reset, and shows no unknown on any output pin up to
+  47.6 us (840 frames, design review D6). Busy never falls in it, because the event FIFO pointers
+  have no reset and start unknown; it was not run again after the merges of this session.
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
