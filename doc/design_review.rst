@@ -7,11 +7,13 @@ loss. Every finding below held for the plan, and the plan and specification were
 The last column names what covers the finding now.
 
 - "Model" means the reference model's unit tests (``make -f flow/model.mk model-test``).
-- Every scenario named below is one of the 39 top-level scenarios of the CI list
+- Every scenario named below is one of the 41 top-level scenarios of the CI list
   (``TB_CI_SCENARIOS`` in ``flow/tb.mk``), and every make target named below is a CI target
-  (``flow/ci.py``) except ``rx-recovery``, ``latency-test``, ``latency-plant`` and ``pnr``, which
-  run outside CI. The CI run of a clean clone named in the README passed all CI targets and
-  scenarios. CI runs ``make readout-test`` as part of ``readout-ci``.
+  (``flow/ci.py``) except ``rx-recovery``, ``rx-lockstep``, ``latency-test``, ``latency-plant``,
+  ``hold-probe``, ``tb-xcheck``, the ``*-reset-plant`` targets and ``pnr``, which run outside CI.
+  The CI run of a clean clone named in the README passed every target but ``tb-ci``, where
+  reset_accepts_relock failed and is now a listed known failure. CI runs ``make readout-test`` as
+  part of ``readout-ci``.
 - A commit named in a cell is where the scenario first passed on the failing case of its row. On
   the grade 7 image (``TB_GRADE7=1``) the scenarios named in the known-issues list were run
   outside CI.
