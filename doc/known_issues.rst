@@ -156,10 +156,10 @@ Verification
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
-- **CI time:** a clean clone of commit 0de1090 ran ``.ci/run`` in 27.3 minutes with test runs of
+- **CI time:** a clean clone of commit 4db7064 ran ``.ci/run`` in 27.3 minutes with test runs of
   other work beside it, above the 20-minute aim (11.3 minutes at 5f7dba9 on a quiet machine). The
   grade 7 subset added 16 minutes of build and 7 of run on a loaded machine.
-- **reset_accepts_relock fails** since the merges of 0de1090: after the relock one event carries
+- **reset_accepts_relock fails** since the merges of 4db7064: after the relock one event carries
   reason 1 (a group not ok) where the scenario requires a built valid event. It is listed in
   ``tests/known_failures.txt``, and its cause was not found.
 
