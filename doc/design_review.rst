@@ -648,7 +648,7 @@ listed as open, and each covering test was seen to fail on the old form.
      - medium (verification gap)
      - CI runs smoke, reset_proc, clock_outage_1ms and replaced_sample_readout on the grade 7
        image (``tb-ci7``), and ``tb-all7`` runs the whole list at grade 7 for the release (9f2e057).
-     - ``tb-ci7`` in CI. ``tb-all7`` was not run.
+     - ``tb-ci7`` in CI. ``tb-all7`` passed all 39 scenarios at 9f2e057, before the merges.
    * - D9
      - The saturation scenario once started without output in the coverage run and failed.
      - low

@@ -119,7 +119,11 @@ Verification
 
 - **Top-level scenarios at grade 7:** CI runs smoke, reset_proc, clock_outage_1ms and
   replaced_sample_readout on the grade 7 image (``tb-ci7``). The whole list at grade 7
-  (``tb-all7``) was not run.
+  (``tb-all7``) passed its 39 scenarios once on commit 9f2e057, before the merges of 4db7064, and
+  was not run on the merged RTL.
+- **The reset scenarios end their zero-code allowance when the reset request is answered,** not at
+  the limit after the release, so a late answer widens the allowance. A fix in the testbench came
+  after the CI run and is not in the image's history.
 - **Review-finding scenarios:** ten scenarios were added for review findings that no test covered
   (a 1 ms outage at 400 kHz of accepts, accepts after each kind of reset with the stale-record
   reason required, group 3 failing on accepted rows, a histogram fill read over RGMII, and the
