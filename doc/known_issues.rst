@@ -164,8 +164,13 @@ Verification
   other work beside it, above the 20-minute aim (11.3 minutes at 5f7dba9 on a quiet machine). The
   grade 7 subset added 16 minutes of build and 7 of run on a loaded machine.
 - **reset_accepts_relock fails** since the merges of 4db7064: after the relock one event carries
-  reason 1 (a group not ok) where the scenario requires a built valid event. It is listed in
-  ``tests/known_failures.txt``, and its cause was not found.
+  reason 1 (a group not ok) where the scenario requires a built valid event. Its record marks
+  groups 2 and 3 invalid and the event carries its own accept's crossing numbers, so the builder is
+  not the cause, and the receive side after the relock is the likely one (not shown). It is listed
+  in ``tests/known_failures.txt``.
+- **The builder reads the accept count 2 (grade 8) or 3 (grade 7) cycles after the capture,**
+  16 ns after the accept's own count. A read 4 cycles after it at both grades leaves 32.7 and
+  28.5 ns and passes the readout tests, but it came after the CI run and is not merged.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
