@@ -166,8 +166,11 @@ Verification
 - **reset_accepts_relock fails** since the merges of 4db7064: after the relock one event carries
   reason 1 (a group not ok) where the scenario requires a built valid event. Its record marks
   groups 2 and 3 invalid and the event carries its own accept's crossing numbers, so the builder is
-  not the cause, and the receive side after the relock is the likely one (not shown). It is listed
-  in ``tests/known_failures.txt``.
+  not the cause. With the receive groups' new eye choice, groups 2 and 3 became valid 3.85 us
+  after the path came up in a probe, where the specification allows 3.4 us and the scenario allows
+  reason 1 for 60 crossings only. That excess is open, and a scenario rule that waits for every
+  group ok, with two top-level recovery scenarios (sequence jump, stuck check lane), came after the
+  CI run and is not merged. It is listed in ``tests/known_failures.txt``.
 - **The builder reads the accept count 2 (grade 8) or 3 (grade 7) cycles after the capture,**
   16 ns after the accept's own count. A read 4 cycles after it at both grades leaves 32.7 and
   28.5 ns and passes the readout tests, but it came after the CI run and is not merged.
