@@ -12,10 +12,12 @@ CELLS = 32
 COLUMNS_PER_COPY = 4
 
 # CALIBRATION SUMS
-# The 32 sums, their clear and their read tree go below the bands on the right, where the die is
-# least used. Spread over the bands they pulled their read tree into the middle of the die, the
-# most congested place, and were a fifth of the overuse left when router2 turned back up.
-CALIB = (72, 60, 104, 94)
+# The 32 sums, their clear and their read tree go below the bands on the left. Spread over the
+# bands they pulled their read tree into the middle of the die, the most congested place, and were
+# a fifth of the overuse left when router2 turned back up. The region they had before, on the right
+# at tile rows 60 to 94, overlapped band 2 by 11 rows and lay beside the Ethernet and readout
+# corner; the heat map of the 80 MHz structure put 58% of the overuse left at iteration 16 there.
+CALIB = (16, 72, 56, 94)
 
 for index, (x0, y0, x1, y1) in enumerate(BANDS):
     ctx.createRectangularRegion("band%d" % index, x0, y0, x1, y1)
