@@ -174,8 +174,8 @@ Accept index
 
 Both clocks name each accept by one 8-bit index. ``clk_eth`` counts the accepts of the
 synchronized pin as above and sends the count to ``clk_proc`` in Gray code through a two-register
-synchronizer. The builder reads the count 2 ``clk_proc`` cycles after it captures an accept on
-grade 8 and 3 on grade 7, and takes the next index if the count has moved past it. The unit
+synchronizer. The builder reads the count 4 ``clk_proc`` cycles after it captures an accept, and
+takes the next index if the count has moved past it. The unit
 expects the top's three ``clk_xing`` registers between the pin and the capture, two of them in
 front of ``accept_xing``, and the specification's Readout section gives the window that the read
 must meet and its bounds.

@@ -817,8 +817,8 @@ down), and is asserted when the accepts not yet answered, built events in the FI
 built included, reach ``BUSY_THRESHOLD`` (default 18, at most 22 for the 27 events the FIFO holds).
 
 Both domains name each accept by one 8-bit index. The builder takes it from the ``clk_eth``
-accept count, which it reads a fixed number of cycles after the capture (``TAG_DELAY``, 2 cycles
-at grade 8 and 3 at grade 7). The read must come after the accept's own count has reached
+accept count, which it reads a fixed number of cycles after the capture (``TAG_DELAY``, 4
+cycles at both grades). The read must come after the accept's own count has reached
 ``clk_proc`` and before the count of an accept 4 crossings later can. The accept passes three
 ``clk_xing`` registers from the pin to the capture (the pin register, the crossing counter's
 accept register and the held pair), and the window is, in ns after the pin edge for an accept
@@ -829,26 +829,31 @@ Event (ns after the pin edge)                        Grade 8          Grade 7
 ===================================================  ===============  ===============
 Own count in ``clk_proc``                            40.6 to 81.6     49.0 to 90.0
 Capture (100.0 or 87.5 ns after the frame edge)      81.0 to 99.0     68.5 to 86.5
-Count read by the builder                            97.7 to 115.7    106.0 to 124.0
+Count read by the builder                            114.3 to 132.3   118.5 to 136.5
 Count of an accept 4 crossings later, earliest       140.6            149.0
 ===================================================  ===============  ===============
 
-This leaves at least 16 ns on each side at both grades. The capture times are those of the
-top-level testbench, where the grade 8 capture edge coincides with a ``clk_xing`` edge.
+The read is placed as late as the window allows, which leaves 32.7 ns (grade 8) and 28.5 ns
+(grade 7) after the accept's own count and 8.3 and 12.5 ns before the next one. A read before the
+accept's own count would give the accept's index to the next accept and its record with it. A
+read that already holds the next accept is harmless while the builder is open, and the opening
+rule below keeps it harmless at a reopening. The capture times are those of the top-level
+testbench, where the grade 8 capture edge coincides with a ``clk_xing`` edge.
 
 When the builder opens it takes the count as its base, and ``clk_eth`` answers every accept below
 the base with an empty event. The builder opens only once the count has not moved for 5
-crossings, so every accept counted before the base has had its count read while the builder was
-still closed. Without that wait, an accept counted just before the base and captured after the
-opening would read a count that already holds the next accept whenever that accept follows
-within the window, and its record would go out under the next accept's index. Two accepts less
-than 5 crossings apart are therefore never on different sides of the base.
+crossings (125 ns, against at most 91.7 ns at grade 8 and 87.5 ns at grade 7 from an accept's own
+count to its read), so every accept counted before the base has had its count read while the
+builder was still closed. Without that wait, an accept counted just before the base and captured
+after the opening would read a count that may already hold the next accept, and its record would
+go out under the next accept's index. Two accepts less than 5 crossings apart are therefore never
+on different sides of the base.
 
 The builder takes the accepts in order and spends 42 ``clk_proc`` cycles on each event (350 ns at
 grade 8, 525 ns at grade 7), so accepts that come closer together wait in its queue. With the
-queue empty, the event of an accept on crossing ``n`` is committed 500.0 ns (grade 8) or 700.0 ns
+queue empty, the event of an accept on crossing ``n`` is committed 516.7 ns (grade 8) or 712.5 ns
 (grade 7) after the frame edge of that crossing. This covers the capture (``accept_valid`` at
-108.3 or 100.0 ns), the read of the accept count and the push into the queue (4 or 5 cycles) and
+108.3 or 100.0 ns), the read of the accept count and the push into the queue (6 cycles) and
 43 cycles from the start of the event to its commit. Behind other accepts it is committed one
 event time after the event before it. These two terms give every accept the time at which its
 event is due.
@@ -861,7 +866,7 @@ due after the processing domain has stopped gets reason 5. The PLL model of the 
 drops its lock two reference periods after the last edge (25 to 31 ns after the first missing
 edge). How long the device's PLL runs on is not known, so there an event due shortly after the
 stop may also be built. At 400 kHz the queue is mostly empty and only the accepts of the last
-0.5 or 0.7 us are lost, but a burst that fills the queue loses every accept whose event is due
+0.52 or 0.71 us are lost, but a burst that fills the queue loses every accept whose event is due
 after the stop. A burst of the same length costs 1.5 times as many events at grade 7 as at grade 8.
 
 An event is 144 bytes: a header of four 32-bit words (event number, crossing number, status and

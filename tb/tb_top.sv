@@ -729,10 +729,10 @@ module tb_top;
   // processing domain has stopped, which the PLL model does 25 to 31 ns after that edge.
 `ifdef TB_GRADE7
   localparam real EVENT_PS = 525000.0;           // 42 clk_proc cycles per event
-  localparam real FIRST_PS = 700000.0;           // frame edge to commit with the queue empty
+  localparam real FIRST_PS = 712500.0;           // frame edge to commit with the queue empty
 `else
   localparam real EVENT_PS = 350000.0;
-  localparam real FIRST_PS = 500000.0;
+  localparam real FIRST_PS = 516667.0;
 `endif
   localparam real CLOSE_PS = 60000.0;
 

@@ -36,7 +36,7 @@ module event_builder #(
 
   localparam int EVENT_WORDS = 36;   // words sent, after the tag word
   localparam int EMPTY_WORDS = 4;
-  localparam int TAG_DELAY   = SLOTS == 2 ? 3 : 2;   // cycles from the capture to the count read
+  localparam int TAG_DELAY   = 4;    // cycles from the capture to the count read
   localparam int RULE_GAP    = 4;    // crossings from one accept to the next
   localparam int QUEUE_AW    = 5;
   localparam int OPEN_GUARD  = 4;   // crossings from the open request to the first accept taken
@@ -54,7 +54,9 @@ module event_builder #(
   // tagged with the count read TAG_DELAY cycles after its capture, which includes that accept and,
   // while accepts keep the rule, not the next one. Both clocks then name each accept alike. The
   // delay is set for the three crossing-clock registers that the top puts between the pin and
-  // the capture.
+  // the capture, as late as that allows on both grades: a read before the accept's own count
+  // hands its index to the next accept, while a read that already holds the next accept does
+  // no harm once the builder is open.
   logic [7:0] count_gray;
   logic [7:0] count;
 
