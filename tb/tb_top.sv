@@ -104,7 +104,7 @@ module tb_top;
   bit    code_mismatch [];         // a frame of the crossing differed from the model or was malformed
   bit    codes_required = 1;       // cleared by the register scenarios, which run without a case
   real   release_ps = -1.0;        // end of the domain reset of a reset scenario, as seen at the domain
-  int    release_crossing = -1;
+  int    strict_from = -1;         // first crossing compared without the zero allowance after it
   real   release_latency_min = 1.0e9;
   real   release_latency_max = -1.0e9;
 
@@ -567,7 +567,7 @@ module tb_top;
   task automatic finish_reset_case(string name, string kind, int first);
     localparam int REPLAY = 320;
     real limit_ps, back_ps;
-    int  start, strict_from, last_bad, back;
+    int  start, last_bad, back;
     bit  bad;
     if (release_ps < 0.0) begin
       fail($sformatf("%s reset: no release seen at the domain", kind));
@@ -575,11 +575,6 @@ module tb_top;
       return;
     end
     limit_ps = recovery_limit_us(kind) * 1.0e6;
-    strict_from = release_crossing + int'(limit_ps / CROSSING_PS) + 1;
-    for (int k = strict_from; k < loose_all.size(); k++) begin
-      loose_all[k] = 0;
-      idle_allowed[k] = 0;
-    end
 
     // first run, then replays up to the first one that is compared strictly
     start = first;
@@ -697,7 +692,11 @@ module tb_top;
             while (domain_reset_level(kind) !== 1'b1) #1000;
             while (domain_reset_level(kind) !== 1'b0) #1000;
             release_ps = $realtime;
-            release_crossing = link.now_crossing();
+            strict_from = link.now_crossing() + int'(recovery_limit_us(kind) * 1.0e6 / CROSSING_PS) + 1;
+            for (int k = strict_from; k < loose_all.size(); k++) begin
+              loose_all[k] = 0;
+              idle_allowed[k] = 0;
+            end
           end
         join_none
         add_write(operations, 16'h0004, 32'(1 << bit_index));
