@@ -583,7 +583,24 @@ after the long stuck lane, and 0 for the check-lane group throughout.
      - 11 ps
 
 The frame-lane figure after the jump holds the 256 rejected crossings
-(6.4 us) before the realign. The group of commit 787541d, before the groups
+(6.4 us) before the realign. The top-level scenarios ``sequence_jump`` and
+``check_lane_stuck`` give groups 1 (frame lane) and 2 (check lane) the same
+faults in mid-case, the stuck lane for 400 crossings, and compare every code
+with the model. Each group's first output frame with the model's codes came
+after the fault's end at the fixed latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Group 1 (frame lane)
+     - Group 2 (check lane)
+   * - ``sequence_jump``
+     - 25.8 us, 162.49 ns
+     - 18.7 us, 162.50 ns
+   * - ``check_lane_stuck``
+     - 15.8 us, 162.49 ns
+     - 17.2 us, 162.50 ns The group of commit 787541d, before the groups
 recovered by themselves, fails all three: the check-lane group stays lost, and
 both groups stay rejected after the jump and after the long stuck lane.
 

@@ -35,7 +35,7 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    accept_clock_loss stale_handover replaced_sample_readout \
                    clock_outage_1ms reset_accepts_proc reset_accepts_xing reset_accepts_out \
                    reset_accepts_word reset_accepts_rx reset_accepts_relock group3_readout \
-                   histogram_readout recovery_time \
+                   histogram_readout recovery_time sequence_jump check_lane_stuck \
                    arp_reply mdio_access register_pages reset_refusal
 
 .PHONY: tb-build tb-run tb-ci tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram

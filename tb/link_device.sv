@@ -27,6 +27,10 @@ module link_device #(
   int     stop_to       [4];
   int     stuck_pin     = -1;          // pin held high from stuck_from on
   int     stuck_from    = 0;
+  int     check_stuck_from [4];        // check lane of group q held high over [check_stuck_from, check_stuck_to)
+  int     check_stuck_to   [4];
+  int     seq_jump_from [4];           // group q sends its sequence seq_jump ahead from this crossing on
+  int     seq_jump      [4];
   int     crc_error_group    = -1;     // check-lane CRC inverted once
   int     crc_error_crossing = -1;
   int     vector_start  = 1 << 30;     // crossing that carries row 0
@@ -70,7 +74,7 @@ module link_device #(
   endfunction
 
   // A case starts on a crossing whose sequence number continues the idle rows, because the
-  // design treats a jump of the check-lane sequence as a link fault.
+  // design rejects a group whose check-lane sequence jumps until the group has realigned.
   function automatic int continuous_start(int earliest);
     return earliest + ((vector_start - earliest) % 64 + 64) % 64;
   endfunction
@@ -132,6 +136,11 @@ module link_device #(
       seq = 6'(int'(seq0[q]) + row_of(n));
       crc = crc8(lane_words, seq);
     end
+    if (n >= seq_jump_from[q]) begin
+      for (int l = 0; l < 8; l++) lane_words[l] = sample_word(n, 8 * q + l);
+      seq = seq + 6'(seq_jump[q]);
+      crc = crc8(lane_words, seq);
+    end
     if (q == crc_error_group && n == crc_error_crossing) crc = crc ^ 8'h01;
     return {seq, crc};
   endfunction
@@ -188,10 +197,14 @@ module link_device #(
   initial begin
     for (int p = 0; p < PINS; p++) pin_skew_ps[p] = 0.0;
     for (int q = 0; q < 4; q++) begin
-      group_skew_ps[q] = 0.0;
-      stop_from[q] = 0;
-      stop_to[q]   = 0;
-      seq0[q]      = '0;
+      group_skew_ps[q]    = 0.0;
+      stop_from[q]        = 0;
+      stop_to[q]          = 0;
+      check_stuck_from[q] = 0;
+      check_stuck_to[q]   = 0;
+      seq_jump_from[q]    = 1 << 30;
+      seq_jump[q]         = 0;
+      seq0[q]             = '0;
     end
   end
 
@@ -212,6 +225,7 @@ module link_device #(
           value = word[BITS - 1 - b];
           if (stopped(n, Q)) value = 1'b0;
           if (pin == stuck_pin && n >= stuck_from) value = 1'b1;
+          if (L == 8 && n >= check_stuck_from[Q] && n < check_stuck_to[Q]) value = 1'b1;
           if (value != level) begin
             t = edge_ps(n, Q) + b * period_ps[n] / BITS + (L == 9 ? 0.0 : pin_skew_ps[pin]);
             if (t > $realtime) #(t - $realtime);

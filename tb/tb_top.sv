@@ -1237,15 +1237,20 @@ module tb_top;
   // After the crossing counter restarted at restart_ps (reset or lost lock), every accepted
   // crossing lies outside the written run until 1,200 crossings have passed, so reason 2 is
   // required. The first records of the run may be written before the path is armed, so reason
-  // 1 is allowed for 60 crossings. A bc reset then restarts the numbering once more, and the
-  // crossings after it are compared with the model.
+  // 1 is allowed for 60 crossings, and after a relock until every group passes the group check,
+  // because the path does not wait for the right side. A bc reset then restarts the numbering
+  // once more, and the crossings after it are compared with the model.
   task automatic accepts_after_restart(real restart_ps, real open_ps);
-    real bc_ps;
+    real bc_ps, valid_ps;
     int  n;
     add_rule(open_ps - EDGE_GUARD_PS, 16'h0034);
     add_rule(open_ps + EDGE_GUARD_PS, 16'h0004);
     add_rule(restart_ps + (accept_latency - 5) * CROSSING_PS, 16'h0007);
-    add_rule(restart_ps + (accept_latency + 60) * CROSSING_PS, 16'h0001);
+    valid_ps = restart_ps + 60 * CROSSING_PS;
+    while (dut.hv_ok !== 4'hF && $realtime < open_ps + 100.0e6) #5000;
+    if (dut.hv_ok !== 4'hF) fail("a group failed the group check 100 us after the readout opened");
+    if ($realtime > valid_ps) valid_ps = $realtime;
+    add_rule(valid_ps + accept_latency * CROSSING_PS, 16'h0001);
     n = int'((restart_ps - link.start_ps) / CROSSING_PS) + accept_latency + 200;
     if (n < link.now_crossing() + 10) n = link.now_crossing() + 10;
     wait_crossing(n);
@@ -1657,6 +1662,114 @@ module tb_top;
                (recovery_frame_ps - recovery_return_ps) / 1.0e6, recovery / 1.0e6, LIMIT_PS / 1.0e6);
       if (recovery > LIMIT_PS) fail($sformatf("recovery took %0.3f us, limit %0.1f us", recovery / 1.0e6, LIMIT_PS / 1.0e6));
     end
+  endtask
+
+  // GROUP RECOVERY WITHOUT A COMMAND
+  // Group 1 (frame lane) and group 2 (check lane) meet a fault in mid-case: their check-lane sequence
+  // jumps 21 ahead (sequence_jump), or their check lanes stay high for 400 crossings
+  // (check_lane_stuck). The case is replayed every 320 crossings as in recovery_time. Their codes must
+  // be zero from the fault until 200 crossings after its end, may be zero or the model's for the
+  // next 100 us, and must equal the model after that. A group is valid again at the first output
+  // frame of a crossing after the fault whose codes equal the model's codes of that crossing or of one
+  // up to three crossings away, one of them nonzero, and the latency of that frame is taken from the
+  // crossing whose codes it carries.
+  real group_valid_ps [4];
+  real group_valid_latency [4];
+
+  task automatic watch_group(int q, int from, real from_ps);
+    real         start_ps;
+    logic [79:0] word;
+    int          n;
+    bit          nonzero;
+    forever begin
+      @(posedge trig_frame[q]);
+      start_ps = $realtime;
+      @(posedge trig_clk[q]) word[19:0] = trig_data[20 * q +: 20];
+      @(negedge trig_clk[q]) word[39:20] = trig_data[20 * q +: 20];
+      @(posedge trig_clk[q]) word[59:40] = trig_data[20 * q +: 20];
+      @(negedge trig_clk[q]) word[79:60] = trig_data[20 * q +: 20];
+      n = input_crossing(start_ps);
+      if (start_ps < from_ps || n < from || group_valid_ps[q] >= 0.0) continue;
+      for (int k = n - 3; k <= n + 3; k++) begin
+        if (!comparable(k)) continue;
+        nonzero = 0;
+        for (int j = 0; j < 8; j++) begin
+          if (word[10 * j +: 10] !== model_code(k, 8 * q + j)) begin
+            nonzero = 0;
+            break;
+          end
+          if (word[10 * j +: 10] != 0) nonzero = 1;
+        end
+        if (nonzero) begin
+          group_valid_ps[q] = start_ps;
+          group_valid_latency[q] = start_ps - link.edge_ps(k, 0);
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic run_group_recovery(string name);
+    localparam int  REPLAY = 320;
+    localparam int  STUCK = 400;
+    localparam real LIMIT_PS = 100.0e6;
+    int  groups[2];
+    int  first, fault, fault_end, replays;
+    real end_ps;
+    groups = '{1, 2};
+    if (load_case("pileup") <= 0) begin
+      fail("cannot load case pileup");
+      report(name);
+      return;
+    end
+    for (int s = 0; s < 32; s++)
+      if (source_lane[s] != s) fail("the case must map every supercell to its own lane");
+    start_link(rows_to_run + 60000);
+    progress("case pileup loaded, link started");
+    configure_case();
+    progress("case configured");
+    first = link.continuous_start(link.now_crossing() + 40);
+    fault = first + REPLAY + 100;
+    fault_end = name == "sequence_jump" ? fault : fault + STUCK;
+    end_ps = link.edge_ps(fault_end, 0);
+    foreach (groups[k]) begin
+      automatic int q = groups[k];
+      if (name == "sequence_jump") begin
+        link.seq_jump_from[q] = fault;
+        link.seq_jump[q] = 21;
+      end else begin
+        link.check_stuck_from[q] = fault;
+        link.check_stuck_to[q] = fault_end;
+      end
+      mark_bad(q, fault, fault_end + 200, 3800);
+      group_valid_ps[q] = -1.0;
+    end
+    fork
+      watch_group(groups[0], fault_end, end_ps);
+      watch_group(groups[1], fault_end, end_ps);
+    join_none
+    replays = (fault_end + 4000 + 2 * REPLAY - first) / REPLAY + 1;
+    for (int k = 0; k < replays; k++) begin
+      wait_crossing(first + REPLAY * k - 30);
+      link.vector_start = first + REPLAY * k;
+      wait_crossing(first + REPLAY * k + rows_to_run + 12);
+      check_coverage(first + REPLAY * k + compare_from, first + REPLAY * k + rows_to_run - 1);
+    end
+    foreach (groups[k]) begin
+      automatic int q = groups[k];
+      if (group_valid_ps[q] < 0.0)
+        fail($sformatf("group %0d not valid again after the fault", q));
+      else begin
+        $display("  group %0d (%s lane): valid again %0.3f us after the fault ended, latency %0.3f ns", q,
+                 q % 2 == 1 ? "frame" : "check", (group_valid_ps[q] - end_ps) / 1.0e6, group_valid_latency[q] / 1000.0);
+        if (group_valid_ps[q] - end_ps > LIMIT_PS)
+          fail($sformatf("group %0d valid again %0.3f us after the fault ended, limit %0.1f us", q,
+                         (group_valid_ps[q] - end_ps) / 1.0e6, LIMIT_PS / 1.0e6));
+        if (group_valid_latency[q] < latency_ps - tolerance_ps || group_valid_latency[q] > latency_ps + tolerance_ps)
+          fail($sformatf("group %0d returned at a latency of %0.3f ns", q, group_valid_latency[q] / 1000.0));
+      end
+    end
+    report(name);
   endtask
 
   // One setup and one event check for every review finding scenario, because each call of a
@@ -2438,6 +2551,8 @@ module tb_top;
         "clock_outage_1ms", "group3_readout", "histogram_readout", "recovery_time", "reset_accepts_proc",
         "reset_accepts_xing", "reset_accepts_out", "reset_accepts_word", "reset_accepts_rx", "reset_accepts_relock":
                                    run_review_finding(scenario);
+        "sequence_jump", "check_lane_stuck":
+                                   run_group_recovery(scenario);
         "arp_reply", "mdio_access", "register_pages", "reset_refusal":
                                    begin register_start = 1; wait (register_done); end
         default:                   not_built(scenario, "unknown scenario");
