@@ -600,8 +600,10 @@ after the fault's end at the fixed latency:
      - 18.7 us, 162.50 ns
    * - ``check_lane_stuck``
      - 15.8 us, 162.49 ns
-     - 17.2 us, 162.50 ns The group of commit 787541d, before the groups
-recovered by themselves, fails all three: the check-lane group stays lost, and
+     - 17.2 us, 162.50 ns
+
+The group of commit 787541d, before the groups recovered by themselves, fails
+the three unit cases: the check-lane group stays lost, and
 both groups stay rejected after the jump and after the long stuck lane.
 
 The same testbench run on the earlier check-lane search (all 14 boundaries at
