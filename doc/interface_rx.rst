@@ -749,7 +749,12 @@ gives these figures for ``clk_word``:
      - 11.0, 10.7 ns
      - 2.0, 1.9 ns
 
-The out-of-context target is 106.7 MHz. With the copies loaded from the next
+The out-of-context target is 106.7 MHz. The highest-eye choice first gave
+104.0 MHz with the check lane in ``rx-ooc``, seed 1, because the middle of an
+open eye and the early end of the sweep were added up in the cycle that ends
+the sweep. Both are now registered when a run starts or a best run is taken,
+and ``rx-ooc`` gives 123.8 MHz (check lane) and 124.2 MHz (frame lane) at
+seed 1. The sited runs were not repeated. With the copies loaded from the next
 value, the worst path of the sited frame-lane variant in seed 2 ran from the
 frame lane's capture register through the frame word, ``is_first`` and the next
 slip value into the copy of lane 7. With the copies loaded from ``slip`` the

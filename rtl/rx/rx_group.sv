@@ -325,7 +325,10 @@ module rx_group
   logic [6:0] gap_start;       // first failing step after the last good run
   logic       gap_known;
   logic [6:0] run_gap;         // failing taps just below the current run
-  logic       run_gap_known;
+  logic       run_top_usable;  // those taps follow a good run and are less than a bit
+  logic [7:0] run_top_centre;  // middle of the current run if it is still open at the last step
+  logic [6:0] best_centre;
+  logic [7:0] settle_from;     // first tap at which no later eye can have its middle at a step
 
   logic [7:0] bad_words;
   logic       alignment_lost;
@@ -421,20 +424,23 @@ module rx_group
   // steps, since two eyes of one group differ only by the step grid. A run still good at the last step
   // is taken as one bit less the failing taps below it when its middle lies at or below that step.
   // A run of a single step counts as failing, because a group whose lanes all switch together can
-  // pass one step inside the failing taps now and then.
+  // pass one step inside the failing taps now and then. The middles and the early end are registered
+  // when a run starts or a best run is taken, which keeps the adders off the end-of-sweep decision.
   localparam int WIDTH_SLACK = 2 * SWEEP_STEP;
   localparam int TAP_LAST    = 127 - 127 % SWEEP_STEP;
 
-  logic [7:0] top_width;
-  logic [7:0] top_centre;
-  logic       take_top;
+  logic take_top;
 
-  assign top_width  = 8'(UI_TAPS) - 8'(run_gap);
-  assign top_centre = 8'(run_start) + (top_width - 8'd1) / 8'd2;
-  assign take_top   = in_run && run_from_edge && run_gap_known && 32'(run_gap) < UI_TAPS && top_centre <= 8'(tap);
+  assign take_top = in_run && run_from_edge && run_top_usable && run_top_centre <= 8'(tap);
 
   // The sweep ends early once no later eye could have its middle at a step.
-  assign sweep_settled = bounded && !in_run && 32'(tap) + SWEEP_STEP + (32'(best_width) - 1) / 2 > TAP_LAST;
+  function automatic logic [7:0] first_settled_tap(input logic [7:0] width);
+    int first;
+    first = TAP_LAST - SWEEP_STEP + 1 - (int'(width) - 1) / 2;
+    return 8'((first < 0) ? 0 : first);
+  endfunction
+
+  assign sweep_settled = bounded && !in_run && 8'(tap) >= settle_from;
   assign sweep_end     = (32'(tap) + ((FRAME_CAPTURED || located) ? SWEEP_STEP : LOCATE_STEP) > 127) ||
                          ((FRAME_CAPTURED || located) && sweep_settled);
 
@@ -557,8 +563,11 @@ module rx_group
       eye_found     <= 1'b0;
       gap_start     <= '0;
       gap_known     <= 1'b0;
-      run_gap       <= '0;
-      run_gap_known <= 1'b0;
+      run_gap        <= '0;
+      run_top_usable <= 1'b0;
+      run_top_centre <= '0;
+      best_centre    <= '0;
+      settle_from    <= '0;
       bad_words     <= '0;
       aligned       <= 1'b0;
       lost          <= 1'b0;
@@ -670,7 +679,9 @@ module rx_group
                   bounded    <= 1'b1;
                   best_start <= run_start;
                   best_width <= run_width;
-                  best_word  <= run_word[3:0];
+                  best_word   <= run_word[3:0];
+                  best_centre <= 7'(8'(run_start) + (run_width - 8'd1) / 8'd2);
+                  settle_from <= first_settled_tap(run_width);
                 end
                 if (tap != 0 && !edge_seen) begin
                   edge_seen  <= 1'b1;
@@ -680,8 +691,11 @@ module rx_group
                   gap_start <= tap;
                   gap_known <= 1'b1;
                 end
-                run_gap       <= tap - gap_start;
-                run_gap_known <= gap_known && (!in_run || run_single);
+                // The steps fall on even taps, so one bit less the gap has its middle at the middle of
+                // the gap plus half a bit less one tap.
+                run_gap        <= tap - gap_start;
+                run_top_usable <= gap_known && (!in_run || run_single) && 32'(tap - gap_start) < UI_TAPS;
+                run_top_centre <= 8'((9'(tap) + 9'(gap_start)) >> 1) + 8'((UI_TAPS - 1) / 2);
                 in_run        <= step_good;
                 run_from_edge <= (tap != 0);
                 run_start     <= tap;
@@ -699,11 +713,11 @@ module rx_group
               if (take_top) begin
                 bounded    <= 1'b1;
                 best_start <= run_start;
-                best_width <= top_width;
+                best_width <= 8'(UI_TAPS) - 8'(run_gap);
                 best_word  <= run_word[3:0];
-                centre     <= top_centre[6:0];
+                centre     <= run_top_centre[6:0];
               end else
-                centre <= 7'(8'(best_start) + (best_width - 8'd1) / 8'd2);
+                centre <= best_centre;
               if (!(bounded || take_top))
                 located <= 1'b0;
               if (!located)
