@@ -583,8 +583,27 @@ after the long stuck lane, and 0 for the check-lane group throughout.
      - 11 ps
 
 The frame-lane figure after the jump holds the 256 rejected crossings
-(6.4 us) before the realign. The group of commit 787541d, before the groups
-recovered by themselves, fails all three: the check-lane group stays lost, and
+(6.4 us) before the realign. The top-level scenarios ``sequence_jump`` and
+``check_lane_stuck`` give groups 1 (frame lane) and 2 (check lane) the same
+faults in mid-case, the stuck lane for 400 crossings, and compare every code
+with the model. Each group's first output frame with the model's codes came
+after the fault's end at the fixed latency:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Group 1 (frame lane)
+     - Group 2 (check lane)
+   * - ``sequence_jump``
+     - 25.8 us, 162.49 ns
+     - 18.7 us, 162.50 ns
+   * - ``check_lane_stuck``
+     - 15.8 us, 162.49 ns
+     - 17.2 us, 162.50 ns
+
+The group of commit 787541d, before the groups recovered by themselves, fails
+the three unit cases: the check-lane group stays lost, and
 both groups stay rejected after the jump and after the long stuck lane.
 
 The same testbench run on the earlier check-lane search (all 14 boundaries at
@@ -731,7 +750,12 @@ gives these figures for ``clk_word``:
      - 11.0, 10.7 ns
      - 2.0, 1.9 ns
 
-The out-of-context target is 106.7 MHz. With the copies loaded from the next
+The out-of-context target is 106.7 MHz. The highest-eye choice first gave
+104.0 MHz with the check lane in ``rx-ooc``, seed 1, because the middle of an
+open eye and the early end of the sweep were added up in the cycle that ends
+the sweep. Both are now registered when a run starts or a best run is taken,
+and ``rx-ooc`` gives 123.8 MHz (check lane) and 124.2 MHz (frame lane) at
+seed 1. The sited runs were not repeated. With the copies loaded from the next
 value, the worst path of the sited frame-lane variant in seed 2 ran from the
 frame lane's capture register through the frame word, ``is_first`` and the next
 slip value into the copy of lane 7. With the copies loaded from ``slip`` the

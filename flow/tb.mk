@@ -35,7 +35,7 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    accept_clock_loss stale_handover replaced_sample_readout \
                    clock_outage_1ms reset_accepts_proc reset_accepts_xing reset_accepts_out \
                    reset_accepts_word reset_accepts_rx reset_accepts_relock reopen_accepts group3_readout \
-                   histogram_readout recovery_time \
+                   histogram_readout recovery_time sequence_jump check_lane_stuck \
                    output_clock_lag arp_reply mdio_access register_pages reset_refusal
 
 # Grade 7 subset of the CI run: smoke, a domain reset, a clock outage with accepts and event readout.
