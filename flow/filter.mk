@@ -32,7 +32,7 @@ filter-test7: $(FILTER_BUILD)/model_vectors.txt
 	grep -q '^PASS' $(FILTER_BUILD)/sim7.log
 
 # The register page at the end of a processing or Ethernet reset.
-FILTER_RESET_VFLAGS := $(subst tb_filter,tb_filter_reset,$(FILTER_VFLAGS))
+FILTER_RESET_VFLAGS := $(subst tb_filter,tb_filter_reset,$(FILTER_VFLAGS)) -Itests/unit/common
 
 filter-reset8:
 	mkdir -p $(FILTER_BUILD)

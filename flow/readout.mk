@@ -38,7 +38,7 @@ readout-test7:
 READOUT_RESET_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv rtl/readout/accept_capture.sv \
                      rtl/readout/event_fifo.sv rtl/readout/readout_regs.sv $(MONITOR_RTL) sim/prims/DP16KD.v \
                      tests/unit/readout/tb_readout_reset.sv
-READOUT_RESET_VFLAGS := $(subst tb_readout,tb_readout_reset,$(READOUT_VFLAGS))
+READOUT_RESET_VFLAGS := $(subst tb_readout,tb_readout_reset,$(READOUT_VFLAGS)) -Itests/unit/common
 
 readout-reset8 readout-reset7: readout-reset%:
 	mkdir -p $(READOUT_BUILD)

@@ -23,7 +23,7 @@ rx-test:
 
 # Page 1 and the handover reader at the end of a word or processing reset, with the read slots of both grades.
 RX_RESET_VFLAGS := --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-  --top-module tb_rx_reset
+  -Itests/unit/common --top-module tb_rx_reset
 RX_RESET_RTL    := $(RX_COMMON) rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv tests/unit/rx/tb_rx_reset.sv
 
 .PHONY: rx-reset

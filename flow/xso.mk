@@ -4,7 +4,7 @@ XSO_COMMON := rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/reset_sync
 XSO_XBAR := rtl/proc/crossbar.sv rtl/proc/xbar_regs.sv
 XSO_SELECT := rtl/proc/select_code.sv rtl/proc/select_finish.sv rtl/proc/select_array.sv rtl/proc/select_regs.sv
 XSO_OUT := rtl/proc/select_finish.sv rtl/out/out_handover.sv rtl/out/out_framer.sv rtl/out/out_regs.sv sim/prims/ODDRX1F.v
-XSO_VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -I$(XSO_TESTS)
+XSO_VFLAGS := --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -I$(XSO_TESTS) -Itests/unit/common
 XSO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-SYNCASYNCNET
 
 CI_TARGETS += xso-test xso-plant
@@ -69,11 +69,11 @@ $(XSO_BUILD)/tb_out8p0/tb: $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv $(XSO
 # Pages 2, 4 and 5 and the output handover at the end of a processing or output reset.
 XSO_RESET := $(XSO_COMMON) $(XSO_XBAR) rtl/proc/select_regs.sv $(XSO_OUT) $(XSO_TESTS)/tb_reset_edge.sv
 
-$(XSO_BUILD)/tb_reset_edge8/tb: $(XSO_RESET)
+$(XSO_BUILD)/tb_reset_edge8/tb: $(XSO_RESET) tests/unit/common/reset_edge_access.svh
 	mkdir -p $(@D)
 	verilator $(XSO_VFLAGS) --top-module tb_reset_edge -Mdir $(@D) -o tb $(XSO_RESET)
 
-$(XSO_BUILD)/tb_reset_edge7/tb: $(XSO_RESET)
+$(XSO_BUILD)/tb_reset_edge7/tb: $(XSO_RESET) tests/unit/common/reset_edge_access.svh
 	mkdir -p $(@D)
 	verilator $(XSO_VFLAGS) -GSAME_CLOCK=1 --top-module tb_reset_edge -Mdir $(@D) -o tb $(XSO_RESET)
 

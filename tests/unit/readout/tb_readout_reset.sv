@@ -42,17 +42,6 @@ module tb_readout_reset;
     return T0 + ((after - T0) / CROSSING + 1) * CROSSING;
   endfunction
 
-  function automatic longint next_eth_edge(input longint after);
-    if (after < ETH_PHASE) return ETH_PHASE;
-    return ETH_PHASE + ((after - ETH_PHASE) / ETH_PERIOD + 1) * ETH_PERIOD;
-  endfunction
-
-  task automatic wait_until(input longint t);
-    longint now;
-    now = longint'($time);
-    if (t > now) #(t - now);
-  endtask
-
   initial begin
     longint index = 0;
     wait_until(T0);
@@ -101,38 +90,23 @@ module tb_readout_reset;
   logic        reg_wr = 1'b0;
   logic [15:0] reg_addr = '0;
   logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic        reg_err;
+  logic [31:0] reg_rdata;
   logic        ro_ack, ro_err, mon_ack, mon_err;
   logic [31:0] ro_rdata, mon_rdata;
 
-  // The request is sampled by the clk_eth edge at `when`; the answer is sampled in mid-cycle and
-  // must come within the master's 64 cycles.
-  task automatic access_at(input longint when, input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                           output bit answered, output bit err, output logic [31:0] rdata);
-    wait_until(when - ETH_PERIOD / 2);
-    reg_req   = 1'b1;
-    reg_wr    = write;
-    reg_addr  = addr;
-    reg_wdata = wdata;
-    #(ETH_PERIOD);
-    reg_req   = 1'b0;
-    answered  = 1'b0;
-    err       = 1'b1;
-    rdata     = '0;
-    for (int cycle = 0; cycle < 64; cycle++) begin
-      if (ro_ack || mon_ack) begin
-        answered = 1'b1;
-        err      = ro_ack ? ro_err : mon_err;
-        rdata    = ro_ack ? ro_rdata : mon_rdata;
-        return;
-      end
-      #(ETH_PERIOD);
-    end
-  endtask
+  // Page 6 is taken if both pages answer at once.
+  assign reg_ack   = ro_ack || mon_ack;
+  assign reg_err   = ro_ack ? ro_err : mon_err;
+  assign reg_rdata = ro_ack ? ro_rdata : mon_rdata;
+
+  `include "reset_edge_access.svh"
 
   task automatic access_now(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output bit err, output logic [31:0] rdata);
     bit answered;
-    access_at(next_eth_edge($time + ETH_PERIOD), write, addr, wdata, answered, err, rdata);
+    access_at(next_edge(ETH_PERIOD, ETH_PHASE, $time + ETH_PERIOD), write, addr, wdata, answered, err, rdata);
     if (!answered) fail($sformatf("access to %h not answered", addr));
   endtask
 
@@ -182,7 +156,7 @@ module tb_readout_reset;
   endtask
 
   function automatic longint eth_edge(input int edge_index);
-    return next_eth_edge(release_time) + edge_index * ETH_PERIOD;
+    return next_edge(ETH_PERIOD, ETH_PHASE, release_time) + edge_index * ETH_PERIOD;
   endfunction
 
   task automatic page_result(input string label, input bit answered, input bit err, input logic [31:0] rdata,
@@ -416,7 +390,7 @@ module tb_readout_reset;
   endtask
 
   task automatic finish_event();
-    wait_until(next_eth_edge($time) + ETH_PERIOD / 2);
+    wait_until(next_edge(ETH_PERIOD, ETH_PHASE, $time) + ETH_PERIOD / 2);
     event_done = 1'b1;
     #(ETH_PERIOD);
     event_done = 1'b0;
@@ -428,7 +402,7 @@ module tb_readout_reset;
   task automatic read_event(input string label);
     logic [31:0] word;
     for (int i = 0; i < 4; i++) begin
-      read_word_at(next_eth_edge($time), word);
+      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
       if (word != event_word(next_read, i)) begin
         fail($sformatf("%s: word %0d of event %0d reads 0x%08h", label, i, next_read, word));
         break;
@@ -501,12 +475,12 @@ module tb_readout_reset;
     write_event(next_write++);
     write_event(next_write++);
     repeat (8) @(posedge clk_eth);
-    read_word_at(next_eth_edge($time), word);
-    read_word_at(next_eth_edge($time), word);
+    read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
+    read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
     @(posedge clk_eth);
     #1 fifo_rst_eth = 1'b1;
     repeat (6) @(posedge clk_eth);
-    release_edge = next_eth_edge($time + ETH_PERIOD);
+    release_edge = next_edge(ETH_PERIOD, ETH_PHASE, $time + ETH_PERIOD);
     fork
       begin
         wait_until(release_edge + 1);
@@ -524,9 +498,9 @@ module tb_readout_reset;
         fail($sformatf("%s: first word after the reset is 0x%08h, not the first word of event %0d", label, word, next_read));
       else
         $display("%s: first word read is the first of event %0d", label, next_read);
-      read_word_at(next_eth_edge($time), word);
-      read_word_at(next_eth_edge($time), word);
-      read_word_at(next_eth_edge($time), word);
+      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
+      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
+      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
       checks++;
       if (word != event_word(next_read, 3)) fail($sformatf("%s: event %0d not whole after the reset", label, next_read));
       finish_event();

@@ -45,17 +45,6 @@ module tb_rx_reset;
 
   assign clk_word = {clk_side[1], clk_side[1], clk_side[0], clk_side[0]};
 
-  task automatic wait_until(input longint t);
-    longint now;
-    now = longint'($time);
-    if (t > now) #(t - now);
-  endtask
-
-  function automatic longint next_edge(input longint period, input longint phase, input longint after);
-    if (after < phase) return phase;
-    return phase + ((after - phase) / period + 1) * period;
-  endfunction
-
   // RESETS
   logic              rst_eth = 1'b1;
   logic [1:0]        rst_side = '1;
@@ -73,30 +62,7 @@ module tb_rx_reset;
   logic        reg_err;
   logic [31:0] reg_rdata;
 
-  // The request is sampled by the clk_eth edge at `when`, and the answer is awaited for 64 cycles.
-  task automatic access_at(input longint when, input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                           output bit answered, output bit err, output logic [31:0] rdata);
-    wait_until(when - ETH_PERIOD / 2);
-    reg_req   = 1'b1;
-    reg_wr    = write;
-    reg_addr  = addr;
-    reg_wdata = wdata;
-    #(ETH_PERIOD);
-    reg_req   = 1'b0;
-    answered  = 1'b0;
-    err       = 1'b1;
-    rdata     = '0;
-    // sampled in the middle of each cycle, where the answer is still
-    for (int cycle = 0; cycle < 64; cycle++) begin
-      if (reg_ack) begin
-        answered = 1'b1;
-        err      = reg_err;
-        rdata    = reg_rdata;
-        return;
-      end
-      #(ETH_PERIOD);
-    end
-  endtask
+  `include "reset_edge_access.svh"
 
   // SOURCE MODELS
   // Every counter value carries the number of resets of its domain in its top byte, so a value

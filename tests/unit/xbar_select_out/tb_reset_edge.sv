@@ -41,17 +41,6 @@ module tb_reset_edge;
 
   assign clk_proc = SAME_CLOCK ? clk_out : clk_proc_own;
 
-  task automatic wait_until(input longint t);
-    longint now;
-    now = longint'($time);
-    if (t > now) #(t - now);
-  endtask
-
-  function automatic longint next_edge(input longint period, input longint phase, input longint after);
-    if (after < phase) return phase;
-    return phase + ((after - phase) / period + 1) * period;
-  endfunction
-
   // RESETS
   logic rst_eth  = 1'b1;
   logic rst_proc = 1'b1;
@@ -105,29 +94,7 @@ module tb_reset_edge;
   assign reg_err   = |(page_ack & page_err);
   assign reg_rdata = page_rdata[0] | page_rdata[1] | page_rdata[2];
 
-  // The request is sampled by the clk_eth edge at `when`; the answer is sampled in mid-cycle.
-  task automatic access_at(input longint when, input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                           output bit answered, output bit err, output logic [31:0] rdata);
-    wait_until(when - ETH_PERIOD / 2);
-    reg_req   = 1'b1;
-    reg_wr    = write;
-    reg_addr  = addr;
-    reg_wdata = wdata;
-    #(ETH_PERIOD);
-    reg_req   = 1'b0;
-    answered  = 1'b0;
-    err       = 1'b1;
-    rdata     = '0;
-    for (int cycle = 0; cycle < 64; cycle++) begin
-      if (reg_ack) begin
-        answered = 1'b1;
-        err      = reg_err;
-        rdata    = reg_rdata;
-        return;
-      end
-      #(ETH_PERIOD);
-    end
-  endtask
+  `include "reset_edge_access.svh"
 
   task automatic access_now(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output bit err, output logic [31:0] rdata);
