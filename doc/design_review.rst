@@ -598,9 +598,10 @@ listed as open, and each covering test was seen to fail on the old form.
        accept count one cycle after the capture while the top puts three ``clk_xing`` registers in
        front of it (3 of 16 pairs in the new scenario).
      - high (wrong data in a good-looking event)
-     - The builder reads the count 2 (grade 8) or 3 (grade 7) cycles after the capture and opens
-       only after the count has stood still for 5 crossings; the readout unit testbench takes the
-       accept through the top's registers (4b644b3).
+     - The builder reads the count 4 cycles after the capture at both grades, 32.7 ns (grade 8) and
+       28.5 ns (grade 7) after the accept's own count and 8.3 and 12.5 ns before the next one, and
+       opens only after the count has stood still for 5 crossings; the readout unit testbench takes
+       the accept through the top's registers (4b644b3, fd4c562).
      - Scenario ``reopen_accepts`` (CI list; 3 of 16 pairs fail on the old builder) and
        ``readout-test`` (176 errors at grade 8 on the old builder).
    * - D3
@@ -611,9 +612,10 @@ listed as open, and each covering test was seen to fail on the old form.
        group after 256 rejected crossings in a row (``GROUP_REALIGNS`` counts them). Both kinds of
        group are valid again within 100 us, 0.3 to 29.2 us after the fault ends in ``rx-test``
        (53f8959).
-     - ``rx-test`` (short and long stuck check lane, sequence jump; the previous groups fail).
-       The top-level scenarios for both cases were not finished and are listed in the known
-       issues.
+     - ``rx-test`` (short and long stuck check lane, sequence jump; the previous groups fail), and
+       the scenarios ``sequence_jump`` and ``check_lane_stuck`` (CI list): groups 1 and 2 meet the
+       fault for 400 crossings and are valid again 25.8 and 18.7 us (sequence jump) and 15.8 and
+       17.2 us (stuck check lane) after it ends, at 162.49 to 162.50 ns (606354c).
    * - D4
      - The domain reset scenarios ended inside their 800-crossing window, so they never showed
        the codes returning.

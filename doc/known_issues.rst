@@ -121,9 +121,6 @@ Verification
   replaced_sample_readout on the grade 7 image (``tb-ci7``). The whole list at grade 7
   (``tb-all7``) passed its 39 scenarios once on commit 9f2e057, before the merges of 4db7064, and
   was not run on the merged RTL.
-- **The reset scenarios end their zero-code allowance when the reset request is answered,** not at
-  the limit after the release, so a late answer widens the allowance. A fix in the testbench came
-  after the CI run and is not in the image's history.
 - **Review-finding scenarios:** ten scenarios were added for review findings that no test covered
   (a 1 ms outage at 400 kHz of accepts, accepts after each kind of reset with the stale-record
   reason required, group 3 failing on accepted rows, a histogram fill read over RGMII, and the
@@ -163,17 +160,6 @@ Verification
 - **CI time:** a clean clone of commit 4db7064 ran ``.ci/run`` in 27.3 minutes with test runs of
   other work beside it, above the 20-minute aim (11.3 minutes at 5f7dba9 on a quiet machine). The
   grade 7 subset added 16 minutes of build and 7 of run on a loaded machine.
-- **reset_accepts_relock fails** since the merges of 4db7064: after the relock one event carries
-  reason 1 (a group not ok) where the scenario requires a built valid event. Its record marks
-  groups 2 and 3 invalid and the event carries its own accept's crossing numbers, so the builder is
-  not the cause. With the receive groups' new eye choice, groups 2 and 3 became valid 3.85 us
-  after the path came up in a probe, where the specification allows 3.4 us and the scenario allows
-  reason 1 for 60 crossings only. That excess is open, and a scenario rule that waits for every
-  group ok, with two top-level recovery scenarios (sequence jump, stuck check lane), came after the
-  CI run and is not merged. It is listed in ``tests/known_failures.txt``.
-- **The builder reads the accept count 2 (grade 8) or 3 (grade 7) cycles after the capture,**
-  16 ns after the accept's own count. A read 4 cycles after it at both grades leaves 32.7 and
-  28.5 ns and passes the readout tests, but it came after the CI run and is not merged.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -746,7 +746,9 @@ probe gave every group valid 70.2 to 76.4 us after the return over the 21 relock
 recovery_time scenario gave 70.0 us to the first valid output frame. Both are inside the budget.
 
 The right side does not hold back the path. With group 3 the last to align (frame-clock skew of
-+1 ns) the path is up as much as 3.4 us before every group is valid. The recovery_time scenario of
++1 ns) the path was up as much as 3.4 us before every group was valid at 53e7134, and 3.9 us with
+the highest-eye delay choice of the receive groups (probe of reset_accepts_relock at 5fe0593).
+An event of an accept in that time carries reason 1 for the groups not yet valid. The recovery_time scenario of
 the CI list fails if the first valid output frame comes more than 100 us after the return, and the
 run record of the top-level scenarios gives 72.8 us for it.
 
