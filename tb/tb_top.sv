@@ -8,6 +8,15 @@ module tb_top;
   localparam int  MAX_ROWS    = 8192;
   localparam real CROSSING_PS = 25000.0;
 
+  // PROCESSING STRUCTURE
+  // The image is scp_top with its default parameters, so that the gate-level build, whose netlist
+  // has none, takes the same testbench. TB_PROC120 builds the 120 MHz reference structure.
+`ifdef TB_PROC120
+  localparam bit  PROC80      = 1'b0;
+`else
+  localparam bit  PROC80      = 1'b1;
+`endif
+
   // PINS
   logic [31:0] link_data_p, link_data_n;
   logic [3:0]  link_check_p, link_check_n;
@@ -39,8 +48,8 @@ module tb_top;
     .frame_p(link_frame_p), .frame_n(link_frame_n)
   );
 
-`ifdef TB_GRADE7
-  scp_top #(.GRADE7(1'b1)) dut (
+`ifdef TB_PROC120
+  scp_top #(.PROC80(1'b0)) dut (
 `else
   scp_top dut (
 `endif
@@ -726,13 +735,8 @@ module tb_top;
   // time after the event before it otherwise. At a stop of frame clock 0 the event must be built if
   // it is due before the first missing edge, and empty with reason 5 if it is due after the
   // processing domain has stopped, which the PLL model does 25 to 31 ns after that edge.
-`ifdef TB_GRADE7
-  localparam real EVENT_PS = 525000.0;           // 42 clk_proc cycles per event
-  localparam real FIRST_PS = 712500.0;           // frame edge to commit with the queue empty
-`else
-  localparam real EVENT_PS = 350000.0;
-  localparam real FIRST_PS = 516667.0;
-`endif
+  localparam real EVENT_PS = PROC80 ? 525000.0 : 350000.0;    // 42 clk_proc cycles per event
+  localparam real FIRST_PS = PROC80 ? 712500.0 : 516667.0;    // frame edge to commit with the queue empty
   localparam real CLOSE_PS = 60000.0;
 
   function automatic real event_due(real previous_ps, int n);
@@ -1097,7 +1101,7 @@ module tb_top;
 
     // due times of the accepts before the stop
     // The row accepts come 12 crossings apart, faster than the builder, so its queue grows and
-    // the last rows are due after the stop at grade 7.
+    // the last rows are due after the stop at 80 MHz.
     stop_ps = link.crossing_ps[stop];
     due_ps = 0.0;
     foreach (accept_plan[k]) begin
@@ -1670,11 +1674,7 @@ module tb_top;
     localparam int HIST_BASE = 800;
     localparam int HIST_GAIN = 0;
     localparam int WINDOW    = 200;
-`ifdef TB_GRADE7
-    localparam int SLOTS = 2;
-`else
-    localparam int SLOTS = 3;
-`endif
+    localparam int SLOTS = PROC80 ? 2 : 3;
     int          cells[$];
     int          expected [256];
     int          filled_cells, mismatches, lane, bin, n;
@@ -1963,13 +1963,8 @@ module tb_top;
   endtask
 
   // REGISTER SCENARIOS
-`ifdef TB_GRADE7
-  localparam int SPEED_GRADE        = 7;
-  localparam int SLOTS_PER_CROSSING = 2;
-`else
-  localparam int SPEED_GRADE        = 8;
-  localparam int SLOTS_PER_CROSSING = 3;
-`endif
+  localparam int PROC_MHZ           = PROC80 ? 80 : 120;
+  localparam int SLOTS_PER_CROSSING = PROC80 ? 2 : 3;
   int reset_order [5] = '{1, 2, 3, 4, 0};        // DOMAIN_RESET bits: proc, out, word_l, word_r, xing
 
   // These run on an idle link without a case, so no code is compared. Each checked operation
@@ -2305,7 +2300,7 @@ module tb_top;
     progress("page 5 done");
 
     // page 0
-    add_check(operations, 0, 16'h0001, 0, 0, {8'd1, 8'd0, 8'(SPEED_GRADE), 8'(SLOTS_PER_CROSSING)}, 32'hFFFF_FFFF);
+    add_check(operations, 0, 16'h0001, 0, 0, {8'd1, 8'd0, 8'(PROC_MHZ), 8'(SLOTS_PER_CROSSING)}, 32'hFFFF_FFFF);
     for (int a = 16'h0007; a <= 16'h0011; a++) add_check(operations, 0, 16'(a), 0, 0);
     add_check(operations, 1, 16'h0000, 0, 1);
     add_check(operations, 0, 16'h0013, 0, 1);

@@ -2,7 +2,7 @@
 module out_handover
   import scp_pkg::*;
 #(
-  parameter bit SAME_CLOCK = 1'b0,   // grade 7: clk_proc is clk_out
+  parameter bit SAME_CLOCK = 1'b0,   // 80 MHz structure: clk_proc is clk_out
   parameter int LAT_OUT    = 5,      // crossings from the entry's crossing to the reading crossing
   parameter int READ_SLOT  = 1,      // clk_out cycle of the crossing at which the entry is read
   parameter int LINE_DELAY = 0,      // same clock only: cycles from sel_valid to the entry register

@@ -2,7 +2,7 @@
 module crossbar
   import scp_pkg::*;
 #(
-  parameter int STAGES        = 2,     // 2 at grade 8, 1 at grade 7
+  parameter int STAGES        = 2,     // 1 at 80 MHz, 2 at 120 MHz
   parameter int LANE_COPIES   = 8,     // lane register copies at 2 stages, 4 or 8
   parameter int SELECT_COPIES = 1,     // column select copies at 2 stages, a divisor of 14
   parameter int VALID_COPIES  = 1      // copies of xb_valid

@@ -31,7 +31,7 @@ module select_finish
   // With ET < 0 the bound holds when the sum is not negative. The code is gated by each window
   // enable ahead of the chains' results, so one gate per bit follows the shift pick. The picks, and
   // the window enables in select_code, are kept as nets because logic mapping otherwise merges them
-  // into a deeper cone behind the carry chains, which cost the grade 7 form its clock.
+  // into a deeper cone behind the carry chains, which cost the 80 MHz form its clock.
   logic [3:0]        in_bound;
   (* keep *) logic   pick_a;
   (* keep *) logic   pick_b;

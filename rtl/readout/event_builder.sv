@@ -54,7 +54,7 @@ module event_builder #(
   // tagged with the count read TAG_DELAY cycles after its capture, which includes that accept and,
   // while accepts keep the rule, not the next one. Both clocks then name each accept alike. The
   // delay is set for the three crossing-clock registers that the top puts between the pin and
-  // the capture, as late as that allows on both grades: a read before the accept's own count
+  // the capture, as late as that allows at 80 and 120 MHz: a read before the accept's own count
   // hands its index to the next accept, while a read that already holds the next accept does
   // no harm once the builder is open.
   logic [7:0] count_gray;

@@ -269,7 +269,7 @@ module rx_group
     end
 
   // FALLING-EDGE COPY OF last_seq
-  // A reader whose read edge comes after the earliest write of the next crossing (grade 7) arms from
+  // A reader whose read edge comes after the earliest write of the next crossing (80 MHz) arms from
   // this copy. It changes at the falling edge after each write, so it is stable at that read edge.
   always_ff @(negedge clk_word or posedge rst_word)
     if (rst_word) last_seq_fall <= '0;

@@ -1,6 +1,6 @@
 // PLLs, edge clocks, word-clock dividers and the output clock switch.
 module clock_gen #(
-  parameter bit GRADE7 = 1'b0
+  parameter bit PROC80 = 1'b1        // processing on clk_out, CLKOS of PLL_LL unused
 ) (
   // REFERENCES
   input  logic       frame_clk0,      // link 0 frame clock pad, PLL_UL and PLL_LL
@@ -152,7 +152,7 @@ module clock_gen #(
   );
 
   // PROCESSING CLOCK
-  if (GRADE7) begin : g_proc_out
+  if (PROC80) begin : g_proc_out
     assign clk_proc = clk_out;
   end else begin : g_proc_pll
     assign clk_proc = pll_proc;

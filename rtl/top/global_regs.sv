@@ -1,7 +1,7 @@
 // Page 0 registers: identity, clock and lock status, domain resets and supervisor.
 module global_regs #(
-  parameter bit  GRADE7 = 1'b0,
-  parameter int  SLOTS  = 3
+  parameter bit  PROC80 = 1'b1,
+  parameter int  SLOTS  = 2
 ) (
   input  logic        clk_eth,
   input  logic        rst_eth,
@@ -43,7 +43,7 @@ module global_regs #(
 );
 
   localparam logic [31:0] ID      = 32'h0053_4350;   // "SCP"
-  localparam logic [31:0] VERSION = {8'd1, 8'd0, GRADE7 ? 8'd7 : 8'd8, 8'(SLOTS)};
+  localparam logic [31:0] VERSION = {8'd1, 8'd0, PROC80 ? 8'd80 : 8'd120, 8'(SLOTS)};
 
   // ADDRESS MAP
   localparam logic [11:0] A_ID = 12'h000, A_VERSION = 12'h001, A_STATUS = 12'h002, A_LOCK = 12'h003,

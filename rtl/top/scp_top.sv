@@ -1,8 +1,8 @@
 // Supercell energy processor on LFE5U-85F: pins, clocking, resets, supervisor and unit wiring.
 module scp_top #(
-  parameter bit GRADE7      = 1'b0,
-  parameter int MULT_PER_SC = GRADE7 ? 4 : 3,
-  parameter int SLOTS       = GRADE7 ? 2 : 3
+  parameter bit PROC80      = 1'b1,    // 0 builds the unbuilt 120 MHz reference structure
+  parameter int MULT_PER_SC = PROC80 ? 4 : 3,
+  parameter int SLOTS       = PROC80 ? 2 : 3
 ) (
   // LINK INPUTS, LVDS (true pin of each pair)
   input  logic [31:0] link_data,      // lane 8q+l of group q
@@ -54,7 +54,7 @@ module scp_top #(
   logic       out_fallback;
   logic       out_mux_mode;
 
-  clock_gen #(.GRADE7(GRADE7)) clocks (
+  clock_gen #(.PROC80(PROC80)) clocks (
     .frame_clk0(link_frame[0]), .frame_clk2(link_frame[2]), .osc_25m,
     .edge_stop, .divider_reset, .out_fallback, .out_mux_mode,
     .clk_edge, .clk_word_l, .clk_word_r, .clk_xing, .clk_proc, .clk_out, .clk_out90, .clk_eth, .clk_eth90,
@@ -154,10 +154,10 @@ module scp_top #(
   // PROCESSING RESET COPIES
   // Each unit of clk_proc takes its own copy of the reset, because one register driving the
   // resets of every unit took 14.6 ns to route in the full image. The filter array takes one more
-  // copy for each three or four supercells of a band (4,991 flip-flops on one copy before), two or
-  // three at grade 7, whose supercells have more flip-flops. Every copy, and the status seen by
-  // clk_eth, leaves reset in the same cycle, one after the root.
-  localparam int CELL_RESETS = GRADE7 ? 12 : 9;
+  // copy for each two or three supercells of a band (three or four in the 120 MHz structure, whose
+  // supercells have fewer flip-flops). Every copy, and the status seen by clk_eth, leaves reset in
+  // the same cycle, one after the root.
+  localparam int CELL_RESETS = PROC80 ? 12 : 9;
 
   logic [10:0]            rst_proc;
   logic [CELL_RESETS-1:0] rst_filter_cells;
@@ -264,12 +264,12 @@ module scp_top #(
   logic [3:0]  rx_realign_request;
   logic [3:0][31:0] rx_realigns;
 
-  // At grade 7 the read at 75.0 ns follows the earliest write of the next crossing (73.6 ns), so the
-  // reader arms from the falling-edge copy of last_seq, which is stable from 68.3 to 79.0 ns.
-  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(GRADE7 ? 3 : 5)) handover_rx (
+  // The read at 75.0 ns follows the earliest write of the next crossing (73.6 ns), so the reader
+  // arms from the falling-edge copy of last_seq, which is stable from 68.3 to 79.0 ns.
+  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(PROC80 ? 3 : 5)) handover_rx (
     .clk_proc, .rst_proc(rst_proc[1]), .xing_start(xing_start_proc), .xnum(xnum_proc),
     .path_enable(arm_proc[0]), .group_enable(rx_group_enable & arm_proc),
-    .hand_entry, .last_seq(GRADE7 ? last_seq_fall : last_seq), .group_aligned,
+    .hand_entry, .last_seq(PROC80 ? last_seq_fall : last_seq), .group_aligned,
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .armed(rx_armed), .accepted(rx_accepted), .rejected(rx_rejected), .seq_errors(rx_seq_errors),
     .realign_request(rx_realign_request), .realigns(rx_realigns)
@@ -294,7 +294,7 @@ module scp_top #(
 
   logic [CELL_VALIDS-1:0] xb_valid_cells;
 
-  crossbar #(.STAGES(GRADE7 ? 1 : 2), .VALID_COPIES(CELL_VALIDS)) xbar (
+  crossbar #(.STAGES(PROC80 ? 1 : 2), .VALID_COPIES(CELL_VALIDS)) xbar (
     .clk(clk_proc), .rst(rst_proc[2]), .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .map(xb_map), .switch_request(xb_switch_request), .switch_xnum(xb_switch_xnum),
     .switch_pending(xb_switch_pending), .switch_effective_xnum(xb_switch_effective_xnum),
@@ -310,9 +310,9 @@ module scp_top #(
   logic [31:0] fa_bad;
   logic [31:0][13:0] fa_sample;
   logic        fa_bank, fa_mixed;
-  // Five cycles from xb_valid to fa_valid at grade 8 and four at grade 7 (no saturation stage).
+  // Four cycles from xb_valid to fa_valid, the saturation merged into the last (five at 120 MHz).
   filter_unit #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(1), .MULT_PIPE(0),
-                .SAT_STAGE(GRADE7 ? 0 : 1), .OK_LAG(1), .CELL_RESETS(CELL_RESETS), .CELL_VALIDS(CELL_VALIDS)) filter (
+                .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(1), .CELL_RESETS(CELL_RESETS), .CELL_VALIDS(CELL_VALIDS)) filter (
     .clk_proc, .rst_proc(rst_proc[3]), .rst_cells(rst_filter_cells), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells, .xb_xnum, .xb_sample, .xb_ok,
     .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
@@ -350,8 +350,8 @@ module scp_top #(
   logic [31:0] sel_settings_xnum;
   logic [7:0]  sel_settings_count;
 
-  // At grade 8 the copies of sel_valid are made from xb_valid, five cycles ahead of fa_valid.
-  select_array #(.VALID_COPIES(4), .VALID_LEAD(GRADE7 ? 0 : 5)) selection (
+  // At 120 MHz the copies of sel_valid are made from xb_valid, five cycles ahead of fa_valid.
+  select_array #(.VALID_COPIES(4), .VALID_LEAD(PROC80 ? 0 : 5)) selection (
     .clk(clk_proc), .rst(rst_proc[4]), .lead_valid(xb_valid), .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad,
     .t_high(sel_t_high), .t_neg(sel_t_neg), .sh_high(sel_sh_high), .sh_mid(sel_sh_mid), .sh_neg(sel_sh_neg),
     .code_shift(sel_code_shift), .settings_update(sel_settings_update),
@@ -367,9 +367,10 @@ module scp_top #(
   logic        out_clock_stopped;
   logic        crossing_sent, crossing_idle;
 
-  // The entry of crossing n is written at 133.3 ns (grade 8) or 150.0 ns (grade 7) after its
-  // frame edge and read at the clk_out edge of 150.0 ns, slot 1 of crossing n + 4.
-  out_handover #(.SAME_CLOCK(GRADE7), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover_out (
+  // With clk_proc equal to clk_out the handover is a delay line. The codes of crossing n take the
+  // clk_out edge of 150.0 ns after its frame edge, slot 1 of crossing n + 4, which is also where
+  // the 120 MHz structure reads the entry it wrote at 133.3 ns.
+  out_handover #(.SAME_CLOCK(PROC80), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover_out (
     .clk_proc, .rst_proc(rst_proc[5]), .sel_valid, .sel_xnum, .word(sel_word),
     .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed(out_armed),
     .ho_start, .ho_send, .ho_xnum, .ho_code
@@ -391,7 +392,7 @@ module scp_top #(
   assign page_err[15:9]   = '0;
   assign page_rdata[15:9] = '0;
 
-  global_regs #(.GRADE7(GRADE7), .SLOTS(SLOTS)) globals (
+  global_regs #(.PROC80(PROC80), .SLOTS(SLOTS)) globals (
     .clk_eth, .rst_eth(rst_eth[2]),
     .page_req(page_req[PAGE_GLOBAL]), .reg_wr(page_wr[PAGE_GLOBAL]), .reg_addr(page_addr[PAGE_GLOBAL]), .reg_wdata(page_wdata[PAGE_GLOBAL]),
     .page_ack(page_ack[PAGE_GLOBAL]), .page_err(page_err[PAGE_GLOBAL]), .page_rdata(page_rdata[PAGE_GLOBAL]),

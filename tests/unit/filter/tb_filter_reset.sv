@@ -4,12 +4,13 @@
 module tb_filter_reset
   import scp_pkg::*;
 #(
-  parameter int MULT_PER_SC = 3,
-  parameter int SLOTS       = 3,
+  parameter bit PROC80      = 1'b1,       // 0 for the 120 MHz reference structure
+  parameter int MULT_PER_SC = PROC80 ? 4 : 3,
+  parameter int SLOTS       = PROC80 ? 2 : 3,
   parameter int BANK_STAGE  = 0,
   parameter int PED_STAGE   = 1,
   parameter int MULT_PIPE   = 0,
-  parameter int SAT_STAGE   = 1,
+  parameter int SAT_STAGE   = PROC80 ? 0 : 1,
   parameter int OK_LAG      = 1
 );
 

@@ -3,11 +3,11 @@
 module tb_latency;
   import scp_pkg::*;
 
-  parameter bit  GRADE7      = 1'b0;
+  parameter bit  PROC80      = 1'b1;
   parameter real EXPECTED_PS = 162500.0;
 
-  localparam int  SLOTS       = GRADE7 ? 2 : 3;
-  localparam int  MULT_PER_SC = GRADE7 ? 4 : 3;
+  localparam int  SLOTS       = PROC80 ? 2 : 3;
+  localparam int  MULT_PER_SC = PROC80 ? 4 : 3;
   localparam int  ENTRY_W     = LANES * SAMPLE_W + SEQ_W + 1;
   localparam real XING        = 25000.0;
   localparam real T0          = 1000000.0;  // frame edge of physical crossing 0
@@ -57,7 +57,7 @@ module tb_latency;
   end
   initial run_clock(clk_out90, XING / 2.0, XING / 8.0 + lag_setting("out_lag_ps"));
 
-  assign clk_proc = GRADE7 ? clk_out : clk_proc_own;
+  assign clk_proc = PROC80 ? clk_out : clk_proc_own;
 
   // RESETS
   logic rst_xing = 1, rst_proc = 1, rst_out = 1;
@@ -132,9 +132,9 @@ module tb_latency;
   logic [CELLS-1:0][SAMPLE_W-1:0]  hv_lane;
   logic [GROUPS-1:0]               hv_ok;
 
-  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(GRADE7 ? 3 : 5)) handover_rx (
+  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(PROC80 ? 3 : 5)) handover_rx (
     .clk_proc, .rst_proc, .xing_start(xing_start_proc), .xnum(xnum_proc),
-    .path_enable(1'b1), .group_enable(4'hF), .hand_entry, .last_seq(GRADE7 ? last_seq_fall : last_seq),
+    .path_enable(1'b1), .group_enable(4'hF), .hand_entry, .last_seq(PROC80 ? last_seq_fall : last_seq),
     .group_aligned(4'hF),
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .armed(), .accepted(), .rejected(), .seq_errors());
@@ -151,7 +151,7 @@ module tb_latency;
       identity_map[1][s] = 5'(s);
     end
 
-  crossbar #(.STAGES(GRADE7 ? 1 : 2)) xbar (
+  crossbar #(.STAGES(PROC80 ? 1 : 2)) xbar (
     .clk(clk_proc), .rst(rst_proc), .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .map(identity_map), .switch_request(1'b0), .switch_xnum('0),
     .switch_pending(), .switch_effective_xnum(), .switch_count(),
@@ -166,7 +166,7 @@ module tb_latency;
 
   // The register side's bank restore after a processing reset is held asserted, with bank 0.
   filter_array #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(1), .MULT_PIPE(0),
-                 .SAT_STAGE(GRADE7 ? 0 : 1), .OK_LAG(1)) filter (
+                 .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(1)) filter (
     .clk_proc, .rst_proc, .rst_cells({9{rst_proc}}), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells(xb_valid), .xb_xnum, .xb_sample, .xb_ok,
     .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
@@ -179,7 +179,7 @@ module tb_latency;
   logic [XNUM_W-1:0]               sel_xnum;
   select_word_t [CELLS-1:0]        sel_word;
 
-  select_array #(.VALID_COPIES(4), .VALID_LEAD(GRADE7 ? 0 : 5)) selection (
+  select_array #(.VALID_COPIES(4), .VALID_LEAD(PROC80 ? 0 : 5)) selection (
     .clk(clk_proc), .rst(rst_proc), .lead_valid(xb_valid), .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad,
     .t_high(18'sd400), .t_neg(-18'sd40), .sh_high(2'd1), .sh_mid(2'd3), .sh_neg(2'd3), .code_shift(3'd2),
     .settings_update(1'b0), .settings_xnum(), .settings_count(),
@@ -191,7 +191,7 @@ module tb_latency;
   logic [GROUPS*OUT_LINES-1:0]     trig_data;
   logic [GROUPS-1:0]               trig_frame, trig_clk;
 
-  out_handover #(.SAME_CLOCK(GRADE7), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover_out (
+  out_handover #(.SAME_CLOCK(PROC80), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover_out (
     .clk_proc, .rst_proc, .sel_valid, .sel_xnum, .word(sel_word),
     .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed(1'b1),
     .ho_start, .ho_send, .ho_xnum, .ho_code);
@@ -347,8 +347,8 @@ module tb_latency;
     #(200 * XING);
     report("after an output reset");
 
-    $display("tb_latency GRADE7=%0d write %0.1f ps, clk_proc lag %0.1f ps, clk_out lag %0.1f ps: %0d checks, %0d errors",
-             GRADE7, write_ps, lag_setting("proc_lag_ps"), out_lag_ps, checks, errors);
+    $display("tb_latency PROC80=%0d write %0.1f ps, clk_proc lag %0.1f ps, clk_out lag %0.1f ps: %0d checks, %0d errors",
+             PROC80, write_ps, lag_setting("proc_lag_ps"), out_lag_ps, checks, errors);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end

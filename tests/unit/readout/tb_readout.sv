@@ -2,8 +2,9 @@
 // Self-checking testbench of the readout and monitor units.
 module tb_readout;
 
-  parameter int SLOTS = 3;
-  parameter int SEED  = 1;
+  parameter bit PROC80 = 1'b1;   // 0 for the 120 MHz reference structure
+  parameter int SLOTS  = PROC80 ? 2 : 3;
+  parameter int SEED   = 1;
 
   localparam int PIPE     = 4;      // crossings from sampling to the record write
   localparam int LAT      = 1200;

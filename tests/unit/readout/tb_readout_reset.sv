@@ -2,7 +2,8 @@
 `timescale 1ps/1ps
 module tb_readout_reset;
 
-  parameter int SLOTS = 3;
+  parameter bit PROC80 = 1'b1;   // 0 for the 120 MHz reference structure
+  parameter int SLOTS  = PROC80 ? 2 : 3;
 
   localparam longint CROSSING    = 25000;
   localparam longint PROC_PERIOD = CROSSING / SLOTS;     // 8333 or 12500; every third edge of 8333 is 8334 later

@@ -8,15 +8,15 @@ module tb_rx;
   localparam real   UI         = XING / 14.0;
   localparam real   T0         = 1000000.0;         // start of crossing 0 on frame clock 0
   localparam real   EDGE_PHASE = 400.0;             // edge clock against frame clock 0
-  localparam int    READ_SLOT  = 7;
+  localparam int    READ_SLOT  = 7;                 // 120 MHz reference structure, read at 66.7 ns
   localparam int    SLOTS      = 3;
-  localparam int    READ_SLOT7 = 5;                 // grade 7 structure, 80 MHz, read at 75.0 ns
-  localparam int    SLOTS7     = 2;
+  localparam int    READ_SLOT_80 = 5;               // the image's 80 MHz structure, read at 75.0 ns
+  localparam int    SLOTS_80   = 2;
   localparam real   MARGIN_PS  = 1000.0;            // write-to-read margin required in simulation
   localparam real   WRITE_EARLIEST = 48600.0;       // handover write window that sets the latency
   localparam real   WRITE_LATEST   = 61150.0;
-  localparam real   GRADE7_READ    = (READ_SLOT7 + 1) * XING / SLOTS7;  // arms from last_seq_fall
-  localparam real   GRADE7_MARGIN  = 4000.0;        // least margin of last_seq_fall on either side of it
+  localparam real   READ_EDGE_80 = (READ_SLOT_80 + 1) * XING / SLOTS_80;  // arms from last_seq_fall
+  localparam real   ARM_MARGIN_80 = 4000.0;        // least margin of last_seq_fall on either side of it
   localparam real   TAP_PS     = 25.0;              // DELAYF model step
   localparam real   WINDOW_PS  = 150.0;             // IDDR71B model setup and hold
   localparam real   ALIGN_LIMIT = 30.0e6;           // alignment after a reset, both variants
@@ -81,7 +81,7 @@ module tb_rx;
     end
   end
 
-  logic clk_proc7 = 1'b0;
+  logic clk_proc80 = 1'b0;
 
   initial begin
     automatic longint k = 0;
@@ -89,7 +89,7 @@ module tb_rx;
       automatic real t;
       t = T0 + k * XING / 4.0 - 20.0 * XING;
       if (t > $realtime) #(t - $realtime);
-      clk_proc7 = ~clk_proc7;
+      clk_proc80 = ~clk_proc80;
       k++;
     end
   end
@@ -185,15 +185,15 @@ module tb_rx;
       xnum <= xnum + 32'd1;
   end
 
-  logic        slot7 = 1'b1;
-  logic        xing_start7 = 1'b0;
-  logic [31:0] xnum7 = 32'hFFFF_FFEB;
+  logic        slot80 = 1'b1;
+  logic        xing_start80 = 1'b0;
+  logic [31:0] xnum80 = 32'hFFFF_FFEB;
 
-  always @(posedge clk_proc7) begin
-    slot7       <= ~slot7;
-    xing_start7 <= slot7;
-    if (slot7)
-      xnum7 <= xnum7 + 32'd1;
+  always @(posedge clk_proc80) begin
+    slot80       <= ~slot80;
+    xing_start80 <= slot80;
+    if (slot80)
+      xnum80 <= xnum80 + 32'd1;
   end
 
   // DEVICES UNDER TEST
@@ -273,28 +273,28 @@ module tb_rx;
     .realigns     (check_realigns)
   );
 
-  // The grade 7 structure reads the same groups at 75.0 ns and arms from the falling-edge copies.
-  logic                         hv_valid7;
-  logic [31:0]                  hv_xnum7;
-  logic [CELLS-1:0][13:0]       hv_lane7;
-  logic [3:0]                   hv_ok7;
-  logic [3:0]                   armed7;
+  // The 80 MHz structure reads the same groups at 75.0 ns and arms from the falling-edge copies.
+  logic                         hv_valid80;
+  logic [31:0]                  hv_xnum80;
+  logic [CELLS-1:0][13:0]       hv_lane80;
+  logic [3:0]                   hv_ok80;
+  logic [3:0]                   armed80;
 
-  rx_handover_rd #(.SLOTS(SLOTS7), .READ_SLOT(READ_SLOT7)) reader7 (
-    .clk_proc     (clk_proc7),
+  rx_handover_rd #(.SLOTS(SLOTS_80), .READ_SLOT(READ_SLOT_80)) reader80 (
+    .clk_proc     (clk_proc80),
     .rst_proc     (rst_proc),
-    .xing_start   (xing_start7),
-    .xnum         (xnum7),
+    .xing_start   (xing_start80),
+    .xnum         (xnum80),
     .path_enable  (path_enable),
     .group_enable (group_enable & regs_enable),
     .hand_entry   ({{2{{HANDOVER_DEPTH*ENTRY_W{1'b0}}}}, hand_entry_check, hand_entry}),
     .last_seq     ({12'd0, last_seq_fall_check, last_seq_fall}),
     .group_aligned({2'b00, status_check[0], status[0]}),
-    .hv_valid     (hv_valid7),
-    .hv_xnum      (hv_xnum7),
-    .hv_lane      (hv_lane7),
-    .hv_ok        (hv_ok7),
-    .armed        (armed7),
+    .hv_valid     (hv_valid80),
+    .hv_xnum      (hv_xnum80),
+    .hv_lane      (hv_lane80),
+    .hv_ok        (hv_ok80),
+    .armed        (armed80),
     .accepted     (),
     .rejected     (),
     .seq_errors   (),
@@ -378,7 +378,7 @@ module tb_rx;
   int     located_tap;
   bit     sweeping = 1'b0;
   real    latency_ref [2] = '{-1.0, -1.0};
-  bit     ok_at [2][2][longint];          // structure (grade 8, grade 7), group, crossing
+  bit     ok_at [2][2][longint];          // structure (120 MHz, 80 MHz), group, crossing
   longint last_xnum [2] = '{-1, -1};
   int     structure_checks [2] = '{0, 0};
 
@@ -650,7 +650,7 @@ module tb_rx;
     longint n;
     real    latency;
     string  name;
-    name = k == 0 ? "grade 8" : "grade 7";
+    name = k == 0 ? "120 MHz" : "80 MHz";
     n = longint'(label) - ((label[31]) ? 64'h1_0000_0000 : 0);
     latency = at - (T0 + n * XING);
     if (last_xnum[k] >= 0 && n != last_xnum[k] + 1)
@@ -696,13 +696,13 @@ module tb_rx;
     end
   end
 
-  always @(posedge clk_proc7) begin
+  always @(posedge clk_proc80) begin
     if (lanes_seen[1])
-      check_crossing(1, lanes_xnum[1], hv_ok7, lanes_held[1], lanes_at[1]);
-    lanes_seen[1] = hv_valid7;
-    if (hv_valid7) begin
-      lanes_xnum[1] = hv_xnum7;
-      lanes_held[1] = hv_lane7;
+      check_crossing(1, lanes_xnum[1], hv_ok80, lanes_held[1], lanes_at[1]);
+    lanes_seen[1] = hv_valid80;
+    if (hv_valid80) begin
+      lanes_xnum[1] = hv_xnum80;
+      lanes_held[1] = hv_lane80;
       lanes_at[1]   = $realtime;
     end
   end
@@ -804,7 +804,7 @@ module tb_rx;
         if (only < 0 || only == q)
           for (longint n = first; n <= last; n++)
             if (!ok_at[k][q].exists(n) || !ok_at[k][q][n])
-              fail($sformatf("%s: group %0d crossing %0d not good (grade %0d reader)", label, q, n, k == 0 ? 8 : 7));
+              fail($sformatf("%s: group %0d crossing %0d not good (%0d MHz reader)", label, q, n, k == 0 ? 120 : 80));
   endtask
 
   task automatic expect_bad(string label, longint first, longint last, int only = -1);
@@ -814,7 +814,7 @@ module tb_rx;
         if (only < 0 || only == q)
           for (longint n = first; n <= last; n++)
             if (!ok_at[k][q].exists(n) || ok_at[k][q][n])
-              fail($sformatf("%s: group %0d crossing %0d not rejected (grade %0d reader)", label, q, n, k == 0 ? 8 : 7));
+              fail($sformatf("%s: group %0d crossing %0d not rejected (%0d MHz reader)", label, q, n, k == 0 ? 120 : 80));
   endtask
 
   // RECOVERY WITHOUT A COMMAND
@@ -942,11 +942,11 @@ module tb_rx;
              label, (aligned_at[0] - released_at) / 1.0e6, margin[0], best[0],
              (aligned_at[1] - released_at) / 1.0e6, margin[1], best[1]);
     fork
-      wait (armed[1:0] === 2'b11 && armed7[1:0] === 2'b11);
+      wait (armed[1:0] === 2'b11 && armed80[1:0] === 2'b11);
       #(20.0 * XING);
     join_any
     disable fork;
-    if (armed[1:0] !== 2'b11 || armed7[1:0] !== 2'b11)
+    if (armed[1:0] !== 2'b11 || armed80[1:0] !== 2'b11)
       fail({label, ": groups not armed"});
     start = now_xing();
     wait_crossings(20);
@@ -1312,18 +1312,18 @@ module tb_rx;
     end
 
     for (int q = 0; q < 2; q++) begin
-      $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edges at %0.1f ps (grade 8) and %0.1f ps (grade 7)",
+      $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edges at %0.1f ps (120 MHz) and %0.1f ps (80 MHz)",
                q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q],
-               (READ_SLOT + 1) * XING / SLOTS, GRADE7_READ);
+               (READ_SLOT + 1) * XING / SLOTS, READ_EDGE_80);
       if (write_max[q] + MARGIN_PS > (READ_SLOT + 1) * XING / SLOTS ||
           write_min[q] + XING < (READ_SLOT + 1) * XING / SLOTS + MARGIN_PS)
         fail("handover write too close to the read edge");
-      if (write_max[q] + MARGIN_PS > GRADE7_READ)
-        fail("handover write too close to the grade 7 read edge");
-      $display("%s last_seq_fall changes %0.1f to %0.1f ps after the crossing start, grade 7 read edge at %0.1f ps",
-               q == 0 ? "frame-lane group:" : "check-lane group:", fall_min[q], fall_max[q], GRADE7_READ);
-      if (fall_max[q] < 0.0 || fall_max[q] + GRADE7_MARGIN > GRADE7_READ || fall_min[q] + XING < GRADE7_READ + GRADE7_MARGIN)
-        fail("last_seq_fall changes too close to the grade 7 read edge");
+      if (write_max[q] + MARGIN_PS > READ_EDGE_80)
+        fail("handover write too close to the 80 MHz read edge");
+      $display("%s last_seq_fall changes %0.1f to %0.1f ps after the crossing start, 80 MHz read edge at %0.1f ps",
+               q == 0 ? "frame-lane group:" : "check-lane group:", fall_min[q], fall_max[q], READ_EDGE_80);
+      if (fall_max[q] < 0.0 || fall_max[q] + ARM_MARGIN_80 > READ_EDGE_80 || fall_min[q] + XING < READ_EDGE_80 + ARM_MARGIN_80)
+        fail("last_seq_fall changes too close to the 80 MHz read edge");
     end
     $display("recovery without a command, longest: %0.1f us frame-lane group, %0.1f us check-lane group",
              recovery_max[0] / 1.0e6, recovery_max[1] / 1.0e6);
@@ -1333,15 +1333,15 @@ module tb_rx;
              loss_max[0], loss_max[1]);
     // hv_valid is high in the cycle after the read edge and is seen at the edge that ends it
     begin
-      automatic real seen_at [2] = '{(READ_SLOT + 2) * XING / SLOTS, (READ_SLOT7 + 2) * XING / SLOTS7};
+      automatic real seen_at [2] = '{(READ_SLOT + 2) * XING / SLOTS, (READ_SLOT_80 + 2) * XING / SLOTS_80};
       for (int k = 0; k < 2; k++) begin
-        $display("grade %0d reader: latency from frame clock 0 to hv_valid %0.1f ps, %0d crossings checked",
-                 k == 0 ? 8 : 7, latency_ref[k], structure_checks[k]);
+        $display("%0d MHz reader: latency from frame clock 0 to hv_valid %0.1f ps, %0d crossings checked",
+                 k == 0 ? 120 : 80, latency_ref[k], structure_checks[k]);
         if (latency_ref[k] < seen_at[k] - 1.0 || latency_ref[k] > seen_at[k] + 1.0)
-          fail($sformatf("grade %0d reader: hv_valid seen at %0.1f ps, expected %0.1f ps", k == 0 ? 8 : 7,
+          fail($sformatf("%0d MHz reader: hv_valid seen at %0.1f ps, expected %0.1f ps", k == 0 ? 120 : 80,
                          latency_ref[k], seen_at[k]));
         if (structure_checks[k] == 0)
-          fail($sformatf("grade %0d reader: nothing checked", k == 0 ? 8 : 7));
+          fail($sformatf("%0d MHz reader: nothing checked", k == 0 ? 120 : 80));
       end
     end
     $display("slip copies differing from slip one cycle before: %0d lane cycles", slip_copy_errors);

@@ -3,8 +3,9 @@
 module tb_rx_reset;
   import scp_pkg::*;
 
-  parameter int SLOTS     = 3;
-  parameter int READ_SLOT = 5;
+  parameter bit PROC80    = 1'b1;         // 0 for the 120 MHz reference structure
+  parameter int SLOTS     = PROC80 ? 2 : 3;
+  parameter int READ_SLOT = PROC80 ? 3 : 5;
 
   localparam int ENTRY_W = LANES * SAMPLE_W + SEQ_W + 1;
 
@@ -306,7 +307,7 @@ module tb_rx_reset;
   // HANDOVER READER
   // The writer puts crossing n into entry n mod 4, with seq n mod 64, at the first word edge 20 ns
   // after the crossing start that carries n, inside the write window of the specification, so the
-  // read of label n finds it and the next write comes after that read on both grades. A group
+  // read of label n finds it and the next write comes after that read in both structures. A group
   // reports aligned from its first written entry on.
   logic                                            reader_rst = 1'b1;
   logic                                            xing_start = 1'b0;

@@ -17,7 +17,7 @@ module framer_timing_top
 
   // CODE SOURCE
   // With CODE_STAGE the shift register stands for the handover's read registers, and the code
-  // stage and the slot selection lie between them and the output cells, as at grade 8.
+  // stage and the slot selection lie between them and the output cells, as in the 120 MHz structure.
   logic [CELLS*SOURCE_W-1:0]      source;
   logic [CELLS-1:0][CODE_W-1:0]   codes;
   logic                           phase;

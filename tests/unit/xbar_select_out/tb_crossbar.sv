@@ -3,9 +3,10 @@
 module tb_crossbar;
   import scp_pkg::*;
 
-  parameter int STAGES = 2;
-  parameter int SLOTS  = 3;
-  parameter real PROC_HALF = 4.1667;
+  parameter bit PROC80 = 1'b1;            // 0 for the 120 MHz reference structure
+  parameter int STAGES = PROC80 ? 1 : 2;
+  parameter int SLOTS  = PROC80 ? 2 : 3;
+  parameter real PROC_HALF = PROC80 ? 6.25 : 4.1667;
 
   int checks = 0;
   int errors = 0;

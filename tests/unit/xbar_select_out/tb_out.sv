@@ -3,7 +3,8 @@
 module tb_out;
   import scp_pkg::*;
 
-  parameter bit SAME_CLOCK = 1'b0;
+  parameter bit PROC80     = 1'b1;        // 0 for the 120 MHz reference structure
+  parameter bit SAME_CLOCK = PROC80;
   parameter int LAT_OUT    = 2;
   parameter int PAD_CYCLES = 1;
   parameter int WRITE_SLOT = SAME_CLOCK ? 1 : 2;          // proc cycle of sel_valid in a crossing

@@ -3,7 +3,8 @@
 module tb_reset_edge;
   import scp_pkg::*;
 
-  parameter bit SAME_CLOCK = 1'b0;        // grade 7: clk_proc is clk_out
+  parameter bit PROC80     = 1'b1;        // 0 for the 120 MHz reference structure
+  parameter bit SAME_CLOCK = PROC80;      // clk_proc is clk_out
   parameter int LAT_OUT    = 4;
 
   int checks = 0;

@@ -4,8 +4,9 @@
 module tb_select;
   import scp_pkg::*;
 
-  parameter int SLOTS  = 3;
-  parameter real PROC_HALF = 4.1667;
+  parameter bit PROC80 = 1'b1;            // 0 for the 120 MHz reference structure
+  parameter int SLOTS  = PROC80 ? 2 : 3;
+  parameter real PROC_HALF = PROC80 ? 6.25 : 4.1667;
   parameter int RANDOM_CROSSINGS = 2000;
 
   int checks = 0;

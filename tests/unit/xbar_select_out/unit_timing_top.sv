@@ -2,8 +2,8 @@
 
 // SELECTION
 // The inputs come from registers, as the filter outputs and settings copies do, and the array ends
-// in an entry register loaded with sel_valid, as in the output handover. At grade 7 the code stage
-// comes before that register. At grade 8 the entry holds the words and the code stage runs in
+// in an entry register loaded with sel_valid, as in the output handover. At 80 MHz the code stage
+// comes before that register. At 120 MHz the entry holds the words and the code stage runs in
 // clk_out after the read, so it is not timed here.
 module select_timing_top
   import scp_pkg::*;
