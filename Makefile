@@ -4,7 +4,7 @@ SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
 RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell find rtl -name '*.sv')))
 STAGE := python3 flow/stage.py
 
-.PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth synth7 pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
+.PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
         lint docs pack faults
 all: synth
 
@@ -93,32 +93,29 @@ test-top-plant:
 	done
 
 # SYNTHESIS
-$(BUILD)/synth%/scp_top.json: FORCE
-	$(STAGE) --out $(BUILD)/synth$* --inputs $(RTL) flow/synth.sh -- flow/synth.sh $* $(BUILD)/synth$* $(RTL)
+# One netlist serves both speed grades.
+NETLIST := $(BUILD)/synth/scp_top.json
 
-synth: $(BUILD)/synth8/scp_top.json
-synth7: $(BUILD)/synth7/scp_top.json
+$(NETLIST): FORCE
+	$(STAGE) --out $(BUILD)/synth --inputs $(RTL) flow/synth.sh -- flow/synth.sh $(BUILD)/synth $(RTL)
+
+synth: $(NETLIST)
 
 # PLACE AND ROUTE
-# pnr<grade>-<seed>: one run; the crossing report runs on every routed result.
-pnr8-%: $(BUILD)/synth8/scp_top.json
-	$(STAGE) --out $(BUILD)/pnr8_s$* --inputs $< constraints/scp.lpf constraints/clocks_g8.lpf flow/pnr.sh flow/floorplan.py \
-	  -- flow/pnr.sh 8 $* $< $(BUILD)/pnr8_s$*; status=$$?; \
-	python3 flow/crossing_report.py $(BUILD)/pnr8_s$*/report.json flow/crossings.csv > $(BUILD)/pnr8_s$*/crossings.txt; \
-	crossings=$$?; cat $(BUILD)/pnr8_s$*/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
+# pnr<grade>-<seed>: one run of the netlist at speed grade 8 or 7; the crossing report runs on every
+# routed result. $(1) is the speed grade, $(2) the seed.
+define PNR_RUN
+	$(STAGE) --out $(BUILD)/pnr$(1)_s$(2) --inputs $(NETLIST) constraints/scp.lpf constraints/clocks.lpf flow/pnr.sh \
+	  flow/floorplan.py -- flow/pnr.sh $(1) $(2) $(NETLIST) $(BUILD)/pnr$(1)_s$(2); status=$$?; \
+	python3 flow/crossing_report.py $(BUILD)/pnr$(1)_s$(2)/report.json flow/crossings.csv > $(BUILD)/pnr$(1)_s$(2)/crossings.txt; \
+	crossings=$$?; cat $(BUILD)/pnr$(1)_s$(2)/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
+endef
 
-pnr7-%: $(BUILD)/synth7/scp_top.json
-	$(STAGE) --out $(BUILD)/pnr7_s$* --inputs $< constraints/scp.lpf constraints/clocks_g7.lpf flow/pnr.sh flow/floorplan.py \
-	  -- flow/pnr.sh 7 $* $< $(BUILD)/pnr7_s$*; status=$$?; \
-	python3 flow/crossing_report.py $(BUILD)/pnr7_s$*/report.json flow/crossings.csv > $(BUILD)/pnr7_s$*/crossings.txt; \
-	crossings=$$?; cat $(BUILD)/pnr7_s$*/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
+pnr8-%: $(NETLIST)
+	$(call PNR_RUN,8,$*)
 
-# pnr8x7-<seed>: the 80 MHz processing structure on the grade 8 device.
-pnr8x7-%: $(BUILD)/synth7/scp_top.json
-	$(STAGE) --out $(BUILD)/pnr8x7_s$* --inputs $< constraints/scp.lpf constraints/clocks_g7.lpf flow/pnr.sh flow/floorplan.py \
-	  -- flow/pnr.sh 8 $* $< $(BUILD)/pnr8x7_s$* constraints/clocks_g7.lpf; status=$$?; \
-	python3 flow/crossing_report.py $(BUILD)/pnr8x7_s$*/report.json flow/crossings.csv > $(BUILD)/pnr8x7_s$*/crossings.txt; \
-	crossings=$$?; cat $(BUILD)/pnr8x7_s$*/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
+pnr7-%: $(NETLIST)
+	$(call PNR_RUN,7,$*)
 
 pnr: pnr8-$(SEED)
 pnr7: pnr7-$(SEED)
@@ -127,7 +124,7 @@ pnr7: pnr7-$(SEED)
 seeds: synth
 	$(MAKE) -j2 -k $(addprefix pnr8-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr8_s$(s))
 
-seeds7: synth7
+seeds7: synth
 	$(MAKE) -j2 -k $(addprefix pnr7-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr7_s$(s))
 
 crossings-bad:
@@ -137,12 +134,15 @@ crossings-doc:
 	python3 flow/crossing_report.py --doc doc/crossings.rst flow/crossings.csv
 
 # PACKING
-# CI packs the synthesized image into the device's cells with its pins; the full place and route is a release step.
-pack: $(BUILD)/synth8/scp_top.json
+# CI packs the synthesized image into the device's cells with its pins, and runs the placement
+# regions on the packed cells; the full place and route is a release step.
+pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< --lpf constraints/scp.lpf \
-	  --lpf constraints/clocks_g8.lpf --pack-only -l $(BUILD)/pack/pack.log > /dev/null
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf constraints/scp.lpf \
+	  --lpf constraints/clocks.lpf --pack-only --write $(BUILD)/pack/packed.json -l $(BUILD)/pack/pack.log > /dev/null
 	grep -A40 "Device utilisation" $(BUILD)/pack/pack.log | head -40
+	! grep "ignoring clock constraint" $(BUILD)/pack/pack.log
+	python3 tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json flow/floorplan.py
 
 # BITSTREAM
 bit: pnr
@@ -150,7 +150,7 @@ bit: pnr
 	  -- ecppack --compress $(BUILD)/pnr8_s$(SEED)/scp_top.config $(BUILD)/bit/scp_top.bit
 
 # RELEASE
-release: check-pins synth synth7 seeds seeds7 bit tb-all7
+release: check-pins synth seeds seeds7 bit tb-release
 
 clean-top:
 	rm -rf $(BUILD)

@@ -79,7 +79,7 @@ def parse_lpf(path):
 
 
 # CLOCK PLAN
-# Frequencies of the clock and reset plan; the processing clock is in the per-grade files.
+# Frequencies of the clock and reset plan; clk_proc, which is clk_out, is in constraints/clocks.lpf.
 CLOCK_MHZ = {
     "link_frame[0]": 40, "link_frame[1]": 40, "link_frame[2]": 40, "link_frame[3]": 40,
     "osc_25m": 25, "rgmii_rxc": 125,

@@ -17,7 +17,6 @@ KNOWN = os.path.join(ROOT, "tests", "known_failures.txt")
 TARGETS = [
     "pack",
     "tb-ci",
-    "tb-ci7",
     "lint",
     "check-pins", "check-pins-bad", "crossings-bad", "test-top", "docs",
     "model-test",
@@ -38,18 +37,19 @@ def known_failures():
     return known
 
 
-# A grade 7 failure is listed as grade7:<scenario>, so that it excuses nothing at grade 8.
-SCENARIO_TARGETS = {"tb-ci": "", "tb-ci7": "grade7:"}
+SCENARIO_TARGETS = {"tb-ci"}
 
 
 def judge_scenarios(target, text, known):
     """True when exactly listed scenarios fail in a tb/run_scenarios.sh log, with a line for each."""
-    prefix = SCENARIO_TARGETS[target]
+    if target not in SCENARIO_TARGETS:
+        print(f"FAIL {target}: not a testbench scenario target")
+        return False
     if not re.search(r"^\d+ passed, \d+ failed$", text, re.M):
         print(f"FAIL {target}: no total line")
         return False
-    failing = {prefix + name for name in re.findall(r"^FAIL (\S+?):", text, re.M)}
-    passing = {prefix + name for name in re.findall(r"^PASS (\S+)$", text, re.M)}
+    failing = set(re.findall(r"^FAIL (\S+?):", text, re.M))
+    passing = set(re.findall(r"^PASS (\S+)$", text, re.M))
     unlisted = sorted(failing - set(known))
     for name in sorted(failing & set(known)):
         print(f"KNOWN tb {name}: {known[name]}")

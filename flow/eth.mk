@@ -5,6 +5,8 @@ ETH_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/reset_sync.
 	rtl/eth/eth_mdio.sv rtl/eth/eth_regs.sv rtl/eth/eth_top.sv
 ETH_MODEL := tests/model_check/regproto.m
 
+CI_TARGETS += eth-test
+
 .PHONY: eth-model eth-test eth-lint eth-ooc model
 
 model: eth-model

@@ -3,57 +3,63 @@ FILTER_RTL     := rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_pu
                   rtl/proc/coef_stage.sv rtl/proc/filter_mult.sv rtl/proc/filter_cell.sv rtl/proc/filter_array.sv \
                   rtl/proc/filter_regs.sv rtl/proc/filter_unit.sv
 FILTER_TB      := sim/prims/MULT18X18D.v sim/prims/DP16KD.v tests/unit/filter/tb_filter.sv
-FILTER_GRADE8  := -GMULT_PER_SC=3 -GSLOTS=3 -GBANK_STAGE=0 -GPED_STAGE=1 -GMULT_PIPE=0 -GSAT_STAGE=1 -GOK_LAG=1
-FILTER_GRADE7  := -GMULT_PER_SC=4 -GSLOTS=2 -GBANK_STAGE=0 -GPED_STAGE=1 -GMULT_PIPE=0 -GSAT_STAGE=0 -GOK_LAG=1
 FILTER_VFLAGS  := --binary --timing --assert -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top-module tb_filter -O2
 
-.PHONY: filter-test filter-test8 filter-test7 filter-test8-ok0 filter-reset8 filter-reset7 filter-reset-plant filter-ooc filter-ooc7 filter-adder-check
+CI_TARGETS += filter-test
 
-filter-test: filter-test8 filter-test7 filter-test8-ok0 filter-reset8 filter-reset7 filter-adder-check
+# STRUCTURES
+# The testbenches default to the image's 80 MHz structure (PROC80=1: four multipliers, two slots, no
+# saturation stage). PROC80=0 is the 120 MHz reference structure, tested outside CI.
+FILTER_PROC120 := -GPROC80=0
+
+.PHONY: filter-test filter-sim filter-sim-ok0 filter-reset filter-test-proc120 filter-reset-plant filter-ooc filter-ooc-proc120 \
+        filter-adder-check
+
+filter-test: filter-sim filter-sim-ok0 filter-reset filter-adder-check
 
 $(FILTER_BUILD)/model_vectors.txt: tests/unit/filter/model_vectors.py model/scpmodel/datapath.py
 	mkdir -p $(FILTER_BUILD)
 	python3 tests/unit/filter/model_vectors.py $@ 600
 
-filter-test8: $(FILTER_BUILD)/model_vectors.txt
-	verilator $(FILTER_VFLAGS) $(FILTER_GRADE8) --Mdir $(FILTER_BUILD)/sim8 $(FILTER_RTL) $(FILTER_TB)
-	$(FILTER_BUILD)/sim8/Vtb_filter +vectors=$(FILTER_BUILD)/model_vectors.txt | tee $(FILTER_BUILD)/sim8.log
-	grep -q '^PASS' $(FILTER_BUILD)/sim8.log
+# $(1) build folder, $(2) parameters
+define FILTER_SIM
+	verilator $(FILTER_VFLAGS) $(2) --Mdir $(FILTER_BUILD)/$(1) $(FILTER_RTL) $(FILTER_TB)
+	$(FILTER_BUILD)/$(1)/Vtb_filter +vectors=$(FILTER_BUILD)/model_vectors.txt | tee $(FILTER_BUILD)/$(1).log
+	grep -q '^PASS' $(FILTER_BUILD)/$(1).log
+endef
 
-# grade 8 with ok arriving together with its sample, as the crossbar sends it today
-filter-test8-ok0: $(FILTER_BUILD)/model_vectors.txt
-	verilator $(FILTER_VFLAGS) $(subst -GOK_LAG=1,-GOK_LAG=0,$(FILTER_GRADE8)) --Mdir $(FILTER_BUILD)/sim8ok0 $(FILTER_RTL) $(FILTER_TB)
-	$(FILTER_BUILD)/sim8ok0/Vtb_filter +vectors=$(FILTER_BUILD)/model_vectors.txt | tee $(FILTER_BUILD)/sim8ok0.log
-	grep -q '^PASS' $(FILTER_BUILD)/sim8ok0.log
+filter-sim: $(FILTER_BUILD)/model_vectors.txt
+	$(call FILTER_SIM,sim,)
 
-filter-test7: $(FILTER_BUILD)/model_vectors.txt
-	verilator $(FILTER_VFLAGS) $(FILTER_GRADE7) --Mdir $(FILTER_BUILD)/sim7 $(FILTER_RTL) $(FILTER_TB)
-	$(FILTER_BUILD)/sim7/Vtb_filter +vectors=$(FILTER_BUILD)/model_vectors.txt | tee $(FILTER_BUILD)/sim7.log
-	grep -q '^PASS' $(FILTER_BUILD)/sim7.log
+# ok arriving together with its sample rather than a cycle later
+filter-sim-ok0: $(FILTER_BUILD)/model_vectors.txt
+	$(call FILTER_SIM,sim_ok0,-GOK_LAG=0)
 
 # The register page at the end of a processing or Ethernet reset.
 FILTER_RESET_VFLAGS := $(subst tb_filter,tb_filter_reset,$(FILTER_VFLAGS))
 
-filter-reset8:
+define FILTER_RESET
 	mkdir -p $(FILTER_BUILD)
-	verilator $(FILTER_RESET_VFLAGS) $(FILTER_GRADE8) --Mdir $(FILTER_BUILD)/reset8 $(FILTER_RTL) $(filter-out %/tb_filter.sv,$(FILTER_TB)) \
-	  tests/unit/filter/tb_filter_reset.sv > $(FILTER_BUILD)/reset8_build.log
-	$(FILTER_BUILD)/reset8/Vtb_filter_reset | tee $(FILTER_BUILD)/reset8.log
-	grep -q '^PASS' $(FILTER_BUILD)/reset8.log
+	verilator $(FILTER_RESET_VFLAGS) $(2) --Mdir $(FILTER_BUILD)/$(1) $(FILTER_RTL) $(filter-out %/tb_filter.sv,$(FILTER_TB)) \
+	  tests/unit/filter/tb_filter_reset.sv > $(FILTER_BUILD)/$(1)_build.log
+	$(FILTER_BUILD)/$(1)/Vtb_filter_reset | tee $(FILTER_BUILD)/$(1).log
+	grep -q '^PASS' $(FILTER_BUILD)/$(1).log
+endef
 
-filter-reset7:
-	mkdir -p $(FILTER_BUILD)
-	verilator $(FILTER_RESET_VFLAGS) $(FILTER_GRADE7) --Mdir $(FILTER_BUILD)/reset7 $(FILTER_RTL) $(filter-out %/tb_filter.sv,$(FILTER_TB)) \
-	  tests/unit/filter/tb_filter_reset.sv > $(FILTER_BUILD)/reset7_build.log
-	$(FILTER_BUILD)/reset7/Vtb_filter_reset | tee $(FILTER_BUILD)/reset7.log
-	grep -q '^PASS' $(FILTER_BUILD)/reset7.log
+filter-reset:
+	$(call FILTER_RESET,reset,)
+
+filter-test-proc120: $(FILTER_BUILD)/model_vectors.txt
+	$(call FILTER_SIM,sim_proc120,$(FILTER_PROC120))
+	$(call FILTER_SIM,sim_proc120_ok0,$(FILTER_PROC120) -GOK_LAG=0)
+	$(call FILTER_RESET,reset_proc120,$(FILTER_PROC120))
 
 # The page answers before the bank is restored when its freshness gate is removed.
 filter-reset-plant:
 	mkdir -p $(FILTER_BUILD)/reset-plant
 	sed "s/ || link_down || !status_fresh;/ || link_down;/" rtl/proc/filter_regs.sv > $(FILTER_BUILD)/reset-plant/filter_regs.sv
 	! cmp -s rtl/proc/filter_regs.sv $(FILTER_BUILD)/reset-plant/filter_regs.sv
-	verilator $(FILTER_RESET_VFLAGS) $(FILTER_GRADE8) --Mdir $(FILTER_BUILD)/reset-plant/obj \
+	verilator $(FILTER_RESET_VFLAGS) --Mdir $(FILTER_BUILD)/reset-plant/obj \
 	  $(subst rtl/proc/filter_regs.sv,$(FILTER_BUILD)/reset-plant/filter_regs.sv,$(FILTER_RTL)) \
 	  $(filter-out %/tb_filter.sv,$(FILTER_TB)) tests/unit/filter/tb_filter_reset.sv > $(FILTER_BUILD)/reset-plant/build.log
 	$(FILTER_BUILD)/reset-plant/obj/Vtb_filter_reset > $(FILTER_BUILD)/reset-plant/run.log || true
@@ -77,46 +83,47 @@ filter-adder-check:
 	grep -q 'SUCCESS' $(FILTER_BUILD)/adder/proof.log
 
 # OUT-OF-CONTEXT TIMING
-# The unit is placed and routed alone with both clocks a third above their rates: clk_proc at 160 MHz
-# (107 MHz for the grade 7 variant) and clk_eth at 166 MHz.
+# The unit is placed and routed alone with both clocks a third above their rates: clk_proc at 107 MHz
+# on speed grade 7 (160 MHz on grade 8 for the 120 MHz structure) and clk_eth at 166 MHz.
 FILTER_YOSYS_DATA := $(shell yosys-config --datdir)
 # DP16KD is declared only in the simulation library, so it is read from there and kept a black box.
 FILTER_YOSYS_READ = read_slang --best-effort-hierarchy -v $(FILTER_YOSYS_DATA)/ecp5/cells_bb.v \
   -v $(FILTER_YOSYS_DATA)/ecp5/cells_sim.v -Wno-duplicate-definition --blackboxed-module DP16KD \
   --top filter_unit $(1) $(FILTER_RTL); hierarchy -top filter_unit
-FILTER_PARAMS8 := -G MULT_PER_SC=3 -G SLOTS=3 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=1 -G OK_LAG=1
-FILTER_PARAMS7 := -G MULT_PER_SC=4 -G SLOTS=2 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=0 -G OK_LAG=1
+FILTER_PARAMS     := -G MULT_PER_SC=4 -G SLOTS=2 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=0 -G OK_LAG=1
+FILTER_PARAMS_120 := -G MULT_PER_SC=3 -G SLOTS=3 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=1 -G OK_LAG=1
 FILTER_PLACER  ?= heap
 
-$(FILTER_BUILD)/ooc8/filter.json: $(FILTER_RTL)
+$(FILTER_BUILD)/ooc/filter.json: $(FILTER_RTL)
 	mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS8)); synth_ecp5 -nowidelut -top filter_unit -json $@; \
+	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS)); synth_ecp5 -nowidelut -top filter_unit -json $@; \
 	  tee -q -o $(dir $@)stat.txt stat"
 
-$(FILTER_BUILD)/ooc7/filter.json: $(FILTER_RTL)
+$(FILTER_BUILD)/ooc_proc120/filter.json: $(FILTER_RTL)
 	mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS7)); synth_ecp5 -nowidelut -top filter_unit -json $@; \
+	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS_120)); synth_ecp5 -nowidelut -top filter_unit -json $@; \
 	  tee -q -o $(dir $@)stat.txt stat"
 
-$(FILTER_BUILD)/ooc8/clocks.py:
-	mkdir -p $(dir $@)
-	printf 'ctx.addClock("clk_proc", 160)\nctx.addClock("clk_eth", 166)\n' > $@
-
-$(FILTER_BUILD)/ooc7/clocks.py:
+$(FILTER_BUILD)/ooc/clocks.py:
 	mkdir -p $(dir $@)
 	printf 'ctx.addClock("clk_proc", 107)\nctx.addClock("clk_eth", 166)\n' > $@
 
-filter-ooc: $(FILTER_BUILD)/ooc8/filter.json $(FILTER_BUILD)/ooc8/clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer $(FILTER_PLACER) --seed 1 \
-	  --json $< --pre-pack $(FILTER_BUILD)/ooc8/clocks.py --report $(FILTER_BUILD)/ooc8/report.json \
-	  -l $(FILTER_BUILD)/ooc8/nextpnr.log
-	python3 tests/unit/filter/ooc_summary.py --stat $(FILTER_BUILD)/ooc8/stat.txt $(FILTER_BUILD)/ooc8/report.json clk_proc=160 clk_eth=166
+$(FILTER_BUILD)/ooc_proc120/clocks.py:
+	mkdir -p $(dir $@)
+	printf 'ctx.addClock("clk_proc", 160)\nctx.addClock("clk_eth", 166)\n' > $@
 
-filter-ooc7: $(FILTER_BUILD)/ooc7/filter.json $(FILTER_BUILD)/ooc7/clocks.py
+filter-ooc: $(FILTER_BUILD)/ooc/filter.json $(FILTER_BUILD)/ooc/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer $(FILTER_PLACER) --seed 1 \
-	  --json $< --pre-pack $(FILTER_BUILD)/ooc7/clocks.py --report $(FILTER_BUILD)/ooc7/report.json \
-	  -l $(FILTER_BUILD)/ooc7/nextpnr.log
-	python3 tests/unit/filter/ooc_summary.py --stat $(FILTER_BUILD)/ooc7/stat.txt $(FILTER_BUILD)/ooc7/report.json clk_proc=107 clk_eth=166
+	  --json $< --pre-pack $(FILTER_BUILD)/ooc/clocks.py --report $(FILTER_BUILD)/ooc/report.json \
+	  -l $(FILTER_BUILD)/ooc/nextpnr.log
+	python3 tests/unit/filter/ooc_summary.py --stat $(FILTER_BUILD)/ooc/stat.txt $(FILTER_BUILD)/ooc/report.json clk_proc=107 clk_eth=166
+
+filter-ooc-proc120: $(FILTER_BUILD)/ooc_proc120/filter.json $(FILTER_BUILD)/ooc_proc120/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer $(FILTER_PLACER) --seed 1 \
+	  --json $< --pre-pack $(FILTER_BUILD)/ooc_proc120/clocks.py --report $(FILTER_BUILD)/ooc_proc120/report.json \
+	  -l $(FILTER_BUILD)/ooc_proc120/nextpnr.log
+	python3 tests/unit/filter/ooc_summary.py --stat $(FILTER_BUILD)/ooc_proc120/stat.txt $(FILTER_BUILD)/ooc_proc120/report.json \
+	  clk_proc=160 clk_eth=166
 
 # PLANTED FAULTS
 # Each copy of the RTL carries one fault; the testbench must report FAIL on every one of them.
@@ -137,7 +144,7 @@ filter-plant-%: $(FILTER_BUILD)/model_vectors.txt
 	mkdir -p $(FILTER_BUILD)/plant-$*
 	cp $(FILTER_RTL) $(FILTER_BUILD)/plant-$*/
 	python3 tests/unit/filter/plant.py $* $(FILTER_BUILD)/plant-$*
-	verilator $(FILTER_VFLAGS) $(FILTER_GRADE8) --Mdir $(FILTER_BUILD)/plant-$*/obj \
+	verilator $(FILTER_VFLAGS) --Mdir $(FILTER_BUILD)/plant-$*/obj \
 	  $(addprefix $(FILTER_BUILD)/plant-$*/,$(notdir $(FILTER_RTL))) $(FILTER_TB) > $(FILTER_BUILD)/plant-$*/build.log 2>&1
 	$(FILTER_BUILD)/plant-$*/obj/Vtb_filter +vectors=$(FILTER_BUILD)/model_vectors.txt > $(FILTER_BUILD)/plant-$*/sim.log 2>&1 || true
 	tail -3 $(FILTER_BUILD)/plant-$*/sim.log

@@ -4,7 +4,6 @@ speed=$1
 seed=$2
 netlist=$3
 out=$4
-clocks=${5:-constraints/clocks_g$speed.lpf}
 mkdir -p "$out"
 
 # Results of an earlier run in the same folder would otherwise be summarized as this run's.
@@ -13,7 +12,7 @@ rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.
 
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$netlist" \
-  --lpf constraints/scp.lpf --lpf "$clocks" \
+  --lpf constraints/scp.lpf --lpf constraints/clocks.lpf \
   --placer static --router router2 --seed "$seed" --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/scp_top.config" --write "$out/routed.json" \

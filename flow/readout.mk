@@ -10,29 +10,31 @@ READOUT_VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top
 
 CI_TARGETS     += readout-ci
 
-readout-ci: readout-lint readout-test8 readout-test7 readout-reset8 readout-reset7 readout-planted
+readout-ci: readout-test readout-planted
 
-.PHONY: readout-ci readout-test readout-test8 readout-test7 readout-reset8 readout-reset7 readout-reset-plant readout-lint readout-planted \
-        readout-ooc readout-ooc7 monitor-ooc monitor-ooc7
+.PHONY: readout-ci readout-test readout-sim readout-reset readout-test-proc120 readout-reset-plant readout-lint readout-planted \
+        readout-ooc readout-ooc-proc120 monitor-ooc monitor-ooc-proc120
 
-readout-test: readout-lint readout-test8 readout-test7 readout-reset8 readout-reset7
+# The testbenches default to the image's 80 MHz structure (two slots). PROC80=0, the 120 MHz
+# reference structure with three slots, runs outside CI.
+READOUT_FORM ?=
+READOUT_NAME ?=
+
+readout-test: readout-lint readout-sim readout-reset
+
+readout-test-proc120:
+	$(MAKE) -f flow/readout.mk readout-sim readout-reset READOUT_FORM=-GPROC80=0 READOUT_NAME=_proc120
 
 readout-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module readout $(READOUT_RTL) sim/prims/DP16KD.v
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module monitor \
 	  rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv $(MONITOR_RTL)
 
-readout-test8:
+readout-sim:
 	mkdir -p $(READOUT_BUILD)
-	verilator $(READOUT_VFLAGS) -GSLOTS=3 --Mdir $(READOUT_BUILD)/sim8 $(READOUT_RTL) $(MONITOR_RTL) $(READOUT_TB)
-	$(READOUT_BUILD)/sim8/Vtb_readout | tee $(READOUT_BUILD)/sim8.log
-	grep -q '^PASS' $(READOUT_BUILD)/sim8.log
-
-readout-test7:
-	mkdir -p $(READOUT_BUILD)
-	verilator $(READOUT_VFLAGS) -GSLOTS=2 --Mdir $(READOUT_BUILD)/sim7 $(READOUT_RTL) $(MONITOR_RTL) $(READOUT_TB)
-	$(READOUT_BUILD)/sim7/Vtb_readout | tee $(READOUT_BUILD)/sim7.log
-	grep -q '^PASS' $(READOUT_BUILD)/sim7.log
+	verilator $(READOUT_VFLAGS) $(READOUT_FORM) --Mdir $(READOUT_BUILD)/sim$(READOUT_NAME) $(READOUT_RTL) $(MONITOR_RTL) $(READOUT_TB)
+	$(READOUT_BUILD)/sim$(READOUT_NAME)/Vtb_readout | tee $(READOUT_BUILD)/sim$(READOUT_NAME).log
+	grep -q '^PASS' $(READOUT_BUILD)/sim$(READOUT_NAME).log
 
 # Pages 6 and 7, the event FIFO and the accept capture at the end of a crossing, processing or Ethernet reset.
 READOUT_RESET_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv rtl/readout/accept_capture.sv \
@@ -40,12 +42,12 @@ READOUT_RESET_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/cop
                      tests/unit/readout/tb_readout_reset.sv
 READOUT_RESET_VFLAGS := $(subst tb_readout,tb_readout_reset,$(READOUT_VFLAGS))
 
-readout-reset8 readout-reset7: readout-reset%:
+readout-reset:
 	mkdir -p $(READOUT_BUILD)
-	verilator $(READOUT_RESET_VFLAGS) -GSLOTS=$(if $(filter 8,$*),3,2) --Mdir $(READOUT_BUILD)/reset$* $(READOUT_RESET_RTL) \
-	  > $(READOUT_BUILD)/reset$*_build.log
-	$(READOUT_BUILD)/reset$*/Vtb_readout_reset | tee $(READOUT_BUILD)/reset$*.log
-	grep -q '^PASS' $(READOUT_BUILD)/reset$*.log
+	verilator $(READOUT_RESET_VFLAGS) $(READOUT_FORM) --Mdir $(READOUT_BUILD)/reset$(READOUT_NAME) $(READOUT_RESET_RTL) \
+	  > $(READOUT_BUILD)/reset$(READOUT_NAME)_build.log
+	$(READOUT_BUILD)/reset$(READOUT_NAME)/Vtb_readout_reset | tee $(READOUT_BUILD)/reset$(READOUT_NAME).log
+	grep -q '^PASS' $(READOUT_BUILD)/reset$(READOUT_NAME).log
 
 # Each fault removes a reset gate in a copy, and the reset testbench must report the failure named.
 # Outside CI.
@@ -65,7 +67,7 @@ readout-reset-plant:
 	             expect='word 0 of event';; \
 	  esac; \
 	  if cmp -s $$dir/$$file rtl/readout/$$file; then echo "FAIL fault $$fault was not planted"; exit 1; fi; \
-	  verilator $(READOUT_RESET_VFLAGS) -GSLOTS=3 --Mdir $$dir/sim \
+	  verilator $(READOUT_RESET_VFLAGS) --Mdir $$dir/sim \
 	    $$(echo $(READOUT_RESET_RTL) | sed "s|rtl/readout/|$$dir/|g") > $$dir/build.log 2>&1 || { echo "FAIL fault $$fault does not build"; exit 1; }; \
 	  $$dir/sim/Vtb_readout_reset > $$dir/sim.log 2>&1; \
 	  grep -q "$$expect" $$dir/sim.log || { echo "FAIL fault $$fault was not caught"; exit 1; }; \
@@ -75,61 +77,62 @@ readout-reset-plant:
 # OUT-OF-CONTEXT TIMING
 # DP16KD is instantiated by name; its parameters come from the yosys cell library, and the cell
 # stays a black box for synth_ecp5.
-# The processing clock is timed about a third above its rate: 160 MHz for 120 MHz (grade 8) and
-# 107 MHz for 80 MHz (grade 7). The Ethernet and crossing clocks get the same margin.
+# The processing clock is timed about a third above its rate: 107 MHz for 80 MHz on speed grade 7,
+# and 160 MHz for the 120 MHz reference structure on grade 8. The Ethernet and crossing clocks get
+# the same margin.
 READOUT_CELLS  := -v $(shell yosys-config --datdir)/ecp5/cells_sim.v -Wno-duplicate-definition --blackboxed-module DP16KD
 
-readout-ooc:
-	mkdir -p $(READOUT_BUILD)/ooc8
-	yosys -q -l $(READOUT_BUILD)/ooc8/synth.log -p "read_slang $(READOUT_CELLS) $(READOUT_RTL) --top readout -G SLOTS=3; \
-	  synth_ecp5 -nowidelut -top readout -json $(READOUT_BUILD)/ooc8/readout.json; \
-	  tee -q -o $(READOUT_BUILD)/ooc8/utilization.txt stat"
+readout-ooc-proc120:
+	mkdir -p $(READOUT_BUILD)/ooc_proc120
+	yosys -q -l $(READOUT_BUILD)/ooc_proc120/synth.log -p "read_slang $(READOUT_CELLS) $(READOUT_RTL) --top readout -G SLOTS=3; \
+	  synth_ecp5 -nowidelut -top readout -json $(READOUT_BUILD)/ooc_proc120/readout.json; \
+	  tee -q -o $(READOUT_BUILD)/ooc_proc120/utilization.txt stat"
 	printf 'ctx.addClock("clk_proc", 160)\nctx.addClock("clk_eth", 166)\nctx.addClock("clk_xing", 53)\n' \
-	  > $(READOUT_BUILD)/ooc8/clocks.py
+	  > $(READOUT_BUILD)/ooc_proc120/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
-	  --json $(READOUT_BUILD)/ooc8/readout.json --pre-pack $(READOUT_BUILD)/ooc8/clocks.py \
-	  --report $(READOUT_BUILD)/ooc8/report.json -l $(READOUT_BUILD)/ooc8/pnr.log > /dev/null
-	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(READOUT_BUILD)/ooc8/pnr.log | tail -n 12
+	  --json $(READOUT_BUILD)/ooc_proc120/readout.json --pre-pack $(READOUT_BUILD)/ooc_proc120/clocks.py \
+	  --report $(READOUT_BUILD)/ooc_proc120/report.json -l $(READOUT_BUILD)/ooc_proc120/pnr.log > /dev/null
+	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(READOUT_BUILD)/ooc_proc120/pnr.log | tail -n 12
 
-readout-ooc7:
-	mkdir -p $(READOUT_BUILD)/ooc7
-	yosys -q -l $(READOUT_BUILD)/ooc7/synth.log -p "read_slang $(READOUT_CELLS) $(READOUT_RTL) --top readout -G SLOTS=2; \
-	  synth_ecp5 -nowidelut -top readout -json $(READOUT_BUILD)/ooc7/readout.json; \
-	  tee -q -o $(READOUT_BUILD)/ooc7/utilization.txt stat"
+readout-ooc:
+	mkdir -p $(READOUT_BUILD)/ooc
+	yosys -q -l $(READOUT_BUILD)/ooc/synth.log -p "read_slang $(READOUT_CELLS) $(READOUT_RTL) --top readout -G SLOTS=2; \
+	  synth_ecp5 -nowidelut -top readout -json $(READOUT_BUILD)/ooc/readout.json; \
+	  tee -q -o $(READOUT_BUILD)/ooc/utilization.txt stat"
 	printf 'ctx.addClock("clk_proc", 107)\nctx.addClock("clk_eth", 166)\nctx.addClock("clk_xing", 53)\n' \
-	  > $(READOUT_BUILD)/ooc7/clocks.py
+	  > $(READOUT_BUILD)/ooc/clocks.py
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
-	  --json $(READOUT_BUILD)/ooc7/readout.json --pre-pack $(READOUT_BUILD)/ooc7/clocks.py \
-	  --report $(READOUT_BUILD)/ooc7/report.json -l $(READOUT_BUILD)/ooc7/pnr.log > /dev/null
-	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(READOUT_BUILD)/ooc7/pnr.log | tail -n 12
+	  --json $(READOUT_BUILD)/ooc/readout.json --pre-pack $(READOUT_BUILD)/ooc/clocks.py \
+	  --report $(READOUT_BUILD)/ooc/report.json -l $(READOUT_BUILD)/ooc/pnr.log > /dev/null
+	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(READOUT_BUILD)/ooc/pnr.log | tail -n 12
 
-# The monitor alone, with the same margins: 160 MHz (grade 8) or 107 MHz (grade 7) for the
+# The monitor alone, with the same margins: 107 MHz (160 MHz for the 120 MHz structure) for the
 # processing clock and 166 MHz for the Ethernet clock.
-MONITOR_OOC := $(READOUT_BUILD)/monitor_ooc8
+MONITOR_OOC_PROC120 := $(READOUT_BUILD)/monitor_ooc_proc120
+
+monitor-ooc-proc120:
+	mkdir -p $(MONITOR_OOC_PROC120)
+	yosys -q -l $(MONITOR_OOC_PROC120)/synth.log -p "read_slang $(READOUT_CELLS) rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv \
+	  $(MONITOR_RTL) --top monitor -G SLOTS=3; synth_ecp5 -nowidelut -top monitor -json $(MONITOR_OOC_PROC120)/monitor.json; \
+	  tee -q -o $(MONITOR_OOC_PROC120)/utilization.txt stat"
+	printf 'ctx.addClock("clk_proc", 160)\nctx.addClock("clk_eth", 166)\n' > $(MONITOR_OOC_PROC120)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
+	  --json $(MONITOR_OOC_PROC120)/monitor.json --pre-pack $(MONITOR_OOC_PROC120)/clocks.py \
+	  --report $(MONITOR_OOC_PROC120)/report.json -l $(MONITOR_OOC_PROC120)/pnr.log > /dev/null
+	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(MONITOR_OOC_PROC120)/pnr.log | tail -n 8
+
+MONITOR_OOC := $(READOUT_BUILD)/monitor_ooc
 
 monitor-ooc:
 	mkdir -p $(MONITOR_OOC)
 	yosys -q -l $(MONITOR_OOC)/synth.log -p "read_slang $(READOUT_CELLS) rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv \
-	  $(MONITOR_RTL) --top monitor -G SLOTS=3; synth_ecp5 -nowidelut -top monitor -json $(MONITOR_OOC)/monitor.json; \
+	  $(MONITOR_RTL) --top monitor -G SLOTS=2; synth_ecp5 -nowidelut -top monitor -json $(MONITOR_OOC)/monitor.json; \
 	  tee -q -o $(MONITOR_OOC)/utilization.txt stat"
-	printf 'ctx.addClock("clk_proc", 160)\nctx.addClock("clk_eth", 166)\n' > $(MONITOR_OOC)/clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --seed 1 \
+	printf 'ctx.addClock("clk_proc", 107)\nctx.addClock("clk_eth", 166)\n' > $(MONITOR_OOC)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
 	  --json $(MONITOR_OOC)/monitor.json --pre-pack $(MONITOR_OOC)/clocks.py \
 	  --report $(MONITOR_OOC)/report.json -l $(MONITOR_OOC)/pnr.log > /dev/null
 	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(MONITOR_OOC)/pnr.log | tail -n 8
-
-MONITOR_OOC7 := $(READOUT_BUILD)/monitor_ooc7
-
-monitor-ooc7:
-	mkdir -p $(MONITOR_OOC7)
-	yosys -q -l $(MONITOR_OOC7)/synth.log -p "read_slang $(READOUT_CELLS) rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv \
-	  $(MONITOR_RTL) --top monitor -G SLOTS=2; synth_ecp5 -nowidelut -top monitor -json $(MONITOR_OOC7)/monitor.json; \
-	  tee -q -o $(MONITOR_OOC7)/utilization.txt stat"
-	printf 'ctx.addClock("clk_proc", 107)\nctx.addClock("clk_eth", 166)\n' > $(MONITOR_OOC7)/clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --seed 1 \
-	  --json $(MONITOR_OOC7)/monitor.json --pre-pack $(MONITOR_OOC7)/clocks.py \
-	  --report $(MONITOR_OOC7)/report.json -l $(MONITOR_OOC7)/pnr.log > /dev/null
-	grep -E "Max frequency for clock|DP16KD|LUT4|TRELLIS_COMB" $(MONITOR_OOC7)/pnr.log | tail -n 8
 
 # PLANTED FAULTS
 # Each fault is planted in a copy of the unit and the testbench must fail on it. The match fault
@@ -154,7 +157,7 @@ readout-planted:
 	    steady) file=event_builder.sv; sed -i "s/ \&\& steady == STEADY_WIDTH'(STEADY);/;/" $$dir/$$file ;; \
 	  esac; \
 	  if cmp -s $$dir/$$file rtl/readout/$$file; then echo "FAIL fault $$fault was not planted"; exit 1; fi; \
-	  verilator $(READOUT_VFLAGS) -GSLOTS=3 --Mdir $$dir/sim rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \
+	  verilator $(READOUT_VFLAGS) --Mdir $$dir/sim rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \
 	    $(addprefix $$dir/,$(READOUT_FILES)) $(READOUT_TB) > $$dir/build.log 2>&1 || { echo "FAIL fault $$fault does not build"; exit 1; }; \
 	  $$dir/sim/Vtb_readout > $$dir/sim.log 2>&1; \
 	  if grep -q '^PASS' $$dir/sim.log; then echo "FAIL fault $$fault was not caught"; exit 1; fi; \

@@ -4,6 +4,8 @@ RX_RTL    := rtl/rx/rx_group.sv rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv
 RX_PRIMS  := sim/prims/IDDR71B.v sim/prims/DELAYF.v sim/prims/CLKDIVF.v sim/prims/ECLKSYNCB.v sim/prims/ECLKBRIDGECS.v
 RX_JOBS   ?= 2
 
+CI_TARGETS += rx-test
+
 .PHONY: rx-test rx-lint rx-ooc rx-ooc-sited rx-plant rx-recovery rx-lockstep
 
 rx-lint:
@@ -21,22 +23,27 @@ rx-test:
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx.log
 	$(MAKE) -f flow/rx.mk rx-reset
 
-# Page 1 and the handover reader at the end of a word or processing reset, with the read slots of both grades.
+# Page 1 and the handover reader at the end of a word or processing reset, with the read slot of the
+# image's 80 MHz structure. rx-reset-proc120 runs the 120 MHz reference structure, outside CI.
 RX_RESET_VFLAGS := --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   --top-module tb_rx_reset
 RX_RESET_RTL    := $(RX_COMMON) rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv tests/unit/rx/tb_rx_reset.sv
 
-.PHONY: rx-reset
+.PHONY: rx-reset rx-reset-proc120
+
+# $(1) build name, $(2) parameters
+define RX_RESET_RUN
+	mkdir -p $(RX_BUILD)
+	verilator $(RX_RESET_VFLAGS) $(2) --Mdir $(RX_BUILD)/obj_$(1) -o tb_rx_reset $(RX_RESET_RTL) > $(RX_BUILD)/$(1)_build.log
+	$(RX_BUILD)/obj_$(1)/tb_rx_reset > $(RX_BUILD)/$(1).log; grep -E 'checks|passed' $(RX_BUILD)/$(1).log
+	grep -q '^1 passed, 0 failed' $(RX_BUILD)/$(1).log
+endef
 
 rx-reset:
-	mkdir -p $(RX_BUILD)
-	verilator $(RX_RESET_VFLAGS) --Mdir $(RX_BUILD)/obj_reset8 -o tb_rx_reset $(RX_RESET_RTL) > $(RX_BUILD)/reset8_build.log
-	verilator $(RX_RESET_VFLAGS) -GSLOTS=2 -GREAD_SLOT=3 --Mdir $(RX_BUILD)/obj_reset7 -o tb_rx_reset $(RX_RESET_RTL) \
-	  > $(RX_BUILD)/reset7_build.log
-	$(RX_BUILD)/obj_reset8/tb_rx_reset > $(RX_BUILD)/reset8.log; grep -E 'checks|passed' $(RX_BUILD)/reset8.log
-	$(RX_BUILD)/obj_reset7/tb_rx_reset > $(RX_BUILD)/reset7.log; grep -E 'checks|passed' $(RX_BUILD)/reset7.log
-	grep -q '^1 passed, 0 failed' $(RX_BUILD)/reset8.log
-	grep -q '^1 passed, 0 failed' $(RX_BUILD)/reset7.log
+	$(call RX_RESET_RUN,reset,)
+
+rx-reset-proc120:
+	$(call RX_RESET_RUN,reset_proc120,-GPROC80=0)
 
 # Each fault removes a reset gate of page 1 or of the reader in a copy, and rx-reset must fail on it.
 RX_RESET_PLANT_fresh   := rx_regs/s/        group_read_ok = word_fresh\[group_index\] \&\& !word_in_reset\[group_index\];/        group_read_ok = !word_in_reset[group_index];/

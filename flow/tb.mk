@@ -1,8 +1,8 @@
 # Top-level testbench: build, scenarios, coverage and the four-state run.
 
-# TB_GRADE7=1 builds the grade 7 image (GRADE7=1) into a folder of its own.
-TB_GRADE7   ?= 0
-TB_BUILD    ?= build/tb$(if $(filter 1,$(TB_STUB)),_stub)$(if $(filter 1,$(TB_GRADE7)),_g7)
+# TB_PROC80=0 builds the 120 MHz reference structure (PROC80=0) into a folder of its own.
+TB_PROC80   ?= 1
+TB_BUILD    ?= build/tb$(if $(filter 1,$(TB_STUB)),_stub)$(if $(filter 0,$(TB_PROC80)),_proc120)
 TB_JOBS     ?= 4
 SCENARIO    ?= smoke
 TB_ARGS     ?=
@@ -25,7 +25,7 @@ TB_TRANSPARENT := +transparent
 endif
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
-                   --top-module tb_top -j $(TB_JOBS) -O2 $(if $(filter 1,$(TB_GRADE7)),+define+TB_GRADE7)
+                   --top-module tb_top -j $(TB_JOBS) -O2 $(if $(filter 0,$(TB_PROC80)),+define+TB_PROC120)
 
 # Short scenarios of the CI run, each under two minutes (histogram_readout is the longest).
 TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edges \
@@ -38,10 +38,7 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    histogram_readout recovery_time sequence_jump check_lane_stuck \
                    output_clock_lag arp_reply mdio_access register_pages reset_refusal
 
-# Grade 7 subset of the CI run: smoke, a domain reset, a clock outage with accepts and event readout.
-TB_CI7_SCENARIOS ?= smoke reset_proc clock_outage_1ms replaced_sample_readout
-
-.PHONY: tb-ci7 tb-all7 tb-build tb-run tb-ci tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
+.PHONY: tb-ci-proc120 tb-release tb-build tb-run tb-ci tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
 
 # BUILD
 $(TB_BUILD)/obj/tb_top: $(TB_SOURCES) $(RTL_SOURCES) $(PRIM_SOURCES) flow/tb.mk
@@ -59,16 +56,19 @@ tb-run: tb-build
 tb-ci: tb-build
 	TB_BUILD=$(TB_BUILD) TB_TRANSPARENT="$(TB_TRANSPARENT)" tb/run_scenarios.sh $(TB_BUILD)/obj/tb_top $(TB_CI_SCENARIOS)
 
-# GRADE 7
-# Both targets build the grade 7 image into its own folder. The release runs the whole list, and a
-# failure there is judged against the known-failure list as in CI.
-tb-ci7:
-	$(MAKE) -f flow/tb.mk tb-ci TB_GRADE7=1 TB_CI_SCENARIOS="$(TB_CI7_SCENARIOS)"
+# RELEASE LIST
+# The release runs the CI list and judges a failure against the known-failure list as CI does.
+tb-release:
+	$(MAKE) -f flow/tb.mk tb-build
+	mkdir -p build
+	$(MAKE) -f flow/tb.mk tb-ci > build/tb_release.log 2>&1; cat build/tb_release.log
+	python3 flow/ci.py --judge tb-ci build/tb_release.log
 
-tb-all7:
-	$(MAKE) -f flow/tb.mk tb-build TB_GRADE7=1
-	$(MAKE) -f flow/tb.mk tb-ci TB_GRADE7=1 > build/tb_all7.log 2>&1; cat build/tb_all7.log
-	python3 flow/ci.py --judge tb-ci7 build/tb_all7.log
+# 120 MHZ REFERENCE STRUCTURE
+# The CI list on PROC80=0, outside CI and the release. Its failures are not judged against the
+# known-failure list, which covers the image.
+tb-ci-proc120:
+	$(MAKE) -f flow/tb.mk tb-ci TB_PROC80=0
 
 # The Poisson run is far longer than the per-scenario limit of the CI runner, so it runs alone.
 tb-long: tb-build
@@ -83,7 +83,7 @@ tb-long: tb-build
 # COVERAGE
 # Only the RTL is instrumented, and the C++ is compiled at -O1 in place of -Os, which keeps the
 # coverage build near five minutes on six jobs.
-COV_BUILD ?= build/cov_tb$(if $(filter 1,$(TB_GRADE7)),_g7)
+COV_BUILD ?= build/cov_tb$(if $(filter 0,$(TB_PROC80)),_proc120)
 COV_OPT   ?= -O1
 
 $(COV_BUILD)/obj/tb_top: $(TB_SOURCES) $(RTL_SOURCES) $(PRIM_SOURCES) flow/tb.mk
@@ -143,7 +143,7 @@ tb-coverage-bad:
 # the device models of sim/prims, block RAM included, for the cells that synthesis leaves as
 # primitives. clock_gen alone keeps its own level of hierarchy, because the CLKDIVF
 # phase sweep of the testbench reaches into it by name, and every other level is flattened as in
-# the synthesis flow. Only the grade 8 image is built, since the netlist has no GRADE7 parameter.
+# the synthesis flow. The netlist is that of scp_top's default parameters, the image's PROC80=1.
 GATE_BUILD   ?= build/gate_tb
 GATE_OPT     ?= -O1
 GATE_TIMEOUT ?= 5400

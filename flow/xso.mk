@@ -9,7 +9,8 @@ XSO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-
 
 CI_TARGETS += xso-test xso-plant
 
-.PHONY: xso-lint xso-test xso-plant xso-reset-plant xso-ooc xso-ooc-crossbar8 xso-ooc-crossbar7 xso-ooc-select8 xso-ooc-select7
+.PHONY: xso-lint xso-test xso-test-proc120 xso-plant xso-plant-proc120 xso-reset-plant xso-ooc xso-ooc-proc120 \
+        xso-ooc-crossbar xso-ooc-crossbar_proc120 xso-ooc-select xso-ooc-select_proc120
 
 # LINT
 # SYNCASYNCNET is off because the register pages bring the far domain's reset into clk_eth
@@ -25,67 +26,68 @@ xso-lint:
 	$(XSO_LINT) -GPAD_CYCLES=3 --top-module out_framer $(XSO_COMMON) rtl/out/out_framer.sv sim/prims/ODDRX1F.v
 
 # UNIT TESTS
-# Each testbench is built for grade 8 and grade 7; the last line counts the runs.
-$(XSO_BUILD)/tb_crossbar8/tb: $(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/tb_crossbar.sv $(XSO_TESTS)/reg_tasks.svh
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) --top-module tb_crossbar -Mdir $(@D) -o tb $(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/tb_crossbar.sv
+# The testbenches default to the image's 80 MHz structure (PROC80=1). A run named *_proc120 builds
+# the 120 MHz reference structure and runs outside CI. The last line counts the runs.
+XSO_PROC120 := -GPROC80=0
 
-$(XSO_BUILD)/tb_crossbar7/tb: $(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/tb_crossbar.sv $(XSO_TESTS)/reg_tasks.svh
+# $(1) testbench, $(2) parameters, $(3) sources
+define XSO_BUILD_TB
 	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) -GSTAGES=1 -GSLOTS=2 -GPROC_HALF=6.25 --top-module tb_crossbar -Mdir $(@D) -o tb \
-	  $(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/tb_crossbar.sv
+	verilator $(XSO_VFLAGS) $(2) --top-module $(1) -Mdir $(@D) -o tb $(3)
+endef
+
+XSO_CROSSBAR_SOURCES := $(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/tb_crossbar.sv
+XSO_SELECT_SOURCES   := $(XSO_COMMON) $(XSO_SELECT) $(XSO_TESTS)/tb_select.sv
+XSO_OUT_SOURCES      := $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv
+
+$(XSO_BUILD)/tb_crossbar/tb: $(XSO_CROSSBAR_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_crossbar,,$(XSO_CROSSBAR_SOURCES))
+
+$(XSO_BUILD)/tb_crossbar_proc120/tb: $(XSO_CROSSBAR_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_crossbar,$(XSO_PROC120),$(XSO_CROSSBAR_SOURCES))
 
 # The crossbar is also simulated with SYNTHESIS defined, the way synthesis reads it, with the slice
 # cell models at hand for any cell it instantiates.
-$(XSO_BUILD)/tb_crossbar8m/tb: $(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/tb_crossbar.sv $(XSO_TESTS)/reg_tasks.svh $(XSO_TESTS)/ecp5_logic_models.sv
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) -DSYNTHESIS --top-module tb_crossbar -Mdir $(@D) -o tb \
-	  $(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/ecp5_logic_models.sv $(XSO_TESTS)/tb_crossbar.sv
+$(XSO_BUILD)/tb_crossbar_m/tb: $(XSO_CROSSBAR_SOURCES) $(XSO_TESTS)/reg_tasks.svh $(XSO_TESTS)/ecp5_logic_models.sv
+	$(call XSO_BUILD_TB,tb_crossbar,-DSYNTHESIS,$(XSO_COMMON) $(XSO_XBAR) $(XSO_TESTS)/ecp5_logic_models.sv $(XSO_TESTS)/tb_crossbar.sv)
 
-$(XSO_BUILD)/tb_select8/tb: $(XSO_COMMON) $(XSO_SELECT) $(XSO_TESTS)/tb_select.sv $(XSO_TESTS)/reg_tasks.svh
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) --top-module tb_select -Mdir $(@D) -o tb $(XSO_COMMON) $(XSO_SELECT) $(XSO_TESTS)/tb_select.sv
+$(XSO_BUILD)/tb_select/tb: $(XSO_SELECT_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_select,,$(XSO_SELECT_SOURCES))
 
-$(XSO_BUILD)/tb_select7/tb: $(XSO_COMMON) $(XSO_SELECT) $(XSO_TESTS)/tb_select.sv $(XSO_TESTS)/reg_tasks.svh
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) -GSLOTS=2 -GPROC_HALF=6.25 --top-module tb_select -Mdir $(@D) -o tb \
-	  $(XSO_COMMON) $(XSO_SELECT) $(XSO_TESTS)/tb_select.sv
+$(XSO_BUILD)/tb_select_proc120/tb: $(XSO_SELECT_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_select,$(XSO_PROC120),$(XSO_SELECT_SOURCES))
 
-$(XSO_BUILD)/tb_out8/tb: $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv $(XSO_TESTS)/reg_tasks.svh
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(@D) -o tb $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv
+# The output unit with one pad cycle, and in the image's framer form without pad cycles.
+XSO_OUT_P0 := -GPAD_CYCLES=0 -GLATENCY_PS=78125
 
-$(XSO_BUILD)/tb_out7/tb: $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv $(XSO_TESTS)/reg_tasks.svh
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) -GSAME_CLOCK=1 --top-module tb_out -Mdir $(@D) -o tb \
-	  $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv
+$(XSO_BUILD)/tb_out/tb: $(XSO_OUT_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_out,,$(XSO_OUT_SOURCES))
 
-# The image's framer form, with no pad cycles.
-$(XSO_BUILD)/tb_out8p0/tb: $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv $(XSO_TESTS)/reg_tasks.svh
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) -GPAD_CYCLES=0 -GLATENCY_PS=78125 --top-module tb_out -Mdir $(@D) -o tb \
-	  $(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv
+$(XSO_BUILD)/tb_out_p0/tb: $(XSO_OUT_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_out,$(XSO_OUT_P0),$(XSO_OUT_SOURCES))
+
+$(XSO_BUILD)/tb_out_proc120/tb: $(XSO_OUT_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_out,$(XSO_PROC120),$(XSO_OUT_SOURCES))
+
+$(XSO_BUILD)/tb_out_p0_proc120/tb: $(XSO_OUT_SOURCES) $(XSO_TESTS)/reg_tasks.svh
+	$(call XSO_BUILD_TB,tb_out,$(XSO_OUT_P0) $(XSO_PROC120),$(XSO_OUT_SOURCES))
 
 # Pages 2, 4 and 5 and the output handover at the end of a processing or output reset.
 XSO_RESET := $(XSO_COMMON) $(XSO_XBAR) rtl/proc/select_regs.sv $(XSO_OUT) $(XSO_TESTS)/tb_reset_edge.sv
 
-$(XSO_BUILD)/tb_reset_edge8/tb: $(XSO_RESET)
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) --top-module tb_reset_edge -Mdir $(@D) -o tb $(XSO_RESET)
+$(XSO_BUILD)/tb_reset_edge/tb: $(XSO_RESET)
+	$(call XSO_BUILD_TB,tb_reset_edge,,$(XSO_RESET))
 
-$(XSO_BUILD)/tb_reset_edge7/tb: $(XSO_RESET)
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) -GSAME_CLOCK=1 --top-module tb_reset_edge -Mdir $(@D) -o tb $(XSO_RESET)
+$(XSO_BUILD)/tb_reset_edge_proc120/tb: $(XSO_RESET)
+	$(call XSO_BUILD_TB,tb_reset_edge,$(XSO_PROC120),$(XSO_RESET))
 
 $(XSO_BUILD)/tb_dcsc/tb: sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
-	mkdir -p $(@D)
-	verilator $(XSO_VFLAGS) --top-module tb_dcsc -Mdir $(@D) -o tb sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
+	$(call XSO_BUILD_TB,tb_dcsc,,sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv)
 
-XSO_RUNS := tb_crossbar8 tb_crossbar8m tb_crossbar7 tb_select8 tb_select7 tb_out8 tb_out8p0 tb_out7 tb_dcsc tb_reset_edge8 tb_reset_edge7
-
-xso-test: xso-lint $(foreach run,$(XSO_RUNS),$(XSO_BUILD)/$(run)/tb)
+# $(1) runs
+define XSO_RUN_ALL
 	passed=0; failed=0; \
-	for run in $(XSO_RUNS); do \
+	for run in $(1); do \
 	  if $(XSO_BUILD)/$$run/tb > $(XSO_BUILD)/$$run.log 2>&1 && grep -q ' 0 errors' $(XSO_BUILD)/$$run.log; then \
 	    passed=$$((passed + 1)); echo "PASS $$run: $$(grep ' checks, ' $(XSO_BUILD)/$$run.log)"; \
 	  else \
@@ -94,6 +96,16 @@ xso-test: xso-lint $(foreach run,$(XSO_RUNS),$(XSO_BUILD)/$(run)/tb)
 	done; \
 	echo "xso: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+XSO_RUNS         := tb_crossbar tb_crossbar_m tb_select tb_out tb_out_p0 tb_dcsc tb_reset_edge
+XSO_RUNS_PROC120 := tb_crossbar_proc120 tb_select_proc120 tb_out_proc120 tb_out_p0_proc120 tb_reset_edge_proc120
+
+xso-test: xso-lint $(foreach run,$(XSO_RUNS),$(XSO_BUILD)/$(run)/tb)
+	$(call XSO_RUN_ALL,$(XSO_RUNS))
+
+xso-test-proc120: $(foreach run,$(XSO_RUNS_PROC120),$(XSO_BUILD)/$(run)/tb)
+	$(call XSO_RUN_ALL,$(XSO_RUNS_PROC120))
 
 # PLANTED BUGS
 # Each copy carries one bug; the testbench of its unit must fail on it, or the target fails.
@@ -103,15 +115,14 @@ xso-plant:
 	mkdir -p $(XSO_PLANT)
 	for bug in late_switch late_choice request_decides; do \
 	  case $$bug in \
-	    late_switch) edit="s/decision_xnum <= switch_xnum - XNUM_W'(1);/decision_xnum <= switch_xnum;/"; grade="";; \
-	    late_choice) edit="s/.d  ({CELLS{choice_next}}),/.d  ({CELLS{choice}}),/"; grade="-GSTAGES=1 -GSLOTS=2 -GPROC_HALF=6.25";; \
-	    request_decides) edit="s/hv_valid \&\& switch_pending \&\& !decided \&\& (hv_xnum == decision_xnum)/hv_valid \&\& (switch_pending || switch_request) \&\& !decided \&\& (hv_xnum == (switch_request ? switch_xnum - 1 : decision_xnum))/"; \
-	      grade="-GSTAGES=1 -GSLOTS=2 -GPROC_HALF=6.25";; \
+	    late_switch) edit="s/decision_xnum <= switch_xnum - XNUM_W'(1);/decision_xnum <= switch_xnum;/";; \
+	    late_choice) edit="s/.d  ({CELLS{choice_next}}),/.d  ({CELLS{choice}}),/";; \
+	    request_decides) edit="s/hv_valid \&\& switch_pending \&\& !decided \&\& (hv_xnum == decision_xnum)/hv_valid \&\& (switch_pending || switch_request) \&\& !decided \&\& (hv_xnum == (switch_request ? switch_xnum - 1 : decision_xnum))/";; \
 	  esac; \
 	  mkdir -p $(XSO_PLANT)/$$bug; \
 	  sed "$$edit" rtl/proc/crossbar.sv > $(XSO_PLANT)/$$bug/crossbar.sv; \
 	  ! cmp -s rtl/proc/crossbar.sv $(XSO_PLANT)/$$bug/crossbar.sv || exit 1; \
-	  verilator $(XSO_VFLAGS) $$grade --top-module tb_crossbar -Mdir $(XSO_PLANT)/$$bug -o tb \
+	  verilator $(XSO_VFLAGS) --top-module tb_crossbar -Mdir $(XSO_PLANT)/$$bug -o tb \
 	    $(XSO_COMMON) $(XSO_PLANT)/$$bug/crossbar.sv rtl/proc/xbar_regs.sv $(XSO_TESTS)/tb_crossbar.sv \
 	    > $(XSO_PLANT)/$$bug/build.log 2>&1 || exit 1; \
 	  ! $(XSO_PLANT)/$$bug/tb > $(XSO_PLANT)/$$bug.log 2>&1 || exit 1; \
@@ -140,7 +151,7 @@ xso-plant:
 	  $(XSO_TESTS)/tb_out.sv
 	! $(XSO_PLANT)/slot_order/tb > $(XSO_PLANT)/slot_order.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/slot_order.log
-	sed 's/assign ho_send\[g\]  = read_done \&\& armed \&\& (cdc_label == label_held);/assign ho_send[g]  = read_done \&\& armed;/' \
+	sed 's/assign ho_send  = {GROUPS{read_done \&\& armed \&\& (entry_xnum == label_held)}};/assign ho_send  = {GROUPS{read_done \&\& armed}};/' \
 	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover.sv
 	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover.sv
 	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(XSO_PLANT)/no_label_check -o tb \
@@ -162,23 +173,37 @@ xso-plant:
 	grep -c ERROR $(XSO_PLANT)/dcsc_plain.log
 	@echo "xso-plant: every planted bug was caught"
 
+# The label check of the buffered handover, which only the 120 MHz structure builds. Outside CI.
+xso-plant-proc120:
+	mkdir -p $(XSO_PLANT)
+	sed 's/assign ho_send\[g\]  = read_done \&\& armed \&\& (cdc_label == label_held);/assign ho_send[g]  = read_done \&\& armed;/' \
+	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover_buffered.sv
+	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover_buffered.sv
+	verilator $(XSO_VFLAGS) $(XSO_PROC120) --top-module tb_out -Mdir $(XSO_PLANT)/no_label_check_proc120 -o tb \
+	  $(XSO_COMMON) $(subst rtl/out/out_handover.sv,$(XSO_PLANT)/out_handover_buffered.sv,$(XSO_OUT)) \
+	  $(XSO_TESTS)/tb_out.sv
+	! $(XSO_PLANT)/no_label_check_proc120/tb > $(XSO_PLANT)/no_label_check_proc120.log 2>&1
+	grep -c ERROR $(XSO_PLANT)/no_label_check_proc120.log
+
 # PLANTED RESET FAULTS
 # Each copy loses a reset gate of a page or of the handover read, and the reset testbench must fail
-# on it. Outside CI.
+# on it. The read gate belongs to the buffered handover, so it runs on the 120 MHz structure.
+# Outside CI.
 XSO_RESET_PLANT := $(XSO_BUILD)/reset-plant
 
 xso-reset-plant:
 	for fault in xbar_ready select_reload out_ready read_gate; do \
 	  case $$fault in \
-	    xbar_ready)    file=rtl/proc/xbar_regs.sv;    edit="s/    else if (proc_in_reset) ready <= 1'b0;/    else if (1'b0) ready <= 1'b0;/";; \
-	    select_reload) file=rtl/proc/select_regs.sv;  edit="/      if (proc_in_reset)$$/{n;s/        settings_dirty <= 1'b1;/        settings_dirty <= settings_dirty;/}";; \
-	    out_ready)     file=rtl/out/out_regs.sv;      edit="s/    else if (out_in_reset)    ready <= 1'b0;/    else if (1'b0)    ready <= 1'b0;/";; \
-	    read_gate)     file=rtl/out/out_handover.sv;  edit="s/.d  ({!rst_out \&\& slot_next == 2'(READ_SLOT),/.d  ({slot_next == 2'(READ_SLOT),/";; \
+	    xbar_ready)    file=rtl/proc/xbar_regs.sv;    edit="s/    else if (proc_in_reset) ready <= 1'b0;/    else if (1'b0) ready <= 1'b0;/"; form="";; \
+	    select_reload) file=rtl/proc/select_regs.sv;  edit="/      if (proc_in_reset)$$/{n;s/        settings_dirty <= 1'b1;/        settings_dirty <= settings_dirty;/}"; form="";; \
+	    out_ready)     file=rtl/out/out_regs.sv;      edit="s/    else if (out_in_reset)    ready <= 1'b0;/    else if (1'b0)    ready <= 1'b0;/"; form="";; \
+	    read_gate)     file=rtl/out/out_handover.sv;  edit="s/.d  ({!rst_out \&\& slot_next == 2'(READ_SLOT),/.d  ({slot_next == 2'(READ_SLOT),/"; \
+	      form="$(XSO_PROC120)";; \
 	  esac; \
 	  mkdir -p $(XSO_RESET_PLANT)/$$fault; \
 	  sed "$$edit" $$file > $(XSO_RESET_PLANT)/$$fault/$$(basename $$file); \
 	  ! cmp -s $$file $(XSO_RESET_PLANT)/$$fault/$$(basename $$file) || { echo "fault $$fault not planted"; exit 1; }; \
-	  verilator $(XSO_VFLAGS) --top-module tb_reset_edge -Mdir $(XSO_RESET_PLANT)/$$fault -o tb \
+	  verilator $(XSO_VFLAGS) $$form --top-module tb_reset_edge -Mdir $(XSO_RESET_PLANT)/$$fault -o tb \
 	    $$(echo $(XSO_RESET) | sed "s|$$file|$(XSO_RESET_PLANT)/$$fault/$$(basename $$file)|") \
 	    > $(XSO_RESET_PLANT)/$$fault/build.log 2>&1 || exit 1; \
 	  $(XSO_RESET_PLANT)/$$fault/tb > $(XSO_RESET_PLANT)/$$fault.log 2>&1; \
@@ -188,8 +213,8 @@ xso-reset-plant:
 
 # SYNTHESIZED SELECTION
 # The selection testbench runs on the yosys ECP5 netlists of the array and of the code stage, with
-# the library's cell models, at the crossing spacing of both grades. It takes a few minutes, so it
-# is not a CI target.
+# the library's cell models, at the crossing spacing of both structures. It takes a few minutes, so
+# it is not a CI target.
 XSO_GATE := $(XSO_BUILD)/gate
 XSO_CELLS := $(shell yosys-config --datdir)/lattice
 
@@ -207,46 +232,46 @@ $(XSO_GATE)/finish.v: $(XSO_COMMON) rtl/proc/select_finish.sv
 	  --top select_finish; synth_ecp5 -nowidelut -top select_finish; \
 	  rename -top select_finish_netlist; write_verilog -noattr $@"
 
-$(XSO_GATE)/tb_select8/tb $(XSO_GATE)/tb_select7/tb: $(XSO_GATE)/tb_select%/tb: $(XSO_GATE)/select.v $(XSO_GATE)/finish.v $(XSO_TESTS)/select_netlist_wrap.sv $(XSO_TESTS)/tb_select.sv
-	verilator $(XSO_VFLAGS) -Wno-lint -Wno-style -I$(XSO_CELLS) $(if $(filter 7,$*),-GSLOTS=2 -GPROC_HALF=6.25) \
+$(XSO_GATE)/tb_select/tb $(XSO_GATE)/tb_select_proc120/tb: $(XSO_GATE)/tb_select%/tb: $(XSO_GATE)/select.v $(XSO_GATE)/finish.v $(XSO_TESTS)/select_netlist_wrap.sv $(XSO_TESTS)/tb_select.sv
+	verilator $(XSO_VFLAGS) -Wno-lint -Wno-style -I$(XSO_CELLS) $(if $(filter _proc120,$*),$(XSO_PROC120)) \
 	  --top-module tb_select -Mdir $(@D) -o tb rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv \
 	  rtl/proc/select_regs.sv $(XSO_TESTS)/select_netlist_wrap.sv $(XSO_GATE)/select.v $(XSO_GATE)/finish.v \
 	  $(XSO_CELLS)/cells_sim_ecp5.v $(XSO_TESTS)/tb_select.sv
 
-xso-gate: $(XSO_GATE)/tb_select8/tb $(XSO_GATE)/tb_select7/tb
+xso-gate: $(XSO_GATE)/tb_select/tb $(XSO_GATE)/tb_select_proc120/tb
 	failed=0; \
-	for grade in 8 7; do \
-	  if $(XSO_GATE)/tb_select$$grade/tb > $(XSO_GATE)/tb_select$$grade.log 2>&1 && grep -q ' 0 errors' $(XSO_GATE)/tb_select$$grade.log; then \
-	    echo "PASS netlist grade $$grade: $$(grep ' checks, ' $(XSO_GATE)/tb_select$$grade.log)"; \
+	for run in tb_select tb_select_proc120; do \
+	  if $(XSO_GATE)/$$run/tb > $(XSO_GATE)/$$run.log 2>&1 && grep -q ' 0 errors' $(XSO_GATE)/$$run.log; then \
+	    echo "PASS netlist $$run: $$(grep ' checks, ' $(XSO_GATE)/$$run.log)"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL netlist grade $$grade (log $(XSO_GATE)/tb_select$$grade.log)"; \
+	    failed=$$((failed + 1)); echo "FAIL netlist $$run (log $(XSO_GATE)/$$run.log)"; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
 
 # OUT-OF-CONTEXT TIMING
-# Clocks are set about a third above their rates: 160 MHz for the 120 MHz processing clock at
-# grade 8, 107 MHz for the 80 MHz processing and output clocks at grade 7 and for the framer.
-# Synthesis uses the top level's options. Every run is made; the target fails if any misses.
+# Clocks are set about a third above their rates: 107 MHz for the 80 MHz processing and output
+# clocks on speed grade 7, and 160 MHz for the 120 MHz reference structure on grade 8. Synthesis
+# uses the top level's options. Every run is made; the target fails if any misses.
 XSO_OOC := $(XSO_BUILD)/ooc
 XSO_BB := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 # The crossbar and the selection array are timed inside harnesses that register their inputs
 # (and the selection's entry, as the output handover does), so that every path of the unit is timed.
 XSO_HARNESS := $(XSO_TESTS)/unit_timing_top.sv
-xso_stages = $(if $(filter %8,$(1)),2,1)
+xso_proc120 = $(filter %_proc120,$(1))
 
-$(XSO_OOC)/crossbar8.json $(XSO_OOC)/crossbar7.json: $(XSO_OOC)/crossbar%.json: $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS)
+$(XSO_OOC)/crossbar.json $(XSO_OOC)/crossbar_proc120.json: $(XSO_OOC)/%.json: $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS)
 	mkdir -p $(@D)
-	yosys -q -l $(XSO_OOC)/crossbar$*_synth.log -p "read_slang $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS) \
-	  --top crossbar_timing_top -G STAGES=$(call xso_stages,$*); synth_ecp5 -nowidelut -top crossbar_timing_top -json $@; \
-	  tee -q -o $(XSO_OOC)/crossbar$*_stat.txt stat"
+	yosys -q -l $(XSO_OOC)/$*_synth.log -p "read_slang $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS) \
+	  --top crossbar_timing_top -G STAGES=$(if $(call xso_proc120,$*),2,1); synth_ecp5 -nowidelut -top crossbar_timing_top -json $@; \
+	  tee -q -o $(XSO_OOC)/$*_stat.txt stat"
 
-$(XSO_OOC)/select8.json $(XSO_OOC)/select7.json: $(XSO_OOC)/select%.json: $(XSO_COMMON) $(XSO_SELECT) $(XSO_HARNESS)
+$(XSO_OOC)/select.json $(XSO_OOC)/select_proc120.json: $(XSO_OOC)/%.json: $(XSO_COMMON) $(XSO_SELECT) $(XSO_HARNESS)
 	mkdir -p $(@D)
-	yosys -q -l $(XSO_OOC)/select$*_synth.log -p "read_slang $(XSO_COMMON) rtl/proc/select_code.sv rtl/proc/select_finish.sv \
-	  rtl/proc/select_array.sv $(XSO_HARNESS) --top select_timing_top -G CODE_STAGE=$(if $(filter %7,$*),1,0); \
-	  synth_ecp5 -nowidelut -top select_timing_top -json $@; tee -q -o $(XSO_OOC)/select$*_stat.txt stat"
+	yosys -q -l $(XSO_OOC)/$*_synth.log -p "read_slang $(XSO_COMMON) rtl/proc/select_code.sv rtl/proc/select_finish.sv \
+	  rtl/proc/select_array.sv $(XSO_HARNESS) --top select_timing_top -G CODE_STAGE=$(if $(call xso_proc120,$*),0,1); \
+	  synth_ecp5 -nowidelut -top select_timing_top -json $@; tee -q -o $(XSO_OOC)/$*_stat.txt stat"
 
 # The framer is placed on its own pins in a harness, because nextpnr accepts ODDRX1F only
 # when it drives a top-level output, which an out-of-context run does not have.
@@ -256,7 +281,8 @@ $(XSO_OOC)/framer.json: $(XSO_COMMON) rtl/out/out_framer.sv $(XSO_TESTS)/framer_
 	  $(XSO_TESTS)/framer_timing_top.sv --top framer_timing_top; synth_ecp5 -nowidelut -top framer_timing_top -json $@; \
 	  tee -q -o $(XSO_OOC)/framer_stat.txt stat"
 
-# At grade 8 the code stage runs in clk_out between the handover's read registers and the framer.
+# In the 120 MHz structure the code stage runs in clk_out between the handover's read registers and
+# the framer.
 $(XSO_OOC)/framer_code.json: $(XSO_COMMON) rtl/proc/select_finish.sv rtl/out/out_framer.sv $(XSO_TESTS)/framer_timing_top.sv
 	mkdir -p $(@D)
 	yosys -q -l $(XSO_OOC)/framer_code_synth.log -p "read_slang $(XSO_BB) $(XSO_COMMON) rtl/proc/select_finish.sv \
@@ -265,45 +291,56 @@ $(XSO_OOC)/framer_code.json: $(XSO_COMMON) rtl/proc/select_finish.sv rtl/out/out
 
 XSO_PNR := nextpnr-ecp5 --85k --package CABGA554 --out-of-context --seed 1
 
-xso-ooc: $(XSO_OOC)/crossbar8.json $(XSO_OOC)/crossbar7.json $(XSO_OOC)/select8.json $(XSO_OOC)/select7.json $(XSO_OOC)/framer.json \
-  $(XSO_OOC)/framer_code.json
-	printf 'ctx.addClock("clk", 160)\n' > $(XSO_OOC)/clk160.py
-	printf 'ctx.addClock("clk", 107)\n' > $(XSO_OOC)/clk107.py
-	grep trig_ constraints/scp.lpf > $(XSO_OOC)/framer.lpf
-	cat $(XSO_TESTS)/framer_timing.lpf >> $(XSO_OOC)/framer.lpf
-	status=0; \
-	$(XSO_PNR) --speed 8 --json $(XSO_OOC)/crossbar8.json --pre-pack $(XSO_OOC)/clk160.py \
-	  --report $(XSO_OOC)/crossbar8_report.json -l $(XSO_OOC)/crossbar8_pnr.log > /dev/null 2>&1 || status=1; \
-	$(XSO_PNR) --speed 7 --json $(XSO_OOC)/crossbar7.json --pre-pack $(XSO_OOC)/clk107.py \
-	  --report $(XSO_OOC)/crossbar7_report.json -l $(XSO_OOC)/crossbar7_pnr.log > /dev/null 2>&1 || status=1; \
-	$(XSO_PNR) --speed 8 --json $(XSO_OOC)/select8.json --pre-pack $(XSO_OOC)/clk160.py \
-	  --report $(XSO_OOC)/select8_report.json -l $(XSO_OOC)/select8_pnr.log > /dev/null 2>&1 || status=1; \
-	$(XSO_PNR) --speed 7 --json $(XSO_OOC)/select7.json --pre-pack $(XSO_OOC)/clk107.py \
-	  --report $(XSO_OOC)/select7_report.json -l $(XSO_OOC)/select7_pnr.log > /dev/null 2>&1 || status=1; \
-	nextpnr-ecp5 --85k --package CABGA554 --seed 1 --speed 7 --json $(XSO_OOC)/framer.json --lpf $(XSO_OOC)/framer.lpf \
-	  --report $(XSO_OOC)/framer7_report.json -l $(XSO_OOC)/framer7_pnr.log > /dev/null 2>&1 || status=1; \
-	nextpnr-ecp5 --85k --package CABGA554 --seed 1 --speed 8 --json $(XSO_OOC)/framer_code.json --lpf $(XSO_OOC)/framer.lpf \
-	  --report $(XSO_OOC)/framer_code8_report.json -l $(XSO_OOC)/framer_code8_pnr.log > /dev/null 2>&1 || status=1; \
-	for run in crossbar8 crossbar7 select8 select7 framer7 framer_code8; do \
+$(XSO_OOC)/framer.lpf: constraints/scp.lpf $(XSO_TESTS)/framer_timing.lpf
+	mkdir -p $(@D)
+	grep trig_ constraints/scp.lpf > $@
+	cat $(XSO_TESTS)/framer_timing.lpf >> $@
+
+# $(1) run, $(2) speed grade, $(3) MHz
+define XSO_OOC_UNIT
+	printf 'ctx.addClock("clk", $(3))\n' > $(XSO_OOC)/clk_$(1).py; \
+	$(XSO_PNR) --speed $(2) --json $(XSO_OOC)/$(1).json --pre-pack $(XSO_OOC)/clk_$(1).py \
+	  --report $(XSO_OOC)/$(1)_report.json -l $(XSO_OOC)/$(1)_pnr.log > /dev/null 2>&1 || status=1;
+endef
+
+define XSO_OOC_SUMMARY
+	for run in $(1); do \
 	  echo "$$run: $$(grep -h 'Max frequency for clock' $(XSO_OOC)/$${run}_pnr.log | tail -n 2 | tr -s ' ' | tr '\n' ' ')"; \
 	  grep -h -E 'TRELLIS_COMB|TRELLIS_FF' $(XSO_OOC)/$${run}_pnr.log | head -n 2; \
-	done; \
+	done
+endef
+
+xso-ooc: $(XSO_OOC)/crossbar.json $(XSO_OOC)/select.json $(XSO_OOC)/framer.json $(XSO_OOC)/framer.lpf
+	status=0; \
+	$(call XSO_OOC_UNIT,crossbar,7,107) \
+	$(call XSO_OOC_UNIT,select,7,107) \
+	nextpnr-ecp5 --85k --package CABGA554 --seed 1 --speed 7 --json $(XSO_OOC)/framer.json --lpf $(XSO_OOC)/framer.lpf \
+	  --report $(XSO_OOC)/framer_report.json -l $(XSO_OOC)/framer_pnr.log > /dev/null 2>&1 || status=1; \
+	$(call XSO_OOC_SUMMARY,crossbar select framer); \
 	test $$status -eq 0
 
-# One run alone, for example make -f flow/xso.mk xso-ooc-select7.
-xso-ooc-crossbar8 xso-ooc-crossbar7 xso-ooc-select8 xso-ooc-select7: xso-ooc-%: $(XSO_OOC)/%.json
-	printf 'ctx.addClock("clk", $(if $(filter %8,$*),160,107))\n' > $(XSO_OOC)/clk_$*.py
+xso-ooc-proc120: $(XSO_OOC)/crossbar_proc120.json $(XSO_OOC)/select_proc120.json $(XSO_OOC)/framer_code.json $(XSO_OOC)/framer.lpf
 	status=0; \
-	$(XSO_PNR) --speed $(if $(filter %8,$*),8,7) --json $< --pre-pack $(XSO_OOC)/clk_$*.py \
-	  --report $(XSO_OOC)/$*_report.json -l $(XSO_OOC)/$*_pnr.log > /dev/null 2>&1 || status=1; \
+	$(call XSO_OOC_UNIT,crossbar_proc120,8,160) \
+	$(call XSO_OOC_UNIT,select_proc120,8,160) \
+	nextpnr-ecp5 --85k --package CABGA554 --seed 1 --speed 8 --json $(XSO_OOC)/framer_code.json --lpf $(XSO_OOC)/framer.lpf \
+	  --report $(XSO_OOC)/framer_code_report.json -l $(XSO_OOC)/framer_code_pnr.log > /dev/null 2>&1 || status=1; \
+	$(call XSO_OOC_SUMMARY,crossbar_proc120 select_proc120 framer_code); \
+	test $$status -eq 0
+
+# One run alone, for example make -f flow/xso.mk xso-ooc-select.
+xso-ooc-crossbar xso-ooc-crossbar_proc120 xso-ooc-select xso-ooc-select_proc120: xso-ooc-%: $(XSO_OOC)/%.json
+	status=0; \
+	$(call XSO_OOC_UNIT,$*,$(if $(call xso_proc120,$*),8,7),$(if $(call xso_proc120,$*),160,107)) \
 	echo "$*: $$(grep -h 'Max frequency for clock' $(XSO_OOC)/$*_pnr.log | tail -n 1 | tr -s ' ')"; \
 	grep -h -E 'TRELLIS_COMB|TRELLIS_FF' $(XSO_OOC)/$*_pnr.log | head -n 2; \
 	grep -h -E '^ +[0-9]+ +(CCU2C|LUT4|TRELLIS_FF|PFUMX|L6MUX21)$$' $(XSO_OOC)/$*_stat.txt | head -n 5; \
 	test $$status -eq 0
 
 # PIN LATENCY
-# The trigger path from the handover buffer to the ODDRX1F pins with the top level's parameters,
-# at the earliest, middle and latest handover write of the receive testbench, for both grades.
+# The trigger path from the handover buffer to the ODDRX1F pins with the top level's parameters, at
+# the earliest, middle and latest handover write of the receive testbench. latency-test runs the
+# image's 80 MHz structure and latency-test-proc120 the 120 MHz reference structure.
 LAT_BUILD := build/latency
 LAT_SOURCES := rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \
   rtl/top/crossing_counter.sv rtl/top/crossing_phase.sv rtl/rx/rx_handover_rd.sv rtl/proc/crossbar.sv \
@@ -313,37 +350,46 @@ LAT_SOURCES := rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_pulse
   tests/unit/latency/tb_latency.sv
 LAT_VFLAGS := --binary --timing -j 2 -O2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top-module tb_latency
 
-.PHONY: latency-test latency-plant
+.PHONY: latency-test latency-test-proc120 latency-plant
 
 LAT_WRITES := 48600 54850 61100
 
-$(LAT_BUILD)/grade8/tb_latency: $(LAT_SOURCES)
+$(LAT_BUILD)/proc80/tb_latency: $(LAT_SOURCES)
 	mkdir -p $(@D)
 	verilator $(LAT_VFLAGS) -Mdir $(@D) -o tb_latency $(LAT_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
-$(LAT_BUILD)/grade7/tb_latency: $(LAT_SOURCES)
+$(LAT_BUILD)/proc120/tb_latency: $(LAT_SOURCES)
 	mkdir -p $(@D)
-	verilator $(LAT_VFLAGS) -GGRADE7=1 -Mdir $(@D) -o tb_latency $(LAT_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
+	verilator $(LAT_VFLAGS) -GPROC80=0 -Mdir $(@D) -o tb_latency $(LAT_SOURCES) > $(@D)/build.log 2>&1 || { tail -20 $(@D)/build.log; exit 1; }
 
 # The lagged runs delay clk_proc by 1.3 ns and clk_out by 2.0 ns behind clk_xing, the allowance
-# into clk_proc and the assumed DCSC and insertion delay of clk_out.
+# into clk_proc and the assumed DCSC and insertion delay of clk_out. With PROC80=1 clk_proc is
+# clk_out and takes the clk_out lag.
 LAT_LAGS := +proc_lag_ps=1300 +out_lag_ps=2000
 
-latency-test: $(LAT_BUILD)/grade8/tb_latency $(LAT_BUILD)/grade7/tb_latency
+# $(1) structure folder
+define LAT_RUNS
 	passed=0; failed=0; \
-	for grade in 8 7; do for write in $(LAT_WRITES) lag48600 lag61100; do \
-	  log=$(LAT_BUILD)/grade$$grade/write$$write.log; \
+	for write in $(LAT_WRITES) lag48600 lag61100; do \
+	  log=$(LAT_BUILD)/$(1)/write$$write.log; \
 	  case $$write in lag*) args="+write_ps=$${write#lag} $(LAT_LAGS)";; *) args="+write_ps=$$write";; esac; \
-	  $(LAT_BUILD)/grade$$grade/tb_latency $$args > $$log 2>&1; \
+	  $(LAT_BUILD)/$(1)/tb_latency $$args > $$log 2>&1; \
 	  grep -E '^(after|tb_latency)' $$log; \
 	  if grep -q '^1 passed, 0 failed' $$log; then passed=$$((passed + 1)); else failed=$$((failed + 1)); grep -m 5 ERROR $$log; fi; \
-	done; done; \
+	done; \
 	echo "latency: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+latency-test: $(LAT_BUILD)/proc80/tb_latency
+	$(call LAT_RUNS,proc80)
+
+latency-test-proc120: $(LAT_BUILD)/proc120/tb_latency
+	$(call LAT_RUNS,proc120)
 
 # PLANTED ARMING FAULTS
-# Each copy arms one crossing ahead and must fail latency-test at both grades: the reader loads its
-# expected number two ahead of last_seq, or the grade 7 reader arms from last_seq itself.
+# Each copy arms one crossing ahead and must fail latency-test: the reader loads its expected number
+# two ahead of last_seq in both structures, or the 80 MHz reader arms from last_seq itself.
 LAT_PLANT := $(LAT_BUILD)/plant
 
 latency-plant:
@@ -351,19 +397,19 @@ latency-plant:
 	sed "s/expected\[q\]  <= cdc_last_seq\[q\] + SEQ_W'(1);/expected[q]  <= cdc_last_seq[q] + SEQ_W'(2);/" \
 	  rtl/rx/rx_handover_rd.sv > $(LAT_PLANT)/ahead/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(LAT_PLANT)/ahead/rx_handover_rd.sv
-	sed 's/last_seq(GRADE7 ? last_seq_fall : last_seq)/last_seq(last_seq)/' \
+	sed 's/last_seq(PROC80 ? last_seq_fall : last_seq)/last_seq(last_seq)/' \
 	  tests/unit/latency/tb_latency.sv > $(LAT_PLANT)/rising/tb_latency.sv
 	! cmp -s tests/unit/latency/tb_latency.sv $(LAT_PLANT)/rising/tb_latency.sv
-	for grade in 8 7; do \
-	  verilator $(LAT_VFLAGS) $$([ $$grade = 7 ] && echo -GGRADE7=1) -Mdir $(LAT_PLANT)/ahead/grade$$grade -o tb_latency \
+	for proc80 in 1 0; do \
+	  verilator $(LAT_VFLAGS) -GPROC80=$$proc80 -Mdir $(LAT_PLANT)/ahead/proc80_$$proc80 -o tb_latency \
 	    $(subst rtl/rx/rx_handover_rd.sv,$(LAT_PLANT)/ahead/rx_handover_rd.sv,$(LAT_SOURCES)) \
-	    > $(LAT_PLANT)/ahead/build$$grade.log 2>&1 || exit 1; \
+	    > $(LAT_PLANT)/ahead/build$$proc80.log 2>&1 || exit 1; \
 	done
-	verilator $(LAT_VFLAGS) -GGRADE7=1 -Mdir $(LAT_PLANT)/rising/grade7 -o tb_latency \
+	verilator $(LAT_VFLAGS) -Mdir $(LAT_PLANT)/rising/proc80_1 -o tb_latency \
 	  $(subst tests/unit/latency/tb_latency.sv,$(LAT_PLANT)/rising/tb_latency.sv,$(LAT_SOURCES)) \
-	  > $(LAT_PLANT)/rising/build7.log 2>&1
+	  > $(LAT_PLANT)/rising/build1.log 2>&1
 	caught=0; missed=0; \
-	for run in ahead/grade8 ahead/grade7 rising/grade7; do \
+	for run in ahead/proc80_1 ahead/proc80_0 rising/proc80_1; do \
 	  log=$(LAT_PLANT)/$$(echo $$run | tr / _).log; \
 	  $(LAT_PLANT)/$$run/tb_latency +write_ps=48600 > $$log 2>&1; \
 	  if grep -q '^0 passed, 1 failed' $$log; then \

@@ -1,2 +1,0 @@
-# Processing clock, grade 8 variant
-FREQUENCY NET "clk_proc" 120 MHz;
