@@ -3,10 +3,10 @@ import re
 
 # MULTIPLIER BANDS
 # The device has three rows of 52 MULT18X18D, at y = 10, 34 and 58. Supercell s is placed in band
-# s * 3 // 32 with its filter cell, crossbar column, column select and selection unit, and
-# lane-register copy c with the four columns it feeds. Left to itself the placer packs the crossbar
-# and the filter into the middle of the die, where router2 then stalls with thousands of overused
-# wires.
+# s * 3 // 32 with its filter cell, crossbar column, column select or map choice copy and selection
+# unit, and in the two-stage crossbar lane-register copy c with the four columns it feeds. Left to
+# itself the placer packs the crossbar and the filter into the middle of the die, where router2 then
+# stalls with thousands of overused wires.
 BANDS = [(0, 0, 125, 21), (0, 22, 125, 46), (0, 47, 125, 70)]
 CELLS = 32
 COLUMNS_PER_COPY = 4
@@ -23,17 +23,29 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
     ctx.createRectangularRegion("band%d" % index, x0, y0, x1, y1)
 ctx.createRectangularRegion("calib", *CALIB)
 
-supercell_cell = re.compile(r"^filter\.array\.g_cell\[(\d+)\]\.|^xbar\.two_stage\.column\[(\d+)\]\.|"
-                            r"^xbar\.two_stage\.select_copy\[(\d+)\]\.|^selection\.unit\[(\d+)\]\.")
+# SUPERCELL BLOCKS
+# Every supercell must be found in each block, or a renamed block would be placed freely without
+# notice. The crossbar has one stage in the image and two in the 120 MHz structure.
+SUPERCELL_BLOCKS = {
+    "filter cell": r"^filter\.array\.g_cell\[(\d+)\]\.",
+    "crossbar column": r"^xbar\.(?:one|two)_stage\.column\[(\d+)\]\.",
+    "column select": r"^xbar\.two_stage\.select_copy\[(\d+)\]\.|^xbar\.one_stage\.choice_copy\.bit_reg\[(\d+)\]\.",
+    "selection unit": r"^selection\.unit\[(\d+)\]\.",
+}
+block_cell = {block: re.compile(pattern) for block, pattern in SUPERCELL_BLOCKS.items()}
 lane_copy_cell = re.compile(r"^xbar\.two_stage\.lane_copy\[(\d+)\]\.")
 
 counts = {}
-supercells = set()
+found = {block: set() for block in SUPERCELL_BLOCKS}
 for name, cell in ctx.cells:
-    match = supercell_cell.match(name)
+    match = None
+    for block, pattern in block_cell.items():
+        match = pattern.match(name)
+        if match:
+            break
     if match:
         supercell = int(next(group for group in match.groups() if group is not None))
-        supercells.add(supercell)
+        found[block].add(supercell)
         region = "band%d" % (supercell * len(BANDS) // CELLS)
     elif lane_copy_cell.match(name):
         supercell = COLUMNS_PER_COPY * int(lane_copy_cell.match(name).group(1)) + COLUMNS_PER_COPY // 2
@@ -46,7 +58,8 @@ for name, cell in ctx.cells:
     counts[region] = counts.get(region, 0) + 1
 
 # A region left empty or a supercell not found means the names no longer match the netlist.
-if len(supercells) != CELLS or any(counts.get(region, 0) == 0 for region in ("band0", "band1", "band2", "calib")):
-    raise RuntimeError("floorplan: cells per region %s, %d of %d supercells found; the names have changed"
-                       % (sorted(counts.items()), len(supercells), CELLS))
+missing = {block: CELLS - len(cells) for block, cells in found.items() if len(cells) != CELLS}
+if missing or any(counts.get(region, 0) == 0 for region in ("band0", "band1", "band2", "calib")):
+    raise RuntimeError("floorplan: cells per region %s, supercells missing per block %s; the names have changed"
+                       % (sorted(counts.items()), missing))
 print("floorplan: cells per region", sorted(counts.items()))

@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+"""Run the placement regions on a packed netlist and require each supercell block in its band."""
+import json
+import re
+import sys
+
+BANDS = 3
+CELLS = 32
+
+# SUPERCELL BLOCKS
+# Every cell of these blocks belongs in the band of its supercell, band s * 3 // 32.
+BLOCKS = {
+    "filter cell": re.compile(r"^filter\.array\.g_cell\[(\d+)\]\."),
+    "crossbar column": re.compile(r"^xbar\.(?:one|two)_stage\.column\[(\d+)\]\."),
+    "selection unit": re.compile(r"^selection\.unit\[(\d+)\]\."),
+}
+
+
+class Cell:
+    def __init__(self, cell_type):
+        self.type = cell_type
+
+
+class Context:
+    """The part of nextpnr's ctx that the region script uses."""
+
+    def __init__(self, cells):
+        self.cells = cells
+        self.regions = {}
+        self.constraints = {}
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = (x0, y0, x1, y1)
+
+    def constrainCellToRegion(self, cell, region):
+        if region not in self.regions:
+            raise RuntimeError(f"region {region} constrained before it was created")
+        self.constraints[cell] = region
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: floorplan_check.py PACKED_JSON REGION_SCRIPT")
+    netlist, script = sys.argv[1:]
+    modules = json.load(open(netlist))["modules"]
+    if len(modules) != 1:
+        sys.exit(f"floorplan_check: {netlist} holds {len(modules)} modules, a packed netlist has one")
+    cells = [(name, Cell(cell["type"])) for name, cell in next(iter(modules.values()))["cells"].items()]
+    ctx = Context(cells)
+    try:
+        exec(compile(open(script).read(), script, "exec"), {"ctx": ctx})
+    except RuntimeError as error:
+        print(f"FAIL floorplan: the region script stopped: {error}")
+        return 1
+
+    # EVERY BLOCK CELL IN ITS BAND
+    failures = 0
+    for block, pattern in BLOCKS.items():
+        seen = set()
+        placed = wrong = free = 0
+        for name, _ in cells:
+            match = pattern.match(name)
+            if not match:
+                continue
+            supercell = int(match.group(1))
+            seen.add(supercell)
+            region = ctx.constraints.get(name)
+            if region is None:
+                free += 1
+            elif region != f"band{supercell * BANDS // CELLS}":
+                wrong += 1
+            else:
+                placed += 1
+        verdict = "ok" if not free and not wrong and len(seen) == CELLS else "FAIL"
+        print(f"{verdict} {block}: {len(seen)} of {CELLS} supercells, {placed} cells in their band, "
+              f"{wrong} in another region, {free} unconstrained")
+        failures += verdict != "ok"
+    regions = {}
+    for region in ctx.constraints.values():
+        regions[region] = regions.get(region, 0) + 1
+    print(f"floorplan: {len(ctx.constraints)} of {len(cells)} cells constrained, per region {sorted(regions.items())}")
+    print(f"floorplan: {len(BLOCKS) - failures} of {len(BLOCKS)} blocks in their bands")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
