@@ -30,10 +30,11 @@ open(os.path.join(HERE, "pins_bad.lpf"), "w").write(text)
 
 # ROUTED CROSSING REPORT
 # A report in the layout of nextpnr's detailed net timings with four planted faults: the
-# processing phase register 9.1 ns from its source, no net into the receive handover, a cdc_
-# register that belongs to no listed crossing, and the accept register reached in 0.9 ns at the
-# least (lower bound 1.3). Every other listed crossing has one endpoint inside its bounds, so the
-# check must report exactly these four.
+# processing phase register 9.1 ns from its source, the arming copy 4.5 ns from the falling word
+# clock edge, a read register of the 120 MHz structure's output handover, which belongs to no listed
+# crossing, and no net into the readout's open base. Every other listed crossing has one endpoint
+# inside its bounds, the receive entries at 9.0 ns among them, so the check must report exactly
+# these four.
 def endpoint(cell, delay, event="posedge clk_proc"):
     return {"cell": cell, "port": "DI", "event": event, "delay": [round(delay * 0.9, 3), delay]}
 
@@ -48,25 +49,25 @@ nets = [
     net("xing_toggle", "crossings.xing_toggle_TRELLIS_FF_Q", "posedge clk_xing",
         endpoint("phase_proc.cdc_toggle_TRELLIS_FF_Q", 1.2, "negedge clk_proc"),
         endpoint("phase_out.cdc_toggle_TRELLIS_FF_Q", 1.4, "negedge clk_out")),
+    net("hand_entry[1][5]", "g_rx[1].rx.hand_entry_TRELLIS_FF_Q_5", "posedge clk_word_group[0]",
+        endpoint("handover_rx.cdc_entry_TRELLIS_FF_Q_126", 9.0)),
+    net("last_seq_fall[1][0]", "g_rx[1].rx.last_seq_fall_TRELLIS_FF_Q", "negedge clk_word_group[0]",
+        endpoint("handover_rx.cdc_last_seq_TRELLIS_FF_Q_6", 4.5)),
     net("handover_out.buffered.entry_code_buf[7]", "handover_out.buffered.entry_code_buf_TRELLIS_FF_Q_7", "posedge clk_proc",
         endpoint("handover_out.buffered.read_group[0].cdc_entry_TRELLIS_FF_Q_7", 2.0, "posedge clk_out")),
-    net("readout_unit.stream.open_base[0]", "readout_unit.stream.open_base_TRELLIS_FF_Q", "posedge clk_proc",
-        endpoint("readout_unit.stream.cdc_open_base_TRELLIS_FF_Q", 1.1, "posedge clk_eth")),
     net("readout_unit.accept_in.accept", "crossings.accept_pulse_TRELLIS_FF_Q", "posedge clk_xing",
-        endpoint("readout_unit.accept_in.cdc_accept_TRELLIS_FF_Q", 1.0)),
+        endpoint("readout_unit.accept_in.cdc_accept_TRELLIS_FF_Q", 5.0)),
     net("meter_xing.quarter[1]", "meter_xing.quarter_TRELLIS_FF_Q_1", "posedge clk_xing",
         endpoint("meter_xing.watch_sync.cdc_meta_TRELLIS_FF_Q", 0.8, "posedge clk_eth")),
     net("xbar_page.map_bus.held[0]", "xbar_page.map_bus.held_TRELLIS_FF_Q", "posedge clk_eth",
         endpoint("xbar_page.map_bus.cdc_data_TRELLIS_FF_Q", 3.0)),
     net("eth.rx_fifo.mem[0]", "eth.rx_fifo.mem_TRELLIS_FF_Q", "posedge rgmii_rxc",
         endpoint("eth.rx_fifo.cdc_rd_data_TRELLIS_FF_Q", 2.5, "posedge clk_eth")),
-    net("stray.level", "stray.level_TRELLIS_FF_Q", "posedge clk_word[0]",
-        endpoint("stray.cdc_level_TRELLIS_FF_Q", 0.9)),
 ]
 planted = ["crossing phase to processing: 9.10 ns",
-           "receive handover: no routed net",
-           "stray.cdc_level: cdc_ register in no listed crossing",
-           "accept to processing: 0.90 ns"]
+           "receive handover arming: 4.50 ns",
+           "handover_out.buffered.read_group[0].cdc_entry: cdc_ register in no listed crossing",
+           "readout open base: no routed net"]
 report = {"generator": "python3 tests/cases/make_top_cases.py; do not edit", "planted": planted,
           "fmax": {}, "utilization": {}, "critical_paths": [], "detailed_net_timings": nets}
 with open(os.path.join(HERE, "crossing_report_bad.json"), "w") as handle:
