@@ -19,10 +19,10 @@ clk_edge      280 MHz     PLL_UL / PLL_UR CLKOP, ECLKBRIDGECS,        IDDR71B EC
 clk_word_l/r  80 MHz      CLKDIVF ``DIV="3.5"`` of the side's         capture, alignment, CRC, handover write
                           edge clock
 clk_xing      40 MHz      PLL_LL CLKOP, fed back                      crossing number, accept and bc reset pins
-clk_proc      120 MHz     PLL_LL CLKOS                                crossbar, filter, selection, readout
-                                                                      write side, histograms
-clk_out       80 MHz      PLL_LL CLKOS2 through DCSC                  output handover read side, selection
-                                                                      code stage (grade 8), framer
+clk_proc      80 MHz      clk_out itself                              handover read, crossbar, filter,
+                                                                      selection, readout write side,
+                                                                      histograms
+clk_out       80 MHz      PLL_LL CLKOS2 through DCSC                  output stage, framer
 clk_out90     80 MHz      PLL_LL CLKOS3 through the second DCSC       forwarded clock lines
 clk_eth       125 MHz     PLL_LR CLKOP                                MAC, register bus, every register page,
                                                                       supervisor, busy pin
@@ -32,9 +32,11 @@ fallback      75 MHz      PLL_LR CLKOS2 / CLKOS3                      clk_out / 
 clk_rx        125 MHz     RGMII RXC pin                               MAC receive side
 ============  ==========  ==========================================  ==========================================
 
-In the grade 7 variant (``GRADE7=1``) clk_proc is clk_out itself, so
-processing runs at 80 MHz with two slots per crossing and the output handover
-becomes a delay line. PLL_LL CLKOS then drives nothing.
+clk_proc is clk_out itself (``PROC80=1``), so processing runs at 80 MHz with
+two slots per crossing and the output handover is a delay line in one clock.
+PLL_LL CLKOS (120 MHz) drives nothing. The same netlist is built for both speed
+grades. The 120 MHz structure, which ran clk_proc from CLKOS, is kept in the
+RTL behind ``PROC80=0`` and is not built (specification, 120 MHz structure).
 
 PLL settings
 ------------
@@ -74,9 +76,9 @@ Crossing phase
 --------------
 
 The crossing domain toggles ``xing_toggle`` and counts ``xnum`` once per
-crossing. clk_proc and clk_out take both in a single register on the falling
-edge of their own clock (``crossing_phase``) and copy it onto the next rising
-edge, where the toggle's edge gives ``xing_start`` in slot 0 and the crossing
+crossing. The processing and the output units each take both in a single
+register on the falling edge of clk_out (``crossing_phase``) and copy it onto
+the next rising edge, where the toggle's edge gives ``xing_start`` in slot 0 and the crossing
 number for the whole crossing. A synchronizer here could move the crossing
 start by a cycle after a relock, so we use one register and bound its routed
 delay on both sides instead (see the crossing list).
@@ -90,13 +92,11 @@ coincident edge or one cycle later. The crossing start, the read slots and the
 latency would then move by a cycle. The falling edge comes half a cycle after
 the launch and half a cycle before the next one:
 
-==================  ============  ==============  ================  ===========
-Reading clock       Period        Falling edge    Rising-edge copy  Slot 0
-==================  ============  ==============  ================  ===========
-clk_proc, grade 8   8.33 ns       4.17 ns         8.33 ns           16.67 ns
-clk_proc, grade 7   12.5 ns       6.25 ns         12.5 ns           25.0 ns
-clk_out             12.5 ns       6.25 ns         12.5 ns           25.0 ns
-==================  ============  ==============  ================  ===========
+======================  ============  ==============  ================  ===========
+Reading clock           Period        Falling edge    Rising-edge copy  Slot 0
+======================  ============  ==============  ================  ===========
+clk_out (and clk_proc)  12.5 ns       6.25 ns         12.5 ns           25.0 ns
+======================  ============  ==============  ================  ===========
 
 Times count from the clk_xing edge with no lag, and a lagging reading clock
 moves all of them by its lag. Slot 0 falls where the rising-edge register put
@@ -182,8 +182,8 @@ specification hold exactly as with one reset net:
   source. Inside the domain every count (PHY reset, supervisor timers, the
   recovery time) moves by the same cycle.
 
-The copies and their loads are given below as TRELLIS_FF cells on each reset
-net of the grade 8 synthesized netlist.
+The copies and their loads are given below as TRELLIS_FF cells whose reset
+input is on each net, in the synthesized netlist of commit 9fcf316.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +200,7 @@ net of the grade 8 synthesized netlist.
    * - eth
      - ``rst_eth[1]``
      - register decoder
-     - 43
+     - 67
    * - eth
      - ``rst_eth[2]``
      - page 0
@@ -208,11 +208,11 @@ net of the grade 8 synthesized netlist.
    * - eth
      - ``rst_eth[3]``
      - page 3 (filter)
-     - 50
+     - 51
    * - eth
      - ``rst_eth[5:4]``
      - page 2 (crossbar): page and status, map transfer
-     - 493, 323
+     - 458, 323
    * - eth
      - ``rst_eth[6]``
      - page 4 (selection)
@@ -220,19 +220,19 @@ net of the grade 8 synthesized netlist.
    * - eth
      - ``rst_eth[7]``
      - page 5 (output)
-     - 148
+     - 150
    * - eth
      - ``rst_eth[10:8]``
      - page 1 (receive): page and reader snapshot, snapshots of groups 0 and 1, of groups 2 and 3
-     - 452, 249, 249
+     - 580, 249, 249
    * - eth
      - ``rst_eth[11]``
      - readout, ``clk_eth`` side and page 6
-     - 370
+     - 372
    * - eth
      - ``rst_eth[12]``
      - monitor, ``clk_eth`` side and page 7
-     - 556
+     - 557
    * - eth
      - ``rst_eth[15:13]``
      - Ethernet: receive, MAC and control, event frames and transmitter, page 8 and MDIO
@@ -240,39 +240,40 @@ net of the grade 8 synthesized netlist.
    * - proc
      - ``rst_proc[0]``
      - crossing phase, arming, group validity table
-     - 92
+     - 125
    * - proc
      - ``rst_proc[1]``
      - receive handover reader
-     - 477
+     - 655
    * - proc
      - ``rst_proc[2]``
      - crossbar
-     - 46
+     - 45
    * - proc
      - ``rst_proc[3]``
      - filter array control, label and flags, ``clk_proc`` side of page 3
-     - 447
+     - 426
    * - proc
-     - ``rst_filter_cells[8:0]``
-     - supercells 0 to 3, 4 to 7 and 8 to 10 (band 0), 11 to 14, 15 to 17 and 18 to 21 (band 1), 22 to 24, 25 to 28 and 29 to 31 (band 2)
-     - 568 for four supercells, 426 for three
+     - ``rst_filter_cells[11:0]``
+     - supercells 0 to 2, 3 to 5, 6 and 7, 8 to 10 (band 0), 11 to 13, 14 and 15, 16 to 18, 19 to 21
+       (band 1), 22 and 23, 24 to 26, 27 to 29, 30 and 31 (band 2)
+     - 612 for three supercells, 408 for two
    * - proc
      - ``rst_proc[4]``
      - selection
      - 42
    * - proc
      - ``rst_proc[5]``
-     - output handover (its delay line, grade 7 only)
+     - output handover (no register of its delay line with ``LINE_DELAY`` 0)
      - 0
    * - proc
      - ``rst_proc[8:6]``
      - ``clk_proc`` sides of pages 1, 4 and 2
-     - 398, 133, 445
+     - 530, 133, 445
    * - proc
      - ``rst_proc[9]``
      - readout
-     - 473
+     - 479
    * - proc
      - ``rst_proc[10]``
      - monitor
@@ -280,21 +281,21 @@ net of the grade 8 synthesized netlist.
    * - word_l
      - ``rst_word_group[1:0]``
      - receive groups 0 and 1, each with its page 1 snapshot
-     - 802, 804
+     - 851, 852
    * - word_r
      - ``rst_word_group[3:2]``
      - receive groups 2 and 3, each with its page 1 snapshot
-     - 802, 804
+     - 851, 852
 
 Before the copies the Ethernet root reached 5,316 flip-flops, the filter's
 processing copy 4,991 and each word root 1,606. The crossing (101), output
-(244) and receive (43) resets are single nets, and so are the synchronous
-clears, the largest of which is the monitor's calibration start (896, in
-``clk_proc``). A supercell copy covers at most four neighbours of one band, and
-the placer puts the copy register itself, which the floorplan leaves free, beside
-them. A grade 7 supercell has 204 flip-flops on its reset against 142 at grade 8,
-so the grade 7 image takes 12 supercell copies (``CELL_RESETS``) with two or three
-supercells each, 612 loads at most in its synthesized netlist.
+(272) and receive resets are single nets, and so are the synchronous clears,
+the largest of which is the monitor's calibration start (896 in an earlier
+netlist, in ``clk_proc``). A supercell has 204 flip-flops on its reset, so the
+image takes 12 supercell copies (``CELL_RESETS``) with two or three neighbours
+of one band each, and the placer puts the copy register itself, which the
+floorplan leaves free, beside them. The 120 MHz structure, with 142 flip-flops
+per supercell, takes 9 copies of three or four supercells.
 
 Lost clocks and recovery
 ------------------------

@@ -20,20 +20,20 @@ right edge. The hard blocks sit in full-width rows between columns 4 and 120:
 Tile row        Block             Sites in the row     Use in this plan
 ==============  ================  ===================  ============================================
 4, 5 (corners)  PLL               UL and UR            PLL_UL (left edge clock), PLL_UR (right)
-10              DSP               52 MULT18X18D        free at grade 8, 6 supercells at grade 7
+10              DSP               52 MULT18X18D        supercells 0 to 10 (band 0)
 22              EBR               52 DP16KD            E of supercells 0 to 15, staging EBRs
-34              DSP               52 MULT18X18D        supercells 0 to 15 (13 at grade 7)
+34              DSP               52 MULT18X18D        supercells 11 to 21 (band 1)
 46              EBR               52 DP16KD            samples and status of the record
 46 (edges)      ECLK_L, ECLK_R    edge clock, bridge   ECLKSYNCB, ECLKBRIDGECS, CLKDIVF per side
-58              DSP               52 MULT18X18D        supercells 16 to 31 (13 at grade 7)
+58              DSP               52 MULT18X18D        supercells 22 to 31 (band 2)
 70              EBR               52 DP16KD            E of supercells 16 to 31
 82              EBR               52 DP16KD            histograms, event FIFO, Ethernet
 95 (corners)    PLL               LL and LR            PLL_LL (processing), PLL_LR (Ethernet)
 ==============  ================  ===================  ============================================
 
-The device has 156 MULT18X18D in three rows and 208 DP16KD in four rows. The image uses 96
-multipliers at grade 8 and 128 at grade 7, and 146 EBRs at both grades (run 4 of the first full
-place and route record, which places all units).
+The device has 156 MULT18X18D in three rows and 208 DP16KD in four rows. The image uses 128
+multipliers, four per supercell, and 146 EBRs (run 4 of the first full place and route record,
+which places all units, counted the EBRs).
 
 I/O banks and the receive groups
 --------------------------------
@@ -58,7 +58,7 @@ Processing clocks and PLL corners
 ---------------------------------
 
 PLL_LL in the lower-left corner takes frame clock 0 over the primary clock network and makes
-``clk_xing``, ``clk_proc``, ``clk_out`` and ``clk_out90`` on global clocks, so its corner has no
+``clk_xing``, ``clk_out`` (which is also ``clk_proc``) and ``clk_out90`` on global clocks, so its corner has no
 bearing on where the processing logic sits. PLL_LR in the lower-right corner takes the 25 MHz
 oscillator on W25 and makes ``clk_eth``, ``clk_eth90`` and the output fallback pair. The DCSC
 cells that switch the output clocks to the fallback are fixed in the centre clock multiplexers
@@ -82,23 +82,31 @@ Band   Tile rows    DSP row     Contents
 =====  ===========  ==========  ===================================================
 
 Supercell ``s`` goes to band ``s x 3 / 32`` (rounded down) with its filter cell, crossbar
-column, column select and selection unit, and lane-register copy ``c``, which feeds columns ``4c``
-to ``4c + 3``, to the band of supercell ``4c + 2``. Without the bands the placer packed the crossbar and the filter array into the
+column, copy of the map choice and selection unit. The bands hold 11, 11 and 10 supercells, whose
+multipliers take 44, 44 and 40 of the 52 sites of their rows. The regions script fails when it
+does not find every supercell in each of these blocks. Until the 80 MHz structure became the
+image, it matched only the two-stage crossbar's names, so the 12,192 packed column cells of the
+one-stage crossbar were placed freely in runs AM and AP and in the grade 7 runs of 68a6aac and
+32fb122, while the 120 MHz runs had their columns in the bands. The branches of runs AN and AO used
+the same script with crossbar forms of their own, which were not checked against it. ``make pack``
+now runs the regions on the packed netlist and fails if a cell of a filter cell, crossbar column or
+selection unit is outside its band. Without the bands the placer packed the crossbar and the filter array into the
 middle of the die, and router2 stalled there with about 8,400 overused wires (run J of the
 full-size run record). With them the same netlist fell below 5,900 overused wires by iteration 12
 (run M). Tighter regions routed worse in every form tried: one box per supercell beside its
 multipliers, the crossbar in one block per band, narrow x windows per supercell, and bands of 12,
-12 and 8 supercells (runs W, X, AA, AB and AD). At
-grade 8 the 96 multipliers take 33, 33 and 30 of the 52 sites of the three rows. The filter run
-record shows what happens when a supercell is split: at grade 7 with 128 of 156 multipliers in use,
-the fourth multiplier of a supercell was placed far from the other three and its path missed 80 MHz
-(grade 7 run on the RTL of run 3).
+12 and 8 supercells (runs W, X, AA, AB and AD). These runs were of the 120 MHz structure. The
+filter run record shows what happens when a supercell is split: with 128 of 156 multipliers in
+use, the fourth multiplier of a supercell was placed far from the other three and its path missed
+80 MHz (grade 7 run on the RTL of run 3).
 
-One more region is given, the calibration block (tiles x 72 to 104, y 60 to 94), which holds the
-32 calibration sums with their clear and read tree. Spread over the bands with their supercells,
-the sums pulled their clear and read tree into the middle of the die, the most congested place,
-and were a fifth of the overuse left when router2 turned back up (run Z). Below the bands on the
-right, where the die is least used, the same netlist routed (run AC).
+One more region is given, the calibration block, which holds the 32 calibration sums with their
+clear and read tree. Spread over the bands with their supercells, the sums pulled their clear and
+read tree into the middle of the die, the most congested place, and were a fifth of the overuse
+left when router2 turned back up (run Z). Below the bands on the right (tiles x 72 to 104, y 60 to
+94) the same netlist routed (run AC). That region overlapped band 2 by 11 rows, where the heat map
+of run AP put 58% of the overuse, so the block now lies below the bands on the left (tiles x 16 to
+56, y 72 to 94). No run has been made with it yet.
 
 The receive groups are placed freely. The first routed runs showed group 2's status registers at
 the left edge of the die, 7 to 13 ns from the rest of the group, and the handover read registers
@@ -111,7 +119,7 @@ bands alone (run AE). Regions that keep the handover registers beside their buff
 LUTs that drive them, are still to be written.
 
 The crossbar columns thus sit beside the supercells they feed, and only the lane registers' inputs
-(``hv_lane``, from the handover read) and the eight lane-register copies spread across the bands.
+(``hv_lane``, from the handover read) spread across the bands.
 The 32 selection units sit beside their supercells' final sums, and their codes go to the output
 framers in the top banks (groups 0 to 2) and the bottom banks (group 3).
 
@@ -144,14 +152,12 @@ Routing pressure points
   in ``clk_proc`` out of context (runs/readout_ooc.rst, seed 1), where the record has no other
   logic to compete with.
 - Coefficient copy. The copy engine reads the 16 staging EBRs and writes four supercells at a time
-  across both multiplier rows. It runs once per copy, but its paths are timed at 120 MHz like any
+  across the multiplier rows. It runs once per copy, but its paths are timed at 80 MHz like any
   other.
-- Output handover. At grade 8 the first selection stage's words (736 bits) cross from
-  ``clk_proc`` to ``clk_out`` and travel to the top and bottom edges, where the code stage runs.
-  Their routed delay is a listed crossing with a bound of 14.1 ns since 6c7f1a8 (5.8 ns for the
-  320 code bits before it), and the routed runs of the earlier form gave 9.0 to 13.2 ns. The
-  wider words cost routing: the netlist with them did not route and the same netlist without them
-  did (run record of the full place and route, runs AJ and AK).
+- Selection to the output pins. The 320 code bits travel from the selection units in the bands to
+  the framers at the top and bottom edges in one ``clk_out`` cycle, with no clock crossing. In the
+  120 MHz structure this was the output handover, whose 736-bit words did not route in the netlist
+  that had them (run record of the full place and route, runs AJ and AK).
 
 The EBR grouping above is the plan, not a constraint, and the runs recorded did not check where
 the placer put the EBRs.
@@ -218,11 +224,11 @@ driver to farthest sink, routed delay of the slowest connection):
 ==================================  ============  ======  ========  =====================================
 Route                               Clock         Tiles   AK ns     Hops built and planned
 ==================================  ============  ======  ========  =====================================
-Receive reader to crossbar columns  ``clk_proc``  143     12.98     grade 8: lane copies, one hop;
+Receive reader to crossbar columns  ``clk_proc``  143     12.98     120 MHz: lane copies, one hop;
 (lanes from both edges)                                             lane selection at each side
                                                                     inside the receive crossing
                                                                     built, routed worse (run AN)
-Selection to the output banks       ``clk_proc``  102     10.32     grade 8: output handover;
+Selection to the output banks       ``clk_proc``  102     10.32     120 MHz: output handover;
 (top and bottom)                    ``clk_out``   171     10.24     planned: one hop per bank group
 Framer to the pins of four banks    ``clk_out``   182     20.49     planned: one framer per bank,
                                                                     placed beside it
@@ -249,7 +255,9 @@ Processing structure
 
 Both processing structures were placed and routed on the grade 8 device from commit 74c8743, the
 120 MHz structure as run AL and the 80 MHz structure (four multipliers and two slots per
-supercell, ``clk_proc`` equal to ``clk_out``) as run AM, with the same flow and floorplan bands.
+supercell, ``clk_proc`` equal to ``clk_out``) as run AM, with the same flow and floorplan bands,
+which in AM held the filter cells and selection units but not the one-stage crossbar's columns
+(see Filter array and crossbar).
 The machine was shared with eight other jobs, so each router iteration took 5 to 10 minutes, and
 seeds 2 and 4 of both runs were stopped during the first iterations to make room.
 
@@ -275,11 +283,13 @@ Its placement estimate of ``clk_proc`` is at 73 to 78% of its target where the 1
 is at 48 to 55%. Neither structure routed: both came down to several thousand overused wires and
 then rose, and both runs were stopped, so neither reported its critical paths. The 120 MHz structure would need three more register hops on the lane route and two
 on the output route within the 6.0 ns that the latency leaves (timing budgets, latency
-allocation), so it has no credible path to 120 MHz. We therefore make the 80 MHz structure the
-grade 8 structure as well: 128 of the 156 multipliers (four per supercell), the same 162.5 ns, and
-one netlist for both grades, so grade 7 closure becomes the same netlist at the slower speed grade.
+allocation), so it has no credible path to 120 MHz. The 80 MHz structure is therefore the image
+at both grades: 128 of the 156 multipliers (four per supercell), the same 162.5 ns, and one
+netlist (``make synth``) that is placed and routed at speed grade 8 (``make pnr8-<seed>``) and at
+speed grade 7 (``make pnr7-<seed>``), so grade 7 closure is the same netlist at the slower grade.
 The external rates, the latency and the features do not change. The 256 products per crossing take
-128 multipliers over two 80 MHz cycles, as the specification's filter section sets out for grade 7.
+128 multipliers over two 80 MHz cycles, as the specification's filter section sets out. The 120 MHz
+structure stays in the RTL behind ``PROC80 = 0`` and no build target uses it.
 
 Crossbar options
 ~~~~~~~~~~~~~~~~

@@ -12,111 +12,20 @@ with that sample's own coefficients, also when it is added into a later window, 
 change gain or bank gives the model's result. The sums are exact and the order of the additions does not
 change them.
 
-Each supercell has its own multipliers (three at grade 8, four at grade 7) and its own working store in
-distributed RAM: a coefficient RAM of 16 rows of 72 bits addressed by ``{bank, gain, half}`` and a
-pedestal RAM of 8 words of 14 bits addressed by ``{bank, gain}``, both read asynchronously. Row 0 is read
-in the first slot of a sample and row 1 in the second. The fields of each row per grade are given in the
+Each supercell has its own four multipliers and its own working store in distributed RAM: a coefficient
+RAM of 16 rows of 72 bits addressed by ``{bank, gain, half}`` and a pedestal RAM of 8 words of 14 bits
+addressed by ``{bank, gain}``, both read asynchronously. Row 0 is read
+in the first slot of a sample and row 1 in the second. The fields of each row are given in the
 specification (Coefficient and pedestal banks). A multiplier's x operand register is loaded with the
 sample (or cleared to zero) and its coefficient operand register is loaded in every cycle. The product
 register is the DSP output register.
 
 Slot ``s`` of a sample has its operands loaded at the end of cycle ``1 + s``, its product registered at
 the end of cycle ``2 + s`` and added at the end of cycle ``3 + s``, where cycle 0 is the cycle of
-``xb_valid``. Crossing ``n + 1`` arrives in cycle ``SLOTS``.
+``xb_valid``. Crossing ``n + 1`` arrives in cycle ``SLOTS`` (2).
 
-Grade 8
-~~~~~~~
-
-Three multipliers work in three slots. The products of the previous sample's ``A3`` and ``B3`` are
-formed during the next crossing, from ``x_last`` (the previous x, stored as zero when that sample was
-bad) and from coefficients held since that sample's own row reads:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Slot
-     - Multiplier 0
-     - Multiplier 1
-     - Multiplier 2
-   * - 0
-     - ``A0 x(n)``, row 0 field 0
-     - ``B0 x(n)``, row 0 field 1
-     - ``A1 x(n)``, row 0 field 2
-   * - 1
-     - ``B1 x(n)``, row 1 field 0
-     - ``B3 x(n-1)``, ``hold_b3``
-     - ``A2 x(n)``, row 1 field 2
-   * - 2
-     - ``B2 x(n)``, ``hold_b2``
-     - not used
-     - ``A3 x(n-1)``, ``hold_a3``
-
-``hold_b2`` and ``hold_b3`` take fields 3 and 1 of row 1 in slot 1. Row 0 is read again in slot 2
-(cycle 3, before the sample register moves on), and ``hold_a3`` takes its field 3. The three x operand
-registers of a supercell share one load enable and one clear, because the four multipliers of a DSP
-block share their enable and reset inputs. The reloads of the current sample in slots 1 and 2 take zero
-when the sample was bad. Multiplier 1 reloads it unchanged in slot 2, where its product is not used.
-
-Each output has a final adder and one partial-sum adder, all 34 bits wide, and each adder feeds one
-register:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Adder
-     - Slot 0
-     - Slot 1
-     - Slot 2
-     - Register
-   * - E final
-     - ``A0 x(n) + e_next``
-     - not used
-     - not used
-     - ``e_sum_q``
-   * - E partial
-     - ``A1 x(n) + e_acc``
-     - ``A2 x(n) + 2^12``
-     - ``A3 x(n-1) + e_acc``
-     - ``e_acc``, copied to ``e_next`` in slot 1
-   * - ET final
-     - ``B0 x(n) + et_next``
-     - ``B3 x(n-1) + 2^9``
-     - not used
-     - ``et_sum_q``
-   * - ET partial
-     - not used
-     - ``B1 x(n) + et_acc``
-     - ``B2 x(n) + et_sum_q``
-     - ``et_acc``, copied to ``et_next`` in slot 2
-
-The selector in front of the E partial adder and both ET adders is folded into the adder's carry-chain
-LUTs. The ET sum register takes the slot 1 sum in the same edge at which the saturation reads the final
-sum. By the final addition of crossing ``n``, ``e_next`` holds ``2^12 + A1 x(n-1) + A2 x(n-2) + A3
-x(n-3)`` and ``et_next`` holds ``2^9 + B1 x(n-1) + B2 x(n-2) + B3 x(n-3)``, each product with the
-coefficients of its own sample.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cycle
-     - Step at grade 8
-   * - 0
-     - The pedestal is read with the sample's gain and the bank decided for it, and x is registered.
-       The previous x moves into ``x_last``.
-   * - 1
-     - ``ok`` arrives. Row 0 is read and the slot 0 operands are loaded, x cleared when ``ok`` is low.
-   * - 2
-     - Row 1 is read and the slot 1 operands are loaded. Slot 0 products are registered.
-   * - 3
-     - Row 0 is read for ``hold_a3`` and the slot 2 operands are loaded. The final sums are
-       registered.
-   * - 4
-     - E and ET are saturated into ``fa_e`` and ``fa_et``.
-   * - 5
-     - ``fa_valid``
-
-Grade 7
-~~~~~~~
+Schedule
+~~~~~~~~
 
 Four multipliers work in two slots, and multiplier ``j`` takes field ``j`` of the row in both. x is
 loaded once per crossing and held. The filter is transposed, with three partial sums per output that
@@ -167,6 +76,11 @@ start from the rounding constant:
 
 The final sum and its saturation share cycle 3, and ``fa_valid`` follows in cycle 4.
 
+The 120 MHz structure (``PROC80 = 0``) is kept in the RTL but not built. It has three multipliers per
+supercell in three slots, forms the products of ``A3`` and ``B3`` in the crossing after their sample and
+saturates in a stage of its own, so ``fa_valid`` follows ``xb_valid`` by five cycles (41.7 ns). It is
+tested by ``make -f flow/filter.mk filter-test-proc120``, outside CI.
+
 Rounding and saturation
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -174,8 +88,8 @@ The rounding constant enters every window once, as the start value of a partial 
 ``sum + 2^12`` for E and ``sum + 2^9`` for ET. E is bits 30:13 of the 34-bit sum, and it is clamped to
 -131072 or 131071 when bits 33:30 are not all equal. ET is bits 33:10. The sum cannot leave 34 bits, so
 the ET clamp never acts, which agrees with the range derived in the specification. A sample whose group
-failed its check, or that arrived before the bank was restored, clears the x operand of every product
-that is used and is kept as zero in ``x_last``, so all its products are zero (``x = 0``).
+failed its check, or that arrived before the bank was restored, clears the x operand of its four
+multipliers, so all its products are zero (``x = 0``).
 
 Bank decision
 ~~~~~~~~~~~~~
@@ -200,12 +114,9 @@ Registers that keep a reset
    * - valid chains, ``fa_valid``, copy engine valid bits and write enables, command registers
      - 0
      - no crossing, copy or command may start from a stale bit
-   * - partial sums (``e_acc``, ``e_next``, ``et_acc``, ``et_next`` at grade 8, ``*_part*`` at grade 7)
+   * - partial sums (``*_part*``)
      - rounding constant
      - the first windows after a reset must see zero products of the samples before it
-   * - ``ok_last``
-     - 0
-     - the sample before the reset counts as bad, so ``x_last`` is zero
    * - ok and bank histories of the window flags
      - 0
      - samples before a reset are bad and take no part in ``mixed_bank`` (with the 16 cleared
@@ -216,9 +127,8 @@ Registers that keep a reset
      - the register side reads them, and the restore starts from them
 
 Every other register has no reset. It is loaded before it is read in every crossing, or it is read only
-while a valid bit or the pending flag is set. ``hold_b3`` and ``hold_a3`` are read before they are loaded
-in the first crossing after a reset, but only against ``x_last``, which is zero then. The per-supercell
-bank copies take the reset state of the array's registers while the processing reset is held.
+while a valid bit or the pending flag is set. The per-supercell bank copies take the reset state of the
+array's registers while the processing reset is held.
 
 Ports
 -----
@@ -283,43 +193,33 @@ The latency from ``xb_valid`` to ``fa_valid`` is fixed by the build parameters:
    :header-rows: 1
 
    * - Parameter
-     - Grade 8
-     - Grade 7
+     - Image
      - Meaning
    * - ``MULT_PER_SC``, ``SLOTS``
-     - 3, 3
      - 4, 2
      - multipliers per supercell, ``clk_proc`` cycles per crossing
    * - ``BANK_STAGE``
      - 0
-     - 0
      - register the sample ahead of the RAM reads
    * - ``PED_STAGE``
-     - 1
      - 1
      - register x between the subtraction and the multiplier
    * - ``MULT_PIPE``
      - 0
-     - 0
      - use the DSP pipeline register
    * - ``SAT_STAGE``
-     - 1
      - 0
      - register the final sums ahead of the saturation
    * - ``OK_LAG``
      - 1
-     - 1
      - cycles from ``xb_valid`` to ``xb_ok`` (0 or 1, at most ``BANK_STAGE + PED_STAGE``)
    * - ``XNUM_LEAD``
      - 16
-     - 16
      - crossings added to the last crossing number for the ``XNUM`` register
    * - ``CELL_RESETS``
-     - 9
      - 12
      - supercell reset copies, a multiple of three so that no copy serves two floorplan bands
    * - Latency
-     - 5 cycles, 41.7 ns
      - 4 cycles, 50.0 ns
      - ``BANK_STAGE + PED_STAGE + MULT_PIPE + SAT_STAGE + 3``
 

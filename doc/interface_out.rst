@@ -1,45 +1,28 @@
 Trigger output interface
 ========================
 
-Output handover
----------------
+Output stage
+------------
 
-Each crossing's selection passes from clk_proc to clk_out through a buffer of four entries indexed
-by ``xnum[1:0]``. An entry holds the crossing label and the selection word of every supercell
-(32 + 32 x 23 = 768 bits), defined under Crossing selection in the crossbar and selection
-interfaces. The processing side writes
-the entry of crossing ``n`` on its ``sel_valid`` pulse, straight from the first selection stage.
-The output side reads, in every output crossing ``X``, the entry of crossing ``X - LAT_OUT`` at the
-fixed cycle ``READ_SLOT`` after the cycle of ``xing_start_out``, into ``cdc_entry`` and
-``cdc_label``. Each output group reads its own eight words with its own copy of the read select,
-and its code stage (``select_finish``) turns them into codes in the same cycle, between
-``cdc_entry`` and the framer's slot selection. The entry is sent only if its stored label equals
+``clk_proc`` is ``clk_out``, so the selection reaches the framer without a clock crossing. The code
+stage (``select_finish``) follows the first selection stage in the same cycle, and ``out_handover``
+passes the codes and the crossing label through a delay line of ``LINE_DELAY`` cycles into a
+one-entry register. In every output crossing ``X`` the read slot, ``READ_SLOT`` cycles after the
+cycle of ``xing_start_out``, takes the label ``X - LAT_OUT``, and the register drives the framer's
+slot selection without a read register of its own. The codes are sent only if the held label equals
 ``X - LAT_OUT`` and the path is armed. Otherwise the crossing goes out idle.
 
-The read is a listed clock crossing made safe by timing. Let ``w`` be the clk_proc edge that
-samples ``sel_valid`` of crossing ``n`` and ``r`` the clk_out edge that loads ``cdc_entry`` for it,
-and let ``d = r - w``. Both clocks come from PLL_LL with a fixed phase, and both derive their
-crossing start from the same ``xing_toggle``, so ``d`` is the same on every crossing and after every
-relock. The word in an entry stays still from ``w`` until crossing ``n + 4`` rewrites it, 100 ns
-later. The read is therefore safe when:
+Let ``w`` be the edge that samples ``sel_valid`` of crossing ``n`` and ``r`` the read edge for it.
+The entry of crossing ``n`` is held from edge ``w + LINE_DELAY + 1`` to ``w + LINE_DELAY + 2``, so
+``LINE_DELAY`` must be ``r - w - 1`` or ``r - w - 2``. The image uses ``LAT_OUT`` 4, ``READ_SLOT`` 1
+and ``LINE_DELAY`` 0, and the codes of crossing ``n`` enter the output register at the ``clk_out``
+edge of 150.0 ns after its frame edge.
 
-- ``d >= A + u``, where ``A`` is the arrival time at ``cdc_entry`` and ``cdc_label`` counted from
-  ``w`` (clock to output of the entry, read multiplexer and routing) and ``u`` the allowance for
-  setup, phase error and clock insertion difference into clk_out, 2.5 ns (assumed);
-- ``d <= 100 ns - t_h``, where ``t_h`` is the hold time (the routed delay only helps here).
-
-In the image ``w`` is at 133.3 ns and ``r`` at 150.0 ns after the frame edge (``LAT_OUT`` 4,
-``READ_SLOT`` 1), so ``d`` is 16.7 ns and ``A`` must be at most 14.1 ns. The crossing report
-compares ``A`` with this bound after every place and route. The label check is not a substitute
-for the timing. A read that catches an entry while it is being rewritten can take old label bits
-with new word bits, so only the timing above guarantees whole words.
-
-With ``SAME_CLOCK = 1`` (grade 7, clk_proc is clk_out) there is no crossing. The code stage follows
-the first stage in the same cycle, and the codes pass through a delay line of ``LINE_DELAY`` cycles
-into a one-entry register that the read slot samples, with the same label check. With ``w`` and
-``r`` as above on the one clock, the entry of crossing ``n`` is held from edge ``w + LINE_DELAY + 1``
-to ``w + LINE_DELAY + 2``. ``LINE_DELAY`` must therefore be ``r - w - 1`` or ``r - w - 2``, which
-gives both grades the same pin latency.
+The 120 MHz structure (``PROC80 = 0``, ``SAME_CLOCK = 0``) is kept in the RTL but not built. Its
+handover is a buffer of four entries indexed by ``xnum[1:0]``, written in ``clk_proc`` at 133.3 ns
+and read by ``clk_out`` at 150.0 ns into per-group ``cdc_entry`` registers, after which each group
+makes its own codes. That read is a clock crossing with a routed-delay bound of 14.1 ns, which the
+crossing list of the image does not carry.
 
 .. list-table:: Handover ports (``out_handover``)
    :header-rows: 1
@@ -49,7 +32,7 @@ gives both grades the same pin latency.
      - Direction
      - Meaning
    * - ``sel_valid``, ``sel_xnum``, ``word``
-     - clk_proc
+     - clk_proc (``clk_out``)
      - in
      - crossing pulse (``WRITE_COPIES`` equal copies), label and 32 x 23 selection words from the
        selection units
@@ -86,7 +69,7 @@ gives both grades the same pin latency.
      - Meaning
    * - ``SAME_CLOCK``
      - 0
-     - 1 when clk_proc is clk_out (grade 7)
+     - 1 when clk_proc is clk_out, as in the image
    * - ``LAT_OUT``
      - 5
      - crossings between the entry's crossing and the output crossing that reads it (4 in the image)
@@ -233,7 +216,8 @@ Where requests meet
 Verification
 ------------
 
-``make -f flow/xso.mk xso-test`` runs the output testbench for both forms of the handover. It
+``make -f flow/xso.mk xso-test`` runs the output testbench on the image's one-clock form, and
+``xso-test-proc120`` on the buffered form outside CI. It
 writes for each code a selection word built from the field rules of the crossbar and selection
 interfaces, with the fields that do not decide the code varied, and the clamps reached both inside and beyond
 11 bits. It decodes the pins with each group's own clock line, both edges, rebuilds every group word
@@ -244,4 +228,4 @@ that unwritten crossings are never framed, that the clock line runs through an o
 after the crossings stop, and that the counters match the decoded frames. It stops clk_out and
 clk_out90 after the first cycle of a frame for 3 us and requires every slot of the cut frame after the
 stop to be idle, and every frame before and after it to be whole at the fixed latency. It runs once
-more with ``PAD_CYCLES = 0``, the image's form.
+more with ``PAD_CYCLES = 0``, the image's framer form.

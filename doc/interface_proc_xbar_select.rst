@@ -18,14 +18,16 @@ crossings are at least two cycles apart (a simulation check in the crossbar flag
 ``STATUS`` and ``EFFECTIVE_XNUM`` change when the first crossing on the new map enters, and
 ``EFFECTIVE_XNUM`` is the label that crossing carries.
 
-At grade 8 the crossbar has two register stages. Stage 1 registers the lanes in ``LANE_COPIES``
-copies (8 by default), each feeding an eighth of the columns, and registers every column's select
-from the map choice, in ``SELECT_COPIES`` copies across its bits (1 by default). Stage 2 is the
-32-to-1 lane mux, written as a plain index and mapped by synthesis to about 27 LUT4 per output bit
-without slice muxes. Trees built by hand from LUT4, PFUMX and L6MUX21 cells take 17 or 18 LUT4 per
-bit, but they pack a whole 16-to-1 or 8-to-1 mux with its selects into one PFU, and the complete
-image then routed with 40 to 50% more overused wires (full-size run record, runs T to Z). At grade 7 (``STAGES = 1``) the select of each column is picked
-from the two maps by its own registered copy of the map choice, in the same cycle as the mux.
+The crossbar of the image has one register stage (``STAGES = 1``). The select of each column is
+picked from the two maps by its own registered copy of the map choice, in the same cycle as the
+32-to-1 lane mux. The mux is written as a plain index and mapped by synthesis without slice muxes.
+Trees built by hand from LUT4, PFUMX and L6MUX21 cells take 17 or 18 LUT4 per bit, but they pack a
+whole 16-to-1 or 8-to-1 mux with its selects into one PFU, and the complete image then routed with
+40 to 50% more overused wires (full-size run record, runs T to Z).
+
+The 120 MHz structure (``PROC80 = 0``, not built) uses ``STAGES = 2``. Its stage 1 registers the
+lanes in ``LANE_COPIES`` copies (8 by default), each feeding an eighth of the columns, and every
+column's select in ``SELECT_COPIES`` copies, and stage 2 is the mux.
 
 Every stage carries the crossing label and a one-cycle valid pulse. ``xb_valid`` follows
 ``hv_valid`` by ``STAGES`` cycles of ``clk_proc``. The lanes arrive with ``hv_valid`` straight from
@@ -117,15 +119,16 @@ kept and added to 32. This gives the same codes as the rules in order.
 The unit stops short of its last register. ``select_code`` leaves the selection word below, the
 output handover writes it into its entry with ``sel_valid``, and ``select_finish`` makes the code
 from the word alone. The word carries the shifts that the code needs, so a settings change cannot
-give a crossing fields of two sets. At grade 8 the entry is written at the end of the ``fa_valid``
-cycle and the code stage follows the entry's read in clk_out, beside the output pins. At grade 7
-the code stage follows in the same cycle, ahead of the handover's delay line. The unit compares
+give a crossing fields of two sets. The code stage follows in the same cycle, ahead of the
+handover's delay line (the 120 MHz structure writes the word into its handover entry and makes the
+code after the read in clk_out). The unit compares
 ``|ET|`` with the bounds of all four shifts in parallel so that no carry chain waits for another.
 
-``sel_valid`` is ``fa_valid`` at both grades. With ``VALID_LEAD`` above 0 (grade 8) its
-``VALID_COPIES`` copies are registered from ``lead_valid`` (``xb_valid`` in the image, 5 cycles
-ahead of ``fa_valid``) delayed by ``VALID_LEAD - 1`` cycles, so that each group of entries has a
-strobe of its own. A simulation check stops the run if a copy ever differs from ``fa_valid``.
+``sel_valid`` is ``fa_valid``, and in the image (``VALID_LEAD`` 0) each of its ``VALID_COPIES``
+copies is ``fa_valid`` itself. With ``VALID_LEAD`` above 0, as in the 120 MHz structure, the copies
+are registered from ``lead_valid`` (``xb_valid``, 5 cycles ahead of ``fa_valid``) delayed by
+``VALID_LEAD - 1`` cycles, so that each group of handover entries has a strobe of its own, and a
+simulation check stops the run if a copy ever differs from ``fa_valid``.
 
 .. list-table:: Selection word (``select_word_t``, 23 bits)
    :header-rows: 1
@@ -351,7 +354,7 @@ Where requests meet
    * - crossing number jumps (external crossing reset)
      - the crossing that enters after the deciding one switches, whatever its label, and
        ``EFFECTIVE_XNUM`` gives that label. A jump straight onto the target skips the deciding
-       crossing, so the switch waits as for a passed target. With the read slots of both grades the
+       crossing, so the switch waits as for a passed target. With the read slots of both structures the
        handover reader labels the crossing before 0 as 2^32 - 1, so a switch at 0 after the reset
        is exact
    * - settings field written in mid-run

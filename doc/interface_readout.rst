@@ -142,8 +142,9 @@ slot 0 is the cycle in which ``xing_start`` is high. This is a listed crossing w
 synchronizer. It is safe because the held pair changes only on ``clk_xing`` edges and the capture
 edge is one ``clk_proc`` period or more away from them (same PLL, fixed phase). The top must choose
 ``ACCEPT_SLOT`` so that the capture edge does not coincide with a ``clk_xing`` rising edge. With
-``xing_start`` in the first ``clk_proc`` cycle of a crossing, ``ACCEPT_SLOT`` = 0 is correct on
-both grades, and the testbench uses that phase. The routed delay from the ``clk_xing`` registers
+``xing_start`` in the first ``clk_proc`` cycle of a crossing, ``ACCEPT_SLOT`` = 0 is correct, and
+the testbench uses that phase. In the image the capture edge comes 12.5 ns after the ``clk_xing``
+edge that launches the held pair. The routed delay from the ``clk_xing`` registers
 to ``cdc_accept`` and ``cdc_accept_xnum`` must stay below one ``clk_proc`` period minus setup.
 
 Accept rules
@@ -181,8 +182,7 @@ front of ``accept_xing``, and the specification's Readout section gives the wind
 must meet and its bounds.
 
 When the builder opens it latches its next index as ``open_base`` and holds it while open. It
-opens only once the count has not moved for 5 crossings (15 ``clk_proc`` cycles on grade 8, 10 on
-grade 7), so an accept counted before the base has its count read while the builder is still
+opens only once the count has not moved for 5 crossings (10 ``clk_proc`` cycles), so an accept counted before the base has its count read while the builder is still
 closed, and two accepts less than 5 crossings apart fall on the same side of the base.
 ``clk_eth`` samples ``open_base`` when it sees the acknowledge fall (a listed crossing, stable for
 at least one ``clk_eth`` cycle by then). It answers every accept below the base with an empty event
@@ -233,15 +233,14 @@ Monitor
 
 Histograms. Eight EBRs of 1,024 x 18 hold 256 bins for each supercell, and supercell s lives in
 RAM ``s mod 8`` at row ``s[4:3]``. Each RAM does one read-modify-write per cycle, so SLOTS x 8
-supercells are filled per crossing (24 on grade 8, 16 on grade 7). The fill rule is:
+supercells are filled per crossing (16 with the image's two slots). The fill rule is:
 
 - The fill window holds ``HIST_CROSSINGS`` consecutive crossings, starting with the first record
   written after the start command takes effect. A value of 0 fills until stopped. The first
   and last crossing numbers and the number of crossings are latched into status.
 - A crossing in the window is filled only if its ``record_valid`` is 1.
 - At crossing x, slot j (0 to SLOTS-1) and RAM r (0 to 7) fill supercell
-  s = (8 x SLOTS x x + 8j + r) mod 32. On grade 8 every supercell is filled in three of four
-  crossings, on grade 7 in every other one.
+  s = (8 x SLOTS x x + 8j + r) mod 32, so every supercell is filled in every other crossing.
 - A sample is counted only if its gain code equals ``HIST_GAIN``. Its bin is
   clamp(adc - ``HIST_BASE``, 0, 255), so bins 0 and 255 also collect everything below and above.
 - A bin stops at 2^18 - 1.
@@ -487,7 +486,8 @@ Ports
      - One-cycle pulses for the monitor counters
 
 The ``monitor`` takes the same record inputs except the energies, the three pulses and ``busy``,
-and answers page 7. Parameters are ``SLOTS`` (3 or 2) and, for ``readout``, ``ACCEPT_SLOT``.
+and answers page 7. Parameters are ``SLOTS`` (2 in the image, 3 in the 120 MHz structure) and, for
+``readout``, ``ACCEPT_SLOT``.
 
 Resets
 ------

@@ -88,7 +88,7 @@ group's own word-clock reset. All outputs are registers in ``clk_word``.
    * - ``last_seq_fall``
      - out
      - 6
-     - ``last_seq`` taken on the falling edge of ``clk_word`` (the grade 7
+     - ``last_seq`` taken on the falling edge of ``clk_word`` (the image's
        reader arms from it)
    * - ``status``
      - out
@@ -157,7 +157,7 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
    * - ``last_seq``
      - in
      - 4 x 6
-     - ``last_seq`` of groups 3 .. 0 at grade 8, ``last_seq_fall`` at grade 7
+     - ``last_seq_fall`` of groups 3 .. 0 (``last_seq`` in the 120 MHz structure)
    * - ``group_aligned``
      - in
      - 4
@@ -462,8 +462,8 @@ of the IDDR71B model. It is taken for groups 1 and 3 over all ten lanes, which
 must sample the bit that the frame lane gives, and for groups 0 and 2 over the
 nine captured lanes, which must all sample the same bit. Both variants must
 write every entry in the same word-clock cycle, inside the write window of 48.6
-to 61.1 ns. Two readers take the entries of both groups, one of each grade's
-structure (see Handover timing).
+to 61.1 ns. Two readers take the entries of both groups, the image's and that
+of the 120 MHz reference structure (see Handover timing).
 
 Eight more cases spread the sample and check lanes evenly over -300 to +300 ps
 and put the frame lane at -300 or +300 ps, at each of the four frame-clock
@@ -640,56 +640,57 @@ of the testbench):
    * - Entry write, earliest and latest over 7 divider phases, +-1 ns group
        skew and +-0.3 ns lane skew, both variants
      - 48.6 ns, 61.1 ns
-   * - Read edge, ``READ_SLOT`` = 7 (grade 8)
-     - 66.7 ns
-   * - Margin before the read edge
-     - 5.6 ns
-   * - Next crossing's earliest write after the read edge
-     - 6.9 ns
+   * - Read edge of the 80 MHz reader, ``READ_SLOT`` = 5
+     - 75.0 ns
+   * - Entry margin before the read edge
+     - 13.9 ns
+   * - Next crossing's earliest write before the read edge
+     - 1.4 ns
+   * - ``last_seq_fall`` changes, earliest and latest
+     - 55.8 ns, 68.3 ns
    * - ``hv_valid`` asserted from (seen at the edge that ends its cycle)
-     - 66.7 ns (75.0 ns)
+     - 75.0 ns (87.5 ns)
 
 In the image ``xing_start`` comes from ``crossing_phase``, which takes the
 crossing toggle on the falling edge after the crossing edge and copies it onto
-the next rising edge, so slot 0 starts
-16.7 ns (grade 8) or 25.0 ns (grade 7) after the frame edge. The top level
-therefore sets ``READ_SLOT`` to 5 at grade 8 and 3 at grade 7, which puts the
-read at 66.7 ns and 75.0 ns. At grade 7 the next crossing's earliest write
-(73.6 ns) comes before the read. It does not disturb the entry read, but
-``last_seq`` may already hold the next number at that edge, so the top level
-connects ``last_seq_fall`` to the reader at grade 7. That copy changes 55.8 to
-68.3 ns after the frame edge in the testbench (write plus the 7.1 ns high time
-of the divider model), which leaves 6.7 ns before and 5.8 ns after the read.
-The specification derives the margins for either divider duty cycle (6.7 ns
-and 3.97 ns at worst), and the testbench requires 4.0 ns on both sides.
+the next rising edge, so slot 0 starts 25.0 ns after the frame edge. The top
+level therefore sets ``READ_SLOT`` to 3, which puts the read at 75.0 ns. The
+next crossing's earliest write (73.6 ns) comes before the read. It does not
+disturb the entry read, but ``last_seq`` may already hold the next number at
+that edge, so the top level connects ``last_seq_fall`` to the reader. That copy
+changes 55.8 to 68.3 ns after the frame edge in the testbench (write plus the
+7.1 ns high time of the divider model), which leaves 6.7 ns before and 5.8 ns
+after the read. The specification derives the margins for either divider duty
+cycle (6.7 ns and 3.97 ns at worst), and the testbench requires 4.0 ns on both
+sides.
 
-The testbench reads both groups with two readers. One has the grade 8
-structure (``SLOTS`` 3, ``READ_SLOT`` 7 at 120 MHz, arming from ``last_seq``)
-and one the grade 7 structure (``SLOTS`` 2, ``READ_SLOT`` 5 at 80 MHz, arming
-from ``last_seq_fall``). Their slot 0 starts at the frame edge, so they read at
-66.7 and 75.0 ns as the image does. Every crossing that either marks good must
-carry its own samples, each reader must give one latency to all of them (75.0
-and 87.5 ns to ``hv_valid``), and both must accept and reject the same crossings
-in the checks of each case.
+The testbench reads both groups with two readers. One has the image's
+structure (``SLOTS`` 2, ``READ_SLOT`` 5 at 80 MHz, arming from
+``last_seq_fall``) and one the 120 MHz reference structure (``SLOTS`` 3,
+``READ_SLOT`` 7, arming from ``last_seq``). Their slot 0 starts at the frame
+edge, so they read at 75.0 and 66.7 ns, the read edges of the two structures.
+Every crossing that either marks good must carry its own samples, each reader
+must give one latency to all of them (87.5 and 75.0 ns to ``hv_valid``), and
+both must accept and reject the same crossings in the checks of each case.
 
 The spread of 12.5 ns comes from the seven restart phases of the divider and
-from the skew moving the last bit across an edge-clock edge. The two-register
-path from ``hand_entry`` or ``last_seq`` through the read multiplexer to the
-``cdc_`` registers must have a routed delay (clock to output, route and setup,
-with the clock insertion difference between the word and processing clocks)
-of at most 5.6 ns minus the I/O buffer delay of the frame and data inputs.
-The hold side is met while that difference stays below 6.9 ns at grade 8 and
-3.97 ns at grade 7. ``last_seq`` and ``last_seq_fall`` matter only when a group
-arms, and the same bound covers them. Because every
+from the skew moving the last bit across an edge-clock edge. The path from
+``hand_entry`` through the read multiplexer to ``cdc_entry`` must have a routed
+delay (clock to output, route and setup, with the clock insertion difference
+between the word and processing clocks) of at most 13.9 ns, and the path from
+``last_seq_fall`` to ``cdc_last_seq`` at most 6.7 ns, both less the I/O buffer
+delay of the frame and data inputs. The crossing list bounds them at 11.4 and
+4.2 ns. The hold side of the arming copy is met while that difference stays
+below 3.97 ns. ``last_seq_fall`` matters only when a group arms. Because every
 entry stays in place for four crossings, a late read would still find a
 complete entry but would give a latency one crossing longer, so the testbench
 checks the margin of 1 ns on both sides in every case, requires every entry of
 both variants inside 48.6 to 61.1 ns, and requires one latency for all
 accepted crossings of both groups. The corner cases of the skew are held to the
 same window. Before the highest-eye choice one of them (frame-clock skew
--1.0 ns, lanes spread with the frame lane at -0.3 ns) wrote at 46.8 ns, so the
-next crossing's earliest write came 5.2 ns after the grade 8 read edge and
-``last_seq_fall`` changed 3.97 ns after the grade 7 read edge in the testbench.
+-1.0 ns, lanes spread with the frame lane at -0.3 ns) wrote at 46.8 ns, so
+``last_seq_fall`` changed 3.97 ns after the 80 MHz read edge in the testbench,
+and the next write came 5.2 ns after the 120 MHz read edge.
 
 Each lane's bit-slip multiplexer takes the slip value from its own copy
 (``copy_reg``) beside the lane, and the copies load ``slip`` itself. In run AH
@@ -723,7 +724,7 @@ highest eye is taken, the group under test leaves the reference in the first
 step after the reset, and ``rx-lockstep`` fails. It no longer shows anything
 about the slip copies, and has been kept as it was.
 
-Out of context at grade 8 (``make -f flow/rx.mk rx-ooc``, I/O cells replaced by
+Out of context on speed grade 8 (``make -f flow/rx.mk rx-ooc``, I/O cells replaced by
 fabric shift registers) and with each lane's capture registers placed beside
 its pad in group 2 of the image (``rx-ooc-sited``, held to 80 MHz), nextpnr-ecp5
 gives these figures for ``clk_word``:
@@ -773,7 +774,7 @@ Per-crossing check
 A group arms when ``path_enable``, its ``group_enable`` bit and its
 synchronized aligned status are all high. In the arming crossing the reader
 loads its 6-bit expected sequence number from ``cdc_last_seq`` plus one (taken
-from ``last_seq`` at grade 8 and ``last_seq_fall`` at grade 7), and
+from ``last_seq_fall``, or from ``last_seq`` in the 120 MHz structure), and
 from then on the expected number advances by one every crossing whatever is
 read. The crossing check is:
 

@@ -33,8 +33,9 @@ Word addresses are ``reg_addr[11:0]``.
 Address  Name              Access  Contents
 =======  ================  ======  ==========================================================
 0x000    ID                R       0x00534350
-0x001    VERSION           R       [31:24] major 1, [23:16] minor 0, [15:8] speed grade of the
-                                   variant (8 or 7), [7:0] processing slots per crossing
+0x001    VERSION           R       [31:24] major 1, [23:16] minor 0, [15:8] processing clock in
+                                   MHz (80, or 120 in the unbuilt ``PROC80 = 0`` structure),
+                                   [7:0] processing slots per crossing (2, or 3)
 0x002    STATUS            R       [0] path up, [1] output on the fallback clock, [3:2] side up
                                    (right, left), [5:4] path state (0 down, 1 arming, 2 first
                                    crossings, 3 up), [9:6] group aligned, [13:10] group ok,

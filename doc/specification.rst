@@ -6,7 +6,8 @@ energy E and an energy-times-time ET per supercell and crossing with a four-tap 
 selects the crossing of each pulse and returns a 10-bit energy code per supercell to the link
 device at a fixed latency. Every crossing's samples and energies are kept for 2,048 crossings, and
 one crossing is read out over Gigabit Ethernet for each accept. The device is the LFE5U-85F in
-CABGA554, speed grade 8, with a grade 7 variant of the same pinout, rates, latency and features.
+CABGA554. One netlist is built for speed grade 8 and for speed grade 7, so both grades have the same
+pinout, rates, latency and features. Its processing runs at 80 MHz on the output clock.
 
 The bit-exact reference model (``model/scpmodel``) implements the rules of this document for the
 link format, the group check, the crossbar, the arithmetic, the selection, the code and the
@@ -25,8 +26,7 @@ Per crossing (25 ns), the data moves through these steps:
 - the filter array subtracts pedestals and computes E and ET per supercell with coefficients
   chosen per sample by gain and bank;
 - 32 selection units turn E and ET into a code;
-- the output handover carries the selection into the output clock, and the framer sends the codes
-  on four groups of 20 lines;
+- the framer sends the codes on four groups of 20 lines in the same clock;
 - the same crossing's samples, energies and status are written into the latency buffer.
 
 Supercell ``s`` takes input lane ``map[sel][s]``; lane ``8q + l`` is sample lane ``l`` of group
@@ -125,10 +125,8 @@ exact, ``>>>`` is an arithmetic shift (floor), so rounding is half up. ``sat18``
 Each product uses the coefficients of its own sample's gain and bank, also when the filter array
 adds it into a later window, so a window whose samples change gain gives the same energy as the
 model. The array adds the products in another order than the sum above, which changes nothing
-because the sums are exact. At grade 7 the filter is transposed, with three partial sums per
-output. At grade 8 each output has a final adder and one partial-sum adder, and the products of
-``A3`` and ``B3`` are formed in the crossing after their sample. The schedules are given in the
-filter array's interface note.
+because the sums are exact. The filter is transposed, with three partial sums per output, and its
+schedule is given in the filter array's interface note.
 
 ``window_bad(n)`` is set unless the samples ``n`` to ``n-3`` are all ok, and ``mixed_bank(n)`` is
 set when their banks are not all equal. A reset of the processing domain clears the history. Samples before the reset count as not ok and take no part in ``mixed_bank``,
@@ -177,17 +175,14 @@ TRELLIS_DPR16X4), and the pedestals 8 words addressed by ``{bank, gain}`` (4 mor
 the first slot of a sample and row 1 in the second. The copy engine lays out the fields so that
 ``A0`` and ``B0`` are multiplied in the first slot and both final sums close in the same cycle:
 
-=======  ========================  ========================
-Grade    Row 0 (fields 0 to 3)     Row 1 (fields 0 to 3)
-=======  ========================  ========================
-8        ``A0 B0 A1 A3``           ``B1 B3 A2 B2``
-7        ``A0 B0 A1 B1``           ``A2 B2 A3 B3``
-=======  ========================  ========================
+========================  ========================
+Row 0 (fields 0 to 3)     Row 1 (fields 0 to 3)
+========================  ========================
+``A0 B0 A1 B1``           ``A2 B2 A3 B3``
+========================  ========================
 
-At grade 7 multiplier ``j`` takes field ``j`` in both slots. At grade 8 ``B2`` is held for the third
-slot and ``A3`` and ``B3`` for the next crossing, and the interface note gives the field that each
-multiplier takes in each slot. The layout is not visible on the register page, whose address map is
-unchanged.
+Multiplier ``j`` takes field ``j`` in both slots. The layout is not visible on the register page,
+whose address map is unchanged.
 
 New values are written from the register bus into 16 staging EBRs, which hold eight sets. A copy
 command moves a staged set into the inactive bank. A swap carries a 32-bit target crossing number.
@@ -267,7 +262,7 @@ an ODDRX1F on ``clk_out90`` with D0 = 1 and D1 = 0.
 
 Idle is all data lines and the frame line at 0 while the clock line keeps toggling. Idle is sent
 while the path is not armed, while the clocks are lost (on the fallback clock) and for any crossing
-whose handover entry does not carry the expected crossing number.
+whose held codes do not carry the expected crossing number.
 
 A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except where clk_out
 stops, or the output domain is reset by the PLL lock, after its first cycle. Slots 0 and 1 of such a
@@ -285,39 +280,24 @@ I/O buffer delay, the fixed figure is 162.5 ns (6.5 crossings, 13 output clock c
 
 Every figure below counts from the frame edge at 0 ns, with the processing and output clocks phase
 aligned to frame clock 0. ``crossing_phase`` takes the crossing toggle on the first falling edge
-after the crossing edge and copies it onto the next rising edge, so slot 0 of ``clk_proc`` starts
-16.7 ns after the frame edge at grade 8 and 25.0 ns at grade 7, and slot 0 of ``clk_out`` at
-25.0 ns. No rising edge that could take the toggle coincides with its launch, so these times hold
-whatever the reading clock's lag and the toggle's routed delay within the bounds of the crossing
-list, and each clock's edges are only moved by its own lag (see Clocks). The handover entry of crossing ``n`` is written between 48.6 and 61.1 ns
-over all seven CLKDIVF restart phases, frame-clock skews from -1.0 to +1.0 ns and lane skews of
-+-0.3 ns, for both kinds of receive group (see Word-to-processing handover). The output is read at a ``clk_out`` edge, and the
-ODDRX1F puts slot 0 on the pins one ``clk_out`` cycle after the read.
+after the crossing edge and copies it onto the next rising edge, so slot 0 of ``clk_proc`` (which
+is ``clk_out``) starts 25.0 ns after the frame edge. No rising edge that could take the toggle
+coincides with its launch, so this time holds whatever the clock's lag and the toggle's routed
+delay within the bounds of the crossing list, and the edges are only moved by the clock's own lag
+(see Clocks). The handover entry of crossing ``n`` is written between 48.6 and 61.1 ns over all
+seven CLKDIVF restart phases, frame-clock skews from -1.0 to +1.0 ns and lane skews of +-0.3 ns,
+for both kinds of receive group (see Word-to-processing handover). The codes enter the output
+register at a ``clk_out`` edge, and the ODDRX1F puts slot 0 on the pins one ``clk_out`` cycle
+later.
 
-The allocation below is the one built, and the latency testbench (``make -f flow/xso.mk
-latency-test``, from the handover buffer through the trigger path to the pins) measures it on both
-grades with every entry written at 48.6, 54.85 or 61.1 ns, after the start and after a processing
-and an output reset. It also runs with ``clk_proc`` 1.3 ns and ``clk_out`` 2.0 ns behind
-``clk_xing`` (entries at 48.6 and 61.1 ns), where the pins follow ``clk_out`` and the latency
-must be 162.5 ns plus its lag.
+The allocation below is the one built. It holds at both speed grades, because the netlist is the
+same. The latency testbench (``make -f flow/xso.mk latency-test``, from the handover buffer through
+the trigger path to the pins) measures it with every entry written at 48.6, 54.85 or 61.1 ns,
+after the start and after a processing and an output reset. It also runs with ``clk_out`` 2.0 ns
+behind ``clk_xing`` (entries at 48.6 and 61.1 ns), where the pins follow ``clk_out`` and the
+latency must be 162.5 ns plus its lag.
 
-Grade 8 (``clk_proc`` at 120 MHz, three multipliers and three slots per supercell):
-
-====================================================================  ==========
-Step (register that takes crossing ``n``)                             At (ns)
-====================================================================  ==========
-Handover read into ``cdc_entry`` (``READ_SLOT`` 5)                    66.7
-Crossbar stage 1, from ``cdc_entry``                                  75.0
-Crossbar stage 2 (``xb_valid``)                                       83.3
-Filter, 5 cycles (pedestal, multiplier operands, products, sums,      125.0
-saturation)
-Selection stage 1, written into the output handover entry             133.3
-Output handover read into ``cdc_entry`` at the ``clk_out`` edge       150.0
-Code stage and framer in ``clk_out``, ODDRX1F, slot 0 at the pins     162.5
-====================================================================  ==========
-
-Grade 7 (``clk_proc`` equal to ``clk_out`` at 80 MHz, four multipliers and two slots, no output
-handover):
+``clk_proc`` equal to ``clk_out`` at 80 MHz, four multipliers and two slots per supercell:
 
 ====================================================================  ==========
 Step (register that takes crossing ``n``)                             At (ns)
@@ -329,13 +309,12 @@ Selection and code into the output register                           150.0
 ODDRX1F, slot 0 at the pins                                           162.5
 ====================================================================  ==========
 
-At grade 7 the handover read at 75.0 ns comes after the earliest write of the next crossing
-(73.6 ns). The entry read is not disturbed, because the next crossing writes another entry. A group
-that armed from ``last_seq`` at that edge could, however, find the next crossing's number there and
-expect one crossing too far, which the testbench measured as 137.5 ns. The grade 7 reader therefore
-arms from a copy of ``last_seq`` taken on the falling edge of the word clock (see
-Word-to-processing handover), and the measured latency is 162.5 ns on both grades at every write
-time.
+The handover read at 75.0 ns comes after the earliest write of the next crossing (73.6 ns). The
+entry read is not disturbed, because the next crossing writes another entry. A group that armed
+from ``last_seq`` at that edge could, however, find the next crossing's number there and expect one
+crossing too far, which the testbench measured as 137.5 ns. The reader therefore arms from a copy
+of ``last_seq`` taken on the falling edge of the word clock (see Word-to-processing handover), and
+the measured latency is 162.5 ns at every write time.
 
 The testbench checks the latency of every frame whose crossing label is at or after the first
 label at which all four groups pass the group check following a processing reset. The frames
@@ -343,7 +322,7 @@ before that label carry crossings read while the groups armed (at most one read 
 status is synchronized, the arming crossing and the run of 5 matches). They belong to no input
 crossing, so no latency can be assigned to them, and they must carry code zero. At most 7 of them
 may come before the first accepted crossing, and each part of the run must check at least 100
-frames. The crossings already written into the output handover when a processing reset begins still
+frames. The crossings already written into the output stage when a processing reset begins still
 leave after it. They were read before the reset, so they are neither checked nor counted among those
 frames. A reader that arms on the wrong crossing still passes the group check, so it shows in the
 checked frames as a latency one crossing short, or as no accepted crossing at all
@@ -363,9 +342,8 @@ Total                                                       6.5
 ==========================================================  ==========
 
 The hardware latency is therefore 169.0 ns, 6.0 ns inside the limit. The next simulation figure,
-175.0 ns, would leave nothing for the I/O delays, so no stage can be added on either grade. The
-margins of the handover are given below, and that of the output handover at grade 8 is 16.7 ns
-(entry written at 133.3 ns, read at 150.0 ns, see Output handover).
+175.0 ns, would leave nothing for the I/O delays, so no stage can be added. The margins of the
+handover are given below.
 
 Clocks
 ------
@@ -377,7 +355,7 @@ clk_edge_l/r   280 MHz    PLL_UL (frame clock 0) and PLL_UR (frame clock 2), CLK
                           one ECLKSYNCB per side, ECLKBRIDGECS to both banks
 clk_word_l/r   80 MHz     CLKDIVF ``DIV="3.5"`` of the side's edge clock
 clk_xing       40 MHz     PLL_LL CLKOP, fed back, phase aligned to frame clock 0
-clk_proc       120 MHz    PLL_LL CLKOS (grade 7: ``clk_out``)
+clk_proc       80 MHz     ``clk_out`` itself
 clk_out        80 MHz     PLL_LL CLKOS2 through a DCSC, ``clk_out90`` from CLKOS3
                           through a second DCSC for the forwarded clock
 clk_out_fb     75 MHz     PLL_LR CLKOS2 and CLKOS3 (90 degrees), fallback for ``clk_out``
@@ -401,12 +379,12 @@ PLL_LR   25 MHz     1        5         750 MHz     CLKOP 125 MHz (6), CLKOS 125 
                                                    (10)
 =======  =========  =======  ========  ==========  =============================================
 
-The grade 7 variant keeps these settings and runs its processing on ``clk_out`` after the DCSC,
-so CLKOS of PLL_LL is unused there. Every transfer between two clocks, including two outputs of one PLL,
-is a listed crossing with its own scheme and a routed-delay bound.
+The processing runs on ``clk_out`` after the DCSC, so CLKOS of PLL_LL (120 MHz) drives nothing in
+the image. Every transfer between two clocks, including two outputs of one PLL, is a listed crossing
+with its own scheme and a routed-delay bound.
 
-The crossing clock toggles ``xing_toggle`` every crossing. ``clk_proc`` and ``clk_out`` each take it
-in one register on the falling edge of their own clock, half a cycle from the ``clk_xing`` edge that
+The crossing clock toggles ``xing_toggle`` every crossing. The processing and output units each take
+it in one register on the falling edge of ``clk_out``, half a cycle from the ``clk_xing`` edge that
 launches it (a listed crossing between outputs of PLL_LL at a fixed phase), and form
 ``xing_start``, a one-cycle pulse in slot 0. A rising-edge register would share an edge with that
 launch, and with the reading clock lagging by about the toggle's routed delay it could start the
@@ -462,16 +440,8 @@ inside the window.
 The read slot follows from that window. For a value that changes every crossing (``last_seq``,
 below) a read edge is safe only between the latest write of crossing ``n`` plus the margin ``m``
 and the earliest write of crossing ``n + 1`` less ``m``, a window of ``25 - 12.5 - 2m`` ns. A read
-clock of period ``T`` has an edge in every window at least ``T`` long, so a fixed slot is safe at
-every clock phase when ``12.5 + 2m + T`` is at most 25 ns. With ``T`` = 8.33 ns this is the condition
-``S + 2m <= 5.95`` ns of the design review, where ``S`` (here 1.8 ns) is the spread beyond the
-10.7 ns of the restart phases, and it guarantees ``m`` = 2.0 ns at any phase. With the phase built,
-the grade 8 read edges fall at ``16.7 + 8.33 (READ_SLOT + 1)`` ns. ``READ_SLOT`` 5 (66.7 ns) is the
-only edge inside the window, 5.6 ns after the latest write and 6.9 ns before the next crossing's
-earliest write (73.6 ns), and slot 4 (58.3 ns) would come before the latest write. The 5.6 ns are
-the margin from which the routed-delay bound of this crossing is taken (below).
-
-At grade 7 ``T`` is 12.5 ns, as long as the whole window, so no edge leaves a margin on both sides
+clock of period ``T`` has an edge in every such window only when ``12.5 + 2m + T`` is at most 25 ns.
+At 80 MHz ``T`` is 12.5 ns, as long as the whole window, so no edge leaves a margin on both sides
 of a value that changes every crossing. The entry itself stays in place for four crossings, so
 only its margin before the read counts. ``READ_SLOT`` 3 (75.0 ns) reads it 13.9 ns after the latest
 write, where slot 2 (62.5 ns) would leave 1.4 ns. The arming source is moved half a word-clock
@@ -479,45 +449,45 @@ cycle later to give it a margin on both sides of the 75.0 ns edge, as described 
 
 When a group arms, the reader also takes the sequence number of the last written entry at the
 read edge and expects that number plus one at the next read. The number must name crossing ``n``
-at that edge. ``last_seq`` changes with every write, so at grade 7 the earliest write of crossing
-``n + 1`` (73.6 ns) comes 1.4 ns before the read. The receive group therefore also provides
+at that edge. ``last_seq`` changes with every write, so the earliest write of crossing ``n + 1``
+(73.6 ns) comes 1.4 ns before the read. The receive group therefore also provides
 ``last_seq_fall``, which takes ``last_seq`` at the falling edge of the word clock after each write,
-and the grade 7 reader arms from it. Grade 8 arms from ``last_seq`` as before. The CLKDIVF
-``DIV="3.5"`` output changes only on edge-clock edges, so its falling edge comes 3 or 4 edge-clock
-half periods (5.4 or 7.1 ns) after its rising edge. The duty cycle of the device was not available
-to us, the simulation model uses 7.1 ns, and the margins below take the worse of the two on each
-side.
+and the reader arms from it. The CLKDIVF ``DIV="3.5"`` output changes only on edge-clock edges, so
+its falling edge comes 3 or 4 edge-clock half periods (5.4 or 7.1 ns) after its rising edge. The
+duty cycle of the device was not available to us, the simulation model uses 7.1 ns, and the
+margins below take the worse of the two on each side.
 
-=================================================  ==============  ===================
-Quantity                                           Grade 8         Grade 7
-=================================================  ==============  ===================
-Latest write of crossing ``n``                     61.1 ns         61.1 ns
-Read edge                                          66.7 ns         75.0 ns
-Entry margin before the read                       5.6 ns          13.9 ns
-Arming source                                      ``last_seq``    ``last_seq_fall``
-Latest change of the arming source to ``n``        61.1 ns         68.3 ns (+7.1)
-Earliest change to ``n + 1``                       73.6 ns         79.0 ns (+5.4)
-Arming margin before the read                      5.6 ns          6.7 ns
-Arming margin after the read                       6.9 ns          3.97 ns
-=================================================  ==============  ===================
+=================================================  ===================
+Quantity                                           Value
+=================================================  ===================
+Latest write of crossing ``n``                     61.1 ns
+Read edge                                          75.0 ns
+Entry margin before the read                       13.9 ns
+Arming source                                      ``last_seq_fall``
+Latest change of the arming source to ``n``        68.3 ns (+7.1)
+Earliest change to ``n + 1``                       79.0 ns (+5.4)
+Arming margin before the read                      6.7 ns
+Arming margin after the read                       3.97 ns
+=================================================  ===================
 
-Earlier versions of this note rounded the grade 7 margins to 6.8 and 4.0 ns. From the window
-(48.61 and 61.11 ns) and the half periods of 1.786 ns they are 6.74 ns before the read and 3.97 ns
-after it, when the divider output is high for 3 half periods. With the 4 half periods of the
-simulation model the margin after the read is 5.76 ns, which the testbench measures.
+Earlier versions of this note rounded these margins to 6.8 and 4.0 ns. From the window (48.61 and
+61.11 ns) and the half periods of 1.786 ns they are 6.74 ns before the read and 3.97 ns after it,
+when the divider output is high for 3 half periods. With the 4 half periods of the simulation model
+the margin after the read is 5.76 ns, which the testbench measures.
 
 The entry of crossing ``n`` is not rewritten until crossing ``n + 4``, so the entry has no margin
-after the read to keep. The routed delay from ``hand_entry``, ``last_seq`` or ``last_seq_fall`` to
-the ``cdc_`` registers, with the clock insertion difference between the word and processing clocks,
-must be at most 5.6 ns less the I/O buffer delay of the frame and data inputs, which holds for both
-grades. The hold side is met while the insertion difference stays below the margin after the read,
-6.9 ns at grade 8 and 3.97 ns at grade 7. The copy into ``last_seq_fall`` is a half-cycle path inside
-the word clock of at least 5.4 ns, timed by nextpnr, and adds no clock crossing. The receive-group
-testbench measures ``last_seq_fall`` changing 55.8 to 68.3 ns after the frame edge over every
-restart phase and skew, and requires at least 4.0 ns to the grade 7 read edge on each side. It
-reads both groups with a reader of each grade's structure (``READ_SLOT`` 7 at 120 MHz and 5 at
-80 MHz from a slot 0 that starts at the frame edge, so the reads fall at 66.7 and 75.0 ns) and
-requires every accepted crossing of each to carry its own samples at one latency.
+after the read to keep. The routed delay from ``hand_entry`` to ``cdc_entry``, with the clock
+insertion difference between the word and processing clocks, must be at most 13.9 ns less the I/O
+buffer delay of the frame and data inputs, and that from ``last_seq_fall`` to ``cdc_last_seq`` at
+most 6.7 ns less the same. The crossing list takes the 2.5 ns allowance into ``clk_out`` off both
+(11.4 and 4.2 ns). The hold side is met while the insertion difference stays below the margin after
+the read, 3.97 ns. The copy into ``last_seq_fall`` is a half-cycle path inside the word clock of at
+least 5.4 ns, timed by nextpnr, and adds no clock crossing. The receive-group testbench measures
+``last_seq_fall`` changing 55.8 to 68.3 ns after the frame edge over every restart phase and skew,
+and requires at least 4.0 ns to the read edge on each side. It reads both groups with the image's
+reader (``READ_SLOT`` 5 from a slot 0 that starts at the frame edge, so the read falls at 75.0 ns)
+and with a reader of the 120 MHz structure (``READ_SLOT`` 7, 66.7 ns), and requires every accepted
+crossing of each to carry its own samples at one latency.
 
 Two entries would cover the write spread. Four are kept because the group check needs an
 acceptance run longer than the buffer and a deeper buffer costs nothing in distributed RAM.
@@ -535,40 +505,30 @@ timing budgets of the external interfaces, and is checked on the board, since th
 IDDR71B samples cleanly at any skew. The testbench sweeps all seven CLKDIVF restart phases across
 the skew range and requires the same latency for each.
 
-Output handover
----------------
+Output stage
+------------
 
-At grade 8 the selection is split at the output handover. The first stage (window, ET bounds and
-the code bits of ``E >>> S``) writes a 23-bit word per supercell and the crossing label into one of
-four entries indexed by ``xnum[1:0]``, at the ``clk_proc`` edge of 133.3 ns. ``clk_out`` reads the
-entry at 150.0 ns (``READ_SLOT`` 1 of the output crossing, ``LAT_OUT`` 4), and the code stage
-(clamp, offset, shift pick and window gate) runs from the read registers through the framer's
-slot selection into the ODDRX1F cells, which put slot 0 on the pins at 162.5 ns. The code stage
-reads only fields of the word, so a settings change cannot mix two sets in one crossing. The word
-is given in the crossbar and selection interfaces.
+The selection and its code stage (clamp, offset, shift pick and window gate) run in the cycle after
+``fa_valid``, and the codes with their crossing label enter a one-entry register at the ``clk_out``
+edge of 150.0 ns. The output side takes that register at ``READ_SLOT`` 1 of output crossing
+``n + 4`` (``LAT_OUT`` 4), checks its label and drives the framer's slot selection into the ODDRX1F
+cells, which put slot 0 on the pins at 162.5 ns. The processing and output units share one clock,
+so this path has no clock crossing. The code stage reads only fields of the selection word, so a
+settings change cannot mix two sets in one crossing. The word is given in the crossbar and
+selection interfaces.
 
-The entry of crossing ``n`` is rewritten only by crossing ``n + 4``, 100 ns after its write, so only
-the margin before the read counts. As for every single read into ``clk_out``, the routed-delay
-bound is the time from the write edge to the read edge less 2.5 ns for setup, phase error and
-clock insertion difference, the DCSC and the insertion delay that the PLL does not compensate
-included (assumed figures, see Clock crossings). It applies to the arrival time at ``cdc_entry``
-and ``cdc_label`` counted from the write edge, which contains the clock to output of the entry,
-the read multiplexer and the routing:
+120 MHz structure
+-----------------
 
-==================================================  ===========  ===========
-Quantity                                            Earlier      Now
-==================================================  ===========  ===========
-Entry written (``clk_proc`` edge)                   141.7 ns     133.3 ns
-Read (``clk_out`` edge)                             150.0 ns     150.0 ns
-Margin                                              8.3 ns       16.7 ns
-Allowance into ``clk_out``                          2.5 ns       2.5 ns
-Bound on the arrival time at ``cdc_entry``          5.8 ns       14.1 ns
-==================================================  ===========  ===========
-
-The earlier figures are those of the arrangement in which the entry held the codes after a second
-``clk_proc`` stage, and every routed run of it took 9.0 to 13.2 ns to the read registers. At grade 7 the code stage follows the first
-stage in the same cycle and the entry is a one-clock delay line written at 150.0 ns, so there is
-no crossing.
+The RTL keeps a second processing structure behind ``PROC80 = 0``, which no build, release or CI
+target uses. It runs ``clk_proc`` at 120 MHz from CLKOS of PLL_LL with three multipliers and three
+slots per supercell, a two-stage crossbar, a five-cycle filter and an output handover that carries
+the first selection stage's words into ``clk_out`` (written at 133.3 ns, read at 150.0 ns). It was
+set aside because of the latency arithmetic of the closure plan. Its trigger path already holds
+eight ``clk_proc`` stages and two clock crossings in the 88.9 ns from the latest handover write to
+the output edge, with 5.6 and 16.7 ns of crossing margin. The long routes of the die would need
+three more register hops on the lane route and two on the output route at 120 MHz, and the 6.0 ns
+left of the 175 ns limit carry none (timing budgets, latency allocation). Its unit testbench forms run outside CI (the ``*-proc120`` targets).
 
 Resets
 ------
@@ -600,8 +560,8 @@ readers ignore a side in reset, and the output sends idle.
        pedestal RAMs, maps, staging EBRs, latency-buffer contents (records stay but are not valid
        for accepts of the next 1,200 crossings)
    * - out
-     - output handover read state, framer (idle)
-     - entries (refused by their crossing label)
+     - output read state, framer (idle)
+     - the held codes (refused by their crossing label)
    * - rx
      - RGMII receive side and both sides of the receive FIFO. A frame cut short is counted as a
        frame check error, and a request that arrives during the reset is lost
@@ -633,8 +593,8 @@ an answer, an error or the correct value, never a wrong value. The top-level tes
 an access over RGMII on that cycle, so its reset scenarios access each page about 15 ``clk_eth``
 cycles after the release (a known issue). The reset testbenches of the units place the transfer
 in the first cycles after each reset ends and in its last cycle, at the register decoder, every
-page with a crossing, the handshake bus, both handover buffers, the event FIFO and the accept
-capture.
+page with a crossing, the handshake bus, the receive handover buffer, the output stage, the event
+FIFO and the accept capture.
 
 After a reset of one domain alone the codes come back by themselves, at the fixed latency. We count
 from the release of the reset at the domain to the output of the first crossing from which every
@@ -818,42 +778,39 @@ built included, reach ``BUSY_THRESHOLD`` (default 18, at most 22 for the 27 even
 
 Both domains name each accept by one 8-bit index. The builder takes it from the ``clk_eth``
 accept count, which it reads a fixed number of cycles after the capture (``TAG_DELAY``, 4
-cycles at both grades). The read must come after the accept's own count has reached
+cycles). The read must come after the accept's own count has reached
 ``clk_proc`` and before the count of an accept 4 crossings later can. The accept passes three
 ``clk_xing`` registers from the pin to the capture (the pin register, the crossing counter's
 accept register and the held pair), and the window is, in ns after the pin edge for an accept
 1 to 19 ns after the frame edge:
 
-===================================================  ===============  ===============
-Event (ns after the pin edge)                        Grade 8          Grade 7
-===================================================  ===============  ===============
-Own count in ``clk_proc``                            40.6 to 81.6     49.0 to 90.0
-Capture (100.0 or 87.5 ns after the frame edge)      81.0 to 99.0     68.5 to 86.5
-Count read by the builder                            114.3 to 132.3   118.5 to 136.5
-Count of an accept 4 crossings later, earliest       140.6            149.0
-===================================================  ===============  ===============
+===================================================  ===============
+Event (ns after the pin edge)                        Time
+===================================================  ===============
+Own count in ``clk_proc``                            49.0 to 90.0
+Capture (87.5 ns after the frame edge)               68.5 to 86.5
+Count read by the builder                            118.5 to 136.5
+Count of an accept 4 crossings later, earliest       149.0
+===================================================  ===============
 
-The read is placed as late as the window allows, which leaves 32.7 ns (grade 8) and 28.5 ns
-(grade 7) after the accept's own count and 8.3 and 12.5 ns before the next one. A read before the
-accept's own count would give the accept's index to the next accept and its record with it. A
-read that already holds the next accept is harmless while the builder is open, and the opening
-rule below keeps it harmless at a reopening. The capture times are those of the top-level
-testbench, where the grade 8 capture edge coincides with a ``clk_xing`` edge.
+The read is placed as late as the window allows, which leaves 28.5 ns after the accept's own count
+and 12.5 ns before the next one. A read before the accept's own count would give the accept's index
+to the next accept and its record with it. A read that already holds the next accept is harmless
+while the builder is open, and the opening rule below keeps it harmless at a reopening. The capture
+times are those of the top-level testbench.
 
 When the builder opens it takes the count as its base, and ``clk_eth`` answers every accept below
 the base with an empty event. The builder opens only once the count has not moved for 5
-crossings (125 ns, against at most 91.7 ns at grade 8 and 87.5 ns at grade 7 from an accept's own
-count to its read), so every accept counted before the base has had its count read while the
+crossings (125 ns, against at most 87.5 ns from an accept's own count to its read), so every accept counted before the base has had its count read while the
 builder was still closed. Without that wait, an accept counted just before the base and captured
 after the opening would read a count that may already hold the next accept, and its record would
 go out under the next accept's index. Two accepts less than 5 crossings apart are therefore never
 on different sides of the base.
 
-The builder takes the accepts in order and spends 42 ``clk_proc`` cycles on each event (350 ns at
-grade 8, 525 ns at grade 7), so accepts that come closer together wait in its queue. With the
-queue empty, the event of an accept on crossing ``n`` is committed 516.7 ns (grade 8) or 712.5 ns
-(grade 7) after the frame edge of that crossing. This covers the capture (``accept_valid`` at
-108.3 or 100.0 ns), the read of the accept count and the push into the queue (6 cycles) and
+The builder takes the accepts in order and spends 42 ``clk_proc`` cycles (525 ns) on each event,
+so accepts that come closer together wait in its queue. With the queue empty, the event of an
+accept on crossing ``n`` is committed 712.5 ns after the frame edge of that crossing. This covers
+the capture (``accept_valid`` at 100.0 ns), the read of the accept count and the push into the queue (6 cycles) and
 43 cycles from the start of the event to its commit. Behind other accepts it is committed one
 event time after the event before it. These two terms give every accept the time at which its
 event is due.
@@ -866,8 +823,8 @@ due after the processing domain has stopped gets reason 5. The PLL model of the 
 drops its lock two reference periods after the last edge (25 to 31 ns after the first missing
 edge). How long the device's PLL runs on is not known, so there an event due shortly after the
 stop may also be built. At 400 kHz the queue is mostly empty and only the accepts of the last
-0.52 or 0.71 us are lost, but a burst that fills the queue loses every accept whose event is due
-after the stop. A burst of the same length costs 1.5 times as many events at grade 7 as at grade 8.
+0.71 us are lost, but a burst that fills the queue loses every accept whose event is due after the
+stop.
 
 An event is 144 bytes: a header of four 32-bit words (event number, crossing number, status and
 flags) and 32 words of ``{E[s], sample[s]}`` (18 + 14 bits). The word layout is in the interface
@@ -890,11 +847,9 @@ Histograms, calibration and counters
 ------------------------------------
 
 The pedestal histograms are 8 EBRs filled by read-modify-write, one update per EBR per
-``clk_proc`` cycle, so ``SLOTS`` updates per EBR and crossing (24 in all at grade 8, 16 at grade 7).
+``clk_proc`` cycle, so ``SLOTS`` updates per EBR and crossing (16 in all).
 At crossing ``xnum`` the samples of supercell group ``q`` (supercells ``8q`` to ``8q + 7``) are
-entered when ``(q - SLOTS x xnum) mod 4 < SLOTS``. At grade 8 one group in four is skipped each
-crossing, in rotation, so each supercell is entered on three crossings in four. At grade 7 groups
-{0, 1} and {2, 3} alternate. A crossing is entered only if its ``record_valid`` is set, so a single
+entered when ``(q - SLOTS x xnum) mod 4 < SLOTS``, so groups {0, 1} and {2, 3} alternate. A crossing is entered only if its ``record_valid`` is set, so a single
 group that is not ok keeps the samples of every supercell of that crossing out. EBR ``r`` serves
 supercells ``r``, ``r + 8``, ``r + 16`` and ``r + 24``. Bins and the read-while-fill rule are in the
 interface document, and the model's ``histogram_groups`` gives the same subset.
@@ -958,31 +913,30 @@ coefficient store (48 EBRs) would bring the total to 194 of 208.
 
 .. list-table:: Multipliers
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 60 40
 
    * - Quantity
-     - Grade 8
-     - Grade 7
+     - Image
    * - Products per crossing (32 supercells x 4 taps x 2)
      - 256
-     - 256
    * - MULT18X18D (``MULT_PER_SC`` x 32)
-     - 96 of 156 (62%)
      - 128 of 156 (82%)
    * - Product slots per crossing (multipliers x ``SLOTS``)
-     - 288 (89% used)
      - 256 (100% used)
+
+The requirements estimate 96 multipliers. At 80 MHz the 256 products of a crossing take two slots
+of 128 multipliers, and 96 would need the 120 MHz structure (three slots of 96, 288 slots of which
+256 are used).
 
 The requirements estimate 45,500 LUT4, 54% of the device, which leaves 38,140 LUT4. The coefficient and pedestal store is 22 TRELLIS_DPR16X4 per supercell (18 for the rows of
 coefficients, 4 for the pedestals), 704 in all, which the plan counted as about 3,500 LUT sites.
 
-The last figures after packing are those of the first official grade 8 round of the full place
-and route (run record of the full place and route, commit 68f214a, seed 1): 59,449 logic cells of
-83,640 (71%), 41,630 flip-flops, 760 distributed RAM cells, 146 DP16KD and 96 MULT18X18D. The run
-record counts this as about 52,000 LUT equivalents, above the estimate of 45,500, which the known
-issues list. The grade 7 netlist of commit 32fb122 packs into 59,350 logic cells (70%), 128
-MULT18X18D and 146 DP16KD. The later grade 8 rounds (commits 32fb122 and 0c70845) did not record
-their utilization.
+The netlist of the RTL of commit 9fcf316, the first with one structure for both grades
+(``make synth`` and ``make pack``), has 32,377 LUT4, 9,737 CCU2C, 760 TRELLIS_DPR16X4 and 36,667
+flip-flops, and packs into 59,954 logic cells of 83,640 (71%) with 146 DP16KD and 128 MULT18X18D.
+Counting each CCU2C as two LUT4 this is about 52,600 LUT equivalents, above the estimate of 45,500,
+which the known issues list. The same figures hold at both speed grades, since the netlist is the
+same.
 
 Contradictions between figures
 ------------------------------
@@ -1007,9 +961,9 @@ Contradictions between figures
   its 8 (see Resources).
 - Latency against the plan's estimate of 140 to 160 ns. The built allocation gives 162.5 ns in
   simulation and 169.0 ns with the assumed I/O delays, within the external limit of 175 ns, which
-  stands. At grade 8 the filter takes five ``clk_proc`` cycles (41.7 ns) against the plan's
-  33.3 ns, and the handover read at 66.7 ns uses all of the plan's 50 ns of arrival and capture
-  plus 16.7 ns of handover.
+  stands. The filter takes four ``clk_proc`` cycles (50.0 ns) against the plan's 33.3 ns, and the
+  handover read at 75.0 ns uses all of the plan's 50 ns of arrival and capture plus a whole
+  crossing of handover.
 
 Verification
 ------------

@@ -200,41 +200,40 @@ The pin-to-pin latency is fixed at 162.5 ns in simulation and 169.0 ns with the 
 (specification, Latency), against the specification's limit of 175 ns, so 6.0 ns are left and no
 stage of any clock can be added. The allocation below places every register hop of the trigger path
 on a clock edge. All clocks of the processing side come from PLL_LL, whose VCO runs at 480 MHz, so
-an output phase can be moved in whole VCO periods of 2.08 ns and in eighths of one (0.26 ns). Every figure counts from the frame edge of
-crossing ``n`` at 0 ns.
+an output phase can be moved in whole VCO periods of 2.08 ns and in eighths of one (0.26 ns). Every
+figure counts from the frame edge of crossing ``n`` at 0 ns.
 
 The receive handover entry is written between 48.6 and 61.1 ns (seven CLKDIVF restart phases and
 +-1.0 ns of frame-clock skew), and the output registers take the codes at the ``clk_out`` edge at
 150.0 ns, which the ODDRX1F puts on the pins at 162.5 ns. The trigger path therefore has 88.9 ns
-from the latest write to the output edge.
+from the latest write to the output edge. ``clk_proc`` is ``clk_out`` at 80 MHz, and the same
+allocation holds at both speed grades:
 
-===============================  =========================  =========================
-Step                             120 MHz structure (ns)     80 MHz structure (ns)
-===============================  =========================  =========================
-Latest handover write            61.1                       61.1
-Handover read (crossing)         66.7 (5.6 after)           75.0 (13.9 after)
-Lane selection                   75.0, 83.3 (two stages)    87.5 (one stage)
-Supercell input                  83.3                       87.5
-Filter                           125.0 (five stages)        137.5 (four stages)
-Selection stage 1                133.3                      150.0 with the code
-Output handover read             150.0 (16.7 after)         none (``clk_proc`` is
-                                                            ``clk_out``)
-Code at the output registers     150.0                      150.0
-Slot 0 at the pins               162.5                      162.5
-===============================  =========================  =========================
+===============================  ==========================
+Step                             At (ns)
+===============================  ==========================
+Latest handover write            61.1
+Handover read (crossing)         75.0 (13.9 after)
+Lane selection, one stage        87.5
+Supercell input                  87.5
+Filter, four stages              137.5
+Selection with the code          150.0
+Code at the output registers     150.0
+Slot 0 at the pins               162.5
+===============================  ==========================
 
-At 120 MHz the path holds eight ``clk_proc`` stages after the read (75.0 to 133.3 ns) and two
-crossings in 88.9 ns. Each stage spends 8.33 ns, and the two crossings spend 5.6 and 16.7 ns of
-margin. Moving the ``clk_proc`` phase by
-VCO steps only trades one crossing margin against the other, and the receive crossing's 5.6 ns are
-already below the routed 6 to 8 ns of every run, so no phase gives the three extra hops that the
-long routes need at 120 MHz (floorplan, closure plan).
-
-At 80 MHz the path holds six stages of 12.5 ns after the read and one crossing with 13.9 ns. The
-crossing's margin is the slack of this structure. The lane selection at each side (option C of the
-floorplan note) would spend it, with the 4-to-1 entry pick and the 16-to-1 lane pick of each side
-between the entry registers and the crossing register, and leave the long route from the sides to
-the supercells with a single 2-to-1 in the stage to 87.5 ns. It was built and routed worse than the
+The path holds six stages of 12.5 ns after the read and one crossing with 13.9 ns. The crossing's
+margin is the slack of this structure. The lane selection at each side (option C of the floorplan
+note) would spend it, with the 4-to-1 entry pick and the 16-to-1 lane pick of each side between the
+entry registers and the crossing register, and leave the long route from the sides to the
+supercells with a single 2-to-1 in the stage to 87.5 ns. It was built and routed worse than the
 one-stage crossbar (run AN), so the image keeps the one-stage crossbar in the stage to 87.5 ns.
-``clk_proc`` and ``clk_out`` are one clock, so the output has no crossing, and both grades use the
-same allocation.
+``clk_proc`` and ``clk_out`` are one clock, so the output has no crossing.
+
+The 120 MHz structure, kept in the RTL behind ``PROC80 = 0`` and not built, was set aside on this
+arithmetic. It holds eight ``clk_proc`` stages of 8.33 ns after a read at 66.7 ns and two crossings
+in the 88.9 ns, the receive read with 5.6 ns of margin and an output handover (written at 133.3 ns,
+read at 150.0 ns) with 16.7 ns. Moving the ``clk_proc`` phase by VCO steps only trades one crossing
+margin against the other, and the receive crossing's 5.6 ns are already below the routed 6 to 8 ns
+of every run, so no phase gives the three extra hops that the long routes need at 120 MHz
+(floorplan, closure plan).
