@@ -394,7 +394,7 @@ LAT_PLANT := $(LAT_BUILD)/plant
 
 latency-plant:
 	mkdir -p $(LAT_PLANT)/ahead $(LAT_PLANT)/rising
-	sed "s/expected\[q\]  <= cdc_last_seq\[q\] + SEQ_W'(1);/expected[q]  <= cdc_last_seq[q] + SEQ_W'(2);/" \
+	sed "s/expected\[q\]   <= cdc_last_seq\[q\] + SEQ_W'(1);/expected[q]   <= cdc_last_seq[q] + SEQ_W'(2);/" \
 	  rtl/rx/rx_handover_rd.sv > $(LAT_PLANT)/ahead/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(LAT_PLANT)/ahead/rx_handover_rd.sv
 	sed 's/last_seq(PROC80 ? last_seq_fall : last_seq)/last_seq(last_seq)/' \
