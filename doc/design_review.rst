@@ -7,18 +7,16 @@ loss. Every finding below held for the plan, and the plan and specification were
 The last column names what covers the finding now.
 
 - "Model" means the reference model's unit tests (``make -f flow/model.mk model-test``).
-- Every scenario named below is one of the 41 top-level scenarios of the CI list
+- Every scenario named below is one of the 43 top-level scenarios of the CI list
   (``TB_CI_SCENARIOS`` in ``flow/tb.mk``), and every make target named below is a CI target
   (``flow/ci.py``) except ``rx-recovery``, ``rx-lockstep``, ``latency-test``, ``latency-plant``,
-  ``hold-probe``, ``tb-xcheck``, the ``*-reset-plant`` targets and ``pnr``, which run outside CI.
-  The CI run of a clean clone named in the README passed every target but ``tb-ci``, where
-  reset_accepts_relock failed and is now a listed known failure. CI runs ``make readout-test`` as
-  part of ``readout-ci``.
-- A commit named in a cell is where the scenario first passed on the failing case of its row. On
-  the grade 7 image (``TB_GRADE7=1``) the scenarios named in the known-issues list were run
-  outside CI.
-- The latency testbench (``make -f flow/xso.mk latency-test``) passes on both grades. It is not in
-  the CI list.
+  ``hold-probe``, ``tb-xcheck``, ``tb-release``, the ``*-reset-plant`` and ``*-proc120`` targets
+  and ``pnr``, which run outside CI. CI runs ``make readout-test`` as part of ``readout-ci``.
+- A commit named in a cell is where the scenario first passed on the failing case of its row.
+  Rows written before the image became the 80 MHz structure at both grades say "grade 8" for the
+  120 MHz structure and "grade 7" for the 80 MHz one, which is now the image.
+- The latency testbench (``make -f flow/xso.mk latency-test``) passes on both structures. It is not
+  in the CI list.
 
 "Passes at a574d0d" is written only where the scenario drives the failing case of the row. Where
 it does not, the cell says what is still not run. Every scenario compares each code of each
@@ -512,15 +510,17 @@ plan's own delay model and the device database, and reported thirteen faults.
      - The choice of the 80 MHz structure rests on placement estimates of runs that did not
        route, and run AM is worse than AL on ``clk_eth`` and the right word clock.
      - medium
-     - The choice rests on the latency arithmetic (no hop can be added at 120 MHz). Options A and C
-       were routed on two seeds each (runs AO and AN) and routed no better, so the grade 8 build
-       keeps the 120 MHz structure until a form of the 80 MHz structure routes.
-     - Runs AN, AO and AP (full-size run record). Open.
+     - The choice rests on the latency arithmetic (no hop can be added at 120 MHz), and it is
+       taken: ``PROC80=1`` is the image at both grades, one netlist, with the 120 MHz structure
+       behind ``PROC80=0`` and unbuilt (9fcf316). Neither structure has routed since; AM also left
+       the crossbar columns outside the bands (X3).
+     - Runs AN to AV (full-size run record). Closure open.
    * - P12
      - The specification still describes grade 8 as the 120 MHz structure.
      - low
-     - Not fixed until the grade 8 build takes the 80 MHz structure.
-     - Open, in the known issues.
+     - The specification, clock and reset plan, timing budgets, interfaces, floorplan and crossing
+       note describe one 80 MHz structure (03ce120).
+     - ``make docs``.
    * - P13
      - Document errors: option A had no figures, 55,020 cells are 66% of the device, AM has 8%
        fewer wires than AL, a PLL phase moves in steps of 0.26 ns, and the device data gives
@@ -672,9 +672,55 @@ listed as open, and each covering test was seen to fail on the old form.
      - At grade 8 the accept register loads at 25.0 ns, on the ``clk_proc`` edge that coincides with
        the ``clk_xing`` launch. A routed report gave 0.70 ns against the new lower bound of 1.3 ns.
      - medium
-     - Not fixed. Capturing one slot later (33.3 ns) leaves 7.0 ns and no lower bound, and moves
-       the event builder by a cycle.
-     - Crossing report lower bound. Open, in the known issues.
+     - Applies to the 120 MHz structure only, which is no longer built. In the image the accept
+       register loads 12.5 ns after its launch, and the crossing list gives it no lower bound. A
+       capture one cycle later for the 120 MHz structure was built with a testbench that skews
+       ``clk_proc`` by up to 2 ns against ``clk_xing`` (the old form fails all seven three-slot
+       skews, the two-slot form passes all seven), but it is not in the image's history.
+     - Not applicable to the image; the skew testbench is not in the image's history.
+   * - X3
+     - The floorplan's band pattern named only the two-stage crossbar, so the 12,192 column cells
+       of the one-stage crossbar were placed freely in runs AM, AP, AQ and AQc and in the grade 7
+       runs of 68a6aac and 32fb122, and the comparison of AL with AM was not like for like.
+     - high (the structure choice leaned on it)
+     - The pattern names the one-stage columns and their map-choice copies, and the script fails
+       unless it finds every supercell in each block (cd78a38).
+     - ``make pack`` runs the floorplan check on the packed netlist and fails on the old script.
+   * - X4
+     - The crossing list carried the 120 MHz output handover and one 4.3 ns receive bound, so a
+       routed report of the image would fail on a crossing with no net.
+     - medium
+     - The list is the image's: no output handover, receive entries at 11.4 ns, the arming copy at
+       4.2 ns, the processing phase register at 3.7 ns (74e7dcd).
+     - ``make crossings-bad`` with a fixture that the old list fails. With every lower bound of the
+       image's list at zero, the least-delay check cannot fail on that list (not covered).
+   * - X5
+     - ``latency-plant`` stopped at its planting step since 53f8959, because its search pattern no
+       longer matched the reader.
+     - low (a check that did not run)
+     - The pattern follows the reader again, and all three plants are caught (79f00dd).
+     - ``latency-plant`` (outside CI).
+   * - X6
+     - The register ``VERSION`` gave a speed grade, which one netlist for both grades cannot know.
+     - low
+     - ``VERSION[15:8]`` gives the processing clock in MHz (9fcf316).
+     - Scenario ``register_pages``, which fails on the old RTL.
+   * - X7
+     - The reset-edge access task used by four unit testbenches does not flag a request presented
+       after its intended edge, an acknowledge outside its answer cycle, or two pages answering at
+       once.
+     - low (verification gap)
+     - Not fixed. A probe copy that reports all three found none in the four testbenches at either
+       structure.
+     - Open, in the known issues.
+   * - X8
+     - The crossbar as PFU trees (17 LUT4 per bit, 4,450 fewer logic cells, 139.7 MHz out of
+       context against 118.8) exists only under synthesis, so no RTL test would see a wrong INIT or
+       swapped multiplexer input.
+     - high, had it been taken
+     - The form was built with a test against the synthesis tool's cell models and two planted
+       faults, routed worse on four seeds (run AT), and is not in the image.
+     - Not applicable to the image.
 
 Open after the review
 ---------------------
@@ -688,7 +734,7 @@ Checking the coverage above against the built design left these items open:
 - The recovery after lost clocks rests on the assumed PLL lock time (see R5).
 - The RGMII receive budget leaves 0.8 ns less the RXC clock-network delay, which nextpnr does
   not report (timing budgets of the external interfaces).
-- The receive and output handovers exceed their routed-delay bounds in every routed run (R11).
+- The receive handover exceeded its routed-delay bound in every routed run (R11), all of the
+  120 MHz structure; the image's 11.4 ns bound has no routed figure.
 - The ten scenarios for R3, R5, R6, R7 and R10 were added after this table was first written and
-  are in the CI list. Eight scenarios have been run on the grade 7 image (known issues); the other
-  31 run at grade 8 only.
+  are in the CI list, which runs on the image of both grades.

@@ -4,23 +4,23 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No netlist of this session routed, and no image routes with the chosen structure.** The closure
-  plan (floorplan note) makes the 80 MHz processing structure the grade 8 structure too, because the
-  120 MHz structure has no room in the latency for the register hops its long routes need. On the
-  grade 8 device neither structure routed (runs AL and AM of commit 74c8743: least 7,216 and 5,098
-  overused wires), nor did the two crossbar forms built for the 80 MHz structure (run AN, lane
-  selection at the sides, 12,909; run AO, two 7-bit halves, 6,156), and neither form was taken into
-  the image. The heat map of AM (run AP) puts a third of the overuse on the crossbar and 58% of it
-  where band 2 meets the calibration block. The grade 8 build still synthesizes the 120 MHz
-  structure, and the specification still describes it (design review P11, P12). The machine was
-  shared with eight other jobs, so the runs were stopped after their overuse turned up, on two seeds
-  each rather than four. The earlier run AJ (1e05ddd) and AK (its ablation without the output code
-  stage, which routed on seed 3) are in the run record.
-- **The register path changes of 072bffb to 7fdda98 have no routed figure.** They are in runs AL to
-  AP, which did not route; their placement estimates of ``clk_eth`` rose to 95 to 104 MHz (AL)
-  from 80 to 87 (AJ).
-- **No clock but ``clk_xing`` meets its target in the last routed image.** The netlist of commit
-  ce18b6f routes with seed 2 (run AH of ``runs/pnr_full.rst``) and gives ``clk_proc`` 81.5 MHz
+- **No netlist of the image routes.** The image is now the 80 MHz processing structure at both
+  grades, because the 120 MHz structure has no room in the latency for the register hops its long
+  routes need (floorplan note, closure plan; design review P11, P12). On the grade 8 device the
+  80 MHz structure came down to 5,098 overused wires at best (run AM, 74c8743) and turned back up.
+  The floorplan variants of runs AQ to AU (calibration region moved, crossbar columns in the bands,
+  group and Ethernet regions, the crossbar as PFU trees) came to 7,994 at best and none routed.
+  The image of commit 1871b86 (run AV, four seeds) @AV@. The control run AQc shows that a netlist
+  change of 0.6% moves one seed's overuse by half, so floorplan changes smaller than that cannot be
+  told apart on one seed. The heat maps put a quarter of the overuse on the filter cells and a
+  tenth on the crossbar's lane inputs, mostly in band 2.
+- **The right word clock is at 46 to 55 MHz in placement on every run of the 80 MHz structure.**
+  In the placement of run AR the state registers of group 2 (pins at the right edge) sit at the
+  lower left, 177 to 215 tiles from the registers they feed, after the static placer's strict
+  legalisation moved 12% of the wire length. A region for each group brought the left word clock
+  to 95 MHz but not the right one (run AU), and cost routing; what pulls group 2 away is not found.
+- **No clock but ``clk_xing`` met its target in the last routed image,** which had the 120 MHz
+  structure. The netlist of commit ce18b6f routes with seed 2 (run AH of ``runs/pnr_full.rst``) and gives ``clk_proc`` 81.5 MHz
   against 120, ``clk_eth`` 66.6 against 125, ``clk_out`` 61.2 against 80, ``clk_word`` 67.0 (left)
   and 48.8 (right) against 80, and the RGMII receive clock 123.4 against 125. Every unit meets a
   target a third above its clock out of context, so the misses come from nets that cross the die.
@@ -33,23 +33,16 @@ Timing closure
 - **Only one seed of four routed the last routed netlist,** and which seeds route moves with every
   change (runs AF to AJ). The committed seed (``flow/seed``) is 2, which routed AH and no later
   netlist. The release's second routed seed is missing.
-- **The listed crossings of the handovers exceed their bounds in every routed run:** the receive
-  handover (5.6 to 7.1 ns against 4.3) and the output handover in its earlier form (9.0 to 13.2
-  ns against 5.8). Since 6c7f1a8 the output handover carries the first selection stage's word
-  with a bound of 14.1 ns, which no routed run has measured. The receive handover needs its read
-  registers beside each group's buffer, and a region for them stalled the placer (floorplan note).
-- **Grade 7 is not closed.** Out of context every unit meets its grade 7 target (selection
-  120.1 MHz, crossbar 119.2 MHz, against 107 MHz), except that the filter array has only a
-  placement estimate (102.5 MHz). No grade 7 run has routed: the netlist of 68a6aac came down to
-  10,402 and 9,559 overused wires on seeds 1 and 2 and turned back up (release run of 68a6aac),
-  and that of 32fb122 to 11,599.
-- **The monitor's out-of-context margin is small:** 168.2 MHz on ``clk_proc`` against 160 MHz at
-  seed 1 (181.5 and 180.9 MHz at seeds 2 and 3), ``runs/rx_monitor_area.rst``.
-- **The crossing list gives the output handover to the grade 7 image,** where ``clk_proc`` is
-  ``clk_out`` and those registers do not exist, so the crossing report of a routed grade 7 run
-  fails on a crossing with no routed net. Found while the two crossbar forms of runs AN and AO were
-  built, whose branches gave the list a column per processing structure; that change is not in the
-  image.
+- **The receive handover exceeded its bound in every routed run** (5.6 to 7.1 ns against 4.3 in
+  the 120 MHz structure's runs). In the image its entries have 11.4 ns at 80 MHz, which no routed
+  run has measured. The output handover of the 120 MHz structure is not in the image.
+- **Grade 7 is not closed.** Both grades now build one netlist, and no run of it at speed grade 7
+  was made. Earlier grade 7 netlists did not route (68a6aac: 10,402 and 9,559 overused wires; 32fb122:
+  11,599). Out of context every unit met its grade 7 target except the filter array, which has only
+  a placement estimate (102.5 MHz against 107).
+- **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
+  against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
+  not run out of context.
 - **No release run.** ``make release`` needs every clock met, so no tagged release, bitstream of a
   timed image, full-length rate run or gate-level run of the present RTL exists.
 - **Hold is checked in part.** nextpnr 0.11.1 analyses hold and fails a run that shows a
@@ -62,14 +55,12 @@ Timing closure
 Function and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-- **The accept register loads on the coincident ``clk_proc`` edge at grade 8.** With
-  ``ACCEPT_SLOT`` 0 it takes the accept at 25.0 ns, the edge of the ``clk_xing`` launch, and the
-  crossing report's lower bound for it is 1.3 ns, where a routed report of an earlier netlist gave
-  0.70 ns (design review X2). The crossing phase no longer has this fault (O1), but its
-  falling-edge registers and their half-cycle copy have no routed figure yet.
-- **The framer with the code stage misses its out-of-context target:** 102.1 MHz against 107 MHz
-  (``make -f flow/xso.mk xso-ooc`` fails, design review O2). It still runs at its 80 MHz rate out of
-  context.
+- **The accept register and the crossing phase's falling-edge registers have no routed figure.**
+  In the image the accept register loads 12.5 ns after the ``clk_xing`` edge that launches it, and
+  the crossing phase samples on the falling edge (O1). Design review X2, the load on the launch
+  edge, belongs to the 120 MHz structure only. A capture one cycle later for that structure, with
+  a testbench that skews ``clk_proc`` by up to 2 ns against ``clk_xing``, was built and passed but
+  is not in the image's history, because that structure is no longer built.
 - **The grade 7 arming margin rests on an assumed divider duty cycle.** The grade 7 reader arms
   from a falling-edge copy of ``last_seq``, which gives 6.8 ns before and 4.0 ns after the 75.0 ns
   read if the CLKDIVF output is high for 3 or 4 edge-clock half periods (assumed); the simulation
@@ -88,11 +79,9 @@ Function and latency
   number in a run of eight once every 64 crossings, so three stale crossings of every 64 pass the
   five-crossing acceptance run (found with the model, review cases record). A stopped word clock
   cannot cause this, because the handover buffer holds four entries.
-- **Self-recovery of a group has no top-level scenario.** A group now realigns by itself after a
-  sequence jump or a stuck check lane (design review D3), shown by ``rx-test`` at unit level only;
-  the two top-level scenarios were not finished. ``make -f flow/rx.mk rx-lockstep`` (outside CI)
-  now fails against its reference of commit 53e7134 from the first step, as intended, because the
-  tap settling and the eye choice changed (D7); it needs a new reference.
+- **rx-lockstep needs a new reference.** ``make -f flow/rx.mk rx-lockstep`` (outside CI) fails
+  against its reference of commit 53e7134 from the first step, as intended, because the tap
+  settling and the eye choice changed (D7).
 - **A frame cut by a ``clk_out`` stop reaches the link device in part.** Slots 0 and 1 have
   left before the stop and slots 2 and 3 go out idle, so the link device takes that crossing with
   zero upper codes. No slot leaves on the fallback clock. The top-level output monitor does not
@@ -110,17 +99,15 @@ Function and latency
 - **Accepts still queued in the builder at a clock stop lose their data.** Their records were
   complete, but the queue is lost with the processing domain, so they get empty events of reason 5
   as the specification's Readout section sets out. With the queue empty this costs the accepts of
-  the last 0.6 us (grade 8) or 0.75 us (grade 7) before the stop. A burst costs every accept whose
-  event is due after the stop, 1.5 times as many at grade 7, because the builder takes 525 ns per
-  event there against 350 ns.
+  the last 0.75 us before the stop. A burst costs every accept whose event is due after the stop,
+  at 525 ns per event.
 
 Verification
 ~~~~~~~~~~~~
 
-- **Top-level scenarios at grade 7:** CI runs smoke, reset_proc, clock_outage_1ms and
-  replaced_sample_readout on the grade 7 image (``tb-ci7``). The whole list at grade 7
-  (``tb-all7``) passed its 39 scenarios once on commit 9f2e057, before the merges of 4db7064, and
-  was not run on the merged RTL.
+- **Top-level scenarios at grade 7:** both grades build the same RTL, so the CI list simulates the
+  grade 7 image as well, and the grade 7 subset left CI. The speed grade changes timing only, which
+  no simulation covers.
 - **Review-finding scenarios:** ten scenarios were added for review findings that no test covered
   (a 1 ms outage at 400 kHz of accepts, accepts after each kind of reset with the stale-record
   reason required, group 3 failing on accepted rows, a histogram fill read over RGMII, and the
@@ -134,18 +121,23 @@ Verification
   last cycle of each reset and in the first cycles after it, for the register decoder, the
   handshake buses, pages 1 to 7, both handovers, the event FIFO and the accept capture. Pages 0
   and 8 have no crossing, and the receive domain reset was not tested at unit level.
+- **The reset-edge access task checks less than it could.** It does not flag a request presented
+  after its intended edge, an acknowledge outside its answer cycle or two pages answering at once
+  (design review X7). A probe copy that reports these found none in the four reset-edge
+  testbenches.
 - **Three scenarios predict their reasons from the builder's schedule,** not from the design.
   accept_clock_loss, clock_outage_1ms and reset_accepts_relock give every accept before the stop
   the reasons of its due time, and an event due within 60 ns after the stop may take either
   outcome. The rows of accept_clock_loss (12 crossings apart) and of clock_outage_1ms (16 apart,
-  with the regular accepts) queue past the stop at grade 7 but not at grade 8. At grade 7 the
-  builder commits 12.5 ns ahead of the schedule's 750.0 ns, which the 60 ns band covers. With the
-  grade 8 schedule the grade 7 image fails accept_clock_loss and clock_outage_1ms on a required
-  built event, and with the first commit taken 1 us late both fail on a built event where reason 5
-  is required. The reason-5 side is not shown to fail on a bad design, because no planted fault
-  builds an event after the processing clock stops.
-- **Line coverage is met, with gaps:** 95.4% (3,111 of 3,260 RTL lines, 39 CI scenarios at commit
-  6720487, ``runs/coverage.rst``). In that run the saturation scenario once started without output
+  with the regular accepts) queue past the stop. The builder commits 12.5 ns ahead of the
+  schedule's 750.0 ns, which the 60 ns band covers. With the 120 MHz structure's schedule the image
+  fails accept_clock_loss and clock_outage_1ms on a required built event, and with the first commit
+  taken 1 us late both fail on a built event where reason 5 is required. The reason-5 side is not
+  shown to fail on a bad design, because no planted fault builds an event after the processing
+  clock stops.
+- **Line coverage was met, with gaps, and is not measured on the present RTL:** 95.4% (3,111 of
+  3,260 RTL lines, 39 CI scenarios at commit 6720487, ``runs/coverage.rst``), with the 120 MHz
+  structure as the grade 8 image. In that run the saturation scenario once started without output
   and failed the target, and it passed when run again. It did not come back in 25 later runs, and
   its cause is not shown (design review D9). The largest blocks left are in the receive group's alignment
   search, the calibration start and the event stream. ICMP echo, the register bus time-out and
