@@ -10,15 +10,17 @@ Timing closure
   80 MHz structure came down to 5,098 overused wires at best (run AM, 74c8743) and turned back up.
   The floorplan variants of runs AQ to AU (calibration region moved, crossbar columns in the bands,
   group and Ethernet regions, the crossbar as PFU trees) came to 7,994 at best and none routed.
-  The image of commit 1871b86 (run AV, four seeds) @AV@. The control run AQc shows that a netlist
+  The image of commit 1871b86 (run AV) came to 9,789 to 12,599 on four seeds and turned up. The control run AQc shows that a netlist
   change of 0.6% moves one seed's overuse by half, so floorplan changes smaller than that cannot be
   told apart on one seed. The heat maps put a quarter of the overuse on the filter cells and a
   tenth on the crossbar's lane inputs, mostly in band 2.
-- **The right word clock is at 46 to 55 MHz in placement on every run of the 80 MHz structure.**
-  In the placement of run AR the state registers of group 2 (pins at the right edge) sit at the
-  lower left, 177 to 215 tiles from the registers they feed, after the static placer's strict
-  legalisation moved 12% of the wire length. A region for each group brought the left word clock
-  to 95 MHz but not the right one (run AU), and cost routing; what pulls group 2 away is not found.
+- **The word clocks stay below 80 MHz in placement on nearly every run of the 80 MHz
+  structure** (42 to 79 MHz, the side that borders the calibration block being the slower; the
+  left one reached 86 MHz in AT seed 1 and 95 MHz in AU, the right one 85 MHz in AS). In the placement of
+  run AR the state registers of group 2 (pins at the right edge) sit at the lower left, 177 to 215
+  tiles from the registers they feed, after the static placer's strict legalisation moved 12% of
+  the wire length. A region for each group brought the left word clock to 95 MHz but not the right
+  one (run AU), and cost routing; what pulls group 2 away is not found.
 - **No clock but ``clk_xing`` met its target in the last routed image,** which had the 120 MHz
   structure. The netlist of commit ce18b6f routes with seed 2 (run AH of ``runs/pnr_full.rst``) and gives ``clk_proc`` 81.5 MHz
   against 120, ``clk_eth`` 66.6 against 125, ``clk_out`` 61.2 against 80, ``clk_word`` 67.0 (left)
