@@ -346,10 +346,19 @@ fewer wires than AM and routed about as far. So the crossbar's multiplexer input
 stops the 80 MHz structure from routing alone, and neither option is taken into the image. The
 heat map of AM seed 1 (run AP, iteration 16) gives the crossbar a third of the overuse, the filter
 cells a fifth and the monitor with its calibration block an eighth, and puts 58% of it in 32 by 32
-tiles where band 2 meets the calibration block (x 64 to 95, y 48 to 79). The next netlist keeps the
-one-stage crossbar, moves the calibration block out of that corner and gives band 2 fewer
-supercells. Option C's argument for timing (one route across the die with a single LUT) still
-holds, and a form of it whose side multiplexers are spread over a wider strip stays a candidate.
+tiles where band 2 meets the calibration block (x 64 to 95, y 48 to 79). Option C's argument for
+timing (one route across the die with a single LUT) still holds, and a form of it whose side
+multiplexers are spread over a wider strip stays a candidate.
+
+The next round (runs AQ to AV of the full-size run record) moved the calibration block to the lower
+left, put the one-stage columns into the bands, tried regions for the receive groups and the
+Ethernet block, and built the crossbar as PFU trees. None routed, and none came below AM. A control
+run showed that a netlist change of 0.6% moves one seed's overuse by half, so floorplan changes of
+that size cannot be judged on one seed. The PFU trees take 4,450 logic cells out but carry more
+overuse on every seed, as on the 120 MHz structure before, because each tree takes 20 inputs into
+one PFU. What is left is a structural cut where the filter cells and the crossbar's lane inputs
+meet in band 2 (a quarter and a tenth of the overuse at iteration 8), and a cure for the receive
+group cells that legalisation moves across the die.
 
 The other clocks
 ~~~~~~~~~~~~~~~~
