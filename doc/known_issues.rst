@@ -151,9 +151,8 @@ Verification
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
-- **CI time:** a clean clone of commit 4db7064 ran ``.ci/run`` in 27.3 minutes with test runs of
-  other work beside it, above the 20-minute aim (11.3 minutes at 5f7dba9 on a quiet machine). The
-  grade 7 subset added 16 minutes of build and 7 of run on a loaded machine.
+- **CI time:** a clean clone of commit 98d2ccd ran ``.ci/run`` in 21.8 minutes with one test run of
+  other work beside it, about the 20-minute aim; it was not timed on a quiet machine.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
