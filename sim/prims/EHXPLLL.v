@@ -55,12 +55,19 @@ module EHXPLLL #(
   //                   (frozen at their last frequency), as a real VCO may drift on
   // The default lock time is an assumed 50 us: the device data sheet figure was not available to
   // us, and a larger data sheet maximum would exceed the recovery budget.
+  // +EHXPLLL_INPUT_DELAY_PS_<instance path>=N delays the reference by N ps, standing for routing
+  // from the pad that the feedback does not compensate. A testbench may write input_delay_ps instead.
   real    lock_time_us;
   integer stop_mode;
+  real    input_delay_ps;
+  reg [8*160-1:0] instance_delay;
 
   initial begin
     if (!$value$plusargs("pll_lock_us=%f", lock_time_us)) lock_time_us = 50.0;
     if (!$value$plusargs("pll_stop_mode=%d", stop_mode))   stop_mode = 0;
+    input_delay_ps = 0.0;
+    $sformat(instance_delay, "EHXPLLL_INPUT_DELAY_PS_%m=%%f");
+    if ($value$plusargs(instance_delay, input_delay_ps)) ;
     CLKOP = 1'b0; CLKOS = 1'b0; CLKOS2 = 1'b0; CLKOS3 = 1'b0; LOCK = 1'b0;
   end
 
@@ -74,6 +81,14 @@ module EHXPLLL #(
   localparam integer FB_DIV = (FEEDBK_PATH == "CLKOS")  ? CLKOS_DIV  :
                               (FEEDBK_PATH == "CLKOS2") ? CLKOS2_DIV :
                               (FEEDBK_PATH == "CLKOS3") ? CLKOS3_DIV : CLKOP_DIV;
+
+  // The loop aligns the feedback output with the reference, so a phase set on it moves the other
+  // outputs the opposite way. Its phase in eighths of a VCO period:
+  localparam integer FB_EIGHTHS =
+    (FEEDBK_PATH == "CLKOS")  ? 8 * (CLKOS_CPHASE  - (CLKOS_DIV  - 1)) + CLKOS_FPHASE  :
+    (FEEDBK_PATH == "CLKOS2") ? 8 * (CLKOS2_CPHASE - (CLKOS2_DIV - 1)) + CLKOS2_FPHASE :
+    (FEEDBK_PATH == "CLKOS3") ? 8 * (CLKOS3_CPHASE - (CLKOS3_DIV - 1)) + CLKOS3_FPHASE :
+                                8 * (CLKOP_CPHASE  - (CLKOP_DIV  - 1)) + CLKOP_FPHASE;
 
   realtime last_edge;
   realtime ref_period;
@@ -95,7 +110,14 @@ module EHXPLLL #(
     pfd_event    = 1'b0;
   end
 
-  always @(posedge CLKI) begin
+  // REFERENCE DELAY
+  reg clki_late;
+
+  initial clki_late = 1'b0;
+
+  always @(CLKI) clki_late <= #(input_delay_ps) CLKI;
+
+  always @(posedge clki_late) begin
     if (last_edge > 0) begin
       // lock is lost on a period step of more than 2 percent
       if (ref_period == 0 || $time - last_edge > 1.02 * ref_period || $time - last_edge < 0.98 * ref_period) begin
@@ -135,9 +157,10 @@ module EHXPLLL #(
   end
 
   // OUTPUTS
-  // Phase in VCO periods: CPHASE - (DIV - 1) whole periods plus FPHASE eighths. Each re-anchor
-  // starts a new generation; an older one stops at its next half period, so a generation runs on
-  // by itself (at the last frequency) only while no reference edge arrives.
+  // Phase in VCO periods: CPHASE - (DIV - 1) whole periods plus FPHASE eighths, less the phase of
+  // the feedback output. Each re-anchor starts a new generation; an older one stops at its next
+  // half period, so a generation runs on by itself (at the last frequency) only while no reference
+  // edge arrives.
   integer generation [0:3];
 
   initial begin
@@ -155,8 +178,9 @@ module EHXPLLL #(
       forever begin
         @(pfd_event);
         if (running && ((pfd_count * per_pfd) % divide == 0)) begin
-          anchor = $time + vco_period * ((cphase - (divide - 1)) + fphase / 8.0);
           period = vco_period * divide;
+          anchor = $time + vco_period * ((cphase - (divide - 1)) + (fphase - FB_EIGHTHS) / 8.0);
+          while (anchor < $time) anchor = anchor + period;
           generation[which] = generation[which] + 1;
           mine = generation[which];
           fork
