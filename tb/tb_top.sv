@@ -73,6 +73,10 @@ module tb_top;
   int    seed          = 1;
   int    xnum_delay    = 2;        // crossings from the bc_reset crossing to xnum 0
   int    output_lag_ps = 0;        // DCSC delay of the output clocks set by the scenario
+`ifdef TB_GRADE7
+  localparam real PLL_LL_DELAY_PS = 4536.0;
+  localparam real PLL_LL_LEAD_PS  = 18 * CROSSING_PS / 96.0;
+`endif
 
   // EXPECTATIONS
   logic [9:0]  expected_code [MAX_ROWS * 32];      // line 32 i + s of the case
@@ -2701,6 +2705,17 @@ module tb_top;
       "output_clock_lag":        begin scenario_case = "pileup"; output_lag_ps = 2000; end
       default: ;
     endcase
+
+`ifdef TB_GRADE7
+    // Frame clock 0 reaches PLL_LL through general routing, 4.536 ns after PLL_UL in the probe's
+    // route at speed 7 (make clock-probe), and the 80 MHz structure leads PLL_LL by 18 eighths of a
+    // VCO period for it. The pins follow clk_out by what is left.
+    #1;
+    dut.clocks.pll_ll.input_delay_ps = PLL_LL_DELAY_PS;
+    latency_ps += PLL_LL_DELAY_PS - PLL_LL_LEAD_PS;
+    progress($sformatf("frame clock 0 delayed by %0.0f ps into PLL_LL, which leads by %0.1f ps",
+                       PLL_LL_DELAY_PS, PLL_LL_LEAD_PS));
+`endif
 
     // The output clocks lag clk_xing by the assumed DCSC and insertion delay, which the crossing
     // phase must not turn into an early crossing start. The pins follow clk_out by the same lag.

@@ -1,6 +1,7 @@
 // PLLs, edge clocks, word-clock dividers and the output clock switch.
 module clock_gen #(
-  parameter bit GRADE7 = 1'b0
+  parameter bit GRADE7 = 1'b0,
+  parameter int SPEED  = 8            // device speed grade, which sets the lead of PLL_LL
 ) (
   // REFERENCES
   input  logic       frame_clk0,      // link 0 frame clock pad, PLL_UL and PLL_LL
@@ -89,24 +90,42 @@ module clock_gen #(
 
   // PROCESSING PLL
   // Reference is the frame clock 0 pad itself, not PLL_UL, so both relock in parallel. VCO 480 MHz,
-  // CLKOP 40 MHz fed back for phase alignment, CLKOS 120, CLKOS2 80, CLKOS3 80 at 90 degrees
-  // (1.5 VCO periods: CPHASE one above DIV - 1, FPHASE 4 eighths).
+  // CLKOP 40 MHz, CLKOS 120, CLKOS2 80, CLKOS3 80 at 90 degrees (1.5 VCO periods: CPHASE one above
+  // DIV - 1, FPHASE 4 eighths).
+  //
+  // The pad reaches PLL_LL through general routing, 3.96 to 4.09 ns (speed 8) and 4.54 to 4.67 ns
+  // (speed 7) later than PLL_UL in the routes of make clock-probe. In the 80 MHz structure CLKOS is
+  // free, so it becomes a 40 MHz feedback output and the three clocks lead it by LEAD eighths of a
+  // VCO period to cancel that delay. The 120 MHz structure has no spare output and keeps the lag.
+  localparam int LEAD = !GRADE7 ? 0 : (SPEED == 7 ? 18 : 15);
+
+  function automatic int cphase(int divide, int eighths);
+    return divide - 1 + ((eighths - LEAD) % (8 * divide) + 8 * divide) % (8 * divide) / 8;
+  endfunction
+
+  function automatic int fphase(int divide, int eighths);
+    return ((eighths - LEAD) % (8 * divide) + 8 * divide) % (8 * divide) % 8;
+  endfunction
+
   logic pll_out;
   logic pll_out90;
-  logic pll_proc;
+  logic pll_clkos;
+  logic pll_feedback;
+
+  assign pll_feedback = GRADE7 ? pll_clkos : clk_xing;
 
   (* LOC = "EHXPLL_LL" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
-    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(12), .CLKOP_CPHASE(11), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(4),  .CLKOS_CPHASE(3),  .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(5), .CLKOS2_FPHASE(0),
-    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(6), .CLKOS3_FPHASE(4),
+    .CLKI_DIV(1), .CLKFB_DIV(1), .FEEDBK_PATH(GRADE7 ? "CLKOS" : "CLKOP"),
+    .CLKOP_ENABLE("ENABLED"),  .CLKOP_DIV(12), .CLKOP_CPHASE(cphase(12, 0)), .CLKOP_FPHASE(fphase(12, 0)),
+    .CLKOS_ENABLE("ENABLED"),  .CLKOS_DIV(GRADE7 ? 12 : 4), .CLKOS_CPHASE(GRADE7 ? 11 : 3), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(cphase(6, 0)), .CLKOS2_FPHASE(fphase(6, 0)),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(cphase(6, 12)), .CLKOS3_FPHASE(fphase(6, 12)),
     .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"), .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"), .DPHASE_SOURCE("DISABLED")
   ) pll_ll (
-    .CLKI(frame_clk0), .CLKFB(clk_xing), .CLKOP(clk_xing), .CLKOS(pll_proc), .CLKOS2(pll_out), .CLKOS3(pll_out90),
+    .CLKI(frame_clk0), .CLKFB(pll_feedback), .CLKOP(clk_xing), .CLKOS(pll_clkos), .CLKOS2(pll_out), .CLKOS3(pll_out90),
     .LOCK(lock_ll), .INTLOCK(), .REFCLK(), .CLKINTFB(),
     .RST(1'b0), .STDBY(1'b0), .PHASESEL0(1'b0), .PHASESEL1(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .PLLWAKESYNC(1'b0),
@@ -155,7 +174,7 @@ module clock_gen #(
   if (GRADE7) begin : g_proc_out
     assign clk_proc = clk_out;
   end else begin : g_proc_pll
-    assign clk_proc = pll_proc;
+    assign clk_proc = pll_clkos;
   end
 
 endmodule

@@ -54,7 +54,7 @@ module scp_top #(
   logic       out_fallback;
   logic       out_mux_mode;
 
-  clock_gen #(.GRADE7(GRADE7)) clocks (
+  clock_gen #(.GRADE7(GRADE7), .SPEED(GRADE7 ? 7 : 8)) clocks (
     .frame_clk0(link_frame[0]), .frame_clk2(link_frame[2]), .osc_25m,
     .edge_stop, .divider_reset, .out_fallback, .out_mux_mode,
     .clk_edge, .clk_word_l, .clk_word_r, .clk_xing, .clk_proc, .clk_out, .clk_out90, .clk_eth, .clk_eth90,

@@ -1,0 +1,49 @@
+# Routed delays into and out of the PLLs of the image's clock generator at both speed grades, and
+# whether PLL_LL cancels the general routing that takes frame clock 0 to it.
+CLOCK_BUILD := build/clock_probe
+CLOCK_CASE  := tests/cases/clock_probe
+CLOCK_CELLS := $(shell yosys-config --datdir)/ecp5
+CLOCK_PORTS := link_frame\[[0-3]\]|osc_25m|trig_data\[[0-5]\]|trig_clk\[[01]\]|rgmii_txc
+
+# CLOCK_PROBE_IMAGE names the routed design of a full-size run, whose own routes into the PLLs are
+# then timed and checked as well.
+CLOCK_PROBE_IMAGE ?=
+
+.PHONY: clock-probe clock-probe-bad
+
+# Outside CI. Each speed grade takes the PLL settings that the image builds for it.
+clock-probe: $(CLOCK_CASE)/clock_probe.sv rtl/top/clock_gen.sv flow/clock_probe_routes.py flow/clock_probe.py
+	mkdir -p $(CLOCK_BUILD)
+	rm -f $(CLOCK_BUILD)/*.json $(CLOCK_BUILD)/*.log $(CLOCK_BUILD)/*.txt
+	grep -E '"($(CLOCK_PORTS))"' constraints/scp.lpf > $(CLOCK_BUILD)/probe.lpf
+	for speed in 8 7; do \
+	  yosys -q -l $(CLOCK_BUILD)/synth$$speed.log -p "\
+	    read_slang $(CLOCK_CELLS)/cells_bb.v rtl/top/clock_gen.sv $(CLOCK_CASE)/clock_probe.sv --top clock_probe \
+	      -G GRADE7=1 -G SPEED=$$speed; \
+	    synth_ecp5 -top clock_probe -json $(CLOCK_BUILD)/probe$$speed.json" || exit 1; \
+	  CLOCK_PROBE_IMAGE=$(CLOCK_PROBE_IMAGE) nextpnr-ecp5 --85k --package CABGA554 --speed $$speed \
+	    --json $(CLOCK_BUILD)/probe$$speed.json --lpf $(CLOCK_BUILD)/probe.lpf --router router2 \
+	    --post-route flow/clock_probe_routes.py --report $(CLOCK_BUILD)/report$$speed.json \
+	    -l $(CLOCK_BUILD)/pnr$$speed.log > $(CLOCK_BUILD)/routes$$speed.txt 2>&1; \
+	  echo "nextpnr exit status $$?" >> $(CLOCK_BUILD)/routes$$speed.txt; \
+	done
+	python3 flow/clock_probe.py $(CLOCK_BUILD) 8 7
+
+# The grade 7 settings routed at speed 8 lead by three eighths too many (0.78 ns), and the check
+# must say so.
+CLOCK_BAD := $(CLOCK_BUILD)/bad
+
+clock-probe-bad: $(CLOCK_CASE)/clock_probe.sv rtl/top/clock_gen.sv flow/clock_probe_routes.py flow/clock_probe.py
+	mkdir -p $(CLOCK_BAD)
+	rm -f $(CLOCK_BAD)/*.json $(CLOCK_BAD)/*.log $(CLOCK_BAD)/*.txt
+	grep -E '"($(CLOCK_PORTS))"' constraints/scp.lpf > $(CLOCK_BAD)/probe.lpf
+	yosys -q -l $(CLOCK_BAD)/synth8.log -p "\
+	  read_slang $(CLOCK_CELLS)/cells_bb.v rtl/top/clock_gen.sv $(CLOCK_CASE)/clock_probe.sv --top clock_probe \
+	    -G GRADE7=1 -G SPEED=7; \
+	  synth_ecp5 -top clock_probe -json $(CLOCK_BAD)/probe8.json"
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $(CLOCK_BAD)/probe8.json --lpf $(CLOCK_BAD)/probe.lpf \
+	  --router router2 --post-route flow/clock_probe_routes.py -l $(CLOCK_BAD)/pnr8.log > $(CLOCK_BAD)/routes8.txt 2>&1; \
+	echo "nextpnr exit status $$?" >> $(CLOCK_BAD)/routes8.txt
+	! python3 flow/clock_probe.py $(CLOCK_BAD) 8 > $(CLOCK_BAD)/check.txt
+	cat $(CLOCK_BAD)/check.txt
+	grep -q "WRONG" $(CLOCK_BAD)/check.txt
