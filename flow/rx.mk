@@ -12,13 +12,18 @@ rx-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --timescale 1ps/1fs --top-module rx_group $(RX_COMMON) $(RX_RTL) $(RX_PRIMS)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --timescale 1ps/1fs --top-module rx_group -GFRAME_CAPTURED=0 $(RX_COMMON) $(RX_RTL) $(RX_PRIMS)
 
+# The testbench runs twice, with the CLKDIVF output high for 4 and for 3 edge-clock half periods,
+# because the device's duty cycle is not known.
 rx-test:
 	mkdir -p $(RX_BUILD)
 	verilator --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/obj_tb_rx -o tb_rx \
 	  $(RX_COMMON) $(RX_RTL) $(RX_PRIMS) tests/unit/rx/tb_rx.sv
-	$(RX_BUILD)/obj_tb_rx/tb_rx | tee $(RX_BUILD)/tb_rx.log
+	$(RX_BUILD)/obj_tb_rx/tb_rx +CLKDIVF_HIGH=3 > $(RX_BUILD)/tb_rx_high3.log & \
+	$(RX_BUILD)/obj_tb_rx/tb_rx +CLKDIVF_HIGH=4 | tee $(RX_BUILD)/tb_rx.log; wait
+	grep -E '^grade . reader: arming|passed,' $(RX_BUILD)/tb_rx_high3.log
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx.log
+	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx_high3.log
 	$(MAKE) -f flow/rx.mk rx-reset
 
 # Page 1 and the handover reader at the end of a word or processing reset, with the read slots of both grades.

@@ -5,7 +5,8 @@
 // visit every phase (0 to 6 for "3.5"). The plusarg +CLKDIVF_PHASE=<n> overrides the parameter for every
 // divider, +CLKDIVF_PHASE_<instance path>=<n> (for example +CLKDIVF_PHASE_tb_top.dut.clocks.divider_l=3)
 // for one divider, and restart_phase can be written hierarchically between resets. The "3.5" output is high for four
-// half periods and low for three. An ALIGNWD pulse stalls the divider for two half periods.
+// half periods and low for three, or high for three and low for four with +CLKDIVF_HIGH=3, because the
+// device's duty cycle is not known. An ALIGNWD pulse stalls the divider for two half periods.
 `timescale 1ps/1fs
 module CLKDIVF #(
   parameter GSR = "DISABLED",
@@ -19,8 +20,7 @@ module CLKDIVF #(
 );
 
   localparam integer HALVES = (DIV == "3.5") ? 7 : 4;
-  localparam integer HIGH   = (DIV == "3.5") ? 4 : 2;
-
+  integer high;
   integer restart_phase;
   reg [8*160-1:0] instance_phase;
   integer count;
@@ -30,6 +30,12 @@ module CLKDIVF #(
   initial begin
     if (DIV != "3.5" && DIV != "2.0") begin
       $display("CLKDIVF: DIV %s is not modelled", DIV);
+      $finish;
+    end
+    high = (DIV == "3.5") ? 4 : 2;
+    if ($value$plusargs("CLKDIVF_HIGH=%d", high)) ;
+    if (DIV == "3.5" ? (high != 3 && high != 4) : high != 2) begin
+      $display("CLKDIVF %m: high time of %0d half periods not modelled", high);
       $finish;
     end
     restart_phase = RESTART_PHASE;
@@ -59,7 +65,7 @@ module CLKDIVF #(
       if (skip > 0)
         skip = skip - 1;
       else begin
-        CDIVX = (count < HIGH);
+        CDIVX = (count < high);
         count = (count + 1) % HALVES;
       end
     end

@@ -15,8 +15,14 @@ module tb_rx;
   localparam real   MARGIN_PS  = 1000.0;            // write-to-read margin required in simulation
   localparam real   WRITE_EARLIEST = 48600.0;       // handover write window that sets the latency
   localparam real   WRITE_LATEST   = 61150.0;
-  localparam real   GRADE7_READ    = (READ_SLOT7 + 1) * XING / SLOTS7;  // arms from last_seq_fall
-  localparam real   GRADE7_MARGIN  = 4000.0;        // least margin of last_seq_fall on either side of it
+  localparam real   GRADE7_MARGIN  = 4000.0;        // least margin of the grade 7 arming source either side of its sample
+  // Frame clock 0 reaches PLL_LL through general routing (make clock-probe). The 120 MHz structure
+  // keeps the latest difference to PLL_UL routed at speed 8, and the 80 MHz structure's lead leaves
+  // at most the tolerance of the probe's check.
+  localparam real   PROC_LAG_PS    = 4090.0;
+  localparam real   PROC7_LAG_PS   = 300.0;
+  localparam real   GRADE8_READ    = (READ_SLOT + 1) * XING / SLOTS + PROC_LAG_PS;
+  localparam real   GRADE7_READ    = (READ_SLOT7 + 1) * XING / SLOTS7 + PROC7_LAG_PS;
   localparam real   TAP_PS     = 25.0;              // DELAYF model step
   localparam real   WINDOW_PS  = 150.0;             // IDDR71B model setup and hold
   localparam real   ALIGN_LIMIT = 30.0e6;           // alignment after a reset, both variants
@@ -74,7 +80,7 @@ module tb_rx;
     automatic longint k = 0;
     forever begin
       automatic real t;
-      t = T0 + k * XING / 6.0 - 20.0 * XING;
+      t = T0 + PROC_LAG_PS + k * XING / 6.0 - 20.0 * XING;
       if (t > $realtime) #(t - $realtime);
       clk_proc = ~clk_proc;
       k++;
@@ -87,7 +93,7 @@ module tb_rx;
     automatic longint k = 0;
     forever begin
       automatic real t;
-      t = T0 + k * XING / 4.0 - 20.0 * XING;
+      t = T0 + PROC7_LAG_PS + k * XING / 4.0 - 20.0 * XING;
       if (t > $realtime) #(t - $realtime);
       clk_proc7 = ~clk_proc7;
       k++;
@@ -367,8 +373,8 @@ module tb_rx;
   real    write_min [2] = '{1.0e9, 1.0e9};
   real    write_max [2] = '{-1.0e9, -1.0e9};
   real    case_min [2], case_max [2];
-  real    fall_min [2] = '{1.0e9, 1.0e9};
-  real    fall_max [2] = '{-1.0e9, -1.0e9};
+  real    arm_before [2] = '{1.0e9, 1.0e9};      // least arming-source margins, per reader
+  real    arm_after [2] = '{1.0e9, 1.0e9};
   real    released_at = 0.0;
   real    aligned_at [2];
   real    align_max [2] = '{0.0, 0.0};
@@ -475,28 +481,51 @@ module tb_rx;
     end
   endtask
 
-  // Change time of the falling-edge copy of last_seq against the start of the crossing it names.
-  task automatic note_fall(int variant, logic [SEQ_W-1:0] seq);
-    longint n;
-    real    t;
-    n = longint'(($realtime - T0) / XING);
-    n = n - ((n - longint'(seq - sent_seq(n) + 6'(n))) & 63);
-    t = $realtime - (T0 + n * XING);
-    if (sweeping) begin
-      if (t < fall_min[variant]) fall_min[variant] = t;
-      if (t > fall_max[variant]) fall_max[variant] = t;
-    end
+  // ARMING SOURCE MARGINS
+  // Each reader takes the arming source of a group into cdc_last_seq once per crossing, and every
+  // load changes it. The margin before a load runs from the source's last change, the margin after
+  // it to the source's next change. Both are measured at the loads the reader makes, whichever
+  // edge they fall on.
+  real              source_at [2][2];
+  real              load_at [2][2];
+  logic [SEQ_W-1:0] source_now [2][2];
+
+  function automatic bit arm_counted(int q);
+    return sweeping && !rst_word && (q == 0 ? status[0] : status_check[0]) === 1'b1;
+  endfunction
+
+  task automatic note_source(int k, int q, logic [SEQ_W-1:0] value);
+    if (arm_counted(q) && load_at[k][q] > source_at[k][q] && $realtime - load_at[k][q] < arm_after[k])
+      arm_after[k] = $realtime - load_at[k][q];
+    source_at[k][q]  = $realtime;
+    source_now[k][q] = value;
   endtask
+
+  task automatic note_load(int k, int q, logic [SEQ_W-1:0] value);
+    real margin;
+    margin = (value === source_now[k][q]) ? $realtime - source_at[k][q] : 0.0;
+    if (arm_counted(q) && load_at[k][q] > 0.0 && margin < arm_before[k])
+      arm_before[k] = margin;
+    load_at[k][q] = $realtime;
+  endtask
+
+  initial begin
+    source_at = '{'{0.0, 0.0}, '{0.0, 0.0}};
+    load_at   = '{'{0.0, 0.0}, '{0.0, 0.0}};
+  end
+
+  always @(last_seq)            note_source(0, 0, last_seq);
+  always @(last_seq_check)      note_source(0, 1, last_seq_check);
+  always @(last_seq_fall)       note_source(1, 0, last_seq_fall);
+  always @(last_seq_fall_check) note_source(1, 1, last_seq_fall_check);
+  always @(reader.cdc_last_seq[0])  note_load(0, 0, reader.cdc_last_seq[0]);
+  always @(reader.cdc_last_seq[1])  note_load(0, 1, reader.cdc_last_seq[1]);
+  always @(reader7.cdc_last_seq[0]) note_load(1, 0, reader7.cdc_last_seq[0]);
+  always @(reader7.cdc_last_seq[1]) note_load(1, 1, reader7.cdc_last_seq[1]);
 
   // Tap at which the check-lane group located its boundary, last since the case started.
   always @(posedge dut_check.located)
     located_tap = int'(dut_check.tap);
-
-  // Only copies of a write count, which excludes the clear by a word-clock reset.
-  always @(last_seq_fall)
-    if (!rst_word && status[0]) note_fall(0, last_seq_fall);
-  always @(last_seq_fall_check)
-    if (!rst_word && status_check[0]) note_fall(1, last_seq_fall_check);
 
   always @(posedge clk_word) begin
     if (dut.write_now && dut.word_crc_ok)
@@ -1313,17 +1342,19 @@ module tb_rx;
 
     for (int q = 0; q < 2; q++) begin
       $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edges at %0.1f ps (grade 8) and %0.1f ps (grade 7)",
-               q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q],
-               (READ_SLOT + 1) * XING / SLOTS, GRADE7_READ);
-      if (write_max[q] + MARGIN_PS > (READ_SLOT + 1) * XING / SLOTS ||
-          write_min[q] + XING < (READ_SLOT + 1) * XING / SLOTS + MARGIN_PS)
+               q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q], GRADE8_READ, GRADE7_READ);
+      if (write_max[q] + MARGIN_PS > GRADE8_READ || write_min[q] + XING < GRADE8_READ + MARGIN_PS)
         fail("handover write too close to the read edge");
       if (write_max[q] + MARGIN_PS > GRADE7_READ)
         fail("handover write too close to the grade 7 read edge");
-      $display("%s last_seq_fall changes %0.1f to %0.1f ps after the crossing start, grade 7 read edge at %0.1f ps",
-               q == 0 ? "frame-lane group:" : "check-lane group:", fall_min[q], fall_max[q], GRADE7_READ);
-      if (fall_max[q] < 0.0 || fall_max[q] + GRADE7_MARGIN > GRADE7_READ || fall_min[q] + XING < GRADE7_READ + GRADE7_MARGIN)
-        fail("last_seq_fall changes too close to the grade 7 read edge");
+    end
+    for (int k = 0; k < 2; k++) begin
+      $display("grade %0d reader: arming source margin at least %0.1f ps before and %0.1f ps after its sample, CLKDIVF high for %0d half periods",
+               k == 0 ? 8 : 7, arm_before[k], arm_after[k], divider.high);
+      if (arm_before[k] > 1.0e8 || arm_after[k] > 1.0e8)
+        fail($sformatf("grade %0d reader: no arming sample measured", k == 0 ? 8 : 7));
+      else if (arm_before[k] < (k == 0 ? MARGIN_PS : GRADE7_MARGIN) || arm_after[k] < (k == 0 ? MARGIN_PS : GRADE7_MARGIN))
+        fail($sformatf("grade %0d reader: the arming source changes too close to its sample", k == 0 ? 8 : 7));
     end
     $display("recovery without a command, longest: %0.1f us frame-lane group, %0.1f us check-lane group",
              recovery_max[0] / 1.0e6, recovery_max[1] / 1.0e6);
@@ -1333,7 +1364,7 @@ module tb_rx;
              loss_max[0], loss_max[1]);
     // hv_valid is high in the cycle after the read edge and is seen at the edge that ends it
     begin
-      automatic real seen_at [2] = '{(READ_SLOT + 2) * XING / SLOTS, (READ_SLOT7 + 2) * XING / SLOTS7};
+      automatic real seen_at [2] = '{GRADE8_READ + XING / SLOTS, GRADE7_READ + XING / SLOTS7};
       for (int k = 0; k < 2; k++) begin
         $display("grade %0d reader: latency from frame clock 0 to hv_valid %0.1f ps, %0d crossings checked",
                  k == 0 ? 8 : 7, latency_ref[k], structure_checks[k]);
