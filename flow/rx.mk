@@ -9,6 +9,7 @@ RX_JOBS   ?= 2
 rx-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --top-module rx_regs $(RX_COMMON) $(RX_RTL)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --top-module rx_handover_rd $(RX_COMMON) $(RX_RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --top-module rx_handover_rd -GSLOTS=2 -GREAD_SLOT=3 -GARM_ON_FALL=1 $(RX_COMMON) $(RX_RTL)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --timescale 1ps/1fs --top-module rx_group $(RX_COMMON) $(RX_RTL) $(RX_PRIMS)
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --timescale 1ps/1fs --top-module rx_group -GFRAME_CAPTURED=0 $(RX_COMMON) $(RX_RTL) $(RX_PRIMS)
 
@@ -36,7 +37,7 @@ RX_RESET_RTL    := $(RX_COMMON) rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv tests
 rx-reset:
 	mkdir -p $(RX_BUILD)
 	verilator $(RX_RESET_VFLAGS) --Mdir $(RX_BUILD)/obj_reset8 -o tb_rx_reset $(RX_RESET_RTL) > $(RX_BUILD)/reset8_build.log
-	verilator $(RX_RESET_VFLAGS) -GSLOTS=2 -GREAD_SLOT=3 --Mdir $(RX_BUILD)/obj_reset7 -o tb_rx_reset $(RX_RESET_RTL) \
+	verilator $(RX_RESET_VFLAGS) -GSLOTS=2 -GREAD_SLOT=3 -GARM_ON_FALL=1 --Mdir $(RX_BUILD)/obj_reset7 -o tb_rx_reset $(RX_RESET_RTL) \
 	  > $(RX_BUILD)/reset7_build.log
 	$(RX_BUILD)/obj_reset8/tb_rx_reset > $(RX_BUILD)/reset8.log; grep -E 'checks|passed' $(RX_BUILD)/reset8.log
 	$(RX_BUILD)/obj_reset7/tb_rx_reset > $(RX_BUILD)/reset7.log; grep -E 'checks|passed' $(RX_BUILD)/reset7.log
@@ -92,27 +93,31 @@ rx-ooc-sited: $(RX_OOC)/rx_group.json
 	grep '^lane_sites: registers per lane' $(RX_OOC)/nextpnr_sited$(RX_SEED).out
 	grep 'Max frequency for clock' $(RX_OOC)/nextpnr_sited$(RX_SEED).log | tail -n 1
 
-# Each planted fault in the check-lane variant must make rx-test fail.
+# Each planted fault in the check-lane variant, or in the reader where RX_PLANT_FILE_ names it, must
+# make rx-test fail.
 RX_PLANT_lost_on_crc := s/bad_words <= checked_seq_ok ?/bad_words <= (checked_seq_ok \&\& checked_crc_ok) ?/; s/checked \&\& !checked_seq_ok \&\& bad_words/checked \&\& !(checked_seq_ok \&\& checked_crc_ok) \&\& bad_words/
 RX_PLANT_no_phase_hold := s/parity_next     = parity;/parity_next     = ~parity;/
-RX_PLANT_rising_copy := s/always_ff @(negedge clk_word or posedge rst_word)/always_ff @(posedge clk_word or posedge rst_word)/
+RX_PLANT_arm_on_read := s/    always_ff @(negedge clk_proc)/    always_ff @(posedge clk_proc)/
+RX_PLANT_FILE_arm_on_read := rx_handover_rd
 RX_PLANT_slow_failing_step := s/last_try = (slip_tries == (any_good ? 4'd1 : 4'd2));/last_try = last_boundary;/
 RX_PLANT_track_wrong_way := s/boundary_previous(track_word) : boundary_next(track_word)/boundary_next(track_word) : boundary_previous(track_word)/
 RX_PLANT_frame_only_eye := s/(checked \&\& !crossing_ok)/1'b0/g
 # slip_copy_late puts a second register in front of every slip copy, so the lanes take a boundary
 # two words after slip instead of one.
 RX_PLANT_slip_copy_late := s/slip_copy (.clk(clk_word), .d(slip),/slip_copy (.clk(clk_word), .d(slip_late),/; s/^\( *\)copy_reg \#(.WIDTH(3)) slip_copy/\1logic [2:0] slip_late;\n\1copy_reg \#(.WIDTH(3)) slip_delay (.clk(clk_word), .d(slip), .q(slip_late));\n&/
-RX_PLANTS := lost_on_crc no_phase_hold rising_copy slow_failing_step track_wrong_way frame_only_eye slip_copy_late
+RX_PLANTS := lost_on_crc no_phase_hold arm_on_read slow_failing_step track_wrong_way frame_only_eye slip_copy_late
 
 rx-plant: $(addprefix rx-plant-,$(RX_PLANTS))
 
 rx-plant-%:
 	mkdir -p $(RX_BUILD)/plant-$*
-	sed -e "$(RX_PLANT_$*)" rtl/rx/rx_group.sv > $(RX_BUILD)/plant-$*/rx_group.sv
-	! cmp -s rtl/rx/rx_group.sv $(RX_BUILD)/plant-$*/rx_group.sv
+	cp rtl/rx/rx_group.sv rtl/rx/rx_handover_rd.sv $(RX_BUILD)/plant-$*/
+	sed -e "$(RX_PLANT_$*)" rtl/rx/$(or $(RX_PLANT_FILE_$*),rx_group).sv > $(RX_BUILD)/plant-$*/$(or $(RX_PLANT_FILE_$*),rx_group).sv
+	! cmp -s rtl/rx/$(or $(RX_PLANT_FILE_$*),rx_group).sv $(RX_BUILD)/plant-$*/$(or $(RX_PLANT_FILE_$*),rx_group).sv
 	verilator --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/plant-$*/obj -o tb_rx \
-	  $(RX_COMMON) $(RX_BUILD)/plant-$*/rx_group.sv rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv $(RX_PRIMS) tests/unit/rx/tb_rx.sv \
+	  $(RX_COMMON) $(RX_BUILD)/plant-$*/rx_group.sv $(RX_BUILD)/plant-$*/rx_handover_rd.sv rtl/rx/rx_regs.sv $(RX_PRIMS) \
+	  tests/unit/rx/tb_rx.sv \
 	  > $(RX_BUILD)/plant-$*/build.log
 	$(RX_BUILD)/plant-$*/obj/tb_rx > $(RX_BUILD)/plant-$*/tb_rx.log
 	grep -m 3 '^FAIL' $(RX_BUILD)/plant-$*/tb_rx.log

@@ -343,7 +343,7 @@ latency-test: $(LAT_BUILD)/grade8/tb_latency $(LAT_BUILD)/grade7/tb_latency
 
 # PLANTED ARMING FAULTS
 # Each copy arms one crossing ahead and must fail latency-test at both grades: the reader loads its
-# expected number two ahead of last_seq, or the grade 7 reader arms from last_seq itself.
+# expected number two ahead of last_seq, or the grade 7 reader takes last_seq at the read edge.
 LAT_PLANT := $(LAT_BUILD)/plant
 
 latency-plant:
@@ -351,7 +351,7 @@ latency-plant:
 	sed "s/expected\[q\]  <= cdc_last_seq\[q\] + SEQ_W'(1);/expected[q]  <= cdc_last_seq[q] + SEQ_W'(2);/" \
 	  rtl/rx/rx_handover_rd.sv > $(LAT_PLANT)/ahead/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(LAT_PLANT)/ahead/rx_handover_rd.sv
-	sed 's/last_seq(GRADE7 ? last_seq_fall : last_seq)/last_seq(last_seq)/' \
+	sed 's/.ARM_ON_FALL(GRADE7)) handover_rx (/.ARM_ON_FALL(1'"'"'b0)) handover_rx (/' \
 	  tests/unit/latency/tb_latency.sv > $(LAT_PLANT)/rising/tb_latency.sv
 	! cmp -s tests/unit/latency/tb_latency.sv $(LAT_PLANT)/rising/tb_latency.sv
 	for grade in 8 7; do \

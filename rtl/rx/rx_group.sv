@@ -22,7 +22,6 @@ module rx_group
   input  logic                         realign,
   output logic [HANDOVER_DEPTH*ENTRY_W-1:0] hand_entry,
   output logic [SEQ_W-1:0]             last_seq,
-  output logic [SEQ_W-1:0]             last_seq_fall, // last_seq taken on the falling edge
   output logic [31:0]                  status,
   output logic [31:0]                  eye,
   output logic [31:0]                  crc_errors,
@@ -267,13 +266,6 @@ module rx_group
                          : (state == S_ALIGNED && checked && !checked_seq_ok))
         frame_errors <= frame_errors + 32'd1;
     end
-
-  // FALLING-EDGE COPY OF last_seq
-  // A reader whose read edge comes after the earliest write of the next crossing (grade 7) arms from
-  // this copy. It changes at the falling edge after each write, so it is stable at that read edge.
-  always_ff @(negedge clk_word or posedge rst_word)
-    if (rst_word) last_seq_fall <= '0;
-    else          last_seq_fall <= last_seq;
 
   // CROSSING CHECK FOR ALIGNMENT
   // The result is registered, so the alignment sequence adds nothing to the CRC compare path. While

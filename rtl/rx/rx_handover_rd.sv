@@ -6,6 +6,7 @@ module rx_handover_rd
   parameter int READ_SLOT  = 7,   // clk_proc cycles from xing_start to the read
   parameter int ACCEPT_RUN = 5,   // matching crossings needed after a mismatch or arming
   parameter int REALIGN_RUN = 256, // rejected crossings in a row that realign an armed group
+  parameter bit ARM_ON_FALL = 1'b0, // take last_seq on the falling edge inside the read cycle
   localparam int ENTRY_W   = LANES * SAMPLE_W + SEQ_W + 1
 ) (
   input  logic                                     clk_proc,
@@ -91,17 +92,36 @@ module rx_handover_rd
   // HANDOVER READ
   // Listed crossing: hand_entry and last_seq are word-clock registers taken without a synchronizer.
   // The entry read here was written at least the margin derived in the interface document before this
-  // edge and is not rewritten for four crossings, and last_seq does not change near this edge.
+  // edge and is not rewritten for four crossings, and last_seq does not change near its sample edge.
   logic [GROUPS-1:0][ENTRY_W-1:0] cdc_entry;
   logic [GROUPS-1:0][SEQ_W-1:0]   cdc_last_seq;
+  logic [GROUPS-1:0][SEQ_W-1:0]   arm_seq;
   logic [GROUPS-1:0][SEQ_W-1:0]   expected;
 
   always_ff @(posedge clk_proc)
     if (read_now)
-      for (int q = 0; q < GROUPS; q++) begin
-        cdc_entry[q]    <= hand_entry[q][expected[q][1:0]*ENTRY_W +: ENTRY_W];
-        cdc_last_seq[q] <= last_seq[q];
-      end
+      for (int q = 0; q < GROUPS; q++)
+        cdc_entry[q] <= hand_entry[q][expected[q][1:0]*ENTRY_W +: ENTRY_W];
+
+  // At 80 MHz the read edge follows the earliest write of the next crossing by 1.4 ns, so last_seq
+  // is taken on the falling edge half a cycle before it, which lies 7.65 ns after the latest write
+  // of this crossing and 4.85 ns before the earliest of the next. The copy onto the read edge is a
+  // half-cycle path inside clk_proc.
+  if (ARM_ON_FALL) begin : g_arm_fall
+    always_ff @(negedge clk_proc)
+      if (read_now)
+        cdc_last_seq <= last_seq;
+
+    always_ff @(posedge clk_proc)
+      if (read_now)
+        arm_seq <= cdc_last_seq;
+  end else begin : g_arm_read
+    always_ff @(posedge clk_proc)
+      if (read_now)
+        cdc_last_seq <= last_seq;
+
+    assign arm_seq = cdc_last_seq;
+  end
 
   // PER-CROSSING CHECK
   logic [GROUPS-1:0]       arm_allowed;
@@ -159,7 +179,7 @@ module rx_handover_rd
             reject_run[q] <= '0;
           end else if (!armed[q]) begin
             armed[q]      <= 1'b1;
-            expected[q]   <= cdc_last_seq[q] + SEQ_W'(1);
+            expected[q]   <= arm_seq[q] + SEQ_W'(1);
             match_run[q]  <= '0;
             reject_run[q] <= '0;
           end else begin

@@ -217,7 +217,7 @@ module scp_top #(
 
   logic [3:0]  clk_word_group;
   logic [3:0][HANDOVER_DEPTH*ENTRY_W-1:0] hand_entry;
-  logic [3:0][5:0]  last_seq, last_seq_fall;
+  logic [3:0][5:0]  last_seq;
   logic [3:0][31:0] group_status, group_eye, group_crc_errors, group_frame_errors;
   logic [3:0]  group_realign;
   logic [3:0]  group_aligned;
@@ -228,7 +228,7 @@ module scp_top #(
     rx_group #(.FRAME_CAPTURED(q == 1 || q == 3)) rx (
       .clk_edge(clk_edge[q]), .clk_word(clk_word_group[q]), .rst_word(rst_word_group[q]),
       .lane_in({link_frame[q], link_check[q], link_data[8 * q +: 8]}), .realign(group_realign[q]),
-      .hand_entry(hand_entry[q]), .last_seq(last_seq[q]), .last_seq_fall(last_seq_fall[q]),
+      .hand_entry(hand_entry[q]), .last_seq(last_seq[q]),
       .status(group_status[q]), .eye(group_eye[q]),
       .crc_errors(group_crc_errors[q]), .frame_errors(group_frame_errors[q])
     );
@@ -266,10 +266,10 @@ module scp_top #(
 
   // At grade 7 the read at 75.0 ns follows the earliest write of the next crossing (73.6 ns), so the
   // reader arms from the falling-edge copy of last_seq, which is stable from 68.3 to 79.0 ns.
-  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(GRADE7 ? 3 : 5)) handover_rx (
+  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(GRADE7 ? 3 : 5), .ARM_ON_FALL(GRADE7)) handover_rx (
     .clk_proc, .rst_proc(rst_proc[1]), .xing_start(xing_start_proc), .xnum(xnum_proc),
     .path_enable(arm_proc[0]), .group_enable(rx_group_enable & arm_proc),
-    .hand_entry, .last_seq(GRADE7 ? last_seq_fall : last_seq), .group_aligned,
+    .hand_entry, .last_seq, .group_aligned,
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .armed(rx_armed), .accepted(rx_accepted), .rejected(rx_rejected), .seq_errors(rx_seq_errors),
     .realign_request(rx_realign_request), .realigns(rx_realigns)

@@ -11,7 +11,6 @@ module tb_latency;
   localparam int  ENTRY_W     = LANES * SAMPLE_W + SEQ_W + 1;
   localparam real XING        = 25000.0;
   localparam real T0          = 1000000.0;  // frame edge of physical crossing 0
-  localparam real WORD_HIGH   = 4.0 * XING / 14.0;  // CLKDIVF "3.5" output high for 4 of 7 half periods
   localparam int  ACCEPT_RUN  = 5;
 
   int  errors = 0;
@@ -90,11 +89,9 @@ module tb_latency;
 
   // HANDOVER WRITES
   // Physical crossing k is written into entry k mod 4 of every group at WRITE_PS after its frame
-  // edge, with sequence k mod 64, a good CRC and the sample word k on every lane. The word clock's
-  // falling edge copies last_seq WORD_HIGH later, as in the receive group.
+  // edge, with sequence k mod 64, a good CRC and the sample word k on every lane.
   logic [GROUPS-1:0][HANDOVER_DEPTH*ENTRY_W-1:0] hand_entry = '0;
   logic [GROUPS-1:0][SEQ_W-1:0]                  last_seq = '0;
-  logic [GROUPS-1:0][SEQ_W-1:0]                  last_seq_fall = '0;
 
   initial begin
     longint k = -30;
@@ -114,27 +111,15 @@ module tb_latency;
     end
   end
 
-  initial begin
-    longint k = -30;
-    forever begin
-      real t;
-      t = T0 + k * XING + write_ps + WORD_HIGH;
-      if (t > $realtime) #(t - $realtime);
-      for (int q = 0; q < GROUPS; q++)
-        last_seq_fall[q] = SEQ_W'(k);
-      k++;
-    end
-  end
-
   // TRIGGER PATH, AS WIRED IN THE TOP LEVEL
   logic                            hv_valid;
   logic [XNUM_W-1:0]               hv_xnum;
   logic [CELLS-1:0][SAMPLE_W-1:0]  hv_lane;
   logic [GROUPS-1:0]               hv_ok;
 
-  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(GRADE7 ? 3 : 5)) handover_rx (
+  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(GRADE7 ? 3 : 5), .ARM_ON_FALL(GRADE7)) handover_rx (
     .clk_proc, .rst_proc, .xing_start(xing_start_proc), .xnum(xnum_proc),
-    .path_enable(1'b1), .group_enable(4'hF), .hand_entry, .last_seq(GRADE7 ? last_seq_fall : last_seq),
+    .path_enable(1'b1), .group_enable(4'hF), .hand_entry, .last_seq,
     .group_aligned(4'hF),
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .armed(), .accepted(), .rejected(), .seq_errors());

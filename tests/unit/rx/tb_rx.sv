@@ -210,7 +210,7 @@ module tb_rx;
   logic [3:0]  group_enable = 4'b0011;
 
   logic [HANDOVER_DEPTH*ENTRY_W-1:0] hand_entry;
-  logic [SEQ_W-1:0]  last_seq, last_seq_fall;
+  logic [SEQ_W-1:0]  last_seq;
   logic [31:0]       status, eye, crc_errors, frame_errors;
 
   // Group 0 aligns from its frame lane, group 1 from its check lane, on the same link and word clock.
@@ -222,7 +222,6 @@ module tb_rx;
     .realign     (realign | group_realign[0]),
     .hand_entry  (hand_entry),
     .last_seq    (last_seq),
-    .last_seq_fall(last_seq_fall),
     .status      (status),
     .eye         (eye),
     .crc_errors  (crc_errors),
@@ -230,7 +229,7 @@ module tb_rx;
   );
 
   logic [HANDOVER_DEPTH*ENTRY_W-1:0] hand_entry_check;
-  logic [SEQ_W-1:0]  last_seq_check, last_seq_fall_check;
+  logic [SEQ_W-1:0]  last_seq_check;
   logic [31:0]       status_check, eye_check, crc_errors_check, frame_errors_check;
 
   rx_group #(.FRAME_CAPTURED(1'b0)) dut_check (
@@ -241,7 +240,6 @@ module tb_rx;
     .realign     (realign | group_realign[1]),
     .hand_entry  (hand_entry_check),
     .last_seq    (last_seq_check),
-    .last_seq_fall(last_seq_fall_check),
     .status      (status_check),
     .eye         (eye_check),
     .crc_errors  (crc_errors_check),
@@ -279,14 +277,15 @@ module tb_rx;
     .realigns     (check_realigns)
   );
 
-  // The grade 7 structure reads the same groups at 75.0 ns and arms from the falling-edge copies.
+  // The grade 7 structure reads the same groups at 75.0 ns and takes last_seq on the falling edge
+  // before it.
   logic                         hv_valid7;
   logic [31:0]                  hv_xnum7;
   logic [CELLS-1:0][13:0]       hv_lane7;
   logic [3:0]                   hv_ok7;
   logic [3:0]                   armed7;
 
-  rx_handover_rd #(.SLOTS(SLOTS7), .READ_SLOT(READ_SLOT7)) reader7 (
+  rx_handover_rd #(.SLOTS(SLOTS7), .READ_SLOT(READ_SLOT7), .ARM_ON_FALL(1'b1)) reader7 (
     .clk_proc     (clk_proc7),
     .rst_proc     (rst_proc),
     .xing_start   (xing_start7),
@@ -294,7 +293,7 @@ module tb_rx;
     .path_enable  (path_enable),
     .group_enable (group_enable & regs_enable),
     .hand_entry   ({{2{{HANDOVER_DEPTH*ENTRY_W{1'b0}}}}, hand_entry_check, hand_entry}),
-    .last_seq     ({12'd0, last_seq_fall_check, last_seq_fall}),
+    .last_seq     ({12'd0, last_seq_check, last_seq}),
     .group_aligned({2'b00, status_check[0], status[0]}),
     .hv_valid     (hv_valid7),
     .hv_xnum      (hv_xnum7),
@@ -516,8 +515,8 @@ module tb_rx;
 
   always @(last_seq)            note_source(0, 0, last_seq);
   always @(last_seq_check)      note_source(0, 1, last_seq_check);
-  always @(last_seq_fall)       note_source(1, 0, last_seq_fall);
-  always @(last_seq_fall_check) note_source(1, 1, last_seq_fall_check);
+  always @(last_seq)            note_source(1, 0, last_seq);
+  always @(last_seq_check)      note_source(1, 1, last_seq_check);
   always @(reader.cdc_last_seq[0])  note_load(0, 0, reader.cdc_last_seq[0]);
   always @(reader.cdc_last_seq[1])  note_load(0, 1, reader.cdc_last_seq[1]);
   always @(reader7.cdc_last_seq[0]) note_load(1, 0, reader7.cdc_last_seq[0]);
@@ -622,7 +621,7 @@ module tb_rx;
   // from a high tap, can start the first crossing of the tap 0 step on a word that holds samples
   // from the reload and fail that step, so its differences are only counted.
   logic [HANDOVER_DEPTH*ENTRY_W-1:0] reference_entry [2];
-  logic [SEQ_W-1:0]                  reference_seq [2], reference_seq_fall [2];
+  logic [SEQ_W-1:0]                  reference_seq [2], reference_seq_fall [2];  // the reference still has its falling-edge copy
   logic [31:0]                       reference_status [2], reference_eye [2];
   logic [31:0]                       reference_crc_errors [2], reference_frame_errors [2];
   int                                lockstep_errors = 0;
@@ -647,12 +646,11 @@ module tb_rx;
   always @(posedge clk_word or negedge clk_word) begin
     bit differ [2];
     #1;
-    differ[0] = {hand_entry, last_seq, last_seq_fall, status, eye, crc_errors, frame_errors} !==
-                {reference_entry[0], reference_seq[0], reference_seq_fall[0], reference_status[0], reference_eye[0],
+    differ[0] = {hand_entry, last_seq, status, eye, crc_errors, frame_errors} !==
+                {reference_entry[0], reference_seq[0], reference_status[0], reference_eye[0],
                  reference_crc_errors[0], reference_frame_errors[0]};
-    differ[1] = {hand_entry_check, last_seq_check, last_seq_fall_check, status_check, eye_check, crc_errors_check,
-                 frame_errors_check} !==
-                {reference_entry[1], reference_seq[1], reference_seq_fall[1], reference_status[1], reference_eye[1],
+    differ[1] = {hand_entry_check, last_seq_check, status_check, eye_check, crc_errors_check, frame_errors_check} !==
+                {reference_entry[1], reference_seq[1], reference_status[1], reference_eye[1],
                  reference_crc_errors[1], reference_frame_errors[1]};
     if (realign_cases) begin
       realign_edges++;

@@ -5,6 +5,7 @@ module tb_rx_reset;
 
   parameter int SLOTS     = 3;
   parameter int READ_SLOT = 5;
+  parameter bit ARM_ON_FALL = 1'b0;
 
   localparam int ENTRY_W = LANES * SAMPLE_W + SEQ_W + 1;
 
@@ -323,7 +324,7 @@ module tb_rx_reset;
   logic [GROUPS-1:0][31:0]                         rejected;
   logic [GROUPS-1:0][31:0]                         seq_errors;
 
-  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT)) reader (
+  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT), .ARM_ON_FALL(ARM_ON_FALL)) reader (
     .clk_proc, .rst_proc(reader_rst), .xing_start, .xnum, .path_enable(1'b1), .group_enable('1),
     .hand_entry, .last_seq, .group_aligned,
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .armed, .accepted, .rejected, .seq_errors
