@@ -18,7 +18,7 @@ clk_edge      280 MHz     PLL_UL / PLL_UR CLKOP, ECLKBRIDGECS,        IDDR71B EC
                           one ECLKSYNCB per side
 clk_word_l/r  80 MHz      CLKDIVF ``DIV="3.5"`` of the side's         capture, alignment, CRC, handover write
                           edge clock
-clk_xing      40 MHz      PLL_LL CLKOP, fed back                      crossing number, accept and bc reset pins
+clk_xing      40 MHz      PLL_LL CLKOP                                crossing number, accept and bc reset pins
 clk_proc      120 MHz     PLL_LL CLKOS                                crossbar, filter, selection, readout
                                                                       write side, histograms
 clk_out       80 MHz      PLL_LL CLKOS2 through DCSC                  output handover read side, selection
@@ -34,7 +34,8 @@ clk_rx        125 MHz     RGMII RXC pin                               MAC receiv
 
 In the grade 7 variant (``GRADE7=1``) clk_proc is clk_out itself, so
 processing runs at 80 MHz with two slots per crossing and the output handover
-becomes a delay line. PLL_LL CLKOS then drives nothing.
+becomes a delay line. PLL_LL CLKOS then runs at 40 MHz and only feeds the PLL
+back, so that the three clocks can lead it (below).
 
 PLL settings
 ------------
@@ -49,16 +50,27 @@ PLL_UL    40 MHz     1         7          560 MHz  CLKOP 280 MHz (2, 1, 0), fed 
 PLL_UR    40 MHz     1         7          560 MHz  CLKOP 280 MHz (2, 1, 0), fed back
 PLL_LL    40 MHz     1         1          480 MHz  CLKOP 40 MHz (12, 11, 0), fed back;
                                                    CLKOS 120 MHz (4, 3, 0); CLKOS2 80 MHz (6, 5, 0);
-                                                   CLKOS3 80 MHz at 90 degrees (6, 6, 4)
+                                                   CLKOS3 80 MHz at 90 degrees (6, 6, 4);
+                                                   80 MHz structure: CLKOS 40 MHz (12, 11, 0) fed
+                                                   back, the other three led by 15 eighths (speed 8)
+                                                   or 18 (speed 7)
 PLL_LR    25 MHz     1         5          750 MHz  CLKOP 125 MHz (6, 5, 0), fed back;
                                                    CLKOS 125 MHz at 90 degrees (6, 6, 4);
                                                    CLKOS2 75 MHz (10, 9, 0);
                                                    CLKOS3 75 MHz at 90 degrees (10, 11, 4)
 ========  =========  ========  =========  =======  ================================================
 
-Because PLL_LL feeds back its 40 MHz output, clk_xing is phase-aligned to
-frame clock 0 and every edge of clk_proc and clk_out falls on a VCO edge that
-is aligned with a clk_xing edge.
+Because PLL_LL feeds back a 40 MHz output, that output is phase-aligned to
+frame clock 0 as it arrives at the PLL, and every edge of clk_xing, clk_proc
+and clk_out falls on a VCO edge at a fixed phase from it. Frame clock 0 reaches
+PLL_LL through general routing, 3.96 to 4.09 ns (speed 8) and 4.54 to 4.67 ns
+(speed 7) after it reaches PLL_UL on the dedicated input. The 80 MHz structure
+feeds back CLKOS and leads clk_xing, clk_out and clk_out90 by that delay
+rounded to eighths of a VCO period, so they stand against frame clock 0 at the
+pin as the plan has it, within 0.3 ns. The 120 MHz structure uses every output
+and keeps the lag. The specification (section Clocks) gives the routes and the
+settings, and ``make -f flow/clocks.mk clock-probe`` measures the routes and
+checks the lead against them.
 
 Edge clocks
 -----------

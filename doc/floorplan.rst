@@ -57,7 +57,7 @@ the same with frame clock 2 (C25/C26).
 Processing clocks and PLL corners
 ---------------------------------
 
-PLL_LL in the lower-left corner takes frame clock 0 over the primary clock network and makes
+PLL_LL in the lower-left corner takes frame clock 0 through general routing and makes
 ``clk_xing``, ``clk_proc``, ``clk_out`` and ``clk_out90`` on global clocks, so its corner has no
 bearing on where the processing logic sits. PLL_LR in the lower-right corner takes the 25 MHz
 oscillator on W25 and makes ``clk_eth``, ``clk_eth90`` and the output fallback pair. The DCSC

@@ -85,11 +85,6 @@ group's own word-clock reset. All outputs are registers in ``clk_word``.
      - out
      - 6
      - sequence number of the entry written last
-   * - ``last_seq_fall``
-     - out
-     - 6
-     - ``last_seq`` taken on the falling edge of ``clk_word`` (the grade 7
-       reader arms from it)
    * - ``status``
      - out
      - 32
@@ -157,7 +152,7 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
    * - ``last_seq``
      - in
      - 4 x 6
-     - ``last_seq`` of groups 3 .. 0 at grade 8, ``last_seq_fall`` at grade 7
+     - ``last_seq`` of groups 3 .. 0
    * - ``group_aligned``
      - in
      - 4
@@ -640,14 +635,15 @@ of the testbench):
    * - Entry write, earliest and latest over 7 divider phases, +-1 ns group
        skew and +-0.3 ns lane skew, both variants
      - 48.6 ns, 61.1 ns
-   * - Read edge, ``READ_SLOT`` = 7 (grade 8)
-     - 66.7 ns
+   * - Read edge, ``READ_SLOT`` = 7 (grade 8), without and with the 4.09 ns
+       lag of the 120 MHz structure
+     - 66.7 ns, 70.8 ns
    * - Margin before the read edge
-     - 5.6 ns
+     - 5.6 ns, 9.6 ns
    * - Next crossing's earliest write after the read edge
-     - 6.9 ns
+     - 6.9 ns, 2.8 ns
    * - ``hv_valid`` asserted from (seen at the edge that ends its cycle)
-     - 66.7 ns (75.0 ns)
+     - 66.7 ns (75.0 ns), 70.8 ns (79.1 ns)
 
 In the image ``xing_start`` comes from ``crossing_phase``, which takes the
 crossing toggle on the falling edge after the crossing edge and copies it onto
@@ -656,21 +652,29 @@ the next rising edge, so slot 0 starts
 therefore sets ``READ_SLOT`` to 5 at grade 8 and 3 at grade 7, which puts the
 read at 66.7 ns and 75.0 ns. At grade 7 the next crossing's earliest write
 (73.6 ns) comes before the read. It does not disturb the entry read, but
-``last_seq`` may already hold the next number at that edge, so the top level
-connects ``last_seq_fall`` to the reader at grade 7. That copy changes 55.8 to
-68.3 ns after the frame edge in the testbench (write plus the 7.1 ns high time
-of the divider model), which leaves 6.7 ns before and 5.8 ns after the read.
-The specification derives the margins for either divider duty cycle (6.7 ns
-and 3.97 ns at worst), and the testbench requires 4.0 ns on both sides.
+``last_seq`` may already hold the next number at that edge, so with
+``ARM_ON_FALL`` set (grade 7) the reader takes ``last_seq`` into
+``cdc_last_seq`` on the falling edge of ``clk_proc`` inside the read cycle
+(68.75 ns) and copies it onto the read edge for the arming. That edge lies
+7.65 ns after the latest write and 4.85 ns before the next crossing's earliest
+write, whatever the duty cycle of the word clock.
 
-The testbench reads both groups with two readers. One has the grade 8
-structure (``SLOTS`` 3, ``READ_SLOT`` 7 at 120 MHz, arming from ``last_seq``)
-and one the grade 7 structure (``SLOTS`` 2, ``READ_SLOT`` 5 at 80 MHz, arming
-from ``last_seq_fall``). Their slot 0 starts at the frame edge, so they read at
-66.7 and 75.0 ns as the image does. Every crossing that either marks good must
-carry its own samples, each reader must give one latency to all of them (75.0
-and 87.5 ns to ``hv_valid``), and both must accept and reject the same crossings
-in the checks of each case.
+Frame clock 0 reaches PLL_LL through general routing (specification, Clocks).
+The 120 MHz structure keeps that delay, 3.96 to 4.09 ns, and the 80 MHz
+structure's lead leaves at most 0.3 ns of it. The testbench reads both groups
+with two readers. One has the grade 8 structure (``SLOTS`` 3, ``READ_SLOT`` 7
+at 120 MHz, arming from ``last_seq`` at the read edge) and runs 4.09 ns behind
+the frame edge. The other has the grade 7 structure (``SLOTS`` 2,
+``READ_SLOT`` 5 at 80 MHz, ``ARM_ON_FALL``) and runs 0.3 ns behind it. They
+read at 70.8 and 75.3 ns. Every crossing that either marks good must carry its
+own samples, each reader must give one latency to all of them (79.1 and
+87.8 ns to ``hv_valid``), and both must accept and reject the same crossings in
+the checks of each case. The testbench runs twice, with the divider output high
+for 4 and for 3 edge-clock half periods, and at every load of ``cdc_last_seq``
+it measures how long the reader's arming source has been stable and how long it
+stays so. It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at 120 MHz. It
+measured 7.94 ns before and 4.56 ns after at 80 MHz and 9.64 and 2.86 ns at
+120 MHz, the same at both high times.
 
 The spread of 12.5 ns comes from the seven restart phases of the divider and
 from the skew moving the last bit across an edge-clock edge. The two-register
@@ -678,9 +682,10 @@ path from ``hand_entry`` or ``last_seq`` through the read multiplexer to the
 ``cdc_`` registers must have a routed delay (clock to output, route and setup,
 with the clock insertion difference between the word and processing clocks)
 of at most 5.6 ns minus the I/O buffer delay of the frame and data inputs.
-The hold side is met while that difference stays below 6.9 ns at grade 8 and
-3.97 ns at grade 7. ``last_seq`` and ``last_seq_fall`` matter only when a group
-arms, and the same bound covers them. Because every
+The hold side is met while that difference stays below the margin after the
+arming sample, 2.8 ns at grade 8 with the lag of the 120 MHz structure and
+4.55 ns at grade 7. ``last_seq`` matters only when a group arms, and the same
+bound covers it. Because every
 entry stays in place for four crossings, a late read would still find a
 complete entry but would give a latency one crossing longer, so the testbench
 checks the margin of 1 ns on both sides in every case, requires every entry of
@@ -688,8 +693,7 @@ both variants inside 48.6 to 61.1 ns, and requires one latency for all
 accepted crossings of both groups. The corner cases of the skew are held to the
 same window. Before the highest-eye choice one of them (frame-clock skew
 -1.0 ns, lanes spread with the frame lane at -0.3 ns) wrote at 46.8 ns, so the
-next crossing's earliest write came 5.2 ns after the grade 8 read edge and
-``last_seq_fall`` changed 3.97 ns after the grade 7 read edge in the testbench.
+next crossing's earliest write came 5.2 ns after the grade 8 read edge.
 
 Each lane's bit-slip multiplexer takes the slip value from its own copy
 (``copy_reg``) beside the lane, and the copies load ``slip`` itself. In run AH
@@ -773,7 +777,8 @@ Per-crossing check
 A group arms when ``path_enable``, its ``group_enable`` bit and its
 synchronized aligned status are all high. In the arming crossing the reader
 loads its 6-bit expected sequence number from ``cdc_last_seq`` plus one (taken
-from ``last_seq`` at grade 8 and ``last_seq_fall`` at grade 7), and
+from ``last_seq`` at the read edge at grade 8 and on the falling edge before it
+at grade 7), and
 from then on the expected number advances by one every crossing whatever is
 read. The crossing check is:
 

@@ -333,7 +333,7 @@ At grade 7 the handover read at 75.0 ns comes after the earliest write of the ne
 (73.6 ns). The entry read is not disturbed, because the next crossing writes another entry. A group
 that armed from ``last_seq`` at that edge could, however, find the next crossing's number there and
 expect one crossing too far, which the testbench measured as 137.5 ns. The grade 7 reader therefore
-arms from a copy of ``last_seq`` taken on the falling edge of the word clock (see
+takes ``last_seq`` on the falling edge of ``clk_proc`` half a cycle before the read (see
 Word-to-processing handover), and the measured latency is 162.5 ns on both grades at every write
 time.
 
@@ -349,20 +349,26 @@ frames. A reader that arms on the wrong crossing still passes the group check, s
 checked frames as a latency one crossing short, or as no accepted crossing at all
 (``make -f flow/xso.mk latency-plant`` plants both kinds).
 
-In hardware the following delays are added. They are assumed figures until the board is measured.
+In hardware the following delays are added. They are assumed figures until the board is measured,
+except the routed one.
 
 ==========================================================  ==========
-Added delay (assumed)                                       ns
+Added delay                                                 ns
 ==========================================================  ==========
 LVDS input buffer of frame clock 0 ahead of the PLL         1.0
 Output clock network insertion not compensated by the PLL   1.5
 DCSC in the output clock path                               0.5
 ODDRX1F clock to output                                     0.5
 LVCMOS15 output buffer and pad                              3.0
-Total                                                       6.5
+Frame clock 0 route into PLL_LL left after the lead         -0.3 to +0.3 (routed)
+Total                                                       6.2 to 6.8
 ==========================================================  ==========
 
-The hardware latency is therefore 169.0 ns, 6.0 ns inside the limit. The next simulation figure,
+The hardware latency is therefore 168.7 to 169.3 ns, at least 5.7 ns inside the limit, and it is
+the same after every reset and relock because the route is fixed once the image is placed. The
+route term is the part of the frame clock 0 route into PLL_LL that the lead of the 80 MHz structure
+does not cancel (see Clocks). The 120 MHz structure cancels none of it, which adds 3.96 to 4.09 ns
+and gives 173.0 to 173.1 ns. The next simulation figure,
 175.0 ns, would leave nothing for the I/O delays, so no stage can be added on either grade. The
 margins of the handover are given below, and that of the output handover at grade 8 is 16.7 ns
 (entry written at 133.3 ns, read at 150.0 ns, see Output handover).
@@ -401,9 +407,44 @@ PLL_LR   25 MHz     1        5         750 MHz     CLKOP 125 MHz (6), CLKOS 125 
                                                    (10)
 =======  =========  =======  ========  ==========  =============================================
 
-The grade 7 variant keeps these settings and runs its processing on ``clk_out`` after the DCSC,
-so CLKOS of PLL_LL is unused there. Every transfer between two clocks, including two outputs of one PLL,
-is a listed crossing with its own scheme and a routed-delay bound.
+The grade 7 variant runs its processing on ``clk_out`` after the DCSC, so it needs no 120 MHz
+output. Every transfer between two clocks, including two outputs of one PLL, is a listed crossing
+with its own scheme and a routed-delay bound.
+
+Frame clock 0 enters PLL_UL on the PLL's dedicated input pin and reaches PLL_LL through general
+routing down the left edge, because no pin is a dedicated input of both. The two routes differ by
+the figures below (``make -f flow/clocks.mk clock-probe``, the routed delays of nextpnr 0.11.1 for
+the image's pin and PLL sites, and the route of full-size run AK timed at both speed grades). The
+pad's input buffer is common to both and is not in them.
+
+====================================================  ==================  ==================
+Route                                                 Speed 8             Speed 7
+====================================================  ==================  ==================
+Pin to PLL_UL CLKI (dedicated)                        0.25 ns             0.25 ns
+Pin to PLL_LL CLKI (16 or 17 general wires)           4.21 to 4.34 ns     4.79 to 4.92 ns
+Difference                                            3.96 to 4.09 ns     4.54 to 4.67 ns
+Lead of PLL_LL in the 80 MHz structure (eighths)      3.906 ns (15)       4.688 ns (18)
+Left after the lead                                   +0.05 to +0.18 ns   -0.15 to -0.02 ns
+====================================================  ==================  ==================
+
+In the 80 MHz structure CLKOS is free, so it becomes a 40 MHz output fed back to the PLL and
+``clk_xing``, ``clk_out`` and ``clk_out90`` lead it by the lead of the table. Their edges then fall
+where the plan put them, within what the lead leaves. The route changes by about 0.13 ns from one
+run to the next, so the probe requires what is left to stay within 0.3 ns and the margins below
+take 0.3 ns on either side. A lead is a whole number of eighths of the VCO period (0.26 ns), and it
+differs between the speed grades, so ``clock_gen`` takes the speed grade as a parameter. The 120 MHz
+structure uses every output of PLL_LL and keeps the lag.
+
+The PLL settings of the 80 MHz structure at speed 7 (speed 8 in parentheses where it differs):
+
+=======  ============================================================================
+PLL_LL   Outputs (DIV, CPHASE, FPHASE)
+=======  ============================================================================
+CLKOP    ``clk_xing`` 40 MHz (12, 20, 6), speed 8 (12, 21, 1)
+CLKOS    40 MHz (12, 11, 0), fed back
+CLKOS2   ``clk_out`` 80 MHz (6, 8, 6), speed 8 (6, 9, 1)
+CLKOS3   ``clk_out90`` 80 MHz (6, 10, 2), speed 8 (6, 10, 5)
+=======  ============================================================================
 
 The crossing clock toggles ``xing_toggle`` every crossing. ``clk_proc`` and ``clk_out`` each take it
 in one register on the falling edge of their own clock, half a cycle from the ``clk_xing`` edge that
@@ -471,53 +512,64 @@ only edge inside the window, 5.6 ns after the latest write and 6.9 ns before the
 earliest write (73.6 ns), and slot 4 (58.3 ns) would come before the latest write. The 5.6 ns are
 the margin from which the routed-delay bound of this crossing is taken (below).
 
+These edges take ``clk_proc`` at its planned phase against frame clock 0. In the 120 MHz structure
+PLL_LL keeps the 3.96 to 4.09 ns of the frame clock 0 route (see Clocks), so slot 5 comes at 70.6 to
+70.8 ns. It is still the only slot with a margin on both sides, 9.5 ns after the latest write and
+2.8 ns before the next crossing's earliest write, and slot 4 (62.3 to 62.4 ns) would leave 1.2 ns
+after the latest write.
+
 At grade 7 ``T`` is 12.5 ns, as long as the whole window, so no edge leaves a margin on both sides
 of a value that changes every crossing. The entry itself stays in place for four crossings, so
 only its margin before the read counts. ``READ_SLOT`` 3 (75.0 ns) reads it 13.9 ns after the latest
-write, where slot 2 (62.5 ns) would leave 1.4 ns. The arming source is moved half a word-clock
-cycle later to give it a margin on both sides of the 75.0 ns edge, as described next.
+write, where slot 2 (62.5 ns) would leave 1.4 ns. The lead of PLL_LL in the 80 MHz structure leaves
+at most 0.3 ns of the route, so the read edge lies between 74.7 and 75.3 ns.
 
-When a group arms, the reader also takes the sequence number of the last written entry at the
-read edge and expects that number plus one at the next read. The number must name crossing ``n``
-at that edge. ``last_seq`` changes with every write, so at grade 7 the earliest write of crossing
-``n + 1`` (73.6 ns) comes 1.4 ns before the read. The receive group therefore also provides
-``last_seq_fall``, which takes ``last_seq`` at the falling edge of the word clock after each write,
-and the grade 7 reader arms from it. Grade 8 arms from ``last_seq`` as before. The CLKDIVF
-``DIV="3.5"`` output changes only on edge-clock edges, so its falling edge comes 3 or 4 edge-clock
-half periods (5.4 or 7.1 ns) after its rising edge. The duty cycle of the device was not available
-to us, the simulation model uses 7.1 ns, and the margins below take the worse of the two on each
-side.
+When a group arms, the reader also takes the sequence number of the last written entry and expects
+that number plus one at the next read. The number must name crossing ``n`` when it is taken.
+``last_seq`` changes with every write, so it holds crossing ``n`` from 61.1 to 73.6 ns. The
+120 MHz reader takes it at the read edge. The 80 MHz read edge comes 1.4 ns after the earliest
+write of crossing ``n + 1``, so that reader (``ARM_ON_FALL``) takes ``last_seq`` on the falling edge
+of ``clk_proc`` inside the read cycle, at 68.75 ns, and copies it onto the read edge. The copy is a
+half-cycle path inside ``clk_proc``, timed by nextpnr. The falling edge lies 7.65 ns after the
+latest write of crossing ``n`` and 4.85 ns before the earliest write of ``n + 1``, and it does not
+depend on the duty cycle of the CLKDIVF output.
 
-=================================================  ==============  ===================
-Quantity                                           Grade 8         Grade 7
-=================================================  ==============  ===================
-Latest write of crossing ``n``                     61.1 ns         61.1 ns
-Read edge                                          66.7 ns         75.0 ns
-Entry margin before the read                       5.6 ns          13.9 ns
-Arming source                                      ``last_seq``    ``last_seq_fall``
-Latest change of the arming source to ``n``        61.1 ns         68.3 ns (+7.1)
-Earliest change to ``n + 1``                       73.6 ns         79.0 ns (+5.4)
-Arming margin before the read                      5.6 ns          6.7 ns
-Arming margin after the read                       6.9 ns          3.97 ns
-=================================================  ==============  ===================
+=================================================  ==================  ====================
+Quantity                                           120 MHz structure   80 MHz structure
+=================================================  ==================  ====================
+``clk_proc`` behind its planned phase              3.96 to 4.09 ns     -0.3 to +0.3 ns
+Latest write of crossing ``n``                     61.1 ns             61.1 ns
+Read edge                                          70.6 to 70.8 ns     74.7 to 75.3 ns
+Entry margin before the read                       9.5 ns              13.6 ns
+Arming sample of ``last_seq``                      read edge           falling edge, 68.45
+                                                                       to 69.05 ns
+Arming margin before the sample                    9.5 ns              7.35 ns
+Arming margin after the sample                     2.8 ns              4.55 ns
+=================================================  ==================  ====================
 
-Earlier versions of this note rounded the grade 7 margins to 6.8 and 4.0 ns. From the window
-(48.61 and 61.11 ns) and the half periods of 1.786 ns they are 6.74 ns before the read and 3.97 ns
-after it, when the divider output is high for 3 half periods. With the 4 half periods of the
-simulation model the margin after the read is 5.76 ns, which the testbench measures.
+The 80 MHz reader first armed at the read edge from ``last_seq_fall``, a copy of
+``last_seq`` on the falling edge of the word clock. The CLKDIVF ``DIV="3.5"`` output changes only on
+edge-clock edges, so that copy came 3 or 4 edge-clock half periods (5.4 or 7.1 ns) after the write.
+With the shorter high time it changed 3.97 ns after the read at the planned phase and 3.67 ns with
+the 0.3 ns that the lead may leave, below the 4.0 ns that the testbench requires. The duty cycle of
+the device was not available to us, so the word clock's falling edge is no longer used.
 
 The entry of crossing ``n`` is not rewritten until crossing ``n + 4``, so the entry has no margin
-after the read to keep. The routed delay from ``hand_entry``, ``last_seq`` or ``last_seq_fall`` to
-the ``cdc_`` registers, with the clock insertion difference between the word and processing clocks,
-must be at most 5.6 ns less the I/O buffer delay of the frame and data inputs, which holds for both
-grades. The hold side is met while the insertion difference stays below the margin after the read,
-6.9 ns at grade 8 and 3.97 ns at grade 7. The copy into ``last_seq_fall`` is a half-cycle path inside
-the word clock of at least 5.4 ns, timed by nextpnr, and adds no clock crossing. The receive-group
-testbench measures ``last_seq_fall`` changing 55.8 to 68.3 ns after the frame edge over every
-restart phase and skew, and requires at least 4.0 ns to the grade 7 read edge on each side. It
-reads both groups with a reader of each grade's structure (``READ_SLOT`` 7 at 120 MHz and 5 at
-80 MHz from a slot 0 that starts at the frame edge, so the reads fall at 66.7 and 75.0 ns) and
-requires every accepted crossing of each to carry its own samples at one latency.
+after the read to keep. The routed delay from ``hand_entry`` or ``last_seq`` to the ``cdc_``
+registers, with the clock insertion difference between the word and processing clocks, must be at
+most 5.6 ns less the I/O buffer delay of the frame and data inputs, which holds for both structures
+with the margins above. The hold side is met while the insertion difference stays below the margin
+after the arming sample, 2.8 ns in the 120 MHz structure and 4.55 ns in the 80 MHz one.
+
+The receive-group testbench (``make -f flow/rx.mk rx-test``) puts the route into its clock model.
+Its 120 MHz reader runs 4.09 ns behind the planned phase and its 80 MHz reader 0.3 ns behind, the
+most that the probe accepts. It runs once with the CLKDIVF output high for 4 edge-clock half periods
+and once for 3, and at every load of ``cdc_last_seq`` it measures how long the arming source has
+been stable and how long it stays so. It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at
+120 MHz. It measured 7.94 ns before and 4.56 ns after at 80 MHz and 9.64 and 2.86 ns at 120 MHz,
+the same at both high times. It reads both groups with a reader of each structure (``READ_SLOT``
+7 at 120 MHz and 5 at 80 MHz from a slot 0 that starts at the frame edge plus the lag) and requires
+every accepted crossing of each to carry its own samples at one latency.
 
 Two entries would cover the write spread. Four are kept because the group check needs an
 acceptance run longer than the buffer and a deeper buffer costs nothing in distributed RAM.

@@ -145,8 +145,10 @@ Accept, bc reset and busy
 -------------------------
 
 The accept and bc reset lines come from the trigger system timed to the crossings. Each is taken
-by one fabric register on ``clk_xing`` (40 MHz, the CLKOP of PLL_LL fed back, so its edge is aligned
-to frame clock 0 at the PLL input), without a synchronizer. The registers cannot sit in the I/O
+by one fabric register on ``clk_xing`` (40 MHz, CLKOP of PLL_LL), without a synchronizer. Frame
+clock 0 reaches PLL_LL through general routing, and in the 80 MHz structure the PLL's lead leaves
+at most 0.3 ns of that route (specification, Clocks), so the edge is aligned to frame clock 0 at
+our pin within the sampling-edge term below. The registers cannot sit in the I/O
 cell, because the accept pin also feeds the readout's own synchronizer in ``clk_eth``, so the path
 from the pad to the register runs through general routing that nextpnr does not time.
 
@@ -158,13 +160,18 @@ Term                                                           Figure        ns
 =============================================================  ============  =================
 Sampling edge at the register against frame clock 0 at the     assumed       -0.5 to +0.5
 pin (PLL static phase error and clock tree)
+Frame clock 0 route into PLL_LL left after the lead            routed        -0.3 to +0.3
 Pad to register, general routing                               assumed       1.0 to 4.0
 Register setup and hold                                        assumed       0.2, 0.0
-Transitions at the register must avoid                         derived       -0.7 to +0.5
-Transitions at our pin must therefore lie within               derived       -0.5 to 20.3
+Transitions at the register must avoid                         derived       -1.0 to +0.8
+Transitions at our pin must therefore lie within               derived       -0.2 to 20.0
 **Window the trigger system must keep**                        required      **1.0 to 19.0**
-**Margin left**                                                              **1.5 and 1.3**
+**Margin left**                                                              **1.2 and 1.0**
 =============================================================  ============  =================
+
+In the 120 MHz structure nothing of the route is cancelled, so the sampling edge comes 3.96 to
+4.09 ns late, transitions at our pin must lie within 3.6 to 24.3 ns, and the 1.0 ns edge of the
+window fails by 2.6 ns. That structure is not to be shipped with this window.
 
 An accept must therefore change state at our pin between 1.0 and 19.0 ns after a rising edge of
 frame clock 0, including its own clock-to-out and the board, and stay high for at least one
@@ -200,8 +207,10 @@ The pin-to-pin latency is fixed at 162.5 ns in simulation and 169.0 ns with the 
 (specification, Latency), against the specification's limit of 175 ns, so 6.0 ns are left and no
 stage of any clock can be added. The allocation below places every register hop of the trigger path
 on a clock edge. All clocks of the processing side come from PLL_LL, whose VCO runs at 480 MHz, so
-an output phase can be moved in whole VCO periods of 2.08 ns and in eighths of one (0.26 ns). Every figure counts from the frame edge of
-crossing ``n`` at 0 ns.
+an output phase can be moved in whole VCO periods of 2.08 ns and in eighths of one (0.26 ns). The
+80 MHz structure spends 15 (speed 8) or 18 (speed 7) of those eighths on cancelling the route of
+frame clock 0 into PLL_LL, and the figures below hold within the 0.3 ns that the lead leaves.
+Every figure counts from the frame edge of crossing ``n`` at 0 ns.
 
 The receive handover entry is written between 48.6 and 61.1 ns (seven CLKDIVF restart phases and
 +-1.0 ns of frame-clock skew), and the output registers take the codes at the ``clk_out`` edge at
