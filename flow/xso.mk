@@ -348,7 +348,7 @@ LAT_PLANT := $(LAT_BUILD)/plant
 
 latency-plant:
 	mkdir -p $(LAT_PLANT)/ahead $(LAT_PLANT)/rising
-	sed "s/expected\[q\]  <= cdc_last_seq\[q\] + SEQ_W'(1);/expected[q]  <= cdc_last_seq[q] + SEQ_W'(2);/" \
+	sed "s/expected\[q\] *<= arm_seq\[q\] + SEQ_W'(1);/expected[q] <= arm_seq[q] + SEQ_W'(2);/" \
 	  rtl/rx/rx_handover_rd.sv > $(LAT_PLANT)/ahead/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(LAT_PLANT)/ahead/rx_handover_rd.sv
 	sed 's/.ARM_ON_FALL(GRADE7)) handover_rx (/.ARM_ON_FALL(1'"'"'b0)) handover_rx (/' \
