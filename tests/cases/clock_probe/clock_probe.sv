@@ -22,8 +22,8 @@ module clock_probe #(
   );
 
   // LOADS
-  // A counter on each clock gives it enough loads to be promoted to a global as in the image, and
-  // nextpnr hands out the globals in order, which puts the two DCSC outputs on the ones they reach.
+  // A counter on each clock gives it enough loads to be promoted to a global as in the image. With
+  // one register per clock nextpnr kept four clocks off the globals and could not route clk_out.
   // The two 90 degree clocks drive forwarded clock cells as in the image.
   logic [5:0][15:0] count;
 
