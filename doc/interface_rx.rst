@@ -457,8 +457,8 @@ of the IDDR71B model. It is taken for groups 1 and 3 over all ten lanes, which
 must sample the bit that the frame lane gives, and for groups 0 and 2 over the
 nine captured lanes, which must all sample the same bit. Both variants must
 write every entry in the same word-clock cycle, inside the write window of 48.6
-to 61.1 ns. Two readers take the entries of both groups, one of each grade's
-structure (see Handover timing).
+to 61.1 ns. Two readers take the entries of both groups, the image's and that
+of the 120 MHz reference structure (see Handover timing).
 
 Eight more cases spread the sample and check lanes evenly over -300 to +300 ps
 and put the frame lane at -300 or +300 ps, at each of the four frame-clock
@@ -635,65 +635,63 @@ of the testbench):
    * - Entry write, earliest and latest over 7 divider phases, +-1 ns group
        skew and +-0.3 ns lane skew, both variants
      - 48.6 ns, 61.1 ns
-   * - Read edge, ``READ_SLOT`` = 7 (grade 8), without and with the 4.09 ns
-       lag of the 120 MHz structure
-     - 66.7 ns, 70.8 ns
-   * - Margin before the read edge
-     - 5.6 ns, 9.6 ns
-   * - Next crossing's earliest write after the read edge
-     - 6.9 ns, 2.8 ns
+   * - Read edge of the 80 MHz reader, ``READ_SLOT`` = 5, 0.5 ns late
+     - 75.5 ns
+   * - Entry margin before the read edge
+     - 14.4 ns
+   * - Next crossing's earliest write before the read edge
+     - 1.9 ns
+   * - ``last_seq`` taken on the falling edge before the read
+     - 69.25 ns
    * - ``hv_valid`` asserted from (seen at the edge that ends its cycle)
-     - 66.7 ns (75.0 ns), 70.8 ns (79.1 ns)
+     - 75.5 ns (88.0 ns)
 
 In the image ``xing_start`` comes from ``crossing_phase``, which takes the
 crossing toggle on the falling edge after the crossing edge and copies it onto
-the next rising edge, so slot 0 starts
-16.7 ns (grade 8) or 25.0 ns (grade 7) after the frame edge. The top level
-therefore sets ``READ_SLOT`` to 5 at grade 8 and 3 at grade 7, which puts the
-read at 66.7 ns and 75.0 ns. At grade 7 the next crossing's earliest write
-(73.6 ns) comes before the read. It does not disturb the entry read, but
-``last_seq`` may already hold the next number at that edge, so with
-``ARM_ON_FALL`` set (grade 7) the reader takes ``last_seq`` into
+the next rising edge, so slot 0 starts 25.0 ns after the frame edge. The top
+level therefore sets ``READ_SLOT`` to 3, which puts the read at 75.0 ns. The
+next crossing's earliest write (73.6 ns) comes before the read. It does not
+disturb the entry read, but ``last_seq`` may already hold the next number at
+that edge, so with ``ARM_ON_FALL`` set the reader takes ``last_seq`` into
 ``cdc_last_seq`` on the falling edge of ``clk_proc`` inside the read cycle
 (68.75 ns) and copies it onto the read edge for the arming. That edge lies
 7.65 ns after the latest write and 4.85 ns before the next crossing's earliest
 write, whatever the duty cycle of the word clock.
 
 Frame clock 0 reaches PLL_LL through general routing (specification, Clocks).
-The 120 MHz structure keeps that delay, 3.96 to 4.09 ns, and the 80 MHz
-structure's lead leaves at most 0.3 ns of it. The testbench reads both groups
-with two readers. One has the grade 8 structure (``SLOTS`` 3, ``READ_SLOT`` 7
-at 120 MHz, arming from ``last_seq`` at the read edge) and runs 4.09 ns behind
-the frame edge. The other has the grade 7 structure (``SLOTS`` 2,
-``READ_SLOT`` 5 at 80 MHz, ``ARM_ON_FALL``) and runs 0.3 ns behind it. They
-read at 70.8 and 75.3 ns. Every crossing that either marks good must carry its
-own samples, each reader must give one latency to all of them (79.1 and
-87.8 ns to ``hv_valid``), and both must accept and reject the same crossings in
-the checks of each case. The testbench runs twice, with the divider output high
-for 4 and for 3 edge-clock half periods, and at every load of ``cdc_last_seq``
-it measures how long the reader's arming source has been stable and how long it
+The image's lead leaves at most 0.5 ns of that delay, and the 120 MHz
+structure keeps all of it, 3.96 to 4.09 ns. The testbench reads both groups
+with two readers. One has the image's structure (``SLOTS`` 2, ``READ_SLOT`` 5
+at 80 MHz, ``ARM_ON_FALL``) and runs 0.5 ns behind the frame edge. The other
+has the 120 MHz reference structure (``SLOTS`` 3, ``READ_SLOT`` 7, arming from
+``last_seq`` at the read edge) and runs 4.09 ns behind it. They read at 75.5
+and 70.8 ns. Every crossing that either marks good must carry its own samples,
+each reader must give one latency to all of them (88.0 and 79.1 ns to
+``hv_valid``), and both must accept and reject the same crossings in the checks
+of each case. The testbench runs twice, with the divider output high for 4 and
+for 3 edge-clock half periods, and at every load of ``cdc_last_seq`` it
+measures how long the reader's arming source has been stable and how long it
 stays so. It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at 120 MHz. It
-measured 7.94 ns before and 4.56 ns after at 80 MHz and 9.64 and 2.86 ns at
-120 MHz, the same at both high times.
+measured MEASURED.
 
 The spread of 12.5 ns comes from the seven restart phases of the divider and
-from the skew moving the last bit across an edge-clock edge. The two-register
-path from ``hand_entry`` or ``last_seq`` through the read multiplexer to the
-``cdc_`` registers must have a routed delay (clock to output, route and setup,
-with the clock insertion difference between the word and processing clocks)
-of at most 5.6 ns minus the I/O buffer delay of the frame and data inputs.
-The hold side is met while that difference stays below the margin after the
-arming sample, 2.8 ns at grade 8 with the lag of the 120 MHz structure and
-4.55 ns at grade 7. ``last_seq`` matters only when a group arms, and the same
-bound covers it. Because every
+from the skew moving the last bit across an edge-clock edge. The path from
+``hand_entry`` through the read multiplexer to ``cdc_entry`` must have a routed
+delay (clock to output, route and setup, with the clock insertion difference
+between the word and processing clocks) of at most 13.9 ns, and the path from
+``last_seq`` to ``cdc_last_seq`` at most 7.65 ns, both less the I/O buffer
+delay of the frame and data inputs and the 0.5 ns that the lead may leave. The
+crossing list bounds them at 11.4 and 5.1 ns. The hold side of the arming
+sample is met while that difference stays below 4.35 ns. ``last_seq`` matters
+only when a group arms. Because every
 entry stays in place for four crossings, a late read would still find a
 complete entry but would give a latency one crossing longer, so the testbench
 checks the margin of 1 ns on both sides in every case, requires every entry of
 both variants inside 48.6 to 61.1 ns, and requires one latency for all
 accepted crossings of both groups. The corner cases of the skew are held to the
 same window. Before the highest-eye choice one of them (frame-clock skew
--1.0 ns, lanes spread with the frame lane at -0.3 ns) wrote at 46.8 ns, so the
-next crossing's earliest write came 5.2 ns after the grade 8 read edge.
+-1.0 ns, lanes spread with the frame lane at -0.3 ns) wrote at 46.8 ns, so
+the next write came 5.2 ns after the 120 MHz read edge.
 
 Each lane's bit-slip multiplexer takes the slip value from its own copy
 (``copy_reg``) beside the lane, and the copies load ``slip`` itself. In run AH
@@ -727,7 +725,7 @@ highest eye is taken, the group under test leaves the reference in the first
 step after the reset, and ``rx-lockstep`` fails. It no longer shows anything
 about the slip copies, and has been kept as it was.
 
-Out of context at grade 8 (``make -f flow/rx.mk rx-ooc``, I/O cells replaced by
+Out of context on speed grade 8 (``make -f flow/rx.mk rx-ooc``, I/O cells replaced by
 fabric shift registers) and with each lane's capture registers placed beside
 its pad in group 2 of the image (``rx-ooc-sited``, held to 80 MHz), nextpnr-ecp5
 gives these figures for ``clk_word``:
@@ -777,8 +775,8 @@ Per-crossing check
 A group arms when ``path_enable``, its ``group_enable`` bit and its
 synchronized aligned status are all high. In the arming crossing the reader
 loads its 6-bit expected sequence number from ``cdc_last_seq`` plus one (taken
-from ``last_seq`` at the read edge at grade 8 and on the falling edge before it
-at grade 7), and
+from ``last_seq`` on the falling edge before the read, or at the read edge in
+the 120 MHz structure), and
 from then on the expected number advances by one every crossing whatever is
 read. The crossing check is:
 

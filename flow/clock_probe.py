@@ -4,14 +4,15 @@ import sys
 
 VCO_NS = 25.0 / 12.0
 STEP_NS = VCO_NS / 8.0
-# Largest delay left after the lead that the handover and latency budgets allow for. The route
-# changes from run to run by about 0.13 ns, so half a step would not hold.
-TOLERANCE_NS = 0.3
+# Largest delay left after the lead that the handover and latency budgets allow for. One lead
+# serves both speed grades, whose routes differ by about 0.58 ns, and a route changes from run to
+# run by about 0.13 ns.
+TOLERANCE_NS = 0.5
 PORTS = 14
 
 # Phase of each clock output of PLL_LL against the feedback output, in eighths of a VCO period,
 # when the PLL has no delay to cancel.
-NOMINAL = {"clk_xing": 0, "clocks.pll_clkos": 0, "clocks.pll_out": 0, "clocks.pll_out90": 12}
+NOMINAL = {"clk_xing": 0, "clk_proc": 0, "clocks.pll_clkos": 0, "clocks.pll_out": 0, "clocks.pll_out90": 12}
 
 PLL = re.compile(r"^pll (\S+) (\S+) CLKI_DIV (\d+) CLKFB_DIV (\d+) FEEDBK_PATH (\S+)$", re.M)
 OUTPUT = re.compile(r"^output (\S+) (CLKOP|CLKOS2|CLKOS3|CLKOS) (\S+) div (\d+) cphase (\d+) fphase (\d+)$", re.M)

@@ -8,6 +8,15 @@ module tb_top;
   localparam int  MAX_ROWS    = 8192;
   localparam real CROSSING_PS = 25000.0;
 
+  // PROCESSING STRUCTURE
+  // The image is scp_top with its default parameters, so that the gate-level build, whose netlist
+  // has none, takes the same testbench. TB_PROC120 builds the 120 MHz reference structure.
+`ifdef TB_PROC120
+  localparam bit  PROC80      = 1'b0;
+`else
+  localparam bit  PROC80      = 1'b1;
+`endif
+
   // PINS
   logic [31:0] link_data_p, link_data_n;
   logic [3:0]  link_check_p, link_check_n;
@@ -39,8 +48,8 @@ module tb_top;
     .frame_p(link_frame_p), .frame_n(link_frame_n)
   );
 
-`ifdef TB_GRADE7
-  scp_top #(.GRADE7(1'b1)) dut (
+`ifdef TB_PROC120
+  scp_top #(.PROC80(1'b0)) dut (
 `else
   scp_top dut (
 `endif
@@ -73,9 +82,9 @@ module tb_top;
   int    seed          = 1;
   int    xnum_delay    = 2;        // crossings from the bc_reset crossing to xnum 0
   int    output_lag_ps = 0;        // DCSC delay of the output clocks set by the scenario
-`ifdef TB_GRADE7
-  localparam real PLL_LL_DELAY_PS = 4536.0;
-  localparam real PLL_LL_LEAD_PS  = 18 * CROSSING_PS / 96.0;
+`ifndef TB_PROC120
+  real   pll_ll_delay_ps = 4536.0;  // frame clock 0 route into PLL_LL, +pll_ll_delay_ps=<n>
+  localparam real PLL_LL_LEAD_PS = 17 * CROSSING_PS / 96.0;
 `endif
 
   // EXPECTATIONS
@@ -730,13 +739,8 @@ module tb_top;
   // time after the event before it otherwise. At a stop of frame clock 0 the event must be built if
   // it is due before the first missing edge, and empty with reason 5 if it is due after the
   // processing domain has stopped, which the PLL model does 25 to 31 ns after that edge.
-`ifdef TB_GRADE7
-  localparam real EVENT_PS = 525000.0;           // 42 clk_proc cycles per event
-  localparam real FIRST_PS = 712500.0;           // frame edge to commit with the queue empty
-`else
-  localparam real EVENT_PS = 350000.0;
-  localparam real FIRST_PS = 516667.0;
-`endif
+  localparam real EVENT_PS = PROC80 ? 525000.0 : 350000.0;    // 42 clk_proc cycles per event
+  localparam real FIRST_PS = PROC80 ? 712500.0 : 516667.0;    // frame edge to commit with the queue empty
   localparam real CLOSE_PS = 60000.0;
 
   function automatic real event_due(real previous_ps, int n);
@@ -1101,7 +1105,7 @@ module tb_top;
 
     // due times of the accepts before the stop
     // The row accepts come 12 crossings apart, faster than the builder, so its queue grows and
-    // the last rows are due after the stop at grade 7.
+    // the last rows are due after the stop at 80 MHz.
     stop_ps = link.crossing_ps[stop];
     due_ps = 0.0;
     foreach (accept_plan[k]) begin
@@ -1674,11 +1678,7 @@ module tb_top;
     localparam int HIST_BASE = 800;
     localparam int HIST_GAIN = 0;
     localparam int WINDOW    = 200;
-`ifdef TB_GRADE7
-    localparam int SLOTS = 2;
-`else
-    localparam int SLOTS = 3;
-`endif
+    localparam int SLOTS = PROC80 ? 2 : 3;
     int          cells[$];
     int          expected [256];
     int          filled_cells, mismatches, lane, bin, n;
@@ -1967,13 +1967,8 @@ module tb_top;
   endtask
 
   // REGISTER SCENARIOS
-`ifdef TB_GRADE7
-  localparam int SPEED_GRADE        = 7;
-  localparam int SLOTS_PER_CROSSING = 2;
-`else
-  localparam int SPEED_GRADE        = 8;
-  localparam int SLOTS_PER_CROSSING = 3;
-`endif
+  localparam int PROC_MHZ           = PROC80 ? 80 : 120;
+  localparam int SLOTS_PER_CROSSING = PROC80 ? 2 : 3;
   int reset_order [5] = '{1, 2, 3, 4, 0};        // DOMAIN_RESET bits: proc, out, word_l, word_r, xing
 
   // These run on an idle link without a case, so no code is compared. Each checked operation
@@ -2309,7 +2304,7 @@ module tb_top;
     progress("page 5 done");
 
     // page 0
-    add_check(operations, 0, 16'h0001, 0, 0, {8'd1, 8'd0, 8'(SPEED_GRADE), 8'(SLOTS_PER_CROSSING)}, 32'hFFFF_FFFF);
+    add_check(operations, 0, 16'h0001, 0, 0, {8'd1, 8'd0, 8'(PROC_MHZ), 8'(SLOTS_PER_CROSSING)}, 32'hFFFF_FFFF);
     for (int a = 16'h0007; a <= 16'h0011; a++) add_check(operations, 0, 16'(a), 0, 0);
     add_check(operations, 1, 16'h0000, 0, 1);
     add_check(operations, 0, 16'h0013, 0, 1);
@@ -2706,15 +2701,17 @@ module tb_top;
       default: ;
     endcase
 
-`ifdef TB_GRADE7
-    // Frame clock 0 reaches PLL_LL through general routing, 4.536 ns after PLL_UL in the probe's
-    // route at speed 7 (make clock-probe), and the 80 MHz structure leads PLL_LL by 18 eighths of a
-    // VCO period for it. The pins follow clk_out by what is left.
+`ifndef TB_PROC120
+    // Frame clock 0 reaches PLL_LL through general routing, by default 4.536 ns after PLL_UL as in
+    // the probe's route at speed 7 (make clock-probe; 3.96 to 4.09 ns at speed 8), and the 80 MHz
+    // structure leads PLL_LL by 17 eighths of a VCO period for it. The pins follow clk_out by what
+    // is left.
+    void'($value$plusargs("pll_ll_delay_ps=%f", pll_ll_delay_ps));
     #1;
-    dut.clocks.pll_ll.input_delay_ps = PLL_LL_DELAY_PS;
-    latency_ps += PLL_LL_DELAY_PS - PLL_LL_LEAD_PS;
+    dut.clocks.pll_ll.input_delay_ps = pll_ll_delay_ps;
+    latency_ps += pll_ll_delay_ps - PLL_LL_LEAD_PS;
     progress($sformatf("frame clock 0 delayed by %0.0f ps into PLL_LL, which leads by %0.1f ps",
-                       PLL_LL_DELAY_PS, PLL_LL_LEAD_PS));
+                       pll_ll_delay_ps, PLL_LL_LEAD_PS));
 `endif
 
     // The output clocks lag clk_xing by the assumed DCSC and insertion delay, which the crossing

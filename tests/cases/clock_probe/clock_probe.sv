@@ -1,7 +1,6 @@
 // The image's clock generator alone, with a few loads on each clock, for measuring its clock routes.
 module clock_probe #(
-  parameter bit GRADE7 = 1'b1,
-  parameter int SPEED  = 8
+  parameter bit PROC80 = 1'b1
 ) (
   input  logic [3:0] link_frame,
   input  logic       osc_25m,
@@ -14,7 +13,7 @@ module clock_probe #(
   logic       clk_word_l, clk_word_r, clk_xing, clk_proc, clk_out, clk_out90, clk_eth, clk_eth90;
   logic       lock_ul, lock_ur, lock_ll, lock_lr;
 
-  clock_gen #(.GRADE7(GRADE7), .SPEED(SPEED)) clocks (
+  clock_gen #(.PROC80(PROC80)) clocks (
     .frame_clk0(link_frame[0]), .frame_clk2(link_frame[2]), .osc_25m,
     .edge_stop(2'b00), .divider_reset(2'b00), .out_fallback(1'b0), .out_mux_mode(1'b0),
     .clk_edge, .clk_word_l, .clk_word_r, .clk_xing, .clk_proc, .clk_out, .clk_out90, .clk_eth, .clk_eth90,

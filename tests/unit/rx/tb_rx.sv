@@ -8,21 +8,21 @@ module tb_rx;
   localparam real   UI         = XING / 14.0;
   localparam real   T0         = 1000000.0;         // start of crossing 0 on frame clock 0
   localparam real   EDGE_PHASE = 400.0;             // edge clock against frame clock 0
-  localparam int    READ_SLOT  = 7;
+  localparam int    READ_SLOT  = 7;                 // 120 MHz reference structure, read at 66.7 ns
   localparam int    SLOTS      = 3;
-  localparam int    READ_SLOT7 = 5;                 // grade 7 structure, 80 MHz, read at 75.0 ns
-  localparam int    SLOTS7     = 2;
+  localparam int    READ_SLOT_80 = 5;               // the image's 80 MHz structure, read at 75.0 ns
+  localparam int    SLOTS_80   = 2;
   localparam real   MARGIN_PS  = 1000.0;            // write-to-read margin required in simulation
   localparam real   WRITE_EARLIEST = 48600.0;       // handover write window that sets the latency
   localparam real   WRITE_LATEST   = 61150.0;
-  localparam real   GRADE7_MARGIN  = 4000.0;        // least margin of the grade 7 arming source either side of its sample
+  localparam real   ARM_MARGIN_80 = 4000.0;        // least margin of the 80 MHz arming source either side of its sample
   // Frame clock 0 reaches PLL_LL through general routing (make clock-probe). The 120 MHz structure
   // keeps the latest difference to PLL_UL routed at speed 8, and the 80 MHz structure's lead leaves
   // at most the tolerance of the probe's check.
   localparam real   PROC_LAG_PS    = 4090.0;
-  localparam real   PROC7_LAG_PS   = 300.0;
-  localparam real   GRADE8_READ    = (READ_SLOT + 1) * XING / SLOTS + PROC_LAG_PS;
-  localparam real   GRADE7_READ    = (READ_SLOT7 + 1) * XING / SLOTS7 + PROC7_LAG_PS;
+  localparam real   PROC_LAG_PS_80 = 500.0;
+  localparam real   READ_EDGE      = (READ_SLOT + 1) * XING / SLOTS + PROC_LAG_PS;
+  localparam real   READ_EDGE_80   = (READ_SLOT_80 + 1) * XING / SLOTS_80 + PROC_LAG_PS_80;
   localparam real   TAP_PS     = 25.0;              // DELAYF model step
   localparam real   WINDOW_PS  = 150.0;             // IDDR71B model setup and hold
   localparam real   ALIGN_LIMIT = 30.0e6;           // alignment after a reset, both variants
@@ -87,15 +87,15 @@ module tb_rx;
     end
   end
 
-  logic clk_proc7 = 1'b0;
+  logic clk_proc80 = 1'b0;
 
   initial begin
     automatic longint k = 0;
     forever begin
       automatic real t;
-      t = T0 + PROC7_LAG_PS + k * XING / 4.0 - 20.0 * XING;
+      t = T0 + PROC_LAG_PS_80 + k * XING / 4.0 - 20.0 * XING;
       if (t > $realtime) #(t - $realtime);
-      clk_proc7 = ~clk_proc7;
+      clk_proc80 = ~clk_proc80;
       k++;
     end
   end
@@ -191,15 +191,15 @@ module tb_rx;
       xnum <= xnum + 32'd1;
   end
 
-  logic        slot7 = 1'b1;
-  logic        xing_start7 = 1'b0;
-  logic [31:0] xnum7 = 32'hFFFF_FFEB;
+  logic        slot80 = 1'b1;
+  logic        xing_start80 = 1'b0;
+  logic [31:0] xnum80 = 32'hFFFF_FFEB;
 
-  always @(posedge clk_proc7) begin
-    slot7       <= ~slot7;
-    xing_start7 <= slot7;
-    if (slot7)
-      xnum7 <= xnum7 + 32'd1;
+  always @(posedge clk_proc80) begin
+    slot80       <= ~slot80;
+    xing_start80 <= slot80;
+    if (slot80)
+      xnum80 <= xnum80 + 32'd1;
   end
 
   // DEVICES UNDER TEST
@@ -277,29 +277,29 @@ module tb_rx;
     .realigns     (check_realigns)
   );
 
-  // The grade 7 structure reads the same groups at 75.0 ns and takes last_seq on the falling edge
+  // The 80 MHz structure reads the same groups at 75.0 ns and takes last_seq on the falling edge
   // before it.
-  logic                         hv_valid7;
-  logic [31:0]                  hv_xnum7;
-  logic [CELLS-1:0][13:0]       hv_lane7;
-  logic [3:0]                   hv_ok7;
-  logic [3:0]                   armed7;
+  logic                         hv_valid80;
+  logic [31:0]                  hv_xnum80;
+  logic [CELLS-1:0][13:0]       hv_lane80;
+  logic [3:0]                   hv_ok80;
+  logic [3:0]                   armed80;
 
-  rx_handover_rd #(.SLOTS(SLOTS7), .READ_SLOT(READ_SLOT7), .ARM_ON_FALL(1'b1)) reader7 (
-    .clk_proc     (clk_proc7),
+  rx_handover_rd #(.SLOTS(SLOTS_80), .READ_SLOT(READ_SLOT_80), .ARM_ON_FALL(1'b1)) reader80 (
+    .clk_proc     (clk_proc80),
     .rst_proc     (rst_proc),
-    .xing_start   (xing_start7),
-    .xnum         (xnum7),
+    .xing_start   (xing_start80),
+    .xnum         (xnum80),
     .path_enable  (path_enable),
     .group_enable (group_enable & regs_enable),
     .hand_entry   ({{2{{HANDOVER_DEPTH*ENTRY_W{1'b0}}}}, hand_entry_check, hand_entry}),
     .last_seq     ({12'd0, last_seq_check, last_seq}),
     .group_aligned({2'b00, status_check[0], status[0]}),
-    .hv_valid     (hv_valid7),
-    .hv_xnum      (hv_xnum7),
-    .hv_lane      (hv_lane7),
-    .hv_ok        (hv_ok7),
-    .armed        (armed7),
+    .hv_valid     (hv_valid80),
+    .hv_xnum      (hv_xnum80),
+    .hv_lane      (hv_lane80),
+    .hv_ok        (hv_ok80),
+    .armed        (armed80),
     .accepted     (),
     .rejected     (),
     .seq_errors   (),
@@ -383,7 +383,7 @@ module tb_rx;
   int     located_tap;
   bit     sweeping = 1'b0;
   real    latency_ref [2] = '{-1.0, -1.0};
-  bit     ok_at [2][2][longint];          // structure (grade 8, grade 7), group, crossing
+  bit     ok_at [2][2][longint];          // structure (120 MHz, 80 MHz), group, crossing
   longint last_xnum [2] = '{-1, -1};
   int     structure_checks [2] = '{0, 0};
 
@@ -513,14 +513,18 @@ module tb_rx;
     load_at   = '{'{0.0, 0.0}, '{0.0, 0.0}};
   end
 
-  always @(last_seq)            note_source(0, 0, last_seq);
-  always @(last_seq_check)      note_source(0, 1, last_seq_check);
-  always @(last_seq)            note_source(1, 0, last_seq);
-  always @(last_seq_check)      note_source(1, 1, last_seq_check);
-  always @(reader.cdc_last_seq[0])  note_load(0, 0, reader.cdc_last_seq[0]);
-  always @(reader.cdc_last_seq[1])  note_load(0, 1, reader.cdc_last_seq[1]);
-  always @(reader7.cdc_last_seq[0]) note_load(1, 0, reader7.cdc_last_seq[0]);
-  always @(reader7.cdc_last_seq[1]) note_load(1, 1, reader7.cdc_last_seq[1]);
+  always @(last_seq) begin
+    note_source(0, 0, last_seq);
+    note_source(1, 0, last_seq);
+  end
+  always @(last_seq_check) begin
+    note_source(0, 1, last_seq_check);
+    note_source(1, 1, last_seq_check);
+  end
+  always @(reader.cdc_last_seq[0])   note_load(0, 0, reader.cdc_last_seq[0]);
+  always @(reader.cdc_last_seq[1])   note_load(0, 1, reader.cdc_last_seq[1]);
+  always @(reader80.cdc_last_seq[0]) note_load(1, 0, reader80.cdc_last_seq[0]);
+  always @(reader80.cdc_last_seq[1]) note_load(1, 1, reader80.cdc_last_seq[1]);
 
   // Tap at which the check-lane group located its boundary, last since the case started.
   always @(posedge dut_check.located)
@@ -677,7 +681,7 @@ module tb_rx;
     longint n;
     real    latency;
     string  name;
-    name = k == 0 ? "grade 8" : "grade 7";
+    name = k == 0 ? "120 MHz" : "80 MHz";
     n = longint'(label) - ((label[31]) ? 64'h1_0000_0000 : 0);
     latency = at - (T0 + n * XING);
     if (last_xnum[k] >= 0 && n != last_xnum[k] + 1)
@@ -723,13 +727,13 @@ module tb_rx;
     end
   end
 
-  always @(posedge clk_proc7) begin
+  always @(posedge clk_proc80) begin
     if (lanes_seen[1])
-      check_crossing(1, lanes_xnum[1], hv_ok7, lanes_held[1], lanes_at[1]);
-    lanes_seen[1] = hv_valid7;
-    if (hv_valid7) begin
-      lanes_xnum[1] = hv_xnum7;
-      lanes_held[1] = hv_lane7;
+      check_crossing(1, lanes_xnum[1], hv_ok80, lanes_held[1], lanes_at[1]);
+    lanes_seen[1] = hv_valid80;
+    if (hv_valid80) begin
+      lanes_xnum[1] = hv_xnum80;
+      lanes_held[1] = hv_lane80;
       lanes_at[1]   = $realtime;
     end
   end
@@ -831,7 +835,7 @@ module tb_rx;
         if (only < 0 || only == q)
           for (longint n = first; n <= last; n++)
             if (!ok_at[k][q].exists(n) || !ok_at[k][q][n])
-              fail($sformatf("%s: group %0d crossing %0d not good (grade %0d reader)", label, q, n, k == 0 ? 8 : 7));
+              fail($sformatf("%s: group %0d crossing %0d not good (%0d MHz reader)", label, q, n, k == 0 ? 120 : 80));
   endtask
 
   task automatic expect_bad(string label, longint first, longint last, int only = -1);
@@ -841,7 +845,7 @@ module tb_rx;
         if (only < 0 || only == q)
           for (longint n = first; n <= last; n++)
             if (!ok_at[k][q].exists(n) || ok_at[k][q][n])
-              fail($sformatf("%s: group %0d crossing %0d not rejected (grade %0d reader)", label, q, n, k == 0 ? 8 : 7));
+              fail($sformatf("%s: group %0d crossing %0d not rejected (%0d MHz reader)", label, q, n, k == 0 ? 120 : 80));
   endtask
 
   // RECOVERY WITHOUT A COMMAND
@@ -969,11 +973,11 @@ module tb_rx;
              label, (aligned_at[0] - released_at) / 1.0e6, margin[0], best[0],
              (aligned_at[1] - released_at) / 1.0e6, margin[1], best[1]);
     fork
-      wait (armed[1:0] === 2'b11 && armed7[1:0] === 2'b11);
+      wait (armed[1:0] === 2'b11 && armed80[1:0] === 2'b11);
       #(20.0 * XING);
     join_any
     disable fork;
-    if (armed[1:0] !== 2'b11 || armed7[1:0] !== 2'b11)
+    if (armed[1:0] !== 2'b11 || armed80[1:0] !== 2'b11)
       fail({label, ": groups not armed"});
     start = now_xing();
     wait_crossings(20);
@@ -1339,20 +1343,20 @@ module tb_rx;
     end
 
     for (int q = 0; q < 2; q++) begin
-      $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edges at %0.1f ps (grade 8) and %0.1f ps (grade 7)",
-               q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q], GRADE8_READ, GRADE7_READ);
-      if (write_max[q] + MARGIN_PS > GRADE8_READ || write_min[q] + XING < GRADE8_READ + MARGIN_PS)
+      $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edges at %0.1f ps (120 MHz) and %0.1f ps (80 MHz)",
+               q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q], READ_EDGE, READ_EDGE_80);
+      if (write_max[q] + MARGIN_PS > READ_EDGE || write_min[q] + XING < READ_EDGE + MARGIN_PS)
         fail("handover write too close to the read edge");
-      if (write_max[q] + MARGIN_PS > GRADE7_READ)
-        fail("handover write too close to the grade 7 read edge");
+      if (write_max[q] + MARGIN_PS > READ_EDGE_80)
+        fail("handover write too close to the 80 MHz read edge");
     end
     for (int k = 0; k < 2; k++) begin
-      $display("grade %0d reader: arming source margin at least %0.1f ps before and %0.1f ps after its sample, CLKDIVF high for %0d half periods",
-               k == 0 ? 8 : 7, arm_before[k], arm_after[k], divider.high);
+      $display("%0d MHz reader: arming source margin at least %0.1f ps before and %0.1f ps after its sample, CLKDIVF high for %0d half periods",
+               k == 0 ? 120 : 80, arm_before[k], arm_after[k], divider.high);
       if (arm_before[k] > 1.0e8 || arm_after[k] > 1.0e8)
-        fail($sformatf("grade %0d reader: no arming sample measured", k == 0 ? 8 : 7));
-      else if (arm_before[k] < (k == 0 ? MARGIN_PS : GRADE7_MARGIN) || arm_after[k] < (k == 0 ? MARGIN_PS : GRADE7_MARGIN))
-        fail($sformatf("grade %0d reader: the arming source changes too close to its sample", k == 0 ? 8 : 7));
+        fail($sformatf("%0d MHz reader: no arming sample measured", k == 0 ? 120 : 80));
+      else if (arm_before[k] < (k == 0 ? MARGIN_PS : ARM_MARGIN_80) || arm_after[k] < (k == 0 ? MARGIN_PS : ARM_MARGIN_80))
+        fail($sformatf("%0d MHz reader: the arming source changes too close to its sample", k == 0 ? 120 : 80));
     end
     $display("recovery without a command, longest: %0.1f us frame-lane group, %0.1f us check-lane group",
              recovery_max[0] / 1.0e6, recovery_max[1] / 1.0e6);
@@ -1362,15 +1366,15 @@ module tb_rx;
              loss_max[0], loss_max[1]);
     // hv_valid is high in the cycle after the read edge and is seen at the edge that ends it
     begin
-      automatic real seen_at [2] = '{GRADE8_READ + XING / SLOTS, GRADE7_READ + XING / SLOTS7};
+      automatic real seen_at [2] = '{READ_EDGE + XING / SLOTS, READ_EDGE_80 + XING / SLOTS_80};
       for (int k = 0; k < 2; k++) begin
-        $display("grade %0d reader: latency from frame clock 0 to hv_valid %0.1f ps, %0d crossings checked",
-                 k == 0 ? 8 : 7, latency_ref[k], structure_checks[k]);
+        $display("%0d MHz reader: latency from frame clock 0 to hv_valid %0.1f ps, %0d crossings checked",
+                 k == 0 ? 120 : 80, latency_ref[k], structure_checks[k]);
         if (latency_ref[k] < seen_at[k] - 1.0 || latency_ref[k] > seen_at[k] + 1.0)
-          fail($sformatf("grade %0d reader: hv_valid seen at %0.1f ps, expected %0.1f ps", k == 0 ? 8 : 7,
+          fail($sformatf("%0d MHz reader: hv_valid seen at %0.1f ps, expected %0.1f ps", k == 0 ? 120 : 80,
                          latency_ref[k], seen_at[k]));
         if (structure_checks[k] == 0)
-          fail($sformatf("grade %0d reader: nothing checked", k == 0 ? 8 : 7));
+          fail($sformatf("%0d MHz reader: nothing checked", k == 0 ? 120 : 80));
       end
     end
     $display("slip copies differing from slip one cycle before: %0d lane cycles", slip_copy_errors);

@@ -3,9 +3,9 @@
 module tb_rx_reset;
   import scp_pkg::*;
 
-  parameter int SLOTS     = 3;
-  parameter int READ_SLOT = 5;
-  parameter bit ARM_ON_FALL = 1'b0;
+  parameter bit PROC80    = 1'b1;         // 0 for the 120 MHz reference structure
+  parameter int SLOTS     = PROC80 ? 2 : 3;
+  parameter int READ_SLOT = PROC80 ? 3 : 5;
 
   localparam int ENTRY_W = LANES * SAMPLE_W + SEQ_W + 1;
 
@@ -46,17 +46,6 @@ module tb_rx_reset;
 
   assign clk_word = {clk_side[1], clk_side[1], clk_side[0], clk_side[0]};
 
-  task automatic wait_until(input longint t);
-    longint now;
-    now = longint'($time);
-    if (t > now) #(t - now);
-  endtask
-
-  function automatic longint next_edge(input longint period, input longint phase, input longint after);
-    if (after < phase) return phase;
-    return phase + ((after - phase) / period + 1) * period;
-  endfunction
-
   // RESETS
   logic              rst_eth = 1'b1;
   logic [1:0]        rst_side = '1;
@@ -74,30 +63,7 @@ module tb_rx_reset;
   logic        reg_err;
   logic [31:0] reg_rdata;
 
-  // The request is sampled by the clk_eth edge at `when`, and the answer is awaited for 64 cycles.
-  task automatic access_at(input longint when, input bit write, input logic [15:0] addr, input logic [31:0] wdata,
-                           output bit answered, output bit err, output logic [31:0] rdata);
-    wait_until(when - ETH_PERIOD / 2);
-    reg_req   = 1'b1;
-    reg_wr    = write;
-    reg_addr  = addr;
-    reg_wdata = wdata;
-    #(ETH_PERIOD);
-    reg_req   = 1'b0;
-    answered  = 1'b0;
-    err       = 1'b1;
-    rdata     = '0;
-    // sampled in the middle of each cycle, where the answer is still
-    for (int cycle = 0; cycle < 64; cycle++) begin
-      if (reg_ack) begin
-        answered = 1'b1;
-        err      = reg_err;
-        rdata    = reg_rdata;
-        return;
-      end
-      #(ETH_PERIOD);
-    end
-  endtask
+  `include "reset_edge_access.svh"
 
   // SOURCE MODELS
   // Every counter value carries the number of resets of its domain in its top byte, so a value
@@ -307,7 +273,7 @@ module tb_rx_reset;
   // HANDOVER READER
   // The writer puts crossing n into entry n mod 4, with seq n mod 64, at the first word edge 20 ns
   // after the crossing start that carries n, inside the write window of the specification, so the
-  // read of label n finds it and the next write comes after that read on both grades. A group
+  // read of label n finds it and the next write comes after that read in both structures. A group
   // reports aligned from its first written entry on.
   logic                                            reader_rst = 1'b1;
   logic                                            xing_start = 1'b0;
@@ -324,7 +290,7 @@ module tb_rx_reset;
   logic [GROUPS-1:0][31:0]                         rejected;
   logic [GROUPS-1:0][31:0]                         seq_errors;
 
-  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT), .ARM_ON_FALL(ARM_ON_FALL)) reader (
+  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT), .ARM_ON_FALL(PROC80)) reader (
     .clk_proc, .rst_proc(reader_rst), .xing_start, .xnum, .path_enable(1'b1), .group_enable('1),
     .hand_entry, .last_seq, .group_aligned,
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .armed, .accepted, .rejected, .seq_errors
