@@ -672,7 +672,8 @@ of each case. The testbench runs twice, with the divider output high for 4 and
 for 3 edge-clock half periods, and at every load of ``cdc_last_seq`` it
 measures how long the reader's arming source has been stable and how long it
 stays so. It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at 120 MHz. It
-measured MEASURED.
+measured 8.14 ns before and 4.36 ns after at 80 MHz and 9.64 and 2.86 ns at
+120 MHz, the same at both high times.
 
 The spread of 12.5 ns comes from the seven restart phases of the divider and
 from the skew moving the last bit across an edge-clock edge. The path from

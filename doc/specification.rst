@@ -526,8 +526,9 @@ the planned phase, the most that the probe accepts, and a reader of the 120 MHz 
 (``READ_SLOT`` 7) runs 4.09 ns behind it, since that structure keeps the route. The testbench runs
 once with the CLKDIVF output high for 4 edge-clock half periods and once for 3, and at every load of
 ``cdc_last_seq`` it measures how long the arming source has been stable and how long it stays so.
-It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at 120 MHz, and measured MEASURED. It
-requires every accepted crossing of each reader to carry its own samples at one latency.
+It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at 120 MHz, and measured 8.14 ns before and
+4.36 ns after at 80 MHz and 9.64 and 2.86 ns at 120 MHz, the same at both high times. It requires
+every accepted crossing of each reader to carry its own samples at one latency.
 
 Two entries would cover the write spread. Four are kept because the group check needs an
 acceptance run longer than the buffer and a deeper buffer costs nothing in distributed RAM.
