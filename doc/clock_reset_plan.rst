@@ -18,7 +18,7 @@ clk_edge      280 MHz     PLL_UL / PLL_UR CLKOP, ECLKBRIDGECS,        IDDR71B EC
                           one ECLKSYNCB per side
 clk_word_l/r  80 MHz      CLKDIVF ``DIV="3.5"`` of the side's         capture, alignment, CRC, handover write
                           edge clock
-clk_xing      40 MHz      PLL_LL CLKOP, fed back                      crossing number, accept and bc reset pins
+clk_xing      40 MHz      PLL_LL CLKOP                                crossing number, accept and bc reset pins
 clk_proc      80 MHz      clk_out itself                              handover read, crossbar, filter,
                                                                       selection, readout write side,
                                                                       histograms
@@ -34,9 +34,10 @@ clk_rx        125 MHz     RGMII RXC pin                               MAC receiv
 
 clk_proc is clk_out itself (``PROC80=1``), so processing runs at 80 MHz with
 two slots per crossing and the output handover is a delay line in one clock.
-PLL_LL CLKOS (120 MHz) drives nothing. The same netlist is built for both speed
-grades. The 120 MHz structure, which ran clk_proc from CLKOS, is kept in the
-RTL behind ``PROC80=0`` and is not built (specification, 120 MHz structure).
+PLL_LL CLKOS runs at 40 MHz and only feeds the PLL back, so that the three
+clocks can lead it (below). The same netlist is built for both speed grades.
+The 120 MHz structure, which ran clk_proc from CLKOS, is kept in the RTL behind
+``PROC80=0`` and is not built (specification, 120 MHz structure).
 
 PLL settings
 ------------
@@ -49,18 +50,27 @@ PLL       Reference  CLKI_DIV  CLKFB_DIV  VCO      Outputs (DIV, CPHASE, FPHASE)
 ========  =========  ========  =========  =======  ================================================
 PLL_UL    40 MHz     1         7          560 MHz  CLKOP 280 MHz (2, 1, 0), fed back
 PLL_UR    40 MHz     1         7          560 MHz  CLKOP 280 MHz (2, 1, 0), fed back
-PLL_LL    40 MHz     1         1          480 MHz  CLKOP 40 MHz (12, 11, 0), fed back;
-                                                   CLKOS 120 MHz (4, 3, 0); CLKOS2 80 MHz (6, 5, 0);
-                                                   CLKOS3 80 MHz at 90 degrees (6, 6, 4)
+PLL_LL    40 MHz     1         1          480 MHz  CLKOS 40 MHz (12, 11, 0), fed back;
+                                                   CLKOP 40 MHz (12, 20, 7); CLKOS2 80 MHz (6, 8, 7);
+                                                   CLKOS3 80 MHz at 90 degrees (6, 10, 3), all three
+                                                   led by 17 eighths of a VCO period
 PLL_LR    25 MHz     1         5          750 MHz  CLKOP 125 MHz (6, 5, 0), fed back;
                                                    CLKOS 125 MHz at 90 degrees (6, 6, 4);
                                                    CLKOS2 75 MHz (10, 9, 0);
                                                    CLKOS3 75 MHz at 90 degrees (10, 11, 4)
 ========  =========  ========  =========  =======  ================================================
 
-Because PLL_LL feeds back its 40 MHz output, clk_xing is phase-aligned to
-frame clock 0 and every edge of clk_proc and clk_out falls on a VCO edge that
-is aligned with a clk_xing edge.
+Because PLL_LL feeds back a 40 MHz output, that output is phase-aligned to
+frame clock 0 as it arrives at the PLL, and every edge of clk_xing, clk_proc
+and clk_out falls on a VCO edge at a fixed phase from it. Frame clock 0 reaches
+PLL_LL through general routing, 3.96 to 4.09 ns (speed 8) and 4.54 to 4.67 ns
+(speed 7) after it reaches PLL_UL on the dedicated input. PLL_LL feeds back
+CLKOS and leads clk_xing, clk_out and clk_out90 by 17 eighths of a VCO period
+(4.43 ns), so they stand against frame clock 0 at the pin as the plan has it,
+within 0.5 ns at either speed grade. The 120 MHz structure uses every output
+and keeps the lag. The specification (section Clocks) gives the routes and the
+settings, and ``make -f flow/clocks.mk clock-probe`` measures the routes and
+checks the lead against them.
 
 Edge clocks
 -----------

@@ -85,11 +85,6 @@ group's own word-clock reset. All outputs are registers in ``clk_word``.
      - out
      - 6
      - sequence number of the entry written last
-   * - ``last_seq_fall``
-     - out
-     - 6
-     - ``last_seq`` taken on the falling edge of ``clk_word`` (the image's
-       reader arms from it)
    * - ``status``
      - out
      - 32
@@ -157,7 +152,7 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
    * - ``last_seq``
      - in
      - 4 x 6
-     - ``last_seq_fall`` of groups 3 .. 0 (``last_seq`` in the 120 MHz structure)
+     - ``last_seq`` of groups 3 .. 0
    * - ``group_aligned``
      - in
      - 4
@@ -640,16 +635,16 @@ of the testbench):
    * - Entry write, earliest and latest over 7 divider phases, +-1 ns group
        skew and +-0.3 ns lane skew, both variants
      - 48.6 ns, 61.1 ns
-   * - Read edge of the 80 MHz reader, ``READ_SLOT`` = 5
-     - 75.0 ns
+   * - Read edge of the 80 MHz reader, ``READ_SLOT`` = 5, 0.5 ns late
+     - 75.5 ns
    * - Entry margin before the read edge
-     - 13.9 ns
+     - 14.4 ns
    * - Next crossing's earliest write before the read edge
-     - 1.4 ns
-   * - ``last_seq_fall`` changes, earliest and latest
-     - 55.8 ns, 68.3 ns
+     - 1.9 ns
+   * - ``last_seq`` taken on the falling edge before the read
+     - 69.25 ns
    * - ``hv_valid`` asserted from (seen at the edge that ends its cycle)
-     - 75.0 ns (87.5 ns)
+     - 75.5 ns (88.0 ns)
 
 In the image ``xing_start`` comes from ``crossing_phase``, which takes the
 crossing toggle on the falling edge after the crossing edge and copies it onto
@@ -657,31 +652,39 @@ the next rising edge, so slot 0 starts 25.0 ns after the frame edge. The top
 level therefore sets ``READ_SLOT`` to 3, which puts the read at 75.0 ns. The
 next crossing's earliest write (73.6 ns) comes before the read. It does not
 disturb the entry read, but ``last_seq`` may already hold the next number at
-that edge, so the top level connects ``last_seq_fall`` to the reader. That copy
-changes 55.8 to 68.3 ns after the frame edge in the testbench (write plus the
-7.1 ns high time of the divider model), which leaves 6.7 ns before and 5.8 ns
-after the read. The specification derives the margins for either divider duty
-cycle (6.7 ns and 3.97 ns at worst), and the testbench requires 4.0 ns on both
-sides.
+that edge, so with ``ARM_ON_FALL`` set the reader takes ``last_seq`` into
+``cdc_last_seq`` on the falling edge of ``clk_proc`` inside the read cycle
+(68.75 ns) and copies it onto the read edge for the arming. That edge lies
+7.65 ns after the latest write and 4.85 ns before the next crossing's earliest
+write, whatever the duty cycle of the word clock.
 
-The testbench reads both groups with two readers. One has the image's
-structure (``SLOTS`` 2, ``READ_SLOT`` 5 at 80 MHz, arming from
-``last_seq_fall``) and one the 120 MHz reference structure (``SLOTS`` 3,
-``READ_SLOT`` 7, arming from ``last_seq``). Their slot 0 starts at the frame
-edge, so they read at 75.0 and 66.7 ns, the read edges of the two structures.
-Every crossing that either marks good must carry its own samples, each reader
-must give one latency to all of them (87.5 and 75.0 ns to ``hv_valid``), and
-both must accept and reject the same crossings in the checks of each case.
+Frame clock 0 reaches PLL_LL through general routing (specification, Clocks).
+The image's lead leaves at most 0.5 ns of that delay, and the 120 MHz
+structure keeps all of it, 3.96 to 4.09 ns. The testbench reads both groups
+with two readers. One has the image's structure (``SLOTS`` 2, ``READ_SLOT`` 5
+at 80 MHz, ``ARM_ON_FALL``) and runs 0.5 ns behind the frame edge. The other
+has the 120 MHz reference structure (``SLOTS`` 3, ``READ_SLOT`` 7, arming from
+``last_seq`` at the read edge) and runs 4.09 ns behind it. They read at 75.5
+and 70.8 ns. Every crossing that either marks good must carry its own samples,
+each reader must give one latency to all of them (88.0 and 79.1 ns to
+``hv_valid``), and both must accept and reject the same crossings in the checks
+of each case. The testbench runs twice, with the divider output high for 4 and
+for 3 edge-clock half periods, and at every load of ``cdc_last_seq`` it
+measures how long the reader's arming source has been stable and how long it
+stays so. It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at 120 MHz. It
+measured 8.14 ns before and 4.36 ns after at 80 MHz and 9.64 and 2.86 ns at
+120 MHz, the same at both high times.
 
 The spread of 12.5 ns comes from the seven restart phases of the divider and
 from the skew moving the last bit across an edge-clock edge. The path from
 ``hand_entry`` through the read multiplexer to ``cdc_entry`` must have a routed
 delay (clock to output, route and setup, with the clock insertion difference
 between the word and processing clocks) of at most 13.9 ns, and the path from
-``last_seq_fall`` to ``cdc_last_seq`` at most 6.7 ns, both less the I/O buffer
-delay of the frame and data inputs. The crossing list bounds them at 11.4 and
-4.2 ns. The hold side of the arming copy is met while that difference stays
-below 3.97 ns. ``last_seq_fall`` matters only when a group arms. Because every
+``last_seq`` to ``cdc_last_seq`` at most 7.65 ns, both less the I/O buffer
+delay of the frame and data inputs and the 0.5 ns that the lead may leave. The
+crossing list bounds them at 11.4 and 5.1 ns. The hold side of the arming
+sample is met while that difference stays below 4.35 ns. ``last_seq`` matters
+only when a group arms. Because every
 entry stays in place for four crossings, a late read would still find a
 complete entry but would give a latency one crossing longer, so the testbench
 checks the margin of 1 ns on both sides in every case, requires every entry of
@@ -689,8 +692,7 @@ both variants inside 48.6 to 61.1 ns, and requires one latency for all
 accepted crossings of both groups. The corner cases of the skew are held to the
 same window. Before the highest-eye choice one of them (frame-clock skew
 -1.0 ns, lanes spread with the frame lane at -0.3 ns) wrote at 46.8 ns, so
-``last_seq_fall`` changed 3.97 ns after the 80 MHz read edge in the testbench,
-and the next write came 5.2 ns after the 120 MHz read edge.
+the next write came 5.2 ns after the 120 MHz read edge.
 
 Each lane's bit-slip multiplexer takes the slip value from its own copy
 (``copy_reg``) beside the lane, and the copies load ``slip`` itself. In run AH
@@ -774,7 +776,8 @@ Per-crossing check
 A group arms when ``path_enable``, its ``group_enable`` bit and its
 synchronized aligned status are all high. In the arming crossing the reader
 loads its 6-bit expected sequence number from ``cdc_last_seq`` plus one (taken
-from ``last_seq_fall``, or from ``last_seq`` in the 120 MHz structure), and
+from ``last_seq`` on the falling edge before the read, or at the read edge in
+the 120 MHz structure), and
 from then on the expected number advances by one every crossing whatever is
 read. The crossing check is:
 

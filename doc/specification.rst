@@ -312,9 +312,9 @@ ODDRX1F, slot 0 at the pins                                           162.5
 The handover read at 75.0 ns comes after the earliest write of the next crossing (73.6 ns). The
 entry read is not disturbed, because the next crossing writes another entry. A group that armed
 from ``last_seq`` at that edge could, however, find the next crossing's number there and expect one
-crossing too far, which the testbench measured as 137.5 ns. The reader therefore arms from a copy
-of ``last_seq`` taken on the falling edge of the word clock (see Word-to-processing handover), and
-the measured latency is 162.5 ns at every write time.
+crossing too far, which the testbench measured as 137.5 ns. The reader therefore takes ``last_seq``
+on the falling edge of ``clk_proc`` half a cycle before the read (see Word-to-processing handover),
+and the measured latency is 162.5 ns at every write time.
 
 The testbench checks the latency of every frame whose crossing label is at or after the first
 label at which all four groups pass the group check following a processing reset. The frames
@@ -328,22 +328,26 @@ frames. A reader that arms on the wrong crossing still passes the group check, s
 checked frames as a latency one crossing short, or as no accepted crossing at all
 (``make -f flow/xso.mk latency-plant`` plants both kinds).
 
-In hardware the following delays are added. They are assumed figures until the board is measured.
+In hardware the following delays are added. They are assumed figures until the board is measured,
+except the routed one.
 
 ==========================================================  ==========
-Added delay (assumed)                                       ns
+Added delay                                                 ns
 ==========================================================  ==========
 LVDS input buffer of frame clock 0 ahead of the PLL         1.0
 Output clock network insertion not compensated by the PLL   1.5
 DCSC in the output clock path                               0.5
 ODDRX1F clock to output                                     0.5
 LVCMOS15 output buffer and pad                              3.0
-Total                                                       6.5
+Frame clock 0 route into PLL_LL left after the lead         -0.5 to +0.5 (routed)
+Total                                                       6.0 to 7.0
 ==========================================================  ==========
 
-The hardware latency is therefore 169.0 ns, 6.0 ns inside the limit. The next simulation figure,
-175.0 ns, would leave nothing for the I/O delays, so no stage can be added. The margins of the
-handover are given below.
+The hardware latency is therefore 168.5 to 169.5 ns, at least 5.5 ns inside the limit, and it is
+the same after every reset and relock because the route is fixed once the image is placed. The
+route term is the part of the frame clock 0 route into PLL_LL that the lead of PLL_LL does not
+cancel (see Clocks). The next simulation figure, 175.0 ns, would leave nothing for the I/O delays,
+so no stage can be added. The margins of the handover are given below.
 
 Clocks
 ------
@@ -379,9 +383,41 @@ PLL_LR   25 MHz     1        5         750 MHz     CLKOP 125 MHz (6), CLKOS 125 
                                                    (10)
 =======  =========  =======  ========  ==========  =============================================
 
-The processing runs on ``clk_out`` after the DCSC, so CLKOS of PLL_LL (120 MHz) drives nothing in
-the image. Every transfer between two clocks, including two outputs of one PLL, is a listed crossing
-with its own scheme and a routed-delay bound.
+The processing runs on ``clk_out`` after the DCSC, so the image needs no 120 MHz output. Every
+transfer between two clocks, including two outputs of one PLL, is a listed crossing with its own
+scheme and a routed-delay bound.
+
+Frame clock 0 enters PLL_UL on the PLL's dedicated input pin and reaches PLL_LL through general
+routing down the left edge, because no pin is a dedicated input of both. The two routes differ by
+the figures below (``make -f flow/clocks.mk clock-probe``, the routed delays of nextpnr 0.11.1 for
+the image's pin and PLL sites, and the route of full-size run AK timed at both speed grades). The
+pad's input buffer is common to both and is not in them.
+
+====================================================  ==================  ==================
+Route                                                 Speed 8             Speed 7
+====================================================  ==================  ==================
+Pin to PLL_UL CLKI (dedicated)                        0.25 ns             0.25 ns
+Pin to PLL_LL CLKI (16 or 17 general wires)           4.21 to 4.34 ns     4.79 to 4.92 ns
+Difference                                            3.96 to 4.09 ns     4.54 to 4.67 ns
+Lead of PLL_LL, 17 eighths of a VCO period            4.43 ns             4.43 ns
+Left after the lead                                   -0.47 to -0.34 ns   +0.11 to +0.24 ns
+====================================================  ==================  ==================
+
+CLKOS of PLL_LL is free, so it becomes a 40 MHz output fed back to the PLL, and ``clk_xing``,
+``clk_out`` and ``clk_out90`` lead it by 17 eighths of the VCO period. Their edges then fall where
+the plan put them, within what the lead leaves. A lead is a whole number of eighths (0.26 ns), one
+netlist serves both speed grades, and the route changes by about 0.13 ns from one run to the next,
+so the probe requires what is left to stay within 0.5 ns and the margins below take 0.5 ns on
+either side. The 120 MHz structure uses every output of PLL_LL and keeps the lag.
+
+=======  ============================================================================
+PLL_LL   Outputs (DIV, CPHASE, FPHASE)
+=======  ============================================================================
+CLKOP    ``clk_xing`` 40 MHz (12, 20, 7)
+CLKOS    40 MHz (12, 11, 0), fed back
+CLKOS2   ``clk_out`` 80 MHz (6, 8, 7)
+CLKOS3   ``clk_out90`` 80 MHz at 90 degrees (6, 10, 3)
+=======  ============================================================================
 
 The crossing clock toggles ``xing_toggle`` every crossing. The processing and output units each take
 it in one register on the falling edge of ``clk_out``, half a cycle from the ``clk_xing`` edge that
@@ -444,50 +480,55 @@ clock of period ``T`` has an edge in every such window only when ``12.5 + 2m + T
 At 80 MHz ``T`` is 12.5 ns, as long as the whole window, so no edge leaves a margin on both sides
 of a value that changes every crossing. The entry itself stays in place for four crossings, so
 only its margin before the read counts. ``READ_SLOT`` 3 (75.0 ns) reads it 13.9 ns after the latest
-write, where slot 2 (62.5 ns) would leave 1.4 ns. The arming source is moved half a word-clock
-cycle later to give it a margin on both sides of the 75.0 ns edge, as described next.
+write, where slot 2 (62.5 ns) would leave 1.4 ns. The lead of PLL_LL leaves at most 0.5 ns of the
+route, so the read edge lies between 74.5 and 75.5 ns.
 
-When a group arms, the reader also takes the sequence number of the last written entry at the
-read edge and expects that number plus one at the next read. The number must name crossing ``n``
-at that edge. ``last_seq`` changes with every write, so the earliest write of crossing ``n + 1``
-(73.6 ns) comes 1.4 ns before the read. The receive group therefore also provides
-``last_seq_fall``, which takes ``last_seq`` at the falling edge of the word clock after each write,
-and the reader arms from it. The CLKDIVF ``DIV="3.5"`` output changes only on edge-clock edges, so
-its falling edge comes 3 or 4 edge-clock half periods (5.4 or 7.1 ns) after its rising edge. The
-duty cycle of the device was not available to us, the simulation model uses 7.1 ns, and the
-margins below take the worse of the two on each side.
+When a group arms, the reader also takes the sequence number of the last written entry and expects
+that number plus one at the next read. The number must name crossing ``n`` when it is taken.
+``last_seq`` changes with every write, so it holds crossing ``n`` from 61.1 to 73.6 ns, and the read
+edge comes 1.4 ns after the earliest write of crossing ``n + 1``. The reader (``ARM_ON_FALL``)
+therefore takes ``last_seq`` on the falling edge of ``clk_proc`` inside the read cycle, at 68.75 ns,
+and copies it onto the read edge. The copy is a half-cycle path inside ``clk_proc``, timed by
+nextpnr. The falling edge lies 7.65 ns after the latest write of crossing ``n`` and 4.85 ns before
+the earliest write of ``n + 1``, and it does not depend on the duty cycle of the CLKDIVF output.
 
-=================================================  ===================
+=================================================  ===========================
 Quantity                                           Value
-=================================================  ===================
+=================================================  ===========================
+``clk_proc`` behind its planned phase              -0.5 to +0.5 ns
 Latest write of crossing ``n``                     61.1 ns
-Read edge                                          75.0 ns
-Entry margin before the read                       13.9 ns
-Arming source                                      ``last_seq_fall``
-Latest change of the arming source to ``n``        68.3 ns (+7.1)
-Earliest change to ``n + 1``                       79.0 ns (+5.4)
-Arming margin before the read                      6.7 ns
-Arming margin after the read                       3.97 ns
-=================================================  ===================
+Read edge                                          74.5 to 75.5 ns
+Entry margin before the read                       13.4 ns
+Arming sample of ``last_seq``                      falling edge, 68.25 to
+                                                   69.25 ns
+Arming margin before the sample                    7.15 ns
+Arming margin after the sample                     4.35 ns
+=================================================  ===========================
 
-Earlier versions of this note rounded these margins to 6.8 and 4.0 ns. From the window (48.61 and
-61.11 ns) and the half periods of 1.786 ns they are 6.74 ns before the read and 3.97 ns after it,
-when the divider output is high for 3 half periods. With the 4 half periods of the simulation model
-the margin after the read is 5.76 ns, which the testbench measures.
+The reader first armed at the read edge from ``last_seq_fall``, a copy of ``last_seq`` on the
+falling edge of the word clock. The CLKDIVF ``DIV="3.5"`` output changes only on edge-clock edges,
+so that copy came 3 or 4 edge-clock half periods (5.4 or 7.1 ns) after the write. With the shorter
+high time it changed 3.97 ns after the read at the planned phase and 3.47 ns with the 0.5 ns that
+the lead may leave, below the 4.0 ns that the testbench requires. The duty cycle of the device was
+not available to us, so the word clock's falling edge is no longer used.
 
 The entry of crossing ``n`` is not rewritten until crossing ``n + 4``, so the entry has no margin
 after the read to keep. The routed delay from ``hand_entry`` to ``cdc_entry``, with the clock
-insertion difference between the word and processing clocks, must be at most 13.9 ns less the I/O
-buffer delay of the frame and data inputs, and that from ``last_seq_fall`` to ``cdc_last_seq`` at
-most 6.7 ns less the same. The crossing list takes the 2.5 ns allowance into ``clk_out`` off both
-(11.4 and 4.2 ns). The hold side is met while the insertion difference stays below the margin after
-the read, 3.97 ns. The copy into ``last_seq_fall`` is a half-cycle path inside the word clock of at
-least 5.4 ns, timed by nextpnr, and adds no clock crossing. The receive-group testbench measures
-``last_seq_fall`` changing 55.8 to 68.3 ns after the frame edge over every restart phase and skew,
-and requires at least 4.0 ns to the read edge on each side. It reads both groups with the image's
-reader (``READ_SLOT`` 5 from a slot 0 that starts at the frame edge, so the read falls at 75.0 ns)
-and with a reader of the 120 MHz structure (``READ_SLOT`` 7, 66.7 ns), and requires every accepted
-crossing of each to carry its own samples at one latency.
+insertion difference between the word and processing clocks, must be at most 13.4 ns less the I/O
+buffer delay of the frame and data inputs, and that from ``last_seq`` to ``cdc_last_seq`` at most
+7.15 ns less the same. The crossing list takes the 2.5 ns allowance into ``clk_out`` off both
+(10.9 and 4.6 ns). The hold side is met while the insertion difference stays below the margin after
+the arming sample, 4.35 ns.
+
+The receive-group testbench (``make -f flow/rx.mk rx-test``) puts the route into its clock model.
+The image's reader (``READ_SLOT`` 5 from a slot 0 that starts at the frame edge) runs 0.5 ns behind
+the planned phase, the most that the probe accepts, and a reader of the 120 MHz structure
+(``READ_SLOT`` 7) runs 4.09 ns behind it, since that structure keeps the route. The testbench runs
+once with the CLKDIVF output high for 4 edge-clock half periods and once for 3, and at every load of
+``cdc_last_seq`` it measures how long the arming source has been stable and how long it stays so.
+It requires 4.0 ns on both sides at 80 MHz and 1.0 ns at 120 MHz, and measured 8.14 ns before and
+4.36 ns after at 80 MHz and 9.64 and 2.86 ns at 120 MHz, the same at both high times. It requires
+every accepted crossing of each reader to carry its own samples at one latency.
 
 Two entries would cover the write spread. Four are kept because the group check needs an
 acceptance run longer than the buffer and a deeper buffer costs nothing in distributed RAM.
@@ -529,6 +570,12 @@ eight ``clk_proc`` stages and two clock crossings in the 88.9 ns from the latest
 the output edge, with 5.6 and 16.7 ns of crossing margin. The long routes of the die would need
 three more register hops on the lane route and two on the output route at 120 MHz, and the 6.0 ns
 left of the 175 ns limit carry none (timing budgets, latency allocation). Its unit testbench forms run outside CI (the ``*-proc120`` targets).
+
+The 120 MHz structure uses every output of PLL_LL, so it cannot cancel the frame clock 0 route into
+PLL_LL (see Clocks). All its PLL_LL clocks then come 3.96 to 4.09 ns late at speed 8. Its read at
+``READ_SLOT`` 5 moves to 70.6 to 70.8 ns, 2.8 ns before the next crossing's earliest write, its
+hardware latency to 173.0 to 173.1 ns, and its accept sampling out of the trigger window (timing
+budgets, accept).
 
 Resets
 ------

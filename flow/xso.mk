@@ -389,15 +389,15 @@ latency-test-proc120: $(LAT_BUILD)/proc120/tb_latency
 
 # PLANTED ARMING FAULTS
 # Each copy arms one crossing ahead and must fail latency-test: the reader loads its expected number
-# two ahead of last_seq in both structures, or the 80 MHz reader arms from last_seq itself.
+# two ahead of last_seq in both structures, or the 80 MHz reader takes last_seq at the read edge.
 LAT_PLANT := $(LAT_BUILD)/plant
 
 latency-plant:
 	mkdir -p $(LAT_PLANT)/ahead $(LAT_PLANT)/rising
-	sed "s/expected\[q\]   <= cdc_last_seq\[q\] + SEQ_W'(1);/expected[q]   <= cdc_last_seq[q] + SEQ_W'(2);/" \
+	sed "s/expected\[q\] *<= arm_seq\[q\] + SEQ_W'(1);/expected[q] <= arm_seq[q] + SEQ_W'(2);/" \
 	  rtl/rx/rx_handover_rd.sv > $(LAT_PLANT)/ahead/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(LAT_PLANT)/ahead/rx_handover_rd.sv
-	sed 's/last_seq(PROC80 ? last_seq_fall : last_seq)/last_seq(last_seq)/' \
+	sed 's/.ARM_ON_FALL(PROC80)) handover_rx (/.ARM_ON_FALL(1'"'"'b0)) handover_rx (/' \
 	  tests/unit/latency/tb_latency.sv > $(LAT_PLANT)/rising/tb_latency.sv
 	! cmp -s tests/unit/latency/tb_latency.sv $(LAT_PLANT)/rising/tb_latency.sv
 	for proc80 in 1 0; do \

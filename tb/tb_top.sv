@@ -82,6 +82,10 @@ module tb_top;
   int    seed          = 1;
   int    xnum_delay    = 2;        // crossings from the bc_reset crossing to xnum 0
   int    output_lag_ps = 0;        // DCSC delay of the output clocks set by the scenario
+`ifndef TB_PROC120
+  real   pll_ll_delay_ps = 4536.0;  // frame clock 0 route into PLL_LL, +pll_ll_delay_ps=<n>
+  localparam real PLL_LL_LEAD_PS = 17 * CROSSING_PS / 96.0;
+`endif
 
   // EXPECTATIONS
   logic [9:0]  expected_code [MAX_ROWS * 32];      // line 32 i + s of the case
@@ -2696,6 +2700,19 @@ module tb_top;
       "output_clock_lag":        begin scenario_case = "pileup"; output_lag_ps = 2000; end
       default: ;
     endcase
+
+`ifndef TB_PROC120
+    // Frame clock 0 reaches PLL_LL through general routing, by default 4.536 ns after PLL_UL as in
+    // the probe's route at speed 7 (make clock-probe; 3.96 to 4.09 ns at speed 8), and the 80 MHz
+    // structure leads PLL_LL by 17 eighths of a VCO period for it. The pins follow clk_out by what
+    // is left.
+    void'($value$plusargs("pll_ll_delay_ps=%f", pll_ll_delay_ps));
+    #1;
+    dut.clocks.pll_ll.input_delay_ps = pll_ll_delay_ps;
+    latency_ps += pll_ll_delay_ps - PLL_LL_LEAD_PS;
+    progress($sformatf("frame clock 0 delayed by %0.0f ps into PLL_LL, which leads by %0.1f ps",
+                       pll_ll_delay_ps, PLL_LL_LEAD_PS));
+`endif
 
     // The output clocks lag clk_xing by the assumed DCSC and insertion delay, which the crossing
     // phase must not turn into an early crossing start. The pins follow clk_out by the same lag.

@@ -30,8 +30,8 @@ open(os.path.join(HERE, "pins_bad.lpf"), "w").write(text)
 
 # ROUTED CROSSING REPORT
 # A report in the layout of nextpnr's detailed net timings with four planted faults: the
-# processing phase register 9.1 ns from its source, the arming copy 4.5 ns from the falling word
-# clock edge, a read register of the 120 MHz structure's output handover, which belongs to no listed
+# processing phase register 9.1 ns from its source, the arming sample 4.9 ns from last_seq, a read
+# register of the 120 MHz structure's output handover, which belongs to no listed
 # crossing, and no net into the readout's open base. Every other listed crossing has one endpoint
 # inside its bounds, the receive entries at 9.0 ns among them, so the check must report exactly
 # these four.
@@ -51,8 +51,8 @@ nets = [
         endpoint("phase_out.cdc_toggle_TRELLIS_FF_Q", 1.4, "negedge clk_out")),
     net("hand_entry[1][5]", "g_rx[1].rx.hand_entry_TRELLIS_FF_Q_5", "posedge clk_word_group[0]",
         endpoint("handover_rx.cdc_entry_TRELLIS_FF_Q_126", 9.0)),
-    net("last_seq_fall[1][0]", "g_rx[1].rx.last_seq_fall_TRELLIS_FF_Q", "negedge clk_word_group[0]",
-        endpoint("handover_rx.cdc_last_seq_TRELLIS_FF_Q_6", 4.5)),
+    net("last_seq[1][0]", "g_rx[1].rx.last_seq_TRELLIS_FF_Q", "posedge clk_word_group[0]",
+        endpoint("handover_rx.cdc_last_seq_TRELLIS_FF_Q_6", 4.9, "negedge clk_proc")),
     net("handover_out.buffered.entry_code_buf[7]", "handover_out.buffered.entry_code_buf_TRELLIS_FF_Q_7", "posedge clk_proc",
         endpoint("handover_out.buffered.read_group[0].cdc_entry_TRELLIS_FF_Q_7", 2.0, "posedge clk_out")),
     net("readout_unit.accept_in.accept", "crossings.accept_pulse_TRELLIS_FF_Q", "posedge clk_xing",
@@ -65,7 +65,7 @@ nets = [
         endpoint("eth.rx_fifo.cdc_rd_data_TRELLIS_FF_Q", 2.5, "posedge clk_eth")),
 ]
 planted = ["crossing phase to processing: 9.10 ns",
-           "receive handover arming: 4.50 ns",
+           "receive handover arming: 4.90 ns",
            "handover_out.buffered.read_group[0].cdc_entry: cdc_ register in no listed crossing",
            "readout open base: no routed net"]
 report = {"generator": "python3 tests/cases/make_top_cases.py; do not edit", "planted": planted,

@@ -15,8 +15,14 @@ module tb_rx;
   localparam real   MARGIN_PS  = 1000.0;            // write-to-read margin required in simulation
   localparam real   WRITE_EARLIEST = 48600.0;       // handover write window that sets the latency
   localparam real   WRITE_LATEST   = 61150.0;
-  localparam real   READ_EDGE_80 = (READ_SLOT_80 + 1) * XING / SLOTS_80;  // arms from last_seq_fall
-  localparam real   ARM_MARGIN_80 = 4000.0;        // least margin of last_seq_fall on either side of it
+  localparam real   ARM_MARGIN_80 = 4000.0;        // least margin of the 80 MHz arming source either side of its sample
+  // Frame clock 0 reaches PLL_LL through general routing (make clock-probe). The 120 MHz structure
+  // keeps the latest difference to PLL_UL routed at speed 8, and the 80 MHz structure's lead leaves
+  // at most the tolerance of the probe's check.
+  localparam real   PROC_LAG_PS    = 4090.0;
+  localparam real   PROC_LAG_PS_80 = 500.0;
+  localparam real   READ_EDGE      = (READ_SLOT + 1) * XING / SLOTS + PROC_LAG_PS;
+  localparam real   READ_EDGE_80   = (READ_SLOT_80 + 1) * XING / SLOTS_80 + PROC_LAG_PS_80;
   localparam real   TAP_PS     = 25.0;              // DELAYF model step
   localparam real   WINDOW_PS  = 150.0;             // IDDR71B model setup and hold
   localparam real   ALIGN_LIMIT = 30.0e6;           // alignment after a reset, both variants
@@ -74,7 +80,7 @@ module tb_rx;
     automatic longint k = 0;
     forever begin
       automatic real t;
-      t = T0 + k * XING / 6.0 - 20.0 * XING;
+      t = T0 + PROC_LAG_PS + k * XING / 6.0 - 20.0 * XING;
       if (t > $realtime) #(t - $realtime);
       clk_proc = ~clk_proc;
       k++;
@@ -87,7 +93,7 @@ module tb_rx;
     automatic longint k = 0;
     forever begin
       automatic real t;
-      t = T0 + k * XING / 4.0 - 20.0 * XING;
+      t = T0 + PROC_LAG_PS_80 + k * XING / 4.0 - 20.0 * XING;
       if (t > $realtime) #(t - $realtime);
       clk_proc80 = ~clk_proc80;
       k++;
@@ -204,7 +210,7 @@ module tb_rx;
   logic [3:0]  group_enable = 4'b0011;
 
   logic [HANDOVER_DEPTH*ENTRY_W-1:0] hand_entry;
-  logic [SEQ_W-1:0]  last_seq, last_seq_fall;
+  logic [SEQ_W-1:0]  last_seq;
   logic [31:0]       status, eye, crc_errors, frame_errors;
 
   // Group 0 aligns from its frame lane, group 1 from its check lane, on the same link and word clock.
@@ -216,7 +222,6 @@ module tb_rx;
     .realign     (realign | group_realign[0]),
     .hand_entry  (hand_entry),
     .last_seq    (last_seq),
-    .last_seq_fall(last_seq_fall),
     .status      (status),
     .eye         (eye),
     .crc_errors  (crc_errors),
@@ -224,7 +229,7 @@ module tb_rx;
   );
 
   logic [HANDOVER_DEPTH*ENTRY_W-1:0] hand_entry_check;
-  logic [SEQ_W-1:0]  last_seq_check, last_seq_fall_check;
+  logic [SEQ_W-1:0]  last_seq_check;
   logic [31:0]       status_check, eye_check, crc_errors_check, frame_errors_check;
 
   rx_group #(.FRAME_CAPTURED(1'b0)) dut_check (
@@ -235,7 +240,6 @@ module tb_rx;
     .realign     (realign | group_realign[1]),
     .hand_entry  (hand_entry_check),
     .last_seq    (last_seq_check),
-    .last_seq_fall(last_seq_fall_check),
     .status      (status_check),
     .eye         (eye_check),
     .crc_errors  (crc_errors_check),
@@ -273,14 +277,15 @@ module tb_rx;
     .realigns     (check_realigns)
   );
 
-  // The 80 MHz structure reads the same groups at 75.0 ns and arms from the falling-edge copies.
+  // The 80 MHz structure reads the same groups at 75.0 ns and takes last_seq on the falling edge
+  // before it.
   logic                         hv_valid80;
   logic [31:0]                  hv_xnum80;
   logic [CELLS-1:0][13:0]       hv_lane80;
   logic [3:0]                   hv_ok80;
   logic [3:0]                   armed80;
 
-  rx_handover_rd #(.SLOTS(SLOTS_80), .READ_SLOT(READ_SLOT_80)) reader80 (
+  rx_handover_rd #(.SLOTS(SLOTS_80), .READ_SLOT(READ_SLOT_80), .ARM_ON_FALL(1'b1)) reader80 (
     .clk_proc     (clk_proc80),
     .rst_proc     (rst_proc),
     .xing_start   (xing_start80),
@@ -288,7 +293,7 @@ module tb_rx;
     .path_enable  (path_enable),
     .group_enable (group_enable & regs_enable),
     .hand_entry   ({{2{{HANDOVER_DEPTH*ENTRY_W{1'b0}}}}, hand_entry_check, hand_entry}),
-    .last_seq     ({12'd0, last_seq_fall_check, last_seq_fall}),
+    .last_seq     ({12'd0, last_seq_check, last_seq}),
     .group_aligned({2'b00, status_check[0], status[0]}),
     .hv_valid     (hv_valid80),
     .hv_xnum      (hv_xnum80),
@@ -367,8 +372,8 @@ module tb_rx;
   real    write_min [2] = '{1.0e9, 1.0e9};
   real    write_max [2] = '{-1.0e9, -1.0e9};
   real    case_min [2], case_max [2];
-  real    fall_min [2] = '{1.0e9, 1.0e9};
-  real    fall_max [2] = '{-1.0e9, -1.0e9};
+  real    arm_before [2] = '{1.0e9, 1.0e9};      // least arming-source margins, per reader
+  real    arm_after [2] = '{1.0e9, 1.0e9};
   real    released_at = 0.0;
   real    aligned_at [2];
   real    align_max [2] = '{0.0, 0.0};
@@ -475,28 +480,55 @@ module tb_rx;
     end
   endtask
 
-  // Change time of the falling-edge copy of last_seq against the start of the crossing it names.
-  task automatic note_fall(int variant, logic [SEQ_W-1:0] seq);
-    longint n;
-    real    t;
-    n = longint'(($realtime - T0) / XING);
-    n = n - ((n - longint'(seq - sent_seq(n) + 6'(n))) & 63);
-    t = $realtime - (T0 + n * XING);
-    if (sweeping) begin
-      if (t < fall_min[variant]) fall_min[variant] = t;
-      if (t > fall_max[variant]) fall_max[variant] = t;
-    end
+  // ARMING SOURCE MARGINS
+  // Each reader takes the arming source of a group into cdc_last_seq once per crossing, and every
+  // load changes it. The margin before a load runs from the source's last change, the margin after
+  // it to the source's next change. Both are measured at the loads the reader makes, whichever
+  // edge they fall on.
+  real              source_at [2][2];
+  real              load_at [2][2];
+  logic [SEQ_W-1:0] source_now [2][2];
+
+  function automatic bit arm_counted(int q);
+    return sweeping && !rst_word && (q == 0 ? status[0] : status_check[0]) === 1'b1;
+  endfunction
+
+  task automatic note_source(int k, int q, logic [SEQ_W-1:0] value);
+    if (arm_counted(q) && load_at[k][q] > source_at[k][q] && $realtime - load_at[k][q] < arm_after[k])
+      arm_after[k] = $realtime - load_at[k][q];
+    source_at[k][q]  = $realtime;
+    source_now[k][q] = value;
   endtask
+
+  task automatic note_load(int k, int q, logic [SEQ_W-1:0] value);
+    real margin;
+    margin = (value === source_now[k][q]) ? $realtime - source_at[k][q] : 0.0;
+    if (arm_counted(q) && load_at[k][q] > 0.0 && margin < arm_before[k])
+      arm_before[k] = margin;
+    load_at[k][q] = $realtime;
+  endtask
+
+  initial begin
+    source_at = '{'{0.0, 0.0}, '{0.0, 0.0}};
+    load_at   = '{'{0.0, 0.0}, '{0.0, 0.0}};
+  end
+
+  always @(last_seq) begin
+    note_source(0, 0, last_seq);
+    note_source(1, 0, last_seq);
+  end
+  always @(last_seq_check) begin
+    note_source(0, 1, last_seq_check);
+    note_source(1, 1, last_seq_check);
+  end
+  always @(reader.cdc_last_seq[0])   note_load(0, 0, reader.cdc_last_seq[0]);
+  always @(reader.cdc_last_seq[1])   note_load(0, 1, reader.cdc_last_seq[1]);
+  always @(reader80.cdc_last_seq[0]) note_load(1, 0, reader80.cdc_last_seq[0]);
+  always @(reader80.cdc_last_seq[1]) note_load(1, 1, reader80.cdc_last_seq[1]);
 
   // Tap at which the check-lane group located its boundary, last since the case started.
   always @(posedge dut_check.located)
     located_tap = int'(dut_check.tap);
-
-  // Only copies of a write count, which excludes the clear by a word-clock reset.
-  always @(last_seq_fall)
-    if (!rst_word && status[0]) note_fall(0, last_seq_fall);
-  always @(last_seq_fall_check)
-    if (!rst_word && status_check[0]) note_fall(1, last_seq_fall_check);
 
   always @(posedge clk_word) begin
     if (dut.write_now && dut.word_crc_ok)
@@ -593,7 +625,7 @@ module tb_rx;
   // from a high tap, can start the first crossing of the tap 0 step on a word that holds samples
   // from the reload and fail that step, so its differences are only counted.
   logic [HANDOVER_DEPTH*ENTRY_W-1:0] reference_entry [2];
-  logic [SEQ_W-1:0]                  reference_seq [2], reference_seq_fall [2];
+  logic [SEQ_W-1:0]                  reference_seq [2], reference_seq_fall [2];  // the reference still has its falling-edge copy
   logic [31:0]                       reference_status [2], reference_eye [2];
   logic [31:0]                       reference_crc_errors [2], reference_frame_errors [2];
   int                                lockstep_errors = 0;
@@ -618,12 +650,11 @@ module tb_rx;
   always @(posedge clk_word or negedge clk_word) begin
     bit differ [2];
     #1;
-    differ[0] = {hand_entry, last_seq, last_seq_fall, status, eye, crc_errors, frame_errors} !==
-                {reference_entry[0], reference_seq[0], reference_seq_fall[0], reference_status[0], reference_eye[0],
+    differ[0] = {hand_entry, last_seq, status, eye, crc_errors, frame_errors} !==
+                {reference_entry[0], reference_seq[0], reference_status[0], reference_eye[0],
                  reference_crc_errors[0], reference_frame_errors[0]};
-    differ[1] = {hand_entry_check, last_seq_check, last_seq_fall_check, status_check, eye_check, crc_errors_check,
-                 frame_errors_check} !==
-                {reference_entry[1], reference_seq[1], reference_seq_fall[1], reference_status[1], reference_eye[1],
+    differ[1] = {hand_entry_check, last_seq_check, status_check, eye_check, crc_errors_check, frame_errors_check} !==
+                {reference_entry[1], reference_seq[1], reference_status[1], reference_eye[1],
                  reference_crc_errors[1], reference_frame_errors[1]};
     if (realign_cases) begin
       realign_edges++;
@@ -1313,17 +1344,19 @@ module tb_rx;
 
     for (int q = 0; q < 2; q++) begin
       $display("%s entry write %0.1f to %0.1f ps after the crossing start, read edges at %0.1f ps (120 MHz) and %0.1f ps (80 MHz)",
-               q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q],
-               (READ_SLOT + 1) * XING / SLOTS, READ_EDGE_80);
-      if (write_max[q] + MARGIN_PS > (READ_SLOT + 1) * XING / SLOTS ||
-          write_min[q] + XING < (READ_SLOT + 1) * XING / SLOTS + MARGIN_PS)
+               q == 0 ? "frame-lane group:" : "check-lane group:", write_min[q], write_max[q], READ_EDGE, READ_EDGE_80);
+      if (write_max[q] + MARGIN_PS > READ_EDGE || write_min[q] + XING < READ_EDGE + MARGIN_PS)
         fail("handover write too close to the read edge");
       if (write_max[q] + MARGIN_PS > READ_EDGE_80)
         fail("handover write too close to the 80 MHz read edge");
-      $display("%s last_seq_fall changes %0.1f to %0.1f ps after the crossing start, 80 MHz read edge at %0.1f ps",
-               q == 0 ? "frame-lane group:" : "check-lane group:", fall_min[q], fall_max[q], READ_EDGE_80);
-      if (fall_max[q] < 0.0 || fall_max[q] + ARM_MARGIN_80 > READ_EDGE_80 || fall_min[q] + XING < READ_EDGE_80 + ARM_MARGIN_80)
-        fail("last_seq_fall changes too close to the 80 MHz read edge");
+    end
+    for (int k = 0; k < 2; k++) begin
+      $display("%0d MHz reader: arming source margin at least %0.1f ps before and %0.1f ps after its sample, CLKDIVF high for %0d half periods",
+               k == 0 ? 120 : 80, arm_before[k], arm_after[k], divider.high);
+      if (arm_before[k] > 1.0e8 || arm_after[k] > 1.0e8)
+        fail($sformatf("%0d MHz reader: no arming sample measured", k == 0 ? 120 : 80));
+      else if (arm_before[k] < (k == 0 ? MARGIN_PS : ARM_MARGIN_80) || arm_after[k] < (k == 0 ? MARGIN_PS : ARM_MARGIN_80))
+        fail($sformatf("%0d MHz reader: the arming source changes too close to its sample", k == 0 ? 120 : 80));
     end
     $display("recovery without a command, longest: %0.1f us frame-lane group, %0.1f us check-lane group",
              recovery_max[0] / 1.0e6, recovery_max[1] / 1.0e6);
@@ -1333,7 +1366,7 @@ module tb_rx;
              loss_max[0], loss_max[1]);
     // hv_valid is high in the cycle after the read edge and is seen at the edge that ends it
     begin
-      automatic real seen_at [2] = '{(READ_SLOT + 2) * XING / SLOTS, (READ_SLOT_80 + 2) * XING / SLOTS_80};
+      automatic real seen_at [2] = '{READ_EDGE + XING / SLOTS, READ_EDGE_80 + XING / SLOTS_80};
       for (int k = 0; k < 2; k++) begin
         $display("%0d MHz reader: latency from frame clock 0 to hv_valid %0.1f ps, %0d crossings checked",
                  k == 0 ? 120 : 80, latency_ref[k], structure_checks[k]);
