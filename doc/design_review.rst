@@ -438,10 +438,14 @@ plan's own delay model and the device database, and reported thirteen faults.
        neither the write window nor the I/O allowance. With it the hardware latency becomes 174.1
        to 175.75 ns, and the grade 7 arming margin after the read becomes negative.
      - high
-     - Not fixed. Run PLL_LL's VCO at 560 MHz so that it also makes the left edge clock and frame
-       clock 0 feeds one PLL only, or measure the routed delay and carry it in the window, the
-       bounds and the latency budget.
-     - Open, in the known issues.
+     - Measured with ``make -f flow/clocks.mk clock-probe``: the pad reaches PLL_LL through 16 to
+       17 general wires, 3.96 to 4.09 ns (speed 8) and 4.54 to 4.67 ns (speed 7) later than PLL_UL.
+       CLKOS of PLL_LL, unused in the 80 MHz structure, is now the 40 MHz feedback output, and the
+       other three outputs lead it by 17 eighths of a VCO period (4.43 ns), which leaves -0.47 to
+       -0.34 ns (speed 8) and +0.11 to +0.24 ns (speed 7). The 120 MHz structure keeps the lag.
+     - ``clock-probe`` and ``clock-probe-bad`` (outside CI; the old ``clock_gen`` fails by 3.96 and
+       4.56 ns), ``tb_pll`` in ``test-top``, ``rx-test`` and ``tb-ci`` with the route modelled
+       (162.60 to 162.62 ns). One timing corner only; in the known issues.
    * - P2
      - With lane selection at the sides, the lane index acts at the read edge (75.0 ns) and the
        side bit beside the supercell one cycle later. A map switch that lands between them gives a
@@ -456,8 +460,11 @@ plan's own delay model and the device database, and reported thirteen faults.
        early write at 46.8 ns, the arming source of crossing ``n + 1`` changes 2.2 ns after the
        75.0 ns read, below the 4.0 ns the test requires. The testbench models 7.1 ns only.
      - high
-     - See D7. The early write is fixed, but the testbench models only the 7.1 ns high time.
-     - ``rx-test`` with the window checked by default. The 5.4 ns case is open.
+     - The reader samples ``last_seq`` on the falling edge of ``clk_proc`` inside the read cycle
+       (68.75 ns), 7.65 ns after the latest write and 4.85 ns before the next crossing's earliest,
+       whatever the divider's duty cycle, and copies it onto the read edge.
+     - ``rx-test`` at both high times (8.14 ns before and 4.36 ns after with the reader 0.5 ns late;
+       the old reader gives 3.67 ns after with the short high time) and ``rx-plant-arm_on_read``.
    * - P4
      - The crossing toggle is taken on an edge coincident with its launch (O1 above), and since
        ``clk_proc`` is now ``clk_out`` behind a DCSC, the grade 8 processing path has it too.

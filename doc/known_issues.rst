@@ -63,14 +63,14 @@ Function and latency
   edge, belongs to the 120 MHz structure only. A capture one cycle later for that structure, with
   a testbench that skews ``clk_proc`` by up to 2 ns against ``clk_xing``, was built and passed but
   is not in the image's history, because that structure is no longer built.
-- **The grade 7 arming margin rests on an assumed divider duty cycle.** The grade 7 reader arms
-  from a falling-edge copy of ``last_seq``, which gives 6.8 ns before and 4.0 ns after the 75.0 ns
-  read if the CLKDIVF output is high for 3 or 4 edge-clock half periods (assumed); the simulation
-  model uses 4. The 4.0 ns hold side assumes the clock insertion difference between the word clock
-  and ``clk_proc`` stays below it, which the crossing report (maximum delay only) does not check.
-- **The receive testbench models one CLKDIVF high time.** The early write at the edge of the skew
-  range is fixed (design review D7), but with the shorter assumed high time of 5.4 ns the grade 7
-  arming margin after the read is 2.2 ns by the review's arithmetic (P3), which no test simulates.
+- **PLL_LL's lead rests on one timing corner.** The lead of 4.43 ns cancels nextpnr's routed delay
+  of frame clock 0 through general routing to PLL_LL (design review P1) at one corner. Its change
+  over voltage and temperature is not known, and each 0.1 ns of it comes off the accept window
+  margins (1.0 and 0.8 ns) and the arming margin (4.35 ns). The full-size flow does not check the
+  route on each run; ``make -f flow/clocks.mk clock-probe CLOCK_PROBE_IMAGE=<routed.json>`` checks
+  one routed design. The lead also assumes that PLL_LL's dividers hold their programmed phase
+  against the feedback output, which was not read from a data sheet. Putting every clock on PLL_UL
+  would remove the route and was tried in a probe only.
 - **Lost-clock recovery rests on an assumed PLL lock time.** The recovery budget of the
   specification is 83.2 us against 100 us with the assumed 50 us lock, and holds for a lock time up
   to 66.8 us. The top-level divider-phase scenario measured every group valid 70.2 to 76.4 us
