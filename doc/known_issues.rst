@@ -151,8 +151,8 @@ Verification
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
-- **CI time:** a clean clone of commit 98d2ccd ran ``.ci/run`` in 21.8 minutes with one test run of
-  other work beside it, about the 20-minute aim; it was not timed on a quiet machine.
+- **CI time:** a clean clone of commit d026eca ran ``.ci/run`` in 24.1 minutes on the shared
+  machine (21.8 minutes for 98d2ccd), above the 20-minute aim; it was not timed on a quiet machine.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
