@@ -100,12 +100,17 @@ module clock_gen #(
   // spare output and keeps the lag.
   localparam int LEAD = PROC80 ? 17 : 0;
 
+  // Phase in eighths after the lead, wrapped into one output period.
+  function automatic int led(int divide, int eighths);
+    return ((eighths - LEAD) % (8 * divide) + 8 * divide) % (8 * divide);
+  endfunction
+
   function automatic int cphase(int divide, int eighths);
-    return divide - 1 + ((eighths - LEAD) % (8 * divide) + 8 * divide) % (8 * divide) / 8;
+    return divide - 1 + led(divide, eighths) / 8;
   endfunction
 
   function automatic int fphase(int divide, int eighths);
-    return ((eighths - LEAD) % (8 * divide) + 8 * divide) % (8 * divide) % 8;
+    return led(divide, eighths) % 8;
   endfunction
 
   logic pll_out;
