@@ -9,7 +9,7 @@ XSO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-
 
 CI_TARGETS += xso-test xso-plant
 
-.PHONY: xso-lint xso-test xso-test-proc120 xso-plant xso-plant-proc120 xso-reset-plant xso-ooc xso-ooc-proc120 \
+.PHONY: xso-lint xso-test xso-test-proc120 xso-plant xso-plant-proc120 xso-reset-plant xso-access-plant xso-ooc xso-ooc-proc120 \
         xso-ooc-crossbar xso-ooc-crossbar_proc120 xso-ooc-select xso-ooc-select_proc120
 
 # LINT
@@ -209,6 +209,34 @@ xso-reset-plant:
 	  $(XSO_RESET_PLANT)/$$fault/tb > $(XSO_RESET_PLANT)/$$fault.log 2>&1; \
 	  ! grep -q ' 0 errors' $(XSO_RESET_PLANT)/$$fault.log || { echo "MISSED $$fault"; exit 1; }; \
 	  echo "caught $$fault: $$(grep -m 1 ERROR $(XSO_RESET_PLANT)/$$fault.log)"; \
+	done
+
+# PLANTED BUS FAULTS
+# Each copy breaks the register bus in one way that the shared access task must report: a request
+# placed after its edge, an acknowledge held for a second cycle, and the selection page answering
+# on page 5 beside the output page. Outside CI.
+XSO_ACCESS_PLANT := $(XSO_BUILD)/access-plant
+
+xso-access-plant:
+	for fault in late_request long_ack two_pages; do \
+	  dir=$(XSO_ACCESS_PLANT)/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+	  cp $(XSO_TESTS)/tb_reset_edge.sv rtl/out/out_regs.sv $$dir/; \
+	  case $$fault in \
+	    late_request) file=tb_reset_edge.sv; expect='after that edge'; \
+	      edit="s/access_at(eth_edge(edge_index), 1'b0, OUTPUT_SENT,/access_at(eth_edge(edge_index) - 8 * ETH_PERIOD, 1'b0, OUTPUT_SENT,/";; \
+	    long_ack)     file=out_regs.sv; expect='outside its answer cycle'; \
+	      edit="s/^  logic        selected;/  logic        selected, ack_again;/; s/      reg_ack   <= selected;/      reg_ack   <= selected || ack_again; ack_again <= selected;/";; \
+	    two_pages)    file=tb_reset_edge.sv; expect='answer at once'; \
+	      edit="s/  select_regs select_page (/  select_regs #(.PAGE(PAGE_OUTPUT)) select_page (/";; \
+	  esac; \
+	  sed -i "$$edit" $$dir/$$file; \
+	  ! cmp -s $$dir/$$file $$( [ $$file = out_regs.sv ] && echo rtl/out || echo $(XSO_TESTS))/$$file || { echo "fault $$fault not planted"; exit 1; }; \
+	  verilator $(XSO_VFLAGS) --top-module tb_reset_edge -Mdir $$dir/obj -o tb \
+	    $$(echo $(XSO_RESET) | sed "s|rtl/out/out_regs.sv|$$dir/out_regs.sv|; s|$(XSO_TESTS)/tb_reset_edge.sv|$$dir/tb_reset_edge.sv|") \
+	    > $$dir/build.log 2>&1 || { echo "fault $$fault does not build"; exit 1; }; \
+	  $$dir/obj/tb > $$dir/run.log 2>&1; \
+	  grep -q "ERROR: .*$$expect" $$dir/run.log || { echo "MISSED $$fault"; exit 1; }; \
+	  echo "caught $$fault: $$(grep -m 1 "ERROR: .*$$expect" $$dir/run.log)"; \
 	done
 
 # SYNTHESIZED SELECTION

@@ -68,9 +68,11 @@ module tb_filter_reset
   logic                           reg_ack;
   logic                           reg_err;
   logic [31:0]                    reg_rdata;
+  logic [0:0]                     page_ack;
 
   assign rst_cells      = {9{rst_proc}};
   assign xb_valid_cells = xb_valid;
+  assign page_ack       = reg_ack;
 
   filter_unit #(
     .MULT_PER_SC (MULT_PER_SC),

@@ -96,8 +96,10 @@ module tb_readout_reset;
   logic [31:0] reg_rdata;
   logic        ro_ack, ro_err, mon_ack, mon_err;
   logic [31:0] ro_rdata, mon_rdata;
+  logic [1:0]  page_ack;
 
-  // Page 6 is taken if both pages answer at once.
+  // Page 6 is taken if both pages answer at once, which the bus monitor reports.
+  assign page_ack  = {mon_ack, ro_ack};
   assign reg_ack   = ro_ack || mon_ack;
   assign reg_err   = ro_ack ? ro_err : mon_err;
   assign reg_rdata = ro_ack ? ro_rdata : mon_rdata;

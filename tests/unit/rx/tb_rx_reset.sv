@@ -62,6 +62,9 @@ module tb_rx_reset;
   logic        reg_ack;
   logic        reg_err;
   logic [31:0] reg_rdata;
+  logic [0:0]  page_ack;
+
+  assign page_ack = reg_ack;
 
   `include "reset_edge_access.svh"
 
