@@ -819,7 +819,10 @@ starts the count again. The group then drops aligned as for a realign command,
 the reader disarms it, and it arms again from ``last_seq`` once it is aligned,
 so it returns at the fixed latency. An accepted crossing, a disarmed group and
 a missed read clear the count. A request that meets a group in reset is lost
-with that reset, which realigns the group anyway.
+with that reset, which realigns the group anyway. This holds for a request
+that the group's word clock first samples on the first edge after its reset
+ends, and a later one arrives once. A reset of the processing domain alone
+clears the request's toggle, which the word clock takes up without a realign.
 
 Registers (page 1)
 ------------------

@@ -640,8 +640,10 @@ an answer, an error or the correct value, never a wrong value. The top-level tes
 an access over RGMII on that cycle, so its reset scenarios access each page about 15 ``clk_eth``
 cycles after the release (a known issue). The reset testbenches of the units place the transfer
 in the first cycles after each reset ends and in its last cycle, at the register decoder, every
-page with a crossing, the handshake bus, the receive handover buffer, the output stage, the event
-FIFO and the accept capture.
+page with a crossing, the handshake bus, the realign pulses into the word clocks, the receive
+handover buffer, the output stage, the event FIFO and the accept capture. A pulse that crosses by
+toggle gives no pulse when the reset of either side ends, because one side's reset alone would
+otherwise leave the toggles apart.
 
 After a reset of one domain alone the codes come back by themselves, at the fixed latency. We count
 from the release of the reset at the domain to the output of the first crossing from which every

@@ -29,8 +29,8 @@ rx-test:
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx_high3.log
 	$(MAKE) -f flow/rx.mk rx-reset
 
-# Page 1 and the handover reader at the end of a word or processing reset, with the read slot of the
-# image's 80 MHz structure. rx-reset-proc120 runs the 120 MHz reference structure, outside CI.
+# Page 1, its pulse crossings into the word clocks and the handover reader at the end of a word or
+# processing reset, with the read slot of the image's 80 MHz structure. rx-reset-proc120 runs the 120 MHz reference structure, outside CI.
 RX_RESET_VFLAGS := --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
   -Itests/unit/common --top-module tb_rx_reset
 RX_RESET_RTL    := $(RX_COMMON) rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv tests/unit/rx/tb_rx_reset.sv
@@ -51,25 +51,30 @@ rx-reset:
 rx-reset-proc120:
 	$(call RX_RESET_RUN,reset_proc120,-GPROC80=0)
 
-# Each fault removes a reset gate of page 1 or of the reader in a copy, and rx-reset must fail on it.
-RX_RESET_PLANT_fresh   := rx_regs/s/        group_read_ok = word_fresh\[group_index\] \&\& !word_in_reset\[group_index\];/        group_read_ok = !word_in_reset[group_index];/
-RX_RESET_PLANT_realign := rx_regs/s/          if (reg_wr \&\& (reg_wdata\[GROUPS-1:0\] \& word_in_reset) != '0)/          if (1'b0)/
-RX_RESET_PLANT_start   := rx_handover_rd/s/      start_delay\[READ_SLOT:1\] <= '0;/      start_delay[READ_SLOT:1] <= start_delay[READ_SLOT-1:0];/
+# Each fault removes a reset gate of page 1, of the reader or of the pulse crossing in a copy, and
+# rx-reset must fail on it.
+RX_RESET_PLANT_fresh   := rx/rx_regs/s/        group_read_ok = word_fresh\[group_index\] \&\& !word_in_reset\[group_index\];/        group_read_ok = !word_in_reset[group_index];/
+RX_RESET_PLANT_realign := rx/rx_regs/s/          if (reg_wr \&\& (reg_wdata\[GROUPS-1:0\] \& word_in_reset) != '0)/          if (1'b0)/
+RX_RESET_PLANT_start   := rx/rx_handover_rd/s/      start_delay\[READ_SLOT:1\] <= '0;/      start_delay[READ_SLOT:1] <= start_delay[READ_SLOT-1:0];/
+RX_RESET_PLANT_quiet   := common/cdc_pulse/s/ \&\& !quiet\[3\];/;/
+RX_RESET_PLANT_source  := common/cdc_pulse/s/ \&\& !src_in_reset \&\& / \&\& /
 
 .PHONY: rx-reset-plant
 
 rx-reset-plant:
-	for fault in fresh realign start; do \
-	  dir=$(RX_BUILD)/reset-plant-$$fault; mkdir -p $$dir; cp rtl/rx/rx_regs.sv rtl/rx/rx_handover_rd.sv $$dir/; \
+	for fault in fresh realign start quiet source; do \
+	  dir=$(RX_BUILD)/reset-plant-$$fault; mkdir -p $$dir; cp rtl/rx/rx_regs.sv rtl/rx/rx_handover_rd.sv rtl/common/cdc_pulse.sv $$dir/; \
 	  case $$fault in \
 	    fresh)   plant="$(RX_RESET_PLANT_fresh)";; \
 	    realign) plant="$(RX_RESET_PLANT_realign)";; \
 	    start)   plant="$(RX_RESET_PLANT_start)";; \
+	    quiet)   plant="$(RX_RESET_PLANT_quiet)";; \
+	    source)  plant="$(RX_RESET_PLANT_source)";; \
 	  esac; \
-	  file=$${plant%%/*}; sed -i "$${plant#*/}" $$dir/$$file.sv; \
-	  ! cmp -s rtl/rx/$$file.sv $$dir/$$file.sv || { echo "fault $$fault not planted"; exit 1; }; \
-	  verilator $(RX_RESET_VFLAGS) --Mdir $$dir/obj -o tb_rx_reset $(RX_COMMON) $$dir/rx_handover_rd.sv $$dir/rx_regs.sv \
-	    tests/unit/rx/tb_rx_reset.sv > $$dir/build.log || exit 1; \
+	  folder=$${plant%%/*}; plant=$${plant#*/}; file=$${plant%%/*}; sed -i "$${plant#*/}" $$dir/$$file.sv; \
+	  ! cmp -s rtl/$$folder/$$file.sv $$dir/$$file.sv || { echo "fault $$fault not planted"; exit 1; }; \
+	  verilator $(RX_RESET_VFLAGS) --Mdir $$dir/obj -o tb_rx_reset $(filter-out rtl/common/cdc_pulse.sv,$(RX_COMMON)) \
+	    $$dir/cdc_pulse.sv $$dir/rx_handover_rd.sv $$dir/rx_regs.sv tests/unit/rx/tb_rx_reset.sv > $$dir/build.log || exit 1; \
 	  $$dir/obj/tb_rx_reset > $$dir/run.log; \
 	  grep -q '^0 passed, 1 failed' $$dir/run.log || { echo "MISSED $$fault"; exit 1; }; \
 	  echo "caught $$fault: $$(grep -m 1 ERROR $$dir/run.log)"; \

@@ -8,20 +8,37 @@ module cdc_pulse (
   output logic pulse_dst
 );
 
-  logic toggle_src;
-  logic toggle_dst;
-  logic toggle_seen;
+  logic       toggle_src;
+  logic       toggle_dst;
+  logic       toggle_late;
+  logic       toggle_seen;
+  logic       src_in_reset;
+  logic [3:0] quiet;               // after a destination reset, until the toggle is followed
 
   always_ff @(posedge clk_src or posedge rst_src)
     if (rst_src)        toggle_src <= 1'b0;
     else if (pulse_src) toggle_src <= ~toggle_src;
 
-  cdc_sync sync (.clk(clk_dst), .rst(rst_dst), .d(toggle_src), .q(toggle_dst));
+  // RESET OF EITHER SIDE
+  // A reset of one side alone leaves the two toggles apart, which would read as one more pulse.
+  // The destination takes up the source's toggle without a pulse in the first cycles after its own
+  // reset, and while the source is in reset. The source's reset is followed beside the toggle and
+  // one register ahead of the compare, so it always blocks the change that its reset makes.
+  cdc_sync #(.WIDTH(2)) sync (
+    .clk(clk_dst), .rst(rst_dst), .d({rst_src, toggle_src}), .q({src_in_reset, toggle_dst})
+  );
 
   always_ff @(posedge clk_dst or posedge rst_dst)
-    if (rst_dst) toggle_seen <= 1'b0;
-    else         toggle_seen <= toggle_dst;
+    if (rst_dst) begin
+      toggle_late <= 1'b0;
+      toggle_seen <= 1'b0;
+      quiet       <= '1;
+    end else begin
+      toggle_late <= toggle_dst;
+      toggle_seen <= toggle_late;
+      quiet       <= {quiet[2:0], 1'b0};
+    end
 
-  assign pulse_dst = toggle_dst ^ toggle_seen;
+  assign pulse_dst = (toggle_late ^ toggle_seen) && !src_in_reset && !quiet[3];
 
 endmodule

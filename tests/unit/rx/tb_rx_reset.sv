@@ -1,4 +1,4 @@
-// Receive page and handover reader testbench: accesses and reads at the end of a word or processing reset.
+// Receive page and handover reader testbench: accesses, requests and reads at the end of a word or processing reset.
 `timescale 1ps/1ps
 module tb_rx_reset;
   import scp_pkg::*;
@@ -124,13 +124,23 @@ module tb_rx_reset;
       end
   end
 
+  // GROUP CHECK REQUESTS
+  // The source toggle of each request bus is cleared by the processing reset, so the testbench counts
+  // the requests sent since that reset.
+  logic [GROUPS-1:0]       check_request = '0;
+  logic [GROUPS-1:0][31:0] check_realigns = '0;
+  int                      check_sent [GROUPS];
+
+  always @(posedge rst_proc)
+    foreach (check_sent[q]) check_sent[q] = 0;
+
   // PAGE 1
   rx_regs page (
     .clk_eth, .rst_eth({3{rst_eth}}),
     .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
     .clk_word, .rst_word, .group_status, .group_eye, .group_crc_errors, .group_frame_errors, .group_realign,
     .clk_proc, .rst_proc, .accepted(model_accepted), .rejected(model_rejected), .seq_errors(model_seq_errors),
-    .armed(model_armed), .group_enable
+    .armed(model_armed), .realign_request(check_request), .realigns(check_realigns), .group_enable
   );
 
   // PAGE CASES
@@ -271,6 +281,93 @@ module tb_rx_reset;
       errors++;
     end
     $display("%s: %s, %0d pulses", label, err ? "err" : "ok", realign_pulses[group]);
+  endtask
+
+  // A request of the group check for group q, held for the clk_proc edge before the word edge
+  // `word_time`, so that edge of the group's clock is the first to sample the new toggle.
+  task automatic send_check_request(input int q, input longint word_time);
+    longint proc_time;
+    proc_time = next_edge(PROC_PERIOD, PROC_PHASE, word_time - PROC_PERIOD - 1);
+    wait_until(proc_time - PROC_PERIOD + 1);
+    check_request[q] = 1'b1;
+    wait_until(proc_time + 1);
+    check_request[q] = 1'b0;
+    if (!rst_proc) check_sent[q]++;
+  endtask
+
+  // Each case starts with an odd number of requests since the processing reset, so the toggle
+  // differs from its reset value, as after one realign by the group check. The word reset of the
+  // side then ends, and a request is taken by the word edge `edge_index` after the release (-1: the
+  // last edge of the reset; -2: no request). Nothing reaches the group while it is in reset, a
+  // request taken by the first edge after the release is lost with the reset, a later one arrives
+  // exactly once, and nothing arrives without a request.
+  task automatic check_realign_case(input int side, input int edge_index);
+    int    q;
+    int    expected;
+    string label;
+
+    q = 2 * side;
+    label = edge_index < -1 ? $sformatf("group check realign of group %0d, word reset, no request", q)
+                            : $sformatf("group check realign of group %0d, word reset, request at release edge %0d",
+                                        q, edge_index);
+    if (check_sent[q] % 2 == 0) begin
+      foreach (realign_pulses[g]) realign_pulses[g] = 0;
+      send_check_request(q, next_edge(WORD_PERIOD, WORD_PHASE[side], $time + 2 * WORD_PERIOD));
+      repeat (12) word_edge(side);
+      checks++;
+      if (realign_pulses[q] != 1) begin
+        $display("ERROR: %s: a request before the reset gave %0d pulses", label, realign_pulses[q]);
+        errors++;
+      end
+    end
+    hold_reset(side);
+    foreach (realign_pulses[g]) realign_pulses[g] = 0;
+    realign_in_reset = 0;
+    if (edge_index >= -1) send_check_request(q, release_time + (edge_index + 1) * WORD_PERIOD);
+    wait_until(release_time + 24 * WORD_PERIOD);
+    expected = edge_index >= 1 ? 1 : 0;
+    checks++;
+    if (realign_in_reset != 0 || realign_pulses[q] != expected) begin
+      $display("ERROR: %s: %0d pulses, %0d in reset, expected %0d", label, realign_pulses[q], realign_in_reset, expected);
+      errors++;
+    end
+    // the command bus of every group is idle
+    foreach (realign_pulses[g])
+      if (g != q && realign_pulses[g] != 0) begin
+        $display("ERROR: %s: group %0d realigned without a command", label, g);
+        errors++;
+      end
+    $display("%s: %0d pulses", label, realign_pulses[q]);
+  endtask
+
+  // A processing reset clears the source toggle of a running group's request bus, which must not
+  // realign the group.
+  task automatic check_realign_proc_case(input int side);
+    int    q;
+    string label;
+
+    q = 2 * side;
+    label = $sformatf("group check realign of group %0d, processing reset", q);
+    if (check_sent[q] % 2 == 0) begin
+      send_check_request(q, next_edge(WORD_PERIOD, WORD_PHASE[side], $time + 2 * WORD_PERIOD));
+      repeat (12) word_edge(side);
+    end
+    foreach (realign_pulses[g]) realign_pulses[g] = 0;
+    hold_reset(2);
+    wait_until(release_time + 24 * PROC_PERIOD);
+    checks++;
+    if (realign_pulses[q] != 0) begin
+      $display("ERROR: %s: %0d pulses without a request", label, realign_pulses[q]);
+      errors++;
+    end
+    send_check_request(q, next_edge(WORD_PERIOD, WORD_PHASE[side], $time + 2 * WORD_PERIOD));
+    repeat (12) word_edge(side);
+    checks++;
+    if (realign_pulses[q] != 1) begin
+      $display("ERROR: %s: a request after the reset gave %0d pulses", label, realign_pulses[q]);
+      errors++;
+    end
+    $display("%s: %0d pulses in all, one requested", label, realign_pulses[q]);
   endtask
 
   // HANDOVER READER
@@ -525,6 +622,13 @@ module tb_rx_reset;
       realign_case(0, edge_index);
       realign_case(1, edge_index);
     end
+
+    for (int edge_index = -2; edge_index <= 5; edge_index++) begin
+      check_realign_case(0, edge_index);
+      check_realign_case(1, edge_index);
+    end
+    check_realign_proc_case(0);
+    check_realign_proc_case(1);
 
     for (int edge_index = -1; edge_index < SLOTS; edge_index++)
       reader_case(edge_index);
