@@ -2,6 +2,8 @@
 import re
 import sys
 
+from report_files import read
+
 VCO_NS = 25.0 / 12.0
 STEP_NS = VCO_NS / 8.0
 # Largest delay left after the lead that the handover and latency budgets allow for. One lead
@@ -19,13 +21,6 @@ OUTPUT = re.compile(r"^output (\S+) (CLKOP|CLKOS2|CLKOS3|CLKOS) (\S+) div (\d+) 
 ROUTE = re.compile(r"^(route|image) (\S+)\.(CLKI|CLKFB) (\S+): ([0-9.]+) ns,.* (\d+) general$", re.M)
 FMAX = re.compile(r"^Info: Max frequency for clock\s+'([^']+)': [0-9.]+ MHz \((PASS|FAIL) at", re.M)
 PIN = re.compile(r"^Info: pin '[^']+' constrained to Bel", re.M)
-
-
-def read(path):
-    try:
-        return open(path).read()
-    except OSError:
-        sys.exit(f"clock-probe: {path} is missing")
 
 
 def refuse(speed, text):
@@ -50,8 +45,8 @@ def lead_eighths(outputs, feedback):
 
 
 def check(folder, speed):
-    text = read(f"{folder}/routes{speed}.txt")
-    log = read(f"{folder}/pnr{speed}.log")
+    text = read(f"{folder}/routes{speed}.txt", "clock-probe")
+    log = read(f"{folder}/pnr{speed}.log", "clock-probe")
     if "nextpnr exit status 0" not in text or "Program finished normally" not in log:
         return refuse(speed, "nextpnr did not finish")
     clocks = FMAX.findall(log)

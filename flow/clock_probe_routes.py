@@ -1,17 +1,13 @@
 # Run by nextpnr after routing: the routed delay into every PLL input, wire by wire, the clock
 # route from each PLL output to its loads, and the PLL settings.
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from nextpnr_iterate import each
 
 GENERAL = re.compile(r"/[HV]0[0-6][NSEWBT]?\d{4}$")
-
-# The iterators of this Python API have no __iter__, so a for loop cannot take them directly.
-def each(container):
-    iterator = iter(container)
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
 
 nets = {pair.first: pair.second for pair in each(ctx.nets)}
 

@@ -3,17 +3,12 @@ import json
 import re
 import sys
 
+from report_files import read
+
 CASES = [("late capture", 1, True), ("late launch", 0, False)]
 CLOCK_PATH = re.compile(r"^clock path (\S+)_TRELLIS_FF_Q from \S+: routing ([0-9.]+) ns, (\d+) LUTs$", re.M)
 HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations", re.M)
 HOLD_TOTAL = re.compile(r"^Info:\s+hold\s+-?[0-9.]+\s+(-?[0-9.]+) ", re.M)
-
-
-def read(path):
-    try:
-        return open(path).read()
-    except OSError:
-        sys.exit(f"hold-probe: {path} is missing")
 
 
 def main():
@@ -21,10 +16,10 @@ def main():
     failed = False
     print(f"{'case':14} {'launch clock':>13} {'capture clock':>14} {'data':>9} {'hold slack':>10}  nextpnr hold check")
     for name, late_capture, violation in CASES:
-        log = read(f"{folder}/pnr{late_capture}.log")
+        log = read(f"{folder}/pnr{late_capture}.log", "hold-probe")
         clocks = dict((cell, (float(routing), int(luts)))
-                      for cell, routing, luts in CLOCK_PATH.findall(read(f"{folder}/clocks{late_capture}.txt")))
-        report = json.loads(read(f"{folder}/report{late_capture}.json"))
+                      for cell, routing, luts in CLOCK_PATH.findall(read(f"{folder}/clocks{late_capture}.txt", "hold-probe")))
+        report = json.loads(read(f"{folder}/report{late_capture}.json", "hold-probe"))
         if "Program finished normally" not in log or set(clocks) != {"launch", "capture"}:
             sys.exit(f"hold-probe: {name}: nextpnr did not finish or the clock paths were not printed")
 

@@ -1,6 +1,11 @@
 # Placement regions for the out-of-context receive group (nextpnr-ecp5 --pre-place): the capture
 # registers of each lane go beside the pad of that lane in group 2 of the image.
+import os
 import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "flow"))
+from nextpnr_iterate import each
 
 # LANE ROWS
 # IOLOGIC rows of lanes 0 to 7, the check lane and the frame lane on the right side (x = 126). The
@@ -15,16 +20,6 @@ for lane, row in enumerate(ROWS):
 # A stand-in register is found from its lane input through the shift chain, and the previous-word
 # register beside it (synthesis merges six of the seven with the chain). Both are named after raw.
 capture_name = re.compile(r"^raw(_prev)?[\[_]")
-
-# The iterators of this Python API have no __iter__, so a for loop cannot take them directly.
-def each(container):
-    iterator = iter(container)
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
-
 
 nets = {}
 for pair in each(ctx.nets):
