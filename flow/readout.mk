@@ -1,5 +1,5 @@
 READOUT_BUILD  := build/readout
-READOUT_RTL    := rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \
+READOUT_RTL    := rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \
                   rtl/readout/accept_capture.sv rtl/readout/latency_buffer.sv rtl/readout/event_builder.sv \
                   rtl/readout/event_fifo.sv rtl/readout/event_stream.sv rtl/readout/readout_regs.sv \
                   rtl/readout/readout.sv
@@ -37,7 +37,7 @@ readout-sim:
 	grep -q '^PASS' $(READOUT_BUILD)/sim$(READOUT_NAME).log
 
 # Pages 6 and 7, the event FIFO and the accept capture at the end of a crossing, processing or Ethernet reset.
-READOUT_RESET_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv rtl/readout/accept_capture.sv \
+READOUT_RESET_RTL := rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv rtl/readout/accept_capture.sv \
                      rtl/readout/event_fifo.sv rtl/readout/readout_regs.sv $(MONITOR_RTL) sim/prims/DP16KD.v \
                      tests/unit/readout/tb_readout_reset.sv
 READOUT_RESET_VFLAGS := $(subst tb_readout,tb_readout_reset,$(READOUT_VFLAGS)) -Itests/unit/common
@@ -52,7 +52,7 @@ readout-reset:
 # Each fault removes a reset gate in a copy, and the reset testbench must report the failure named.
 # Outside CI.
 readout-reset-plant:
-	for fault in held capture latency issue rewind; do \
+	for fault in held capture latency issue read write; do \
 	  dir=$(READOUT_BUILD)/reset-plant/$$fault; rm -rf $$dir; mkdir -p $$dir; cp rtl/readout/*.sv $$dir/; \
 	  case $$fault in \
 	    held)    file=accept_capture.sv; sed -i "s/      held_accept <= 1'b0;/      held_accept <= accept_xing;/" $$dir/$$file; \
@@ -63,8 +63,10 @@ readout-reset-plant:
 	             expect='ACCEPT_LATENCY.*in the last cycle of the reset';; \
 	    issue)   file=event_fifo.sv; sed -i "s/      read_issue    <= 1'b0;/      read_issue    <= rd_en;/" $$dir/$$file; \
 	             expect='a read in reset changed the read word';; \
-	    rewind)  file=event_fifo.sv; sed -i "s/    if (!rewound)   rd_ptr <= boundary_ptr;/    if (1'b0)   rd_ptr <= boundary_ptr;/" $$dir/$$file; \
-	             expect='word 0 of event';; \
+	    read)    file=event_fifo.sv; sed -i "s/      rd_ptr       <= '0;/      rd_ptr       <= rd_ptr;/" $$dir/$$file; \
+	             expect='Ethernet reset.*not the first word of event';; \
+	    write)   file=event_fifo.sv; sed -i "s/      wr_ptr        <= '0;/      wr_ptr        <= wr_ptr;/" $$dir/$$file; \
+	             expect='Ethernet reset.*not the first word of event';; \
 	  esac; \
 	  if cmp -s $$dir/$$file rtl/readout/$$file; then echo "FAIL fault $$fault was not planted"; exit 1; fi; \
 	  verilator $(READOUT_RESET_VFLAGS) --Mdir $$dir/sim \
@@ -157,7 +159,7 @@ readout-planted:
 	    steady) file=event_builder.sv; sed -i "s/ \&\& steady == STEADY_WIDTH'(STEADY);/;/" $$dir/$$file ;; \
 	  esac; \
 	  if cmp -s $$dir/$$file rtl/readout/$$file; then echo "FAIL fault $$fault was not planted"; exit 1; fi; \
-	  verilator $(READOUT_VFLAGS) --Mdir $$dir/sim rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \
+	  verilator $(READOUT_VFLAGS) --Mdir $$dir/sim rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \
 	    $(addprefix $$dir/,$(READOUT_FILES)) $(READOUT_TB) > $$dir/build.log 2>&1 || { echo "FAIL fault $$fault does not build"; exit 1; }; \
 	  $$dir/sim/Vtb_readout > $$dir/sim.log 2>&1; \
 	  if grep -q '^PASS' $$dir/sim.log; then echo "FAIL fault $$fault was not caught"; exit 1; fi; \

@@ -4,7 +4,6 @@ module event_fifo #(
 ) (
   // WRITE SIDE
   input  logic          clk_proc,
-  input  logic          rst_proc,
   input  logic          wr_en,
   input  logic [31:0]   wr_data,
   input  logic          commit,       // with the last word of an event
@@ -32,19 +31,23 @@ module event_fifo #(
   endfunction
 
   // POINTERS
-  // Pointers and event counts have no reset: a reset of one side alone must not move the
-  // other side's view of the FIFO. They start at zero from the configuration load.
-  /* verilator lint_off PROCASSINIT */
-  logic [AW:0] wr_ptr        = '0;
-  logic [AW:0] commit_events = '0;
-  logic [AW:0] commit_gray   = '0;
-  logic [AW:0] rd_ptr        = '0;
-  logic [AW:0] boundary_ptr  = '0;
-  logic [AW:0] release_ptr   = '0;
-  logic [AW:0] rd_gray       = '0;
-  logic [AW:0] read_events   = '0;
-  logic [AW:0] commit_ptr    = '0;
-  /* verilator lint_on PROCASSINIT */
+  // Pointers and event counts are cleared by the Ethernet reset alone, on both sides, because that
+  // reset restarts the whole image with the processing side held in reset beyond it. A processing
+  // reset alone leaves them, so the Ethernet side keeps its view of the FIFO. The write side takes
+  // the Ethernet reset through a synchronizer of its own.
+  logic rst_write;
+
+  reset_sync write_reset (.clk(clk_proc), .rst_in(rst_eth), .rst_out(rst_write));
+
+  logic [AW:0] wr_ptr;
+  logic [AW:0] commit_events;
+  logic [AW:0] commit_gray;
+  logic [AW:0] rd_ptr;
+  logic [AW:0] boundary_ptr;
+  logic [AW:0] release_ptr;
+  logic [AW:0] rd_gray;
+  logic [AW:0] read_events;
+  logic [AW:0] commit_ptr;
 
   // STORAGE
   // Two EBRs of 1,024 x 18. The read enable is registered beside the EBRs, the read port uses
@@ -111,8 +114,12 @@ module event_fifo #(
   end
 
   // WRITE SIDE
-  always_ff @(posedge clk_proc)
-    if (abort)
+  always_ff @(posedge clk_proc or posedge rst_write)
+    if (rst_write) begin
+      wr_ptr        <= '0;
+      commit_ptr    <= '0;
+      commit_events <= '0;
+    end else if (abort)
       wr_ptr <= commit_ptr;
     else begin
       if (wr_en) wr_ptr <= wr_ptr + 1'b1;
@@ -122,15 +129,17 @@ module event_fifo #(
       end
     end
 
-  always_ff @(posedge clk_proc)
-    commit_gray <= to_gray(commit_events);
+  always_ff @(posedge clk_proc or posedge rst_write)
+    if (rst_write) commit_gray <= '0;
+    else           commit_gray <= to_gray(commit_events);
 
   logic [AW:0] rd_gray_sync;
-  cdc_sync #(.WIDTH(AW+1)) rd_ptr_sync (.clk(clk_proc), .rst(rst_proc), .d(rd_gray), .q(rd_gray_sync));
+  cdc_sync #(.WIDTH(AW+1)) rd_ptr_sync (.clk(clk_proc), .rst(rst_write), .d(rd_gray), .q(rd_gray_sync));
 
   // Registered, so the value lags the pointers by one cycle.
-  always_ff @(posedge clk_proc)
-    free_words <= (AW+1)'(2**AW) - (wr_ptr - from_gray(rd_gray_sync));
+  always_ff @(posedge clk_proc or posedge rst_write)
+    if (rst_write) free_words <= (AW+1)'(2**AW);
+    else           free_words <= (AW+1)'(2**AW) - (wr_ptr - from_gray(rd_gray_sync));
 
   // READ SIDE
   logic [AW:0] commit_gray_sync;
@@ -151,24 +160,23 @@ module event_fifo #(
     if (read_issue_dd) rd_data <= {read_word[33:18], read_word[15:0]};
 
   // The words of the event being read are released to the write side only once it is done,
-  // one word per cycle so the Gray code moves by one bit at a time. After an Ethernet reset the
-  // read pointer therefore returns to the start of the unfinished event, whose words are intact.
-  logic rewound;
-
+  // one word per cycle so the Gray code moves by one bit at a time.
   always_ff @(posedge clk_eth or posedge rst_eth)
-    if (rst_eth) rewound <= 1'b0;
-    else         rewound <= 1'b1;
-
-  always_ff @(posedge clk_eth) begin
-    if (!rewound)   rd_ptr <= boundary_ptr;
-    else if (read_issue) rd_ptr <= rd_ptr + 1'b1;
-    if (event_done) begin
-      read_events  <= read_events + 1'b1;
-      boundary_ptr <= rd_ptr + (AW+1)'(read_issue);
+    if (rst_eth) begin
+      rd_ptr       <= '0;
+      read_events  <= '0;
+      boundary_ptr <= '0;
+      release_ptr  <= '0;
+      rd_gray      <= '0;
+    end else begin
+      if (read_issue) rd_ptr <= rd_ptr + 1'b1;
+      if (event_done) begin
+        read_events  <= read_events + 1'b1;
+        boundary_ptr <= rd_ptr + (AW+1)'(read_issue);
+      end
+      if (release_ptr != boundary_ptr) release_ptr <= release_ptr + 1'b1;
+      rd_gray <= to_gray(release_ptr);
     end
-    if (release_ptr != boundary_ptr) release_ptr <= release_ptr + 1'b1;
-    rd_gray <= to_gray(release_ptr);
-  end
 
   // Registered with the completion of this cycle already counted, so a finished event never
   // shows as ready in the next cycle.
@@ -181,17 +189,8 @@ module event_fifo #(
 
   assign ready_count = commit_count - read_events - (AW+1)'(event_done);
 
-  // An Ethernet reset clears the synchronized commit count but keeps read_events, so the count
-  // is held at zero until the synchronizer and commit_count carry the write side's count again.
-  logic [1:0] settle;
-
   always_ff @(posedge clk_eth or posedge rst_eth)
-    if (rst_eth)            settle <= '0;
-    else if (settle != 2'd3) settle <= settle + 2'd1;
-
-  always_ff @(posedge clk_eth or posedge rst_eth)
-    if (rst_eth)             events_ready <= '0;
-    else if (settle != 2'd3) events_ready <= '0;
-    else                     events_ready <= ready_count[AW-1:0];   // at most 2**AW / 4 events fit
+    if (rst_eth) events_ready <= '0;
+    else         events_ready <= ready_count[AW-1:0];   // at most 2**AW / 4 events fit
 
 endmodule

@@ -116,7 +116,7 @@ module readout #(
   logic [FIFO_AW-1:0] fifo_events;
 
   event_fifo #(.AW(FIFO_AW)) fifo (
-    .clk_proc, .rst_proc,
+    .clk_proc,
     .wr_en (fifo_wr_en), .wr_data (fifo_wr_data), .commit (fifo_commit), .abort (fifo_abort),
     .free_words (fifo_free),
     .clk_eth, .rst_eth,

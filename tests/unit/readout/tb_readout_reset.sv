@@ -317,7 +317,8 @@ module tb_readout_reset;
   endtask
 
   // EVENT FIFO
-  // Events of four words: word 0 names the event, words 1 to 3 are made from its number.
+  // Events of four words: word 0 names the event, words 1 to 3 are made from its number. The FIFO
+  // takes no processing reset, so fifo_rst_proc only places the writes as the builder's reset would.
   logic        fifo_rst_proc = 1'b1;
   logic        fifo_rst_eth = 1'b1;
   logic        wr_en = 1'b0;
@@ -330,7 +331,7 @@ module tb_readout_reset;
   logic [9:0]  events_ready;
 
   event_fifo #(.AW(10)) fifo (
-    .clk_proc, .rst_proc(fifo_rst_proc), .wr_en, .wr_data, .commit, .abort(1'b0), .free_words,
+    .clk_proc, .wr_en, .wr_data, .commit, .abort(1'b0), .free_words,
     .clk_eth, .rst_eth(fifo_rst_eth), .rd_en, .rd_data, .event_done, .events_ready
   );
 
@@ -465,14 +466,18 @@ module tb_readout_reset;
     check_events_ready(label);
   endtask
 
-  // Ethernet reset of the read side in the middle of an event: the read presented at the clk_eth
-  // edge `edge_index` after the release (-1: the last edge in reset) must find the first word of an
-  // event, never a word from inside one, and every event must then come out whole.
+  // Ethernet reset in the middle of an event, with the processing side held in reset beyond it as
+  // the supervisor does. The reset discards every event, a read presented in its last cycle
+  // (edge_index -1) is ignored, and the first event written after the processing release, its
+  // first word at the clk_proc edge `edge_index` after that release, reads out whole.
   task automatic fifo_eth_case(input int edge_index);
     logic [31:0] word;
     longint      release_edge;
+    longint      proc_release;
+    longint      first;
+    int          ready_seen;
     string       label;
-    label = $sformatf("event FIFO, Ethernet reset, read at release edge %0d", edge_index);
+    label = $sformatf("event FIFO, Ethernet reset, access at release edge %0d", edge_index);
     write_event(next_write++);
     write_event(next_write++);
     repeat (8) @(posedge clk_eth);
@@ -480,37 +485,72 @@ module tb_readout_reset;
     read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
     @(posedge clk_eth);
     #1 fifo_rst_eth = 1'b1;
+    fifo_rst_proc = 1'b1;
+    next_read = next_write;
     repeat (6) @(posedge clk_eth);
+    checks++;
+    if (events_ready != 0) fail($sformatf("%s: %0d events ready during the reset", label, events_ready));
     release_edge = next_edge(ETH_PERIOD, ETH_PHASE, $time + ETH_PERIOD);
+    proc_release = next_proc_edge(release_edge + 20 * PROC_PERIOD);
     fork
       begin
         wait_until(release_edge + 1);
         fifo_rst_eth = 1'b0;
+        wait_until(proc_release + 1);
+        fifo_rst_proc = 1'b0;
       end
     join_none
     if (edge_index < 0) begin
       read_word_at(release_edge, word);
       checks++;
-      if (word != event_word(next_read, 1)) fail($sformatf("%s: a read in reset changed the read word", label));
-    end else begin
-      read_word_at(release_edge + (edge_index + 1) * ETH_PERIOD, word);
+      if (word != event_word(next_read - 2, 1)) fail($sformatf("%s: a read in reset changed the read word", label));
+    end
+
+    // nothing left over
+    wait_until(release_edge + 10 * ETH_PERIOD + 1);
+    checks++;
+    if (events_ready != 0 || free_words != 11'd1024)
+      fail($sformatf("%s: %0d events ready and %0d words free after the reset", label, events_ready, free_words));
+
+    // first event after the reset
+    first = proc_release;
+    repeat (edge_index + 1) first = next_proc_edge(first);
+    write_event_at(first, next_write);
+    ready_seen = 0;
+    repeat (12) begin
+      @(posedge clk_eth);
+      if (events_ready != 0) begin
+        ready_seen = events_ready;
+        break;
+      end
+    end
+    checks++;
+    if (edge_index < 0 && ready_seen == 0)
+      $display("%s: the event in the last cycle of the processing reset was refused", label);
+    else if (ready_seen != 1)
+      fail($sformatf("%s: %0d events ready after one write", label, ready_seen));
+    else begin
+      next_write++;
+      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
       checks++;
       if (word != event_word(next_read, 0))
         fail($sformatf("%s: first word after the reset is 0x%08h, not the first word of event %0d", label, word, next_read));
       else
         $display("%s: first word read is the first of event %0d", label, next_read);
-      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
-      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
-      read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
-      checks++;
-      if (word != event_word(next_read, 3)) fail($sformatf("%s: event %0d not whole after the reset", label, next_read));
+      for (int i = 1; i < 4; i++) begin
+        read_word_at(next_edge(ETH_PERIOD, ETH_PHASE, $time), word);
+        checks++;
+        if (word != event_word(next_read, i)) begin
+          fail($sformatf("%s: word %0d of event %0d reads 0x%08h", label, i, next_read, word));
+          break;
+        end
+      end
       finish_event();
       next_read++;
     end
     repeat (6) @(posedge clk_eth);
-    while (events_ready != 0) read_event(label);
     checks++;
-    if (next_read != next_write) fail($sformatf("%s: %0d events read, %0d written", label, next_read, next_write));
+    if (events_ready != 0) fail($sformatf("%s: %0d events ready after the last read", label, events_ready));
     check_events_ready(label);
   endtask
 
