@@ -237,7 +237,8 @@ input is on each net, in the synthesized netlist of commit 9fcf316.
      - 580, 249, 249
    * - eth
      - ``rst_eth[11]``
-     - readout, ``clk_eth`` side and page 6
+     - readout, ``clk_eth`` side and page 6, and the event FIFO's pointers on both sides (the
+       ``clk_proc`` side through a reset synchronizer of its own)
      - 372
    * - eth
      - ``rst_eth[12]``

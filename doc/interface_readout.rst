@@ -494,5 +494,8 @@ Resets
 
 A processing-domain reset clears the builder queue, the written run and the histogram and
 calibration state. It never touches the FIFO pointers, so the Ethernet side keeps a consistent
-view. An Ethernet-domain reset discards committed events as described above. A crossing-clock
-reset clears only the held accept.
+view. An Ethernet-domain reset clears the pointers and event counts on both sides of the FIFO, so
+every committed event is discarded and the FIFO starts empty. The write side takes that reset
+through its own synchronizer into ``clk_proc``. This is safe because the supervisor holds the
+processing domain in reset for longer, so the builder presents no write while the write side is
+cleared. A crossing-clock reset clears only the held accept.

@@ -615,7 +615,7 @@ readers ignore a side in reset, and the output sends idle.
      - transmit side, register bus, protocol state and every other domain
    * - eth (PLL_LR lock only)
      - register bus, MAC, protocol state, every register page back to its reset value, event
-       number and owed accepts, event FIFO read side, busy (asserted), supervisor
+       number and owed accepts, both sides of the event FIFO, busy (asserted), supervisor
      - nothing. The supervisor's reset state holds the word, crossing and processing domains in
        reset, the receive and output domains follow the same lock, so the whole image restarts
 
