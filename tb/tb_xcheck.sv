@@ -119,15 +119,25 @@ module tb_xcheck;
       end
 
   // PATH
-  // The path is armed once an output frame has left. Busy falls when the readout opens.
+  // The path is armed once an output frame has left. Busy falls when the readout opens and rises
+  // while it is closed.
   realtime busy_fall = -1.0;
   realtime frame_first = -1.0;
   int      frames_out;
+  int      busy_rises;
+  int      busy_falls;
 
   always @(negedge busy)
     if (busy === 1'b0) begin
       if (busy_fall < 0) $display("%0.3f us: busy released", $realtime / 1.0e6);
       busy_fall = $realtime;
+      busy_falls++;
+    end
+
+  always @(posedge busy)
+    if (busy === 1'b1 && busy_fall >= 0) begin
+      $display("%0.3f us: busy asserted", $realtime / 1.0e6);
+      busy_rises++;
     end
 
   always @(posedge trig_frame[0])
@@ -335,6 +345,25 @@ module tb_xcheck;
     end
   endtask
 
+  // BUSY CHECKS
+  task automatic wait_busy_low(input string what, input real timeout_us);
+    realtime deadline;
+    deadline = $realtime + timeout_us * 1.0e6;
+    while (busy !== 1'b0 && $realtime < deadline) #100000;
+    if (busy !== 1'b0) begin
+      $display("%0.3f us: %s: busy is %b, not low within %0.1f us", $realtime / 1.0e6, what, busy, timeout_us);
+      failures++;
+    end
+  endtask
+
+  task automatic expect_busy_steady(input string what, input int rises_before);
+    if (busy !== 1'b0 || busy_rises != rises_before) begin
+      $display("%0.3f us: %s: busy is %b and rose %0d times, where it must stay low", $realtime / 1.0e6, what, busy,
+               busy_rises - rises_before);
+      failures++;
+    end
+  endtask
+
   // PROGRESS
   always #10_000_000 $display("%0.0f us simulated", $realtime / 1.0e6);
 
@@ -346,6 +375,7 @@ module tb_xcheck;
     realtime deadline;
     int      unknown_pins;
     int      earlier;
+    int      rises;
 
     if ($value$plusargs("settle_ns=%f", settle_ns)) $display("settle time %0.1f ns", settle_ns);
     if ($value$plusargs("check_us=%f", check_us)) $display("check time %0.1f us", check_us);
@@ -382,6 +412,8 @@ module tb_xcheck;
       $display("%0.3f us: no output frame %0.1f us after the Ethernet reset", $realtime / 1.0e6, arm_us);
       failures++;
     end
+    wait_busy_low("readout open", 10.0);
+    rises = busy_rises;
     #2000000;
     operation_result[0] = 'x;
     add_operation(0, 16'h0002);
@@ -410,13 +442,23 @@ module tb_xcheck;
     add_operation(0, 16'h7041);
     add_operation(0, 16'h6004);
     transact("accept and event counters", 20.0);
+    expect_busy_steady("open readout with one accept", rises);
 
     // processing, then output domain reset, each held for one read
+    // The processing reset closes the readout, so busy must rise and fall again. The output
+    // reset leaves it open.
+    rises = busy_rises;
     add_operation(1, 16'h0004, 32'h2);
     add_operation(0, 16'h0005);
     add_operation(1, 16'h0004, 32'h0);
     transact("processing domain reset", 20.0);
     wait_armed("after the processing reset", 20.0);
+    wait_busy_low("readout open after the processing reset", 20.0);
+    if (busy_rises == rises) begin
+      $display("%0.3f us: busy did not rise for the processing reset", $realtime / 1.0e6);
+      failures++;
+    end
+    rises = busy_rises;
     add_operation(1, 16'h0004, 32'h4);
     add_operation(0, 16'h0005);
     add_operation(1, 16'h0004, 32'h0);
@@ -428,6 +470,7 @@ module tb_xcheck;
     add_operation(0, 16'h7040);
     transact("status after the resets", 20.0);
     #(check_us * 1.0e6);
+    expect_busy_steady("output reset, accept and status", rises);
 
     unknown_pins = 0;
     $display("%-14s %-9s %-10s %s", "pin", "domain", "from (us)", "unknown samples");
@@ -443,8 +486,8 @@ module tb_xcheck;
     foreach (released[d])
       if (released[d] < 0) $display("note: the reset of %s had not ended at %0.3f us", domain_name[d], $realtime / 1.0e6);
     $display("%0d output frames, %0d register answers, %0d event frames", frames_out, answers, event_frames);
-    if (busy_fall < 0) $display("note: busy never fell, so the readout did not open");
-    else $display("busy last fell at %0.3f us", busy_fall / 1.0e6);
+    if (busy_fall < 0) $display("busy never fell, so the readout did not open");
+    else $display("busy fell %0d and rose %0d times, last fell at %0.3f us", busy_falls, busy_rises, busy_fall / 1.0e6);
 
     if (unknown_pins == 0 && failures == 0) begin
       $display("PASS xcheck");
