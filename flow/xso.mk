@@ -151,7 +151,7 @@ xso-plant:
 	  $(XSO_TESTS)/tb_out.sv
 	! $(XSO_PLANT)/slot_order/tb > $(XSO_PLANT)/slot_order.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/slot_order.log
-	sed 's/assign ho_send  = {GROUPS{read_done \&\& armed \&\& (entry_xnum == label_held)}};/assign ho_send  = {GROUPS{read_done \&\& armed}};/' \
+	sed 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& (entry_xnum == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/' \
 	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover.sv
 	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover.sv
 	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(XSO_PLANT)/no_label_check -o tb \
@@ -176,7 +176,7 @@ xso-plant:
 # The label check of the buffered handover, which only the 120 MHz structure builds. Outside CI.
 xso-plant-proc120:
 	mkdir -p $(XSO_PLANT)
-	sed 's/assign ho_send\[g\]  = read_done \&\& armed \&\& (cdc_label == label_held);/assign ho_send[g]  = read_done \&\& armed;/' \
+	sed 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& (cdc_label == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/' \
 	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover_buffered.sv
 	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover_buffered.sv
 	verilator $(XSO_VFLAGS) $(XSO_PROC120) --top-module tb_out -Mdir $(XSO_PLANT)/no_label_check_proc120 -o tb \

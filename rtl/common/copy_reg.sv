@@ -24,6 +24,37 @@ module copy_reg #(
 
 endmodule
 
+// The same with an asynchronous reset, for copies of a register that has one.
+module copy_reg_async #(
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+`ifdef SYNTHESIS
+`ifndef VERILATOR
+  for (genvar b = 0; b < WIDTH; b++) begin : bit_reg
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"),
+                 .REGSET(RESET_VALUE[b] ? "SET" : "RESET"), .SRMODE("ASYNC"))
+      flop (.CLK(clk), .LSR(rst), .DI(d[b]), .Q(q[b]));
+  end
+`else
+  always_ff @(posedge clk or posedge rst)
+    if (rst) q <= RESET_VALUE;
+    else     q <= d;
+`endif
+`else
+  always_ff @(posedge clk or posedge rst)
+    if (rst) q <= RESET_VALUE;
+    else     q <= d;
+`endif
+
+endmodule
+
 `ifdef SYNTHESIS
 `ifndef VERILATOR
 // SLICE FLIP-FLOP

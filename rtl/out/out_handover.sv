@@ -23,7 +23,7 @@ module out_handover
   input  logic                           rst_out,
   input  logic                           xing_start_out,   // slot 0 of the output crossing
   input  logic [XNUM_W-1:0]              xnum_out,         // valid with xing_start_out
-  input  logic                           armed,
+  input  logic [GROUPS-1:0]              armed,            // equal copies, one per output group
   output logic [GROUPS-1:0]              ho_start,         // one cycle per crossing read, per output group
   output logic [GROUPS-1:0]              ho_send,          // codes valid, otherwise idle, per output group
   output logic [XNUM_W-1:0]              ho_xnum,          // crossing the codes belong to
@@ -130,7 +130,7 @@ module out_handover
         end
 
         assign ho_start[g] = read_done;
-        assign ho_send[g]  = read_done && armed && (cdc_label == label_held);
+        assign ho_send[g]  = read_done && armed[g] && (cdc_label == label_held);
 
         if (g == 0) begin : label_out
           assign ho_xnum = label_held;
@@ -143,18 +143,13 @@ module out_handover
       // The code stage follows the first stage in the same cycle, and the entry register after it
       // drives the framer at the read slot without a read register, so the one-clock form has the
       // same pin latency as the crossing.
-      logic [LINE_DELAY:0]              valid_line;
-      logic [LINE_DELAY:0][ENTRY_W-1:0] word_line;
-      logic [ENTRY_W-1:0]               held;
-      logic [XNUM_W-1:0]                entry_xnum;
-      logic [XNUM_W-1:0]                label_held;
-      logic                             read_done;
-      logic                             read_now;
-      logic [XNUM_W-1:0]                read_label;
-      logic [CELLS-1:0][CODE_W-1:0]     code;
+      localparam int GROUP_CELLS = CELLS / GROUPS;
 
-      assign read_now   = (READ_SLOT == 0) ? xing_start_out : (slot == 2'(READ_SLOT));
-      assign read_label = (READ_SLOT == 0) ? xnum_out - XNUM_W'(LAT_OUT) : read_xnum;
+      initial if (READ_SLOT == 0) $fatal(1, "out_handover: the one-clock form reads at slot 1 or later");
+
+      logic [LINE_DELAY:0]                             valid_line;
+      logic [LINE_DELAY:0][XNUM_W+CELLS*CODE_W-1:0]    word_line;
+      logic [CELLS-1:0][CODE_W-1:0]                    code;
 
       for (genvar s = 0; s < CELLS; s++) begin : code_stage
         select_finish finish (.word(word[s]), .code(code[s]));
@@ -172,22 +167,51 @@ module out_handover
           word_line[i] <= word_line[i-1];
       end
 
-      always_ff @(posedge clk_proc)
-        if (valid_line[LINE_DELAY])
-          held <= word_line[LINE_DELAY];
+      // ENTRY AND SEND DECISION PER OUTPUT GROUP
+      // Each output group holds its own codes, label, read strobe and read label, and makes its own
+      // send decision, because one decision drove the slot registers of all four banks and the
+      // held label was compared far from most of them. The copies of a label or strobe load the
+      // same next value, so they never differ.
+      logic [XNUM_W-1:0] line_xnum;
 
-      always_ff @(posedge clk_out)
-        if (read_now)
-          label_held <= read_label;
+      assign line_xnum = word_line[LINE_DELAY][CELLS*CODE_W +: XNUM_W];
 
-      always_ff @(posedge clk_out or posedge rst_out)
-        if (rst_out) read_done <= 1'b0;
-        else         read_done <= read_now;
+      for (genvar g = 0; g < GROUPS; g++) begin : group
+        logic                              write_now;
+        logic [GROUP_CELLS-1:0][CODE_W-1:0] held_code;
+        logic [XNUM_W-1:0]                 entry_xnum;
+        logic                              read_now;
+        logic [XNUM_W-1:0]                 label_held;
+        logic                              read_done;
 
-      assign {entry_xnum, entry_code} = held;
-      assign ho_start = {GROUPS{read_done}};
-      assign ho_send  = {GROUPS{read_done && armed && (entry_xnum == label_held)}};
-      assign ho_xnum  = label_held;
+        // With no line delay each group writes on its own copy of sel_valid.
+        assign write_now = (LINE_DELAY == 0) ? sel_valid[g * WRITE_COPIES / GROUPS] : valid_line[LINE_DELAY];
+
+        always_ff @(posedge clk_proc)
+          if (write_now)
+            held_code <= word_line[LINE_DELAY][g * GROUP_CELLS * CODE_W +: GROUP_CELLS * CODE_W];
+
+        copy_reg #(.WIDTH(XNUM_W)) entry_label (
+          .clk(clk_proc), .d(write_now ? line_xnum : entry_xnum), .q(entry_xnum));
+
+        copy_reg_async #(.WIDTH(1)) read_strobe (
+          .clk(clk_out), .rst(rst_out), .d(slot_next == 2'(READ_SLOT)), .q(read_now));
+
+        copy_reg #(.WIDTH(XNUM_W)) read_label (
+          .clk(clk_out), .d(read_now ? read_xnum : label_held), .q(label_held));
+
+        always_ff @(posedge clk_out or posedge rst_out)
+          if (rst_out) read_done <= 1'b0;
+          else         read_done <= read_now;
+
+        assign entry_code[g * GROUP_CELLS +: GROUP_CELLS] = held_code;
+        assign ho_start[g] = read_done;
+        assign ho_send[g]  = read_done && armed[g] && (entry_xnum == label_held);
+
+        if (g == 0) begin : label_out
+          assign ho_xnum = label_held;
+        end
+      end
 
     end
   endgenerate

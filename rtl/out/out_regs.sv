@@ -22,7 +22,7 @@ module out_regs
   // OUTPUT SIDE (clk_out)
   input  logic        clk_out,
   input  logic        rst_out,
-  output logic        armed,
+  output logic [GROUPS-1:0] armed,  // equal copies, one per output group
   output logic        clock_stopped,    // clk_out seen stopped, asynchronous to it
   input  logic        crossing_sent,
   input  logic        crossing_idle
@@ -83,8 +83,17 @@ module out_regs
       end
     end
 
-  cdc_sync arm_sync (.clk(clk_out), .rst(rst_out || out_stopped), .d(armed_eth), .q(armed));
-  cdc_sync arm_back (.clk(clk_eth), .rst(rst_eth), .d(armed), .q(armed_seen));
+  // Each output group takes its own copy of the synchronizer's output, one register later, because
+  // the synchronizer alone reached the send decisions of all four banks across the die. The copies
+  // load the same value and clear with it, so they never differ.
+  logic armed_sync;
+
+  cdc_sync arm_sync (.clk(clk_out), .rst(rst_out || out_stopped), .d(armed_eth), .q(armed_sync));
+
+  copy_reg_async #(.WIDTH(GROUPS)) arm_copy (
+    .clk(clk_out), .rst(rst_out || out_stopped), .d({GROUPS{armed_sync}}), .q(armed));
+
+  cdc_sync arm_back (.clk(clk_eth), .rst(rst_eth), .d(armed[0]), .q(armed_seen));
 
   assign clock_stopped = out_stopped;
 

@@ -363,7 +363,7 @@ module scp_top #(
   logic [3:0]  ho_start, ho_send;
   logic [31:0] ho_xnum;
   logic [31:0][9:0] ho_code;
-  logic        out_armed;
+  logic [3:0]  out_armed;
   logic        out_clock_stopped;
   logic        crossing_sent, crossing_idle;
 

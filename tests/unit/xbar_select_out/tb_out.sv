@@ -185,7 +185,7 @@ module tb_out;
     end
 
   // DUT
-  logic                          armed;
+  logic [3:0]                    armed;
   logic                          clock_stopped;
   logic [GROUPS-1:0]             ho_start, ho_send;
   logic [XNUM_W-1:0]             ho_xnum;
@@ -207,6 +207,37 @@ module tb_out;
   out_regs regs (
     .clk_eth, .rst_eth, .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
     .path_up, .clk_out, .rst_out, .armed, .clock_stopped, .crossing_sent, .crossing_idle);
+
+  // REGISTER COPIES
+  // The arming copies must hold the synchronizer's value of the edge before, or be cleared with it,
+  // and the one-clock handover's per-group strobes and labels must agree with group 0.
+  logic armed_before;
+
+  always @(posedge clk_out) armed_before <= regs.armed_sync;
+
+  always @(negedge clk_out)
+    for (int g = 0; g < GROUPS; g++) begin
+      checks++;
+      if (armed[g] !== ((rst_out || regs.out_stopped) ? 1'b0 : armed_before)) begin
+        $display("ERROR: arming copy %0d is %b, the synchronizer held %b", g, armed[g], armed_before);
+        errors++;
+      end
+    end
+
+  if (SAME_CLOCK) begin : out_copies
+    for (genvar g = 1; g < GROUPS; g++) begin : group
+      always @(negedge clk_out) begin
+        checks++;
+        if (handover.delay_line.group[g].read_now !== handover.delay_line.group[0].read_now ||
+            handover.delay_line.group[g].read_done !== handover.delay_line.group[0].read_done ||
+            handover.delay_line.group[g].label_held !== handover.delay_line.group[0].label_held ||
+            handover.delay_line.group[g].entry_xnum !== handover.delay_line.group[0].entry_xnum) begin
+          $display("ERROR: output group %0d copies differ from group 0", g);
+          errors++;
+        end
+      end
+    end
+  end
 
   // RECEIVER
   // Each group is sampled on both edges of its own forwarded clock, as the link device does.

@@ -195,7 +195,7 @@ module tb_reset_edge;
   );
 
   // OUTPUT PAGE
-  logic armed;
+  logic [3:0] armed;
   logic crossing_sent = 1'b0;
   logic crossing_idle = 1'b0;
 
@@ -423,7 +423,7 @@ module tb_reset_edge;
 
   out_handover #(.SAME_CLOCK(SAME_CLOCK), .LAT_OUT(LAT_OUT), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover (
     .clk_proc, .rst_proc, .sel_valid, .sel_xnum, .word(sel_word),
-    .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed(1'b1),
+    .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed('1),
     .ho_start, .ho_send, .ho_xnum, .ho_code
   );
 
