@@ -98,9 +98,16 @@ module rx_handover_rd
   logic [GROUPS-1:0][SEQ_W-1:0]   arm_seq;
   logic [GROUPS-1:0][SEQ_W-1:0]   expected;
 
+  // Each group reads on its own copy of the read strobe, loaded from the same stage, because the
+  // one strobe reached the entry registers at both edges of the die.
+  logic [GROUPS-1:0] read_group;
+
+  copy_reg_async #(.WIDTH(GROUPS)) read_copy (
+    .clk(clk_proc), .rst(rst_proc), .d({GROUPS{start_delay[READ_SLOT-1]}}), .q(read_group));
+
   always_ff @(posedge clk_proc)
-    if (read_now)
-      for (int q = 0; q < GROUPS; q++)
+    for (int q = 0; q < GROUPS; q++)
+      if (read_group[q])
         cdc_entry[q] <= hand_entry[q][expected[q][1:0]*ENTRY_W +: ENTRY_W];
 
   // At 80 MHz the read edge follows the earliest write of the next crossing by 1.4 ns, so last_seq
@@ -109,16 +116,19 @@ module rx_handover_rd
   // half-cycle path inside clk_proc.
   if (ARM_ON_FALL) begin : g_arm_fall
     always_ff @(negedge clk_proc)
-      if (read_now)
-        cdc_last_seq <= last_seq;
+      for (int q = 0; q < GROUPS; q++)
+        if (read_group[q])
+          cdc_last_seq[q] <= last_seq[q];
 
     always_ff @(posedge clk_proc)
-      if (read_now)
-        arm_seq <= cdc_last_seq;
+      for (int q = 0; q < GROUPS; q++)
+        if (read_group[q])
+          arm_seq[q] <= cdc_last_seq[q];
   end else begin : g_arm_read
     always_ff @(posedge clk_proc)
-      if (read_now)
-        cdc_last_seq <= last_seq;
+      for (int q = 0; q < GROUPS; q++)
+        if (read_group[q])
+          cdc_last_seq[q] <= last_seq[q];
 
     assign arm_seq = cdc_last_seq;
   end

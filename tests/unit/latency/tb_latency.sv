@@ -178,13 +178,42 @@ module tb_latency;
 
   out_handover #(.SAME_CLOCK(PROC80), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover_out (
     .clk_proc, .rst_proc, .sel_valid, .sel_xnum, .word(sel_word),
-    .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed(1'b1),
+    .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed('1),
     .ho_start, .ho_send, .ho_xnum, .ho_code);
 
   out_framer #(.PAD_CYCLES(0)) framer (
     .clk_out, .clk_out90, .rst_out, .clock_stopped(1'b0), .ho_start, .ho_send, .ho_code,
     .out_data(trig_data), .out_frame(trig_frame), .out_clock(trig_clk),
     .crossing_sent(), .crossing_idle());
+
+  // REGISTER COPIES
+  // Every copy of a read strobe or label must equal its original, or the first copy where there is
+  // none, in every cycle, resets included.
+  always @(negedge clk_proc)
+    for (int q = 0; q < GROUPS; q++) begin
+      checks++;
+      if (handover_rx.read_group[q] !== handover_rx.read_now)
+        fail($sformatf("receive read strobe copy %0d is %b, the strobe %b", q, handover_rx.read_group[q],
+                       handover_rx.read_now));
+    end
+
+  if (PROC80) begin : out_copies
+    for (genvar g = 0; g < GROUPS; g++) begin : group
+      always @(negedge clk_out) begin
+        checks++;
+        if (handover_out.delay_line.group[g].read_now !== (handover_out.slot == 2'd1))
+          fail($sformatf("output read strobe copy %0d is %b at slot %0d", g,
+                         handover_out.delay_line.group[g].read_now, handover_out.slot));
+        if (handover_out.delay_line.group[g].read_done !== handover_out.delay_line.group[0].read_done ||
+            handover_out.delay_line.group[g].label_held !== handover_out.delay_line.group[0].label_held ||
+            handover_out.delay_line.group[g].entry_xnum !== handover_out.delay_line.group[0].entry_xnum)
+          fail($sformatf("output group %0d read %b label %0d entry %0d, group 0 read %b label %0d entry %0d", g,
+                         handover_out.delay_line.group[g].read_done, handover_out.delay_line.group[g].label_held,
+                         handover_out.delay_line.group[g].entry_xnum, handover_out.delay_line.group[0].read_done,
+                         handover_out.delay_line.group[0].label_held, handover_out.delay_line.group[0].entry_xnum));
+      end
+    end
+  end
 
   // FIRST ACCEPTED CROSSING
   // After a processing reset the latency is checked from the first label at which every group

@@ -296,6 +296,16 @@ module tb_rx_reset;
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .armed, .accepted, .rejected, .seq_errors
   );
 
+  // The read strobe copies must equal the strobe in every cycle, resets included.
+  always @(negedge clk_proc)
+    for (int q = 0; q < GROUPS; q++) begin
+      checks++;
+      if (reader.read_group[q] !== reader.read_now) begin
+        $display("ERROR: read strobe copy %0d is %b, the strobe %b", q, reader.read_group[q], reader.read_now);
+        errors++;
+      end
+    end
+
   function automatic logic [SAMPLE_W-1:0] sample_of(input logic [XNUM_W-1:0] n, input int q, input int l);
     logic [31:0] h;
     h = n * 32'h9E3779B1 + 32'(8 * q + l) * 32'h85EBCA77;
