@@ -420,3 +420,44 @@ latency-plant:
 	done; \
 	echo "latency-plant: $$caught caught, $$missed missed"; \
 	test $$missed -eq 0
+
+# PLANTED COPY FAULTS
+# Each copy loads one copy of a strobe, label or arming from another value than its siblings, and
+# the testbench that checks those copies must fail. Outside CI.
+COPY_PLANT := $(XSO_BUILD)/copy-plant
+
+.PHONY: copy-plant
+
+copy-plant:
+	mkdir -p $(COPY_PLANT)/read_strobe $(COPY_PLANT)/out_label $(COPY_PLANT)/arm_copy
+	sed 's/.d({GROUPS{start_delay\[READ_SLOT-1\]}}), .q(read_group));/.d({start_delay[READ_SLOT-2], {(GROUPS-1){start_delay[READ_SLOT-1]}}}), .q(read_group));/' \
+	  rtl/rx/rx_handover_rd.sv > $(COPY_PLANT)/read_strobe/rx_handover_rd.sv
+	! cmp -s rtl/rx/rx_handover_rd.sv $(COPY_PLANT)/read_strobe/rx_handover_rd.sv
+	sed 's/.clk(clk_out), .d(read_now ? read_xnum : label_held), .q(label_held));/.clk(clk_out), .d(read_now \&\& g != 3 ? read_xnum : label_held), .q(label_held));/' \
+	  rtl/out/out_handover.sv > $(COPY_PLANT)/out_label/out_handover.sv
+	! cmp -s rtl/out/out_handover.sv $(COPY_PLANT)/out_label/out_handover.sv
+	sed 's/.d({GROUPS{armed_sync}}), .q(armed));/.d({armed_eth, {(GROUPS-1){armed_sync}}}), .q(armed));/' \
+	  rtl/out/out_regs.sv > $(COPY_PLANT)/arm_copy/out_regs.sv
+	! cmp -s rtl/out/out_regs.sv $(COPY_PLANT)/arm_copy/out_regs.sv
+	verilator $(LAT_VFLAGS) -Mdir $(COPY_PLANT)/read_strobe/obj -o tb_latency \
+	  $(subst rtl/rx/rx_handover_rd.sv,$(COPY_PLANT)/read_strobe/rx_handover_rd.sv,$(LAT_SOURCES)) \
+	  > $(COPY_PLANT)/read_strobe/build.log 2>&1
+	verilator $(LAT_VFLAGS) -Mdir $(COPY_PLANT)/out_label/obj -o tb_latency \
+	  $(subst rtl/out/out_handover.sv,$(COPY_PLANT)/out_label/out_handover.sv,$(LAT_SOURCES)) \
+	  > $(COPY_PLANT)/out_label/build.log 2>&1
+	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(COPY_PLANT)/arm_copy/obj -o tb \
+	  $(XSO_COMMON) $(subst rtl/out/out_regs.sv,$(COPY_PLANT)/arm_copy/out_regs.sv,$(XSO_OUT)) $(XSO_TESTS)/tb_out.sv \
+	  > $(COPY_PLANT)/arm_copy/build.log 2>&1
+	caught=0; missed=0; \
+	for run in read_strobe out_label arm_copy; do \
+	  log=$(COPY_PLANT)/$$run.log; \
+	  if [ $$run = arm_copy ]; then $(COPY_PLANT)/$$run/obj/tb > $$log 2>&1; \
+	  else $(COPY_PLANT)/$$run/obj/tb_latency +write_ps=48600 > $$log 2>&1; fi; \
+	  if grep -q ERROR $$log && ! grep -q -E ' 0 errors' $$log; then \
+	    caught=$$((caught + 1)); echo "caught $$run: $$(grep -c ERROR $$log) errors, $$(grep -m 1 ERROR $$log)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED $$run (log $$log)"; \
+	  fi; \
+	done; \
+	echo "copy-plant: $$caught caught, $$missed missed"; \
+	test $$missed -eq 0

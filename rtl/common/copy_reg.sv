@@ -25,6 +25,7 @@ module copy_reg #(
 endmodule
 
 // The same with an asynchronous reset, for copies of a register that has one.
+/* verilator lint_off DECLFILENAME */
 module copy_reg_async #(
   parameter int WIDTH = 1,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0
@@ -54,6 +55,7 @@ module copy_reg_async #(
 `endif
 
 endmodule
+/* verilator lint_on DECLFILENAME */
 
 `ifdef SYNTHESIS
 `ifndef VERILATOR
