@@ -46,8 +46,16 @@ module event_builder #(
   logic       close_sync;
   logic       closed;
   logic [2:0] guard;
+  logic       close_synchronized;
 
-  cdc_sync #(.RESET_VALUE(1'b1)) close_sync_reg (.clk(clk_proc), .rst(rst_proc), .d(close_req), .q(close_sync));
+  // The request is registered once more after the synchronizer, because the synchronizer sits by
+  // the Ethernet side and its output drove the open logic at the latency buffer across the die.
+  // A close taken one clk_proc cycle later is the same as a request made one cycle later.
+  cdc_sync #(.RESET_VALUE(1'b1)) close_sync_reg (.clk(clk_proc), .rst(rst_proc), .d(close_req), .q(close_synchronized));
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) close_sync <= 1'b1;
+    else          close_sync <= close_synchronized;
 
   // ACCEPT INDEX
   // The Ethernet clock counts accepts at the pin and sends the count in Gray code. An accept is
@@ -397,9 +405,14 @@ module event_builder #(
       stage1_last  <= issue == length - 1'b1;
     end
 
+  // The words of a stale record are zeroed after the cell group is chosen, from a registered copy
+  // of fresh, because fresh cleared the word registers of all four groups across the die.
+  logic stage1_fresh;
+
   always_ff @(posedge clk_proc) begin
     for (int g = 0; g < 4; g++)
-      stage1_words[g] <= fresh ? data_words[{2'(g), cell_low[g]}] : 32'd0;
+      stage1_words[g] <= data_words[{2'(g), cell_low[g]}];
+    stage1_fresh <= fresh;
     case (issue[2:0])
       3'd7:    stage1_header <= tag_word;
       3'd0:    stage1_header <= status_word;
@@ -425,7 +438,7 @@ module event_builder #(
     end
 
   always_ff @(posedge clk_proc)
-    fifo_wr_data <= stage1_head ? stage1_header : stage1_words[cell_group];
+    fifo_wr_data <= stage1_head ? stage1_header : stage1_fresh ? stage1_words[cell_group] : 32'd0;
 
   assign fifo_abort = abort;
 

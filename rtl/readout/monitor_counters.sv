@@ -16,6 +16,13 @@ module monitor_counters (
   localparam int CYCLES_PER_US = 125;
 
   logic [6:0] busy_cycles;
+  logic       busy_seen;
+
+  // Busy is counted one cycle late, because the pin's register sits at bank 3 and the counter by
+  // the register page.
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) busy_seen <= 1'b1;
+    else         busy_seen <= busy;
 
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
@@ -34,7 +41,7 @@ module monitor_counters (
       if (accept_seen)               accepts      <= accepts + 1'b1;
       if (event_sent)                events       <= events + 1'b1;
       if (event_sent && event_empty) empty_events <= empty_events + 1'b1;
-      if (busy) begin
+      if (busy_seen) begin
         if (busy_cycles == 7'(CYCLES_PER_US - 1)) begin
           busy_cycles <= '0;
           busy_time   <= busy_time + 1'b1;
