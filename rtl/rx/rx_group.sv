@@ -213,6 +213,7 @@ module rx_group
   logic [LANES*SAMPLE_W-1:0] word_samples;
   logic             write_now;
   logic             crc_error_seen;
+  logic             frame_error_seen;
   logic             checked;           // a crossing was checked in the cycle before
   logic             checked_crc_ok;
   logic             checked_seq_ok;
@@ -248,6 +249,7 @@ module rx_group
       crc_errors   <= '0;
       frame_errors <= '0;
       crc_error_seen <= 1'b0;
+      frame_error_seen <= 1'b0;
     end else begin
       first_valid <= is_first;
       // Each entry is written under its own enable. An indexed part-select elaborates to a
@@ -258,12 +260,14 @@ module rx_group
       if (write_now)
         last_seq <= word_seq;
 
-      // The error count lags the entry by one cycle to keep the counter off the CRC compare path.
+      // The error counts lag by one cycle to keep the counters off the CRC compare path and the
+      // alignment logic, because they are placed by the register page's snapshot.
       crc_error_seen <= write_now && !word_crc_ok;
       if (crc_error_seen)
         crc_errors <= crc_errors + 32'd1;
-      if (FRAME_CAPTURED ? (state == S_ALIGNED && !frame_pattern_ok)
-                         : (state == S_ALIGNED && checked && !checked_seq_ok))
+      frame_error_seen <= FRAME_CAPTURED ? (state == S_ALIGNED && !frame_pattern_ok)
+                                         : (state == S_ALIGNED && checked && !checked_seq_ok);
+      if (frame_error_seen)
         frame_errors <= frame_errors + 32'd1;
     end
 
@@ -327,6 +331,7 @@ module rx_group
   logic       aligned;
   logic       lost;
   logic [11:0] align_count;
+  logic        align_step;
 
   // Result of one sweep step, with the run that ends at an edge compared against the best one. The
   // frame lane gives a step its sampled word, the check lane the word boundary that passed.
@@ -563,12 +568,13 @@ module rx_group
       bad_words     <= '0;
       aligned       <= 1'b0;
       lost          <= 1'b0;
-      align_count   <= '0;
+      align_step    <= 1'b0;
       delay_loadn   <= 1'b1;
       delay_move    <= 1'b0;
     end else begin
       delay_loadn <= 1'b1;
       delay_move  <= 1'b0;
+      align_step  <= 1'b0;
 
       if (realign) begin
         state   <= S_SWEEP_LOAD;
@@ -771,7 +777,7 @@ module rx_group
                   aligned     <= 1'b1;
                   lost        <= 1'b0;
                   bad_words   <= '0;
-                  align_count <= align_count + 12'd1;
+                  align_step  <= 1'b1;
                   state       <= S_ALIGNED;
                 end else if (slip_tries == 4'd6) begin
                   state <= S_SWEEP_LOAD;
@@ -795,7 +801,7 @@ module rx_group
                 aligned     <= 1'b1;
                 lost        <= 1'b0;
                 bad_words   <= '0;
-                align_count <= align_count + 12'd1;
+                align_step  <= 1'b1;
                 state       <= S_ALIGNED;
               end
             end
@@ -832,6 +838,13 @@ module rx_group
       end
     end
 
+  // ALIGNMENT COUNT
+  // The count steps one cycle after the alignment, for the same reason as the error counts, and
+  // the status adds the pending step, so the status word shows the count of the original timing.
+  always_ff @(posedge clk_word or posedge rst_word)
+    if (rst_word)        align_count <= '0;
+    else if (align_step) align_count <= align_count + 12'd1;
+
   // STATUS
   // Aligned is reported from the first entry written on, so that a reader arming on it finds last_seq
   // already counting.
@@ -850,7 +863,7 @@ module rx_group
   logic [31:1] status_held;
 
   always_ff @(posedge clk_word)
-    status_held <= {align_count, state, 1'b0, tap, phase_held, slip, lane_active, eye_found, lost};
+    status_held <= {align_count + 12'(align_step), state, 1'b0, tap, phase_held, slip, lane_active, eye_found, lost};
 
   assign status = {status_held, aligned_written};
   assign eye    = {8'd0, edge_seen ? {1'b0, first_edge} : 8'hFF, best_width, bounded ? {1'b0, best_start} : 8'hFF};
