@@ -12,6 +12,12 @@ cycle of ``xing_start_out``, takes the label ``X - LAT_OUT``, and the register d
 slot selection without a read register of its own. The codes are sent only if the held label equals
 ``X - LAT_OUT`` and the path is armed. Otherwise the crossing goes out idle.
 
+Each output group holds its own eight codes, its own copy of the entry label, read strobe and read
+label, and takes its own copy of ``armed``, so it makes its own send decision beside its bank. The
+top banks (groups 0 to 2) and the bottom bank (group 3) therefore share no register of the output
+stage. All copies of one value load the same next value in the same cycle and are equal at every
+edge, which the output and latency testbenches check.
+
 Let ``w`` be the edge that samples ``sel_valid`` of crossing ``n`` and ``r`` the read edge for it.
 The entry of crossing ``n`` is held from edge ``w + LINE_DELAY + 1`` to ``w + LINE_DELAY + 2``, so
 ``LINE_DELAY`` must be ``r - w - 1`` or ``r - w - 2``. The image uses ``LAT_OUT`` 4, ``READ_SLOT`` 1
@@ -47,7 +53,7 @@ crossing list of the image does not carry.
    * - ``armed``
      - clk_out
      - in
-     - path armed, from ``out_regs``
+     - path armed, from ``out_regs``, one equal copy per output group
    * - ``ho_start``
      - clk_out
      - out
@@ -165,7 +171,7 @@ the first snapshot after it has arrived.
      - R
      - 0
      - bit 0 armed (enable and path up, in clk_eth), bit 1 path up, bit 2 enable, bit 3 armed as
-       held in clk_out
+       held in clk_out (the copy of group 0)
    * - 0x002
      - SENT_COUNT
      - R
@@ -178,7 +184,10 @@ the first snapshot after it has arrived.
      - crossings left idle, as latched by the last SENT_COUNT read
 
 The path is armed when enable is set and the supervisor reports the path up. The armed bit reaches
-clk_out through a two-register synchronizer. The synchronizer is also reset while clk_out is stopped,
+clk_out through a two-register synchronizer, and each output group takes its own copy of the
+synchronizer's output one clk_out cycle later. The copies are cleared with the synchronizer. The
+disarm therefore reaches the send decisions three clk_out cycles (37.5 ns) after ``armed_eth``
+falls, well inside the 128 ns that the output reset and the fallback switch wait for it. The synchronizer is also reset while clk_out is stopped,
 as seen from clk_eth (a clk_out toggle unchanged over five clk_eth samples), because a stopped clock
 cannot take the disarm, and the read pending at the stop would otherwise leave on the first edges of
 the fallback clock. The same flag leaves the page as ``clock_stopped`` for the framer. A running clk_out changes the toggle at least every second sample, at 80 MHz and
@@ -197,7 +206,8 @@ Where requests meet
      - returns the latest snapshot, a few cycles old; SENT_COUNT then IDLE_COUNT give a pair from one
        instant
    * - enable cleared or path down in mid-run
-     - takes effect at the first read slot after the synchronizer, two or three clk_out cycles later;
+     - takes effect at the first read slot after the synchronizer and the group copies, three or four
+       clk_out cycles later;
        a crossing is armed or not as a whole, because ``armed`` is sampled once per read
    * - CONTROL write with bits above bit 0
      - ``err``, enable unchanged

@@ -199,7 +199,7 @@ Bookkeeping, busy and bandwidth
 of the range owed an empty event. While the readout is closed the range follows the count, so
 each accept gets an empty event with reason 4 at once. When ``path_up`` falls, or when the
 processing domain is reset while open, the readout closes by handshake. ``close_req`` is
-synchronized into ``clk_proc``, the builder drops its queue and any event it has not committed,
+synchronized into ``clk_proc`` and registered once more beside the builder's open logic, the builder drops its queue and any event it has not committed,
 and raises ``close_ack``. ``clk_eth`` waits for 8 cycles of steady acknowledge, drains the
 committed events, and answers every accept still open with an empty event of reason 5. If the
 acknowledge never comes, ``clk_eth`` gives up after 2,048 cycles and sets a status bit.
