@@ -9,13 +9,14 @@ CI_TARGETS += filter-test
 
 # STRUCTURES
 # The testbenches default to the image's 80 MHz structure (PROC80=1: four multipliers, two slots, no
-# saturation stage). PROC80=0 is the 120 MHz reference structure, tested outside CI.
+# pedestal or saturation stage, ok with its sample). PROC80=0 is the 120 MHz reference structure,
+# tested outside CI.
 FILTER_PROC120 := -GPROC80=0
 
-.PHONY: filter-test filter-sim filter-sim-ok0 filter-reset filter-test-proc120 filter-reset-plant filter-ooc filter-ooc-proc120 \
+.PHONY: filter-test filter-sim filter-reset filter-test-proc120 filter-reset-plant filter-ooc filter-ooc-proc120 \
         filter-adder-check
 
-filter-test: filter-sim filter-sim-ok0 filter-reset filter-adder-check
+filter-test: filter-sim filter-reset filter-adder-check
 
 $(FILTER_BUILD)/model_vectors.txt: tests/unit/filter/model_vectors.py model/scpmodel/datapath.py
 	mkdir -p $(FILTER_BUILD)
@@ -30,10 +31,6 @@ endef
 
 filter-sim: $(FILTER_BUILD)/model_vectors.txt
 	$(call FILTER_SIM,sim,)
-
-# ok arriving together with its sample rather than a cycle later
-filter-sim-ok0: $(FILTER_BUILD)/model_vectors.txt
-	$(call FILTER_SIM,sim_ok0,-GOK_LAG=0)
 
 # The register page at the end of a processing or Ethernet reset.
 FILTER_RESET_VFLAGS := $(subst tb_filter,tb_filter_reset,$(FILTER_VFLAGS)) -Itests/unit/common
@@ -90,7 +87,7 @@ FILTER_YOSYS_DATA := $(shell yosys-config --datdir)
 FILTER_YOSYS_READ = read_slang --best-effort-hierarchy -v $(FILTER_YOSYS_DATA)/ecp5/cells_bb.v \
   -v $(FILTER_YOSYS_DATA)/ecp5/cells_sim.v -Wno-duplicate-definition --blackboxed-module DP16KD \
   --top filter_unit $(1) $(FILTER_RTL); hierarchy -top filter_unit
-FILTER_PARAMS     := -G MULT_PER_SC=4 -G SLOTS=2 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=0 -G OK_LAG=1
+FILTER_PARAMS     := -G MULT_PER_SC=4 -G SLOTS=2 -G BANK_STAGE=0 -G PED_STAGE=0 -G MULT_PIPE=0 -G SAT_STAGE=0 -G OK_LAG=0
 FILTER_PARAMS_120 := -G MULT_PER_SC=3 -G SLOTS=3 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=1 -G OK_LAG=1
 FILTER_PLACER  ?= heap
 

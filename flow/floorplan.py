@@ -3,13 +3,12 @@ import re
 
 # MULTIPLIER BANDS
 # The device has three rows of 52 MULT18X18D, at y = 10, 34 and 58. Supercell s is placed in band
-# s * 3 // 32 with its filter cell, crossbar column, column select or map choice copy and selection
-# unit, and in the two-stage crossbar lane-register copy c with the four columns it feeds. Left to
-# itself the placer packs the crossbar and the filter into the middle of the die, where router2 then
-# stalls with thousands of overused wires.
+# s * 3 // 32 with its filter cell, crossbar column, column select and selection unit. A crossbar
+# lane-register copy goes to the band of the middle of the columns it feeds. Left to itself the
+# placer packs the crossbar and the filter into the middle of the die, where router2 then stalls
+# with thousands of overused wires.
 BANDS = [(0, 0, 125, 21), (0, 22, 125, 46), (0, 47, 125, 70)]
 CELLS = 32
-COLUMNS_PER_COPY = 4
 
 # CALIBRATION SUMS
 # The 32 sums, their clear and their read tree go below the bands on the left. Spread over the
@@ -24,16 +23,22 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
 ctx.createRectangularRegion("calib", *CALIB)
 
 # SUPERCELL BLOCKS
-# Every supercell must be found in each block, or a renamed block would be placed freely without
-# notice. The crossbar has one stage in the image and two in the 120 MHz structure.
+# Every supercell must be found in each block, and every lane copy, or a renamed block would be
+# placed freely without notice.
 SUPERCELL_BLOCKS = {
     "filter cell": r"^filter\.array\.g_cell\[(\d+)\]\.",
-    "crossbar column": r"^xbar\.(?:one|two)_stage\.column\[(\d+)\]\.",
-    "column select": r"^xbar\.two_stage\.select_copy\[(\d+)\]\.|^xbar\.one_stage\.choice_copy\.bit_reg\[(\d+)\]\.",
+    "crossbar column": r"^xbar\.column\[(\d+)\]\.",
+    "column select": r"^xbar\.select_copy\[(\d+)\]\.",
     "selection unit": r"^selection\.unit\[(\d+)\]\.",
 }
 block_cell = {block: re.compile(pattern) for block, pattern in SUPERCELL_BLOCKS.items()}
-lane_copy_cell = re.compile(r"^xbar\.two_stage\.lane_copy\[(\d+)\]\.")
+lane_copy_cell = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
+
+lane_copies = {int(match.group(1)) for match in (lane_copy_cell.match(name) for name, _ in ctx.cells) if match}
+if not lane_copies or CELLS % len(lane_copies) or lane_copies != set(range(len(lane_copies))):
+    raise RuntimeError("floorplan: crossbar lane copies %s do not divide the %d columns; the names have changed"
+                       % (sorted(lane_copies), CELLS))
+columns_per_copy = CELLS // len(lane_copies)
 
 counts = {}
 found = {block: set() for block in SUPERCELL_BLOCKS}
@@ -44,11 +49,11 @@ for name, cell in ctx.cells:
         if match:
             break
     if match:
-        supercell = int(next(group for group in match.groups() if group is not None))
+        supercell = int(match.group(1))
         found[block].add(supercell)
         region = "band%d" % (supercell * len(BANDS) // CELLS)
     elif lane_copy_cell.match(name):
-        supercell = COLUMNS_PER_COPY * int(lane_copy_cell.match(name).group(1)) + COLUMNS_PER_COPY // 2
+        supercell = columns_per_copy * int(lane_copy_cell.match(name).group(1)) + columns_per_copy // 2
         region = "band%d" % (supercell * len(BANDS) // CELLS)
     elif name.startswith("monitor_unit.access.calib") and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
         region = "calib"

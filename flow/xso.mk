@@ -19,7 +19,7 @@ xso-lint:
 	for top in crossbar xbar_regs select_array select_regs out_handover out_framer out_regs; do \
 	  $(XSO_LINT) --top-module $$top $(XSO_COMMON) $(XSO_XBAR) $(XSO_SELECT) $(filter-out $(XSO_SELECT),$(XSO_OUT)) || exit 1; \
 	done
-	$(XSO_LINT) -GSTAGES=1 --top-module crossbar $(XSO_COMMON) rtl/proc/crossbar.sv
+	$(XSO_LINT) -GOK_LAG=1 --top-module crossbar $(XSO_COMMON) rtl/proc/crossbar.sv
 	$(XSO_LINT) -DSYNTHESIS --top-module crossbar $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_TESTS)/ecp5_logic_models.sv
 	$(XSO_LINT) -GVALID_COPIES=4 -GVALID_LEAD=5 --top-module select_array $(XSO_COMMON) $(XSO_SELECT)
 	$(XSO_LINT) -GSAME_CLOCK=1 --top-module out_handover $(XSO_COMMON) rtl/proc/select_finish.sv rtl/out/out_handover.sv
@@ -113,10 +113,11 @@ XSO_PLANT := $(XSO_BUILD)/plant
 
 xso-plant:
 	mkdir -p $(XSO_PLANT)
-	for bug in late_switch late_choice request_decides; do \
+	for bug in late_switch late_choice request_decides late_ok; do \
 	  case $$bug in \
 	    late_switch) edit="s/decision_xnum <= switch_xnum - XNUM_W'(1);/decision_xnum <= switch_xnum;/";; \
-	    late_choice) edit="s/.d  ({CELLS{choice_next}}),/.d  ({CELLS{choice}}),/";; \
+	    late_choice) edit="s/.d  ({SELECT_COPIES{map\[choice\]\[s\]}}),/.d  ({SELECT_COPIES{map[map_sel_reg][s]}}),/";; \
+	    late_ok) edit="s/if (OK_LAG == 0) begin : ok_aligned/if (OK_LAG == 2) begin : ok_aligned/";; \
 	    request_decides) edit="s/hv_valid \&\& switch_pending \&\& !decided \&\& (hv_xnum == decision_xnum)/hv_valid \&\& (switch_pending || switch_request) \&\& !decided \&\& (hv_xnum == (switch_request ? switch_xnum - 1 : decision_xnum))/";; \
 	  esac; \
 	  mkdir -p $(XSO_PLANT)/$$bug; \
@@ -264,7 +265,7 @@ xso_proc120 = $(filter %_proc120,$(1))
 $(XSO_OOC)/crossbar.json $(XSO_OOC)/crossbar_proc120.json: $(XSO_OOC)/%.json: $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS)
 	mkdir -p $(@D)
 	yosys -q -l $(XSO_OOC)/$*_synth.log -p "read_slang $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS) \
-	  --top crossbar_timing_top -G STAGES=$(if $(call xso_proc120,$*),2,1); synth_ecp5 -nowidelut -top crossbar_timing_top -json $@; \
+	  --top crossbar_timing_top -G OK_LAG=$(if $(call xso_proc120,$*),1,0); synth_ecp5 -nowidelut -top crossbar_timing_top -json $@; \
 	  tee -q -o $(XSO_OOC)/$*_stat.txt stat"
 
 $(XSO_OOC)/select.json $(XSO_OOC)/select_proc120.json: $(XSO_OOC)/%.json: $(XSO_COMMON) $(XSO_SELECT) $(XSO_HARNESS)

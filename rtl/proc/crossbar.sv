@@ -2,10 +2,10 @@
 module crossbar
   import scp_pkg::*;
 #(
-  parameter int STAGES        = 2,     // 1 at 80 MHz, 2 at 120 MHz
-  parameter int LANE_COPIES   = 8,     // lane register copies at 2 stages, 4 or 8
-  parameter int SELECT_COPIES = 1,     // column select copies at 2 stages, a divisor of 14
-  parameter int VALID_COPIES  = 1      // copies of xb_valid
+  parameter int LANE_COPIES   = 8,     // lane register copies, a divisor of 32
+  parameter int SELECT_COPIES = 1,     // column select copies, a divisor of 14
+  parameter int VALID_COPIES  = 1,     // copies of xb_valid
+  parameter int OK_LAG        = 0      // cycles from xb_valid to xb_ok, 1 at 120 MHz
 ) (
   input  logic                                 clk,       // clk_proc
   input  logic                                 rst,
@@ -29,25 +29,23 @@ module crossbar
   output logic [VALID_COPIES-1:0]              xb_valid_copies,   // equal to xb_valid, for wide consumers
   output logic [XNUM_W-1:0]                    xb_xnum,
   output logic [CELLS-1:0][SAMPLE_W-1:0]       xb_sample,
-  output logic [CELLS-1:0]                     xb_ok,     // the cycle after xb_valid
+  output logic [CELLS-1:0]                     xb_ok,     // OK_LAG cycles after xb_valid
   output logic                                 xb_map_sel
 );
 
   // SWITCH CONTROL
   // The map of crossing n + 1 is decided when crossing n arrives, by comparing its label with the
-  // target minus one. Only the registered result leaves the compare, and the map choice and its
-  // copies change in the cycle after, which is still ahead of crossing n + 1 because crossings are
-  // at least two cycles apart. Status follows when the first crossing on the new map arrives, so
+  // target minus one. Only the registered result leaves the compare, and the map choice changes
+  // in the cycle after, which is still ahead of crossing n + 1 because crossings are at least two
+  // cycles apart. Status follows when the first crossing on the new map arrives, so
   // the effective label is the one that crossing carries.
   logic              choice;                  // map of the next crossing
-  logic              choice_next;
   logic [XNUM_W-1:0] decision_xnum;           // target minus one
   logic              decided;
   logic              hit;
   logic              hit_reg;
 
-  assign hit         = hv_valid && switch_pending && !decided && (hv_xnum == decision_xnum);
-  assign choice_next = choice ^ hit_reg;
+  assign hit = hv_valid && switch_pending && !decided && (hv_xnum == decision_xnum);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) hit_reg <= 1'b0;
@@ -66,7 +64,7 @@ module crossbar
       switch_effective_xnum <= '0;
       switch_count          <= '0;
     end else begin
-      choice <= choice_next;
+      choice <= choice ^ hit_reg;
       if (hit_reg)
         decided <= 1'b1;
       if (hv_valid && decided) begin
@@ -97,150 +95,106 @@ module crossbar
     return ok[group];
   endfunction
 
-  logic valid_next;   // D of xb_valid
+  // STAGE 1: LOCAL COPIES
+  // Every column registers its own select from the map choice, and the lanes are registered
+  // once per group of columns, in cells that synthesis cannot merge, because a single lane
+  // register fanning out to all 32 columns left the router with about 19,000 overused wires
+  // on the full die.
+  localparam int COLUMNS_PER_COPY = CELLS / LANE_COPIES;
+  localparam int BITS_PER_SELECT  = SAMPLE_W / SELECT_COPIES;
 
-  generate
-    if (STAGES == 2) begin : two_stage
+  initial begin
+    if (CELLS % LANE_COPIES != 0) $fatal(1, "crossbar: %0d lane copies do not divide %0d columns", LANE_COPIES, CELLS);
+    if (SAMPLE_W % SELECT_COPIES != 0) $fatal(1, "crossbar: %0d select copies do not divide %0d bits", SELECT_COPIES, SAMPLE_W);
+    if (OK_LAG != 0 && OK_LAG != 1) $fatal(1, "crossbar: OK_LAG %0d, only 0 or 1", OK_LAG);
+  end
 
-      // STAGE 1: LOCAL COPIES
-      // Every column registers its own select from the map choice, and the lanes are registered
-      // once per group of columns, in cells that synthesis cannot merge, because a single lane
-      // register fanning out to all 32 columns left the router with about 19,000 overused wires
-      // on the full die.
-      localparam int COLUMNS_PER_COPY = CELLS / LANE_COPIES;
-      localparam int BITS_PER_SELECT  = SAMPLE_W / SELECT_COPIES;
+  logic [LANE_COPIES-1:0][CELLS-1:0][SAMPLE_W-1:0] lane_reg;
+  logic [CELLS-1:0][SELECT_COPIES-1:0][4:0]       column_select;
+  logic                                            valid_reg;
+  logic [XNUM_W-1:0]                               xnum_reg;
+  logic                                            map_sel_reg;
 
-      initial begin
-        if (CELLS % LANE_COPIES != 0) $fatal(1, "crossbar: %0d lane copies do not divide %0d columns", LANE_COPIES, CELLS);
-        if (SAMPLE_W % SELECT_COPIES != 0) $fatal(1, "crossbar: %0d select copies do not divide %0d bits", SELECT_COPIES, SAMPLE_W);
+  for (genvar c = 0; c < LANE_COPIES; c++) begin : lane_copy
+    copy_reg #(.WIDTH(CELLS * SAMPLE_W)) copy (
+      .clk(clk),
+      .d  (hv_lane),
+      .q  (lane_reg[c])
+    );
+  end
+
+  for (genvar s = 0; s < CELLS; s++) begin : select_copy
+    copy_reg #(.WIDTH(SELECT_COPIES * 5)) copy (
+      .clk(clk),
+      .d  ({SELECT_COPIES{map[choice][s]}}),
+      .q  (column_select[s])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    xnum_reg    <= hv_xnum;
+    map_sel_reg <= choice;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) valid_reg <= 1'b0;
+    else     valid_reg <= hv_valid;
+
+  // STAGE 2: LANE MUX
+  logic [CELLS-1:0][SAMPLE_W-1:0] picked;
+
+  for (genvar s = 0; s < CELLS; s++) begin : column
+    localparam int COPY = s / COLUMNS_PER_COPY;
+
+    for (genvar b = 0; b < SAMPLE_W; b++) begin : bit_slice
+      logic [CELLS-1:0] lane_bit;
+      for (genvar l = 0; l < CELLS; l++) begin : lane
+        assign lane_bit[l] = lane_reg[COPY][l][b];
       end
-
-      logic [LANE_COPIES-1:0][CELLS-1:0][SAMPLE_W-1:0] lane_reg;
-      logic [CELLS-1:0][SELECT_COPIES-1:0][4:0]       column_select;
-      logic                                            valid_reg;
-      logic [XNUM_W-1:0]                               xnum_reg;
-      logic                                            map_sel_reg;
-
-      for (genvar c = 0; c < LANE_COPIES; c++) begin : lane_copy
-        copy_reg #(.WIDTH(CELLS * SAMPLE_W)) copy (
-          .clk(clk),
-          .d  (hv_lane),
-          .q  (lane_reg[c])
-        );
-      end
-
-      for (genvar s = 0; s < CELLS; s++) begin : select_copy
-        copy_reg #(.WIDTH(SELECT_COPIES * 5)) copy (
-          .clk(clk),
-          .d  ({SELECT_COPIES{map[choice][s]}}),
-          .q  (column_select[s])
-        );
-      end
-
-      always_ff @(posedge clk) begin
-        xnum_reg    <= hv_xnum;
-        map_sel_reg <= choice;
-      end
-
-      always_ff @(posedge clk or posedge rst)
-        if (rst) valid_reg <= 1'b0;
-        else     valid_reg <= hv_valid;
-
-      // STAGE 2: LANE MUX
-      logic [CELLS-1:0][SAMPLE_W-1:0] picked;
-
-      for (genvar s = 0; s < CELLS; s++) begin : column
-        localparam int COPY = s / COLUMNS_PER_COPY;
-
-        for (genvar b = 0; b < SAMPLE_W; b++) begin : bit_slice
-          logic [CELLS-1:0] lane_bit;
-          for (genvar l = 0; l < CELLS; l++) begin : lane
-            assign lane_bit[l] = lane_reg[COPY][l][b];
-          end
-          crossbar_mux32 mux (.d(lane_bit), .s(column_select[s][b / BITS_PER_SELECT]), .z(picked[s][b]));
-        end
-      end
-
-      // OK LANE, ONE CYCLE BEHIND
-      // hv_ok arrives one cycle after the lanes, so the source group of every column is kept
-      // for one more cycle and the ok bit is picked from it.
-      logic [CELLS-1:0][1:0] ok_group;
-      logic [GROUPS-1:0]     ok_reg;
-
-      always_ff @(posedge clk) begin
-        for (int s = 0; s < CELLS; s++) begin
-          xb_sample[s] <= picked[s];
-          ok_group[s]  <= column_select[s][0][4:3];
-        end
-        ok_reg     <= hv_ok;
-        xb_xnum    <= xnum_reg;
-        xb_map_sel <= map_sel_reg;
-      end
-
-      always_ff @(posedge clk)
-        for (int s = 0; s < CELLS; s++)
-          xb_ok[s] <= source_ok(ok_reg, ok_group[s]);
-
-      assign valid_next = valid_reg;
-
-    end else begin : one_stage
-
-      // MAP CHOICE PER COLUMN
-      // Each column takes the map choice from its own copy, loaded from the same next-state value
-      // as the choice itself, so the only wide fanout in front of the lane mux is a local one.
-      logic [CELLS-1:0] column_choice;
-
-      copy_reg #(.WIDTH(CELLS)) choice_copy (
-        .clk(clk),
-        .d  ({CELLS{choice_next}}),
-        .q  (column_choice)
-      );
-
-      // SINGLE STAGE
-      logic [CELLS-1:0][4:0]          column_select;
-      logic [CELLS-1:0][SAMPLE_W-1:0] picked;
-
-      for (genvar s = 0; s < CELLS; s++) begin : column
-        assign column_select[s] = map[column_choice[s]][s];
-        for (genvar b = 0; b < SAMPLE_W; b++) begin : bit_slice
-          logic [CELLS-1:0] lane_bit;
-          for (genvar l = 0; l < CELLS; l++) begin : lane
-            assign lane_bit[l] = hv_lane[l][b];
-          end
-          crossbar_mux32 mux (.d(lane_bit), .s(column_select[s]), .z(picked[s][b]));
-        end
-      end
-
-      // OK LANE, ONE CYCLE BEHIND
-      logic [CELLS-1:0][1:0] ok_group;
-
-      always_ff @(posedge clk) begin
-        for (int s = 0; s < CELLS; s++) begin
-          xb_sample[s] <= picked[s];
-          ok_group[s]  <= column_select[s][4:3];
-        end
-        xb_xnum    <= hv_xnum;
-        xb_map_sel <= choice;
-      end
-
-      always_ff @(posedge clk)
-        for (int s = 0; s < CELLS; s++)
-          xb_ok[s] <= source_ok(hv_ok, ok_group[s]);
-
-      assign valid_next = hv_valid;
-
+      crossbar_mux32 mux (.d(lane_bit), .s(column_select[s][b / BITS_PER_SELECT]), .z(picked[s][b]));
     end
-  endgenerate
+  end
+
+  always_ff @(posedge clk) begin
+    xb_sample  <= picked;
+    xb_xnum    <= xnum_reg;
+    xb_map_sel <= map_sel_reg;
+  end
+
+  // OK BITS
+  // hv_ok arrives in the cycle of the lane mux, so each column picks its source group's bit with
+  // the select it registered in stage 1, and xb_ok loads with xb_sample.
+  logic [CELLS-1:0][1:0] ok_group;
+
+  for (genvar s = 0; s < CELLS; s++) begin : column_group
+    assign ok_group[s] = column_select[s][0][4:3];
+  end
+
+  if (OK_LAG == 0) begin : ok_aligned
+    always_ff @(posedge clk)
+      for (int s = 0; s < CELLS; s++)
+        xb_ok[s] <= source_ok(hv_ok, ok_group[s]);
+  end else begin : ok_behind
+    logic [CELLS-1:0][1:0] ok_group_reg;
+    logic [GROUPS-1:0]     ok_reg;
+
+    always_ff @(posedge clk) begin
+      ok_group_reg <= ok_group;
+      ok_reg       <= hv_ok;
+      for (int s = 0; s < CELLS; s++)
+        xb_ok[s] <= source_ok(ok_reg, ok_group_reg[s]);
+    end
+  end
 
   // VALID
   // The copies are cleared synchronously, because slice copies cannot share the reset of
   // xb_valid, and their consumers are held in reset through that cycle.
   always_ff @(posedge clk or posedge rst)
     if (rst) xb_valid <= 1'b0;
-    else     xb_valid <= valid_next;
+    else     xb_valid <= valid_reg;
 
   copy_reg #(.WIDTH(VALID_COPIES)) valid_copy (
-    .clk(clk), .d({VALID_COPIES{valid_next && !rst}}), .q(xb_valid_copies));
+    .clk(clk), .d({VALID_COPIES{valid_reg && !rst}}), .q(xb_valid_copies));
 
 endmodule
 

@@ -468,7 +468,9 @@ module filter_array
     logic [3:0]            group_bad_hold [BAD_HOLDS + 1];
     logic [3:0]            group_bad;
 
-    assign group_vd[0] = xb_valid;
+    // With OK_LAG 0 the flags load in the cycle of the sample, so they take the copy of xb_valid
+    // that their four supercells use.
+    assign group_vd[0] = xb_valid_cells[4 * g * CELL_VALIDS / CELLS];
 
     filter_valid_chain #(.LENGTH(LATENCY - 1)) phase (.clk(clk_proc), .rst(rst_proc), .valid(xb_valid),
                                                       .delayed(group_vd[LATENCY-1:1]));

@@ -294,7 +294,9 @@ module scp_top #(
 
   logic [CELL_VALIDS-1:0] xb_valid_cells;
 
-  crossbar #(.STAGES(PROC80 ? 1 : 2), .VALID_COPIES(CELL_VALIDS)) xbar (
+  // hv_ok reaches the crossbar in its second stage, so xb_ok leaves with xb_sample in the image and
+  // a cycle after it at 120 MHz, where the filter registers x before the multipliers.
+  crossbar #(.VALID_COPIES(CELL_VALIDS), .OK_LAG(PROC80 ? 0 : 1)) xbar (
     .clk(clk_proc), .rst(rst_proc[2]), .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .map(xb_map), .switch_request(xb_switch_request), .switch_xnum(xb_switch_xnum),
     .switch_pending(xb_switch_pending), .switch_effective_xnum(xb_switch_effective_xnum),
@@ -310,9 +312,10 @@ module scp_top #(
   logic [31:0] fa_bad;
   logic [31:0][13:0] fa_sample;
   logic        fa_bank, fa_mixed;
-  // Four cycles from xb_valid to fa_valid, the saturation merged into the last (five at 120 MHz).
-  filter_unit #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(1), .MULT_PIPE(0),
-                .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(1), .CELL_RESETS(CELL_RESETS), .CELL_VALIDS(CELL_VALIDS)) filter (
+  // Three cycles from xb_valid to fa_valid in the image, with the pedestal subtraction in front of
+  // the operand registers and the saturation in the last (five at 120 MHz).
+  filter_unit #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(PROC80 ? 0 : 1), .MULT_PIPE(0),
+                .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(PROC80 ? 0 : 1), .CELL_RESETS(CELL_RESETS), .CELL_VALIDS(CELL_VALIDS)) filter (
     .clk_proc, .rst_proc(rst_proc[3]), .rst_cells(rst_filter_cells), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells, .xb_xnum, .xb_sample, .xb_ok,
     .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,

@@ -8,10 +8,10 @@ module tb_filter
   parameter int MULT_PER_SC = PROC80 ? 4 : 3,
   parameter int SLOTS       = PROC80 ? 2 : 3,
   parameter int BANK_STAGE  = 0,
-  parameter int PED_STAGE   = 1,
+  parameter int PED_STAGE   = PROC80 ? 0 : 1,
   parameter int MULT_PIPE   = 0,
   parameter int SAT_STAGE   = PROC80 ? 0 : 1,
-  parameter int OK_LAG      = 1,
+  parameter int OK_LAG      = PROC80 ? 0 : 1,
   parameter int CROSSINGS   = 3000,
   parameter int SEED        = 1
 );

@@ -136,7 +136,7 @@ module tb_latency;
       identity_map[1][s] = 5'(s);
     end
 
-  crossbar #(.STAGES(PROC80 ? 1 : 2)) xbar (
+  crossbar #(.OK_LAG(PROC80 ? 0 : 1)) xbar (
     .clk(clk_proc), .rst(rst_proc), .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .map(identity_map), .switch_request(1'b0), .switch_xnum('0),
     .switch_pending(), .switch_effective_xnum(), .switch_count(),
@@ -150,8 +150,8 @@ module tb_latency;
   logic [CELLS-1:0][SAMPLE_W-1:0]  fa_sample;
 
   // The register side's bank restore after a processing reset is held asserted, with bank 0.
-  filter_array #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(1), .MULT_PIPE(0),
-                 .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(1)) filter (
+  filter_array #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(PROC80 ? 0 : 1), .MULT_PIPE(0),
+                 .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(PROC80 ? 0 : 1)) filter (
     .clk_proc, .rst_proc, .rst_cells({9{rst_proc}}), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells(xb_valid), .xb_xnum, .xb_sample, .xb_ok,
     .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,

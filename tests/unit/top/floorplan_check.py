@@ -8,12 +8,15 @@ BANDS = 3
 CELLS = 32
 
 # SUPERCELL BLOCKS
-# Every cell of these blocks belongs in the band of its supercell, band s * 3 // 32.
+# Every cell of these blocks belongs in the band of its supercell, band s * 3 // 32. A crossbar lane
+# copy belongs in the band of one of the columns it feeds.
 BLOCKS = {
     "filter cell": re.compile(r"^filter\.array\.g_cell\[(\d+)\]\."),
-    "crossbar column": re.compile(r"^xbar\.(?:one|two)_stage\.column\[(\d+)\]\."),
+    "crossbar column": re.compile(r"^xbar\.column\[(\d+)\]\."),
+    "column select": re.compile(r"^xbar\.select_copy\[(\d+)\]\."),
     "selection unit": re.compile(r"^selection\.unit\[(\d+)\]\."),
 }
+LANE_COPY = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
 
 
 class Cell:
@@ -75,11 +78,35 @@ def main():
         print(f"{verdict} {block}: {len(seen)} of {CELLS} supercells, {placed} cells in their band, "
               f"{wrong} in another region, {free} unconstrained")
         failures += verdict != "ok"
+
+    # LANE COPIES NEXT TO THEIR COLUMNS
+    copies = {}
+    for name, _ in cells:
+        match = LANE_COPY.match(name)
+        if match:
+            copies.setdefault(int(match.group(1)), []).append(name)
+    placed = wrong = free = 0
+    columns = CELLS // len(copies) if copies and CELLS % len(copies) == 0 else 0
+    for copy, names in copies.items():
+        bands = {f"band{s * BANDS // CELLS}" for s in range(copy * columns, (copy + 1) * columns)}
+        for name in names:
+            region = ctx.constraints.get(name)
+            if region is None:
+                free += 1
+            elif region not in bands:
+                wrong += 1
+            else:
+                placed += 1
+    verdict = "ok" if columns and not free and not wrong and sorted(copies) == list(range(len(copies))) else "FAIL"
+    print(f"{verdict} lane copy: {len(copies)} copies of {columns} columns each, {placed} cells beside their columns, "
+          f"{wrong} in another region, {free} unconstrained")
+    failures += verdict != "ok"
+
     regions = {}
     for region in ctx.constraints.values():
         regions[region] = regions.get(region, 0) + 1
     print(f"floorplan: {len(ctx.constraints)} of {len(cells)} cells constrained, per region {sorted(regions.items())}")
-    print(f"floorplan: {len(BLOCKS) - failures} of {len(BLOCKS)} blocks in their bands")
+    print(f"floorplan: {len(BLOCKS) + 1 - failures} of {len(BLOCKS) + 1} blocks in their bands")
     return 1 if failures else 0
 
 

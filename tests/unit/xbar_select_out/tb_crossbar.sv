@@ -4,7 +4,8 @@ module tb_crossbar;
   import scp_pkg::*;
 
   parameter bit PROC80 = 1'b1;            // 0 for the 120 MHz reference structure
-  parameter int STAGES = PROC80 ? 1 : 2;
+  parameter int OK_LAG = PROC80 ? 0 : 1;
+  localparam int STAGES = 2;
   parameter int SLOTS  = PROC80 ? 2 : 3;
   parameter real PROC_HALF = PROC80 ? 6.25 : 4.1667;
 
@@ -42,7 +43,7 @@ module tb_crossbar;
   logic [CELLS-1:0][SAMPLE_W-1:0]  xb_sample;
   logic [CELLS-1:0]                xb_ok;
 
-  crossbar #(.STAGES(STAGES)) dut (.clk(clk_proc), .rst(rst_proc), .*);
+  crossbar #(.OK_LAG(OK_LAG)) dut (.clk(clk_proc), .rst(rst_proc), .*);
 
   xbar_regs regs (
     .clk_eth, .rst_eth({2{rst_eth}}), .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
@@ -137,18 +138,21 @@ module tb_crossbar;
     end
   end
 
-  // xb_ok is checked in the cycle after xb_valid against the sources kept here.
+  // xb_ok is checked OK_LAG cycles after xb_valid against the sources kept here.
   logic [CELLS-1:0] ok_expected;
   logic [31:0]      ok_label;
   bit               ok_due = 0;
 
+  task automatic check_ok();
+    for (int s = 0; s < CELLS; s++)
+      if (xb_ok[s] !== ok_expected[s]) begin
+        $display("ERROR: crossing %0d cell %0d ok %0d, expected %0d", ok_label, s, xb_ok[s], ok_expected[s]);
+        errors++;
+      end
+  endtask
+
   always @(posedge clk_proc) begin
-    if (ok_due)
-      for (int s = 0; s < CELLS; s++)
-        if (xb_ok[s] !== ok_expected[s]) begin
-          $display("ERROR: crossing %0d cell %0d ok %0d, expected %0d", ok_label, s, xb_ok[s], ok_expected[s]);
-          errors++;
-        end
+    if (ok_due) check_ok();
     ok_due = 0;
     if (xb_valid && !rst_proc) begin
       logic [32:0] expected;
@@ -189,7 +193,8 @@ module tb_crossbar;
           end
         end
         ok_label = xb_xnum;
-        ok_due   = 1;
+        if (OK_LAG == 0) check_ok();
+        else             ok_due = 1;
       end
       if (errors > 2000) $fatal(1, "tb_crossbar stopped after %0d errors", errors);
     end
@@ -374,8 +379,8 @@ module tb_crossbar;
       $display("ERROR: only %0d crossings checked", crossings_checked);
       errors++;
     end
-    $display("tb_crossbar STAGES=%0d: %0d checks, %0d errors, %0d crossings, deciding crossing with the request %0d, after it %0d",
-             STAGES, checks, errors, crossings_checked, request_with_decider, decider_after_request);
+    $display("tb_crossbar OK_LAG=%0d: %0d checks, %0d errors, %0d crossings, deciding crossing with the request %0d, after it %0d",
+             OK_LAG, checks, errors, crossings_checked, request_with_decider, decider_after_request);
     if (errors != 0) $fatal(1, "tb_crossbar failed");
     $finish;
   end

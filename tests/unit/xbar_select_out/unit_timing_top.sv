@@ -88,7 +88,7 @@ endmodule
 module crossbar_timing_top
   import scp_pkg::*;
 #(
-  parameter int STAGES = 2
+  parameter int OK_LAG = 0
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
@@ -127,7 +127,7 @@ module crossbar_timing_top
     switch_xnum    <= switch_xnum_in;
   end
 
-  crossbar #(.STAGES(STAGES)) xbar (
+  crossbar #(.OK_LAG(OK_LAG)) xbar (
     .clk, .rst, .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
     .map, .switch_request, .switch_xnum,
     .switch_pending, .switch_effective_xnum, .switch_count,
