@@ -82,15 +82,19 @@ Band   Tile rows    DSP row     Contents
 =====  ===========  ==========  ===================================================
 
 Supercell ``s`` goes to band ``s x 3 / 32`` (rounded down) with its filter cell, crossbar
-column, copy of the map choice and selection unit. The bands hold 11, 11 and 10 supercells, whose
+column, column select and selection unit. Lane-register copy ``c`` feeds columns ``4c`` to
+``4c + 3`` and goes to the band of column ``4c + 2``. Copies 2 and 5 therefore feed one and two
+columns across a band edge (column 11 from band 0, columns 20 and 21 from band 2), because 8
+copies cannot follow the 11, 11 and 10 supercells of the bands. The bands hold 11, 11 and 10 supercells, whose
 multipliers take 44, 44 and 40 of the 52 sites of their rows. The regions script fails when it
 does not find every supercell in each of these blocks. Until the 80 MHz structure became the
 image, it matched only the two-stage crossbar's names, so the 12,192 packed column cells of the
 one-stage crossbar were placed freely in runs AM and AP and in the grade 7 runs of 68a6aac and
 32fb122, while the 120 MHz runs had their columns in the bands. The branches of runs AN and AO used
 the same script with crossbar forms of their own, which were not checked against it. ``make pack``
-now runs the regions on the packed netlist and fails if a cell of a filter cell, crossbar column or
-selection unit is outside its band. Without the bands the placer packed the crossbar and the filter array into the
+now runs the regions on the packed netlist and fails if a cell of a filter cell, crossbar column,
+column select or selection unit is outside its band, or a lane-register copy outside the band of
+every column it feeds. Without the bands the placer packed the crossbar and the filter array into the
 middle of the die, and router2 stalled there with about 8,400 overused wires (run J of the
 full-size run record). With them the same netlist fell below 5,900 overused wires by iteration 12
 (run M). Tighter regions routed worse in every form tried: one box per supercell beside its
@@ -224,7 +228,8 @@ driver to farthest sink, routed delay of the slowest connection):
 ==================================  ============  ======  ========  =====================================
 Route                               Clock         Tiles   AK ns     Hops built and planned
 ==================================  ============  ======  ========  =====================================
-Receive reader to crossbar columns  ``clk_proc``  143     12.98     120 MHz: lane copies, one hop;
+Receive reader to crossbar columns  ``clk_proc``  143     12.98     lane copies, one hop (the image
+                                                                    since the two-stage crossbar);
 (lanes from both edges)                                             lane selection at each side
                                                                     inside the receive crossing
                                                                     built, routed worse (run AN)
@@ -360,6 +365,15 @@ one PFU. What is left is a structural cut where the filter cells and the crossba
 meet in band 2 (a quarter and a tenth of the overuse at iteration 8), and a cure for the receive
 group cells that legalisation moves across the die.
 
+The image now takes the two-stage crossbar of the 120 MHz netlists, which routed there. Stage 1
+registers the 448 lane bits in eight copies, each in the band of the four columns it feeds, and every
+column's select beside its column. Stage 2 is the lane mux. The long route from the receive reader
+then ends at the lane copies, a register-only hop, and each copy's nets stay within its band (copies 2
+and 5 reach across one band edge). The cycle comes from the filter, which loads the DSP operand
+registers straight from the pedestal subtraction, so the handover read still reaches the filter output
+in five stages and the latency stays 162.5 ns (timing budgets, latency allocation). The copies add
+3,584 flip-flops. No full-size run of this netlist has been made.
+
 The other clocks
 ~~~~~~~~~~~~~~~~
 
@@ -388,7 +402,8 @@ The release needs every clock met on the committed seed and on one of three othe
 aims at three seeds of four that route. The 80 MHz structure packs into 59,521 logic cells (71% of
 the device), option A into 53,451 (64%) and option C into 55,020 (66%), and none of them routed on
 two seeds, so the logic cell count alone does not decide routing. The copies that served the 120
-MHz structure only (the eight lane-register copies, the output handover's write copies and the
-``xb_valid`` copies for its five-stage filter) leave the image with that structure. Each full-size
+MHz structure only (the output handover's write copies and the ``xb_valid`` copies for its
+five-stage filter) left the image with that structure, and the eight lane-register copies came
+back with the two-stage crossbar. Each full-size
 run from here decides one question and is recorded with its cause, fix and placement picture
 (full-size run record).

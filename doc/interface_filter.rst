@@ -20,9 +20,11 @@ specification (Coefficient and pedestal banks). A multiplier's x operand registe
 sample (or cleared to zero) and its coefficient operand register is loaded in every cycle. The product
 register is the DSP output register.
 
-Slot ``s`` of a sample has its operands loaded at the end of cycle ``1 + s``, its product registered at
-the end of cycle ``2 + s`` and added at the end of cycle ``3 + s``, where cycle 0 is the cycle of
-``xb_valid``. Crossing ``n + 1`` arrives in cycle ``SLOTS`` (2).
+Slot ``s`` of a sample has its operands loaded at the end of cycle ``s``, its product registered at the
+end of cycle ``1 + s`` and added at the end of cycle ``2 + s``, where cycle 0 is the cycle of
+``xb_valid``. Crossing ``n + 1`` arrives in cycle ``SLOTS`` (2). In cycle 0 the pedestal RAM read and the
+15-bit subtraction go straight into the x operand registers, and row 0 is read with the sample's gain and
+the bank copy, so the sample, its ``ok`` bit and the bank must all be there in the cycle of ``xb_valid``.
 
 Schedule
 ~~~~~~~~
@@ -74,7 +76,7 @@ start from the rounding constant:
      - 0
      - saturated ``A0 x(n) + e_part1``, ``B0 x(n) + et_part1``
 
-The final sum and its saturation share cycle 3, and ``fa_valid`` follows in cycle 4.
+The final sum and its saturation share cycle 2, and ``fa_valid`` follows in cycle 3.
 
 The 120 MHz structure (``PROC80 = 0``) is kept in the RTL but not built. It has three multipliers per
 supercell in three slots, forms the products of ``A3`` and ``B3`` in the crossing after their sample and
@@ -98,8 +100,9 @@ The array decides the bank once for all supercells. When a swap is pending it co
 each arriving crossing with the target minus one, registers the hit and inverts ``bank_next`` in the
 next cycle, which still comes before the next crossing. The same next-state value loads ``bank_next``,
 the restore flag ``bank_restored`` and one copy register per supercell (slice flip-flops that synthesis
-does not merge). A supercell reads its copy in cycle 0 for the pedestal address and registers it with
-the sample for the row reads, so no comparison lies between the sample and the RAM address. The array
+does not merge). A supercell reads its copy in cycle 0 for the pedestal address and the row 0 read and
+registers it with the sample for the row 1 read, so no comparison lies between the sample and the RAM
+address. The array
 asserts in simulation on every cycle that all 32 copies equal its own registers.
 
 Registers that keep a reset
@@ -151,6 +154,11 @@ valid travel beside the data.
      - in
      - 14
      - sample word per supercell, valid with ``xb_valid``
+   * - ``xb_valid_cells``
+     - in
+     - ``CELL_VALIDS``
+     - copies of ``xb_valid``, equal to it outside reset. Supercell ``s`` and the window flags of its
+       group of four take copy ``s * CELL_VALIDS / 32``
    * - ``xb_ok[32]``
      - in
      - 1
@@ -202,7 +210,7 @@ The latency from ``xb_valid`` to ``fa_valid`` is fixed by the build parameters:
      - 0
      - register the sample ahead of the RAM reads
    * - ``PED_STAGE``
-     - 1
+     - 0
      - register x between the subtraction and the multiplier
    * - ``MULT_PIPE``
      - 0
@@ -211,7 +219,7 @@ The latency from ``xb_valid`` to ``fa_valid`` is fixed by the build parameters:
      - 0
      - register the final sums ahead of the saturation
    * - ``OK_LAG``
-     - 1
+     - 0
      - cycles from ``xb_valid`` to ``xb_ok`` (0 or 1, at most ``BANK_STAGE + PED_STAGE``)
    * - ``XNUM_LEAD``
      - 16
@@ -220,7 +228,7 @@ The latency from ``xb_valid`` to ``fa_valid`` is fixed by the build parameters:
      - 12
      - supercell reset copies, a multiple of three so that no copy serves two floorplan bands
    * - Latency
-     - 4 cycles, 50.0 ns
+     - 3 cycles, 37.5 ns
      - ``BANK_STAGE + PED_STAGE + MULT_PIPE + SAT_STAGE + 3``
 
 Register page 3

@@ -13,28 +13,29 @@ The switch is decided one crossing ahead. When a crossing enters (``hv_valid``) 
 pending and its label ``hv_xnum`` equals the target minus one (mod 2^32), it decides the switch, and
 the next crossing to enter is the first on the new map. Labels advance by one, so that crossing is
 the one labelled with the target. Only a registered one-bit result leaves the compare, and the map
-choice and its copies change in the cycle after it, which is ahead of the next crossing because
+choice changes in the cycle after it, which is ahead of the next crossing because
 crossings are at least two cycles apart (a simulation check in the crossbar flags a violation).
 ``STATUS`` and ``EFFECTIVE_XNUM`` change when the first crossing on the new map enters, and
 ``EFFECTIVE_XNUM`` is the label that crossing carries.
 
-The crossbar of the image has one register stage (``STAGES = 1``). The select of each column is
-picked from the two maps by its own registered copy of the map choice, in the same cycle as the
-32-to-1 lane mux. The mux is written as a plain index and mapped by synthesis without slice muxes.
-Trees built by hand from LUT4, PFUMX and L6MUX21 cells take 17 or 18 LUT4 per bit, but they pack a
-whole 16-to-1 or 8-to-1 mux with its selects into one PFU, and the complete image then routed with
-40 to 50% more overused wires (full-size run record, runs T to Z).
+The crossbar has two register stages. Stage 1 registers the lanes in ``LANE_COPIES`` copies (8), each
+feeding the four columns next to it, and every column's select from the map in force in
+``SELECT_COPIES`` copies (1). Stage 2 is the 32-to-1 lane mux of each column into ``xb_sample``. A single
+stage, with every lane bit reaching the muxes of all 32 columns in the cycle of the mux, was the image's
+form before. No netlist of the image with that form routed (runs AQ to AV), while the two-stage form
+routed in the 120 MHz netlists (floorplan note). The mux is written as a plain index and mapped by synthesis without
+slice muxes. Trees built by hand from LUT4, PFUMX and L6MUX21 cells take 17 or 18 LUT4 per bit, but they
+pack a whole 16-to-1 or 8-to-1 mux with its selects into one PFU, and the complete image then routed
+with 40 to 50% more overused wires (full-size run record, runs T to Z).
 
-The 120 MHz structure (``PROC80 = 0``, not built) uses ``STAGES = 2``. Its stage 1 registers the
-lanes in ``LANE_COPIES`` copies (8 by default), each feeding an eighth of the columns, and every
-column's select in ``SELECT_COPIES`` copies, and stage 2 is the mux.
-
-Every stage carries the crossing label and a one-cycle valid pulse. ``xb_valid`` follows
-``hv_valid`` by ``STAGES`` cycles of ``clk_proc``. The lanes arrive with ``hv_valid`` straight from
-the handover read register, and ``hv_ok`` arrives one cycle later, after the group check. The ok
-lane therefore runs one cycle behind the samples: each column keeps its source group for one more
-cycle, and ``xb_ok`` is valid in the cycle after ``xb_valid``. The filter array takes it with
-``OK_LAG = 1``.
+Every stage carries the crossing label and a one-cycle valid pulse, so ``xb_valid`` follows
+``hv_valid`` by two cycles of ``clk_proc``. The lanes arrive with ``hv_valid`` straight from the
+handover read register, and ``hv_ok`` arrives one cycle later, after the group check, which is the
+cycle of the lane mux. Each column picks the ok bit of its source group with the select it registered
+in stage 1, so ``xb_ok`` is loaded in the same edge as ``xb_sample`` (``OK_LAG = 0``), and the filter
+array takes the sample, its ok bit and the bank in one cycle. The 120 MHz structure (``PROC80 = 0``,
+not built) keeps the source group one cycle longer and gives ``xb_ok`` in the cycle after ``xb_valid``
+(``OK_LAG = 1``), because its filter registers x before the multipliers.
 
 .. list-table:: Crossbar ports (``crossbar``, clk_proc)
    :header-rows: 1
@@ -86,7 +87,8 @@ cycle, and ``xb_ok`` is valid in the cycle after ``xb_valid``. The filter array 
    * - ``xb_ok``
      - 32
      - out
-     - ok bit of the source group of each column, valid the cycle after ``xb_valid``
+     - ok bit of the source group of each column, valid ``OK_LAG`` cycles after ``xb_valid`` (with it
+       in the image)
    * - ``xb_map_sel``
      - 1
      - out

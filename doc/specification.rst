@@ -303,8 +303,8 @@ latency must be 162.5 ns plus its lag.
 Step (register that takes crossing ``n``)                             At (ns)
 ====================================================================  ==========
 Handover read into ``cdc_entry`` (``READ_SLOT`` 3)                    75.0
-Crossbar, one stage                                                   87.5
-Filter, 4 cycles (saturation merged into the last)                    137.5
+Crossbar, two stages (lane copies, then the lane mux)                 100.0
+Filter, 3 cycles (no pedestal or saturation stage)                    137.5
 Selection and code into the output register                           150.0
 ODDRX1F, slot 0 at the pins                                           162.5
 ====================================================================  ==========
@@ -1010,7 +1010,7 @@ Contradictions between figures
   its 8 (see Resources).
 - Latency against the plan's estimate of 140 to 160 ns. The built allocation gives 162.5 ns in
   simulation and 169.0 ns with the assumed I/O delays, within the external limit of 175 ns, which
-  stands. The filter takes four ``clk_proc`` cycles (50.0 ns) against the plan's 33.3 ns, and the
+  stands. The filter takes three ``clk_proc`` cycles (37.5 ns) against the plan's 33.3 ns, and the
   handover read at 75.0 ns uses all of the plan's 50 ns of arrival and capture plus a whole
   crossing of handover.
 

@@ -223,9 +223,9 @@ Step                             At (ns)
 ===============================  ==========================
 Latest handover write            61.1
 Handover read (crossing)         75.0 (13.9 after)
-Lane selection, one stage        87.5
-Supercell input                  87.5
-Filter, four stages              137.5
+Lane copies and column selects   87.5
+Lane mux, supercell input        100.0
+Filter, three stages             137.5
 Selection with the code          150.0
 Code at the output registers     150.0
 Slot 0 at the pins               162.5
@@ -236,8 +236,16 @@ margin is the slack of this structure. The lane selection at each side (option C
 note) would spend it, with the 4-to-1 entry pick and the 16-to-1 lane pick of each side between the
 entry registers and the crossing register, and leave the long route from the sides to the
 supercells with a single 2-to-1 in the stage to 87.5 ns. It was built and routed worse than the
-one-stage crossbar (run AN), so the image keeps the one-stage crossbar in the stage to 87.5 ns.
-``clk_proc`` and ``clk_out`` are one clock, so the output has no crossing.
+one-stage crossbar (run AN).
+
+The crossbar takes two of the six stages. Stage 1 copies every lane eight times, once beside each
+group of four columns, and stage 2 is the lane mux. The cycle comes out of the filter, which has no
+register between the pedestal subtraction and the multipliers: the pedestal RAM read and the 15-bit
+subtraction of cycle 0 load the DSP operand registers directly, the products are registered in cycle 1
+and the final sum is saturated in cycle 2. The group ok bit must then arrive with the sample, which the
+crossbar gives by picking it in the cycle of the lane mux. From the handover read to the filter output
+the crossing still takes five stages, so every later step and the 162.5 ns at the pins stay where they
+were. ``clk_proc`` and ``clk_out`` are one clock, so the output has no crossing.
 
 The 120 MHz structure, kept in the RTL behind ``PROC80 = 0`` and not built, was set aside on this
 arithmetic. It holds eight ``clk_proc`` stages of 8.33 ns after a read at 66.7 ns and two crossings

@@ -13,7 +13,7 @@ CI_TARGETS += filter-test
 # tested outside CI.
 FILTER_PROC120 := -GPROC80=0
 
-.PHONY: filter-test filter-sim filter-reset filter-test-proc120 filter-reset-plant filter-ooc filter-ooc-proc120 \
+.PHONY: filter-test filter-sim filter-reset filter-test-proc120 filter-reset-plant filter-ooc filter-ooc8 filter-ooc-proc120 \
         filter-adder-check
 
 filter-test: filter-sim filter-reset filter-adder-check
@@ -81,46 +81,48 @@ filter-adder-check:
 
 # OUT-OF-CONTEXT TIMING
 # The unit is placed and routed alone with both clocks a third above their rates: clk_proc at 107 MHz
-# on speed grade 7 (160 MHz on grade 8 for the 120 MHz structure) and clk_eth at 166 MHz.
+# on speed grades 7 and 8 (160 MHz on grade 8 for the 120 MHz structure) and clk_eth at 166 MHz. The
+# crossbar side comes from registers in a harness, as from the crossbar's output stage, so that the
+# pedestal path into the multipliers is timed.
 FILTER_YOSYS_DATA := $(shell yosys-config --datdir)
+FILTER_HARNESS    := tests/unit/filter/filter_timing_top.sv
 # DP16KD is declared only in the simulation library, so it is read from there and kept a black box.
 FILTER_YOSYS_READ = read_slang --best-effort-hierarchy -v $(FILTER_YOSYS_DATA)/ecp5/cells_bb.v \
   -v $(FILTER_YOSYS_DATA)/ecp5/cells_sim.v -Wno-duplicate-definition --blackboxed-module DP16KD \
-  --top filter_unit $(1) $(FILTER_RTL); hierarchy -top filter_unit
-FILTER_PARAMS     := -G MULT_PER_SC=4 -G SLOTS=2 -G BANK_STAGE=0 -G PED_STAGE=0 -G MULT_PIPE=0 -G SAT_STAGE=0 -G OK_LAG=0
-FILTER_PARAMS_120 := -G MULT_PER_SC=3 -G SLOTS=3 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=1 -G OK_LAG=1
+  --top filter_timing_top $(1) $(FILTER_RTL) $(FILTER_HARNESS); hierarchy -top filter_timing_top
+FILTER_PARAMS     := -G MULT_PER_SC=4 -G SLOTS=2 -G BANK_STAGE=0 -G PED_STAGE=0 -G MULT_PIPE=0 -G SAT_STAGE=0 -G OK_LAG=0 \
+                     -G CELL_RESETS=12
+FILTER_PARAMS_120 := -G MULT_PER_SC=3 -G SLOTS=3 -G BANK_STAGE=0 -G PED_STAGE=1 -G MULT_PIPE=0 -G SAT_STAGE=1 -G OK_LAG=1 \
+                     -G CELL_RESETS=9
 FILTER_PLACER  ?= heap
+FILTER_OOC     ?= $(FILTER_BUILD)/ooc
 
-$(FILTER_BUILD)/ooc/filter.json: $(FILTER_RTL)
+$(FILTER_OOC)/filter.json: $(FILTER_RTL) $(FILTER_HARNESS)
 	mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS)); synth_ecp5 -nowidelut -top filter_unit -json $@; \
+	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS)); synth_ecp5 -nowidelut -top filter_timing_top -json $@; \
 	  tee -q -o $(dir $@)stat.txt stat"
 
-$(FILTER_BUILD)/ooc_proc120/filter.json: $(FILTER_RTL)
+$(FILTER_BUILD)/ooc_proc120/filter.json: $(FILTER_RTL) $(FILTER_HARNESS)
 	mkdir -p $(dir $@)
-	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS_120)); synth_ecp5 -nowidelut -top filter_unit -json $@; \
+	yosys -q -l $(dir $@)yosys.log -p "$(call FILTER_YOSYS_READ,$(FILTER_PARAMS_120)); synth_ecp5 -nowidelut -top filter_timing_top -json $@; \
 	  tee -q -o $(dir $@)stat.txt stat"
 
-$(FILTER_BUILD)/ooc/clocks.py:
-	mkdir -p $(dir $@)
-	printf 'ctx.addClock("clk_proc", 107)\nctx.addClock("clk_eth", 166)\n' > $@
+# $(1) folder, $(2) speed grade, $(3) clk_proc MHz
+define FILTER_OOC_RUN
+	printf 'ctx.addClock("clk_proc", $(3))\nctx.addClock("clk_eth", 166)\n' > $(1)/clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(2) --out-of-context --placer $(FILTER_PLACER) --seed 1 \
+	  --json $(1)/filter.json --pre-pack $(1)/clocks.py --report $(1)/report$(2).json -l $(1)/nextpnr$(2).log
+	python3 tests/unit/filter/ooc_summary.py --stat $(1)/stat.txt $(1)/report$(2).json clk_proc=$(3) clk_eth=166
+endef
 
-$(FILTER_BUILD)/ooc_proc120/clocks.py:
-	mkdir -p $(dir $@)
-	printf 'ctx.addClock("clk_proc", 160)\nctx.addClock("clk_eth", 166)\n' > $@
+filter-ooc: $(FILTER_OOC)/filter.json
+	$(call FILTER_OOC_RUN,$(FILTER_OOC),7,107)
 
-filter-ooc: $(FILTER_BUILD)/ooc/filter.json $(FILTER_BUILD)/ooc/clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer $(FILTER_PLACER) --seed 1 \
-	  --json $< --pre-pack $(FILTER_BUILD)/ooc/clocks.py --report $(FILTER_BUILD)/ooc/report.json \
-	  -l $(FILTER_BUILD)/ooc/nextpnr.log
-	python3 tests/unit/filter/ooc_summary.py --stat $(FILTER_BUILD)/ooc/stat.txt $(FILTER_BUILD)/ooc/report.json clk_proc=107 clk_eth=166
+filter-ooc8: $(FILTER_OOC)/filter.json
+	$(call FILTER_OOC_RUN,$(FILTER_OOC),8,107)
 
-filter-ooc-proc120: $(FILTER_BUILD)/ooc_proc120/filter.json $(FILTER_BUILD)/ooc_proc120/clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer $(FILTER_PLACER) --seed 1 \
-	  --json $< --pre-pack $(FILTER_BUILD)/ooc_proc120/clocks.py --report $(FILTER_BUILD)/ooc_proc120/report.json \
-	  -l $(FILTER_BUILD)/ooc_proc120/nextpnr.log
-	python3 tests/unit/filter/ooc_summary.py --stat $(FILTER_BUILD)/ooc_proc120/stat.txt $(FILTER_BUILD)/ooc_proc120/report.json \
-	  clk_proc=160 clk_eth=166
+filter-ooc-proc120: $(FILTER_BUILD)/ooc_proc120/filter.json
+	$(call FILTER_OOC_RUN,$(FILTER_BUILD)/ooc_proc120,8,160)
 
 # PLANTED FAULTS
 # Each copy of the RTL carries one fault; the testbench must report FAIL on every one of them.

@@ -10,7 +10,7 @@ XSO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-
 CI_TARGETS += xso-test xso-plant
 
 .PHONY: xso-lint xso-test xso-test-proc120 xso-plant xso-plant-proc120 xso-reset-plant xso-ooc xso-ooc-proc120 \
-        xso-ooc-crossbar xso-ooc-crossbar_proc120 xso-ooc-select xso-ooc-select_proc120
+        xso-ooc-crossbar xso-ooc-crossbar8 xso-ooc-crossbar_proc120 xso-ooc-select xso-ooc-select_proc120
 
 # LINT
 # SYNCASYNCNET is off because the register pages bring the far domain's reset into clk_eth
@@ -297,10 +297,10 @@ $(XSO_OOC)/framer.lpf: constraints/scp.lpf $(XSO_TESTS)/framer_timing.lpf
 	grep trig_ constraints/scp.lpf > $@
 	cat $(XSO_TESTS)/framer_timing.lpf >> $@
 
-# $(1) run, $(2) speed grade, $(3) MHz
+# $(1) run, $(2) speed grade, $(3) MHz, $(4) netlist when it is not the run's own
 define XSO_OOC_UNIT
 	printf 'ctx.addClock("clk", $(3))\n' > $(XSO_OOC)/clk_$(1).py; \
-	$(XSO_PNR) --speed $(2) --json $(XSO_OOC)/$(1).json --pre-pack $(XSO_OOC)/clk_$(1).py \
+	$(XSO_PNR) --speed $(2) --json $(XSO_OOC)/$(or $(4),$(1)).json --pre-pack $(XSO_OOC)/clk_$(1).py \
 	  --report $(XSO_OOC)/$(1)_report.json -l $(XSO_OOC)/$(1)_pnr.log > /dev/null 2>&1 || status=1;
 endef
 
@@ -327,6 +327,14 @@ xso-ooc-proc120: $(XSO_OOC)/crossbar_proc120.json $(XSO_OOC)/select_proc120.json
 	nextpnr-ecp5 --85k --package CABGA554 --seed 1 --speed 8 --json $(XSO_OOC)/framer_code.json --lpf $(XSO_OOC)/framer.lpf \
 	  --report $(XSO_OOC)/framer_code_report.json -l $(XSO_OOC)/framer_code_pnr.log > /dev/null 2>&1 || status=1; \
 	$(call XSO_OOC_SUMMARY,crossbar_proc120 select_proc120 framer_code); \
+	test $$status -eq 0
+
+# The image's crossbar on speed grade 8 as well, at the same 107 MHz.
+xso-ooc-crossbar8: $(XSO_OOC)/crossbar.json
+	status=0; \
+	$(call XSO_OOC_UNIT,crossbar8,8,107,crossbar) \
+	echo "crossbar8: $$(grep -h 'Max frequency for clock' $(XSO_OOC)/crossbar8_pnr.log | tail -n 1 | tr -s ' ')"; \
+	grep -h -E 'TRELLIS_COMB|TRELLIS_FF' $(XSO_OOC)/crossbar8_pnr.log | head -n 2; \
 	test $$status -eq 0
 
 # One run alone, for example make -f flow/xso.mk xso-ooc-select.
