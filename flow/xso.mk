@@ -10,7 +10,7 @@ XSO_LINT := verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-
 CI_TARGETS += xso-test xso-plant
 
 .PHONY: xso-lint xso-test xso-test-proc120 xso-plant xso-plant-proc120 xso-reset-plant xso-access-plant xso-ooc xso-ooc-proc120 \
-        xso-ooc-crossbar xso-ooc-crossbar_proc120 xso-ooc-select xso-ooc-select_proc120
+        xso-ooc-crossbar xso-ooc-crossbar8 xso-ooc-crossbar_proc120 xso-ooc-select xso-ooc-select_proc120
 
 # LINT
 # SYNCASYNCNET is off because the register pages bring the far domain's reset into clk_eth
@@ -19,7 +19,7 @@ xso-lint:
 	for top in crossbar xbar_regs select_array select_regs out_handover out_framer out_regs; do \
 	  $(XSO_LINT) --top-module $$top $(XSO_COMMON) $(XSO_XBAR) $(XSO_SELECT) $(filter-out $(XSO_SELECT),$(XSO_OUT)) || exit 1; \
 	done
-	$(XSO_LINT) -GSTAGES=1 --top-module crossbar $(XSO_COMMON) rtl/proc/crossbar.sv
+	$(XSO_LINT) -GOK_LAG=1 --top-module crossbar $(XSO_COMMON) rtl/proc/crossbar.sv
 	$(XSO_LINT) -DSYNTHESIS --top-module crossbar $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_TESTS)/ecp5_logic_models.sv
 	$(XSO_LINT) -GVALID_COPIES=4 -GVALID_LEAD=5 --top-module select_array $(XSO_COMMON) $(XSO_SELECT)
 	$(XSO_LINT) -GSAME_CLOCK=1 --top-module out_handover $(XSO_COMMON) rtl/proc/select_finish.sv rtl/out/out_handover.sv
@@ -113,10 +113,11 @@ XSO_PLANT := $(XSO_BUILD)/plant
 
 xso-plant:
 	mkdir -p $(XSO_PLANT)
-	for bug in late_switch late_choice request_decides; do \
+	for bug in late_switch late_choice request_decides late_ok; do \
 	  case $$bug in \
 	    late_switch) edit="s/decision_xnum <= switch_xnum - XNUM_W'(1);/decision_xnum <= switch_xnum;/";; \
-	    late_choice) edit="s/.d  ({CELLS{choice_next}}),/.d  ({CELLS{choice}}),/";; \
+	    late_choice) edit="s/.d  ({SELECT_COPIES{map\[choice\]\[s\]}}),/.d  ({SELECT_COPIES{map[map_sel_reg][s]}}),/";; \
+	    late_ok) edit="s/if (OK_LAG == 0) begin : ok_aligned/if (OK_LAG == 2) begin : ok_aligned/";; \
 	    request_decides) edit="s/hv_valid \&\& switch_pending \&\& !decided \&\& (hv_xnum == decision_xnum)/hv_valid \&\& (switch_pending || switch_request) \&\& !decided \&\& (hv_xnum == (switch_request ? switch_xnum - 1 : decision_xnum))/";; \
 	  esac; \
 	  mkdir -p $(XSO_PLANT)/$$bug; \
@@ -292,7 +293,7 @@ xso_proc120 = $(filter %_proc120,$(1))
 $(XSO_OOC)/crossbar.json $(XSO_OOC)/crossbar_proc120.json: $(XSO_OOC)/%.json: $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS)
 	mkdir -p $(@D)
 	yosys -q -l $(XSO_OOC)/$*_synth.log -p "read_slang $(XSO_COMMON) rtl/proc/crossbar.sv $(XSO_HARNESS) \
-	  --top crossbar_timing_top -G STAGES=$(if $(call xso_proc120,$*),2,1); synth_ecp5 -nowidelut -top crossbar_timing_top -json $@; \
+	  --top crossbar_timing_top -G OK_LAG=$(if $(call xso_proc120,$*),1,0); synth_ecp5 -nowidelut -top crossbar_timing_top -json $@; \
 	  tee -q -o $(XSO_OOC)/$*_stat.txt stat"
 
 $(XSO_OOC)/select.json $(XSO_OOC)/select_proc120.json: $(XSO_OOC)/%.json: $(XSO_COMMON) $(XSO_SELECT) $(XSO_HARNESS)
@@ -324,10 +325,10 @@ $(XSO_OOC)/framer.lpf: constraints/scp.lpf $(XSO_TESTS)/framer_timing.lpf
 	grep trig_ constraints/scp.lpf > $@
 	cat $(XSO_TESTS)/framer_timing.lpf >> $@
 
-# $(1) run, $(2) speed grade, $(3) MHz
+# $(1) run, $(2) speed grade, $(3) MHz, $(4) netlist when it is not the run's own
 define XSO_OOC_UNIT
 	printf 'ctx.addClock("clk", $(3))\n' > $(XSO_OOC)/clk_$(1).py; \
-	$(XSO_PNR) --speed $(2) --json $(XSO_OOC)/$(1).json --pre-pack $(XSO_OOC)/clk_$(1).py \
+	$(XSO_PNR) --speed $(2) --json $(XSO_OOC)/$(or $(4),$(1)).json --pre-pack $(XSO_OOC)/clk_$(1).py \
 	  --report $(XSO_OOC)/$(1)_report.json -l $(XSO_OOC)/$(1)_pnr.log > /dev/null 2>&1 || status=1;
 endef
 
@@ -354,6 +355,14 @@ xso-ooc-proc120: $(XSO_OOC)/crossbar_proc120.json $(XSO_OOC)/select_proc120.json
 	nextpnr-ecp5 --85k --package CABGA554 --seed 1 --speed 8 --json $(XSO_OOC)/framer_code.json --lpf $(XSO_OOC)/framer.lpf \
 	  --report $(XSO_OOC)/framer_code_report.json -l $(XSO_OOC)/framer_code_pnr.log > /dev/null 2>&1 || status=1; \
 	$(call XSO_OOC_SUMMARY,crossbar_proc120 select_proc120 framer_code); \
+	test $$status -eq 0
+
+# The image's crossbar on speed grade 8 as well, at the same 107 MHz.
+xso-ooc-crossbar8: $(XSO_OOC)/crossbar.json
+	status=0; \
+	$(call XSO_OOC_UNIT,crossbar8,8,107,crossbar) \
+	echo "crossbar8: $$(grep -h 'Max frequency for clock' $(XSO_OOC)/crossbar8_pnr.log | tail -n 1 | tr -s ' ')"; \
+	grep -h -E 'TRELLIS_COMB|TRELLIS_FF' $(XSO_OOC)/crossbar8_pnr.log | head -n 2; \
 	test $$status -eq 0
 
 # One run alone, for example make -f flow/xso.mk xso-ooc-select.
