@@ -34,7 +34,12 @@ SUPERCELL_BLOCKS = {
 block_cell = {block: re.compile(pattern) for block, pattern in SUPERCELL_BLOCKS.items()}
 lane_copy_cell = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
 
-lane_copies = {int(match.group(1)) for match in (lane_copy_cell.match(name) for name, _ in ctx.cells) if match}
+# nextpnr's cell map iterator cannot feed a generator, so the copies are collected in a loop.
+lane_copies = set()
+for name, _ in ctx.cells:
+    match = lane_copy_cell.match(name)
+    if match:
+        lane_copies.add(int(match.group(1)))
 if not lane_copies or CELLS % len(lane_copies) or lane_copies != set(range(len(lane_copies))):
     raise RuntimeError("floorplan: crossbar lane copies %s do not divide the %d columns; the names have changed"
                        % (sorted(lane_copies), CELLS))

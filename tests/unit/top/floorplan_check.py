@@ -24,11 +24,32 @@ class Cell:
         self.type = cell_type
 
 
+class CellMap:
+    """Iterates like nextpnr's cell map, whose iterator has no __iter__ and so cannot feed a generator."""
+
+    class Iterator:
+        def __init__(self, items):
+            self.items = items
+            self.index = 0
+
+        def __next__(self):
+            if self.index == len(self.items):
+                raise StopIteration
+            self.index += 1
+            return self.items[self.index - 1]
+
+    def __init__(self, items):
+        self.items = items
+
+    def __iter__(self):
+        return CellMap.Iterator(self.items)
+
+
 class Context:
     """The part of nextpnr's ctx that the region script uses."""
 
     def __init__(self, cells):
-        self.cells = cells
+        self.cells = CellMap(cells)
         self.regions = {}
         self.constraints = {}
 
