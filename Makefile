@@ -135,14 +135,17 @@ crossings-doc:
 
 # PACKING
 # CI packs the synthesized image into the device's cells with its pins, and runs the placement
-# regions on the packed cells; the full place and route is a release step.
+# regions on the packed cells; the full place and route is a release step. The region script runs
+# under the Python that nextpnr embeds, whose iteration rules it must meet.
 pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $< --lpf constraints/scp.lpf \
 	  --lpf constraints/clocks.lpf --pack-only --write $(BUILD)/pack/packed.json -l $(BUILD)/pack/pack.log > /dev/null
 	grep -A40 "Device utilisation" $(BUILD)/pack/pack.log | head -40
 	! grep "ignoring clock constraint" $(BUILD)/pack/pack.log
-	python3 tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json flow/floorplan.py
+	python=$$(ldd $$(command -v nextpnr-ecp5) | grep -o 'libpython3\.[0-9]*' | head -n 1 | sed 's/^lib//'); \
+	  [ -n "$$python" ] || { echo "pack: no Python found in nextpnr-ecp5"; exit 1; }; \
+	  $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json flow/floorplan.py
 
 # BITSTREAM
 bit: pnr
