@@ -10,10 +10,12 @@ mkdir -p "$out"
 rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.txt" "$out/placement.png" \
   "$out/placement.txt" "$out/pnr.log"
 
+# Timing-driven placement is off: on the same netlist and seeds it left twice the overused wires of
+# the wire-length placement (runs W and Wn), and the clocks are still checked after routing.
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$netlist" \
   --lpf constraints/scp.lpf --lpf constraints/clocks.lpf \
-  --placer static --router router2 --seed "$seed" --pre-place flow/floorplan.py \
+  --placer static --no-tmdriv --router router2 --seed "$seed" --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/scp_top.config" --write "$out/routed.json" \
   -l "$out/pnr.log" > /dev/null
