@@ -590,8 +590,11 @@ listed as open, and each covering test was seen to fail on the old form.
        ``clk_eth`` cycles after an Ethernet reset, because the reset cleared the synchronized
        commit count and kept the read count.
      - low (the event stream ignores the count while closed)
-     - The count is held at zero for three cycles after the reset.
-     - ``readout-reset8/7`` (3 errors each on the old form).
+     - The Ethernet reset now clears the pointers and counts of both sides, the write side through
+       its own synchronizer into ``clk_proc`` (1b2e323), so the read count is cleared with the
+       commit count and the three-cycle hold went.
+     - ``readout-reset8/7`` (the Ethernet case requires the FIFO empty after the reset and the next
+       event whole) and two planted faults in ``readout-reset-plant`` (pointer reset removed).
    * - D5b
      - The filter page answered 18 cycles after an Ethernet reset, where its note said it refuses
        for 20.
@@ -634,13 +637,17 @@ listed as open, and each covering test was seen to fail on the old form.
      - The five reset scenarios of the CI list.
    * - D6
      - The frequency meters' dividers and the output page's activity toggle had no reset, so with
-       every flip-flop unknown at start the path never armed in the four-state run.
+       every flip-flop unknown at start the path never armed in the four-state run. After that fix
+       Busy still never fell in the run, because the event FIFO pointers had no reset.
      - medium (verification gap)
      - Both are cleared by the Ethernet reset through a reset synchronizer on the watched clock
-       (a8d7a22, 07fc915). The four-state run now arms the path and sends register requests, an
-       accept and a processing and an output reset (70cbe7d).
+       (a8d7a22, 07fc915), and the event FIFO's pointers and counts by the Ethernet reset on both
+       sides (1b2e323). The four-state run arms the path and sends register requests, an accept
+       and a processing and an output reset (70cbe7d), and requires Busy known and low within
+       10 us of the armed path, high and low again around the processing reset (cf0bfee).
      - ``tb_supervisor`` in ``test-top`` (fails on the old divider), ``make tb-xcheck`` (outside CI;
-       840 frames, no unknown output sample to 47.6 us), and its planted unknown.
+       Busy falls at 36.5 us, rises at 50.1 us for the processing reset and falls at 50.7 us, no
+       unknown on any output pin to 61.4 us) and its planted unknown.
    * - D7
      - With a group skew of -1.0 ns and lanes at -0.3 ns the entry was written at 46.8 ns, outside
        the window, and the grade 7 arming margin fell to 3.97 ns. With the shorter assumed CLKDIVF
@@ -655,9 +662,10 @@ listed as open, and each covering test was seen to fail on the old form.
    * - D8
      - No top-level scenario ran at grade 7 in CI.
      - medium (verification gap)
-     - CI runs smoke, reset_proc, clock_outage_1ms and replaced_sample_readout on the grade 7
-       image (``tb-ci7``), and ``tb-all7`` runs the whole list at grade 7 for the release (9f2e057).
-     - ``tb-ci7`` in CI. ``tb-all7`` passed all 39 scenarios at 9f2e057, before the merges.
+     - Both grades now build one netlist from the same RTL, so the CI list simulates the grade 7
+       image as well, and the separate grade 7 subset (``tb-ci7``, 9f2e057) left CI with the
+       structure change. The speed grade changes timing only, which no simulation covers.
+     - ``tb-ci`` (the one image); the grade 7 timing has no routed run.
    * - D9
      - The saturation scenario once started without output in the coverage run and failed.
      - low
@@ -713,13 +721,14 @@ listed as open, and each covering test was seen to fail on the old form.
      - ``VERSION[15:8]`` gives the processing clock in MHz (9fcf316).
      - Scenario ``register_pages``, which fails on the old RTL.
    * - X7
-     - The reset-edge access task used by four unit testbenches does not flag a request presented
+     - The reset-edge access task used by four unit testbenches did not flag a request presented
        after its intended edge, an acknowledge outside its answer cycle, or two pages answering at
        once.
      - low (verification gap)
-     - Not fixed. A probe copy that reports all three found none in the four testbenches at either
-       structure.
-     - Open, in the known issues.
+     - The task flags all three, and a bus monitor in each including testbench watches every
+       page's acknowledge (10ca12c).
+     - The four reset-edge testbenches, and ``xso-access-plant`` (outside CI), which catches each
+       of the three planted faults. The old task passed the late request and the long acknowledge.
    * - X8
      - The crossbar as PFU trees (17 LUT4 per bit, 4,450 fewer logic cells, 139.7 MHz out of
        context against 118.8) exists only under synthesis, so no RTL test would see a wrong INIT or
@@ -728,6 +737,90 @@ listed as open, and each covering test was seen to fail on the old form.
      - The form was built with a test against the synthesis tool's cell models and two planted
        faults, routed worse on four seeds (run AT), and is not in the image.
      - Not applicable to the image.
+   * - X9
+     - The one-stage crossbar sent each of the 448 lane bits to 32 column multiplexers over three
+       bands in the multiplexer's own 12.5 ns cycle: 161 tiles from a handover read register to a
+       column register in the placement of run AR, and no netlist of the image routed (runs AQ to
+       AV).
+     - high
+     - Two-stage crossbar with eight lane copies in the bands, paid for by the filter's pedestal
+       register, so the subtraction loads the multiplier operands and the latency stays 162.5 ns
+       (280d800).
+     - ``tb-ci`` and ``latency-test`` (162.5 ns), ``make pack`` floorplan check, runs W and Y
+       (``runs/pnr_full.rst``). Overuse a quarter lower at iteration 10; no run routed.
+   * - X10
+     - With the operands loaded in the sample's own cycle, an ok bit that arrives a cycle after the
+       sample would clear the previous crossing's operand.
+     - high
+     - Each crossbar column picks its group's ok bit with its registered select in the
+       multiplexer cycle, so ``xb_ok`` loads with ``xb_sample``.
+     - ``xso-plant`` ``late_ok`` (2,008 errors) and ``filter-plant`` ``oklag``.
+   * - X11
+     - Lane copies 2 and 5 feed columns on both sides of a band edge (columns 11, 20 and 21),
+       because eight copies cannot follow bands of 11, 11 and 10 supercells.
+     - low
+     - Not fixed. Nine copies would follow the bands for 448 more flip-flops.
+     - Open. The floorplan check accepts any band that a copy feeds.
+   * - X12
+     - After a processing reset the crossings reach the filter one cycle later than before, so
+       in half of the reset phases one more crossing passes the 16-crossing clear (reset_proc
+       gives codes back after 0.537 us instead of 0.562 us, 1,535 codes instead of 1,532).
+     - low
+     - Not fixed. Moving the restore by one cycle would break the rule that exactly 16 crossings
+       are cleared at any phase. The latency after the reset is unchanged.
+     - Scenario ``reset_proc`` (passes, with the figures above).
+   * - X13
+     - The pedestal path of the three-cycle filter is not shown to meet 107 MHz at speed 7.
+     - medium
+     - Open. At speed 8 it meets 113.7 MHz out of context with 0.45 ns of slack; the speed 7 run
+       stopped with 47 overused wires after 6,872 s (placement estimate 94.0 MHz).
+     - ``filter-ooc`` (outside CI), open at speed 7.
+   * - X14
+     - The pulse crossing compares toggles across two clocks, and a reset of one side alone leaves
+       them apart: after a word reset a group realigned without a request or twice for one, and
+       after a processing reset a running group realigned (about 20 us of its crossings, beyond
+       the 2 us recovery limit).
+     - medium
+     - The destination follows the source's reset through the toggle's synchronizer and takes up
+       the toggle without a pulse while the source is in reset and for four cycles after its own
+       reset (996d974).
+     - ``rx-reset`` (16 of 103 checks fail on the old crossing) and ``rx-reset-plant`` ``quiet``
+       and ``source``. The same form on the Ethernet overflow pulse at an RGMII-side reset is
+       fixed by the same change but not tested.
+   * - X15
+     - One ``clk_out`` arming register and one send decision drove the slot registers of the top
+       and bottom banks (191 tiles and 4 hops in the placement of run W), and one read strobe
+       enabled the handover entry registers at both die edges (159 tiles).
+     - high
+     - Arming copy, entry, label, read strobe and send decision per output group, and a read
+       strobe copy per receive group, each loaded from the same value as its original. The arming
+       copy adds one ``clk_out`` cycle before the send decision (disarm after 37.5 ns instead of
+       25 ns), so arming starts one crossing later (31ee5f8, eb0fa52).
+     - ``tb_out``, ``tb_latency`` and ``tb_rx_reset`` compare every copy with its original;
+       ``copy-plant`` (outside CI) catches three planted differences. Placement estimate of
+       ``clk_out`` 49.1 to 60.3 MHz; no routed figure.
+   * - X16
+     - The builder's synchronized close flag reached the open logic at the latency buffer (147
+       tiles, 3 hops), and the fresh flag cleared 128 word registers across the die (138 tiles).
+     - medium
+     - One more register beside the open logic (one ``clk_proc`` cycle on the close handshake),
+       and the word is zeroed at the FIFO word multiplexer from a registered flag (c6ce23a).
+     - ``readout-ci`` (six planted faults caught).
+   * - X17
+     - The region script took nextpnr's cell map into a generator, which nextpnr's embedded Python
+       3.13 refuses, so every placement of the two-stage netlist stopped. The floorplan check ran
+       under the system's Python 3.11, which accepts it, and passed.
+     - medium (a check that did not check)
+     - The copies are collected in a loop, and ``make pack`` runs the check under the Python that
+       nextpnr embeds, with a context whose iterator behaves like nextpnr's (1958312, fe7d51c).
+     - ``make pack``; the check fails on the generator form with a TypeError.
+   * - X18
+     - The receive group clears its handover entries on a word reset, where the specification
+       keeps them. A reset that meets a read could pass part of a cleared entry with its CRC flag
+       still set. Found by reading.
+     - medium
+     - Not fixed and not simulated.
+     - Open, in the known issues.
 
 Open after the review
 ---------------------

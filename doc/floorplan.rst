@@ -372,7 +372,8 @@ then ends at the lane copies, a register-only hop, and each copy's nets stay wit
 and 5 reach across one band edge). The cycle comes from the filter, which loads the DSP operand
 registers straight from the pedestal subtraction, so the handover read still reaches the filter output
 in five stages and the latency stays 162.5 ns (timing budgets, latency allocation). The copies add
-3,584 flip-flops. No full-size run of this netlist has been made.
+3,584 flip-flops. Runs W and Y (full-size run record) placed it: the overuse at iteration 10 fell by
+a quarter against the one-stage image on every seed, and no run routed.
 
 The other clocks
 ~~~~~~~~~~~~~~~~
@@ -407,3 +408,17 @@ five-stage filter) left the image with that structure, and the eight lane-regist
 back with the two-stage crossbar. Each full-size
 run from here decides one question and is recorded with its cause, fix and placement picture
 (full-size run record).
+
+The round of runs W to Y leaves these points for the next netlist:
+
+- Placement by wire length (``--no-tmdriv``) gave the least overuse of the 80 MHz structure (2,777
+  on one seed), and it is now the flow's setting. It lowers the word clocks and ``clk_eth`` in
+  placement, so the regions of the receive groups and of the Ethernet block above become more
+  urgent, not less.
+- Carry cells are a third of the logic cells. The filter's transposed sums alone take 4,256 CCU2C.
+  The DSP blocks' ALU54B adders would take them into the multiplier rows, and nextpnr places and
+  packs ALU54B with its two MULT18X18D, but the timing database it reads has entries for
+  MULT18X18D only, so the sums would go untimed. That rules the ALU54B out until a timing figure
+  for it can be put into the flow and checked.
+- The output copies of each group and the word reset copies need a region beside their bank or
+  group, because the placer left them beside their sources.

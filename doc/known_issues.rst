@@ -4,23 +4,25 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No netlist of the image routes.** The image is now the 80 MHz processing structure at both
-  grades, because the 120 MHz structure has no room in the latency for the register hops its long
-  routes need (floorplan note, closure plan; design review P11, P12). On the grade 8 device the
-  80 MHz structure came down to 5,098 overused wires at best (run AM, 74c8743) and turned back up.
-  The floorplan variants of runs AQ to AU (calibration region moved, crossbar columns in the bands,
-  group and Ethernet regions, the crossbar as PFU trees) came to 7,994 at best and none routed.
-  The image of commit 1871b86 (run AV) came to 9,789 to 12,599 on four seeds and turned up. The control run AQc shows that a netlist
-  change of 0.6% moves one seed's overuse by half, so floorplan changes smaller than that cannot be
-  told apart on one seed. The heat maps put a quarter of the overuse on the filter cells and a
-  tenth on the crossbar's lane inputs, mostly in band 2.
-- **The word clocks stay below 80 MHz in placement on nearly every run of the 80 MHz
-  structure** (42 to 79 MHz, the side that borders the calibration block being the slower; the
-  left one reached 86 MHz in AT seed 1 and 95 MHz in AU, the right one 85 MHz in AS). In the placement of
-  run AR the state registers of group 2 (pins at the right edge) sit at the lower left, 177 to 215
-  tiles from the registers they feed, after the static placer's strict legalisation moved 12% of
-  the wire length. A region for each group brought the left word clock to 95 MHz but not the right
-  one (run AU), and cost routing; what pulls group 2 away is not found.
+- **No netlist of the image routes.** The image is the 80 MHz processing structure at both grades,
+  because the 120 MHz structure has no room in the latency for the register hops its long routes
+  need (floorplan note, closure plan; design review P11, P12). Its crossbar now has two stages with
+  eight banded lane copies, paid for by the filter's pedestal register (design review X9), and the
+  flow places by wire length (``--no-tmdriv``). On the grade 8 device the one-stage image came to
+  9,789 to 12,599 overused wires on four seeds (run AV). The two-stage crossbar alone took a quarter
+  off at iteration 10 (run W, least 5,834), and wire-length placement came to 2,777 on one seed
+  (run Wn), the least of any run of the 80 MHz structure, before every run turned back up. The
+  landed image was run as Y (``runs/pnr_full.rst``). The device is 72% full in logic cells, a
+  third of them carry cells, and a netlist change of 0.6% moves one seed's overuse by half (run
+  AQc).
+- **The word clocks and ``clk_eth`` are far below target in placement.** With timing-driven
+  placement the word clocks reached 68 to 81 MHz (run W). Placed by wire length they fall to 43 to
+  54 MHz and ``clk_eth`` to 62 to 73 MHz (runs Wn and Xn), because nothing then holds the receive
+  groups, their register page and the word reset copies together. In the traced placement of the
+  landed RTL the left word clock is limited by the page's realign synchronizers reaching group 1
+  (180 tiles), and the word reset copies sit up to 157 tiles from their group. Regions for a group
+  and its copies cost routing before (runs AS, AU). The output copies of each group (design review
+  X15) were placed beside their sources, not their bank, 138 to 149 tiles from the slot registers.
 - **No clock but ``clk_xing`` met its target in the last routed image,** which had the 120 MHz
   structure. The netlist of commit ce18b6f routes with seed 2 (run AH of ``runs/pnr_full.rst``) and gives ``clk_proc`` 81.5 MHz
   against 120, ``clk_eth`` 66.6 against 125, ``clk_out`` 61.2 against 80, ``clk_word`` 67.0 (left)
@@ -41,7 +43,8 @@ Timing closure
 - **Grade 7 is not closed.** Both grades now build one netlist, and no run of it at speed grade 7
   was made. Earlier grade 7 netlists did not route (68a6aac: 10,402 and 9,559 overused wires; 32fb122:
   11,599). Out of context every unit met its grade 7 target except the filter array, which has only
-  a placement estimate (102.5 MHz against 107).
+  a placement estimate (102.5 MHz against 107). The three-cycle filter's pedestal path meets 113.7
+  MHz at speed 8 out of context, and its speed 7 run did not finish (design review X13).
 - **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
   against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
   not run out of context.
@@ -88,6 +91,13 @@ Function and latency
   left before the stop and slots 2 and 3 go out idle, so the link device takes that crossing with
   zero upper codes. No slot leaves on the fallback clock. The top-level output monitor does not
   check for a gap inside a frame, so the fix is shown by the output unit test only.
+- **The receive group clears its handover entries on a word reset,** where the specification keeps
+  them. A reset that meets a read could pass part of a cleared entry with its CRC flag still set.
+  Found by reading and not simulated (design review X18).
+- **Lane copies across a band edge and one more crossing after a processing reset.** Two of the
+  eight lane copies feed columns in two bands (design review X11). After a processing reset one more
+  crossing than before can pass the 16-crossing clear in half of the reset phases, because the
+  crossings reach the filter a cycle later (X12); the latency is unchanged.
 - **Handshake buses without a valid bit.** The monitor's request bus can pass an all-zero request
   after an Ethernet reset, found by reading the code and not tested. In the image an Ethernet reset
   comes only from the lock of PLL_LR and resets the processing domain with it, and no top-level
@@ -121,12 +131,9 @@ Verification
 - **No top-level access lands in the first cycle after a reset ends** (the RGMII path places
   one about 15 ``clk_eth`` cycles later). The reset-edge unit testbenches present a transfer in the
   last cycle of each reset and in the first cycles after it, for the register decoder, the
-  handshake buses, pages 1 to 7, both handovers, the event FIFO and the accept capture. Pages 0
-  and 8 have no crossing, and the receive domain reset was not tested at unit level.
-- **The reset-edge access task checks less than it could.** It does not flag a request presented
-  after its intended edge, an acknowledge outside its answer cycle or two pages answering at once
-  (design review X7). A probe copy that reports these found none in the four reset-edge
-  testbenches.
+  handshake buses, pages 1 to 7, the realign pulses into the word clocks, both handovers, the
+  event FIFO and the accept capture. Pages 0 and 8 have no crossing. At a word reset the
+  handover's write side is tested only with a model writer.
 - **Three scenarios predict their reasons from the builder's schedule,** not from the design.
   accept_clock_loss, clock_outage_1ms and reset_accepts_relock give every accept before the stop
   the reasons of its due time, and an event due within 60 ns after the stop may take either
@@ -146,8 +153,9 @@ Verification
   damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is not checked.
 - **The four-state run** (``make tb-xcheck``, outside CI) arms the path, sends register requests,
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
-  47.6 us (840 frames, design review D6). Busy never falls in it, because the event FIFO pointers
-  have no reset and start unknown; it was not run again after the merges of this session.
+  61.4 us. Busy falls at 36.5 us once the event FIFO is cleared by the Ethernet reset, rises for
+  the processing reset and falls again (design review D6). It ran on the tree before the merge of
+  the crossbar and control-copy changes, not on the landed image.
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
@@ -169,15 +177,13 @@ Interfaces and assumptions
 Size
 ~~~~
 
-- **LUT use is above the estimate:** 61,206 logic cells after packing (73% of the device) for the
-  netlist of 1e05ddd (run AJ), or about 54,500 LUT equivalents (38,285 LUT4, 7,713 CCU2C counted
-  as two, 760 DPR16X4) against 45,500, with 44,992 flip-flops. The output code stage of 6c7f1a8
-  added about 1,300 flip-flops and 1,250 LUT4 (the entries hold 23 bits per supercell instead of
-  10). The netlist of ce18b6f (run AH) had 59,980 logic cells and 43,549 flip-flops. The changes of runs AF to AH (the
-  copies, the monitor's input registers and the latency buffer's write registers) added 1,919
-  flip-flops to the 41,630 of commit 0c70845. The crossbar's lane multiplexer
-  is left to synthesis (12,204 LUT4 out of context at grade 8 against 5,500 planned, 16,493 at
-  grade 7), because the hand-built trees of 17 and 18 LUT4 per bit routed worse in the full image,
-  and the monitor takes 4,227 LUT equivalents against 3,500. The 146 EBRs used equal the
-  requirements' total. The plan counted 147, with 8 for the Ethernet block, which needs 5, and
-  none for the event FIFO, which needs 2.
+- **LUT use is above the estimate:** the landed image packs into 60,509 logic cells (72% of the
+  device) and 40,045 flip-flops (run Y), from 32,880 LUT4, 9,755 CCU2C and 760 DPR16X4, against
+  45,500 LUTs. Carry cells take about a third of the logic cells (the filter's transposed sums 4,256
+  CCU2C, the selection bounds 2,528). The crossbar's lane multiplexer is left to synthesis (12,256
+  LUT4 against 5,500 planned), because the hand-built trees of 17 and 18 LUT4 per bit routed worse
+  (run AT), and synthesis with wide multiplexers allowed gave 32,948 LUT4 and 4,711 PFUMX, no fewer
+  cells. The lane copies of the two-stage crossbar add 3,111 flip-flops. The DSP blocks' adders
+  (ALU54B) could take the filter's sums out of the fabric, but the timing database that nextpnr
+  uses has no entry for ALU54B, so those paths would go untimed. The 146 EBRs used equal the
+  requirements' total.
