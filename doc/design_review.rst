@@ -669,11 +669,14 @@ listed as open, and each covering test was seen to fail on the old form.
    * - D9
      - The saturation scenario once started without output in the coverage run and failed.
      - low
-     - Not reproduced in 8 plain and 11 coverage runs (seeds 1 to 10). The link model's defaults
-       moved from an initial block to declaration initializers, since the order of two initial
-       blocks at time 0 is not defined, and the scenario runner now tells an emptied log apart
-       (8ab3d54). The cause is not shown.
-     - tb-ci (40 of 40 with the change).
+     - Not reproduced in 8 plain and 11 coverage runs (seeds 1 to 10), nor in 22 later runs (9
+       plain, 13 coverage, testbench seeds 1 to 8 and random initial values with Verilator seeds 1
+       to 4), whose plain and coverage logs are identical. Time-0 order, seeding, files, plusargs
+       and output buffering were ruled out by reading and probing. The link model's defaults moved
+       from an initial block to declaration initializers, and the scenario runner tells an emptied
+       log apart (8ab3d54). The cause is not shown. With random initial values (Verilator seed 3)
+       both builds fail in another way at 0.085 us, before any PLL locks (known issues).
+     - tb-ci (40 of 40 with the change); open.
    * - X1
      - The hold probe (``make hold-probe``) places a register pair whose capture clock passes
        through 12 LUTs: by nextpnr's own routed delays hold is violated by about 5.9 ns, and

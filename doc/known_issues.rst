@@ -148,14 +148,21 @@ Verification
   3,260 RTL lines, 39 CI scenarios at commit 6720487, ``runs/coverage.rst``), with the 120 MHz
   structure as the grade 8 image. In that run the saturation scenario once started without output
   and failed the target, and it passed when run again. It did not come back in 25 later runs, and
-  its cause is not shown (design review D9). The largest blocks left are in the receive group's alignment
+  its cause is not shown (design review D9); 22 later runs with other seeds and random initial
+  values did not bring it back. The largest blocks left are in the receive group's alignment
   search, the calibration start and the event stream. ICMP echo, the register bus time-out and
   damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is not checked.
+- **The testbench depends on zero start values.** With random initial values
+  (``+verilator+rand+reset+2 +verilator+seed+3``) the saturation scenario fails in both builds on
+  three output frames seen at 0.085 us, before any PLL locks. The ODDRX1F model's registers, random
+  until the first ``clk_out`` edge, are the likely cause, which was not confirmed.
 - **The four-state run** (``make tb-xcheck``, outside CI) arms the path, sends register requests,
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
-  61.4 us. Busy falls at 36.5 us once the event FIFO is cleared by the Ethernet reset, rises for
-  the processing reset and falls again (design review D6). It ran on the tree before the merge of
-  the crossbar and control-copy changes, not on the landed image.
+  61.4 us (966 frames). Busy falls at 36.5 us once the event FIFO is cleared by the Ethernet reset,
+  rises for the processing reset and falls again (design review D6). An Ethernet reset now empties
+  the event FIFO. The run was made on the tree before the merge of the crossbar and control-copy
+  changes, not on the landed image, and the reset copy table still gives the Ethernet reset's load
+  count from before the FIFO's added resets.
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
