@@ -166,8 +166,9 @@ Verification
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
-- **CI time:** a clean clone of commit d026eca ran ``.ci/run`` in 24.1 minutes on the shared
-  machine (21.8 minutes for 98d2ccd), above the 20-minute aim; it was not timed on a quiet machine.
+- **CI time:** a clean clone of commit 26f64b2 ran ``.ci/run`` in 32.1 minutes beside four
+  place-and-route jobs and other test runs (24.1 minutes for d026eca), above the 20-minute aim; it
+  was not timed on a quiet machine.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
