@@ -647,7 +647,8 @@ listed as open, and each covering test was seen to fail on the old form.
        10 us of the armed path, high and low again around the processing reset (cf0bfee).
      - ``tb_supervisor`` in ``test-top`` (fails on the old divider), ``make tb-xcheck`` (outside CI;
        Busy falls at 36.5 us, rises at 50.1 us for the processing reset and falls at 50.7 us, no
-       unknown on any output pin to 61.4 us) and its planted unknown.
+       unknown on any output pin to 61.4 us, on 26f64b2; five failures on the old netlist) and its
+       planted unknowns.
    * - D7
      - With a group skew of -1.0 ns and lanes at -0.3 ns the entry was written at 46.8 ns, outside
        the window, and the grade 7 arming margin fell to 3.97 ns. With the shorter assumed CLKDIVF

@@ -12,12 +12,12 @@ Timing closure
   9,789 to 12,599 overused wires on four seeds (run AV). The two-stage crossbar alone took a quarter
   off at iteration 10 (run W, least 5,834), and wire-length placement came to 2,777 on one seed
   (run Wn), the least of any run of the 80 MHz structure, before every run turned back up. The
-  landed image was run as Y (``runs/pnr_full.rst``). The device is 72% full in logic cells, a
+  landed image (run Y, four seeds) came to 5,538 to 8,482 and turned up (``runs/pnr_full.rst``). The device is 72% full in logic cells, a
   third of them carry cells, and a netlist change of 0.6% moves one seed's overuse by half (run
   AQc).
 - **The word clocks and ``clk_eth`` are far below target in placement.** With timing-driven
   placement the word clocks reached 68 to 81 MHz (run W). Placed by wire length they fall to 43 to
-  54 MHz and ``clk_eth`` to 62 to 73 MHz (runs Wn and Xn), because nothing then holds the receive
+  54 MHz and ``clk_eth`` to 59 to 73 MHz (runs Wn, Xn and Y, where ``clk_out`` reached 56 to 59 MHz), because nothing then holds the receive
   groups, their register page and the word reset copies together. In the traced placement of the
   landed RTL the left word clock is limited by the page's realign synchronizers reaching group 1
   (180 tiles), and the word reset copies sit up to 157 tiles from their group. Regions for a group
@@ -160,9 +160,8 @@ Verification
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
   61.4 us (966 frames). Busy falls at 36.5 us once the event FIFO is cleared by the Ethernet reset,
   rises for the processing reset and falls again (design review D6). An Ethernet reset now empties
-  the event FIFO. The run was made on the tree before the merge of the crossbar and control-copy
-  changes, not on the landed image, and the reset copy table still gives the Ethernet reset's load
-  count from before the FIFO's added resets.
+  the event FIFO. The run passes on the landed image (commit 26f64b2). The reset copy table still
+  gives the Ethernet reset's load count from before the FIFO's added resets.
 - **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
   5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
 - **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
