@@ -144,14 +144,14 @@ Verification
   taken 1 us late both fail on a built event where reason 5 is required. The reason-5 side is not
   shown to fail on a bad design, because no planted fault builds an event after the processing
   clock stops.
-- **Line coverage was met, with gaps, and is not measured on the present RTL:** 95.4% (3,111 of
-  3,260 RTL lines, 39 CI scenarios at commit 6720487, ``runs/coverage.rst``), with the 120 MHz
-  structure as the grade 8 image. In that run the saturation scenario once started without output
-  and failed the target, and it passed when run again. It did not come back in 25 later runs, and
-  its cause is not shown (design review D9); 22 later runs with other seeds and random initial
-  values did not bring it back. The largest blocks left are in the receive group's alignment
-  search, the calibration start and the event stream. ICMP echo, the register bus time-out and
-  damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is not checked.
+- **Line coverage is not measured on the landed RTL:** 95.7% (3,208 of 3,351 RTL lines, 43 CI
+  scenarios) at commit 01fe8f3, before the two-stage crossbar and the control copies
+  (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
+  group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
+  time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
+  not checked. In an older coverage run the saturation scenario once started without output and
+  failed, and passed when run again; its cause is not shown (design review D9), and 22 later runs
+  with other seeds and random initial values did not bring it back.
 - **The testbench depends on zero start values.** With random initial values
   (``+verilator+rand+reset+2 +verilator+seed+3``) the saturation scenario fails in both builds on
   three output frames seen at 0.085 us, before any PLL locks. The ODDRX1F model's registers, random
@@ -162,9 +162,13 @@ Verification
   rises for the processing reset and falls again (design review D6). An Ethernet reset now empties
   the event FIFO. The run passes on the landed image (commit 26f64b2). The reset copy table still
   gives the Ethernet reset's load count from before the FIFO's added resets.
-- **The gate-level smoke test takes 36 minutes** (``make tb-gate``, passing on the netlist of commit
-  5f58cca with the one block RAM model of ``sim/prims``), so it runs outside CI.
-- **Full-length rate runs not run** (``tb-long``, 10,000 accepts at 400 kHz).
+- **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlist of commit
+  01fe8f3 in 79 minutes on a loaded machine, and was not run on the landed netlist.
+- **The full-length rate run compared almost nothing before its fix.** ``tb-long`` sent 10,001
+  accepts at 400 kHz but compared only 2 events with the model, because the link device went idle
+  after one pile-up case. A fixed testbench, on a branch not yet merged, compared 9,901 of 10,001
+  events at 384.6 kHz with no error, no busy time and 162.60 to 162.62 ns latency on commit
+  01fe8f3 (``runs/rate_run.rst``). The landed testbench still has the old form.
 - **CI time:** a clean clone of commit 26f64b2 ran ``.ci/run`` in 32.1 minutes beside four
   place-and-route jobs and other test runs (24.1 minutes for d026eca), above the 20-minute aim; it
   was not timed on a quiet machine.

@@ -1,0 +1,29 @@
+Full-length rate run
+====================
+
+``make -f flow/tb.mk tb-long`` runs the scenario ``accept_rate`` on the top-level testbench
+(Verilator 5.046, commit 01fe8f3 with the testbench change described below): accepts drawn as a
+Poisson process at 400 kHz, 30 us after their crossing, until 10,000 are sent, with the link device
+sending pile-up pulses, and every built event compared with the model's event.
+
+The first run compared only 2 of 10,001 events and 1,012 group crossings, because the link device
+sent the pile-up case once and then idle samples, whose events the scenario did not check. The
+testbench now repeats the case for the whole run, compares every code and every built event except
+those on the first three rows of a replay of the case (whose window reaches into the previous
+replay), fails on an uncompared event and reports the rates. That change is on a branch of its own
+and is not in the landed image. The run made on it:
+
+.. code-block:: text
+
+   accept rate: 10318 offered, 10001 sent, 10001 events in 26.001 ms, 384.6 kHz of accepts, 384.6 kHz of events
+   accept rate: 317 lost to the 4-crossing dead time, 0 held by busy, 0 accepts without an event
+   accept rate: 9901 of 10001 built events compared with the model's, 100 on rows 0 to 2 of a replay, 0 idle
+   accept rate: 1278 frames sent, 1278 with events, 7.82 events per event frame, line 484.2 Mb/s, busy 0.0 us (0.000%)
+   accept_rate: 4124768 group crossings, 32998144 codes (3346303 nonzero), latency 162.601 to 162.617 ns, 0 code errors, 0 latency errors
+   PASS accept_rate
+
+The run took 103 minutes (4.4 us of simulated time per second). Busy never rose, the line carried
+484 Mb/s, and the testbench left out the 317 drawn accepts that fell closer than four crossings to
+the one before, which the specification's accept rules exclude, so 384.6 kHz were sent of the 397
+kHz drawn. The run was
+not made on the landed RTL.
