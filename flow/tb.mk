@@ -72,11 +72,14 @@ tb-ci-proc120:
 	$(MAKE) -f flow/tb.mk tb-ci TB_PROC80=0
 
 # The Poisson run is far longer than the per-scenario limit of the CI runner, so it runs alone.
+# The pileup case repeats under it, and every code and built event off the first three rows of a
+# replay is compared with the model's.
+# The trigger_continuous pass ignores +rows and +long and runs the 256 rows of its case once.
 tb-long: tb-build
 	mkdir -p $(TB_BUILD)/logs
-	timeout $(TB_LONG_TIMEOUT) $(TB_BUILD)/obj/tb_top +scenario=accept_rate $(TB_TRANSPARENT) $(TB_ARGS) \
+	timeout $(TB_LONG_TIMEOUT) stdbuf -oL $(TB_BUILD)/obj/tb_top +scenario=accept_rate $(TB_TRANSPARENT) $(TB_ARGS) \
 	  > $(TB_BUILD)/logs/accept_rate.log 2>&1; echo "exit $$?" >> $(TB_BUILD)/logs/accept_rate.log
-	grep "accept rate\|^PASS\|^FAIL\|^exit" $(TB_BUILD)/logs/accept_rate.log
+	grep "accept rate\|accept_rate:\|  events:\|  reasons\|^PASS\|^FAIL\|^exit" $(TB_BUILD)/logs/accept_rate.log
 	TB_BUILD=$(TB_BUILD) TB_TRANSPARENT="$(TB_TRANSPARENT) +rows=1000000 +long" \
 	  tb/run_scenarios.sh $(TB_BUILD)/obj/tb_top trigger_continuous
 	grep -q "^PASS accept_rate$$" $(TB_BUILD)/logs/accept_rate.log && grep -q "^exit 0$$" $(TB_BUILD)/logs/accept_rate.log

@@ -37,6 +37,7 @@ module link_device #(
   int     crc_error_crossing = -1;
   int     vector_start  = 1 << 30;     // crossing that carries row 0
   int     rows          = 0;
+  int     repeat_to     = 0;           // case rows repeat from vector_start up to this crossing
   bit     running       = 0;
 
   logic [13:0] words [4 * MAX_ROWS * 9];  // case rows: group q, lane l at 9 (MAX_ROWS q + row) + l, check word at l = 8
@@ -105,6 +106,7 @@ module link_device #(
   // Outside the case rows every group sends the idle word with a good check word, and the
   // sequence count runs on from the case's seq0 in both directions.
   function automatic int row_of(int n);
+    if (n >= vector_start && n < repeat_to) return (n - vector_start) % rows;
     return n - vector_start;
   endfunction
 

@@ -29,6 +29,8 @@ module rgmii_phy
   int arp_replies     = 0;
   int unknown_frames  = 0;
   int unknown_tx      = 0;                // X or Z on TX_CTL or TXD while TXC runs
+  longint transmit_bytes = 0;             // preamble to FCS of every frame from the device
+  int transmit_frames = 0;
 
   datagram_t  received[$];
   bytes_t     transmit_queue[$];
@@ -284,10 +286,14 @@ module rgmii_phy
   end
 
   always @(negedge txc)
-    if (in_frame) incoming.push_back({txd, low_nibble});
+    if (in_frame) begin
+      incoming.push_back({txd, low_nibble});
+      transmit_bytes++;
+    end
 
   function automatic void finish_frame();
     int sfd;
+    transmit_frames++;
     sfd = -1;
     foreach (incoming[i])
       if (incoming[i] == 8'hD5) begin

@@ -154,7 +154,7 @@ module tb_top;
 
   function automatic logic [9:0] model_code(int n, int s);
     int row;
-    row = n - link.vector_start;
+    row = link.row_of(n);
     if (transparent) return link.sample_word(n, source_lane[s])[9:0];
     if (row < 0 || row >= expected_rows) return 'x;
     return expected_code[32 * row + s];
@@ -162,7 +162,7 @@ module tb_top;
 
   function automatic bit comparable(int n);
     int row;
-    row = n - link.vector_start;
+    row = link.row_of(n);
     return row >= compare_from && row < (transparent ? rows_to_run : expected_rows);
   endfunction
 
@@ -791,6 +791,7 @@ module tb_top;
   int            flagged_count = 0;
   int            rule_flag_count = 0;
   int            window_bad_seen = 0;
+  int            first_row_events = 0;           // built events on the rows before compare_from
   int            reason_seen [int];                // reason of the event of each accept, by accept index
 
   function automatic void event_fail(string text);
@@ -800,6 +801,11 @@ module tb_top;
 
   always @(posedge busy) busy_rise_ps = $realtime;
   always @(negedge busy) if (busy_rise_ps >= 0.0) busy_time_ps += $realtime - busy_rise_ps;
+
+  function automatic real busy_total_ps();
+    if (busy === 1'b1 && busy_rise_ps >= 0.0) return busy_time_ps + $realtime - busy_rise_ps;
+    return busy_time_ps;
+  endfunction
 
   // Busy at the pin, with the 400 ns the trigger takes to react.
   function automatic bit trigger_held();
@@ -916,7 +922,7 @@ module tb_top;
 
     // event against the model's event of that crossing, or the idle words outside the case
     n = int'(words[3]) + xnum_zero;
-    row = n - link.vector_start;
+    row = link.row_of(n);
     if (row >= compare_from && row < expected_rows && !loose_all[n]) begin
       want = expected_event[row];
       mask = expected_event_mask[row];
@@ -931,6 +937,8 @@ module tb_top;
                                name, w, row, words[w], want[32 * w +: 32], mask[32 * w +: 32]));
           break;
         end
+    end else if (row >= 0 && row < compare_from) begin
+      first_row_events++;
     end else if (!link.in_case(n) && !link.in_case(n - 3) && n >= 0 && n < loose_all.size() && !loose_all[n]) begin
       idle_compared++;
       if (reason != 0 || status[11:4] != 0) event_fail($sformatf("%s: idle crossing %0d not valid", name, n));
@@ -1153,23 +1161,65 @@ module tb_top;
   endtask
 
   // Poisson accepts at 400 kHz, kept 4 crossings apart and held while busy, as the trigger does.
+  // The case rows repeat for the whole run and the first accept reads a compared row, so every
+  // code and every built event off the first rows of a replay is compared with the model's.
   task automatic run_accept_rate(string name);
-    int  target, value;
-    real start_ps, elapsed_ps;
+    int     target, value, first, last, built, reported;
+    real    start_ps, elapsed_ps, busy_ps, line_mbps;
+    longint bytes;
+    int     frames, events;
     target = 10000;
     if ($value$plusargs("accepts=%d", value)) target = value;
     start_event_case("pileup", 1200, 130 * target + 20000);
+    if (expected_rows % 64 != 0) fail($sformatf("case of %0d rows cannot repeat on the check-lane sequence", expected_rows));
+    link.repeat_to = link.crossings;
+    first = link.vector_start + compare_from + accept_latency - accept_xnum_offset;
+    wait_crossing(first - 1);
+
+    // accepts
+    reported = 0;
     start_ps = $realtime;
+    busy_ps = busy_total_ps();
+    bytes = phy.transmit_bytes;
+    frames = phy.transmit_frames;
+    events = phy.event_frames;
     poisson_on = 1;
-    while (accepts_sent.size() < target) #1000000;
+    while (accepts_sent.size() < target) begin
+      #1000000;
+      if (accepts_sent.size() / 1000 != reported / 1000) begin
+        reported = accepts_sent.size();
+        progress($sformatf("%0d accepts, %0d events checked, %0d event errors", reported, events_checked, event_errors));
+      end
+    end
     poisson_on = 0;
     elapsed_ps = $realtime - start_ps;
+    busy_ps = busy_total_ps() - busy_ps;
+    bytes = phy.transmit_bytes - bytes;
+    frames = phy.transmit_frames - frames;
+    events = phy.event_frames - events;
+    last = link.now_crossing();
     finish_events(500.0e6);
-    $display("  accept rate: %0d offered, %0d sent, %0d events in %0.3f ms, %0.1f kHz of events",
-             offered, accepts_sent.size(), events_checked, elapsed_ps / 1.0e9, events_checked / (elapsed_ps / 1.0e9) / 1.0e3);
+    check_coverage(link.vector_start + compare_from, last);
+
+    // rates
+    // Line use counts every byte from the preamble to the FCS and the 12-byte gap of each frame.
+    line_mbps = (bytes + 12 * frames) * 8.0 / (elapsed_ps / 1.0e6);
+    built = reason_count[0] + reason_count[1];
+    $display("  accept rate: %0d offered, %0d sent, %0d events in %0.3f ms, %0.1f kHz of accepts, %0.1f kHz of events",
+             offered, accepts_sent.size(), events_checked, elapsed_ps / 1.0e9, accepts_sent.size() / (elapsed_ps / 1.0e9),
+             events_checked / (elapsed_ps / 1.0e9));
     $display("  accept rate: %0d lost to the 4-crossing dead time, %0d held by busy, %0d accepts without an event",
              lost_dead_time, lost_busy, accepts_sent.size() - events_checked);
+    $display("  accept rate: %0d of %0d built events compared with the model's, %0d on rows 0 to %0d of a replay, %0d idle",
+             records_compared, built, first_row_events, compare_from - 1, idle_compared);
+    $display("  accept rate: %0d frames sent, %0d with events, %0.2f events per event frame, line %0.1f Mb/s, busy %0.1f us (%0.3f%%)",
+             frames, events, phy.event_frames == 0 ? 0.0 : real'(events_checked) / phy.event_frames, line_mbps, busy_ps / 1.0e6,
+             100.0 * busy_ps / elapsed_ps);
     if (accepts_sent.size() < target) fail($sformatf("%0d accepts sent, %0d required", accepts_sent.size(), target));
+    if (idle_compared != 0) fail($sformatf("%0d events read idle crossings outside the case", idle_compared));
+    if (records_compared + first_row_events != built)
+      fail($sformatf("%0d of %0d built events compared with the model's, %0d on the first rows", records_compared, built,
+                     first_row_events));
     report(name);
   endtask
 
