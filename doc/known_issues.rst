@@ -164,11 +164,10 @@ Verification
   gives the Ethernet reset's load count from before the FIFO's added resets.
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlist of commit
   01fe8f3 in 79 minutes on a loaded machine, and was not run on the landed netlist.
-- **The full-length rate run compared almost nothing before its fix.** ``tb-long`` sent 10,001
-  accepts at 400 kHz but compared only 2 events with the model, because the link device went idle
-  after one pile-up case. A fixed testbench, on a branch not yet merged, compared 9,901 of 10,001
-  events at 384.6 kHz with no error, no busy time and 162.60 to 162.62 ns latency on commit
-  01fe8f3 (``runs/rate_run.rst``). The landed testbench still has the old form.
+- **The full-length rate run is not made on the landed RTL.** With its fixed testbench (it had
+  compared 2 of 10,001 events, because the link device went idle after one pile-up case) it
+  compared 9,901 of 10,001 events at 384.6 kHz with no error, no busy time and 162.60 to 162.62 ns
+  latency, on the RTL of commit 01fe8f3 (``runs/rate_run.rst``). Busy never rises in it.
 - **CI time:** a clean clone of commit 26f64b2 ran ``.ci/run`` in 32.1 minutes beside four
   place-and-route jobs and other test runs (24.1 minutes for d026eca), above the 20-minute aim; it
   was not timed on a quiet machine.

@@ -10,8 +10,10 @@ The first run compared only 2 of 10,001 events and 1,012 group crossings, becaus
 sent the pile-up case once and then idle samples, whose events the scenario did not check. The
 testbench now repeats the case for the whole run, compares every code and every built event except
 those on the first three rows of a replay of the case (whose window reaches into the previous
-replay), fails on an uncompared event and reports the rates. That change is on a branch of its own
-and is not in the landed image. The run made on it:
+replay), fails on an uncompared event and reports the rates (commit a936a56, merged in 7fd3713).
+An event builder planted to flip bit 0 of supercell 0's energy whenever bit 16 of the accepted
+crossing number is set passed the old testbench (``2 records compared, 998 idle records`` at 1,000
+accepts) and fails the new one from event 335 on (608 failed checks). The run on the new testbench:
 
 .. code-block:: text
 
@@ -22,7 +24,10 @@ and is not in the landed image. The run made on it:
    accept_rate: 4124768 group crossings, 32998144 codes (3346303 nonzero), latency 162.601 to 162.617 ns, 0 code errors, 0 latency errors
    PASS accept_rate
 
-The run took 103 minutes (4.4 us of simulated time per second). Busy never rose, the line carried
+The run took 103 minutes (4.4 us of simulated time per second). Events on rows 0 to 2 of a replay
+(1%) are not compared, busy never rose, so the run does not exercise busy, and the run uses one
+fixed Poisson stream. The ``trigger_continuous`` step of ``tb-long`` ignores its ``+rows`` and
+``+long`` arguments and replays the same 256 rows as the pileup scenario. Busy never rose, the line carried
 484 Mb/s, and the testbench left out the 317 drawn accepts that fell closer than four crossings to
 the one before, which the specification's accept rules exclude, so 384.6 kHz were sent of the 397
 kHz drawn. The run was
