@@ -168,8 +168,8 @@ Verification
   compared 2 of 10,001 events, because the link device went idle after one pile-up case) it
   compared 9,901 of 10,001 events at 384.6 kHz with no error, no busy time and 162.60 to 162.62 ns
   latency, on the RTL of commit 01fe8f3 (``runs/rate_run.rst``). Busy never rises in it.
-- **CI time:** a clean clone of commit 26f64b2 ran ``.ci/run`` in 32.1 minutes beside four
-  place-and-route jobs and other test runs (24.1 minutes for d026eca), above the 20-minute aim; it
+- **CI time:** a clean clone of commit 7fd3713 ran ``.ci/run`` in 23.7 minutes on the shared
+  machine (32.1 minutes for 26f64b2 beside four place-and-route jobs), above the 20-minute aim; it
   was not timed on a quiet machine.
 
 Interfaces and assumptions
