@@ -295,6 +295,12 @@ module tb_rx_reset;
     if (!rst_proc) check_sent[q]++;
   endtask
 
+  // A request on a running side, given twelve word edges to arrive.
+  task automatic request_and_settle(input int q, input int side);
+    send_check_request(q, next_edge(WORD_PERIOD, WORD_PHASE[side], $time + 2 * WORD_PERIOD));
+    repeat (12) word_edge(side);
+  endtask
+
   // Each case starts with an odd number of requests since the processing reset, so the toggle
   // differs from its reset value, as after one realign by the group check. The word reset of the
   // side then ends, and a request is taken by the word edge `edge_index` after the release (-1: the
@@ -312,8 +318,7 @@ module tb_rx_reset;
                                         q, edge_index);
     if (check_sent[q] % 2 == 0) begin
       foreach (realign_pulses[g]) realign_pulses[g] = 0;
-      send_check_request(q, next_edge(WORD_PERIOD, WORD_PHASE[side], $time + 2 * WORD_PERIOD));
-      repeat (12) word_edge(side);
+      request_and_settle(q, side);
       checks++;
       if (realign_pulses[q] != 1) begin
         $display("ERROR: %s: a request before the reset gave %0d pulses", label, realign_pulses[q]);
@@ -349,8 +354,7 @@ module tb_rx_reset;
     q = 2 * side;
     label = $sformatf("group check realign of group %0d, processing reset", q);
     if (check_sent[q] % 2 == 0) begin
-      send_check_request(q, next_edge(WORD_PERIOD, WORD_PHASE[side], $time + 2 * WORD_PERIOD));
-      repeat (12) word_edge(side);
+      request_and_settle(q, side);
     end
     foreach (realign_pulses[g]) realign_pulses[g] = 0;
     hold_reset(2);
@@ -360,8 +364,7 @@ module tb_rx_reset;
       $display("ERROR: %s: %0d pulses without a request", label, realign_pulses[q]);
       errors++;
     end
-    send_check_request(q, next_edge(WORD_PERIOD, WORD_PHASE[side], $time + 2 * WORD_PERIOD));
-    repeat (12) word_edge(side);
+    request_and_settle(q, side);
     checks++;
     if (realign_pulses[q] != 1) begin
       $display("ERROR: %s: a request after the reset gave %0d pulses", label, realign_pulses[q]);
