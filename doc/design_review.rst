@@ -823,8 +823,10 @@ listed as open, and each covering test was seen to fail on the old form.
        keeps them. A reset that meets a read could pass part of a cleared entry with its CRC flag
        still set. Found by reading.
      - medium
-     - Not fixed and not simulated.
-     - Open, in the known issues.
+     - The entries have no reset and are written only while the group is aligned, so a word reset
+       leaves them as they were and the reader refuses them as stale.
+     - ``make -f flow/rx.mk rx-test`` compares both groups' entries across each of 136 word resets
+       and fails on the old form at every reset that met written entries.
 
 Open after the review
 ---------------------

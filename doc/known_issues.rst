@@ -91,9 +91,6 @@ Function and latency
   left before the stop and slots 2 and 3 go out idle, so the link device takes that crossing with
   zero upper codes. No slot leaves on the fallback clock. The top-level output monitor does not
   check for a gap inside a frame, so the fix is shown by the output unit test only.
-- **The receive group clears its handover entries on a word reset,** where the specification keeps
-  them. A reset that meets a read could pass part of a cleared entry with its CRC flag still set.
-  Found by reading and not simulated (design review X18).
 - **Lane copies across a band edge and one more crossing after a processing reset.** Two of the
   eight lane copies feed columns in two bands (design review X11). After a processing reset one more
   crossing than before can pass the 16-crossing clear in half of the reset phases, because the

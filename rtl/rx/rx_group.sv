@@ -241,10 +241,18 @@ module rx_group
       crc_first <= crc_message(CRC_INIT, message_first);
     end
 
+  // HANDOVER ENTRIES
+  // The entries keep their contents through a word reset, where the reader refuses them as
+  // stale. Each entry is written under its own enable, because an indexed part-select
+  // elaborates to a feedback multiplexer in front of every one of the 476 bits.
+  always_ff @(posedge clk_word)
+    for (int k = 0; k < HANDOVER_DEPTH; k++)
+      if (write_now && word_seq[1:0] == 2'(k))
+        hand_entry[k*ENTRY_W +: ENTRY_W] <= {word_crc_ok, word_seq, word_samples};
+
   always_ff @(posedge clk_word or posedge rst_word)
     if (rst_word) begin
       first_valid  <= 1'b0;
-      hand_entry   <= '0;
       last_seq     <= '0;
       crc_errors   <= '0;
       frame_errors <= '0;
@@ -252,11 +260,6 @@ module rx_group
       frame_error_seen <= 1'b0;
     end else begin
       first_valid <= is_first;
-      // Each entry is written under its own enable. An indexed part-select elaborates to a
-      // feedback multiplexer in front of every one of the 476 bits.
-      for (int k = 0; k < HANDOVER_DEPTH; k++)
-        if (write_now && word_seq[1:0] == 2'(k))
-          hand_entry[k*ENTRY_W +: ENTRY_W] <= {word_crc_ok, word_seq, word_samples};
       if (write_now)
         last_seq <= word_seq;
 

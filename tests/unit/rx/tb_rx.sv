@@ -369,6 +369,7 @@ module tb_rx;
 
   // CHECKERS
   int     errors = 0;
+  int     kept_checks = 0;
   real    write_min [2] = '{1.0e9, 1.0e9};
   real    write_max [2] = '{-1.0e9, -1.0e9};
   real    case_min [2], case_max [2];
@@ -760,9 +761,17 @@ module tb_rx;
   // that edge.
   task automatic restart_group(int phase, real skew, int seed, real spread, real frame_edge);
     int unsigned state = seed;
+    logic [1:0][HANDOVER_DEPTH*ENTRY_W-1:0] kept;
+    kept        = {hand_entry_check, hand_entry};
     rst_word    = 1'b1;
     divider_rst = 1'b1;
     #(100000.0);
+    // A word reset keeps the handover entries, which the reader refuses as stale.
+    if (kept != '0) begin
+      kept_checks++;
+      if ({hand_entry_check, hand_entry} !== kept)
+        fail("word reset: the handover entries changed during the reset");
+    end
     seq_jump_at = -1;
     divider.restart_phase = phase;
     group_skew = skew;
@@ -1377,6 +1386,8 @@ module tb_rx;
           fail($sformatf("%0d MHz reader: nothing checked", k == 0 ? 120 : 80));
       end
     end
+    $display("handover entries compared through a word reset: %0d resets", kept_checks);
+    if (kept_checks == 0) fail("no word reset met written handover entries");
     $display("slip copies differing from slip one cycle before: %0d lane cycles", slip_copy_errors);
     if (slip_copy_errors != 0) fail("a slip copy differed from slip one cycle before");
     $display("words judged off the boundary of the state machine: %0d frame-lane group, %0d check-lane group",
