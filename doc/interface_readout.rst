@@ -12,7 +12,9 @@ Data flow
 
 We write one 1,035-bit record per crossing into 115 EBRs of 2,048 x 9 at address ``xnum[10:0]``.
 The EBRs are instantiated as DP16KD with the output register of the read port in use, and two
-slice registers follow, so a record is ready four cycles after its read. The accept pin is sampled
+slice registers follow, so a record is ready four cycles after its read. The second of them holds
+only the 11 status bits and, for each output group, the word of the supercell that the builder
+names a cycle ahead, picked beside the blocks so that the whole record never crosses the die. The accept pin is sampled
 on ``clk_xing``, and the top hands the unit the sampled level (``accept_xing``) with the crossing
 number at sampling (``accept_xnum``). Every crossing with the pin high is one accept, also on
 consecutive crossings. The unit holds that pair for one crossing and takes it into ``clk_proc`` at

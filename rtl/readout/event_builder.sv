@@ -23,7 +23,9 @@ module event_builder #(
   output logic                buffer_rd_en,   // record four cycles later
   output logic [31:0]         buffer_rd_xnum,
   output logic [ADDRESS_COPIES-1:0][10:0] buffer_rd_address,   // equal copies of buffer_rd_xnum[10:0]
-  input  logic [1034:0]       buffer_record,
+  output logic [3:0][2:0]     buffer_cell,    // word select per output group, a cycle ahead
+  input  logic [3:0][31:0]    buffer_word,
+  input  logic [10:0]         buffer_status,  // record bits 1034 to 1024
   input  logic [1:0]          buffer_age,
 
   // EVENT FIFO
@@ -296,10 +298,10 @@ module event_builder #(
   // The read address reaches the 115 blocks of the latency buffer from its own copies, and the
   // word select of each output group from its own copy, all loaded from the next values in the
   // cycle that accepted_xnum and issue load. One register for each took 13.5 and 6.2 ns of
-  // routing in the full image.
+  // routing in the full image. The latency buffer registers the picked word, so the select
+  // names the word of the next issue, which is issue + 1 throughout the data words.
   logic [31:0]      accepted_next;
   logic [5:0]       issue_next;
-  logic [3:0][2:0]  cell_low;
 
   always_comb begin
     accepted_next = accepted_xnum;
@@ -320,7 +322,7 @@ module event_builder #(
   end
 
   for (genvar g = 0; g < 4; g++) begin : select_copy
-    copy_reg #(.WIDTH(3)) copy (.clk(clk_proc), .d(3'(issue_next - 6'd4)), .q(cell_low[g]));
+    copy_reg #(.WIDTH(3)) copy (.clk(clk_proc), .d(3'(issue_next - 6'd3)), .q(buffer_cell[g]));
   end
 
   always_ff @(posedge clk_proc or posedge rst_proc)
@@ -366,16 +368,16 @@ module event_builder #(
   logic [9:0]  flags;
 
   assign fresh = buffer_age == 2'd0 && !placeholder;
-  assign flags = fresh ? buffer_record[1034:1025] : '0;
+  assign flags = fresh ? buffer_status[10:1] : '0;
 
   always_comb begin
     if (placeholder)               reason = 4'd6;
     else if (buffer_age == 2'd2)   reason = 4'd3;
     else if (buffer_age == 2'd1)   reason = 4'd2;
-    else if (!buffer_record[1024]) reason = 4'd1;
+    else if (!buffer_status[0])    reason = 4'd1;
     else                           reason = 4'd0;
     status_word = {4'hE, reason, 2'b00, length, placeholder, reason != 4'd0 || violated,
-                   fresh && buffer_record[1024], violated, flags[3:0], flags[9:6], flags[4], flags[5], 2'b00};
+                   fresh && buffer_status[0], violated, flags[3:0], flags[9:6], flags[4], flags[5], 2'b00};
   end
 
   // WORD SELECTION, two registered stages
@@ -386,11 +388,6 @@ module event_builder #(
   logic [3:0][31:0]  stage1_words;
   logic [31:0]       stage1_header;
   logic [31:0]       tag_word;
-  logic [31:0][31:0] data_words;
-
-  always_comb
-    for (int s = 0; s < 32; s++)
-      data_words[s] = {buffer_record[448 + 18*s +: 18], buffer_record[14*s +: 14]};
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
@@ -411,7 +408,7 @@ module event_builder #(
 
   always_ff @(posedge clk_proc) begin
     for (int g = 0; g < 4; g++)
-      stage1_words[g] <= data_words[{2'(g), cell_low[g]}];
+      stage1_words[g] <= buffer_word[g];
     stage1_fresh <= fresh;
     case (issue[2:0])
       3'd7:    stage1_header <= tag_word;

@@ -19,7 +19,9 @@ module latency_buffer #(
   input  logic                  rd_en,
   input  logic [31:0]           rd_xnum,
   input  logic [ADDRESS_COPIES-1:0][10:0] rd_address,   // equal copies of rd_xnum[10:0]
-  output logic [1034:0]         rd_record,
+  input  logic [3:0][2:0]       rd_cell,      // supercell of each output group, a cycle ahead
+  output logic [3:0][31:0]      rd_word,      // {E, sample} of supercell 8g + rd_cell[g]
+  output logic [10:0]           rd_status,    // record bits 1034 to 1024
   output logic [1:0]            rd_age       // 0 current, 1 not written since reset, 2 overwritten
 );
 
@@ -134,13 +136,23 @@ module latency_buffer #(
     );
   end
 
-  // Two free-running stages after the EBR output register: the first can sit beside its EBR,
-  // the second beside the event builder.
-  logic [1034:0] read_near;
+  // Two free-running stages after the EBR output register. The first sits beside its EBR, and
+  // the word of each output group is picked from it beside the blocks, because the whole record
+  // carried to the event builder was the widest bus across the die.
+  logic [1034:0]     read_near;
+  logic [31:0][31:0] near_word;
+
+  always_ff @(posedge clk_proc)
+    read_near <= read_raw;
+
+  always_comb
+    for (int s = 0; s < 32; s++)
+      near_word[s] = {read_near[448 + 18*s +: 18], read_near[14*s +: 14]};
 
   always_ff @(posedge clk_proc) begin
-    read_near <= read_raw;
-    rd_record <= read_near;
+    for (int g = 0; g < 4; g++)
+      rd_word[g] <= near_word[{2'(g), rd_cell[g]}];
+    rd_status <= read_near[1034:1024];
   end
 
   logic rd_en_d;

@@ -71,7 +71,9 @@ module readout #(
   logic          buffer_rd_en;
   logic [31:0]   buffer_rd_xnum;
   logic [7:0][10:0] buffer_rd_address;
-  logic [1034:0] buffer_record;
+  logic [3:0][2:0]  buffer_cell;
+  logic [3:0][31:0] buffer_word;
+  logic [10:0]      buffer_status;
   logic [1:0]    buffer_age;
 
   latency_buffer buffer (
@@ -80,7 +82,9 @@ module readout #(
     .rd_en     (buffer_rd_en),
     .rd_xnum   (buffer_rd_xnum),
     .rd_address(buffer_rd_address),
-    .rd_record (buffer_record),
+    .rd_cell   (buffer_cell),
+    .rd_word   (buffer_word),
+    .rd_status (buffer_status),
     .rd_age    (buffer_age)
   );
 
@@ -105,7 +109,7 @@ module readout #(
     .close_ack,
     .eth_accepts (accept_gray),
     .open_base,
-    .buffer_rd_en, .buffer_rd_xnum, .buffer_rd_address, .buffer_record, .buffer_age,
+    .buffer_rd_en, .buffer_rd_xnum, .buffer_rd_address, .buffer_cell, .buffer_word, .buffer_status, .buffer_age,
     .fifo_wr_en, .fifo_wr_data, .fifo_commit, .fifo_abort, .fifo_free
   );
 
