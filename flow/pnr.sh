@@ -8,12 +8,28 @@ mkdir -p "$out"
 
 # Results of an earlier run in the same folder would otherwise be summarized as this run's.
 rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.txt" "$out/placement.png" \
-  "$out/placement.txt" "$out/pnr.log"
+  "$out/placement.txt" "$out/pnr.log" "$out/netlist.json"
+
+# ROUTER SETTINGS
+# nextpnr takes router2's settings only from the netlist. The congestion weight grows by 1.5 per
+# iteration instead of 2, and each net may leave its bounding box by 8 tiles instead of 3, because
+# with the defaults every run's overuse turned back up after iteration 11 to 17 (runs Y and Z).
+python3 - "$netlist" "$out/netlist.json" <<'EOF'
+import json
+import sys
+design = json.load(open(sys.argv[1]))
+design["modules"]["scp_top"]["settings"] = {
+    "router2/currCongWeightMult": "1.5",
+    "router2/bbMargin/x": "8",
+    "router2/bbMargin/y": "8",
+}
+json.dump(design, open(sys.argv[2], "w"))
+EOF
 
 # Timing-driven placement is off: on the same netlist and seeds it left twice the overused wires of
 # the wire-length placement (runs W and Wn), and the clocks are still checked after routing.
 nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
-  --json "$netlist" \
+  --json "$out/netlist.json" \
   --lpf constraints/scp.lpf --lpf constraints/clocks.lpf \
   --placer static --no-tmdriv --router router2 --seed "$seed" --pre-place flow/floorplan.py \
   --report "$out/report.json" --detailed-timing-report \
