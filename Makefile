@@ -5,7 +5,7 @@ RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell
 STAGE := python3 flow/stage.py
 
 .PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
-        lint docs pack faults
+        lint docs pack faults router-settings-bad
 all: synth
 
 # UNIT TARGETS
@@ -16,7 +16,7 @@ include $(sort $(wildcard flow/*.mk))
 ci:
 	python3 flow/ci.py
 
-ci-top: check-pins check-pins-bad crossings-bad test-top synth
+ci-top: check-pins check-pins-bad crossings-bad router-settings-bad test-top synth
 
 # LINT
 lint:
@@ -105,7 +105,7 @@ synth: $(NETLIST)
 # pnr<grade>-<seed>: one run of the netlist at speed grade 8 or 7; the crossing report runs on every
 # routed result. $(1) is the speed grade, $(2) the seed.
 define PNR_RUN
-	$(STAGE) --out $(BUILD)/pnr$(1)_s$(2) --inputs $(NETLIST) constraints/scp.lpf constraints/clocks.lpf flow/pnr.sh \
+	$(STAGE) --out $(BUILD)/pnr$(1)_s$(2) --inputs $(NETLIST) constraints/scp.lpf constraints/clocks.lpf flow/pnr.sh flow/router_settings.py \
 	  flow/floorplan.py -- flow/pnr.sh $(1) $(2) $(NETLIST) $(BUILD)/pnr$(1)_s$(2); status=$$?; \
 	python3 flow/crossing_report.py $(BUILD)/pnr$(1)_s$(2)/report.json flow/crossings.csv > $(BUILD)/pnr$(1)_s$(2)/crossings.txt; \
 	crossings=$$?; cat $(BUILD)/pnr$(1)_s$(2)/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
@@ -129,6 +129,14 @@ seeds7: synth
 
 crossings-bad:
 	python3 flow/crossing_report.py --expect-fail tests/cases/crossing_report_bad.json flow/crossings.csv
+
+# A misspelt setting, which leaves its default in force, and a setting at its default must each be
+# reported.
+router-settings-bad:
+	mkdir -p $(BUILD)
+	! python3 flow/router_settings.py check tests/cases/router_settings_bad.json > $(BUILD)/router_settings_bad.log
+	cat $(BUILD)/router_settings_bad.log
+	test $$(grep -c '^FAIL' $(BUILD)/router_settings_bad.log) -eq 2
 
 crossings-doc:
 	python3 flow/crossing_report.py --doc doc/crossings.rst flow/crossings.csv

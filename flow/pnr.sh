@@ -11,20 +11,12 @@ rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.
   "$out/placement.txt" "$out/pnr.log" "$out/netlist.json"
 
 # ROUTER SETTINGS
-# nextpnr takes router2's settings only from the netlist. The congestion weight grows by 1.5 per
-# iteration instead of 2, and each net may leave its bounding box by 8 tiles instead of 3, because
-# with the defaults every run's overuse turned back up after iteration 11 to 17 (runs Y and Z).
-python3 - "$netlist" "$out/netlist.json" <<'EOF'
-import json
-import sys
-design = json.load(open(sys.argv[1]))
-design["modules"]["scp_top"]["settings"] = {
-    "router2/currCongWeightMult": "1.5",
-    "router2/bbMargin/x": "8",
-    "router2/bbMargin/y": "8",
-}
-json.dump(design, open(sys.argv[2], "w"))
-EOF
+# The congestion weight starts at 2 and grows by 0.25 per iteration instead of starting at 0.5 and
+# growing by 2, history counts twice, and each net may leave its bounding box by 8 tiles instead of
+# 3 (flow/router_settings.py). With the defaults every run's overuse turned back up once the weight
+# passed about 20, at iteration 11 to 17 (runs Y and Z), and with these settings the image routed at
+# iteration 117 (run ZA).
+python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
 # Timing-driven placement is off: on the same netlist and seeds it left twice the overused wires of
 # the wire-length placement (runs W and Wn), and the clocks are still checked after routing.
@@ -46,6 +38,7 @@ else
 fi
 
 if [ -f "$out/routed.json" ]; then
+  python3 flow/router_settings.py check "$out/routed.json" || status=1
   python3 flow/placement_picture.py "$out/routed.json" "$out/placement.png" > "$out/placement.txt" || status=1
 fi
 

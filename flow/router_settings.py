@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+"""Put router2's settings into a netlist for nextpnr, or check that a routed netlist ran with them."""
+
+import argparse
+import json
+import sys
+
+# nextpnr reads router2's settings from the netlist only, and writes back every setting it used,
+# with its default where none was given. A misspelt name therefore shows up as a default value.
+SETTINGS = {
+    "router2/initCurrCongWeight": 2,
+    "router2/currCongWeightMult": 0.25,
+    "router2/histCongWeight": 2,
+    "router2/bbMargin/x": 8,
+    "router2/bbMargin/y": 8,
+}
+
+
+def write(source, target):
+    design = json.load(open(source))
+    top = [module for module in design["modules"].values() if "top" in module.get("attributes", {})]
+    if len(top) != 1:
+        sys.exit("router_settings: %s has %d top modules" % (source, len(top)))
+    top[0]["settings"] = {name: str(value) for name, value in SETTINGS.items()}
+    json.dump(design, open(target, "w"))
+
+
+def check(routed):
+    design = json.load(open(routed))
+    used = {}
+    for module in design["modules"].values():
+        used.update(module.get("settings", {}))
+    wrong = []
+    for name, value in SETTINGS.items():
+        if name not in used:
+            wrong.append("%s missing" % name)
+        elif abs(float(used[name]) - value) > 1e-6:
+            wrong.append("%s is %s, not %s" % (name, used[name].strip(), value))
+    for line in wrong:
+        print("FAIL router settings: %s" % line)
+    if wrong:
+        sys.exit(1)
+    print("router settings: %d of %d as set" % (len(SETTINGS), len(SETTINGS)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    put = commands.add_parser("write")
+    put.add_argument("source")
+    put.add_argument("target")
+    test = commands.add_parser("check")
+    test.add_argument("routed")
+    args = parser.parse_args()
+    if args.command == "write":
+        write(args.source, args.target)
+    else:
+        check(args.routed)
+
+
+if __name__ == "__main__":
+    main()
