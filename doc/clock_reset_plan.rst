@@ -70,7 +70,9 @@ CLKOS and leads clk_xing, clk_out and clk_out90 by 17 eighths of a VCO period
 within 0.5 ns at either speed grade. The 120 MHz structure uses every output
 and keeps the lag. The specification (section Clocks) gives the routes and the
 settings, and ``make -f flow/clocks.mk clock-probe`` measures the routes and
-checks the lead against them.
+checks the lead against them. In the first routed image (run ZA) the route took
+19 general wires instead of the probe's 17, 4.76 ns at speed 8 and 5.42 ns at
+speed 7, so the lead misses by 0.99 ns at speed 7 (design review X19).
 
 Edge clocks
 -----------

@@ -827,6 +827,16 @@ listed as open, and each covering test was seen to fail on the old form.
        leaves them as they were and the reader refuses them as stale.
      - ``make -f flow/rx.mk rx-test`` compares both groups' entries across each of 136 word resets
        and fails on the old form at every reset that met written entries.
+   * - X19
+     - In the first routed image (run ZA, seed 2) frame clock 0 reaches PLL_LL over 19 general
+       wires, 4.76 ns after PLL_UL at speed 8 and 5.42 ns at speed 7, where the probe design took
+       17 wires. PLL_LL's lead of 4.43 ns leaves 0.33 ns at speed 8 but 0.99 ns at speed 7, above
+       the 0.5 ns that the accept windows and the arming margin allow.
+     - high (grade 7)
+     - Not fixed. The route depends on the placement of the image, so the lead alone cannot hold it;
+       a fixed route for that net, or a lead per grade checked on every routed run, is needed.
+     - ``make -f flow/clocks.mk clock-probe CLOCK_PROBE_IMAGE=<routed.json>`` fails on run ZA at
+       speed 7 and passes at speed 8. It is not part of ``flow/pnr.sh``.
 
 Open after the review
 ---------------------

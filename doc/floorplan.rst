@@ -163,8 +163,9 @@ Routing pressure points
   120 MHz structure this was the output handover, whose 736-bit words did not route in the netlist
   that had them (run record of the full place and route, runs AJ and AK).
 
-The EBR grouping above is the plan, not a constraint, and the runs recorded did not check where
-the placer put the EBRs.
+The EBR grouping above is the plan, not a constraint. On seed 1 of run Z the placer put the
+latency buffer's blocks 30 in row 22, 47 in row 46, 35 in row 70 and 5 in row 82, so about 70% of
+them sit in rows 46 and 70, inside the congested middle of the die.
 
 Closure plan
 ------------
@@ -422,3 +423,28 @@ The round of runs W to Y leaves these points for the next netlist:
   for it can be put into the flow and checked.
 - The output copies of each group and the word reset copies need a region beside their bank or
   group, because the placer left them beside their sources.
+
+The round of runs Z and ZA leaves these points for the next netlist:
+
+- The router, not only the placement, decided whether the image routes. With router2's default
+  weights every run turned back up once the congestion weight passed about 20, and with a weight
+  that starts at 2 and grows by 0.25, with history counted twice and 8 tiles of box margin, seed
+  2 routed at iteration 117. Those settings are now in ``flow/pnr.sh``.
+- By the bounding-box estimate of ``flow/placement_demand.py`` the middle of the die needs a
+  third more wire than the same columns of band 0. Most of the difference is the readout (the
+  latency buffer's write and read nets), the monitor's 448-bit sample input, whose calibration
+  block sits in the lower left, and the right receive groups' entries on their way to the lane
+  copies at the left. The record read no longer crosses the die (commit 559ffaa). Moving
+  supercells out of band 2, putting the crossbar in the middle third or giving each supercell its
+  own region all made routing worse.
+- Every worst path of the routed image is at least 85% routing. The right word clock is limited
+  by the placement of its handover entries beside the lane copies at the left, the left word clock
+  by a frame-lane path to the delay control, ``clk_out`` by the selection through its code stage to
+  a far output group's held codes, and ``clk_eth`` by the crossbar page's map read. Each needs a
+  register hop or a region, and the receive crossing has only 0.15 ns left, so the entries must
+  move together with their reader.
+- Timing-driven placement left more overuse than placement by wire length on five of six seeds
+  tried with the settings of run Z, and with the settings that routed it carried 13,611 to 17,136
+  overused wires at iterations 18 to 20 on seeds 1, 2 and 4, against 9,450 to 13,994 placed by
+  wire length, and was stopped. The word clocks and ``clk_eth`` therefore need their regions and
+  register hops with placement by wire length.

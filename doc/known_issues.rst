@@ -4,65 +4,60 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No netlist of the image routes.** The image is the 80 MHz processing structure at both grades,
-  because the 120 MHz structure has no room in the latency for the register hops its long routes
-  need (floorplan note, closure plan; design review P11, P12). Its crossbar now has two stages with
-  eight banded lane copies, paid for by the filter's pedestal register (design review X9), and the
-  flow places by wire length (``--no-tmdriv``). On the grade 8 device the one-stage image came to
-  9,789 to 12,599 overused wires on four seeds (run AV). The two-stage crossbar alone took a quarter
-  off at iteration 10 (run W, least 5,834), and wire-length placement came to 2,777 on one seed
-  (run Wn), the least of any run of the 80 MHz structure, before every run turned back up. The
-  landed image (run Y, four seeds) came to 5,538 to 8,482 and turned up (``runs/pnr_full.rst``). The device is 72% full in logic cells, a
-  third of them carry cells, and a netlist change of 0.6% moves one seed's overuse by half (run
-  AQc).
-- **The word clocks and ``clk_eth`` are far below target in placement.** With timing-driven
-  placement the word clocks reached 68 to 81 MHz (run W). Placed by wire length they fall to 43 to
-  54 MHz and ``clk_eth`` to 59 to 73 MHz (runs Wn, Xn and Y, where ``clk_out`` reached 56 to 59 MHz), because nothing then holds the receive
-  groups, their register page and the word reset copies together. In the traced placement of the
-  landed RTL the left word clock is limited by the page's realign synchronizers reaching group 1
-  (180 tiles), and the word reset copies sit up to 157 tiles from their group. Regions for a group
-  and its copies cost routing before (runs AS, AU). The output copies of each group (design review
-  X15) were placed beside their sources, not their bank, 138 to 149 tiles from the slot registers.
-- **No clock but ``clk_xing`` met its target in the last routed image,** which had the 120 MHz
-  structure. The netlist of commit ce18b6f routes with seed 2 (run AH of ``runs/pnr_full.rst``) and gives ``clk_proc`` 81.5 MHz
-  against 120, ``clk_eth`` 66.6 against 125, ``clk_out`` 61.2 against 80, ``clk_word`` 67.0 (left)
-  and 48.8 (right) against 80, and the RGMII receive clock 123.4 against 125. Every unit meets a
-  target a third above its clock out of context, so the misses come from nets that cross the die.
-  The path table of that run (``flow/path_table.py``) put most failing ``clk_proc``, ``clk_eth`` and
-  right word clock endpoints on reset nets and the crossbar's input copies, which the changes of AJ
-  address except the last. The receive reader's entries reach the crossbar's lane copies through
-  12.6 ns of routing, and the receive crossing before them has no time to give (4.3 ns bound). One
-  more ``clk_proc`` stage on the trigger path moves the output read by a ``clk_out`` cycle, which the
-  latency limit does not leave.
-- **Only one seed of four routed the last routed netlist,** and which seeds route moves with every
-  change (runs AF to AJ). The committed seed (``flow/seed``) is 2, which routed AH and no later
-  netlist. The release's second routed seed is missing.
-- **The receive handover exceeded its bound in every routed run** (5.6 to 7.1 ns against 4.3 in
-  the 120 MHz structure's runs). In the image its entries have 11.4 ns at 80 MHz, which no routed
-  run has measured. The output handover of the 120 MHz structure is not in the image.
-- **Grade 7 is not closed.** Both grades now build one netlist, and no run of it at speed grade 7
-  was made. Earlier grade 7 netlists did not route (68a6aac: 10,402 and 9,559 overused wires; 32fb122:
-  11,599). Out of context every unit met its grade 7 target except the filter array, which has only
-  a placement estimate (102.5 MHz against 107). The three-cycle filter's pedestal path meets 113.7
-  MHz at speed 8 out of context, and its speed 7 run did not finish (design review X13).
+- **No clock inside the image meets its target.** The image first routed in run ZA (commit
+  559ffaa, seed 2, router settings of ``flow/pnr.sh``), at iteration 117, and gave ``clk_out``
+  46.3 MHz against 80, the word clocks 59.3 (left) and 42.9 (right) against 80 and ``clk_eth``
+  57.8 against 125; ``clk_xing`` and the RGMII receive clock meet theirs (``runs/pnr_full.rst``).
+  It is placed by wire length and routed without timing weights, and every worst path is at least
+  85% routing: the selection through its code stage to the held codes of a far output group
+  (``clk_out``), a data lane of group 3 to its handover entry, which the placer put beside the
+  lane copies at the left of the die (right word clock), the frame lane of group 1 to its delay
+  control (left word clock) and the crossbar page's map read (``clk_eth``). With the router's
+  default settings no run of the 80 MHz structure routed, because the overuse turned back up once
+  router2's congestion weight passed about 20 (runs Y and Z). The device is 72% full in logic
+  cells, a third of them carry cells.
+- **The word clocks and ``clk_eth`` fall further in placement by wire length.** With
+  timing-driven placement the word clocks reached 68 to 81 MHz in placement (run W), but
+  timing-driven placement routed worse in runs Z and ZA (least overuse 4,515 to 11,723 against 1,794
+  to 5,444 on the same seeds). Regions for a group and its copies cost routing before (runs AS,
+  AU). The output copies of each group (design review X15) were placed beside their sources, not
+  their bank.
+- **One seed of four routes so far.** Seed 2 routed run ZA at iteration 117. Seed 4 came within
+  394 overused wires and turned up again, and seeds 1 and 3 were still falling (5,865 and 2,905)
+  when the record was written. The release needs every clock met on the committed seed (2) and on
+  one of three others.
+- **The receive handover has 0.15 ns left in the one routed run.** Its entries took 10.75 ns
+  against the bound of 10.90 in run ZA, and every other listed crossing met its bound (crossing
+  list). The 120 MHz structure's runs exceeded the bounds of its receive and output handovers in
+  every routed run; that structure is not built.
+- **Grade 7 is not closed.** Both grades build one netlist. At grade 7 seed 2 routed at iteration
+  189 and gave ``clk_out`` 41.2 MHz, the word clocks 49.5 and 35.7 and ``clk_eth`` 50.0 MHz, and
+  three crossings exceed their bounds: the receive entries (12.35 ns against 10.90), the crossing
+  phase into processing (3.85 against 3.70) and the filter page's processing-reset synchronizer
+  (10.77 against 8.00). Out of context every unit met its grade 7 target except the filter array,
+  which has only a placement estimate (102.5 MHz against 107). The three-cycle filter's pedestal
+  path meets 113.7 MHz at speed 8 out of context, and its speed 7 run did not finish (design review
+  X13).
 - **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
   against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
   not run out of context.
-- **No release run.** ``make release`` needs every clock met, so no tagged release, bitstream of a
-  timed image, full-length rate run or gate-level run of the present RTL exists.
+- **No release run.** ``make release`` needs every clock met, so no tagged release and no
+  bitstream of a timed image exist. The rate run, coverage, four-state and gate-level runs of the
+  release list were made one by one on the RTL of commit 559ffaa, outside ``make release``.
 - **Hold is checked in part.** nextpnr 0.11.1 analyses hold and fails a run that shows a
   violation, but ``make hold-probe`` shows that it misses a capture clock 12 LUTs late and flags
   the mirrored pair instead (design review X1). The crossing report checks the least routed delay
   of the crossings between outputs of one PLL against lower bounds. Crossings between PLLs and
-  into ``clk_eth`` have none, and no full-size run of this session routed, so no routed netlist
-  has been checked this way.
+  into ``clk_eth`` have none. In run ZA every least delay met its lower bound (0.85 to 1.10 ns
+  against 0), and nextpnr reported no hold violation.
 
 Function and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-- **The accept register and the crossing phase's falling-edge registers have no routed figure.**
+- **The accept register and the crossing phase's falling-edge registers have one routed figure.**
   In the image the accept register loads 12.5 ns after the ``clk_xing`` edge that launches it, and
-  the crossing phase samples on the falling edge (O1). Design review X2, the load on the launch
+  the crossing phase samples on the falling edge (O1). Run ZA gave 2.11 ns against 7.0 and 2.99
+  and 2.91 ns against 3.7 (crossing list). Design review X2, the load on the launch
   edge, belongs to the 120 MHz structure only. A capture one cycle later for that structure, with
   a testbench that skews ``clk_proc`` by up to 2 ns against ``clk_xing``, was built and passed but
   is not in the image's history, because that structure is no longer built.
@@ -71,7 +66,9 @@ Function and latency
   over voltage and temperature is not known, and each 0.1 ns of it comes off the accept window
   margins (1.0 and 0.8 ns) and the arming margin (4.35 ns). The full-size flow does not check the
   route on each run; ``make -f flow/clocks.mk clock-probe CLOCK_PROBE_IMAGE=<routed.json>`` checks
-  one routed design. The lead also assumes that PLL_LL's dividers hold their programmed phase
+  one routed design. On the first routed image (run ZA) it fails at speed 7: the route took 19
+  general wires, and the lead leaves 0.99 ns against the 0.5 ns allowed (0.33 ns at speed 8,
+  design review X19). The lead also assumes that PLL_LL's dividers hold their programmed phase
   against the feedback output, which was not read from a data sheet. Putting every clock on PLL_UL
   would remove the route and was tried in a probe only.
 - **Lost-clock recovery rests on an assumed PLL lock time.** The recovery budget of the
@@ -141,30 +138,30 @@ Verification
   taken 1 us late both fail on a built event where reason 5 is required. The reason-5 side is not
   shown to fail on a bad design, because no planted fault builds an event after the processing
   clock stops.
-- **Line coverage is not measured on the landed RTL:** 95.7% (3,208 of 3,351 RTL lines, 43 CI
-  scenarios) at commit 01fe8f3, before the two-stage crossbar and the control copies
+- **Line coverage** is 95.8% (3,236 of 3,379 RTL lines, 43 CI scenarios) at commit 559ffaa
   (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
   group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
   time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
   not checked. In an older coverage run the saturation scenario once started without output and
   failed, and passed when run again; its cause is not shown (design review D9), and 22 later runs
-  with other seeds and random initial values did not bring it back.
+  with other seeds and random initial values and the two coverage runs of commits 56f9fe8 and
+  559ffaa did not bring it back.
 - **The testbench depends on zero start values.** With random initial values
   (``+verilator+rand+reset+2 +verilator+seed+3``) the saturation scenario fails in both builds on
   three output frames seen at 0.085 us, before any PLL locks. The ODDRX1F model's registers, random
   until the first ``clk_out`` edge, are the likely cause, which was not confirmed.
 - **The four-state run** (``make tb-xcheck``, outside CI) arms the path, sends register requests,
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
-  61.4 us (966 frames). Busy falls at 36.5 us once the event FIFO is cleared by the Ethernet reset,
-  rises for the processing reset and falls again (design review D6). An Ethernet reset now empties
-  the event FIFO. The run passes on the landed image (commit 26f64b2). The reset copy table still
-  gives the Ethernet reset's load count from before the FIFO's added resets.
+  61.4 us (966 frames). Busy falls twice and rises once, last falling at 50.7 us, once the event
+  FIFO is cleared by the Ethernet reset and after the processing reset (design review D6). The run
+  passes on commit 559ffaa. The reset copy table still gives the Ethernet reset's load count from
+  before the FIFO's added resets.
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlist of commit
-  01fe8f3 in 79 minutes on a loaded machine, and was not run on the landed netlist.
-- **The full-length rate run is not made on the landed RTL.** With its fixed testbench (it had
-  compared 2 of 10,001 events, because the link device went idle after one pile-up case) it
-  compared 9,901 of 10,001 events at 384.6 kHz with no error, no busy time and 162.60 to 162.62 ns
-  latency, on the RTL of commit 01fe8f3 (``runs/rate_run.rst``). Busy never rises in it.
+  559ffaa with the RTL's figures (``runs/coverage.rst``). It covers one scenario.
+- **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
+  384.6 kHz with no error on commits 56f9fe8 and 559ffaa (``runs/rate_run.rst``). Busy never rises
+  in it, events on the first three rows of a replay are not compared, and it uses one Poisson
+  stream.
 - **CI time:** a clean clone of commit 7fd3713 ran ``.ci/run`` in 23.7 minutes on the shared
   machine (32.1 minutes for 26f64b2 beside four place-and-route jobs), above the 20-minute aim; it
   was not timed on a quiet machine.

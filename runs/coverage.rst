@@ -42,7 +42,22 @@ on this run, and the target checks that on every run. Before it summarizes, ``tb
 Coverage result
 ---------------
 
-The latest run is at commit 6720487, whose RTL is that of ce18b6f (``make -f flow/tb.mk
+The latest run is at commit 559ffaa, the RTL of the first routed image (``make -f flow/tb.mk
+tb-coverage TB_JOBS=3`` in a clean clone, with place and route jobs beside it), with the 43
+scenarios of the CI list. Every scenario passed and wrote its coverage file, and the summary's
+five bad inputs were caught. It covers 3,236 of 3,379 RTL lines (95.8%). The largest blocks left
+are in the calibration averaging (its gain-mismatch and stop branches), the receive group's
+alignment search and the clock generator's lock handling. A run on commit 56f9fe8, the RTL before
+the record read and the receive entry changes, gave 3,233 of 3,376 lines (95.8%), with all 43
+scenarios passing, saturation among them. The figure of 95.7% for commit 01fe8f3 that the README
+gave before was not recorded here.
+
+::
+
+    rtl lines covered: 3236 / 3379 (95.8%), required 90.0%
+    PASS coverage
+
+The run at commit 6720487, whose RTL is that of ce18b6f (``make -f flow/tb.mk
 tb-coverage TB_JOBS=4 TB_PARALLEL=4`` in a clean export), with the 39 scenarios of the CI list. It
 covers 3,111 of 3,260 RTL lines (95.4%). The saturation scenario wrote an empty log and no result
 in that run, so the target failed on it. Run again alone on the same coverage build it passed and
@@ -271,6 +286,14 @@ gave the same figures on the netlist as on the RTL.
      - 240 s (3.4 us/s, against about 20 us/s on the RTL)
    * - whole target
      - 26 min 14 s
+
+On commit 559ffaa (``make -f flow/tb.mk tb-gate TB_JOBS=3`` in a clean clone, on a loaded
+machine) smoke passed on the netlist in 171 s with the RTL's figures:
+
+::
+
+    smoke: 1012 group crossings, 8096 codes (821 nonzero), latency 162.601 to 162.617 ns, 0 code errors, 0 latency errors
+    PASS smoke
 
 An earlier run on the netlist of commit 7e7b189, in which the filter cells kept their own level,
 also passed smoke (281 s, 2.9 us/s). ``make tb-gate-plant`` ties output line 0 of group 0 low on

@@ -30,5 +30,13 @@ fixed Poisson stream. The ``trigger_continuous`` step of ``tb-long`` ignores its
 ``+long`` arguments and replays the same 256 rows as the pileup scenario. Busy never rose, the line carried
 484 Mb/s, and the testbench left out the 317 drawn accepts that fell closer than four crossings to
 the one before, which the specification's accept rules exclude, so 384.6 kHz were sent of the 397
-kHz drawn. The run was
-not made on the landed RTL.
+kHz drawn.
+
+Later runs
+----------
+
+The run was repeated in clean clones on commit 56f9fe8 (the landed RTL of run Y) and on commit
+559ffaa (the record read and the receive entry changes), with place and route jobs beside them.
+Both gave the figures above line for line: 10,001 events, 9,901 compared with the model's, 0
+errors, 384.6 kHz, 484.2 Mb/s, no busy time and 162.601 to 162.617 ns of latency, and
+``trigger_continuous`` passed. The accept_rate scenario took 72 and 67 minutes.
