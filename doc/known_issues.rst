@@ -162,9 +162,8 @@ Verification
   384.6 kHz with no error on commits 56f9fe8 and 559ffaa (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time:** a clean clone of commit 7fd3713 ran ``.ci/run`` in 23.7 minutes on the shared
-  machine (32.1 minutes for 26f64b2 beside four place-and-route jobs), above the 20-minute aim; it
-  was not timed on a quiet machine.
+- **CI time:** a clean clone of commit 182d333 ran ``.ci/run`` in 13.2 minutes beside two
+  place-and-route jobs, within the 20-minute aim; it was not timed on a quiet machine.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
