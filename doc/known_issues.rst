@@ -22,10 +22,11 @@ Timing closure
   to 5,444 on the same seeds). Regions for a group and its copies cost routing before (runs AS,
   AU). The output copies of each group (design review X15) were placed beside their sources, not
   their bank.
-- **One seed of four routes so far.** Seed 2 routed run ZA at iteration 117. Seed 4 came within
-  394 overused wires and turned up again, and seeds 1 and 3 were still falling (5,865 and 2,905)
-  when the record was written. The release needs every clock met on the committed seed (2) and on
-  one of three others.
+- **Two seeds of four route so far.** Seeds 2 and 3 routed run ZA at iterations 117 and 157. On
+  seed 3 the receive entries (11.67 ns against 10.90) and the filter page's processing-reset
+  synchronizer (8.84 against 8.00) exceed their bounds. Seed 4 came within 394 overused wires and
+  turned up again, and seed 1 was still falling (1,450 at iteration 64) when the record was
+  written. The release needs every clock met on the committed seed (2) and on one of three others.
 - **The receive handover has 0.15 ns left in the one routed run.** Its entries took 10.75 ns
   against the bound of 10.90 in run ZA, and every other listed crossing met its bound (crossing
   list). The 120 MHz structure's runs exceeded the bounds of its receive and output handovers in
