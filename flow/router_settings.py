@@ -16,20 +16,21 @@ SETTINGS = {
 }
 
 
-def write(source, target):
-    design = json.load(open(source))
+def top_module(design, path):
     top = [module for module in design["modules"].values() if "top" in module.get("attributes", {})]
     if len(top) != 1:
-        sys.exit("router_settings: %s has %d top modules" % (source, len(top)))
-    top[0]["settings"] = {name: str(value) for name, value in SETTINGS.items()}
+        sys.exit("router_settings: %s has %d top modules" % (path, len(top)))
+    return top[0]
+
+
+def write(source, target):
+    design = json.load(open(source))
+    top_module(design, source)["settings"] = {name: str(value) for name, value in SETTINGS.items()}
     json.dump(design, open(target, "w"))
 
 
 def check(routed):
-    design = json.load(open(routed))
-    used = {}
-    for module in design["modules"].values():
-        used.update(module.get("settings", {}))
+    used = top_module(json.load(open(routed)), routed).get("settings", {})
     wrong = []
     for name, value in SETTINGS.items():
         if name not in used:
