@@ -61,12 +61,12 @@ def main():
     for bit, points in pins.items():
         if len(points) < 2 or bit not in driver:
             continue
-        xs = [p[0] for p in points]
-        ys = [p[1] for p in points]
-        width = max(xs) - min(xs) + 1
-        height = max(ys) - min(ys) + 1
-        inside_x = max(0, min(max(xs), x1) - max(min(xs), x0) + 1)
-        inside_y = max(0, min(max(ys), y1) - max(min(ys), y0) + 1)
+        left, right = min(p[0] for p in points), max(p[0] for p in points)
+        bottom, top = min(p[1] for p in points), max(p[1] for p in points)
+        width = right - left + 1
+        height = top - bottom + 1
+        inside_x = max(0, min(right, x1) - max(left, x0) + 1)
+        inside_y = max(0, min(top, y1) - max(bottom, y0) + 1)
         if inside_x * inside_y == 0:
             continue
         share = (width + height) / (width * height) * inside_x * inside_y
