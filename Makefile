@@ -120,12 +120,15 @@ pnr7-%: $(NETLIST)
 pnr: pnr8-$(SEED)
 pnr7: pnr7-$(SEED)
 
-# Two runs at a time: nextpnr-ecp5 is single-threaded and the machine is shared.
+# Two runs at a time by default: nextpnr-ecp5 is single-threaded and the machine is shared. The
+# release runs four of each grade at once.
+PNR_JOBS ?= 2
+
 seeds: synth
-	$(MAKE) -j2 -k $(addprefix pnr8-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr8_s$(s))
+	$(MAKE) -j$(PNR_JOBS) -k $(addprefix pnr8-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr8_s$(s))
 
 seeds7: synth
-	$(MAKE) -j2 -k $(addprefix pnr7-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr7_s$(s))
+	$(MAKE) -j$(PNR_JOBS) -k $(addprefix pnr7-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr7_s$(s))
 
 crossings-bad:
 	python3 flow/crossing_report.py --expect-fail tests/cases/crossing_report_bad.json flow/crossings.csv
@@ -156,12 +159,20 @@ pack: $(NETLIST)
 	  $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json flow/floorplan.py
 
 # BITSTREAM
-bit: pnr
+# The routed configuration of the committed seed is packed whether or not its clocks were met:
+# the place-and-route target reports the timing, and the release reports both. Without a routed
+# result the run is made first.
+bit:
+	[ -f $(BUILD)/pnr8_s$(SEED)/scp_top.config ] || $(MAKE) pnr || true
 	$(STAGE) --out $(BUILD)/bit --inputs $(BUILD)/pnr8_s$(SEED)/scp_top.config \
 	  -- ecppack --compress $(BUILD)/pnr8_s$(SEED)/scp_top.config $(BUILD)/bit/scp_top.bit
 
 # RELEASE
-release: check-pins synth seeds seeds7 bit tb-release
+# Pins, synthesis, four seeds at each grade, the CI scenario list, the rate run, coverage, the
+# smoke test on the netlist, the four-state run and the bitstream (flow/release.sh), with a summary
+# in build/release/summary.txt.
+release:
+	bash flow/release.sh
 
 clean-top:
 	rm -rf $(BUILD)

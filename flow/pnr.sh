@@ -20,7 +20,8 @@ python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
 # Timing-driven placement is off: on the same netlist and seeds it left twice the overused wires of
 # the wire-length placement (runs W and Wn), and the clocks are still checked after routing.
-nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
+# PNR_TIMEOUT (seconds, 0 for none) stops a run that has not routed by then; it fails.
+timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$out/netlist.json" \
   --lpf constraints/scp.lpf --lpf constraints/clocks.lpf \
   --placer static --no-tmdriv --router router2 --seed "$seed" --pre-place flow/floorplan.py \
@@ -28,6 +29,7 @@ nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --textcfg "$out/scp_top.config" --write "$out/routed.json" \
   -l "$out/pnr.log" > /dev/null
 status=$?
+[ $status = 124 ] && echo "pnr: stopped at the time limit of $PNR_TIMEOUT s without a routed result"
 
 # A missed clock still leaves a report, which is summarized before the run fails.
 if [ -f "$out/report.json" ]; then
