@@ -125,11 +125,16 @@ module xbar_regs
 
   // REQUEST STAGE
   // The request is decoded in the cycle after reg_req and acted on in the next, and a map entry
-  // is read or written one cycle later again, because the decode, the 64-entry read mux and the
-  // write enables of the map took 15 ns of clk_eth in the full image. Pending is registered with
-  // the request. A switch completes only while pending is set, so a write judged on the previous
+  // is written one cycle later again, because the decode, the 64-entry read mux and the write
+  // enables of the map took 15 ns of clk_eth in the full image. Pending is registered with the
+  // request. A switch completes only while pending is set, so a write judged on the previous
   // cycle's pending and active map is refused, never sent to the active map.
-  typedef enum logic [2:0] {IDLE, READ_MAP, WRITE_MAP, WAIT_MAP, WAIT_SWITCH} state_t;
+  //
+  // A map read takes two more cycles (READ_WAIT): the held index is copied once more and the
+  // 64-entry mux is split into eight 8-entry muxes and a final 8-to-1, each registered. In the
+  // routed image (run ZA) the one-cycle read was the worst clk_eth path, 17.3 ns, 16.0 ns of it
+  // routing from the index register beside the bus decode to the mux beside the map registers.
+  typedef enum logic [2:0] {IDLE, READ_WAIT, READ_MAP, WRITE_MAP, WAIT_MAP, WAIT_SWITCH} state_t;
   state_t      state;
   logic [5:0]  wait_cycles;
   logic        selected;
@@ -166,8 +171,18 @@ module xbar_regs
       wdata_narrow <= reg_wdata[31:5] == '0;
     end
 
-  always_ff @(posedge clk_eth)
-    map_word <= map_shadow[map_index][cell_index];
+  // READ PIPELINE
+  // read_index is stable from the cycle after the request to the answer, since the bus holds one
+  // request at a time; map_part and map_word are therefore settled when READ_MAP takes map_word.
+  logic [5:0]       read_index;
+  logic [7:0][4:0]  map_part;
+
+  always_ff @(posedge clk_eth) begin
+    read_index <= {map_index, cell_index};
+    for (int part = 0; part < 8; part++)
+      map_part[part] <= map_shadow[part / 4][{2'(part % 4), read_index[2:0]}];
+    map_word <= map_part[read_index[5:3]];
+  end
 
   always_ff @(posedge clk_eth or posedge rst_eth[0])
     if (rst_eth[0]) begin
@@ -204,8 +219,10 @@ module xbar_regs
               reg_ack <= 1'b1;
               reg_err <= 1'b1;
             end else if (!write) begin
-              if (map_access)
-                state <= READ_MAP;
+              if (map_access) begin
+                wait_cycles <= '0;
+                state       <= READ_WAIT;
+              end
               else begin
                 reg_ack <= 1'b1;
                 case (offset)
@@ -238,6 +255,12 @@ module xbar_regs
               reg_err <= 1'b1;
             end
           end
+
+        READ_WAIT: begin
+          wait_cycles <= wait_cycles + 6'd1;
+          if (wait_cycles == 6'd1)
+            state <= READ_MAP;
+        end
 
         READ_MAP: begin
           reg_ack   <= 1'b1;

@@ -280,11 +280,14 @@ module tb_crossbar;
     reg_write(16'h2120, 32'd32, 1'b1);           // value wider than 5 bits
     reg_write(16'h2003, 32'd0, 1'b1);            // unmapped
     reg_write(16'h2002, 32'd0, 1'b1);            // read only
-    reg_read(16'h2125, value, 1'b0);
-    checks++;
-    if (value != 32'((5 * 7 + 3) % 32)) begin
-      $display("ERROR: map 1 cell 5 reads %0d", value);
-      errors++;
+    // Every entry of map 1 reads back, which takes each of the eight parts of the read mux.
+    for (int s = 0; s < CELLS; s++) begin
+      reg_read(16'h2120 + 16'(s), value, 1'b0);
+      checks++;
+      if (value != 32'((s * 7 + 3) % 32)) begin
+        $display("ERROR: map 1 cell %0d reads %0d", s, value);
+        errors++;
+      end
     end
     repeat (30) @(posedge clk_proc);
 
