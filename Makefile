@@ -5,7 +5,7 @@ RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell
 STAGE := python3 flow/stage.py
 
 .PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
-        lint docs pack faults router-settings-bad
+        lint docs pack faults router-settings-bad reset-loads reset-loads-rows
 all: synth
 
 # UNIT TARGETS
@@ -143,6 +143,17 @@ router-settings-bad:
 
 crossings-doc:
 	python3 flow/crossing_report.py --doc doc/crossings.rst flow/crossings.csv
+
+# RESET LOADS
+# The reset copy tables of the clock and reset plan must give the loads of the synthesized netlist.
+# reset-loads-rows prints the tables with the netlist's counts, to be pasted over the old ones.
+RESET_DOC := doc/clock_reset_plan.rst
+
+reset-loads: $(NETLIST)
+	python3 flow/reset_loads.py check $(NETLIST) $(RESET_DOC)
+
+reset-loads-rows: $(NETLIST)
+	python3 flow/reset_loads.py print $(NETLIST) $(RESET_DOC)
 
 # PACKING
 # CI packs the synthesized image into the device's cells with its pins, and runs the placement
