@@ -195,7 +195,13 @@ specification hold exactly as with one reset net:
   recovery time) moves by the same cycle.
 
 The copies and their loads are given below as TRELLIS_FF cells whose reset
-input is on each net, in the synthesized netlist of commit 9fcf316.
+input is on each net, in the synthesized netlist of commit 4de0ce2. Where a row
+holds several copies, its units and loads run from the lowest bit up. The
+counts leave out the RST inputs of the receive groups' IDDR71B cells and of the
+RGMII transmit ODDRX1F cells, which take copies too. ``make reset-loads``
+compares both tables of this section with the netlist and fails on any count
+that differs and on any copy or root that only one of them has. Its script,
+``flow/reset_loads.py``, also prints the rows afresh.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +230,7 @@ input is on each net, in the synthesized netlist of commit 9fcf316.
    * - eth
      - ``rst_eth[5:4]``
      - page 2 (crossbar): page and status, map transfer
-     - 458, 323
+     - 459, 323
    * - eth
      - ``rst_eth[6]``
      - page 4 (selection)
@@ -241,11 +247,11 @@ input is on each net, in the synthesized netlist of commit 9fcf316.
      - ``rst_eth[11]``
      - readout, ``clk_eth`` side and page 6, and the event FIFO's pointers on both sides (the
        ``clk_proc`` side through a reset synchronizer of its own)
-     - 372
+     - 425
    * - eth
      - ``rst_eth[12]``
      - monitor, ``clk_eth`` side and page 7
-     - 557
+     - 558
    * - eth
      - ``rst_eth[15:13]``
      - Ethernet: receive, MAC and control, event frames and transmitter, page 8 and MDIO
@@ -257,20 +263,20 @@ input is on each net, in the synthesized netlist of commit 9fcf316.
    * - proc
      - ``rst_proc[1]``
      - receive handover reader
-     - 655
+     - 659
    * - proc
      - ``rst_proc[2]``
      - crossbar
-     - 45
+     - 46
    * - proc
      - ``rst_proc[3]``
      - filter array control, label and flags, ``clk_proc`` side of page 3
-     - 426
+     - 401
    * - proc
      - ``rst_filter_cells[11:0]``
      - supercells 0 to 2, 3 to 5, 6 and 7, 8 to 10 (band 0), 11 to 13, 14 and 15, 16 to 18, 19 to 21
        (band 1), 22 and 23, 24 to 26, 27 to 29, 30 and 31 (band 2)
-     - 612 for three supercells, 408 for two
+     - 609, 609, 406, 609, 609, 406, 609, 609, 406, 609, 609, 406
    * - proc
      - ``rst_proc[4]``
      - selection
@@ -281,12 +287,12 @@ input is on each net, in the synthesized netlist of commit 9fcf316.
      - 0
    * - proc
      - ``rst_proc[8:6]``
-     - ``clk_proc`` sides of pages 1, 4 and 2
-     - 530, 133, 445
+     - ``clk_proc`` sides of pages 2, 4 and 1
+     - 445, 133, 530
    * - proc
      - ``rst_proc[9]``
      - readout
-     - 479
+     - 458
    * - proc
      - ``rst_proc[10]``
      - monitor
@@ -294,19 +300,83 @@ input is on each net, in the synthesized netlist of commit 9fcf316.
    * - word_l
      - ``rst_word_group[1:0]``
      - receive groups 0 and 1, each with its page 1 snapshot
-     - 851, 852
+     - 381, 382
    * - word_r
      - ``rst_word_group[3:2]``
      - receive groups 2 and 3, each with its page 1 snapshot
-     - 851, 852
+     - 381, 382
+
+Each root drives the data inputs of its copies and nothing else, so its own
+count is zero. The crossing, output and receive resets are single nets, and a
+few units take an Ethernet copy through a reset synchronizer of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 50 14
+
+   * - Domain
+     - Net
+     - Units served
+     - Loads
+   * - eth
+     - ``rst_eth_root``
+     - the copies ``rst_eth[15:0]``
+     - 0
+   * - proc
+     - ``rst_proc_root``
+     - the copies ``rst_proc[10:0]`` and ``rst_filter_cells[11:0]``
+     - 0
+   * - word_l
+     - ``rst_word_l_root``
+     - the copies ``rst_word_group[1:0]``
+     - 0
+   * - word_r
+     - ``rst_word_r_root``
+     - the copies ``rst_word_group[3:2]``
+     - 0
+   * - xing
+     - ``rst_xing``
+     - crossing number, accept sampling
+     - 101
+   * - out
+     - ``rst_out``
+     - output handover and framer
+     - 279
+   * - rx
+     - ``rst_rx``
+     - RGMII receive side, write side of the receive FIFO
+     - 24
+   * - eth
+     - ``eth.rst_rx_eth``
+     - read side of the receive FIFO, from ``rst_eth[13]``
+     - 40
+   * - proc
+     - ``readout_unit.fifo.rst_write``
+     - ``clk_proc`` side of the event FIFO, from ``rst_eth[11]``
+     - 76
+   * - word_l
+     - ``meter_word_l.rst_watch``
+     - quarter-rate divider of the left word clock's meter, from ``rst_eth[0]``
+     - 2
+   * - word_r
+     - ``meter_word_r.rst_watch``
+     - quarter-rate divider of the right word clock's meter, from ``rst_eth[0]``
+     - 2
+   * - xing
+     - ``meter_xing.rst_watch``
+     - quarter-rate divider of the crossing clock's meter, from ``rst_eth[0]``
+     - 2
+   * - out
+     - ``output_page.rst_toggle``
+     - ``clk_out`` toggle that page 5 watches for a stopped output clock, from ``rst_eth[7]``
+     - 1
 
 Before the copies the Ethernet root reached 5,316 flip-flops, the filter's
-processing copy 4,991 and each word root 1,606. The crossing (101), output
-(272) and receive resets are single nets, and so are the synchronous clears,
-the largest of which is the monitor's calibration start (896 in an earlier
-netlist, in ``clk_proc``). A supercell has 204 flip-flops on its reset, so the
-image takes 12 supercell copies (``CELL_RESETS``) with two or three neighbours
-of one band each, and the placer puts the copy register itself, which the
+processing copy 4,991 and each word root 1,606. The synchronous clears are
+single nets too, the largest of which is the monitor's calibration start (896
+in an earlier netlist, in ``clk_proc``). A supercell has 203 flip-flops on its
+reset, so the image takes 12 supercell copies (``CELL_RESETS``) with two or
+three neighbours of one band each, and the placer puts the copy register itself, which the
 floorplan leaves free, beside them. The 120 MHz structure, with 142 flip-flops
 per supercell, takes 9 copies of three or four supercells.
 
