@@ -5,7 +5,7 @@ RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell
 STAGE := python3 flow/stage.py
 
 .PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
-        lint docs pack faults router-settings-bad reset-loads reset-loads-rows
+        lint docs pack faults router-settings-bad reset-loads reset-loads-bad reset-loads-rows
 all: synth
 
 # UNIT TARGETS
@@ -154,6 +154,15 @@ reset-loads: $(NETLIST)
 
 reset-loads-rows: $(NETLIST)
 	python3 flow/reset_loads.py print $(NETLIST) $(RESET_DOC)
+
+# The test case is the printed tables with rst_eth[12] one load short, and exactly that count must be
+# reported. It is printed afresh, with the same count made wrong, whenever the tables change.
+reset-loads-bad: $(NETLIST)
+	mkdir -p $(BUILD)
+	! python3 flow/reset_loads.py check $(NETLIST) tests/cases/reset_loads_bad.rst > $(BUILD)/reset_loads_bad.log
+	cat $(BUILD)/reset_loads_bad.log
+	test $$(grep -c '^FAIL' $(BUILD)/reset_loads_bad.log) -eq 1
+	grep -q '^FAIL rst_eth\[12\]: the document gives 557 loads' $(BUILD)/reset_loads_bad.log
 
 # PACKING
 # CI packs the synthesized image into the device's cells with its pins, and runs the placement
