@@ -16,7 +16,7 @@ include $(sort $(wildcard flow/*.mk))
 ci:
 	python3 flow/ci.py
 
-ci-top: check-pins check-pins-bad crossings-bad router-settings-bad test-top synth
+ci-top: check-pins check-pins-bad crossings-bad router-settings-bad test-top synth reset-loads reset-loads-bad
 
 # LINT
 lint:

@@ -201,7 +201,8 @@ counts leave out the RST inputs of the receive groups' IDDR71B cells and of the
 RGMII transmit ODDRX1F cells, which take copies too. ``make reset-loads``
 compares both tables of this section with the netlist and fails on any count
 that differs and on any copy or root that only one of them has. Its script,
-``flow/reset_loads.py``, also prints the rows afresh.
+``flow/reset_loads.py``, also prints the rows afresh. CI runs the check on the
+netlist that it synthesizes, after packing.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,8 @@ LOGS = os.path.join(ROOT, "build", "ci")
 KNOWN = os.path.join(ROOT, "tests", "known_failures.txt")
 
 # TARGETS
-# The synthesis and pack stage is the longest, so it starts first.
+# The synthesis and pack stage is the longest, so it starts first. The reset load checks read the
+# netlist that it writes, so they run after it in the same worker instead of synthesizing beside it.
 TARGETS = [
     "pack",
     "tb-ci",
@@ -23,6 +24,7 @@ TARGETS = [
     "rx-test", "xso-test", "xso-plant", "filter-test", "readout-ci", "eth-test", "prims-test",
     "faults",
 ]
+FOLLOWERS = {"pack": ["reset-loads", "reset-loads-bad"]}
 
 
 def known_failures():
@@ -68,6 +70,10 @@ def run(target):
     return target, result.returncode, time.time() - started, log
 
 
+def run_with_followers(target):
+    return [run(name) for name in [target] + FOLLOWERS.get(target, [])]
+
+
 def main():
     os.makedirs(LOGS, exist_ok=True)
     known = known_failures()
@@ -77,7 +83,7 @@ def main():
     os.environ.setdefault("TB_PARALLEL", "24")
     jobs = int(os.environ.get("CI_JOBS", "6"))
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(run, TARGETS))
+        results = [result for chain in pool.map(run_with_followers, TARGETS) for result in chain]
 
     passed = failed = 0
     for target, code, seconds, log in results:
