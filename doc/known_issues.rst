@@ -155,8 +155,7 @@ Verification
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
   61.4 us (966 frames). Busy falls twice and rises once, last falling at 50.7 us, once the event
   FIFO is cleared by the Ethernet reset and after the processing reset (design review D6). The run
-  passes on commit 559ffaa. The reset copy table still gives the Ethernet reset's load count from
-  before the FIFO's added resets.
+  passes on commit 559ffaa.
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlist of commit
   559ffaa with the RTL's figures (``runs/coverage.rst``). It covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
