@@ -16,8 +16,9 @@ PORTS = 14
 # when the PLL has no delay to cancel.
 NOMINAL = {"clk_xing": 0, "clk_proc": 0, "clocks.pll_clkos": 0, "clocks.pll_out": 0, "clocks.pll_out90": 12}
 
-PLL = re.compile(r"^pll (\S+) (\S+) CLKI_DIV (\d+) CLKFB_DIV (\d+) FEEDBK_PATH (\S+)$", re.M)
-OUTPUT = re.compile(r"^output (\S+) (CLKOP|CLKOS2|CLKOS3|CLKOS) (\S+) div (\d+) cphase (\d+) fphase (\d+)$", re.M)
+PLL = re.compile(r"^(image )?pll (\S+) (\S+) CLKI_DIV (\d+) CLKFB_DIV (\d+) FEEDBK_PATH (\S+)$", re.M)
+OUTPUT = re.compile(r"^(image )?output (\S+) (CLKOP|CLKOS2|CLKOS3|CLKOS) (\S+) div (\d+) cphase (\d+) fphase (\d+)$",
+                    re.M)
 ROUTE = re.compile(r"^(route|image) (\S+)\.(CLKI|CLKFB) (\S+): ([0-9.]+) ns,.* (\d+) general$", re.M)
 FMAX = re.compile(r"^Info: Max frequency for clock\s+'([^']+)': [0-9.]+ MHz \((PASS|FAIL) at", re.M)
 PIN = re.compile(r"^Info: pin '[^']+' constrained to Bel", re.M)
@@ -44,19 +45,22 @@ def lead_eighths(outputs, feedback):
     return leads, ""
 
 
-def check(folder, speed):
+def check(folder, speed, image_only):
     text = read(f"{folder}/routes{speed}.txt", "clock-probe")
     log = read(f"{folder}/pnr{speed}.log", "clock-probe")
     if "nextpnr exit status 0" not in text or "Program finished normally" not in log:
         return refuse(speed, "nextpnr did not finish")
-    clocks = FMAX.findall(log)
-    if not clocks or any(verdict != "PASS" for _, verdict in clocks):
-        return refuse(speed, "a clock misses its constraint, or no clock was timed")
-    placed = len(PIN.findall(log))
-    if placed != PORTS:
-        return refuse(speed, f"{placed} of {PORTS} ports placed by the constraints")
+    if not image_only:
+        clocks = FMAX.findall(log)
+        if not clocks or any(verdict != "PASS" for _, verdict in clocks):
+            return refuse(speed, "a clock misses its constraint, or no clock was timed")
+        placed = len(PIN.findall(log))
+        if placed != PORTS:
+            return refuse(speed, f"{placed} of {PORTS} ports placed by the constraints")
 
-    plls = PLL.findall(text)
+    # The settings of PLL_LL come from the image itself when only the image is checked.
+    source = "image " if image_only else ""
+    plls = [match[1:] for match in PLL.findall(text) if match[0] == source]
     by_site = {bel.split("/")[-1]: name for name, bel, *_ in plls}
     feedback_path = {name: path for name, _, _, _, path in plls}
     if "EHXPLL_UL" not in by_site or "EHXPLL_LL" not in by_site:
@@ -66,9 +70,14 @@ def check(folder, speed):
     routes = {}
     for kind, cell, port, net, delay, general in ROUTE.findall(text):
         routes[(kind, cell, port)] = (net, float(delay), int(general))
-    if ("route", upper, "CLKI") not in routes or ("route", lower, "CLKI") not in routes:
-        return refuse(speed, "no routed delay into the CLKI of PLL_UL or PLL_LL")
-    kinds = [kind for kind in ("route", "image") if (kind, lower, "CLKI") in routes]
+    if image_only:
+        if ("image", lower, "CLKI") not in routes:
+            return refuse(speed, "no routed delay into the CLKI of PLL_LL in the image")
+        kinds = ["image"]
+    else:
+        if ("route", upper, "CLKI") not in routes or ("route", lower, "CLKI") not in routes:
+            return refuse(speed, "no routed delay into the CLKI of PLL_UL or PLL_LL")
+        kinds = [kind for kind in ("route", "image") if (kind, lower, "CLKI") in routes]
     for kind in kinds:
         if (kind, upper, "CLKI") not in routes:
             return refuse(speed, f"the {kind} has no delay into the CLKI of PLL_UL")
@@ -80,8 +89,8 @@ def check(folder, speed):
             return refuse(speed, f"PLL_LL does not take frame clock 0 ({kind})")
 
     outputs = {}
-    for cell, port, net, div, cphase, fphase in OUTPUT.findall(text):
-        if cell == lower:
+    for prefix, cell, port, net, div, cphase, fphase in OUTPUT.findall(text):
+        if prefix == source and cell == lower:
             outputs[port] = {"net": net, "div": int(div), "cphase": int(cphase), "fphase": int(fphase)}
     feedback = outputs.get(feedback_path[lower])
     if feedback is None:
@@ -108,14 +117,19 @@ def check(folder, speed):
 
 
 def main():
-    folder = sys.argv[1]
-    speeds = sys.argv[2:]
-    if not speeds:
-        sys.exit("clock-probe: no speed grade given")
+    # --image checks a full-size run's routed design alone, as timed by nextpnr without the probe.
+    arguments = sys.argv[1:]
+    image_only = arguments[:1] == ["--image"]
+    if image_only:
+        arguments = arguments[1:]
+    if len(arguments) < 2:
+        sys.exit("clock-probe: usage: clock_probe.py [--image] FOLDER SPEED...")
+    folder = arguments[0]
+    speeds = arguments[1:]
     passed = True
     table = []
     for speed in speeds:
-        result, rows = check(folder, speed)
+        result, rows = check(folder, speed, image_only)
         passed &= result
         table += rows
     print("speed  route  to PLL_UL  to PLL_LL  general  difference  lead (eighths)  residual")

@@ -102,8 +102,9 @@ for name, cell in ctx.cells:
     total = sum(delay for _, delay in segments)
     print(f"clock {cell.type} {name} from {source}: routing {total:.3f} ns ({path})")
 
-# The same arcs as a full-size run routed them, timed with this run's speed grade. The routed
-# design is named by CLOCK_PROBE_IMAGE.
+# The same arcs and PLL settings as a full-size run routed them, timed with this run's speed grade.
+# The routed design is named by CLOCK_PROBE_IMAGE. nextpnr started with --run and no design of its
+# own times only these.
 import json
 import os
 
@@ -116,14 +117,24 @@ if image:
         fields = net.get("attributes", {}).get("ROUTING", "").split(";")
         for index in range(0, len(fields) - 2, 3):
             routes.setdefault(net_name, {})[fields[index]] = fields[index + 1]
+    routed = {net["bits"][0]: name for name, net in module["netnames"].items()
+              if len(net["bits"]) == 1 and name in routes}
     for cell_name, cell in module["cells"].items():
         if cell["type"] != "EHXPLLL":
             continue
         bel = cell["attributes"]["NEXTPNR_BEL"]
+        params = cell["parameters"]
+        number = lambda key: int(params.get(key, "0"), 2)
+        print(f"image pll {cell_name} {bel} CLKI_DIV {number('CLKI_DIV')} CLKFB_DIV {number('CLKFB_DIV')} "
+              f"FEEDBK_PATH {params.get('FEEDBK_PATH', 'CLKOP')}")
+        for port in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3"):
+            bits = cell["connections"].get(port, [])
+            if not bits or bits[0] not in routed:
+                continue
+            print(f"image output {cell_name} {port} {routed[bits[0]]} div {number(port + '_DIV')} "
+                  f"cphase {number(port + '_CPHASE')} fphase {number(port + '_FPHASE')}")
         for port in ("CLKI", "CLKFB"):
-            bit = cell["connections"][port][0]
-            net_name = next(name for name, net in module["netnames"].items()
-                            if net["bits"] == [bit] and name in routes)
+            net_name = routed[cell["connections"][port][0]]
             wire = ctx.getBelPinWire(bel, port)
             total = 0.0
             count = 0
