@@ -8,7 +8,8 @@ mkdir -p "$out"
 
 # Results of an earlier run in the same folder would otherwise be summarized as this run's.
 rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.txt" "$out/placement.png" \
-  "$out/placement.txt" "$out/pnr.log" "$out/netlist.json"
+  "$out/placement.txt" "$out/pnr.log" "$out/netlist.json" "$out/scripts.txt"
+rm -rf "$out/frame_clock"
 
 # ROUTER SETTINGS
 # The congestion weight starts at 2 and grows by 0.25 per iteration instead of starting at 0.5 and
@@ -21,13 +22,15 @@ python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 # Timing-driven placement is off: on the same netlist and seeds it left twice the overused wires of
 # the wire-length placement (runs W and Wn), and the clocks are still checked after routing.
 # PNR_TIMEOUT (seconds, 0 for none) stops a run that has not routed by then; it fails.
+# flow/frame_clock_route.py binds the route of frame clock 0 into PLL_LL before router2 starts.
 timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$out/netlist.json" \
   --lpf constraints/scp.lpf --lpf constraints/clocks.lpf \
-  --placer static --no-tmdriv --router router2 --seed "$seed" --pre-place flow/floorplan.py \
+  --placer static --no-tmdriv --router router2 --seed "$seed" \
+  --pre-place flow/floorplan.py --pre-route flow/frame_clock_route.py \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/scp_top.config" --write "$out/routed.json" \
-  -l "$out/pnr.log" > /dev/null
+  -l "$out/pnr.log" > "$out/scripts.txt"
 status=$?
 [ $status = 124 ] && echo "pnr: stopped at the time limit of $PNR_TIMEOUT s without a routed result"
 
@@ -42,6 +45,21 @@ fi
 if [ -f "$out/routed.json" ]; then
   python3 flow/router_settings.py check "$out/routed.json" || status=1
   python3 flow/placement_picture.py "$out/routed.json" "$out/placement.png" > "$out/placement.txt" || status=1
+fi
+
+# FRAME CLOCK ROUTE
+# nextpnr without a design of its own times the routed design's arcs into the PLLs at this run's
+# speed grade, and the lead of PLL_LL must cancel the frame clock route within the tolerance.
+grep "^frame clock route:" "$out/scripts.txt" || { echo "pnr: no route bound for frame clock 0"; status=1; }
+if [ -f "$out/routed.json" ]; then
+  mkdir -p "$out/frame_clock"
+  CLOCK_PROBE_IMAGE="$out/routed.json" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
+    --run flow/clock_probe_routes.py -l "$out/frame_clock/pnr$speed.log" > "$out/frame_clock/routes$speed.txt" 2>&1
+  echo "nextpnr exit status $?" >> "$out/frame_clock/routes$speed.txt"
+  python3 flow/clock_probe.py --image "$out/frame_clock" "$speed" | tee "$out/frame_clock/check.txt" || status=1
+else
+  echo "pnr: no routed design, so the frame clock route is not checked"
+  status=1
 fi
 
 # A clock constraint that names no net leaves that clock unconstrained.
