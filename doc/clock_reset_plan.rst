@@ -63,16 +63,61 @@ PLL_LR    25 MHz     1         5          750 MHz  CLKOP 125 MHz (6, 5, 0), fed 
 Because PLL_LL feeds back a 40 MHz output, that output is phase-aligned to
 frame clock 0 as it arrives at the PLL, and every edge of clk_xing, clk_proc
 and clk_out falls on a VCO edge at a fixed phase from it. Frame clock 0 reaches
-PLL_LL through general routing, 3.96 to 4.09 ns (speed 8) and 4.54 to 4.67 ns
-(speed 7) after it reaches PLL_UL on the dedicated input. PLL_LL feeds back
-CLKOS and leads clk_xing, clk_out and clk_out90 by 17 eighths of a VCO period
-(4.43 ns), so they stand against frame clock 0 at the pin as the plan has it,
-within 0.5 ns at either speed grade. The 120 MHz structure uses every output
-and keeps the lag. The specification (section Clocks) gives the routes and the
-settings, and ``make -f flow/clocks.mk clock-probe`` measures the routes and
-checks the lead against them. In the first routed image (run ZA) the route took
-19 general wires instead of the probe's 17, 4.76 ns at speed 8 and 5.42 ns at
-speed 7, so the lead misses by 0.99 ns at speed 7 (design review X19).
+PLL_LL through general routing, 4.09 ns (speed 8) and 4.67 ns (speed 7) after
+it reaches PLL_UL on the dedicated input, over the route that every run binds
+before routing (below). PLL_LL feeds back CLKOS and leads clk_xing, clk_out and
+clk_out90 by 17 eighths of a VCO period (4.43 ns), so they stand against frame
+clock 0 at the pin as the plan has it, -0.34 ns off at speed 8 and +0.24 ns at
+speed 7, within the 0.5 ns that the accept windows and the arming margin allow.
+The 120 MHz structure uses every output and keeps the lag. The specification
+(section Clocks) gives the routes and the settings, and ``make -f
+flow/clocks.mk clock-probe`` measures the routes and checks the lead against
+them.
+
+Frame clock route
+~~~~~~~~~~~~~~~~~
+
+The lead cancels one route only, and router2 picks the route from the
+placement around it. In the first routed image (run ZA, seed 2) it took 19
+general wires at grade 8 and 22 at grade 7, where the probe design took 17:
+
+=======================  =====  =======  ==========  ==========
+Route into PLL_LL        Speed  General  Difference  Left after
+                                wires                the lead
+=======================  =====  =======  ==========  ==========
+Run ZA, grade 8 image    8      19       4.756 ns    +0.329 ns
+Run ZA, grade 7 image    7      22       5.599 ns    +1.172 ns
+Bound route              8      17       4.090 ns    -0.337 ns
+Bound route              7      17       4.668 ns    +0.241 ns
+=======================  =====  =======  ==========  ==========
+
+The difference is the route into PLL_LL less the 0.25 ns into PLL_UL. The
+grade 7 image therefore missed the 0.5 ns by 0.67 ns (design review X19).
+
+We now bind the probe's route in every run, so the lead of 4.43 ns stays as it
+was:
+
+- ``flow/frame_clock_route.py`` runs as nextpnr's pre-route script. It finds
+  the net on the CLKI of the PLL at EHXPLL_LL, checks that it runs from the pad
+  of link_frame[0], and binds the 26 wires of the route (17 general, down
+  column 2 to the PLL's reference select) at locked strength.
+- router2 keeps a wire bound above placer strength away from every other net
+  and leaves an arc whose route is complete, so it routes only the net's other
+  arc, the dedicated input of PLL_UL. With run ZA's grade 7 route bound in the
+  probe design instead of its own, router2 kept those 31 wires as they were.
+- No wire between the pad and the PLL pin is a cell pin, so no placement can
+  take one. The script checks this, and it stops the run before routing if a
+  wire is already taken or a pip is missing (``make -f flow/clocks.mk
+  frame-route-bad``).
+- After routing, ``flow/pnr.sh`` times the routed design's arcs into the PLLs
+  with nextpnr at the run's speed grade and no design of its own
+  (``flow/clock_probe_routes.py``), and ``flow/clock_probe.py --image`` fails
+  the run when what the lead leaves is outside 0.5 ns, or when no route was
+  bound. The lead is taken from the routed design's own PLL_LL settings.
+
+The check fails on run ZA's grade 7 design (+1.172 ns) and passes on the
+probe's routed designs at both grades. Run ZA's grade 8 design passes the
+timing (+0.329 ns) but fails because its route was not bound.
 
 Edge clocks
 -----------

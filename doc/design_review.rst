@@ -829,14 +829,19 @@ listed as open, and each covering test was seen to fail on the old form.
        and fails on the old form at every reset that met written entries.
    * - X19
      - In the first routed image (run ZA, seed 2) frame clock 0 reaches PLL_LL over 19 general
-       wires, 4.76 ns after PLL_UL at speed 8 and 5.42 ns at speed 7, where the probe design took
-       17 wires. PLL_LL's lead of 4.43 ns leaves 0.33 ns at speed 8 but 0.99 ns at speed 7, above
-       the 0.5 ns that the accept windows and the arming margin allow.
+       wires at grade 8 and 22 at grade 7, where the probe design took 17. The lead of 4.43 ns
+       leaves 0.33 ns at speed 8 but 1.17 ns at speed 7 (0.99 ns for the grade 8 route timed at
+       speed 7), above the 0.5 ns that the accept windows and the arming margin allow. The route
+       depends on the placement, so the lead alone cannot hold it.
      - high (grade 7)
-     - Not fixed. The route depends on the placement of the image, so the lead alone cannot hold it;
-       a fixed route for that net, or a lead per grade checked on every routed run, is needed.
-     - ``make -f flow/clocks.mk clock-probe CLOCK_PROBE_IMAGE=<routed.json>`` fails on run ZA at
-       speed 7 and passes at speed 8. It is not part of ``flow/pnr.sh``.
+     - ``flow/frame_clock_route.py`` binds the probe's route (26 wires, 17 general) at locked
+       strength before router2 runs, and router2 keeps it. No wire of it is a cell pin, so it is
+       legal for every placement, and the script stops the run if a wire is taken or a pip is
+       missing. The lead stays at 4.43 ns and leaves -0.34 ns (speed 8) and +0.24 ns (speed 7).
+     - ``flow/pnr.sh`` on every routed run: it times the route into PLL_LL at the run's grade and
+       fails outside 0.5 ns or without a bound route. It fails on run ZA's grade 7 design by 1.172
+       ns and passes on the probe's routed designs. ``clock-probe`` binds the same route, and
+       ``frame-route-bad`` (outside CI) shows a taken wire stopping the run before routing.
 
 Open after the review
 ---------------------
