@@ -388,27 +388,28 @@ transfer between two clocks, including two outputs of one PLL, is a listed cross
 scheme and a routed-delay bound.
 
 Frame clock 0 enters PLL_UL on the PLL's dedicated input pin and reaches PLL_LL through general
-routing down the left edge, because no pin is a dedicated input of both. The two routes differ by
-the figures below (``make -f flow/clocks.mk clock-probe``, the routed delays of nextpnr 0.11.1 for
-the image's pin and PLL sites, and the route of full-size run AK timed at both speed grades). The
-pad's input buffer is common to both and is not in them.
+routing down the left edge, because no pin is a dedicated input of both. Every run binds the same
+route into PLL_LL before routing (clock and reset plan, Frame clock route), and the two routes
+differ by the figures below (``make -f flow/clocks.mk clock-probe``, the routed delays of nextpnr
+0.11.1 for the image's pin and PLL sites). The pad's input buffer is common to both and is not in
+them.
 
 ====================================================  ==================  ==================
 Route                                                 Speed 8             Speed 7
 ====================================================  ==================  ==================
 Pin to PLL_UL CLKI (dedicated)                        0.25 ns             0.25 ns
-Pin to PLL_LL CLKI (16 or 17 general wires)           4.21 to 4.34 ns     4.79 to 4.92 ns
-Difference                                            3.96 to 4.09 ns     4.54 to 4.67 ns
+Pin to PLL_LL CLKI (bound, 17 general wires)          4.34 ns             4.92 ns
+Difference                                            4.09 ns             4.67 ns
 Lead of PLL_LL, 17 eighths of a VCO period            4.43 ns             4.43 ns
-Left after the lead                                   -0.47 to -0.34 ns   +0.11 to +0.24 ns
+Left after the lead                                   -0.34 ns            +0.24 ns
 ====================================================  ==================  ==================
 
 CLKOS of PLL_LL is free, so it becomes a 40 MHz output fed back to the PLL, and ``clk_xing``,
 ``clk_out`` and ``clk_out90`` lead it by 17 eighths of the VCO period. Their edges then fall where
-the plan put them, within what the lead leaves. A lead is a whole number of eighths (0.26 ns), one
-netlist serves both speed grades, and the route changes by about 0.13 ns from one run to the next,
-so the probe requires what is left to stay within 0.5 ns and the margins below take 0.5 ns on
-either side. The 120 MHz structure uses every output of PLL_LL and keeps the lag.
+the plan put them, within what the lead leaves. A lead is a whole number of eighths (0.26 ns) and
+one netlist serves both speed grades, so what the lead leaves in a routed run must stay within
+0.5 ns (``flow/pnr.sh`` checks it), and the margins below take 0.5 ns on either side. The 120 MHz
+structure uses every output of PLL_LL and keeps the lag.
 
 =======  ============================================================================
 PLL_LL   Outputs (DIV, CPHASE, FPHASE)
