@@ -98,13 +98,19 @@ We now bind the probe's route in every run, so the lead of 4.43 ns stays as it
 was:
 
 - ``flow/frame_clock_route.py`` runs as nextpnr's pre-route script. It finds
-  the net on the CLKI of the PLL at EHXPLL_LL, checks that it runs from the pad
-  of link_frame[0], and binds the 26 wires of the route (17 general, down
-  column 2 to the PLL's reference select) at locked strength.
+  the net on the CLKI of the PLLs at EHXPLL_LL and EHXPLL_UL, checks that it
+  runs from the pad of link_frame[0], and binds both of its arcs at locked
+  strength: the 26 wires into PLL_LL (17 general, down column 2 to the PLL's
+  reference select) and the 6 wires of PLL_UL's dedicated input.
 - router2 keeps a wire bound above placer strength away from every other net
-  and leaves an arc whose route is complete, so it routes only the net's other
-  arc, the dedicated input of PLL_UL. With run ZA's grade 7 route bound in the
-  probe design instead of its own, router2 kept those 31 wires as they were.
+  and leaves an arc whose route is complete, so the net stays as bound. With
+  run ZA's grade 7 route bound in the probe design instead of its own, router2
+  kept those 31 wires as they were.
+- We bound the PLL_LL arc alone at first. On the image's seed 2 placement
+  router2 kept it, but took PLL_UL's arc off it at X1/Y11 over 3 general wires
+  (0.61 ns instead of 0.25), because the image's nets may search 8 tiles
+  beyond their box. The check below refused that run, and both arcs have been
+  bound since.
 - No wire between the pad and the PLL pin is a cell pin, so no placement can
   take one. The script checks this, and it stops the run before routing if a
   wire is already taken or a pip is missing (``make -f flow/clocks.mk
@@ -117,7 +123,10 @@ was:
 
 The check fails on run ZA's grade 7 design (+1.172 ns) and passes on the
 probe's routed designs at both grades. Run ZA's grade 8 design passes the
-timing (+0.329 ns) but fails because its route was not bound.
+timing (+0.329 ns) but fails because its route was not bound. With both arcs
+bound, the image's seed 2 placement routed at grade 7 with the net exactly as
+bound, and the check passed at +0.241 ns (full-size run record, run ZB). No
+full-size run at grade 8 has routed with the bound route.
 
 Edge clocks
 -----------

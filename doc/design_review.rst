@@ -834,14 +834,18 @@ listed as open, and each covering test was seen to fail on the old form.
        speed 7), above the 0.5 ns that the accept windows and the arming margin allow. The route
        depends on the placement, so the lead alone cannot hold it.
      - high (grade 7)
-     - ``flow/frame_clock_route.py`` binds the probe's route (26 wires, 17 general) at locked
-       strength before router2 runs, and router2 keeps it. No wire of it is a cell pin, so it is
-       legal for every placement, and the script stops the run if a wire is taken or a pip is
-       missing. The lead stays at 4.43 ns and leaves -0.34 ns (speed 8) and +0.24 ns (speed 7).
-     - ``flow/pnr.sh`` on every routed run: it times the route into PLL_LL at the run's grade and
-       fails outside 0.5 ns or without a bound route. It fails on run ZA's grade 7 design by 1.172
-       ns and passes on the probe's routed designs. ``clock-probe`` binds the same route, and
-       ``frame-route-bad`` (outside CI) shows a taken wire stopping the run before routing.
+     - ``flow/frame_clock_route.py`` binds the whole net at locked strength before router2 runs:
+       the probe's route into PLL_LL (26 wires, 17 general) and PLL_UL's dedicated input, which
+       router2 took off the bound route over 3 general wires when it was left free. router2 keeps
+       both. No wire of them is a cell pin, so they are legal for every placement, and the script
+       stops the run if a wire is taken or a pip is missing. The lead stays at 4.43 ns and leaves
+       -0.34 ns (speed 8) and +0.24 ns (speed 7).
+     - ``flow/pnr.sh`` on every routed run: it times the routes into the PLLs at the run's grade
+       and fails outside 0.5 ns, off PLL_UL's dedicated input or without a bound route. It fails
+       on run ZA's grade 7 design (1.172 ns) and on the run with PLL_LL's arc bound alone, and
+       passes on run ZB (seed 2, grade 7, +0.241 ns) and the probe's routed designs.
+       ``clock-probe`` binds the same routes, and ``frame-route-bad`` (outside CI) shows a taken
+       wire stopping the run before routing. No grade 8 run has routed with the bound route.
 
 Open after the review
 ---------------------

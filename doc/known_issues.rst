@@ -65,11 +65,11 @@ Function and latency
 - **PLL_LL's lead rests on one timing corner.** The lead of 4.43 ns cancels nextpnr's routed delay
   of frame clock 0 through general routing to PLL_LL (design review P1) at one corner. Its change
   over voltage and temperature is not known, and each 0.1 ns of it comes off the accept window
-  margins (1.0 and 0.8 ns) and the arming margin (4.35 ns). The full-size flow does not check the
-  route on each run; ``make -f flow/clocks.mk clock-probe CLOCK_PROBE_IMAGE=<routed.json>`` checks
-  one routed design. On the first routed image (run ZA) it fails at speed 7: the route took 19
-  general wires, and the lead leaves 0.99 ns against the 0.5 ns allowed (0.33 ns at speed 8,
-  design review X19). The lead also assumes that PLL_LL's dividers hold their programmed phase
+  margins (1.0 and 0.8 ns) and the arming margin (4.35 ns). Every run now binds the probe's route,
+  which the lead leaves at -0.34 ns (speed 8) and +0.24 ns (speed 7), and ``flow/pnr.sh`` fails a
+  routed run outside 0.5 ns (design review X19). Run ZA predates the bound route and leaves 1.17
+  ns at grade 7. With the bound route the image has routed once, at grade 7 (run ZB), and not yet
+  at grade 8. The lead also assumes that PLL_LL's dividers hold their programmed phase
   against the feedback output, which was not read from a data sheet. Putting every clock on PLL_UL
   would remove the route and was tried in a probe only.
 - **Lost-clock recovery rests on an assumed PLL lock time.** The recovery budget of the
