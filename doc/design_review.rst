@@ -829,14 +829,23 @@ listed as open, and each covering test was seen to fail on the old form.
        and fails on the old form at every reset that met written entries.
    * - X19
      - In the first routed image (run ZA, seed 2) frame clock 0 reaches PLL_LL over 19 general
-       wires, 4.76 ns after PLL_UL at speed 8 and 5.42 ns at speed 7, where the probe design took
-       17 wires. PLL_LL's lead of 4.43 ns leaves 0.33 ns at speed 8 but 0.99 ns at speed 7, above
-       the 0.5 ns that the accept windows and the arming margin allow.
+       wires at grade 8 and 22 at grade 7, where the probe design took 17. The lead of 4.43 ns
+       leaves 0.33 ns at speed 8 but 1.17 ns at speed 7 (0.99 ns for the grade 8 route timed at
+       speed 7), above the 0.5 ns that the accept windows and the arming margin allow. The route
+       depends on the placement, so the lead alone cannot hold it.
      - high (grade 7)
-     - Not fixed. The route depends on the placement of the image, so the lead alone cannot hold it;
-       a fixed route for that net, or a lead per grade checked on every routed run, is needed.
-     - ``make -f flow/clocks.mk clock-probe CLOCK_PROBE_IMAGE=<routed.json>`` fails on run ZA at
-       speed 7 and passes at speed 8. It is not part of ``flow/pnr.sh``.
+     - ``flow/frame_clock_route.py`` binds the whole net at locked strength before router2 runs:
+       the probe's route into PLL_LL (26 wires, 17 general) and PLL_UL's dedicated input, which
+       router2 took off the bound route over 3 general wires when it was left free. router2 keeps
+       both. No wire of them is a cell pin, so they are legal for every placement, and the script
+       stops the run if a wire is taken or a pip is missing. The lead stays at 4.43 ns and leaves
+       -0.34 ns (speed 8) and +0.24 ns (speed 7).
+     - ``flow/pnr.sh`` on every routed run: it times the routes into the PLLs at the run's grade
+       and fails outside 0.5 ns, off PLL_UL's dedicated input or without a bound route. It fails
+       on run ZA's grade 7 design (1.172 ns) and on the run with PLL_LL's arc bound alone, and
+       passes on run ZB (seed 2, grade 7, +0.241 ns) and the probe's routed designs.
+       ``clock-probe`` binds the same routes, and ``frame-route-bad`` (outside CI) shows a taken
+       wire stopping the run before routing. No grade 8 run has routed with the bound route.
 
 Open after the review
 ---------------------
