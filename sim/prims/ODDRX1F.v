@@ -14,6 +14,11 @@ module ODDRX1F (
   reg fall_bit;
   reg q_reg;
 
+  // CONFIGURATION STATE
+  // With GSR enabled the configuration leaves both registers cleared, as the library's slice
+  // flip-flop model starts at its reset value, so the pad is low until the first SCLK edge.
+  initial if (GSR == "ENABLED") {fall_bit, q_reg} = 2'b00;
+
   always @(posedge SCLK or posedge RST)
     if (RST) fall_bit <= 1'b0;
     else     fall_bit <= D1;
