@@ -39,6 +39,10 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    histogram_readout recovery_time sequence_jump check_lane_stuck \
                    output_clock_lag arp_reply mdio_access register_pages reset_refusal
 
+# Saturation again with every variable random at start (runner entry scenario:seed). Seed 3 sent
+# three frames from the output cells before their first clock edge while the model left them random.
+TB_CI_RANDOM_START ?= saturation:3 saturation:7
+
 .PHONY: tb-ci-proc120 tb-release tb-build tb-run tb-ci tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
 
 # BUILD
@@ -55,7 +59,7 @@ tb-run: tb-build
 	$(TB_BUILD)/obj/tb_top +scenario=$(SCENARIO) $(TB_TRANSPARENT) $(TB_ARGS) | tee $(TB_BUILD)/$(SCENARIO).log
 
 tb-ci: tb-build
-	TB_BUILD=$(TB_BUILD) TB_TRANSPARENT="$(TB_TRANSPARENT)" tb/run_scenarios.sh $(TB_BUILD)/obj/tb_top $(TB_CI_SCENARIOS)
+	TB_BUILD=$(TB_BUILD) TB_TRANSPARENT="$(TB_TRANSPARENT)" tb/run_scenarios.sh $(TB_BUILD)/obj/tb_top $(TB_CI_SCENARIOS) $(TB_CI_RANDOM_START)
 
 # RELEASE LIST
 # The release runs the CI list and judges a failure against the known-failure list as CI does.

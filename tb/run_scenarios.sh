@@ -6,20 +6,32 @@ shift
 build=${TB_BUILD:-build/tb}
 mkdir -p "$build/logs"
 
+# An entry scenario:N runs the scenario with every variable random at start, from Verilator seed
+# N, under the name scenario_randomN, so its log and coverage file are its own.
+label_of() {
+  case $1 in
+    *:*) echo "${1%%:*}_random${1#*:}" ;;
+    *)   echo "$1" ;;
+  esac
+}
+
 # The runner writes the first and the last line of each log itself, so a log without them was
 # emptied or never written from outside the simulation.
 run_one() {
-  local name=$1
+  local scenario=${1%%:*}
+  local name
+  name=$(label_of "$1")
   local extra=()
+  if [ "$scenario" != "$1" ]; then extra+=(+verilator+rand+reset+2 "+verilator+seed+${1#*:}"); fi
   if [ -n "${TB_COVERAGE:-}" ]; then extra+=("+verilator+coverage+file+$build/coverage_$name.dat"); fi
   echo "start $name $(date +%H:%M:%S)" > "$build/logs/$name.log"
-  timeout 900 stdbuf -oL "$binary" +scenario="$name" ${TB_TRANSPARENT:-} "${extra[@]}" >> "$build/logs/$name.log" 2>&1
+  timeout 900 stdbuf -oL "$binary" +scenario="$scenario" ${TB_TRANSPARENT:-} "${extra[@]}" >> "$build/logs/$name.log" 2>&1
   echo "exit $?" >> "$build/logs/$name.log"
 }
 
 running=0
-for name in "$@"; do
-  run_one "$name" &
+for entry in "$@"; do
+  run_one "$entry" &
   running=$((running + 1))
   if [ "$running" -ge "${TB_PARALLEL:-2}" ]; then
     wait -n
@@ -30,13 +42,15 @@ wait
 
 passed=0
 failed=0
-for name in "$@"; do
+for entry in "$@"; do
+  scenario=${entry%%:*}
+  name=$(label_of "$entry")
   log="$build/logs/$name.log"
-  if grep -q "^PASS $name\$" "$log" && grep -q "^exit 0\$" "$log"; then
+  if grep -q "^PASS $scenario\$" "$log" && grep -q "^exit 0\$" "$log"; then
     echo "PASS $name"
     passed=$((passed + 1))
   else
-    line=$(grep -m1 "^FAIL $name" "$log" || true)
+    line=$(grep -m1 "^FAIL $scenario:" "$log" | sed "s/^FAIL $scenario:/FAIL $name:/" || true)
     [ -n "$line" ] || line="FAIL $name: no result line, $(wc -l < "$log") log lines, last: $(tail -1 "$log")"
     echo "$line"
     failed=$((failed + 1))
