@@ -1,4 +1,3 @@
-// Output DDR cell model: the pad at start, the order of the two halves and the asynchronous reset.
 module tb_oddrx1f;
 
   localparam int CELLS  = 64;
