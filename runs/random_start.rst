@@ -1,0 +1,111 @@
+Saturation with random start values
+===================================
+
+We ran the saturation scenario of the top-level testbench with every variable random at start
+(``+verilator+rand+reset+2``) from Verilator seeds 1 to 12, on the plain build of commit cf95235
+and again after the ODDRX1F model was fixed (commit 50eac48). Three runs of each were side by
+side on a machine shared with place and route jobs. A probe module bound into ``out_framer``,
+which printed the framer's controls, the output cells and the clock switch for the first 200 ns,
+was built beside the testbench for the diagnosis and is not part of the repository.
+
+Results
+-------
+
+.. list-table:: Saturation scenario, Verilator seeds 1 to 12
+   :header-rows: 1
+
+   * - Build
+     - Pass
+     - Fail
+     - Failing seeds
+   * - cf95235
+     - 5
+     - 7
+     - 3, 5, 6, 7, 8, 9, 11
+   * - 50eac48
+     - 12
+     - 0
+     -
+
+Every failing run failed only on one to three checks of the form below, reported at 0.085 us
+(0.075 us with seed 6), and every run compared the same 500 group crossings with 0 code errors.
+With the fix each run took 76 to 84 s and wrote the same output lines as the run with zero start
+values.
+
+The coverage build of commit 50eac48 ran the scenario nine times through the scenario runner, three
+at a time with coverage files: three runs with zero start values and one with each of seeds 3, 5,
+6, 7, 9 and 11. All nine passed in 41 to 46 s, and the three runs with zero start values wrote the
+same output lines as the plain build. None of them started without output.
+
+::
+
+    [0.085 us] failed check: output frame at 0.000 ns has no input crossing
+    saturation: 500 group crossings, 4000 codes (610 nonzero), latency 162.611 to 162.617 ns, 0 code errors, 0 latency errors
+
+Cause
+-----
+
+The data, frame and clock cells of the output are ODDRX1F instances without a reset, and their
+model left both registers random until the first edge of their clock. Before any PLL locks,
+``clk_out`` and ``clk_out90`` run from the 75 MHz fallback of PLL_LR, whose first edge came at
+60.0 ns in the seed 3 run. The probe showed the following on the pins.
+
+.. list-table:: Output pins in the seed 3 run (groups 3 to 0)
+   :header-rows: 1
+
+   * - Time (ns)
+     - ``trig_frame``
+     - ``trig_clk``
+     - Event
+   * - 0
+     - 1110
+     - 1111
+     - random start of the cells
+   * - 60.000
+     - 0000
+     - 1111
+     - first ``clk_out`` edge, the frame cells load 0
+   * - 70.000
+     - 0000
+     - 0000
+     - first fall of ``clk_out90``
+   * - 76.667
+     - 0000
+     - 1111
+     -
+   * - 83.333
+     - 0000
+     - 0000
+     - fourth slot of three frames
+
+The output monitor evaluates the clock line at time 0, and with both lines high it took that as
+the rising edge of a slot 0. The next three clock edges completed a frame in each of groups 1 to 3,
+with a frame edge at 0 ns that no input crossing can match, and the checker, which polls every
+5 ns, reported them at 0.085 us. The framer's inputs to the cells were 0 at the first edge, and
+the output reset kept them at 0 from then on. The fault was the model's, and neither the RTL nor
+the testbench rule was at fault. The trigger output interface note sends a crossing idle, with
+every data line and the frame line at 0, whenever the path is not armed, which is the rule that
+the monitor applies.
+
+Fix
+---
+
+With GSR enabled, the ODDRX1F model now starts both registers cleared, as the configuration leaves
+them. The models of MULT18X18D, IDDR71B and DP16KD already started this way. The unit test of the
+model (in ``prims-test``) checks the pads before the first edge over eight Verilator seeds with
+random start values and in Icarus. The old model fails all nine runs. The test also checks the
+order of the halves and the asynchronous reset, and it catches a copy without the start state and
+a copy whose low half is not registered. ``tb-ci`` now runs the saturation scenario with seeds 3
+and 7 as ``saturation_random3`` and ``saturation_random7``, and both fail on the build of cf95235.
+
+Not checked
+-----------
+
+- The other scenarios were run with zero start values only, and the coverage build of cf95235 was
+  not run with random ones.
+- In simulation a register whose asynchronous reset is high from time 0 keeps its start value
+  until its first clock edge, because the reset makes no edge. The framer's slot registers feed
+  the cells at that edge through ``ho_send``, which needs two random 32-bit labels to agree, so no
+  seed is expected to show it. The device holds them cleared from configuration.
+- The four-state run now starts the output cells cleared. It checks the pins from 100 ns after
+  the output reset, by which the cells have taken many edges, and it was not rerun.
