@@ -668,16 +668,25 @@ listed as open, and each covering test was seen to fail on the old form.
        structure change. The speed grade changes timing only, which no simulation covers.
      - ``tb-ci`` (the one image); the grade 7 timing has no routed run.
    * - D9
-     - The saturation scenario once started without output in the coverage run and failed.
-     - low
-     - Not reproduced in 8 plain and 11 coverage runs (seeds 1 to 10), nor in 22 later runs (9
-       plain, 13 coverage, testbench seeds 1 to 8 and random initial values with Verilator seeds 1
-       to 4), whose plain and coverage logs are identical. Time-0 order, seeding, files, plusargs
-       and output buffering were ruled out by reading and probing. The link model's defaults moved
-       from an initial block to declaration initializers, and the scenario runner tells an emptied
-       log apart (8ab3d54). The cause is not shown. With random initial values (Verilator seed 3)
-       both builds fail in another way at 0.085 us, before any PLL locks (known issues).
-     - tb-ci (40 of 40 with the change); open.
+     - The saturation scenario once started without output in the coverage run and failed. With
+       every variable random at start it failed in 7 of 12 Verilator seeds on one to three output
+       frames at 0.075 to 0.085 us, before any PLL locks. The ODDRX1F model left its registers
+       random until the first ``clk_out`` edge (60 ns with seed 3, on the fallback clock), so frame
+       and clock lines were high from time 0 and the output monitor took that for slot 0 of a frame.
+     - low (simulation model only)
+     - The ODDRX1F model starts both registers cleared with GSR enabled, as the configuration leaves
+       them, and all 12 seeds pass (50eac48). The empty start is not explained by it, because that
+       run had zero start values and this failure prints its progress. It was not reproduced in 8
+       plain and 11 coverage runs (seeds 1 to 10), nor in 22 later runs (9 plain, 13 coverage), nor
+       in 9 coverage runs of 50eac48 (3 with zero and 6 with random start values). The plain and
+       coverage logs are identical. Time-0 order, seeding, files, plusargs and output buffering were
+       ruled out by reading and probing. The simulation is single-threaded, and a run killed after
+       its first line keeps its lines, so the empty log came from outside the simulation. The link
+       model's defaults moved to declaration initializers, and the runner writes a start line of its
+       own (8ab3d54). The cause is not shown.
+     - ``prims-test`` (the old model fails all nine runs), and the runs ``saturation_random3`` and
+       ``saturation_random7`` of ``tb-ci`` (``TB_CI_RANDOM_START``), which fail on the old model.
+       The empty start is open.
    * - X1
      - The hold probe (``make hold-probe``) places a register pair whose capture clock passes
        through 12 LUTs: by nextpnr's own routed delays hold is violated by about 5.9 ns, and

@@ -143,14 +143,22 @@ Verification
   (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
   group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
   time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
-  not checked. In an older coverage run the saturation scenario once started without output and
-  failed, and passed when run again; its cause is not shown (design review D9), and 22 later runs
-  with other seeds and random initial values and the two coverage runs of commits 56f9fe8 and
-  559ffaa did not bring it back.
-- **The testbench depends on zero start values.** With random initial values
-  (``+verilator+rand+reset+2 +verilator+seed+3``) the saturation scenario fails in both builds on
-  three output frames seen at 0.085 us, before any PLL locks. The ODDRX1F model's registers, random
-  until the first ``clk_out`` edge, are the likely cause, which was not confirmed.
+  not checked.
+- **The empty start of the saturation scenario is not explained.** In the coverage run of commit
+  6720487 the scenario left an empty log and failed, and it passed when run again. The simulation is
+  single-threaded and writes the same log for the same arguments, a run killed after its first line
+  keeps its lines, and the runner of that time appended the exit status after the simulation. An
+  empty log therefore lost even that line, which points to the log being emptied afterwards or never
+  written, not to the simulation. The failure with random start values is another one, because it
+  prints its progress before it fails, and that coverage run had zero start values. The runner has
+  since written a start line of its own, so a next occurrence shows which it was. It has not come
+  back in any later run (design review D9, and the run record "Saturation with random start
+  values").
+- **Random start values are run on the saturation scenario only.** ``tb-ci`` runs it twice more with
+  every variable random at start (Verilator seeds 3 and 7), and the other scenarios and the coverage
+  run use zero start values. These runs failed on one to three output frames before any PLL locks
+  until the ODDRX1F model started cleared. The IDDRX1F model of the RGMII receive pins still holds
+  random values until its first clock edge.
 - **The four-state run** (``make tb-xcheck``, outside CI) arms the path, sends register requests,
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
   61.4 us (966 frames). Busy falls twice and rises once, last falling at 50.7 us, once the event
@@ -172,8 +180,8 @@ Interfaces and assumptions
 - **RGMII receive margin** is 0.8 ns less the RXC clock-network delay, which nextpnr does not
   report.
 - **Assumed primitive behaviour:** IDDR71B bit order and word boundary, DELAYF tap step (25 ps),
-  DCSC select coding and PLL lock time are assumed, not read from a data sheet, and no hardware was
-  run.
+  DCSC select coding, PLL lock time and the cleared ODDRX1F registers after configuration are
+  assumed, not read from a data sheet, and no hardware was run.
 - **Bank 8 at 1.5 V** powers the configuration pins, so the configuration flash must run at 1.5 V,
   and pin WRITEN cannot carry a trigger line.
 - **Sent UDP checksums are zero** and received ones are not checked.
