@@ -828,8 +828,9 @@ Registers (page 1)
 ------------------
 
 Addresses are word offsets inside page 1 (``reg_addr[15:12]`` = 1). Group
-``q`` (0 to 3) has its block at ``0x010 * (q + 1)``. Every register answers in
-the cycle after the request.
+``q`` (0 to 3) has its block at ``0x010 * (q + 1)``. Every register answers
+four ``clk_eth`` cycles after the request, since the request, the field of each
+group and the group are each registered before the answer.
 
 .. list-table::
    :header-rows: 1
@@ -914,7 +915,7 @@ Errors and ordering
   An access that arrives within those cycles after the reset ends returns err,
   and a later one answers normally.
 - A write to ``RX_REALIGN`` returns err, and realigns no group, if any group
-  it names has ``rst_word`` asserted.
+  it names has ``rst_word`` asserted at the request or at the answer.
 - Writes to read-only registers and accesses to unmapped offsets return err.
 - ``RX_CONTROL`` lives in ``clk_eth`` and never returns err. A write while
   ``rst_proc`` is asserted takes effect when the processing domain leaves reset.

@@ -154,43 +154,86 @@ module rx_regs
   );
 
   // REGISTER ACCESS
-  logic              on_page;
+  // An access is answered three cycles after reg_req. The request is held, each group's field is
+  // picked and registered beside its snapshot, and the group is picked in the next cycle. A realign
+  // is refused for a group in reset at the request or at the answer. Read in
+  // the cycle of reg_req, the snapshot mux was the worst clk_eth path of the routed image, 23.8 ns,
+  // 21.7 ns of it routing from the bus copy across the die and back (run ZB).
+  logic              request_held;
+  logic              write_held;
+  logic [11:0]       offset_held;
+  logic [GROUPS-1:0] wdata_held;
+  logic              field_stage;
+  logic              answer_stage;
+
+  logic [GROUPS-1:0] reset_held;                // groups in reset at the request
+
+  always_ff @(posedge clk_eth)
+    if (reg_req) begin
+      write_held  <= reg_wr;
+      offset_held <= reg_addr[11:0];
+      wdata_held  <= reg_wdata[GROUPS-1:0];
+      reset_held  <= word_in_reset;
+    end
+
+  always_ff @(posedge clk_eth or posedge rst_eth[0])
+    if (rst_eth[0]) begin
+      request_held <= 1'b0;
+      field_stage  <= 1'b0;
+      answer_stage <= 1'b0;
+    end else begin
+      request_held <= reg_req && reg_addr[15:12] == PAGE_RX;
+      field_stage  <= request_held;
+      answer_stage <= field_stage;
+    end
+
+  // FIELD AND GROUP SELECT
+  // Groups 0 to 3 sit at 0x010, 0x020, 0x030 and 0x040. offset_held stays still until the answer,
+  // since the bus holds one request at a time.
   logic              group_field;
   logic [1:0]        group_index;
   logic [3:0]        field;
+  logic [GROUPS-1:0]        field_ok;
+  logic [GROUPS-1:0][31:0]  field_value;
   logic              group_read_ok;
   logic [31:0]       group_value;
 
-  // Groups 0 to 3 sit at 0x010, 0x020, 0x030 and 0x040.
-  assign on_page     = (reg_addr[15:12] == PAGE_RX);
-  assign group_field = (reg_addr[11:4] >= 8'h01) && (reg_addr[11:4] <= 8'h04);
-  assign group_index = 2'(reg_addr[11:4] - 8'h01);
-  assign field       = reg_addr[3:0];
+  assign group_field = (offset_held[11:4] >= 8'h01) && (offset_held[11:4] <= 8'h04);
+  assign group_index = 2'(offset_held[11:4] - 8'h01);
+  assign field       = offset_held[3:0];
 
-  always_comb begin
-    group_read_ok = 1'b0;
-    group_value   = '0;
-    unique case (field)
-      4'h0, 4'h1, 4'h2, 4'h3: begin
-        group_read_ok = word_fresh[group_index] && !word_in_reset[group_index];
-        group_value   = word_snapshot[group_index][32*field[1:0] +: 32];
-      end
-      4'h4, 4'h5, 4'h6: begin
-        group_read_ok = proc_fresh && !proc_in_reset;
-        group_value   = proc_snapshot[GROUPS*32*32'(field - 4'h4) + 32*32'(group_index) +: 32];
-      end
-      4'h7: begin
-        group_read_ok = proc_fresh && !proc_in_reset;
-        group_value   = {31'd0, proc_snapshot[GROUPS*96 + 32'(group_index)]};
-      end
-      4'h8: begin
-        group_read_ok = proc_fresh && !proc_in_reset;
-        group_value   = proc_snapshot[GROUPS*97 + 32*32'(group_index) +: 32];
-      end
-      default: ;
-    endcase
+  for (genvar q = 0; q < GROUPS; q++) begin : g_field
+    always_ff @(posedge clk_eth) begin
+      field_ok[q]    <= 1'b0;
+      field_value[q] <= '0;
+      unique case (field)
+        4'h0, 4'h1, 4'h2, 4'h3: begin
+          field_ok[q]    <= word_fresh[q] && !word_in_reset[q];
+          field_value[q] <= word_snapshot[q][32*field[1:0] +: 32];
+        end
+        4'h4, 4'h5, 4'h6: begin
+          field_ok[q]    <= proc_fresh && !proc_in_reset;
+          field_value[q] <= proc_snapshot[GROUPS*32*32'(field - 4'h4) + 32*q +: 32];
+        end
+        4'h7: begin
+          field_ok[q]    <= proc_fresh && !proc_in_reset;
+          field_value[q] <= {31'd0, proc_snapshot[GROUPS*96 + q]};
+        end
+        4'h8: begin
+          field_ok[q]    <= proc_fresh && !proc_in_reset;
+          field_value[q] <= proc_snapshot[GROUPS*97 + 32*q +: 32];
+        end
+        default: ;
+      endcase
+    end
   end
 
+  always_ff @(posedge clk_eth) begin
+    group_read_ok <= field_ok[group_index];
+    group_value   <= field_value[group_index];
+  end
+
+  // ANSWER
   always_ff @(posedge clk_eth or posedge rst_eth[0])
     if (rst_eth[0]) begin
       reg_ack       <= 1'b0;
@@ -203,20 +246,20 @@ module rx_regs
       reg_err       <= 1'b0;
       reg_rdata     <= '0;
       realign_pulse <= '0;
-      if (reg_req && on_page) begin
+      if (answer_stage) begin
         reg_ack <= 1'b1;
-        if (reg_addr[11:0] == ADDR_CONTROL) begin
-          if (reg_wr)
-            enable_reg <= reg_wdata[GROUPS-1:0];
+        if (offset_held == ADDR_CONTROL) begin
+          if (write_held)
+            enable_reg <= wdata_held;
           else
             reg_rdata <= {28'd0, enable_reg};
-        end else if (reg_addr[11:0] == ADDR_REALIGN) begin
-          if (reg_wr && (reg_wdata[GROUPS-1:0] & word_in_reset) != '0)
+        end else if (offset_held == ADDR_REALIGN) begin
+          if (write_held && (wdata_held & (word_in_reset | reset_held)) != '0)
             reg_err <= 1'b1;
-          else if (reg_wr)
-            realign_pulse <= reg_wdata[GROUPS-1:0];
+          else if (write_held)
+            realign_pulse <= wdata_held;
         end else if (group_field && field <= 4'h8) begin
-          if (reg_wr || !group_read_ok)
+          if (write_held || !group_read_ok)
             reg_err <= 1'b1;
           else
             reg_rdata <= group_value;
