@@ -68,19 +68,11 @@ module out_framer
   // SLOT SELECTION
   // The ODDRX1F input registers are the only stage after the handover read, so slots 0 and 1 are
   // chosen in logic from the read word, and the upper half is kept for the second cycle. Each
-  // group has its own decision, so no net drives the cells of all four banks.
+  // group has its own decision in a block of its own, so no net drives the cells of all four banks
+  // and the floorplan can place each block beside its bank.
   logic [GROUPS-1:0][OUT_LINES-1:0]   data_rise;
   logic [GROUPS-1:0][OUT_LINES-1:0]   data_fall;
   logic [GROUPS-1:0]                  frame_level;
-  logic [GROUPS-1:0][2*OUT_LINES-1:0] upper_half;
-  logic [GROUPS-1:0]                  first_cycle;
-  logic [GROUPS-1:0]                  second_cycle;
-
-  assign first_cycle = start & send;
-
-  always_ff @(posedge clk_out or posedge stop_clear)
-    if (stop_clear) second_cycle <= '0;
-    else            second_cycle <= first_cycle;
 
   always_ff @(posedge clk_out or posedge rst_out)
     if (rst_out) begin
@@ -95,27 +87,37 @@ module out_framer
 
   assign group_word = word;
 
-  always_ff @(posedge clk_out)
-    for (int q = 0; q < GROUPS; q++)
-      if (first_cycle[q])
-        upper_half[q] <= group_word[q][2*OUT_LINES +: 2*OUT_LINES];
+  for (genvar q = 0; q < GROUPS; q++) begin : slot
+    logic                   first_cycle;
+    logic                   second_cycle;
+    logic [2*OUT_LINES-1:0] lower_half;
+    logic [2*OUT_LINES-1:0] upper_half;
 
-  always_comb
-    for (int q = 0; q < GROUPS; q++) begin
-      logic [2*OUT_LINES-1:0] lower_half;
-      lower_half     = group_word[q][0 +: 2*OUT_LINES];
-      frame_level[q] = first_cycle[q];
-      if (first_cycle[q]) begin
+    assign first_cycle = start[q] & send[q];
+    assign lower_half  = group_word[q][0 +: 2*OUT_LINES];
+
+    always_ff @(posedge clk_out or posedge stop_clear)
+      if (stop_clear) second_cycle <= 1'b0;
+      else            second_cycle <= first_cycle;
+
+    always_ff @(posedge clk_out)
+      if (first_cycle)
+        upper_half <= group_word[q][2*OUT_LINES +: 2*OUT_LINES];
+
+    always_comb begin
+      frame_level[q] = first_cycle;
+      if (first_cycle) begin
         data_rise[q] = lower_half[0 +: OUT_LINES];
         data_fall[q] = lower_half[OUT_LINES +: OUT_LINES];
-      end else if (second_cycle[q]) begin
-        data_rise[q] = upper_half[q][0 +: OUT_LINES];
-        data_fall[q] = upper_half[q][OUT_LINES +: OUT_LINES];
+      end else if (second_cycle) begin
+        data_rise[q] = upper_half[0 +: OUT_LINES];
+        data_fall[q] = upper_half[OUT_LINES +: OUT_LINES];
       end else begin
         data_rise[q] = '0;
         data_fall[q] = '0;
       end
     end
+  end
 
   // OUTPUT CELLS
   // The data and frame cells are not reset. Their inputs are low from the first clk_out edge of a
