@@ -5,7 +5,7 @@ RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell
 STAGE := python3 flow/stage.py
 
 .PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
-        lint docs pack faults router-settings-bad reset-loads reset-loads-bad reset-loads-rows
+        lint docs pack faults router-settings-bad floorplan-bad reset-loads reset-loads-bad reset-loads-rows
 all: synth
 
 # UNIT TARGETS
@@ -180,6 +180,17 @@ pack: $(NETLIST)
 	python=$$(ldd $$(command -v nextpnr-ecp5) | grep -o 'libpython3\.[0-9]*' | head -n 1 | sed 's/^lib//'); \
 	  [ -n "$$python" ] || { echo "pack: no Python found in nextpnr-ecp5"; exit 1; }; \
 	  $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json flow/floorplan.py
+
+# A copy of the regions that leaves the LUTs of receive group 2 free must be reported, and only that block.
+floorplan-bad:
+	python=$$(ldd $$(command -v nextpnr-ecp5) | grep -o 'libpython3\.[0-9]*' | head -n 1 | sed 's/^lib//'); \
+	  [ -n "$$python" ] || { echo "floorplan-bad: no Python found in nextpnr-ecp5"; exit 1; }; \
+	  sed 's/elif rx_cell.match(name) and cell.type in LOGIC:/elif rx_cell.match(name) and cell.type in LOGIC and not (name.startswith("g_rx[2].") and cell.type == "TRELLIS_COMB"):/' \
+	    flow/floorplan.py > $(BUILD)/pack/floorplan_bad.py; \
+	  ! cmp -s flow/floorplan.py $(BUILD)/pack/floorplan_bad.py; \
+	  ! $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json $(BUILD)/pack/floorplan_bad.py > $(BUILD)/pack/floorplan_bad.log; \
+	  cat $(BUILD)/pack/floorplan_bad.log; \
+	  test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_bad.log) -eq 1 && grep -q '^FAIL receive group' $(BUILD)/pack/floorplan_bad.log
 
 # BITSTREAM
 # The routed configuration of the committed seed is packed whether or not its clocks were met:

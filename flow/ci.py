@@ -24,7 +24,7 @@ TARGETS = [
     "rx-test", "xso-test", "xso-plant", "filter-test", "readout-ci", "eth-test", "prims-test",
     "faults",
 ]
-FOLLOWERS = {"pack": ["reset-loads", "reset-loads-bad"]}
+FOLLOWERS = {"pack": ["floorplan-bad", "reset-loads", "reset-loads-bad"]}
 
 
 def known_failures():

@@ -3,10 +3,9 @@ import re
 
 # MULTIPLIER BANDS
 # The device has three rows of 52 MULT18X18D, at y = 10, 34 and 58. Supercell s is placed in band
-# s * 3 // 32 with its filter cell, crossbar column, column select and selection unit. A crossbar
-# lane-register copy goes to the band of the middle of the columns it feeds. Left to itself the
-# placer packs the crossbar and the filter into the middle of the die, where router2 then stalls
-# with thousands of overused wires.
+# s * 3 // 32 with its filter cell, crossbar column and column select. Left to itself the placer
+# packs the crossbar and the filter into the middle of the die, where router2 then stalls with
+# thousands of overused wires.
 BANDS = [(0, 0, 125, 21), (0, 22, 125, 46), (0, 47, 125, 70)]
 CELLS = 32
 
@@ -22,17 +21,62 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
     ctx.createRectangularRegion("band%d" % index, x0, y0, x1, y1)
 ctx.createRectangularRegion("calib", *CALIB)
 
-# SUPERCELL BLOCKS
-# Every supercell must be found in each block, and every lane copy, or a renamed block would be
-# placed freely without notice.
+# SELECTION WINDOWS
+# The selection unit, the code stage and the held codes of a supercell form one clk_out path with
+# no register between them, so they share a window of their band over the multiplier pairs of the
+# supercell, widened by 6 tiles on each side. Free in the band, selection unit 25 spread over 60
+# tiles and its path took 21.6 ns, 18.9 ns of it routing (run ZA).
+MULT_X = [4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 41, 44, 45, 49, 50, 53, 54, 58, 59,
+          62, 63, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 101, 105, 106, 109, 110, 114,
+          115, 118, 119]
+WIDEN = 6
+pairs = MULT_X[0::2]
+for index, (x0, y0, x1, y1) in enumerate(BANDS):
+    members = [s for s in range(CELLS) if s * len(BANDS) // CELLS == index]
+    starts = [len(pairs) * i // len(members) for i in range(len(members) + 1)]
+    for i, supercell in enumerate(members):
+        left = x0 if i == 0 else (pairs[starts[i] - 1] + 1 + pairs[starts[i]]) // 2
+        right = x1 if i == len(members) - 1 else (pairs[starts[i + 1] - 1] + 1 + pairs[starts[i + 1]]) // 2 - 1
+        ctx.createRectangularRegion("window%d" % supercell, max(x0, left - WIDEN), y0, min(x1, right + WIDEN), y1)
+
+# RECEIVE GROUPS
+# Each group's logic stays beside its pins: groups 0 and 1 on the left edge, 2 and 3 on the right.
+# Free, group 3's logic was pulled across the die towards the lane copies and the right word
+# clock's worst path crossed it twice (23.3 ns, run ZA). The lane copies go to the middle of their
+# band, between the groups of both sides. The I/O cells keep their sites.
+GROUPS = {0: (1, 4, 22, 44), 1: (1, 66, 22, 94), 2: (104, 4, 125, 44), 3: (104, 64, 125, 94)}
+LANE_X = (30, 95)
+
+for group, box in GROUPS.items():
+    ctx.createRectangularRegion("group%d" % group, *box)
+for index, (x0, y0, x1, y1) in enumerate(BANDS):
+    ctx.createRectangularRegion("lanes%d" % index, LANE_X[0], y0, LANE_X[1], y1)
+
+# OUTPUT GROUPS
+# The label compare and slot selection of output group q go beside its bank: groups 0 to 2 at the
+# top edge, group 3 at the bottom right, where 12 of its 20 data pins are. Run ZB placed group 1's
+# label at the bottom edge, 63 tiles from its data cells at the top.
+OUTPUTS = {0: (2, 1, 30, 12), 1: (45, 1, 90, 12), 2: (92, 1, 122, 12), 3: (60, 84, 125, 94)}
+
+for group, box in OUTPUTS.items():
+    ctx.createRectangularRegion("output%d" % group, *box)
+
+# BLOCKS BY NAME
+# Every supercell must be found in each block, every lane copy and every group, or a renamed block
+# would be placed freely without notice.
 SUPERCELL_BLOCKS = {
-    "filter cell": r"^filter\.array\.g_cell\[(\d+)\]\.",
-    "crossbar column": r"^xbar\.column\[(\d+)\]\.",
-    "column select": r"^xbar\.select_copy\[(\d+)\]\.",
-    "selection unit": r"^selection\.unit\[(\d+)\]\.",
+    "filter cell": (r"^filter\.array\.g_cell\[(\d+)\]\.", "band"),
+    "crossbar column": (r"^xbar\.column\[(\d+)\]\.", "band"),
+    "column select": (r"^xbar\.select_copy\[(\d+)\]\.", "band"),
+    "selection unit": (r"^selection\.unit\[(\d+)\]\.", "window"),
+    "code stage": (r"^handover_out\.delay_line\.code_stage\[(\d+)\]\.", "window"),
 }
-block_cell = {block: re.compile(pattern) for block, pattern in SUPERCELL_BLOCKS.items()}
+block_cell = {block: (re.compile(pattern), kind) for block, (pattern, kind) in SUPERCELL_BLOCKS.items()}
 lane_copy_cell = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
+rx_cell = re.compile(r"^g_rx\[(\d)\]\.")
+held_cell = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
+output_cell = re.compile(r"^(?:handover_out\.delay_line\.group|framer\.slot)\[(\d)\]\.")
+LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 # nextpnr's cell map iterator cannot feed a generator, so the copies are collected in a loop.
 lane_copies = set()
@@ -45,21 +89,42 @@ if not lane_copies or CELLS % len(lane_copies) or lane_copies != set(range(len(l
                        % (sorted(lane_copies), CELLS))
 columns_per_copy = CELLS // len(lane_copies)
 
+
+# HELD CODES
+# A held code register carries no supercell in its name, so it takes the window of the code stage
+# that drives its data input.
+def held_window(name, cell):
+    code_stage = block_cell["code stage"][0]
+    for port_name, port in cell.ports:
+        if port_name == "DI" and port.net is not None and port.net.driver.cell is not None:
+            match = code_stage.match(port.net.driver.cell.name)
+            if match:
+                return "window%d" % int(match.group(1))
+    raise RuntimeError("floorplan: held code %s is not driven by a code stage" % name)
+
+
 counts = {}
 found = {block: set() for block in SUPERCELL_BLOCKS}
 for name, cell in ctx.cells:
     match = None
-    for block, pattern in block_cell.items():
+    for block, (pattern, kind) in block_cell.items():
         match = pattern.match(name)
         if match:
             break
     if match:
         supercell = int(match.group(1))
         found[block].add(supercell)
-        region = "band%d" % (supercell * len(BANDS) // CELLS)
+        region = "window%d" % supercell if kind == "window" else "band%d" % (supercell * len(BANDS) // CELLS)
     elif lane_copy_cell.match(name):
         supercell = columns_per_copy * int(lane_copy_cell.match(name).group(1)) + columns_per_copy // 2
-        region = "band%d" % (supercell * len(BANDS) // CELLS)
+        region = "lanes%d" % (supercell * len(BANDS) // CELLS)
+    elif rx_cell.match(name) and cell.type in LOGIC:
+        region = "group%s" % rx_cell.match(name).group(1)
+    elif held_cell.match(name) and cell.type == "TRELLIS_FF":
+        region = held_window(name, cell)
+        counts["held codes"] = counts.get("held codes", 0) + 1
+    elif output_cell.match(name) and cell.type in LOGIC:
+        region = "output%s" % output_cell.match(name).group(1)
     elif name.startswith("monitor_unit.access.calib") and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
         region = "calib"
     else:
@@ -68,8 +133,12 @@ for name, cell in ctx.cells:
     counts[region] = counts.get(region, 0) + 1
 
 # A region left empty or a supercell not found means the names no longer match the netlist.
+expected = ["band%d" % b for b in range(len(BANDS))] + ["window%d" % s for s in range(CELLS)] + \
+           ["lanes%d" % b for b in range(len(BANDS))] + ["group%d" % g for g in GROUPS] + \
+           ["output%d" % g for g in OUTPUTS] + ["calib"]
 missing = {block: CELLS - len(cells) for block, cells in found.items() if len(cells) != CELLS}
-if missing or any(counts.get(region, 0) == 0 for region in ("band0", "band1", "band2", "calib")):
-    raise RuntimeError("floorplan: cells per region %s, supercells missing per block %s; the names have changed"
-                       % (sorted(counts.items()), missing))
+empty = [region for region in expected if counts.get(region, 0) == 0]
+if missing or empty or counts.get("held codes", 0) != CELLS * 10:
+    raise RuntimeError("floorplan: empty regions %s, supercells missing per block %s, %d held code registers; "
+                       "the names have changed" % (empty, missing, counts.get("held codes", 0)))
 print("floorplan: cells per region", sorted(counts.items()))

@@ -8,20 +8,42 @@ BANDS = 3
 CELLS = 32
 
 # SUPERCELL BLOCKS
-# Every cell of these blocks belongs in the band of its supercell, band s * 3 // 32. A crossbar lane
-# copy belongs in the band of one of the columns it feeds.
+# Every cell of these blocks belongs in a region inside the band of its supercell, band s * 3 // 32.
+# A crossbar lane copy belongs inside the band of one of the columns it feeds.
 BLOCKS = {
     "filter cell": re.compile(r"^filter\.array\.g_cell\[(\d+)\]\."),
     "crossbar column": re.compile(r"^xbar\.column\[(\d+)\]\."),
     "column select": re.compile(r"^xbar\.select_copy\[(\d+)\]\."),
     "selection unit": re.compile(r"^selection\.unit\[(\d+)\]\."),
+    "code stage": re.compile(r"^handover_out\.delay_line\.code_stage\[(\d+)\]\."),
 }
 LANE_COPY = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
 
 
+class Named:
+    def __init__(self, name):
+        self.name = name
+
+
+class Driver:
+    def __init__(self, cell):
+        self.cell = cell
+
+
+class Net:
+    def __init__(self, driver):
+        self.driver = Driver(driver)
+
+
+class Port:
+    def __init__(self, net):
+        self.net = net
+
+
 class Cell:
-    def __init__(self, cell_type):
+    def __init__(self, cell_type, ports=()):
         self.type = cell_type
+        self.ports = CellMap(list(ports))
 
 
 class CellMap:
@@ -62,6 +84,10 @@ class Context:
         self.constraints[cell] = region
 
 
+def inside(box, outer):
+    return outer[0] <= box[0] and outer[1] <= box[1] and box[2] <= outer[2] and box[3] <= outer[3]
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: floorplan_check.py PACKED_JSON REGION_SCRIPT")
@@ -69,7 +95,20 @@ def main():
     modules = json.load(open(netlist))["modules"]
     if len(modules) != 1:
         sys.exit(f"floorplan_check: {netlist} holds {len(modules)} modules, a packed netlist has one")
-    cells = [(name, Cell(cell["type"])) for name, cell in next(iter(modules.values()))["cells"].items()]
+    packed = next(iter(modules.values()))["cells"]
+    drivers = {}
+    for name, cell in packed.items():
+        for port, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                for bit in cell["connections"].get(port, []):
+                    drivers[bit] = Named(name)
+
+    def ports(cell):
+        for port, bits in cell["connections"].items():
+            net = Net(drivers.get(bits[0])) if bits and not isinstance(bits[0], str) else None
+            yield port, Port(net)
+
+    cells = [(name, Cell(cell["type"], ports(cell))) for name, cell in packed.items()]
     ctx = Context(cells)
     try:
         exec(compile(open(script).read(), script, "exec"), {"ctx": ctx})
@@ -91,7 +130,7 @@ def main():
             region = ctx.constraints.get(name)
             if region is None:
                 free += 1
-            elif region != f"band{supercell * BANDS // CELLS}":
+            elif not inside(ctx.regions[region], ctx.regions[f"band{supercell * BANDS // CELLS}"]):
                 wrong += 1
             else:
                 placed += 1
@@ -114,7 +153,7 @@ def main():
             region = ctx.constraints.get(name)
             if region is None:
                 free += 1
-            elif region not in bands:
+            elif not any(inside(ctx.regions[region], ctx.regions[band]) for band in bands):
                 wrong += 1
             else:
                 placed += 1
@@ -123,11 +162,40 @@ def main():
           f"{wrong} in another region, {free} unconstrained")
     failures += verdict != "ok"
 
+    # GROUPS AND HELD CODES IN THEIR REGIONS
+    logic = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+    held = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
+    grouped = [
+        ("receive group", re.compile(r"^g_rx\[(\d)\]\."), lambda m: f"group{m.group(1)}"),
+        ("output group", re.compile(r"^(?:handover_out\.delay_line\.group|framer\.slot)\[(\d)\]\."),
+         lambda m: f"output{m.group(1)}"),
+    ]
+    for block, pattern, expect in grouped:
+        placed = wrong = 0
+        seen = set()
+        for name, cell in cells:
+            match = pattern.match(name)
+            if not match or cell.type not in logic or held.match(name):
+                continue
+            seen.add(match.group(1))
+            if ctx.constraints.get(name) == expect(match):
+                placed += 1
+            else:
+                wrong += 1
+        verdict = "ok" if not wrong and len(seen) == 4 else "FAIL"
+        print(f"{verdict} {block}: {len(seen)} of 4 groups, {placed} logic cells in their region, {wrong} elsewhere")
+        failures += verdict != "ok"
+    held_names = [name for name, cell in cells if held.match(name) and cell.type == "TRELLIS_FF"]
+    windowed = sum(1 for name in held_names if str(ctx.constraints.get(name, "")).startswith("window"))
+    verdict = "ok" if held_names and windowed == len(held_names) else "FAIL"
+    print(f"{verdict} held codes: {windowed} of {len(held_names)} in a selection window")
+    failures += verdict != "ok"
+
     regions = {}
     for region in ctx.constraints.values():
         regions[region] = regions.get(region, 0) + 1
     print(f"floorplan: {len(ctx.constraints)} of {len(cells)} cells constrained, per region {sorted(regions.items())}")
-    print(f"floorplan: {len(BLOCKS) + 1 - failures} of {len(BLOCKS) + 1} blocks in their bands")
+    print(f"floorplan: {len(BLOCKS) + 4 - failures} of {len(BLOCKS) + 4} blocks in their regions")
     return 1 if failures else 0
 
 
