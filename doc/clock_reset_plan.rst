@@ -249,7 +249,7 @@ specification hold exactly as with one reset net:
   recovery time) moves by the same cycle.
 
 The copies and their loads are given below as TRELLIS_FF cells whose reset
-input is on each net, in the synthesized netlist of commit 4de0ce2. Where a row
+input is on each net, in the synthesized netlist of commit 56c5605. Where a row
 holds several copies, its units and loads run from the lowest bit up. The
 counts leave out the RST inputs of the receive groups' IDDR71B cells and of the
 RGMII transmit ODDRX1F cells, which take copies too. ``make reset-loads``
@@ -297,7 +297,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[10:8]``
      - page 1 (receive): page and reader snapshot, snapshots of groups 0 and 1, of groups 2 and 3
-     - 580, 249, 249
+     - 583, 249, 249
    * - eth
      - ``rst_eth[11]``
      - readout, ``clk_eth`` side and page 6, and the event FIFO's pointers on both sides (the
