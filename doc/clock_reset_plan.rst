@@ -249,7 +249,7 @@ specification hold exactly as with one reset net:
   recovery time) moves by the same cycle.
 
 The copies and their loads are given below as TRELLIS_FF cells whose reset
-input is on each net, in the synthesized netlist of commit 56c5605. Where a row
+input is on each net, in the synthesized netlist of commit a24612b. Where a row
 holds several copies, its units and loads run from the lowest bit up. The
 counts leave out the RST inputs of the receive groups' IDDR71B cells and of the
 RGMII transmit ODDRX1F cells, which take copies too. ``make reset-loads``
