@@ -54,7 +54,7 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
 
 # OUTPUT GROUPS
 # The label compare and slot selection of output group q go beside its bank: groups 0 to 2 at the
-# top edge, group 3 at the bottom right, where 12 of its 20 data pins are. Run ZB placed group 1's
+# top edge, group 3 at the bottom right, where 12 of its 20 data pins are. Run ZC placed group 1's
 # label at the bottom edge, 63 tiles from its data cells at the top.
 OUTPUTS = {0: (2, 1, 30, 12), 1: (45, 1, 90, 12), 2: (92, 1, 122, 12), 3: (60, 84, 125, 94)}
 

@@ -158,7 +158,7 @@ module rx_regs
   // picked and registered beside its snapshot, and the group is picked in the next cycle. A realign
   // is refused for a group in reset at the request or at the answer. Read in
   // the cycle of reg_req, the snapshot mux was the worst clk_eth path of the routed image, 23.8 ns,
-  // 21.7 ns of it routing from the bus copy across the die and back (run ZB).
+  // 21.7 ns of it routing from the bus copy across the die and back (run ZC).
   logic              request_held;
   logic              write_held;
   logic [11:0]       offset_held;
