@@ -2,6 +2,7 @@
 import argparse
 import csv
 import json
+import os
 import re
 import sys
 
@@ -64,6 +65,8 @@ def main():
 
     faults = []
     crossings = load_crossings(args.crossings)
+    if not os.path.isfile(args.report):
+        sys.exit(f"crossing_report: no report {args.report}, so no crossing is checked")
     report = json.load(open(args.report))
     if "detailed_net_timings" not in report:
         sys.exit("crossing_report: the report has no detailed_net_timings section")
