@@ -42,9 +42,11 @@ Timing closure
 - **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
   against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
   not run out of context.
-- **No release run.** ``make release`` needs every clock met, so no tagged release and no
-  bitstream of a timed image exist. The rate run, coverage, four-state and gate-level runs of the
-  release list were made one by one on the RTL of commit 559ffaa, outside ``make release``.
+- **Release 1.0 does not meet timing.** ``make release`` ran on commit cf95235 in a clean clone
+  (``runs/release.rst``). Every simulation part passed and the bitstream packed, but the seeds
+  failed: seed 2 repeated run ZA at both grades, and seeds 1, 3 and 4 had not routed when the
+  release's limit of 9,000 s stopped them, with eight runs sharing the machine. Closure has missed
+  in four recorded attempts, so the release goes on with timing listed here.
 - **Hold is checked in part.** nextpnr 0.11.1 analyses hold and fails a run that shows a
   violation, but ``make hold-probe`` shows that it misses a capture clock 12 LUTs late and flags
   the mirrored pair instead (design review X1). The crossing report checks the least routed delay
