@@ -855,6 +855,42 @@ listed as open, and each covering test was seen to fail on the old form.
        passes on run ZB (seed 2, grade 7, +0.241 ns) and the probe's routed designs.
        ``clock-probe`` binds the same routes, and ``frame-route-bad`` (outside CI) shows a taken
        wire stopping the run before routing. No grade 8 run has routed with the bound route.
+   * - X20
+     - With each receive group in a region beside its pins (run ZC), the receive page read its
+       1,028 snapshot bits through one mux in the cycle after the request, from the bus copy on
+       the right to snapshots spread towards the groups and back: 23.8 to 26.1 ns of ``clk_eth``
+       against 8 ns.
+     - medium (timing)
+     - Commit 56c5605: the page holds the request, registers each group's field beside its
+       snapshot and then the group, and answers four cycles after the request. A realign is
+       refused for a group in reset at the request or at the answer.
+     - ``rx-test`` (page reads of every field and the reset-edge cases, which failed once on a
+       realign judged only at the answer) and run ZD.
+   * - X21
+     - The label compare and slot selection of an output group were placed far from its bank:
+       output group 2's held label at the bottom edge drove slot selection for the top-right
+       bank, 16.6 ns with a 9.0 ns hop (run ZC, seed 3), and group 1's at the bottom in run ZC
+       seed 2 (20.1 ns).
+     - medium (timing)
+     - Commit a24612b puts each group's slot selection in a block of its own, and the floorplan
+       puts it and the group's label, strobe and read registers beside the bank.
+     - ``xso-test`` (framer unchanged in function), the region check of ``make pack`` and run ZD.
+   * - X22
+     - The readout's write-enable copies all load ``rec_valid && !rst_proc`` from one shared LUT,
+       so one net reaches every copy across the die, and the processing valid reaches that LUT
+       over 31 tiles: 18.8 ns of ``clk_out`` in run ZC (D, seed 2), 14.6 ns in one hop.
+     - medium (timing)
+     - Not fixed. Each copy needs its own gate (kept apart from synthesis merging) or a registered
+       valid with the record register it pairs with.
+     - Run ZC. No test.
+   * - X23
+     - With the receive groups beside their pins, the level synchronizers from a group into
+       ``clk_eth`` (aligned, CRC and handover status) exceed their 8.0 ns bound by up to 1.9 ns
+       (run ZC, three of five routed runs), likely because their first stage is placed near its
+       ``clk_eth`` loads.
+     - low (the levels are slow, the bound is the crossing list's)
+     - Not fixed. The first stage of each synchronizer belongs in its group's region.
+     - Crossing report of every routed run.
 
 Open after the review
 ---------------------

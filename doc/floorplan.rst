@@ -82,8 +82,11 @@ Band   Tile rows    DSP row     Contents
 =====  ===========  ==========  ===================================================
 
 Supercell ``s`` goes to band ``s x 3 / 32`` (rounded down) with its filter cell, crossbar
-column, column select and selection unit. Lane-register copy ``c`` feeds columns ``4c`` to
-``4c + 3`` and goes to the band of column ``4c + 2``. Copies 2 and 5 therefore feed one and two
+column and column select. Its selection unit, code stage and held codes go to a window of that
+band over the supercell's share of the multiplier pairs, widened by 6 tiles on each side, because
+they form one ``clk_out`` path with no register between them (run ZC). Lane-register copy ``c``
+feeds columns ``4c`` to ``4c + 3`` and goes to the band of column ``4c + 2``, in tile columns 30
+to 95, between the receive groups of both sides. Copies 2 and 5 therefore feed one and two
 columns across a band edge (column 11 from band 0, columns 20 and 21 from band 2), because 8
 copies cannot follow the 11, 11 and 10 supercells of the bands. The bands hold 11, 11 and 10 supercells, whose
 multipliers take 44, 44 and 40 of the 52 sites of their rows. The regions script fails when it
@@ -112,15 +115,23 @@ left when router2 turned back up (run Z). Below the bands on the right (tiles x 
 of run AP put 58% of the overuse, so the block now lies below the bands on the left (tiles x 16 to
 56, y 72 to 94). No run has been made with it yet.
 
-The receive groups are placed freely. The first routed runs showed group 2's status registers at
-the left edge of the die, 7 to 13 ns from the rest of the group, and the handover read registers
-5.6 to 7.1 ns from the buffers they sample against a bound of 5.0 ns. Regions for each group
-beside its bank, for the handover read registers and for the selection's settings copies were
-tried at commit 32fb122, but the static placer's strict legalisation then did not finish in 20
-minutes on any of four seeds, likely because a register was confined to a region that the LUT
-driving it was not. Regions for the four groups alone placed normally but routed worse than the
-bands alone (run AE). Regions that keep the handover registers beside their buffers, with the
-LUTs that drive them, are still to be written.
+Each receive group's logic goes to a box beside its bank, 22 tiles wide: tile columns 1 to 22
+for groups 0 and 1 and 104 to 125 for groups 2 and 3, rows 4 to 44 for the upper groups and 64 to
+94 for the lower ones. The I/O cells keep their sites. Placed freely, group 3's logic was pulled
+across the die towards the lane copies, and group 1's delay control to the receive page on the
+right (run ZA). Earlier group regions held registers without the LUTs that drive them, or routed
+worse than the bands alone (runs AE, AS and AU, with the default router settings). With whole
+groups in their boxes and the lane copies between them, run ZC routed on both seeds tried, the
+receive entries kept 4 to 5 ns of their bound and the right word clock gained 50 to 70%.
+
+Each output group's label compare and slot selection (``handover_out.delay_line.group[q]`` and
+``framer.slot[q]``) go to a box beside its bank: tile rows 1 to 12 at columns 2 to 30, 45 to 90
+and 92 to 122 for groups 0 to 2, and rows 84 to 94 at columns 60 to 125 for group 3, whose 20 data
+pins are split 12 on the right and 8 on the left of the bottom edge. In run ZC output group 2's
+label sat at the bottom edge, and its slot selection for the top-right bank took 9 ns in one hop.
+
+``make pack`` runs the regions on the packed netlist and fails if a cell of these blocks is
+outside its region, and ``make floorplan-bad`` shows it reporting a group whose LUTs are free.
 
 The crossbar columns thus sit beside the supercells they feed, and only the lane registers' inputs
 (``hv_lane``, from the handover read) spread across the bands.
