@@ -52,15 +52,6 @@ for group, box in GROUPS.items():
 for index, (x0, y0, x1, y1) in enumerate(BANDS):
     ctx.createRectangularRegion("lanes%d" % index, LANE_X[0], y0, LANE_X[1], y1)
 
-# OUTPUT GROUPS
-# The label compare and slot selection of output group q go beside its bank: groups 0 to 2 at the
-# top edge, group 3 at the bottom right, where 12 of its 20 data pins are. Run ZC placed group 1's
-# label at the bottom edge, 63 tiles from its data cells at the top.
-OUTPUTS = {0: (2, 1, 30, 12), 1: (45, 1, 90, 12), 2: (92, 1, 122, 12), 3: (60, 84, 125, 94)}
-
-for group, box in OUTPUTS.items():
-    ctx.createRectangularRegion("output%d" % group, *box)
-
 # BLOCKS BY NAME
 # Every supercell must be found in each block, every lane copy and every group, or a renamed block
 # would be placed freely without notice.
@@ -75,7 +66,6 @@ block_cell = {block: (re.compile(pattern), kind) for block, (pattern, kind) in S
 lane_copy_cell = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
 rx_cell = re.compile(r"^g_rx\[(\d)\]\.")
 held_cell = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
-output_cell = re.compile(r"^(?:handover_out\.delay_line\.group|framer\.slot)\[(\d)\]\.")
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 # nextpnr's cell map iterator cannot feed a generator, so the copies are collected in a loop.
@@ -123,8 +113,6 @@ for name, cell in ctx.cells:
     elif held_cell.match(name) and cell.type == "TRELLIS_FF":
         region = held_window(name, cell)
         counts["held codes"] = counts.get("held codes", 0) + 1
-    elif output_cell.match(name) and cell.type in LOGIC:
-        region = "output%s" % output_cell.match(name).group(1)
     elif name.startswith("monitor_unit.access.calib") and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
         region = "calib"
     else:
@@ -135,7 +123,7 @@ for name, cell in ctx.cells:
 # A region left empty or a supercell not found means the names no longer match the netlist.
 expected = ["band%d" % b for b in range(len(BANDS))] + ["window%d" % s for s in range(CELLS)] + \
            ["lanes%d" % b for b in range(len(BANDS))] + ["group%d" % g for g in GROUPS] + \
-           ["output%d" % g for g in OUTPUTS] + ["calib"]
+           ["calib"]
 missing = {block: CELLS - len(cells) for block, cells in found.items() if len(cells) != CELLS}
 empty = [region for region in expected if counts.get(region, 0) == 0]
 if missing or empty or counts.get("held codes", 0) != CELLS * 10:

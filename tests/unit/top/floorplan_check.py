@@ -167,8 +167,6 @@ def main():
     held = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
     grouped = [
         ("receive group", re.compile(r"^g_rx\[(\d)\]\."), lambda m: f"group{m.group(1)}"),
-        ("output group", re.compile(r"^(?:handover_out\.delay_line\.group|framer\.slot)\[(\d)\]\."),
-         lambda m: f"output{m.group(1)}"),
     ]
     for block, pattern, expect in grouped:
         placed = wrong = 0
@@ -195,7 +193,7 @@ def main():
     for region in ctx.constraints.values():
         regions[region] = regions.get(region, 0) + 1
     print(f"floorplan: {len(ctx.constraints)} of {len(cells)} cells constrained, per region {sorted(regions.items())}")
-    print(f"floorplan: {len(BLOCKS) + 4 - failures} of {len(BLOCKS) + 4} blocks in their regions")
+    print(f"floorplan: {len(BLOCKS) + 3 - failures} of {len(BLOCKS) + 3} blocks in their regions")
     return 1 if failures else 0
 
 
