@@ -872,9 +872,10 @@ listed as open, and each covering test was seen to fail on the old form.
        bank, 16.6 ns with a 9.0 ns hop (run ZC, seed 3), and group 1's at the bottom in run ZC
        seed 2 (20.1 ns).
      - medium (timing)
-     - Commit a24612b puts each group's slot selection in a block of its own, and the floorplan
-       puts it and the group's label, strobe and read registers beside the bank.
-     - ``xso-test`` (framer unchanged in function), the region check of ``make pack`` and run ZD.
+     - Not fixed. Commit a24612b puts each group's slot selection in a block of its own, but boxes
+       for it and the group's label beside the bank stopped the placer's strict legalisation on
+       all four seeds of run ZD, so the floorplan leaves them free.
+     - ``xso-test`` (framer unchanged in function) and run ZD.
    * - X22
      - The readout's write-enable copies all load ``rec_valid && !rst_proc`` from one shared LUT,
        so one net reaches every copy across the die, and the processing valid reaches that LUT

@@ -124,11 +124,13 @@ worse than the bands alone (runs AE, AS and AU, with the default router settings
 groups in their boxes and the lane copies between them, run ZC routed on both seeds tried, the
 receive entries kept 4 to 5 ns of their bound and the right word clock gained 50 to 70%.
 
-Each output group's label compare and slot selection (``handover_out.delay_line.group[q]`` and
-``framer.slot[q]``) go to a box beside its bank: tile rows 1 to 12 at columns 2 to 30, 45 to 90
-and 92 to 122 for groups 0 to 2, and rows 84 to 94 at columns 60 to 125 for group 3, whose 20 data
-pins are split 12 on the right and 8 on the left of the bottom edge. In run ZC output group 2's
-label sat at the bottom edge, and its slot selection for the top-right bank took 9 ns in one hop.
+The output groups' label compare and slot selection are placed freely. In run ZC output group
+2's label sat at the bottom edge, and its slot selection for the top-right bank took 9 ns in one
+hop. Boxes beside each bank for them (``handover_out.delay_line.group[q]`` and
+``framer.slot[q]``, tile rows 1 to 12 for groups 0 to 2 and 84 to 94 for group 3) stopped the
+static placer in its strict legalisation, which had not finished after 50 minutes on any of four
+seeds, while the same floorplan without them placed in 13 minutes (run ZD). The cause was not
+found.
 
 ``make pack`` runs the regions on the packed netlist and fails if a cell of these blocks is
 outside its region, and ``make floorplan-bad`` shows it reporting a group whose LUTs are free.
