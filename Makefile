@@ -106,7 +106,7 @@ synth: $(NETLIST)
 # routed result. $(1) is the speed grade, $(2) the seed.
 define PNR_RUN
 	$(STAGE) --out $(BUILD)/pnr$(1)_s$(2) --inputs $(NETLIST) constraints/scp.lpf constraints/clocks.lpf flow/pnr.sh flow/router_settings.py \
-	  flow/floorplan.py flow/frame_clock_route.py flow/clock_probe_routes.py flow/clock_probe.py -- flow/pnr.sh $(1) $(2) $(NETLIST) $(BUILD)/pnr$(1)_s$(2); status=$$?; \
+	  constraints/routing_clocks.lpf flow/floorplan.py flow/frame_clock_route.py flow/clock_probe_routes.py flow/clock_probe.py -- flow/pnr.sh $(1) $(2) $(NETLIST) $(BUILD)/pnr$(1)_s$(2); status=$$?; \
 	python3 flow/crossing_report.py $(BUILD)/pnr$(1)_s$(2)/report.json flow/crossings.csv > $(BUILD)/pnr$(1)_s$(2)/crossings.txt; \
 	crossings=$$?; cat $(BUILD)/pnr$(1)_s$(2)/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
 endef

@@ -8,7 +8,8 @@ mkdir -p "$out"
 
 # Results of an earlier run in the same folder would otherwise be summarized as this run's.
 rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.txt" "$out/placement.png" \
-  "$out/placement.txt" "$out/pnr.log" "$out/netlist.json" "$out/scripts.txt"
+  "$out/placement.txt" "$out/pnr.log" "$out/netlist.json" "$out/scripts.txt" "$out/placed.json" \
+  "$out/placed_timing.json" "$out/place.log" "$out/place.txt"
 rm -rf "$out/frame_clock"
 
 # ROUTER SETTINGS
@@ -19,19 +20,32 @@ rm -rf "$out/frame_clock"
 # iteration 117 (run ZA).
 python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
-# Timing-driven placement is off: on the same netlist and seeds it left twice the overused wires of
-# the wire-length placement (runs W and Wn), and the clocks are still checked after routing.
-# PNR_TIMEOUT (seconds, 0 for none) stops a run that has not routed by then; it fails.
-# flow/frame_clock_route.py binds the route of frame clock 0 into PLL_LL before router2 starts.
+# PLACEMENT
+# Placement is by wire length: timing-driven placement left twice the overused wires on the same
+# netlist and seeds (runs W, Wn, Z and ZA). PNR_TIMEOUT (seconds, 0 for none) limits each step.
 timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$out/netlist.json" \
   --lpf constraints/scp.lpf --lpf constraints/clocks.lpf \
-  --placer static --no-tmdriv --router router2 --seed "$seed" \
-  --pre-place flow/floorplan.py --pre-route flow/frame_clock_route.py \
-  --report "$out/report.json" --detailed-timing-report \
-  --textcfg "$out/scp_top.config" --write "$out/routed.json" \
-  -l "$out/pnr.log" > "$out/scripts.txt"
+  --placer static --no-tmdriv --seed "$seed" --pre-place flow/floorplan.py \
+  --no-route --write "$out/placed.json" -l "$out/place.log" > "$out/place.txt"
 status=$?
+
+# ROUTING
+# Routing is timing-driven, from the placed design without packing it again, so the clocks are
+# given under their packed names. On run ZC's placement of seed 2 this gained 10 to 26% on every
+# clock inside the image and routed 16 iterations sooner (run ZE). flow/frame_clock_route.py binds
+# the route of frame clock 0 into PLL_LL before router2 starts.
+if [ $status = 0 ]; then
+  python3 flow/router_settings.py timing "$out/placed.json" "$out/placed_timing.json" || exit 1
+  timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
+    --json "$out/placed_timing.json" --no-pack --no-place \
+    --lpf constraints/scp.lpf --lpf constraints/routing_clocks.lpf \
+    --router router2 --seed "$seed" --pre-route flow/frame_clock_route.py \
+    --report "$out/report.json" --detailed-timing-report \
+    --textcfg "$out/scp_top.config" --write "$out/routed.json" \
+    -l "$out/pnr.log" > "$out/scripts.txt"
+  status=$?
+fi
 [ $status = 124 ] && echo "pnr: stopped at the time limit of $PNR_TIMEOUT s without a routed result"
 
 # A missed clock still leaves a report, which is summarized before the run fails.
@@ -43,7 +57,7 @@ else
 fi
 
 if [ -f "$out/routed.json" ]; then
-  python3 flow/router_settings.py check "$out/routed.json" || status=1
+  python3 flow/router_settings.py check --timing-driven "$out/routed.json" || status=1
   python3 flow/placement_picture.py "$out/routed.json" "$out/placement.png" > "$out/placement.txt" || status=1
 fi
 
@@ -63,10 +77,10 @@ else
 fi
 
 # A clock constraint that names no net leaves that clock unconstrained.
-if grep -q "ignoring clock constraint" "$out/pnr.log"; then
-  grep "ignoring clock constraint" "$out/pnr.log"
+if grep -q "ignoring clock constraint" "$out/place.log" "$out/pnr.log"; then
+  grep "ignoring clock constraint" "$out/place.log" "$out/pnr.log"
   status=1
 fi
 
-grep -E "^ERROR" "$out/pnr.log" && status=1
+grep -E "^ERROR" "$out/place.log" "$out/pnr.log" && status=1
 exit $status

@@ -29,9 +29,19 @@ def write(source, target):
     json.dump(design, open(target, "w"))
 
 
-def check(routed):
+def timing(source, target):
+    design = json.load(open(source))
+    top_module(design, source)["settings"]["timing_driven"] = "1"
+    json.dump(design, open(target, "w"))
+
+
+def check(routed, timing_driven):
     used = top_module(json.load(open(routed)), routed).get("settings", {})
     wrong = []
+    # nextpnr writes a flag as a 32-digit binary number.
+    flag = used.get("timing_driven", "missing").strip()
+    if timing_driven and (not flag.isdigit() or int(flag, 2) != 1):
+        wrong.append("timing_driven is %s, not 1" % flag)
     for name, value in SETTINGS.items():
         if name not in used:
             wrong.append("%s missing" % name)
@@ -50,13 +60,19 @@ def main():
     put = commands.add_parser("write")
     put.add_argument("source")
     put.add_argument("target")
+    route = commands.add_parser("timing")
+    route.add_argument("source")
+    route.add_argument("target")
     test = commands.add_parser("check")
+    test.add_argument("--timing-driven", action="store_true")
     test.add_argument("routed")
     args = parser.parse_args()
     if args.command == "write":
         write(args.source, args.target)
+    elif args.command == "timing":
+        timing(args.source, args.target)
     else:
-        check(args.routed)
+        check(args.routed, args.timing_driven)
 
 
 if __name__ == "__main__":
