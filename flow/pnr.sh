@@ -32,7 +32,7 @@ status=$?
 
 # ROUTING
 # Routing is timing-driven, from the placed design without packing it again, so the clocks are
-# given under their packed names. On run ZC's placement of seed 2 this gained 10 to 26% on every
+# given under their packed names. On run ZC's placement of seed 2 this gained 9 to 26% on every
 # clock inside the image and routed 16 iterations sooner (run ZE). flow/frame_clock_route.py binds
 # the route of frame clock 0 into PLL_LL before router2 starts.
 if [ $status = 0 ]; then
