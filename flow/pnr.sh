@@ -26,7 +26,7 @@ python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
   --json "$out/netlist.json" \
   --lpf constraints/scp.lpf --lpf constraints/clocks.lpf \
-  --placer static --no-tmdriv --seed "$seed" --pre-place flow/floorplan.py \
+  --placer static --no-tmdriv --router router2 --seed "$seed" --pre-place flow/floorplan.py \
   --no-route --write "$out/placed.json" -l "$out/place.log" > "$out/place.txt"
 status=$?
 

@@ -29,15 +29,21 @@ def write(source, target):
     json.dump(design, open(target, "w"))
 
 
+# A placed design keeps the settings of the run that placed it, and they override the command line
+# of the run that loads it, so the router is named here as well.
 def timing(source, target):
     design = json.load(open(source))
-    top_module(design, source)["settings"]["timing_driven"] = "1"
+    settings = top_module(design, source)["settings"]
+    settings["timing_driven"] = "1"
+    settings["router"] = "router2"
     json.dump(design, open(target, "w"))
 
 
 def check(routed, timing_driven):
     used = top_module(json.load(open(routed)), routed).get("settings", {})
     wrong = []
+    if timing_driven and used.get("router", "missing").strip() != "router2":
+        wrong.append("router is %s, not router2" % used.get("router", "missing").strip())
     # nextpnr writes a flag as a 32-digit binary number.
     flag = used.get("timing_driven", "missing").strip()
     if timing_driven and (not flag.isdigit() or int(flag, 2) != 1):
