@@ -861,9 +861,11 @@ listed as open, and each covering test was seen to fail on the old form.
        the right to snapshots spread towards the groups and back: 23.8 to 26.1 ns of ``clk_eth``
        against 8 ns.
      - medium (timing)
-     - Commit 56c5605: the page holds the request, registers each group's field beside its
-       snapshot and then the group, and answers four cycles after the request. A realign is
-       refused for a group in reset at the request or at the answer.
+     - Not fixed. Commit 56c5605 holds the request, registers each group's field and then the
+       group, and answers four cycles after the request; a realign is refused for a group in
+       reset at the request or at the answer. In run ZD the field stage of one group still
+       spanned the die (29.1 ns), because a group's word snapshot sits beside the group and the
+       processing snapshot in the middle. The field stage must be split by source instead.
      - ``rx-test`` (page reads of every field and the reset-edge cases, which failed once on a
        realign judged only at the answer) and run ZD.
    * - X21

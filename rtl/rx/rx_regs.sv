@@ -154,9 +154,9 @@ module rx_regs
   );
 
   // REGISTER ACCESS
-  // An access is answered three cycles after reg_req. The request is held, each group's field is
-  // picked and registered beside its snapshot, and the group is picked in the next cycle. A realign
-  // is refused for a group in reset at the request or at the answer. Read in
+  // reg_ack rises four cycles after reg_req. The request is held, each group's field is picked and
+  // registered, and the group is picked in the next cycle. A realign is refused for a group in
+  // reset at the request or at the answer. Read in
   // the cycle of reg_req, the snapshot mux was the worst clk_eth path of the routed image, 23.8 ns,
   // 21.7 ns of it routing from the bus copy across the die and back (run ZC).
   logic              request_held;
