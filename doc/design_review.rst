@@ -890,7 +890,8 @@ listed as open, and each covering test was seen to fail on the old form.
      - With the receive groups beside their pins, the level synchronizers from a group into
        ``clk_eth`` (aligned, CRC and handover status) exceed their 8.0 ns bound by up to 1.9 ns
        (run ZC, three of five routed runs), likely because their first stage is placed near its
-       ``clk_eth`` loads.
+       ``clk_eth`` loads. In run ZD the handover's group-ok levels into ``clk_eth`` took 13.39
+       and 12.43 ns on seeds 1 and 4.
      - low (the levels are slow, the bound is the crossing list's)
      - Not fixed. The first stage of each synchronizer belongs in its group's region.
      - Crossing report of every routed run.
