@@ -4,35 +4,40 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No clock inside the image meets its target.** The image first routed in run ZA (commit
-  559ffaa, seed 2, router settings of ``flow/pnr.sh``), at iteration 117, and gave ``clk_out``
-  46.3 MHz against 80, the word clocks 59.3 (left) and 42.9 (right) against 80 and ``clk_eth``
-  57.8 against 125; ``clk_xing`` and the RGMII receive clock meet theirs (``runs/pnr_full.rst``).
-  It is placed by wire length and routed without timing weights, and every worst path is at least
-  85% routing: the selection through its code stage to the held codes of a far output group
-  (``clk_out``), a data lane of group 3 to its handover entry, which the placer put beside the
-  lane copies at the left of the die (right word clock), the frame lane of group 1 to its delay
-  control (left word clock) and the crossbar page's map read (``clk_eth``). With the router's
-  default settings no run of the 80 MHz structure routed, because the overuse turned back up once
-  router2's congestion weight passed about 20 (runs Y and Z). The device is 72% full in logic
-  cells, a third of them carry cells.
-- **The word clocks and ``clk_eth`` fall further in placement by wire length.** With
-  timing-driven placement the word clocks reached 68 to 81 MHz in placement (run W), but
-  timing-driven placement routed worse in runs Z and ZA (least overuse 4,515 to 11,723 against 1,794
-  to 5,444 on the same seeds). Regions for a group and its copies cost routing before (runs AS,
-  AU). The output copies of each group (design review X15) were placed beside their sources, not
-  their bank.
-- **Two seeds of four route so far.** Seeds 2 and 3 routed run ZA at iterations 117 and 157. On
-  seed 3 the receive entries (11.67 ns against 10.90) and the filter page's processing-reset
-  synchronizer (8.84 against 8.00) exceed their bounds. Seed 4 came within 394 overused wires and
-  turned up again, and seed 1 was still falling (1,450 at iteration 64) when the record was
-  written. The release needs every clock met on the committed seed (2) and on one of three others.
-- **The receive handover has 0.15 ns left in the one routed run.** Its entries took 10.75 ns
-  against the bound of 10.90 in run ZA, and every other listed crossing met its bound (crossing
-  list). The 120 MHz structure's runs exceeded the bounds of its receive and output handovers in
-  every routed run; that structure is not built.
-- **Grade 7 is not closed.** Both grades build one netlist. At grade 7 seed 2 routed at iteration
-  189 and gave ``clk_out`` 41.2 MHz, the word clocks 49.5 and 35.7 and ``clk_eth`` 50.0 MHz, and
+- **No clock inside the image meets its target.** The best figures of the landed netlist
+  (commit a24612b) at grade 8 are ``clk_out`` 57.5 MHz against 80, the word clocks 70.4 (left) and
+  75.1 (right) against 80 and ``clk_eth`` 36.6 against 125, each from one of seeds 1, 2 and 4 of
+  run ZD, which placed by wire length and routed without timing weights (``runs/pnr_full.rst``).
+  ``clk_xing`` and the RGMII receive clock meet theirs. Routing the placement of run ZC's seed 2
+  with timing weights gave 57.9, 76.0, 79.4 and 50.5 MHz on the same clocks (run ZE), and
+  ``flow/pnr.sh`` now routes that way. The worst paths are at least 85% routing: the readout's
+  write strobe and the output groups' label and slot selection on ``clk_out`` (design review X22,
+  X21), a lane through the half-word, CRC and write logic to its entry inside each receive group
+  on the word clocks (about eight LUT levels, with a write strobe to 238 entries), and the receive
+  page's field stage and the register bus across the die on ``clk_eth`` (X20). Closure has been
+  attempted four times, each with its cause recorded: register hops and copies path by path (runs
+  AF to AK), the 80 MHz structure with a two-stage crossbar and a banded floorplan (AL to AV),
+  router settings that made the image route (Z, ZA), and selection windows, group regions,
+  pipelined register pages and timing-driven routing (ZC to ZF). The release therefore goes on
+  with timing not met.
+- **Timing-driven placement still routes worse.** With it the word clocks reached 68 to 81 MHz in
+  placement (run W), but it left two to three times the overused wires of the wire-length
+  placement on the same seeds (runs Z and ZA), so only the routing is timing-driven.
+- **Three seeds of four route with the landed regions, without timing weights.** Seeds 1, 2 and 4
+  of run ZD routed at iterations 82, 105 and 108; seed 3 was stopped at iteration 23 for the
+  two-step runs. The release needs every clock met on the committed seed (2) and on one of three
+  others.
+- **Output group boxes stop the placer.** Boxes beside each bank for an output group's label and
+  slot selection kept the static placer in its strict legalisation for 50 minutes on four seeds
+  (run ZD), so those cells are placed freely and X21 is open. The cause was not found.
+- **Level synchronizers over their bound.** With the receive groups beside their pins, level
+  synchronizers into ``clk_eth`` took up to 9.86 ns (run ZC) and the handover's group-ok
+  synchronizer 12.43 and 13.39 ns (run ZD seeds 4 and 1) against the list's 8.0 ns (X23). The
+  receive handover entries now have 4.0 to 4.9 ns left of their 10.90 ns bound (5.98 to 6.94 ns
+  in runs ZC and ZD), where run ZA left 0.15 ns.
+- **Grade 7 is not closed.** Both grades build one netlist. No grade 7 run has been made with the
+  landed regions or the timing-driven routing. At grade 7 run ZA's seed 2 (netlist 559ffaa)
+  routed at iteration 189 and gave ``clk_out`` 41.2 MHz, the word clocks 49.5 and 35.7 and ``clk_eth`` 50.0 MHz, and
   three crossings exceed their bounds: the receive entries (12.35 ns against 10.90), the crossing
   phase into processing (3.85 against 3.70) and the filter page's processing-reset synchronizer
   (10.77 against 8.00). Out of context every unit met its grade 7 target except the filter array,
@@ -141,8 +146,8 @@ Verification
   taken 1 us late both fail on a built event where reason 5 is required. The reason-5 side is not
   shown to fail on a bad design, because no planted fault builds an event after the processing
   clock stops.
-- **Line coverage** is 95.8% (3,236 of 3,379 RTL lines, 43 CI scenarios) at commit 559ffaa
-  (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
+- **Line coverage** is 95.8% (3,260 of 3,403 RTL lines, 43 CI scenarios) on the RTL of commit
+  a24612b, and was the same figure (3,236 of 3,379) in release 1.0 (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
   group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
   time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
   not checked.
@@ -165,15 +170,18 @@ Verification
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
   61.4 us (966 frames). Busy falls twice and rises once, last falling at 50.7 us, once the event
   FIFO is cleared by the Ethernet reset and after the processing reset (design review D6). The run
-  passes on commit 559ffaa.
+  passes on the RTL of 559ffaa (release 1.0) and of a24612b with the same figures.
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlist of commit
   559ffaa with the RTL's figures (``runs/coverage.rst``). It covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
-  384.6 kHz with no error on commits 56f9fe8 and 559ffaa (``runs/rate_run.rst``). Busy never rises
+  384.6 kHz with no error on commits 56f9fe8 and 559ffaa and in release 1.0 (``runs/rate_run.rst``).
+  It was not run on the RTL of a24612b, whose crossbar and receive pages answer later and whose
+  framer is regrouped. Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time:** a clean clone of commit 182d333 ran ``.ci/run`` in 13.2 minutes beside two
-  place-and-route jobs, within the 20-minute aim; it was not timed on a quiet machine.
+- **CI time:** a clean clone of commit abb5d6c ran ``.ci/run`` in 18.7 minutes beside four
+  place-and-route jobs, within the 20-minute aim, and one of 56235c3 in 23.1 minutes beside eight;
+  it was not timed on a quiet machine.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
