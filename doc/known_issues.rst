@@ -24,7 +24,7 @@ Timing closure
   placement (run W), but it left two to three times the overused wires of the wire-length
   placement on the same seeds (runs Z and ZA), so only the routing is timing-driven.
 - **Three seeds of four route with the landed regions, without timing weights.** Seeds 1, 2 and 4
-  of run ZD routed at iterations 82, 105 and 108; seed 3 was stopped at iteration 23 for the
+  of run ZD routed at iterations 82, 105 and 108; seed 3 was stopped at iteration 36 for the
   two-step runs. The release needs every clock met on the committed seed (2) and on one of three
   others.
 - **Output group boxes stop the placer.** Boxes beside each bank for an output group's label and
