@@ -171,8 +171,8 @@ Verification
   61.4 us (966 frames). Busy falls twice and rises once, last falling at 50.7 us, once the event
   FIFO is cleared by the Ethernet reset and after the processing reset (design review D6). The run
   passes on the RTL of 559ffaa (release 1.0) and of a24612b with the same figures.
-- **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlist of commit
-  559ffaa with the RTL's figures (``runs/coverage.rst``). It covers one scenario.
+- **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlists of commits
+  559ffaa (``runs/coverage.rst``, and release 1.0) and a24612b. It covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
   384.6 kHz with no error on commits 56f9fe8 and 559ffaa and in release 1.0 (``runs/rate_run.rst``).
   It was not run on the RTL of a24612b, whose crossbar and receive pages answer later and whose
