@@ -5,9 +5,9 @@ Timing closure
 ~~~~~~~~~~~~~~
 
 - **No clock inside the image meets its target.** The best figures of the landed netlist
-  (commit a24612b) at grade 8 are ``clk_out`` 57.5 MHz against 80, the word clocks 70.4 (left) and
-  75.1 (right) against 80 and ``clk_eth`` 36.6 against 125, each from one of seeds 1, 2 and 4 of
-  run ZD, which placed by wire length and routed without timing weights (``runs/pnr_full.rst``).
+  (commit a24612b) and flow at grade 8 are ``clk_out`` 58.9 MHz against 80, the word clocks 78.8
+  (left) and 77.9 (right) against 80 and ``clk_eth`` 46.9 against 125, each from seed 2 or 3 of run
+  ZF (``runs/pnr_full.rst``). Without timing weights (run ZD) they were 57.5, 70.4, 75.1 and 36.6.
   ``clk_xing`` and the RGMII receive clock meet theirs. Routing the placement of run ZC's seed 2
   with timing weights gave 57.9, 76.0, 79.4 and 50.5 MHz on the same clocks (run ZE), and
   ``flow/pnr.sh`` now routes that way. The worst paths are at least 85% routing: the readout's
