@@ -29,25 +29,31 @@ def write(source, target):
     json.dump(design, open(target, "w"))
 
 
+# ROUTING RUN
 # A placed design keeps the settings of the run that placed it, and they override the command line
-# of the run that loads it, so the router is named here as well.
+# of the run that loads it, so the router is named here as well as timing_driven.
+ROUTING = {"timing_driven": "1", "router": "router2"}
+
+
 def timing(source, target):
     design = json.load(open(source))
-    settings = top_module(design, source)["settings"]
-    settings["timing_driven"] = "1"
-    settings["router"] = "router2"
+    top_module(design, source)["settings"].update(ROUTING)
     json.dump(design, open(target, "w"))
 
 
 def check(routed, timing_driven):
     used = top_module(json.load(open(routed)), routed).get("settings", {})
     wrong = []
-    if timing_driven and used.get("router", "missing").strip() != "router2":
-        wrong.append("router is %s, not router2" % used.get("router", "missing").strip())
-    # nextpnr writes a flag as a 32-digit binary number.
-    flag = used.get("timing_driven", "missing").strip()
-    if timing_driven and (not flag.isdigit() or int(flag, 2) != 1):
-        wrong.append("timing_driven is %s, not 1" % flag)
+    if timing_driven:
+        for name, value in ROUTING.items():
+            found = used.get(name, "missing").strip()
+            # nextpnr writes a flag as a 32-digit binary number.
+            if found.isdigit() and value.isdigit():
+                same = int(found, 2) == int(value)
+            else:
+                same = found == value
+            if not same:
+                wrong.append("%s is %s, not %s" % (name, found, value))
     for name, value in SETTINGS.items():
         if name not in used:
             wrong.append("%s missing" % name)

@@ -193,7 +193,8 @@ def main():
     for region in ctx.constraints.values():
         regions[region] = regions.get(region, 0) + 1
     print(f"floorplan: {len(ctx.constraints)} of {len(cells)} cells constrained, per region {sorted(regions.items())}")
-    print(f"floorplan: {len(BLOCKS) + 3 - failures} of {len(BLOCKS) + 3} blocks in their regions")
+    blocks = len(BLOCKS) + 1 + len(grouped) + 1   # the supercell blocks, lane copies, groups, held codes
+    print(f"floorplan: {blocks - failures} of {blocks} blocks in their regions")
     return 1 if failures else 0
 
 
