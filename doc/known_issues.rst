@@ -23,10 +23,9 @@ Timing closure
 - **Timing-driven placement still routes worse.** With it the word clocks reached 68 to 81 MHz in
   placement (run W), but it left two to three times the overused wires of the wire-length
   placement on the same seeds (runs Z and ZA), so only the routing is timing-driven.
-- **Three seeds of four route with the landed regions, without timing weights.** Seeds 1, 2 and 4
-  of run ZD routed at iterations 82, 105 and 108; seed 3 was stopped at iteration 36 for the
-  two-step runs. The release needs every clock met on the committed seed (2) and on one of three
-  others.
+- **Every seed routes, with every clock short.** The landed flow routed seeds 2 and 3 (run ZF) and
+  1 and 4 (run ZG) at grade 8, at iterations 84 to 96. The release needs every clock met on the
+  committed seed (2) and on one of three others.
 - **Output group boxes stop the placer.** Boxes beside each bank for an output group's label and
   slot selection kept the static placer in its strict legalisation for 50 minutes on four seeds
   (run ZD), so those cells are placed freely and X21 is open. The cause was not found.
@@ -35,15 +34,15 @@ Timing closure
   synchronizer 12.43 and 13.39 ns (run ZD seeds 4 and 1) against the list's 8.0 ns (X23). The
   receive handover entries now have 4.0 to 4.9 ns left of their 10.90 ns bound (5.98 to 6.94 ns
   in runs ZC and ZD), where run ZA left 0.15 ns.
-- **Grade 7 is not closed.** Both grades build one netlist. No grade 7 run has been made with the
-  landed regions or the timing-driven routing. At grade 7 run ZA's seed 2 (netlist 559ffaa)
-  routed at iteration 189 and gave ``clk_out`` 41.2 MHz, the word clocks 49.5 and 35.7 and ``clk_eth`` 50.0 MHz, and
-  three crossings exceed their bounds: the receive entries (12.35 ns against 10.90), the crossing
-  phase into processing (3.85 against 3.70) and the filter page's processing-reset synchronizer
-  (10.77 against 8.00). Out of context every unit met its grade 7 target except the filter array,
-  which has only a placement estimate (102.5 MHz against 107). The three-cycle filter's pedestal
-  path meets 113.7 MHz at speed 8 out of context, and its speed 7 run did not finish (design review
-  X13).
+- **Grade 7 is not closed.** Both grades build one netlist. With the landed regions and flow
+  (run ZG, netlist a24612b) seeds 1 to 3 routed at iterations 92 to 131 and gave ``clk_out`` 51.2
+  to 55.9 MHz, the word clocks 67.6 to 73.7 and ``clk_eth`` 38.9 to 41.0 MHz against 80, 80 and
+  125. The receive entries kept 3.1 to 4.7 ns of their bound and the crossing phase into
+  processing took up to 3.39 ns against 3.70, but a level synchronizer exceeded its 8.0 ns on
+  seeds 1 and 3 (10.85 and 11.69 ns, X23). Seed 4 was not run. Out of context every unit met its
+  grade 7 target except the filter array, which has only a placement estimate (102.5 MHz against
+  107). The three-cycle filter's pedestal path meets 113.7 MHz at speed 8 out of context, and its
+  speed 7 run did not finish (design review X13).
 - **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
   against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
   not run out of context.
@@ -159,8 +158,10 @@ Verification
   written, not to the simulation. The failure with random start values is another one, because it
   prints its progress before it fails, and that coverage run had zero start values. The runner has
   since written a start line of its own, so a next occurrence shows which it was. It has not come
-  back in any later run (design review D9, and the run record "Saturation with random start
-  values").
+  back in any later run, nor in 45 runs of the scenario on commit 2d13d89, three at a time with the
+  runner's log form and zero start values, all of which passed (design review D9, and the run
+  record "Saturation with random start values"). Those runs used the plain build, not the coverage
+  build of the failing run.
 - **Random start values are run on the saturation scenario only.** ``tb-ci`` runs it twice more with
   every variable random at start (Verilator seeds 3 and 7), and the other scenarios and the coverage
   run use zero start values. These runs failed on one to three output frames before any PLL locks
@@ -174,9 +175,8 @@ Verification
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlists of commits
   559ffaa (``runs/coverage.rst``, and release 1.0) and a24612b. It covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
-  384.6 kHz with no error on commits 56f9fe8 and 559ffaa and in release 1.0 (``runs/rate_run.rst``).
-  It was not run on the RTL of a24612b, whose crossbar and receive pages answer later and whose
-  framer is regrouped. Busy never rises
+  384.6 kHz with no error on commits 56f9fe8 and 559ffaa, in release 1.0 and on commit 2d13d89,
+  whose RTL is that of a24612b (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
 - **CI time:** a clean clone of commit abb5d6c ran ``.ci/run`` in 18.7 minutes beside four

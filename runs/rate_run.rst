@@ -40,3 +40,8 @@ The run was repeated in clean clones on commit 56f9fe8 (the landed RTL of run Y)
 Both gave the figures above line for line: 10,001 events, 9,901 compared with the model's, 0
 errors, 384.6 kHz, 484.2 Mb/s, no busy time and 162.601 to 162.617 ns of latency, and
 ``trigger_continuous`` passed. The accept_rate scenario took 72 and 67 minutes.
+
+A clean clone of commit 2d13d89, whose RTL is that of a24612b (the crossbar page map read
+pipelined, the receive page answering four cycles after its request and the framer in one block
+per output group), gave the same figures line for line with five place and route jobs beside it,
+and ``trigger_continuous`` passed. The accept_rate scenario took 70 minutes.
