@@ -212,6 +212,7 @@ module rx_group
   logic             word_crc_ok;
   logic [LANES*SAMPLE_W-1:0] word_samples;
   logic             write_now;
+  logic             aligned;
   logic             crc_error_seen;
   logic             frame_error_seen;
   logic             checked;           // a crossing was checked in the cycle before
@@ -241,14 +242,53 @@ module rx_group
       crc_first <= crc_message(CRC_INIT, message_first);
     end
 
+  // HANDOVER WRITE ENABLES
+  // The entry is written in the cycle that brings the second half, so the frame check of that cycle
+  // cannot be registered. Its compare is split at the slip instead. The frame-word bits from the word
+  // before are checked a cycle early with the entry index, and the bits from this word are masked by a
+  // register, which leaves two LUT levels between the frame capture and the enables. Every part of an
+  // entry has its own copies, so the enable trees are not merged into one net with 476 loads.
+  localparam int PARTS  = 2;
+  localparam int PART_W = LANES / 2 * SAMPLE_W;
+
+  logic [HALF-1:0]           this_word_next;  // frame-word bits from the word at the next edge
+  logic [HANDOVER_DEPTH-1:0] armed_next;
+  logic [HANDOVER_DEPTH-1:0] entry_write [PARTS];
+
+  always_comb begin
+    for (int b = 0; b < HALF; b++)
+      this_word_next[b] = (3'(b) >= slip);
+    for (int k = 0; k < HANDOVER_DEPTH; k++)
+      armed_next[k] = is_first && half_word[CHECK][2:1] == 2'(k) &&
+                      (!FRAME_CAPTURED || (raw[FRAME] & ~this_word_next) == '0);
+  end
+
+  for (genvar p = 0; p < PARTS; p++) begin : g_part
+    logic [HANDOVER_DEPTH-1:0] armed;
+    logic [HALF-1:0]           this_word;
+    logic                      second_now;
+
+    copy_reg_async #(.WIDTH(HANDOVER_DEPTH)) armed_copy (.clk(clk_word), .rst(rst_word), .d(armed_next), .q(armed));
+    copy_reg #(.WIDTH(HALF)) mask_copy (.clk(clk_word), .d(this_word_next), .q(this_word));
+
+    assign second_now = FRAME_CAPTURED ? (raw[FRAME] & this_word) == '0 : parity;
+
+    for (genvar k = 0; k < HANDOVER_DEPTH; k++) begin : g_entry
+      assign entry_write[p][k] = aligned && armed[k] && second_now;  // aligned is set and cleared with every entry to and exit from S_ALIGNED
+    end
+  end
+
   // HANDOVER ENTRIES
   // The entries keep their contents through a word reset, where the reader refuses them as
   // stale. Each entry is written under its own enable, because an indexed part-select
   // elaborates to a feedback multiplexer in front of every one of the 476 bits.
   always_ff @(posedge clk_word)
-    for (int k = 0; k < HANDOVER_DEPTH; k++)
-      if (write_now && word_seq[1:0] == 2'(k))
-        hand_entry[k*ENTRY_W +: ENTRY_W] <= {word_crc_ok, word_seq, word_samples};
+    for (int k = 0; k < HANDOVER_DEPTH; k++) begin
+      if (entry_write[0][k])
+        hand_entry[k*ENTRY_W +: PART_W] <= word_samples[PART_W-1:0];
+      if (entry_write[1][k])
+        hand_entry[k*ENTRY_W + PART_W +: ENTRY_W - PART_W] <= {word_crc_ok, word_seq, word_samples[LANES*SAMPLE_W-1:PART_W]};
+    end
 
   always_ff @(posedge clk_word or posedge rst_word)
     if (rst_word) begin
@@ -331,7 +371,6 @@ module rx_group
 
   logic [7:0] bad_words;
   logic       alignment_lost;
-  logic       aligned;
   logic       lost;
   logic [11:0] align_count;
   logic        align_step;
