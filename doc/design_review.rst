@@ -893,7 +893,12 @@ listed as open, and each covering test was seen to fail on the old form.
        ``clk_eth`` loads. In run ZD the handover's group-ok levels into ``clk_eth`` took 13.39
        and 12.43 ns on seeds 1 and 4.
      - low (the levels are slow, the bound is the crossing list's)
-     - Not fixed. The first stage of each synchronizer belongs in its group's region.
+     - Not fixed. In run ZF the worst level is no longer a status level but the source-reset
+       bit of the realign pulse into a word clock (``rx_page.g_group[0].realign_cdc``, 8.27 ns
+       on seed 3, 7.44 ns for group 3 on seed 2). It is driven by a ``clk_eth`` reset copy shared
+       by two groups. A source register per pulse crossing, set by the source reset and placed
+       with its destination, would shorten that route. The group-ok levels took 5.13 and 6.38 ns
+       in run ZF.
      - Crossing report of every routed run.
 
 Open after the review
