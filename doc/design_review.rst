@@ -876,7 +876,14 @@ listed as open, and each covering test was seen to fail on the old form.
      - medium (timing)
      - Not fixed. Commit a24612b puts each group's slot selection in a block of its own, but boxes
        for it and the group's label beside the bank stopped the placer's strict legalisation on
-       all four seeds of run ZD, so the floorplan leaves them free.
+       all four seeds of run ZD, so the floorplan leaves them free. On the netlist of a24612b the
+       ZD boxes (177 to 213 cells in 348 to 726 tiles each) and strips along each group's pins
+       (217 to 253 cells, with the LUTs in front of the output cells) both sat in strict
+       legalisation until a 25 and a 16 minute limit stopped them. No boxed cell belongs to a
+       carry chain or RAM cluster and none has a fixed site, so the cause is still not shown.
+       A register in front of every output cell cannot be added either, because the framer would
+       then need the codes and label one ``clk_out`` cycle before the handover writes them, and
+       the one-clock handover already reads at its earliest slot.
      - ``xso-test`` (framer unchanged in function) and run ZD.
    * - X22
      - The readout's write-enable copies all load ``rec_valid && !rst_proc`` from one shared LUT,
