@@ -355,11 +355,11 @@ netlist that it synthesizes, after packing.
    * - word_l
      - ``rst_word_group[1:0]``
      - receive groups 0 and 1, each with its page 1 snapshot
-     - 381, 382
+     - 389, 390
    * - word_r
      - ``rst_word_group[3:2]``
      - receive groups 2 and 3, each with its page 1 snapshot
-     - 381, 382
+     - 389, 390
 
 Each root drives the data inputs of its copies and nothing else, so its own
 count is zero. The crossing, output and receive resets are single nets, and a
