@@ -181,7 +181,8 @@ pack: $(NETLIST)
 	  [ -n "$$python" ] || { echo "pack: no Python found in nextpnr-ecp5"; exit 1; }; \
 	  $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json flow/floorplan.py
 
-# A copy of the regions that leaves the LUTs of receive group 2 free must be reported, and only that block.
+# A copy of the regions that leaves the LUTs of receive group 2 free must be reported, and only that
+# block. So must a copy that boxes the carry-fed read label bits with their output groups.
 floorplan-bad:
 	python=$$(ldd $$(command -v nextpnr-ecp5) | grep -o 'libpython3\.[0-9]*' | head -n 1 | sed 's/^lib//'); \
 	  [ -n "$$python" ] || { echo "floorplan-bad: no Python found in nextpnr-ecp5"; exit 1; }; \
@@ -190,7 +191,13 @@ floorplan-bad:
 	  ! cmp -s flow/floorplan.py $(BUILD)/pack/floorplan_bad.py; \
 	  ! $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json $(BUILD)/pack/floorplan_bad.py > $(BUILD)/pack/floorplan_bad.log; \
 	  cat $(BUILD)/pack/floorplan_bad.log; \
-	  test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_bad.log) -eq 1 && grep -q '^FAIL receive group' $(BUILD)/pack/floorplan_bad.log
+	  test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_bad.log) -eq 1 && grep -q '^FAIL receive group' $(BUILD)/pack/floorplan_bad.log || exit 1; \
+	  sed 's/elif output_cell.match(name) and cell.type in LOGIC and not carry_tied(cell):/elif output_cell.match(name) and cell.type in LOGIC:/' \
+	    flow/floorplan.py > $(BUILD)/pack/floorplan_carry.py; \
+	  ! cmp -s flow/floorplan.py $(BUILD)/pack/floorplan_carry.py || exit 1; \
+	  ! $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json $(BUILD)/pack/floorplan_carry.py > $(BUILD)/pack/floorplan_carry.log; \
+	  cat $(BUILD)/pack/floorplan_carry.log; \
+	  test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_carry.log) -eq 1 && grep -q '^FAIL slice ties' $(BUILD)/pack/floorplan_carry.log
 
 # BITSTREAM
 # The routed configuration of the committed seed is packed whether or not its clocks were met:

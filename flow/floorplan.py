@@ -52,6 +52,17 @@ for group, box in GROUPS.items():
 for index, (x0, y0, x1, y1) in enumerate(BANDS):
     ctx.createRectangularRegion("lanes%d" % index, LANE_X[0], y0, LANE_X[1], y1)
 
+# OUTPUT GROUPS
+# The label compare and slot selection of output group q, and the data LUTs in front of its
+# ODDRX1F cells, go in a strip along the group's pins: groups 0 to 2 at the top edge, group 3
+# across the bottom edge. Free, group 1's label sat at [63,77] and its data LUTs at [47,23], and
+# its worst path took 18.0 ns for a 12.5 ns clock (run ZF).
+OUTPUTS = {0: (4, 1, 54, 8), 1: (56, 1, 80, 8), 2: (83, 1, 114, 8), 3: (4, 87, 121, 94)}
+OUTPUT_LINES = 20
+
+for group, box in OUTPUTS.items():
+    ctx.createRectangularRegion("output%d" % group, *box)
+
 # BLOCKS BY NAME
 # Every supercell must be found in each block, every lane copy and every group, or a renamed block
 # would be placed freely without notice.
@@ -66,6 +77,8 @@ block_cell = {block: (re.compile(pattern), kind) for block, (pattern, kind) in S
 lane_copy_cell = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
 rx_cell = re.compile(r"^g_rx\[(\d)\]\.")
 held_cell = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
+output_cell = re.compile(r"^(?:handover_out\.delay_line\.group|framer\.slot)\[(\d)\]\.")
+output_pin = re.compile(r"^trig_data\[(\d+)\]\$tr_io\$IOL$")
 LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 
 # nextpnr's cell map iterator cannot feed a generator, so the copies are collected in a loop.
@@ -78,6 +91,39 @@ if not lane_copies or CELLS % len(lane_copies) or lane_copies != set(range(len(l
     raise RuntimeError("floorplan: crossbar lane copies %s do not divide the %d columns; the names have changed"
                        % (sorted(lane_copies), CELLS))
 columns_per_copy = CELLS // len(lane_copies)
+
+
+# CARRY TIES
+# A flip-flop fed by a carry chain is packed into the chain's slice, so it takes no region of its
+# own. The read label registers of all four groups load the same subtracted crossing number, and
+# 30 of its bits carry a group's name. Boxed with their groups, they tied one carry chain to four
+# disjoint boxes, and strict legalisation searched for a place for it without end (run ZD).
+def port_driver(cell, wanted):
+    for port_name, port in cell.ports:
+        if port_name == wanted and port.net is not None and port.net.driver.cell is not None:
+            return port.net.driver.cell
+    return None
+
+
+def carry_tied(cell):
+    driver = port_driver(cell, "DI") if cell.type == "TRELLIS_FF" else None
+    if driver is None:
+        return False
+    for port_name, port in driver.ports:
+        if port_name in ("FCI", "FCO") and port.net is not None:
+            return True
+    return False
+
+
+# The data LUT of each output line is found from its ODDRX1F, because its name carries no group.
+data_group = {}
+for name, cell in ctx.cells:
+    match = output_pin.match(name)
+    if match:
+        for port_name in ("TXDATA0", "TXDATA1"):
+            driver = port_driver(cell, port_name)
+            if driver is not None and driver.type == "TRELLIS_COMB":
+                data_group[driver.name] = int(match.group(1)) // OUTPUT_LINES
 
 
 # HELD CODES
@@ -113,6 +159,10 @@ for name, cell in ctx.cells:
     elif held_cell.match(name) and cell.type == "TRELLIS_FF":
         region = held_window(name, cell)
         counts["held codes"] = counts.get("held codes", 0) + 1
+    elif output_cell.match(name) and cell.type in LOGIC and not carry_tied(cell):
+        region = "output%s" % output_cell.match(name).group(1)
+    elif name in data_group:
+        region = "output%d" % data_group[name]
     elif name.startswith("monitor_unit.access.calib") and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
         region = "calib"
     else:
@@ -123,7 +173,7 @@ for name, cell in ctx.cells:
 # A region left empty or a supercell not found means the names no longer match the netlist.
 expected = ["band%d" % b for b in range(len(BANDS))] + ["window%d" % s for s in range(CELLS)] + \
            ["lanes%d" % b for b in range(len(BANDS))] + ["group%d" % g for g in GROUPS] + \
-           ["calib"]
+           ["output%d" % g for g in OUTPUTS] + ["calib"]
 missing = {block: CELLS - len(cells) for block, cells in found.items() if len(cells) != CELLS}
 empty = [region for region in expected if counts.get(region, 0) == 0]
 if missing or empty or counts.get("held codes", 0) != CELLS * 10:

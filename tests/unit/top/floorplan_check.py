@@ -20,11 +20,6 @@ BLOCKS = {
 LANE_COPY = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
 
 
-class Named:
-    def __init__(self, name):
-        self.name = name
-
-
 class Driver:
     def __init__(self, cell):
         self.cell = cell
@@ -41,9 +36,10 @@ class Port:
 
 
 class Cell:
-    def __init__(self, cell_type, ports=()):
+    def __init__(self, name, cell_type):
+        self.name = name
         self.type = cell_type
-        self.ports = CellMap(list(ports))
+        self.ports = CellMap([])
 
 
 class CellMap:
@@ -96,19 +92,21 @@ def main():
     if len(modules) != 1:
         sys.exit(f"floorplan_check: {netlist} holds {len(modules)} modules, a packed netlist has one")
     packed = next(iter(modules.values()))["cells"]
+    objects = {name: Cell(name, cell["type"]) for name, cell in packed.items()}
     drivers = {}
     for name, cell in packed.items():
         for port, direction in cell.get("port_directions", {}).items():
             if direction == "output":
                 for bit in cell["connections"].get(port, []):
-                    drivers[bit] = Named(name)
-
-    def ports(cell):
+                    drivers[bit] = objects[name]
+    for name, cell in packed.items():
+        ports = []
         for port, bits in cell["connections"].items():
             net = Net(drivers.get(bits[0])) if bits and not isinstance(bits[0], str) else None
-            yield port, Port(net)
+            ports.append((port, Port(net)))
+        objects[name].ports = CellMap(ports)
 
-    cells = [(name, Cell(cell["type"], ports(cell))) for name, cell in packed.items()]
+    cells = list(objects.items())
     ctx = Context(cells)
     try:
         exec(compile(open(script).read(), script, "exec"), {"ctx": ctx})
@@ -189,11 +187,94 @@ def main():
     print(f"{verdict} held codes: {windowed} of {len(held_names)} in a selection window")
     failures += verdict != "ok"
 
+    # OUTPUT GROUPS BESIDE THEIR PINS
+    # The label, compare and slot selection of each group, and the LUT in front of each of its
+    # ODDRX1F cells, belong in the group's box. A flip-flop packed into a carry chain stays free.
+    output = re.compile(r"^(?:handover_out\.delay_line\.group|framer\.slot)\[(\d)\]\.")
+    pin = re.compile(r"^trig_data\[(\d+)\]\$tr_io\$IOL$")
+
+    def driver_of(cell, wanted):
+        for port_name, port in cell.ports:
+            if port_name == wanted and port.net is not None and port.net.driver.cell is not None:
+                return port.net.driver.cell
+        return None
+
+    def in_chain(cell):
+        if cell is None or cell.type != "TRELLIS_COMB":
+            return False
+        for port_name, port in cell.ports:
+            if port_name in ("FCI", "FCO") and port.net is not None:
+                return True
+        return False
+
+    expected = {}
+    for name, cell in cells:
+        match = output.match(name)
+        if match and cell.type in logic and not held.match(name) and not \
+                (cell.type == "TRELLIS_FF" and in_chain(driver_of(cell, "DI"))):
+            expected[name] = f"output{match.group(1)}"
+        match = pin.match(name)
+        if match:
+            for port_name in ("TXDATA0", "TXDATA1"):
+                driver = driver_of(cell, port_name)
+                if driver is not None and driver.type == "TRELLIS_COMB":
+                    expected[driver.name] = f"output{int(match.group(1)) // 20}"
+    placed = sum(1 for name, region in expected.items() if ctx.constraints.get(name) == region)
+    groups = {region for region in expected.values()}
+    verdict = "ok" if expected and placed == len(expected) and len(groups) == 4 else "FAIL"
+    print(f"{verdict} output group: {len(groups)} of 4 groups, {placed} of {len(expected)} cells in their box")
+    failures += verdict != "ok"
+
+    # SLICE TIES IN ONE PLACE
+    # A flip-flop loaded through DI sits in the slice of the LUT that drives it, and a carry chain
+    # with its flip-flops is placed as one cluster. Each such tie must fit the overlap of all the
+    # regions its cells are given, or strict legalisation never ends.
+    parent = {}
+
+    def root(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    for name, cell in cells:
+        if in_chain(cell):
+            parent.setdefault(name, name)
+            below = driver_of(cell, "FCI")
+            if in_chain(below):
+                parent.setdefault(below.name, below.name)
+                parent[root(name)] = root(below.name)
+        if cell.type == "TRELLIS_FF":
+            driver = driver_of(cell, "DI")
+            if driver is not None and driver.type == "TRELLIS_COMB":
+                parent.setdefault(driver.name, driver.name)
+                parent.setdefault(name, name)
+                parent[root(name)] = root(driver.name)
+    boxes = {}
+    for name in parent:
+        region = ctx.constraints.get(name)
+        if region is not None:
+            boxes.setdefault(root(name), set()).add(region)
+    split = 0
+    for chain, names in boxes.items():
+        x0, y0, x1, y1 = -1, -1, 10 ** 6, 10 ** 6
+        for region in names:
+            box = ctx.regions[region]
+            x0, y0, x1, y1 = max(x0, box[0]), max(y0, box[1]), min(x1, box[2]), min(y1, box[3])
+        if x0 > x1 or y0 > y1:
+            split += 1
+            if split <= 3:
+                print(f"  the tie of {chain} is given regions {sorted(names)}, which do not overlap")
+    ties = len({root(name) for name in parent})
+    verdict = "ok" if ties and not split else "FAIL"
+    print(f"{verdict} slice ties: {ties} chains and LUT-FF pairs, {len(boxes)} with a region, "
+          f"{split} given regions that do not overlap")
+    failures += verdict != "ok"
+
     regions = {}
     for region in ctx.constraints.values():
         regions[region] = regions.get(region, 0) + 1
     print(f"floorplan: {len(ctx.constraints)} of {len(cells)} cells constrained, per region {sorted(regions.items())}")
-    blocks = len(BLOCKS) + 1 + len(grouped) + 1   # the supercell blocks, lane copies, groups, held codes
+    blocks = len(BLOCKS) + 1 + len(grouped) + 3   # the supercell blocks, lane copies, groups, held codes, outputs, ties
     print(f"floorplan: {blocks - failures} of {blocks} blocks in their regions")
     return 1 if failures else 0
 
