@@ -874,10 +874,15 @@ listed as open, and each covering test was seen to fail on the old form.
        bank, 16.6 ns with a 9.0 ns hop (run ZC, seed 3), and group 1's at the bottom in run ZC
        seed 2 (20.1 ns).
      - medium (timing)
-     - Not fixed. Commit a24612b puts each group's slot selection in a block of its own, but boxes
-       for it and the group's label beside the bank stopped the placer's strict legalisation on
-       all four seeds of run ZD, so the floorplan leaves them free.
-     - ``xso-test`` (framer unchanged in function) and run ZD.
+     - Placement fixed, timing open. Each group's label, compare, slot selection and data LUTs go
+       in a strip along its pins. The boxes of run ZD never legalised because the bits of
+       ``read_xnum``, which ride in a carry chain's slices, were named after one group or another
+       and tied that chain to all four boxes. Carry-fed flip-flops stay free now. Registering
+       the ODDRX1F data is not done: the codes, the read strobe and the label compare reach the
+       framer at the 150.0 ns edge, one cycle before the ODDRX1F takes slot 0, so a register in
+       front of it needs the output handover to deliver them a cycle earlier.
+     - ``xso-test``, ``make pack`` and ``floorplan-bad`` (slice ties), and a placement of seed 2
+       (about 6 minutes). No routed run has been made with the strips.
    * - X22
      - The readout's write-enable copies all load ``rec_valid && !rst_proc`` from one shared LUT,
        so one net reaches every copy across the die, and the processing valid reaches that LUT

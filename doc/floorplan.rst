@@ -124,16 +124,43 @@ worse than the bands alone (runs AE, AS and AU, with the default router settings
 groups in their boxes and the lane copies between them, run ZC routed on both seeds tried, the
 receive entries kept 4 to 5 ns of their bound and the right word clock gained 50 to 70%.
 
-The output groups' label compare and slot selection are placed freely. In run ZC output group
-2's label sat at the bottom edge, and its slot selection for the top-right bank took 9 ns in one
-hop. Boxes beside each bank for them (``handover_out.delay_line.group[q]`` and
-``framer.slot[q]``, tile rows 1 to 12 for groups 0 to 2 and 84 to 94 for group 3) stopped the
-static placer in its strict legalisation, which had not finished after 50 minutes on any of four
-seeds, while the same floorplan without them placed in 13 minutes (run ZD). The cause was not
-found.
+Each output group's label compare and slot selection go to a strip along its pins, with the LUT in
+front of each of its ODDRX1F cells. That LUT carries no group in its name, so the region script
+finds it from the ODDRX1F it drives. The strips are seven or eight tile rows deep and span the
+group's pins:
 
-``make pack`` runs the regions on the packed netlist and fails if a cell of these blocks is
-outside its region, and ``make floorplan-bad`` shows it reporting a group whose LUTs are free.
+=====  ===============  ==========
+Group  Tile columns     Tile rows
+=====  ===============  ==========
+0      4 to 54          1 to 8
+1      56 to 80         1 to 8
+2      83 to 114        1 to 8
+3      4 to 121         87 to 94
+=====  ===============  ==========
+
+Placed freely, group 1's label sat at tile (63, 77) and its data LUTs up to 57 tiles from their
+pins, and its worst path took 18.0 ns (run ZF). With the strips, the label and compare of group 1
+moved to tiles 66 to 72 in rows 3 to 8, and no data LUT of groups 0 to 2 is more than 30 tiles
+from its pin. Group 3 keeps pins at both bottom corners, so some of its data LUTs stay up to 70
+tiles from their pins.
+
+The first boxes of this kind (rows 1 to 12 for groups 0 to 2 and 84 to 94 for group 3) held the
+static placer in its strict legalisation for over 50 minutes on every seed of run ZD. They were not
+too small: each held about 200 cells against more than 2,000 LUT and flip-flop sites. The crossing
+number that all four groups' read labels load (``read_xnum``, the output crossing minus
+``LAT_OUT``) comes out of a carry chain, and its flip-flops are packed into the chain's slices.
+Synthesis named 30 of its 32 bits after a load in one group's read label, so the name pattern put
+them into all four boxes. The carry chain and its flip-flops are placed as one cluster, and no
+position of it fits four boxes that do not overlap, so the legaliser kept searching. No cell of the
+boxes is an I/O or ODDRX1F cell or has a fixed site. On the current netlist the first boxes were
+still in strict legalisation when we stopped the run after 40 minutes, and the strips above, which
+leave out every flip-flop fed by a carry chain, placed in about 6 minutes on seed 2. We did not run
+the first boxes with only that change.
+
+``make pack`` runs the regions on the packed netlist and fails if a cell of these blocks is outside
+its region, or if a carry chain or a LUT with the flip-flop it loads through DI is given regions
+that do not overlap. ``make floorplan-bad`` shows it reporting a receive group whose LUTs are free,
+and the carry chain of ``read_xnum`` when its bits are boxed with their output groups.
 
 The crossbar columns thus sit beside the supercells they feed, and only the lane registers' inputs
 (``hv_lane``, from the handover read) spread across the bands.
