@@ -866,6 +866,9 @@ listed as open, and each covering test was seen to fail on the old form.
        reset at the request or at the answer. In run ZD the field stage of one group still
        spanned the die (29.1 ns), because a group's word snapshot sits beside the group and the
        processing snapshot in the middle. The field stage must be split by source instead.
+       A split by source, with every ``clk_eth`` register of the page in a region beside the
+       register bus, was built and passes ``rx-test``, but its placement stayed in strict
+       legalisation (run ZH), so it is not in the image.
      - ``rx-test`` (page reads of every field and the reset-edge cases, which failed once on a
        realign judged only at the answer) and run ZD.
    * - X21
@@ -889,7 +892,9 @@ listed as open, and each covering test was seen to fail on the old form.
        over 31 tiles: 18.8 ns of ``clk_out`` in run ZC (D, seed 2), 14.6 ns in one hop.
      - medium (timing)
      - Not fixed. Each copy needs its own gate (kept apart from synthesis merging) or a registered
-       valid with the record register it pairs with.
+       valid with the record register it pairs with. A form with a synchronous clear in each
+       copy's own flip-flop passes the readout tests and ``tb-ci``, but it was built together with
+       the filter enable copies that stopped placement (run ZH, X25) and was not placed alone.
      - Run ZC. No test.
    * - X23
      - With the receive groups beside their pins, the level synchronizers from a group into
@@ -904,7 +909,31 @@ listed as open, and each covering test was seen to fail on the old form.
        by two groups. A source register per pulse crossing, set by the source reset and placed
        with its destination, would shorten that route. The group-ok levels took 5.13 and 6.38 ns
        in run ZF.
-     - Crossing report of every routed run.
+     - Crossing report of every routed run. Run ZG: 10.85 and 11.69 ns at grade 7 (seeds 1 and 3).
+   * - X24
+     - Each receive group's handover entries were written under an enable decoded from the frame
+       word of the same cycle, through the slip mux, the frame compare, ``write_now`` and the
+       index decode, one net to 476 entry bits: 12.7 and 13.3 ns of the word clocks in run ZF.
+     - medium (timing)
+     - The frame compare is split at the slip. The bits from the word before and the entry index
+       are registered a cycle early, the bits of this word are masked by a registered slip mask,
+       and each half of an entry has its own copies, which leaves two LUT levels from the frame
+       capture. The entries are written at the same edge as before.
+     - ``rx-test`` and ``tb-ci``; a lockstep run of the unit testbench against the group of
+       2d13d89 (0 of 589,623 word-clock edges differ) was made once and is not committed. Run ZI.
+   * - X25
+     - The static placer's strict legalisation never ends when one packed cluster is given
+       regions that do not overlap. A carry chain whose flip-flops were named after four output
+       groups hung the output group boxes (run ZD), and a next-value LUT that synthesis shared
+       between filter cells of two bands hung the filter enable copies (run ZH). nextpnr gives
+       no error.
+     - high (flow: a run never finishes)
+     - ``floorplan_check.py`` (in ``make pack``) fails when a carry chain or a LUT and the
+       flip-flop it feeds are given regions that do not overlap, and the region script leaves a
+       carry-fed flip-flop free. CI packs every landed netlist, but ``make pnr`` does not run the
+       check first.
+     - ``floorplan-bad`` plants run ZD's boxes and must see exactly the slice-tie failure. The
+       check names 12 ties on the filter enable copies of run ZH.
 
 Open after the review
 ---------------------

@@ -26,12 +26,20 @@ Timing closure
 - **Every seed routes, with every clock short.** The landed flow routed seeds 2 and 3 (run ZF) and
   1 and 4 (run ZG) at grade 8, at iterations 84 to 96. The release needs every clock met on the
   committed seed (2) and on one of three others.
-- **Output group boxes stop the placer.** Boxes beside each bank for an output group's label and
-  slot selection kept the static placer in its strict legalisation for 50 minutes on four seeds
-  (run ZD), so those cells are placed freely and X21 is open. The cause was not found.
+- **Regions can stop the placer without an error.** The static placer's strict legalisation never
+  ends when one packed cluster is given regions that do not overlap (design review X25). This
+  stopped the output group boxes of run ZD (a carry chain named after four groups) and the
+  filter enable copies of run ZH (one LUT shared by cells of two bands). ``make pack`` now fails
+  on such a tie, but ``make pnr`` does not run that check first. The receive page region of X20
+  also stayed in legalisation, and its cause was not found.
+- **Three clk_out changes are not in the image.** Copies of the selection valid per supercell,
+  filter enable copies per cell and a clear in each readout write-enable copy (X22) pass their
+  unit tests and ``tb-ci``, but were not placed apart from the filter enable copies that stopped
+  placement (run ZH). The split receive page field stage (X20) is not in the image either.
 - **Level synchronizers over their bound.** With the receive groups beside their pins, level
   synchronizers into ``clk_eth`` took up to 9.86 ns (run ZC) and the handover's group-ok
   synchronizer 12.43 and 13.39 ns (run ZD seeds 4 and 1) against the list's 8.0 ns (X23). The
+  grade 7 runs of run ZG went over on seeds 1 and 3 (10.85 and 11.69 ns). The
   receive handover entries now have 4.0 to 4.9 ns left of their 10.90 ns bound (5.98 to 6.94 ns
   in runs ZC and ZD), where run ZA left 0.15 ns.
 - **Grade 7 is not closed.** Both grades build one netlist. With the landed regions and flow

@@ -53,8 +53,8 @@ rx-reset-proc120:
 
 # Each fault removes a reset gate of page 1, of the reader or of the pulse crossing in a copy, and
 # rx-reset must fail on it.
-RX_RESET_PLANT_fresh   := rx/rx_regs/s/        group_read_ok = word_fresh\[group_index\] \&\& !word_in_reset\[group_index\];/        group_read_ok = !word_in_reset[group_index];/
-RX_RESET_PLANT_realign := rx/rx_regs/s/          if (reg_wr \&\& (reg_wdata\[GROUPS-1:0\] \& word_in_reset) != '0)/          if (1'b0)/
+RX_RESET_PLANT_fresh   := rx/rx_regs/s/field_ok\[q\]    <= word_fresh\[q\] \&\& !word_in_reset\[q\];/field_ok[q]    <= !word_in_reset[q];/
+RX_RESET_PLANT_realign := rx/rx_regs/s/          if (write_held \&\& (wdata_held \& (word_in_reset | reset_held)) != '0)/          if (1'b0)/
 RX_RESET_PLANT_start   := rx/rx_handover_rd/s/      start_delay\[READ_SLOT:1\] <= '0;/      start_delay[READ_SLOT:1] <= start_delay[READ_SLOT-1:0];/
 RX_RESET_PLANT_quiet   := common/cdc_pulse/s/ \&\& !quiet\[3\];/;/
 RX_RESET_PLANT_source  := common/cdc_pulse/s/ \&\& !src_in_reset \&\& / \&\& /
