@@ -186,18 +186,15 @@ pack: $(NETLIST)
 floorplan-bad:
 	python=$$(ldd $$(command -v nextpnr-ecp5) | grep -o 'libpython3\.[0-9]*' | head -n 1 | sed 's/^lib//'); \
 	  [ -n "$$python" ] || { echo "floorplan-bad: no Python found in nextpnr-ecp5"; exit 1; }; \
-	  sed 's/elif rx_cell.match(name) and cell.type in LOGIC:/elif rx_cell.match(name) and cell.type in LOGIC and not (name.startswith("g_rx[2].") and cell.type == "TRELLIS_COMB"):/' \
-	    flow/floorplan.py > $(BUILD)/pack/floorplan_bad.py; \
-	  ! cmp -s flow/floorplan.py $(BUILD)/pack/floorplan_bad.py; \
-	  ! $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json $(BUILD)/pack/floorplan_bad.py > $(BUILD)/pack/floorplan_bad.log; \
-	  cat $(BUILD)/pack/floorplan_bad.log; \
-	  test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_bad.log) -eq 1 && grep -q '^FAIL receive group' $(BUILD)/pack/floorplan_bad.log || exit 1; \
-	  sed 's/elif output_cell.match(name) and cell.type in LOGIC and not carry_tied(cell):/elif output_cell.match(name) and cell.type in LOGIC:/' \
-	    flow/floorplan.py > $(BUILD)/pack/floorplan_carry.py; \
-	  ! cmp -s flow/floorplan.py $(BUILD)/pack/floorplan_carry.py || exit 1; \
-	  ! $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json $(BUILD)/pack/floorplan_carry.py > $(BUILD)/pack/floorplan_carry.log; \
-	  cat $(BUILD)/pack/floorplan_carry.log; \
-	  test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_carry.log) -eq 1 && grep -q '^FAIL slice ties' $(BUILD)/pack/floorplan_carry.log
+	  plant() { \
+	    sed "$$2" flow/floorplan.py > $(BUILD)/pack/floorplan_$$1.py; \
+	    ! cmp -s flow/floorplan.py $(BUILD)/pack/floorplan_$$1.py || { echo "floorplan-bad: $$1 not planted"; return 1; }; \
+	    ! $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json $(BUILD)/pack/floorplan_$$1.py > $(BUILD)/pack/floorplan_$$1.log; \
+	    cat $(BUILD)/pack/floorplan_$$1.log; \
+	    test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_$$1.log) -eq 1 && grep -q "^FAIL $$3" $(BUILD)/pack/floorplan_$$1.log; \
+	  }; \
+	  plant bad 's/elif rx_cell.match(name) and cell.type in LOGIC:/elif rx_cell.match(name) and cell.type in LOGIC and not (name.startswith("g_rx[2].") and cell.type == "TRELLIS_COMB"):/' 'receive group' && \
+	  plant carry 's/elif output_cell.match(name) and cell.type in LOGIC and not carry_tied(cell):/elif output_cell.match(name) and cell.type in LOGIC:/' 'slice ties'
 
 # BITSTREAM
 # The routed configuration of the committed seed is packed whether or not its clocks were met:
