@@ -27,6 +27,7 @@ module filter_array
 
   // selection side
   output logic                              fa_valid,
+  output logic                              fa_valid_early,  // fa_valid one cycle ahead
   output logic [XNUM_W-1:0]                 fa_xnum,
   output logic [CELLS-1:0][E_W-1:0]         fa_e,
   output logic [CELLS-1:0][ET_W-1:0]        fa_et,
@@ -296,19 +297,22 @@ module filter_array
     return half ? {tb[3], ta[3], tb[2], ta[2]} : {tb[1], ta[1], tb[0], ta[0]};
   endfunction
 
+  logic [CELLS-1:0] coef_we_next;
+  logic [CELLS-1:0] ped_we_next;
+
+  always_comb
+    for (int c = 0; c < CELLS; c++) begin
+      coef_we_next[c] = (row_b_step && word_step[5:3] == c[2:0]) || (second_row && second_group == c[2:0]);
+      ped_we_next[c]  = word_valid && word_step >= 64 && word_step[4:2] == c[2:0];
+    end
+
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
-      coef_we     <= '0;
-      ped_we      <= '0;
       write_last  <= 1'b0;
       second_row  <= 1'b0;
     end else begin
       write_last  <= word_valid && word_step == 7'(STEPS - 1);
       second_row  <= row_b_step;
-      for (int c = 0; c < CELLS; c++) begin
-        coef_we[c] <= (row_b_step && word_step[5:3] == c[2:0]) || (second_row && second_group == c[2:0]);
-        ped_we[c]  <= word_valid && word_step >= 64 && word_step[4:2] == c[2:0];
-      end
     end
 
   assign copy_last = write_last;
@@ -356,6 +360,15 @@ module filter_array
       .clk(clk_proc),
       .d  ({bank_next_d, bank_restored_d}),
       .q  ({cell_bank[s], cell_restored[s]})
+    );
+
+    // Cells s, s + 8, s + 16 and s + 24 load equal write enables. Each cell keeps its own copy
+    // beside its RAMs, because synthesis merged the equal registers and one drove a cell two bands away.
+    copy_reg_async #(.WIDTH(2)) write_enable_copy (
+      .clk(clk_proc),
+      .rst(rst_cells[s * CELL_RESETS / CELLS]),
+      .d  ({coef_we_next[s], ped_we_next[s]}),
+      .q  ({coef_we[s], ped_we[s]})
     );
 
     filter_cell #(
@@ -495,6 +508,8 @@ module filter_array
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) fa_valid <= 1'b0;
     else          fa_valid <= vd[LATENCY - 1];
+
+  assign fa_valid_early = vd[LATENCY - 1];
 
   // CHECKS
   // synopsys translate_off

@@ -25,6 +25,7 @@ module filter_unit
   input  logic [CELLS-1:0]                  xb_ok,
 
   output logic                              fa_valid,
+  output logic                              fa_valid_early,
   output logic [XNUM_W-1:0]                 fa_xnum,
   output logic [CELLS-1:0][E_W-1:0]         fa_e,
   output logic [CELLS-1:0][ET_W-1:0]        fa_et,

@@ -54,6 +54,7 @@ module tb_filter_reset
   logic [CELLS-1:0][SAMPLE_W-1:0] xb_sample = '0;
   logic [CELLS-1:0]               xb_ok = '0;
   logic                           fa_valid;
+  logic                     fa_valid_early;
   logic [XNUM_W-1:0]              fa_xnum;
   logic [CELLS-1:0][E_W-1:0]      fa_e;
   logic [CELLS-1:0][ET_W-1:0]     fa_et;
