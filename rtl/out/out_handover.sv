@@ -7,7 +7,7 @@ module out_handover
   parameter int READ_SLOT  = 1,      // clk_out cycle of the crossing at which the entry is read
   parameter int LINE_DELAY = 0,      // same clock only: cycles from sel_valid to the entry register
   parameter int READ_COPIES = 4,     // read select copies of the buffered form, a divisor of CELLS
-  parameter int WRITE_COPIES = 1     // copies of sel_valid, a divisor of READ_COPIES
+  parameter int WRITE_COPIES = 1     // copies of sel_valid, a divisor of READ_COPIES or of CELLS
 ) (
   // WRITE SIDE (clk_proc)
   input  logic                           clk_proc,
@@ -178,18 +178,25 @@ module out_handover
 
       for (genvar g = 0; g < GROUPS; g++) begin : group
         logic                              write_now;
+        logic [GROUP_CELLS-1:0]            write_cell;
         logic [GROUP_CELLS-1:0][CODE_W-1:0] held_code;
         logic [XNUM_W-1:0]                 entry_xnum;
         logic                              read_now;
         logic [XNUM_W-1:0]                 label_held;
         logic                              read_done;
 
-        // With no line delay each group writes on its own copy of sel_valid.
+        // With no line delay each supercell's code is written on its own copy of sel_valid when
+        // there is one per supercell, and the label on the copy of the group's first supercell.
         assign write_now = (LINE_DELAY == 0) ? sel_valid[g * WRITE_COPIES / GROUPS] : valid_line[LINE_DELAY];
 
-        always_ff @(posedge clk_proc)
-          if (write_now)
-            held_code <= word_line[LINE_DELAY][g * GROUP_CELLS * CODE_W +: GROUP_CELLS * CODE_W];
+        for (genvar c = 0; c < GROUP_CELLS; c++) begin : supercell
+          assign write_cell[c] = (LINE_DELAY == 0) ? sel_valid[(g * GROUP_CELLS + c) * WRITE_COPIES / CELLS]
+                                                   : valid_line[LINE_DELAY];
+
+          always_ff @(posedge clk_proc)
+            if (write_cell[c])
+              held_code[c] <= word_line[LINE_DELAY][(g * GROUP_CELLS + c) * CODE_W +: CODE_W];
+        end
 
         copy_reg #(.WIDTH(XNUM_W)) entry_label (
           .clk(clk_proc), .d(write_now ? line_xnum : entry_xnum), .q(entry_xnum));

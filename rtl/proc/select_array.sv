@@ -106,7 +106,8 @@ module select_array
   // CROSSING PULSE
   // The words leave with fa_valid, because the consumer's entry register ends the stage. A wide
   // consumer gets equal copies registered from lead_valid delayed to one cycle ahead of fa_valid,
-  // because copies taken from fa_valid itself would come a cycle late.
+  // because copies taken from fa_valid itself would come a cycle late. The image takes lead_valid
+  // from the filter's last valid stage (VALID_LEAD 1).
   assign sel_xnum = fa_xnum;
 
   generate
@@ -123,10 +124,10 @@ module select_array
           else     lead_line[i] <= lead_line[i-1];
       end
 
-      // The copies are cleared synchronously, because slice copies cannot share the reset of
-      // lead_line. A copy still high in the cycle that rst asserts writes a complete entry.
-      copy_reg #(.WIDTH(VALID_COPIES)) valid_copy (
-        .clk(clk), .d({VALID_COPIES{lead_line[VALID_LEAD-1] && !rst}}), .q(sel_valid));
+      // The copies take rst asynchronously like fa_valid, so no copy writes in the cycle that rst
+      // asserts. A shared gate on their input would again be one net across the die.
+      copy_reg_async #(.WIDTH(VALID_COPIES)) valid_copy (
+        .clk(clk), .rst(rst), .d({VALID_COPIES{lead_line[VALID_LEAD-1]}}), .q(sel_valid));
 
       // synopsys translate_off
       always_ff @(posedge clk)

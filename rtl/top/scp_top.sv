@@ -306,6 +306,7 @@ module scp_top #(
 
   // FILTER ARRAY
   logic        fa_valid;
+  logic        fa_valid_early;
   logic [31:0] fa_xnum;
   logic [31:0][17:0] fa_e;
   logic [31:0][23:0] fa_et;
@@ -318,7 +319,7 @@ module scp_top #(
                 .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(PROC80 ? 0 : 1), .CELL_RESETS(CELL_RESETS), .CELL_VALIDS(CELL_VALIDS)) filter (
     .clk_proc, .rst_proc(rst_proc[3]), .rst_cells(rst_filter_cells), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells, .xb_xnum, .xb_sample, .xb_ok,
-    .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
+    .fa_valid, .fa_valid_early, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
     .clk_eth, .rst_eth(rst_eth[3]), .reg_req(page_req[PAGE_FILTER]), .reg_wr(page_wr[PAGE_FILTER]), .reg_addr(page_addr[PAGE_FILTER]), .reg_wdata(page_wdata[PAGE_FILTER]),
     .reg_ack(page_ack[PAGE_FILTER]), .reg_err(page_err[PAGE_FILTER]), .reg_rdata(page_rdata[PAGE_FILTER])
   );
@@ -343,7 +344,9 @@ module scp_top #(
   assign fa_group_ok = group_ok_table[fa_xnum[1:0]];
 
   // SELECTION
-  logic [3:0]  sel_valid;
+  localparam int SEL_VALIDS = PROC80 ? 32 : 4;
+
+  logic [SEL_VALIDS-1:0] sel_valid;
   logic [31:0] sel_xnum;
   select_word_t [31:0] sel_word;
   logic [17:0] sel_t_high, sel_t_neg;
@@ -353,9 +356,11 @@ module scp_top #(
   logic [31:0] sel_settings_xnum;
   logic [7:0]  sel_settings_count;
 
-  // At 120 MHz the copies of sel_valid are made from xb_valid, five cycles ahead of fa_valid.
-  select_array #(.VALID_COPIES(4), .VALID_LEAD(PROC80 ? 0 : 5)) selection (
-    .clk(clk_proc), .rst(rst_proc[4]), .lead_valid(xb_valid), .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad,
+  // The copies of sel_valid are registered from a valid one cycle ahead of fa_valid in the image,
+  // one per supercell because the held codes of all 32 took 16 ns from fa_valid alone (run ZF).
+  // At 120 MHz they are made from xb_valid, five cycles ahead of fa_valid.
+  select_array #(.VALID_COPIES(SEL_VALIDS), .VALID_LEAD(PROC80 ? 1 : 5)) selection (
+    .clk(clk_proc), .rst(rst_proc[4]), .lead_valid(PROC80 ? fa_valid_early : xb_valid), .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad,
     .t_high(sel_t_high), .t_neg(sel_t_neg), .sh_high(sel_sh_high), .sh_mid(sel_sh_mid), .sh_neg(sel_sh_neg),
     .code_shift(sel_code_shift), .settings_update(sel_settings_update),
     .settings_xnum(sel_settings_xnum), .settings_count(sel_settings_count),
@@ -373,7 +378,7 @@ module scp_top #(
   // With clk_proc equal to clk_out the handover is a delay line. The codes of crossing n take the
   // clk_out edge of 150.0 ns after its frame edge, slot 1 of crossing n + 4, which is also where
   // the 120 MHz structure reads the entry it wrote at 133.3 ns.
-  out_handover #(.SAME_CLOCK(PROC80), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover_out (
+  out_handover #(.SAME_CLOCK(PROC80), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(SEL_VALIDS)) handover_out (
     .clk_proc, .rst_proc(rst_proc[5]), .sel_valid, .sel_xnum, .word(sel_word),
     .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed(out_armed),
     .ho_start, .ho_send, .ho_xnum, .ho_code

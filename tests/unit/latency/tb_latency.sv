@@ -142,7 +142,7 @@ module tb_latency;
     .switch_pending(), .switch_effective_xnum(), .switch_count(),
     .xb_valid, .xb_valid_copies(), .xb_xnum, .xb_sample, .xb_ok, .xb_map_sel);
 
-  logic                            fa_valid, fa_bank, fa_mixed;
+  logic                            fa_valid, fa_valid_early, fa_bank, fa_mixed;
   logic [XNUM_W-1:0]               fa_xnum;
   logic [CELLS-1:0][E_W-1:0]       fa_e;
   logic [CELLS-1:0][ET_W-1:0]      fa_et;
@@ -154,18 +154,20 @@ module tb_latency;
                  .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(PROC80 ? 0 : 1)) filter (
     .clk_proc, .rst_proc, .rst_cells({9{rst_proc}}), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells(xb_valid), .xb_xnum, .xb_sample, .xb_ok,
-    .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
+    .fa_valid, .fa_valid_early, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
     .command_enable(1'b1), .swap_request(1'b0), .swap_target('0), .restore_request(1'b1), .restore_bank(1'b0),
     .copy_request(1'b0), .copy_set(3'd0), .stage_address(), .stage_word('0),
     .active_bank(), .bank_restored(), .xnum_seen(), .xnum_lead(), .swap_pending(), .swap_xnum(),
     .swap_done_toggle(), .copy_busy(), .copy_done_toggle(), .copy_loaded(), .copied_set());
 
-  logic [3:0]                      sel_valid;
+  localparam int SEL_VALIDS = PROC80 ? 32 : 4;
+
+  logic [SEL_VALIDS-1:0]           sel_valid;
   logic [XNUM_W-1:0]               sel_xnum;
   select_word_t [CELLS-1:0]        sel_word;
 
-  select_array #(.VALID_COPIES(4), .VALID_LEAD(PROC80 ? 0 : 5)) selection (
-    .clk(clk_proc), .rst(rst_proc), .lead_valid(xb_valid), .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad,
+  select_array #(.VALID_COPIES(SEL_VALIDS), .VALID_LEAD(PROC80 ? 1 : 5)) selection (
+    .clk(clk_proc), .rst(rst_proc), .lead_valid(PROC80 ? fa_valid_early : xb_valid), .fa_valid, .fa_xnum, .fa_e, .fa_et, .fa_bad,
     .t_high(18'sd400), .t_neg(-18'sd40), .sh_high(2'd1), .sh_mid(2'd3), .sh_neg(2'd3), .code_shift(3'd2),
     .settings_update(1'b0), .settings_xnum(), .settings_count(),
     .sel_valid, .sel_xnum, .word(sel_word));
@@ -176,7 +178,7 @@ module tb_latency;
   logic [GROUPS*OUT_LINES-1:0]     trig_data;
   logic [GROUPS-1:0]               trig_frame, trig_clk;
 
-  out_handover #(.SAME_CLOCK(PROC80), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(4)) handover_out (
+  out_handover #(.SAME_CLOCK(PROC80), .LAT_OUT(4), .READ_SLOT(1), .LINE_DELAY(0), .WRITE_COPIES(SEL_VALIDS)) handover_out (
     .clk_proc, .rst_proc, .sel_valid, .sel_xnum, .word(sel_word),
     .clk_out, .rst_out, .xing_start_out, .xnum_out, .armed('1),
     .ho_start, .ho_send, .ho_xnum, .ho_code);
