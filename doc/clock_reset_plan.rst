@@ -326,16 +326,16 @@ netlist that it synthesizes, after packing.
    * - proc
      - ``rst_proc[3]``
      - filter array control, label and flags, ``clk_proc`` side of page 3
-     - 401
+     - 385
    * - proc
      - ``rst_filter_cells[11:0]``
      - supercells 0 to 2, 3 to 5, 6 and 7, 8 to 10 (band 0), 11 to 13, 14 and 15, 16 to 18, 19 to 21
        (band 1), 22 and 23, 24 to 26, 27 to 29, 30 and 31 (band 2)
-     - 609, 609, 406, 609, 609, 406, 609, 609, 406, 609, 609, 406
+     - 615, 615, 410, 615, 615, 410, 615, 615, 410, 615, 615, 410
    * - proc
      - ``rst_proc[4]``
-     - selection
-     - 42
+     - selection, with the 32 copies of its valid pulse
+     - 74
    * - proc
      - ``rst_proc[5]``
      - output handover (no register of its delay line with ``LINE_DELAY`` 0)
@@ -347,7 +347,7 @@ netlist that it synthesizes, after packing.
    * - proc
      - ``rst_proc[9]``
      - readout
-     - 458
+     - 466
    * - proc
      - ``rst_proc[10]``
      - monitor

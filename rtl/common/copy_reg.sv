@@ -55,6 +55,31 @@ module copy_reg_async #(
 `endif
 
 endmodule
+
+// The same with a synchronous clear, which the slice flip-flop applies without a LUT in front.
+module copy_reg_clear #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             clear,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+`ifdef SYNTHESIS
+`ifndef VERILATOR
+  for (genvar b = 0; b < WIDTH; b++) begin : bit_reg
+    TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"), .SRMODE("LSR_OVER_CE"))
+      flop (.CLK(clk), .LSR(clear), .DI(d[b]), .Q(q[b]));
+  end
+`else
+  always_ff @(posedge clk) q <= clear ? '0 : d;
+`endif
+`else
+  always_ff @(posedge clk) q <= clear ? '0 : d;
+`endif
+
+endmodule
 /* verilator lint_on DECLFILENAME */
 
 `ifdef SYNTHESIS

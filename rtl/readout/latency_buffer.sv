@@ -78,9 +78,11 @@ module latency_buffer #(
   always_ff @(posedge clk_proc)
     record_held <= record;
 
+  // The enable copies take the reset as a synchronous clear of their own flip-flops. A shared
+  // gate for rec_valid && !rst_proc drove every copy across the die (18.8 ns in the full image).
   for (genvar c = 0; c < ADDRESS_COPIES; c++) begin : write_copy
-    copy_reg #(.WIDTH(12)) copy (.clk(clk_proc), .d({rec_valid && !rst_proc, rec_xnum[10:0]}),
-                                 .q({write_enable[c], write_xnum[c]}));
+    copy_reg #(.WIDTH(11)) copy (.clk(clk_proc), .d(rec_xnum[10:0]), .q(write_xnum[c]));
+    copy_reg_clear #(.WIDTH(1)) enable_copy (.clk(clk_proc), .clear(rst_proc), .d(rec_valid), .q(write_enable[c]));
   end
 
   for (genvar b = 0; b < BLOCKS; b++) begin : block
