@@ -891,11 +891,11 @@ listed as open, and each covering test was seen to fail on the old form.
        so one net reaches every copy across the die, and the processing valid reaches that LUT
        over 31 tiles: 18.8 ns of ``clk_out`` in run ZC (D, seed 2), 14.6 ns in one hop.
      - medium (timing)
-     - Not fixed. Each copy needs its own gate (kept apart from synthesis merging) or a registered
-       valid with the record register it pairs with. A form with a synchronous clear in each
-       copy's own flip-flop passes the readout tests and ``tb-ci``, but it was built together with
-       the filter enable copies that stopped placement (run ZH, X25) and was not placed alone.
-     - Run ZC. No test.
+     - Changed. Each write-enable copy takes ``rec_valid`` on its data input and ``rst_proc`` as
+       the synchronous clear of its own slice flip-flop (``copy_reg_clear``), so no gate is shared
+       and the enable still drops in the cycle after the reset is seen.
+     - ``readout-test`` (records and reset edges) and ``tb-ci``. Placed first together with the
+       filter enable copies, which stopped placement (run ZH, X25).
    * - X23
      - With the receive groups beside their pins, the level synchronizers from a group into
        ``clk_eth`` (aligned, CRC and handover status) exceed their 8.0 ns bound by up to 1.9 ns
