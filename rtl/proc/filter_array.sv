@@ -297,13 +297,41 @@ module filter_array
     return half ? {tb[3], ta[3], tb[2], ta[2]} : {tb[1], ta[1], tb[0], ta[0]};
   endfunction
 
+  // WRITE STEP COPIES
+  // Each third of the supercells (one floorplan band) decodes its write enables from its own copy
+  // of the write step. From one shared copy, the enables of cells eight apart came from one LUT,
+  // which tied flip-flops of two bands into one slice and stopped placement (run ZH).
+  localparam int ENABLE_GROUPS = 3;
+
+  logic [ENABLE_GROUPS-1:0]      group_word_valid;
+  logic [ENABLE_GROUPS-1:0][6:0] group_word_step;
+  logic [ENABLE_GROUPS-1:0]      group_row_b;
+  logic [ENABLE_GROUPS-1:0]      group_second_row;
+  logic [ENABLE_GROUPS-1:0][2:0] group_second_group;
+
+  for (genvar g = 0; g < ENABLE_GROUPS; g++) begin : g_step
+    copy_reg_async #(.WIDTH(1)) valid_copy (.clk(clk_proc), .rst(rst_proc), .d(fetch_valid), .q(group_word_valid[g]));
+    copy_reg #(.WIDTH(7)) step_copy (.clk(clk_proc), .d(fetch_step), .q(group_word_step[g]));
+
+    assign group_row_b[g] = group_word_valid[g] && group_word_step[g] < 64 && group_word_step[g][0];
+
+    always_ff @(posedge clk_proc or posedge rst_proc)
+      if (rst_proc) group_second_row[g] <= 1'b0;
+      else          group_second_row[g] <= group_row_b[g];
+
+    always_ff @(posedge clk_proc)
+      if (group_row_b[g]) group_second_group[g] <= group_word_step[g][5:3];
+  end
+
   logic [CELLS-1:0] coef_we_next;
   logic [CELLS-1:0] ped_we_next;
 
   always_comb
     for (int c = 0; c < CELLS; c++) begin
-      coef_we_next[c] = (row_b_step && word_step[5:3] == c[2:0]) || (second_row && second_group == c[2:0]);
-      ped_we_next[c]  = word_valid && word_step >= 64 && word_step[4:2] == c[2:0];
+      automatic int g = c * ENABLE_GROUPS / CELLS;
+      coef_we_next[c] = (group_row_b[g] && group_word_step[g][5:3] == c[2:0]) ||
+                        (group_second_row[g] && group_second_group[g] == c[2:0]);
+      ped_we_next[c]  = group_word_valid[g] && group_word_step[g] >= 64 && group_word_step[g][4:2] == c[2:0];
     end
 
   always_ff @(posedge clk_proc or posedge rst_proc)
@@ -524,6 +552,13 @@ module filter_array
 
   always_ff @(posedge clk_proc)
     assert (rst_cells == {CELL_RESETS{rst_proc}}) else $error("filter_array: a supercell reset copy differs from rst_proc");
+
+  always_ff @(posedge clk_proc)
+    if (!rst_proc)
+      for (int g = 0; g < ENABLE_GROUPS; g++)
+        assert (group_word_valid[g] == word_valid && (!word_valid || group_word_step[g] == word_step) &&
+                group_second_row[g] == second_row && (!second_row || group_second_group[g] == second_group))
+          else $error("filter_array: write step copy %0d differs from the write step", g);
 
   always_ff @(posedge clk_proc)
     if (!rst_proc)
