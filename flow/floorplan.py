@@ -44,7 +44,7 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
 # Free, group 3's logic was pulled across the die towards the lane copies and the right word
 # clock's worst path crossed it twice (23.3 ns, run ZA). The lane copies go to the middle of their
 # band, between the groups of both sides. The I/O cells keep their sites.
-GROUPS = {0: (1, 4, 22, 44), 1: (1, 66, 22, 94), 2: (104, 4, 125, 44), 3: (104, 64, 125, 94)}
+GROUPS = {0: (1, 9, 22, 44), 1: (1, 66, 22, 94), 2: (104, 9, 125, 44), 3: (104, 64, 125, 94)}
 LANE_X = (30, 95)
 
 for group, box in GROUPS.items():
@@ -56,7 +56,8 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
 # The label compare and slot selection of output group q, and the data LUTs in front of its
 # ODDRX1F cells, go in a strip along the group's pins: groups 0 to 2 at the top edge, group 3
 # across the bottom edge. Free, group 1's label sat at [63,77] and its data LUTs at [47,23], and
-# its worst path took 18.0 ns for a 12.5 ns clock (run ZF).
+# its worst path took 18.0 ns for a 12.5 ns clock (run ZF). The boxes of receive groups 0 and 2
+# begin below strips 0 and 2, where those groups placed no logic before the strips (run ZG).
 OUTPUTS = {0: (4, 1, 54, 8), 1: (56, 1, 80, 8), 2: (83, 1, 114, 8), 3: (4, 87, 121, 94)}
 OUTPUT_LINES = 20
 
