@@ -325,8 +325,9 @@ netlist that it synthesizes, after packing.
      - 46
    * - proc
      - ``rst_proc[3]``
-     - filter array control, label and flags, ``clk_proc`` side of page 3
-     - 385
+     - filter array control, label and flags, the three write step copies, ``clk_proc`` side of
+       page 3
+     - 390
    * - proc
      - ``rst_filter_cells[11:0]``
      - supercells 0 to 2, 3 to 5, 6 and 7, 8 to 10 (band 0), 11 to 13, 14 and 15, 16 to 18, 19 to 21
