@@ -154,11 +154,9 @@ module rx_regs
   );
 
   // REGISTER ACCESS
-  // reg_ack rises four cycles after reg_req. The request is held, each group's field is picked and
-  // registered, and the group is picked in the next cycle. A realign is refused for a group in
-  // reset at the request or at the answer. Read in
-  // the cycle of reg_req, the snapshot mux was the worst clk_eth path of the routed image, 23.8 ns,
-  // 21.7 ns of it routing from the bus copy across the die and back (run ZC).
+  // reg_ack rises four cycles after reg_req. The request is held, the fields are registered, and
+  // the group and source are picked in the next cycle. A realign is refused for a group in reset
+  // at the request or at the answer.
   logic              request_held;
   logic              write_held;
   logic [11:0]       offset_held;
@@ -190,48 +188,49 @@ module rx_regs
   // FIELD AND GROUP SELECT
   // Groups 0 to 3 sit at 0x010, 0x020, 0x030 and 0x040. offset_held stays still until the answer,
   // since the bus holds one request at a time.
-  logic              group_field;
-  logic [1:0]        group_index;
-  logic [3:0]        field;
-  logic [GROUPS-1:0]        field_ok;
-  logic [GROUPS-1:0][31:0]  field_value;
-  logic              group_read_ok;
-  logic [31:0]       group_value;
+  logic                     group_field;
+  logic [1:0]               group_index;
+  logic [3:0]               field;
+  logic [GROUPS-1:0]        word_field_ok;
+  logic [GROUPS-1:0][31:0]  word_field_value;
+  logic                     proc_field_ok;
+  logic [31:0]              proc_field_value;
+  logic                     group_read_ok;
+  logic [31:0]              group_value;
 
   assign group_field = (offset_held[11:4] >= 8'h01) && (offset_held[11:4] <= 8'h04);
   assign group_index = 2'(offset_held[11:4] - 8'h01);
   assign field       = offset_held[3:0];
 
+  // Word fields and processing fields are registered apart and only the group stage joins them.
+  // A field register fed from both snapshots spanned the die, because each word snapshot was placed
+  // beside its group and the processing snapshot elsewhere (21.3 ns, run ZF).
   for (genvar q = 0; q < GROUPS; q++) begin : g_field
     always_ff @(posedge clk_eth) begin
-      field_ok[q]    <= 1'b0;
-      field_value[q] <= '0;
-      unique case (field)
-        4'h0, 4'h1, 4'h2, 4'h3: begin
-          field_ok[q]    <= word_fresh[q] && !word_in_reset[q];
-          field_value[q] <= word_snapshot[q][32*field[1:0] +: 32];
-        end
-        4'h4, 4'h5, 4'h6: begin
-          field_ok[q]    <= proc_fresh && !proc_in_reset;
-          field_value[q] <= proc_snapshot[GROUPS*32*32'(field - 4'h4) + 32*q +: 32];
-        end
-        4'h7: begin
-          field_ok[q]    <= proc_fresh && !proc_in_reset;
-          field_value[q] <= {31'd0, proc_snapshot[GROUPS*96 + q]};
-        end
-        4'h8: begin
-          field_ok[q]    <= proc_fresh && !proc_in_reset;
-          field_value[q] <= proc_snapshot[GROUPS*97 + 32*q +: 32];
-        end
-        default: ;
-      endcase
+      word_field_ok[q]    <= word_fresh[q] && !word_in_reset[q];
+      word_field_value[q] <= word_snapshot[q][32*field[1:0] +: 32];
     end
   end
 
   always_ff @(posedge clk_eth) begin
-    group_read_ok <= field_ok[group_index];
-    group_value   <= field_value[group_index];
+    proc_field_ok    <= proc_fresh && !proc_in_reset;
+    proc_field_value <= '0;
+    unique case (field)
+      4'h4, 4'h5, 4'h6: proc_field_value <= proc_snapshot[GROUPS*32*32'(field - 4'h4) + 32*group_index +: 32];
+      4'h7:             proc_field_value <= {31'd0, proc_snapshot[GROUPS*96 + 32'(group_index)]};
+      4'h8:             proc_field_value <= proc_snapshot[GROUPS*97 + 32*group_index +: 32];
+      default: ;
+    endcase
   end
+
+  always_ff @(posedge clk_eth)
+    if (field <= 4'h3) begin
+      group_read_ok <= word_field_ok[group_index];
+      group_value   <= word_field_value[group_index];
+    end else begin
+      group_read_ok <= proc_field_ok;
+      group_value   <= proc_field_value;
+    end
 
   // ANSWER
   always_ff @(posedge clk_eth or posedge rst_eth[0])
