@@ -829,8 +829,9 @@ Registers (page 1)
 
 Addresses are word offsets inside page 1 (``reg_addr[15:12]`` = 1). Group
 ``q`` (0 to 3) has its block at ``0x010 * (q + 1)``. Every register answers
-four ``clk_eth`` cycles after the request, since the request, the field of each
-group and the group are each registered before the answer.
+four ``clk_eth`` cycles after the request, since the request, the word field of
+each group beside the processing field, and the group are each registered
+before the answer.
 
 .. list-table::
    :header-rows: 1
