@@ -165,6 +165,8 @@ def main():
     held = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
     grouped = [
         ("receive group", re.compile(r"^g_rx\[(\d)\]\."), lambda m: f"group{m.group(1)}"),
+        ("realign pulse end", re.compile(r"^rx_page\.g_group\[(\d)\]\.(?:check_)?realign_cdc\.(?!.*(?:toggle_src|pulse_src))"),
+         lambda m: f"group{m.group(1)}"),
     ]
     for block, pattern, expect in grouped:
         placed = wrong = 0
