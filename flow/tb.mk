@@ -43,7 +43,7 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
 # three frames from the output cells before their first clock edge while the model left them random.
 TB_CI_RANDOM_START ?= saturation:3 saturation:7
 
-.PHONY: tb-ci-proc120 tb-release tb-build tb-run tb-ci tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
+.PHONY: tb-ci-proc120 tb-release tb-build tb-run tb-ci tb-runner-bad tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
 
 # BUILD
 $(TB_BUILD)/obj/tb_top: $(TB_SOURCES) $(RTL_SOURCES) $(PRIM_SOURCES) flow/tb.mk
@@ -60,6 +60,22 @@ tb-run: tb-build
 
 tb-ci: tb-build
 	TB_BUILD=$(TB_BUILD) TB_TRANSPARENT="$(TB_TRANSPARENT)" tb/run_scenarios.sh $(TB_BUILD)/obj/tb_top $(TB_CI_SCENARIOS) $(TB_CI_RANDOM_START)
+
+# RUNNER LOG FORMS
+# The runner must tell a log that it could not write from a simulation that wrote nothing. A file
+# size limit of zero, with SIGXFSZ ignored, makes every write of the log fail as a full disk does,
+# and /bin/true stands for a simulation that ends without output.
+RUNNER_BAD := build/runner_bad
+
+tb-runner-bad:
+	rm -rf $(RUNNER_BAD); mkdir -p $(RUNNER_BAD)
+	( trap '' XFSZ; ulimit -f 0; TB_BUILD=$(RUNNER_BAD)/unwritten tb/run_scenarios.sh /bin/true saturation 2>&1 ) \
+	  | cat > $(RUNNER_BAD)/unwritten.out || true
+	TB_BUILD=$(RUNNER_BAD)/silent tb/run_scenarios.sh /bin/true saturation > $(RUNNER_BAD)/silent.out 2>&1 || true
+	cat $(RUNNER_BAD)/unwritten.out $(RUNNER_BAD)/silent.out
+	grep -q "^FAIL saturation: log not written, its start line is missing" $(RUNNER_BAD)/unwritten.out
+	grep -q "^FAIL saturation: no result line, 2 log lines, last: exit 0$$" $(RUNNER_BAD)/silent.out
+	@echo "runner: unwritten log and silent simulation told apart"
 
 # RELEASE LIST
 # The release runs the CI list and judges a failure against the known-failure list as CI does.

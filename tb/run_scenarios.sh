@@ -49,6 +49,9 @@ for entry in "$@"; do
   if grep -q "^PASS $scenario\$" "$log" && grep -q "^exit 0\$" "$log"; then
     echo "PASS $name"
     passed=$((passed + 1))
+  elif [ "$(head -n 1 "$log" 2>/dev/null | cut -d' ' -f1-2)" != "start $name" ]; then
+    echo "FAIL $name: log not written, its start line is missing ($(df -P "$build" | awk 'NR == 2 {print $4}') kB free)"
+    failed=$((failed + 1))
   else
     line=$(grep -m1 "^FAIL $scenario:" "$log" | sed "s/^FAIL $scenario:/FAIL $name:/" || true)
     [ -n "$line" ] || line="FAIL $name: no result line, $(wc -l < "$log") log lines, last: $(tail -1 "$log")"
