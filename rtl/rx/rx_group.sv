@@ -278,6 +278,18 @@ module rx_group
     end
   end
 
+  // synopsys translate_off
+  // Each entry enable must equal write_now on the entry of the crossing's sequence number.
+  for (genvar p = 0; p < PARTS; p++) begin : g_write_check
+    always_ff @(posedge clk_word)
+      if (!rst_word)
+        for (int k = 0; k < HANDOVER_DEPTH; k++)
+          assert (entry_write[p][k] == (write_now && word_seq[1:0] == 2'(k)))
+            else $error("rx_group: entry %0d write enable of part %0d is %b, write_now %b with entry %0d",
+                        k, p, entry_write[p][k], write_now, word_seq[1:0]);
+  end
+  // synopsys translate_on
+
   // HANDOVER ENTRIES
   // The entries keep their contents through a word reset, where the reader refuses them as
   // stale. Each entry is written under its own enable, because an indexed part-select
@@ -875,7 +887,11 @@ module rx_group
             end
           end
 
-          default: state <= S_SWEEP_LOAD;
+          // An illegal state also drops aligned, which the entry enables take in place of the state.
+          default: begin
+            state   <= S_SWEEP_LOAD;
+            aligned <= 1'b0;
+          end
         endcase
       end
     end

@@ -1329,6 +1329,29 @@ module tb_rx;
     wait_crossings(20);
     expect_good("after boundary search", now_xing() - 8, now_xing() - 3);
 
+    // UNUSED STATE CODE
+    // A state register upset into an unused code in a first-half word must drop aligned at the next
+    // edge, or the entry enables write the second half while the group is leaving its alignment.
+    for (int q = 0; q < 2; q++) begin
+      @(negedge clk_word);
+      while ((q == 0 ? dut.is_first : dut_check.is_first) !== 1'b1)
+        @(negedge clk_word);
+      /* verilator lint_off ENUMVALUE */
+      if (q == 0) force dut.state = 4'hF;
+      else        force dut_check.state = 4'hF;
+      /* verilator lint_on ENUMVALUE */
+      #(1000.0);
+      if (q == 0) release dut.state;
+      else        release dut_check.state;
+      @(posedge clk_word);
+      #(100.0);
+      if ((q == 0 ? dut.aligned : dut_check.aligned) !== 1'b0)
+        fail($sformatf("unused state code: %s group still aligned after it", q == 0 ? "frame-lane" : "check-lane"));
+      wait_aligned("unused state code");
+    end
+    wait_crossings(20);
+    expect_good("unused state code", now_xing() - 8, now_xing() - 3);
+
     // REALIGN FROM THE CHOSEN TAP
     // These cases come last, so that the restarts above keep their divider phases. Their figures
     // are kept apart from those of the cases above.
