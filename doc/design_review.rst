@@ -676,17 +676,19 @@ listed as open, and each covering test was seen to fail on the old form.
      - low (simulation model only)
      - The ODDRX1F model starts both registers cleared with GSR enabled, as the configuration leaves
        them, and all 12 seeds pass (50eac48). The empty start is not explained by it, because that
-       run had zero start values and this failure prints its progress. It was not reproduced in 8
-       plain and 11 coverage runs (seeds 1 to 10), nor in 22 later runs (9 plain, 13 coverage), nor
-       in 9 coverage runs of 50eac48 (3 with zero and 6 with random start values). The plain and
-       coverage logs are identical. Time-0 order, seeding, files, plusargs and output buffering were
-       ruled out by reading and probing. The simulation is single-threaded, and a run killed after
-       its first line keeps its lines, so the empty log came from outside the simulation. The link
-       model's defaults moved to declaration initializers, and the runner writes a start line of its
-       own (8ab3d54). The cause is not shown.
+       run had zero start values and this failure prints its progress. With zero start values the
+       simulation is single-threaded, its skews come from a fixed seed and it reads only committed
+       case files, so one binary writes one log. Every end of it (a hang to the time-out, a
+       crash, an assertion, a kill, a silent exit) left the runner's exit line when forced on the
+       runner of that time, and only log writes that fail, on a full 64 kB file system or under a
+       zero file-size limit, left the log empty and no coverage file. The disk of that run was not
+       recorded, so this is the likely cause and is not shown, and the empty start has not come
+       back since. The runner names a log without its own start line as not written, with the
+       free space.
      - ``prims-test`` (the old model fails all nine runs), and the runs ``saturation_random3`` and
        ``saturation_random7`` of ``tb-ci`` (``TB_CI_RANDOM_START``), which fail on the old model.
-       The empty start is open.
+       ``tb-runner-bad`` forces an unwritable log and a silent simulation and needs both lines,
+       and it fails on the runner of b77e5b6.
    * - X1
      - The hold probe (``make hold-probe``) places a register pair whose capture clock passes
        through 12 LUTs: by nextpnr's own routed delays hold is violated by about 5.9 ns, and
@@ -921,6 +923,9 @@ listed as open, and each covering test was seen to fail on the old form.
        capture. The entries are written at the same edge as before.
      - ``rx-test`` and ``tb-ci``; a lockstep run of the unit testbench against the group of
        2d13d89 (0 of 589,623 word-clock edges differ) was made once and is not committed. Run ZI.
+       In simulation the group asserts at every word-clock edge out of reset that each entry
+       enable equals ``write_now`` on the entry of the crossing's sequence number, and a copy
+       whose enables leave out ``aligned`` stops ``rx-test`` on it.
    * - X25
      - The static placer's strict legalisation never ends when one packed cluster is given
        regions that do not overlap. A carry chain whose flip-flops were named after four output
@@ -934,6 +939,18 @@ listed as open, and each covering test was seen to fail on the old form.
        check first.
      - ``floorplan-bad`` plants run ZD's boxes and must see exactly the slice-tie failure. The
        check names 12 ties on the filter enable copies of run ZH.
+   * - X26
+     - The entry enables of X24 take ``aligned`` in place of the alignment state. The default
+       branch of the state machine sent an unused state code back to the sweep but left
+       ``aligned`` set, so after an upset in a first-half word the second half was written in the
+       next cycle while ``write_now`` was low.
+     - low (an upset of the state register only, and the entry holds a crossing received while
+       aligned)
+     - The default branch clears ``aligned`` as well. An upset in a second-half word still writes
+       the entry of that word, because the enables see the state only through ``aligned``.
+     - The "unused state code" case of ``rx-test`` forces code 15 into each group in a
+       first-half word, needs ``aligned`` low after the next edge and the group aligned and
+       good again. On the old default branch it stops on the entry enable assertion.
 
 Open after the review
 ---------------------

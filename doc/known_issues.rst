@@ -158,18 +158,16 @@ Verification
   group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
   time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
   not checked.
-- **The empty start of the saturation scenario is not explained.** In the coverage run of commit
-  6720487 the scenario left an empty log and failed, and it passed when run again. The simulation is
-  single-threaded and writes the same log for the same arguments, a run killed after its first line
-  keeps its lines, and the runner of that time appended the exit status after the simulation. An
-  empty log therefore lost even that line, which points to the log being emptied afterwards or never
-  written, not to the simulation. The failure with random start values is another one, because it
-  prints its progress before it fails, and that coverage run had zero start values. The runner has
-  since written a start line of its own, so a next occurrence shows which it was. It has not come
-  back in any later run, nor in 45 runs of the scenario on commit 2d13d89, three at a time with the
-  runner's log form and zero start values, all of which passed (design review D9, and the run
-  record "Saturation with random start values"). Those runs used the plain build, not the coverage
-  build of the failing run.
+- **The empty start of the saturation scenario is not explained by the testbench or the
+  design.** In the coverage run of commit 6720487 the scenario left an empty log and failed, and
+  it passed when run again. With zero start values the simulation is single-threaded and takes its
+  random skews from a fixed seed, so it writes the same log for the same arguments, and every way
+  it can end (a hang, a crash, an assertion, a kill or a silent exit) leaves the exit line that the
+  runner of that time appended. Of the failures we forced on that runner, only writes to the log
+  that fail, as on a full disk, leave the log empty, and the coverage file is then lost as well. The disk of that run was not recorded, so this is the likely
+  cause and is not shown. The runner now names a log without its own start line as not written,
+  with the free space, and ``tb-runner-bad`` checks that line (run record "Saturation with random
+  start values").
 - **Random start values are run on the saturation scenario only.** ``tb-ci`` runs it twice more with
   every variable random at start (Verilator seeds 3 and 7), and the other scenarios and the coverage
   run use zero start values. These runs failed on one to three output frames before any PLL locks

@@ -98,6 +98,57 @@ order of the halves and the asynchronous reset, and it catches a copy without th
 a copy whose low half is not registered. ``tb-ci`` now runs the saturation scenario with seeds 3
 and 7 as ``saturation_random3`` and ``saturation_random7``, and both fail on the build of cf95235.
 
+Empty start in the coverage run
+-------------------------------
+
+The coverage run of commit 6720487 left an empty saturation log and no coverage file. With zero
+start values the simulation is deterministic: it has one thread, every variable starts at 0, the
+skews come from ``$urandom`` after the testbench seeds it with 1, and the only files it reads are
+the committed case files. We read every initial block of the testbench, the link device, the
+output monitor and the device models for an end before the first progress line at 1 ps, and found
+none that prints nothing. So a simulation fault would have left its lines or at least the exit
+line, which the runner of that time appended after the simulation.
+
+We forced each way a run can end on that runner (commit 6720487, time-out cut to 3 s) and on the
+present one, with a stand-in for the simulation. The log forms are below.
+
+.. list-table:: Forced endings of one scenario
+   :header-rows: 1
+
+   * - Forced condition
+     - Log, runner of 6720487
+     - Summary line, runner of 6720487
+   * - hang until the time-out
+     - ``exit 124``
+     - no result line, exit 124
+   * - crash (SIGSEGV)
+     - ``exit 139``
+     - no result line, exit 139
+   * - killed (SIGKILL)
+     - ``exit 137``
+     - no result line, exit 137
+   * - exit without output
+     - ``exit 0``
+     - no result line, exit 0
+   * - log removed during the run
+     - ``exit 0``
+     - no result line, exit 0
+   * - log truncated during the run
+     - later lines and ``exit 0``
+     - PASS
+   * - full file system (64 kB tmpfs)
+     - empty
+     - no result line, (nothing after it)
+
+Only the full file system gives the recorded form, and it loses the coverage file too. The disk of
+the 6720487 run was not recorded, so the cause is likely but not shown. The present runner wrote
+``no result line, 0 log lines, last:`` for the full file system, which does not say why. It now
+reports a log without its own start line as ``log not written, its start line is missing`` with the
+free space of the build folder. ``make tb-runner-bad`` forces an unwritable log with a zero file-size
+limit (SIGXFSZ ignored) and a silent simulation (``/bin/true``) and needs the two different lines.
+It passes, and it fails on the runner of commit b77e5b6, whose line for the unwritable log is
+``no result line, 0 log lines, last:``.
+
 Not checked
 -----------
 
@@ -109,3 +160,5 @@ Not checked
   seed is expected to show it. The device holds them cleared from configuration.
 - The four-state run now starts the output cells cleared. It checks the pins from 100 ns after
   the output reset, by which the cells have taken many edges, and it was not rerun.
+- The stand-in runs of the empty start did not run the simulation itself, and the coverage run
+  of commit 6720487 was not repeated with a full disk.
