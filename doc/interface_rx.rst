@@ -128,7 +128,12 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
    * - ``clk_proc``, ``rst_proc``
      - in
      - 1, 1
-     - processing clock and its reset
+     - processing clock and the reset of the read strobe, read number and missed-read count
+   * - ``rst_group``
+     - in
+     - 4
+     - reset of each group's arming, check and counters, released in the same cycle as
+       ``rst_proc``
    * - ``xing_start``
      - in
      - 1

@@ -467,7 +467,7 @@ COPY_PLANT := $(XSO_BUILD)/copy-plant
 
 copy-plant:
 	mkdir -p $(COPY_PLANT)/read_strobe $(COPY_PLANT)/out_label $(COPY_PLANT)/arm_copy
-	sed 's/.d({GROUPS{start_delay\[READ_SLOT-1\]}}), .q(read_group));/.d({start_delay[READ_SLOT-2], {(GROUPS-1){start_delay[READ_SLOT-1]}}}), .q(read_group));/' \
+	sed 's/.d(start_delay\[READ_SLOT-1\]), .q(read_group\[q\]));/.d(q == GROUPS - 1 ? start_delay[READ_SLOT-2] : start_delay[READ_SLOT-1]), .q(read_group[q]));/' \
 	  rtl/rx/rx_handover_rd.sv > $(COPY_PLANT)/read_strobe/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(COPY_PLANT)/read_strobe/rx_handover_rd.sv
 	sed 's/.clk(clk_out), .d(read_now ? read_xnum : label_held), .q(label_held));/.clk(clk_out), .d(read_now \&\& g != 3 ? read_xnum : label_held), .q(label_held));/' \

@@ -10,7 +10,8 @@ module rx_handover_rd
   localparam int ENTRY_W   = LANES * SAMPLE_W + SEQ_W + 1
 ) (
   input  logic                                     clk_proc,
-  input  logic                                     rst_proc,
+  input  logic                                     rst_proc,  // read strobe and missed reads
+  input  logic [GROUPS-1:0]                        rst_group, // each group's check, counters and arming
   input  logic                                     xing_start,
   input  logic [XNUM_W-1:0]                        xnum,
   input  logic                                     path_enable,
@@ -23,6 +24,9 @@ module rx_handover_rd
   output logic                                     hv_valid,
   output logic [XNUM_W-1:0]                        hv_xnum,
   output logic [CELLS-1:0][SAMPLE_W-1:0]           hv_lane,   // with hv_valid
+  // The bits of each group have their own asynchronous reset, which Verilator counts as
+  // different clocking of one signal.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [GROUPS-1:0]                        hv_ok,     // the cycle after hv_valid
 
   output logic [GROUPS-1:0]                        armed,
@@ -31,6 +35,7 @@ module rx_handover_rd
   output logic [GROUPS-1:0][31:0]                  seq_errors,
   output logic [GROUPS-1:0]                        realign_request, // one cycle
   output logic [GROUPS-1:0][31:0]                  realigns
+  /* verilator lint_on MULTIDRIVEN */
 );
 
   // A stale buffer replays at most HANDOVER_DEPTH entries in sequence, so the acceptance run must
@@ -80,14 +85,19 @@ module rx_handover_rd
   assign read_missed = (read_gap == 3'(2 * SLOTS));
 
   // GROUP ALIGNMENT
+  // The state of each group takes a reset of its own, so that no reset net spans the four groups
+  // at the corners of the die (one copy for all took 16.9 ns of the 12.5 ns cycle, run ZF). Every
+  // rst_group bit must be released in the same cycle as rst_proc.
   logic [GROUPS-1:0] aligned_sync;
 
-  cdc_sync #(.WIDTH(GROUPS)) aligned_cdc (
-    .clk(clk_proc),
-    .rst(rst_proc),
-    .d  (group_aligned),
-    .q  (aligned_sync)
-  );
+  for (genvar q = 0; q < GROUPS; q++) begin : g_aligned
+    cdc_sync aligned_cdc (
+      .clk(clk_proc),
+      .rst(rst_group[q]),
+      .d  (group_aligned[q]),
+      .q  (aligned_sync[q])
+    );
+  end
 
   // HANDOVER READ
   // Listed crossing: hand_entry and last_seq are word-clock registers taken without a synchronizer.
@@ -96,14 +106,18 @@ module rx_handover_rd
   logic [GROUPS-1:0][ENTRY_W-1:0] cdc_entry;
   logic [GROUPS-1:0][SEQ_W-1:0]   cdc_last_seq;
   logic [GROUPS-1:0][SEQ_W-1:0]   arm_seq;
+  /* verilator lint_off MULTIDRIVEN */
   logic [GROUPS-1:0][SEQ_W-1:0]   expected;
+  /* verilator lint_on MULTIDRIVEN */
 
   // Each group reads on its own copy of the read strobe, loaded from the same stage, because the
   // one strobe reached the entry registers at both edges of the die.
   logic [GROUPS-1:0] read_group;
 
-  copy_reg_async #(.WIDTH(GROUPS)) read_copy (
-    .clk(clk_proc), .rst(rst_proc), .d({GROUPS{start_delay[READ_SLOT-1]}}), .q(read_group));
+  for (genvar q = 0; q < GROUPS; q++) begin : g_read
+    copy_reg_async read_copy (
+      .clk(clk_proc), .rst(rst_group[q]), .d(start_delay[READ_SLOT-1]), .q(read_group[q]));
+  end
 
   always_ff @(posedge clk_proc)
     for (int q = 0; q < GROUPS; q++)
@@ -148,41 +162,41 @@ module rx_handover_rd
 
   logic [GROUPS-1:0][REJECT_W-1:0] reject_run;
 
-  // The enables are levels from synchronizers, so taking them one cycle later changes nothing but
-  // the depth of the check logic.
-  always_ff @(posedge clk_proc or posedge rst_proc)
-    if (rst_proc) arm_allowed <= '0;
-    else          arm_allowed <= {GROUPS{path_enable}} & group_enable & aligned_sync;
-
   always_comb
     for (int q = 0; q < GROUPS; q++) begin
       seq_match[q] = (cdc_entry[q][ENTRY_W-2 -: SEQ_W] == expected[q]);
       crc_good[q]  = cdc_entry[q][ENTRY_W-1];
     end
 
-  always_ff @(posedge clk_proc or posedge rst_proc)
-    if (rst_proc) begin
-      armed           <= '0;
-      expected        <= '0;
-      match_run       <= '0;
-      hv_ok           <= '0;
-      count_accepted  <= '0;
-      count_rejected  <= '0;
-      count_seq_error <= '0;
-      reject_run      <= '0;
-      realign_request <= '0;
-    end else begin
-      count_accepted  <= '0;
-      count_rejected  <= '0;
-      count_seq_error <= '0;
-      realign_request <= '0;
+  for (genvar q = 0; q < GROUPS; q++) begin : g_check
+    // The enables are levels from synchronizers, so taking them one cycle later changes nothing
+    // but the depth of the check logic.
+    always_ff @(posedge clk_proc or posedge rst_group[q])
+      if (rst_group[q]) arm_allowed[q] <= 1'b0;
+      else              arm_allowed[q] <= path_enable & group_enable[q] & aligned_sync[q];
 
-      if (read_missed) begin
-        armed      <= '0;
-        hv_ok      <= '0;
-        reject_run <= '0;
-      end else if (check_now) begin
-        for (int q = 0; q < GROUPS; q++) begin
+    always_ff @(posedge clk_proc or posedge rst_group[q])
+      if (rst_group[q]) begin
+        armed[q]           <= 1'b0;
+        expected[q]        <= '0;
+        match_run[q]       <= '0;
+        hv_ok[q]           <= 1'b0;
+        count_accepted[q]  <= 1'b0;
+        count_rejected[q]  <= 1'b0;
+        count_seq_error[q] <= 1'b0;
+        reject_run[q]      <= '0;
+        realign_request[q] <= 1'b0;
+      end else begin
+        count_accepted[q]  <= 1'b0;
+        count_rejected[q]  <= 1'b0;
+        count_seq_error[q] <= 1'b0;
+        realign_request[q] <= 1'b0;
+
+        if (read_missed) begin
+          armed[q]      <= 1'b0;
+          hv_ok[q]      <= 1'b0;
+          reject_run[q] <= '0;
+        end else if (check_now) begin
           hv_ok[q] <= 1'b0;
           if (!arm_allowed[q]) begin
             armed[q]      <= 1'b0;
@@ -216,24 +230,23 @@ module rx_handover_rd
           end
         end
       end
-    end
 
-  // CHECK COUNTERS
-  // The counters step one cycle after the check from registered flags, so the 32-bit carry chains
-  // are not behind the check's compare logic.
-  always_ff @(posedge clk_proc or posedge rst_proc)
-    if (rst_proc) begin
-      accepted   <= '0;
-      rejected   <= '0;
-      seq_errors <= '0;
-      realigns   <= '0;
-    end else
-      for (int q = 0; q < GROUPS; q++) begin
+    // CHECK COUNTERS
+    // The counters step one cycle after the check from registered flags, so the 32-bit carry
+    // chains are not behind the check's compare logic.
+    always_ff @(posedge clk_proc or posedge rst_group[q])
+      if (rst_group[q]) begin
+        accepted[q]   <= '0;
+        rejected[q]   <= '0;
+        seq_errors[q] <= '0;
+        realigns[q]   <= '0;
+      end else begin
         if (count_accepted[q])  accepted[q]   <= accepted[q] + 32'd1;
         if (count_rejected[q])  rejected[q]   <= rejected[q] + 32'd1;
         if (count_seq_error[q]) seq_errors[q] <= seq_errors[q] + 32'd1;
         if (realign_request[q]) realigns[q]   <= realigns[q] + 32'd1;
       end
+  end
 
   // OUTPUT
   // The lanes leave straight from cdc_entry with hv_valid, and hv_ok follows one cycle later,

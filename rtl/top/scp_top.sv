@@ -156,14 +156,16 @@ module scp_top #(
   // resets of every unit took 14.6 ns to route in the full image. The filter array takes one more
   // copy for each two or three supercells of a band (three or four in the 120 MHz structure, whose
   // supercells have fewer flip-flops). Every copy, and the status seen by clk_eth, leaves reset in
-  // the same cycle, one after the root.
+  // the same cycle, one after the root. The handover reader takes one more copy for the state of
+  // each receive group, which is placed beside that group's corner of the die.
   localparam int CELL_RESETS = PROC80 ? 12 : 9;
 
   logic [10:0]            rst_proc;
   logic [CELL_RESETS-1:0] rst_filter_cells;
+  logic [3:0]             rst_proc_group;
 
-  copy_reset #(.WIDTH(11 + CELL_RESETS)) proc_reset_copies (
-    .clk(clk_proc), .rst_in(proc_reset_request), .root(rst_proc_root), .q({rst_filter_cells, rst_proc}));
+  copy_reset #(.WIDTH(15 + CELL_RESETS)) proc_reset_copies (
+    .clk(clk_proc), .rst_in(proc_reset_request), .root(rst_proc_root), .q({rst_proc_group, rst_filter_cells, rst_proc}));
 
   // WORD RESET COPIES
   // Each receive group takes its own copy of its side's reset (one net reached both groups of a
@@ -267,7 +269,7 @@ module scp_top #(
   // The read at 75.0 ns follows the earliest write of the next crossing (73.6 ns), so at 80 MHz the
   // reader takes last_seq on the falling edge before it (68.75 ns), inside its 61.1 to 73.6 ns.
   rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(PROC80 ? 3 : 5), .ARM_ON_FALL(PROC80)) handover_rx (
-    .clk_proc, .rst_proc(rst_proc[1]), .xing_start(xing_start_proc), .xnum(xnum_proc),
+    .clk_proc, .rst_proc(rst_proc[1]), .rst_group(rst_proc_group), .xing_start(xing_start_proc), .xnum(xnum_proc),
     .path_enable(arm_proc[0]), .group_enable(rx_group_enable & arm_proc),
     .hand_entry, .last_seq, .group_aligned,
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok,

@@ -118,7 +118,7 @@ module tb_latency;
   logic [GROUPS-1:0]               hv_ok;
 
   rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(PROC80 ? 3 : 5), .ARM_ON_FALL(PROC80)) handover_rx (
-    .clk_proc, .rst_proc, .xing_start(xing_start_proc), .xnum(xnum_proc),
+    .clk_proc, .rst_proc, .rst_group({GROUPS{rst_proc}}), .xing_start(xing_start_proc), .xnum(xnum_proc),
     .path_enable(1'b1), .group_enable(4'hF), .hand_entry, .last_seq,
     .group_aligned(4'hF),
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok,

@@ -258,6 +258,7 @@ module tb_rx;
   rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT)) reader (
     .clk_proc     (clk_proc),
     .rst_proc     (rst_proc),
+    .rst_group    ({GROUPS{rst_proc}}),
     .xing_start   (xing_start),
     .xnum         (xnum),
     .path_enable  (path_enable),
@@ -288,6 +289,7 @@ module tb_rx;
   rx_handover_rd #(.SLOTS(SLOTS_80), .READ_SLOT(READ_SLOT_80), .ARM_ON_FALL(1'b1)) reader80 (
     .clk_proc     (clk_proc80),
     .rst_proc     (rst_proc),
+    .rst_group    ({GROUPS{rst_proc}}),
     .xing_start   (xing_start80),
     .xnum         (xnum80),
     .path_enable  (path_enable),

@@ -394,7 +394,7 @@ module tb_rx_reset;
   logic [GROUPS-1:0][31:0]                         seq_errors;
 
   rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT), .ARM_ON_FALL(PROC80)) reader (
-    .clk_proc, .rst_proc(reader_rst), .xing_start, .xnum, .path_enable(1'b1), .group_enable('1),
+    .clk_proc, .rst_proc(reader_rst), .rst_group({GROUPS{reader_rst}}), .xing_start, .xnum, .path_enable(1'b1), .group_enable('1),
     .hand_entry, .last_seq, .group_aligned,
     .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .armed, .accepted, .rejected, .seq_errors
   );
