@@ -233,6 +233,12 @@ register with the domain's asynchronous reset source on its reset input and the
 source and released one cycle after the root, all in the same cycle. The root
 drives nothing but the copies.
 
+A unit whose registers are spread over the die takes several copies. The
+receive handover reader keeps its read strobe on ``rst_proc[1]`` and gives the
+arming, check and counters of each receive group a copy of its own, because the
+one copy for all four groups reached the corners of the die and took 16.9 ns of
+the 12.5 ns ``clk_proc`` cycle in run ZF.
+
 Because all copies of a domain leave reset together, the rules of the
 specification hold exactly as with one reset net:
 
@@ -249,7 +255,7 @@ specification hold exactly as with one reset net:
   recovery time) moves by the same cycle.
 
 The copies and their loads are given below as TRELLIS_FF cells whose reset
-input is on each net, in the synthesized netlist of commit a24612b. Where a row
+input is on each net, in the synthesized netlist of commit ae11a78. Where a row
 holds several copies, its units and loads run from the lowest bit up. The
 counts leave out the RST inputs of the receive groups' IDDR71B cells and of the
 RGMII transmit ODDRX1F cells, which take copies too. ``make reset-loads``
@@ -317,8 +323,12 @@ netlist that it synthesizes, after packing.
      - 125
    * - proc
      - ``rst_proc[1]``
-     - receive handover reader
-     - 659
+     - receive handover reader: read strobe, read number and missed-read count
+     - 39
+   * - proc
+     - ``rst_proc_group[3:0]``
+     - receive handover reader: arming, check, counters and read strobe copy of groups 0 to 3
+     - 155, 155, 155, 155
    * - proc
      - ``rst_proc[2]``
      - crossbar
@@ -379,7 +389,7 @@ few units take an Ethernet copy through a reset synchronizer of their own.
      - 0
    * - proc
      - ``rst_proc_root``
-     - the copies ``rst_proc[10:0]`` and ``rst_filter_cells[11:0]``
+     - the copies ``rst_proc[10:0]``, ``rst_filter_cells[11:0]`` and ``rst_proc_group[3:0]``
      - 0
    * - word_l
      - ``rst_word_l_root``
