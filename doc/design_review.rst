@@ -867,12 +867,13 @@ listed as open, and each covering test was seen to fail on the old form.
        group, and answers four cycles after the request; a realign is refused for a group in
        reset at the request or at the answer. In run ZD the field stage of one group still
        spanned the die (29.1 ns), because a group's word snapshot sits beside the group and the
-       processing snapshot in the middle. The field stage must be split by source instead.
-       A split by source, with every ``clk_eth`` register of the page in a region beside the
-       register bus, was built and passes ``rx-test``, but its placement stayed in strict
-       legalisation (run ZH), so it is not in the image.
+       processing snapshot in the middle. The field stage is now split by source: each group's
+       word field and the processing field are registered apart, and the group stage picks
+       group and source, still four cycles from the request. The page region tried with it
+       stayed in strict legalisation (run ZH) with no split slice tie, so it is not used and
+       its cause is not known.
      - ``rx-test`` (page reads of every field and the reset-edge cases, which failed once on a
-       realign judged only at the answer) and run ZD.
+       realign judged only at the answer), run ZD, and run ZK for the split.
    * - X21
      - The label compare and slot selection of an output group were placed far from its bank:
        output group 2's held label at the bottom edge drove slot selection for the top-right
@@ -897,7 +898,8 @@ listed as open, and each covering test was seen to fail on the old form.
        the synchronous clear of its own slice flip-flop (``copy_reg_clear``), so no gate is shared
        and the enable still drops in the cycle after the reset is seen.
      - ``readout-test`` (records and reset edges) and ``tb-ci``. Placed first together with the
-       filter enable copies, which stopped placement (run ZH, X25).
+       filter enable copies, which stopped placement (run ZH, X25), then placed and routed in
+       runs ZJ and ZK.
    * - X23
      - With the receive groups beside their pins, the level synchronizers from a group into
        ``clk_eth`` (aligned, CRC and handover status) exceed their 8.0 ns bound by up to 1.9 ns
@@ -910,7 +912,15 @@ listed as open, and each covering test was seen to fail on the old form.
        on seed 3, 7.44 ns for group 3 on seed 2). It is driven by a ``clk_eth`` reset copy shared
        by two groups. A source register per pulse crossing, set by the source reset and placed
        with its destination, would shorten that route. The group-ok levels took 5.13 and 6.38 ns
-       in run ZF.
+       in run ZF. In run ZG (grade 7, seed 1) a group-ok bit took 10.85 ns from ``hv_ok``, a
+       register with 37 loads, while a 100-tile route from a single-load source took 5.86 ns,
+       so the delay comes from sitting on a large net's route tree. The word clock ends of the
+       realign pulses now go in their group's box (run ZK), which takes the group's word reset
+       off the die-crossing route. A trial that also put the group-level first stages in the
+       group boxes brought them within 28 tiles of their sources but moves the long route into
+       the ``clk_eth`` hop after the first stage, so it is not used. A per-pulse source-reset
+       register built as an inferred flip-flop was merged by synthesis into one per reset copy;
+       it needs a slice flip-flop instance (``copy_reg_async``) and is not done.
      - Crossing report of every routed run. Run ZG: 10.85 and 11.69 ns at grade 7 (seeds 1 and 3).
    * - X24
      - Each receive group's handover entries were written under an enable decoded from the frame
@@ -937,8 +947,11 @@ listed as open, and each covering test was seen to fail on the old form.
        flip-flop it feeds are given regions that do not overlap, and the region script leaves a
        carry-fed flip-flop free. CI packs every landed netlist, but ``make pnr`` does not run the
        check first.
+       The filter enable copies now decode from a copy of the write step per band, so no
+       next-value LUT feeds cells of two bands.
      - ``floorplan-bad`` plants run ZD's boxes and must see exactly the slice-tie failure. The
-       check names 12 ties on the filter enable copies of run ZH.
+       check names 12 ties on the filter enable copies of run ZH and none on those of run ZJ,
+       which placed on both seeds.
    * - X26
      - The entry enables of X24 take ``aligned`` in place of the alignment state. The default
        branch of the state machine sent an unused state code back to the sweep but left
@@ -951,6 +964,16 @@ listed as open, and each covering test was seen to fail on the old form.
      - The "unused state code" case of ``rx-test`` forces code 15 into each group in a
        first-half word, needs ``aligned`` low after the next edge and the group aligned and
        good again. On the old default branch it stops on the entry enable assertion.
+   * - X27
+     - One processing reset copy (``rst_proc[1]``) cleared all 659 registers of the handover
+       reader, whose per-group arming, checks and counters lie between the four groups at the
+       corners: 16.9 ns of ``clk_out`` in run ZF and 18.6 ns in run ZG (seed 4, grade 8).
+     - medium (timing)
+     - Each group's part of the reader takes a copy of its own (``rst_proc_group``, 155 loads
+       each, released with every other copy), and ``rst_proc[1]`` keeps the 39 shared
+       registers. The reset behaviour is unchanged.
+     - ``make reset-loads``, ``latency-test``, ``rx-test`` and ``tb-ci``; run ZK. No unit test
+       releases the group copies apart, since ``copy_reset`` releases them together.
 
 Open after the review
 ---------------------

@@ -116,8 +116,12 @@ of run AP put 58% of the overuse, so the block now lies below the bands on the l
 56, y 72 to 94). No run has been made with it yet.
 
 Each receive group's logic goes to a box beside its bank, 22 tiles wide: tile columns 1 to 22
-for groups 0 and 1 and 104 to 125 for groups 2 and 3, rows 4 to 44 for the upper groups and 64 to
-94 for the lower ones. The I/O cells keep their sites. Placed freely, group 3's logic was pulled
+for groups 0 and 1 and 104 to 125 for groups 2 and 3, rows 9 to 44 for the upper groups and 64 (group
+1 from 66) to 94 for the lower ones. The upper boxes begin below output strips 0 and 2, where the
+groups placed none of their logic before the strips (run ZG). The word clock ends of each group's
+two realign pulses, which sit in the receive page's hierarchy, go into the group's box too: left
+free they were placed beside the page, and the group's word reset took 13.0 ns to reach them (run
+ZG, seed 4). The I/O cells keep their sites. Placed freely, group 3's logic was pulled
 across the die towards the lane copies, and group 1's delay control to the receive page on the
 right (run ZA). Earlier group regions held registers without the LUTs that drive them, or routed
 worse than the bands alone (runs AE, AS and AU, with the default router settings). With whole
