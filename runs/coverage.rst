@@ -42,7 +42,18 @@ on this run, and the target checks that on every run. Before it summarizes, ``tb
 Coverage result
 ---------------
 
-The latest run is at commit 559ffaa, the RTL of the first routed image (``make -f flow/tb.mk
+The latest run is at commit 9a9c255 (``make tb-coverage TB_PARALLEL=3`` in a clean clone, with
+six place and route jobs beside it), the RTL of runs ZJ and ZK with the handover reader's group
+resets, the split receive page field stage and the receive group's entry enable assertion. All 43
+scenarios of the CI list passed and wrote their coverage files, and the summary's five bad inputs
+were caught. It covers 3,284 of 3,430 RTL lines (95.7%).
+
+::
+
+    rtl lines covered: 3284 / 3430 (95.7%), required 90.0%
+    PASS coverage
+
+The run before it is at commit 559ffaa, the RTL of the first routed image (``make -f flow/tb.mk
 tb-coverage TB_JOBS=3`` in a clean clone, with place and route jobs beside it), with the 43
 scenarios of the CI list. Every scenario passed and wrote its coverage file, and the summary's
 five bad inputs were caught. It covers 3,236 of 3,379 RTL lines (95.8%). The largest blocks left
