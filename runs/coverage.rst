@@ -298,6 +298,9 @@ gave the same figures on the netlist as on the RTL.
    * - whole target
      - 26 min 14 s
 
+On commit 9a9c255 (``make tb-gate`` in a clean clone, with six place and route jobs beside it)
+smoke passed on the netlist in 157 s with the same figures as on commit 559ffaa below.
+
 On commit 559ffaa (``make -f flow/tb.mk tb-gate TB_JOBS=3`` in a clean clone, on a loaded
 machine) smoke passed on the netlist in 171 s with the RTL's figures:
 

@@ -7,7 +7,9 @@ unknown, hold the inputs idle, and check every output pin from the end of the re
 domain that drives it. ``make tb-xcheck`` synthesizes the netlist with yosys, elaborates it with
 the slice cell models of ``tb/xcheck/slice_cells.v`` and the device models of ``sim/prims``, and
 runs ``tb/tb_xcheck.sv``. The figures below come from commit 0c24150. Its RTL equals that of
-be15c05, where the netlist was synthesized.
+be15c05, where the netlist was synthesized. ``make tb-xcheck`` in a clean clone of commit 9a9c255
+passed again (966 output frames, 6 register answers, 2 event frames, Busy fell last at
+50.652 us).
 
 What is checked
 ---------------
