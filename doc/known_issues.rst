@@ -29,17 +29,17 @@ Timing closure
 - **Regions can stop the placer without an error.** The static placer's strict legalisation never
   ends when one packed cluster is given regions that do not overlap (design review X25). This
   stopped the output group boxes of run ZD (a carry chain named after four groups) and the
-  filter enable copies of run ZH (one LUT shared by cells of two bands). ``make pack`` now fails
-  on such a tie, but ``make pnr`` does not run that check first. The receive page region of X20
-  also stayed in legalisation, and its cause was not found.
-- **Three clk_out changes are not in the image.** Copies of the selection valid per supercell,
-  filter enable copies per cell and a clear in each readout write-enable copy (X22) pass their
-  unit tests and ``tb-ci``, but were not placed apart from the filter enable copies that stopped
-  placement (run ZH). The split receive page field stage (X20) is not in the image either.
+  filter enable copies of run ZH (one LUT shared by cells of two bands, now decoded per band).
+  ``make pack`` now fails on such a tie, but ``make pnr`` does not run that check first. The
+  receive page region of X20 also stayed in legalisation with no split tie, and its cause was not
+  found, so the split field stage is in the image without it.
 - **Level synchronizers over their bound.** With the receive groups beside their pins, level
   synchronizers into ``clk_eth`` took up to 9.86 ns (run ZC) and the handover's group-ok
   synchronizer 12.43 and 13.39 ns (run ZD seeds 4 and 1) against the list's 8.0 ns (X23). The
-  grade 7 runs of run ZG went over on seeds 1 and 3 (10.85 and 11.69 ns). The
+  grade 7 runs of run ZG went over on seeds 1 and 3 (10.85 and 11.69 ns). The word clock ends
+  of the realign pulses now sit in their group's box, but the source-reset bit of each pulse
+  still comes from a reset copy shared by two groups, and the group-level first stages are free
+  (X23). The
   receive handover entries now have 4.0 to 4.9 ns left of their 10.90 ns bound (5.98 to 6.94 ns
   in runs ZC and ZD), where run ZA left 0.15 ns.
 - **Grade 7 is not closed.** Both grades build one netlist. With the landed regions and flow
