@@ -185,8 +185,8 @@ Verification
   whose RTL is that of a24612b (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time:** a clean clone of commit 26dbf42 ran ``.ci/run`` in 17.6 minutes with an empty HOME
-  beside four place-and-route jobs (21 of 21 targets, ``tb-ci`` 45 of 45), within the 20-minute
+- **CI time:** a clean clone of commit 6cad5f6 ran ``.ci/run`` in 17.5 minutes with an empty HOME
+  beside four place-and-route jobs (22 of 22 targets, ``tb-ci`` 45 of 45), within the 20-minute
   aim, and one of 56235c3 in 23.1 minutes beside eight;
   it was not timed on a quiet machine.
 
