@@ -45,3 +45,9 @@ A clean clone of commit 2d13d89, whose RTL is that of a24612b (the crossbar page
 pipelined, the receive page answering four cycles after its request and the framer in one block
 per output group), gave the same figures line for line with five place and route jobs beside it,
 and ``trigger_continuous`` passed. The accept_rate scenario took 70 minutes.
+
+A clean clone of commit 9a9c255 (``make tb-long``), the RTL of run ZK with the handover reader's
+group resets, the split receive page field stage, the per-band filter enable decode and the
+selection-valid and readout write-enable copies, gave the same figures line for line with six
+place and route jobs beside it: 10,001 events, 9,901 compared, 0 errors, 384.6 kHz, no busy
+time, 162.601 to 162.617 ns. ``trigger_continuous`` passed.
