@@ -873,7 +873,8 @@ listed as open, and each covering test was seen to fail on the old form.
        stayed in strict legalisation (run ZH) with no split slice tie, so it is not used and
        its cause is not known.
      - ``rx-test`` (page reads of every field and the reset-edge cases, which failed once on a
-       realign judged only at the answer), run ZD, and run ZK for the split.
+       realign judged only at the answer), run ZD, and run ZK for the split, where the page's
+       worst path took 13.77 and 14.20 ns (17.17 ns in run ZJ without it).
    * - X21
      - The label compare and slot selection of an output group were placed far from its bank:
        output group 2's held label at the bottom edge drove slot selection for the top-right
@@ -920,8 +921,12 @@ listed as open, and each covering test was seen to fail on the old form.
        group boxes brought them within 28 tiles of their sources but moves the long route into
        the ``clk_eth`` hop after the first stage, so it is not used. A per-pulse source-reset
        register built as an inferred flip-flop was merged by synthesis into one per reset copy;
-       it needs a slice flip-flop instance (``copy_reg_async``) and is not done.
+       it needs a slice flip-flop instance (``copy_reg_async``) and is not done. With the pulse
+       ends boxed, the check-realign pulse's source-reset bit crosses from the middle of the die
+       into group 2's box and took 15.11 ns at grade 7 (run ZK), so that register is now needed.
      - Crossing report of every routed run. Run ZG: 10.85 and 11.69 ns at grade 7 (seeds 1 and 3).
+       Run ZJ: 12.15 ns (group-ok, seed 2). Run ZK: 10.48 ns (processing reset status into the
+       filter page), 12.69 ns (group-ok) and 15.11 ns (check-realign reset bit, grade 7).
    * - X24
      - Each receive group's handover entries were written under an enable decoded from the frame
        word of the same cycle, through the slip mux, the frame compare, ``write_now`` and the
@@ -972,8 +977,10 @@ listed as open, and each covering test was seen to fail on the old form.
      - Each group's part of the reader takes a copy of its own (``rst_proc_group``, 155 loads
        each, released with every other copy), and ``rst_proc[1]`` keeps the 39 shared
        registers. The reset behaviour is unchanged.
-     - ``make reset-loads``, ``latency-test``, ``rx-test`` and ``tb-ci``; run ZK. No unit test
-       releases the group copies apart, since ``copy_reset`` releases them together.
+     - ``make reset-loads``, ``latency-test``, ``rx-test`` and ``tb-ci``; run ZK, where the reset
+       no longer appears among the worst paths and ``clk_out`` reached 70.91 MHz (seed 1). The
+       reader's ``hv_ok`` to the filter cells then took 14.18 ns (seed 2). No unit test releases
+       the group copies apart, since ``copy_reset`` releases them together.
 
 Open after the review
 ---------------------

@@ -4,27 +4,28 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No clock inside the image meets its target.** The best figures of the landed netlist
-  (commit a24612b) and flow at grade 8 are ``clk_out`` 58.9 MHz against 80, the word clocks 78.8
-  (left) and 77.9 (right) against 80 and ``clk_eth`` 46.9 against 125, each from seed 2 or 3 of run
-  ZF (``runs/pnr_full.rst``). Without timing weights (run ZD) they were 57.5, 70.4, 75.1 and 36.6.
-  ``clk_xing`` and the RGMII receive clock meet theirs. Routing the placement of run ZC's seed 2
-  with timing weights gave 57.9, 76.0, 79.4 and 50.5 MHz on the same clocks (run ZE), and
-  ``flow/pnr.sh`` now routes that way. The worst paths are at least 85% routing: the readout's
-  write strobe and the output groups' label and slot selection on ``clk_out`` (design review X22,
-  X21), a lane through the half-word, CRC and write logic to its entry inside each receive group
-  on the word clocks (about eight LUT levels, with a write strobe to 238 entries), and the receive
-  page's field stage and the register bus across the die on ``clk_eth`` (X20). Closure has been
-  attempted four times, each with its cause recorded: register hops and copies path by path (runs
+- **No clock inside the image meets its target on the landed netlist.** On the netlist of
+  commit ab0fbf6 (run ZK, ``runs/pnr_full.rst``) the best figures at grade 8 are ``clk_out``
+  70.91 MHz against 80 and ``clk_eth`` 72.62 against 125 (seed 1), and the word clocks 76.60 and
+  78.89 against 80 (seed 2). Run ZJ, the netlist before the handover reader's group resets and
+  the split page field stage, met both word clocks on seed 2 (80.22 and 83.45 MHz) with
+  ``clk_out`` 64.64 and ``clk_eth`` 58.23. ``clk_xing`` and the RGMII receive clock meet theirs.
+  The worst paths are single long routes: the word reset copy of receive group 0, pulled between
+  the group's box and the word clock side of its status handshake beside the receive page (12.4
+  to 13.2 ns, word clocks), the handover reader's per-group result ``hv_ok`` and the filter's bank
+  state fanning out to every band (14.2 and 11.0 ns of ``clk_out``), a crossbar handshake enable
+  (11.6 ns) and the receive page's group stage (14.2 ns of ``clk_eth``). Closure has been
+  attempted five times, each with its cause recorded: register hops and copies path by path (runs
   AF to AK), the 80 MHz structure with a two-stage crossbar and a banded floorplan (AL to AV),
-  router settings that made the image route (Z, ZA), and selection windows, group regions,
-  pipelined register pages and timing-driven routing (ZC to ZF). The release therefore goes on
-  with timing not met.
+  router settings that made the image route (Z, ZA), selection windows, group regions, pipelined
+  register pages and timing-driven routing (ZC to ZF), and copies and resets per band and group
+  (ZJ, ZK). The release therefore goes on with timing not met.
 - **Timing-driven placement still routes worse.** With it the word clocks reached 68 to 81 MHz in
   placement (run W), but it left two to three times the overused wires of the wire-length
   placement on the same seeds (runs Z and ZA), so only the routing is timing-driven.
-- **Every seed routes, with every clock short.** The landed flow routed seeds 2 and 3 (run ZF) and
-  1 and 4 (run ZG) at grade 8, at iterations 84 to 96. The release needs every clock met on the
+- **Every seed routes, with every clock short.** The landed flow routed seeds 2 and 3 (run ZF),
+  1 and 4 (run ZG) and 1 and 2 (run ZK) at grade 8, at iterations 84 to 96. Seed 4 of runs ZJ and
+  ZK was stopped to let the other runs finish, and has no routed figure. The release needs every clock met on the
   committed seed (2) and on one of three others.
 - **Regions can stop the placer without an error.** The static placer's strict legalisation never
   ends when one packed cluster is given regions that do not overlap (design review X25). This
@@ -39,10 +40,15 @@ Timing closure
   grade 7 runs of run ZG went over on seeds 1 and 3 (10.85 and 11.69 ns). The word clock ends
   of the realign pulses now sit in their group's box, but the source-reset bit of each pulse
   still comes from a reset copy shared by two groups, and the group-level first stages are free
-  (X23). The
-  receive handover entries now have 4.0 to 4.9 ns left of their 10.90 ns bound (5.98 to 6.94 ns
-  in runs ZC and ZD), where run ZA left 0.15 ns.
-- **Grade 7 is not closed.** Both grades build one netlist. With the landed regions and flow
+  (X23). Every routed run of runs ZJ and ZK failed the crossing check on one level synchronizer:
+  group-ok 12.15 and 12.69 ns, the processing reset status into the filter page 10.48 ns, and at
+  grade 7 the check-realign reset bit 15.11 ns, which the boxed pulse ends made longer. The
+  receive handover entries now have 4.1 to 5.1 ns left of their 10.90 ns bound (run ZK), where
+  run ZA left 0.15 ns.
+- **Grade 7 is not closed.** Both grades build one netlist. On the netlist of ab0fbf6 seed 1
+  routed at iteration 99 with ``clk_out`` 58.82, the word clocks 69.50 and 71.09 and ``clk_eth``
+  57.30 MHz, and the check-realign pulse's source-reset bit took 15.11 ns against 8.0 (run ZK,
+  X23). With the regions and flow before it
   (run ZG, netlist a24612b) seeds 1 to 3 routed at iterations 92 to 131 and gave ``clk_out`` 51.2
   to 55.9 MHz, the word clocks 67.6 to 73.7 and ``clk_eth`` 38.9 to 41.0 MHz against 80, 80 and
   125. The receive entries kept 3.1 to 4.7 ns of their bound and the crossing phase into
