@@ -303,7 +303,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[10:8]``
      - page 1 (receive): page and reader snapshot, snapshots of groups 0 and 1, of groups 2 and 3
-     - 583, 249, 249
+     - 583, 251, 251
    * - eth
      - ``rst_eth[11]``
      - readout, ``clk_eth`` side and page 6, and the event FIFO's pointers on both sides (the
@@ -354,7 +354,7 @@ netlist that it synthesizes, after packing.
    * - proc
      - ``rst_proc[8:6]``
      - ``clk_proc`` sides of pages 2, 4 and 1
-     - 445, 133, 530
+     - 445, 133, 534
    * - proc
      - ``rst_proc[9]``
      - readout
@@ -411,7 +411,7 @@ few units take an Ethernet copy through a reset synchronizer of their own.
    * - rx
      - ``rst_rx``
      - RGMII receive side, write side of the receive FIFO
-     - 24
+     - 25
    * - eth
      - ``eth.rst_rx_eth``
      - read side of the receive FIFO, from ``rst_eth[13]``

@@ -1,5 +1,5 @@
 ETH_BUILD := build/eth
-ETH_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/reset_sync.sv \
+ETH_RTL := rtl/common/cdc_sync.sv rtl/common/cdc_pulse.sv rtl/common/copy_reg.sv rtl/common/reset_sync.sv \
 	rtl/eth/eth_pkg.sv rtl/eth/eth_rgmii_rx.sv rtl/eth/eth_rx_fifo.sv rtl/eth/eth_mac_rx.sv \
 	rtl/eth/eth_ctrl.sv rtl/eth/eth_event.sv rtl/eth/eth_tx.sv rtl/eth/eth_rgmii_tx.sv \
 	rtl/eth/eth_mdio.sv rtl/eth/eth_regs.sv rtl/eth/eth_top.sv

@@ -31,6 +31,8 @@ class Netlist:
             fail(f"{path} has {len(top)} top modules")
         self.cells = top[0]["cells"]
         self.nets = {name: net["bits"] for name, net in top[0]["netnames"].items() if not net.get("hide_name")}
+        self.source_named = {name for name, net in top[0]["netnames"].items()
+                             if "hdlname" in net.get("attributes", {})}
 
         self.driver = {}
         self.loads = collections.defaultdict(list)
@@ -65,6 +67,11 @@ class Netlist:
         names = self.names[bit]
         if not names:
             fail(f"net bit {bit} has no name")
+
+        # A wire left by the cell mapping can be named after a flip-flop chain at the top level,
+        # beside the source's own name, so a name from the source wins when there is one.
+        if any(name in self.source_named for name, _ in names):
+            names = [entry for entry in names if entry[0] in self.source_named]
         depth = min(name.count(".") for name, _ in names)
         shallow = sorted(entry for entry in names if entry[0].count(".") == depth)
         if len(shallow) != 1:
