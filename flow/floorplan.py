@@ -43,6 +43,10 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
 # Each group's logic stays beside its pins: groups 0 and 1 on the left edge, 2 and 3 on the right.
 # The word clock ends of the group's two realign pulses go with it. Free, they sat beside the
 # receive page, and the group's word reset took 13.0 ns to reach them (run ZG, seed 4).
+# So does the word clock side of the group's status handshake (held word, request toggle,
+# acknowledge synchronizer and the LUTs in front of the held word). Left beside the receive page,
+# it pulled the group's word reset copy out of the box, and the copy's routes into the group took
+# 12.37 and 13.18 ns (run ZK). Its clk_eth side (cdc_data, req_sync, req_seen) stays free.
 # Free, group 3's logic was pulled across the die towards the lane copies and the right word
 # clock's worst path crossed it twice (23.3 ns, run ZA). The lane copies go to the middle of their
 # band, between the groups of both sides. The I/O cells keep their sites.
@@ -79,7 +83,8 @@ SUPERCELL_BLOCKS = {
 block_cell = {block: (re.compile(pattern), kind) for block, (pattern, kind) in SUPERCELL_BLOCKS.items()}
 lane_copy_cell = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
 rx_cell = re.compile(r"^g_rx\[(\d)\]\.")
-realign_cell = re.compile(r"^rx_page\.g_group\[(\d)\]\.(?:check_)?realign_cdc\.(?!.*(?:toggle_src|pulse_src))")
+realign_cell = re.compile(r"^rx_page\.g_group\[(\d)\]\.(?:check_)?realign_cdc\.(?!.*(?:toggle_src|pulse_src|reset_reg))")
+status_word_cell = re.compile(r"^rx_page\.g_group\[(\d)\]\.status_cdc\.(?:held|req_toggle|ack_sync|data_src)")
 held_cell = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
 output_cell = re.compile(r"^(?:handover_out\.delay_line\.group|framer\.slot)\[(\d)\]\.")
 output_pin = re.compile(r"^trig_data\[(\d+)\]\$tr_io\$IOL$")
@@ -163,6 +168,9 @@ for name, cell in ctx.cells:
     elif realign_cell.match(name) and cell.type in LOGIC:
         region = "group%s" % realign_cell.match(name).group(1)
         counts["realign pulse ends"] = counts.get("realign pulse ends", 0) + 1
+    elif status_word_cell.match(name) and cell.type in LOGIC:
+        region = "group%s" % status_word_cell.match(name).group(1)
+        counts["status word sides"] = counts.get("status word sides", 0) + 1
     elif held_cell.match(name) and cell.type == "TRELLIS_FF":
         region = held_window(name, cell)
         counts["held codes"] = counts.get("held codes", 0) + 1
@@ -183,7 +191,8 @@ expected = ["band%d" % b for b in range(len(BANDS))] + ["window%d" % s for s in 
            ["output%d" % g for g in OUTPUTS] + ["calib"]
 missing = {block: CELLS - len(cells) for block, cells in found.items() if len(cells) != CELLS}
 empty = [region for region in expected if counts.get(region, 0) == 0]
-if missing or empty or counts.get("held codes", 0) != CELLS * 10 or not counts.get("realign pulse ends"):
+if missing or empty or counts.get("held codes", 0) != CELLS * 10 or not counts.get("realign pulse ends") \
+        or not counts.get("status word sides"):
     raise RuntimeError("floorplan: empty regions %s, supercells missing per block %s, %d held code registers; "
                        "the names have changed" % (empty, missing, counts.get("held codes", 0)))
 print("floorplan: cells per region", sorted(counts.items()))

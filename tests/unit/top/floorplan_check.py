@@ -91,7 +91,8 @@ def main():
     modules = json.load(open(netlist))["modules"]
     if len(modules) != 1:
         sys.exit(f"floorplan_check: {netlist} holds {len(modules)} modules, a packed netlist has one")
-    packed = next(iter(modules.values()))["cells"]
+    module = next(iter(modules.values()))
+    packed = module["cells"]
     objects = {name: Cell(name, cell["type"]) for name, cell in packed.items()}
     drivers = {}
     for name, cell in packed.items():
@@ -165,7 +166,7 @@ def main():
     held = re.compile(r"^handover_out\.delay_line\.group\[\d\]\.held_code")
     grouped = [
         ("receive group", re.compile(r"^g_rx\[(\d)\]\."), lambda m: f"group{m.group(1)}"),
-        ("realign pulse end", re.compile(r"^rx_page\.g_group\[(\d)\]\.(?:check_)?realign_cdc\.(?!.*(?:toggle_src|pulse_src))"),
+        ("realign pulse end", re.compile(r"^rx_page\.g_group\[(\d)\]\.(?:check_)?realign_cdc\.(?!.*(?:toggle_src|pulse_src|reset_reg))"),
          lambda m: f"group{m.group(1)}"),
     ]
     for block, pattern, expect in grouped:
@@ -183,6 +184,50 @@ def main():
         verdict = "ok" if not wrong and len(seen) == 4 else "FAIL"
         print(f"{verdict} {block}: {len(seen)} of 4 groups, {placed} logic cells in their region, {wrong} elsewhere")
         failures += verdict != "ok"
+
+    # STATUS HANDSHAKE BY CLOCK
+    # The word clock side of each group's status handshake belongs in the group's box and its
+    # clk_eth side does not. A flip-flop is judged by its clock, a LUT by the clocks of the
+    # flip-flops it drives, so a name rule that takes the wrong side is caught.
+    status = re.compile(r"^rx_page\.g_group\[(\d)\]\.status_cdc\.")
+    net_name = {}
+    for name, net in module["netnames"].items():
+        for bit in net["bits"]:
+            net_name.setdefault(bit, name)
+    flop_clock = {name: net_name.get(cell["connections"]["CLK"][0], "") for name, cell in packed.items()
+                  if cell["type"] == "TRELLIS_FF" and cell["connections"].get("CLK")}
+    loads = {}
+    for name, cell in packed.items():
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                for bit in bits:
+                    loads.setdefault(bit, []).append(name)
+    boxed = wrong = eth_boxed = 0
+    seen = set()
+    for name, cell in packed.items():
+        match = status.match(name)
+        if not match or cell["type"] not in logic:
+            continue
+        if name in flop_clock:
+            clocks = {flop_clock[name]}
+        else:
+            clocks = {flop_clock[load] for port, bits in cell["connections"].items()
+                      if cell.get("port_directions", {}).get(port) == "output"
+                      for bit in bits for load in loads.get(bit, []) if load in flop_clock}
+        box = f"group{match.group(1)}"
+        if clocks and all("clk_word" in clock for clock in clocks):
+            seen.add(match.group(1))
+            if ctx.constraints.get(name) == box:
+                boxed += 1
+            else:
+                wrong += 1
+        elif clocks and all("clk_eth" in clock for clock in clocks) and ctx.constraints.get(name) is not None:
+            eth_boxed += 1
+    verdict = "ok" if len(seen) == 4 and not wrong and not eth_boxed else "FAIL"
+    print(f"{verdict} status handshake: {len(seen)} of 4 groups, {boxed} word clock cells in their box, "
+          f"{wrong} elsewhere, {eth_boxed} clk_eth cells constrained")
+    failures += verdict != "ok"
+
     held_names = [name for name, cell in cells if held.match(name) and cell.type == "TRELLIS_FF"]
     windowed = sum(1 for name in held_names if str(ctx.constraints.get(name, "")).startswith("window"))
     verdict = "ok" if held_names and windowed == len(held_names) else "FAIL"
@@ -276,7 +321,7 @@ def main():
     for region in ctx.constraints.values():
         regions[region] = regions.get(region, 0) + 1
     print(f"floorplan: {len(ctx.constraints)} of {len(cells)} cells constrained, per region {sorted(regions.items())}")
-    blocks = len(BLOCKS) + 1 + len(grouped) + 3   # the supercell blocks, lane copies, groups, held codes, outputs, ties
+    blocks = len(BLOCKS) + 1 + len(grouped) + 4   # supercell blocks, lane copies, groups, status, held codes, outputs, ties
     print(f"floorplan: {blocks - failures} of {blocks} blocks in their regions")
     return 1 if failures else 0
 
