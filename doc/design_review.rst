@@ -920,10 +920,12 @@ listed as open, and each covering test was seen to fail on the old form.
        off the die-crossing route. A trial that also put the group-level first stages in the
        group boxes brought them within 28 tiles of their sources but moves the long route into
        the ``clk_eth`` hop after the first stage, so it is not used. A per-pulse source-reset
-       register built as an inferred flip-flop was merged by synthesis into one per reset copy;
-       it needs a slice flip-flop instance (``copy_reg_async``) and is not done. With the pulse
-       ends boxed, the check-realign pulse's source-reset bit crosses from the middle of the die
-       into group 2's box and took 15.11 ns at grade 7 (run ZK), so that register is now needed.
+       register built as an inferred flip-flop was merged by synthesis into one per reset copy.
+       With the pulse ends boxed, the check-realign pulse's source-reset bit crosses from the
+       middle of the die into group 2's box and took 15.11 ns at grade 7 (run ZK). Each pulse
+       now has its own source-reset register, a ``copy_reg_async`` slice flip-flop set by the
+       source reset and released at the next source edge, left free beside its source, so the
+       crossing starts from a single-load register. No routed run has been made with it yet.
      - Crossing report of every routed run. Run ZG: 10.85 and 11.69 ns at grade 7 (seeds 1 and 3).
        Run ZJ: 12.15 ns (group-ok, seed 2). Run ZK: 10.48 ns (processing reset status into the
        filter page), 12.69 ns (group-ok) and 15.11 ns (check-realign reset bit, grade 7).

@@ -121,7 +121,12 @@ for groups 0 and 1 and 104 to 125 for groups 2 and 3, rows 9 to 44 for the upper
 groups placed none of their logic before the strips (run ZG). The word clock ends of each group's
 two realign pulses, which sit in the receive page's hierarchy, go into the group's box too: left
 free they were placed beside the page, and the group's word reset took 13.0 ns to reach them (run
-ZG, seed 4). The I/O cells keep their sites. Placed freely, group 3's logic was pulled
+ZG, seed 4). The source-reset register of each pulse is on the source clock and stays free. The
+word clock side of each group's status handshake (held word, request toggle, acknowledge
+synchronizer and the LUTs in front of the held word) goes into the box as well. It sat beside the
+receive page in run ZK, where the group 0 word reset copy was pulled between it and the group and
+took 12.37 and 13.18 ns. Its ``clk_eth`` side stays free. The region check judges these cells by
+their clock rather than by name. The I/O cells keep their sites. Placed freely, group 3's logic was pulled
 across the die towards the lane copies, and group 1's delay control to the receive page on the
 right (run ZA). Earlier group regions held registers without the LUTs that drive them, or routed
 worse than the bands alone (runs AE, AS and AU, with the default router settings). With whole
