@@ -40,7 +40,8 @@ Timing closure
   grade 7 runs of run ZG went over on seeds 1 and 3 (10.85 and 11.69 ns). The word clock ends
   of the realign pulses now sit in their group's box, and the source-reset bit of each pulse
   crosses from a register of its own, which no routed run has tried yet. The group-level
-  first stages are free (X23). Every routed run of runs ZJ and ZK failed the crossing check on one level synchronizer:
+  first stages are free (X23). Every routed run of runs ZJ and ZK failed the crossing check on
+  one level synchronizer:
   group-ok 12.15 and 12.69 ns, the processing reset status into the filter page 10.48 ns, and at
   grade 7 the check-realign reset bit 15.11 ns, which the boxed pulse ends made longer. The
   receive handover entries now have 4.1 to 5.1 ns left of their 10.90 ns bound (run ZK), where
