@@ -41,11 +41,11 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
 
 # RECEIVE GROUPS
 # Each group's logic stays beside its pins: groups 0 and 1 on the left edge, 2 and 3 on the right.
-# The word clock ends of the group's two realign pulses go with it. Free, they sat beside the
-# receive page, and the group's word reset took 13.0 ns to reach them (run ZG, seed 4).
 # Free, group 3's logic was pulled across the die towards the lane copies and the right word
-# clock's worst path crossed it twice (23.3 ns, run ZA). The lane copies go to the middle of their
-# band, between the groups of both sides. The I/O cells keep their sites.
+# clock's worst path crossed it twice (23.3 ns, run ZA). The word clock ends of the group's two
+# realign pulses go with it. Free, they sat beside the receive page, and the group's word reset
+# took 13.0 ns to reach them (run ZG, seed 4). The lane copies go to the middle of their band,
+# between the groups of both sides. The I/O cells keep their sites.
 GROUPS = {0: (1, 9, 22, 44), 1: (1, 66, 22, 94), 2: (104, 9, 125, 44), 3: (104, 64, 125, 94)}
 LANE_X = (30, 95)
 
