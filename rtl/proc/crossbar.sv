@@ -5,7 +5,8 @@ module crossbar
   parameter int LANE_COPIES   = 8,     // lane register copies, a divisor of 32
   parameter int SELECT_COPIES = 1,     // column select copies, a divisor of 14
   parameter int VALID_COPIES  = 1,     // copies of xb_valid
-  parameter int OK_LAG        = 0      // cycles from xb_valid to xb_ok, 1 at 120 MHz
+  parameter int OK_LAG        = 0,     // cycles from xb_valid to xb_ok, 1 at 120 MHz
+  parameter int OK_COPIES     = 1      // equal copies of hv_ok, each for a share of the columns
 ) (
   input  logic                                 clk,       // clk_proc
   input  logic                                 rst,
@@ -14,7 +15,7 @@ module crossbar
   input  logic                                 hv_valid,
   input  logic [XNUM_W-1:0]                    hv_xnum,
   input  logic [CELLS-1:0][SAMPLE_W-1:0]       hv_lane,   // lane 8*q + l, with hv_valid
-  input  logic [GROUPS-1:0]                    hv_ok,     // the cycle after hv_valid
+  input  logic [OK_COPIES-1:0][GROUPS-1:0]     hv_ok,     // the cycle after hv_valid
 
   // MAPS AND SWITCH
   input  logic [1:0][CELLS-1:0][4:0]           map,       // map[m][s]: input lane of supercell s
@@ -163,7 +164,8 @@ module crossbar
 
   // OK BITS
   // hv_ok arrives in the cycle of the lane mux, so each column picks its source group's bit with
-  // the select it registered in stage 1, and xb_ok loads with xb_sample.
+  // the select it registered in stage 1, and xb_ok loads with xb_sample. Column s reads copy
+  // s * OK_COPIES / CELLS, the copy of its floorplan band.
   logic [CELLS-1:0][1:0] ok_group;
 
   for (genvar s = 0; s < CELLS; s++) begin : column_group
@@ -173,14 +175,14 @@ module crossbar
   if (OK_LAG == 0) begin : ok_aligned
     always_ff @(posedge clk)
       for (int s = 0; s < CELLS; s++)
-        xb_ok[s] <= source_ok(hv_ok, ok_group[s]);
+        xb_ok[s] <= source_ok(hv_ok[s * OK_COPIES / CELLS], ok_group[s]);
   end else begin : ok_behind
     logic [CELLS-1:0][1:0] ok_group_reg;
     logic [GROUPS-1:0]     ok_reg;
 
     always_ff @(posedge clk) begin
       ok_group_reg <= ok_group;
-      ok_reg       <= hv_ok;
+      ok_reg       <= hv_ok[0];
       for (int s = 0; s < CELLS; s++)
         xb_ok[s] <= source_ok(ok_reg, ok_group_reg[s]);
     end

@@ -142,13 +142,14 @@ module filter_array
     bank_next_d     = bank_next;
     bank_restored_d = bank_restored;
     if (swap_hit_q) bank_next_d = ~bank_next;
-    else if (command_enable && cells_state_load) begin
+    else if (cells_state_load) begin
       bank_next_d     = cells_state_bank;
       bank_restored_d = 1'b1;
     end
   end
 
   // A restart of the register side cancels a pending swap, so both sides start again from even toggles.
+  // A bank restore already on its way completes, so that each band can follow it from registers.
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
       bank_next        <= 1'b0;
@@ -160,11 +161,15 @@ module filter_array
     end else begin
       bank_next     <= bank_next_d;
       bank_restored <= bank_restored_d;
-      if (!command_enable) begin
+      if (cells_state_load) begin
+        active_bank <= cells_state_bank;
+        if (!command_enable) begin
+          swap_pending     <= 1'b0;
+          swap_done_toggle <= 1'b0;
+        end
+      end else if (!command_enable) begin
         swap_pending     <= 1'b0;
         swap_done_toggle <= 1'b0;
-      end else if (cells_state_load) begin
-        active_bank      <= cells_state_bank;
       end else begin
         if (swap_hit_q) begin
           swap_pending <= 1'b0;
@@ -383,10 +388,43 @@ module filter_array
   logic [CELLS-1:0] cell_bank;
   logic [CELLS-1:0] cell_restored;
 
+  // BANK STATE PER BAND
+  // Each band decides its next bank from its own copies of the bank state and of the swap and
+  // restore strobes, because the one decision LUT reached the state copies of all 32 supercells
+  // (11.03 ns, run ZJ).
+  logic [ENABLE_GROUPS-1:0] band_swap_hit;
+  logic [ENABLE_GROUPS-1:0] band_state_load;
+  logic [ENABLE_GROUPS-1:0] band_state_bank;
+  logic [ENABLE_GROUPS-1:0] band_bank;
+  logic [ENABLE_GROUPS-1:0] band_restored;
+  logic [ENABLE_GROUPS-1:0] band_bank_d;
+  logic [ENABLE_GROUPS-1:0] band_restored_d;
+
+  for (genvar g = 0; g < ENABLE_GROUPS; g++) begin : g_band_state
+    copy_reg_async #(.WIDTH(4)) strobe_copy (
+      .clk(clk_proc),
+      .rst(rst_proc),
+      .d  ({swap_hit && command_enable, state_load, band_bank_d[g], band_restored_d[g]}),
+      .q  ({band_swap_hit[g], band_state_load[g], band_bank[g], band_restored[g]})
+    );
+
+    copy_reg #(.WIDTH(1)) state_bank_copy (.clk(clk_proc), .d(state_bank), .q(band_state_bank[g]));
+
+    always_comb begin
+      band_bank_d[g]     = band_bank[g];
+      band_restored_d[g] = band_restored[g];
+      if (band_swap_hit[g]) band_bank_d[g] = ~band_bank[g];
+      else if (band_state_load[g]) begin
+        band_bank_d[g]     = band_state_bank[g];
+        band_restored_d[g] = 1'b1;
+      end
+    end
+  end
+
   for (genvar s = 0; s < CELLS; s++) begin : g_cell
     copy_reg #(.WIDTH(2)) state_copy (
       .clk(clk_proc),
-      .d  ({bank_next_d, bank_restored_d}),
+      .d  ({band_bank_d[s * ENABLE_GROUPS / CELLS], band_restored_d[s * ENABLE_GROUPS / CELLS]}),
       .q  ({cell_bank[s], cell_restored[s]})
     );
 
@@ -453,7 +491,7 @@ module filter_array
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc)
       bank_history <= '0;
-    else if (cells_state_load && command_enable)
+    else if (cells_state_load)
       bank_history <= {3{cells_state_bank}};
     else if (xb_valid)
       bank_history <= {bank_history[1:0], bank_next};
@@ -568,6 +606,11 @@ module filter_array
     if (!rst_proc)
       assert (cell_bank == {CELLS{bank_next}} && cell_restored == {CELLS{bank_restored}})
         else $error("filter_array: a supercell's bank copy differs");
+
+  always_ff @(posedge clk_proc)
+    assert (band_bank == {ENABLE_GROUPS{bank_next}} && band_restored == {ENABLE_GROUPS{bank_restored}} &&
+            band_swap_hit == {ENABLE_GROUPS{swap_hit_q}} && band_state_load == {ENABLE_GROUPS{cells_state_load}})
+      else $error("filter_array: a band's bank state differs from the array's");
 
   always_ff @(posedge clk_proc)
     if (!rst_proc && restore_count == 7'(RESTORE_CYCLES - 3) && !bank_restored)

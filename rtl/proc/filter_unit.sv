@@ -16,6 +16,7 @@ module filter_unit
   input  logic                              clk_proc,
   input  logic                              rst_proc,
   input  logic [CELL_RESETS-1:0]            rst_cells,       // copies of rst_proc for the supercells
+  input  logic                              rst_regs,        // copy of rst_proc for the register page
   input  logic                              xing_start,
 
   input  logic                              xb_valid,
@@ -79,6 +80,6 @@ module filter_unit
     .CELL_VALIDS (CELL_VALIDS)
   ) array (.*);
 
-  filter_regs regs (.*);
+  filter_regs regs (.*, .rst_proc(rst_regs));
 
 endmodule

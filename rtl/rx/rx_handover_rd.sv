@@ -7,6 +7,7 @@ module rx_handover_rd
   parameter int ACCEPT_RUN = 5,   // matching crossings needed after a mismatch or arming
   parameter int REALIGN_RUN = 256, // rejected crossings in a row that realign an armed group
   parameter bit ARM_ON_FALL = 1'b0, // take last_seq on the falling edge inside the read cycle
+  parameter int OK_COPIES  = 1,   // copies of hv_ok for far consumers
   localparam int ENTRY_W   = LANES * SAMPLE_W + SEQ_W + 1
 ) (
   input  logic                                     clk_proc,
@@ -28,6 +29,7 @@ module rx_handover_rd
   // different clocking of one signal.
   /* verilator lint_off MULTIDRIVEN */
   output logic [GROUPS-1:0]                        hv_ok,     // the cycle after hv_valid
+  output logic [OK_COPIES-1:0][GROUPS-1:0]         hv_ok_copies,
 
   output logic [GROUPS-1:0]                        armed,
   output logic [GROUPS-1:0][31:0]                  accepted,
@@ -161,6 +163,7 @@ module rx_handover_rd
   localparam int REJECT_W = $clog2(REALIGN_RUN);
 
   logic [GROUPS-1:0][REJECT_W-1:0] reject_run;
+  logic [GROUPS-1:0]               hv_ok_next;
 
   always_comb
     for (int q = 0; q < GROUPS; q++) begin
@@ -180,7 +183,6 @@ module rx_handover_rd
         armed[q]           <= 1'b0;
         expected[q]        <= '0;
         match_run[q]       <= '0;
-        hv_ok[q]           <= 1'b0;
         count_accepted[q]  <= 1'b0;
         count_rejected[q]  <= 1'b0;
         count_seq_error[q] <= 1'b0;
@@ -194,10 +196,8 @@ module rx_handover_rd
 
         if (read_missed) begin
           armed[q]      <= 1'b0;
-          hv_ok[q]      <= 1'b0;
           reject_run[q] <= '0;
         end else if (check_now) begin
-          hv_ok[q] <= 1'b0;
           if (!arm_allowed[q]) begin
             armed[q]      <= 1'b0;
             reject_run[q] <= '0;
@@ -216,7 +216,6 @@ module rx_handover_rd
               count_seq_error[q] <= 1'b1;
             end
             if (seq_match[q] && crc_good[q] && match_run[q] == 3'(ACCEPT_RUN)) begin
-              hv_ok[q]          <= 1'b1;
               count_accepted[q] <= 1'b1;
               reject_run[q]     <= '0;
             end else begin
@@ -230,6 +229,24 @@ module rx_handover_rd
           end
         end
       end
+
+    // GROUP RESULT
+    // The copies load the same next value as hv_ok, each beside its own consumers, because the
+    // one register reached the ok bits of every band and the clk_eth synchronizer (14.18 and
+    // 12.69 ns, run ZK).
+    assign hv_ok_next[q] = read_missed ? 1'b0 :
+                           check_now   ? arm_allowed[q] && armed[q] && seq_match[q] && crc_good[q] &&
+                                         match_run[q] == 3'(ACCEPT_RUN) :
+                                         hv_ok[q];
+
+    always_ff @(posedge clk_proc or posedge rst_group[q])
+      if (rst_group[q]) hv_ok[q] <= 1'b0;
+      else              hv_ok[q] <= hv_ok_next[q];
+
+    for (genvar c = 0; c < OK_COPIES; c++) begin : g_ok_copy
+      copy_reg_async #(.WIDTH(1)) ok_copy (
+        .clk(clk_proc), .rst(rst_group[q]), .d(hv_ok_next[q]), .q(hv_ok_copies[c][q]));
+    end
 
     // CHECK COUNTERS
     // The counters step one cycle after the check from registered flags, so the 32-bit carry
@@ -258,5 +275,10 @@ module rx_handover_rd
     for (int q = 0; q < GROUPS; q++)
       for (int l = 0; l < LANES; l++)
         hv_lane[LANES*q + l] = cdc_entry[q][l*SAMPLE_W +: SAMPLE_W];
+
+  // synopsys translate_off
+  always_ff @(posedge clk_proc)
+    assert (hv_ok_copies == {OK_COPIES{hv_ok}}) else $error("rx_handover_rd: a copy of hv_ok differs");
+  // synopsys translate_on
 
 endmodule

@@ -157,14 +157,16 @@ module scp_top #(
   // copy for each two or three supercells of a band (three or four in the 120 MHz structure, whose
   // supercells have fewer flip-flops). Every copy, and the status seen by clk_eth, leaves reset in
   // the same cycle, one after the root. The handover reader takes one more copy for the state of
-  // each receive group, which is placed beside that group's corner of the die.
+  // each receive group, which is placed beside that group's corner of the die. The filter's register
+  // page takes a copy apart from the array's (rst_proc[11]), because the array's copy reached it
+  // at 12.6 ns (run ZK).
   localparam int CELL_RESETS = PROC80 ? 12 : 9;
 
-  logic [10:0]            rst_proc;
+  logic [11:0]            rst_proc;
   logic [CELL_RESETS-1:0] rst_filter_cells;
   logic [3:0]             rst_proc_group;
 
-  copy_reset #(.WIDTH(15 + CELL_RESETS)) proc_reset_copies (
+  copy_reset #(.WIDTH(16 + CELL_RESETS)) proc_reset_copies (
     .clk(clk_proc), .rst_in(proc_reset_request), .root(rst_proc_root), .q({rst_proc_group, rst_filter_cells, rst_proc}));
 
   // WORD RESET COPIES
@@ -260,6 +262,7 @@ module scp_top #(
   logic [31:0] hv_xnum;
   logic [31:0][13:0] hv_lane;
   logic [3:0]  hv_ok;
+  logic [3:0][3:0] hv_ok_copies;        // three for the bands of ok bits, one for clk_eth
   logic [3:0]  rx_group_enable;
   logic [3:0]  rx_armed;
   logic [3:0][31:0] rx_accepted, rx_rejected, rx_seq_errors;
@@ -268,16 +271,16 @@ module scp_top #(
 
   // The read at 75.0 ns follows the earliest write of the next crossing (73.6 ns), so at 80 MHz the
   // reader takes last_seq on the falling edge before it (68.75 ns), inside its 61.1 to 73.6 ns.
-  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(PROC80 ? 3 : 5), .ARM_ON_FALL(PROC80)) handover_rx (
+  rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(PROC80 ? 3 : 5), .ARM_ON_FALL(PROC80), .OK_COPIES(4)) handover_rx (
     .clk_proc, .rst_proc(rst_proc[1]), .rst_group(rst_proc_group), .xing_start(xing_start_proc), .xnum(xnum_proc),
     .path_enable(arm_proc[0]), .group_enable(rx_group_enable & arm_proc),
     .hand_entry, .last_seq, .group_aligned,
-    .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
+    .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .hv_ok_copies,
     .armed(rx_armed), .accepted(rx_accepted), .rejected(rx_rejected), .seq_errors(rx_seq_errors),
     .realign_request(rx_realign_request), .realigns(rx_realigns)
   );
 
-  cdc_sync #(.WIDTH(4)) group_ok_sync (.clk(clk_eth), .rst(rst_eth[0]), .d(hv_ok), .q(group_ok_eth));
+  cdc_sync #(.WIDTH(4)) group_ok_sync (.clk(clk_eth), .rst(rst_eth[0]), .d(hv_ok_copies[3]), .q(group_ok_eth));
 
   // CROSSBAR
   logic        xb_valid;
@@ -298,8 +301,8 @@ module scp_top #(
 
   // hv_ok reaches the crossbar in its second stage, so xb_ok leaves with xb_sample in the image and
   // a cycle after it at 120 MHz, where the filter registers x before the multipliers.
-  crossbar #(.VALID_COPIES(CELL_VALIDS), .OK_LAG(PROC80 ? 0 : 1)) xbar (
-    .clk(clk_proc), .rst(rst_proc[2]), .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
+  crossbar #(.VALID_COPIES(CELL_VALIDS), .OK_LAG(PROC80 ? 0 : 1), .OK_COPIES(3)) xbar (
+    .clk(clk_proc), .rst(rst_proc[2]), .hv_valid, .hv_xnum, .hv_lane, .hv_ok(hv_ok_copies[2:0]),
     .map(xb_map), .switch_request(xb_switch_request), .switch_xnum(xb_switch_xnum),
     .switch_pending(xb_switch_pending), .switch_effective_xnum(xb_switch_effective_xnum),
     .switch_count(xb_switch_count),
@@ -319,7 +322,7 @@ module scp_top #(
   // the operand registers and the saturation in the last (five at 120 MHz).
   filter_unit #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(PROC80 ? 0 : 1), .MULT_PIPE(0),
                 .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(PROC80 ? 0 : 1), .CELL_RESETS(CELL_RESETS), .CELL_VALIDS(CELL_VALIDS)) filter (
-    .clk_proc, .rst_proc(rst_proc[3]), .rst_cells(rst_filter_cells), .xing_start(xing_start_proc),
+    .clk_proc, .rst_proc(rst_proc[3]), .rst_cells(rst_filter_cells), .rst_regs(rst_proc[11]), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells, .xb_xnum, .xb_sample, .xb_ok,
     .fa_valid, .fa_valid_early, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
     .clk_eth, .rst_eth(rst_eth[3]), .reg_req(page_req[PAGE_FILTER]), .reg_wr(page_wr[PAGE_FILTER]), .reg_addr(page_addr[PAGE_FILTER]), .reg_wdata(page_wdata[PAGE_FILTER]),

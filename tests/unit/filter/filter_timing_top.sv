@@ -15,6 +15,7 @@ module filter_timing_top
   input  logic                              clk_proc,
   input  logic                              rst_proc,
   input  logic [CELL_RESETS-1:0]            rst_cells,
+  input  logic                              rst_regs,
   input  logic                              xing_start,
 
   // CROSSBAR SIDE

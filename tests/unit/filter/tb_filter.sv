@@ -27,8 +27,10 @@ module tb_filter
   logic rst_proc = 1'b1;
   logic rst_eth  = 1'b1;
   logic [8:0] rst_cells;
+  logic       rst_regs;
 
   assign rst_cells = {9{rst_proc}};
+  assign rst_regs  = rst_proc;
 
   always #(PROC_PERIOD / 2) clk_proc = ~clk_proc;
   always #(ETH_PERIOD / 2)  clk_eth  = ~clk_eth;

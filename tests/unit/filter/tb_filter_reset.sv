@@ -47,6 +47,7 @@ module tb_filter_reset
   logic                           rst_proc = 1'b1;
   logic                           rst_eth  = 1'b1;
   logic [8:0]                     rst_cells;
+  logic                           rst_regs;
   logic                           xing_start = 1'b0;
   logic                           xb_valid = 1'b0;
   logic                           xb_valid_cells;
@@ -72,6 +73,7 @@ module tb_filter_reset
   logic [0:0]                     page_ack;
 
   assign rst_cells      = {9{rst_proc}};
+  assign rst_regs       = rst_proc;
   assign xb_valid_cells = xb_valid;
   assign page_ack       = reg_ack;
 

@@ -121,7 +121,7 @@ module tb_latency;
     .clk_proc, .rst_proc, .rst_group({GROUPS{rst_proc}}), .xing_start(xing_start_proc), .xnum(xnum_proc),
     .path_enable(1'b1), .group_enable(4'hF), .hand_entry, .last_seq,
     .group_aligned(4'hF),
-    .hv_valid, .hv_xnum, .hv_lane, .hv_ok,
+    .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .hv_ok_copies(),
     .armed(), .accepted(), .rejected(), .seq_errors());
 
   logic                            xb_valid, xb_map_sel;

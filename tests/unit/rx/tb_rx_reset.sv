@@ -396,7 +396,7 @@ module tb_rx_reset;
   rx_handover_rd #(.SLOTS(SLOTS), .READ_SLOT(READ_SLOT), .ARM_ON_FALL(PROC80)) reader (
     .clk_proc, .rst_proc(reader_rst), .rst_group({GROUPS{reader_rst}}), .xing_start, .xnum, .path_enable(1'b1), .group_enable('1),
     .hand_entry, .last_seq, .group_aligned,
-    .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .armed, .accepted, .rejected, .seq_errors
+    .hv_valid, .hv_xnum, .hv_lane, .hv_ok, .hv_ok_copies(), .armed, .accepted, .rejected, .seq_errors
   );
 
   // The read strobe copies must equal the strobe in every cycle, resets included.
