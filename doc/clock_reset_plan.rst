@@ -255,7 +255,7 @@ specification hold exactly as with one reset net:
   recovery time) moves by the same cycle.
 
 The copies and their loads are given below as TRELLIS_FF cells whose reset
-input is on each net, in the synthesized netlist of commit ae11a78. Where a row
+input is on each net, in the synthesized netlist of the image. Where a row
 holds several copies, its units and loads run from the lowest bit up. The
 counts leave out the RST inputs of the receive groups' IDDR71B cells and of the
 RGMII transmit ODDRX1F cells, which take copies too. ``make reset-loads``
@@ -327,17 +327,22 @@ netlist that it synthesizes, after packing.
      - 39
    * - proc
      - ``rst_proc_group[3:0]``
-     - receive handover reader: arming, check, counters and read strobe copy of groups 0 to 3
-     - 155, 155, 155, 155
+     - receive handover reader: arming, check, counters, read strobe copy and the four copies of
+       ``hv_ok`` of groups 0 to 3
+     - 159, 159, 159, 159
    * - proc
      - ``rst_proc[2]``
      - crossbar
      - 46
    * - proc
      - ``rst_proc[3]``
-     - filter array control, label and flags, the three write step copies, ``clk_proc`` side of
-       page 3
-     - 390
+     - filter array control, label and flags, the three write step copies and the three band
+       copies of the bank state
+     - 272
+   * - proc
+     - ``rst_proc[11]``
+     - ``clk_proc`` side of page 3 (filter)
+     - 130
    * - proc
      - ``rst_filter_cells[11:0]``
      - supercells 0 to 2, 3 to 5, 6 and 7, 8 to 10 (band 0), 11 to 13, 14 and 15, 16 to 18, 19 to 21
@@ -390,7 +395,7 @@ few units take an Ethernet copy through a reset synchronizer of their own.
      - 0
    * - proc
      - ``rst_proc_root``
-     - the copies ``rst_proc[10:0]``, ``rst_filter_cells[11:0]`` and ``rst_proc_group[3:0]``
+     - the copies ``rst_proc[11:0]``, ``rst_filter_cells[11:0]`` and ``rst_proc_group[3:0]``
      - 0
    * - word_l
      - ``rst_word_l_root``

@@ -925,7 +925,9 @@ listed as open, and each covering test was seen to fail on the old form.
        middle of the die into group 2's box and took 15.11 ns at grade 7 (run ZK). Each pulse
        now has its own source-reset register, a ``copy_reg_async`` slice flip-flop set by the
        source reset and released at the next source edge, left free beside its source, so the
-       crossing starts from a single-load register. No routed run has been made with it yet.
+       crossing starts from a single-load register. The group-ok synchronizer now takes a copy
+       of ``hv_ok`` of its own (X28), and the filter page's processing reset status comes from a
+       reset copy with the page's 130 loads instead of the array's 390 (X30).
      - Crossing report of every routed run. Run ZG: 10.85 and 11.69 ns at grade 7 (seeds 1 and 3).
        Run ZJ: 12.15 ns (group-ok, seed 2). Run ZK: 10.48 ns (processing reset status into the
        filter page), 12.69 ns (group-ok) and 15.11 ns (check-realign reset bit, grade 7).
@@ -983,6 +985,44 @@ listed as open, and each covering test was seen to fail on the old form.
        no longer appears among the worst paths and ``clk_out`` reached 70.91 MHz (seed 1). The
        reader's ``hv_ok`` to the filter cells then took 14.18 ns (seed 2). No unit test releases
        the group copies apart, since ``copy_reset`` releases them together.
+
+   * - X28
+     - The handover reader's per-group result ``hv_ok`` is one register per group that feeds the
+       ok bits of all 32 crossbar columns, placed in the three bands, and the ``clk_eth``
+       group-ok synchronizer: 14.18 ns of ``clk_out`` into the ok bit of supercell 10 and
+       12.69 ns into the synchronizer (run ZK, seed 2).
+     - medium (timing)
+     - The reader loads the next value of ``hv_ok`` into four slice copies beside the register
+       (``copy_reg_async`` on the group's reset copy). Columns of band ``b`` read copy ``b``, and
+       the synchronizer reads copy 3. The values and cycles are unchanged.
+     - ``rx-test``, ``xso-test``, ``latency-test`` and ``tb-ci``. The reader asserts every cycle
+       that each copy equals ``hv_ok``; ``make rx-plant-ok-copy`` loads one copy from the
+       register instead, a cycle late, and the assertion fires.
+   * - X29
+     - The filter array's bank decision (``bank_next_d``, a LUT after the swap hit and restore
+       strobes) drove the bank state copy of every supercell in the three bands: 11.03 ns of
+       ``clk_out`` into the copy of supercell 12 (run ZJ, seed 2).
+     - medium (timing)
+     - Each band keeps copies of the bank, the restore flag, the swap hit and the restore strobe
+       and computes the next bank for its own supercells. To follow the array exactly, the
+       restore strobe no longer waits for the register side's command enable in the cycle it
+       takes effect: a restore already started completes when the register side restarts.
+       Before, it was dropped and repeated once the enable returned. The interface note's bank
+       decision and reset sections say so.
+     - ``filter-test`` (model vectors, reset edges), ``tb-ci``. The array asserts every cycle
+       that each band's state equals its own; ``make filter-plant-band`` stops one band's bank
+       from following a swap and ``filter-plant-restore`` breaks the array's restore, and the
+       assertions fire on both.
+   * - X30
+     - The filter page's ``clk_proc`` side shared the array's reset copy ``rst_proc[3]`` (390
+       loads spread over the array's control and the write step copies): 12.62 ns to the page's
+       handshake registers (run ZK, seed 1), and 10.48 ns into its ``clk_eth`` reset status
+       synchronizer against the 8.0 ns bound.
+     - medium (timing)
+     - The page takes a copy of its own, ``rst_proc[11]`` (130 loads), released with the other
+       copies. Reset behaviour is unchanged.
+     - ``make reset-loads`` (61 of 61 nets), ``filter-test`` with the page's reset edges,
+       ``tb-ci``.
 
 Open after the review
 ---------------------

@@ -98,12 +98,14 @@ Bank decision
 
 The array decides the bank once for all supercells. When a swap is pending it compares the number of
 each arriving crossing with the target minus one, registers the hit and inverts ``bank_next`` in the
-next cycle, which still comes before the next crossing. The same next-state value loads ``bank_next``,
-the restore flag ``bank_restored`` and one copy register per supercell (slice flip-flops that synthesis
-does not merge). A supercell reads its copy in cycle 0 for the pedestal address and the row 0 read and
+next cycle, which still comes before the next crossing. The next-state value loads ``bank_next`` and
+the restore flag ``bank_restored``. Each of the three floorplan bands computes the same value from its
+own copies of these two registers and of the swap hit and restore strobes, and loads one copy register
+per supercell of the band from it (slice flip-flops that synthesis does not merge). A supercell reads its copy in cycle 0 for the pedestal address and the row 0 read and
 registers it with the sample for the row 1 read, so no comparison lies between the sample and the RAM
 address. The array
-asserts in simulation on every cycle that all 32 copies equal its own registers.
+asserts in simulation on every cycle that the band copies and all 32 supercell copies equal its own
+registers.
 
 Registers that keep a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -390,6 +392,8 @@ can restore the bank from before that swap, because the register side has not ye
 
 A reset of the Ethernet domain clears the page's registers (``STAGE_SET`` returns to 0), cancels a pending
 swap and aborts a running copy on the processing side, and keeps the active bank and the staged sets.
+A bank restore that the array has already started (two ``clk_proc`` cycles before it takes effect)
+completes.
 
 The swap and copy commands cross into ``clk_proc`` through ``cdc_bus`` with a valid bit above the word
 (``VALID_BIT``). A reset of the register side clears only that bit and leaves the word still, and the
