@@ -126,7 +126,7 @@ filter-ooc-proc120: $(FILTER_BUILD)/ooc_proc120/filter.json
 
 # PLANTED FAULTS
 # Each copy of the RTL carries one fault; the testbench must report FAIL on every one of them.
-FILTER_PLANTS := round swap mixed restore oklag kept lead valid adder
+FILTER_PLANTS := round swap mixed restore oklag kept lead valid adder band
 
 filter-plant: $(addprefix filter-plant-,$(FILTER_PLANTS))
 

@@ -6,7 +6,7 @@ RX_JOBS   ?= 2
 
 CI_TARGETS += rx-test
 
-.PHONY: rx-test rx-lint rx-ooc rx-ooc-sited rx-plant rx-recovery rx-lockstep
+.PHONY: rx-test rx-lint rx-ooc rx-ooc-sited rx-plant rx-plant-ok-copy rx-recovery rx-lockstep
 
 rx-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --top-module rx_regs $(RX_COMMON) $(RX_RTL)
@@ -134,6 +134,20 @@ rx-plant-%:
 	$(RX_BUILD)/plant-$*/obj/tb_rx > $(RX_BUILD)/plant-$*/tb_rx.log
 	grep -m 3 '^FAIL' $(RX_BUILD)/plant-$*/tb_rx.log
 	grep -q '^0 passed, 1 failed' $(RX_BUILD)/plant-$*/tb_rx.log
+
+# A copy of hv_ok loaded from the register instead of its next value lags it by a cycle, which the
+# reader's copy assertion must report.
+rx-plant-ok-copy:
+	mkdir -p $(RX_BUILD)/plant-ok-copy
+	sed -e 's/.d(hv_ok_next\[q\]), .q(hv_ok_copies/.d(hv_ok[q]), .q(hv_ok_copies/' rtl/rx/rx_handover_rd.sv > $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv
+	! cmp -s rtl/rx/rx_handover_rd.sv $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv
+	verilator --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	  --top-module tb_rx --Mdir $(RX_BUILD)/plant-ok-copy/obj -o tb_rx \
+	  $(RX_COMMON) rtl/rx/rx_group.sv $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv rtl/rx/rx_regs.sv $(RX_PRIMS) \
+	  tests/unit/rx/tb_rx.sv \
+	  > $(RX_BUILD)/plant-ok-copy/build.log
+	$(RX_BUILD)/plant-ok-copy/obj/tb_rx > $(RX_BUILD)/plant-ok-copy/tb_rx.log 2>&1 || true
+	grep -m 1 'a copy of hv_ok differs' $(RX_BUILD)/plant-ok-copy/tb_rx.log
 
 # Recovery after every relock of the top-level divider-phase scenario, from the return of frame
 # clock 0 to every group valid, by a probe bound into the top-level testbench (a build of 5 to 6

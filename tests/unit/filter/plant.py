@@ -21,6 +21,9 @@ FAULTS = {
     # the swap command crosses without its valid bit, so an Ethernet reset can pass on the reset word
     "valid": ("filter_regs.sv", "cdc_bus #(.WIDTH(XNUM_W + 1), .VALID_BIT(1'b1)) swap_bus",
               "cdc_bus #(.WIDTH(XNUM_W + 1), .VALID_BIT(1'b0)) swap_bus"),
+    # one band's copy of the bank state ignores the swap hit
+    "band": ("filter_array.sv", "if (band_swap_hit[g]) band_bank_d[g] = ~band_bank[g];",
+             "if (band_swap_hit[g]) band_bank_d[g] = band_bank[g] ^ (g == 1 ? 1'b0 : 1'b1);"),
     # the leading crossing number is too close to cover the command crossing
     "lead": ("filter_unit.sv", "parameter int XNUM_LEAD   = 16", "parameter int XNUM_LEAD   = 1"),
 }
