@@ -2,7 +2,9 @@
 module cdc_bus #(
   parameter int WIDTH = 32,
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
-  parameter bit VALID_BIT = 1'b0       // data_src[WIDTH-1] marks a command, see VALID WORDS
+  parameter bit VALID_BIT = 1'b0,      // data_src[WIDTH-1] marks a command, see VALID WORDS
+  parameter int LOAD_COPIES = 0,       // 0: one load enable, else registered copies, see SPLIT LOAD
+  parameter bit DATA_RESET = 1'b1      // 0: data_dst is unknown until the first update
 ) (
   input  logic             clk_src,
   input  logic             rst_src,
@@ -17,6 +19,7 @@ module cdc_bus #(
 );
 
   initial if (VALID_BIT && WIDTH < 2) $fatal(1, "cdc_bus: a valid bit needs a word beside it");
+  initial if (LOAD_COPIES < 0 || LOAD_COPIES > WIDTH) $fatal(1, "cdc_bus: LOAD_COPIES out of range");
 
   // SOURCE SIDE
   // The held word stays still from the request toggle until the acknowledge returns, so the
@@ -58,26 +61,80 @@ module cdc_bus #(
   assign busy_src = req_toggle ^ ack_toggle_src;
 
   // DESTINATION SIDE
-  logic req_toggle_dst;
-  logic req_seen;
-  logic loaded;
+  localparam int SLICES = LOAD_COPIES > 0 ? LOAD_COPIES : 1;
+
+  logic              req_toggle_dst;
+  logic              req_seen;
+  logic              req_taken;        // to the acknowledge, changes at the load edge
+  logic              loaded;
+  logic [SLICES-1:0] load_slice;
   (* keep *) logic [WIDTH-1:0] cdc_data;
 
   assign data_dst = cdc_data;
 
   cdc_sync req_sync (.clk(clk_dst), .rst(rst_dst), .d(req_toggle), .q(req_toggle_dst));
 
-  always_ff @(posedge clk_dst or posedge rst_dst)
-    if (rst_dst) begin
-      req_seen <= 1'b0;
-      cdc_data <= RESET_VALUE;
-      loaded   <= 1'b0;
-    end else begin
-      req_seen <= req_toggle_dst;
-      loaded   <= req_toggle_dst ^ req_seen;
-      if (req_toggle_dst ^ req_seen)
-        cdc_data <= held;
-    end
+  if (LOAD_COPIES == 0) begin : single_load
+    always_ff @(posedge clk_dst or posedge rst_dst)
+      if (rst_dst) begin
+        req_seen <= 1'b0;
+        loaded   <= 1'b0;
+      end else begin
+        req_seen <= req_toggle_dst;
+        loaded   <= req_toggle_dst ^ req_seen;
+      end
+
+    assign load_slice = req_toggle_dst ^ req_seen;
+    assign req_taken  = req_seen;
+  end else begin : split_load
+    // SPLIT LOAD
+    // The load condition is registered in LOAD_COPIES slice flip-flops, each enabling its own
+    // slice of cdc_data, so no single net drives the enable of a wide word. The load lands one
+    // cycle later, and the acknowledge and update_dst follow it by that cycle, so the held word
+    // keeps the margin of the single-enable bus at the load.
+    logic req_done;
+
+    copy_reg_async #(.WIDTH(LOAD_COPIES)) load_copy (
+      .clk(clk_dst), .rst(rst_dst), .d({LOAD_COPIES{req_toggle_dst ^ req_seen}}), .q(load_slice));
+
+    always_ff @(posedge clk_dst or posedge rst_dst)
+      if (rst_dst) begin
+        req_seen <= 1'b0;
+        req_done <= 1'b0;
+        loaded   <= 1'b0;
+      end else begin
+        req_seen <= req_toggle_dst;
+        req_done <= req_seen;
+        loaded   <= req_seen ^ req_done;
+      end
+
+    assign req_taken = req_done;
+
+`ifndef SYNTHESIS
+    // Copies check
+    always @(posedge clk_dst)
+      if (!rst_dst && load_slice != {LOAD_COPIES{load_slice[0]}})
+        $error("cdc_bus %m: load copies differ (%b)", load_slice);
+`endif
+  end
+
+  // Held word into cdc_data
+  if (DATA_RESET) begin : data_reset
+    always_ff @(posedge clk_dst or posedge rst_dst)
+      if (rst_dst)
+        cdc_data <= RESET_VALUE;
+      else
+        for (int b = 0; b < WIDTH; b++)
+          if (load_slice[b * SLICES / WIDTH])
+            cdc_data[b] <= held[b];
+  end else begin : data_free
+    // Only for a destination that reads data_dst after an update, because a reset leaves the
+    // word as it was and the first update is the first defined value.
+    always_ff @(posedge clk_dst)
+      for (int b = 0; b < WIDTH; b++)
+        if (load_slice[b * SLICES / WIDTH])
+          cdc_data[b] <= held[b];
+  end
 
   // The valid bit is judged a cycle after the load, because a source reset can clear it at the
   // sampling edge and leave cdc_data settling.
@@ -90,6 +147,6 @@ module cdc_bus #(
   end
 
   // ACKNOWLEDGE
-  cdc_sync ack_sync (.clk(clk_src), .rst(rst_src), .d(req_seen), .q(ack_toggle_src));
+  cdc_sync ack_sync (.clk(clk_src), .rst(rst_src), .d(req_taken), .q(ack_toggle_src));
 
 endmodule

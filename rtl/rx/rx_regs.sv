@@ -54,7 +54,8 @@ module rx_regs
 
   // GROUP SNAPSHOTS
   // Each snapshot reloads as soon as the previous one is acknowledged, so all words of a group are
-  // from one clk_word cycle. A snapshot is fresh once one has arrived since the domain left reset.
+  // from one clk_word cycle. A snapshot is fresh once one has arrived since the domain left reset,
+  // and only a fresh snapshot is read, so the snapshot registers have no reset.
   logic [GROUPS-1:0][127:0] word_snapshot;
   logic [GROUPS-1:0]        word_update;
   logic [GROUPS-1:0]        word_fresh;
@@ -66,7 +67,7 @@ module rx_regs
 
     assign rst_group_eth = rst_eth[1 + q / 2];
 
-    cdc_bus #(.WIDTH(128)) status_cdc (
+    cdc_bus #(.WIDTH(128), .LOAD_COPIES(4), .DATA_RESET(1'b0)) status_cdc (
       .clk_src   (clk_word[q]),
       .rst_src   (rst_word[q]),
       .data_src  ({group_frame_errors[q], group_crc_errors[q], group_eye[q], group_status[q]}),
@@ -117,7 +118,7 @@ module rx_regs
   logic                 proc_fresh;
   logic                 proc_busy;
 
-  cdc_bus #(.WIDTH(PROC_W)) reader_cdc (
+  cdc_bus #(.WIDTH(PROC_W), .LOAD_COPIES(8), .DATA_RESET(1'b0)) reader_cdc (
     .clk_src   (clk_proc),
     .rst_src   (rst_proc),
     .data_src  ({realigns, armed, seq_errors, rejected, accepted}),
@@ -154,14 +155,15 @@ module rx_regs
   );
 
   // REGISTER ACCESS
-  // reg_ack rises four cycles after reg_req. The request is held, the fields are registered, and
-  // the group and source are picked in the next cycle. A realign is refused for a group in reset
-  // at the request or at the answer.
+  // reg_ack rises five cycles after reg_req. The request is held, each snapshot picks its field,
+  // the fields are carried towards the page, and the group and source are picked in the next
+  // cycle. A realign is refused for a group in reset at the request or at the answer.
   logic              request_held;
   logic              write_held;
   logic [11:0]       offset_held;
   logic [GROUPS-1:0] wdata_held;
   logic              field_stage;
+  logic              carry_stage;
   logic              answer_stage;
 
   logic [GROUPS-1:0] reset_held;                // groups in reset at the request
@@ -178,23 +180,29 @@ module rx_regs
     if (rst_eth[0]) begin
       request_held <= 1'b0;
       field_stage  <= 1'b0;
+      carry_stage  <= 1'b0;
       answer_stage <= 1'b0;
     end else begin
       request_held <= reg_req && reg_addr[15:12] == PAGE_RX;
       field_stage  <= request_held;
-      answer_stage <= field_stage;
+      carry_stage  <= field_stage;
+      answer_stage <= carry_stage;
     end
 
   // FIELD AND GROUP SELECT
-  // Groups 0 to 3 sit at 0x010, 0x020, 0x030 and 0x040. offset_held stays still until the answer,
-  // since the bus holds one request at a time.
+  // Groups 0 to 3 sit at 0x010, 0x020, 0x030 and 0x040. offset_held and the field copies stay
+  // still until the answer, since the bus holds one request at a time.
   logic                     group_field;
   logic [1:0]               group_index;
   logic [3:0]               field;
   logic [GROUPS-1:0]        word_field_ok;
   logic [GROUPS-1:0][31:0]  word_field_value;
+  logic [GROUPS-1:0]        word_carry_ok;
+  logic [GROUPS-1:0][31:0]  word_carry_value;
   logic                     proc_field_ok;
   logic [31:0]              proc_field_value;
+  logic                     proc_carry_ok;
+  logic [31:0]              proc_carry_value;
   logic                     group_read_ok;
   logic [31:0]              group_value;
 
@@ -202,34 +210,55 @@ module rx_regs
   assign group_index = 2'(offset_held[11:4] - 8'h01);
   assign field       = offset_held[3:0];
 
-  // Word fields and processing fields are registered apart and only the group stage joins them.
-  // A field register fed from both snapshots spanned the die, because each word snapshot was placed
-  // beside its group and the processing snapshot elsewhere (21.3 ns, run ZF).
+  // Each snapshot selects its field from its own copy of the address bits, placed beside it, and
+  // the results are registered once more before the group select. One offset register feeding
+  // the word snapshots at both edges of the die and the processing snapshot took 13.8 to 14.2 ns
+  // (run ZK). The copies are slice flip-flops that hold through their own LUT, because synthesis
+  // would merge equal registers with an enable.
   for (genvar q = 0; q < GROUPS; q++) begin : g_field
+    logic [1:0] word_select;
+
+    copy_reg #(.WIDTH(2)) word_select_copy (
+      .clk(clk_eth), .d(reg_req ? reg_addr[1:0] : word_select), .q(word_select));
+
     always_ff @(posedge clk_eth) begin
       word_field_ok[q]    <= word_fresh[q] && !word_in_reset[q];
-      word_field_value[q] <= word_snapshot[q][32*field[1:0] +: 32];
+      word_field_value[q] <= word_snapshot[q][32*word_select +: 32];
+      word_carry_ok[q]    <= word_field_ok[q];
+      word_carry_value[q] <= word_field_value[q];
     end
   end
+
+  logic [5:0] proc_select;                      // copy of offset bits 5:0
+  logic [3:0] proc_field;
+  logic [1:0] proc_group;
+
+  copy_reg #(.WIDTH(6)) proc_select_copy (
+    .clk(clk_eth), .d(reg_req ? reg_addr[5:0] : proc_select), .q(proc_select));
+
+  assign proc_field = proc_select[3:0];
+  assign proc_group = proc_select[5:4] - 2'd1;
 
   always_ff @(posedge clk_eth) begin
     proc_field_ok    <= proc_fresh && !proc_in_reset;
     proc_field_value <= '0;
-    unique case (field)
-      4'h4, 4'h5, 4'h6: proc_field_value <= proc_snapshot[GROUPS*32*32'(field - 4'h4) + 32*group_index +: 32];
-      4'h7:             proc_field_value <= {31'd0, proc_snapshot[GROUPS*96 + 32'(group_index)]};
-      4'h8:             proc_field_value <= proc_snapshot[GROUPS*97 + 32*group_index +: 32];
+    unique case (proc_field)
+      4'h4, 4'h5, 4'h6: proc_field_value <= proc_snapshot[GROUPS*32*32'(proc_field - 4'h4) + 32*proc_group +: 32];
+      4'h7:             proc_field_value <= {31'd0, proc_snapshot[GROUPS*96 + 32'(proc_group)]};
+      4'h8:             proc_field_value <= proc_snapshot[GROUPS*97 + 32*proc_group +: 32];
       default: ;
     endcase
+    proc_carry_ok    <= proc_field_ok;
+    proc_carry_value <= proc_field_value;
   end
 
   always_ff @(posedge clk_eth)
     if (field <= 4'h3) begin
-      group_read_ok <= word_field_ok[group_index];
-      group_value   <= word_field_value[group_index];
+      group_read_ok <= word_carry_ok[group_index];
+      group_value   <= word_carry_value[group_index];
     end else begin
-      group_read_ok <= proc_field_ok;
-      group_value   <= proc_field_value;
+      group_read_ok <= proc_carry_ok;
+      group_value   <= proc_carry_value;
     end
 
   // ANSWER
