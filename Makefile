@@ -63,7 +63,8 @@ test-top:
 	iverilog -g2012 -o $(BUILD)/test/tb_decode_reset.vvp tests/unit/top/tb_decode_reset.sv rtl/common/copy_reg.sv rtl/top/reg_decode.sv
 	vvp -n $(BUILD)/test/tb_decode_reset.vvp | tee $(BUILD)/test/tb_decode_reset.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_decode_reset.log
-	iverilog -g2012 -o $(BUILD)/test/tb_cdc_bus_reset.vvp tests/unit/common/tb_cdc_bus_reset.sv rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv
+	iverilog -g2012 -o $(BUILD)/test/tb_cdc_bus_reset.vvp tests/unit/common/tb_cdc_bus_reset.sv rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv \
+	  rtl/common/copy_reg.sv
 	vvp -n $(BUILD)/test/tb_cdc_bus_reset.vvp | tee $(BUILD)/test/tb_cdc_bus_reset.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_cdc_bus_reset.log
 
@@ -84,13 +85,25 @@ test-top-plant:
 	iverilog -g2012 -o $(TOP_PLANT)/decode.vvp tests/unit/top/tb_decode_reset.sv rtl/common/copy_reg.sv $(TOP_PLANT)/reg_decode.sv
 	for bus in source destination; do \
 	  iverilog -g2012 -o $(TOP_PLANT)/$$bus.vvp tests/unit/common/tb_cdc_bus_reset.sv rtl/common/cdc_sync.sv \
-	    $(TOP_PLANT)/cdc_bus_$$bus.sv || exit 1; \
+	    rtl/common/copy_reg.sv $(TOP_PLANT)/cdc_bus_$$bus.sv || exit 1; \
 	done
 	for run in decode source destination; do \
 	  vvp -n $(TOP_PLANT)/$$run.vvp > $(TOP_PLANT)/$$run.log; \
 	  grep -q '^0 passed, 1 failed' $(TOP_PLANT)/$$run.log || { echo "MISSED $$run"; exit 1; }; \
 	  echo "caught $$run: $$(grep -m 1 ERROR $(TOP_PLANT)/$$run.log)"; \
 	done
+
+# One load copy of the split buses held low. The copy check must report it and the testbench fail.
+test-cdc-copies-plant:
+	mkdir -p $(TOP_PLANT)
+	sed "s/.d({LOAD_COPIES{req_toggle_dst ^ req_seen}})/.d({1'b0, {(LOAD_COPIES - 1){req_toggle_dst ^ req_seen}}})/" \
+	  rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_copies.sv
+	! cmp -s rtl/common/cdc_bus.sv $(TOP_PLANT)/cdc_bus_copies.sv
+	iverilog -g2012 -o $(TOP_PLANT)/copies.vvp tests/unit/common/tb_cdc_bus_reset.sv rtl/common/cdc_sync.sv \
+	  rtl/common/copy_reg.sv $(TOP_PLANT)/cdc_bus_copies.sv
+	vvp -n $(TOP_PLANT)/copies.vvp > $(TOP_PLANT)/copies.log
+	grep -q '^0 passed, 1 failed' $(TOP_PLANT)/copies.log
+	grep -m 1 'load copies differ' $(TOP_PLANT)/copies.log
 
 # SYNTHESIS
 # One netlist serves both speed grades.

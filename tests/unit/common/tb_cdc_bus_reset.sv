@@ -6,7 +6,10 @@ module cdc_bus_case #(
   parameter longint SRC_PERIOD = 8000,
   parameter longint SRC_PHASE  = 1300,
   parameter longint DST_PERIOD = 8332,
-  parameter longint DST_PHASE  = 5100
+  parameter longint DST_PHASE  = 5100,
+  parameter int     COPIES     = 0,
+  parameter bit     DATA_RESET = 1'b1,
+  parameter bit     VALID_BIT  = 1'b0
 ) (
   output bit done,
   output int checks,
@@ -45,7 +48,8 @@ module cdc_bus_case #(
   logic [31:0] data_dst;
   logic        update_dst;
 
-  cdc_bus #(.WIDTH(32), .RESET_VALUE(RESET_VALUE)) dut (.*);
+  cdc_bus #(.WIDTH(32), .RESET_VALUE(RESET_VALUE), .LOAD_COPIES(COPIES), .DATA_RESET(DATA_RESET), .VALID_BIT(VALID_BIT))
+    dut (.*);
 
   // UPDATES SEEN
   logic [31:0] seen [$];
@@ -183,10 +187,12 @@ endmodule
 
 module tb_cdc_bus_reset;
 
-  bit done [3];
-  int checks [3];
-  int errors [3];
-  int stray [3];
+  localparam int CASES = 6;
+
+  bit done [CASES];
+  int checks [CASES];
+  int errors [CASES];
+  int stray [CASES];
 
   // Settings into clk_proc, status back into clk_eth, and the counters of clk_out into clk_eth.
   cdc_bus_case #(.NAME("eth to proc"), .SRC_PERIOD(8000), .SRC_PHASE(1300), .DST_PERIOD(8332), .DST_PHASE(5100))
@@ -196,14 +202,30 @@ module tb_cdc_bus_reset;
   cdc_bus_case #(.NAME("out to eth"), .SRC_PERIOD(12500), .SRC_PHASE(2200), .DST_PERIOD(8000), .DST_PHASE(6100))
     out_to_eth (.done(done[2]), .checks(checks[2]), .errors(errors[2]), .stray(stray[2]));
 
+  // Split load enables, as the crossbar maps and the receive snapshots use them
+  cdc_bus_case #(.NAME("eth to proc, 4 load copies"), .SRC_PERIOD(8000), .SRC_PHASE(1300), .DST_PERIOD(12500),
+                 .DST_PHASE(5100), .COPIES(4))
+    split_eth_to_proc (.done(done[3]), .checks(checks[3]), .errors(errors[3]), .stray(stray[3]));
+  cdc_bus_case #(.NAME("word to eth, 3 load copies, no data reset"), .SRC_PERIOD(12500), .SRC_PHASE(700),
+                 .DST_PERIOD(8000), .DST_PHASE(3900), .COPIES(3), .DATA_RESET(1'b0))
+    split_word_to_eth (.done(done[4]), .checks(checks[4]), .errors(errors[4]), .stray(stray[4]));
+  cdc_bus_case #(.NAME("eth to proc, valid bit, 2 load copies"), .SRC_PERIOD(8000), .SRC_PHASE(2200),
+                 .DST_PERIOD(12500), .DST_PHASE(6100), .COPIES(2), .VALID_BIT(1'b1))
+    split_valid (.done(done[5]), .checks(checks[5]), .errors(errors[5]), .stray(stray[5]));
+
   initial begin
     int total_checks;
     int total_errors;
     int total_stray;
-    wait (done[0] && done[1] && done[2]);
-    total_checks = checks[0] + checks[1] + checks[2];
-    total_errors = errors[0] + errors[1] + errors[2];
-    total_stray  = stray[0] + stray[1] + stray[2];
+    total_checks = 0;
+    total_errors = 0;
+    total_stray  = 0;
+    for (int c = 0; c < CASES; c++) wait (done[c]);
+    for (int c = 0; c < CASES; c++) begin
+      total_checks += checks[c];
+      total_errors += errors[c];
+      total_stray  += stray[c];
+    end
     $display("source resets left %0d updates carrying the reset value (known issue of a source restart)", total_stray);
     $display("%0d checks, %0d errors", total_checks, total_errors);
     $display("%0d passed, %0d failed", total_errors == 0, total_errors != 0);
