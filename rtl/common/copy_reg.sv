@@ -92,5 +92,13 @@ module TRELLIS_FF #(
   parameter SRMODE = "LSR_OVER_CE", parameter REGSET = "RESET"
 ) (input logic CLK, LSR, CE, DI, M, output logic Q);
 endmodule
+
+// LOOK-UP TABLE
+// Declared likewise, for a LUT that must stay apart from equal ones.
+(* blackbox *)
+module LUT4 #(
+  parameter logic [15:0] INIT = 16'h0000
+) (input logic A, B, C, D, output logic Z);
+endmodule
 `endif
 `endif

@@ -201,8 +201,24 @@ module out_handover
         copy_reg #(.WIDTH(XNUM_W)) entry_label (
           .clk(clk_proc), .d(write_now ? line_xnum : entry_xnum), .q(entry_xnum));
 
+        // Each strobe compares the slot in a LUT instance of its own. A compare shared by the four
+        // strobes was packed with the flip-flop of whichever group came first in the netlist, which
+        // tied another group's box to it and stopped the placer in legalisation.
+        logic read_next;
+
+`ifdef SYNTHESIS
+`ifndef VERILATOR
+        LUT4 #(.INIT(16'h1111 << READ_SLOT)) read_compare (
+          .A(slot_next[0]), .B(slot_next[1]), .C(1'b0), .D(1'b0), .Z(read_next));
+`else
+        assign read_next = slot_next == 2'(READ_SLOT);
+`endif
+`else
+        assign read_next = slot_next == 2'(READ_SLOT);
+`endif
+
         copy_reg_async #(.WIDTH(1)) read_strobe (
-          .clk(clk_out), .rst(rst_out), .d(slot_next == 2'(READ_SLOT)), .q(read_now));
+          .clk(clk_out), .rst(rst_out), .d(read_next), .q(read_now));
 
         copy_reg #(.WIDTH(XNUM_W)) read_label (
           .clk(clk_out), .d(read_now ? read_xnum : label_held), .q(label_held));
