@@ -983,6 +983,53 @@ listed as open, and each covering test was seen to fail on the old form.
        no longer appears among the worst paths and ``clk_out`` reached 70.91 MHz (seed 1). The
        reader's ``hv_ok`` to the filter cells then took 14.18 ns (seed 2). No unit test releases
        the group copies apart, since ``copy_reset`` releases them together.
+   * - X28
+     - The crossbar maps cross into ``clk_proc`` through one handshake bus whose load enable
+       (``req_toggle_dst ^ req_seen``) is one LUT driving all 320 bits of ``cdc_data``:
+       ``xbar_page.map_bus.req_seen`` to the map took 11.57 ns of ``clk_out`` (run ZK, seed 1).
+     - medium (timing)
+     - ``cdc_bus`` takes ``LOAD_COPIES``. The load condition is registered in that many slice
+       flip-flops, each enabling its own slice of ``cdc_data``, and the load, ``update_dst`` and the
+       acknowledge all come one destination cycle later, so the held word keeps its margin. The
+       maps use eight copies of 40 bits and keep their reset value. With the default of 0 the bus
+       is the old one (equivalence proved by yosys on a 320-bit and a valid-bit instance).
+     - ``test-top`` (handshake bus testbench with 4, 3 and 2 copies, one of them with the valid
+       bit), ``test-cdc-copies-plant`` (one copy held low, which the copy check reports and the
+       testbench fails on), ``xso-test`` and a placement of seed 2 (PLACE_X28).
+   * - X29
+     - The receive page's one offset register fed the field mux of all four word snapshots,
+       placed towards the groups at the left and right edges, and of the processing snapshot:
+       ``rx_page.offset_held`` to ``word_field_value``, ``proc_field_value`` and ``group_value``
+       took 13.8 to 14.2 ns of ``clk_eth`` with single hops of 6.3 to 8.9 ns (run ZK, seeds 1
+       and 2).
+     - medium (timing)
+     - Each snapshot selects its field from its own copy of the address bits (a slice flip-flop
+       holding through its own LUT, loaded with the request), and the 32-bit results are
+       registered once more before the group and source select. The page now answers five
+       ``clk_eth`` cycles after the request, within the 64 cycles that every page has.
+     - ``rx-test``, ``rx-reset``, ``rx-reset-plant`` (the fresh and realign plants still apply)
+       and ``tb-ci``, and a placement of seed 2 (PLACE_X29).
+   * - X30
+     - The snapshot registers of the receive page's group and reader handshakes had an
+       asynchronous reset, so ``eth_reset_copies.bit_reg[9]`` reached the LSR of about 170
+       ``clk_eth`` flip-flops of ``rx_page.g_group[0/1].status_cdc`` at 9.5 to 10 ns (estimated
+       endpoints, run ZK).
+     - low (timing)
+     - ``cdc_bus`` takes ``DATA_RESET = 0``, which leaves ``cdc_data`` without reset. The group
+       and reader snapshots use it, because the page reads a snapshot only once it is fresh, that
+       is after an update since the last reset of either side. The split load copies of X28
+       (four per group snapshot, eight for the reader) keep their reset.
+     - ``rx-reset`` (reads in the first cycles after each reset answer err), the "no data reset"
+       case of the handshake bus testbench, and a placement of seed 2 (PLACE_X30).
+   * - X31
+     - The four read strobes of the output handover loaded one shared slot compare. In the netlist
+       with X28 to X30 the packer paired that LUT with group 2's strobe flip-flop while its name
+       boxed it with group 0, so ``make pack`` found a slice tie between boxes ``output0`` and
+       ``output2`` and the placer stayed in strict legalisation for over ten minutes (X25).
+     - medium (the image does not place)
+     - Each strobe compares the slot in a ``LUT4`` instance of its own, which synthesis does not
+       merge. The logic is unchanged.
+     - ``make pack`` (12 of 12 blocks, no slice tie) and ``xso-test``.
 
 Open after the review
 ---------------------

@@ -376,7 +376,8 @@ Where requests meet
 
 In the first crossings after a processing reset the units run on the reset values (identity maps,
 default settings) until the values are sent again. By count of cycles the transfer takes about
-50 ns (two clk_eth synchronizer cycles, the load and three clk_proc cycles), which is shorter than
+50 ns (two clk_eth synchronizer cycles, the load and three clk_proc cycles), and the maps take one
+clk_proc cycle more because their load enable is registered in eight copies. Both are shorter than
 the first three crossings after the reset, whose windows are bad (the first 19 windows are). The unit testbench checks the maps after
 a reset but does not time this window. Records in the latency buffer are flagged invalid for far
 longer, so no read-out result depends on it.

@@ -229,7 +229,8 @@ inputs are taken in each group's ``clk_word`` and the reader counters in
    * - ``group_status``, ``group_eye``, ``group_crc_errors``, ``group_frame_errors``
      - in
      - 4 x 32 each
-     - from the groups, in their ``clk_word``
+     - from the groups, in their ``clk_word``. The ``clk_eth`` snapshot of these words has no
+       reset and is read only after a snapshot has arrived since the last reset of either side
    * - ``group_realign``
      - out
      - 4
@@ -242,7 +243,8 @@ inputs are taken in each group's ``clk_word`` and the reader counters in
    * - ``accepted``, ``rejected``, ``seq_errors``, ``armed``, ``realigns``
      - in
      - from ``rx_handover_rd``
-     - in ``clk_proc``
+     - in ``clk_proc``. As for the group words, the ``clk_eth`` snapshot has no reset and is
+       read only after a snapshot has arrived since the last reset of either side
    * - ``realign_request``
      - in
      - 4
@@ -834,9 +836,10 @@ Registers (page 1)
 
 Addresses are word offsets inside page 1 (``reg_addr[15:12]`` = 1). Group
 ``q`` (0 to 3) has its block at ``0x010 * (q + 1)``. Every register answers
-four ``clk_eth`` cycles after the request, since the request, the word field of
-each group beside the processing field, and the group are each registered
-before the answer.
+five ``clk_eth`` cycles after the request. The request is held, each snapshot
+selects its field from its own copy of the address, the field is registered
+once more on its way to the page, and the group is registered before the
+answer.
 
 .. list-table::
    :header-rows: 1
