@@ -995,7 +995,10 @@ listed as open, and each covering test was seen to fail on the old form.
        is the old one (equivalence proved by yosys on a 320-bit and a valid-bit instance).
      - ``test-top`` (handshake bus testbench with 4, 3 and 2 copies, one of them with the valid
        bit), ``test-cdc-copies-plant`` (one copy held low, which the copy check reports and the
-       testbench fails on), ``xso-test`` and a placement of seed 2 (PLACE_X28).
+       testbench fails on), ``xso-test`` and a placement of seed 2 on 42eeac1, against the netlist of 2241182 on the same seed. The worst
+       hop into the map's load enables went from 4.94 to 3.19 ns (nextpnr's distance estimate on
+       the placed cells). The placer's ``clk_out`` estimate fell from 68.12 to 59.76 MHz, and
+       the placement log names no path, so that cause is not known.
    * - X29
      - The receive page's one offset register fed the field mux of all four word snapshots,
        placed towards the groups at the left and right edges, and of the processing snapshot:
@@ -1008,7 +1011,10 @@ listed as open, and each covering test was seen to fail on the old form.
        registered once more before the group and source select. The page now answers five
        ``clk_eth`` cycles after the request, within the 64 cycles that every page has.
      - ``rx-test``, ``rx-reset``, ``rx-reset-plant`` (the fresh and realign plants still apply)
-       and ``tb-ci``, and a placement of seed 2 (PLACE_X29).
+       and ``tb-ci``, and the same placement: ``clk_eth`` 76.05 MHz against 60.89 (placer estimate). The worst
+       hop of ``offset_held`` went from 9.35 to 7.07 ns and now ends in the group select, and the
+       worst hop into the field and group registers from 11.70 to 8.06 ns, which is now a group's
+       fresh flag.
    * - X30
      - The snapshot registers of the receive page's group and reader handshakes had an
        asynchronous reset, so ``eth_reset_copies.bit_reg[9]`` reached the LSR of about 170
@@ -1020,7 +1026,8 @@ listed as open, and each covering test was seen to fail on the old form.
        is after an update since the last reset of either side. The split load copies of X28
        (four per group snapshot, eight for the reader) keep their reset.
      - ``rx-reset`` (reads in the first cycles after each reset answer err), the "no data reset"
-       case of the handshake bus testbench, and a placement of seed 2 (PLACE_X30).
+       case of the handshake bus testbench, and the same placement, where ``eth_reset_copies.bit_reg[9]`` drives 24 LSR loads in
+       place of 251.
    * - X31
      - The four read strobes of the output handover loaded one shared slot compare. In the netlist
        with X28 to X30 the packer paired that LUT with group 2's strobe flip-flop while its name
