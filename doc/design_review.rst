@@ -986,61 +986,6 @@ listed as open, and each covering test was seen to fail on the old form.
        reader's ``hv_ok`` to the filter cells then took 14.18 ns (seed 2). No unit test releases
        the group copies apart, since ``copy_reset`` releases them together.
    * - X28
-     - The crossbar maps cross into ``clk_proc`` through one handshake bus whose load enable
-       (``req_toggle_dst ^ req_seen``) is one LUT driving all 320 bits of ``cdc_data``:
-       ``xbar_page.map_bus.req_seen`` to the map took 11.57 ns of ``clk_out`` (run ZK, seed 1).
-     - medium (timing)
-     - ``cdc_bus`` takes ``LOAD_COPIES``. The load condition is registered in that many slice
-       flip-flops, each enabling its own slice of ``cdc_data``, and the load, ``update_dst`` and the
-       acknowledge all come one destination cycle later, so the held word keeps its margin. The
-       maps use eight copies of 40 bits and keep their reset value. With the default of 0 the bus
-       is the old one (equivalence proved by yosys on a 320-bit and a valid-bit instance).
-     - ``test-top`` (handshake bus testbench with 4, 3 and 2 copies, one of them with the valid
-       bit), ``test-cdc-copies-plant`` (one copy held low, which the copy check reports and the
-       testbench fails on), ``xso-test`` and a placement of seed 2 on 42eeac1, against the netlist of 2241182 on the same seed. The worst
-       hop into the map's load enables went from 4.94 to 3.19 ns (nextpnr's distance estimate on
-       the placed cells). The placer's ``clk_out`` estimate fell from 68.12 to 59.76 MHz, and
-       the placement log names no path, so that cause is not known.
-   * - X29
-     - The receive page's one offset register fed the field mux of all four word snapshots,
-       placed towards the groups at the left and right edges, and of the processing snapshot:
-       ``rx_page.offset_held`` to ``word_field_value``, ``proc_field_value`` and ``group_value``
-       took 13.8 to 14.2 ns of ``clk_eth`` with single hops of 6.3 to 8.9 ns (run ZK, seeds 1
-       and 2).
-     - medium (timing)
-     - Each snapshot selects its field from its own copy of the address bits (a slice flip-flop
-       holding through its own LUT, loaded with the request), and the 32-bit results are
-       registered once more before the group and source select. The page now answers five
-       ``clk_eth`` cycles after the request, within the 64 cycles that every page has.
-     - ``rx-test``, ``rx-reset``, ``rx-reset-plant`` (the fresh and realign plants still apply)
-       and ``tb-ci``, and the same placement: ``clk_eth`` 76.05 MHz against 60.89 (placer estimate). The worst
-       hop of ``offset_held`` went from 9.35 to 7.07 ns and now ends in the group select, and the
-       worst hop into the field and group registers from 11.70 to 8.06 ns, which is now a group's
-       fresh flag.
-   * - X30
-     - The snapshot registers of the receive page's group and reader handshakes had an
-       asynchronous reset, so ``eth_reset_copies.bit_reg[9]`` reached the LSR of about 170
-       ``clk_eth`` flip-flops of ``rx_page.g_group[0/1].status_cdc`` at 9.5 to 10 ns (estimated
-       endpoints, run ZK).
-     - low (timing)
-     - ``cdc_bus`` takes ``DATA_RESET = 0``, which leaves ``cdc_data`` without reset. The group
-       and reader snapshots use it, because the page reads a snapshot only once it is fresh, that
-       is after an update since the last reset of either side. The split load copies of X28
-       (four per group snapshot, eight for the reader) keep their reset.
-     - ``rx-reset`` (reads in the first cycles after each reset answer err), the "no data reset"
-       case of the handshake bus testbench, and the same placement, where ``eth_reset_copies.bit_reg[9]`` drives 24 LSR loads in
-       place of 251.
-   * - X31
-     - The four read strobes of the output handover loaded one shared slot compare. In the netlist
-       with X28 to X30 the packer paired that LUT with group 2's strobe flip-flop while its name
-       boxed it with group 0, so ``make pack`` found a slice tie between boxes ``output0`` and
-       ``output2`` and the placer stayed in strict legalisation for over ten minutes (X25).
-     - medium (the image does not place)
-     - Each strobe compares the slot in a ``LUT4`` instance of its own, which synthesis does not
-       merge. The logic is unchanged.
-     - ``make pack`` (12 of 12 blocks, no slice tie) and ``xso-test``.
-
-   * - X28
      - The handover reader's per-group result ``hv_ok`` is one register per group that feeds the
        ok bits of all 32 crossbar columns, placed in the three bands, and the ``clk_eth``
        group-ok synchronizer: 14.18 ns of ``clk_out`` into the ok bit of supercell 10 and
@@ -1077,6 +1022,60 @@ listed as open, and each covering test was seen to fail on the old form.
        copies. Reset behaviour is unchanged.
      - ``make reset-loads`` (61 of 61 nets), ``filter-test`` with the page's reset edges,
        ``tb-ci``.
+   * - X31
+     - The crossbar maps cross into ``clk_proc`` through one handshake bus whose load enable
+       (``req_toggle_dst ^ req_seen``) is one LUT driving all 320 bits of ``cdc_data``:
+       ``xbar_page.map_bus.req_seen`` to the map took 11.57 ns of ``clk_out`` (run ZK, seed 1).
+     - medium (timing)
+     - ``cdc_bus`` takes ``LOAD_COPIES``. The load condition is registered in that many slice
+       flip-flops, each enabling its own slice of ``cdc_data``, and the load, ``update_dst`` and the
+       acknowledge all come one destination cycle later, so the held word keeps its margin. The
+       maps use eight copies of 40 bits and keep their reset value. With the default of 0 the bus
+       is the old one (equivalence proved by yosys on a 320-bit and a valid-bit instance).
+     - ``test-top`` (handshake bus testbench with 4, 3 and 2 copies, one of them with the valid
+       bit), ``test-cdc-copies-plant`` (one copy held low, which the copy check reports and the
+       testbench fails on), ``xso-test`` and a placement of seed 2 on 42eeac1, against the netlist of 2241182 on the same seed. The worst
+       hop into the map's load enables went from 4.94 to 3.19 ns (nextpnr's distance estimate on
+       the placed cells). The placer's ``clk_out`` estimate fell from 68.12 to 59.76 MHz, and
+       the placement log names no path, so that cause is not known.
+   * - X32
+     - The receive page's one offset register fed the field mux of all four word snapshots,
+       placed towards the groups at the left and right edges, and of the processing snapshot:
+       ``rx_page.offset_held`` to ``word_field_value``, ``proc_field_value`` and ``group_value``
+       took 13.8 to 14.2 ns of ``clk_eth`` with single hops of 6.3 to 8.9 ns (run ZK, seeds 1
+       and 2).
+     - medium (timing)
+     - Each snapshot selects its field from its own copy of the address bits (a slice flip-flop
+       holding through its own LUT, loaded with the request), and the 32-bit results are
+       registered once more before the group and source select. The page now answers five
+       ``clk_eth`` cycles after the request, within the 64 cycles that every page has.
+     - ``rx-test``, ``rx-reset``, ``rx-reset-plant`` (the fresh and realign plants still apply)
+       and ``tb-ci``, and the same placement: ``clk_eth`` 76.05 MHz against 60.89 (placer estimate). The worst
+       hop of ``offset_held`` went from 9.35 to 7.07 ns and now ends in the group select, and the
+       worst hop into the field and group registers from 11.70 to 8.06 ns, which is now a group's
+       fresh flag.
+   * - X33
+     - The snapshot registers of the receive page's group and reader handshakes had an
+       asynchronous reset, so ``eth_reset_copies.bit_reg[9]`` reached the LSR of about 170
+       ``clk_eth`` flip-flops of ``rx_page.g_group[0/1].status_cdc`` at 9.5 to 10 ns (estimated
+       endpoints, run ZK).
+     - low (timing)
+     - ``cdc_bus`` takes ``DATA_RESET = 0``, which leaves ``cdc_data`` without reset. The group
+       and reader snapshots use it, because the page reads a snapshot only once it is fresh, that
+       is after an update since the last reset of either side. The split load copies of X31
+       (four per group snapshot, eight for the reader) keep their reset.
+     - ``rx-reset`` (reads in the first cycles after each reset answer err), the "no data reset"
+       case of the handshake bus testbench, and the same placement, where ``eth_reset_copies.bit_reg[9]`` drives 24 LSR loads in
+       place of 251.
+   * - X34
+     - The four read strobes of the output handover loaded one shared slot compare. In the netlist
+       with X31 to X33 the packer paired that LUT with group 2's strobe flip-flop while its name
+       boxed it with group 0, so ``make pack`` found a slice tie between boxes ``output0`` and
+       ``output2`` and the placer stayed in strict legalisation for over ten minutes (X25).
+     - medium (the image does not place)
+     - Each strobe compares the slot in a ``LUT4`` instance of its own, which synthesis does not
+       merge. The logic is unchanged.
+     - ``make pack`` (12 of 12 blocks, no slice tie) and ``xso-test``.
 
 Open after the review
 ---------------------

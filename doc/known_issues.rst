@@ -15,7 +15,7 @@ Timing closure
   to 13.2 ns, word clocks), the handover reader's per-group result ``hv_ok`` and the filter's bank
   state fanning out to every band (14.2 and 11.0 ns of ``clk_out``), a crossbar handshake enable
   (11.6 ns) and the receive page's group stage (14.2 ns of ``clk_eth``). The crossbar map enable,
-  the page's field stage and the snapshot resets have since been split (design review X28 to X30)
+  the page's field stage and the snapshot resets have since been split (design review X31 to X33)
   and placed on seed 2, but not routed. Closure has been
   attempted five times, each with its cause recorded: register hops and copies path by path (runs
   AF to AK), the 80 MHz structure with a two-stage crossbar and a banded floorplan (AL to AV),
@@ -33,7 +33,7 @@ Timing closure
   ends when one packed cluster is given regions that do not overlap (design review X25). This
   stopped the output group boxes of run ZD (a carry chain named after four groups) and the
   filter enable copies of run ZH (one LUT shared by cells of two bands, now decoded per band),
-  and the output handover's shared read-strobe compare after an unrelated netlist change (X31).
+  and the output handover's shared read-strobe compare after an unrelated netlist change (X34).
   ``make pack`` now fails on such a tie, but ``make pnr`` does not run that check first. The
   receive page region of X20 also stayed in legalisation with no split tie, and its cause was not
   found, so the split field stage is in the image without it.
