@@ -302,8 +302,9 @@ netlist that it synthesizes, after packing.
      - 150
    * - eth
      - ``rst_eth[10:8]``
-     - page 1 (receive): page and reader snapshot, snapshots of groups 0 and 1, of groups 2 and 3
-     - 583, 251, 251
+     - page 1 (receive): page and the reader snapshot's handshake, the snapshot handshakes of groups
+       0 and 1, of groups 2 and 3 (the snapshot words themselves have no reset)
+     - 77, 24, 24
    * - eth
      - ``rst_eth[11]``
      - readout, ``clk_eth`` side and page 6, and the event FIFO's pointers on both sides (the
@@ -358,8 +359,8 @@ netlist that it synthesizes, after packing.
      - 0
    * - proc
      - ``rst_proc[8:6]``
-     - ``clk_proc`` sides of pages 2, 4 and 1
-     - 445, 133, 534
+     - ``clk_proc`` sides of pages 2 (with the eight load copies of the map handshake), 4 and 1
+     - 454, 133, 534
    * - proc
      - ``rst_proc[9]``
      - readout

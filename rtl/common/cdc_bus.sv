@@ -111,9 +111,15 @@ module cdc_bus #(
     assign req_taken = req_done;
 
 `ifndef SYNTHESIS
-    // Copies check
+    // Copies check, from the first reset on
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk_dst or posedge rst_dst) if (rst_dst) reset_seen <= 1'b1;
+
     always @(posedge clk_dst)
-      if (!rst_dst && load_slice != {LOAD_COPIES{load_slice[0]}})
+      if (reset_seen && !rst_dst && load_slice != {LOAD_COPIES{load_slice[0]}})
         $error("cdc_bus %m: load copies differ (%b)", load_slice);
 `endif
   end

@@ -607,10 +607,17 @@ module filter_array
       assert (cell_bank == {CELLS{bank_next}} && cell_restored == {CELLS{bank_restored}})
         else $error("filter_array: a supercell's bank copy differs");
 
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk_proc or posedge rst_proc) if (rst_proc) reset_seen <= 1'b1;
+
   always_ff @(posedge clk_proc)
-    assert (band_bank == {ENABLE_GROUPS{bank_next}} && band_restored == {ENABLE_GROUPS{bank_restored}} &&
-            band_swap_hit == {ENABLE_GROUPS{swap_hit_q}} && band_state_load == {ENABLE_GROUPS{cells_state_load}})
-      else $error("filter_array: a band's bank state differs from the array's");
+    if (reset_seen)
+      assert (band_bank == {ENABLE_GROUPS{bank_next}} && band_restored == {ENABLE_GROUPS{bank_restored}} &&
+              band_swap_hit == {ENABLE_GROUPS{swap_hit_q}} && band_state_load == {ENABLE_GROUPS{cells_state_load}})
+        else $error("filter_array: a band's bank state differs from the array's");
 
   always_ff @(posedge clk_proc)
     if (!rst_proc && restore_count == 7'(RESTORE_CYCLES - 3) && !bank_restored)

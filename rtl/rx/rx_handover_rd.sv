@@ -277,8 +277,19 @@ module rx_handover_rd
         hv_lane[LANES*q + l] = cdc_entry[q][l*SAMPLE_W +: SAMPLE_W];
 
   // synopsys translate_off
-  always_ff @(posedge clk_proc)
-    assert (hv_ok_copies == {OK_COPIES{hv_ok}}) else $error("rx_handover_rd: a copy of hv_ok differs");
+  // The copies equal hv_ok from the first reset of their group on, not from random start values.
+  for (genvar q = 0; q < GROUPS; q++) begin : g_copy_check
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk_proc or posedge rst_group[q]) if (rst_group[q]) reset_seen <= 1'b1;
+
+    always_ff @(posedge clk_proc)
+      if (reset_seen)
+        for (int c = 0; c < OK_COPIES; c++)
+          assert (hv_ok_copies[c][q] == hv_ok[q]) else $error("rx_handover_rd: a copy of hv_ok differs");
+  end
   // synopsys translate_on
 
 endmodule
