@@ -163,8 +163,8 @@ Verification
   taken 1 us late both fail on a built event where reason 5 is required. The reason-5 side is not
   shown to fail on a bad design, because no planted fault builds an event after the processing
   clock stops.
-- **Line coverage** is 95.8% (3,260 of 3,403 RTL lines, 43 CI scenarios) on the RTL of commit
-  a24612b, and was the same figure (3,236 of 3,379) in release 1.0 (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
+- **Line coverage** is 95.7% (3,331 of 3,480 RTL lines, 43 CI scenarios) on the RTL of commit
+  8211778 (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
   group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
   time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
   not checked.
@@ -187,17 +187,19 @@ Verification
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
   61.4 us (966 frames). Busy falls twice and rises once, last falling at 50.7 us, once the event
   FIFO is cleared by the Ethernet reset and after the processing reset (design review D6). The run
-  passes on the RTL of 559ffaa (release 1.0) and of a24612b with the same figures.
+  passes on the RTL of 559ffaa (release 1.0) and of a24612b with the same figures, and on that of
+  8211778, whose handshake snapshot words start unknown, with 971 frames and Busy last falling at
+  50.748 us.
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlists of commits
-  559ffaa (``runs/coverage.rst``, and release 1.0) and a24612b. It covers one scenario.
+  559ffaa (``runs/coverage.rst``, and release 1.0), a24612b and 8211778. It covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
   384.6 kHz with no error on commits 56f9fe8 and 559ffaa, in release 1.0 and on commit 2d13d89,
   whose RTL is that of a24612b (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time:** a clean clone of commit 6cad5f6 ran ``.ci/run`` in 17.5 minutes with an empty HOME
-  beside four place-and-route jobs (22 of 22 targets, ``tb-ci`` 45 of 45), within the 20-minute
-  aim, and one of 56235c3 in 23.1 minutes beside eight;
+- **CI time:** a clean clone of commit 8211778 ran ``.ci/run`` in 17.7 minutes with an empty HOME
+  beside three place-and-route jobs and the rate run (22 of 22 targets, ``tb-ci`` 45 of 45), within
+  the 20-minute aim, and one of 56235c3 in 23.1 minutes beside eight;
   it was not timed on a quiet machine.
 
 Interfaces and assumptions

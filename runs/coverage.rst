@@ -42,16 +42,20 @@ on this run, and the target checks that on every run. Before it summarizes, ``tb
 Coverage result
 ---------------
 
-The latest run is at commit 9a9c255 (``make tb-coverage TB_PARALLEL=3`` in a clean clone, with
-six place and route jobs beside it), the RTL of runs ZJ and ZK with the handover reader's group
-resets, the split receive page field stage and the receive group's entry enable assertion. All 43
-scenarios of the CI list passed and wrote their coverage files, and the summary's five bad inputs
-were caught. It covers 3,284 of 3,430 RTL lines (95.7%).
+The latest run is at commit 8211778 (``make tb-coverage`` in a clean clone, with three place and
+route jobs and the other verification runs beside it), the RTL of runs ZL and ZM: the copies of
+``hv_ok`` and of the bank state per band, the split handshake load enables and the receive page's
+field selects beside their snapshots. All 43 scenarios of the CI list passed and wrote their
+coverage files, and the summary's five bad inputs were caught. It covers 3,331 of 3,480 RTL lines
+(95.7%).
 
 ::
 
-    rtl lines covered: 3284 / 3430 (95.7%), required 90.0%
+    rtl lines covered: 3331 / 3480 (95.7%), required 90.0%
     PASS coverage
+
+The run before it, at commit 9a9c255 (the RTL of runs ZJ and ZK), covered 3,284 of 3,430 lines
+(95.7%) with the same 43 scenarios.
 
 The run before it is at commit 559ffaa, the RTL of the first routed image (``make -f flow/tb.mk
 tb-coverage TB_JOBS=3`` in a clean clone, with place and route jobs beside it), with the 43
@@ -298,8 +302,9 @@ gave the same figures on the netlist as on the RTL.
    * - whole target
      - 26 min 14 s
 
-On commit 9a9c255 (``make tb-gate`` in a clean clone, with six place and route jobs beside it)
-smoke passed on the netlist in 157 s with the same figures as on commit 559ffaa below.
+On commit 8211778 (``make tb-gate`` in a clean clone, with three place and route jobs beside it)
+smoke passed on the netlist in 180 s, with latencies of 162.601 to 162.615 ns and otherwise the
+figures of commit 559ffaa below. On commit 9a9c255 it passed in 157 s with the figures of 559ffaa.
 
 On commit 559ffaa (``make -f flow/tb.mk tb-gate TB_JOBS=3`` in a clean clone, on a loaded
 machine) smoke passed on the netlist in 171 s with the RTL's figures:

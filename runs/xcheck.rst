@@ -9,7 +9,9 @@ the slice cell models of ``tb/xcheck/slice_cells.v`` and the device models of ``
 runs ``tb/tb_xcheck.sv``. The figures below come from commit 0c24150. Its RTL equals that of
 be15c05, where the netlist was synthesized. ``make tb-xcheck`` in a clean clone of commit 9a9c255
 passed again (966 output frames, 6 register answers, 2 event frames, Busy fell last at
-50.652 us).
+50.652 us), and so did one of commit 8211778, whose handshake snapshot words have no reset (971
+output frames, 6 register answers, 2 event frames, Busy fell twice and rose once, last at
+50.748 us).
 
 What is checked
 ---------------
