@@ -183,6 +183,12 @@ Verification
   run use zero start values. These runs failed on one to three output frames before any PLL locks
   until the ODDRX1F model started cleared. The IDDRX1F model of the RGMII receive pins still holds
   random values until its first clock edge.
+- **The handshake bus plants are broken in part.** ``make test-top-plant`` (outside CI) fails
+  before it simulates: its source-side plant looks for a reset block that ``cdc_bus`` has not had
+  since the valid bit was added, so that testbench's source-reset cases are not shown to fail on a
+  bad design. A replacement that keeps the request toggle through a source reset taken while a
+  load is requested was tried and the testbench passed it (60 checks, 0 errors), so the plant
+  was not changed. The decoder plant and ``test-cdc-copies-plant`` are caught.
 - **The four-state run** (``make tb-xcheck``, outside CI) arms the path, sends register requests,
   an accept and a processing and an output reset, and shows no unknown on any output pin up to
   61.4 us (966 frames). Busy falls twice and rises once, last falling at 50.7 us, once the event
