@@ -51,3 +51,8 @@ group resets, the split receive page field stage, the per-band filter enable dec
 selection-valid and readout write-enable copies, gave the same figures line for line with six
 place and route jobs beside it: 10,001 events, 9,901 compared, 0 errors, 384.6 kHz, no busy
 time, 162.601 to 162.617 ns. ``trigger_continuous`` passed.
+
+A clean clone of commit 8211778 (``make tb-long``), the RTL of runs ZL and ZM with the copies of
+``hv_ok`` and of the bank state per band, the split handshake load enables, the snapshot words
+without reset and the receive page answering after five cycles, gave the same figures line for
+line in 93 minutes with three place and route jobs beside it. ``trigger_continuous`` passed.
