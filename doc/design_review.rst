@@ -927,7 +927,8 @@ listed as open, and each covering test was seen to fail on the old form.
        source reset and released at the next source edge, left free beside its source, so the
        crossing starts from a single-load register. The group-ok synchronizer now takes a copy
        of ``hv_ok`` of its own (X28), and the filter page's processing reset status comes from a
-       reset copy with the page's 130 loads instead of the array's 390 (X30).
+       reset copy with the page's 130 loads instead of the array's 390 (X30). With these, every
+       crossing met its bound in run ZL (seed 2, worst level 7.30 ns).
      - Crossing report of every routed run. Run ZG: 10.85 and 11.69 ns at grade 7 (seeds 1 and 3).
        Run ZJ: 12.15 ns (group-ok, seed 2). Run ZK: 10.48 ns (processing reset status into the
        filter page), 12.69 ns (group-ok) and 15.11 ns (check-realign reset bit, grade 7).
@@ -996,7 +997,8 @@ listed as open, and each covering test was seen to fail on the old form.
        the synchronizer reads copy 3. The values and cycles are unchanged.
      - ``rx-test``, ``xso-test``, ``latency-test`` and ``tb-ci``. The reader asserts every cycle
        that each copy equals ``hv_ok``; ``make rx-plant-ok-copy`` loads one copy from the
-       register instead, a cycle late, and the assertion fires.
+       register instead, a cycle late, and the assertion fires. Run ZL (seed 2): ``hv_ok`` is off
+       the worst paths and the group-ok synchronizer is within its bound.
    * - X29
      - The filter array's bank decision (``bank_next_d``, a LUT after the swap hit and restore
        strobes) drove the bank state copy of every supercell in the three bands: 11.03 ns of
@@ -1011,7 +1013,9 @@ listed as open, and each covering test was seen to fail on the old form.
      - ``filter-test`` (model vectors, reset edges), ``tb-ci``. The array asserts every cycle
        that each band's state equals its own; ``make filter-plant-band`` stops one band's bank
        from following a swap and ``filter-plant-restore`` breaks the array's restore, and the
-       assertions fire on both.
+       assertions fire on both. Run ZL (seed 2): the bank decision is off the worst paths, and
+       ``clk_out`` is now held by the restore flag that the flags of every supercell still read
+       from the array's register (13.72 ns), which the band copies can serve next.
    * - X30
      - The filter page's ``clk_proc`` side shared the array's reset copy ``rst_proc[3]`` (390
        loads spread over the array's control and the write step copies): 12.62 ns to the page's
@@ -1021,7 +1025,8 @@ listed as open, and each covering test was seen to fail on the old form.
      - The page takes a copy of its own, ``rst_proc[11]`` (130 loads), released with the other
        copies. Reset behaviour is unchanged.
      - ``make reset-loads`` (61 of 61 nets), ``filter-test`` with the page's reset edges,
-       ``tb-ci``.
+       ``tb-ci``. Run ZL (seed 2): the filter page's reset status is no longer the worst level;
+       the worst, the receive page's, took 7.30 ns against 8.0.
    * - X31
      - The crossbar maps cross into ``clk_proc`` through one handshake bus whose load enable
        (``req_toggle_dst ^ req_seen``) is one LUT driving all 320 bits of ``cdc_data``:
