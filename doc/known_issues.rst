@@ -4,30 +4,32 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No clock inside the image meets its target on the landed netlist.** On the netlist of
-  commit ab0fbf6 (run ZK, ``runs/pnr_full.rst``) the best figures at grade 8 are ``clk_out``
-  70.91 MHz against 80 and ``clk_eth`` 72.62 against 125 (seed 1), and the word clocks 76.60 and
-  78.89 against 80 (seed 2). Run ZJ, the netlist before the handover reader's group resets and
-  the split page field stage, met both word clocks on seed 2 (80.22 and 83.45 MHz) with
-  ``clk_out`` 64.64 and ``clk_eth`` 58.23. ``clk_xing`` and the RGMII receive clock meet theirs.
-  The worst paths are single long routes: the word reset copy of receive group 0, pulled between
-  the group's box and the word clock side of its status handshake beside the receive page (12.4
-  to 13.2 ns, word clocks), the handover reader's per-group result ``hv_ok`` and the filter's bank
-  state fanning out to every band (14.2 and 11.0 ns of ``clk_out``), a crossbar handshake enable
-  (11.6 ns) and the receive page's group stage (14.2 ns of ``clk_eth``). The crossbar map enable,
-  the page's field stage and the snapshot resets have since been split (design review X31 to X33)
-  and placed on seed 2, but not routed. Closure has been
-  attempted five times, each with its cause recorded: register hops and copies path by path (runs
-  AF to AK), the 80 MHz structure with a two-stage crossbar and a banded floorplan (AL to AV),
-  router settings that made the image route (Z, ZA), selection windows, group regions, pipelined
-  register pages and timing-driven routing (ZC to ZF), and copies and resets per band and group
-  (ZJ, ZK). The release therefore goes on with timing not met.
+- **Only the right word clock meets its target on the landed netlist.** The image's netlist (run
+  ZM, ``runs/pnr_full.rst``, seed 2, grade 8) gives ``clk_out`` 63.63 MHz against 80, the word
+  clocks 62.76 and 82.88 against 80 and ``clk_eth`` 75.00 against 125. Run ZL, the netlist before
+  the handshake and receive page changes, gave 65.05, 77.59, 83.17 and 65.39 MHz, run ZK (ab0fbf6)
+  70.91 MHz for ``clk_out`` (seed 1) and run ZJ (3bf0f60) 80.22 and 83.45 MHz for the word clocks
+  (seed 2). ``clk_xing`` and the RGMII receive clock meet theirs. The worst paths of run ZM are the
+  filter's restore flag, which the ok flags of every band read from one register (13.95 ns in one
+  hop, ``clk_out``), the processing snapshot's field select in the receive page (8.61 ns in one
+  hop, ``clk_eth``), and inside receive group 1's box one route of 5.90 ns between two LUTs of the
+  half-word and CRC logic (left word clock), where group 0's word reset copy again reaches the
+  held words of its status handshake. The left word clock moved from 77.59 to 62.76 MHz between
+  runs ZL and ZM on one seed each, so how much of that is the netlist and how much the placement
+  is not known. Closure has been attempted five times, each with its cause recorded: register
+  hops and copies path by path (runs AF to AK), the 80 MHz structure with a two-stage crossbar and
+  a banded floorplan (AL to AV), router settings that made the image route (Z, ZA), selection
+  windows, group regions, pipelined register pages and timing-driven routing (ZC to ZF), and
+  copies and resets per band, group and handshake (ZJ to ZM). The release therefore goes on with
+  timing not met.
 - **Timing-driven placement still routes worse.** With it the word clocks reached 68 to 81 MHz in
   placement (run W), but it left two to three times the overused wires of the wire-length
   placement on the same seeds (runs Z and ZA), so only the routing is timing-driven.
 - **Every seed routes, with every clock short.** The landed flow routed seeds 2 and 3 (run ZF),
-  1 and 4 (run ZG) and 1 and 2 (run ZK) at grade 8, at iterations 84 to 96. Seed 4 of runs ZJ and
-  ZK was stopped to let the other runs finish, and has no routed figure. The release needs every clock met on the
+  1 and 4 (run ZG), 1 and 2 (run ZK) and seed 2 of runs ZL and ZM at grade 8, at iterations 84 to
+  107. Seed 4 of runs ZJ to ZL and seed 1 of runs ZL and ZM were stopped to let the other runs
+  finish, and have no routed figure, so the image's netlist has one routed seed. Routing took 2 to
+  5 minutes per iteration on this machine, against about 1 minute in run ZG. The release needs every clock met on the
   committed seed (2) and on one of three others.
 - **Regions can stop the placer without an error.** The static placer's strict legalisation never
   ends when one packed cluster is given regions that do not overlap (design review X25). This
@@ -37,19 +39,17 @@ Timing closure
   ``make pack`` now fails on such a tie, but ``make pnr`` does not run that check first. The
   receive page region of X20 also stayed in legalisation with no split tie, and its cause was not
   found, so the split field stage is in the image without it.
-- **Level synchronizers over their bound.** With the receive groups beside their pins, level
-  synchronizers into ``clk_eth`` took up to 9.86 ns (run ZC) and the handover's group-ok
-  synchronizer 12.43 and 13.39 ns (run ZD seeds 4 and 1) against the list's 8.0 ns (X23). The
-  grade 7 runs of run ZG went over on seeds 1 and 3 (10.85 and 11.69 ns). The word clock ends
-  of the realign pulses now sit in their group's box, and the source-reset bit of each pulse
-  crosses from a register of its own, which no routed run has tried yet. The group-level
-  first stages are free (X23). Every routed run of runs ZJ and ZK failed the crossing check on
-  one level synchronizer:
-  group-ok 12.15 and 12.69 ns, the processing reset status into the filter page 10.48 ns, and at
-  grade 7 the check-realign reset bit 15.11 ns, which the boxed pulse ends made longer. The
-  receive handover entries now have 4.1 to 5.1 ns left of their 10.90 ns bound (run ZK), where
-  run ZA left 0.15 ns.
-- **Grade 7 is not closed.** Both grades build one netlist. On the netlist of ab0fbf6 seed 1
+- **Level synchronizers within their bound on one seed only.** With the receive groups beside
+  their pins, level synchronizers into ``clk_eth`` took up to 9.86 ns (run ZC), the handover's
+  group-ok synchronizer 12.15 to 13.39 ns (runs ZD, ZJ and ZK), the filter page's processing
+  reset status 10.48 ns and at grade 7 a realign pulse's source-reset bit 15.11 ns (run ZK)
+  against the list's 8.0 ns (X23). With a copy of ``hv_ok`` for the group-ok synchronizer, a reset
+  copy for the filter page and a source-reset register per pulse, every crossing met its bound in
+  runs ZL and ZM (worst level 7.30 and 7.14 ns), but each has one routed seed at grade 8 and none
+  at grade 7, and the group-level first stages are still free (X23). The receive handover entries
+  keep 3.6 to 5.1 ns of their 10.90 ns bound (runs ZK to ZM), where run ZA left 0.15 ns.
+- **Grade 7 is not closed.** Both grades build one netlist. The image's netlist has not been
+  routed at grade 7: the grade 7 run of run ZL was stopped at iteration 34. On the netlist of ab0fbf6 seed 1
   routed at iteration 99 with ``clk_out`` 58.82, the word clocks 69.50 and 71.09 and ``clk_eth``
   57.30 MHz, and the check-realign pulse's source-reset bit took 15.11 ns against 8.0 (run ZK,
   X23). With the regions and flow before it
