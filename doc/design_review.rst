@@ -1041,8 +1041,8 @@ listed as open, and each covering test was seen to fail on the old form.
        bit), ``test-cdc-copies-plant`` (one copy held low, which the copy check reports and the
        testbench fails on), ``xso-test`` and a placement of seed 2 on 42eeac1, against the netlist of 2241182 on the same seed. The worst
        hop into the map's load enables went from 4.94 to 3.19 ns (nextpnr's distance estimate on
-       the placed cells). The placer's ``clk_out`` estimate fell from 68.12 to 59.76 MHz, and
-       the placement log names no path, so that cause is not known.
+       the placed cells). Run ZM (seed 2): the map handshake is off the worst ``clk_out`` paths
+       and its data took 3.22 ns against the 16.0 ns bound.
    * - X32
      - The receive page's one offset register fed the field mux of all four word snapshots,
        placed towards the groups at the left and right edges, and of the processing snapshot:
@@ -1058,7 +1058,9 @@ listed as open, and each covering test was seen to fail on the old form.
        and ``tb-ci``, and the same placement: ``clk_eth`` 76.05 MHz against 60.89 (placer estimate). The worst
        hop of ``offset_held`` went from 9.35 to 7.07 ns and now ends in the group select, and the
        worst hop into the field and group registers from 11.70 to 8.06 ns, which is now a group's
-       fresh flag.
+       fresh flag. Run ZM (seed 2): ``clk_eth`` 75.00 MHz against 65.39 in run ZL. The worst path
+       is now the processing snapshot's own select copy into its 516-bit field mux (8.61 ns in
+       one hop), which needs the same split as the word snapshots.
    * - X33
      - The snapshot registers of the receive page's group and reader handshakes had an
        asynchronous reset, so ``eth_reset_copies.bit_reg[9]`` reached the LSR of about 170
@@ -1071,7 +1073,8 @@ listed as open, and each covering test was seen to fail on the old form.
        (four per group snapshot, eight for the reader) keep their reset.
      - ``rx-reset`` (reads in the first cycles after each reset answer err), the "no data reset"
        case of the handshake bus testbench, and the same placement, where ``eth_reset_copies.bit_reg[9]`` drives 24 LSR loads in
-       place of 251.
+       place of 251. In run ZM the copy still reaches the load copies of groups 0 and 1 at 9.9 to
+       10.8 ns (estimated endpoints), so those handshakes need a reset copy per group.
    * - X34
      - The four read strobes of the output handover loaded one shared slot compare. In the netlist
        with X31 to X33 the packer paired that LUT with group 2's strobe flip-flop while its name
@@ -1080,7 +1083,8 @@ listed as open, and each covering test was seen to fail on the old form.
      - medium (the image does not place)
      - Each strobe compares the slot in a ``LUT4`` instance of its own, which synthesis does not
        merge. The logic is unchanged.
-     - ``make pack`` (12 of 12 blocks, no slice tie) and ``xso-test``.
+     - ``make pack`` (12 of 12 blocks, no slice tie), ``xso-test``, ``tb-gate`` (the LUT4 instances
+       in the netlist) and run ZM, which placed in the usual time.
 
 Open after the review
 ---------------------
