@@ -203,10 +203,10 @@ Verification
   whose RTL is that of a24612b, and on commits 9a9c255 and 8211778 (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time:** a clean clone of commit 8211778 ran ``.ci/run`` in 17.7 minutes with an empty HOME
-  beside three place-and-route jobs and the rate run (22 of 22 targets, ``tb-ci`` 45 of 45), within
-  the 20-minute aim, and one of 56235c3 in 23.1 minutes beside eight;
-  it was not timed on a quiet machine.
+- **CI time:** a clean clone of commit 44f8080 ran ``.ci/run`` in 17.0 minutes with an empty HOME
+  and no other job on the machine, and one of 8211778 in 17.7 minutes beside three place-and-route
+  jobs and the rate run (22 of 22 targets, ``tb-ci`` 45 of 45), within the 20-minute aim. One of
+  56235c3 took 23.1 minutes beside eight place-and-route jobs.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
