@@ -5,7 +5,7 @@ RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell
 STAGE := python3 flow/stage.py
 
 .PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
-        lint docs pack faults router-settings-bad floorplan-bad reset-loads reset-loads-bad reset-loads-rows
+        lint docs pack faults router-settings-bad seed-table-bad floorplan-bad reset-loads reset-loads-bad reset-loads-rows
 all: synth
 
 # UNIT TARGETS
@@ -118,10 +118,12 @@ synth: $(NETLIST)
 # pnr<grade>-<seed>: one run of the netlist at speed grade 8 or 7; the crossing report runs on every
 # routed result. $(1) is the speed grade, $(2) the seed.
 define PNR_RUN
+	rm -f $(BUILD)/pnr$(1)_s$(2)/target.status; \
 	$(STAGE) --out $(BUILD)/pnr$(1)_s$(2) --inputs $(NETLIST) constraints/scp.lpf constraints/clocks.lpf flow/pnr.sh flow/router_settings.py \
 	  constraints/routing_clocks.lpf flow/floorplan.py flow/frame_clock_route.py flow/clock_probe_routes.py flow/clock_probe.py -- flow/pnr.sh $(1) $(2) $(NETLIST) $(BUILD)/pnr$(1)_s$(2); status=$$?; \
 	python3 flow/crossing_report.py $(BUILD)/pnr$(1)_s$(2)/report.json flow/crossings.csv > $(BUILD)/pnr$(1)_s$(2)/crossings.txt; \
-	crossings=$$?; cat $(BUILD)/pnr$(1)_s$(2)/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]
+	crossings=$$?; cat $(BUILD)/pnr$(1)_s$(2)/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]; \
+	result=$$?; mkdir -p $(BUILD)/pnr$(1)_s$(2); echo $$result > $(BUILD)/pnr$(1)_s$(2)/target.status; exit $$result
 endef
 
 pnr8-%: $(NETLIST)
@@ -137,11 +139,23 @@ pnr7: pnr7-$(SEED)
 # release runs four of each grade at once.
 PNR_JOBS ?= 2
 
+# A seed passes only where its pnr target succeeded (route bound, router settings, crossing report)
+# and every clock met, so make's own status is not needed and the table decides.
 seeds: synth
-	$(MAKE) -j$(PNR_JOBS) -k $(addprefix pnr8-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr8_s$(s))
+	-$(MAKE) -j$(PNR_JOBS) -k $(addprefix pnr8-,$(SEEDS))
+	python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr8_s$(s))
 
 seeds7: synth
-	$(MAKE) -j$(PNR_JOBS) -k $(addprefix pnr7-,$(SEEDS)); python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr7_s$(s))
+	-$(MAKE) -j$(PNR_JOBS) -k $(addprefix pnr7-,$(SEEDS))
+	python3 flow/seed_table.py $(foreach s,$(SEEDS),$(BUILD)/pnr7_s$(s))
+
+# A seed that meets every clock but whose target failed must not pass.
+seed-table-bad:
+	mkdir -p $(BUILD)
+	! python3 flow/seed_table.py tests/cases/seed_table_bad/committed tests/cases/seed_table_bad/other \
+	  > $(BUILD)/seed_table_bad.log
+	cat $(BUILD)/seed_table_bad.log
+	grep -q 'committed seed (committed) failed its pnr target' $(BUILD)/seed_table_bad.log
 
 crossings-bad:
 	python3 flow/crossing_report.py --expect-fail tests/cases/crossing_report_bad.json flow/crossings.csv
