@@ -223,7 +223,7 @@ Second review
      - A DELAYF setting per group found by a sweep over the eye that judges each step by the CRC
        and sequence of all lanes, in every group. Groups 1 and 3 keep the frame lane for the word
        boundary. The rest of the eye is budgeted in the timing budgets of the external interfaces,
-       which leave 199 ps per side for every group with the assumed figures.
+       which leave 49 ps per side for every group with the assumed figures.
      - ``make rx-test`` passes over +-1 ns of frame-clock skew and, with the frame lane at either
        edge of a +-0.3 ns lane spread, puts the delay of both variants within one tap of the
        middle of the common eye (the frame-lane centring was 11 to 13 taps off and fails). Every

@@ -121,6 +121,8 @@ Byte  Field  Meaning
 3     N      number of operations
 ===== ====== ==================================================================
 
+A request whose flags byte is not 0x01 is dropped without an answer.
+
 Each operation is:
 
 ===== ====== ==================================================================
@@ -243,6 +245,8 @@ Word     Content
 then     for each event: a length word, then the event's own words
 ======== ============================================================================
 
+Every word is sent big-endian.
+
 The length word holds the number of event words that follow in bits 15:0 and a truncated flag in bit
 16. The event's own words are defined by the readout. A gap in the frame sequence number shows the
 host that a frame was lost. Frames are never sent again.
@@ -304,7 +308,8 @@ Offset Name           Type Reset          Description
                                           bits 25:21 PHY, 20:16 register, 15:0 data; read gives
                                           bit 31 busy and bits 15:0 the last read data
 0x00C  PHY_CONTROL    RW   0              bit 0: hold the PHY in reset
-0x010  FRAMES_IN      RO   0              good frames received
+0x010  FRAMES_IN      RO   0              good frames stored; a good frame dropped for a full ring or
+                                          queue counts in DROPPED only
 0x011  FRAMES_OUT     RO   0              frames sent
 0x012  FCS_ERRORS     RO   0              frames with a bad check sequence, a receive error or a bad length
 0x013  DROPPED        RO   0              good frames lost to a full ring or queue, and FIFO overflows

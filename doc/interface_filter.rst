@@ -391,9 +391,9 @@ can restore the bank from before that swap, because the register side has not ye
 ``SWAP_XNUM`` then show the older bank and swap, so software can repeat the swap.
 
 A reset of the Ethernet domain clears the page's registers (``STAGE_SET`` returns to 0), cancels a pending
-swap and aborts a running copy on the processing side, and keeps the active bank and the staged sets.
-A bank restore that the array has already started (two ``clk_proc`` cycles before it takes effect)
-completes.
+swap and aborts a running copy on the processing side. The staged sets and the working RAMs keep their
+contents, and bank 0 is in use after it, as ``STATUS`` and the events' bank bit show. A bank restore
+that the array has already started (two ``clk_proc`` cycles before it takes effect) completes.
 
 The swap and copy commands cross into ``clk_proc`` through ``cdc_bus`` with a valid bit above the word
 (``VALID_BIT``). A reset of the register side clears only that bit and leaves the word still, and the

@@ -108,13 +108,16 @@ this is ``s + 3 + PAD_CYCLES`` with ``READ_SLOT = 1``.
 
 A crossing goes out idle, with every data line and the frame line at 0 for all four slots, when the
 path is not armed, when the entry label does not match, or when no read slot comes because the
-crossings have stopped. The clock line keeps toggling in every case, including reset of the output
-domain, because its cell is never reset. While clk_out runs from the fallback source through the
+crossings have stopped. The clock line keeps toggling in every case except while the 25 MHz
+oscillator is stopped, including reset of the output domain, because its cell is never reset. With
+the oscillator stopped PLL_LR loses its lock, and the fallback clock that the Ethernet reset selects
+comes from PLL_LR itself, so the line stops until the image restarts. While clk_out runs from the fallback source through the
 DCSC, the supervisor keeps the path unarmed, so the lines stay idle with a running clock line.
 
-An output-domain reset is asserted asynchronously. If it arrives in the second cycle of a frame, the
-ODDRX1F cells clear slots 2 and 3 of that crossing, and the link device sees one frame with its upper
-half at zero. Frames after the reset are whole and come at the same latency.
+A reset of the output domain from the PLL_LR lock (the oscillator lost) is asserted asynchronously
+and can cut a frame at any slot, including the frame line inside the first cycle or slot 3 alone.
+An output reset requested over the bus first disarms the output and takes effect 128 ns later, so it
+cuts no frame. Frames after either reset are whole and come at the same latency.
 
 A stop of clk_out between the two cycles of a frame has the same outcome. ``clock_stopped`` from
 page 5 clears ``second_cycle`` and the pad line's send flags asynchronously, so the first fallback
@@ -220,8 +223,10 @@ Where requests meet
      - the arming and the framer's second cycle are cleared within 40 ns plus the synchronizer,
        before the supervisor switches to the fallback, so the fallback clock starts with an idle
        output; a frame cut by the stop after its first cycle ends with idle slots 2 and 3
-   * - output reset in mid-frame
-     - as described above, one frame loses slots 2 and 3; counters restart from 0
+   * - output reset from the PLL_LR lock in mid-frame
+     - as described above, one frame can be cut at any slot; counters restart from 0
+   * - output reset from the bus
+     - the output is disarmed first and no frame is cut; counters restart from 0
 
 Verification
 ------------

@@ -312,7 +312,8 @@ After reset both maps are the identity and map 0 is in force.
      - STATUS
      - R
      - 0
-     - bits 7:0 sets taken since the processing reset, bit 8 a set is on its way
+     - bits 7:0 sets taken since the processing reset (the set sent again when the processing
+       reset ends counts as one), bit 8 a set is on its way
    * - 0x007
      - EFFECTIVE_XNUM
      - R
@@ -325,7 +326,8 @@ After reset both maps are the identity and map 0 is in force.
      - sends the staged fields to the units as one set
 
 Field writes change only the staged set, which is what reads return. Nothing reaches the units
-until APPLY, so several fields can be changed for the same crossing.
+until APPLY, so several fields can be changed for the same crossing. A value outside its field is
+refused with ``err`` and the staged set is unchanged.
 
 Where requests meet
 -------------------
@@ -367,6 +369,8 @@ Where requests meet
        set in full
    * - STATUS read while a set is on its way
      - bit 8 is set and the count and EFFECTIVE_XNUM still describe the previous set
+   * - APPLY while a set is on its way
+     - taken after it; EFFECTIVE_XNUM names the first crossing under the last set
    * - write not confirmed by clk_proc within 40 clk_eth cycles (clock stopped without reset)
      - ``err``; the value stays staged and is delivered when the clock runs again
    * - processing domain reset

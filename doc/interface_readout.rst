@@ -45,7 +45,8 @@ Record
    * - 1023:448
      - ``E[s]`` at ``[448+18s+17:448+18s]``
    * - 1024
-     - ``record_valid``: all four groups ok and the path armed
+     - ``record_valid``: all four groups ok and the path armed (the handover readers armed with
+       the path up; the output enable of page 5 plays no part)
    * - 1028:1025
      - ``group_invalid[3:0]``: group not ok at this crossing
    * - 1029
@@ -162,8 +163,8 @@ We rely on these rules:
   error, the events are flagged with reason 2.
 
 An accept that breaks the first rule still gets exactly one event, with status bits 12 and 14
-set if the event is built. An empty event (reasons 4 to 6) has bit 14 set and bit 12 clear in
-every case, because the rule is judged only where events are built. Accepts on consecutive crossings leave the pin high, so ``clk_eth`` counts the high time in
+set if the event is built. In an empty event (reasons 4 to 6) bit 14 is set and bits 13 to 0 are 0
+in every case, because the rule is judged only where events are built. Accepts on consecutive crossings leave the pin high, so ``clk_eth`` counts the high time in
 whole crossings. The rising edge counts the first accept, and one more is counted each time the
 level has lasted 37.5 ns past the start of the crossing counted last (the fifth, eighth, eleventh
 and fifteenth ``clk_eth`` cycle of the level, repeating every 25 cycles). This is correct while the
@@ -381,6 +382,9 @@ addresses and writes to read-only registers return err.
      - HIST_BIN
      - ro, processing
      - Bin b of supercell ``HIST_CELL``
+
+``HIST_CONFIG``, ``HIST_CELL`` and ``CALIB_GAIN`` take the low bits of the written word. A command
+with start and stop set starts.
 
 A processing-domain access crosses to ``clk_proc`` with a tagged request and comes back with the
 same tag. It is answered within 48 ``clk_eth`` cycles or with err, and a late answer with an old

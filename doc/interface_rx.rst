@@ -401,7 +401,10 @@ command, and reports lost until it is aligned again. A frame-lane group whose
 frame lane stops changing writes nothing, so the per-crossing check rejects its
 stale entries, and it keeps its boundary because the edge clock of its side
 still runs. When the link resumes in phase the group is taken again after the
-usual run of matching crossings, without a realign. A link that resumes out of
+usual run of matching crossings, without a realign, at the latest at the sixth
+crossing after the resume (entries that matched during the stop count towards
+the run). The crossing whose words complete after the first missing edge may be
+passed or rejected. A link that resumes out of
 phase breaks the frame pattern and drops the alignment. Without a frame lane a
 CRC failure alone never drops the alignment, because a stuck sample lane fails
 every CRC while the boundary is still right. The expected sequence number runs

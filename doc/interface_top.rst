@@ -36,13 +36,15 @@ Address  Name              Access  Contents
 0x001    VERSION           R       [31:24] major 1, [23:16] minor 0, [15:8] processing clock in
                                    MHz (80, or 120 in the unbuilt ``PROC80 = 0`` structure),
                                    [7:0] processing slots per crossing (2, or 3)
-0x002    STATUS            R       [0] path up, [1] output on the fallback clock, [3:2] side up
-                                   (right, left), [5:4] path state (0 down, 1 arming, 2 first
-                                   crossings, 3 up), [9:6] group aligned, [13:10] group ok,
-                                   [17:14] locks (LR, LL, UR, UL), [18] left word clock good,
+0x002    STATUS            R       [0] path up, [1] output on the fallback clock, [3] right
+                                   side up, [2] left side up, [5:4] path state (0 down, 1
+                                   arming, 2 first crossings, 3 up), [9:6] group aligned,
+                                   [13:10] group ok, [17:14] locks now (bit 17 LR, 16 LL, 15 UR,
+                                   14 UL), [18] left word clock good,
                                    [19] right word clock good, [20] crossing clock good
-0x003    LOCK              R/W1C   [3:0] locks now (LR, LL, UR, UL), [7:4] lock lost since
-                                   last cleared; writing 1 to a bit of [7:4] clears it
+0x003    LOCK              R/W1C   [3:0] locks now (bit 3 LR, bit 2 LL, bit 1 UR, bit 0 UL),
+                                   [7:4] lock lost since last cleared in the same order (bit 7
+                                   LR to bit 4 UL); writing 1 to a bit of [7:4] clears it
 0x004    DOMAIN_RESET      R/W     bit set holds a domain in reset: [0] xing, [1] proc, [2] out,
                                    [3] word_l, [4] word_r, [5] rx
 0x005    DOMAIN_IN_RESET   R       the reset of each domain as seen in clk_eth, same bits

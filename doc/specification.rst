@@ -50,8 +50,8 @@ interface, and every figure in it is assumed.
 - The CRC is CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), initial value 0xFF, no reflection and
   no final XOR, computed MSB first over 118 bits: lane 0's word (14 bits), lane 1's, up to lane 7's,
   then ``seq[5:0]``.
-- The skew between the four frame clocks is static and at most +-1.0 ns. The skew between lanes of
-  one group is at most +-0.3 ns.
+- The skew between the four frame clocks is static and at most +-1.0 ns. Every lane of a group lies
+  within +-0.3 ns of its group's frame clock, so two lanes of one group can differ by up to 0.6 ns.
 
 Per-crossing group check
 ------------------------
@@ -264,10 +264,11 @@ Idle is all data lines and the frame line at 0 while the clock line keeps toggli
 while the path is not armed, while the clocks are lost (on the fallback clock) and for any crossing
 whose held codes do not carry the expected crossing number.
 
-A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except where clk_out
-stops, or the output domain is reset by the PLL lock, after its first cycle. Slots 0 and 1 of such a
-frame have left already and cannot be recalled, slots 2 and 3 go out idle, and the link device takes
-the frame with zero codes in its upper half. No slot of any frame leaves on the fallback clock, which
+A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except in two cases. Where
+clk_out stops after the first cycle of a frame, slots 0 and 1 have left already and cannot be
+recalled, slots 2 and 3 go out idle, and the link device takes the frame with zero codes in its upper
+half. A reset of the output domain from the PLL_LR lock (the oscillator lost) can cut a frame at any
+slot. Output resets requested over the bus cut none. No slot of any frame leaves on the fallback clock, which
 starts with idle.
 
 Latency
@@ -276,7 +277,9 @@ Latency
 The latency is measured from the frame-clock-0 rising edge that starts crossing ``n`` at the input
 pins to the start of slot 0 of crossing ``n``'s codes at the output pins. It must be at most 175 ns
 in hardware, identical on both grades and after every reset and relock. In simulation, with zero
-I/O buffer delay, the fixed figure is 162.5 ns (6.5 crossings, 13 output clock cycles).
+I/O buffer delay, the fixed figure is 162.5 ns (6.5 crossings, 13 output clock cycles). It holds with
+the frame clock 0 route into PLL_LL in the PLL model, as the top-level testbench sets it (4.536 ns).
+An RTL simulation without that route shows the pins 4.43 ns earlier (158.07 ns), the lead of PLL_LL.
 
 Every figure below counts from the frame edge at 0 ns, with the processing and output clocks phase
 aligned to frame clock 0. ``crossing_phase`` takes the crossing toggle on the first falling edge
@@ -358,7 +361,8 @@ Clock          Frequency  Source
 clk_edge_l/r   280 MHz    PLL_UL (frame clock 0) and PLL_UR (frame clock 2), CLKOP,
                           one ECLKSYNCB per side, ECLKBRIDGECS to both banks
 clk_word_l/r   80 MHz     CLKDIVF ``DIV="3.5"`` of the side's edge clock
-clk_xing       40 MHz     PLL_LL CLKOP, fed back, phase aligned to frame clock 0
+clk_xing       40 MHz     PLL_LL CLKOP, phase aligned to frame clock 0 through the
+                          fed-back CLKOS
 clk_proc       80 MHz     ``clk_out`` itself
 clk_out        80 MHz     PLL_LL CLKOS2 through a DCSC, ``clk_out90`` from CLKOS3
                           through a second DCSC for the forwarded clock
@@ -369,7 +373,8 @@ clk_eth        125 MHz    PLL_LR CLKOP from the 25 MHz oscillator, ``clk_eth90``
 clk_rx         125 MHz    RGMII RXC pin
 =============  =========  ===========================================================
 
-PLL settings (ECP5 VCO range 400 to 800 MHz, feedback from CLKOP):
+PLL settings (ECP5 VCO range 400 to 800 MHz, feedback from CLKOP except at PLL_LL, which is fed
+back from CLKOS on a net that drives only CLKFB, so its output networks are not compensated):
 
 =======  =========  =======  ========  ==========  =============================================
 PLL      Reference  CLKI     CLKFB     VCO         Outputs (divider)
@@ -806,7 +811,9 @@ Bits          Field
 ============  ================================================================
 447:0         ``sample[s]`` at ``[14s+13 : 14s]``, post-crossbar supercell order
 1023:448      ``E[s]`` at ``[448+18s+17 : 448+18s]``
-1024          ``record_valid``: all four groups ok at this crossing and path armed
+1024          ``record_valid``: all four groups ok at this crossing and path armed (the
+              handover readers armed with the path up; page 5's output enable plays
+              no part)
 1028:1025     ``group_invalid[q]``: ``hv_ok`` of group ``q`` false at this crossing
 1029          ``bank`` of this crossing's sample
 1030          ``mixed_bank`` of the window ending at this crossing

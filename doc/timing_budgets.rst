@@ -31,14 +31,14 @@ on the eye common to all lanes and the spread between lanes is split between the
 lane must also read its pattern cleanly in a good step. Groups 0 and 2 find the boundary from the
 check lane.
 
-We read the specification's lane-to-lane skew of +-0.3 ns as the largest difference between any
-two lanes of one group.
+The specification puts every lane within +-0.3 ns of its group's frame clock, so two lanes of one
+group can differ by up to 0.6 ns.
 
 =============================================================  ============  ==========
 Term (per side)                                                Figure        All groups
 =============================================================  ============  ==========
 Half unit interval                                             design        893
-Link device lane-to-lane skew (0.3 ns between two lanes)       assumed       -150
+Link device lane-to-lane skew (0.6 ns between two lanes)       assumed       -300
 Board trace mismatch within a group (100 between two lanes)    assumed       -50
 Pad to IDDR71B skew between lanes of one bank (50)             assumed       -25
 Link device output jitter, 150 peak to peak                    assumed       -75
@@ -47,14 +47,13 @@ IDDR71B setup and hold window, 300 in all                      assumed       -15
 Centring error of the sweep, one step of two taps              design        -50
 DELAYF tap nonlinearity over the 35 taps to the centre (5 %)   assumed       -44
 Drift after alignment (voltage, temperature)                   assumed       -100
-**Margin left per side**                                                     **199**
+**Margin left per side**                                                     **49**
 =============================================================  ============  ==========
 
-The terms below the half unit interval add up to 694 ps per side, so every group keeps 199 ps with
+The terms below the half unit interval add up to 844 ps per side, so every group keeps 49 ps with
 the assumed figures. A delay centred on the frame lane alone would put the three skew terms in full
-(450 ps instead of 225 ps) on one side and miss by 26 ps, which is why groups 1 and 3 do not centre
-on it. If the +-0.3 ns is read as 0.6 ns between two lanes, the lane-to-lane term doubles to -300
-and 49 ps are left.
+(750 ps instead of 375 ps) on one side and miss by 326 ps, which is why groups 1 and 3 do not centre
+on it.
 
 The skew between the frame clocks of different groups (+-1.0 ns, assumed) does not enter here,
 because every group centres its own delay. It moves the word write instead, which the handover
@@ -147,8 +146,10 @@ Accept, bc reset and busy
 The accept and bc reset lines come from the trigger system timed to the crossings. Each is taken
 by one fabric register on ``clk_xing`` (40 MHz, CLKOP of PLL_LL), without a synchronizer. Frame
 clock 0 reaches PLL_LL through general routing, and the lead of the PLL leaves
-at most 0.5 ns of that route (specification, Clocks), so the edge is aligned to frame clock 0 at
-our pin within the sampling-edge term below. The registers cannot sit in the I/O
+at most 0.5 ns of that route (specification, Clocks). PLL_LL is fed back from CLKOS on a net that
+drives only CLKFB, so the ``clk_xing`` network from the PLL to the register is not compensated and
+delays the sampling edge by up to the 1.5 ns that the latency table counts for the same network of
+``clk_out``. The registers cannot sit in the I/O
 cell, because the accept pin also feeds the readout's own synchronizer in ``clk_eth``, so the path
 from the pad to the register runs through general routing that nextpnr does not time.
 
@@ -158,22 +159,22 @@ sampling edge. The register samples at 0 ns and then every 25 ns.
 =============================================================  ============  =================
 Term                                                           Figure        ns
 =============================================================  ============  =================
-Sampling edge at the register against frame clock 0 at the     assumed       -0.5 to +0.5
-pin (PLL static phase error and clock tree)
+PLL_LL static phase error against frame clock 0 at the pin     assumed       -0.5 to +0.5
 Frame clock 0 route into PLL_LL left after the lead            routed        -0.5 to +0.5
+``clk_xing`` network to the register, not compensated          assumed       0.0 to 1.5
 Pad to register, general routing                               assumed       1.0 to 4.0
 Register setup and hold                                        assumed       0.2, 0.0
-Transitions at the register must avoid                         derived       -1.2 to +1.0
-Transitions at our pin must therefore lie within               derived       0.0 to 19.8
-**Window the trigger system must keep**                        required      **1.0 to 19.0**
+Transitions at the register must avoid                         derived       -1.2 to +2.5
+Transitions at our pin must therefore lie within               derived       1.5 to 19.8
+**Window the trigger system must keep**                        required      **2.5 to 19.0**
 **Margin left**                                                              **1.0 and 0.8**
 =============================================================  ============  =================
 
 In the 120 MHz structure nothing of the route is cancelled, so the sampling edge comes 3.96 to
-4.09 ns late, transitions at our pin must lie within 3.6 to 24.3 ns, and the 1.0 ns edge of the
-window fails by 2.6 ns. That structure is not to be shipped with this window.
+4.09 ns late, transitions at our pin must lie within 3.6 to 24.3 ns, and the 2.5 ns edge of the
+window fails by 1.1 ns. That structure is not to be shipped with this window.
 
-An accept must therefore change state at our pin between 1.0 and 19.0 ns after a rising edge of
+An accept must therefore change state at our pin between 2.5 and 19.0 ns after a rising edge of
 frame clock 0, including its own clock-to-out and the board, and stay high for at least one
 crossing. The crossing whose edge first samples it high is the accepted crossing, so a pulse of
 exactly 25 ns is sampled once. The same window holds for bc reset. The ``clk_eth`` counter of the
