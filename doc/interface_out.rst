@@ -117,9 +117,10 @@ ODDRX1F cells clear slots 2 and 3 of that crossing, and the link device sees one
 half at zero. Frames after the reset are whole and come at the same latency.
 
 A stop of clk_out between the two cycles of a frame has the same outcome. ``clock_stopped`` from
-page 5 clears ``second_cycle`` and the pad line's send flags asynchronously, so the first fallback
-edges carry idle instead of slots 2 and 3 microseconds late. Its release is not synchronized to
-clk_out. By then the output is disarmed, so the registers it clears load 0 on either side of it.
+page 5 (PLL_LL unlocked, or clk_out seen stopped) clears ``second_cycle`` and the pad line's send
+flags asynchronously, so the first edges after the stop, from PLL_LL or the fallback, carry idle
+instead of slots 2 and 3 late. Its release is not synchronized to clk_out. By then the output is
+disarmed, so the registers it clears load 0 on either side of it.
 
 .. list-table:: Framer ports (``out_framer``, clk_out)
    :header-rows: 1
@@ -132,7 +133,7 @@ clk_out. By then the output is disarmed, so the registers it clears load 0 on ei
      - clk_out shifted by 90 degrees, for the clock lines
    * - ``clock_stopped``
      - 1
-     - clk_out seen stopped, from page 5 in clk_eth, asynchronous
+     - PLL_LL unlocked or clk_out seen stopped, from page 5, asynchronous
    * - ``ho_start``, ``ho_send``, ``ho_code``
      - 1, 1, 32 x 10
      - from the handover
@@ -170,8 +171,8 @@ the first snapshot after it has arrived.
      - STATUS
      - R
      - 0
-     - bit 0 armed (enable and path up, in clk_eth), bit 1 path up, bit 2 enable, bit 3 armed as
-       held in clk_out (the copy of group 0)
+     - bit 0 armed (enable, path up and clk_out seen running, in clk_eth), bit 1 path up, bit 2
+       enable, bit 3 armed as held in clk_out (the copy of group 0)
    * - 0x002
      - SENT_COUNT
      - R
@@ -183,16 +184,22 @@ the first snapshot after it has arrived.
      - 0
      - crossings left idle, as latched by the last SENT_COUNT read
 
-The path is armed when enable is set and the supervisor reports the path up. The armed bit reaches
-clk_out through a two-register synchronizer, and each output group takes its own copy of the
-synchronizer's output one clk_out cycle later. The copies are cleared with the synchronizer. The
-disarm therefore reaches the send decisions three clk_out cycles (37.5 ns) after ``armed_eth``
-falls, well inside the 128 ns that the output reset and the fallback switch wait for it. The synchronizer is also reset while clk_out is stopped,
-as seen from clk_eth (a clk_out toggle unchanged over five clk_eth samples), because a stopped clock
-cannot take the disarm, and the read pending at the stop would otherwise leave on the first edges of
-the fallback clock. The same flag leaves the page as ``clock_stopped`` for the framer. A running clk_out changes the toggle at least every second sample, at 80 MHz and
-at the 75 MHz fallback alike. The toggle is cleared only by the Ethernet reset, through a reset
-synchronizer on clk_out, so it keeps running through an output reset.
+The path is armed when enable is set, the supervisor reports the path up and clk_out is seen
+running. The armed bit reaches clk_out through a two-register synchronizer, and each output group
+takes its own copy of the synchronizer's output one clk_out cycle later. The disarm therefore
+reaches the send decisions three clk_out cycles (37.5 ns) after ``armed_eth`` falls, well inside
+the 128 ns that the output reset and the fallback switch wait for it.
+
+A stopped clk_out cannot run the synchronizer, and because clk_xing stops with it, the read pending
+at the stop still carries the label that the output expects when the clock comes back. The page
+therefore keeps a stop hold in clk_out, set asynchronously while PLL_LL is unlocked (``lock_main``)
+or while clk_out is seen stopped from clk_eth (its toggle unchanged over five clk_eth samples). The
+hold clears the group copies at once and keeps them clear until the synchronizer shows a disarm
+sampled after the set has ended, so the armed bit that the synchronizer held at the stop never
+reaches them. The same set leaves the page as ``clock_stopped`` for the framer. A running clk_out
+changes the toggle at least every second sample, at 80 MHz and at the 75 MHz fallback alike. The
+toggle is cleared only by the Ethernet reset, through a reset synchronizer on clk_out, so it keeps
+running through an output reset.
 
 Where requests meet
 -------------------
@@ -216,10 +223,14 @@ Where requests meet
    * - crossings stop (frame clock 0 lost)
      - no read slots, so no frames and no counting; the data and frame lines go idle after the last
        crossing already read
-   * - clk_out stops with the crossings (PLL_LL outputs stopped)
-     - the arming and the framer's second cycle are cleared within 40 ns plus the synchronizer,
-       before the supervisor switches to the fallback, so the fallback clock starts with an idle
-       output; a frame cut by the stop after its first cycle ends with idle slots 2 and 3
+   * - clk_out stops with the crossings (PLL_LL outputs stopped), for any length
+     - the lost lock clears the arming and the framer's second cycle while the clock is stopped,
+       so nothing read before the stop leaves when PLL_LL or the fallback clock runs again; a frame
+       cut by the stop after its first cycle ends with idle slots 2 and 3, and the output stays
+       idle until the supervisor re-arms it
+   * - PLL_LL loses its lock while its outputs run on
+     - the output goes idle from the next launch edge; a frame between its two cycles ends with
+       idle slots 2 and 3
    * - output reset in mid-frame
      - as described above, one frame loses slots 2 and 3; counters restart from 0
 
@@ -237,5 +248,10 @@ centre with ``LAT_OUT = 2`` and ``PAD_CYCLES = 1`` in the testbench's timing), t
 that unwritten crossings are never framed, that the clock line runs through an output reset and
 after the crossings stop, and that the counters match the decoded frames. It stops clk_out and
 clk_out90 after the first cycle of a frame for 3 us and requires every slot of the cut frame after the
-stop to be idle, and every frame before and after it to be whole at the fixed latency. It runs once
-more with ``PAD_CYCLES = 0``, the image's framer form.
+stop to be idle, and every frame before and after it to be whole at the fixed latency. In the
+one-clock form it then stalls clk_out, clk_out90 and the crossing numbering together, as PLL_LL
+does, for 0.5 to 20 crossings, once inside a frame with the lock lost as the clocks stop and once
+after a frame with the lock lost only as they come back. No frame may leave at another latency than
+the fixed one, the crossings read after the stall must stay idle until the path is re-armed, and
+every crossing after that is framed. It runs once more with ``PAD_CYCLES = 0``, the image's framer
+form.

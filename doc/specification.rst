@@ -265,7 +265,8 @@ while the path is not armed, while the clocks are lost (on the fallback clock) a
 whose held codes do not carry the expected crossing number.
 
 A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except where clk_out
-stops, or the output domain is reset by the PLL lock, after its first cycle. Slots 0 and 1 of such a
+stops, PLL_LL loses its lock, or the output domain is reset by the lock of PLL_LR, after its first
+cycle. Slots 0 and 1 of such a
 frame have left already and cannot be recalled, slots 2 and 3 go out idle, and the link device takes
 the frame with zero codes in its upper half. No slot of any frame leaves on the fallback clock, which
 starts with idle.
@@ -764,23 +765,37 @@ run record of the top-level scenarios gives 72.8 us for it.
 
 When frame clock 0 stops, no code of a later crossing is sent, and every frame that leaves has the
 fixed latency. Whether PLL_LL stops its outputs with its reference or lets them run on is not known
-to us, and the simulation covers both. If clk_out stops, the frames due after that point are never
-sent. With the latency of 162.5 ns the frame of the sixth crossing before the first missing frame
-edge starts 12.5 ns after it and may be cut after its first cycle, and the five crossings after it
-are not sent. No frame is left pending for the fallback clock:
+to us, and the simulation covers both. ``clk_out``, ``clk_xing`` and ``clk_proc`` stop together, so
+the crossing labels of the output handover go on matching across a stop of any length, and the
+label check cannot refuse a read that was pending when the clocks stopped. If clk_out stops, the
+frames due after that point are never sent. With the latency of 162.5 ns the frame of the sixth
+crossing before the first missing frame edge starts 12.5 ns after it and may be cut after its first
+cycle, and the five crossings after it are not sent. No frame is left pending for the clock that
+follows, whether PLL_LL comes back or the fallback starts:
 
-- the output register page watches clk_out from ``clk_eth`` and clears the output arming
-  asynchronously once clk_out has not toggled for five ``clk_eth`` samples (40 ns);
-- the same detector clears the framer's second cycle (and its pad line, if any), so the upper half
-  of a frame cut by the stop is not kept for the fallback clock;
+- the output register page holds the output idle while PLL_LL is unlocked or ``clk_eth`` sees
+  clk_out stopped (its toggle unchanged over five ``clk_eth`` samples, 40 ns). Both set the hold
+  asynchronously, so it acts without a clk_out edge, and the lock loss covers stops too short for
+  the detector. The hold clears the arming copies at once, and it is released only when the arming
+  synchronizer shows a disarm sampled after the set has ended;
+- the same hold clears the framer's second cycle (and its pad line, if any), so the upper half of a
+  frame cut by the stop never leaves late;
 - the supervisor switches clk_out to the fallback 128 ns (``FALLBACK_DELAY``, 16 cycles) after the
-  path goes down, after the stop detector or, with a running clk_out, the arming synchronizer has
-  acted.
+  path goes down.
+
+The hold relies on PLL_LL dropping its lock no later than its outputs stop or change period. The
+PLL model does so: it drops the lock two reference periods after the last reference edge, together
+with its outputs, and at the first edge of a changed reference period, before its outputs follow
+it. Hardware must confirm this. A stop seen only by the clk_out detector also disarms the path in
+``clk_eth`` while it lasts, so the hold is released after the stop even if the supervisor did not
+see it.
 
 The link device then sees the clock line run on the fallback clock with every data and frame line
-at 0. It takes the rest of a cut frame on the first fallback clock edges as zeros. If PLL_LL runs
-on, its lost lock resets the crossing and processing domains, so the crossings in flight go out idle
-and the frames already read leave on time.
+at 0. It takes the rest of a cut frame on the first fallback clock edges as
+zeros. If PLL_LL runs on, its lost lock resets the crossing and processing domains and holds the
+output idle, so the crossings in flight and the frames already read go out idle. A frame that is
+being launched when the lock falls is cut after its first cycle, and in hardware it can leave
+incomplete if the lock falls within the setup time of its launch edge.
 
 Readout
 -------

@@ -473,7 +473,7 @@ copy-plant:
 	sed 's/.clk(clk_out), .d(read_now ? read_xnum : label_held), .q(label_held));/.clk(clk_out), .d(read_now \&\& g != 3 ? read_xnum : label_held), .q(label_held));/' \
 	  rtl/out/out_handover.sv > $(COPY_PLANT)/out_label/out_handover.sv
 	! cmp -s rtl/out/out_handover.sv $(COPY_PLANT)/out_label/out_handover.sv
-	sed 's/.d({GROUPS{armed_sync}}), .q(armed));/.d({armed_eth, {(GROUPS-1){armed_sync}}}), .q(armed));/' \
+	sed 's/.d({GROUPS{armed_sync \&\& !stop_hold}}), .q(armed));/.d({armed_eth, {(GROUPS-1){armed_sync \&\& !stop_hold}}}), .q(armed));/' \
 	  rtl/out/out_regs.sv > $(COPY_PLANT)/arm_copy/out_regs.sv
 	! cmp -s rtl/out/out_regs.sv $(COPY_PLANT)/arm_copy/out_regs.sv
 	verilator $(LAT_VFLAGS) -Mdir $(COPY_PLANT)/read_strobe/obj -o tb_latency \

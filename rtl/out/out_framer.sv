@@ -7,7 +7,7 @@ module out_framer
   input  logic                           clk_out,
   input  logic                           clk_out90,
   input  logic                           rst_out,
-  input  logic                           clock_stopped,  // from out_regs in clk_eth, asynchronous
+  input  logic                           clock_stopped,  // from out_regs, asynchronous
 
   // HANDOVER SIDE
   input  logic [GROUPS-1:0]              ho_start,     // per output group, equal values
@@ -25,10 +25,10 @@ module out_framer
 );
 
   // STOP CLEAR
-  // The send line and the second cycle are cleared while clk_out is seen stopped, because the
-  // first edges of the fallback clock would otherwise send the rest of a cut frame, or a frame
-  // read before the stop, microseconds late. The release is not synchronized. By then the output
-  // is disarmed, so every register cleared here loads 0 at the edges around it.
+  // The send line and the second cycle are cleared while PLL_LL is unlocked or clk_out is seen
+  // stopped, because the first edges after the stop, from PLL_LL or the fallback clock, would
+  // otherwise send the rest of a cut frame late. The release is not synchronized. By then the
+  // output is disarmed, so every register cleared here loads 0 at the edges around it.
   logic stop_clear;
 
   assign stop_clear = rst_out || clock_stopped;

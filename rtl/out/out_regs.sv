@@ -22,8 +22,9 @@ module out_regs
   // OUTPUT SIDE (clk_out)
   input  logic        clk_out,
   input  logic        rst_out,
+  input  logic        lock_main,        // PLL_LL lock, asynchronous
   output logic [GROUPS-1:0] armed,  // equal copies, one per output group
-  output logic        clock_stopped,    // clk_out seen stopped, asynchronous to it
+  output logic        clock_stopped,    // PLL_LL unlocked or clk_out seen stopped, asynchronous
   input  logic        crossing_sent,
   input  logic        crossing_idle
 );
@@ -40,17 +41,11 @@ module out_regs
   logic armed_eth;
   logic armed_seen;            // armed as held in clk_out, brought back
 
-  always_ff @(posedge clk_eth or posedge rst_eth)
-    if (rst_eth) armed_eth <= 1'b0;
-    else         armed_eth <= enable && path_up;
-
   // CLK_OUT ACTIVITY
-  // A stopped clk_out cannot take the disarm through the synchronizer, and when the fallback
-  // clock starts, the frame whose read was pending would leave at once, at no fixed latency. So
-  // clk_out is watched from clk_eth, and while it is stopped the arming is cleared
-  // asynchronously. A running clk_out changes the toggle at least every two clk_eth samples.
-  // The toggle is cleared only by the Ethernet reset, through a synchronizer of its own, so that
-  // it keeps running while the output domain is held in reset.
+  // clk_out is watched from clk_eth, because a stopped clk_out cannot take the disarm through the
+  // synchronizer. A running clk_out changes the toggle at least every two clk_eth samples. The
+  // toggle is cleared only by the Ethernet reset, through a synchronizer of its own, so that it
+  // keeps running while the output domain is held in reset.
   logic rst_toggle;
   logic out_toggle;
   logic out_toggle_eth;
@@ -83,19 +78,42 @@ module out_regs
       end
     end
 
+  // The arming also falls while clk_out is seen stopped, so that a stop which the supervisor does
+  // not see still gives the synchronizer a disarm that releases the hold below.
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) armed_eth <= 1'b0;
+    else         armed_eth <= enable && path_up && !out_stopped;
+
+  // STOP HOLD
+  // clk_out, clk_xing and clk_proc stop together, so the crossing labels go on matching after a
+  // stop, and a disarm through the synchronizer needs clk_out edges that a stopped clock does not
+  // give. The stop detector above sees only stops of more than about 40 ns. PLL_LL drops its lock
+  // when its reference stops, before its outputs stop or change their period, so its lock loss
+  // and the detector set the hold asynchronously, without a clk_out edge. The hold clears the
+  // arming copies at once, and it is released only when the synchronizer shows the disarm after
+  // the set has ended, so the armed bit that the synchronizer held at the stop never sends the
+  // read that was pending then.
+  logic stop_set;
+  logic stop_hold;
+  logic armed_sync;
+
+  assign stop_set = !lock_main || out_stopped;
+
+  cdc_sync arm_sync (.clk(clk_out), .rst(rst_out), .d(armed_eth), .q(armed_sync));
+
+  always_ff @(posedge clk_out or posedge stop_set)
+    if (stop_set)         stop_hold <= 1'b1;
+    else if (!armed_sync) stop_hold <= 1'b0;
+
   // Each output group takes its own copy of the synchronizer's output, one register later, because
   // the synchronizer alone reached the send decisions of all four banks across the die. The copies
   // load the same value and clear with it, so they never differ.
-  logic armed_sync;
-
-  cdc_sync arm_sync (.clk(clk_out), .rst(rst_out || out_stopped), .d(armed_eth), .q(armed_sync));
-
   copy_reg_async #(.WIDTH(GROUPS)) arm_copy (
-    .clk(clk_out), .rst(rst_out || out_stopped), .d({GROUPS{armed_sync}}), .q(armed));
+    .clk(clk_out), .rst(rst_out || stop_set), .d({GROUPS{armed_sync && !stop_hold}}), .q(armed));
 
   cdc_sync arm_back (.clk(clk_eth), .rst(rst_eth), .d(armed[0]), .q(armed_seen));
 
-  assign clock_stopped = out_stopped;
+  assign clock_stopped = stop_set;
 
   // COUNTERS IN CLK_OUT
   logic [31:0] sent_count;

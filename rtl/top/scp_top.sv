@@ -436,7 +436,7 @@ module scp_top #(
   out_regs output_page (
     .clk_eth, .rst_eth(rst_eth[7]), .reg_req(page_req[PAGE_OUTPUT]), .reg_wr(page_wr[PAGE_OUTPUT]), .reg_addr(page_addr[PAGE_OUTPUT]), .reg_wdata(page_wdata[PAGE_OUTPUT]),
     .reg_ack(page_ack[PAGE_OUTPUT]), .reg_err(page_err[PAGE_OUTPUT]), .reg_rdata(page_rdata[PAGE_OUTPUT]),
-    .path_up(path_up && !domain_reset[2]), .clk_out, .rst_out, .armed(out_armed), .clock_stopped(out_clock_stopped),
+    .path_up(path_up && !domain_reset[2]), .clk_out, .rst_out, .lock_main(lock_ll), .armed(out_armed), .clock_stopped(out_clock_stopped),
     .crossing_sent, .crossing_idle
   );
 

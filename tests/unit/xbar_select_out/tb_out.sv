@@ -13,6 +13,9 @@ module tb_out;
   // Crossing start to the centre of slot 0: the ODDRX1F cells are the only register after the read.
   parameter longint LATENCY_PS = 90625;
 
+  // Stall lengths from half a crossing to 20 crossings.
+  localparam longint STALL_LENGTHS [8] = '{12500, 25000, 37500, 50000, 62500, 100000, 250000, 500000};
+
   localparam longint CROSSING_PS = 25000;
   localparam longint T0          = 100000;
 
@@ -26,6 +29,20 @@ module tb_out;
   logic clk_out = 0, clk_out90 = 0, clk_proc_own = 0, clk_eth = 0;
   logic clk_proc;
   longint stop_from = -1, stop_to = -1;
+
+  // A stall stops clk_out and clk_out90 like a stop, and the crossing numbering waits with them,
+  // as when PLL_LL stops clk_xing too. stall_ps is the time lost so far, and each stall records
+  // the first clk_out cycle it held back, so that a crossing's start is known on either side.
+  longint stall_ps = 0;
+  longint stall_cycle [$];
+  longint stall_length [$];
+
+  function automatic longint crossing_start(input logic [31:0] n);
+    longint start;
+    start = T0 + longint'(n) * CROSSING_PS;
+    foreach (stall_cycle[k]) if (2 * longint'(n) >= stall_cycle[k]) start += stall_length[k];
+    return start;
+  endfunction
 
   function automatic bit cycle_runs(input longint start);
     return !(start >= stop_from && start < stop_to);
@@ -64,6 +81,7 @@ module tb_out;
   // RESETS AND CONTROL
   logic rst_proc = 1, rst_out = 1, rst_eth = 1;
   logic path_up = 0;
+  logic lock_main = 0;
 
   // REGISTER BUS
   logic        reg_req = 0, reg_wr = 0;
@@ -146,7 +164,7 @@ module tb_out;
   // Cycles are counted from the time, so they stay in step with the crossings across a clock stop.
   always @(posedge clk_proc) begin
     int proc_cycle, n;
-    proc_cycle = int'((($time - T0) * PROC_SLOTS + CROSSING_PS / 2) / CROSSING_PS);
+    proc_cycle = int'((($time - T0 - stall_ps) * PROC_SLOTS + CROSSING_PS / 2) / CROSSING_PS);
     n = proc_cycle / PROC_SLOTS;
     sel_valid <= 1'b0;
     if (writing && proc_cycle % PROC_SLOTS == WRITE_SLOT) begin
@@ -168,7 +186,7 @@ module tb_out;
 
   always @(posedge clk_out) begin
     int out_cycle;
-    out_cycle = int'(($time - T0) / 12500);
+    out_cycle = int'(($time - T0 - stall_ps) / 12500);
     xing_start_out <= 1'b0;
     if (crossings_run && out_cycle % 2 == 1) begin
       xing_start_out <= 1'b1;
@@ -206,19 +224,20 @@ module tb_out;
 
   out_regs regs (
     .clk_eth, .rst_eth, .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack, .reg_err, .reg_rdata,
-    .path_up, .clk_out, .rst_out, .armed, .clock_stopped, .crossing_sent, .crossing_idle);
+    .path_up, .clk_out, .rst_out, .lock_main, .armed, .clock_stopped, .crossing_sent, .crossing_idle);
 
   // REGISTER COPIES
-  // The arming copies must hold the synchronizer's value of the edge before, or be cleared with it,
-  // and the one-clock handover's per-group strobes and labels must agree with group 0.
+  // The arming copies must hold the synchronizer's value of the edge before, unless the stop hold
+  // held it back, or be cleared with it, and the one-clock handover's per-group strobes and labels
+  // must agree with group 0.
   logic armed_before;
 
-  always @(posedge clk_out) armed_before <= regs.armed_sync;
+  always @(posedge clk_out) armed_before <= regs.armed_sync && !regs.stop_hold;
 
   always @(negedge clk_out)
     for (int g = 0; g < GROUPS; g++) begin
       checks++;
-      if (armed[g] !== ((rst_out || regs.out_stopped) ? 1'b0 : armed_before)) begin
+      if (armed[g] !== ((rst_out || regs.stop_set) ? 1'b0 : armed_before)) begin
         $display("ERROR: arming copy %0d is %b, the synchronizer held %b", g, armed[g], armed_before);
         errors++;
       end
@@ -310,7 +329,7 @@ module tb_out;
           $display("ERROR: crossing %0d was never written but was framed", n);
           errors++;
         end
-        latency = history[q][3].at - (T0 + longint'(n) * CROSSING_PS);
+        latency = history[q][3].at - crossing_start(n);
         if (latency_ps < 0) latency_ps = latency;
         if (latency != LATENCY_PS) begin
           $display("ERROR: crossing %0d latency %0d ps, expected %0d ps", n, latency, LATENCY_PS);
@@ -357,6 +376,39 @@ module tb_out;
     repeat (2 * count) @(posedge clk_out);
   endtask
 
+  // STALLS
+  // clk_out, clk_out90 and the crossing numbering stop for `length` from the cycle `offset` cycles
+  // after the first cycle of a frame. PLL_LL drops its lock as its outputs stop, or with
+  // lock_at_end as they come back, the way the PLL model does on a late reference edge. The
+  // supervisor takes the path down 66 ns after the lock loss. The lock returns 1 us after the
+  // stall and the path 1.5 us later. No frame read before the stall may leave after it.
+  int stall_first [$];     // first crossing that must not be framed, per stall
+  int stall_rearm [$];     // xnum_out when the path came back
+
+  task automatic stall(input longint length, input int offset, input bit lock_at_end);
+    longint from, lock_lost;
+    @(posedge out_frame[0]);
+    stall_first.push_back(int'(xnum_out) - LAT_OUT + 2);
+    from      = $time + offset * 12500;
+    stop_from = from;
+    stop_to   = from + length;
+    lock_lost = lock_at_end ? stop_to - 1000 : from;
+    fork
+      begin #(lock_lost - $time) lock_main = 0; end
+      begin #(lock_lost + 66000 - $time) path_up = 0; end
+      begin
+        #(stop_to - 1 - $time);
+        stall_cycle.push_back((from - T0 - stall_ps) / 12500);
+        stall_length.push_back(length);
+        stall_ps += length;
+      end
+    join
+    #1000000 lock_main = 1;
+    #1500000 path_up = 1;
+    stall_rearm.push_back(int'(xnum_out));
+    wait_crossings(40);
+  endtask
+
   task automatic expect_framed(input int first, input int last, input bit framed_expected);
     for (int n = first; n <= last; n++) begin
       bit expected;
@@ -371,10 +423,13 @@ module tb_out;
 
   initial begin
     logic [31:0] value, sent, idle;
-    int edges_before, reads_at_reset, mark_disable, mark_enable, mark_down, mark_up, mark_reset, mark_back;
+    int edges_before, reads_at_reset, mark_disable, mark_enable, mark_down, mark_up, mark_reset, mark_back, mark_end;
+    int cut_at_stop [GROUPS];
+    logic [31:0] cut_xnum_stop;
     word = '0;
 
     #(T0 + 50000);
+    lock_main = 1;
     rst_eth = 0;
     @(posedge clk_proc); rst_proc = 0;
     @(posedge clk_out);  rst_out = 0;
@@ -443,6 +498,16 @@ module tb_out;
     path_up = 1;
     mark_back = xnum_out;
     wait_crossings(CROSSINGS - 260);
+    cut_at_stop = cut_frames;
+    cut_xnum_stop = cut_xnum;
+
+    // stalls of half a crossing to 20 crossings, inside a frame and after one
+    if (SAME_CLOCK)
+      foreach (STALL_LENGTHS[k]) begin
+        stall(STALL_LENGTHS[k], 1, 1'b0);
+        stall(STALL_LENGTHS[k], 2, 1'b1);
+      end
+    mark_end = xnum_out;
 
     // crossings stop: no read slot, no frame, clock still running
     crossings_run = 0;
@@ -484,25 +549,29 @@ module tb_out;
     expect_framed(mark_disable + 8, mark_enable - LAT_OUT - 4, 1'b0);
     expect_framed(mark_enable + 8, mark_down - LAT_OUT - 4, 1'b1);
     expect_framed(mark_down + 8, mark_up - LAT_OUT - 4, 1'b0);
-    expect_framed(mark_up + 8, cut_xnum - 1, 1'b1);
-    expect_framed(cut_xnum, mark_back - LAT_OUT - 4, 1'b0);
+    expect_framed(mark_up + 8, cut_xnum_stop - 1, 1'b1);
+    expect_framed(cut_xnum_stop, mark_back - LAT_OUT - 4, 1'b0);
     expect_framed(mark_back + 8, mark_back + CROSSINGS - 320, 1'b1);
+    foreach (stall_first[k]) begin
+      expect_framed(stall_first[k], stall_rearm[k] - LAT_OUT - 2, 1'b0);
+      expect_framed(stall_rearm[k] + 6, (k + 1 < stall_first.size() ? stall_first[k + 1] : mark_end) - 6, 1'b1);
+    end
 
     // exactly one frame of every group was cut by the stop
     for (int q = 0; q < GROUPS; q++) begin
       checks++;
-      if (cut_frames[q] != 1) begin
-        $display("ERROR: group %0d: %0d frames cut by the clock stop, expected 1", q, cut_frames[q]);
+      if (cut_at_stop[q] != 1) begin
+        $display("ERROR: group %0d: %0d frames cut by the clock stop, expected 1", q, cut_at_stop[q]);
         errors++;
       end
     end
-    if (cut_xnum < mark_up || cut_xnum > mark_back) begin
-      $display("ERROR: cut frame of crossing %0d outside the stop", cut_xnum);
+    if (cut_xnum_stop < mark_up || cut_xnum_stop > mark_back) begin
+      $display("ERROR: cut frame of crossing %0d outside the stop", cut_xnum_stop);
       errors++;
     end
 
-    $display("tb_out SAME_CLOCK=%0d: %0d checks, %0d errors, %0d frames decoded, latency %0d ps from crossing start to slot 0 centre, crossing %0d cut by the clock stop",
-             SAME_CLOCK, checks, errors, frames_decoded, latency_ps, cut_xnum);
+    $display("tb_out SAME_CLOCK=%0d: %0d checks, %0d errors, %0d frames decoded, latency %0d ps from crossing start to slot 0 centre, crossing %0d cut by the clock stop, %0d stalls",
+             SAME_CLOCK, checks, errors, frames_decoded, latency_ps, cut_xnum_stop, stall_first.size());
     if (frames_decoded < 200) begin
       $display("ERROR: only %0d frames decoded", frames_decoded);
       errors++;

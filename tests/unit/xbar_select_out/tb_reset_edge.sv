@@ -204,7 +204,7 @@ module tb_reset_edge;
   out_regs output_page (
     .clk_eth, .rst_eth,
     .reg_req, .reg_wr, .reg_addr, .reg_wdata, .reg_ack(page_ack[2]), .reg_err(page_err[2]), .reg_rdata(page_rdata[2]),
-    .path_up(1'b1), .clk_out, .rst_out, .armed, .crossing_sent, .crossing_idle
+    .path_up(1'b1), .clk_out, .rst_out, .lock_main(1'b1), .armed, .crossing_sent, .crossing_idle
   );
 
   // PAGE CASES
