@@ -470,6 +470,11 @@ its divider is reset, clk_out and clk_out90 switch to the 75 MHz fallback, the
 crossing and processing domains are held in reset and busy is raised. The
 switch to the fallback runs in mux mode because the old clock may already be
 stopped; the switch back runs glitch-free because both clocks run. The DCSC
+of clk_out90 takes its select two clk_eth cycles (16 ns) after that of
+clk_out, in both directions. A stopped clk_out leaves the data cells holding
+the last slot sent, and in mux mode clk_out90 could otherwise give the clock
+lines a fallback edge before the first fallback edge of clk_out had loaded the
+idle inputs. The DCSC
 select coding (SEL0 high, SEL1 low selects CLK1) is assumed, as the usage guide
 section on the DCS could not be read; the behavioural model in ``sim/prims``
 makes the same assumption, so hardware must confirm it.

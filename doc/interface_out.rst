@@ -255,3 +255,9 @@ after a frame with the lock lost only as they come back. No frame may leave at a
 the fixed one, the crossings read after the stall must stay idle until the path is re-armed, and
 every crossing after that is framed. It runs once more with ``PAD_CYCLES = 0``, the image's framer
 form.
+
+The fallback testbench (``tb_fallback`` in ``xso-test``) runs the clock generator with the PLL and
+DCSC models, page 5 and the framer, with a stand-in for the supervisor. Frames are sent at every
+crossing, and frame clock 0 stops 24 times, each time coming back at another phase, so that the
+switch meets the 75 MHz clocks at every phase that ``clk_eth`` gives it. On the fallback every
+rising edge of every clock line must find the data and frame lines of its group at 0.

@@ -781,7 +781,9 @@ follows, whether PLL_LL comes back or the fallback starts:
 - the same hold clears the framer's second cycle (and its pad line, if any), so the upper half of a
   frame cut by the stop never leaves late;
 - the supervisor switches clk_out to the fallback 128 ns (``FALLBACK_DELAY``, 16 cycles) after the
-  path goes down.
+  path goes down, and the clock lines follow two ``clk_eth`` cycles (16 ns) later, so the data and
+  frame cells take their idle inputs on a fallback edge of clk_out before the link device sees a
+  fallback clock edge.
 
 The hold relies on PLL_LL dropping its lock no later than its outputs stop or change period. The
 PLL model does so: it drops the lock two reference periods after the last reference edge, together
@@ -791,7 +793,7 @@ it. Hardware must confirm this. A stop seen only by the clk_out detector also di
 see it.
 
 The link device then sees the clock line run on the fallback clock with every data and frame line
-at 0. It takes the rest of a cut frame on the first fallback clock edges as
+at 0 on every rising edge, from the first. It takes the rest of a cut frame on the first fallback clock edges as
 zeros. If PLL_LL runs on, its lost lock resets the crossing and processing domains and holds the
 output idle, so the crossings in flight and the frames already read go out idle. A frame that is
 being launched when the lock falls is cut after its first cycle, and in hardware it can leave

@@ -84,6 +84,15 @@ $(XSO_BUILD)/tb_reset_edge_proc120/tb: $(XSO_RESET) tests/unit/common/reset_edge
 $(XSO_BUILD)/tb_dcsc/tb: sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	$(call XSO_BUILD_TB,tb_dcsc,,sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv)
 
+# The output clocks from the PLL and DCSC models through page 5 and the framer, at the switch to the
+# fallback.
+XSO_FALLBACK := $(XSO_COMMON) rtl/common/hold_timer.sv rtl/out/out_framer.sv rtl/out/out_regs.sv rtl/top/clock_gen.sv \
+  sim/prims/EHXPLLL.v sim/prims/DCSC.v sim/prims/ECLKBRIDGECS.v sim/prims/ECLKSYNCB.v sim/prims/CLKDIVF.v \
+  sim/prims/ODDRX1F.v $(XSO_TESTS)/tb_fallback.sv
+
+$(XSO_BUILD)/tb_fallback/tb: $(XSO_FALLBACK)
+	$(call XSO_BUILD_TB,tb_fallback,--timescale 1ps/1fs,$(XSO_FALLBACK))
+
 # $(1) runs
 define XSO_RUN_ALL
 	passed=0; failed=0; \
@@ -98,7 +107,7 @@ define XSO_RUN_ALL
 	test $$failed -eq 0
 endef
 
-XSO_RUNS         := tb_crossbar tb_crossbar_m tb_select tb_out tb_out_p0 tb_dcsc tb_reset_edge
+XSO_RUNS         := tb_crossbar tb_crossbar_m tb_select tb_out tb_out_p0 tb_dcsc tb_fallback tb_reset_edge
 XSO_RUNS_PROC120 := tb_crossbar_proc120 tb_select_proc120 tb_out_proc120 tb_out_p0_proc120 tb_reset_edge_proc120
 
 xso-test: xso-lint $(foreach run,$(XSO_RUNS),$(XSO_BUILD)/$(run)/tb)
@@ -172,6 +181,20 @@ xso-plant:
 	  sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	! $(XSO_PLANT)/dcsc_plain/tb > $(XSO_PLANT)/dcsc_plain.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/dcsc_plain.log
+	sed 's/assign stop_set = !lock_main || out_stopped;/assign stop_set = out_stopped;/' \
+	  rtl/out/out_regs.sv > $(XSO_PLANT)/out_regs_no_lock.sv
+	! cmp -s rtl/out/out_regs.sv $(XSO_PLANT)/out_regs_no_lock.sv
+	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(XSO_PLANT)/no_lock_hold -o tb \
+	  $(XSO_COMMON) $(subst rtl/out/out_regs.sv,$(XSO_PLANT)/out_regs_no_lock.sv,$(XSO_OUT)) \
+	  $(XSO_TESTS)/tb_out.sv
+	! $(XSO_PLANT)/no_lock_hold/tb > $(XSO_PLANT)/no_lock_hold.log 2>&1
+	grep -c ERROR $(XSO_PLANT)/no_lock_hold.log
+	sed 's/.SEL0(fallback_lines\[1\]),/.SEL0(out_fallback),/' rtl/top/clock_gen.sv > $(XSO_PLANT)/clock_gen.sv
+	! cmp -s rtl/top/clock_gen.sv $(XSO_PLANT)/clock_gen.sv
+	verilator $(XSO_VFLAGS) --timescale 1ps/1fs --top-module tb_fallback -Mdir $(XSO_PLANT)/lines_first -o tb \
+	  $(subst rtl/top/clock_gen.sv,$(XSO_PLANT)/clock_gen.sv,$(XSO_FALLBACK))
+	! $(XSO_PLANT)/lines_first/tb > $(XSO_PLANT)/lines_first.log 2>&1
+	grep -c ERROR $(XSO_PLANT)/lines_first.log
 	@echo "xso-plant: every planted bug was caught"
 
 # The label check of the buffered handover, which only the 120 MHz structure builds. Outside CI.

@@ -122,7 +122,9 @@ module out_framer
   // OUTPUT CELLS
   // The data and frame cells are not reset. Their inputs are low from the first clk_out edge of a
   // reset, because the slot registers are cleared, and one reset register driving all 84 cells
-  // took 17.6 ns to route in the full image.
+  // took 17.6 ns to route in the full image. A stopped clk_out leaves them holding the last slot,
+  // so the clock lines switch to the fallback after clk_out (clock_gen), and the first fallback
+  // edge of clk_out loads the idle inputs before the link device sees a clock edge.
   for (genvar q = 0; q < GROUPS; q++) begin : group
     for (genvar i = 0; i < OUT_LINES; i++) begin : line
       ODDRX1F data_cell (

@@ -166,13 +166,24 @@ module clock_gen #(
   // Toward the fallback the old clock may already be stopped, so the switch runs in mux mode;
   // back to PLL_LL both clocks run and it switches glitch-free. SEL0 alone selects CLK1, an
   // assumed coding that the behavioural DCSC model shares and hardware must confirm.
+  //
+  // clk_out90 follows clk_out two clk_eth cycles (16 ns, more than a fallback period) later. A
+  // stopped clk_out leaves the data cells holding the last slot sent, and with both switches at
+  // once in mux mode the clock lines could rise on the fallback before clk_out's first fallback
+  // edge had loaded the idle inputs.
+  logic [1:0] fallback_lines;       // select of switch_out90, clk_eth
+
+  always_ff @(posedge clk_eth or negedge lock_lr)
+    if (!lock_lr) fallback_lines <= 2'b11;
+    else          fallback_lines <= {fallback_lines[0], out_fallback};
+
   DCSC #(.DCSMODE("POS")) switch_out (
     .CLK0(pll_out), .CLK1(clk_out_fb), .SEL1(1'b0), .SEL0(out_fallback),
     .MODESEL(out_mux_mode), .DCSOUT(clk_out)
   );
 
   DCSC #(.DCSMODE("POS")) switch_out90 (
-    .CLK0(pll_out90), .CLK1(clk_out_fb90), .SEL1(1'b0), .SEL0(out_fallback),
+    .CLK0(pll_out90), .CLK1(clk_out_fb90), .SEL1(1'b0), .SEL0(fallback_lines[1]),
     .MODESEL(out_mux_mode), .DCSOUT(clk_out90)
   );
 
