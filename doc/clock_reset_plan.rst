@@ -412,8 +412,8 @@ few units take an Ethernet copy through a reset synchronizer of their own.
      - 101
    * - out
      - ``rst_out``
-     - output handover and framer
-     - 279
+     - output handover and framer, arming synchronizer of page 5
+     - 281
    * - rx
      - ``rst_rx``
      - RGMII receive side, write side of the receive FIFO

@@ -793,11 +793,11 @@ it. Hardware must confirm this. A stop seen only by the clk_out detector also di
 see it.
 
 The link device then sees the clock line run on the fallback clock with every data and frame line
-at 0 on every rising edge, from the first. It takes the rest of a cut frame on the first fallback clock edges as
-zeros. If PLL_LL runs on, its lost lock resets the crossing and processing domains and holds the
-output idle, so the crossings in flight and the frames already read go out idle. A frame that is
-being launched when the lock falls is cut after its first cycle, and in hardware it can leave
-incomplete if the lock falls within the setup time of its launch edge.
+at 0 on every rising edge, from the first. It takes the rest of a cut frame on the first fallback
+clock edges as zeros. If PLL_LL runs on, its lost lock resets the crossing and processing domains
+and holds the output idle, so the crossings in flight and the frames already read go out idle. A
+frame whose first cycle has left when the lock falls is cut after it. In hardware a frame can also
+leave incomplete if the lock falls within the setup time of its launch edge.
 
 Readout
 -------
