@@ -179,7 +179,8 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
      - out
      - 4
      - per group: armed, ``seq`` equal to the expected number, CRC good, and
-       accepted; valid in the cycle after ``hv_valid``
+       the acceptance run complete (see Per-crossing check); valid in the
+       cycle after ``hv_valid``
    * - ``armed``
      - out
      - 4
@@ -188,7 +189,8 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
      - out
      - 4 x 32 each
      - per-group counters of crossings with ``hv_ok`` set, of armed crossings
-       with ``hv_ok`` clear, and of sequence mismatches
+       with ``hv_ok`` clear, and of armed crossings whose ``seq`` or
+       ``last_seq`` differs from the expected number
    * - ``realign_request``
      - out
      - 4
@@ -401,7 +403,9 @@ command, and reports lost until it is aligned again. A frame-lane group whose
 frame lane stops changing writes nothing, so the per-crossing check rejects its
 stale entries, and it keeps its boundary because the edge clock of its side
 still runs. When the link resumes in phase the group is taken again after the
-usual run of matching crossings, without a realign. A link that resumes out of
+usual run of matching crossings, without a realign. A group that is enabled or
+re-armed during the stop arms only once the link writes again (see
+Per-crossing check). A link that resumes out of
 phase breaks the frame pattern and drops the alignment. Without a frame lane a
 CRC failure alone never drops the alignment, because a stuck sample lane fails
 every CRC while the boundary is still right. The expected sequence number runs
@@ -604,6 +608,33 @@ after the fault's end at the fixed latency:
      - 15.8 us, 162.49 ns
      - 17.2 us, 162.50 ns
 
+Two more sets of unit cases check the reader against entries that carry the
+expected number but were written for another crossing. Every crossing that
+either reader marks good must carry its own samples:
+
+- jumps of the sequence by 1, 2 and 3, after which the entry at the expected
+  index was written 1 to 3 crossings before. The frame-lane group must be
+  rejected from the jump on, realigned by the group check and valid again after
+  more than 256 crossings, with ``GROUP_REALIGNS`` one higher each time;
+- a stop of the link of 30 crossings in which the frame-lane group is enabled
+  2, 3 or 4 crossings into the stop, its reader is reset in the processing
+  domain, or two crossing starts are left out, so that a reader arming on
+  ``last_seq`` would run 1 to 3 crossings behind the link. The group must be
+  taken again without the group check once the link resumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From the fault's end to the first good crossing
+     - Frame lane
+     - Check lane
+   * - Sequence jump of 1, 2 or 3
+     - 30.6 us
+     - 17.4 us
+   * - Link stopped, group enabled, reset or without reads during the stop
+     - 0.2 us
+     - 20.1 us
+
 The group of commit 787541d, before the groups recovered by themselves, fails
 the three unit cases: the check-lane group stays lost, and
 both groups stay rejected after the jump and after the long stuck lane.
@@ -690,8 +721,9 @@ between the word and processing clocks) of at most 13.9 ns, and the path from
 ``last_seq`` to ``cdc_last_seq`` at most 7.65 ns, both less the I/O buffer
 delay of the frame and data inputs and the 0.5 ns that the lead may leave. The
 crossing list bounds them at 11.4 and 5.1 ns. The hold side of the arming
-sample is met while that difference stays below 4.35 ns. ``last_seq`` matters
-only when a group arms. Because every
+sample is met while that difference stays below 4.35 ns. ``last_seq`` is
+compared in every crossing, so a sample outside this window rejects crossings
+but never passes a stale one. Because every
 entry stays in place for four crossings, a late read would still find a
 complete entry but would give a latency one crossing longer, so the testbench
 checks the margin of 1 ns on both sides in every case, requires every entry of
@@ -780,13 +812,18 @@ that variant 47 LUT4, 4 CCU2C and 12 flip-flops after synthesis.
 Per-crossing check
 ------------------
 
-A group arms when ``path_enable``, its ``group_enable`` bit and its
-synchronized aligned status are all high. In the arming crossing the reader
-loads its 6-bit expected sequence number from ``cdc_last_seq`` plus one (taken
-from ``last_seq`` on the falling edge before the read, or at the read edge in
-the 120 MHz structure), and
-from then on the expected number advances by one every crossing whatever is
-read. The crossing check is:
+At every read the reader takes ``last_seq``, the number of the entry written
+last, into ``cdc_last_seq`` (on the falling edge before the read, or at the
+read edge in the 120 MHz structure). While a group is disarmed, its 6-bit
+expected number is loaded with that number plus one at every read. The group
+arms when ``path_enable``, its ``group_enable`` bit and its synchronized
+aligned status are all high and ``last_seq`` equals the expected number, that
+is when it has advanced by one since the read before. A stopped link leaves
+``last_seq`` still, so a group is never armed on it, whether it is enabled,
+reset or left without reads during the stop. The first read after a reset or
+after missed reads only loads the expected number. From the arming on the
+expected number advances by one every crossing whatever is read. The crossing
+check of an armed group is:
 
 .. list-table::
    :header-rows: 1
@@ -797,10 +834,11 @@ read. The crossing check is:
    * - not armed
      - 0
      - none
-   * - ``seq`` differs from the expected number
+   * - ``seq`` or ``last_seq`` differs from the expected number
      - 0
      - the match run restarts, ``seq_errors`` counts
-   * - ``seq`` matches, fewer than 5 matches since arming or the last mismatch
+   * - ``seq`` and ``last_seq`` match, fewer than 5 matches since arming or the
+       last mismatch
      - 0
      - the match run grows
    * - ``seq`` matches, CRC fails
@@ -811,20 +849,31 @@ read. The crossing check is:
      - none
 
 The first good crossing after arming or after a mismatch is therefore the sixth
-matching one. When no read strobe comes for two crossings (``2 x SLOTS`` cycles
-of ``clk_proc``, as during a reset of the crossing clock's domain), every group
-disarms, because its expected number has fallen behind, and arms again at the
-next read. A stopped word clock leaves four entries whose numbers match the
-expected number for at most four consecutive crossings in every 64, so it is
-never accepted. A single CRC error rejects only its own crossing.
+matching one. The run holds five crossings in which ``last_seq`` was the
+expected number, so the link wrote the four entries in them, and an entry whose
+``seq`` matches after the run was written for its own crossing. ``hv_ok``
+therefore leaves out the ``last_seq`` compare of the crossing itself, which
+keeps it off the path into the copies. A stale entry never passes:
+
+- a stopped link or word clock leaves ``last_seq`` still, which matches the
+  expected number in one crossing in 64;
+- a link whose sequence jumped by ``d`` (not a multiple of 64) without a break
+  in its clocks writes ``last_seq`` ``d`` ahead of the expected number in every
+  crossing, although the entry at the expected index, written ``d`` crossings
+  before, carries the expected number when ``d`` is 1 to 3.
+
+When no read strobe comes for two crossings (``2 x SLOTS`` cycles of
+``clk_proc``, as during a reset of the crossing clock's domain), every group
+disarms, because its expected number has fallen behind, and arms again from the
+second read after it. A single CRC error rejects only its own crossing.
 
 The reader counts the rejected crossings of each armed group in a row
 (``REALIGN_RUN``, 256). At the 256th it sends a one-cycle ``realign_request``,
 which ``rx_regs`` passes to the group's word clock through a pulse
 synchronizer and merges with the realign command of the register page, and it
 starts the count again. The group then drops aligned as for a realign command,
-the reader disarms it, and it arms again from ``last_seq`` once it is aligned,
-so it returns at the fixed latency. An accepted crossing, a disarmed group and
+the reader disarms it, and it arms again from ``last_seq`` once it is aligned
+and writing, so it returns at the fixed latency. An accepted crossing, a disarmed group and
 a missed read clear the count. A request that meets a group in reset is lost
 with that reset, which realigns the group anyway. This holds for a request
 that the group's word clock first samples on the first edge after its reset
@@ -892,7 +941,8 @@ answer.
    * - block + 6
      - ``GROUP_SEQ_ERRORS``
      - r
-     - sequence mismatches
+     - armed crossings whose ``seq`` or ``last_seq`` differs from the expected
+       number
    * - block + 7
      - ``GROUP_ARMED``
      - r

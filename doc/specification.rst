@@ -58,21 +58,29 @@ Per-crossing group check
 
 The receive side writes each crossing of a group into a four-entry handover buffer at index
 ``seq[1:0]``, together with the result of its CRC check. Nothing is written while the group is not
-aligned, so a stopped group leaves its last four entries in place. The processing side keeps a
-free-running 6-bit expected sequence per group. At arming it is loaded with the last written
-sequence plus one, and it then advances by one every crossing. At the read slot the entry at
-index ``expected[1:0]`` is read and the group is checked:
+aligned, so a stopped group leaves its last four entries and its last written sequence
+(``last_seq``) in place. The processing side keeps a 6-bit expected sequence per group and takes
+``last_seq`` at every read slot. While the group is disarmed the expected sequence is ``last_seq``
+plus one, loaded at every read, and the group arms at a read where ``last_seq`` equals it, that is
+where ``last_seq`` has advanced by one since the read before. The first read after a reset or after
+missed reads only loads it. Once armed, the expected sequence advances by one every crossing. At
+the read slot the entry at index ``expected[1:0]`` is read and an armed group is checked:
 
-- ``match`` is true when the entry's ``seq`` equals the expected sequence;
+- ``match`` is true when the entry's ``seq`` and ``last_seq`` both equal the expected sequence;
 - ``run`` counts the consecutive matching crossings before the current one, saturating at 5. A
   mismatch clears it, and arming clears it;
-- ``hv_ok`` is true when ``match`` holds, the CRC is good and ``run`` is 5.
+- ``hv_ok`` is true when the entry's ``seq`` equals the expected sequence, the CRC is good and
+  ``run`` is 5.
 
 A group is therefore taken again only at the sixth matching crossing in a row after a mismatch or
 after arming. A CRC failure with the right sequence rejects only its own crossing. The run is
-longer than the buffer, so stale entries never pass: a stopped group's four entries match the
-expected sequence again 64 crossings later, four crossings in a row, and the fifth fails. The
-model starts a case with every group armed and accepted.
+longer than the buffer, so the link wrote all four entries during it, and an entry with the
+expected sequence after the run was written for its own crossing. Stale entries never pass. A
+stopped group's ``last_seq`` stands still and matches the expected sequence in one crossing in 64.
+A link whose sequence jumped writes ``last_seq`` ahead of the expected sequence in every crossing,
+even where the entry at the expected index, written 1 to 3 crossings before, carries the expected
+sequence. A group is never armed on a stopped link, so it cannot arm behind the link's own
+sequence. The model starts a case with every group armed and accepted.
 
 A group recovers from a fault without a command:
 
@@ -318,8 +326,9 @@ and the measured latency is 162.5 ns at every write time.
 
 The testbench checks the latency of every frame whose crossing label is at or after the first
 label at which all four groups pass the group check following a processing reset. The frames
-before that label carry crossings read while the groups armed (at most one read before the aligned
-status is synchronized, the arming crossing and the run of 5 matches). They belong to no input
+before that label carry crossings read while the groups armed (the first read, which only loads
+the expected sequence while the aligned status passes its synchronizer, the arming crossing and
+the run of 5 matches). They belong to no input
 crossing, so no latency can be assigned to them, and they must carry code zero. At most 7 of them
 may come before the first accepted crossing, and each part of the run must check at least 100
 frames. The crossings already written into the output stage when a processing reset begins still
@@ -484,8 +493,9 @@ only its margin before the read counts. ``READ_SLOT`` 3 (75.0 ns) reads it 13.9 
 write, where slot 2 (62.5 ns) would leave 1.4 ns. The lead of PLL_LL leaves at most 0.5 ns of the
 route, so the read edge lies between 74.5 and 75.5 ns.
 
-When a group arms, the reader also takes the sequence number of the last written entry and expects
-that number plus one at the next read. The number must name crossing ``n`` when it is taken.
+At every read the reader also takes the sequence number of the last written entry. A disarmed
+group expects that number plus one at the next read, and an armed group compares it with the
+expected number. The number must name crossing ``n`` when it is taken.
 ``last_seq`` changes with every write, so it holds crossing ``n`` from 61.1 to 73.6 ns, and the read
 edge comes 1.4 ns after the earliest write of crossing ``n + 1``. The reader (``ARM_ON_FALL``)
 therefore takes ``last_seq`` on the falling edge of ``clk_proc`` inside the read cycle, at 68.75 ns,

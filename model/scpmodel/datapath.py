@@ -43,12 +43,14 @@ class GroupCheck:
     def __init__(self):
         self.entries = [None] * HANDOVER_DEPTH
         self.expected = None
+        self.last_seq = None
         self.run = RUN_TO_ACCEPT
         self.rejected_run = 0
 
     def write(self, words):
         seq, _ = split_check(words[8])
         self.entries[seq % HANDOVER_DEPTH] = [int(w) for w in words]
+        self.last_seq = seq
         if self.expected is None:
             self.expected = seq
 
@@ -63,10 +65,12 @@ class GroupCheck:
             seq_ok = seq == self.expected
             crc_ok = crc8(words[:8], seq) == crc
 
-        # A crossing is ok only after RUN_TO_ACCEPT sequence matches in a row before it, so a
-        # four-entry buffer of stale words never passes. A CRC failure rejects only its own crossing.
+        # A crossing is ok only after RUN_TO_ACCEPT crossings in a row before it whose entry and
+        # last written sequence both matched, so the four entries were written in them and a stale
+        # one never passes, even after a jump of 1 to 3. A CRC failure rejects only its own crossing.
+        fresh = self.last_seq is not None and self.last_seq == self.expected
         ok = seq_ok and crc_ok and self.run == RUN_TO_ACCEPT
-        self.run = min(self.run + 1, RUN_TO_ACCEPT) if seq_ok else 0
+        self.run = min(self.run + 1, RUN_TO_ACCEPT) if seq_ok and fresh else 0
 
         # The group check realigns a group after REALIGN_RUN rejected crossings in a row. The time
         # the alignment then takes is not modelled, so such a link is refused.

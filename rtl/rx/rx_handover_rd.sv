@@ -40,8 +40,8 @@ module rx_handover_rd
   /* verilator lint_on MULTIDRIVEN */
 );
 
-  // A stale buffer replays at most HANDOVER_DEPTH entries in sequence, so the acceptance run must
-  // be longer, and the expected number wider than the entry index, for stale entries to fail.
+  // The crossings of an acceptance run have rewritten every entry, so the run must be longer than
+  // HANDOVER_DEPTH, and the expected number wider than the entry index, for stale entries to fail.
   initial begin
     if (ACCEPT_RUN <= HANDOVER_DEPTH)
       $fatal(1, "rx_handover_rd: ACCEPT_RUN must exceed HANDOVER_DEPTH");
@@ -152,6 +152,8 @@ module rx_handover_rd
   // PER-CROSSING CHECK
   logic [GROUPS-1:0]       arm_allowed;
   logic [GROUPS-1:0]       seq_match;
+  logic [GROUPS-1:0]       seq_fresh;   // last_seq at the read is the expected number
+  logic [GROUPS-1:0]       arm_now;
   logic [GROUPS-1:0]       crc_good;
   logic [GROUPS-1:0][2:0]  match_run;
   logic [GROUPS-1:0]       count_accepted;
@@ -178,6 +180,9 @@ module rx_handover_rd
       if (rst_group[q]) arm_allowed[q] <= 1'b0;
       else              arm_allowed[q] <= path_enable & group_enable[q] & aligned_sync[q];
 
+    assign seq_fresh[q] = (arm_seq[q] == expected[q]);
+    assign arm_now[q]   = arm_allowed[q] && seq_fresh[q] && match_run[q] != '0;
+
     always_ff @(posedge clk_proc or posedge rst_group[q])
       if (rst_group[q]) begin
         armed[q]           <= 1'b0;
@@ -196,19 +201,21 @@ module rx_handover_rd
 
         if (read_missed) begin
           armed[q]      <= 1'b0;
+          match_run[q]  <= '0;
           reject_run[q] <= '0;
         end else if (check_now) begin
-          if (!arm_allowed[q]) begin
-            armed[q]      <= 1'b0;
-            reject_run[q] <= '0;
-          end else if (!armed[q]) begin
-            armed[q]      <= 1'b1;
+          if (!arm_allowed[q] || !armed[q]) begin
+            // While disarmed the expected number follows last_seq, and match_run marks that it was
+            // loaded at the read before. A group arms only when last_seq has advanced by one since
+            // that read, because a stopped link leaves last_seq still and an arming from it would
+            // put the expected number behind the link's own once the link resumes.
+            armed[q]      <= arm_now[q];
             expected[q]   <= arm_seq[q] + SEQ_W'(1);
-            match_run[q]  <= '0;
+            match_run[q]  <= arm_now[q] ? '0 : 3'd1;
             reject_run[q] <= '0;
           end else begin
             expected[q] <= expected[q] + SEQ_W'(1);
-            if (seq_match[q]) begin
+            if (seq_match[q] && seq_fresh[q]) begin
               if (match_run[q] != 3'(ACCEPT_RUN))
                 match_run[q] <= match_run[q] + 3'd1;
             end else begin
@@ -231,6 +238,9 @@ module rx_handover_rd
       end
 
     // GROUP RESULT
+    // seq_fresh of the crossing itself is left out of hv_ok to keep it off the path into the band
+    // copies. The match run holds five crossings in which last_seq was the expected number, so the
+    // four entries were written in them, and an entry that then matches was written for this crossing.
     // The copies load the same next value as hv_ok, each beside its own consumers, because the
     // one register reached the ok bits of every band and the clk_eth synchronizer (14.18 and
     // 12.69 ns, run ZK).

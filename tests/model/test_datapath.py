@@ -247,6 +247,20 @@ class GroupCheck(unittest.TestCase):
         with self.assertRaises(ValueError):
             receive(link, running)
 
+    def test_small_jump_never_passes_stale_words(self):
+        # After a jump of d the entry at the expected index was written d crossings before with
+        # the expected sequence, while the last written sequence runs d ahead.
+        for d in (1, 2, 3):
+            running = np.ones((300, 4), dtype=bool)
+            lanes = (np.tile(np.arange(CELLS, dtype=np.int64), (300, 1)) + np.arange(300)[:, None] * 64) % 16384
+            link = encode(lanes, [0, 0, 0, 0])
+            link[20:] = encode(lanes, [0, d, 0, 0])[20:]
+            with self.assertRaises(ValueError):
+                receive(link, running)
+            _, ok, _ = receive(link[:200], running[:200])
+            self.assertTrue(ok[:20, 1].all())
+            self.assertFalse(ok[20:, 1].any())
+
     def test_stale_entries_six_seven(self):
         link, running = steady_link(60, seq0=(0, 0, 0, (6 - 8) % 64))
         for i in range(10, 40):

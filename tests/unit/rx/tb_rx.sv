@@ -182,11 +182,12 @@ module tb_rx;
   // CROSSING PHASE IN CLK_PROC
   logic [1:0]  slot = 2'd2;
   logic        xing_start = 1'b0;
+  bit          xing_held = 1'b0;                 // no crossing starts, as in a crossing-domain reset
   logic [31:0] xnum = 32'hFFFF_FFEB;
 
   always @(posedge clk_proc) begin
     slot       <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-    xing_start <= (slot == 2'd2);
+    xing_start <= (slot == 2'd2) && !xing_held;
     if (slot == 2'd2)
       xnum <= xnum + 32'd1;
   end
@@ -197,7 +198,7 @@ module tb_rx;
 
   always @(posedge clk_proc80) begin
     slot80       <= ~slot80;
-    xing_start80 <= slot80;
+    xing_start80 <= slot80 && !xing_held;
     if (slot80)
       xnum80 <= xnum80 + 32'd1;
   end
@@ -1254,6 +1255,92 @@ module tb_rx;
     end
     wait_crossings(20);
     expect_good("stopped link realign", now_xing() - 8, now_xing() - 3);
+
+    // SMALL SEQUENCE JUMPS
+    // After a jump of 1 to 3 the entry at the expected index was written 1 to 3 crossings before
+    // and carries the expected number. The frame-lane group must be rejected from the jump on until
+    // the group check realigns it, and no crossing may pass with the samples of another one.
+    for (int d = 1; d <= 3; d++) begin
+      string       label;
+      logic        error;
+      logic [31:0] realigns_before;
+      label = $sformatf("sequence jump of %0d", d);
+      reg_access(1'b0, 16'h1018, '0, error, realigns_before);
+      at = now_xing() + 2;
+      #(T0 + (at - 0.5) * XING - $realtime);
+      if (seq_jump_at < 0) begin
+        seq_jump_at = at;
+        seq_jump    = d;
+      end else
+        seq_jump = seq_jump + d;
+      fault_end = T0 + at * XING;
+      wait_crossings(10);
+      if (status[1] !== 1'b0 || status[0] !== 1'b1)
+        fail({label, ": frame-lane group lost its alignment"});
+      expect_bad(label, at, at + REALIGN_RUN - 10, 0);
+      wait_recovered(label, fault_end);
+      if (recovered_after[0] >= 0.0 && recovered_after[0] < REALIGN_RUN * XING)
+        fail({label, ": frame-lane group valid again before the run of rejected crossings"});
+      #(2.0e6);
+      expect_read({label, ", realigns of the frame-lane group"}, 16'h1018, 1'b0, realigns_before + 32'd1);
+    end
+
+    // ARMING DURING A STOP
+    // The frame-lane group keeps its boundary while the link is stopped, so last_seq keeps the number
+    // of the last crossing written (stop_at - 1, read at about stop_at + 3). The group is enabled
+    // during the stop, or its reader is reset in the processing domain, or the crossing starts are
+    // held for two crossings, so that it could arm 1 to 3 crossings behind the link. The link resumes
+    // with its own numbering 30 crossings after the stop, and the group must be taken again with its
+    // own samples, without waiting for the group check.
+    for (int c = 0; c < 5; c++) begin
+      string  label;
+      longint stop_at;
+      case (c)
+        3:       label = "processing reset during a stop";
+        4:       label = "crossing starts held during a stop";
+        default: label = $sformatf("enabled %0d crossings into a stop", c + 2);
+      endcase
+      if (c < 3)
+        group_enable[0] = 1'b0;
+      wait_crossings(4);
+      stop_at = now_xing() + 3;
+      if (c == 4) begin
+        #(T0 + (stop_at - 0.5) * XING - $realtime);
+        xing_held = 1'b1;
+      end
+      #(T0 + stop_at * XING - $realtime);
+      link_stopped = 1'b1;
+
+      case (c)
+        3: begin
+          #(T0 + (stop_at + 0.25) * XING - $realtime);
+          rst_proc = 1'b1;
+          wait_crossings(1);
+          rst_proc = 1'b0;
+          #(T0 + (stop_at + 2.5) * XING - $realtime);
+          last_xnum = '{-1, -1};
+        end
+        4: begin
+          #(T0 + (stop_at + 1.5) * XING - $realtime);
+          xing_held = 1'b0;
+          #(T0 + (stop_at + 4.0) * XING - $realtime);
+          last_xnum = '{-1, -1};
+        end
+        default: begin
+          #(T0 + (stop_at + 2 + c + 0.25) * XING - $realtime);
+          group_enable[0] = 1'b1;
+        end
+      endcase
+
+      #(T0 + (stop_at + 30) * XING - $realtime);
+      link_stopped = 1'b0;
+      fault_end = $realtime;
+      if (status[1] !== 1'b0 || status[0] !== 1'b1)
+        fail({label, ": frame-lane group lost its alignment"});
+      wait_recovered(label, fault_end);
+      if (recovered_after[0] >= REALIGN_RUN * XING)
+        fail({label, ": frame-lane group taken again only after the group check"});
+    end
 
     // BOUNDARY SEARCH AT THE EYE CENTRE
     // The link is moved one bit later once the check-lane group has chosen its eye, so the boundary
