@@ -176,6 +176,15 @@ value of the falling-edge register.
 The external bc reset line clears ``xnum`` at the next crossing, and the
 accept pin is sampled on clk_xing, which fixes the crossing it refers to.
 
+A reset of the crossing domain stops the toggle and clears ``xnum`` on a
+clk_xing edge, two edges after the reset is asserted, through a two-register
+synchronizer (``run_sync``) of its own. Neither has an asynchronous reset,
+because the falling-edge registers take them at any time, and an asynchronous
+clear of a high toggle would be an edge that starts a crossing labelled 0 in
+the middle of a crossing. The release is synchronous already, and the first
+crossing start after it carries number 1, three clk_xing edges after the
+release.
+
 Resets
 ------
 
@@ -199,9 +208,10 @@ rx          clk_rx       eth reset, DOMAIN_RESET bit 5
 
 A reset of one domain alone does the following at the top level.
 
-- xing clears the crossing number and the accept sampling; the processing and
-  output domains see no crossing start until it is released, so they send
-  idle.
+- xing clears the crossing number and the accept sampling. The processing and
+  output domains see the crossings of the first two clk_xing edges after the
+  assertion, with their own numbers, and then no crossing start until the
+  reset is released, so they send idle.
 - proc clears the handover reader, crossbar, filter history, selection and the
   record writer. The filter treats every sample before the reset as bad and
   clears the samples of the 16 crossings until the bank in use is restored, so
@@ -408,8 +418,8 @@ few units take an Ethernet copy through a reset synchronizer of their own.
      - 0
    * - xing
      - ``rst_xing``
-     - crossing number, accept sampling
-     - 101
+     - pin registers and accept sampling (the crossing number stops through its own synchronizer)
+     - 68
    * - out
      - ``rst_out``
      - output handover and framer

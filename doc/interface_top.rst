@@ -72,7 +72,7 @@ Crossing phase ports
 ============  ====  =====  ====================================================
 Port          Dir   Width  Function
 ============  ====  =====  ====================================================
-xing_toggle   in    1      clk_xing, changes once per crossing
+xing_toggle   in    1      clk_xing, changes once per crossing, still while the crossing domain is in reset
 xnum          in    32     clk_xing, crossing number, changes with xing_toggle
 xing_start    out   1      one cycle in slot 0 of every crossing
 slot          out   1, 2   0 in the xing_start cycle, counts to CYCLES - 1

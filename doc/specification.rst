@@ -599,7 +599,8 @@ readers ignore a side in reset, and the output sends idle.
      - alignment and eye state, gearboxes, ``last_seq``, CRC and frame error counters
      - handover entries (stale, refused by the group check), DELAYF settings in registers
    * - xing
-     - crossing phase, ``xnum``, accept sampling
+     - crossing phase, ``xnum`` and toggle (two ``clk_xing`` edges after the assertion), accept
+       sampling
      - accept count and event number (``clk_eth``)
    * - proc
      - pipelines, expected sequences and arming, filter history, map 0 in use, pending swap and

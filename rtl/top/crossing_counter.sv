@@ -26,11 +26,27 @@ module crossing_counter (
       accept_in   <= accept_pin;
     end
 
+  // RUN SYNCHRONIZER
+  // The toggle and the number stop and clear on a clock edge, two edges after the reset is
+  // asserted, and never asynchronously. The crossing phase takes both in one register without a
+  // synchronizer, so an asynchronous clear of a high toggle was a crossing start labelled 0 in the
+  // middle of a crossing. The release is synchronous already and reaches the run bit cleanly.
+  (* keep *) logic [1:0] run_sync;
+
+  initial run_sync = '0;
+
+  always_ff @(posedge clk_xing)
+    run_sync <= {run_sync[0], !rst_xing};
+
   // CROSSING NUMBER
-  always_ff @(posedge clk_xing or posedge rst_xing)
-    if (rst_xing) begin
-      xing_toggle <= 1'b0;
-      xnum        <= '0;
+  initial begin
+    xing_toggle = 1'b0;
+    xnum        = '0;
+  end
+
+  always_ff @(posedge clk_xing)
+    if (!run_sync[1]) begin
+      xnum <= '0;
     end else begin
       xing_toggle <= ~xing_toggle;
       xnum        <= bc_reset_in ? 32'd0 : xnum + 32'd1;

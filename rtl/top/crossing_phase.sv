@@ -54,9 +54,10 @@ module crossing_phase #(
   // reset value against a high toggle would start a crossing mid-way, one output frame early and
   // overlapping the next. A reset released just before a rising edge lets that edge copy the
   // reset value of cdc_toggle, so three rising edges are counted.
-  // An edge is also taken only once a whole crossing has passed since the last one. A reset of
-  // clk_xing alone clears the toggle at any moment, and that edge could otherwise start a crossing
-  // one cycle after a true start.
+  // An edge is also taken only once a whole crossing has passed since the last one, so that a
+  // toggle edge out of step with the crossings cannot start a second crossing a cycle after a true
+  // start. The crossing domain stops its toggle on a clock edge when it is reset, so a reset of
+  // clk_xing alone gives no edge.
   logic edge_found;
   assign edge_found = primed[2] && (toggle_rise ^ toggle_seen) && (slot == CYCLES - 1);
 
