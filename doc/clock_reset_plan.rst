@@ -211,13 +211,15 @@ A reset of one domain alone does the following at the top level.
 - xing clears the crossing number and the accept sampling. The processing and
   output domains see the crossings of the first two clk_xing edges after the
   assertion, with their own numbers, and then no crossing start until the
-  reset is released, so they send idle.
+  reset is released. The output sends idle from then until ``LAT_OUT``
+  crossings after the first start.
 - proc clears the handover reader, crossbar, filter history, selection and the
   record writer. The filter treats every sample before the reset as bad and
   clears the samples of the 16 crossings until the bank in use is restored, so
   the first 19 windows after the reset give code zero.
 - out clears the output handover and framer; the lines send idle and the
-  forwarded clock keeps toggling.
+  forwarded clock keeps toggling. The output crossing phase restarts with the
+  domain, so the first ``LAT_OUT`` crossings after the release go out idle.
 - word_l or word_r clears the capture and alignment of that side; its groups
   fail the per-crossing check until realigned.
 - rx clears the RGMII receive side and both sides of the receive FIFO, so
@@ -365,8 +367,8 @@ netlist that it synthesizes, after packing.
      - 74
    * - proc
      - ``rst_proc[5]``
-     - output handover (no register of its delay line with ``LINE_DELAY`` 0)
-     - 0
+     - output handover, the written flag of each group's held entry
+     - 4
    * - proc
      - ``rst_proc[8:6]``
      - ``clk_proc`` sides of pages 2 (with the eight load copies of the map handshake), 4 and 1
@@ -423,7 +425,7 @@ few units take an Ethernet copy through a reset synchronizer of their own.
    * - out
      - ``rst_out``
      - output handover and framer
-     - 279
+     - 280
    * - rx
      - ``rst_rx``
      - RGMII receive side, write side of the receive FIFO

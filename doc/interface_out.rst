@@ -7,10 +7,22 @@ Output stage
 ``clk_proc`` is ``clk_out``, so the selection reaches the framer without a clock crossing. The code
 stage (``select_finish``) follows the first selection stage in the same cycle, and ``out_handover``
 passes the codes and the crossing label through a delay line of ``LINE_DELAY`` cycles into a
-one-entry register. In every output crossing ``X`` the read slot, ``READ_SLOT`` cycles after the
-cycle of ``xing_start_out``, takes the label ``X - LAT_OUT``, and the register drives the framer's
-slot selection without a read register of its own. The codes are sent only if the held label equals
-``X - LAT_OUT`` and the path is armed. Otherwise the crossing goes out idle.
+one-entry register. In every output crossing the read slot, ``READ_SLOT`` cycles after the cycle of
+``xing_start_out``, takes the expected label, and the register drives the framer's slot selection
+without a read register of its own. The codes are sent only if the held label equals the expected
+label and the path is armed. Otherwise the crossing goes out idle.
+
+The expected label is the number that the output crossing ``LAT_OUT`` starts earlier carried in
+``xnum_out``, kept in a line of ``LAT_OUT`` stages that shifts at every ``xing_start_out``. It is
+not computed as ``xnum_out - LAT_OUT``, because a bc reset clears the numbers while the entries in
+flight still carry the old ones, and every crossing must be framed across it. Each stage has a
+valid bit. A crossing start that does not come two cycles after the last one clears every stage,
+so after a gap in the crossing starts no label from before it is expected, and the first
+``LAT_OUT`` crossings after it go out idle. Such a gap follows a reset of the crossing domain and,
+at the top level, a reset of the output domain, whose crossing phase restarts with it. The line
+itself has no reset. The held entry has a written flag that a processing reset clears, so an entry
+from before that reset is refused even when a bc reset brings its label round again. Without a
+valid stage the read still names ``xnum_out - LAT_OUT`` on ``ho_xnum``.
 
 Each output group holds its own eight codes, its own copy of the entry label, read strobe and read
 label, and takes its own copy of ``armed``, so it makes its own send decision beside its bank. The
@@ -107,8 +119,8 @@ PAD_CYCLES``. Counted from the edge ``s`` that samples ``xing_start_out`` of the
 this is ``s + 3 + PAD_CYCLES`` with ``READ_SLOT = 1``.
 
 A crossing goes out idle, with every data line and the frame line at 0 for all four slots, when the
-path is not armed, when the entry label does not match, or when no read slot comes because the
-crossings have stopped. The clock line keeps toggling in every case, including reset of the output
+path is not armed, when the entry label does not match the expected label or either has no valid
+flag, or when no read slot comes because the crossings have stopped. The clock line keeps toggling in every case, including reset of the output
 domain, because its cell is never reset. While clk_out runs from the fallback source through the
 DCSC, the supervisor keeps the path unarmed, so the lines stay idle with a running clock line.
 

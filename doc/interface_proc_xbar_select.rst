@@ -356,9 +356,9 @@ Where requests meet
    * - crossing number jumps (external crossing reset)
      - the crossing that enters after the deciding one switches, whatever its label, and
        ``EFFECTIVE_XNUM`` gives that label. A jump straight onto the target skips the deciding
-       crossing, so the switch waits as for a passed target. With the read slots of both structures the
-       handover reader labels the crossing before 0 as 2^32 - 1, so a switch at 0 after the reset
-       is exact
+       crossing, so the switch waits as for a passed target. The handover reader labels every
+       crossing with the number it started with, so the crossing before 0 carries the last number
+       of the old count, and a target of 0 after the reset is one reached by the jump itself
    * - settings field written in mid-run
      - no effect on the units until APPLY
    * - APPLY in mid-run

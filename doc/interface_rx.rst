@@ -169,7 +169,7 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
    * - ``hv_xnum``
      - out
      - 32
-     - crossing number of the data
+     - crossing number of the data, as taken at the crossing's own ``xing_start``
    * - ``hv_lane``
      - out
      - 32 x 14

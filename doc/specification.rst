@@ -262,7 +262,9 @@ an ODDRX1F on ``clk_out90`` with D0 = 1 and D1 = 0.
 
 Idle is all data lines and the frame line at 0 while the clock line keeps toggling. Idle is sent
 while the path is not armed, while the clocks are lost (on the fallback clock) and for any crossing
-whose held codes do not carry the expected crossing number.
+whose held codes do not carry the expected crossing number. The expected number is the label of the
+output crossing ``LAT_OUT`` starts earlier, and there is none in the first ``LAT_OUT`` crossings
+after a gap in the crossing starts or for codes written before a processing reset.
 
 A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except where clk_out
 stops, or the output domain is reset by the PLL lock, after its first cycle. Slots 0 and 1 of such a
@@ -431,6 +433,11 @@ synchronous to the crossings. The line is registered once and the counter clears
 the second crossing after the one in which the line is high carries number 0. An accept is sampled
 the same way and takes the number of the crossing after its own. The number is copied into
 ``clk_proc`` and ``clk_out`` at a fixed slot.
+
+Every crossing keeps the number it started with as its label through the data path, and the output
+handover expects the label that the output crossing ``LAT_OUT`` starts earlier carried. Labels of
+the old and the new count therefore never meet in a compare, and every crossing is framed across a
+counter reset.
 
 Word-to-processing handover
 ---------------------------

@@ -81,6 +81,14 @@ $(XSO_BUILD)/tb_reset_edge/tb: $(XSO_RESET) tests/unit/common/reset_edge_access.
 $(XSO_BUILD)/tb_reset_edge_proc120/tb: $(XSO_RESET) tests/unit/common/reset_edge_access.svh
 	$(call XSO_BUILD_TB,tb_reset_edge,$(XSO_PROC120),$(XSO_RESET))
 
+# Crossing labels from the crossing counter to the output handover, across bc resets and resets of
+# the crossing and processing domains.
+XSO_LABELS := $(XSO_COMMON) rtl/top/crossing_counter.sv rtl/top/crossing_phase.sv rtl/proc/select_finish.sv \
+              rtl/out/out_handover.sv $(XSO_TESTS)/tb_labels.sv
+
+$(XSO_BUILD)/tb_labels/tb: $(XSO_LABELS)
+	$(call XSO_BUILD_TB,tb_labels,,$(XSO_LABELS))
+
 $(XSO_BUILD)/tb_dcsc/tb: sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	$(call XSO_BUILD_TB,tb_dcsc,,sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv)
 
@@ -98,7 +106,7 @@ define XSO_RUN_ALL
 	test $$failed -eq 0
 endef
 
-XSO_RUNS         := tb_crossbar tb_crossbar_m tb_select tb_out tb_out_p0 tb_dcsc tb_reset_edge
+XSO_RUNS         := tb_crossbar tb_crossbar_m tb_select tb_out tb_out_p0 tb_dcsc tb_reset_edge tb_labels
 XSO_RUNS_PROC120 := tb_crossbar_proc120 tb_select_proc120 tb_out_proc120 tb_out_p0_proc120 tb_reset_edge_proc120
 
 xso-test: xso-lint $(foreach run,$(XSO_RUNS),$(XSO_BUILD)/$(run)/tb)
@@ -152,7 +160,7 @@ xso-plant:
 	  $(XSO_TESTS)/tb_out.sv
 	! $(XSO_PLANT)/slot_order/tb > $(XSO_PLANT)/slot_order.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/slot_order.log
-	sed 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& (entry_xnum == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/' \
+	sed 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& label_valid \&\& entry_valid \&\& (entry_xnum == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/' \
 	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover.sv
 	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover.sv
 	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(XSO_PLANT)/no_label_check -o tb \
@@ -168,6 +176,13 @@ xso-plant:
 	  $(XSO_TESTS)/tb_out.sv
 	! $(XSO_PLANT)/late_half/tb > $(XSO_PLANT)/late_half.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/late_half.log
+	sed 's/read_xnum_next  = read_valid_next ? entered_xnum\[LAT_OUT-1\] : xnum_out - XNUM_W.(LAT_OUT);/read_xnum_next = xnum_out - XNUM_W'"'"'(LAT_OUT); read_valid_next = 1'"'"'b1;/' \
+	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover_arithmetic.sv
+	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover_arithmetic.sv
+	verilator $(XSO_VFLAGS) --top-module tb_labels -Mdir $(XSO_PLANT)/label_arithmetic -o tb \
+	  $(subst rtl/out/out_handover.sv,$(XSO_PLANT)/out_handover_arithmetic.sv,$(XSO_LABELS))
+	! $(XSO_PLANT)/label_arithmetic/tb > $(XSO_PLANT)/label_arithmetic.log 2>&1
+	grep -c ERROR $(XSO_PLANT)/label_arithmetic.log
 	verilator $(XSO_VFLAGS) -GMODESEL=1 --top-module tb_dcsc -Mdir $(XSO_PLANT)/dcsc_plain -o tb \
 	  sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	! $(XSO_PLANT)/dcsc_plain/tb > $(XSO_PLANT)/dcsc_plain.log 2>&1
@@ -177,7 +192,7 @@ xso-plant:
 # The label check of the buffered handover, which only the 120 MHz structure builds. Outside CI.
 xso-plant-proc120:
 	mkdir -p $(XSO_PLANT)
-	sed 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& (cdc_label == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/' \
+	sed 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& label_valid \&\& cdc_label_valid \&\& (cdc_label == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/' \
 	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover_buffered.sv
 	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover_buffered.sv
 	verilator $(XSO_VFLAGS) $(XSO_PROC120) --top-module tb_out -Mdir $(XSO_PLANT)/no_label_check_proc120 -o tb \

@@ -11,9 +11,7 @@ module out_handover
 ) (
   // WRITE SIDE (clk_proc)
   input  logic                           clk_proc,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                           rst_proc,         // used by the delay line only
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                           rst_proc,
   input  logic [WRITE_COPIES-1:0]        sel_valid,        // equal copies
   input  logic [XNUM_W-1:0]              sel_xnum,
   input  select_word_t [CELLS-1:0]       word,             // selection stage 1, before its register
@@ -32,31 +30,71 @@ module out_handover
 
   localparam int ENTRY_W = XNUM_W + CELLS * CODE_W;
 
+  initial if (LAT_OUT < 2) $fatal(1, "out_handover: LAT_OUT must be 2 or more");
+
   // READ SLOT COUNTER
   // The next values are kept apart because the buffered form loads its read-select copies from them.
   logic [1:0]        slot;
   logic [1:0]        slot_next;
   logic [XNUM_W-1:0] read_xnum;
   logic [XNUM_W-1:0] read_xnum_next;
+  logic              read_valid;
+  logic              read_valid_next;
 
-  always_comb begin
-    slot_next      = slot;
-    read_xnum_next = read_xnum;
+  // ENTERED LABELS
+  // The label expected at a read is the number that the output crossing LAT_OUT starts earlier
+  // carried, not xnum_out - LAT_OUT, because the numbers jump at a bc reset while the entries in
+  // flight keep the old numbering. A start that does not come two cycles after the last one clears
+  // every stage, so that no label from before a gap in the crossings (a reset of the crossing
+  // domain) is expected after it. The line has no reset, so an output reset during running
+  // crossings leaves it whole.
+  logic [LAT_OUT-1:0][XNUM_W-1:0] entered_xnum;
+  logic [LAT_OUT-1:0]             entered_valid;
+  logic [1:0]                     since_start;        // cycles since the last start, saturating at 3
+  logic                           after_gap;
+
+  initial begin
+    entered_valid = '0;
+    since_start   = 2'd3;
+  end
+
+  assign after_gap = since_start == 2'd3;
+
+  always_ff @(posedge clk_out) begin
+    if (xing_start_out)   since_start <= 2'd1;
+    else if (!after_gap)  since_start <= since_start + 2'd1;
+
     if (xing_start_out) begin
-      slot_next      = 2'd1;
-      read_xnum_next = xnum_out - XNUM_W'(LAT_OUT);
+      entered_xnum  <= {entered_xnum[LAT_OUT-2:0], xnum_out};
+      entered_valid <= {entered_valid[LAT_OUT-2:0] & {(LAT_OUT-1){!after_gap}}, 1'b1};
+    end else if (since_start[1]) begin
+      entered_valid <= '0;
+    end
+  end
+
+  // Without a valid stage the read still names xnum_out - LAT_OUT, for status, but sends nothing.
+  always_comb begin
+    slot_next       = slot;
+    read_xnum_next  = read_xnum;
+    read_valid_next = read_valid;
+    if (xing_start_out) begin
+      slot_next       = 2'd1;
+      read_valid_next = entered_valid[LAT_OUT-1] && !after_gap;
+      read_xnum_next  = read_valid_next ? entered_xnum[LAT_OUT-1] : xnum_out - XNUM_W'(LAT_OUT);
     end else if (slot != 2'd3) begin
-      slot_next      = slot + 2'd1;
+      slot_next       = slot + 2'd1;
     end
   end
 
   always_ff @(posedge clk_out or posedge rst_out)
     if (rst_out) begin
-      slot      <= 2'd3;
-      read_xnum <= '0;
+      slot       <= 2'd3;
+      read_xnum  <= '0;
+      read_valid <= 1'b0;
     end else begin
-      slot      <= slot_next;
-      read_xnum <= read_xnum_next;
+      slot       <= slot_next;
+      read_xnum  <= read_xnum_next;
+      read_valid <= read_valid_next;
     end
 
   // ENTRY STORAGE AND READ
@@ -72,10 +110,17 @@ module out_handover
       localparam int GROUP_CELLS = CELLS / READ_COPIES;
 
       logic [3:0][XNUM_W-1:0] entry_label_buf;
+      logic [3:0]             entry_valid_buf;
 
       always_ff @(posedge clk_proc)
         if (sel_valid[0])
           entry_label_buf[sel_xnum[1:0]] <= sel_xnum;
+
+      // An entry written before a processing reset never matches a read after it, even when a bc
+      // reset brings its label round again.
+      always_ff @(posedge clk_proc or posedge rst_proc)
+        if (rst_proc)          entry_valid_buf <= '0;
+        else if (sel_valid[0]) entry_valid_buf[sel_xnum[1:0]] <= 1'b1;
 
       // READ SELECT COPIES
       // Each output group reads its own eight supercells with its own copy of the entry index and
@@ -98,8 +143,10 @@ module out_handover
         logic [1:0]                           index_copy;
         logic                                 read_done;
         logic [XNUM_W-1:0]                    label_held;
+        logic                                 label_valid;
         (* keep *) select_word_t [GROUP_CELLS-1:0] cdc_entry;
         (* keep *) logic [XNUM_W-1:0]              cdc_label;
+        (* keep *) logic                           cdc_label_valid;
 
         always_ff @(posedge clk_proc)
           if (sel_valid[g * WRITE_COPIES / READ_COPIES])
@@ -113,9 +160,11 @@ module out_handover
 
         always_ff @(posedge clk_out)
           if (read_copy) begin
-            cdc_entry  <= entry_word_buf[index_copy];
-            cdc_label  <= entry_label_buf[index_copy];
-            label_held <= read_xnum;
+            cdc_entry       <= entry_word_buf[index_copy];
+            cdc_label       <= entry_label_buf[index_copy];
+            cdc_label_valid <= entry_valid_buf[index_copy];
+            label_held      <= read_xnum;
+            label_valid     <= read_valid;
           end
 
         always_ff @(posedge clk_out or posedge rst_out)
@@ -130,7 +179,7 @@ module out_handover
         end
 
         assign ho_start[g] = read_done;
-        assign ho_send[g]  = read_done && armed[g] && (cdc_label == label_held);
+        assign ho_send[g]  = read_done && armed[g] && label_valid && cdc_label_valid && (cdc_label == label_held);
 
         if (g == 0) begin : label_out
           assign ho_xnum = label_held;
@@ -181,8 +230,10 @@ module out_handover
         logic [GROUP_CELLS-1:0]            write_cell;
         logic [GROUP_CELLS-1:0][CODE_W-1:0] held_code;
         logic [XNUM_W-1:0]                 entry_xnum;
+        logic                              entry_valid;
         logic                              read_now;
         logic [XNUM_W-1:0]                 label_held;
+        logic                              label_valid;
         logic                              read_done;
 
         // With no line delay each supercell's code is written on its own copy of sel_valid when
@@ -200,6 +251,11 @@ module out_handover
 
         copy_reg #(.WIDTH(XNUM_W)) entry_label (
           .clk(clk_proc), .d(write_now ? line_xnum : entry_xnum), .q(entry_xnum));
+
+        // The held entry is refused after a processing reset, because no entry is written while
+        // the reset lasts and a bc reset can bring its label round again.
+        copy_reg_async #(.WIDTH(1)) entry_written (
+          .clk(clk_proc), .rst(rst_proc), .d(write_now || entry_valid), .q(entry_valid));
 
         // Each strobe compares the slot in a LUT instance of its own. A compare shared by the four
         // strobes was packed with the flip-flop of whichever group came first in the netlist, which
@@ -220,8 +276,8 @@ module out_handover
         copy_reg_async #(.WIDTH(1)) read_strobe (
           .clk(clk_out), .rst(rst_out), .d(read_next), .q(read_now));
 
-        copy_reg #(.WIDTH(XNUM_W)) read_label (
-          .clk(clk_out), .d(read_now ? read_xnum : label_held), .q(label_held));
+        copy_reg #(.WIDTH(XNUM_W + 1)) read_label (
+          .clk(clk_out), .d(read_now ? {read_valid, read_xnum} : {label_valid, label_held}), .q({label_valid, label_held}));
 
         always_ff @(posedge clk_out or posedge rst_out)
           if (rst_out) read_done <= 1'b0;
@@ -229,7 +285,7 @@ module out_handover
 
         assign entry_code[g * GROUP_CELLS +: GROUP_CELLS] = held_code;
         assign ho_start[g] = read_done;
-        assign ho_send[g]  = read_done && armed[g] && (entry_xnum == label_held);
+        assign ho_send[g]  = read_done && armed[g] && label_valid && entry_valid && (entry_xnum == label_held);
 
         if (g == 0) begin : label_out
           assign ho_xnum = label_held;

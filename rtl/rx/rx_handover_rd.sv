@@ -60,6 +60,19 @@ module rx_handover_rd
   assign start_delay[0] = xing_start;
   assign read_now       = start_delay[READ_SLOT];
 
+  // The crossing read is labelled with the number it started with, kept from its start, because
+  // the number in force at the read belongs to a later crossing and jumps at a bc reset.
+  localparam int LABEL_STAGES = (READ_SLOT - 1) / SLOTS + 1;   // starts seen by the read cycle
+
+  logic [LABEL_STAGES-1:0][XNUM_W-1:0] start_xnum;
+
+  always_ff @(posedge clk_proc)
+    if (xing_start) begin
+      start_xnum[0] <= xnum;
+      for (int i = 1; i < LABEL_STAGES; i++)
+        start_xnum[i] <= start_xnum[i - 1];
+    end
+
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
       start_delay[READ_SLOT:1] <= '0;
@@ -69,7 +82,7 @@ module rx_handover_rd
       start_delay[READ_SLOT:1] <= start_delay[READ_SLOT-1:0];
       check_now                <= read_now;
       if (read_now)
-        xnum_read <= xnum - XNUM_W'(READ_SLOT / SLOTS);
+        xnum_read <= start_xnum[LABEL_STAGES - 1];
     end
 
   // MISSED READS
