@@ -376,7 +376,7 @@ netlist that it synthesizes, after packing.
    * - proc
      - ``rst_proc[9]``
      - readout
-     - 466
+     - 437
    * - proc
      - ``rst_proc[10]``
      - monitor

@@ -154,15 +154,17 @@ Accept rules
 
 We rely on these rules:
 
-- Two accepts are at least 4 crossings apart (the trigger's simple dead time), so the sampled
-  crossing numbers of consecutive accepts differ by 4 or more.
+- Two accepts are at least 4 crossings apart (the trigger's simple dead time).
 - The trigger stops accepting within 400 ns of busy at our pin (assumed figure, to be confirmed
   with the trigger).
 - ``ACCEPT_LATENCY`` is at least the record pipeline depth in crossings. A smaller value is not an
   error, the events are flagged with reason 2.
 
 An accept that breaks the first rule still gets exactly one event, with status bits 12 and 14
-set if the event is built. An empty event (reasons 4 to 6) has bit 14 set and bit 12 clear in
+set if the event is built. The builder counts ``clk_proc`` cycles from the capture of the previous
+accept, saturating at 4 crossings, and flags an accept captured less than 4 x ``SLOTS`` cycles after
+it. The sampled crossing numbers take no part, because they jump at a bc reset and stand still
+while the crossing domain is reset. The count starts full after a processing reset. An empty event (reasons 4 to 6) has bit 14 set and bit 12 clear in
 every case, because the rule is judged only where events are built. Accepts on consecutive crossings leave the pin high, so ``clk_eth`` counts the high time in
 whole crossings. The rising edge counts the first accept, and one more is counted each time the
 level has lasted 37.5 ns past the start of the crossing counted last (the fifth, eighth, eleventh

@@ -803,7 +803,9 @@ We rely on these accept rules:
 - the trigger stops sending accepts within 400 ns of busy at our pin (assumed).
 
 An accept that comes less than 4 crossings after the previous one still gets exactly one event,
-flagged as breaking the rule (status bits 12 and 14 of the event). Accepts are also counted in
+flagged as breaking the rule (status bits 12 and 14 of the event). The distance is measured in time,
+as ``clk_proc`` cycles between the captures of the two accepts, so a counter reset or a restart of
+the crossing domain between them does not change the flag. Accepts are also counted in
 ``clk_eth`` through a synchronizer, and a 25 ns pulse is seen at least three times at 125 MHz.
 
 The latency buffer is written every crossing at address ``xnum[10:0]`` with one record of

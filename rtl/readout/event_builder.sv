@@ -125,20 +125,22 @@ module event_builder #(
     else          close_ack <= closed;
 
   // ACCEPT RULE
-  logic        last_known;
-  logic [31:0] last_xnum;
-  logic [31:0] distance;
+  // The distance to the previous accept is counted in clk_proc cycles from its capture, because the
+  // sampled numbers jump at a bc reset and stand still while the crossing domain is reset. Captures
+  // fall on crossing starts, so the count is SLOTS times the distance in crossings. It starts full,
+  // so the first accept after a processing reset is not flagged.
+  localparam int RULE_CYCLES = RULE_GAP * SLOTS;
+  localparam int RULE_WIDTH  = $clog2(RULE_CYCLES + 1);
 
-  assign distance = accept_sample_xnum - last_xnum;
+  logic [RULE_WIDTH-1:0] since_accept;
+  logic                  accept_close;
+
+  assign accept_close = since_accept < RULE_WIDTH'(RULE_CYCLES);
 
   always_ff @(posedge clk_proc or posedge rst_proc)
-    if (rst_proc) begin
-      last_known <= 1'b0;
-      last_xnum  <= '0;
-    end else if (accept_valid) begin
-      last_known <= 1'b1;
-      last_xnum  <= accept_sample_xnum;
-    end
+    if (rst_proc)                                       since_accept <= RULE_WIDTH'(RULE_CYCLES);
+    else if (accept_valid)                              since_accept <= RULE_WIDTH'(1);
+    else if (since_accept != RULE_WIDTH'(RULE_CYCLES))  since_accept <= since_accept + 1'b1;
 
   // TAG DELAY
   // The count is read TAG_DELAY cycles after the capture, and the entry is pushed one cycle later.
@@ -152,7 +154,7 @@ module event_builder #(
 
   always_ff @(posedge clk_proc) begin
     delay_xnum        <= {delay_xnum[TAG_DELAY-1:0], accept_sample_xnum};
-    delay_violated    <= {delay_violated[TAG_DELAY-1:0], last_known && distance < 32'(RULE_GAP)};
+    delay_violated    <= {delay_violated[TAG_DELAY-1:0], accept_close};
   end
 
   logic        tag_ready;

@@ -15,6 +15,7 @@ module tb_readout;
   logic clocks_on = 1;
   logic xing_start = 0;
   int   xnum = 1000;
+  int   crossing_time = 0;          // crossings run, which no jump of xnum moves
   int   skip_next = 0;              // crossings skipped by the next record write
 
   logic rst_xing = 1, rst_proc = 1, rst_eth = 1;
@@ -98,6 +99,7 @@ module tb_readout;
         #(CROSSING);
       end else begin
         xnum = xnum + 1;
+        crossing_time++;
         for (int k = 0; k < 2 * SLOTS; k++) begin
           clk_proc = (k % 2 == 0);
           if (k == 0) clk_xing = 1;
@@ -146,9 +148,9 @@ module tb_readout;
   int      unsampled = 0;           // first accept not yet sampled
   bit      allow_empty = 0;
   bit      path_down_now = 0;
-  int      previous_sample = -1;    // last accept the processing side saw
+  int      previous_time = -1;      // crossing_time of the last accept the processing side saw
 
-  always @(posedge rst_proc) previous_sample = -1;
+  always @(posedge rst_proc) previous_time = -1;
 
   // Every crossing with the pin high is one accept. The pin passes two crossing-clock registers
   // before the unit, the pin register and the accept register of the top's crossing counter, so
@@ -168,8 +170,8 @@ module tb_readout;
       accepts[unsampled].run_start = run_start;
       accepts[unsampled].last_written = last_written;
       accepts[unsampled].fresh = written.exists(x) && run_start >= 0 && x >= run_start && (last_written - x) < 2046;
-      accepts[unsampled].violated = previous_sample >= 0 && xnum - previous_sample < RULE_GAP;
-      if (!rst_proc) previous_sample = xnum;
+      accepts[unsampled].violated = previous_time >= 0 && crossing_time - previous_time < RULE_GAP;
+      if (!rst_proc) previous_time = crossing_time;
       unsampled++;
     end
   end
@@ -532,6 +534,28 @@ module tb_readout;
     wait_drained();
     if (violations_seen - fired != 6)
       fail($sformatf("%0d events flagged for breaking the accept rule, expected 6", violations_seen - fired));
+
+    // ACCEPT RULE ACROSS A BC RESET: the crossing numbers jump between two accepts, and the flag
+    // follows the time between them. Accepts 24 crossings apart sampled with the same number are
+    // not flagged, and accepts 2 crossings apart across a jump of -400 are.
+    // The record of an accept read after the jump has left the written run gives reason 2.
+    fired = violations_seen;
+    allow_empty = 1;
+    fire_accept();
+    xnum = xnum - 24;
+    wait_crossings(23);
+    fire_accept();
+    wait_crossings(30);
+    fire_accept();
+    xnum = xnum - 400;
+    wait_crossings(1);
+    fire_accept();
+    wait_crossings(20);
+    wait_drained();
+    allow_empty = 0;
+    if (violations_seen - fired != 1)
+      fail($sformatf("%0d events flagged across a bc reset, expected 1", violations_seen - fired));
+    $display("INFO accept rule across bc resets: %0d flagged", violations_seen - fired);
 
     // BUSY from the FIFO level, accepts while busy still give events
     ready_percent = 0;
