@@ -176,6 +176,15 @@ value of the falling-edge register.
 The external bc reset line clears ``xnum`` at the next crossing, and the
 accept pin is sampled on clk_xing, which fixes the crossing it refers to.
 
+A reset of the crossing domain stops the toggle and clears ``xnum`` on a
+clk_xing edge, two edges after the reset is asserted, through a two-register
+synchronizer (``run_sync``) of its own. Neither has an asynchronous reset,
+because the falling-edge registers take them at any time, and an asynchronous
+clear of a high toggle would be an edge that starts a crossing labelled 0 in
+the middle of a crossing. The release is synchronous already, and the first
+crossing start after it carries number 1, three clk_xing edges after the
+release.
+
 Resets
 ------
 
@@ -199,15 +208,18 @@ rx          clk_rx       eth reset, DOMAIN_RESET bit 5
 
 A reset of one domain alone does the following at the top level.
 
-- xing clears the crossing number and the accept sampling; the processing and
-  output domains see no crossing start until it is released, so they send
-  idle.
+- xing clears the crossing number and the accept sampling. The processing and
+  output domains see the crossings of the first two clk_xing edges after the
+  assertion, with their own numbers, and then no crossing start until the
+  reset is released. The output sends idle from then until ``LAT_OUT``
+  crossings after the first start.
 - proc clears the handover reader, crossbar, filter history, selection and the
   record writer. The filter treats every sample before the reset as bad and
   clears the samples of the 16 crossings until the bank in use is restored, so
   the first 19 windows after the reset give code zero.
 - out clears the output handover and framer; the lines send idle and the
-  forwarded clock keeps toggling.
+  forwarded clock keeps toggling. The output crossing phase restarts with the
+  domain, so the first ``LAT_OUT`` crossings after the release go out idle.
 - word_l or word_r clears the capture and alignment of that side; its groups
   fail the per-crossing check until realigned.
 - rx clears the RGMII receive side and both sides of the receive FIFO, so
@@ -355,8 +367,8 @@ netlist that it synthesizes, after packing.
      - 74
    * - proc
      - ``rst_proc[5]``
-     - output handover (no register of its delay line with ``LINE_DELAY`` 0)
-     - 0
+     - output handover, the written flag of each group's held entry
+     - 4
    * - proc
      - ``rst_proc[8:6]``
      - ``clk_proc`` sides of pages 2 (with the eight load copies of the map handshake), 4 and 1
@@ -364,7 +376,7 @@ netlist that it synthesizes, after packing.
    * - proc
      - ``rst_proc[9]``
      - readout
-     - 466
+     - 437
    * - proc
      - ``rst_proc[10]``
      - monitor
@@ -408,12 +420,12 @@ few units take an Ethernet copy through a reset synchronizer of their own.
      - 0
    * - xing
      - ``rst_xing``
-     - crossing number, accept sampling
-     - 101
+     - pin registers and accept sampling (the crossing number stops through its own synchronizer)
+     - 68
    * - out
      - ``rst_out``
-     - output handover and framer, arming synchronizer of page 5
-     - 281
+      - output handover and framer, arming synchronizer of page 5
+      - 282
    * - rx
      - ``rst_rx``
      - RGMII receive side, write side of the receive FIFO

@@ -270,7 +270,9 @@ an ODDRX1F on ``clk_out90`` with D0 = 1 and D1 = 0.
 
 Idle is all data lines and the frame line at 0 while the clock line keeps toggling. Idle is sent
 while the path is not armed, while the clocks are lost (on the fallback clock) and for any crossing
-whose held codes do not carry the expected crossing number.
+whose held codes do not carry the expected crossing number. The expected number is the label of the
+output crossing ``LAT_OUT`` starts earlier, and there is none in the first ``LAT_OUT`` crossings
+after a gap in the crossing starts or for codes written before a processing reset.
 
 A frame leaves whole, on two consecutive ``clk_out`` cycles, or not at all, except in two cases.
 Where clk_out stops or PLL_LL loses its lock after the first cycle of a frame, slots 0 and 1 have
@@ -447,6 +449,11 @@ the second crossing after the one in which the line is high carries number 0. An
 the same way and takes the number of the crossing after its own. The number is copied into
 ``clk_proc`` and ``clk_out`` at a fixed slot.
 
+Every crossing keeps the number it started with as its label through the data path, and the output
+handover expects the label that the output crossing ``LAT_OUT`` starts earlier carried. Labels of
+the old and the new count therefore never meet in a compare, and every crossing is framed across a
+counter reset.
+
 Word-to-processing handover
 ---------------------------
 
@@ -615,7 +622,8 @@ readers ignore a side in reset, and the output sends idle.
      - alignment and eye state, gearboxes, ``last_seq``, CRC and frame error counters
      - handover entries (stale, refused by the group check), DELAYF settings in registers
    * - xing
-     - crossing phase, ``xnum``, accept sampling
+     - crossing phase, ``xnum`` and toggle (two ``clk_xing`` edges after the assertion), accept
+       sampling
      - accept count and event number (``clk_eth``)
    * - proc
      - pipelines, expected sequences and arming, filter history, map 0 in use, pending swap and
@@ -852,7 +860,9 @@ We rely on these accept rules:
 - the trigger stops sending accepts within 400 ns of busy at our pin (assumed).
 
 An accept that comes less than 4 crossings after the previous one still gets exactly one event,
-flagged as breaking the rule (status bits 12 and 14 of the event). Accepts are also counted in
+flagged as breaking the rule (status bits 12 and 14 of the event). The distance is measured in time,
+as ``clk_proc`` cycles between the captures of the two accepts, so a counter reset or a restart of
+the crossing domain between them does not change the flag. Accepts are also counted in
 ``clk_eth`` through a synchronizer, and a 25 ns pulse is seen at least three times at 125 MHz.
 
 The latency buffer is written every crossing at address ``xnum[10:0]`` with one record of
