@@ -275,7 +275,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[0]``
      - supervisor, frequency meters, lock, group and status synchronizers, output reset hold
-     - 365
+     - 371
    * - eth
      - ``rst_eth[1]``
      - register decoder
@@ -481,17 +481,20 @@ When the clocks return, recovery runs in this order.
 2. Stop the edge clock (ECLKSYNCB STOP) and reset the divider, 16 clk_eth
    cycles each, then release the divider while the edge clock is still stopped,
    and start the edge clock. Every divider of the side then starts on one edge.
-3. Release the word domains, wait for every lane of both groups to align and
-   for the word clock to measure right (alignment timeout 50 us, then the side
-   starts over and RETRY_COUNT counts it).
+3. Release the word domains and wait for the word clock to measure right and
+   for both groups to align, or from 30 us on for one of them. With no group
+   aligned after 50 us the side starts over and RETRY_COUNT counts it.
 4. Release the crossing and processing domains and switch the output clock
    back, wait 64 cycles, arm the handovers, and wait for the first good
-   crossings of every expected group (timeout 20 us).
+   crossings of every aligned group of an up side, at least one group
+   (timeout 20 us).
 5. Report the path up; busy falls and RECOVERY_CYCLES holds the time from
    relock to path up.
 
 A lost right side, or a group alone, only disarms those groups; the processing
-domain gives code zero for their supercells and the rest runs on.
+domain gives code zero for their supercells and the rest runs on. A group that
+cannot align, group 0 included, is never taken and holds back neither its
+side nor the path (see the specification, section Lost clocks and recovery).
 
 The time of each step, the assumed PLL lock time and the measured recovery are
 given once, in the recovery budget of the specification (section Lost clocks

@@ -680,12 +680,17 @@ supervisor only decides when to realign. When the clocks return, the sequence is
 - wait until the locks have held for 250 ``clk_eth`` cycles (2 us);
 - restart the edge clocks and dividers (ECLKSYNCB stopped, CLKDIVF reset released, ECLKSYNCB
   started), 16 ``clk_eth`` cycles per step;
-- release the word domains and realign every lane, until every group of the side is aligned and
-  its word clock measures right (a side that is not aligned after 50 us starts over);
+- release the word domains and realign every lane. The side comes up when its word clock measures
+  right and both its groups are aligned or, from 30 us (``ALIGN_WAIT``) after the release on, when
+  one of them is aligned. A side with no group aligned after 50 us starts over;
 - release the crossing and processing domains and switch ``clk_out`` back;
 - arm the handovers at their fixed slots 64 ``clk_eth`` cycles later;
-- report the path up when every expected group passes the group check (after 20 us without it
-  the path starts over).
+- report the path up when every aligned group of an up side passes the group check and at least
+  one group does (after 20 us without it the left side and the path start over).
+
+Every group of an up side is armed, but the handover reader takes a group only while it is aligned,
+so a group that aligns after the path is up is taken after its own arming run, at the fixed
+latency.
 
 The budget from the return of frame clock 0 to the first valid code:
 
@@ -705,7 +710,8 @@ The budget from the return of frame clock 0 to the first valid code:
    * - Edge clock stop, divider release and edge clock start (3 x 16 ``clk_eth`` cycles)
      - 0.4
      - design
-   * - Eye search and word alignment of the slowest group
+   * - Eye search and word alignment of the slowest group, at most ``ALIGN_WAIT`` when one group of
+       a side cannot align
      - 30.0
      - testbench limit (22.5 measured)
    * - Word clock frequency check, one full window after the divider restart (at most two windows,
@@ -733,8 +739,28 @@ budgeted at the 30 us that the receive-group testbench (``make -f flow/rx.mk rx-
 every alignment after a reset over 7 divider phases and 4 frame-clock skews. The longest it
 measured is 22.5 us for the frame-lane groups and 18.5 us for the groups that align from the check
 lane. The check-lane groups locate a word boundary before the eye sweep and then track it, and took
-up to 49.9 us when every step searched all 14 boundaries. An alignment that runs into the 50 us
-timeout of the side restarts it, and the recovery then misses the limit.
+up to 49.9 us when every step searched all 14 boundaries. A group whose alignment takes longer
+than 30 us no longer holds back its side, which comes up on the other group, and it is taken
+once it aligns. Only a side with no group aligned
+when the 50 us timeout runs out is restarted, and the recovery then misses the limit.
+
+A group that cannot align, for example with a sample lane stuck so that every CRC fails, holds back
+neither its side nor the path. Its side comes up on the other group when ``ALIGN_WAIT`` ends, so
+the recovery keeps the 83.2 us of the budget, and only the supercells of the failed group are at
+code zero. Both groups of a side failing cannot be told from a bad CLKDIVF phase, so that side
+restarts every 50 us and each restart counts in RETRY_COUNT. A right side in that state leaves the
+path running, and a left side keeps the path down.
+
+Group 0 differs from the others only in its frame clock, which feeds PLL_UL and PLL_LL. When group 0
+is the group that cannot align while frame clock 0 runs, the left side comes up on group 1, the
+crossing, processing and output clocks still follow frame clock 0, and the path and the other
+groups keep the fixed latency. When frame clock 0 itself stops, the left side and the path go down
+as above, whatever group 1 does.
+
+The supervisor's unit testbench (``make test-top``) stops frame clock 0 with group 0 or group 1
+unable to align, and the right side's clocks with group 3 unable to align. With the PLL model's
+50 us lock and a group alignment of 20 us, the path was up 82.9 us after the return of frame
+clock 0 and the right side 82.4 us after the return of its clocks, and no restart was counted.
 
 The top-level scenario of the divider phases relocks 21 times (7 phases at 3 skews), and a probe in
 its testbench (``make -f flow/rx.mk rx-recovery``) measures each recovery from the first edge of

@@ -2,13 +2,14 @@
 module side_restart #(
   parameter int STABLE_CYCLES  = 250,   // lock held 2 us before restart
   parameter int STEP_CYCLES    = 16,
+  parameter int ALIGN_WAIT     = 3750,  // 30 us for both groups before one may go up alone
   parameter int ALIGN_TIMEOUT  = 6250   // 50 us
 ) (
   input  logic clk_eth,
   input  logic rst_eth,
   input  logic lock,            // synchronized
   input  logic word_good,       // word clock frequency in range
-  input  logic aligned,         // every lane of both groups aligned
+  input  logic [1:0] aligned,   // each group of the side
   input  logic restart,         // one cycle, start over
 
   output logic edge_stop,
@@ -22,6 +23,7 @@ module side_restart #(
   typedef enum logic [2:0] {SIDE_DOWN, SIDE_STOP, SIDE_DIVIDER, SIDE_START, SIDE_ALIGN, SIDE_UP} side_state_t;
   side_state_t state;
   logic [12:0] timer;
+  logic        wait_over;
 
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
@@ -49,7 +51,7 @@ module side_restart #(
           SIDE_START:
             if (timer == STEP_CYCLES - 1) begin state <= SIDE_ALIGN; timer <= '0; end
           SIDE_ALIGN:
-            if (aligned && word_good) begin
+            if (word_good && (&aligned || (|aligned && wait_over))) begin
               state <= SIDE_UP;
             end else if (timer == ALIGN_TIMEOUT - 1) begin
               state <= SIDE_DOWN;
@@ -67,6 +69,14 @@ module side_restart #(
         endcase
       end
     end
+
+  // ALIGNMENT WAIT
+  // A group that cannot align (a stuck lane) must not hold back its side, so after the alignment
+  // budget one aligned group is enough and the other is armed when it aligns. Only a side with no
+  // group aligned times out, as after a bad CLKDIVF phase.
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) wait_over <= 1'b0;
+    else         wait_over <= state == SIDE_ALIGN && (wait_over || timer == 13'(ALIGN_WAIT - 1));
 
   // RESTART ORDER
   // The divider is reset while the edge clock is stopped and released before the edge clock

@@ -52,14 +52,14 @@ module supervisor #(
 
   side_restart left (
     .clk_eth, .rst_eth, .lock(lock_left), .word_good(word_good_l && xing_good),
-    .aligned(group_aligned[0] && group_aligned[1]), .restart(restart_request || path_retry),
+    .aligned(group_aligned[1:0]), .restart(restart_request || path_retry),
     .edge_stop(edge_stop[0]), .divider_reset(divider_reset[0]), .hold_word(hold_word[0]),
     .up(side_up[0]), .lost(side_lost[0]), .retry(side_retry[0])
   );
 
   side_restart right (
     .clk_eth, .rst_eth, .lock(lock_ur), .word_good(word_good_r),
-    .aligned(group_aligned[2] && group_aligned[3]), .restart(restart_request),
+    .aligned(group_aligned[3:2]), .restart(restart_request),
     .edge_stop(edge_stop[1]), .divider_reset(divider_reset[1]), .hold_word(hold_word[1]),
     .up(side_up[1]), .lost(side_lost[1]), .retry(side_retry[1])
   );
@@ -67,21 +67,23 @@ module supervisor #(
   // MASTER PATH
   // Group 0 is the master: the crossing, processing and output clocks follow frame clock 0, so
   // the path goes down with the left side. A lost right side only drops the arming of its groups.
+  // The path check expects every aligned group of an up side and at least one of them, so a group
+  // that cannot align, group 0 included, leaves the path to the others.
   logic        arm_out;
   localparam logic [1:0] PATH_DOWN = 2'd0, PATH_ARM = 2'd1, PATH_CHECK = 2'd2, PATH_UP = 2'd3;
   logic [11:0] timer;
   logic [3:0]  groups_expected;
 
-  assign groups_expected = {{2{side_up[1]}}, 2'b11};
-
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
-      path_state <= PATH_DOWN;
-      timer      <= '0;
-      path_retry <= 1'b0;
+      path_state      <= PATH_DOWN;
+      timer           <= '0;
+      path_retry      <= 1'b0;
+      groups_expected <= '0;
     end else begin
-      path_retry <= 1'b0;
-      timer      <= timer + 1'b1;
+      path_retry      <= 1'b0;
+      groups_expected <= group_aligned & {{2{side_up[1]}}, {2{side_up[0]}}};
+      timer           <= timer + 1'b1;
       if (!side_up[0] || force_fallback) begin
         path_state <= PATH_DOWN;
         timer      <= '0;
@@ -92,7 +94,7 @@ module supervisor #(
           PATH_ARM:
             if (timer == ARM_CYCLES - 1) begin path_state <= PATH_CHECK; timer <= '0; end
           PATH_CHECK:
-            if ((group_ok & groups_expected) == groups_expected) begin
+            if (groups_expected != '0 && (group_ok & groups_expected) == groups_expected) begin
               path_state <= PATH_UP;
             end else if (timer == CHECK_TIMEOUT - 1) begin
               path_state <= PATH_DOWN;

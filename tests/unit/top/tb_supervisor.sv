@@ -1,4 +1,4 @@
-// Supervisor testbench: loss and return of frame clock 0, then of the right side alone.
+// Supervisor testbench: loss and return of the frame clocks, with and without a group that cannot align.
 `timescale 1ns / 1ps
 module tb_supervisor;
 
@@ -38,28 +38,50 @@ module tb_supervisor;
 
   // RECEIVE GROUP MODEL
   // A group aligns 20 us after its side's word domain is released and reports good crossings
-  // once armed.
+  // once armed. A group with a stuck lane never aligns, and after a bad divider phase no group
+  // of the side aligns until the next release.
   localparam realtime ALIGN_TIME = 20us;
+  logic [3:0] stuck = 0;
+  int         bad_phase [2] = '{0, 0};     // releases of the side with a bad divider phase
+
   for (genvar side = 0; side < 2; side++) begin : g_side
     always @(hold_word[side]) begin
       if (hold_word[side]) group_aligned[2 * side +: 2] = 2'b00;
+      else if (bad_phase[side] > 0) bad_phase[side]--;
       else begin
         #(ALIGN_TIME);
-        if (!hold_word[side]) group_aligned[2 * side +: 2] = 2'b11;
+        if (!hold_word[side]) group_aligned[2 * side +: 2] = ~stuck[2 * side +: 2];
       end
     end
   end
+  always @(stuck) group_aligned = group_aligned & ~stuck;
   always @(posedge clk_eth) group_ok <= arm_group & group_aligned;
 
   // CHECKS
   int errors = 0;
-  realtime lock_back;
+  int retries;
+  realtime lock_back, clock_back;
 
   task automatic check(input bit condition, input string message);
     if (!condition) begin
       errors++;
       $display("FAIL at %0t: %s", $realtime, message);
     end
+  endtask
+
+  // LEFT OUTAGE
+  // Frame clock 0 stops, the left locks drop 2 us later, and the locks return 50 us after the clock.
+  task automatic left_outage(input realtime stop_time, input int group);
+    left_running = 0;
+    #2us lock_ul = 0; lock_ll = 0;
+    #(stop_time - 2us) left_running = 1;
+    clock_back = $realtime;
+    #50us lock_ul = 1; lock_ll = 1;
+    while (!path_up && $realtime - clock_back < 200us) #8ns;
+    $display("left return, group %0d stuck: path up %0.1f us after the clock return", group,
+             ($realtime - clock_back) / 1us);
+    check(path_up && $realtime - clock_back <= 100us,
+          $sformatf("path not up within 100 us from the clock return with group %0d stuck", group));
   endtask
 
   // The divider must never leave reset while its edge clock runs.
@@ -114,12 +136,65 @@ module tb_supervisor;
 
     check(loss_count == 2, $sformatf("loss count %0d, 2 expected", loss_count));
     check(recovery_count == 2, $sformatf("recovery count %0d, 2 expected", recovery_count));
+
+    // group 1 stuck, then frame clocks 0 and 1 stop for 700 crossings
+    #10us stuck = 4'b0010;
+    retries = retry_count;
+    #12.5us left_outage(17.5us, 1);
+    check(side_up[0] && arm_group[0], "left side not up on group 0 alone");
+    check(retry_count == retries, $sformatf("%0d retries with group 1 stuck", retry_count - retries));
+
+    // group 3 stuck, then the right side stops
+    #10us stuck = 4'b1000;
+    retries = retry_count;
+    #10us right_running = 0;
+    #2us lock_ur = 0;
+    #100us right_running = 1;
+    clock_back = $realtime;
+    #50us lock_ur = 1;
+    while (!side_up[1] && $realtime - clock_back < 200us) #8ns;
+    $display("right return, group 3 stuck: side up %0.1f us after the clock return", ($realtime - clock_back) / 1us);
+    check(side_up[1] && $realtime - clock_back <= 100us, "right side not up within 100 us from the clock return with group 3 stuck");
+    #1us check(arm_group[2] && path_up, "group 2 not armed, or path down, with group 3 stuck");
+    check(retry_count == retries, $sformatf("%0d retries with group 3 stuck", retry_count - retries));
+
+    // group 0 stuck: the path runs on group 1, its clocks still from frame clock 0
+    #10us stuck = 4'b0001;
+    retries = retry_count;
+    #10us left_outage(17.5us, 0);
+    check(side_up[0] && arm_group[1], "left side not up on group 1 alone");
+    check(retry_count == retries, $sformatf("%0d retries with group 0 stuck", retry_count - retries));
+
+    // every frame clock stops in one cycle, and both sides come back on a bad divider phase
+    #10us stuck = 4'b0000;
+    retries = retry_count;
+    bad_phase = '{1, 1};
+    #10us left_running = 0; right_running = 0; lock_ul = 0; lock_ll = 0; lock_ur = 0;
+    #51us left_running = 1; right_running = 1;
+    #50us lock_ul = 1; lock_ll = 1; lock_ur = 1;
+    lock_back = $realtime;
+    while (!(path_up && side_up[1]) && $realtime - lock_back < 200us) #8ns;
+    $display("return on a bad divider phase: path up %0.1f us after lock, %0d retries", ($realtime - lock_back) / 1us,
+             retry_count - retries);
+    check(path_up && side_up[1], "no start after a bad divider phase on both sides");
+    check(retry_count != retries, "no time-out counted after a bad divider phase");
+
+    // power-up with group 1 stuck
+    #10us rst_eth = 1; lock_ul = 0; lock_ur = 0; lock_ll = 0; stuck = 4'b0010;
+    #100 rst_eth = 0;
+    #50us lock_ul = 1; lock_ur = 1; lock_ll = 1;
+    lock_back = $realtime;
+    while (!(path_up && side_up[1]) && $realtime - lock_back < 150us) #8ns;
+    $display("start, group 1 stuck: path up %0.1f us after lock", ($realtime - lock_back) / 1us);
+    check(path_up && side_up[1] && $realtime - lock_back <= 50us, "no start within 100 us of the clock start with group 1 stuck");
+    check(retry_count == 0, $sformatf("%0d retries at a start with group 1 stuck", retry_count));
+
     $display("%0d passed, %0d failed", errors == 0, errors != 0);
     $finish;
   end
 
   initial begin
-    #3ms;
+    #6ms;
     $display("FAIL: time-out");
     $display("0 passed, 1 failed");
     $finish;
