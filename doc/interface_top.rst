@@ -48,9 +48,11 @@ Address  Name              Access  Contents
 0x005    DOMAIN_IN_RESET   R       the reset of each domain as seen in clk_eth, same bits
 0x006    SUPERVISOR        R/W     [0] force the output to the fallback and hold the path;
                                    writing 1 to [1] restarts the left side and the path
-0x007    LOSS_COUNT        R       sides that went down from up, 16 bits
+0x007    LOSS_COUNT        R       sides that went down from up, two in one cycle counting two,
+                                   16 bits
 0x008    RECOVERY_COUNT    R       recoveries of the path, 16 bits
-0x009    RETRY_COUNT       R       alignment or first-crossing time-outs, 16 bits
+0x009    RETRY_COUNT       R       alignment or first-crossing time-outs, coinciding ones each
+                                   counted, 16 bits
 0x00A    RECOVERY_CYCLES   R       clk_eth cycles from the last relock of PLL_UL and PLL_LL
                                    to path up, 20 bits, saturating
 0x00B    WORD_FREQ_L       R       quarter-rate edges of clk_word_l in the last 256 clk_eth

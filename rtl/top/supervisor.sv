@@ -127,8 +127,14 @@ module supervisor #(
   assign path_up   = path_state == PATH_UP;
 
   // COUNTERS
-  logic recovering;
+  // Both sides can go down, and every time-out can fall, in one cycle, and each counts.
+  logic [1:0]  losses_now;
+  logic [1:0]  retries_now;
+  logic        recovering;
   logic [19:0] recovery_timer;
+
+  assign losses_now  = 2'(side_lost[0]) + 2'(side_lost[1]);
+  assign retries_now = 2'(side_retry[0]) + 2'(side_retry[1]) + 2'(path_retry);
 
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
@@ -139,10 +145,8 @@ module supervisor #(
       recovery_timer  <= '0;
       recovering      <= 1'b0;
     end else begin
-      if (side_lost[0] || side_lost[1])
-        loss_count <= loss_count + 1'b1;
-      if (side_retry[0] || side_retry[1] || path_retry)
-        retry_count <= retry_count + 1'b1;
+      loss_count  <= loss_count + 16'(losses_now);
+      retry_count <= retry_count + 16'(retries_now);
 
       if (path_state == PATH_UP) begin
         if (recovering) begin

@@ -59,7 +59,7 @@ module tb_supervisor;
 
   // CHECKS
   int errors = 0;
-  int retries;
+  int retries, losses;
   realtime lock_back, clock_back;
 
   task automatic check(input bit condition, input string message);
@@ -167,17 +167,19 @@ module tb_supervisor;
 
     // every frame clock stops in one cycle, and both sides come back on a bad divider phase
     #10us stuck = 4'b0000;
+    losses = loss_count;
     retries = retry_count;
     bad_phase = '{1, 1};
     #10us left_running = 0; right_running = 0; lock_ul = 0; lock_ll = 0; lock_ur = 0;
-    #51us left_running = 1; right_running = 1;
+    #1us check(loss_count == losses + 2, $sformatf("loss count rose by %0d for two sides, 2 expected", loss_count - losses));
+    #50us left_running = 1; right_running = 1;
     #50us lock_ul = 1; lock_ll = 1; lock_ur = 1;
     lock_back = $realtime;
     while (!(path_up && side_up[1]) && $realtime - lock_back < 200us) #8ns;
     $display("return on a bad divider phase: path up %0.1f us after lock, %0d retries", ($realtime - lock_back) / 1us,
              retry_count - retries);
     check(path_up && side_up[1], "no start after a bad divider phase on both sides");
-    check(retry_count != retries, "no time-out counted after a bad divider phase");
+    check(retry_count == retries + 2, $sformatf("retry count rose by %0d for two time-outs, 2 expected", retry_count - retries));
 
     // power-up with group 1 stuck
     #10us rst_eth = 1; lock_ul = 0; lock_ur = 0; lock_ll = 0; stuck = 4'b0010;
