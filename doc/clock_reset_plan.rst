@@ -287,7 +287,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[0]``
      - supervisor, frequency meters, lock, group and status synchronizers, output reset hold
-     - 365
+     - 371
    * - eth
      - ``rst_eth[1]``
      - register decoder

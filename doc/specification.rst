@@ -764,7 +764,8 @@ every alignment after a reset over 7 divider phases and 4 frame-clock skews. The
 measured is 22.5 us for the frame-lane groups and 18.5 us for the groups that align from the check
 lane. The check-lane groups locate a word boundary before the eye sweep and then track it, and took
 up to 49.9 us when every step searched all 14 boundaries. A group whose alignment takes longer
-than 30 us is taken after the path comes up on the other group. Only a side with no group aligned
+than 30 us no longer holds back its side, which comes up on the other group, and it is taken
+once it aligns. Only a side with no group aligned
 when the 50 us timeout runs out is restarted, and the recovery then misses the limit.
 
 A group that cannot align, for example with a sample lane stuck so that every CRC fails, holds back
