@@ -61,10 +61,23 @@ module rx_handover_rd
   assign read_now       = start_delay[READ_SLOT];
 
   // The crossing read is labelled with the number it started with, kept from its start, because
-  // the number in force at the read belongs to a later crossing and jumps at a bc reset.
+  // the number in force at the read belongs to a later crossing and jumps at a bc reset. Starts
+  // can be missing (crossing-domain reset), so the label is picked by the starts that came after
+  // the one being read, not by a fixed stage.
   localparam int LABEL_STAGES = (READ_SLOT - 1) / SLOTS + 1;   // starts seen by the read cycle
 
   logic [LABEL_STAGES-1:0][XNUM_W-1:0] start_xnum;
+  logic [XNUM_W-1:0]                   read_label;
+
+  always_comb begin
+    int newer;
+    newer = 0;
+    for (int i = 1; i < READ_SLOT; i++)
+      if (start_delay[i]) newer++;
+    read_label = start_xnum[0];
+    for (int k = 1; k < LABEL_STAGES; k++)
+      if (newer == k) read_label = start_xnum[k];
+  end
 
   always_ff @(posedge clk_proc)
     if (xing_start) begin
@@ -82,7 +95,7 @@ module rx_handover_rd
       start_delay[READ_SLOT:1] <= start_delay[READ_SLOT-1:0];
       check_now                <= read_now;
       if (read_now)
-        xnum_read <= start_xnum[LABEL_STAGES - 1];
+        xnum_read <= read_label;
     end
 
   // MISSED READS
