@@ -10,9 +10,9 @@ READOUT_VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top
 
 CI_TARGETS     += readout-ci
 
-readout-ci: readout-test readout-planted
+readout-ci: readout-test readout-planted readout-parts
 
-.PHONY: readout-ci readout-test readout-sim readout-reset readout-test-proc120 readout-reset-plant readout-lint readout-planted \
+.PHONY: readout-ci readout-test readout-sim readout-parts readout-reset readout-test-proc120 readout-reset-plant readout-lint readout-planted \
         readout-ooc readout-ooc-proc120 monitor-ooc monitor-ooc-proc120
 
 # The testbenches default to the image's 80 MHz structure (two slots). PROC80=0, the 120 MHz
@@ -23,7 +23,7 @@ READOUT_NAME ?=
 readout-test: readout-lint readout-sim readout-reset
 
 readout-test-proc120:
-	$(MAKE) -f flow/readout.mk readout-sim readout-reset READOUT_FORM=-GPROC80=0 READOUT_NAME=_proc120
+	$(MAKE) -f flow/readout.mk readout-sim readout-reset readout-parts READOUT_FORM=-GPROC80=0 READOUT_NAME=_proc120
 
 readout-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module readout $(READOUT_RTL) sim/prims/DP16KD.v
@@ -35,6 +35,20 @@ readout-sim:
 	verilator $(READOUT_VFLAGS) $(READOUT_FORM) --Mdir $(READOUT_BUILD)/sim$(READOUT_NAME) $(READOUT_RTL) $(MONITOR_RTL) $(READOUT_TB)
 	$(READOUT_BUILD)/sim$(READOUT_NAME)/Vtb_readout | tee $(READOUT_BUILD)/sim$(READOUT_NAME).log
 	grep -q '^PASS' $(READOUT_BUILD)/sim$(READOUT_NAME).log
+
+# Cases of the same testbench run alone after its start-up: record_age writes ACCEPT_LATENCY 2,020
+# to 2,040 and judges the data of every event against the age of its record, and accept_rule
+# judges the rule flag across two bc_resets and a restart of the crossing domain. Every part runs,
+# and the target fails if one of them does.
+READOUT_PARTS ?= record_age accept_rule
+
+readout-parts: readout-sim
+	status=0; for part in $(READOUT_PARTS); do \
+	  $(READOUT_BUILD)/sim$(READOUT_NAME)/Vtb_readout +part=$$part > $(READOUT_BUILD)/$$part$(READOUT_NAME).log 2>&1; \
+	  grep -m 5 '^FAIL' $(READOUT_BUILD)/$$part$(READOUT_NAME).log; \
+	  grep -q '^PASS' $(READOUT_BUILD)/$$part$(READOUT_NAME).log && echo "PASS readout part $$part" \
+	    || { echo "FAIL readout part $$part, $(READOUT_BUILD)/$$part$(READOUT_NAME).log"; status=1; }; \
+	done; exit $$status
 
 # Pages 6 and 7, the event FIFO and the accept capture at the end of a crossing, processing or Ethernet reset.
 READOUT_RESET_RTL := rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv rtl/readout/accept_capture.sv \

@@ -16,6 +16,10 @@ module tb_readout;
   logic xing_start = 0;
   int   xnum = 1000;
   int   skip_next = 0;              // crossings skipped by the next record write
+  int   crossing_count = 0;         // crossings since the start, never reset
+  bit   number_load = 0;            // the next crossing takes number_value, as after a bc_reset
+  int   number_value = 0;
+  bit   counter_cleared = 0;        // crossing domain in reset: number held at 0, no crossing start
 
   logic rst_xing = 1, rst_proc = 1, rst_eth = 1;
 
@@ -97,16 +101,20 @@ module tb_readout;
         clk_xing = 0; clk_proc = 0; xing_start = 0; rec_valid = 0;
         #(CROSSING);
       end else begin
-        xnum = xnum + 1;
+        crossing_count++;
+        if (counter_cleared) xnum = 0;
+        else if (number_load) xnum = number_value;
+        else xnum = xnum + 1;
+        number_load = 0;
         for (int k = 0; k < 2 * SLOTS; k++) begin
           clk_proc = (k % 2 == 0);
           if (k == 0) clk_xing = 1;
           if (k == SLOTS) clk_xing = 0;
           #1;
-          if (k == 0) xing_start = 1;
+          if (k == 0 && !counter_cleared) xing_start = 1;
           if (k == 2) begin
             xing_start = 0;
-            if (!rst_proc) write_record();
+            if (!rst_proc && !counter_cleared) write_record();
           end else if (k % 2 == 0) rec_valid = 0;
           #(half[k] - 1);
         end
@@ -138,6 +146,10 @@ module tb_readout;
     bit  violated;
     int  run_start;
     int  last_written;
+    int  latency;      // ACCEPT_LATENCY at sampling
+    bit  age_judged;   // reason 3 with zero data is allowed for a record in the run
+    bit  rule_only;    // only the rule flag is judged, the record may be of either numbering
+    string label;
   } accept_t;
 
   localparam int RULE_GAP = 4;      // crossings from one accept to the next
@@ -146,7 +158,11 @@ module tb_readout;
   int      unsampled = 0;           // first accept not yet sampled
   bit      allow_empty = 0;
   bit      path_down_now = 0;
-  int      previous_sample = -1;    // last accept the processing side saw
+  int      previous_sample = -1;    // crossing_count of the last accept the processing side saw
+  int      accept_latency = LAT;
+  bit      age_judging = 0;
+  bit      rule_judging = 0;
+  string   accept_label = "";
 
   always @(posedge rst_proc) previous_sample = -1;
 
@@ -163,13 +179,14 @@ module tb_readout;
     accept_xnum  <= pin_xnum;
     if (accept_pin && unsampled < accepts.size()) begin
       int x;
-      x = xnum - LAT;
+      x = xnum - accept_latency;
       accepts[unsampled].sampled = xnum;
+      accepts[unsampled].latency = accept_latency;
       accepts[unsampled].run_start = run_start;
       accepts[unsampled].last_written = last_written;
       accepts[unsampled].fresh = written.exists(x) && run_start >= 0 && x >= run_start && (last_written - x) < 2046;
-      accepts[unsampled].violated = previous_sample >= 0 && xnum - previous_sample < RULE_GAP;
-      if (!rst_proc) previous_sample = xnum;
+      accepts[unsampled].violated = previous_sample >= 0 && crossing_count - previous_sample < RULE_GAP;
+      if (!rst_proc) previous_sample = crossing_count;
       unsampled++;
     end
   end
@@ -181,6 +198,10 @@ module tb_readout;
     a.must_empty = path_down_now;
     a.fresh = 0;
     a.violated = 0;
+    a.latency = accept_latency;
+    a.age_judged = age_judging;
+    a.rule_only = rule_judging;
+    a.label = accept_label;
     unsampled = accepts.size();
     repeat (crossings) accepts.push_back(a);
     accept_pin = 1;
@@ -283,13 +304,42 @@ module tb_readout;
       if (a.must_empty) fail($sformatf("event %0d built for an accept while the path was down", events_seen));
       if (a.sampled < 0) fail($sformatf("event %0d built for an accept never sampled", events_seen));
       if (w0[12] != a.violated)
-        fail($sformatf("event %0d rule flag %0d, expected %0d (sampled %0d)", events_seen, w0[12], a.violated, a.sampled));
+        fail($sformatf("event %0d rule flag %0d, expected %0d (sampled %0d%s)", events_seen, w0[12], a.violated, a.sampled,
+                       a.label == "" ? "" : {", ", a.label}));
       if (w0[12] && !w0[14]) fail($sformatf("event %0d breaks the rule but is not flagged", events_seen));
       if (a.violated) violations_seen++;
       if (words[2] != 32'(a.sampled)) fail($sformatf("event %0d sampled xnum %0d, expected %0d", events_seen, words[2], a.sampled));
-      x = a.sampled - LAT;
+      x = a.sampled - a.latency;
       if (words[3] != 32'(x)) fail($sformatf("event %0d accepted xnum %0d, expected %0d", events_seen, words[3], x));
-      if (a.fresh) begin
+      if (a.rule_only) ;
+      else if (a.fresh && a.age_judged && reason == 3) begin
+        int nonzero;
+        nonzero = 0;
+        for (int s = 0; s < 32; s++) if (words[4 + s] != 0) nonzero++;
+        if (w0[13] || !w0[14] || nonzero != 0)
+          fail($sformatf("ACCEPT_LATENCY %0d, %s: reason 3 with status %h and %0d data words not zero",
+                         a.latency, a.label, w0, nonzero));
+      end else if (a.fresh && a.age_judged) begin
+        int wrong, first_wrong, later;
+        logic [1034:0] overwriting;
+        r = written[x];
+        overwriting = written.exists(x + 2048) ? written[x + 2048] : 'x;
+        wrong = 0;
+        later = 0;
+        first_wrong = -1;
+        for (int s = 0; s < 32; s++)
+          if (words[4 + s] != {r[448 + 18*s +: 18], r[14*s +: 14]}) begin
+            wrong++;
+            if (first_wrong < 0) first_wrong = s;
+            if (words[4 + s] === {overwriting[448 + 18*s +: 18], overwriting[14*s +: 14]}) later++;
+          end
+        if (reason != (r[1024] ? 0 : 1))
+          fail($sformatf("ACCEPT_LATENCY %0d, %s: reason %0d for a record of the run, record valid %0d",
+                         a.latency, a.label, reason, r[1024]));
+        else if (wrong != 0)
+          fail($sformatf("ACCEPT_LATENCY %0d, %s: reason %0d event of crossing %0d with %0d of 32 data words from another crossing (%0d of crossing %0d), from supercell %0d",
+                         a.latency, a.label, reason, x, wrong, later, x + 2048, first_wrong));
+      end else if (a.fresh) begin
         r = written[x];
         if (reason != (r[1024] ? 0 : 1) && !(a.may_empty && reason == 2))
           fail($sformatf("event %0d reason %0d, record valid %0d", events_seen, reason, r[1024]));
@@ -449,6 +499,117 @@ module tb_readout;
   localparam logic [15:0] P6 = 16'h6000;
   localparam logic [15:0] P7 = 16'h7000;
 
+  // PARTS
+  // +part=record_age and +part=accept_rule run one case after the start-up instead of the whole
+  // sequence.
+  string part = "";
+
+  // Every latency from 2,020 to 2,040 with a lone accept and a burst of four 4 crossings apart.
+  // A record that can be overwritten during its read must give reason 3 with zero data, and a
+  // value the register refuses must leave it unchanged.
+  task automatic record_age();
+    logic [31:0] value;
+    bit          err;
+    wait_crossings(2100);
+    age_judging = 1;
+    for (int latency = 2020; latency <= 2040; latency++) begin
+      reg_access(1, P6 | 16'h000, latency, value, err);
+      reg_read(P6 | 16'h000, value);
+      if (err && value != accept_latency)
+        fail($sformatf("ACCEPT_LATENCY %0d refused, but reads %0d after holding %0d", latency, value, accept_latency));
+      else if (!err && value != latency)
+        fail($sformatf("ACCEPT_LATENCY %0d taken, but reads %0d", latency, value));
+      accept_latency = value;
+      $display("INFO ACCEPT_LATENCY %0d written: %s, holds %0d", latency, err ? "err" : "ok", value);
+      wait_crossings(10);
+      accept_label = "lone accept";
+      fire_accept();
+      wait_crossings(40);
+      for (int i = 0; i < 4; i++) begin
+        accept_label = i == 0 ? "first of a burst" : $sformatf("accept %0d of a burst", i + 1);
+        fire_accept();
+        wait_crossings(3);
+      end
+      wait_crossings(40);
+      wait_drained();
+    end
+    age_judging = 0;
+    accept_label = "";
+    $display("INFO record age: reasons 0:%0d 1:%0d 2:%0d 3:%0d", reason_count[0], reason_count[1],
+             reason_count[2], reason_count[3]);
+  endtask
+
+  task automatic expect_sampled(input int index, input int number, input string what);
+    if (accepts[index].sampled != number)
+      fail($sformatf("%s: sampled with number %0d, the case needs %0d", what, accepts[index].sampled, number));
+  endtask
+
+  // The next crossing takes the given number.
+  task automatic load_number(input int value);
+    number_value = value;
+    number_load  = 1;
+  endtask
+
+  // Three accepts whose sampled numbers disagree with their distance in time: (a) 24 crossings
+  // apart with the same number, (b) 2 crossings apart with the number falling from 400 to 0,
+  // (c) 114 crossings apart with numbers 71 and 74 across a restart of the crossing domain.
+  task automatic accept_rule();
+    int first;
+    rule_judging = 1;
+    wait_crossings(30);
+
+    // (a) bc_reset 22 crossings after an accept sampled with 2
+    first = accepts.size();
+    accept_label = "case (a), 24 crossings after an accept of the same number";
+    load_number(0);
+    wait_crossings(2);
+    fire_accept();
+    wait_crossings(21);
+    load_number(0);
+    wait_crossings(2);
+    fire_accept();
+    wait_crossings(30);
+    expect_sampled(first, 2, "case (a) first accept");
+    expect_sampled(first + 1, 2, "case (a) second accept");
+
+    // (b) bc_reset on the crossing of the second accept
+    first = accepts.size();
+    accept_label = "case (b), 2 crossings after an accept sampled with 400";
+    load_number(400);
+    fire_accept();
+    wait_crossings(1);
+    load_number(0);
+    fire_accept();
+    wait_crossings(30);
+    expect_sampled(first, 400, "case (b) first accept");
+    expect_sampled(first + 1, 0, "case (b) second accept");
+
+    // (c) crossing domain reset for 10 crossings, which also closes the readout as in the top
+    wait_drained();
+    first = accepts.size();
+    accept_label = "case (c), first accept 114 crossings after the previous one, across a crossing reset";
+    load_number(71);
+    fire_accept();
+    wait_crossings(30);
+    rst_xing = 1;
+    counter_cleared = 1;
+    path_up = 0;
+    wait_crossings(10);
+    rst_xing = 0;
+    counter_cleared = 0;
+    path_up = 1;
+    wait_crossings(73);
+    if (busy) fail("case (c): readout not open 70 crossings after the crossing reset");
+    fire_accept();
+    wait_crossings(30);
+    expect_sampled(first, 71, "case (c) first accept");
+    expect_sampled(first + 1, 74, "case (c) second accept");
+    if (accepts[first + 1].violated) fail("case (c): the testbench judges the second accept a violation");
+
+    accept_label = "";
+    rule_judging = 0;
+  endtask
+
   initial begin
     logic [31:0] value;
     int first_x, filled_x, fired;
@@ -494,6 +655,17 @@ module tb_readout;
     wait_up();
     wait_crossings(10);
     allow_empty = 0;
+
+    if ($value$plusargs("part=%s", part)) begin
+      if (part == "record_age") record_age();
+      else if (part == "accept_rule") accept_rule();
+      else fail($sformatf("unknown part %s", part));
+      wait_drained();
+      $display("INFO %0d accepts, %0d events, %0d empty, %0d checks", accepts.size(), events_seen, empties_seen, checks);
+      if (errors == 0) $display("PASS readout %s SLOTS=%0d", part, SLOTS);
+      else             $display("FAIL readout %s SLOTS=%0d: %0d errors", part, SLOTS, errors);
+      $finish;
+    end
 
     // STALE RECORDS right after the first start: the buffer holds nothing older
     fired = 0;
