@@ -348,4 +348,6 @@ Event stream         200 events in consecutive frames, all words in order, paylo
                      one event frame
 Counters             FCS errors, dropped frames, replays, stale requests, events and truncated
                      events
+Frame length         a request padded to 1,518 bytes answered, padded to 1,519 or 1,604 bytes
+                     or with RX_ER on one byte discarded, each adding one to FCS_ERRORS
 ==================== =======================================================================

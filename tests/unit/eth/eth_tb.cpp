@@ -118,6 +118,8 @@ struct Bench {
   Bytes rx_wire;
   size_t rx_pos = 0;
   int rx_gap = 0;
+  int rx_error_next = -1;   // frame byte of the next frame sent with RX_ER
+  int rx_error_at = -1;     // the same as a position on the wire
   uint64_t rx_last_end = 0;
 
   // PHY transmit side model
@@ -230,7 +232,8 @@ struct Bench {
     bool active = rx_pos < rx_wire.size();
     uint8_t b = active ? rx_wire[rx_pos] : 0;
     top->rgmii_rxd = high ? b >> 4 : b & 0xF;
-    top->rgmii_rx_ctl = active;
+    // RX_ER is RX_DV xor the control line on the falling edge
+    top->rgmii_rx_ctl = active && !(high && (int)rx_pos == rx_error_at);
   }
 
   void rx_advance() {
@@ -246,6 +249,8 @@ struct Bench {
       rx_wire.push_back(0xD5);
       rx_wire.insert(rx_wire.end(), f.begin(), f.end());
       rx_pos = 0;
+      rx_error_at = rx_error_next < 0 ? -1 : rx_error_next + 8;
+      rx_error_next = -1;
     }
   }
 
@@ -605,6 +610,50 @@ int main(int argc, char** argv) {
       CHECK(r.ops[5].data == 200 && r.ops[6].data == 1, "event counters");
     } else
       CHECK(false, "counter read");
+  }
+
+  // FRAME LENGTH AND RECEIVE ERROR
+  // A request padded after its IP datagram to 1,518 bytes with its FCS is answered. Padded to 1,519
+  // or 1,604 bytes, or sent with RX_ER on one byte, it is discarded and counted as an FCS error.
+  {
+    uint16_t seq = 30;
+    auto fcs_errors = [&]() -> uint32_t {
+      Reply r = exchange(b, seq++, {{0, 0x8012, 0}});
+      return r.ops.size() == 1 ? r.ops[0].data : 0xFFFFFFFF;
+    };
+    auto padded = [](Bytes f, size_t length) {
+      f.resize(f.size() - 4);
+      while (f.size() < length - 4) f.push_back(0xA5);
+      uint32_t fcs = crc32(f.data(), f.size());
+      for (int k = 0; k < 4; k++) f.push_back(fcs >> (8 * k));
+      return f;
+    };
+    struct Case { const char* name; size_t length; int error_byte; bool answered; };
+    const Case cases[] = {{"1518-byte request", 1518, -1, true},
+                          {"1519-byte request", 1519, -1, false},
+                          {"1604-byte request", 1604, -1, false},
+                          {"request with RX_ER on byte 30", 0, 30, false}};
+    for (const Case& c : cases) {
+      uint32_t before = fcs_errors();
+      uint16_t address = 0x1020 + seq;
+      Bytes f = request(seq, {{1, address, 0x5A5A0000u | seq}});
+      seq++;
+      if (c.length) f = padded(f, c.length);
+      b.rx_error_next = c.error_byte;
+      b.rx_queue.push_back(f);
+      b.settle();
+      auto frames = b.take_frames();
+      bool executed = b.slave_writes.count(address) != 0;
+      uint32_t after = fcs_errors();
+      if (c.answered) {
+        CHECK(frames.size() == 1 && executed, "%s: %zu replies, executed %d, expected an answer", c.name, frames.size(), executed);
+        CHECK(after == before, "%s: FCS_ERRORS from %u to %u, expected no count", c.name, before, after);
+      } else {
+        CHECK(frames.empty() && !executed, "%s: %zu replies, executed %d, expected to be discarded", c.name, frames.size(), executed);
+        CHECK(after == before + 1, "%s: FCS_ERRORS from %u to %u, expected one more", c.name, before, after);
+      }
+      printf("%s: FCS_ERRORS %u to %u, %zu replies\n", c.name, before, after, frames.size());
+    }
   }
 
   printf("%s: %d failure(s)\n", failures ? "FAILED" : "PASSED", failures);
