@@ -13,10 +13,10 @@ CI_TARGETS += filter-test
 # tested outside CI.
 FILTER_PROC120 := -GPROC80=0
 
-.PHONY: filter-test filter-sim filter-reset filter-test-proc120 filter-reset-plant filter-ooc filter-ooc8 filter-ooc-proc120 \
+.PHONY: filter-test filter-sim filter-reset filter-swap-xnum filter-test-proc120 filter-reset-plant filter-ooc filter-ooc8 filter-ooc-proc120 \
         filter-adder-check
 
-filter-test: filter-sim filter-reset filter-adder-check
+filter-test: filter-sim filter-reset filter-adder-check filter-swap-xnum
 
 $(FILTER_BUILD)/model_vectors.txt: tests/unit/filter/model_vectors.py model/scpmodel/datapath.py
 	mkdir -p $(FILTER_BUILD)
@@ -45,6 +45,11 @@ endef
 
 filter-reset:
 	$(call FILTER_RESET,reset,)
+
+# SWAP_XNUM and the bank after a processing reset of 20 crossings, with the reset testbench's build.
+filter-swap-xnum: filter-reset
+	$(FILTER_BUILD)/reset/Vtb_filter_reset +part=swap_xnum | tee $(FILTER_BUILD)/swap_xnum.log
+	grep -q '^PASS' $(FILTER_BUILD)/swap_xnum.log
 
 filter-test-proc120: $(FILTER_BUILD)/model_vectors.txt
 	$(call FILTER_SIM,sim_proc120,$(FILTER_PROC120))

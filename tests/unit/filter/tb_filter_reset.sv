@@ -138,6 +138,7 @@ module tb_filter_reset
 
   localparam logic [15:0] STATUS      = 16'h3000;
   localparam logic [15:0] SWAP_TARGET = 16'h3001;
+  localparam logic [15:0] SWAP_XNUM   = 16'h3002;
   localparam logic [15:0] XNUM        = 16'h3005;
   localparam logic [15:0] STAGE_WORD  = 16'h3400 + 16'd37;   // one coefficient of set 0
 
@@ -146,6 +147,7 @@ module tb_filter_reset
   // clk_eth edge `edge_index` after the release (-1: the last clk_eth edge of the reset).
   longint release_time;
   bit     bank_in_use;
+  logic [31:0] first_target;
   logic [31:0] staged_word;
 
   function automatic longint eth_edge(input int edge_index);
@@ -237,6 +239,54 @@ module tb_filter_reset
     check_after(label);
   endtask
 
+  // SWAP_XNUM ACROSS A PROCESSING RESET
+  // With +part=swap_xnum the testbench swaps twice, each time waits well past the status crossing
+  // and holds the processing domain in reset for 20 crossings. After each reset the page must
+  // show the kept bank and the crossing at which its swap took effect.
+  task automatic swap_xnum_case();
+    bit          err;
+    logic [31:0] rdata;
+    logic [31:0] lead;
+    logic [31:0] target;
+    logic [31:0] status;
+    int          polls;
+    for (int round = 0; round < 2; round++) begin
+      if (round > 0) begin
+        access_now(1'b0, XNUM, '0, err, lead);
+        target = lead + 32'd8;
+        access_now(1'b1, SWAP_TARGET, target, err, rdata);
+        if (err) fail($sformatf("swap %0d to crossing %0d refused", round + 1, target));
+        polls = 0;
+        do begin
+          access_now(1'b0, STATUS, '0, err, status);
+          polls++;
+        end while ((err || status[1]) && polls < 200);
+        bank_in_use = status[0];
+      end else target = first_target;
+      repeat (100) @(posedge clk_eth);
+      access_now(1'b0, SWAP_XNUM, '0, err, rdata);
+      checks++;
+      if (err || rdata != target)
+        fail($sformatf("swap %0d: SWAP_XNUM %0d (err %0d) before the reset, expected %0d", round + 1, rdata, err, target));
+
+      @(posedge clk_proc);
+      #1 rst_proc = 1'b1;
+      repeat (20 * SLOTS) @(posedge clk_proc);
+      #1 rst_proc = 1'b0;
+      status_when_ready(status, polls);
+      access_now(1'b0, SWAP_XNUM, '0, err, rdata);
+      checks++;
+      if (status[0] != bank_in_use)
+        fail($sformatf("swap %0d: STATUS 0x%08h after a processing reset of 20 crossings, expected bank %0d",
+                       round + 1, status, bank_in_use));
+      if (err || rdata != target)
+        fail($sformatf("swap %0d: SWAP_XNUM %0d (err %0d) after a processing reset of 20 crossings, expected %0d",
+                       round + 1, rdata, err, target));
+      $display("swap %0d to crossing %0d: after the processing reset STATUS 0x%08h, SWAP_XNUM %0d",
+               round + 1, target, status, rdata);
+    end
+  endtask
+
   // SEQUENCE
   // The bank is restored 400 ns (50 clk_eth cycles) after the processing reset ends.
   int proc_edges [8] = '{-1, 0, 1, 2, 3, 10, 30, 45};
@@ -247,6 +297,7 @@ module tb_filter_reset
     logic [31:0] rdata;
     logic [31:0] lead;
     int          polls;
+    string       part;
 
     repeat (10) @(posedge clk_eth);
     #1 rst_eth = 1'b0;
@@ -259,6 +310,7 @@ module tb_filter_reset
     access_now(1'b1, STAGE_WORD, staged_word, err, rdata);
     access_now(1'b0, XNUM, '0, err, lead);
     access_now(1'b1, SWAP_TARGET, lead + 32'd8, err, rdata);
+    first_target = lead + 32'd8;
     if (err) fail("the swap before the resets was refused");
     polls = 0;
     do begin
@@ -268,6 +320,15 @@ module tb_filter_reset
     bank_in_use = rdata[0];
     checks++;
     if (!bank_in_use) fail("bank 1 not in use after the swap");
+
+    if ($value$plusargs("part=%s", part)) begin
+      if (part == "swap_xnum") swap_xnum_case();
+      else fail($sformatf("unknown part %s", part));
+      $display("filter page %s, %0d slots: %0d checks, %0d errors", part, SLOTS, checks, errors);
+      if (errors == 0) $display("PASS");
+      else             $display("FAIL: %0d errors", errors);
+      $finish;
+    end
 
     for (int kind = 0; kind < 3; kind++)
       foreach (proc_edges[i]) proc_case(proc_edges[i], kind);
