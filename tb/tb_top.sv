@@ -2677,12 +2677,98 @@ module tb_top;
     check_transact(operations, "after the receive reset");
   endtask
 
+  // RECEIVE RESET ENDING BY ITSELF
+  // The first request is queued on the fall of dut.rst_rx, so that its preamble is on the pins at
+  // the first receive clock edge after the reset. The second write is judged from the pins alone.
+  localparam real RX_RESET_LIMIT_PS = 10.0e6;
+
+  task automatic rx_reset_release();
+    operation_t  operations[$];
+    real         rise_ps, fall_ps, start_ps;
+    bytes_t      payload, answer;
+    bit          found;
+    logic [15:0] seq;
+    logic [31:0] scratch;
+    logic [7:0]  status;
+    int          frames;
+
+    read_register(16'h0012, scratch, status);
+
+    // reset from one write, with the first request sent when it ends
+    seq = request_seq + 16'd1;
+    add_read(operations, 16'h0005);
+    add_read(operations, 16'h0004);
+    add_write(operations, 16'h0012, ~scratch);
+    payload = request_payload(seq, operations);
+    operations = {};
+    rise_ps  = -1.0;
+    fall_ps  = -1.0;
+    start_ps = -1.0;
+    fork
+      begin
+        @(posedge dut.rst_rx);
+        rise_ps = $realtime;
+        @(negedge dut.rst_rx);
+        fall_ps = $realtime;
+        frames = phy.frames_sent;
+        phy.send_udp(REGISTER_PORT, REGISTER_PORT, payload);
+        while (phy.frames_sent == frames) #500;
+        start_ps = $realtime;
+      end
+    join_none
+    add_check(operations, 1, 16'h0004, 32'h20, 0);
+    check_transact(operations, "receive reset written alone");
+    request_seq++;
+    if (rise_ps < 0.0) begin
+      fail("a write of DOMAIN_RESET = 0x20 did not reset the receive side");
+      return;
+    end
+    while (fall_ps < 0.0 && $realtime < rise_ps + RX_RESET_LIMIT_PS) #500;
+    if (fall_ps < 0.0) begin
+      fail($sformatf("receive reset still applied %0.1f us after a write of DOMAIN_RESET = 0x20",
+                     ($realtime - rise_ps) / 1.0e6));
+      return;
+    end
+    progress($sformatf("receive reset held %0.3f us", (fall_ps - rise_ps) / 1.0e6));
+
+    // request from the first receive cycle after it
+    while (start_ps < 0.0) #500;
+    if (start_ps - fall_ps > 8000.0)
+      fail($sformatf("first request started %0.1f ns after the receive reset, not in its first cycle",
+                     (start_ps - fall_ps) / 1000.0));
+    wait_answer(seq, fall_ps + RX_RESET_LIMIT_PS - $realtime, answer, found);
+    if (!found) fail("request in the first receive cycle after the receive reset got no answer within 10 us");
+    else if (answer.size() < 28 || answer[5] != 0 || answer[13] != 0 || answer[21] != 0)
+      fail("request in the first receive cycle after the receive reset was not answered ok");
+    else begin
+      progress($sformatf("first request answered %0.3f us after the receive reset", ($realtime - fall_ps) / 1.0e6));
+      if (get32(answer, 8) & 32'h3F) fail($sformatf("DOMAIN_IN_RESET %08h after the receive reset", get32(answer, 8)));
+      if (get32(answer, 16) & 32'h1F) fail($sformatf("DOMAIN_RESET %08h after the receive reset", get32(answer, 16)));
+    end
+    add_check(operations, 0, 16'h0012, 0, 0, ~scratch, 32'hFFFF_FFFF);
+    check_transact(operations, "after the receive reset");
+
+    // second write, then a request 10 us after its answer
+    add_check(operations, 1, 16'h0004, 32'h20, 0);
+    check_transact(operations, "second receive reset written alone");
+    #(RX_RESET_LIMIT_PS);
+    seq = request_seq;
+    add_read(operations, 16'h0005);
+    phy.send_udp(REGISTER_PORT, REGISTER_PORT, request_payload(seq, operations));
+    request_seq++;
+    operations = {};
+    wait_answer(seq, 100.0e6, answer, found);
+    if (!found) fail("request sent 10 us after the answer to a write of DOMAIN_RESET = 0x20 got no answer");
+    else progress("request after the second receive reset answered");
+  endtask
+
   task automatic run_register_scenario(string name);
     start_register_scenario();
     case (name)
       "arp_reply":      arp_reply();
       "mdio_access":    mdio_access();
       "register_pages": register_pages();
+      "rx_reset_release": rx_reset_release();
       default:          reset_refusal();
     endcase
     report(name);
@@ -2787,7 +2873,7 @@ module tb_top;
         "reopen_accepts":          run_review_finding(scenario);
         "sequence_jump", "check_lane_stuck":
                                    run_group_recovery(scenario);
-        "arp_reply", "mdio_access", "register_pages", "reset_refusal":
+        "arp_reply", "mdio_access", "register_pages", "reset_refusal", "rx_reset_release":
                                    begin register_start = 1; wait (register_done); end
         default:                   not_built(scenario, "unknown scenario");
       endcase
