@@ -147,8 +147,17 @@ Verification
   but never captured, so four accepts had no event and every later event carried the record of
   the accept four places later. The readout now closes while that domain is reset, and the scenario
   passes.
-- **No top-level access lands in the first cycle after a reset ends** (the RGMII path places
-  one about 15 ``clk_eth`` cycles later). The reset-edge unit testbenches present a transfer in the
+- **Four CI targets fail on tests of faults not yet fixed.** ``readout-ci`` fails in
+  ``readout-parts``: at ``ACCEPT_LATENCY`` 2,020 to 2,039 events of reason 0 carry data words of
+  the crossing 2,048 later (part record_age), and the rule flag follows the sampled crossing
+  numbers across a bc_reset and a restart of the crossing domain (part accept_rule).
+  ``eth-test`` fails because frames over 1,518 bytes or with RX_ER are discarded without an FCS
+  count. ``filter-test`` fails in ``filter-swap-xnum``, because ``SWAP_XNUM`` reads 0 after a
+  processing reset. The scenario rx_reset_release fails because a write of ``DOMAIN_RESET`` bit 5
+  alone never ends its receive reset, and it is listed in ``tests/known_failures.txt``.
+- **No top-level access lands in the first cycle after a reset ends**, except the request of
+  rx_reset_release after the receive reset (the RGMII path places the others about 15
+  ``clk_eth`` cycles later). The reset-edge unit testbenches present a transfer in the
   last cycle of each reset and in the first cycles after it, for the register decoder, the
   handshake buses, pages 1 to 7, the realign pulses into the word clocks, both handovers, the
   event FIFO and the accept capture. Pages 0 and 8 have no crossing. At a word reset the
