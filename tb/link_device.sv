@@ -27,6 +27,8 @@ module link_device #(
   int     drift_ramp    = 400;         // crossings from zero to the peak
   int     stop_from     [4] = '{default: 0};        // group q silent over crossings [stop_from, stop_to)
   int     stop_to       [4] = '{default: 0};
+  int     halt_from     = 0;           // every pin low over bits [halt_from, halt_to), 14 a crossing from bit 0 of crossing 0
+  int     halt_to       = 0;
   int     stuck_pin     = -1;          // pin held high from stuck_from on
   int     stuck_from    = 0;
   int     check_stuck_from [4] = '{default: 0};     // check lane of group q held high over [check_stuck_from, check_stuck_to)
@@ -214,6 +216,7 @@ module link_device #(
         for (int b = 0; b < BITS; b++) begin
           value = word[BITS - 1 - b];
           if (stopped(n, Q)) value = 1'b0;
+          if (BITS * n + b >= halt_from && BITS * n + b < halt_to) value = 1'b0;
           if (pin == stuck_pin && n >= stuck_from) value = 1'b1;
           if (L == 8 && n >= check_stuck_from[Q] && n < check_stuck_to[Q]) value = 1'b1;
           if (value != level) begin

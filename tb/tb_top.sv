@@ -487,7 +487,8 @@ module tb_top;
   // CONFIGURATION OF A CASE
   bit configured_bank = 1'b0;                    // bank that holds set 0 after the configuration
 
-  task automatic configure_case();
+  // A case without a swap or map switch can leave out set 1 and map 1, which halves the writes.
+  task automatic configure_case(bit second_set = 1'b1);
     operation_t operations[$];
     logic [31:0] data;
     logic [7:0]  status;
@@ -508,8 +509,8 @@ module tb_top;
     add_write(operations, 16'h4008, 32'h1);
     write_all(operations);
 
-    // both coefficient sets staged, set 0 copied to the idle bank and swapped in, set 1 copied behind it
-    for (int b = 0; b < 2; b++) begin
+    // coefficient sets staged, set 0 copied to the idle bank and swapped in, set 1 copied behind it
+    for (int b = 0; b < (second_set ? 2 : 1); b++) begin
       add_write(operations, 16'h3004, 32'(b));
       for (int i = 0; i < 1024; i++) add_write(operations, 16'h3400 + 16'(i), 32'(signed'(case_coef[1024 * b + i])));
       for (int i = 0; i < 128; i++) add_write(operations, 16'h3800 + 16'(i), 32'(case_ped[128 * b + i]));
@@ -523,6 +524,7 @@ module tb_top;
     write_register(16'h3001, 32'(link.now_crossing() + swap_lead - xnum_zero));
     poll(16'h3000, 32'h6, 32'h0, 50.0e6, "swap to set 0");
     configured_bank = 1'b1;
+    if (!second_set) return;
     write_register(16'h3003, 32'd1);
     poll(16'h3000, 32'h6, 32'h0, 50.0e6, "copy of set 1");
 
