@@ -2018,6 +2018,369 @@ module tb_top;
     report(name);
   endtask
 
+  // STOPS AND COUNTER RESETS AT THE PINS
+  // The pileup case repeats for the whole run (256 rows, a multiple of 64, so the check-lane
+  // sequence runs on). Every frame is then compared by the code check with the model's codes of
+  // the crossing that its time names, so a frame of old codes shows as a wrong code. Around each
+  // disturbance a code may also be zero and a crossing may go unframed, and from a few crossings
+  // after the recovery every crossing must be framed on every group with the model's codes.
+  localparam real FRAME_GRACE_PS = 140000.0;       // path down to the latest frame start
+  bit  pin_start = 0;
+  bit  pin_done  = 0;
+  real path_down_ps = -1.0;
+  int  path_falls = 0;
+  bit  clock_returned = 1;
+  bit  fell_back = 0;
+  bit  fallback_check = 0;
+  bit  frames_watched = 0;
+  int  fallback_edges = 0;
+  int  fallback_total = 0;
+  int  fallback_bad = 0;
+  int  frames_while_down = 0;
+  real pll_clock_ps = -1.0;
+  real line_change_ps [4];
+
+  // PIN WATCHERS
+  // A rising edge of the clock line that no rising edge of PLL_LL's clk_out90 made (past the
+  // DCSC delay) comes from the fallback clock. Its lines are judged 1 ps later, and a line that
+  // changed on the edge itself counts as not at 0.
+  task automatic watch_path();
+    forever begin
+      @(negedge dut.path_up);
+      path_down_ps = $realtime;
+      path_falls++;
+      clock_returned = 0;
+      fell_back = 0;
+    end
+  endtask
+
+  task automatic watch_lines();
+    logic [79:0] lines;
+    logic [3:0]  frames;
+    lines = trig_data;
+    frames = trig_frame;
+    forever begin
+      @(trig_data or trig_frame);
+      for (int q = 0; q < 4; q++)
+        if (trig_data[20 * q +: 20] !== lines[20 * q +: 20] || trig_frame[q] !== frames[q]) line_change_ps[q] = $realtime;
+      lines = trig_data;
+      frames = trig_frame;
+    end
+  endtask
+
+  // The four clock lines come from one clk_out90, so one process judges them all, 1 ps after
+  // the edge when every line of that time step has settled.
+  task automatic watch_fallback();
+    logic [3:0] clocks, changed;
+    real        edge_ps;
+    string      text;
+    bit         on_fallback;
+    int         pll_run;
+    on_fallback = 0;
+    pll_run = 0;
+    clocks = trig_clk;
+    forever begin
+      @(trig_clk);
+      edge_ps = $realtime;
+      #1;
+      changed = trig_clk ^ clocks;
+      clocks = trig_clk;
+
+      // The output clock is back after four rising edges in a row from PLL_LL, because an edge of
+      // the 75 MHz fallback can meet one of them by chance but never two in a row.
+      if (changed[0] && clocks[0] === 1'b1) begin
+        on_fallback = edge_ps - pll_clock_ps > dut.clocks.switch_out90.delay_ps + 100.0;
+        pll_run = on_fallback ? 0 : pll_run + 1;
+        if (on_fallback) fell_back = 1;
+        else if (fell_back && pll_run >= 4) clock_returned = 1;
+      end
+      if (!on_fallback || !fallback_check) continue;
+      for (int q = 0; q < 4; q++) begin
+        if (!changed[q]) continue;
+        fallback_edges++;
+        fallback_total++;
+        if (trig_data[20 * q +: 20] === '0 && trig_frame[q] === 1'b0 && line_change_ps[q] != edge_ps) continue;
+        fallback_bad++;
+        if (fallback_bad > 5) continue;
+        text = $sformatf("fallback clock %0s edge at %0.3f ns on group %0d: data lines %05h, frame line %b",
+                         clocks[q] === 1'b1 ? "rising" : "falling", edge_ps / 1000.0, q, trig_data[20 * q +: 20], trig_frame[q]);
+        if (line_change_ps[q] == edge_ps) text = {text, ", changed on the edge"};
+        fail(text);
+      end
+    end
+  endtask
+
+  task automatic watch_frames();
+    logic [3:0] frames;
+    frames = trig_frame;
+    forever begin
+      @(trig_frame);
+      for (int q = 0; q < 4; q++) begin
+        if (trig_frame[q] !== 1'b1 || frames[q] === 1'b1) continue;
+        if (!frames_watched || dut.path_up === 1'b1 || clock_returned || $realtime - path_down_ps <= FRAME_GRACE_PS) continue;
+        frames_while_down++;
+        if (frames_while_down <= 5)
+          fail($sformatf("frame on group %0d at %0.3f ns, %0.3f ns after the path went down and before the output clock returned",
+                         q, $realtime / 1000.0, ($realtime - path_down_ps) / 1000.0));
+      end
+      frames = trig_frame;
+    end
+  endtask
+
+  // Every crossing from first to last on every group, with a list of the missing ones near a
+  // counter reset at crossing at.
+  function automatic void check_framed(int first, int last, int at, string what);
+    string text;
+    int missing;
+    missing = 0;
+    text = "";
+    for (int n = first; n <= last; n++)
+      for (int q = 0; q < 4; q++)
+        if (seen[n][q] != 1) begin
+          missing++;
+          if (missing <= 8) text = {text, $sformatf(" %0d/%0d", n - at, q)};
+        end
+    if (missing != 0)
+      fail($sformatf("%s: %0d crossing-groups not framed once (crossing/group from it:%s)", what, missing, text));
+  endfunction
+
+  // Crossings from first on are compared strictly again.
+  function automatic void compare_from_crossing(int first);
+    for (int k = first; k < loose_all.size(); k++) begin
+      loose_all[k] = 0;
+      idle_allowed[k] = 0;
+    end
+  endfunction
+
+  // STOPS
+  // Every lane and frame clock is held low for length bits (14 to a crossing) from bit start of a
+  // crossing n with n mod 8 = residue, which sets the phase of the 75 MHz fallback clock to the
+  // stop. Of the eight such crossings in the next 64 the one with the most nonzero codes in the
+  // seven crossings before it is taken, so the frames cut by the stop carry codes.
+  task automatic output_stop(int length, int start, int residue);
+    int  n, best, score, best_score, falls, back;
+    real deadline, return_ps, valid_ps;
+    n = link.now_crossing() + 12;
+    n += ((residue - n) % 8 + 8) % 8;
+    best = n;
+    best_score = -1;
+    for (int k = n; k < n + 64; k += 8) begin
+      score = 0;
+      for (int m = k - 7; m < k; m++)
+        for (int s = 0; s < 32; s++)
+          if (comparable(m) && model_code(m, s) != 0) score++;
+      if (score > best_score) begin
+        best = k;
+        best_score = score;
+      end
+    end
+    n = best;
+    wait_crossing(n - 10);
+    link.halt_from = 14 * n + start;
+    link.halt_to = 14 * n + start + length;
+    mark_loose(n - 8, loose_all.size());
+    falls = path_falls;
+    fallback_edges = 0;
+    progress($sformatf("stop of %0.2f crossings from bit %0d of link crossing %0d (mod 8: %0d)", length / 14.0, start, n, n % 8));
+    wait_crossing((link.halt_to + 13) / 14 + 20);
+    return_ps = link.edge_ps(link.halt_to / 14, 0);
+
+    // recovery
+    deadline = $realtime + 300.0e6;
+    if (path_falls != falls)
+      while (dut.path_up !== 1'b1 && $realtime < deadline) #5000;
+    while (dut.hv_ok !== 4'hF && $realtime < deadline) #5000;
+    if (dut.path_up !== 1'b1 || dut.hv_ok !== 4'hF) begin
+      fail($sformatf("path not back 300 us after a stop of %0.2f crossings", length / 14.0));
+      return;
+    end
+    valid_ps = $realtime;
+    back = link.now_crossing() + 24;
+    compare_from_crossing(back);
+    wait_crossing(back + 100);
+    check_framed(back, back + 80, back, $sformatf("after the stop at link crossing %0d", n));
+    progress($sformatf("stop at link crossing %0d: path %s, %0.3f us from the return to every group valid, %0d fallback edges judged",
+                       n, path_falls != falls ? "went down" : "stayed up", (valid_ps - return_ps) / 1.0e6, fallback_edges));
+    if (fallback_check && path_falls != falls && fallback_edges == 0)
+      fail($sformatf("no fallback clock edge seen after the stop at link crossing %0d", n));
+  endtask
+
+  function automatic int crossing_at(real time_ps);
+    int n;
+    n = link.now_crossing();
+    while (n > 0 && link.edge_ps(n, 0) > time_ps) n--;
+    return n;
+  endfunction
+
+  // DOMAIN_RESET = 0x01 held for a number of reads within one request, or for a wait between two
+  // requests, and sent at a phase of the 200 ns in which the crossing, Ethernet and receive clocks
+  // come back to one alignment.
+  task automatic xing_reset(int reads, real wait_ps, real phase_ps);
+    operation_t operations[$];
+    int  n, at, released, back;
+    real assert_ps, free_ps, deadline;
+    n = link.now_crossing() + 20;
+    n += (8 - n % 8) % 8;
+    wait_crossing(n - 1);
+    #(link.edge_ps(n, 0) + phase_ps - $realtime);
+    mark_loose(n - 8, loose_all.size());
+    assert_ps = -1.0;
+    free_ps = -1.0;
+    fork
+      begin
+        while (dut.rst_xing !== 1'b1) #1000;
+        assert_ps = $realtime;
+        while (dut.rst_xing !== 1'b0) #1000;
+        free_ps = $realtime;
+      end
+    join_none
+    if (wait_ps <= 0.0) begin
+      add_write(operations, 16'h0004, 32'h1);
+      for (int i = 0; i < reads; i++) add_read(operations, 16'h0005);
+      add_write(operations, 16'h0004, 32'h0);
+      transact(operations);
+      foreach (operations[i])
+        if (operations[i].status != 0) begin
+          fail($sformatf("crossing reset request: operation %0d answered %0d", i, operations[i].status));
+          break;
+        end
+    end else begin
+      write_register(16'h0004, 32'h1);
+      #(wait_ps);
+      write_register(16'h0004, 32'h0);
+    end
+    deadline = $realtime + 40.0e6;
+    while (free_ps < 0.0 && $realtime < deadline) #5000;
+    if (free_ps < 0.0) begin
+      fail("crossing reset not seen at the domain");
+      return;
+    end
+
+    // codes back within the specification's 2 us
+    at = crossing_at(assert_ps);
+    released = crossing_at(free_ps);
+    back = released + 81;
+    compare_from_crossing(back);
+    wait_crossing(back + 60);
+    check_framed(back, back + 40, back, $sformatf("after the crossing reset released at link crossing %0d", released));
+    progress($sformatf("crossing reset asserted %0.1f ns after the edge of link crossing %0d, held %0.1f crossings",
+                       (assert_ps - link.edge_ps(at, 0)) / 1000.0, at, (free_ps - assert_ps) / CROSSING_PS));
+  endtask
+
+  // bc_reset high for one crossing, both edges phase_ps after frame clock 0 at the pins. Every
+  // crossing since the last check must be framed on every group.
+  task automatic bc_pulse(int offset, real phase_ps, ref int framed_until);
+    int c;
+    c = link.now_crossing() + offset;
+    wait_crossing(c - 1);
+    #(link.edge_ps(c, 0) + phase_ps - $realtime);
+    bc_reset = 1'b1;
+    #(link.edge_ps(c + 1, 0) + phase_ps - $realtime);
+    bc_reset = 1'b0;
+    wait_crossing(c + 30);
+    check_framed(framed_until + 1, c + 20, c, $sformatf("bc reset at link crossing %0d, %0.1f ns after the frame edge", c,
+                                                         phase_ps / 1000.0));
+    framed_until = c + 20;
+    progress($sformatf("bc reset at link crossing %0d, %0.1f ns after the frame edge", c, phase_ps / 1000.0));
+  endtask
+
+  task automatic run_pin_scenario(string name);
+    int  first, framed_until;
+    int  lengths[$], starts[$], reads[$];
+    real waits[$], phases[$];
+    if (load_case("pileup") <= 0) begin
+      fail("cannot load case pileup");
+      report(name);
+      return;
+    end
+
+    // The frame-clock PLLs lock in 10 us in place of the assumed 50 us, which only shortens the
+    // recovery after each stop.
+    if (name != "bc_reset_phases" && name != "reset_xing_holds") begin
+      dut.clocks.pll_ul.lock_time_us = 10.0;
+      dut.clocks.pll_ur.lock_time_us = 10.0;
+      dut.clocks.pll_ll.lock_time_us = 10.0;
+    end
+    start_link(rows_to_run + (name == "short_stops_sweep" ? 240000 : 40000));
+    if (case_settings[1] != 32'hFFFF_FFFF || case_settings[2] != 32'hFFFF_FFFF) fail("the case must have no swap or map switch");
+    configure_case(1'b0);
+    first = link.continuous_start(link.now_crossing() + 40);
+    link.vector_start = first;
+    link.repeat_to = link.crossings;
+    progress($sformatf("pileup rows repeat from link crossing %0d", first));
+    wait_crossing(first + 20);
+    if (name != "bc_reset_phases" && name != "reset_xing_holds") begin
+      fork
+        watch_path();
+      join_none
+      fork
+        watch_lines();
+      join_none
+      fork
+        forever begin
+          @(posedge dut.clocks.switch_out90.CLK0);
+          pll_clock_ps = $realtime;
+        end
+      join_none
+      fork
+        watch_fallback();
+      join_none
+      fork
+        watch_frames();
+      join_none
+      #1;
+    end
+
+    // stop lengths in bits and their first bit
+    // A stop of 0.5 crossings from bit 7 leaves frame clock 0 running, one from bit 3 leaves a
+    // short high phase, and one that ends in a high phase gives a late frame edge.
+    case (name)
+      "short_stops": begin
+        lengths = '{28, 7, 14, 21, 35, 280, 42};
+        starts  = '{0, 7, 0, 7, 3, 0, 10};
+      end
+      "short_stops_sweep": begin
+        for (int k = 1; k <= 20; k++) begin
+          lengths.push_back(14 * k);
+          starts.push_back(k % 3 == 0 ? 5 : 0);
+        end
+        lengths = {lengths, 7, 7, 21, 21, 35, 35, 49, 49};
+        starts  = {starts, 7, 3, 0, 10, 7, 12, 3, 10};
+      end
+      "fallback_idle":
+        for (int k = 0; k < 8; k++) begin
+          lengths.push_back(280);
+          starts.push_back(0);
+        end
+      "reset_xing_holds": begin
+        // holds from the shortest the bus can make to about 900 crossings
+        reads = '{0, 1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 144, 0, 0, 0, 0};
+        waits = '{0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0, 5.0e6, 10.0e6, 15.0e6, 20.5e6};
+      end
+      "bc_reset_phases": phases = '{1000.0, 4000.0, 7000.0, 10000.0, 13000.0, 16000.0, 19000.0, 2500.0};
+      default: fail("unknown pin scenario");
+    endcase
+
+    frames_watched = lengths.size() != 0;
+    fallback_check = name == "fallback_idle" || name == "short_stops_sweep";
+    foreach (lengths[i]) output_stop(lengths[i], starts[i], (3 * i + 6) % 8);
+    foreach (reads[i]) xing_reset(reads[i], waits[i], 1000.0 * ((17 * i + 3) % 200));
+    framed_until = first + compare_from - 1;
+    foreach (phases[i]) bc_pulse(40 + i, phases[i], framed_until);
+    frames_watched = 0;
+    fallback_check = 0;
+
+    $display("  %s: %0d frames compared with the model's codes of the crossing their time names, %0d fallback edges judged (%0d with a line not at 0), %0d frames while the path was down",
+             name, crossings_checked, fallback_total, fallback_bad, frames_while_down);
+    report(name);
+  endtask
+
+  initial begin
+    wait (pin_start);
+    run_pin_scenario(scenario);
+    pin_done = 1;
+  end
+
   // REGISTER SCENARIOS
   localparam int PROC_MHZ           = PROC80 ? 80 : 120;
   localparam int SLOTS_PER_CROSSING = PROC80 ? 2 : 3;
@@ -2791,6 +3154,8 @@ module tb_top;
                                    run_group_recovery(scenario);
         "arp_reply", "mdio_access", "register_pages", "reset_refusal":
                                    begin register_start = 1; wait (register_done); end
+        "short_stops", "short_stops_sweep", "fallback_idle", "reset_xing_holds", "bc_reset_phases":
+                                   begin pin_start = 1; wait (pin_done); end
         default:                   not_built(scenario, "unknown scenario");
       endcase
 
