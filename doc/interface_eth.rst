@@ -86,8 +86,9 @@ Page 8 answers a write two cycles and a read three cycles after ``reg_req``.
 Frames handled
 --------------
 
-Every received frame shorter than 64 bytes, longer than 1518 bytes, with a receive error or with a
-bad frame check sequence is discarded and counted as an FCS error. A good frame that finds the ring
+Every received frame shorter than 64 bytes, longer than 1518 bytes, with a receive error on any byte
+(the preamble included) or with a bad frame check sequence is discarded and counted once as an FCS
+error. A good frame that finds the ring
 or the descriptor queue full is discarded and counted as dropped. Of the good frames, the board
 answers:
 

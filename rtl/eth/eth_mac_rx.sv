@@ -91,14 +91,19 @@ module eth_mac_rx (
       count_dropped   <= 1'b0;
 
       case (state)
+        // A receive error in the preamble discards the frame at once, because a later clean
+        // preamble byte must not hide it.
         HUNT:
           if (byte_in) begin
             count      <= '0;
             write_addr <= write_base;
             crc        <= '1;
-            bad   <= in_data[8];
-            if (data == 8'hD5)      state <= DATA;
-            else if (data != 8'h55) state <= DISCARD;
+            bad        <= 1'b0;
+            if (in_data[8]) begin
+              state           <= DISCARD;
+              count_fcs_error <= 1'b1;
+            end else if (data == 8'hD5) state <= DATA;
+            else if (data != 8'h55)     state <= DISCARD;
           end
 
         DATA:
@@ -110,7 +115,8 @@ module eth_mac_rx (
             if (in_data[8] || count == 11'd1518 || ring_full) begin
               bad   <= 1'b1;
               state <= DISCARD;
-              if (!in_data[8] && count != 11'd1518) count_dropped <= 1'b1;
+              if (in_data[8] || count == 11'd1518) count_fcs_error <= 1'b1;
+              else                                 count_dropped   <= 1'b1;
             end else begin
               count      <= count + 1'b1;
               write_addr <= write_addr + 1'b1;

@@ -119,6 +119,7 @@ struct Bench {
   size_t rx_pos = 0;
   int rx_gap = 0;
   uint64_t rx_last_end = 0;
+  long rx_error_at = -1;  // wire byte (preamble included) sent with RX_ER
 
   // PHY transmit side model
   Bytes tx_bytes;
@@ -226,11 +227,13 @@ struct Bench {
   }
 
   // RECEIVE: one byte per clk_rx cycle, at least 12 idle bytes between frames
+  // RX_CTL carries RX_DV xor RX_ER on the falling edge, which takes the high nibble.
   void rx_drive(bool high) {
     bool active = rx_pos < rx_wire.size();
     uint8_t b = active ? rx_wire[rx_pos] : 0;
+    bool error = active && high && (long)rx_pos == rx_error_at;
     top->rgmii_rxd = high ? b >> 4 : b & 0xF;
-    top->rgmii_rx_ctl = active;
+    top->rgmii_rx_ctl = active ^ error;
   }
 
   void rx_advance() {
@@ -605,6 +608,43 @@ int main(int argc, char** argv) {
       CHECK(r.ops[5].data == 200 && r.ops[6].data == 1, "event counters");
     } else
       CHECK(false, "counter read");
+  }
+
+  // OVERSIZE FRAMES AND RECEIVE ERRORS: each is discarded and counted once as an FCS error
+  {
+    auto counter = [&](uint16_t address, uint16_t seq) {
+      Reply r = exchange(b, seq, {{0, address, 0}});
+      return r.ops.size() == 1 ? r.ops[0].data : 0xFFFFFFFFu;
+    };
+    auto padded = [&](uint16_t seq, uint16_t address, size_t length) {
+      Bytes f = request(seq, {{1, address, seq}});
+      f.resize(f.size() - 4);
+      f.resize(length - 4, 0);
+      uint32_t fcs = crc32(f.data(), f.size());
+      for (int k = 0; k < 4; k++) f.push_back(fcs >> (8 * k));
+      return f;
+    };
+    uint32_t before = counter(0x8012, 30);
+
+    b.rx_queue.push_back(padded(31, 0x1006, 1518));
+    b.settle();
+    CHECK(b.take_frames().size() == 1 && b.slave_writes[0x1006] == 1, "request padded to 1,518 bytes not answered");
+    for (size_t length : {1519, 1604}) {
+      b.rx_queue.push_back(padded(32, 0x1007, length));
+      b.settle();
+      CHECK(b.take_frames().empty() && b.slave_writes.count(0x1007) == 0, "request of %zu bytes answered", length);
+    }
+    // RX_ER on a data byte and on the second preamble byte, whose clean successors must not hide it
+    for (long at : {40L, 1L}) {
+      b.rx_queue.push_back(request(33, {{1, 0x1008, 33}}));
+      b.rx_error_at = at;
+      b.settle();
+      b.rx_error_at = -1;
+      CHECK(b.take_frames().empty() && b.slave_writes.count(0x1008) == 0, "request with RX_ER on wire byte %ld answered", at);
+    }
+    uint32_t after = counter(0x8012, 34);
+    CHECK(after == before + 4, "FCS errors %u after %u, 4 frames of bad length or with RX_ER", after, before);
+    printf("oversize and receive error: FCS errors %u -> %u\n", before, after);
   }
 
   printf("%s: %d failure(s)\n", failures ? "FAILED" : "PASSED", failures);
