@@ -287,7 +287,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[3]``
      - page 3 (filter)
-     - 51
+     - 84
    * - eth
      - ``rst_eth[5:4]``
      - page 2 (crossbar): page and status, map transfer

@@ -258,7 +258,7 @@ access is answered three ``clk_eth`` cycles after the request.
    * - 0x002
      - ``SWAP_XNUM``
      - R
-     - crossing number at which the last swap took effect
+     - crossing number at which the last swap took effect, kept on the register side with the bank
    * - 0x003
      - ``COPY``
      - RW
@@ -372,9 +372,13 @@ Resets
 
 A reset of the processing domain clears the filter history, cancels a pending swap and aborts a running
 copy. It does not change the coefficients in use. The working RAMs and the staging EBRs have no reset, and
-the register side keeps the bank last reported in use (reset only with the Ethernet domain). When the
-processing domain leaves reset it reports its bank as not restored, and the register side sends the kept
-bank back. It arrives after about eight crossing periods. The array loads it into its own state and every
+the register side keeps the bank last reported in use and the ``SWAP_XNUM`` of the swap that made it active
+(both reset only with the Ethernet domain). Every swap changes the bank, so the kept ``SWAP_XNUM`` follows
+a reported bank that differs from the kept one, and the first status after an Ethernet reset is taken as
+it is.
+
+When the processing domain leaves reset it reports its bank as not restored, and the register side sends
+the kept bank back. It arrives after about eight crossing periods. The array loads it into its own state and every
 supercell's copy in the same cycle, exactly ``16 * SLOTS`` ``clk_proc`` cycles (16 crossing periods,
 400 ns) after the reset ends, so that the number of affected crossings does not depend on the clock
 crossings. The array asserts in simulation that the bank has arrived by then. Until then:

@@ -146,6 +146,21 @@ module filter_regs
     if (rst_eth)                                             kept_bank <= 1'b0;
     else if (status_fresh && status_restored && !link_down)  kept_bank <= status_bank;
 
+  // SWAP_XNUM is kept beside the bank, because the processing reset clears its own copy while the
+  // bank is restored. Every swap changes the bank, so a new swap shows as a bank that differs from
+  // the kept one, and the first status after an Ethernet reset is taken as it is.
+  logic              kept_valid;
+  logic [XNUM_W-1:0] kept_swap_xnum;
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) begin
+      kept_valid     <= 1'b0;
+      kept_swap_xnum <= '0;
+    end else if (status_fresh && status_restored && !link_down) begin
+      kept_valid <= 1'b1;
+      if (!kept_valid || status_bank != kept_bank) kept_swap_xnum <= status_swap_xnum;
+    end
+
   assign restore_load = status_any && !status_restored && !restore_sent;
 
   always_ff @(posedge clk_eth or posedge rst_link)
@@ -397,7 +412,7 @@ module filter_regs
     case (act_read)
       ADDR_STATUS[2:0]:      rdata_q <= {25'b0, status_copied_set, status_copy_loaded, copy_busy, swap_pending, status_bank};
       ADDR_SWAP_TARGET[2:0]: rdata_q <= target_written;
-      ADDR_SWAP_XNUM[2:0]:   rdata_q <= status_swap_xnum;
+      ADDR_SWAP_XNUM[2:0]:   rdata_q <= kept_swap_xnum;
       ADDR_COPY[2:0]:        rdata_q <= {29'b0, set_requested};
       ADDR_STAGE_SET[2:0]:   rdata_q <= {29'b0, stage_set};
       ADDR_XNUM[2:0]:        rdata_q <= status_xnum;

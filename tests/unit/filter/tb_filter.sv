@@ -91,6 +91,7 @@ module tb_filter
   bit          ref_bank;
   bit          ref_pending;
   int unsigned ref_target;
+  int unsigned ref_swap_xnum = 0;   // crossing at which the last swap took effect
 
   typedef struct {
     logic [XNUM_W-1:0]              xnum;
@@ -353,9 +354,10 @@ module tb_filter
     in = sent.pop_front();
     bank = ref_bank;
     if (ref_pending && in.xnum == ref_target) begin
-      bank        = !ref_bank;
-      ref_bank    = bank;
-      ref_pending = 1'b0;
+      bank          = !ref_bank;
+      ref_bank      = bank;
+      ref_pending   = 1'b0;
+      ref_swap_xnum = in.xnum;
     end
     if (!usable) begin
       bank = 1'b0;
@@ -507,6 +509,7 @@ module tb_filter
 
   task automatic proc_reset();
     logic [31:0] status;
+    logic [31:0] xnum_read;
     bit          err;
     int          tries;
     rst_proc <= 1'b1;
@@ -531,7 +534,11 @@ module tb_filter
     if (err || status[0] != ref_bank || status[2:1] != 2'b00) begin
       $display("%0t ERROR: " , $time, "status 0x%08h (err %0d) after processing reset, bank %0d expected", status, err, ref_bank); errors++;
     end
-    $display("register side answered %0d accesses after the processing reset, bank %0d", tries, status[0]);
+    reg_read(SWAP_XNUM, xnum_read);
+    if (xnum_read != ref_swap_xnum) begin
+      $display("%0t ERROR: swap xnum %0d after processing reset, %0d expected", $time, xnum_read, ref_swap_xnum); errors++;
+    end
+    $display("register side answered %0d accesses after the processing reset, bank %0d, swap xnum %0d", tries, status[0], xnum_read);
   endtask
 
   task automatic load_vectors(input string path);
@@ -661,6 +668,10 @@ module tb_filter
     if (err || status[0] != ref_bank || status[2:1] != 2'b00) begin
       $display("%0t ERROR: status 0x%08h (err %0d) after Ethernet reset, bank %0d expected", $time, status, err, ref_bank);
       errors++;
+    end
+    reg_read(SWAP_XNUM, status);
+    if (status != ref_swap_xnum) begin
+      $display("%0t ERROR: swap xnum %0d after Ethernet reset, %0d expected", $time, status, ref_swap_xnum); errors++;
     end
     $display("register side answered %0d accesses after the Ethernet reset", tries);
   endtask
