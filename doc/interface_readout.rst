@@ -59,8 +59,16 @@ Record
 filter, crossings before a processing-domain reset count as not ok.
 
 A record is trusted only if it lies in the run of consecutive crossings written since the last
-processing-domain reset, and at least 2 crossings short of being overwritten when it is read.
-The run restarts whenever the written xnum does not follow the previous one, so a change of the
+processing-domain reset, and at least 20 crossings short of being overwritten when its read
+starts (a distance of at most 2,027 crossings from the newest record). The builder takes the
+status bits first and the last of the 32 data words from the blocks 37 ``clk_proc`` cycles after
+the age is judged. Up to 19 crossings are written in that time at two slots, and the guard keeps
+one more, so a trusted record is never overwritten while it is read. A record that is overwritten
+before or during its read gives reason 3. ``ACCEPT_LATENCY`` is limited to 2,020, which leaves a
+lone accept, read a few crossings after its sampling, inside the guard. An accept that waits in
+the queue is read later, and near the limit its record can be overwritten. The testbench reads
+pairs of accepts 4 to 17 crossings apart at the limit, whose second records are read across the
+guard. The run restarts whenever the written xnum does not follow the previous one, so a change of the
 crossing counter cannot make an old record look current. A record outside the run gives a
 flagged event with zero data (reason 2 or 3 below). After a reset at crossing R, the accepts at
 R+1 to R+1,200 with the default latency therefore all read out flagged.
@@ -128,7 +136,7 @@ Words are sent in order on ``evt_data``. A built event has 36 words, an empty ev
    * - 2
      - Built, record not written since the last processing reset (or not yet written)
    * - 3
-     - Built, record overwritten before it was read
+     - Built, record overwritten before or while it was read
    * - 4
      - Empty, accept counted while the readout was closed (path down, reset or reopening)
    * - 5
@@ -277,7 +285,8 @@ addresses and writes to read-only registers return err.
    * - 0x000
      - ACCEPT_LATENCY
      - rw, processing
-     - Crossings from sampling to the accepted crossing, 1 to 2,040, default 1,200
+     - Crossings from sampling to the accepted crossing, 1 to 2,020, default 1,200. A write of
+       another value is refused with err and leaves the register unchanged
    * - 0x001
      - BUSY_THRESHOLD
      - rw

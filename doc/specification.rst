@@ -790,7 +790,7 @@ We rely on these accept rules:
 - an accept is a level of at least one crossing, timed to the crossings and sampled on
   ``clk_xing`` (its window is in the timing budgets of the external interfaces). The accepted
   crossing is the sampled ``xnum`` minus the accept latency (register ``ACCEPT_LATENCY``, default
-  1,200, below 2,048 minus the builder's margin);
+  1,200, at most 2,020, so that the record of a lone accept is read whole before it is overwritten);
 - two accepts are at least 4 crossings apart, and accepts are at most 400 kHz on average;
 - the trigger stops sending accepts within 400 ns of busy at our pin (assumed).
 

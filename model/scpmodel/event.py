@@ -20,7 +20,7 @@ AGE_NOT_WRITTEN = 1
 AGE_OVERWRITTEN = 2
 
 BUFFER_DEPTH = 2048
-READ_GUARD = 2                  # crossings that may be written while a read is under way
+READ_GUARD = 20                 # crossings that may be written while a read is under way
 RULE_GAP = 4                    # crossings from one accept to the next
 
 FRAME_VERSION = 0x01

@@ -26,7 +26,10 @@ module latency_buffer #(
 );
 
   localparam int DEPTH = 2048;
-  localparam int GUARD = 2;   // crossings that may be written while a read is under way
+  // The builder takes its last data word from the blocks 37 cycles after the age is judged, in
+  // which up to 19 crossings are written at two slots. The guard keeps one crossing more, so a
+  // record trusted at the start of its read is never overwritten before its last word.
+  localparam int GUARD = 20;  // crossings that may be written while a read is under way
 
   // GROUP WINDOW HISTORY
   // Crossings before a reset count as bad, as in the filter.

@@ -40,7 +40,7 @@ module readout_regs (
   localparam logic [11:0] A_MATCHING       = 12'h006;
 
   localparam logic [10:0] LATENCY_DEFAULT = 11'd1200;
-  localparam logic [10:0] LATENCY_MAX     = 11'd2040;
+  localparam logic [10:0] LATENCY_MAX     = 11'd2020;   // a lone accept stays inside the age guard
   localparam logic [5:0]  BUSY_DEFAULT    = 6'd18;
   localparam logic [5:0]  BUSY_MAX        = 6'd22;
 

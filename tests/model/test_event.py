@@ -103,10 +103,10 @@ class Age(unittest.TestCase):
             (100, 0, 100, event.AGE_NOT_WRITTEN),       # nothing written since the reset
             (100, 1, 100, event.AGE_CURRENT),
             (100, 1, 99, event.AGE_NOT_WRITTEN),        # before the run
-            (5000, 2048, 5000 - 2045, event.AGE_CURRENT),
-            (5000, 2048, 5000 - 2046, event.AGE_OVERWRITTEN),
-            (5000, 2047, 5000 - 2046, event.AGE_OVERWRITTEN),
-            (5000, 2045, 5000 - 2046, event.AGE_NOT_WRITTEN),
+            (5000, 2048, 5000 - 2027, event.AGE_CURRENT),
+            (5000, 2048, 5000 - 2028, event.AGE_OVERWRITTEN),
+            (5000, 2028, 5000 - 2028, event.AGE_OVERWRITTEN),
+            (5000, 2027, 5000 - 2028, event.AGE_NOT_WRITTEN),
             (5000, 2048, 5001, event.AGE_NOT_WRITTEN),  # not yet written
             (3, 2048, 0xFFFFFFFF, event.AGE_CURRENT),   # across the wrap of xnum
         ]

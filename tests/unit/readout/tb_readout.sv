@@ -8,6 +8,7 @@ module tb_readout;
 
   localparam int PIPE     = 4;      // crossings from sampling to the record write
   localparam int LAT      = 1200;
+  localparam int LAT_MAX  = 2020;   // largest ACCEPT_LATENCY the page takes
   localparam int CROSSING = 25000;  // ps
 
   // CLOCKS AND CROSSINGS
@@ -138,6 +139,9 @@ module tb_readout;
     bit  violated;
     int  run_start;
     int  last_written;
+    int  latency;
+    bit  near_limit;   // read close to its overwrite: built in full, or flagged overwritten
+    bit  lone;         // with the queue empty
   } accept_t;
 
   localparam int RULE_GAP = 4;      // crossings from one accept to the next
@@ -147,6 +151,9 @@ module tb_readout;
   bit      allow_empty = 0;
   bit      path_down_now = 0;
   int      previous_sample = -1;    // last accept the processing side saw
+  int      latency = LAT;           // ACCEPT_LATENCY as programmed
+  bit      near_limit = 0;
+  bit      lone = 0;
 
   always @(posedge rst_proc) previous_sample = -1;
 
@@ -163,11 +170,12 @@ module tb_readout;
     accept_xnum  <= pin_xnum;
     if (accept_pin && unsampled < accepts.size()) begin
       int x;
-      x = xnum - LAT;
+      x = xnum - latency;
       accepts[unsampled].sampled = xnum;
+      accepts[unsampled].latency = latency;
       accepts[unsampled].run_start = run_start;
       accepts[unsampled].last_written = last_written;
-      accepts[unsampled].fresh = written.exists(x) && run_start >= 0 && x >= run_start && (last_written - x) < 2046;
+      accepts[unsampled].fresh = written.exists(x) && run_start >= 0 && x >= run_start && (last_written - x) < 2048 - 20;
       accepts[unsampled].violated = previous_sample >= 0 && xnum - previous_sample < RULE_GAP;
       if (!rst_proc) previous_sample = xnum;
       unsampled++;
@@ -181,6 +189,8 @@ module tb_readout;
     a.must_empty = path_down_now;
     a.fresh = 0;
     a.violated = 0;
+    a.near_limit = near_limit;
+    a.lone = lone;
     unsampled = accepts.size();
     repeat (crossings) accepts.push_back(a);
     accept_pin = 1;
@@ -239,6 +249,8 @@ module tb_readout;
   int  accept_base = 0;             // first accept after the last Ethernet reset
   int  event_base = 0;
   int  reason_count [16];
+  int  near_built = 0;
+  int  near_overwritten = 0;
   logic [31:0] words [$];
 
   always @(posedge clk_eth) begin
@@ -287,9 +299,18 @@ module tb_readout;
       if (w0[12] && !w0[14]) fail($sformatf("event %0d breaks the rule but is not flagged", events_seen));
       if (a.violated) violations_seen++;
       if (words[2] != 32'(a.sampled)) fail($sformatf("event %0d sampled xnum %0d, expected %0d", events_seen, words[2], a.sampled));
-      x = a.sampled - LAT;
+      x = a.sampled - a.latency;
       if (words[3] != 32'(x)) fail($sformatf("event %0d accepted xnum %0d, expected %0d", events_seen, words[3], x));
-      if (a.fresh) begin
+      if (a.near_limit && reason == 3 && !a.lone) begin
+        near_overwritten++;
+        if (w0[13]) fail($sformatf("event %0d of an overwritten record is marked valid", events_seen));
+        for (int s = 0; s < 32; s++)
+          if (words[4 + s] != 0) fail($sformatf("event %0d overwritten word %0d not zero", events_seen, 4 + s));
+      end else if (a.near_limit && !(reason <= 1 && written.exists(x))) begin
+        fail($sformatf("event %0d near the latency limit has reason %0d (accepted %0d, %s)", events_seen, reason, x,
+                       a.lone ? "lone" : "queued"));
+      end else if (a.fresh || a.near_limit) begin
+        if (a.near_limit) near_built++;
         r = written[x];
         if (reason != (r[1024] ? 0 : 1) && !(a.may_empty && reason == 2))
           fail($sformatf("event %0d reason %0d, record valid %0d", events_seen, reason, r[1024]));
@@ -670,6 +691,37 @@ module tb_readout;
     reg_read(P6 | 16'h000, value, 0);
     wait_up();
     wait_crossings(1250);
+
+    // ACCEPT LATENCY AT ITS LIMIT
+    // A lone accept at the largest latency the page takes must find its own record in every word.
+    // The second accept of each pair waits in the queue for the first event, so its record is read
+    // 4 to 17 crossings older, across the age guard: built in full, or flagged overwritten with
+    // zero data, never torn.
+    reg_write(P6 | 16'h000, LAT_MAX + 1, 1);
+    reg_write(P6 | 16'h000, 2040, 1);
+    reg_read(P6 | 16'h000, value);
+    if (value != LAT) fail($sformatf("accept latency reads %0d after refused writes", value));
+    reg_write(P6 | 16'h000, LAT_MAX);
+    latency = LAT_MAX;
+    wait_crossings(900);
+    near_limit = 1;
+    for (int d = 4; d <= 17; d++) begin
+      lone = 1;
+      fire_accept();
+      lone = 0;
+      wait_crossings(d - 1);
+      fire_accept();
+      wait_crossings(60);
+    end
+    near_limit = 0;
+    wait_drained();
+    $display("INFO latency %0d: %0d events built in full, %0d flagged overwritten", LAT_MAX, near_built, near_overwritten);
+    if (near_built < 15 || near_overwritten == 0)
+      fail($sformatf("latency limit: %0d events built and %0d overwritten, at least 15 and 1 expected", near_built,
+                     near_overwritten));
+    reg_write(P6 | 16'h000, LAT);
+    latency = LAT;
+    wait_crossings(20);
 
     // MONITOR ADDRESS MAP: err on every address of the first 512 and on a spread above them
     for (int a = 0; a < 4096; a += (a < 512) ? 1 : 37)
