@@ -63,6 +63,9 @@ test-top:
 	iverilog -g2012 -o $(BUILD)/test/tb_decode_reset.vvp tests/unit/top/tb_decode_reset.sv rtl/common/copy_reg.sv rtl/top/reg_decode.sv
 	vvp -n $(BUILD)/test/tb_decode_reset.vvp | tee $(BUILD)/test/tb_decode_reset.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_decode_reset.log
+	iverilog -g2012 -o $(BUILD)/test/tb_global_regs.vvp tests/unit/top/tb_global_regs.sv rtl/top/global_regs.sv
+	vvp -n $(BUILD)/test/tb_global_regs.vvp | tee $(BUILD)/test/tb_global_regs.log
+	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_global_regs.log
 	iverilog -g2012 -o $(BUILD)/test/tb_cdc_bus_reset.vvp tests/unit/common/tb_cdc_bus_reset.sv rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv \
 	  rtl/common/copy_reg.sv
 	vvp -n $(BUILD)/test/tb_cdc_bus_reset.vvp | tee $(BUILD)/test/tb_cdc_bus_reset.log

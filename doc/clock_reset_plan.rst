@@ -194,7 +194,7 @@ proc        clk_proc     PLL_LL not locked, supervisor path hold, DOMAIN_RESET b
 out         clk_out      PLL_LR not locked, DOMAIN_RESET bit 2
 word_l      clk_word_l   PLL_UL not locked, left restart hold, DOMAIN_RESET bit 3
 word_r      clk_word_r   PLL_UR not locked, right restart hold, DOMAIN_RESET bit 4
-rx          clk_rx       eth reset, DOMAIN_RESET bit 5
+rx          clk_rx       eth reset, DOMAIN_RESET bit 5 (8 us, ends by itself)
 ==========  ===========  ===========================================================
 
 A reset of one domain alone does the following at the top level.
@@ -212,7 +212,10 @@ A reset of one domain alone does the following at the top level.
   fail the per-crossing check until realigned.
 - rx clears the RGMII receive side and both sides of the receive FIFO, so
   frames that arrive during it are lost. A frame that it cuts short is counted
-  as a frame check error, and the next frame is received normally.
+  as a frame check error, and the next frame is received normally. Every
+  request reaches the bus through this domain, so a request can start the
+  reset but none could end it. A write of bit 5 therefore resets the domain
+  for 1,000 ``clk_eth`` cycles (8 us), and the reset ends by itself.
 - A register access to a page whose logic is in reset answers with an error
   (each page checks its own domain), and page 0 shows every domain's reset in
   DOMAIN_IN_RESET.
@@ -283,7 +286,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[2]``
      - page 0
-     - 210
+     - 220
    * - eth
      - ``rst_eth[3]``
      - page 3 (filter)

@@ -43,8 +43,11 @@ Address  Name              Access  Contents
                                    [19] right word clock good, [20] crossing clock good
 0x003    LOCK              R/W1C   [3:0] locks now (LR, LL, UR, UL), [7:4] lock lost since
                                    last cleared; writing 1 to a bit of [7:4] clears it
-0x004    DOMAIN_RESET      R/W     bit set holds a domain in reset: [0] xing, [1] proc, [2] out,
-                                   [3] word_l, [4] word_r, [5] rx
+0x004    DOMAIN_RESET      R/W     [4:0] a bit set holds its domain in reset: [0] xing, [1] proc,
+                                   [2] out, [3] word_l, [4] word_r. Writing 1 to [5] resets the
+                                   rx domain for 1,000 cycles (8 us), after which the reset ends
+                                   by itself, and [5] reads 1 until then. Writing 0 to [5] has no
+                                   effect
 0x005    DOMAIN_IN_RESET   R       the reset of each domain as seen in clk_eth, same bits
 0x006    SUPERVISOR        R/W     [0] force the output to the fallback and hold the path;
                                    writing 1 to [1] restarts the left side and the path

@@ -584,9 +584,12 @@ Resets
 Each domain has its own reset, asserted asynchronously, released synchronously in its own clock by
 ``reset_sync`` and held while the feeding PLL is unlocked. The register bus can reset every domain
 except ``clk_eth`` alone (``DOMAIN_RESET`` bits 0 to 5), because a reset of ``clk_eth`` would cut
-the bus itself. While a domain is in reset no port of it accepts a transfer: a register access to a
-unit whose domain is in reset is answered with an error (never lost, never stalled), the handover
-readers ignore a side in reset, and the output sends idle.
+the bus itself. Bits 0 to 4 hold their domain in reset while set. Bit 5 resets the receive domain
+for 1,000 ``clk_eth`` cycles (8 us) and the reset then ends by itself, because every request,
+the one that would clear it included, arrives through that domain. While a domain is in reset no
+port of it accepts a transfer: a register access to a unit whose domain is in reset is answered
+with an error (never lost, never stalled), the handover readers ignore a side in reset, and the
+output sends idle.
 
 .. list-table::
    :header-rows: 1
@@ -642,7 +645,9 @@ an access over RGMII on that cycle, so its reset scenarios access each page abou
 cycles after the release (a known issue). The reset testbenches of the units place the transfer
 in the first cycles after each reset ends and in its last cycle, at the register decoder, every
 page with a crossing, the handshake bus, the realign pulses into the word clocks, the receive
-handover buffer, the output stage, the event FIFO and the accept capture. A pulse that crosses by
+handover buffer, the output stage, the event FIFO and the accept capture. The Ethernet unit
+testbench starts a request in each ``clk_rx`` cycle from 12 before to 3 after the end of the
+receive reset, and every request that starts out of reset is answered. A pulse that crosses by
 toggle gives no pulse when the reset of either side ends, because one side's reset alone would
 otherwise leave the toggles apart.
 

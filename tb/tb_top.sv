@@ -583,24 +583,25 @@ module tb_top;
     real limit_ps, back_ps;
     int  start, last_bad, back;
     bit  bad;
-    if (release_ps < 0.0) begin
-      fail($sformatf("%s reset: no release seen at the domain", kind));
-      report(name);
-      return;
-    end
-    limit_ps = recovery_limit_us(kind) * 1.0e6;
 
-    // first run, then replays up to the first one that is compared strictly
+    // first run, then replays up to the first one that is compared strictly. The receive reset
+    // from page 0 lasts 8 us and can end during the first replay.
     start = first;
     wait_crossing(start + rows_to_run + 12);
     check_coverage(start + compare_from, start + rows_to_run - 1);
-    while (start < strict_from) begin
+    while (start < strict_from || (release_ps < 0.0 && start < first + 4 * REPLAY)) begin
       start += REPLAY;
       wait_crossing(start - 30);
       link.vector_start = start;
       wait_crossing(start + rows_to_run + 12);
       check_coverage(start + compare_from, start + rows_to_run - 1);
     end
+    if (release_ps < 0.0) begin
+      fail($sformatf("%s reset: no release seen at the domain", kind));
+      report(name);
+      return;
+    end
+    limit_ps = recovery_limit_us(kind) * 1.0e6;
 
     // last bad case row after the release
     last_bad = -1;
@@ -723,6 +724,20 @@ module tb_top;
           fail($sformatf("%s: domain reset writes answered %0d, %0d", what, operations[0].status, operations[2].status));
         if (operations[4].status == 8'hFF || operations[4].status == 2)
           fail($sformatf("%s: access right after the reset ended was lost or timed out", what));
+
+        // The receive reset outlasts its request and ends by itself, and the next request must be
+        // answered. It runs beside the replays, which must start on time.
+        if (bit_index == 5)
+          fork
+            begin
+              operation_t after[$];
+              for (int i = 0; i < 10000 && release_ps < 0.0; i++) #5000;
+              add_read(after, 16'h0012);
+              transact(after);
+              if (after[0].status != 0)
+                fail($sformatf("%s: first request after the reset ended answered %0d", what, after[0].status));
+            end
+          join_none
       end
     endcase
   endtask
@@ -2631,9 +2646,9 @@ module tb_top;
       progress($sformatf("%s reset done", name));
     end
 
-    // The receive side is held in reset for about 12 us by one request, while a second request
-    // arrives. That one must never be seen, so its repeat with the same number is executed as
-    // new, not answered from the kept response.
+    // One request starts the receive reset, which ends by itself within the request's 100 reads
+    // (about 13 us), while a second request arrives. That one must never be seen, so its repeat
+    // with the same number is executed as new, not answered from the kept response.
     add_read(operations, 16'h0012);
     add_read(operations, 16'h8015);
     transact(operations);
@@ -2662,8 +2677,10 @@ module tb_top;
           fail($sformatf("receive reset request: operation %0d answered %0d", i, answer[4 + 8 * i + 1]));
           break;
         end
-      data = get32(answer, 8 + 8 * 2) & get32(answer, 8 + 8 * 100);
+      data = get32(answer, 8 + 8 * 2);
       if (data[5] != 1'b1) fail("receive reset not shown in DOMAIN_IN_RESET during its request");
+      data = get32(answer, 8 + 8 * 100);
+      if (data[5] != 1'b0) fail("receive reset still shown in DOMAIN_IN_RESET at the end of its request");
     end
     wait_answer(request_seq + 16'd1, 30.0e6, answer, found);
     if (found) fail("request that arrived during the receive reset was answered");

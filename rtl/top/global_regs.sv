@@ -44,6 +44,7 @@ module global_regs #(
 
   localparam logic [31:0] ID      = 32'h0053_4350;   // "SCP"
   localparam logic [31:0] VERSION = {8'd1, 8'd0, PROC80 ? 8'd80 : 8'd120, 8'(SLOTS)};
+  localparam int          RX_RESET_CYCLES = 1000;    // 8 us
 
   // ADDRESS MAP
   localparam logic [11:0] A_ID = 12'h000, A_VERSION = 12'h001, A_STATUS = 12'h002, A_LOCK = 12'h003,
@@ -110,12 +111,38 @@ module global_regs #(
     endcase
   end
 
+  // RECEIVE RESET
+  // A write with bit 5 set holds the receive side in reset for RX_RESET_CYCLES, and the reset ends
+  // by itself, because every later request, the clearing write included, arrives through the
+  // receive side that it holds. Bit 5 written as 0 does nothing.
+  logic [4:0] domain_hold;            // {word_r, word_l, out, proc, xing}
+  logic       rx_reset;
+  logic       rx_reset_start;
+  logic [9:0] rx_reset_count;
+
+  assign domain_reset = {rx_reset, domain_hold};
+
+  assign rx_reset_start = page_req && reg_wr && offset == A_DOMAIN_RESET && reg_wdata[5];
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) begin
+      rx_reset_count <= '0;
+      rx_reset       <= 1'b0;
+    end else if (rx_reset_start) begin
+      rx_reset_count <= 10'(RX_RESET_CYCLES - 1);
+      rx_reset       <= 1'b1;
+    end else if (rx_reset_count != '0) begin
+      rx_reset_count <= rx_reset_count - 1'b1;
+    end else begin
+      rx_reset       <= 1'b0;
+    end
+
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
       page_ack        <= 1'b0;
       page_err        <= 1'b0;
       page_rdata      <= '0;
-      domain_reset    <= '0;
+      domain_hold     <= '0;
       force_fallback  <= 1'b0;
       restart_request <= 1'b0;
       scratch         <= '0;
@@ -126,7 +153,7 @@ module global_regs #(
       restart_request <= 1'b0;
       if (page_req && reg_wr && mapped && !read_only)
         case (offset)
-          A_DOMAIN_RESET: domain_reset <= reg_wdata[5:0];
+          A_DOMAIN_RESET: domain_hold <= reg_wdata[4:0];
           A_SUPERVISOR:   begin force_fallback <= reg_wdata[0]; restart_request <= reg_wdata[1]; end
           A_SCRATCH:      scratch <= reg_wdata;
           default: ;

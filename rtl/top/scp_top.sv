@@ -125,8 +125,9 @@ module scp_top #(
 
   // DOMAIN RESETS
   // Each is asserted at once by its PLL's lock, the supervisor or the register bus (the output
-  // domain's register-bus reset 128 ns late, below), and released on its own clock.
-  logic [5:0] domain_reset;        // {rx, word_r, word_l, out, proc, xing}
+  // domain's register-bus reset 128 ns late, below), and released on its own clock. The receive
+  // domain's register-bus reset is a pulse of fixed length from page 0, which ends by itself.
+  logic [5:0] domain_reset;        // {rx (pulse), word_r, word_l, out, proc, xing}
 
   // An output reset from the register bus first disarms the output and takes effect 16 cycles
   // (128 ns, more than a crossing and the arming synchronizer) later, because an asynchronous

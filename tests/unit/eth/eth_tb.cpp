@@ -236,6 +236,16 @@ struct Bench {
     top->rgmii_rx_ctl = active ^ error;
   }
 
+  // The frame's first preamble byte goes out on the next clk_rx cycle, with no gap before it.
+  void rx_start_now(const Bytes& f) {
+    rx_wire.assign(7, 0x55);
+    rx_wire.push_back(0xD5);
+    rx_wire.insert(rx_wire.end(), f.begin(), f.end());
+    rx_pos = 0;
+    rx_drive(false);
+    top->eval();
+  }
+
   void rx_advance() {
     if (rx_pos < rx_wire.size()) {
       if (++rx_pos == rx_wire.size()) { rx_gap = 12; rx_last_end = cycle; }
@@ -645,6 +655,74 @@ int main(int argc, char** argv) {
     uint32_t after = counter(0x8012, 34);
     CHECK(after == before + 4, "FCS errors %u after %u, 4 frames of bad length or with RX_ER", after, before);
     printf("oversize and receive error: FCS errors %u -> %u\n", before, after);
+  }
+
+  // RECEIVE RESET
+  // The page 0 reset lasts 1,000 clk_eth cycles. One cuts a request short, and the others end as a
+  // request starts in each clk_rx cycle from 12 before to 3 after the first one out of reset. Every
+  // request that starts out of reset must be answered, and an earlier one is answered in full or
+  // not at all.
+  {
+    const int RX_RESET_CYCLES = 1000;
+    auto counter = [&](uint16_t address, uint16_t seq) {
+      Reply r = exchange(b, seq, {{0, address, 0}});
+      return r.ops.size() == 1 ? r.ops[0].data : 0xFFFFFFFFu;
+    };
+    uint32_t fcs_before = counter(0x8012, 40);
+
+    std::vector<Op> slow(60, Op{1, 0x1009, 41});
+    b.rx_start_now(request(41, slow));
+    b.run(200);
+    top->rx_reset = 1;
+    b.run(RX_RESET_CYCLES);
+    top->rx_reset = 0;
+    b.settle();
+    CHECK(b.take_frames().empty() && b.slave_writes.count(0x1009) == 0, "request cut by the receive reset answered");
+    uint32_t fcs_after = counter(0x8012, 42);
+    CHECK(fcs_after == fcs_before + 1, "FCS errors %u after %u, one frame cut by the receive reset", fcs_after, fcs_before);
+
+    // cycles from the end of rx_reset to the first clk_rx cycle out of reset
+    top->rx_reset = 1;
+    b.run(RX_RESET_CYCLES);
+    top->rx_reset = 0;
+    int release = 0;
+    while (top->rst_rx && release < 20) { b.tick(); release++; }
+    CHECK(!top->rst_rx, "receive reset not released");
+    b.settle();
+
+    int answered_early = 0;
+    for (int offset = -12; offset <= 3; offset++) {
+      uint16_t seq = 200 + offset;
+      uint16_t address = 0x1100 + 16 + offset;
+      Bytes f = request(seq, {{1, address, seq}, {0, address, 0}});
+      int start = RX_RESET_CYCLES + release + offset;
+      top->rx_reset = 1;
+      for (int i = 0; i < RX_RESET_CYCLES + release + 4; i++) {
+        if (i == start) b.rx_start_now(f);
+        if (i == RX_RESET_CYCLES) top->rx_reset = 0;
+        if (i == RX_RESET_CYCLES + release - 1)
+          CHECK(top->rst_rx, "receive reset released early (offset %d)", offset);
+        b.tick();
+        if (i == RX_RESET_CYCLES + release - 1)
+          CHECK(!top->rst_rx, "receive reset not released in its cycle (offset %d)", offset);
+      }
+      b.settle();
+      auto frames = b.take_frames();
+      int writes = b.slave_writes.count(address) ? b.slave_writes[address] : 0;
+      if (frames.size() == 1) {
+        Reply r = parse_reply(frames[0].bytes);
+        CHECK(r.seq == seq && r.status.size() == 2 && r.status[0] == 0 && r.status[1] == 0 && r.ops[1].data == seq,
+              "reply to the request at offset %d", offset);
+        CHECK(writes == 1, "request at offset %d answered with %d writes", offset, writes);
+        if (offset < 0) answered_early++;
+      } else {
+        CHECK(frames.empty() && writes == 0, "request at offset %d: %zu replies, %d writes", offset, frames.size(), writes);
+        CHECK(offset < 0, "request in clk_rx cycle %d out of the receive reset not answered", offset);
+      }
+    }
+    printf("receive reset: released %d cycles after rx_reset, %d of 12 earlier requests answered\n", release, answered_early);
+    Reply r = exchange(b, 210, {{0, 0x8000, 0}});
+    CHECK(r.ops.size() == 1 && r.ops[0].data == 0x45540001, "request after the receive resets");
   }
 
   printf("%s: %d failure(s)\n", failures ? "FAILED" : "PASSED", failures);
