@@ -8,6 +8,7 @@ module tb_readout;
 
   localparam int PIPE     = 4;      // crossings from sampling to the record write
   localparam int LAT      = 1200;
+  localparam int LAT_MAX  = 2020;   // largest ACCEPT_LATENCY the page takes
   localparam int CROSSING = 25000;  // ps
 
   // CLOCKS AND CROSSINGS
@@ -184,7 +185,7 @@ module tb_readout;
       accepts[unsampled].latency = accept_latency;
       accepts[unsampled].run_start = run_start;
       accepts[unsampled].last_written = last_written;
-      accepts[unsampled].fresh = written.exists(x) && run_start >= 0 && x >= run_start && (last_written - x) < 2046;
+      accepts[unsampled].fresh = written.exists(x) && run_start >= 0 && x >= run_start && (last_written - x) < 2048 - 20;
       accepts[unsampled].violated = previous_sample >= 0 && crossing_count - previous_sample < RULE_GAP;
       if (!rst_proc) previous_sample = crossing_count;
       unsampled++;
