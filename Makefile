@@ -67,6 +67,8 @@ test-top:
 	  rtl/common/copy_reg.sv
 	vvp -n $(BUILD)/test/tb_cdc_bus_reset.vvp | tee $(BUILD)/test/tb_cdc_bus_reset.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_cdc_bus_reset.log
+	vvp -n $(BUILD)/test/tb_supervisor.vvp +both_sides | tee $(BUILD)/test/tb_supervisor_both_sides.log
+	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_supervisor_both_sides.log
 
 # Each fault removes a reset gate in a copy of the decoder or the handshake bus, and the reset
 # testbench must fail on it. Outside CI.

@@ -39,13 +39,16 @@ module tb_supervisor;
   // RECEIVE GROUP MODEL
   // A group aligns 20 us after its side's word domain is released and reports good crossings
   // once armed.
+  // A group set in group_broken never aligns.
   localparam realtime ALIGN_TIME = 20us;
+  logic [3:0] group_broken = 4'h0;
+
   for (genvar side = 0; side < 2; side++) begin : g_side
     always @(hold_word[side]) begin
       if (hold_word[side]) group_aligned[2 * side +: 2] = 2'b00;
       else begin
         #(ALIGN_TIME);
-        if (!hold_word[side]) group_aligned[2 * side +: 2] = 2'b11;
+        if (!hold_word[side]) group_aligned[2 * side +: 2] = ~group_broken[2 * side +: 2];
       end
     end
   end
@@ -78,7 +81,72 @@ module tb_supervisor;
     release meter_x.quarter;
   end
 
+  // BOTH SIDES AT ONCE
+  // Run alone with +both_sides. Every frame clock stops in one crossing, so both sides go down from
+  // up together, and then both return with every group held unaligned, so their alignment
+  // time-outs fall in the same cycles. LOSS_COUNT must count both sides and RETRY_COUNT every
+  // time-out, each side's restart being seen as a new divider reset.
+  bit          counting = 0;
+  realtime     side_down_at [2] = '{0, 0};
+  realtime     restart_left [$], restart_right [$];
+
+  always @(negedge side_up[0]) side_down_at[0] = $realtime;
+  always @(negedge side_up[1]) side_down_at[1] = $realtime;
+  always @(posedge divider_reset[0]) if (counting) restart_left.push_back($realtime);
+  always @(posedge divider_reset[1]) if (counting) restart_right.push_back($realtime);
+
+  task automatic both_sides();
+    logic [15:0] loss_before, retry_before;
+    int          coinciding;
+    #100 rst_eth = 0;
+    #50us lock_ul = 1; lock_ur = 1; lock_ll = 1;
+    wait (path_up);
+    #10us check(side_up == 2'b11, "both sides not up before the stop");
+    loss_before  = loss_count;
+    retry_before = retry_count;
+
+    // every frame clock stops
+    left_running = 0;
+    right_running = 0;
+    #2us lock_ul = 0; lock_ur = 0; lock_ll = 0;
+    #20us;
+    $display("both sides stopped: left down at %0.3f us, right at %0.3f us, LOSS_COUNT %0d before, %0d after",
+             side_down_at[0] / 1us, side_down_at[1] / 1us, loss_before, loss_count);
+    check(side_up == 2'b00, "a side still up after the stop");
+    check(loss_count == loss_before + 2, $sformatf("LOSS_COUNT went up by %0d, 2 expected", loss_count - loss_before));
+
+    // both return together and time out together
+    group_broken = 4'hF;
+    #100us left_running = 1; right_running = 1;
+    counting = 1;
+    #50us lock_ul = 1; lock_ur = 1; lock_ll = 1;
+    #180us counting = 0;
+    coinciding = 0;
+    for (int i = 0; i < restart_left.size() && i < restart_right.size(); i++)
+      if (restart_left[i] == restart_right[i]) coinciding++;
+    $display("time-outs after the return: %0d left, %0d right, %0d in the same cycle, RETRY_COUNT %0d before, %0d after",
+             restart_left.size(), restart_right.size(), coinciding, retry_before, retry_count);
+    check(restart_left.size() >= 2 && restart_right.size() >= 2, "fewer than two time-outs of a side");
+    check(coinciding >= 1, "no two time-outs in the same cycle");
+    check(retry_count == retry_before + restart_left.size() + restart_right.size(),
+          $sformatf("RETRY_COUNT went up by %0d, %0d time-outs seen", retry_count - retry_before,
+                    restart_left.size() + restart_right.size()));
+
+    // the groups align again and the path comes back
+    group_broken = 4'h0;
+    fork
+      wait (path_up);
+      #200us;
+    join_any
+    disable fork;
+    check(path_up, "path not up once the groups could align");
+    check(loss_count == loss_before + 2, $sformatf("LOSS_COUNT went up by %0d in all, 2 expected", loss_count - loss_before));
+    $display("%0d passed, %0d failed", errors == 0, errors != 0);
+    $finish;
+  endtask
+
   initial begin
+    if ($test$plusargs("both_sides")) both_sides();
     #100 rst_eth = 0;
 
     // power-up: references present, PLLs lock after 50 us
