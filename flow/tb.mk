@@ -37,6 +37,7 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    clock_outage_1ms reset_accepts_proc reset_accepts_xing reset_accepts_out \
                    reset_accepts_word reset_accepts_rx reset_accepts_relock reopen_accepts group3_readout \
                    histogram_readout recovery_time sequence_jump check_lane_stuck \
+                   unaligned_group_left unaligned_group_right unaligned_group_power_up \
                    output_clock_lag arp_reply mdio_access register_pages reset_refusal
 
 # Saturation again with every variable random at start (runner entry scenario:seed). Seed 3 sent

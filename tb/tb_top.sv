@@ -1985,6 +1985,177 @@ module tb_top;
     report(name);
   endtask
 
+  // ONE GROUP THAT CANNOT ALIGN
+  // Sample lane 3 of group 1 (or 3) is held high, so every CRC of that group fails and it never
+  // aligns. Its side's frame clocks then stop for 700 crossings and return (unaligned_group_left,
+  // unaligned_group_right), or the lane is held from power-up (unaligned_group_power_up). Within
+  // 100 us of the return, or of the first frame edge, the path must be up and the other groups must
+  // carry the model's codes at the fixed latency, while the failed group's supercells stay at zero.
+  real unaligned_start_up_ps  = -1.0;
+  real unaligned_return_ps    = -1.0;
+  real unaligned_return_up_ps = -1.0;
+
+  // Busy is not asserted by accepts here, so its fall is the path coming up.
+  initial
+    forever begin
+      @(negedge busy);
+      if (busy !== 1'b0) continue;
+      if (unaligned_start_up_ps < 0.0) unaligned_start_up_ps = $realtime;
+      if (unaligned_return_ps >= 0.0 && $realtime >= unaligned_return_ps && unaligned_return_up_ps < 0.0)
+        unaligned_return_up_ps = $realtime;
+    end
+
+  // Case rows and idle crossings of group q that would pass their CRC with the lane held high.
+  // A lane held at 0 would not do here, because a quarter of the pileup case's sample words are 0.
+  function automatic int rows_passing_stuck(int q, int lane);
+    logic [13:0] lane_words [8];
+    logic [13:0] check;
+    int          count;
+    count = 0;
+    for (int r = 0; r < link.rows; r++) begin
+      for (int l = 0; l < 8; l++) lane_words[l] = link.words[9 * (MAX_ROWS * q + r) + l];
+      check = link.words[9 * (MAX_ROWS * q + r) + 8];
+      lane_words[lane] = '1;
+      if (link.crc8(lane_words, check[13:8]) == check[7:0]) count++;
+    end
+    for (int s = 0; s < 64; s++) begin
+      for (int l = 0; l < 8; l++) lane_words[l] = link.idle_word;
+      check[7:0] = link.crc8(lane_words, 6'(s));
+      lane_words[lane] = '1;
+      if (link.crc8(lane_words, 6'(s)) == check[7:0]) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic run_unaligned_group(string name);
+    localparam int  REPLAY = 320;
+    localparam int  STOP = 700;
+    localparam int  SETTLE = 4000;               // 100 us
+    localparam real LIMIT_PS = 100.0e6;
+    bit          power_up;
+    int          failed_group, partner, lane, side, first, stuck, stop, restart, replays;
+    logic [31:0] status_word;
+    logic [7:0]  status_code;
+    power_up = name == "unaligned_group_power_up";
+    failed_group = name == "unaligned_group_right" ? 3 : 1;
+    partner = failed_group - 1;
+    side = failed_group / 2;
+
+    lane = 3;
+    if (load_case("pileup") <= 0) begin
+      fail("cannot load case pileup");
+      report(name);
+      return;
+    end
+    for (int s = 0; s < 32; s++)
+      if (source_lane[s] != s) fail("the case must map every supercell to its own lane");
+    if (rows_passing_stuck(failed_group, lane) != 0) begin
+      fail($sformatf("cannot run: %0d crossings of group %0d pass their CRC with lane %0d high",
+                     rows_passing_stuck(failed_group, lane), failed_group, lane));
+      report(name);
+      return;
+    end
+    link.stuck_pin = 10 * failed_group + lane;
+    link.stuck_from = power_up ? 0 : 1 << 30;
+    start_link(rows_to_run + 60000);
+    progress($sformatf("case pileup loaded, link started, lane %0d of group %0d held high%s", lane, failed_group,
+                       power_up ? " from the first crossing" : ""));
+
+    if (power_up) begin
+      mark_bad(failed_group, 0, strict_bad.size() - 1, 0);
+      fork
+        wait (unaligned_start_up_ps >= 0.0);
+        #(link.edge_ps(0, 0) + 2.0 * LIMIT_PS - $realtime);
+      join_any
+      disable fork;
+      if (unaligned_start_up_ps < 0.0) begin
+        read_register(16'h0002, status_word, status_code);
+        fail($sformatf("path not up %0.1f us after the first frame edge, STATUS %08h (status %0d)",
+                       2.0 * LIMIT_PS / 1.0e6, status_word, status_code));
+        report(name);
+        return;
+      end
+    end
+    configure_case();
+    progress("case configured");
+    $display("  start: path up %0.3f us after the first frame edge", (unaligned_start_up_ps - link.edge_ps(0, 0)) / 1.0e6);
+    if (power_up && unaligned_start_up_ps - link.edge_ps(0, 0) > LIMIT_PS)
+      fail($sformatf("path up %0.3f us after the first frame edge, limit %0.1f us",
+                     (unaligned_start_up_ps - link.edge_ps(0, 0)) / 1.0e6, LIMIT_PS / 1.0e6));
+    first = link.continuous_start(link.now_crossing() + 40);
+    link.vector_start = first;
+
+    if (power_up)
+      restart = first - SETTLE;
+    else begin
+      stuck = first + 100;
+      stop = stuck + 500;
+      restart = stop + STOP;
+      link.stuck_from = stuck;
+      mark_bad(failed_group, stuck, strict_bad.size() - 1, 0);
+      for (int q = 2 * side; q < 2 * side + 2; q++) begin
+        link.stop_from[q] = stop;
+        link.stop_to[q] = restart;
+      end
+      if (side == 0) begin
+        // As in relock, the frames due after the stop of frame clock 0 may be cut or never sent.
+        for (int k = stop - 6; k < stop; k++) idle_allowed[k] = 1;
+        loose_all[stop - 6] = 1;
+        mark_loose(stop, restart + SETTLE);
+      end else begin
+        mark_bad(partner, stop, restart + 3, SETTLE);
+        loose_bad[stop - 1][partner] = 1;
+      end
+      unaligned_return_ps = link.edge_ps(restart, 2 * side);
+      group_valid_ps[partner] = -1.0;
+      fork
+        watch_group(partner, restart, unaligned_return_ps);
+      join_none
+      progress($sformatf("lane held from link crossing %0d, frame clocks %0d and %0d stopped over crossings %0d to %0d",
+                         stuck, 2 * side, 2 * side + 1, stop, restart - 1));
+    end
+
+    replays = (restart + SETTLE + 2 * REPLAY - first) / REPLAY + 1;
+    for (int k = 0; k < replays; k++) begin
+      wait_crossing(first + REPLAY * k - 30);
+      link.vector_start = first + REPLAY * k;
+      wait_crossing(first + REPLAY * k + rows_to_run + 12);
+      if (k == 0 || first + REPLAY * k > restart + SETTLE)
+        check_coverage(first + REPLAY * k + compare_from, first + REPLAY * k + rows_to_run - 1);
+    end
+
+    if (!power_up) begin
+      if (side == 0) begin
+        if (unaligned_return_up_ps < 0.0)
+          fail($sformatf("path not up %0.1f us after frame clocks 0 and 1 returned",
+                         (link.edge_ps(link.now_crossing(), 0) - unaligned_return_ps) / 1.0e6));
+        else begin
+          $display("  return: path up %0.3f us after frame clocks 0 and 1 returned, limit %0.1f us",
+                   (unaligned_return_up_ps - unaligned_return_ps) / 1.0e6, LIMIT_PS / 1.0e6);
+          if (unaligned_return_up_ps - unaligned_return_ps > LIMIT_PS)
+            fail($sformatf("path up %0.3f us after the return, limit %0.1f us",
+                           (unaligned_return_up_ps - unaligned_return_ps) / 1.0e6, LIMIT_PS / 1.0e6));
+        end
+      end
+      if (group_valid_ps[partner] < 0.0)
+        fail($sformatf("group %0d not valid again after the frame clocks returned", partner));
+      else begin
+        $display("  return: group %0d valid again %0.3f us after the frame clocks returned, latency %0.3f ns", partner,
+                 (group_valid_ps[partner] - unaligned_return_ps) / 1.0e6, group_valid_latency[partner] / 1000.0);
+        if (group_valid_ps[partner] - unaligned_return_ps > LIMIT_PS)
+          fail($sformatf("group %0d valid again %0.3f us after the return, limit %0.1f us", partner,
+                         (group_valid_ps[partner] - unaligned_return_ps) / 1.0e6, LIMIT_PS / 1.0e6));
+        if (group_valid_latency[partner] < latency_ps - tolerance_ps || group_valid_latency[partner] > latency_ps + tolerance_ps)
+          fail($sformatf("group %0d returned at a latency of %0.3f ns", partner, group_valid_latency[partner] / 1000.0));
+      end
+    end
+    read_register(16'h0002, status_word, status_code);
+    $display("  end: STATUS %08h (status %0d)", status_word, status_code);
+    if (status_code != 0 || status_word[0] !== 1'b1)
+      fail($sformatf("STATUS %08h (status %0d) at the end: path not up", status_word, status_code));
+    report(name);
+  endtask
+
   // One setup and one event check for every review finding scenario, because each call of a
   // task is inlined into the scenario coroutine and the compile time grows with its size.
   task automatic run_review_finding(string name);
@@ -2787,6 +2958,8 @@ module tb_top;
         "reopen_accepts":          run_review_finding(scenario);
         "sequence_jump", "check_lane_stuck":
                                    run_group_recovery(scenario);
+        "unaligned_group_left", "unaligned_group_right", "unaligned_group_power_up":
+                                   run_unaligned_group(scenario);
         "arp_reply", "mdio_access", "register_pages", "reset_refusal":
                                    begin register_start = 1; wait (register_done); end
         default:                   not_built(scenario, "unknown scenario");
