@@ -106,6 +106,21 @@ Function and latency
   number in a run of eight once every 64 crossings, so three stale crossings of every 64 pass the
   five-crossing acceptance run (found with the model, review cases record). A stopped word clock
   cannot cause this, because the handover buffer holds four entries.
+- **A reader behind its link takes entries of an earlier crossing.** The handover reader judges an
+  entry only by its sequence number, and the entries are indexed by two bits of it. After a
+  sequence jump of +1 to +3, or an arming while the link is stopped (by the group enable, a
+  crossing-domain or a processing reset), the reader runs one to three crossings behind the link
+  and passes the entries written that many crossings earlier, for good. ``make -f flow/rx.mk
+  rx-handover-faults``, the last step of ``rx-test``, fails on it.
+- **One group that cannot align holds its side down.** A side comes up only when both its groups
+  are aligned, so a group with a stuck sample lane keeps the path down after frame clocks 0 and 1
+  return, or from power-up, and keeps group 2 out after the right side returns. The top-level
+  scenarios ``unaligned_group_left``, ``unaligned_group_right`` and ``unaligned_group_power_up``
+  fail on it.
+- **LOSS_COUNT and RETRY_COUNT count two coinciding events as one.** The supervisor adds one for
+  either side's loss or time-out, so both sides going down in one crossing add one to
+  ``LOSS_COUNT`` and two time-outs in one cycle one to ``RETRY_COUNT``. The last step of ``make
+  test-top`` (the supervisor testbench with ``+both_sides``) fails on it.
 - **rx-lockstep needs a new reference.** ``make -f flow/rx.mk rx-lockstep`` (outside CI) fails
   against its reference of commit 53e7134 from the first step, as intended, because the tap
   settling and the eye choice changed (D7).

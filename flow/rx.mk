@@ -6,7 +6,7 @@ RX_JOBS   ?= 2
 
 CI_TARGETS += rx-test
 
-.PHONY: rx-test rx-lint rx-ooc rx-ooc-sited rx-plant rx-plant-ok-copy rx-recovery rx-lockstep
+.PHONY: rx-test rx-handover-faults rx-lint rx-ooc rx-ooc-sited rx-plant rx-plant-ok-copy rx-recovery rx-lockstep
 
 rx-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SYNCASYNCNET --timing --top-module rx_regs $(RX_COMMON) $(RX_RTL)
@@ -28,6 +28,14 @@ rx-test:
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx.log
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx_high3.log
 	$(MAKE) -f flow/rx.mk rx-reset
+	$(MAKE) -f flow/rx.mk rx-handover-faults
+
+# The same binary, after rx-test has built it, runs only the sequence jumps of +1 to +3 and the
+# arming during a stopped link, by the group enable, held crossing starts and the processing reset.
+rx-handover-faults:
+	$(RX_BUILD)/obj_tb_rx/tb_rx +CLKDIVF_HIGH=4 +handover_faults > $(RX_BUILD)/tb_rx_handover_faults.log
+	grep -E '^(sequence jump|enable|crossing reset|processing reset).*(armed|valid again)|^handover faults|passed,' $(RX_BUILD)/tb_rx_handover_faults.log
+	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx_handover_faults.log
 
 # Page 1, its pulse crossings into the word clocks and the handover reader at the end of a word or
 # processing reset, with the read slot of the image's 80 MHz structure. rx-reset-proc120 runs the 120 MHz reference structure, outside CI.

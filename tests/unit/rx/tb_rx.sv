@@ -180,13 +180,15 @@ module tb_rx;
   end
 
   // CROSSING PHASE IN CLK_PROC
+  // strobes_held stands for a reset of the crossing domain: no crossing starts while the numbers run on.
+  bit          strobes_held = 1'b0;
   logic [1:0]  slot = 2'd2;
   logic        xing_start = 1'b0;
   logic [31:0] xnum = 32'hFFFF_FFEB;
 
   always @(posedge clk_proc) begin
     slot       <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-    xing_start <= (slot == 2'd2);
+    xing_start <= (slot == 2'd2) && !strobes_held;
     if (slot == 2'd2)
       xnum <= xnum + 32'd1;
   end
@@ -197,7 +199,7 @@ module tb_rx;
 
   always @(posedge clk_proc80) begin
     slot80       <= ~slot80;
-    xing_start80 <= slot80;
+    xing_start80 <= slot80 && !strobes_held;
     if (slot80)
       xnum80 <= xnum80 + 32'd1;
   end
@@ -390,6 +392,8 @@ module tb_rx;
   real    latency_ref [2] = '{-1.0, -1.0};
   bit     ok_at [2][2][longint];          // structure (120 MHz, 80 MHz), group, crossing
   longint last_xnum [2] = '{-1, -1};
+  bit     label_gap [2] = '{1'b0, 1'b0};      // the next label may skip, per reader
+  int     foreign_crossings = 0;              // good crossings carrying samples of another crossing
   int     structure_checks [2] = '{0, 0};
 
   task automatic fail(string text);
@@ -689,8 +693,9 @@ module tb_rx;
     name = k == 0 ? "120 MHz" : "80 MHz";
     n = longint'(label) - ((label[31]) ? 64'h1_0000_0000 : 0);
     latency = at - (T0 + n * XING);
-    if (last_xnum[k] >= 0 && n != last_xnum[k] + 1)
+    if (last_xnum[k] >= 0 && n != last_xnum[k] + 1 && !label_gap[k])
       fail($sformatf("%s reader: crossing label jumped from %0d to %0d", name, last_xnum[k], n));
+    label_gap[k] = 1'b0;
     last_xnum[k] = n;
     ok_at[k][0][n] = ok[0];
     ok_at[k][1][n] = ok[1];
@@ -699,9 +704,15 @@ module tb_rx;
     for (int q = 0; q < 2; q++)
       if (ok[q])
         for (int l = 0; l < 8; l++)
-          if (lanes[8*q + l] != sample_of(n, l))
-            fail($sformatf("%s reader, group %0d crossing %0d lane %0d: read %h, sent %h (sent at crossing %0d)",
-                           name, q, n, l, lanes[8*q + l], sample_of(n, l), lanes[8*q]));
+          if (lanes[8*q + l] != sample_of(n, l)) begin
+            foreign_crossings++;
+            if (foreign_crossings <= 20)
+              fail($sformatf("%s reader, group %0d crossing %0d lane %0d: read %h, sent %h (sent at crossing %0d)",
+                             name, q, n, l, lanes[8*q + l], sample_of(n, l), crossing_of(lanes[8*q], at)));
+            else
+              errors++;
+            break;
+          end
     if (ok[0] || ok[1]) begin
       structure_checks[k]++;
       if (latency_ref[k] < 0)
@@ -1035,6 +1046,153 @@ module tb_rx;
     end
   endtask
 
+  // HANDOVER FAULTS
+  // Run alone with +handover_faults. The frame-lane group (reader group 0) meets a sequence jump of
+  // +1 to +3, or arms while its link is stopped, where a reader that runs behind the link finds
+  // entries written one to three crossings earlier under the number that it expects. Every good
+  // crossing must still carry its own samples (check_crossing), and the group must come back at
+  // the fixed latency without a command.
+  real    armed_at = -1.0;
+  bit     disarm_seen = 1'b0;
+  bit     arm_watch = 1'b0;
+  bit     armed_before = 1'b0;
+
+  always @(posedge clk_proc80) begin
+    #1;
+    if (armed80[0] !== 1'b1)
+      disarm_seen = 1'b1;
+    if (arm_watch && armed80[0] === 1'b1 && !armed_before) begin
+      armed_at  = $realtime;
+      arm_watch = 1'b0;
+    end
+    armed_before = armed80[0] === 1'b1;
+  end
+
+  // Crossings from first to last (inclusive) of one group must all be rejected, reported once per
+  // reader.
+  task automatic expect_rejected(string label, longint first, longint last, int q);
+    int     passed;
+    longint first_passed;
+    wait (last_xnum[0] >= last && last_xnum[1] >= last);
+    for (int k = 0; k < 2; k++) begin
+      passed = 0;
+      first_passed = -1;
+      for (longint n = first; n <= last; n++)
+        if (!ok_at[k][q].exists(n) || ok_at[k][q][n]) begin
+          passed++;
+          if (first_passed < 0) first_passed = n;
+        end
+      if (passed != 0)
+        fail($sformatf("%s: group %0d, %0d of crossings %0d to %0d not rejected, the first %0d (%0d MHz reader)",
+                       label, q, passed, first, last, first_passed, k == 0 ? 120 : 80));
+    end
+  endtask
+
+  task automatic read_realigns(output logic [31:0] frame_count, output logic [31:0] check_count);
+    logic error;
+    #(2.0e6);
+    reg_access(1'b0, 16'h1018, '0, error, frame_count);
+    if (error) fail("GROUP_REALIGNS of the frame-lane group refused");
+    reg_access(1'b0, 16'h1028, '0, error, check_count);
+    if (error) fail("GROUP_REALIGNS of the check-lane group refused");
+  endtask
+
+  // The link's check word runs d ahead from a crossing on, with its CRC, and its clocks run on.
+  task automatic jump_case(int d, int phase, int seed);
+    string       label = $sformatf("sequence jump +%0d", d);
+    longint      at;
+    real         fault_end;
+    logic [31:0] frame_before, check_before, frame_after, check_after;
+    int          foreign_before;
+    run_case(phase, 0.0, seed);
+    read_realigns(frame_before, check_before);
+    foreign_before = foreign_crossings;
+    at = now_xing() + 4;
+    seq_jump_at = at;
+    seq_jump    = d;
+    fault_end   = T0 + at * XING;
+    expect_rejected(label, at, at + REALIGN_RUN - 8, 0);
+    wait_recovered(label, fault_end);
+    read_realigns(frame_after, check_after);
+    if (frame_after - frame_before != 32'd1)
+      fail($sformatf("%s: %0d realigns of the frame-lane group by the group check, expected 1", label,
+                     frame_after - frame_before));
+    if (check_after != check_before)
+      fail($sformatf("%s: %0d realigns of the check-lane group by the group check, expected 0", label,
+                     check_after - check_before));
+    if (foreign_crossings != foreign_before)
+      fail($sformatf("%s: %0d good crossings carried samples of another crossing", label,
+                     foreign_crossings - foreign_before));
+  endtask
+
+  // The link stops at crossing S and resumes at S + 30, its numbering having run on. The reader
+  // is made to arm again during the stop, by the group enable ("enable"), by held crossing starts
+  // ("crossing reset") or by the processing reset ("processing reset"), held for 3 crossings up to
+  // the given time after the frame edge of S.
+  task automatic stop_arm_case(string kind, real arm_after, int phase, int seed);
+    string  label = $sformatf("%s %0.1f crossings after the stop", kind, arm_after / XING);
+    longint stop;
+    real    stop_at, trigger_end;
+    int     foreign_before;
+    run_case(phase, 0.0, seed);
+    foreign_before = foreign_crossings;
+    stop = now_xing() + 8;
+    stop_at = T0 + stop * XING;
+    trigger_end = stop_at + arm_after;
+    fork
+      begin
+        #(stop_at - $realtime);
+        link_stopped = 1'b1;
+        #(30 * XING);
+        link_stopped = 1'b0;
+      end
+      begin
+        #(trigger_end - 3 * XING - $realtime);
+        case (kind)
+          "enable":          group_enable[0] = 1'b0;
+          "crossing reset":  strobes_held = 1'b1;
+          default:           rst_proc = 1'b1;
+        endcase
+        @(posedge clk_proc80);
+        disarm_seen = 1'b0;
+        #(trigger_end - $realtime);
+        armed_at = -1.0;
+        arm_watch = 1'b1;
+        case (kind)
+          "enable":          group_enable[0] = 1'b1;
+          "crossing reset":  strobes_held = 1'b0;
+          default:           rst_proc = 1'b0;
+        endcase
+
+        // Reads in flight at the start are checked by now, and the first after the end is not.
+        #(2 * XING);
+        label_gap = '{1'b1, 1'b1};
+      end
+    join
+    if (!disarm_seen)
+      fail({label, ": the frame-lane group was not disarmed"});
+    if (armed_at < 0.0)
+      fail({label, ": the frame-lane group armed again only after the link resumed"});
+    else
+      $display("%s: armed at %0.1f ns after the stop", label, (armed_at - stop_at) / 1000.0);
+    wait_recovered(label, stop_at + 30 * XING);
+    if (foreign_crossings != foreign_before)
+      fail($sformatf("%s: %0d good crossings carried samples of another crossing", label,
+                     foreign_crossings - foreign_before));
+  endtask
+
+  task automatic run_handover_faults();
+    int   seed = 300;
+    real  arm_times [7] = '{0.4 * XING, 1.4 * XING, 2.4 * XING, 3.4 * XING, 4.4 * XING, 5.4 * XING, 6.4 * XING};
+    string kinds [3] = '{"enable", "crossing reset", "processing reset"};
+    for (int d = 1; d <= 3; d++)
+      jump_case(d, d, seed++);
+    foreach (kinds[k])
+      foreach (arm_times[a])
+        stop_arm_case(kinds[k], arm_times[a], (k + a) % 7, seed++);
+    $display("handover faults: %0d good crossings carried samples of another crossing", foreign_crossings);
+  endtask
+
   initial begin
     automatic real fault_end;
     automatic int  phases = 7;
@@ -1052,6 +1210,12 @@ module tb_rx;
     expect_read("first access after reader reset", 16'h1014, 1'b1, '0);
     #(200000.0);
     expect_read("reader counter after reset", 16'h1014, 1'b0, '0);
+
+    if ($test$plusargs("handover_faults")) begin
+      run_handover_faults();
+      $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
+      $finish;
+    end
 
     // DIVIDER PHASES AND FRAME-CLOCK SKEW
     sweeping = 1'b1;
@@ -1425,6 +1589,8 @@ module tb_rx;
              realign_differ[0], realign_differ[1], realign_edges);
     if (lockstep_edges == 0) fail("lockstep: no edge compared");
 `endif
+    if (foreign_crossings != 0)
+      $display("good crossings carrying samples of another crossing: %0d", foreign_crossings);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
   end
