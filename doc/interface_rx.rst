@@ -632,10 +632,10 @@ either reader marks good must carry its own samples:
      - Check lane
    * - Sequence jump of 1, 2 or 3
      - 30.6 us
-     - 17.4 us
+     - 17.3 us
    * - Link stopped, group enabled, reset or without reads during the stop
      - 0.2 us
-     - 20.1 us
+     - 20.1 to 20.2 us
 
 The group of commit 787541d, before the groups recovered by themselves, fails
 the three unit cases: the check-lane group stays lost, and
@@ -824,8 +824,9 @@ is when it has advanced by one since the read before. A stopped link leaves
 ``last_seq`` still, so a group is never armed on it, whether it is enabled,
 reset or left without reads during the stop. The first read after a reset or
 after missed reads only loads the expected number. From the arming on the
-expected number advances by one every crossing whatever is read. The crossing
-check of an armed group is:
+expected number advances by one every crossing whatever is read. The arming
+crossing is checked as an armed one, so it starts the match run when its entry
+matches. The crossing check of an armed group is:
 
 .. list-table::
    :header-rows: 1
@@ -839,8 +840,8 @@ check of an armed group is:
    * - ``seq`` or ``last_seq`` differs from the expected number
      - 0
      - the match run restarts, ``seq_errors`` counts
-   * - ``seq`` and ``last_seq`` match, fewer than 5 matches since arming or the
-       last mismatch
+   * - ``seq`` and ``last_seq`` match, fewer than 5 matches since the arming
+       crossing or the last mismatch
      - 0
      - the match run grows
    * - ``seq`` matches, CRC fails
@@ -850,8 +851,9 @@ check of an armed group is:
      - 1
      - none
 
-The first good crossing after arming or after a mismatch is therefore the sixth
-matching one. The run holds five crossings in which ``last_seq`` was the
+The first good crossing is therefore the sixth matching one in a row, the
+arming crossing included, which is the seventh read after a reset of the
+reader. The run holds five crossings in which ``last_seq`` was the
 expected number, so the link wrote the four entries in them, and an entry whose
 ``seq`` matches after the run was written for its own crossing. ``hv_ok``
 therefore leaves out the ``last_seq`` compare of the crossing itself, which

@@ -68,12 +68,13 @@ the read slot the entry at index ``expected[1:0]`` is read and an armed group is
 
 - ``match`` is true when the entry's ``seq`` and ``last_seq`` both equal the expected sequence;
 - ``run`` counts the consecutive matching crossings before the current one, saturating at 5. A
-  mismatch clears it, and arming clears it;
+  mismatch clears it. The arming crossing already has ``last_seq`` equal to the expected sequence,
+  so it starts the run at 1 when its entry matches and at 0 otherwise;
 - ``hv_ok`` is true when the entry's ``seq`` equals the expected sequence, the CRC is good and
   ``run`` is 5.
 
-A group is therefore taken again only at the sixth matching crossing in a row after a mismatch or
-after arming. A CRC failure with the right sequence rejects only its own crossing. The run is
+A group is therefore taken again only at the sixth matching crossing in a row after a mismatch,
+the arming crossing included, which is the seventh read after a reset. A CRC failure with the right sequence rejects only its own crossing. The run is
 longer than the buffer, so the link wrote all four entries during it, and an entry with the
 expected sequence after the run was written for its own crossing. Stale entries never pass. A
 stopped group's ``last_seq`` stands still and matches the expected sequence in one crossing in 64.
@@ -333,8 +334,8 @@ and the measured latency is 162.5 ns at every write time.
 The testbench checks the latency of every frame whose crossing label is at or after the first
 label at which all four groups pass the group check following a processing reset. The frames
 before that label carry crossings read while the groups armed (the first read, which only loads
-the expected sequence while the aligned status passes its synchronizer, the arming crossing and
-the run of 5 matches). They belong to no input
+the expected sequence, at most one more read before the aligned status is synchronized, and the
+run of 5 matches that starts with the arming crossing). They belong to no input
 crossing, so no latency can be assigned to them, and they must carry code zero. At most 7 of them
 may come before the first accepted crossing, and each part of the run must check at least 100
 frames. The crossings already written into the output stage when a processing reset begins still

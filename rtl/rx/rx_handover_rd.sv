@@ -234,10 +234,12 @@ module rx_handover_rd
             // While disarmed the expected number follows last_seq, and match_run marks that it was
             // loaded at the read before. A group arms only when last_seq has advanced by one since
             // that read, because a stopped link leaves last_seq still and an arming from it would
-            // put the expected number behind the link's own once the link resumes.
+            // put the expected number behind the link's own once the link resumes. The arming
+            // crossing is then checked like an armed one and can start the match run, which keeps
+            // the first good crossing at the seventh read after a reset.
             armed[q]      <= arm_now[q];
             expected[q]   <= arm_seq[q] + SEQ_W'(1);
-            match_run[q]  <= arm_now[q] ? '0 : 3'd1;
+            match_run[q]  <= !arm_now[q] ? 3'd1 : seq_match[q] ? 3'd1 : '0;
             reject_run[q] <= '0;
           end else begin
             expected[q] <= expected[q] + SEQ_W'(1);

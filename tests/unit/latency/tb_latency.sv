@@ -316,8 +316,9 @@ module tb_latency;
       fail("unknown value on an output line");
 
   // SEQUENCE
-  // The labels before the first accepted crossing are the arming crossing, the match run and at most
-  // one read made before the aligned status has passed its synchronizer.
+  // The labels before the first accepted crossing are the first read, which only loads the expected
+  // number, the match run from the arming crossing on and at most one read made before the aligned
+  // status has passed its synchronizer.
   task automatic report(string phase);
     $display("%s: %0d frames, latency %0.1f to %0.1f ps, %0d frames before the first accepted crossing, %0d read before the reset",
              phase, frames, latency_min, latency_max, skipped, flushed);

@@ -526,8 +526,8 @@ module tb_rx_reset;
 
   // The start sampled by the processing edge `edge_index` after the release of the reader's reset
   // (-1: the edge of the release itself, still in reset) must be read; the first accepted crossing
-  // follows the arming read and five matches, with at most one read before the aligned status is
-  // synchronized.
+  // follows the first read, which only loads the expected number, and five matches from the arming
+  // read on, with at most one more read before the aligned status is synchronized.
   task automatic reader_case(input int edge_index);
     longint start_edge;
     int     first_ok [GROUPS];
