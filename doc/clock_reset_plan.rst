@@ -427,8 +427,8 @@ few units take an Ethernet copy through a reset synchronizer of their own.
      - 68
    * - out
      - ``rst_out``
-      - output handover and framer, arming synchronizer of page 5
-      - 282
+     - output handover and framer, arming synchronizer of page 5
+     - 282
    * - rx
      - ``rst_rx``
      - RGMII receive side, write side of the receive FIFO
