@@ -168,7 +168,7 @@ readout-planted:
 	    bypass) file=monitor_hist.sv; sed -i "s/repeated\[r\]      <= (update_c\[r\]/repeated[r]      <= 1'b0 \&\& (update_c[r]/; s/(written_valid\[r\] \&\& written_address\[r\] == address_b\[r\]);/1'b0;/" $$dir/$$file ;; \
 	    lost)   file=event_stream.sv; sed -i "/state != S_OPENING \&\& state != S_UP/{n;s/empty_end <= accept_count;/empty_end <= answered;/}" $$dir/$$file ;; \
 	    match)  file=event_builder.sv; sed -i "s/? next_index : next_index - 1'b1;/? next_index : next_index;/" $$dir/$$file ;; \
-	    rule)   file=event_builder.sv; sed -i "s/distance < 32'(RULE_GAP)/distance < 32'd1/" $$dir/$$file ;; \
+	    rule)   file=event_builder.sv; sed -i "s/since_accept < RULE_WIDTH'(RULE_CYCLES)/since_accept < RULE_WIDTH'(1)/" $$dir/$$file ;; \
 	    decode) file=monitor_regs.sv; sed -i "s/offset\[11:5\] == 7'h01;/offset[10:5] == 6'h01;/" $$dir/$$file ;; \
 	    steady) file=event_builder.sv; sed -i "s/ \&\& steady == STEADY_WIDTH'(STEADY);/;/" $$dir/$$file ;; \
 	  esac; \

@@ -677,17 +677,17 @@ int main(int argc, char** argv) {
       Reply r = exchange(b, seq, {{0, address, 0}});
       return r.ops.size() == 1 ? r.ops[0].data : 0xFFFFFFFFu;
     };
-    uint32_t fcs_before = counter(0x8012, 40);
+    uint32_t fcs_before = counter(0x8012, 140);
 
-    std::vector<Op> slow(60, Op{1, 0x1009, 41});
-    b.rx_start_now(request(41, slow));
+    std::vector<Op> slow(60, Op{1, 0x1009, 141});
+    b.rx_start_now(request(141, slow));
     b.run(200);
     top->rx_reset = 1;
     b.run(RX_RESET_CYCLES);
     top->rx_reset = 0;
     b.settle();
     CHECK(b.take_frames().empty() && b.slave_writes.count(0x1009) == 0, "request cut by the receive reset answered");
-    uint32_t fcs_after = counter(0x8012, 42);
+    uint32_t fcs_after = counter(0x8012, 142);
     CHECK(fcs_after == fcs_before + 1, "FCS errors %u after %u, one frame cut by the receive reset", fcs_after, fcs_before);
 
     // cycles from the end of rx_reset to the first clk_rx cycle out of reset
