@@ -7,10 +7,10 @@ loss. Every finding below held for the plan, and the plan and specification were
 The last column names what covers the finding now.
 
 - "Model" means the reference model's unit tests (``make -f flow/model.mk model-test``).
-- Every scenario named below is one of the 43 top-level scenarios of the CI list
+- Every scenario named below is one of the 51 top-level scenarios of the CI list
   (``TB_CI_SCENARIOS`` in ``flow/tb.mk``), and every make target named below is a CI target
   (``flow/ci.py``) except ``rx-recovery``, ``rx-lockstep``, ``latency-test``, ``latency-plant``,
-  ``hold-probe``, ``tb-xcheck``, ``tb-release``, the ``*-reset-plant`` and ``*-proc120`` targets
+  ``hold-probe``, ``tb-xcheck``, ``tb-release``, ``short_stops_sweep``, the ``*-reset-plant`` and ``*-proc120`` targets
   and ``pnr``, which run outside CI. CI runs ``make readout-test`` as part of ``readout-ci``.
 - A commit named in a cell is where the scenario first passed on the failing case of its row.
   Rows written before the image became the 80 MHz structure at both grades say "grade 8" for the
@@ -337,7 +337,7 @@ testbench and its link model are described in the run record of the scenarios an
        latency testbench passes at grade 7, and ``make -f flow/xso.mk latency-plant`` catches
        arming from ``last_seq``. The four grade 7 scenarios pass at 162.49 to 162.51 ns.
    * - 68f214a, 7b9b018
-     - ``DOMAIN_RESET`` bit 5 is held for 12 us while a register request arrives (reset_refusal).
+     - ``DOMAIN_RESET`` bit 5 is set while a register request arrives (reset_refusal).
        The bit reached only the ``DOMAIN_IN_RESET`` readback, so the request was received and
        executed during the reset. With the bit wired to the receive side alone, the receive FIFO's
        write pointer was reset but not its read side, and the first request after the reset got no
@@ -1085,6 +1085,129 @@ listed as open, and each covering test was seen to fail on the old form.
        merge. The logic is unchanged.
      - ``make pack`` (12 of 12 blocks, no slice tie), ``xso-test``, ``tb-gate`` (the LUT4 instances
        in the netlist) and run ZM, which placed in the usual time.
+
+Defects found at the pins of the image
+--------------------------------------
+
+The image was run from its pins with input that the specification allows, and every register was
+reached over the register protocol. Each row below broke a rule of the specification, and each
+mend is in the netlist of run ZN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 34 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X35. A frame-lane group aligned and passing, whose link jumps its sequence by +1 to +3 with
+       a correct CRC, passed every later crossing with the samples of the crossing 1 to 3 before
+       and was never rejected. The entries are indexed by ``seq[1:0]``, so a reader 1 to 3 behind
+       the link finds an old entry carrying exactly the number it expects.
+     - high
+     - The reader compares ``last_seq`` with the expected number in every crossing. A crossing
+       counts in the match run only where both the entry and ``last_seq`` carry it, so an entry
+       taken after the run was written for its own crossing.
+     - ``rx-test`` (``rx-handover-faults``: jumps of 1 to 3 rejected until the group check
+       realigns, no good crossing with another crossing's samples), ``tb_rx`` jump cases, the
+       model's group check test. Both pass at fb5a7dc; on the RTL before the mend the jumps passed about 1,950 good crossings of older crossings and the stops 1,600 to 1,700.
+   * - X36. A frame-lane group armed 1 to 3 crossings after its link stopped ran behind the link
+       after the resume and passed the samples of older crossings until a realign command.
+     - high
+     - Same cause as X35. While disarmed the expected number follows ``last_seq`` plus one, and
+       the group arms only where ``last_seq`` advanced since the read before, so a stopped link
+       is never armed on; this holds for the group enable, a processing reset and a crossing
+       reset during the stop.
+     - ``rx-test`` (``rx-handover-faults``: 21 stops armed by the enable, held crossing starts
+       and the processing reset). Both pass at fb5a7dc; on the RTL before the mend the jumps passed about 1,950 good crossings of older crossings and the stops 1,600 to 1,700.
+   * - X37. One group that cannot align (a sample lane stuck) kept its side and the path down
+       after the frame clocks returned, and from power-up, and the side restarted every 50 us.
+     - high
+     - A side comes up with both groups aligned, or from 30 us after its word domains are
+       released with one of them. Only a side with no group aligned at 50 us restarts. The
+       path check expects every aligned group of an up side (specification, Lost clocks and
+       recovery).
+     - ``test-top`` (``tb_supervisor``: groups 0, 1 and 3 stuck, power-up with group 1 stuck,
+       bad divider phase), scenarios ``unaligned_group_left``, ``unaligned_group_right`` and
+       ``unaligned_group_power_up``. All pass at fb5a7dc (path up 82.9 us after the return in ``tb_supervisor``); before the mend the path was not up 118 us after the return, or 200 us after power-up.
+   * - X38. A stop of every frame clock for 2 crossings sent frames of codes two crossings old at
+       153.8 ns, and stops of 1 and 1.5 crossings sent malformed frames. The ``clk_eth`` stop
+       detector acts only after clk_out runs again, and the disarm reaches the send decision
+       through the clk_out synchronizer.
+     - high
+     - Page 5 keeps a stop hold in clk_out, set asynchronously while PLL_LL is unlocked or the
+       detector sees clk_out stopped, and released only by a fresh disarm through the arming
+       synchronizer. It rests on PLL_LL dropping its lock no later than its outputs stop,
+       which the PLL model does and hardware must confirm (known issues).
+     - ``xso-test`` (``tb_out`` stalls of 0.5 to 20 crossings), scenario ``short_stops``, and
+       ``short_stops_sweep`` outside CI. Pass at fb5a7dc; before the mend ``tb_out`` found 77 errors and ``short_stops`` frames at 153.8 ns.
+   * - X39. A reset of the crossing domain alone cleared the toggle asynchronously, which the
+       other domains took as a crossing start labelled 0. Its entry matched label 0 after the
+       release, and the first frame carried the codes of the last crossing before the reset.
+     - high
+     - The toggle and ``xnum`` have no asynchronous reset. A synchronizer of the reset stops the
+       toggle and clears the number on a clock edge. Held output entries carry a written flag
+       that the processing reset clears.
+     - ``xso-test`` (``tb_labels``), scenario ``reset_xing_holds`` (16 resets of 7.7 to 929
+       crossings). Pass at fb5a7dc; before, 7 of 16 resets sent old codes.
+   * - X40. Every bc reset pulse left three crossings unframed on every output group, because the
+       output handover expected labels of the new numbering while the codes in flight carried
+       the old.
+     - high
+     - The expected label comes from a line of the numbers that the output crossings carried
+       as they entered, and the receive reader labels each crossing with the number taken at
+       its own start. Latency buffer records and the group-ok table still use the numbering
+       (known issues).
+     - ``xso-test`` (``tb_labels``), scenario ``bc_reset_phases`` (pulses 1 to 19 ns after the
+       frame edge). Pass at fb5a7dc; before, every pulse left crossings c - 2 to c unframed.
+   * - X41. At ``ACCEPT_LATENCY`` 2,031 to 2,040, and for a queued accept from 2,020, an event of
+       reason 0 carried words of the crossing 2,048 later. The age was judged once, 2 crossings
+       short of the overwrite, while the builder read the 32 words over 37 cycles.
+     - high
+     - The guard is 20 crossings, which covers the whole read, and ``ACCEPT_LATENCY`` takes at
+       most 2,020 (readout interface, page 6).
+     - ``readout-ci`` (``readout-parts`` ``record_age``: every latency from 2,020 to 2,040, a
+       lone accept and a burst). Passes at fb5a7dc; before, 31 events were torn.
+   * - X42. A write of ``DOMAIN_RESET`` bit 5 held the receive side in reset, and no later
+       request reached the board to clear it.
+     - high
+     - Bit 5 starts a receive reset of 1,000 ``clk_eth`` cycles (8 us) that ends by itself.
+     - ``test-top`` (``tb_global_regs``), ``eth-test`` (a request in every cycle around the end
+       of the receive reset), scenario ``rx_reset_release``. All pass at fb5a7dc; before, the reset was still applied 10 us after the write.
+   * - X43. ``LOSS_COUNT`` and ``RETRY_COUNT`` counted one where both sides went down, or two
+       time-outs came, in one cycle.
+     - low
+     - Each counter sums its events before its adder.
+     - ``test-top`` (``tb_supervisor +both_sides``). Passes at fb5a7dc; before, 1 for two sides.
+   * - X44. Frames longer than 1,518 bytes, and frames with RX_ER, were discarded without an FCS
+       error count.
+     - low
+     - The step into the discard state counts the error.
+     - ``eth-test`` (1,518, 1,519 and 1,604 bytes, RX_ER on one byte). Passes at fb5a7dc; before, the count stayed.
+   * - X45. ``SWAP_XNUM`` read 0 after a processing reset, while the bank was kept and restored.
+     - low
+     - The page keeps ``SWAP_XNUM`` beside the kept bank.
+     - ``filter-test`` (``filter-swap-xnum``). Passes at fb5a7dc; before, 0.
+   * - X46. The accept-rule flag was judged from the sampled crossing numbers, which jump at a bc
+       reset and stand still while the crossing domain is reset.
+     - medium
+     - The builder counts ``clk_proc`` cycles since the previous capture.
+     - ``readout-ci`` (``readout-parts`` ``accept_rule``, cases across a bc reset and a restart
+       of the crossing domain). Passes at fb5a7dc; before, cases (a) and (c) flagged and (b) not.
+   * - X47. When the output moved to the fallback clock, the clock line could give a rising edge
+       while the output cells still held the last slot of the last frame.
+     - medium
+     - The clock-line DCSC follows the clk_out DCSC by two ``clk_eth`` cycles, so clk_out has
+       had a fallback edge that loaded idle.
+     - ``xso-test`` (``tb_fallback``, 24 switches), ``xso-plant``, scenario
+       ``fallback_idle``. Pass at fb5a7dc; before, 2 of 24 switches put an edge on a held slot.
+   * - X48. ``make seeds`` and ``seeds7`` dropped every pnr target's exit status, so a seed that
+       met every clock but broke a crossing bound or the route bound passed the release.
+     - high (release check)
+     - Each pnr target writes its status, and a seed passes only with status 0 and every clock
+       met.
+     - ``seed-table-bad`` (CI). Run ZN is the first release run with it.
 
 Open after the review
 ---------------------

@@ -106,21 +106,32 @@ Function and latency
   number in a run of eight once every 64 crossings, so three stale crossings of every 64 pass the
   five-crossing acceptance run (found with the model, review cases record). A stopped word clock
   cannot cause this, because the handover buffer holds four entries.
-- **A reader behind its link takes entries of an earlier crossing.** The handover reader judges an
-  entry only by its sequence number, and the entries are indexed by two bits of it. After a
-  sequence jump of +1 to +3, or an arming while the link is stopped (by the group enable, a
-  crossing-domain or a processing reset), the reader runs one to three crossings behind the link
-  and passes the entries written that many crossings earlier, for good. ``make -f flow/rx.mk
-  rx-handover-faults``, the last step of ``rx-test``, fails on it.
-- **One group that cannot align holds its side down.** A side comes up only when both its groups
-  are aligned, so a group with a stuck sample lane keeps the path down after frame clocks 0 and 1
-  return, or from power-up, and keeps group 2 out after the right side returns. The top-level
-  scenarios ``unaligned_group_left``, ``unaligned_group_right`` and ``unaligned_group_power_up``
-  fail on it.
-- **LOSS_COUNT and RETRY_COUNT count two coinciding events as one.** The supervisor adds one for
-  either side's loss or time-out, so both sides going down in one crossing add one to
-  ``LOSS_COUNT`` and two time-outs in one cycle one to ``RETRY_COUNT``. The last step of ``make
-  test-top`` (the supervisor testbench with ``+both_sides``) fails on it.
+- **Records across a bc reset.** The latency buffer addresses its records by ``xnum[10:0]`` and
+  restarts its written run at a jump of the numbers, so for about ``ACCEPT_LATENCY`` crossings
+  after each bc reset an accept whose accepted crossing lies before the reset gets reason 2 with
+  zero data. Such events are flagged and never carry wrong data. A record index that counts
+  crossings in time would keep them, and was not built.
+- **The group-ok table across a bc reset.** ``group_ok_table`` in the top level is written at
+  ``hv_xnum[1:0]`` and read at ``fa_xnum[1:0]`` about three crossings later, so across a bc reset
+  one or two crossings can take another crossing's group-ok bit into their record flags. Found
+  by reading the code; no test drives a group fault at a bc reset.
+- **The output stop hold rests on the PLL_LL lock.** A stop of clk_out shorter than the
+  ``clk_eth`` detector can see is covered only because PLL_LL drops its lock no later than its
+  outputs stop, which the PLL model does and hardware must confirm. A lock glitch too short for
+  the supervisor to see keeps the output idle until the next path down and up.
+- **Two failed groups on one side** cannot be told from a bad CLKDIVF phase, so that side
+  restarts every 50 us and counts each restart in ``RETRY_COUNT``. On the left side this keeps the
+  path down although the right side's groups could pass.
+- **A sequence jump of -1** lets the next crossing's write land 1.4 ns before the read of the
+  entry it rewrites. If a group's writes fall in the first 1.4 ns of the write window (48.6 to
+  50.0 ns), one crossing can pass with the next crossing's samples. Found by reasoning, not tested.
+- **The bus-requested receive reset lasts 8 us** whatever the host writes, so a request sent
+  within 8 us of it gets no answer and must be repeated.
+- **The filter's copy status after a processing reset.** The copy-loaded bit and the number of
+  the last copied set clear, although the inactive bank keeps the copy. The filter interface
+  lists the copy engine as cleared. The filter array's simulation-only swap assertion can also
+  fire falsely when a bc reset falls between the register side's check and the swap, with a
+  target of 0 or 1.
 - **rx-lockstep needs a new reference.** ``make -f flow/rx.mk rx-lockstep`` (outside CI) fails
   against its reference of commit 53e7134 from the first step, as intended, because the tap
   settling and the eye choice changed (D7).
@@ -162,14 +173,14 @@ Verification
   but never captured, so four accepts had no event and every later event carried the record of
   the accept four places later. The readout now closes while that domain is reset, and the scenario
   passes.
-- **Four CI targets fail on tests of faults not yet fixed.** ``readout-ci`` fails in
-  ``readout-parts``: at ``ACCEPT_LATENCY`` 2,020 to 2,039 events of reason 0 carry data words of
-  the crossing 2,048 later (part record_age), and the rule flag follows the sampled crossing
-  numbers across a bc_reset and a restart of the crossing domain (part accept_rule).
-  ``eth-test`` fails because frames over 1,518 bytes or with RX_ER are discarded without an FCS
-  count. ``filter-test`` fails in ``filter-swap-xnum``, because ``SWAP_XNUM`` reads 0 after a
-  processing reset. The scenario rx_reset_release fails because a write of ``DOMAIN_RESET`` bit 5
-  alone never ends its receive reset, and it is listed in ``tests/known_failures.txt``.
+- **Short crossing resets and one-clock stalls.** Two register writes back to back hold the
+  crossing reset for at least 7.7 crossings, so holds of 1 to 7 crossings are not run at the top
+  level (``tb_labels`` runs 1 to 30 at unit level). The output testbench's clock stalls run only in
+  the image's one-clock form, not the 120 MHz buffered form.
+- **The recovery_time figure of the scenario record is older.** ``runs/top_scenarios.rst`` gives
+  72.8 us to the first valid frame; the scenario now measures 75.66 us, on the RTL before and
+  after the supervisor change alike, which is still within the 100 us limit. The cause of the
+  difference was not traced.
 - **No top-level access lands in the first cycle after a reset ends**, except the request of
   rx_reset_release after the receive reset (the RGMII path places the others about 15
   ``clk_eth`` cycles later). The reset-edge unit testbenches present a transfer in the

@@ -196,7 +196,7 @@ $(GATE_BUILD)/scp_top_sim.v: $(GATE_BUILD)/scp_top_netlist.v
 GATE_PRIMS := $(sort $(wildcard sim/prims/*.v sim/prims/*.sv))
 
 $(GATE_BUILD)/obj/tb_top: $(GATE_BUILD)/scp_top_sim.v $(TB_SOURCES) $(GATE_PRIMS) tb/gate/ecp5_cells.v tb/xcheck_cells.v
-	$(VERILATOR) $(VERILATOR_FLAGS) -MAKEFLAGS "OPT_FAST=$(GATE_OPT) OPT_SLOW=$(GATE_OPT)" -I$(GATE_CELLS) \
+	$(VERILATOR) $(VERILATOR_FLAGS) +define+TB_GATE -MAKEFLAGS "OPT_FAST=$(GATE_OPT) OPT_SLOW=$(GATE_OPT)" -I$(GATE_CELLS) \
 	  -Mdir $(GATE_BUILD)/obj -o tb_top tb/gate/ecp5_cells.v tb/xcheck_cells.v $(GATE_PRIMS) \
 	  rtl/common/scp_pkg.sv $(GATE_BUILD)/scp_top_sim.v $(TB_SOURCES) > $(GATE_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(GATE_BUILD)/build.log; echo "FAIL gate: netlist testbench did not build"; exit 1; }
@@ -256,7 +256,7 @@ $(GATE_PLANT)/scp_top_sim.v: $(GATE_BUILD)/scp_top_sim.v
 	test $$(diff $< $@ | grep -c '^>') -eq 1
 
 $(GATE_PLANT)/obj/tb_top: $(GATE_PLANT)/scp_top_sim.v $(TB_SOURCES) $(GATE_PRIMS) tb/gate/ecp5_cells.v tb/xcheck_cells.v
-	$(VERILATOR) $(VERILATOR_FLAGS) -MAKEFLAGS "OPT_FAST=$(GATE_OPT) OPT_SLOW=$(GATE_OPT)" -I$(GATE_CELLS) \
+	$(VERILATOR) $(VERILATOR_FLAGS) +define+TB_GATE -MAKEFLAGS "OPT_FAST=$(GATE_OPT) OPT_SLOW=$(GATE_OPT)" -I$(GATE_CELLS) \
 	  -Mdir $(GATE_PLANT)/obj -o tb_top tb/gate/ecp5_cells.v tb/xcheck_cells.v $(GATE_PRIMS) \
 	  rtl/common/scp_pkg.sv $(GATE_PLANT)/scp_top_sim.v $(TB_SOURCES) > $(GATE_PLANT)/build.log 2>&1 \
 	  || { tail -40 $(GATE_PLANT)/build.log; echo "FAIL gate: planted netlist did not build"; exit 1; }

@@ -2226,13 +2226,20 @@ module tb_top;
   real pll_clock_ps = -1.0;
   real line_change_ps [4];
 
+  // The netlist keeps no path_up net, and the pin scenarios do not run on it.
+`ifdef TB_GATE
+  wire dut_path_up = 1'b0;
+`else
+  wire dut_path_up = dut.path_up;
+`endif
+
   // PIN WATCHERS
   // A rising edge of the clock line that no rising edge of PLL_LL's clk_out90 made (past the
   // DCSC delay) comes from the fallback clock. Its lines are judged 1 ps later, and a line that
   // changed on the edge itself counts as not at 0.
   task automatic watch_path();
     forever begin
-      @(negedge dut.path_up);
+      @(negedge dut_path_up);
       path_down_ps = $realtime;
       path_falls++;
       clock_returned = 0;
@@ -2303,7 +2310,7 @@ module tb_top;
       @(trig_frame);
       for (int q = 0; q < 4; q++) begin
         if (trig_frame[q] !== 1'b1 || frames[q] === 1'b1) continue;
-        if (!frames_watched || dut.path_up === 1'b1 || clock_returned || $realtime - path_down_ps <= FRAME_GRACE_PS) continue;
+        if (!frames_watched || dut_path_up === 1'b1 || clock_returned || $realtime - path_down_ps <= FRAME_GRACE_PS) continue;
         frames_while_down++;
         if (frames_while_down <= 5)
           fail($sformatf("frame on group %0d at %0.3f ns, %0.3f ns after the path went down and before the output clock returned",
@@ -2374,9 +2381,9 @@ module tb_top;
     // recovery
     deadline = $realtime + 300.0e6;
     if (path_falls != falls)
-      while (dut.path_up !== 1'b1 && $realtime < deadline) #5000;
+      while (dut_path_up !== 1'b1 && $realtime < deadline) #5000;
     while (dut.hv_ok !== 4'hF && $realtime < deadline) #5000;
-    if (dut.path_up !== 1'b1 || dut.hv_ok !== 4'hF) begin
+    if (dut_path_up !== 1'b1 || dut.hv_ok !== 4'hF) begin
       fail($sformatf("path not back 300 us after a stop of %0.2f crossings", length / 14.0));
       return;
     end
