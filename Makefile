@@ -214,7 +214,7 @@ pack: $(NETLIST)
 	  $$python tests/unit/top/floorplan_check.py $(BUILD)/pack/packed.json flow/floorplan.py
 
 # A copy of the regions that leaves the LUTs of receive group 2 free must be reported, and only that
-# block. So must a copy that boxes the carry-fed read label bits with their output groups, one that
+# block. So must a copy that puts each held code in the window of another supercell, one that
 # leaves the held words of the status handshakes free, and one that boxes their clk_eth side too.
 floorplan-bad:
 	python=$$(ldd $$(command -v nextpnr-ecp5) | grep -o 'libpython3\.[0-9]*' | head -n 1 | sed 's/^lib//'); \
@@ -227,7 +227,7 @@ floorplan-bad:
 	    test $$(grep -c '^FAIL' $(BUILD)/pack/floorplan_$$1.log) -eq 1 && grep -q "^FAIL $$3" $(BUILD)/pack/floorplan_$$1.log; \
 	  }; \
 	  plant bad 's/elif rx_cell.match(name) and cell.type in LOGIC:/elif rx_cell.match(name) and cell.type in LOGIC and not (name.startswith("g_rx[2].") and cell.type == "TRELLIS_COMB"):/' 'receive group' && \
-	  plant carry 's/elif output_cell.match(name) and cell.type in LOGIC and not carry_tied(cell):/elif output_cell.match(name) and cell.type in LOGIC:/' 'slice ties' && \
+	  plant held 's/return "window%d" % int(match.group(1))/return "window%d" % ((int(match.group(1)) + 16) % 32)/' 'slice ties' && \
 	  plant status_free 's/(?:held|req_toggle/(?:req_toggle/' 'status handshake' && \
 	  plant status_eth 's/(?:held|req_toggle|ack_sync|data_src)//' 'status handshake'
 

@@ -178,12 +178,15 @@ accept pin is sampled on clk_xing, which fixes the crossing it refers to.
 
 A reset of the crossing domain stops the toggle and clears ``xnum`` on a
 clk_xing edge, two edges after the reset is asserted, through a two-register
-synchronizer (``run_sync``) of its own. Neither has an asynchronous reset,
-because the falling-edge registers take them at any time, and an asynchronous
-clear of a high toggle would be an edge that starts a crossing labelled 0 in
-the middle of a crossing. The release is synchronous already, and the first
-crossing start after it carries number 1, three clk_xing edges after the
-release.
+synchronizer (``run_sync``) of its own. Neither takes the domain's
+asynchronous reset, because the falling-edge registers take them at any time,
+and an asynchronous clear of a high toggle would be an edge that starts a
+crossing labelled 0 in the middle of a crossing. The release is synchronous
+already, and the first crossing start after it carries number 1, three
+clk_xing edges after the release. Only ``rst_xing_lock``, asserted while
+PLL_LL is unlocked, clears both at once. It gives the toggle a defined start,
+and any crossing start that it makes is not used, because the same lock holds
+the processing domain in reset and the output in its stop hold.
 
 Resets
 ------
@@ -425,6 +428,10 @@ few units take an Ethernet copy through a reset synchronizer of their own.
      - ``rst_xing``
      - pin registers and accept sampling (the crossing number stops through its own synchronizer)
      - 68
+   * - xing
+     - ``rst_xing_lock``
+     - crossing toggle and number, cleared at once while PLL_LL is unlocked
+     - 33
    * - out
      - ``rst_out``
      - output handover and framer, arming synchronizer of page 5

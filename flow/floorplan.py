@@ -104,8 +104,7 @@ columns_per_copy = CELLS // len(lane_copies)
 
 # CARRY TIES
 # A flip-flop fed by a carry chain is packed into the chain's slice, so it takes no region of its
-# own. The read label registers of all four groups load the same subtracted crossing number, and
-# 30 of its bits carry a group's name. Boxed with their groups, they tied one carry chain to four
+# own. Flip-flops of four output groups fed by one chain, boxed with their groups, tied it to four
 # disjoint boxes, and strict legalisation searched for a place for it without end (run ZD).
 def port_driver(cell, wanted):
     for port_name, port in cell.ports:

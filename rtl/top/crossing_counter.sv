@@ -2,6 +2,7 @@
 module crossing_counter (
   input  logic        clk_xing,
   input  logic        rst_xing,
+  input  logic        rst_lock,       // PLL_LL not locked, released on clk_xing
   input  logic        bc_reset_pin,   // synchronous to the crossings
   input  logic        accept_pin,     // synchronous to the crossings
 
@@ -28,9 +29,11 @@ module crossing_counter (
 
   // RUN SYNCHRONIZER
   // The toggle and the number stop and clear on a clock edge, two edges after the reset is
-  // asserted, and never asynchronously. The crossing phase takes both in one register without a
-  // synchronizer, so an asynchronous clear of a high toggle was a crossing start labelled 0 in the
-  // middle of a crossing. The release is synchronous already and reaches the run bit cleanly.
+  // asserted. The crossing phase takes both in one register without a synchronizer, so an
+  // asynchronous clear of a high toggle was a crossing start labelled 0 in the middle of a
+  // crossing. The release is synchronous already and reaches the run bit cleanly. Only the PLL_LL
+  // lock clears them at once, to give the toggle a defined start; that reset also holds the
+  // processing domain in reset and the output in its stop hold, so no start it makes is used.
   (* keep *) logic [1:0] run_sync;
 
   initial run_sync = '0;
@@ -44,8 +47,11 @@ module crossing_counter (
     xnum        = '0;
   end
 
-  always_ff @(posedge clk_xing)
-    if (!run_sync[1]) begin
+  always_ff @(posedge clk_xing or posedge rst_lock)
+    if (rst_lock) begin
+      xing_toggle <= 1'b0;
+      xnum        <= '0;
+    end else if (!run_sync[1]) begin
       xnum <= '0;
     end else begin
       xing_toggle <= ~xing_toggle;

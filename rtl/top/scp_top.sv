@@ -144,9 +144,10 @@ module scp_top #(
   assign word_l_reset_request = !lock_ul || hold_word[0] || domain_reset[3];
   assign word_r_reset_request = !lock_ur || hold_word[1] || domain_reset[4];
 
-  logic rst_xing, rst_proc_root, rst_out, rst_word_l_root, rst_word_r_root;
+  logic rst_xing, rst_xing_lock, rst_proc_root, rst_out, rst_word_l_root, rst_word_r_root;
 
   reset_sync reset_xing   (.clk(clk_xing),   .rst_in(!lock_ll || hold_path || domain_reset[0]), .rst_out(rst_xing));
+  reset_sync reset_lock   (.clk(clk_xing),   .rst_in(!lock_ll),                                 .rst_out(rst_xing_lock));
   reset_sync reset_proc   (.clk(clk_proc),   .rst_in(proc_reset_request),                       .rst_out(rst_proc_root));
   reset_sync reset_out    (.clk(clk_out),    .rst_in(!lock_lr || out_reset_apply),              .rst_out(rst_out));
   reset_sync reset_word_l (.clk(clk_word_l), .rst_in(word_l_reset_request),                     .rst_out(rst_word_l_root));
@@ -194,7 +195,7 @@ module scp_top #(
   logic [31:0] accept_xnum;
 
   crossing_counter crossings (
-    .clk_xing, .rst_xing, .bc_reset_pin(bc_reset), .accept_pin(accept),
+    .clk_xing, .rst_xing, .rst_lock(rst_xing_lock), .bc_reset_pin(bc_reset), .accept_pin(accept),
     .xing_toggle, .xnum, .accept_pulse(accept_xing), .accept_xnum
   );
 

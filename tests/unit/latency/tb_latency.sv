@@ -68,7 +68,7 @@ module tb_latency;
   logic [31:0] xnum_proc, xnum_out;
 
   crossing_counter crossings (
-    .clk_xing, .rst_xing, .bc_reset_pin(1'b0), .accept_pin(1'b0),
+    .clk_xing, .rst_xing, .rst_lock(1'b0), .bc_reset_pin(1'b0), .accept_pin(1'b0),
     .xing_toggle, .xnum, .accept_pulse(), .accept_xnum());
 
   // The crossing clock's registers switch 100 ps after the common edge, as clock to output does,

@@ -42,7 +42,7 @@ module tb_labels;
   logic [31:0] xnum_proc, xnum_out;
 
   crossing_counter counter (
-    .clk_xing, .rst_xing, .bc_reset_pin, .accept_pin(1'b0),
+    .clk_xing, .rst_xing, .rst_lock(1'b0), .bc_reset_pin, .accept_pin(1'b0),
     .xing_toggle, .xnum, .accept_pulse(), .accept_xnum());
 
   crossing_phase #(.CYCLES(2)) phase_proc (
