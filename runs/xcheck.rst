@@ -13,6 +13,13 @@ passed again (966 output frames, 6 register answers, 2 event frames, Busy fell l
 output frames, 6 register answers, 2 event frames, Busy fell twice and rose once, last at
 50.748 us).
 
+The release run ZN (commit 4874ab3, with the pin-level mends) failed it: no output frame, busy
+never fell, 10 stimulus steps failed, while every pin kept 0 unknown samples. The crossing-domain
+reset mend had left the crossing toggle without a reset, so it started unknown and never
+resolved, and no crossing started. With the toggle cleared while PLL_LL is unlocked, commit
+47e4404 passed in the working tree (not a clean clone): 965 output frames, 6 register answers, 2
+event frames, busy fell twice and rose once, last at 50.676 us, 0 unknown samples on every pin.
+
 What is checked
 ---------------
 
