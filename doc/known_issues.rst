@@ -4,8 +4,17 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **Only the right word clock meets its target on the landed netlist.** The image's netlist (run
-  ZM, ``runs/pnr_full.rst``, seed 2, grade 8) gives ``clk_out`` 63.63 MHz against 80, the word
+- **The image's final netlist is not routed, and the release check is not met.** The pin-level
+  mends (design review X35 to X48) changed the netlist after run ZM. Run ZN placed eight seeds of
+  commit 4874ab3 and run ZO seed 2 of the final commit 47e4404 at both grades, and every one was
+  stopped while routing (``runs/pnr_full.rst``), at 2.7 to 3 minutes per iteration where earlier
+  netlists needed 84 to 131 iterations. By the placer's estimate seed 2 at grade 8 gives
+  ``clk_out`` 62.04, the word clocks 80.97 and 88.87 and ``clk_eth`` 78.52 MHz. So the final
+  netlist has no routed timing, no routed crossing delays and no bitstream, and ``make seeds``,
+  which now passes a seed only where its pnr target passed and every clock met, has no passing
+  seed.
+- **Only the right word clock meets its target on a routed netlist.** The last routed netlist (run
+  ZM, ``runs/pnr_full.rst``, seed 2, grade 8, before the pin-level mends) gave ``clk_out`` 63.63 MHz against 80, the word
   clocks 62.76 and 82.88 against 80 and ``clk_eth`` 75.00 against 125. Run ZL, the netlist before
   the handshake and receive page changes, gave 65.05, 77.59, 83.17 and 65.39 MHz, run ZK (ab0fbf6)
   70.91 MHz for ``clk_out`` (seed 1) and run ZJ (3bf0f60) 80.22 and 83.45 MHz for the word clocks
