@@ -42,19 +42,25 @@ on this run, and the target checks that on every run. Before it summarizes, ``tb
 Coverage result
 ---------------
 
-The latest run is at commit 8211778 (``make tb-coverage`` in a clean clone, with three place and
+The latest run is on the RTL of commit 47e4404, the image after the pin-level mends (``make -f
+flow/tb.mk tb-coverage TB_JOBS=4`` in the working tree at that commit, beside two
+place-and-route runs, the gate-level build and the rate run). All 51 scenarios of the CI list
+passed and wrote their coverage files, and the summary's five bad inputs were caught. It covers
+3,394 of 3,543 RTL lines (95.8%):
+
+::
+
+    rtl lines covered: 3394 / 3543 (95.8%), required 90.0%
+    PASS coverage
+
+The run before it is at commit 8211778 (``make tb-coverage`` in a clean clone, with three place and
 route jobs and the other verification runs beside it), the RTL of runs ZL and ZM: the copies of
 ``hv_ok`` and of the bank state per band, the split handshake load enables and the receive page's
 field selects beside their snapshots. All 43 scenarios of the CI list passed and wrote their
 coverage files, and the summary's five bad inputs were caught. It covers 3,331 of 3,480 RTL lines
 (95.7%).
 
-::
-
-    rtl lines covered: 3331 / 3480 (95.7%), required 90.0%
-    PASS coverage
-
-The run before it, at commit 9a9c255 (the RTL of runs ZJ and ZK), covered 3,284 of 3,430 lines
+The run before that, at commit 9a9c255 (the RTL of runs ZJ and ZK), covered 3,284 of 3,430 lines
 (95.7%) with the same 43 scenarios.
 
 The run before it is at commit 559ffaa, the RTL of the first routed image (``make -f flow/tb.mk
