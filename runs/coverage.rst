@@ -308,6 +308,12 @@ gave the same figures on the netlist as on the RTL.
    * - whole target
      - 26 min 14 s
 
+On commit 47e4404, with the pin-level mends (``make -f flow/tb.mk tb-gate`` in the working tree,
+beside the coverage and rate runs), the netlist testbench built with ``TB_GATE`` defined and smoke
+passed on the netlist, and the block RAM model checks passed with the swapped halves caught. The
+release run ZN of 4874ab3 had failed this target at the build, because the pin scenarios read a
+net that the netlist does not keep.
+
 On commit 8211778 (``make tb-gate`` in a clean clone, with three place and route jobs beside it)
 smoke passed on the netlist in 180 s, with latencies of 162.601 to 162.615 ns and otherwise the
 figures of commit 559ffaa below. On commit 9a9c255 it passed in 157 s with the figures of 559ffaa.
