@@ -243,7 +243,7 @@ Verification
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlists of commits
   559ffaa (``runs/coverage.rst``, and release 1.0), a24612b and 8211778. It covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
-  384.6 kHz with no error on commits 56f9fe8 and 559ffaa, in release 1.0, on commit 2d13d89,
+  384.6 kHz with no error on commits 47e4404, 56f9fe8 and 559ffaa, in release 1.0, on commit 2d13d89,
   whose RTL is that of a24612b, and on commits 9a9c255 and 8211778 (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.

@@ -24,7 +24,10 @@ accepts) and fails the new one from event 335 on (608 failed checks). The run on
    accept_rate: 4124768 group crossings, 32998144 codes (3346303 nonzero), latency 162.601 to 162.617 ns, 0 code errors, 0 latency errors
    PASS accept_rate
 
-The run took 103 minutes (4.4 us of simulated time per second). Events on rows 0 to 2 of a replay
+The run took 103 minutes (4.4 us of simulated time per second). On the RTL of commit 47e4404,
+with the pin-level mends (working tree, beside coverage, the gate-level build and two
+place-and-route runs), it gave the same seven lines, figure for figure, in 80 minutes, and
+``trigger_continuous`` passed. Events on rows 0 to 2 of a replay
 (1%) are not compared, busy never rose, so the run does not exercise busy, and the run uses one
 fixed Poisson stream. The ``trigger_continuous`` step of ``tb-long`` ignores its ``+rows`` and
 ``+long`` arguments and replays the same 256 rows as the pileup scenario. Busy never rose, the line carried
