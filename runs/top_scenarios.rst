@@ -65,10 +65,23 @@ Runs
      - ten scenarios for review findings added (32 in all); the readout closes while the crossing clock's domain alone is reset
      - 31
      - 1
+   * - 10
+     - c564f0b
+     - eight scenarios for defects found at the image's pins added to the 43 and the two random-start entries (53 entries), run on the RTL before their mends
+     - 45
+     - 8
+   * - 11
+     - 47e4404
+     - the pin-level mends (design review X35 to X47) and the crossing toggle's lock reset
+     - 53
+     - 0
 
 Run 3 includes the changes of commits 8681c31, ad24184 and 2bdaf98, run 4 those of d96b2e3,
 30a2e66 and ad729b1, run 6 those of 477f19c and b5a4f16, and run 7 those of 757cc25, 67732aa and
-a574d0d. Run 8 was made on 191c38a's RTL before its commit, and run 9 on 1535d87.
+a574d0d. Run 8 was made on 191c38a's RTL before its commit, and run 9 on 1535d87. In run 10 the
+45 old entries passed in CI and the eight new scenarios failed one by one on c564f0b's RTL (short
+stops, fallback idle, crossing resets, bc reset phases, three unaligned groups and the receive
+reset release); run 11 is ``tb-ci`` of CI in a clean clone of 47e4404.
 
 Causes and fixes
 ----------------
