@@ -247,12 +247,12 @@ Verification
   whose RTL is that of a24612b, and on commits 9a9c255 and 8211778 (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time above the aim under load, not timed alone.** A clean clone of commit 47e4404 ran
-  ``.ci/run`` in 24.9 minutes with an empty HOME beside two place-and-route runs, the coverage and
-  gate-level builds and the rate run (23 of 23 targets, ``tb-ci`` 53 of 53, 1,491 s of it). The
-  eight scenarios added with the pin-level mends take about 5 minutes of ``tb-ci``. Commit 44f8080,
-  with 45 scenarios, took 17.0 minutes alone. Whether the present list meets the 20-minute aim on
-  a quiet machine was not measured.
+- **CI time is over the 20-minute aim.** A clean clone of commit 75796e7 ran ``.ci/run`` in 22.3
+  minutes with an empty HOME and no other job on the machine (23 of 23 targets, ``tb-ci`` 53 of 53
+  in 1,337 s), and one of 47e4404 in 24.9 minutes beside other runs. The eight scenarios added
+  with the pin-level mends take about 5 minutes of ``tb-ci``; commit 44f8080, with 45 scenarios,
+  took 17.0 minutes alone. Shortening the longest scenarios or running more of them at once was
+  not tried.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
