@@ -338,8 +338,8 @@ netlist that it synthesizes, after packing.
      - 632, 454, 511
    * - proc
      - ``rst_proc[0]``
-     - crossing phase, arming, group validity table
-     - 125
+     - crossing phase, arming, group validity queue
+     - 129
    * - proc
      - ``rst_proc[1]``
      - receive handover reader: read strobe, read number and missed-read count
@@ -382,7 +382,7 @@ netlist that it synthesizes, after packing.
    * - proc
      - ``rst_proc[9]``
      - readout
-     - 437
+     - 497
    * - proc
      - ``rst_proc[10]``
      - monitor

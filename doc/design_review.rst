@@ -1157,8 +1157,7 @@ mend is in the netlist of run ZN.
      - high
      - The expected label comes from a line of the numbers that the output crossings carried
        as they entered, and the receive reader labels each crossing with the number taken at
-       its own start. Latency buffer records and the group-ok table still use the numbering
-       (known issues).
+       its own start. Latency buffer records and the group-ok bits are mended in X49 and X50.
      - ``xso-test`` (``tb_labels``), scenario ``bc_reset_phases`` (pulses 1 to 19 ns after the
        frame edge). Pass at fb5a7dc; before, every pulse left crossings c - 2 to c unframed.
    * - X41. At ``ACCEPT_LATENCY`` 2,031 to 2,040, and for a queued accept from 2,020, an event of
@@ -1208,6 +1207,22 @@ mend is in the netlist of run ZN.
      - Each pnr target writes its status, and a seed passes only with status 0 and every clock
        met.
      - ``seed-table-bad`` (CI). Run ZN is the first release run with it.
+   * - X49. For about ``ACCEPT_LATENCY`` crossings after every bc reset, an accept whose accepted
+       crossing lay before the reset got reason 2 and zero data, because the latency buffer
+       addressed its records by ``xnum[10:0]`` and restarted its written run at the jump.
+     - medium
+     - Records are addressed by a count of crossing starts that a bc reset does not clear. A
+       write and an accept find their crossing's index by its number among the last eight
+       starts, and a write whose number does not match its index is not trusted.
+     - ``readout-ci`` (``readout-bc``), scenario ``bc_reset_accepts``.
+   * - X50. The top level kept each crossing's group-ok bits in a table indexed by ``xnum[1:0]``,
+       so across a bc reset a record could take another crossing's group flags. Found by
+       reading the code.
+     - medium
+     - The bits go through a four-entry queue indexed by counts of ``hv_valid`` and
+       ``fa_valid``. A simulation assertion compares each entry's crossing number with the
+       record's in every top-level scenario.
+     - Scenario ``bc_reset_accepts`` and the assertion in every scenario of ``tb-ci``.
 
 Open after the review
 ---------------------

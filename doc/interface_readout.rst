@@ -10,7 +10,9 @@ register and stream side.
 Data flow
 ---------
 
-We write one 1,035-bit record per crossing into 115 EBRs of 2,048 x 9 at address ``xnum[10:0]``.
+We write one 1,035-bit record per crossing into 115 EBRs of 2,048 x 9, addressed by the low 11 bits
+of the crossing's index. The index counts crossing starts in ``clk_proc`` and is not cleared by a
+bc reset, so records before and after a reset of the numbers keep their order.
 The EBRs are instantiated as DP16KD with the output register of the read port in use, and two
 slice registers follow, so a record is ready four cycles after its read. The second of them holds
 only the 11 status bits and, for each output group, the word of the supercell that the builder
@@ -18,8 +20,32 @@ names a cycle ahead, picked beside the blocks so that the whole record never cro
 on ``clk_xing``, and the top hands the unit the sampled level (``accept_xing``) with the crossing
 number at sampling (``accept_xnum``). Every crossing with the pin high is one accept, also on
 consecutive crossings. The unit holds that pair for one crossing and takes it into ``clk_proc`` at
-a fixed slot. The accepted crossing is ``accept_xnum - ACCEPT_LATENCY``, and its record is read at
-that address modulo 2,048.
+a fixed slot. The accepted crossing is the one that started ``ACCEPT_LATENCY`` crossings before the
+crossing sampled, and its record is read at that crossing's index modulo 2,048. A bc reset between
+the two changes neither the crossing nor its record. The event still names it
+``accept_xnum - ACCEPT_LATENCY`` (modulo 2\ :sup:`32`), a number of the new count where a bc reset
+lies between them.
+
+Crossing index
+--------------
+
+The unit takes ``xing_start`` with the number of the crossing it begins (``start_xnum``) and keeps
+the number and index of the last eight starts. Each record write carries the number its crossing
+started with (``rec_xnum``). We use these rules:
+
+- A write takes the index after the previous write's. It is trusted only if the kept start at that
+  index has the write's number, which is checked in the next cycle.
+- A write that fails the check looks its number up among the kept starts. Where exactly one start
+  has it, the next writes take the indexes that follow. The write that failed, and the one after
+  it, are not trusted.
+- An accept looks up its sampled number among the kept starts in its capture cycle. Where no start
+  or more than one start has that number, its event has reason 2.
+
+In the image a write comes four starts after its own, and an accept is captured two starts after
+the crossing it was sampled in, so both are always among the eight kept. A number is held by two
+kept starts only after two bc resets less than eight crossings apart, and then records and events
+of those crossings are flagged, never taken for another crossing. After a processing reset, the
+writes of crossings that started before it, and the next two, are not trusted.
 
 The event builder queues accepts (32 entries), reads the record, and writes a whole event into a
 dual-clock FIFO of 1,024 words (two EBRs, Gray-coded pointers). Each event in the FIFO starts with
@@ -69,8 +95,8 @@ before or during its read gives reason 3. ``ACCEPT_LATENCY`` is limited to 2,020
 lone accept, read a few crossings after its sampling, inside the guard. An accept that waits in
 the queue is read later, and near the limit its record can be overwritten. The testbench reads
 pairs of accepts 4 to 17 crossings apart at the limit, whose second records are read across the
-guard. The run restarts whenever the written xnum does not follow the previous one, so a change of the
-crossing counter cannot make an old record look current. A record outside the run gives a
+guard. The run restarts after any write that fails the index check, so a gap in the writes or a
+reset cannot make an old record look current. A record outside the run gives a
 flagged event with zero data (reason 2 or 3 below). After a reset at crossing R, the accepts at
 R+1 to R+1,200 with the default latency therefore all read out flagged.
 

@@ -115,15 +115,14 @@ Function and latency
   number in a run of eight once every 64 crossings, so three stale crossings of every 64 pass the
   five-crossing acceptance run (found with the model, review cases record). A stopped word clock
   cannot cause this, because the handover buffer holds four entries.
-- **Records across a bc reset.** The latency buffer addresses its records by ``xnum[10:0]`` and
-  restarts its written run at a jump of the numbers, so for about ``ACCEPT_LATENCY`` crossings
-  after each bc reset an accept whose accepted crossing lies before the reset gets reason 2 with
-  zero data. Such events are flagged and never carry wrong data. A record index that counts
-  crossings in time would keep them, and was not built.
-- **The group-ok table across a bc reset.** ``group_ok_table`` in the top level is written at
-  ``hv_xnum[1:0]`` and read at ``fa_xnum[1:0]`` about three crossings later, so across a bc reset
-  one or two crossings can take another crossing's group-ok bit into their record flags. Found
-  by reading the code; no test drives a group fault at a bc reset.
+- **Records at a processing reset.** The writes of crossings that started before a processing
+  reset, and the next two, are not trusted, so their accepts get reason 2 although the records
+  were written after the reset. Those records are not valid anyway while the groups realign.
+- **The group-ok queue rests on the order of the data path.** Each record's group flags are read
+  from a queue whose pointers count ``hv_valid`` and ``fa_valid``. A crossing that entered the
+  crossbar and never left the filter would shift every later record's flags until the next
+  processing reset. No such case is known, and the simulation assertion has not fired in the
+  scenarios run, but the hardware has no check of its own.
 - **The output stop hold rests on the PLL_LL lock.** A stop of clk_out shorter than the
   ``clk_eth`` detector can see is covered only because PLL_LL drops its lock no later than its
   outputs stop, which the PLL model does and hardware must confirm. A lock glitch too short for

@@ -861,8 +861,10 @@ We rely on these accept rules:
 
 - an accept is a level of at least one crossing, timed to the crossings and sampled on
   ``clk_xing`` (its window is in the timing budgets of the external interfaces). The accepted
-  crossing is the sampled ``xnum`` minus the accept latency (register ``ACCEPT_LATENCY``, default
-  1,200, at most 2,020, so that the record of a lone accept is read whole before it is overwritten);
+  crossing is the one that started the accept latency (register ``ACCEPT_LATENCY``, default 1,200,
+  at most 2,020, so that the record of a lone accept is read whole before it is overwritten) crossings
+  before the one sampled, counted in crossings as they happen, so a bc reset between them changes
+  nothing. The event names it by the sampled ``xnum`` minus the latency;
 - two accepts are at least 4 crossings apart, and accepts are at most 400 kHz on average;
 - the trigger stops sending accepts within 400 ns of busy at our pin (assumed).
 
@@ -872,8 +874,10 @@ as ``clk_proc`` cycles between the captures of the two accepts, so a counter res
 the crossing domain between them does not change the flag. Accepts are also counted in
 ``clk_eth`` through a synchronizer, and a 25 ns pulse is seen at least three times at 125 MHz.
 
-The latency buffer is written every crossing at address ``xnum[10:0]`` with one record of
-1,035 bits in 115 EBRs of 2,048 x 9:
+The latency buffer is written every crossing with one record of 1,035 bits in 115 EBRs of
+2,048 x 9. A record's address is the low 11 bits of its crossing's index, a count of crossing starts
+in ``clk_proc`` that a bc reset does not clear. Each write and each accept finds its crossing's index
+by its number among the last eight crossing starts, as the readout interface describes:
 
 ============  ================================================================
 Bits          Field

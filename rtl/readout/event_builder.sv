@@ -20,9 +20,13 @@ module event_builder #(
   output logic [7:0]          open_base,      // first accept index built, stable while open
 
   // LATENCY BUFFER
+  output logic                buffer_find,    // index of accept_sample_xnum, two cycles later
+  input  logic                buffer_found,
+  input  logic [15:0]         buffer_found_index,
   output logic                buffer_rd_en,   // record four cycles later
-  output logic [31:0]         buffer_rd_xnum,
-  output logic [ADDRESS_COPIES-1:0][10:0] buffer_rd_address,   // equal copies of buffer_rd_xnum[10:0]
+  output logic [15:0]         buffer_rd_index,
+  output logic                buffer_rd_known,
+  output logic [ADDRESS_COPIES-1:0][10:0] buffer_rd_address,   // equal copies of buffer_rd_index[10:0]
   output logic [3:0][2:0]     buffer_cell,    // word select per output group, a cycle ahead
   input  logic [3:0][31:0]    buffer_word,
   input  logic [10:0]         buffer_status,  // record bits 1034 to 1024
@@ -157,13 +161,29 @@ module event_builder #(
     delay_violated    <= {delay_violated[TAG_DELAY-1:0], accept_close};
   end
 
+  // The latency buffer looks up the index of the sampled crossing in the capture cycle, and the
+  // answer joins the delay line two cycles later.
+  logic [TAG_DELAY-2:0]       delay_found;
+  logic [TAG_DELAY-2:0][15:0] delay_index;
+
+  assign buffer_find = accept_valid;
+
+  always_ff @(posedge clk_proc) begin
+    delay_found <= {delay_found[TAG_DELAY-3:0], buffer_found};
+    delay_index <= {delay_index[TAG_DELAY-3:0], buffer_found_index};
+  end
+
   logic        tag_ready;
   logic [31:0] tag_xnum;
   logic        tag_violated;
+  logic        tag_found;
+  logic [15:0] tag_index;
 
   assign tag_ready    = delay_valid[TAG_DELAY];
   assign tag_xnum     = delay_xnum[TAG_DELAY];
   assign tag_violated = delay_violated[TAG_DELAY];
+  assign tag_found    = delay_found[TAG_DELAY-2];
+  assign tag_index    = delay_index[TAG_DELAY-2];
 
   // INDEX
   // The Ethernet clock counts every crossing with the pin high, so a count past the next index
@@ -173,17 +193,17 @@ module event_builder #(
   // previous accept.
   logic [7:0] count_ahead;
   logic       counted;
-  logic [7:0] tag_index;
+  logic [7:0] tag_count;
 
   assign count_ahead = count - next_index;
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
       counted   <= 1'b0;
-      tag_index <= '0;
+      tag_count <= '0;
     end else if (delay_valid[TAG_DELAY-1]) begin
       counted   <= count_ahead != '0 && !count_ahead[7];
-      tag_index <= (count_ahead != '0 && !count_ahead[7]) ? next_index : next_index - 1'b1;
+      tag_count <= (count_ahead != '0 && !count_ahead[7]) ? next_index : next_index - 1'b1;
     end
 
   always_ff @(posedge clk_proc or posedge rst_proc)
@@ -195,8 +215,9 @@ module event_builder #(
       next_index <= next_index + 1'b1;
 
   // PENDING ACCEPTS
-  // Entry: placeholder flag, rule violated, index, accepted crossing, crossing at sampling.
-  localparam int ENTRY = 74;
+  // Entry: placeholder flag, rule violated, index, found flag and record index of the accepted
+  // crossing, accepted crossing, crossing at sampling.
+  localparam int ENTRY = 91;
   logic [ENTRY-1:0]    queue [2**QUEUE_AW];
   logic [QUEUE_AW:0]   head;
   logic [QUEUE_AW:0]   tail;
@@ -225,10 +246,11 @@ module event_builder #(
     if (!closed && !queue_full) begin
       if (tag_ready) begin
         push       = 1'b1;
-        push_entry = {1'b0, tag_violated, tag_index, tag_xnum - 32'(accept_latency), tag_xnum};
+        push_entry = {1'b0, tag_violated, tag_count, tag_found, tag_index - 16'(accept_latency),
+                      tag_xnum - 32'(accept_latency), tag_xnum};
       end else if (missed_any) begin
         push       = 1'b1;
-        push_entry = {1'b1, 1'b0, missed_index, 64'd0};
+        push_entry = {1'b1, 1'b0, missed_index, 81'd0};
       end
     end
   end
@@ -256,7 +278,7 @@ module event_builder #(
       if (tag_ready && queue_full && missed != '1) begin
         missed     <= missed + 1'b1;
         missed_any <= 1'b1;
-        if (!missed_any) missed_index <= tag_index;
+        if (!missed_any) missed_index <= tag_count;
       end else if (push && !tag_ready) begin
         missed       <= missed - 1'b1;
         missed_any   <= missed != 6'd1;
@@ -273,6 +295,8 @@ module event_builder #(
   logic [7:0]  index;
   logic [31:0] sample_xnum;
   logic [31:0] accepted_xnum;
+  logic [15:0] accepted_index;
+  logic        accepted_known;
   logic [5:0]  issue;          // word being selected, all ones for the tag word
   logic [5:0]  length;
 
@@ -285,12 +309,13 @@ module event_builder #(
     else          room <= fifo_free >= (FIFO_AW+1)'(EVENT_WORDS + 1 + 5);
 
   assign pop            = (state == B_IDLE) && !closed && !queue_empty && room;
-  assign buffer_rd_xnum = accepted_xnum;
+  assign buffer_rd_index = accepted_index;
+  assign buffer_rd_known = accepted_known;
 
   // The read enable is a register of its own because it fans out to all 115 EBRs.
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) buffer_rd_en <= 1'b0;
-    else          buffer_rd_en <= pop && !head_entry[73] && !closed;
+    else          buffer_rd_en <= pop && !head_entry[90] && !closed;
 
   // Closing discards the event under construction; the FIFO drops its uncommitted words.
   logic abort;
@@ -299,19 +324,19 @@ module event_builder #(
   // READ ADDRESS AND WORD SELECT COPIES
   // The read address reaches the 115 blocks of the latency buffer from its own copies, and the
   // word select of each output group from its own copy, all loaded from the next values in the
-  // cycle that accepted_xnum and issue load. One register for each took 13.5 and 6.2 ns of
+  // cycle that accepted_index and issue load. One register for each took 13.5 and 6.2 ns of
   // routing in the full image. The latency buffer registers the picked word, so the select
   // names the word of the next issue, which is issue + 1 throughout the data words.
-  logic [31:0]      accepted_next;
+  logic [15:0]      accepted_next;
   logic [5:0]       issue_next;
 
   always_comb begin
-    accepted_next = accepted_xnum;
+    accepted_next = accepted_index;
     issue_next    = issue;
     if (!rst_proc && !abort)
       case (state)
         B_IDLE:  if (pop) begin
-                   accepted_next = head_entry[63:32];
+                   accepted_next = head_entry[79:64];
                    issue_next    = '1;
                  end
         B_WORDS: issue_next = issue + 1'b1;
@@ -334,8 +359,10 @@ module event_builder #(
       violated      <= 1'b0;
       index         <= '0;
       sample_xnum   <= '0;
-      accepted_xnum <= '0;
-      issue         <= '0;
+      accepted_xnum  <= '0;
+      accepted_index <= '0;
+      accepted_known <= 1'b0;
+      issue          <= '0;
       length        <= '0;
     end else if (abort) begin
       state <= B_IDLE;
@@ -343,14 +370,16 @@ module event_builder #(
       case (state)
         B_IDLE:
           if (pop) begin
-            placeholder   <= head_entry[73];
-            violated      <= head_entry[72];
-            index         <= head_entry[71:64];
-            accepted_xnum <= head_entry[63:32];
-            sample_xnum   <= head_entry[31:0];
-            issue         <= '1;
-            length        <= head_entry[73] ? 6'(EMPTY_WORDS) : 6'(EVENT_WORDS);
-            state         <= head_entry[73] ? B_WORDS : B_READ;
+            placeholder    <= head_entry[90];
+            violated       <= head_entry[89];
+            index          <= head_entry[88:81];
+            accepted_known <= head_entry[80];
+            accepted_index <= head_entry[79:64];
+            accepted_xnum  <= head_entry[63:32];
+            sample_xnum    <= head_entry[31:0];
+            issue          <= '1;
+            length         <= head_entry[90] ? 6'(EMPTY_WORDS) : 6'(EVENT_WORDS);
+            state          <= head_entry[90] ? B_WORDS : B_READ;
           end
         B_READ:  state <= B_WAIT;
         B_WAIT:  state <= B_WAIT2;

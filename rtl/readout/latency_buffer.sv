@@ -5,6 +5,16 @@ module latency_buffer #(
   input  logic                  clk_proc,
   input  logic                  rst_proc,
 
+  // CROSSING STARTS
+  input  logic                  xing_start,
+  input  logic [31:0]           start_xnum,   // number of the crossing that xing_start begins
+
+  // LOOKUP, index of a crossing by its number, two cycles after find
+  input  logic                  find,
+  input  logic [31:0]           find_xnum,
+  output logic                  found,        // the number names exactly one of the last eight starts
+  output logic [15:0]           found_index,
+
   // WRITE, once per crossing
   input  logic                  rec_valid,
   input  logic [31:0]           rec_xnum,
@@ -17,8 +27,9 @@ module latency_buffer #(
 
   // READ, record four cycles after rd_en
   input  logic                  rd_en,
-  input  logic [31:0]           rd_xnum,
-  input  logic [ADDRESS_COPIES-1:0][10:0] rd_address,   // equal copies of rd_xnum[10:0]
+  input  logic [15:0]           rd_index,
+  input  logic                  rd_known,     // the accepted crossing's index was found
+  input  logic [ADDRESS_COPIES-1:0][10:0] rd_address,   // equal copies of rd_index[10:0]
   input  logic [3:0][2:0]       rd_cell,      // supercell of each output group, a cycle ahead
   output logic [3:0][31:0]      rd_word,      // {E, sample} of supercell 8g + rd_cell[g]
   output logic [10:0]           rd_status,    // record bits 1034 to 1024
@@ -30,6 +41,72 @@ module latency_buffer #(
   // which up to 19 crossings are written at two slots. The guard keeps one crossing more, so a
   // record trusted at the start of its read is never overwritten before its last word.
   localparam int GUARD = 20;  // crossings that may be written while a read is under way
+
+  // CROSSING INDEX
+  // Records are addressed by a count of crossing starts, which a bc reset does not clear, so an
+  // accept finds its crossing's record across a reset of the numbers. The number and index of the
+  // last eight starts are kept, which reaches every write (four starts after its own in the image)
+  // and every accept.
+  localparam int RING = 8;
+
+  logic [15:0]            start_index;
+  logic [RING-1:0]        ring_valid;
+  logic [RING-1:0][31:0]  ring_xnum;
+  logic [RING-1:0][15:0]  ring_index;
+  logic [2:0]             start_slot;
+  logic [15:0]            next_index;        // index of the next write
+
+  assign start_slot = 3'(start_index + 1'b1);
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      start_index <= '0;
+      ring_valid  <= '0;
+    end else if (xing_start) begin
+      start_index            <= start_index + 1'b1;
+      ring_valid[start_slot] <= 1'b1;
+    end
+
+  always_ff @(posedge clk_proc)
+    if (xing_start) begin
+      ring_xnum[start_slot]  <= start_xnum;
+      ring_index[start_slot] <= start_index + 1'b1;
+    end
+
+  // LOOKUP
+  // A number held by two of the kept starts, after two bc resets less than eight crossings apart,
+  // is not found, so its crossing is never taken for the other.
+  function automatic logic [RING-1:0] ring_match(input logic [31:0] xnum);
+    for (int j = 0; j < RING; j++)
+      ring_match[j] = ring_valid[j] && ring_xnum[j] == xnum;
+  endfunction
+
+  function automatic logic [16:0] ring_pick(input logic [RING-1:0] match);
+    logic [15:0] index;
+    index = '0;
+    for (int j = 0; j < RING; j++)
+      if (match[j]) index |= ring_index[j];
+    return {match != 0 && (match & (match - 1'b1)) == 0, index};
+  endfunction
+
+  // The slot that the next start rewrites is left out, because its index changes before the pick.
+  logic [RING-1:0] overwritten;
+  logic [RING-1:0] find_match;
+  logic            find_d;
+
+  assign overwritten = xing_start ? RING'(1) << start_slot : '0;
+
+  always_ff @(posedge clk_proc or posedge rst_proc)
+    if (rst_proc) begin
+      find_d      <= 1'b0;
+      find_match  <= '0;
+      found       <= 1'b0;
+      found_index <= '0;
+    end else begin
+      find_d <= find;
+      if (find) find_match <= ring_match(find_xnum) & ~overwritten;
+      if (find_d) {found, found_index} <= ring_pick(find_match);
+    end
 
   // GROUP WINDOW HISTORY
   // Crossings before a reset count as bad, as in the filter.
@@ -75,7 +152,7 @@ module latency_buffer #(
   // the address and enable from their own copies, because one label register driving 115 blocks
   // took 14 ns to route in the full image. A read never comes within GUARD crossings of a write.
   logic [1034:0]                          record_held;
-  logic [ADDRESS_COPIES-1:0][10:0]        write_xnum;
+  logic [ADDRESS_COPIES-1:0][10:0]        write_index;
   logic [ADDRESS_COPIES-1:0]              write_enable;
 
   always_ff @(posedge clk_proc)
@@ -84,7 +161,7 @@ module latency_buffer #(
   // The enable copies take the reset as a synchronous clear of their own flip-flops. A shared
   // gate for rec_valid && !rst_proc drove every copy across the die (18.8 ns in the full image).
   for (genvar c = 0; c < ADDRESS_COPIES; c++) begin : write_copy
-    copy_reg #(.WIDTH(11)) copy (.clk(clk_proc), .d(rec_xnum[10:0]), .q(write_xnum[c]));
+    copy_reg #(.WIDTH(11)) copy (.clk(clk_proc), .d(next_index[10:0]), .q(write_index[c]));
     copy_reg_clear #(.WIDTH(1)) enable_copy (.clk(clk_proc), .clear(rst_proc), .d(rec_valid), .q(write_enable[c]));
   end
 
@@ -97,7 +174,7 @@ module latency_buffer #(
     logic [13:0] write_address;
     logic [13:0] read_address;
 
-    assign write_address = {write_xnum[COPY], 3'b000};
+    assign write_address = {write_index[COPY], 3'b000};
     assign read_address  = {rd_address[COPY], 3'b000};
     assign data_in = {9'd0, record_held[9*b +: 9]};
     assign read_raw[9*b +: 9] = data_out[8:0];
@@ -171,39 +248,71 @@ module latency_buffer #(
       rd_en_dd <= rd_en_d;
     end
 
-  // WRITTEN RANGE
-  // A run of consecutive crossings written since the last reset; a record outside the run
-  // is stale, so records written before a reset or across an xnum jump are never trusted.
-  // The jump test is registered first, and the run moves in the cycle after the write.
-  logic [31:0] last_xnum;
-  logic [31:0] expected_xnum;
-  logic [11:0] run_length;
-  logic        written;
-  logic        jump;
-  logic [31:0] written_xnum;
+  // WRITE INDEX
+  // A write takes the index after the last one. In the next cycle its number is compared with
+  // every kept start, and the write is trusted if the start at its own index matched. A write that
+  // fails the check is not trusted, and the writes that follow take their indexes from the start
+  // that matched, so the index settles two writes after a processing reset or a gap in the writes.
+  logic            written;
+  logic [31:0]     written_xnum;
+  logic [15:0]     written_index;
+  logic            checked;
+  logic            check_good;
+  logic            index_kept;
+  logic [15:0]     checked_index;
+  logic [RING-1:0] written_match;
+  logic [2:0]      written_slot;
+  logic [16:0]     resync;
+
+  assign written_slot = written_index[2:0];
+  assign check_good   = written_match[checked_index[2:0]] && index_kept;
+  assign resync       = ring_pick(written_match);
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
-      written      <= 1'b0;
-      jump         <= 1'b0;
-      written_xnum <= '0;
+      next_index    <= '0;
+      written       <= 1'b0;
+      written_xnum  <= '0;
+      written_index <= '0;
+      checked       <= 1'b0;
+      index_kept    <= 1'b0;
+      checked_index <= '0;
+      written_match <= '0;
     end else begin
       written <= rec_valid;
       if (rec_valid) begin
-        jump         <= rec_xnum != expected_xnum;
-        written_xnum <= rec_xnum;
+        written_xnum  <= rec_xnum;
+        written_index <= next_index;
       end
+
+      checked <= written;
+      if (written) begin
+        index_kept    <= ring_index[written_slot] == written_index;
+        checked_index <= written_index;
+        written_match <= ring_match(written_xnum) & ~overwritten;
+      end
+
+      if (checked && !check_good && resync[16])
+        next_index <= resync[15:0] + (rec_valid ? 16'd2 : 16'd1);
+      else if (rec_valid)
+        next_index <= next_index + 1'b1;
     end
+
+  // WRITTEN RANGE
+  // A run of consecutive indexes written since the last reset. A record outside the run is stale,
+  // so records written before a reset, before a gap or under a failed check are never trusted.
+  logic [15:0] last_index;
+  logic [11:0] run_length;
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
-      last_xnum     <= '0;
-      expected_xnum <= '0;
-      run_length    <= '0;
-    end else if (written) begin
-      last_xnum     <= written_xnum;
-      expected_xnum <= written_xnum + 1'b1;
-      if (run_length != '0 && jump)
+      last_index <= '0;
+      run_length <= '0;
+    end else if (checked) begin
+      last_index <= checked_index;
+      if (!check_good)
+        run_length <= '0;
+      else if (run_length != '0 && checked_index != last_index + 1'b1)
         run_length <= 12'd1;
       else if (run_length != 12'(DEPTH))
         run_length <= run_length + 1'b1;
@@ -211,23 +320,28 @@ module latency_buffer #(
 
   // AGE OF THE READ RECORD
   // Distance and run length are taken together in the read cycle and judged in the next.
-  logic [31:0] distance;
+  logic [15:0] distance;
   logic [11:0] run_at_read;
+  logic        known_at_read;
   logic [1:0]  age_next;
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
-      distance    <= '1;
-      run_at_read <= '0;
+      distance      <= '1;
+      run_at_read   <= '0;
+      known_at_read <= 1'b0;
     end else if (rd_en) begin
-      distance    <= last_xnum - rd_xnum;
-      run_at_read <= run_length;
+      distance      <= last_index - rd_index;
+      run_at_read   <= run_length;
+      known_at_read <= rd_known;
     end
 
   always_comb
-    if (distance < 32'(run_at_read) && distance < DEPTH - GUARD)
+    if (!known_at_read)
+      age_next = 2'd1;
+    else if (distance < 16'(run_at_read) && distance < 16'(DEPTH - GUARD))
       age_next = 2'd0;
-    else if (run_at_read >= 12'(DEPTH - GUARD) && distance >= DEPTH - GUARD && !distance[31])
+    else if (run_at_read >= 12'(DEPTH - GUARD) && distance >= 16'(DEPTH - GUARD) && !distance[15])
       age_next = 2'd2;
     else
       age_next = 2'd1;

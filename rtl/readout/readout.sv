@@ -13,6 +13,7 @@ module readout #(
   input  logic                  clk_proc,
   input  logic                  rst_proc,
   input  logic                  xing_start,
+  input  logic [31:0]           start_xnum,     // number of the crossing that xing_start begins
   input  logic                  rec_valid,      // one pulse per crossing
   input  logic [31:0]           rec_xnum,
   input  logic [31:0][13:0]     rec_sample,     // post-crossbar supercell order
@@ -68,8 +69,12 @@ module readout #(
   );
 
   // LATENCY BUFFER
+  logic          buffer_find;
+  logic          buffer_found;
+  logic [15:0]   buffer_found_index;
   logic          buffer_rd_en;
-  logic [31:0]   buffer_rd_xnum;
+  logic [15:0]   buffer_rd_index;
+  logic          buffer_rd_known;
   logic [7:0][10:0] buffer_rd_address;
   logic [3:0][2:0]  buffer_cell;
   logic [3:0][31:0] buffer_word;
@@ -77,10 +82,15 @@ module readout #(
   logic [1:0]    buffer_age;
 
   latency_buffer buffer (
-    .clk_proc, .rst_proc,
+    .clk_proc, .rst_proc, .xing_start, .start_xnum,
+    .find       (buffer_find),
+    .find_xnum  (proc_accept_xnum),
+    .found      (buffer_found),
+    .found_index(buffer_found_index),
     .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_armed, .rec_bank, .rec_mixed,
     .rd_en     (buffer_rd_en),
-    .rd_xnum   (buffer_rd_xnum),
+    .rd_index  (buffer_rd_index),
+    .rd_known  (buffer_rd_known),
     .rd_address(buffer_rd_address),
     .rd_cell   (buffer_cell),
     .rd_word   (buffer_word),
@@ -109,7 +119,8 @@ module readout #(
     .close_ack,
     .eth_accepts (accept_gray),
     .open_base,
-    .buffer_rd_en, .buffer_rd_xnum, .buffer_rd_address, .buffer_cell, .buffer_word, .buffer_status, .buffer_age,
+    .buffer_find, .buffer_found, .buffer_found_index,
+    .buffer_rd_en, .buffer_rd_index, .buffer_rd_known, .buffer_rd_address, .buffer_cell, .buffer_word, .buffer_status, .buffer_age,
     .fifo_wr_en, .fifo_wr_data, .fifo_commit, .fifo_abort, .fifo_free
   );
 

@@ -332,23 +332,45 @@ module scp_top #(
   );
 
   // GROUP VALIDITY OF THE RECORDED CROSSING
-  // hv_ok is kept per crossing in a four-entry table and read back with the filter output's
-  // crossing number, so the record carries the check result of its own crossing. It is written
-  // the cycle after hv_valid, when hv_ok arrives, under the label that hv_xnum still holds.
+  // hv_ok is kept per crossing in a four-entry queue, written the cycle after hv_valid and read
+  // with fa_valid, so the record carries the check result of its own crossing. Every crossing
+  // passes from hv_valid to fa_valid in order and in a fixed number of cycles, two crossings in
+  // the image, so the queue is indexed by counts of the two strobes and not by crossing numbers,
+  // which a bc reset clears while crossings are in flight.
   logic [3:0][3:0] group_ok_table;
   logic [3:0]      fa_group_ok;
   logic            hv_ok_valid;
+  logic [1:0]      group_ok_write;
+  logic [1:0]      group_ok_read;
 
   always_ff @(posedge clk_proc or posedge rst_proc[0])
     if (rst_proc[0]) begin
       hv_ok_valid    <= 1'b0;
       group_ok_table <= '0;
+      group_ok_write <= '0;
+      group_ok_read  <= '0;
     end else begin
       hv_ok_valid <= hv_valid;
-      if (hv_ok_valid) group_ok_table[hv_xnum[1:0]] <= hv_ok;
+      if (hv_ok_valid) begin
+        group_ok_table[group_ok_write] <= hv_ok;
+        group_ok_write                 <= group_ok_write + 1'b1;
+      end
+      if (fa_valid) group_ok_read <= group_ok_read + 1'b1;
     end
 
-  assign fa_group_ok = group_ok_table[fa_xnum[1:0]];
+  assign fa_group_ok = group_ok_table[group_ok_read];
+
+`ifndef SYNTHESIS
+  // QUEUE ORDER CHECK
+  logic [3:0][31:0] group_ok_xnum;
+
+  always_ff @(posedge clk_proc)
+    if (!rst_proc[0] && hv_ok_valid) group_ok_xnum[group_ok_write] <= hv_xnum;
+
+  always_ff @(posedge clk_proc)
+    if (!rst_proc[0] && fa_valid && group_ok_xnum[group_ok_read] != fa_xnum)
+      $error("scp_top: group-ok entry of crossing %0d read for crossing %0d", group_ok_xnum[group_ok_read], fa_xnum);
+`endif
 
   // SELECTION
   localparam int SEL_VALIDS = PROC80 ? 32 : 4;
@@ -466,7 +488,7 @@ module scp_top #(
 
   readout #(.SLOTS(SLOTS)) readout_unit (
     .clk_xing, .rst_xing, .accept_xing, .accept_xnum,
-    .clk_proc, .rst_proc(rst_proc[9]), .xing_start(xing_start_proc),
+    .clk_proc, .rst_proc(rst_proc[9]), .xing_start(xing_start_proc), .start_xnum(xnum_proc),
     .rec_valid(fa_valid), .rec_xnum(fa_xnum), .rec_sample(fa_sample), .rec_e(fa_e),
     .rec_group_ok(fa_group_ok), .rec_armed(arm_proc[0]), .rec_bank(fa_bank), .rec_mixed(fa_mixed),
     .clk_eth, .rst_eth(rst_eth[11]), .accept_async(accept), .path_up(readout_path_up), .busy,

@@ -40,6 +40,8 @@ module tb_readout;
   int            delivered [$];
   int            run_start = -1;
   int            last_written = -1;
+  bit            settling [int];    // written while the record index settled after a break
+  int            settle_left = 0;
   logic [3:0][2:0] ok_history = '0;
 
   function automatic logic [13:0] make_sample(int x, int s);
@@ -82,7 +84,14 @@ module tb_readout;
       r[1031 + q] = !(rec_group_ok[q] && (&ok_history[q]));
       ok_history[q] = {ok_history[q][1:0], rec_group_ok[q]};
     end
-    if (run_start < 0 || x != last_written + 1) run_start = x;
+    // A break in the numbers is also a break of the index check in the latency buffer, and the
+    // records of crossings started before the break, and the two after, may read as not written.
+    if (run_start < 0 || x != last_written + 1) begin
+      run_start = x;
+      settle_left = PIPE + 2;
+    end
+    settling[x] = settle_left > 0;
+    if (settle_left > 0) settle_left--;
     last_written = x;
     written[x] = r;
     written_ok[x] = r[1024];
@@ -229,7 +238,7 @@ module tb_readout;
 
   readout #(.SLOTS(SLOTS)) dut (
     .clk_xing, .rst_xing, .accept_xing, .accept_xnum,
-    .clk_proc, .rst_proc, .xing_start,
+    .clk_proc, .rst_proc, .xing_start, .start_xnum (32'(xnum)),
     .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_armed, .rec_bank, .rec_mixed,
     .clk_eth, .rst_eth, .accept_async (accept_pin), .path_up, .busy,
     .evt_data, .evt_valid, .evt_last, .evt_ready,
@@ -342,7 +351,7 @@ module tb_readout;
                          a.latency, a.label, reason, x, wrong, later, x + 2048, first_wrong));
       end else if (a.fresh) begin
         r = written[x];
-        if (reason != (r[1024] ? 0 : 1) && !(a.may_empty && reason == 2))
+        if (reason != (r[1024] ? 0 : 1) && !((a.may_empty || settling[x]) && reason == 2))
           fail($sformatf("event %0d reason %0d, record valid %0d", events_seen, reason, r[1024]));
         if (reason <= 1) begin
           if (w0[13] != r[1024] || w0[11:8] != r[1028:1025] || w0[7:4] != r[1034:1031] ||
