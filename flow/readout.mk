@@ -10,9 +10,9 @@ READOUT_VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-WIDTH -Wno-UNUSED --top
 
 CI_TARGETS     += readout-ci
 
-readout-ci: readout-test readout-planted readout-parts
+readout-ci: readout-test readout-planted readout-parts readout-bc
 
-.PHONY: readout-ci readout-test readout-sim readout-parts readout-reset readout-test-proc120 readout-reset-plant readout-lint readout-planted \
+.PHONY: readout-ci readout-test readout-sim readout-parts readout-bc readout-reset readout-test-proc120 readout-reset-plant readout-lint readout-planted \
         readout-ooc readout-ooc-proc120 monitor-ooc monitor-ooc-proc120
 
 # The testbenches default to the image's 80 MHz structure (two slots). PROC80=0, the 120 MHz
@@ -23,7 +23,7 @@ READOUT_NAME ?=
 readout-test: readout-lint readout-sim readout-reset
 
 readout-test-proc120:
-	$(MAKE) -f flow/readout.mk readout-sim readout-reset readout-parts READOUT_FORM=-GPROC80=0 READOUT_NAME=_proc120
+	$(MAKE) -f flow/readout.mk readout-sim readout-reset readout-parts readout-bc READOUT_FORM=-GPROC80=0 READOUT_NAME=_proc120
 
 readout-lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET --top-module readout $(READOUT_RTL) sim/prims/DP16KD.v
@@ -48,6 +48,24 @@ readout-parts: readout-sim
 	  grep -m 5 '^FAIL' $(READOUT_BUILD)/$$part$(READOUT_NAME).log; \
 	  grep -q '^PASS' $(READOUT_BUILD)/$$part$(READOUT_NAME).log && echo "PASS readout part $$part" \
 	    || { echo "FAIL readout part $$part, $(READOUT_BUILD)/$$part$(READOUT_NAME).log"; status=1; }; \
+	done; exit $$status
+
+# Accepts across bc resets, with the record written 1 cycle, 4.5 crossings and 6 crossings after
+# its crossing starts. Every delay runs, and the target fails if one of them does.
+READOUT_BC_DELAYS ?= 1 9 12
+READOUT_BC_VFLAGS := $(subst tb_readout,tb_readout_bc,$(READOUT_VFLAGS))
+
+readout-bc:
+	mkdir -p $(READOUT_BUILD)
+	verilator $(READOUT_BC_VFLAGS) $(READOUT_FORM) --Mdir $(READOUT_BUILD)/bc$(READOUT_NAME) $(READOUT_RTL) \
+	  sim/prims/DP16KD.v tests/unit/readout/tb_readout_bc.sv > $(READOUT_BUILD)/bc$(READOUT_NAME)_build.log 2>&1 \
+	  || { tail -20 $(READOUT_BUILD)/bc$(READOUT_NAME)_build.log; exit 1; }
+	status=0; for delay in $(READOUT_BC_DELAYS); do \
+	  log=$(READOUT_BUILD)/bc$(READOUT_NAME)_delay$$delay.log; \
+	  $(READOUT_BUILD)/bc$(READOUT_NAME)/Vtb_readout_bc +write_delay=$$delay > $$log 2>&1; \
+	  grep -m 5 '^FAIL' $$log; grep '^INFO' $$log | tail -n 1; \
+	  grep -q '^PASS' $$log && echo "PASS readout bc reset, write delay $$delay" \
+	    || { echo "FAIL readout bc reset, write delay $$delay, $$log"; status=1; }; \
 	done; exit $$status
 
 # Pages 6 and 7, the event FIFO and the accept capture at the end of a crossing, processing or Ethernet reset.
