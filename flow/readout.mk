@@ -50,8 +50,8 @@ readout-parts: readout-sim
 	    || { echo "FAIL readout part $$part, $(READOUT_BUILD)/$$part$(READOUT_NAME).log"; status=1; }; \
 	done; exit $$status
 
-# Accepts across bc resets, with the record written 1 cycle, 4.5 crossings and 6 crossings after
-# its crossing starts. Every delay runs, and the target fails if one of them does.
+# Accepts across bc resets, with the record written 1, 9 and 12 clk_proc cycles after its crossing
+# starts (up to 6 crossings in the image). Every delay runs, and the target fails if one of them does.
 READOUT_BC_DELAYS ?= 1 9 12
 READOUT_BC_VFLAGS := $(subst tb_readout,tb_readout_bc,$(READOUT_VFLAGS))
 
