@@ -27,8 +27,9 @@ endif
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                    --top-module tb_top -j $(TB_JOBS) -O2 $(if $(filter 0,$(TB_PROC80)),+define+TB_PROC120)
 
-# Short scenarios of the CI run, each under two minutes (histogram_readout is the longest). They run
-# on the image, whose RTL is the same at both speed grades, so no list runs a second structure.
+# Short scenarios of the CI run, each under two minutes (histogram_readout and bc_reset_accepts, near
+# 100 s, are the longest). They run on the image, whose RTL is the same at both speed grades, so no
+# list runs a second structure.
 TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edges \
                    window_edges_programmed window_edges_low_threshold saturation \
                    reset_xing reset_proc reset_out reset_word reset_rx relock clkdivf_phases \
@@ -39,7 +40,7 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    histogram_readout recovery_time sequence_jump check_lane_stuck \
                    unaligned_group_left unaligned_group_right unaligned_group_power_up \
                    output_clock_lag arp_reply mdio_access register_pages reset_refusal rx_reset_release \
-                   short_stops fallback_idle reset_xing_holds bc_reset_phases
+                   short_stops fallback_idle reset_xing_holds bc_reset_phases bc_reset_accepts
 
 # Saturation again with every variable random at start (runner entry scenario:seed). Seed 3 sent
 # three frames from the output cells before their first clock edge while the model left them random.

@@ -470,8 +470,17 @@ module tb_top;
 
   // CROSSING NUMBER
   // The crossing counter reset is driven at a known link crossing, so the design's crossing
-  // number of link crossing n is n - xnum_zero.
+  // number of link crossing n is n - xnum_zero. An event is checked after later resets may have
+  // moved xnum_zero, so the zero of every reset is kept.
   int xnum_zero = 0;
+  int zero_history [$];
+
+  function automatic int zero_at(int n);
+    int zero;
+    zero = 0;
+    foreach (zero_history[i]) if (zero_history[i] <= n) zero = zero_history[i];
+    return zero;
+  endfunction
 
   task automatic reset_crossing_counter();
     int n;
@@ -482,6 +491,7 @@ module tb_top;
     #25000;
     bc_reset = 1'b0;
     xnum_zero = n + xnum_delay;
+    zero_history.push_back(xnum_zero);
   endtask
 
   // CONFIGURATION OF A CASE
@@ -871,7 +881,7 @@ module tb_top;
     accept_t     item;
     logic [31:0] status;
     logic [1151:0] want, mask;
-    int          reason, index, row, n;
+    int          reason, index, row, n, zero;
     bit          empty;
     string       name;
     index = events_checked;
@@ -919,10 +929,13 @@ module tb_top;
     end
 
     // crossing numbers
+    // The accepted crossing is counted in time, so a bc reset between it and the sampling leaves
+    // words[3] + zero on the accepted link crossing, with the zero in force at the sampling.
+    zero = zero_at(item.crossing + accept_xnum_offset);
     if (words[3] != words[2] - 32'(item.latency))
       event_fail($sformatf("%s: accepted crossing %0d, sampled %0d, latency %0d", name, words[3], words[2], item.latency));
-    if (item.xnum_known && words[2] != 32'(item.crossing - xnum_zero + accept_xnum_offset))
-      event_fail($sformatf("%s: sampled crossing %0d, expected %0d", name, words[2], item.crossing - xnum_zero + accept_xnum_offset));
+    if (item.xnum_known && words[2] != 32'(item.crossing - zero + accept_xnum_offset))
+      event_fail($sformatf("%s: sampled crossing %0d, expected %0d", name, words[2], item.crossing - zero + accept_xnum_offset));
 
     // record not trusted
     if (reason == 2 || reason == 3) begin
@@ -938,7 +951,7 @@ module tb_top;
     if (!item.xnum_known || item.reasons != REASONS_BUILT) return;
 
     // event against the model's event of that crossing, or the idle words outside the case
-    n = int'(words[3]) + xnum_zero;
+    n = int'(words[3]) + zero;
     row = link.row_of(n);
     if (row >= compare_from && row < expected_rows && !loose_all[n]) begin
       want = expected_event[row];
@@ -1410,7 +1423,8 @@ module tb_top;
   // required. The first records of the run may be written before the path is armed, so reason
   // 1 is allowed for 60 crossings, and after a relock until every group passes the group check,
   // because the path does not wait for the right side. A bc reset then restarts the numbering
-  // once more, and the crossings after it are compared with the model.
+  // once more. It changes no reason, because an accept reads the crossing ACCEPT_LATENCY
+  // crossings before its sampling in time, and the accepts after it are compared with the model.
   task automatic accepts_after_restart(real restart_ps, real open_ps);
     real bc_ps, valid_ps;
     int  n;
@@ -1426,12 +1440,10 @@ module tb_top;
     if (n < link.now_crossing() + 10) n = link.now_crossing() + 10;
     wait_crossing(n);
     bc_ps = $realtime;
-    add_rule(bc_ps - 300000.0, 16'h0007);
     reset_crossing_counter();
     xnum_known = 1;
-    add_rule(bc_ps + 300000.0, 16'h0004);
-    add_rule(bc_ps + (accept_latency - 5) * CROSSING_PS, 16'h0007);
-    add_rule(bc_ps + (accept_latency + 15) * CROSSING_PS, REASONS_BUILT);
+    add_rule(bc_ps, REASONS_BUILT);
+    add_rule(bc_ps, 16'h0007, -(1 << 30), int'((valid_ps - link.start_ps) / CROSSING_PS));
     progress($sformatf("bc reset at link crossing %0d after the counter restart", xnum_zero - xnum_delay));
   endtask
 
@@ -2201,6 +2213,71 @@ module tb_top;
       if (reason_count[1] != group3_not_valid)
         fail($sformatf("%0d events of reason 1, %0d rows with record_valid 0", reason_count[1], group3_not_valid));
     end
+    report(name);
+  endtask
+
+  // ACCEPTS ACROSS BC RESETS
+  // Group 3 of the stopped_group case is not ok at rows 60 to 144. Four replays of the case each
+  // put one bc reset next to row 60 and one next to row 145, so that the crossing numbered 0 is 1
+  // crossing before to 2 after the change. The offset is picked so that the number of the last
+  // crossing before each reset takes every value modulo 4 over the replays, because the group
+  // flags of a crossing must not be taken from a later crossing whose number has the same low
+  // bits. Eight accepts on consecutive crossings read the five crossings before each reset and
+  // the three from it on, all sampled after it, and one sampled on the crossing numbered 0 reads
+  // the idle crossing ACCEPT_LATENCY before. Five more read rows far from the resets. Every event
+  // is compared with the model's word for word, its reason and group flags included.
+  int bc_case_rows = 0;
+
+  task automatic bc_reset_for(int zero);
+    wait_crossing(zero - xnum_delay);
+    #2000;
+    bc_reset = 1'b1;
+    #25000;
+    bc_reset = 1'b0;
+    xnum_zero = zero;
+    zero_history.push_back(zero);
+    progress($sformatf("bc reset: crossing number 0 at link crossing %0d, case row %0d", zero, zero - link.vector_start));
+  endtask
+
+  task automatic run_bc_reset_accepts(string name);
+    int changes[2] = '{60, 145};
+    int far_rows[5] = '{8, 30, 100, 180, 210};
+    int zeros[2];
+    int previous, start, last, offset;
+    real deadline;
+    bit  rows [int];
+    start_event_case("stopped_group", 400, 12000);
+    previous = xnum_zero;
+    start = link.vector_start;
+    for (int replay = 0; replay < 4; replay++) begin
+      link.vector_start = link.continuous_start(start);
+      progress($sformatf("case rows from link crossing %0d", link.vector_start));
+      rows.delete();
+      foreach (far_rows[i]) rows[far_rows[i]] = 1;
+      foreach (changes[c]) begin
+        offset = ((replay - (link.vector_start + changes[c] - 1 - previous)) % 4 + 4) % 4 - 1;
+        zeros[c] = link.vector_start + changes[c] + offset;
+        previous = zeros[c];
+        for (int r = -5; r <= 2; r++) rows[zeros[c] + r - link.vector_start] = 1;
+        accept_plan[zeros[c] - accept_xnum_offset] = REASONS_BUILT;
+      end
+      foreach (rows[r]) begin
+        accept_plan[link.vector_start + r + accept_latency - accept_xnum_offset] = REASONS_BUILT;
+        bc_case_rows++;
+      end
+      foreach (zeros[c]) bc_reset_for(zeros[c]);
+      last = link.vector_start + far_rows[4] + accept_latency - accept_xnum_offset;
+      wait_crossing(last + 8);
+      deadline = $realtime + 200.0e6;
+      while (events_checked < accepts_sent.size() && $realtime < deadline) #100000;
+      if (events_checked < accepts_sent.size())
+        fail($sformatf("replay %0d: %0d accepts without an event", replay, accepts_sent.size() - events_checked));
+      start = link.now_crossing() + 40;
+    end
+    finish_events(200.0e6);
+    if (records_compared != bc_case_rows)
+      fail($sformatf("%0d records compared, %0d case rows read", records_compared, bc_case_rows));
+    if (idle_compared != 8) fail($sformatf("%0d idle records compared, 8 read", idle_compared));
     report(name);
   endtask
 
@@ -3428,6 +3505,7 @@ module tb_top;
         "accept_clock_loss":       run_accept_clock_loss(scenario);
         "replaced_sample_readout": run_replaced_sample_readout(scenario);
         "accept_rate":             run_accept_rate(scenario);
+        "bc_reset_accepts":        run_bc_reset_accepts(scenario);
         "clock_outage_1ms", "group3_readout", "histogram_readout", "recovery_time", "reset_accepts_proc",
         "reset_accepts_xing", "reset_accepts_out", "reset_accepts_word", "reset_accepts_rx", "reset_accepts_relock",
         "reopen_accepts":          run_review_finding(scenario);
