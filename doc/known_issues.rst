@@ -119,11 +119,16 @@ Function and latency
   restarts its written run at a jump of the numbers, so for about ``ACCEPT_LATENCY`` crossings
   after each bc reset an accept whose accepted crossing lies before the reset gets reason 2 with
   zero data. Such events are flagged and never carry wrong data. A record index that counts
-  crossings in time would keep them, and was not built.
+  crossings in time would keep them, and was not built. The unit test ``readout-bc`` (part of
+  ``readout-ci``) drives the ``start_xnum`` port that such an index takes and does not build, and
+  the scenarios bc_reset_accepts, reset_accepts_xing, reset_accepts_relock and clock_outage_1ms
+  fail on the reason 2 (``tests/known_failures.txt``).
 - **The group-ok table across a bc reset.** ``group_ok_table`` in the top level is written at
   ``hv_xnum[1:0]`` and read at ``fa_xnum[1:0]`` about three crossings later, so across a bc reset
-  one or two crossings can take another crossing's group-ok bit into their record flags. Found
-  by reading the code; no test drives a group fault at a bc reset.
+  one or two crossings can take another crossing's group-ok bit into their record flags. The
+  scenario bc_reset_accepts compares the flags of the crossings next to a bc reset at a change of
+  group 3. On this RTL the events of those crossings carry the reason 2 of the entry above, so
+  their flags are not compared.
 - **The output stop hold rests on the PLL_LL lock.** A stop of clk_out shorter than the
   ``clk_eth`` detector can see is covered only because PLL_LL drops its lock no later than its
   outputs stop, which the PLL model does and hardware must confirm. A lock glitch too short for
