@@ -18,6 +18,9 @@ module tb_readout_bc;
   int   number_of [int];
   bit   number_load = 0;
   int   resets [$];                 // first crossing of each new numbering
+  bit   counter_cleared = 0;        // crossing domain in reset: number held at 0, no crossing start
+  int   restarts [$];               // first crossing after each crossing-domain reset
+  bit   xnum_stopped = 0;
   longint cycle = 0;
   int   write_delay = 2;            // clk_proc cycles from xing_start to the record write
 
@@ -93,9 +96,12 @@ module tb_readout_bc;
     end
     forever begin
       now++;
-      xnum = number_load ? 0 : xnum + 1;
+      if (counter_cleared) xnum = 0;
+      else xnum = number_load ? 0 : xnum + 1;
       if (number_load) resets.push_back(now);
       number_load = 0;
+      if (!counter_cleared && xnum_stopped) restarts.push_back(now);
+      xnum_stopped = counter_cleared;
       number_of[now] = xnum;
       for (int k = 0; k < 2 * SLOTS; k++) begin
         clk_proc = (k % 2 == 0);
@@ -105,8 +111,8 @@ module tb_readout_bc;
         if (k % 2 == 0) begin
           cycle++;
           rec_valid = 0;
-          xing_start = k == 0;
-          if (k == 0) begin
+          xing_start = k == 0 && !counter_cleared;
+          if (xing_start) begin
             start_xnum = xnum;
             if (!rst_proc) begin
               next_write.crossing = now;
@@ -261,6 +267,13 @@ module tb_readout_bc;
     return 0;
   endfunction
 
+  // Whether the crossing domain was reset between them. The crossings of the reset are lost to the
+  // count, so such a record must be flagged as not written since the restart.
+  function automatic bit across_restart(int accepted, int sampled_at);
+    foreach (restarts[i]) if (restarts[i] > accepted && restarts[i] <= sampled_at) return 1;
+    return 0;
+  endfunction
+
   task automatic check_event();
     accept_t a;
     logic [31:0] w0;
@@ -294,6 +307,15 @@ module tb_readout_bc;
     if (words[2] != 32'(a.sampled)) fail($sformatf("%s: sampled xnum %0d, expected %0d", name, words[2], a.sampled));
     if (words[3] != 32'(a.sampled - a.latency))
       fail($sformatf("%s: accepted xnum %0d, expected %0d", name, words[3], 32'(a.sampled - a.latency)));
+    zero = 0;
+    for (int s = 0; s < 32; s++) if (words[4 + s] == 0) zero++;
+    if (across_restart(t, a.sampled_at)) begin
+      if (!(reason == 2 || reason == 3) || w0[13] || !w0[14] || zero != 32)
+        fail($sformatf("%s: reason %0d with status %h and %0d data words not zero across a crossing-domain reset",
+                       name, reason, w0, 32 - zero));
+      events_seen++;
+      return;
+    end
     if (!written.exists(t)) begin
       fail($sformatf("%s: no record was written for it", name));
       events_seen++;
@@ -303,15 +325,12 @@ module tb_readout_bc;
 
     // data words against the crossing in time
     wrong = 0;
-    zero = 0;
     first_wrong = -1;
-    for (int s = 0; s < 32; s++) begin
-      if (words[4 + s] == 0) zero++;
+    for (int s = 0; s < 32; s++)
       if (words[4 + s] != {r[448 + 18*s +: 18], r[14*s +: 14]}) begin
         wrong++;
         if (first_wrong < 0) first_wrong = s;
       end
-    end
 
     if (loose(t) && (reason == 2 || reason == 3)) begin
       if (w0[13] || !w0[14] || zero != 32)
@@ -431,6 +450,31 @@ module tb_readout_bc;
              events_seen, reason_count[0], reason_count[1], reason_count[2], reason_count[3]);
   endtask
 
+  // CROSSING-DOMAIN RESET
+  // The crossing domain is held in reset for 10 crossings, with the readout closed, as the top does.
+  // Accepts after the reopening whose accepted crossing lies before the restart must be flagged
+  // with zero data, and the later ones must read their own crossing.
+  task automatic crossing_domain_reset(input int latency);
+    int restart;
+    set_latency(latency);
+    wait_for(now + 50);
+    rst_xing = 1;
+    counter_cleared = 1;
+    path_up = 0;
+    wait_for(now + 10);
+    #5000;
+    rst_xing = 0;
+    counter_cleared = 0;
+    path_up = 1;
+    restart = now + 1;
+    while (busy) @(posedge clk_eth);
+    for (int t = now + 10; t < restart + latency + 120; t += 25)
+      accept_at(t, t - latency < restart ? "accept across a crossing-domain reset" : "accept after a crossing-domain reset");
+    wait_drained();
+    $display("INFO crossing-domain reset before crossing %0d, latency %0d: %0d events, reasons 0:%0d 1:%0d 2:%0d 3:%0d",
+             restart, latency, events_seen, reason_count[0], reason_count[1], reason_count[2], reason_count[3]);
+  endtask
+
   initial begin
     void'($value$plusargs("write_delay=%d", write_delay));
     $display("INFO records written %0d clk_proc cycles after their crossing starts, SLOTS=%0d", write_delay, SLOTS);
@@ -457,6 +501,7 @@ module tb_readout_bc;
     single_reset(2020, 45, 1);
     double_reset(40);
     double_reset(1200);
+    crossing_domain_reset(200);
 
     wait_drained();
     if (before_reset == 0) fail("no event read a crossing before a bc reset that preceded its sampling");
