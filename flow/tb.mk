@@ -27,9 +27,8 @@ endif
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1fs -Wno-fatal -Wno-lint -Wno-style \
                    --top-module tb_top -j $(TB_JOBS) -O2 $(if $(filter 0,$(TB_PROC80)),+define+TB_PROC120)
 
-# Short scenarios of the CI run, each under two minutes (histogram_readout and bc_reset_accepts, near
-# 100 s, are the longest). They run on the image, whose RTL is the same at both speed grades, so no
-# list runs a second structure.
+# Short scenarios of the CI run, each under two minutes (histogram_readout is the longest). They run
+# on the image, whose RTL is the same at both speed grades, so no list runs a second structure.
 TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edges \
                    window_edges_programmed window_edges_low_threshold saturation \
                    reset_xing reset_proc reset_out reset_word reset_rx relock clkdivf_phases \
