@@ -40,6 +40,10 @@ started with (``rec_xnum``). We use these rules:
   it, are not trusted.
 - An accept looks up its sampled number among the kept starts in its capture cycle. Where no start
   or more than one start has that number, its event has reason 2.
+- A start that comes more than one crossing after the previous one ends a stop of the crossings,
+  such as a reset of the crossing domain, in which crossings went by uncounted. The index then
+  jumps by 4,096, so the next write fails its check and no accepted crossing from before the stop
+  is trusted.
 
 In the image a write comes four starts after its own, and an accept is captured two starts after
 the crossing it was sampled in, so both are always among the eight kept. A number is held by two

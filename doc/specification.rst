@@ -864,7 +864,8 @@ We rely on these accept rules:
   crossing is the one that started the accept latency (register ``ACCEPT_LATENCY``, default 1,200,
   at most 2,020, so that the record of a lone accept is read whole before it is overwritten) crossings
   before the one sampled, counted in crossings as they happen, so a bc reset between them changes
-  nothing. The event names it by the sampled ``xnum`` minus the latency;
+  nothing. A stop of the crossings between them, such as a reset of the crossing domain, leaves
+  the event flagged. The event names it by the sampled ``xnum`` minus the latency;
 - two accepts are at least 4 crossings apart, and accepts are at most 400 kHz on average;
 - the trigger stops sending accepts within 400 ns of busy at our pin (assumed).
 

@@ -1,5 +1,6 @@
 // Record store of the last 2,048 crossings, one 1,035-bit record per crossing.
 module latency_buffer #(
+  parameter int SLOTS          = 3,     // processing cycles per crossing
   parameter int ADDRESS_COPIES = 8      // copies of the read address, and of the write address and enable
 ) (
   input  logic                  clk_proc,
@@ -54,23 +55,40 @@ module latency_buffer #(
   logic [RING-1:0][31:0]  ring_xnum;
   logic [RING-1:0][15:0]  ring_index;
   logic [2:0]             start_slot;
+  logic [15:0]            start_next;
   logic [15:0]            next_index;        // index of the next write
 
-  assign start_slot = 3'(start_index + 1'b1);
+  // A start more than SLOTS cycles after the previous one ends a stop of the crossings, such as a
+  // reset of the crossing domain, in which crossings went by uncounted. The index then jumps by
+  // twice the buffer, so the first write after the stop breaks the written run and no accept
+  // reaches a record from before the stop.
+  localparam int STOP_JUMP = 4096;
+
+  logic [2:0] since_start;
+  logic       start_late;
+
+  assign start_late = since_start > 3'(SLOTS);
+  assign start_next = start_index + (start_late ? 16'(STOP_JUMP + 1) : 16'd1);
+  assign start_slot = start_next[2:0];
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) begin
+      since_start <= '0;
       start_index <= '0;
       ring_valid  <= '0;
-    end else if (xing_start) begin
-      start_index            <= start_index + 1'b1;
-      ring_valid[start_slot] <= 1'b1;
+    end else begin
+      if (xing_start)             since_start <= 3'd1;
+      else if (since_start != '1) since_start <= since_start + 1'b1;
+      if (xing_start) begin
+        start_index            <= start_next;
+        ring_valid[start_slot] <= 1'b1;
+      end
     end
 
   always_ff @(posedge clk_proc)
     if (xing_start) begin
       ring_xnum[start_slot]  <= start_xnum;
-      ring_index[start_slot] <= start_index + 1'b1;
+      ring_index[start_slot] <= start_next;
     end
 
   // LOOKUP

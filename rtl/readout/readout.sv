@@ -81,7 +81,7 @@ module readout #(
   logic [10:0]      buffer_status;
   logic [1:0]    buffer_age;
 
-  latency_buffer buffer (
+  latency_buffer #(.SLOTS(SLOTS)) buffer (
     .clk_proc, .rst_proc, .xing_start, .start_xnum,
     .find       (buffer_find),
     .find_xnum  (proc_accept_xnum),
