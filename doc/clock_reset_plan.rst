@@ -382,7 +382,7 @@ netlist that it synthesizes, after packing.
    * - proc
      - ``rst_proc[9]``
      - readout
-     - 497
+     - 500
    * - proc
      - ``rst_proc[10]``
      - monitor
