@@ -1213,8 +1213,15 @@ mend is in the netlist of run ZN.
      - medium
      - Records are addressed by a count of crossing starts that a bc reset does not clear. A
        write and an accept find their crossing's index by its number among the last eight
-       starts, and a write whose number does not match its index is not trusted.
-     - ``readout-ci`` (``readout-bc``), scenario ``bc_reset_accepts``.
+       starts, and a write whose number does not match its index is not trusted. A stop of the
+       crossings makes the index jump, so a crossing-domain reset still breaks the run.
+     - ``readout-ci`` (``readout-bc``: bc resets with accepted crossings 1 to 2,020 before them,
+       two resets 3 crossings apart, a crossing-domain reset, at write delays of 1, 9 and 12
+       cycles), scenarios ``bc_reset_accepts``, ``reset_accepts_xing``, ``reset_accepts_relock``
+       and ``clock_outage_1ms``, which expect reason 0 or 1 after their bc reset. On the RTL
+       before the mend ``readout-bc`` failed with 162 errors per write delay (first: reason 2 for
+       an accepted crossing before the reset) and ``bc_reset_accepts`` with reason 2 on 68 of 92
+       events.
    * - X50. The top level kept each crossing's group-ok bits in a table indexed by ``xnum[1:0]``,
        so across a bc reset a record could take another crossing's group flags. Found by
        reading the code.
@@ -1222,7 +1229,10 @@ mend is in the netlist of run ZN.
      - The bits go through a four-entry queue indexed by counts of ``hv_valid`` and
        ``fa_valid``. A simulation assertion compares each entry's crossing number with the
        record's in every top-level scenario.
-     - Scenario ``bc_reset_accepts`` and the assertion in every scenario of ``tb-ci``.
+     - Scenario ``bc_reset_accepts`` (four replays of a stopped group with a bc reset beside
+       each change of its ok state, events compared word for word with the model) and the
+       assertion in every scenario of ``tb-ci``. With the crossing index mended and the old table
+       kept, the scenario failed on group flags in one replay of the four.
 
 Open after the review
 ---------------------
