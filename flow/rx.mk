@@ -19,7 +19,7 @@ rx-lint:
 # because the device's duty cycle is not known.
 rx-test:
 	mkdir -p $(RX_BUILD)
-	verilator --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/obj_tb_rx -o tb_rx \
 	  $(RX_COMMON) $(RX_RTL) $(RX_PRIMS) tests/unit/rx/tb_rx.sv
 	$(RX_BUILD)/obj_tb_rx/tb_rx +CLKDIVF_HIGH=3 > $(RX_BUILD)/tb_rx_high3.log & \
@@ -134,7 +134,7 @@ rx-plant-%:
 	cp rtl/rx/rx_group.sv rtl/rx/rx_handover_rd.sv $(RX_BUILD)/plant-$*/
 	sed -e "$(RX_PLANT_$*)" rtl/rx/$(or $(RX_PLANT_FILE_$*),rx_group).sv > $(RX_BUILD)/plant-$*/$(or $(RX_PLANT_FILE_$*),rx_group).sv
 	! cmp -s rtl/rx/$(or $(RX_PLANT_FILE_$*),rx_group).sv $(RX_BUILD)/plant-$*/$(or $(RX_PLANT_FILE_$*),rx_group).sv
-	verilator --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/plant-$*/obj -o tb_rx \
 	  $(RX_COMMON) $(RX_BUILD)/plant-$*/rx_group.sv $(RX_BUILD)/plant-$*/rx_handover_rd.sv rtl/rx/rx_regs.sv $(RX_PRIMS) \
 	  tests/unit/rx/tb_rx.sv \
@@ -149,7 +149,7 @@ rx-plant-ok-copy:
 	mkdir -p $(RX_BUILD)/plant-ok-copy
 	sed -e 's/.d(hv_ok_next\[q\]), .q(hv_ok_copies/.d(hv_ok[q]), .q(hv_ok_copies/' rtl/rx/rx_handover_rd.sv > $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv
-	verilator --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/plant-ok-copy/obj -o tb_rx \
 	  $(RX_COMMON) rtl/rx/rx_group.sv $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv rtl/rx/rx_regs.sv $(RX_PRIMS) \
 	  tests/unit/rx/tb_rx.sv \
@@ -189,7 +189,7 @@ rx-lockstep:
 	  > $(RX_LOCKSTEP)/rx_group_reference.sv
 	grep -q '^module rx_group_reference$$' $(RX_LOCKSTEP)/rx_group_reference.sv
 	grep -q 'IDDR71B_MIRROR #(.LANE(i)' $(RX_LOCKSTEP)/rx_group_reference.sv
-	verilator --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 	  -DRX_LOCKSTEP --top-module tb_rx --Mdir $(RX_LOCKSTEP)/obj -o tb_rx \
 	  $(RX_COMMON) $(RX_LOCKSTEP_RTL) $(RX_LOCKSTEP)/rx_group_reference.sv rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv \
 	  $(RX_PRIMS) tests/unit/rx/tb_rx.sv > $(RX_LOCKSTEP)/build.log

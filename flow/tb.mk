@@ -48,17 +48,10 @@ TB_CI_RANDOM_START ?= saturation:3 saturation:7
 .PHONY: tb-ci-proc120 tb-release tb-build tb-run tb-ci tb-runner-bad tb-long tb-coverage tb-coverage-build tb-coverage-bad tb-xcheck tb-xcheck-cells tb-xcheck-plant tb-gate tb-gate-build tb-gate-plant tb-gate-ram
 
 # BUILD
-# Verilator inlines every task of tb_top into one scenario coroutine of about 860,000 lines, the
-# largest file of the model. It is compiled without optimization and without the -Os precompiled
-# header, because at -Os it alone took 11.5 minutes of the build and at -O0 73 seconds.
-$(TB_BUILD)/obj/tb_top: $(TB_SOURCES) $(RTL_SOURCES) $(PRIM_SOURCES) flow/tb.mk
+$(TB_BUILD)/obj/tb_top: $(TB_SOURCES) $(RTL_SOURCES) $(PRIM_SOURCES) flow/tb.mk flow/verilator_build.sh
 	mkdir -p $(TB_BUILD)
-	$(VERILATOR) $(subst --binary,--cc --exe --main,$(VERILATOR_FLAGS)) -Mdir $(TB_BUILD)/obj -o tb_top \
+	flow/verilator_build.sh $(VERILATOR_FLAGS) -Mdir $(TB_BUILD)/obj -o tb_top \
 	  $(PRIM_SOURCES) $(RTL_SOURCES) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
-	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }
-	driver=$$(basename $$(ls -S $(TB_BUILD)/obj/*.cpp | head -n 1) .cpp).o; \
-	  printf '%s: OPT_FAST = -O0\n%s: VK_PCH_I_FAST =\n' $$driver $$driver > $(TB_BUILD)/obj/driver.mk
-	$(MAKE) -C $(TB_BUILD)/obj -f Vtb_top.mk -f driver.mk -j $(TB_JOBS) tb_top >> $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(TB_BUILD)/build.log; exit 1; }
 
 tb-build: $(TB_BUILD)/obj/tb_top
