@@ -437,3 +437,44 @@ Not covered by these scenarios:
   readout closes (``STATUS`` not open) and that the other pages keep answering.
 - ICMP echo, the register bus time-out (status 2) and received frames with errors are not sent
   by the top-level testbench. The Ethernet unit testbench covers them.
+
+Records and group flags across a bc reset
+-----------------------------------------
+
+The latency buffer addressed its records by ``xnum[10:0]``, and the top level read each record's
+group-ok bits from a table indexed by ``xnum[1:0]`` (design review X49 and X50). Two tests were
+written from the rule in the readout interface before the mend: the unit testbench
+``tb_readout_bc`` (``make -f flow/readout.mk readout-bc``, record-write delays of 1, 9 and 12
+``clk_proc`` cycles) and the scenario ``bc_reset_accepts`` (four replays of a stopped group at
+accept latency 400, each with a bc reset beside a change of the group's ok state, and every event
+compared word for word with the model). ``check_event`` now predicts an event across a bc reset
+from the crossing in time, which also changed the expectations of ``reset_accepts_xing``,
+``reset_accepts_relock`` and ``clock_outage_1ms``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``readout-bc``
+     - ``bc_reset_accepts``
+   * - cd719fe (before the mend)
+     - 162 errors at each write delay, first ``reason 2, record_valid 1, expected reason 0``
+     - reason 2 or 3 on 68 of 92 events
+   * - c5848f8 (records by crossing index)
+     - fails the crossing-domain part at every write delay: ``reason 0 ... and 32 data words not
+       zero across a crossing-domain reset``
+     - not run
+   * - 593469c (index jumps after a stop of the crossings)
+     - passes at every write delay
+     - passes
+
+On c5848f8 the index counted on through a reset of the crossing domain, in which crossings go by
+uncounted, so an accept after the restart read a crossing earlier than the one it named with reason
+0. A start more than one crossing after the previous one now makes the index jump by 4,096. With a
+readout that mended only the records and kept the old group-ok table, ``bc_reset_accepts`` failed
+on group flags in one replay of the four, so the four replays are kept.
+
+``make -f flow/tb.mk tb-ci TB_PARALLEL=8`` on 593469c, beside six place-and-route runs, passed 54
+of 54 (the 52 scenarios of the list and the two random-start runs of saturation). The queue's
+simulation assertion did not fire in any of them. It was seen to fire once on a copy whose read
+pointer starts at 1: smoke stopped with ``group-ok entry of crossing 2 read for crossing 1``.
