@@ -128,6 +128,24 @@ xso-test-proc120: $(foreach run,$(XSO_RUNS_PROC120),$(XSO_BUILD)/$(run)/tb)
 # Each copy carries one bug; the testbench of its unit must fail on it, or the target fails.
 XSO_PLANT := $(XSO_BUILD)/plant
 
+# One planted bug: $(1) name, $(2) RTL file, $(3) sed edit, $(4) parameters and top module, $(5)
+# sources, in which the planted copy takes the file's place. The edits are variables because they
+# hold commas.
+define XSO_PLANT_RUN
+	sed $(3) $(2) > $(XSO_PLANT)/$(1).sv
+	! cmp -s $(2) $(XSO_PLANT)/$(1).sv
+	verilator $(XSO_VFLAGS) $(4) -Mdir $(XSO_PLANT)/$(1) -o tb $(subst $(2),$(XSO_PLANT)/$(1).sv,$(5))
+	! $(XSO_PLANT)/$(1)/tb > $(XSO_PLANT)/$(1).log 2>&1
+	grep -c ERROR $(XSO_PLANT)/$(1).log
+endef
+
+XSO_EDIT_SLOT_ORDER        := 's/data_fall\[q\] = lower_half\[OUT_LINES +: OUT_LINES\]/data_fall[q] = word[8*q +: 8][2*OUT_LINES +: OUT_LINES]/'
+XSO_EDIT_NO_LABEL_CHECK    := 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& label_valid \&\& entry_valid \&\& (entry_xnum == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/'
+XSO_EDIT_LATE_HALF         := 's/assign stop_clear = rst_out || clock_stopped;/assign stop_clear = rst_out;/'
+XSO_EDIT_LABEL_ARITHMETIC  := 's/read_xnum_next  = read_valid_next ? entered_xnum\[LAT_OUT-1\] : xnum_out - XNUM_W.(LAT_OUT);/read_xnum_next = xnum_out - XNUM_W'"'"'(LAT_OUT); read_valid_next = 1'"'"'b1;/'
+XSO_EDIT_NO_LOCK_HOLD      := 's/assign stop_set = !lock_main || out_stopped;/assign stop_set = out_stopped;/'
+XSO_EDIT_LINES_FIRST       := 's/.SEL0(fallback_lines\[1\]),/.SEL0(out_fallback),/'
+
 xso-plant:
 	mkdir -p $(XSO_PLANT)
 	for bug in late_switch late_choice request_decides late_ok; do \
@@ -161,55 +179,16 @@ xso-plant:
 	  ! $(XSO_PLANT)/$$bug/tb > $(XSO_PLANT)/$$bug.log 2>&1 || exit 1; \
 	  echo "$$bug: $$(grep -c ERROR $(XSO_PLANT)/$$bug.log) errors"; \
 	done
-	sed 's/data_fall\[q\] = lower_half\[OUT_LINES +: OUT_LINES\]/data_fall[q] = word[8*q +: 8][2*OUT_LINES +: OUT_LINES]/' \
-	  rtl/out/out_framer.sv > $(XSO_PLANT)/out_framer.sv
-	! cmp -s rtl/out/out_framer.sv $(XSO_PLANT)/out_framer.sv
-	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(XSO_PLANT)/slot_order -o tb \
-	  $(XSO_COMMON) $(subst rtl/out/out_framer.sv,$(XSO_PLANT)/out_framer.sv,$(XSO_OUT)) \
-	  $(XSO_TESTS)/tb_out.sv
-	! $(XSO_PLANT)/slot_order/tb > $(XSO_PLANT)/slot_order.log 2>&1
-	grep -c ERROR $(XSO_PLANT)/slot_order.log
-	sed 's/assign ho_send\[g\]  = read_done \&\& armed\[g\] \&\& label_valid \&\& entry_valid \&\& (entry_xnum == label_held);/assign ho_send[g]  = read_done \&\& armed[g];/' \
-	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover.sv
-	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover.sv
-	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(XSO_PLANT)/no_label_check -o tb \
-	  $(XSO_COMMON) $(subst rtl/out/out_handover.sv,$(XSO_PLANT)/out_handover.sv,$(XSO_OUT)) \
-	  $(XSO_TESTS)/tb_out.sv
-	! $(XSO_PLANT)/no_label_check/tb > $(XSO_PLANT)/no_label_check.log 2>&1
-	grep -c ERROR $(XSO_PLANT)/no_label_check.log
-	sed 's/assign stop_clear = rst_out || clock_stopped;/assign stop_clear = rst_out;/' \
-	  rtl/out/out_framer.sv > $(XSO_PLANT)/out_framer_stop.sv
-	! cmp -s rtl/out/out_framer.sv $(XSO_PLANT)/out_framer_stop.sv
-	verilator $(XSO_VFLAGS) -GPAD_CYCLES=0 -GLATENCY_PS=78125 --top-module tb_out -Mdir $(XSO_PLANT)/late_half -o tb \
-	  $(XSO_COMMON) $(subst rtl/out/out_framer.sv,$(XSO_PLANT)/out_framer_stop.sv,$(XSO_OUT)) \
-	  $(XSO_TESTS)/tb_out.sv
-	! $(XSO_PLANT)/late_half/tb > $(XSO_PLANT)/late_half.log 2>&1
-	grep -c ERROR $(XSO_PLANT)/late_half.log
-	sed 's/read_xnum_next  = read_valid_next ? entered_xnum\[LAT_OUT-1\] : xnum_out - XNUM_W.(LAT_OUT);/read_xnum_next = xnum_out - XNUM_W'"'"'(LAT_OUT); read_valid_next = 1'"'"'b1;/' \
-	  rtl/out/out_handover.sv > $(XSO_PLANT)/out_handover_arithmetic.sv
-	! cmp -s rtl/out/out_handover.sv $(XSO_PLANT)/out_handover_arithmetic.sv
-	verilator $(XSO_VFLAGS) --top-module tb_labels -Mdir $(XSO_PLANT)/label_arithmetic -o tb \
-	  $(subst rtl/out/out_handover.sv,$(XSO_PLANT)/out_handover_arithmetic.sv,$(XSO_LABELS))
-	! $(XSO_PLANT)/label_arithmetic/tb > $(XSO_PLANT)/label_arithmetic.log 2>&1
-	grep -c ERROR $(XSO_PLANT)/label_arithmetic.log
+	$(call XSO_PLANT_RUN,slot_order,rtl/out/out_framer.sv,$(XSO_EDIT_SLOT_ORDER),--top-module tb_out,$(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv)
+	$(call XSO_PLANT_RUN,no_label_check,rtl/out/out_handover.sv,$(XSO_EDIT_NO_LABEL_CHECK),--top-module tb_out,$(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv)
+	$(call XSO_PLANT_RUN,late_half,rtl/out/out_framer.sv,$(XSO_EDIT_LATE_HALF),$(XSO_OUT_P0) --top-module tb_out,$(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv)
+	$(call XSO_PLANT_RUN,label_arithmetic,rtl/out/out_handover.sv,$(XSO_EDIT_LABEL_ARITHMETIC),--top-module tb_labels,$(XSO_LABELS))
 	verilator $(XSO_VFLAGS) -GMODESEL=1 --top-module tb_dcsc -Mdir $(XSO_PLANT)/dcsc_plain -o tb \
 	  sim/prims/DCSC.v $(XSO_TESTS)/tb_dcsc.sv
 	! $(XSO_PLANT)/dcsc_plain/tb > $(XSO_PLANT)/dcsc_plain.log 2>&1
 	grep -c ERROR $(XSO_PLANT)/dcsc_plain.log
-	sed 's/assign stop_set = !lock_main || out_stopped;/assign stop_set = out_stopped;/' \
-	  rtl/out/out_regs.sv > $(XSO_PLANT)/out_regs_no_lock.sv
-	! cmp -s rtl/out/out_regs.sv $(XSO_PLANT)/out_regs_no_lock.sv
-	verilator $(XSO_VFLAGS) --top-module tb_out -Mdir $(XSO_PLANT)/no_lock_hold -o tb \
-	  $(XSO_COMMON) $(subst rtl/out/out_regs.sv,$(XSO_PLANT)/out_regs_no_lock.sv,$(XSO_OUT)) \
-	  $(XSO_TESTS)/tb_out.sv
-	! $(XSO_PLANT)/no_lock_hold/tb > $(XSO_PLANT)/no_lock_hold.log 2>&1
-	grep -c ERROR $(XSO_PLANT)/no_lock_hold.log
-	sed 's/.SEL0(fallback_lines\[1\]),/.SEL0(out_fallback),/' rtl/top/clock_gen.sv > $(XSO_PLANT)/clock_gen.sv
-	! cmp -s rtl/top/clock_gen.sv $(XSO_PLANT)/clock_gen.sv
-	verilator $(XSO_VFLAGS) --timescale 1ps/1fs --top-module tb_fallback -Mdir $(XSO_PLANT)/lines_first -o tb \
-	  $(subst rtl/top/clock_gen.sv,$(XSO_PLANT)/clock_gen.sv,$(XSO_FALLBACK))
-	! $(XSO_PLANT)/lines_first/tb > $(XSO_PLANT)/lines_first.log 2>&1
-	grep -c ERROR $(XSO_PLANT)/lines_first.log
+	$(call XSO_PLANT_RUN,no_lock_hold,rtl/out/out_regs.sv,$(XSO_EDIT_NO_LOCK_HOLD),--top-module tb_out,$(XSO_COMMON) $(XSO_OUT) $(XSO_TESTS)/tb_out.sv)
+	$(call XSO_PLANT_RUN,lines_first,rtl/top/clock_gen.sv,$(XSO_EDIT_LINES_FIRST),--timescale 1ps/1fs --top-module tb_fallback,$(XSO_FALLBACK))
 	@echo "xso-plant: every planted bug was caught"
 
 # The label check of the buffered handover, which only the 120 MHz structure builds. Outside CI.
