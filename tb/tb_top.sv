@@ -2505,15 +2505,10 @@ module tb_top;
       end
     join_none
     if (wait_ps <= 0.0) begin
-      add_write(operations, 16'h0004, 32'h1);
-      for (int i = 0; i < reads; i++) add_read(operations, 16'h0005);
-      add_write(operations, 16'h0004, 32'h0);
-      transact(operations);
-      foreach (operations[i])
-        if (operations[i].status != 0) begin
-          fail($sformatf("crossing reset request: operation %0d answered %0d", i, operations[i].status));
-          break;
-        end
+      add_check(operations, 1, 16'h0004, 32'h1, 0);
+      for (int i = 0; i < reads; i++) add_check(operations, 0, 16'h0005, 0, 0);
+      add_check(operations, 1, 16'h0004, 32'h0, 0);
+      check_transact(operations, "crossing reset request");
     end else begin
       write_register(16'h0004, 32'h1);
       #(wait_ps);
