@@ -4,15 +4,17 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **The image's final netlist is not routed, and the release check is not met.** The pin-level
-  mends (design review X35 to X48) changed the netlist after run ZM. Run ZN placed eight seeds of
-  commit 4874ab3 and run ZO seed 2 of the final commit 47e4404 at both grades, and every one was
-  stopped while routing (``runs/pnr_full.rst``), at 2.7 to 3 minutes per iteration where earlier
-  netlists needed 84 to 131 iterations. By the placer's estimate seed 2 at grade 8 gives
-  ``clk_out`` 62.04, the word clocks 80.97 and 88.87 and ``clk_eth`` 78.52 MHz. So the final
-  netlist has no routed timing, no routed crossing delays and no bitstream, and ``make seeds``,
-  which now passes a seed only where its pnr target passed and every clock met, has no passing
-  seed.
+- **The image's final netlist is not routed, and the release check is not met.** The netlist of
+  commit 593469c (the pin-level mends of X35 to X48 and the records across a bc reset of X49 and
+  X50) was placed on seeds 1 to 4 at grade 8 and seeds 1 and 2 at grade 7 (run ZP,
+  ``runs/pnr_full.rst``). By the placer's estimate seed 2 at grade 8 gives ``clk_out`` 64.78, the
+  word clocks 75.27 and 91.92 and ``clk_eth`` 77.39 MHz. From routing iteration 20 on each
+  iteration took 6 to 7 minutes, also while the rest of the machine was stopped, where earlier
+  netlists routed at iterations 84 to 131, so no seed routed within the session (stopped at iterations 31 and 32 at grade 8 and 34 at
+  grade 7, with 8,423 to 9,896 overused wires). The
+  final netlist therefore has no routed timing, no routed crossing delays and no bitstream, and
+  ``make seeds``, which passes a seed only where its pnr target passed and every clock met, has no
+  passing seed. Run ZO of 47e4404 and run ZN of 4874ab3 were stopped while routing as well.
 - **Only the right word clock meets its target on a routed netlist.** The last routed netlist (run
   ZM, ``runs/pnr_full.rst``, seed 2, grade 8, before the pin-level mends) gave ``clk_out`` 63.63 MHz against 80, the word
   clocks 62.76 and 82.88 against 80 and ``clk_eth`` 75.00 against 125. Run ZL, the netlist before
@@ -206,8 +208,8 @@ Verification
   taken 1 us late both fail on a built event where reason 5 is required. The reason-5 side is not
   shown to fail on a bad design, because no planted fault builds an event after the processing
   clock stops.
-- **Line coverage** is 95.7% (3,331 of 3,480 RTL lines, 43 CI scenarios) on the RTL of commit
-  8211778 (``runs/coverage.rst``). The largest blocks left are in the calibration averaging, the receive
+- **Line coverage** is 95.8% (3,462 of 3,613 RTL lines, 52 CI scenarios) on the RTL of commit
+  593469c (``runs/coverage.rst``, working tree). The largest blocks left are in the calibration averaging, the receive
   group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
   time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
   not checked.
@@ -238,20 +240,21 @@ Verification
   FIFO is cleared by the Ethernet reset and after the processing reset (design review D6). The run
   passes on the RTL of 559ffaa (release 1.0) and of a24612b with the same figures, and on that of
   8211778, whose handshake snapshot words start unknown, with 971 frames and Busy last falling at
-  50.748 us.
+  50.748 us. On the RTL of 593469c it sent 965 frames with Busy last falling at 50.676 us
+  (working tree).
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlists of commits
-  559ffaa (``runs/coverage.rst``, and release 1.0), a24612b and 8211778. It covers one scenario.
+  559ffaa (``runs/coverage.rst``, and release 1.0), a24612b, 8211778, 47e4404 and 593469c. It
+  covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
-  384.6 kHz with no error on commits 47e4404, 56f9fe8 and 559ffaa, in release 1.0, on commit 2d13d89,
+  384.6 kHz with no error on the RTL of commits 593469c and 47e4404, 56f9fe8 and 559ffaa, in release 1.0, on commit 2d13d89,
   whose RTL is that of a24612b, and on commits 9a9c255 and 8211778 (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time is over the 20-minute aim.** A clean clone of commit 75796e7 ran ``.ci/run`` in 22.3
-  minutes with an empty HOME and no other job on the machine (23 of 23 targets, ``tb-ci`` 53 of 53
-  in 1,337 s), and one of 47e4404 in 24.9 minutes beside other runs. The eight scenarios added
-  with the pin-level mends take about 5 minutes of ``tb-ci``; commit 44f8080, with 45 scenarios,
-  took 17.0 minutes alone. Shortening the longest scenarios or running more of them at once was
-  not tried.
+- **CI time is near the 20-minute aim under load.** A clean clone of commit 4570032 ran
+  ``.ci/run`` in 17.2 minutes beside three place-and-route runs and the rate run. The longest
+  chains are ``tb-ci`` (932 s), ``readout-ci`` (883 s) and ``rx-test`` (831 s), and the receive
+  fault plant F01 took 712 s of its 900 s limit, so a busier machine can time it out. No run on a
+  quiet machine was made with the faster builds.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -42,7 +42,17 @@ on this run, and the target checks that on every run. Before it summarizes, ``tb
 Coverage result
 ---------------
 
-The latest run is on the RTL of commit 47e4404, the image after the pin-level mends (``make -f
+The latest run is on the RTL of commit 593469c, with the records and group flags across a bc reset
+(``make -f flow/tb.mk tb-coverage TB_PARALLEL=4 TB_JOBS=4`` in the working tree at a5162ce, beside
+three place-and-route runs, the gate-level build and the rate run). All 52 scenarios of the CI list
+passed and wrote their coverage files. It covers 3,462 of 3,613 RTL lines (95.8%):
+
+::
+
+    rtl lines covered: 3462 / 3613 (95.8%), required 90.0%
+    PASS coverage
+
+The run before it is on the RTL of commit 47e4404, the image after the pin-level mends (``make -f
 flow/tb.mk tb-coverage TB_JOBS=4`` in the working tree at that commit, beside two
 place-and-route runs, the gate-level build and the rate run). All 51 scenarios of the CI list
 passed and wrote their coverage files, and the summary's five bad inputs were caught. It covers
@@ -307,6 +317,11 @@ gave the same figures on the netlist as on the RTL.
      - 240 s (3.4 us/s, against about 20 us/s on the RTL)
    * - whole target
      - 26 min 14 s
+
+On the RTL of commit 593469c (``make -f flow/tb.mk tb-gate`` in the working tree at a5162ce, beside
+three place-and-route runs and the coverage and rate runs) smoke passed on the netlist in 152 s
+with the figures of 47e4404 below (1,012 group crossings, 8,096 codes, latency 162.601 to
+162.615 ns), and the block RAM model checks passed.
 
 On commit 47e4404, with the pin-level mends (``make -f flow/tb.mk tb-gate`` in the working tree,
 beside the coverage and rate runs), the netlist testbench built with ``TB_GATE`` defined and smoke

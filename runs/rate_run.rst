@@ -27,7 +27,10 @@ accepts) and fails the new one from event 335 on (608 failed checks). The run on
 The run took 103 minutes (4.4 us of simulated time per second). On the RTL of commit 47e4404,
 with the pin-level mends (working tree, beside coverage, the gate-level build and two
 place-and-route runs), it gave the same seven lines, figure for figure, in 80 minutes, and
-``trigger_continuous`` passed. Events on rows 0 to 2 of a replay
+``trigger_continuous`` passed. On the RTL of commit 593469c, with the records addressed by
+crossing index (working tree at a5162ce, beside three place-and-route runs and the coverage and
+gate-level runs, with the scenario coroutine compiled at -O0), the seven lines were again the same
+in 85 minutes (7 of them with the run stopped), and ``trigger_continuous`` passed. Events on rows 0 to 2 of a replay
 (1%) are not compared, busy never rose, so the run does not exercise busy, and the run uses one
 fixed Poisson stream. The ``trigger_continuous`` step of ``tb-long`` ignores its ``+rows`` and
 ``+long`` arguments and replays the same 256 rows as the pileup scenario. Busy never rose, the line carried
