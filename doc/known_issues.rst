@@ -250,11 +250,10 @@ Verification
   whose RTL is that of a24612b, and on commits 9a9c255 and 8211778 (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI time is near the 20-minute aim under load.** A clean clone of commit 4570032 ran
-  ``.ci/run`` in 17.2 minutes beside three place-and-route runs and the rate run. The longest
-  chains are ``tb-ci`` (932 s), ``readout-ci`` (883 s) and ``rx-test`` (831 s), and the receive
-  fault plant F01 took 712 s of its 900 s limit, so a busier machine can time it out. No run on a
-  quiet machine was made with the faster builds.
+- **The receive fault plant is the CI step nearest its limit.** A clean clone of commit 774de53
+  ran ``.ci/run`` in 13.6 minutes on a quiet machine and one of 4570032 in 17.2 minutes beside
+  three place-and-route runs. The receive fault plant F01 took 536 and 712 s of its 900 s limit
+  in them, so a busier machine can time it out, which fails CI.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
