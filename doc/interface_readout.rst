@@ -45,8 +45,9 @@ started with (``rec_xnum``). We use these rules:
   jumps by 4,096, so the next write fails its check and no accepted crossing from before the stop
   is trusted.
 
-In the image a write comes four starts after its own, and an accept is captured two starts after
-the crossing it was sampled in, so both are always among the eight kept. A number is held by two
+In the image a write comes four starts after its own crossing's (nine ``clk_proc`` cycles), and an
+accept is captured within a crossing or two of the one it was sampled in, so both are always among
+the eight kept. A number is held by two
 kept starts only after two bc resets less than eight crossings apart, and then records and events
 of those crossings are flagged, never taken for another crossing. After a processing reset, the
 writes of crossings that started before it, and the next two, are not trusted.
