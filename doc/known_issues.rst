@@ -9,10 +9,12 @@ Timing closure
   X50) was placed on seeds 1 to 4 at grade 8 and seeds 1 and 2 at grade 7 (run ZP,
   ``runs/pnr_full.rst``). By the placer's estimate seed 2 at grade 8 gives ``clk_out`` 64.78, the
   word clocks 75.27 and 91.92 and ``clk_eth`` 77.39 MHz. From routing iteration 20 on each
-  iteration took 6 to 7 minutes, also while the rest of the machine was stopped, where earlier
-  netlists routed at iterations 84 to 131, so no seed routed within the session (stopped at iterations 31 and 32 at grade 8 and 34 at
-  grade 7, with 8,423 to 9,896 overused wires). The
-  final netlist therefore has no routed timing, no routed crossing delays and no bitstream, and
+  iteration took 5 to 7 minutes, also with nothing else on the machine, where earlier netlists
+  routed at iterations 84 to 131, so no seed routed within the session (stopped at iterations 31
+  and 32 at grade 8 and 34 at grade 7, with 8,423 to 9,896 overused wires, and a lone re-route of
+  seed 2 at iteration 22). Each run used one core in those iterations, so the serial part of
+  router2 (nets that cross its four threads or fail in them) is the likely cause. The final netlist therefore has no routed timing, no routed crossing delays
+  and no bitstream, and
   ``make seeds``, which passes a seed only where its pnr target passed and every clock met, has no
   passing seed. Run ZO of 47e4404 and run ZN of 4874ab3 were stopped while routing as well.
 - **Only the right word clock meets its target on a routed netlist.** The last routed netlist (run
