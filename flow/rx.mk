@@ -3,6 +3,7 @@ RX_COMMON := rtl/common/scp_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_pulse.s
 RX_RTL    := rtl/rx/rx_group.sv rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv
 RX_PRIMS  := sim/prims/IDDR71B.v sim/prims/DELAYF.v sim/prims/CLKDIVF.v sim/prims/ECLKSYNCB.v sim/prims/ECLKBRIDGECS.v
 RX_JOBS   ?= 2
+RX_VFLAGS := --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND
 
 CI_TARGETS += rx-test
 
@@ -19,7 +20,7 @@ rx-lint:
 # because the device's duty cycle is not known.
 rx-test:
 	mkdir -p $(RX_BUILD)
-	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh $(RX_VFLAGS) \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/obj_tb_rx -o tb_rx \
 	  $(RX_COMMON) $(RX_RTL) $(RX_PRIMS) tests/unit/rx/tb_rx.sv
 	$(RX_BUILD)/obj_tb_rx/tb_rx +CLKDIVF_HIGH=3 > $(RX_BUILD)/tb_rx_high3.log & \
@@ -39,8 +40,7 @@ rx-handover-faults:
 
 # Page 1, its pulse crossings into the word clocks and the handover reader at the end of a word or
 # processing reset, with the read slot of the image's 80 MHz structure. rx-reset-proc120 runs the 120 MHz reference structure, outside CI.
-RX_RESET_VFLAGS := --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-  -Itests/unit/common --top-module tb_rx_reset
+RX_RESET_VFLAGS := $(RX_VFLAGS) -Itests/unit/common --top-module tb_rx_reset
 RX_RESET_RTL    := $(RX_COMMON) rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv tests/unit/rx/tb_rx_reset.sv
 
 .PHONY: rx-reset rx-reset-proc120
@@ -134,7 +134,7 @@ rx-plant-%:
 	cp rtl/rx/rx_group.sv rtl/rx/rx_handover_rd.sv $(RX_BUILD)/plant-$*/
 	sed -e "$(RX_PLANT_$*)" rtl/rx/$(or $(RX_PLANT_FILE_$*),rx_group).sv > $(RX_BUILD)/plant-$*/$(or $(RX_PLANT_FILE_$*),rx_group).sv
 	! cmp -s rtl/rx/$(or $(RX_PLANT_FILE_$*),rx_group).sv $(RX_BUILD)/plant-$*/$(or $(RX_PLANT_FILE_$*),rx_group).sv
-	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh $(RX_VFLAGS) \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/plant-$*/obj -o tb_rx \
 	  $(RX_COMMON) $(RX_BUILD)/plant-$*/rx_group.sv $(RX_BUILD)/plant-$*/rx_handover_rd.sv rtl/rx/rx_regs.sv $(RX_PRIMS) \
 	  tests/unit/rx/tb_rx.sv \
@@ -149,7 +149,7 @@ rx-plant-ok-copy:
 	mkdir -p $(RX_BUILD)/plant-ok-copy
 	sed -e 's/.d(hv_ok_next\[q\]), .q(hv_ok_copies/.d(hv_ok[q]), .q(hv_ok_copies/' rtl/rx/rx_handover_rd.sv > $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv
 	! cmp -s rtl/rx/rx_handover_rd.sv $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv
-	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh $(RX_VFLAGS) \
 	  --top-module tb_rx --Mdir $(RX_BUILD)/plant-ok-copy/obj -o tb_rx \
 	  $(RX_COMMON) rtl/rx/rx_group.sv $(RX_BUILD)/plant-ok-copy/rx_handover_rd.sv rtl/rx/rx_regs.sv $(RX_PRIMS) \
 	  tests/unit/rx/tb_rx.sv \
@@ -189,7 +189,7 @@ rx-lockstep:
 	  > $(RX_LOCKSTEP)/rx_group_reference.sv
 	grep -q '^module rx_group_reference$$' $(RX_LOCKSTEP)/rx_group_reference.sv
 	grep -q 'IDDR71B_MIRROR #(.LANE(i)' $(RX_LOCKSTEP)/rx_group_reference.sv
-	flow/verilator_build.sh --binary --timing -j $(RX_JOBS) -O2 --timescale 1ps/1fs -Wno-fatal -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+	flow/verilator_build.sh $(RX_VFLAGS) \
 	  -DRX_LOCKSTEP --top-module tb_rx --Mdir $(RX_LOCKSTEP)/obj -o tb_rx \
 	  $(RX_COMMON) $(RX_LOCKSTEP_RTL) $(RX_LOCKSTEP)/rx_group_reference.sv rtl/rx/rx_handover_rd.sv rtl/rx/rx_regs.sv \
 	  $(RX_PRIMS) tests/unit/rx/tb_rx.sv > $(RX_LOCKSTEP)/build.log
