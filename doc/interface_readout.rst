@@ -198,7 +198,8 @@ We rely on these rules:
 - The trigger stops accepting within 400 ns of busy at our pin (assumed figure, to be confirmed
   with the trigger).
 - ``ACCEPT_LATENCY`` is at least the record pipeline depth in crossings. A smaller value is not an
-  error, the events are flagged with reason 2.
+  error. Each event is then built from its record, or flagged with reason 2 where the record is not
+  yet written when it is read.
 
 An accept that breaks the first rule still gets exactly one event, with status bits 12 and 14
 set if the event is built. The builder counts ``clk_proc`` cycles from the capture of the previous
