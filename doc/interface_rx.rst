@@ -107,7 +107,9 @@ group's own word-clock reset. All outputs are registers in ``clk_word``.
 An entry is written once per crossing, in the ``clk_word`` cycle that completes
 the crossing's second 7-bit half. Nothing is written while the group is not
 aligned, so a stopped or lost group leaves its last four entries in place and
-``last_seq`` still.
+``last_seq`` still. A crossing whose ``seq[1:0]`` equals that of ``last_seq`` is
+not written and leaves ``last_seq`` as it is, because the reader may still be
+taking that entry (see Handover timing). Its CRC is still checked and counted.
 
 rx_handover_rd ports
 --------------------
@@ -178,8 +180,8 @@ All ports are in ``clk_proc`` except ``hand_entry``, ``last_seq`` and
    * - ``hv_ok``
      - out
      - 4
-     - per group: armed, ``seq`` equal to the expected number, CRC good, and
-       the acceptance run complete (see Per-crossing check); valid in the
+     - per group: armed, ``seq`` and ``last_seq`` equal to the expected number,
+       CRC good, and the acceptance run complete (see Per-crossing check); valid in the
        cycle after ``hv_valid``
    * - ``armed``
      - out
@@ -691,8 +693,8 @@ crossing toggle on the falling edge after the crossing edge and copies it onto
 the next rising edge, so slot 0 starts 25.0 ns after the frame edge. The top
 level therefore sets ``READ_SLOT`` to 3, which puts the read at 75.0 ns. The
 next crossing's earliest write (73.6 ns) comes before the read. It does not
-disturb the entry read, but ``last_seq`` may already hold the next number at
-that edge, so with ``ARM_ON_FALL`` set the reader takes ``last_seq`` into
+disturb the entry read, because a crossing never writes the index of the write
+before it, but ``last_seq`` may already hold the next number at that edge, so with ``ARM_ON_FALL`` set the reader takes ``last_seq`` into
 ``cdc_last_seq`` on the falling edge of ``clk_proc`` inside the read cycle
 (68.75 ns) and copies it onto the read edge for the arming. That edge lies
 7.65 ns after the latest write and 4.85 ns before the next crossing's earliest
@@ -844,27 +846,30 @@ matches. The crossing check of an armed group is:
        crossing or the last mismatch
      - 0
      - the match run grows
-   * - ``seq`` matches, CRC fails
+   * - ``seq`` and ``last_seq`` match, CRC fails
      - 0
      - none (the match run is kept)
-   * - ``seq`` matches, CRC good, 5 matches before it
+   * - ``seq`` and ``last_seq`` match, CRC good, 5 matches before it
      - 1
      - none
 
 The first good crossing is therefore the sixth matching one in a row, the
 arming crossing included, which is the seventh read after a reset of the
 reader. The run holds five crossings in which ``last_seq`` was the
-expected number, so the link wrote the four entries in them, and an entry whose
-``seq`` matches after the run was written for its own crossing. ``hv_ok``
-therefore leaves out the ``last_seq`` compare of the crossing itself, which
-keeps it off the path into the copies. A stale entry never passes:
+expected number, so the link wrote the four entries in them. A ``last_seq`` that
+matches at the crossing itself shows that its own write carried the expected
+number, and no later write reaches that entry before the read, so an entry
+that passes was written for its own crossing. A stale entry never passes:
 
 - a stopped link or word clock leaves ``last_seq`` still, which matches the
   expected number in one crossing in 64;
 - a link whose sequence jumped by ``d`` (not a multiple of 64) without a break
   in its clocks writes ``last_seq`` ``d`` ahead of the expected number in every
   crossing, although the entry at the expected index, written ``d`` crossings
-  before, carries the expected number when ``d`` is 1 to 3.
+  before, carries the expected number when ``d`` is 1 to 3;
+- a link that repeats a number (a jump of -1) is not written in the crossing of
+  the repeat. The crossing after it finds the expected number in the entry that
+  the next crossing wrote, while ``last_seq`` still holds the repeated number.
 
 When no read strobe comes for two crossings (``2 x SLOTS`` cycles of
 ``clk_proc``, as during a reset of the crossing clock's domain), every group

@@ -59,7 +59,9 @@ Per-crossing group check
 The receive side writes each crossing of a group into a four-entry handover buffer at index
 ``seq[1:0]``, together with the result of its CRC check. Nothing is written while the group is not
 aligned, so a stopped group leaves its last four entries and its last written sequence
-(``last_seq``) in place. The processing side keeps a 6-bit expected sequence per group and takes
+(``last_seq``) in place. A crossing whose index is that of the write before it is not written
+either, because that entry may still be under its read (see Latency). In a running link only a
+repeated or jumping sequence asks for it. The processing side keeps a 6-bit expected sequence per group and takes
 ``last_seq`` at every read slot. While the group is disarmed the expected sequence is ``last_seq``
 plus one, loaded at every read, and the group arms at a read where ``last_seq`` equals it, that is
 where ``last_seq`` has advanced by one since the read before. The first read after a reset or after
@@ -70,14 +72,16 @@ the read slot the entry at index ``expected[1:0]`` is read and an armed group is
 - ``run`` counts the consecutive matching crossings before the current one, saturating at 5. A
   mismatch clears it. The arming crossing already has ``last_seq`` equal to the expected sequence,
   so it starts the run at 1 when its entry matches and at 0 otherwise;
-- ``hv_ok`` is true when the entry's ``seq`` equals the expected sequence, the CRC is good and
-  ``run`` is 5.
+- ``hv_ok`` is true when the crossing matches, the CRC is good and ``run`` is 5.
 
 A group is therefore taken again only at the sixth matching crossing in a row after a mismatch,
 the arming crossing included, which is the seventh read after a reset. A CRC failure with the right sequence rejects only its own crossing. The run is
-longer than the buffer, so the link wrote all four entries during it, and an entry with the
-expected sequence after the run was written for its own crossing. Stale entries never pass. A
-stopped group's ``last_seq`` stands still and matches the expected sequence in one crossing in 64.
+longer than the buffer, so the link wrote all four entries during it. A matching ``last_seq``
+shows that the crossing's own write carried the expected sequence, and no later write reaches its
+entry before the read, so an entry that passes was written for its own crossing. Stale entries
+never pass. When a link repeats a number, the crossing of the repeat is not written, and the
+crossing after it finds its expected sequence in an entry that the next crossing wrote, while
+``last_seq`` still holds the repeated number. A stopped group's ``last_seq`` stands still and matches the expected sequence in one crossing in 64.
 A link whose sequence jumped writes ``last_seq`` ahead of the expected sequence in every crossing,
 even where the entry at the expected index, written 1 to 3 crossings before, carries the expected
 sequence. A group is never armed on a stopped link, so it cannot arm behind the link's own
@@ -325,7 +329,7 @@ ODDRX1F, slot 0 at the pins                                           162.5
 ====================================================================  ==========
 
 The handover read at 75.0 ns comes after the earliest write of the next crossing (73.6 ns). The
-entry read is not disturbed, because the next crossing writes another entry. A group that armed
+entry read is not disturbed, because a crossing never writes the entry of the write before it. A group that armed
 from ``last_seq`` at that edge could, however, find the next crossing's number there and expect one
 crossing too far, which the testbench measured as 137.5 ns. The reader therefore takes ``last_seq``
 on the falling edge of ``clk_proc`` half a cycle before the read (see Word-to-processing handover),

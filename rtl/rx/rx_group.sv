@@ -233,7 +233,13 @@ module rx_group
     word_crc_ok = ((crc_first ^ crc_message('0, message_second)) == word_crc);
   end
 
-  assign write_now = (state == S_ALIGNED) && first_valid && is_second;
+  // A crossing never writes the entry of the write before it, whose read may still be under way
+  // (the read comes 1.4 ns after the next crossing's earliest write). Only a link that repeats or
+  // jumps its numbering asks for that entry, and the reader rejects such a crossing by last_seq.
+  logic word_done;
+
+  assign word_done = (state == S_ALIGNED) && first_valid && is_second;
+  assign write_now = word_done && word_seq[1:0] != last_seq[1:0];
 
   always_ff @(posedge clk_word)
     if (is_first) begin
@@ -259,7 +265,7 @@ module rx_group
     for (int b = 0; b < HALF; b++)
       this_word_next[b] = (3'(b) >= slip);
     for (int k = 0; k < HANDOVER_DEPTH; k++)
-      armed_next[k] = is_first && half_word[CHECK][2:1] == 2'(k) &&
+      armed_next[k] = is_first && half_word[CHECK][2:1] == 2'(k) && last_seq[1:0] != 2'(k) &&
                       (!FRAME_CAPTURED || (raw[FRAME] & ~this_word_next) == '0);
   end
 
@@ -317,7 +323,7 @@ module rx_group
 
       // The error counts lag by one cycle to keep the counters off the CRC compare path and the
       // alignment logic, because they are placed by the register page's snapshot.
-      crc_error_seen <= write_now && !word_crc_ok;
+      crc_error_seen <= word_done && !word_crc_ok;
       if (crc_error_seen)
         crc_errors <= crc_errors + 32'd1;
       frame_error_seen <= FRAME_CAPTURED ? (state == S_ALIGNED && !frame_pattern_ok)

@@ -250,7 +250,7 @@ module rx_handover_rd
               match_run[q]       <= '0;
               count_seq_error[q] <= 1'b1;
             end
-            if (seq_match[q] && crc_good[q] && match_run[q] == 3'(ACCEPT_RUN)) begin
+            if (seq_match[q] && seq_fresh[q] && crc_good[q] && match_run[q] == 3'(ACCEPT_RUN)) begin
               count_accepted[q] <= 1'b1;
               reject_run[q]     <= '0;
             end else begin
@@ -266,15 +266,15 @@ module rx_handover_rd
       end
 
     // GROUP RESULT
-    // seq_fresh of the crossing itself is left out of hv_ok to keep it off the path into the band
-    // copies. The match run holds five crossings in which last_seq was the expected number, so the
-    // four entries were written in them, and an entry that then matches was written for this crossing.
+    // A crossing passes only where last_seq shows that its own write carried the expected number.
+    // After a jump of -1 the entry at the expected index holds the next crossing's write under
+    // that number, while last_seq holds the older one.
     // The copies load the same next value as hv_ok, each beside its own consumers, because the
     // one register reached the ok bits of every band and the clk_eth synchronizer (14.18 and
     // 12.69 ns, run ZK).
     assign hv_ok_next[q] = read_missed ? 1'b0 :
-                           check_now   ? arm_allowed[q] && armed[q] && seq_match[q] && crc_good[q] &&
-                                         match_run[q] == 3'(ACCEPT_RUN) :
+                           check_now   ? arm_allowed[q] && armed[q] && seq_match[q] && seq_fresh[q] &&
+                                         crc_good[q] && match_run[q] == 3'(ACCEPT_RUN) :
                                          hv_ok[q];
 
     always_ff @(posedge clk_proc or posedge rst_group[q])
