@@ -13,11 +13,12 @@ rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.
 rm -rf "$out/frame_clock"
 
 # ROUTER SETTINGS
-# The congestion weight starts at 2 and grows by 0.25 per iteration instead of starting at 0.5 and
-# growing by 2, history counts twice, and each net may leave its bounding box by 8 tiles instead of
-# 3 (flow/router_settings.py). With the defaults every run's overuse turned back up once the weight
-# passed about 20, at iteration 11 to 17 (runs Y and Z), and with these settings the image routed at
-# iteration 117 (run ZA).
+# router2 multiplies the present congestion weight by its factor after every iteration. It starts
+# at 1 and grows by 1.3 instead of starting at 0.5 and doubling, and each net may leave its bounding
+# box by 8 tiles instead of 3 (flow/router_settings.py). With doubling, overuse turned back up
+# within a few iterations of the weight passing 20 (runs Y and Z). A factor of 0.25 lets the weight
+# die away, so only the history resolved overuse, and the iterations slowed to several minutes
+# (run ZP). Against run ZP's placement, 1.3 halved the overuse of iteration 20 (run ZQ).
 python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
 # PLACEMENT

@@ -8,9 +8,9 @@ import sys
 # nextpnr reads router2's settings from the netlist only, and writes back every setting it used,
 # with its default where none was given. A misspelt name therefore shows up as a default value.
 SETTINGS = {
-    "router2/initCurrCongWeight": 2,
-    "router2/currCongWeightMult": 0.25,
-    "router2/histCongWeight": 2,
+    "router2/initCurrCongWeight": 1,
+    "router2/currCongWeightMult": 1.3,
+    "router2/histCongWeight": 1,
     "router2/bbMargin/x": 8,
     "router2/bbMargin/y": 8,
 }
