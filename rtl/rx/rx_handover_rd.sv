@@ -154,8 +154,10 @@ module rx_handover_rd
 
   // At 80 MHz the read edge follows the earliest write of the next crossing by 1.4 ns, so last_seq
   // is taken on the falling edge half a cycle before it, which lies 7.65 ns after the latest write
-  // of this crossing and 4.85 ns before the earliest of the next. The copy onto the read edge is a
-  // half-cycle path inside clk_proc.
+  // of this crossing and 4.85 ns before the earliest of the next. The copy onto the read edge, and
+  // the compare with the expected number taken there, are half-cycle paths inside clk_proc.
+  logic [GROUPS-1:0] seq_fresh;   // last_seq at the read is the expected number
+
   if (ARM_ON_FALL) begin : g_arm_fall
     always_ff @(negedge clk_proc)
       for (int q = 0; q < GROUPS; q++)
@@ -164,8 +166,10 @@ module rx_handover_rd
 
     always_ff @(posedge clk_proc)
       for (int q = 0; q < GROUPS; q++)
-        if (read_group[q])
-          arm_seq[q] <= cdc_last_seq[q];
+        if (read_group[q]) begin
+          arm_seq[q]   <= cdc_last_seq[q];
+          seq_fresh[q] <= cdc_last_seq[q] == expected[q];
+        end
   end else begin : g_arm_read
     always_ff @(posedge clk_proc)
       for (int q = 0; q < GROUPS; q++)
@@ -173,15 +177,21 @@ module rx_handover_rd
           cdc_last_seq[q] <= last_seq[q];
 
     assign arm_seq = cdc_last_seq;
+
+    for (genvar q = 0; q < GROUPS; q++) begin : g_fresh
+      assign seq_fresh[q] = arm_seq[q] == expected[q];
+    end
   end
 
   // PER-CROSSING CHECK
   logic [GROUPS-1:0]       arm_allowed;
   logic [GROUPS-1:0]       seq_match;
-  logic [GROUPS-1:0]       seq_fresh;   // last_seq at the read is the expected number
   logic [GROUPS-1:0]       arm_now;
   logic [GROUPS-1:0]       crc_good;
+  /* verilator lint_off MULTIDRIVEN */
+  logic [GROUPS-1:0]       run_complete;   // armed with a full match run, taken at the read edge
   logic [GROUPS-1:0][2:0]  match_run;
+  /* verilator lint_on MULTIDRIVEN */
   logic [GROUPS-1:0]       count_accepted;
   logic [GROUPS-1:0]       count_rejected;
   logic [GROUPS-1:0]       count_seq_error;
@@ -206,8 +216,13 @@ module rx_handover_rd
       if (rst_group[q]) arm_allowed[q] <= 1'b0;
       else              arm_allowed[q] <= path_enable & group_enable[q] & aligned_sync[q];
 
-    assign seq_fresh[q] = (arm_seq[q] == expected[q]);
-    assign arm_now[q]   = arm_allowed[q] && seq_fresh[q] && match_run[q] != '0;
+    assign arm_now[q] = arm_allowed[q] && seq_fresh[q] && match_run[q] != '0;
+
+    // The check state changes only at checks and missed reads, so its value at the read edge is
+    // the one checked in the next cycle.
+    always_ff @(posedge clk_proc or posedge rst_group[q])
+      if (rst_group[q])      run_complete[q] <= 1'b0;
+      else if (read_group[q]) run_complete[q] <= !read_missed && armed[q] && match_run[q] == 3'(ACCEPT_RUN);
 
     always_ff @(posedge clk_proc or posedge rst_group[q])
       if (rst_group[q]) begin
@@ -273,8 +288,8 @@ module rx_handover_rd
     // one register reached the ok bits of every band and the clk_eth synchronizer (14.18 and
     // 12.69 ns, run ZK).
     assign hv_ok_next[q] = read_missed ? 1'b0 :
-                           check_now   ? arm_allowed[q] && armed[q] && seq_match[q] && seq_fresh[q] &&
-                                         crc_good[q] && match_run[q] == 3'(ACCEPT_RUN) :
+                           check_now   ? arm_allowed[q] && run_complete[q] && seq_fresh[q] && seq_match[q] &&
+                                         crc_good[q] :
                                          hv_ok[q];
 
     always_ff @(posedge clk_proc or posedge rst_group[q])
@@ -315,6 +330,19 @@ module rx_handover_rd
         hv_lane[LANES*q + l] = cdc_entry[q][l*SAMPLE_W +: SAMPLE_W];
 
   // synopsys translate_off
+  // The check reads the state of the read edge, so a read never falls in the cycle of a check.
+  always_ff @(posedge clk_proc)
+    if (!rst_proc) begin
+      assert (!(read_now && check_now)) else $error("rx_handover_rd: a read in the cycle of a check");
+      for (int q = 0; q < GROUPS; q++)
+        if (check_now && !rst_group[q]) begin
+          assert (run_complete[q] == (armed[q] && match_run[q] == 3'(ACCEPT_RUN)))
+            else $error("rx_handover_rd: group %0d run_complete differs from the check state", q);
+          assert (seq_fresh[q] == (arm_seq[q] == expected[q]))
+            else $error("rx_handover_rd: group %0d seq_fresh differs from last_seq at the read", q);
+        end
+    end
+
   // The copies equal hv_ok from the first reset of their group on, not from random start values.
   for (genvar q = 0; q < GROUPS; q++) begin : g_copy_check
     logic reset_seen;
