@@ -1233,6 +1233,17 @@ mend is in the netlist of run ZN.
        each change of its ok state, events compared word for word with the model) and the
        assertion in every scenario of ``tb-ci``. With the crossing index mended and the old table
        kept, the scenario failed on group flags in one replay of the four.
+   * - X51. After a sequence jump of -1, with a group's handover writes at the start of the
+       write window (48.2 to 48.6 ns), the crossing before the jump passed the group check with
+       the next crossing's samples and the crossing of the jump with those of the crossing after
+       it. The read at 75.0 ns follows the next crossing's earliest write by 1.4 ns, a repeated
+       number rewrites the entry under read, and ``hv_ok`` left the crossing's own ``last_seq``
+       compare to the match run. Found by running the image from its pins.
+     - high
+     - A crossing whose ``seq[1:0]`` equals that of ``last_seq`` is not written, so the entry
+       of a read is never rewritten before it, and ``hv_ok`` requires ``last_seq`` to equal the
+       expected number at the crossing itself.
+     - TEST_X51
 
 Open after the review
 ---------------------
