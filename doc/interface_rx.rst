@@ -696,7 +696,7 @@ next crossing's earliest write (73.6 ns) comes before the read. It does not
 disturb the entry read, because a crossing never writes the index of the write
 before it, but ``last_seq`` may already hold the next number at that edge, so with ``ARM_ON_FALL`` set the reader takes ``last_seq`` into
 ``cdc_last_seq`` on the falling edge of ``clk_proc`` inside the read cycle
-(68.75 ns) and copies it onto the read edge for the arming. That edge lies
+(68.75 ns) and copies it, with its compare against the expected number, onto the read edge. That edge lies
 7.65 ns after the latest write and 4.85 ns before the next crossing's earliest
 write, whatever the duty cycle of the word clock.
 
