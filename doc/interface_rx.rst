@@ -610,7 +610,7 @@ after the fault's end at the fixed latency:
      - 15.8 us, 162.49 ns
      - 17.2 us, 162.50 ns
 
-Two more sets of unit cases check the reader against entries that carry the
+Three more sets of unit cases check the reader against entries that carry the
 expected number but were written for another crossing. Every crossing that
 either reader marks good must carry its own samples:
 
@@ -622,7 +622,15 @@ either reader marks good must carry its own samples:
   2, 3 or 4 crossings into the stop, its reader is reset in the processing
   domain, or two crossing starts are left out, so that a reader arming on
   ``last_seq`` would run 1 to 3 crossings behind the link. The group must be
-  taken again without the group check once the link resumes.
+  taken again without the group check once the link resumes;
+- a jump of the sequence by -1 at crossing ``n``, with both groups 1.0 ns
+  early and restarted at the divider phase that writes at 48.6 ns. Crossing
+  ``n`` then rewrites the entry of crossing ``n - 1`` 1.9 ns before the
+  80 MHz read. Crossing ``n - 1`` may pass only with its own samples. From
+  crossing ``n`` on both groups must be rejected until they are aligned again,
+  the check-lane group lost after crossing ``n + 1`` and the frame-lane group
+  realigned by the group check at its 256th rejected crossing, with
+  ``GROUP_REALIGNS`` one higher for it alone.
 
 .. list-table::
    :header-rows: 1
@@ -636,6 +644,15 @@ either reader marks good must carry its own samples:
    * - Link stopped, group enabled, reset or without reads during the stop
      - 0.2 us
      - 20.1 to 20.2 us
+   * - Sequence jump of -1
+     - 26.6 us
+     - 14.7 us
+
+The present reader fails the jump of -1. Its 80 MHz structure passes crossing
+``n - 1`` of both groups with the samples of crossing ``n``, and crossing ``n``
+with those of ``n + 1``, because the entry is read after the next crossing's
+earliest write. The 120 MHz structure reads before that write and passes the
+case.
 
 The group of commit 787541d, before the groups recovered by themselves, fails
 the three unit cases: the check-lane group stays lost, and

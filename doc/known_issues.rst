@@ -134,9 +134,13 @@ Function and latency
 - **Two failed groups on one side** cannot be told from a bad CLKDIVF phase, so that side
   restarts every 50 us and counts each restart in ``RETRY_COUNT``. On the left side this keeps the
   path down although the right side's groups could pass.
-- **A sequence jump of -1** lets the next crossing's write land 1.4 ns before the read of the
-  entry it rewrites. If a group's writes fall in the first 1.4 ns of the write window (48.6 to
-  50.0 ns), one crossing can pass with the next crossing's samples. Found by reasoning, not tested.
+- **A sequence jump of -1** lets the next crossing's write land before the read of the entry it
+  rewrites, 1.4 ns before it at the planned phase and up to 1.9 ns with the lag that the lead may
+  leave. If a group writes in that part of the window (48.6 to 50.5 ns, which holds the write
+  times 48.6 and 50.4 ns), the crossing before the jump passes with the samples of the jump's
+  crossing, and that one with the samples of the crossing after it. ``rx-handover-faults`` shows
+  it in both groups, 1.0 ns early and writing at 48.6 ns, so ``rx-test`` fails until the reader
+  is mended.
 - **The bus-requested receive reset lasts 8 us** whatever the host writes, so a request sent
   within 8 us of it gets no answer and must be repeated.
 - **The filter's copy status after a processing reset.** The copy-loaded bit and the number of

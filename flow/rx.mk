@@ -31,11 +31,11 @@ rx-test:
 	$(MAKE) -f flow/rx.mk rx-reset
 	$(MAKE) -f flow/rx.mk rx-handover-faults
 
-# The same binary, after rx-test has built it, runs only the sequence jumps of +1 to +3 and the
-# arming during a stopped link, by the group enable, held crossing starts and the processing reset.
+# The same binary, after rx-test has built it, runs only the sequence jumps of +1 to +3 and -1 and
+# the arming during a stopped link, by the group enable, held crossing starts and the processing reset.
 rx-handover-faults:
 	$(RX_BUILD)/obj_tb_rx/tb_rx +CLKDIVF_HIGH=4 +handover_faults > $(RX_BUILD)/tb_rx_handover_faults.log
-	grep -E '^(sequence jump|enable|crossing reset|processing reset).*(armed|valid again)|^handover faults|passed,' $(RX_BUILD)/tb_rx_handover_faults.log
+	grep -E '^(sequence jump|enable|crossing reset|processing reset).*(armed|valid again)|^sequence jump -1, |^handover faults|passed,' $(RX_BUILD)/tb_rx_handover_faults.log
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx_handover_faults.log
 
 # Page 1, its pulse crossings into the word clocks and the handover reader at the end of a word or

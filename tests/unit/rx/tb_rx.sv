@@ -392,6 +392,7 @@ module tb_rx;
   bit     sweeping = 1'b0;
   real    latency_ref [2] = '{-1.0, -1.0};
   bit     ok_at [2][2][longint];          // structure (120 MHz, 80 MHz), group, crossing
+  longint carried [2][2][longint];        // crossing whose lane 0 was read, same indices
   longint last_xnum [2] = '{-1, -1};
   bit     label_gap [2] = '{1'b0, 1'b0};      // the next label may skip, per reader
   int     foreign_crossings = 0;              // good crossings carrying samples of another crossing
@@ -700,6 +701,8 @@ module tb_rx;
     last_xnum[k] = n;
     ok_at[k][0][n] = ok[0];
     ok_at[k][1][n] = ok[1];
+    carried[k][0][n] = crossing_of(lanes[0], at);
+    carried[k][1][n] = crossing_of(lanes[8], at);
     if (ok[2] || ok[3])
       fail($sformatf("%s reader: an undriven group is marked good", name));
     for (int q = 0; q < 2; q++)
@@ -1050,8 +1053,9 @@ module tb_rx;
   // HANDOVER FAULTS
   // Run alone with +handover_faults. The frame-lane group (reader group 0) meets a sequence jump of
   // +1 to +3, or arms while its link is stopped, where a reader that runs behind the link finds
-  // entries written one to three crossings earlier under the number that it expects. Every good
-  // crossing must still carry its own samples (check_crossing), and the group must come back at
+  // entries written one to three crossings earlier under the number that it expects. After a jump
+  // of -1 both groups find the entry that they read rewritten by the next crossing. Every good
+  // crossing must still carry its own samples (check_crossing), and the groups must come back at
   // the fixed latency without a command.
   real    armed_at = -1.0;
   bit     disarm_seen = 1'b0;
@@ -1114,6 +1118,150 @@ module tb_rx;
     fault_end   = T0 + at * XING;
     expect_rejected(label, at, at + REALIGN_RUN - 8, 0);
     wait_recovered(label, fault_end);
+    read_realigns(frame_after, check_after);
+    if (frame_after - frame_before != 32'd1)
+      fail($sformatf("%s: %0d realigns of the frame-lane group by the group check, expected 1", label,
+                     frame_after - frame_before));
+    if (check_after != check_before)
+      fail($sformatf("%s: %0d realigns of the check-lane group by the group check, expected 0", label,
+                     check_after - check_before));
+    if (foreign_crossings != foreign_before)
+      fail($sformatf("%s: %0d good crossings carried samples of another crossing", label,
+                     foreign_crossings - foreign_before));
+  endtask
+
+  // Aligned status of both groups after a fault, first fall and the rise after it, and the first
+  // realign request of the frame-lane group
+  bit  status_watch = 1'b0;
+  bit  frame_lost_seen;
+  real fell_at [2];
+  real rose_at [2];
+  real requested_at;
+
+  always @(posedge check_realign[0])
+    if (status_watch && requested_at < 0.0)
+      requested_at = $realtime;
+
+  always @(status[0] or status[1] or status_check[0]) begin
+    if (status_watch) begin
+      if (status[1] === 1'b1)
+        frame_lost_seen = 1'b1;
+      if (fell_at[0] < 0.0 && status[0] === 1'b0)
+        fell_at[0] = $realtime;
+      if (fell_at[0] >= 0.0 && rose_at[0] < 0.0 && status[0] === 1'b1)
+        rose_at[0] = $realtime;
+      if (fell_at[1] < 0.0 && status_check[0] === 1'b0)
+        fell_at[1] = $realtime;
+      if (fell_at[1] >= 0.0 && rose_at[1] < 0.0 && status_check[0] === 1'b1)
+        rose_at[1] = $realtime;
+    end
+  end
+
+  function automatic string jump_outcome(int k, int q, longint n, longint at);
+    longint offset;
+    if (!ok_at[k][q].exists(n))
+      return "not read";
+    if (!ok_at[k][q][n])
+      return "rejected";
+    offset = carried[k][q][n] - at;
+    if (carried[k][q][n] == n)
+      return "passed with its own samples";
+    return $sformatf("passed with the samples of crossing n%s", offset == 0 ? "" :
+                     $sformatf(" %s %0d", offset > 0 ? "+" : "-", offset > 0 ? offset : -offset));
+  endfunction
+
+  // At crossing n the link sends the number of n - 1 again, with its CRC, and counts on from there,
+  // so crossing n rewrites the entry that n - 1 is read from. The groups run 1.0 ns early at the
+  // divider phase that writes at the start of the window, where that write lands 1.9 ns before the
+  // 80 MHz read (1.4 ns in the image).
+  task automatic jump_back_case(int seed);
+    string       label = "sequence jump -1";
+    string       names [2] = '{"frame-lane", "check-lane"};
+    longint      at;
+    longint      rejected_from;
+    int          phase;
+    int          steps;
+    real         written;
+    real         fault_end;
+    real         run_end_at;
+    real         lost_by;
+    logic [31:0] frame_before, check_before, frame_after, check_after;
+    int          foreign_before;
+
+    // Divider phase of the earliest write
+    // Each restart begins on a frame edge, so the phase alone sets the write time, and one phase
+    // step writes one bit time later, modulo the 7 bit times of a word.
+    #(T0 + (now_xing() + 1) * XING - $realtime);
+    run_case(0, -1000.0, seed);
+    steps = int'($floor((case_max[0] - WRITE_EARLIEST) / UI + 0.5));
+    phase = ((-steps) % 7 + 7) % 7;
+    if (phase != 0) begin
+      #(T0 + (now_xing() + 1) * XING - $realtime);
+      run_case(phase, -1000.0, seed);
+    end
+    written = case_max[0];
+    $display("%s: entries written at %0.1f ps after the frame edge at phase %0d, read at %0.1f ps (80 MHz)", label,
+             written, phase, READ_EDGE_80);
+    if (case_max[0] > WRITE_EARLIEST + UI / 2.0 || case_max[1] > WRITE_EARLIEST + UI / 2.0) begin
+      fail($sformatf("%s: no divider phase writes at the start of the handover write window, phase %0d wrote at %0.1f ps",
+                     label, phase, written));
+      return;
+    end
+
+    read_realigns(frame_before, check_before);
+    foreign_before = foreign_crossings;
+    at = now_xing() + 8;
+    seq_jump_at = at;
+    seq_jump    = -1;
+    fault_end   = T0 + at * XING;
+    expect_good({label, ", before the jump"}, at - 6, at - 2);
+
+    // Drop and return of both groups
+    fell_at = '{-1.0, -1.0};
+    rose_at = '{-1.0, -1.0};
+    requested_at = -1.0;
+    frame_lost_seen = 1'b0;
+    status_watch = 1'b1;
+    wait_crossings(10);
+    if (status[0] !== 1'b1)
+      fail({label, ": frame-lane group lost its alignment"});
+    if (status_check[1] !== 1'b1 || status_check[0] !== 1'b0)
+      fail({label, ": check-lane group did not report lost and unaligned"});
+    wait_recovered(label, fault_end);
+    status_watch = 1'b0;
+    if (frame_lost_seen)
+      fail({label, ": frame-lane group reported lost"});
+
+    for (int k = 0; k < 2; k++)
+      for (int q = 0; q < 2; q++)
+        $display("%s, %0d MHz reader, %s group: crossing n - 1 %s, crossing n %s", label, k == 0 ? 120 : 80,
+                 names[q], jump_outcome(k, q, at - 1, at), jump_outcome(k, q, at, at));
+
+    // Rejected from the jump to the return
+    for (int q = 0; q < 2; q++)
+      if (rose_at[q] < 0.0)
+        fail($sformatf("%s: %s group not realigned", label, names[q]));
+      else
+        expect_rejected(label, at, longint'((rose_at[q] - T0) / XING), q);
+
+    // The check-lane group is lost on the second unexpected number (crossing n + 1). The 120 MHz
+    // reader, whose request alone is wired, must ask for the realign of the frame-lane group with
+    // the result of its 256th rejected crossing, and the group must drop its alignment on it.
+    lost_by = T0 + (at + 1) * XING + written + 1.5 * XING;
+    rejected_from = ok_at[0][0][at - 1] ? at : at - 1;
+    run_end_at = T0 + (rejected_from + REALIGN_RUN - 1) * XING + READ_EDGE;
+    $display("%s: realign request %0.1f ns after the read of the 256th rejected crossing, frame-lane group unaligned %0.1f ns after the request, check-lane group %0.1f ns after the write of crossing n + 1",
+             label, (requested_at - run_end_at) / 1000.0, (fell_at[0] - requested_at) / 1000.0,
+             (fell_at[1] - (T0 + (at + 1) * XING + written)) / 1000.0);
+    if (fell_at[1] < fault_end || fell_at[1] > lost_by)
+      fail($sformatf("%s: check-lane group not unaligned within %0.1f ns of the write of crossing n + 1", label,
+                     1.5 * XING / 1000.0));
+    if (requested_at < run_end_at || requested_at > run_end_at + XING)
+      fail($sformatf("%s: realign request of the frame-lane group %0.1f ns after the read of its 256th rejected crossing, expected within %0.1f ns",
+                     label, (requested_at - run_end_at) / 1000.0, XING / 1000.0));
+    if (fell_at[0] < requested_at || fell_at[0] > requested_at + 4 * XING)
+      fail($sformatf("%s: frame-lane group unaligned %0.1f ns after the realign request, expected within %0.1f ns",
+                     label, (fell_at[0] - requested_at) / 1000.0, 4 * XING / 1000.0));
     read_realigns(frame_after, check_after);
     if (frame_after - frame_before != 32'd1)
       fail($sformatf("%s: %0d realigns of the frame-lane group by the group check, expected 1", label,
@@ -1189,6 +1337,7 @@ module tb_rx;
     string kinds [3] = '{"enable", "crossing reset", "processing reset"};
     for (int d = 1; d <= 3; d++)
       jump_case(d, d, seed++);
+    jump_back_case(340);
     foreach (kinds[k])
       foreach (arm_times[a])
         stop_arm_case(kinds[k], arm_times[a], (k + a) % 7, seed++);
