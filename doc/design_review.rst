@@ -7,7 +7,7 @@ loss. Every finding below held for the plan, and the plan and specification were
 The last column names what covers the finding now.
 
 - "Model" means the reference model's unit tests (``make -f flow/model.mk model-test``).
-- Every scenario named below is one of the 51 top-level scenarios of the CI list
+- Every scenario named below is one of the 52 top-level scenarios of the CI list
   (``TB_CI_SCENARIOS`` in ``flow/tb.mk``), and every make target named below is a CI target
   (``flow/ci.py``) except ``rx-recovery``, ``rx-lockstep``, ``latency-test``, ``latency-plant``,
   ``hold-probe``, ``tb-xcheck``, ``tb-release``, ``short_stops_sweep``, the ``*-reset-plant`` and ``*-proc120`` targets
@@ -1243,7 +1243,10 @@ mend is in the netlist of run ZN.
      - A crossing whose ``seq[1:0]`` equals that of ``last_seq`` is not written, so the entry
        of a read is never rewritten before it, and ``hv_ok`` requires ``last_seq`` to equal the
        expected number at the crossing itself.
-     - TEST_X51
+     - ``rx-test`` (``rx-handover-faults``: a jump of -1 with both groups 1.0 ns early, writing
+       at 48.6 ns, both readers). Passes at f7fb5f7. On the RTL before the mend the 80 MHz
+       reader passed crossing ``n - 1`` of both groups with the samples of crossing ``n`` and
+       crossing ``n`` with those of ``n + 1``.
 
 Open after the review
 ---------------------

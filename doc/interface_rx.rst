@@ -612,7 +612,7 @@ after the fault's end at the fixed latency:
      - 15.8 us, 162.49 ns
      - 17.2 us, 162.50 ns
 
-Two more sets of unit cases check the reader against entries that carry the
+Three more sets of unit cases check the reader against entries that carry the
 expected number but were written for another crossing. Every crossing that
 either reader marks good must carry its own samples:
 
@@ -624,7 +624,15 @@ either reader marks good must carry its own samples:
   2, 3 or 4 crossings into the stop, its reader is reset in the processing
   domain, or two crossing starts are left out, so that a reader arming on
   ``last_seq`` would run 1 to 3 crossings behind the link. The group must be
-  taken again without the group check once the link resumes.
+  taken again without the group check once the link resumes;
+- a jump of the sequence by -1 at crossing ``n``, with both groups 1.0 ns
+  early and restarted at the divider phase that writes at 48.6 ns. Crossing
+  ``n`` then rewrites the entry of crossing ``n - 1`` 1.9 ns before the
+  80 MHz read. Crossing ``n - 1`` may pass only with its own samples. From
+  crossing ``n`` on both groups must be rejected until they are aligned again,
+  the check-lane group lost after crossing ``n + 1`` and the frame-lane group
+  realigned by the group check at its 256th rejected crossing, with
+  ``GROUP_REALIGNS`` one higher for it alone.
 
 .. list-table::
    :header-rows: 1
@@ -633,11 +641,18 @@ either reader marks good must carry its own samples:
      - Frame lane
      - Check lane
    * - Sequence jump of 1, 2 or 3
-     - 30.6 us
-     - 17.3 us
+     - 29.2 to 30.5 us
+     - 21.5 to 21.9 us
    * - Link stopped, group enabled, reset or without reads during the stop
-     - 0.2 us
-     - 20.1 to 20.2 us
+     - 0.1 to 0.2 us
+     - 16.0 to 21.2 us
+   * - Sequence jump of -1
+     - 26.6 us
+     - 14.7 us
+
+The figures are those of ``rx-handover-faults`` on the RTL of commit f7fb5f7. In
+the jump of -1 both readers pass crossing ``n - 1`` with its own samples and
+reject crossing ``n``.
 
 The group of commit 787541d, before the groups recovered by themselves, fails
 the three unit cases: the check-lane group stays lost, and

@@ -134,6 +134,9 @@ Function and latency
 - **Two failed groups on one side** cannot be told from a bad CLKDIVF phase, so that side
   restarts every 50 us and counts each restart in ``RETRY_COUNT``. On the left side this keeps the
   path down although the right side's groups could pass.
+- **The receive-group testbench realigns by the 120 MHz reader only.** In ``tb_rx`` the
+  realign request of the 80 MHz reader, the image's structure, is left open, so its group check
+  realign is shown only by the top-level scenarios ``sequence_jump`` and ``check_lane_stuck``.
 - **The bus-requested receive reset lasts 8 us** whatever the host writes, so a request sent
   within 8 us of it gets no answer and must be repeated.
 - **The filter's copy status after a processing reset.** The copy-loaded bit and the number of

@@ -541,8 +541,8 @@ high time it changed 3.97 ns after the read at the planned phase and 3.47 ns wit
 the lead may leave, below the 4.0 ns that the testbench requires. The duty cycle of the device was
 not available to us, so the word clock's falling edge is no longer used.
 
-The entry of crossing ``n`` is not rewritten until crossing ``n + 4``, so the entry has no margin
-after the read to keep. The routed delay from ``hand_entry`` to ``cdc_entry``, with the clock
+No crossing rewrites the entry of crossing ``n`` before its read, because the next crossing never
+writes the index of the write before it, so the entry has no margin after the read to keep. The routed delay from ``hand_entry`` to ``cdc_entry``, with the clock
 insertion difference between the word and processing clocks, must be at most 13.4 ns less the I/O
 buffer delay of the frame and data inputs, and that from ``last_seq`` to ``cdc_last_seq`` at most
 7.15 ns less the same. The crossing list takes the 2.5 ns allowance into ``clk_out`` off both
