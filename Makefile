@@ -29,8 +29,10 @@ docs:
 	python3 flow/check_docs.py doc/*.rst runs/*.rst README.rst
 
 # PLANTED FAULTS
+# F01 runs the whole receive-group testbench, which took 1,091 s in CI beside six place-and-route
+# runs, so each fault has 1,500 s.
 faults:
-	python3 flow/plant_faults.py run --timeout 900
+	python3 flow/plant_faults.py run --timeout 1500
 
 # PIN AND BANK PLAN
 pins:

@@ -348,7 +348,7 @@ netlist that it synthesizes, after packing.
      - ``rst_proc_group[3:0]``
      - receive handover reader: arming, check, counters, read strobe copy and the four copies of
        ``hv_ok`` of groups 0 to 3
-     - 159, 159, 159, 159
+     - 160, 160, 160, 160
    * - proc
      - ``rst_proc[2]``
      - crossbar
