@@ -14,11 +14,12 @@ rm -rf "$out/frame_clock"
 
 # ROUTER SETTINGS
 # router2 multiplies the present congestion weight by its factor after every iteration. It starts
-# at 1 and grows by 1.3 instead of starting at 0.5 and doubling, and each net may leave its bounding
-# box by 8 tiles instead of 3 (flow/router_settings.py). With doubling, overuse turned back up
-# within a few iterations of the weight passing 20 (runs Y and Z). A factor of 0.25 lets the weight
-# die away, so only the history resolved overuse, and the iterations slowed to several minutes
-# (run ZP). Against run ZP's placement, 1.3 halved the overuse of iteration 20 (run ZQ).
+# at 1 and grows by 1.06 instead of starting at 0.5 and doubling, and each net may leave its
+# bounding box by 8 tiles instead of 3 (flow/router_settings.py). With doubling, overuse turned
+# back up within a few iterations of the weight passing 20 (runs Y and Z), and with growth by 1.2
+# to 1.5 it levelled out near 2,500 to 3,500 overused wires from iteration 21 to 35 (runs ZQ to ZS).
+# A factor of 0.25 lets the weight die away, so only the history resolved overuse, and the
+# iterations slowed to several minutes (run ZP).
 python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
 # PLACEMENT

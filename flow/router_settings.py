@@ -9,7 +9,7 @@ import sys
 # with its default where none was given. A misspelt name therefore shows up as a default value.
 SETTINGS = {
     "router2/initCurrCongWeight": 1,
-    "router2/currCongWeightMult": 1.3,
+    "router2/currCongWeightMult": 1.06,
     "router2/histCongWeight": 1,
     "router2/bbMargin/x": 8,
     "router2/bbMargin/y": 8,
