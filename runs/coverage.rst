@@ -42,15 +42,18 @@ on this run, and the target checks that on every run. Before it summarizes, ``tb
 Coverage result
 ---------------
 
-The latest run is on the RTL of commit 593469c, with the records and group flags across a bc reset
-(``make -f flow/tb.mk tb-coverage TB_PARALLEL=4 TB_JOBS=4`` in the working tree at a5162ce, beside
-three place-and-route runs, the gate-level build and the rate run). All 52 scenarios of the CI list
-passed and wrote their coverage files. It covers 3,462 of 3,613 RTL lines (95.8%):
+The latest run is on the RTL of commit f7fb5f7, with the receive mend of X51 (``make -f
+flow/tb.mk tb-coverage TB_PARALLEL=3 TB_JOBS=4`` in the working tree at 58b973f, beside six
+place-and-route runs and the rate run). All 52 scenarios of the CI list passed and wrote their
+coverage files. It covers 3,470 of 3,621 RTL lines (95.8%):
 
 ::
 
-    rtl lines covered: 3462 / 3613 (95.8%), required 90.0%
+    rtl lines covered: 3470 / 3621 (95.8%), required 90.0%
     PASS coverage
+
+The run before it, on the RTL of commit 593469c (working tree at a5162ce), covered 3,462 of 3,613
+lines (95.8%) with all 52 scenarios passing.
 
 The run before it is on the RTL of commit 47e4404, the image after the pin-level mends (``make -f
 flow/tb.mk tb-coverage TB_JOBS=4`` in the working tree at that commit, beside two

@@ -30,7 +30,10 @@ place-and-route runs), it gave the same seven lines, figure for figure, in 80 mi
 ``trigger_continuous`` passed. On the RTL of commit 593469c, with the records addressed by
 crossing index (working tree at a5162ce, beside three place-and-route runs and the coverage and
 gate-level runs, with the scenario coroutine compiled at -O0), the seven lines were again the same
-in 85 minutes (7 of them with the run stopped), and ``trigger_continuous`` passed. Events on rows 0 to 2 of a replay
+in 85 minutes (7 of them with the run stopped), and ``trigger_continuous`` passed. On the RTL of
+commit f7fb5f7, with the receive mend of X51 (working tree, beside six place-and-route
+runs, CI and the coverage run), the seven lines were the same again in 88 minutes, and
+``trigger_continuous`` passed. Events on rows 0 to 2 of a replay
 (1%) are not compared, busy never rose, so the run does not exercise busy, and the run uses one
 fixed Poisson stream. The ``trigger_continuous`` step of ``tb-long`` ignores its ``+rows`` and
 ``+long`` arguments and replays the same 256 rows as the pileup scenario. Busy never rose, the line carried
