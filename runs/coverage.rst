@@ -321,6 +321,11 @@ gave the same figures on the netlist as on the RTL.
    * - whole target
      - 26 min 14 s
 
+On the RTL of commit f7fb5f7 (``make -f flow/tb.mk tb-gate`` in the working tree at 58b973f, beside
+six place-and-route runs and CI) smoke passed on the netlist in 145 s with the same figures (1,012
+group crossings, 8,096 codes, latency 162.601 to 162.615 ns), and the block RAM model checks
+passed.
+
 On the RTL of commit 593469c (``make -f flow/tb.mk tb-gate`` in the working tree at a5162ce, beside
 three place-and-route runs and the coverage and rate runs) smoke passed on the netlist in 152 s
 with the figures of 47e4404 below (1,012 group crossings, 8,096 codes, latency 162.601 to

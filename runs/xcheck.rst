@@ -19,7 +19,8 @@ reset mend had left the crossing toggle without a reset, so it started unknown a
 resolved, and no crossing started. With the toggle cleared while PLL_LL is unlocked, commit
 47e4404 passed in the working tree (not a clean clone): 965 output frames, 6 register answers, 2
 event frames, busy fell twice and rose once, last at 50.676 us, 0 unknown samples on every pin. The RTL of
-commit 593469c gave the same figures (working tree at a5162ce).
+commit 593469c gave the same figures (working tree at a5162ce), and so did the RTL of f7fb5f7
+(working tree at 58b973f).
 
 What is checked
 ---------------
