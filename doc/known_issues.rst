@@ -5,18 +5,21 @@ Timing closure
 ~~~~~~~~~~~~~~
 
 - **The image's final netlist is not routed, and the release check is not met.** The netlist of
-  commit 593469c (the pin-level mends of X35 to X48 and the records across a bc reset of X49 and
-  X50) was placed on seeds 1 to 4 at grade 8 and seeds 1 and 2 at grade 7 (run ZP,
-  ``runs/pnr_full.rst``). By the placer's estimate seed 2 at grade 8 gives ``clk_out`` 64.78, the
-  word clocks 75.27 and 91.92 and ``clk_eth`` 77.39 MHz. From routing iteration 20 on each
-  iteration took 5 to 7 minutes, also with nothing else on the machine, where earlier netlists
-  routed at iterations 84 to 131, so no seed routed within the session (stopped at iterations 31
-  and 32 at grade 8 and 34 at grade 7, with 8,423 to 9,896 overused wires, and a lone re-route of
-  seed 2 at iteration 22). Each run used one core in those iterations, so the serial part of
-  router2 (nets that cross its four threads or fail in them) is the likely cause. The final netlist therefore has no routed timing, no routed crossing delays
-  and no bitstream, and
-  ``make seeds``, which passes a seed only where its pnr target passed and every clock met, has no
-  passing seed. Run ZO of 47e4404 and run ZN of 4874ab3 were stopped while routing as well.
+  commit f7fb5f7 (the pin-level mends of X35 to X48, the records across a bc reset of X49 and X50
+  and the handover read of X51) was placed on seeds 1 to 4 at grade 8 and seeds 1 and 2 at grade
+  7 (runs ZS and ZT, ``runs/pnr_full.rst``). By the placer's estimate seed 2 at grade 8 gives
+  ``clk_out`` 65.41, the word clocks 90.62 and 87.14 and ``clk_eth`` 78.87 MHz. With the router's
+  congestion weight growing by 1.3 or 1.06 an iteration takes about a minute, but every seed came
+  down to 1,960 to 4,400 overused wires by iteration 27 to 38 and then rose, with the wire count
+  growing each iteration. The overuse lies in the left half of band 2 and its border with band 1,
+  where the filter array, the crossbar's column selects and lane copies, the lanes into the
+  crossbar and the latency buffer's EBR rows meet. Two copies of each column select (run ZU)
+  lowered one seed and not the others. The settings of runs ZA to ZP (a weight that dies away)
+  routed netlists up to 9cee6cf at iterations 84 to 131 but took 5 to 7 minutes per iteration on
+  593469c (run ZP). The final netlist therefore has no routed timing, no routed crossing delays and
+  no bitstream, and ``make seeds``, which passes a seed only where its pnr target passed and every
+  clock met, has no passing seed. Runs ZP, ZO and ZN of the netlists before it were stopped while
+  routing as well.
 - **Only the right word clock meets its target on a routed netlist.** The last routed netlist (run
   ZM, ``runs/pnr_full.rst``, seed 2, grade 8, before the pin-level mends) gave ``clk_out`` 63.63 MHz against 80, the word
   clocks 62.76 and 82.88 against 80 and ``clk_eth`` 75.00 against 125. Run ZL, the netlist before
@@ -210,8 +213,8 @@ Verification
   taken 1 us late both fail on a built event where reason 5 is required. The reason-5 side is not
   shown to fail on a bad design, because no planted fault builds an event after the processing
   clock stops.
-- **Line coverage** is 95.8% (3,462 of 3,613 RTL lines, 52 CI scenarios) on the RTL of commit
-  593469c (``runs/coverage.rst``, working tree). The largest blocks left are in the calibration averaging, the receive
+- **Line coverage** is 95.8% (3,470 of 3,621 RTL lines, 52 CI scenarios) on the RTL of commit
+  f7fb5f7 (``runs/coverage.rst``, working tree). The largest blocks left are in the calibration averaging, the receive
   group's alignment search and the clock generator's lock handling. ICMP echo, the register bus
   time-out and damaged frames are sent only by the Ethernet unit testbench, and the PHY reset is
   not checked.
@@ -242,20 +245,21 @@ Verification
   FIFO is cleared by the Ethernet reset and after the processing reset (design review D6). The run
   passes on the RTL of 559ffaa (release 1.0) and of a24612b with the same figures, and on that of
   8211778, whose handshake snapshot words start unknown, with 971 frames and Busy last falling at
-  50.748 us. On the RTL of 593469c it sent 965 frames with Busy last falling at 50.676 us
-  (working tree).
+  50.748 us. On the RTL of 593469c and of f7fb5f7 it sent 965 frames with Busy last falling at
+  50.676 us (working tree).
 - **The gate-level smoke test** (``make tb-gate``, outside CI) passed on the netlists of commits
-  559ffaa (``runs/coverage.rst``, and release 1.0), a24612b, 8211778, 47e4404 and 593469c. It
+  559ffaa (``runs/coverage.rst``, and release 1.0), a24612b, 8211778, 47e4404, 593469c and f7fb5f7. It
   covers one scenario.
 - **The full-length rate run** (``make tb-long``, outside CI) compares 9,901 of 10,001 events at
-  384.6 kHz with no error on the RTL of commits 593469c and 47e4404, 56f9fe8 and 559ffaa, in release 1.0, on commit 2d13d89,
+  384.6 kHz with no error on the RTL of commits f7fb5f7, 593469c and 47e4404, 56f9fe8 and 559ffaa, in release 1.0, on commit 2d13d89,
   whose RTL is that of a24612b, and on commits 9a9c255 and 8211778 (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **The receive fault plant is the CI step nearest its limit.** A clean clone of commit 774de53
-  ran ``.ci/run`` in 13.6 minutes on a quiet machine and one of 4570032 in 17.2 minutes beside
-  three place-and-route runs. The receive fault plant F01 took 536 and 712 s of its 900 s limit
-  in them, so a busier machine can time it out, which fails CI.
+- **CI takes up to 20 minutes beside place-and-route runs.** A clean clone of commit 084d8d5 ran
+  ``.ci/run`` in 19.2 minutes beside six to eight place-and-route runs, one of 774de53 in 13.6
+  minutes on a quiet machine. The receive fault plant F01 runs the whole receive-group testbench
+  and took 760 s of its 1,500 s limit there. One of 1f08845 timed F01 out at the earlier 900 s
+  limit beside six place-and-route runs and the rate run.
 
 Interfaces and assumptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
