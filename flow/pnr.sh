@@ -33,10 +33,12 @@ timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$spee
 status=$?
 
 # ROUTING
-# Routing is timing-driven, from the placed design without packing it again, so the clocks are
-# given under their packed names. On run ZC's placement of seed 2 this gained 9 to 26% on every
-# clock inside the image and routed 16 iterations sooner (run ZE). flow/frame_clock_route.py binds
-# the route of frame clock 0 into PLL_LL before router2 starts.
+# Routing runs from the placed design without packing it again, so the clocks are given under
+# their packed names, and without timing weights. Timing-driven routing gained 9 to 26% on every
+# clock of run ZC's placement (run ZE), but on the final netlist every timing-driven route levelled
+# out near 2,000 to 4,400 overused wires (runs ZS and ZT), and the same placement routed without
+# timing weights fell below that (run ZW). flow/frame_clock_route.py binds the route of frame
+# clock 0 into PLL_LL before router2 starts.
 if [ $status = 0 ]; then
   python3 flow/router_settings.py timing "$out/placed.json" "$out/placed_timing.json" || exit 1
   timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \

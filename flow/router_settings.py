@@ -32,7 +32,7 @@ def write(source, target):
 # ROUTING RUN
 # A placed design keeps the settings of the run that placed it, and they override the command line
 # of the run that loads it, so the router is named here as well as timing_driven.
-ROUTING = {"timing_driven": "1", "router": "router2"}
+ROUTING = {"timing_driven": "0", "router": "router2"}
 
 
 def timing(source, target):
