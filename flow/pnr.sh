@@ -14,12 +14,13 @@ rm -rf "$out/frame_clock"
 
 # ROUTER SETTINGS
 # router2 multiplies the present congestion weight by its factor after every iteration. It starts
-# at 1 and grows by 1.06 instead of starting at 0.5 and doubling, and each net may leave its
-# bounding box by 8 tiles instead of 3 (flow/router_settings.py). With doubling, overuse turned
+# at 1 and grows by 1.06 instead of starting at 0.5 and doubling, the history counts half, and
+# each net may leave its bounding box by 8 tiles instead of 3 (flow/router_settings.py). With doubling, overuse turned
 # back up within a few iterations of the weight passing 20 (runs Y and Z), and with growth by 1.2
 # to 1.5 it levelled out near 2,500 to 3,500 overused wires from iteration 21 to 35 (runs ZQ to ZS).
 # A factor of 0.25 lets the weight die away, so only the history resolved overuse, and the
-# iterations slowed to several minutes (run ZP).
+# iterations slowed to several minutes (run ZP). Without timing weights, half the history took
+# the least overuse of seed 4 from 1,250 to about 900 (run ZW).
 python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
 # PLACEMENT
@@ -36,9 +37,9 @@ status=$?
 # Routing runs from the placed design without packing it again, so the clocks are given under
 # their packed names, and without timing weights. Timing-driven routing gained 9 to 26% on every
 # clock of run ZC's placement (run ZE), but on the final netlist every timing-driven route levelled
-# out near 2,000 to 4,400 overused wires (runs ZS and ZT), and the same placement routed without
-# timing weights fell below that (run ZW). flow/frame_clock_route.py binds the route of frame
-# clock 0 into PLL_LL before router2 starts.
+# out near 2,000 to 4,400 overused wires (runs ZS and ZT), and the same placements came lower
+# without timing weights (run ZW). flow/frame_clock_route.py binds the route of frame clock 0 into
+# PLL_LL before router2 starts.
 if [ $status = 0 ]; then
   python3 flow/router_settings.py timing "$out/placed.json" "$out/placed_timing.json" || exit 1
   timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
