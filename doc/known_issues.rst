@@ -11,7 +11,9 @@ Timing closure
   ``clk_out`` 65.41, the word clocks 90.62 and 87.14 and ``clk_eth`` 78.87 MHz. With the router's
   congestion weight growing by 1.3 or 1.06 an iteration takes about a minute, but every seed came
   down to 1,960 to 4,400 overused wires by iteration 27 to 38 and then rose, with the wire count
-  growing each iteration. The overuse lies in the left half of band 2 and its border with band 1,
+  growing each iteration. Routed without timing weights (run ZW, the flow now) every seed came
+  lower, to 826 to 2,871, and rose again as well. Half the history weight, which the flow now
+  takes, came lower still in three probes (591 to 1,542) and has not been run to the end. The overuse lies in the left half of band 2 and its border with band 1,
   where the filter array, the crossbar's column selects and lane copies, the lanes into the
   crossbar and the latency buffer's EBR rows meet. Two copies of each column select (run ZU)
   lowered one seed and not the others. The settings of runs ZA to ZP (a weight that dies away)
@@ -38,10 +40,14 @@ Timing closure
   windows, group regions, pipelined register pages and timing-driven routing (ZC to ZF), and
   copies and resets per band, group and handshake (ZJ to ZM). The release therefore goes on with
   timing not met.
+- **The routing step has no timing weights.** Timing-driven routing gained 9 to 26% on every clock
+  of an earlier netlist (run ZE), but it left more overuse on the final netlist than routing
+  without them (runs ZT and ZW), so a route of the flow as it stands will give slower clocks than
+  the figures of runs ZF to ZM.
 - **Timing-driven placement still routes worse.** With it the word clocks reached 68 to 81 MHz in
   placement (run W), but it left two to three times the overused wires of the wire-length
   placement on the same seeds (runs Z and ZA), so only the routing is timing-driven.
-- **Every seed routes, with every clock short.** The landed flow routed seeds 2 and 3 (run ZF),
+- **Every seed routes, with every clock short.** The flow of runs ZF to ZM routed seeds 2 and 3 (run ZF),
   1 and 4 (run ZG), 1 and 2 (run ZK) and seed 2 of runs ZL and ZM at grade 8, at iterations 84 to
   107. Seed 4 of runs ZJ to ZL and seed 1 of runs ZL and ZM were stopped to let the other runs
   finish, and have no routed figure, so the image's netlist has one routed seed. Routing took 2 to
@@ -255,10 +261,10 @@ Verification
   whose RTL is that of a24612b, and on commits 9a9c255 and 8211778 (``runs/rate_run.rst``). Busy never rises
   in it, events on the first three rows of a replay are not compared, and it uses one Poisson
   stream.
-- **CI takes up to 20 minutes beside place-and-route runs.** A clean clone of commit 084d8d5 ran
-  ``.ci/run`` in 19.2 minutes beside six to eight place-and-route runs, one of 774de53 in 13.6
-  minutes on a quiet machine. The receive fault plant F01 runs the whole receive-group testbench
-  and took 760 s of its 1,500 s limit there. One of 1f08845 timed F01 out at the earlier 900 s
+- **CI takes up to 20 minutes beside place-and-route runs.** Clean clones of commits 201d666 and
+  084d8d5 ran ``.ci/run`` in 19.1 and 19.2 minutes beside six to eight place-and-route runs, one of
+  774de53 in 13.6 minutes on a quiet machine. The receive fault plant F01 runs the whole
+  receive-group testbench and took 738 and 760 s of its 1,500 s limit there. One of 1f08845 timed F01 out at the earlier 900 s
   limit beside six place-and-route runs and the rate run.
 
 Interfaces and assumptions
