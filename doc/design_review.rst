@@ -1246,7 +1246,9 @@ mend is in the netlist of run ZN.
      - ``rx-test`` (``rx-handover-faults``: a jump of -1 with both groups 1.0 ns early, writing
        at 48.6 ns, both readers). Passes at f7fb5f7. On the RTL before the mend the 80 MHz
        reader passed crossing ``n - 1`` of both groups with the samples of crossing ``n`` and
-       crossing ``n`` with those of ``n + 1``.
+       crossing ``n`` with those of ``n + 1``. The reader's assertions on the state taken at the
+       read edge each fired in ``rx-test`` on a planted fault (the compare against the next
+       number, a match run one short, a check in the cycle of the read).
 
 Open after the review
 ---------------------
