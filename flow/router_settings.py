@@ -41,6 +41,18 @@ def timing(source, target):
     json.dump(design, open(target, "w"))
 
 
+# PROBES
+# A probe routes a placed design again with other settings (name=value, router2's names without
+# their prefix, or timing_driven), written over those of the flow.
+def probe(source, target, pairs):
+    design = json.load(open(source))
+    settings = top_module(design, source)["settings"]
+    for pair in pairs:
+        name, value = pair.split("=", 1)
+        settings[name if name == "timing_driven" else "router2/" + name] = value
+    json.dump(design, open(target, "w"))
+
+
 def check(routed, timing_driven):
     used = top_module(json.load(open(routed)), routed).get("settings", {})
     wrong = []
@@ -75,6 +87,10 @@ def main():
     route = commands.add_parser("timing")
     route.add_argument("source")
     route.add_argument("target")
+    trial = commands.add_parser("probe")
+    trial.add_argument("source")
+    trial.add_argument("target")
+    trial.add_argument("pairs", nargs="*")
     test = commands.add_parser("check")
     test.add_argument("--timing-driven", action="store_true")
     test.add_argument("routed")
@@ -83,6 +99,8 @@ def main():
         write(args.source, args.target)
     elif args.command == "timing":
         timing(args.source, args.target)
+    elif args.command == "probe":
+        probe(args.source, args.target, args.pairs)
     else:
         check(args.routed, args.timing_driven)
 
