@@ -263,8 +263,8 @@ Verification
   stream.
 - **CI takes up to 20 minutes beside place-and-route runs.** Clean clones of commits 201d666 and
   084d8d5 ran ``.ci/run`` in 19.1 and 19.2 minutes beside six to eight place-and-route runs, one of
-  774de53 in 13.6 minutes on a quiet machine. The receive fault plant F01 runs the whole
-  receive-group testbench and took 738 and 760 s of its 1,500 s limit there. One of 1f08845 timed F01 out at the earlier 900 s
+  5f344d9 in 14.7 minutes on a quiet machine. The receive fault plant F01 runs the whole
+  receive-group testbench and took 738 and 760 s of its 1,500 s limit beside them and 635 s alone. One of 1f08845 timed F01 out at the earlier 900 s
   limit beside six place-and-route runs and the rate run.
 
 Interfaces and assumptions
