@@ -15,9 +15,10 @@ rm -rf "$out/frame_clock"
 # ROUTER SETTINGS
 # router2 multiplies the present congestion weight by its factor after every iteration. It starts
 # at 1 and grows by 1.06 instead of starting at 0.5 and doubling, the history counts half, and
-# each net may leave its bounding box by 8 tiles instead of 3 (flow/router_settings.py). With doubling, overuse turned
-# back up within a few iterations of the weight passing 20 (runs Y and Z), and with growth by 1.2
-# to 1.5 it levelled out near 2,500 to 3,500 overused wires from iteration 21 to 35 (runs ZQ to ZS).
+# each net may leave its bounding box by 8 tiles instead of 3 (flow/router_settings.py). With
+# doubling, overuse turned back up within a few iterations of the weight passing 20 (runs Y and
+# Z), and with growth by 1.2 to 1.5 it levelled out near 2,500 to 4,400 overused wires from
+# iteration 21 to 35 (runs ZQ to ZS).
 # A factor of 0.25 lets the weight die away, so only the history resolved overuse, and the
 # iterations slowed to several minutes (run ZP). Without timing weights, half the history took
 # the least overuse of seed 4 from 1,250 to about 900 (run ZW).
@@ -62,7 +63,7 @@ else
 fi
 
 if [ -f "$out/routed.json" ]; then
-  python3 flow/router_settings.py check --timing-driven "$out/routed.json" || status=1
+  python3 flow/router_settings.py check --routing "$out/routed.json" || status=1
   python3 flow/placement_picture.py "$out/routed.json" "$out/placement.png" > "$out/placement.txt" || status=1
 fi
 

@@ -35,28 +35,27 @@ def write(source, target):
 ROUTING = {"timing_driven": "0", "router": "router2"}
 
 
-def timing(source, target):
+def update(source, target, changes):
     design = json.load(open(source))
-    top_module(design, source)["settings"].update(ROUTING)
+    top_module(design, source)["settings"].update(changes)
     json.dump(design, open(target, "w"))
 
 
 # PROBES
 # A probe routes a placed design again with other settings (name=value, router2's names without
 # their prefix, or timing_driven), written over those of the flow.
-def probe(source, target, pairs):
-    design = json.load(open(source))
-    settings = top_module(design, source)["settings"]
+def probe_settings(pairs):
+    changes = {}
     for pair in pairs:
         name, value = pair.split("=", 1)
-        settings[name if name == "timing_driven" else "router2/" + name] = value
-    json.dump(design, open(target, "w"))
+        changes[name if name == "timing_driven" else "router2/" + name] = value
+    return changes
 
 
-def check(routed, timing_driven):
+def check(routed, routing):
     used = top_module(json.load(open(routed)), routed).get("settings", {})
     wrong = []
-    if timing_driven:
+    if routing:
         for name, value in ROUTING.items():
             found = used.get(name, "missing").strip()
             # nextpnr writes a flag as a 32-digit binary number.
@@ -92,17 +91,17 @@ def main():
     trial.add_argument("target")
     trial.add_argument("pairs", nargs="*")
     test = commands.add_parser("check")
-    test.add_argument("--timing-driven", action="store_true")
+    test.add_argument("--routing", action="store_true", help="also check the routing run's settings")
     test.add_argument("routed")
     args = parser.parse_args()
     if args.command == "write":
         write(args.source, args.target)
     elif args.command == "timing":
-        timing(args.source, args.target)
+        update(args.source, args.target, ROUTING)
     elif args.command == "probe":
-        probe(args.source, args.target, args.pairs)
+        update(args.source, args.target, probe_settings(args.pairs))
     else:
-        check(args.routed, args.timing_driven)
+        check(args.routed, args.routing)
 
 
 if __name__ == "__main__":
