@@ -217,7 +217,9 @@ pack: $(NETLIST)
 
 # A copy of the regions that leaves the LUTs of receive group 2 free must be reported, and only that
 # block. So must a copy that puts each held code in the window of another supercell, one that
-# leaves the held words of the status handshakes free, and one that boxes their clk_eth side too.
+# leaves the held words of the status handshakes free, one that boxes their clk_eth side too, one
+# that puts each lane copy in the window of the next copy, and one whose rule for the lane copy of
+# each column differs from the crossbar's.
 floorplan-bad:
 	python=$$(ldd $$(command -v nextpnr-ecp5) | grep -o 'libpython3\.[0-9]*' | head -n 1 | sed 's/^lib//'); \
 	  [ -n "$$python" ] || { echo "floorplan-bad: no Python found in nextpnr-ecp5"; exit 1; }; \
@@ -231,7 +233,9 @@ floorplan-bad:
 	  plant bad 's/elif rx_cell.match(name) and cell.type in LOGIC:/elif rx_cell.match(name) and cell.type in LOGIC and not (name.startswith("g_rx[2].") and cell.type == "TRELLIS_COMB"):/' 'receive group' && \
 	  plant held 's/return "window%d" % int(match.group(1))/return "window%d" % ((int(match.group(1)) + 16) % 32)/' 'slice ties' && \
 	  plant status_free 's/(?:held|req_toggle/(?:req_toggle/' 'status handshake' && \
-	  plant status_eth 's/(?:held|req_toggle|ack_sync|data_src)//' 'status handshake'
+	  plant status_eth 's/(?:held|req_toggle|ack_sync|data_src)//' 'status handshake' && \
+	  plant copy_moved 's/region = "copy%s" % lane_copy_cell.match(name).group(1)/region = "copy%d" % ((int(lane_copy_cell.match(name).group(1)) + 1) % 8)/' 'lane copy' && \
+	  plant copy_rule 's/return base + (supercell - first) \* count \/\/ size/return (base + (supercell - first) * count \/\/ size + 1) % copies/' 'floorplan: the region script stopped'
 
 # BITSTREAM
 # The routed configuration of the committed seed is packed whether or not its clocks were met:

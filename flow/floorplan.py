@@ -31,13 +31,15 @@ MULT_X = [4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 41, 44
           115, 118, 119]
 WIDEN = 6
 pairs = MULT_X[0::2]
+window = {}
 for index, (x0, y0, x1, y1) in enumerate(BANDS):
     members = [s for s in range(CELLS) if s * len(BANDS) // CELLS == index]
     starts = [len(pairs) * i // len(members) for i in range(len(members) + 1)]
     for i, supercell in enumerate(members):
         left = x0 if i == 0 else (pairs[starts[i] - 1] + 1 + pairs[starts[i]]) // 2
         right = x1 if i == len(members) - 1 else (pairs[starts[i + 1] - 1] + 1 + pairs[starts[i + 1]]) // 2 - 1
-        ctx.createRectangularRegion("window%d" % supercell, max(x0, left - WIDEN), y0, min(x1, right + WIDEN), y1)
+        window[supercell] = (max(x0, left - WIDEN), y0, min(x1, right + WIDEN), y1)
+        ctx.createRectangularRegion("window%d" % supercell, *window[supercell])
 
 # RECEIVE GROUPS
 # Each group's logic stays beside its pins: groups 0 and 1 on the left edge, 2 and 3 on the right.
@@ -48,15 +50,11 @@ for index, (x0, y0, x1, y1) in enumerate(BANDS):
 # handshake (held word, request toggle, acknowledge synchronizer and the LUTs in front of the held
 # word). Left beside the receive page, it pulled the group's word reset copy out of the box, and
 # the copy's routes into the group took 12.37 and 13.18 ns (run ZK). Its clk_eth side (cdc_data,
-# req_sync, req_seen) stays free. The lane copies go to the middle of their band, between the
-# groups of both sides. The I/O cells keep their sites.
+# req_sync, req_seen) stays free. The I/O cells keep their sites.
 GROUPS = {0: (1, 9, 22, 44), 1: (1, 66, 22, 94), 2: (104, 9, 125, 44), 3: (104, 64, 125, 94)}
-LANE_X = (30, 95)
 
 for group, box in GROUPS.items():
     ctx.createRectangularRegion("group%d" % group, *box)
-for index, (x0, y0, x1, y1) in enumerate(BANDS):
-    ctx.createRectangularRegion("lanes%d" % index, LANE_X[0], y0, LANE_X[1], y1)
 
 # OUTPUT GROUPS
 # The label compare and slot selection of output group q, and the data LUTs in front of its
@@ -75,8 +73,8 @@ for group, box in OUTPUTS.items():
 # would be placed freely without notice.
 SUPERCELL_BLOCKS = {
     "filter cell": (r"^filter\.array\.g_cell\[(\d+)\]\.", "band"),
-    "crossbar column": (r"^xbar\.column\[(\d+)\]\.", "band"),
-    "column select": (r"^xbar\.select_copy\[(\d+)\]\.", "band"),
+    "crossbar column": (r"^xbar\.column\[(\d+)\]\.", "copy"),
+    "column select": (r"^xbar\.select_copy\[(\d+)\]\.", "copy"),
     "selection unit": (r"^selection\.unit\[(\d+)\]\.", "window"),
     "code stage": (r"^handover_out\.delay_line\.code_stage\[(\d+)\]\.", "window"),
 }
@@ -96,10 +94,35 @@ for name, _ in ctx.cells:
     match = lane_copy_cell.match(name)
     if match:
         lane_copies.add(int(match.group(1)))
-if not lane_copies or CELLS % len(lane_copies) or lane_copies != set(range(len(lane_copies))):
-    raise RuntimeError("floorplan: crossbar lane copies %s do not divide the %d columns; the names have changed"
-                       % (sorted(lane_copies), CELLS))
-columns_per_copy = CELLS // len(lane_copies)
+if len(lane_copies) < len(BANDS) or lane_copies != set(range(len(lane_copies))):
+    raise RuntimeError("floorplan: crossbar lane copies %s for %d bands; the names have changed"
+                       % (sorted(lane_copies), len(BANDS)))
+
+
+# LANE COPY WINDOWS
+# The crossbar gives band b the lane copies from ceil(8b / 3) on, each feeding an equal run of the
+# band's columns (crossbar.sv, copy_of). Each copy, the columns it feeds and their column selects
+# share a window of the band over those columns' selection windows, so every column sits beside
+# its filter cell. With the copies in the middle of their band (tile columns 30 to 95) and the
+# columns anywhere in it, the placer drew each column to its copy: the ten columns of band 2 took
+# tile columns 13 to 78, and columns 11, 20 and 21 lay 60 to 80 tiles from their filter cells.
+def ceil_div(a, b):
+    return (a + b - 1) // b
+
+
+def copy_of(supercell, copies=len(lane_copies)):
+    band = supercell * len(BANDS) // CELLS
+    first = ceil_div(band * CELLS, len(BANDS))
+    size = ceil_div((band + 1) * CELLS, len(BANDS)) - first
+    base = ceil_div(band * copies, len(BANDS))
+    count = ceil_div((band + 1) * copies, len(BANDS)) - base
+    return base + (supercell - first) * count // size
+
+
+for copy in sorted(lane_copies):
+    boxes = [window[s] for s in range(CELLS) if copy_of(s) == copy]
+    ctx.createRectangularRegion("copy%d" % copy, min(b[0] for b in boxes), boxes[0][1], max(b[2] for b in boxes),
+                                boxes[0][3])
 
 
 # CARRY TIES
@@ -158,10 +181,10 @@ for name, cell in ctx.cells:
     if match:
         supercell = int(match.group(1))
         found[block].add(supercell)
-        region = "window%d" % supercell if kind == "window" else "band%d" % (supercell * len(BANDS) // CELLS)
+        region = {"window": "window%d" % supercell, "copy": "copy%d" % copy_of(supercell),
+                  "band": "band%d" % (supercell * len(BANDS) // CELLS)}[kind]
     elif lane_copy_cell.match(name):
-        supercell = columns_per_copy * int(lane_copy_cell.match(name).group(1)) + columns_per_copy // 2
-        region = "lanes%d" % (supercell * len(BANDS) // CELLS)
+        region = "copy%s" % lane_copy_cell.match(name).group(1)
     elif rx_cell.match(name) and cell.type in LOGIC:
         region = "group%s" % rx_cell.match(name).group(1)
     elif realign_cell.match(name) and cell.type in LOGIC:
@@ -184,9 +207,29 @@ for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)
     counts[region] = counts.get(region, 0) + 1
 
+# Each column must read the lane copy whose window it shares, or the windows no longer follow the crossbar.
+column_cell = block_cell["crossbar column"][0]
+copy_reads = 0
+wrong_copy = set()
+for name, cell in ctx.cells:
+    match = column_cell.match(name)
+    if not match or cell.type != "TRELLIS_COMB":
+        continue
+    for port_name, port in cell.ports:
+        if port.net is not None and port.net.driver.cell is not None:
+            source = lane_copy_cell.match(port.net.driver.cell.name)
+            if source:
+                copy_reads += 1
+                if int(source.group(1)) != copy_of(int(match.group(1))):
+                    wrong_copy.add((int(match.group(1)), int(source.group(1))))
+if not copy_reads or wrong_copy:
+    raise RuntimeError("floorplan: %d column inputs from lane copies, columns reading another copy than their window's "
+                       "(column, copy) %s" % (copy_reads, sorted(wrong_copy)[:8]))
+print("floorplan: %d column inputs, each from the lane copy of its column's window" % copy_reads)
+
 # A region left empty or a supercell not found means the names no longer match the netlist.
 expected = ["band%d" % b for b in range(len(BANDS))] + ["window%d" % s for s in range(CELLS)] + \
-           ["lanes%d" % b for b in range(len(BANDS))] + ["group%d" % g for g in GROUPS] + \
+           ["copy%d" % c for c in sorted(lane_copies)] + ["group%d" % g for g in GROUPS] + \
            ["output%d" % g for g in OUTPUTS] + ["calib"]
 missing = {block: CELLS - len(cells) for block, cells in found.items() if len(cells) != CELLS}
 empty = [region for region in expected if counts.get(region, 0) == 0]

@@ -2,7 +2,7 @@
 module crossbar
   import scp_pkg::*;
 #(
-  parameter int LANE_COPIES   = 8,     // lane register copies, a divisor of 32
+  parameter int LANE_COPIES   = 8,     // lane register copies, 3 to 32, spread over the bands
   parameter int SELECT_COPIES = 1,     // column select copies, a divisor of 14
   parameter int VALID_COPIES  = 1,     // copies of xb_valid
   parameter int OK_LAG        = 0,     // cycles from xb_valid to xb_ok, 1 at 120 MHz
@@ -101,11 +101,30 @@ module crossbar
   // once per group of columns, in cells that synthesis cannot merge, because a single lane
   // register fanning out to all 32 columns left the router with about 19,000 overused wires
   // on the full die.
-  localparam int COLUMNS_PER_COPY = CELLS / LANE_COPIES;
   localparam int BITS_PER_SELECT  = SAMPLE_W / SELECT_COPIES;
 
+  // The copies follow the three multiplier bands of the floorplan, band s * 3 / 32 (11, 11 and 10
+  // columns): band b has the copies from ceil(8b / 3) on (3, 3 and 2 of them), each feeding an equal
+  // run of the band's columns (4, 4, 3 | 4, 4, 3 | 5, 5), so no copy feeds columns of two bands.
+  localparam int BANDS = 3;
+
+  function automatic int ceil_div(input int a, input int b);
+    return (a + b - 1) / b;
+  endfunction
+
+  function automatic int copy_of(input int s);
+    int band, first, size, base, count;
+    band  = s * BANDS / CELLS;
+    first = ceil_div(band * CELLS, BANDS);
+    size  = ceil_div((band + 1) * CELLS, BANDS) - first;
+    base  = ceil_div(band * LANE_COPIES, BANDS);
+    count = ceil_div((band + 1) * LANE_COPIES, BANDS) - base;
+    return base + (s - first) * count / size;
+  endfunction
+
   initial begin
-    if (CELLS % LANE_COPIES != 0) $fatal(1, "crossbar: %0d lane copies do not divide %0d columns", LANE_COPIES, CELLS);
+    if (LANE_COPIES < BANDS || LANE_COPIES > CELLS)
+      $fatal(1, "crossbar: %0d lane copies for %0d bands of %0d columns", LANE_COPIES, BANDS, CELLS);
     if (SAMPLE_W % SELECT_COPIES != 0) $fatal(1, "crossbar: %0d select copies do not divide %0d bits", SELECT_COPIES, SAMPLE_W);
     if (OK_LAG != 0 && OK_LAG != 1) $fatal(1, "crossbar: OK_LAG %0d, only 0 or 1", OK_LAG);
   end
@@ -145,7 +164,7 @@ module crossbar
   logic [CELLS-1:0][SAMPLE_W-1:0] picked;
 
   for (genvar s = 0; s < CELLS; s++) begin : column
-    localparam int COPY = s / COLUMNS_PER_COPY;
+    localparam int COPY = copy_of(s);
 
     for (genvar b = 0; b < SAMPLE_W; b++) begin : bit_slice
       logic [CELLS-1:0] lane_bit;

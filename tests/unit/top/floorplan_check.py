@@ -9,7 +9,7 @@ CELLS = 32
 
 # SUPERCELL BLOCKS
 # Every cell of these blocks belongs in a region inside the band of its supercell, band s * 3 // 32.
-# A crossbar lane copy belongs inside the band of one of the columns it feeds.
+# A crossbar lane copy belongs inside the band of the columns it feeds, in the region of those columns.
 BLOCKS = {
     "filter cell": re.compile(r"^filter\.array\.g_cell\[(\d+)\]\."),
     "crossbar column": re.compile(r"^xbar\.column\[(\d+)\]\."),
@@ -18,6 +18,19 @@ BLOCKS = {
     "code stage": re.compile(r"^handover_out\.delay_line\.code_stage\[(\d+)\]\."),
 }
 LANE_COPY = re.compile(r"^xbar\.lane_copy\[(\d+)\]\.")
+
+
+def copy_of(supercell, copies):
+    """The lane copy that the crossbar's column reads: band b has the copies from ceil(copies * b / 3) on,
+    each feeding an equal run of the band's columns."""
+    def ceil_div(a, b):
+        return (a + b - 1) // b
+    band = supercell * BANDS // CELLS
+    first = ceil_div(band * CELLS, BANDS)
+    size = ceil_div((band + 1) * CELLS, BANDS) - first
+    base = ceil_div(band * copies, BANDS)
+    count = ceil_div((band + 1) * copies, BANDS) - base
+    return base + (supercell - first) * count // size
 
 
 class Driver:
@@ -145,20 +158,28 @@ def main():
         if match:
             copies.setdefault(int(match.group(1)), []).append(name)
     placed = wrong = free = 0
-    columns = CELLS // len(copies) if copies and CELLS % len(copies) == 0 else 0
+    valid = len(copies) >= BANDS and sorted(copies) == list(range(len(copies)))
+    column_regions = {}
+    for name, _ in cells:
+        match = BLOCKS["crossbar column"].match(name)
+        if match and name in ctx.constraints:
+            column_regions.setdefault(int(match.group(1)), set()).add(ctx.constraints[name])
     for copy, names in copies.items():
-        bands = {f"band{s * BANDS // CELLS}" for s in range(copy * columns, (copy + 1) * columns)}
+        fed = [s for s in range(CELLS) if valid and copy_of(s, len(copies)) == copy]
+        bands = {f"band{s * BANDS // CELLS}" for s in fed}
+        regions = set().union(*(column_regions.get(s, set()) for s in fed)) if fed else set()
         for name in names:
             region = ctx.constraints.get(name)
             if region is None:
                 free += 1
-            elif not any(inside(ctx.regions[region], ctx.regions[band]) for band in bands):
+            elif len(bands) != 1 or not inside(ctx.regions[region], ctx.regions[next(iter(bands))]) \
+                    or regions != {region}:
                 wrong += 1
             else:
                 placed += 1
-    verdict = "ok" if columns and not free and not wrong and sorted(copies) == list(range(len(copies))) else "FAIL"
-    print(f"{verdict} lane copy: {len(copies)} copies of {columns} columns each, {placed} cells beside their columns, "
-          f"{wrong} in another region, {free} unconstrained")
+    verdict = "ok" if valid and not free and not wrong else "FAIL"
+    print(f"{verdict} lane copy: {len(copies)} copies, {placed} cells in the band and region of the columns they feed, "
+          f"{wrong} elsewhere, {free} unconstrained")
     failures += verdict != "ok"
 
     # GROUPS AND HELD CODES IN THEIR REGIONS
