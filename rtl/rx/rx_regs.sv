@@ -200,7 +200,6 @@ module rx_regs
   logic [GROUPS-1:0]        word_carry_ok;
   logic [GROUPS-1:0][31:0]  word_carry_value;
   logic                     proc_field_ok;
-  logic [31:0]              proc_field_value;
   logic                     proc_carry_ok;
   logic [31:0]              proc_carry_value;
   logic                     group_read_ok;
@@ -229,27 +228,39 @@ module rx_regs
     end
   end
 
-  logic [5:0] proc_select;                      // copy of offset bits 5:0
-  logic [3:0] proc_field;
-  logic [1:0] proc_group;
+  // The processing snapshot is picked in the same two stages: each group's words pick their field
+  // from a copy of the offset bits beside them, and the carry stage picks the group from another
+  // copy. One select copy driving the whole 516-bit pick took 8.61 ns to route (run ZM).
+  logic [GROUPS-1:0][31:0] proc_group_value;
+  logic [1:0]              proc_group_select;   // copy of offset bits 5:4 for the group pick
+  logic [1:0]              proc_group;
 
-  copy_reg #(.WIDTH(6)) proc_select_copy (
-    .clk(clk_eth), .d(reg_req ? reg_addr[5:0] : proc_select), .q(proc_select));
+  copy_reg #(.WIDTH(2)) proc_group_copy (
+    .clk(clk_eth), .d(reg_req ? reg_addr[5:4] : proc_group_select), .q(proc_group_select));
 
-  assign proc_field = proc_select[3:0];
-  assign proc_group = proc_select[5:4] - 2'd1;
+  assign proc_group = proc_group_select - 2'd1;
+
+  for (genvar q = 0; q < GROUPS; q++) begin : g_proc_field
+    logic [3:0] proc_select;                    // copy of offset bits 3:0
+
+    copy_reg #(.WIDTH(4)) proc_select_copy (
+      .clk(clk_eth), .d(reg_req ? reg_addr[3:0] : proc_select), .q(proc_select));
+
+    always_ff @(posedge clk_eth) begin
+      proc_group_value[q] <= '0;
+      unique case (proc_select)
+        4'h4, 4'h5, 4'h6: proc_group_value[q] <= proc_snapshot[GROUPS*32*32'(proc_select - 4'h4) + 32*q +: 32];
+        4'h7:             proc_group_value[q] <= {31'd0, proc_snapshot[GROUPS*96 + q]};
+        4'h8:             proc_group_value[q] <= proc_snapshot[GROUPS*97 + 32*q +: 32];
+        default: ;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk_eth) begin
     proc_field_ok    <= proc_fresh && !proc_in_reset;
-    proc_field_value <= '0;
-    unique case (proc_field)
-      4'h4, 4'h5, 4'h6: proc_field_value <= proc_snapshot[GROUPS*32*32'(proc_field - 4'h4) + 32*proc_group +: 32];
-      4'h7:             proc_field_value <= {31'd0, proc_snapshot[GROUPS*96 + 32'(proc_group)]};
-      4'h8:             proc_field_value <= proc_snapshot[GROUPS*97 + 32*proc_group +: 32];
-      default: ;
-    endcase
     proc_carry_ok    <= proc_field_ok;
-    proc_carry_value <= proc_field_value;
+    proc_carry_value <= proc_group_value[proc_group];
   end
 
   always_ff @(posedge clk_eth)
