@@ -56,6 +56,17 @@ GROUPS = {0: (1, 9, 22, 44), 1: (1, 66, 22, 94), 2: (104, 9, 125, 44), 3: (104, 
 for group, box in GROUPS.items():
     ctx.createRectangularRegion("group%d" % group, *box)
 
+# CROSSING HUB
+# The crossing counter, the accept capture and the latency buffer's lookup of crossing numbers
+# (the last eight starts, their 32-bit compares and the index picks) meet on 32-bit buses. Free,
+# they sat in the middle of the die, where the lane copy windows of two bands overlap, and were the
+# largest share of the overuse left when router2 turned back up. They go to the right of the die
+# between receive groups 2 and 3, where the accept pin and the crossing numbers' other users are.
+HUB = (88, 36, 124, 62)
+hub_cell = re.compile(r"^(?:crossings\.|phase_proc\.|readout_unit\.accept_in\.|readout_unit\.buffer\.(?:age_|checked|find|found|"
+                      r"next_index|ring_|run_length|start_next|written|since_start|overwritten|resync|index_kept|last_index))")
+ctx.createRectangularRegion("hub", *HUB)
+
 # OUTPUT GROUPS
 # The label compare and slot selection of output group q, and the data LUTs in front of its
 # ODDRX1F cells, go in a strip along the group's pins: groups 0 to 2 at the top edge, group 3
@@ -202,6 +213,8 @@ for name, cell in ctx.cells:
         region = "output%d" % data_group[name]
     elif name.startswith("monitor_unit.access.calib") and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
         region = "calib"
+    elif hub_cell.match(name) and cell.type in LOGIC:
+        region = "hub"
     else:
         continue
     ctx.constrainCellToRegion(name, region)
@@ -230,7 +243,7 @@ print("floorplan: %d column inputs, each from the lane copy of its column's wind
 # A region left empty or a supercell not found means the names no longer match the netlist.
 expected = ["band%d" % b for b in range(len(BANDS))] + ["window%d" % s for s in range(CELLS)] + \
            ["copy%d" % c for c in sorted(lane_copies)] + ["group%d" % g for g in GROUPS] + \
-           ["output%d" % g for g in OUTPUTS] + ["calib"]
+           ["output%d" % g for g in OUTPUTS] + ["calib", "hub"]
 missing = {block: CELLS - len(cells) for block, cells in found.items() if len(cells) != CELLS}
 empty = [region for region in expected if counts.get(region, 0) == 0]
 if missing or empty or counts.get("held codes", 0) != CELLS * 10 or not counts.get("realign pulse ends") \
