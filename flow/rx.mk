@@ -60,7 +60,8 @@ rx-reset-proc120:
 	$(call RX_RESET_RUN,reset_proc120,-GPROC80=0)
 
 # Each fault removes a reset gate of page 1, of the reader or of the pulse crossing in a copy, and
-# rx-reset must fail on it.
+# the checks of rx-reset must fail on it. The run is taken past the reader's simulation assertions,
+# because Verilator stops at the first one and the testbench would then never report its checks.
 RX_RESET_PLANT_fresh   := rx/rx_regs/s/field_ok\[q\]    <= word_fresh\[q\] \&\& !word_in_reset\[q\];/field_ok[q]    <= !word_in_reset[q];/
 RX_RESET_PLANT_realign := rx/rx_regs/s/          if (write_held \&\& (wdata_held \& (word_in_reset | reset_held)) != '0)/          if (1'b0)/
 RX_RESET_PLANT_start   := rx/rx_handover_rd/s/      start_delay\[READ_SLOT:1\] <= '0;/      start_delay[READ_SLOT:1] <= start_delay[READ_SLOT-1:0];/
@@ -83,7 +84,7 @@ rx-reset-plant:
 	  ! cmp -s rtl/$$folder/$$file.sv $$dir/$$file.sv || { echo "fault $$fault not planted"; exit 1; }; \
 	  verilator $(RX_RESET_VFLAGS) --Mdir $$dir/obj -o tb_rx_reset $(filter-out rtl/common/cdc_pulse.sv,$(RX_COMMON)) \
 	    $$dir/cdc_pulse.sv $$dir/rx_handover_rd.sv $$dir/rx_regs.sv tests/unit/rx/tb_rx_reset.sv > $$dir/build.log || exit 1; \
-	  $$dir/obj/tb_rx_reset > $$dir/run.log; \
+	  $$dir/obj/tb_rx_reset +verilator+error+limit+100000 > $$dir/run.log; \
 	  grep -q '^0 passed, 1 failed' $$dir/run.log || { echo "MISSED $$fault"; exit 1; }; \
 	  echo "caught $$fault: $$(grep -m 1 ERROR $$dir/run.log)"; \
 	done
