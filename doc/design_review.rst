@@ -1249,6 +1249,33 @@ mend is in the netlist of run ZN.
        crossing ``n`` with those of ``n + 1``. The reader's assertions on the state taken at the
        read edge each fired in ``rx-test`` on a planted fault (the compare against the next
        number, a match run one short, a check in the cycle of the read).
+   * - X52. The image's final netlist did not route. Router2 levelled out at 591 to 4,400
+       overused wires on every seed and setting tried and then rose (runs ZS to ZW). The
+       placer drew each crossbar column to its lane copy rather than to its filter cell, and
+       copies 2 and 5 fed columns of two bands, so the columns, selects and lanes of band 2
+       crowded its left half. Found from router2's heat maps.
+     - high (no routed image, no routed crossing delays, no bitstream)
+     - The lane copies follow the bands (3, 3 and 2 copies), and each copy, its columns and
+       their selects share a window over those columns' selection windows. The crossing counter,
+       the accept capture and the latency buffer's lookup of crossing numbers, which then met in
+       the middle of the die, go into a box at its right.
+     - Runs ZX and ZY (three of six seeds routed at grade 8). ``make floorplan-bad`` plants a
+       copy moved into the next window and a copy rule that differs from the crossbar's, and the
+       region check reports each.
+   * - X53. Every supercell's window flags read the filter array's one restore flag, which took
+       13.72 and 13.95 ns to route, the worst ``clk_out`` path of runs ZL and ZM.
+     - medium (timing)
+     - Each supercell reads the flag from its band's copy, which equals the array's flag from the
+       first reset on.
+     - ``filter-test`` and the filter array's assertion that the band copies equal the array's
+       state, ``tb-ci``. Run ZY: the worst ``clk_out`` path no longer starts at the restore flag.
+   * - X54. One copy of the offset bits selected the field of the receive page's 516-bit
+       processing snapshot, a hop of 8.61 ns, the worst ``clk_eth`` path of run ZM.
+     - medium (timing)
+     - Each group's words pick their field from their own copy of the offset bits, and the carry
+       stage picks the group, so the page still answers five ``clk_eth`` cycles after the request.
+     - ``rx-reset``, ``tb-ci`` (every scenario that reads the receive page's counters). Run ZY:
+       the worst ``clk_eth`` path is the global page's status read.
 
 Open after the review
 ---------------------

@@ -77,27 +77,51 @@ Band   Tile rows    DSP row     Contents
 =====  ===========  ==========  ===================================================
 0      0 to 21      10          supercells 0 to 10: filter cell, crossbar column,
                                 selection unit, lane-register copies 0 to 2
-1      22 to 46     34          supercells 11 to 21, lane-register copies 3 and 4
-2      47 to 70     58          supercells 22 to 31, lane-register copies 5 to 7
+1      22 to 46     34          supercells 11 to 21, lane-register copies 3 to 5
+2      47 to 70     58          supercells 22 to 31, lane-register copies 6 and 7
 =====  ===========  ==========  ===================================================
 
-Supercell ``s`` goes to band ``s x 3 / 32`` (rounded down) with its filter cell, crossbar
-column and column select. Its selection unit, code stage and held codes go to a window of that
-band over the supercell's share of the multiplier pairs, widened by 6 tiles on each side, because
-they form one ``clk_out`` path with no register between them (run ZC). Lane-register copy ``c``
-feeds columns ``4c`` to ``4c + 3`` and goes to the band of column ``4c + 2``, in tile columns 30
-to 95, between the receive groups of both sides. Copies 2 and 5 therefore feed one and two
-columns across a band edge (column 11 from band 0, columns 20 and 21 from band 2), because 8
-copies cannot follow the 11, 11 and 10 supercells of the bands. The bands hold 11, 11 and 10 supercells, whose
-multipliers take 44, 44 and 40 of the 52 sites of their rows. The regions script fails when it
+Supercell ``s`` goes to band ``s x 3 / 32`` (rounded down) with its filter cell. Its selection
+unit, code stage and held codes go to a window of that band over the supercell's share of the
+multiplier pairs, widened by 6 tiles on each side, because they form one ``clk_out`` path with no
+register between them (run ZC). The bands hold 11, 11 and 10 supercells, whose multipliers take
+44, 44 and 40 of the 52 sites of their rows.
+
+The crossbar's eight lane-register copies follow the bands: bands 0 and 1 have three copies each
+and band 2 two, and each copy feeds an equal run of its band's columns (columns 0 to 3, 4 to 7 and
+8 to 10 in band 0, 11 to 14, 15 to 18 and 19 to 21 in band 1, 22 to 26 and 27 to 31 in band 2).
+A copy, the columns it feeds and their column selects share one window of the band, from the
+left edge of the first column's selection window to the right edge of the last one's:
+
+====  ====  ========  ============
+Copy  Band  Columns   Tile columns
+====  ====  ========  ============
+0     0     0 to 3    0 to 47
+1     0     4 to 7    36 to 90
+2     0     8 to 10   79 to 125
+3     1     11 to 14  0 to 47
+4     1     15 to 18  36 to 90
+5     1     19 to 21  79 to 125
+6     2     22 to 26  0 to 65
+7     2     27 to 31  54 to 125
+====  ====  ========  ============
+
+Each column thus sits beside its filter cell. With the copies in the middle of their band (tile
+columns 30 to 95) and the columns free in the band, the placer drew each column to its copy: the
+ten columns of band 2 took tile columns 13 to 78, columns 11, 20 and 21 lay 60 to 80 tiles from
+their filter cells, and the crossbar's selects and lanes were the largest share of the overuse
+left in the left half of band 2 (runs ZT and ZX). The regions script computes each column's copy
+by the crossbar's rule and fails unless every column input from a lane copy comes from the copy
+of its own window. The regions script fails when it
 does not find every supercell in each of these blocks. Until the 80 MHz structure became the
 image, it matched only the two-stage crossbar's names, so the 12,192 packed column cells of the
 one-stage crossbar were placed freely in runs AM and AP and in the grade 7 runs of 68a6aac and
 32fb122, while the 120 MHz runs had their columns in the bands. The branches of runs AN and AO used
 the same script with crossbar forms of their own, which were not checked against it. ``make pack``
 now runs the regions on the packed netlist and fails if a cell of a filter cell, crossbar column,
-column select or selection unit is outside its band, or a lane-register copy outside the band of
-every column it feeds. Without the bands the placer packed the crossbar and the filter array into the
+column select or selection unit is outside its band, or a lane-register copy outside the band and
+the region of the columns it feeds. ``make floorplan-bad`` shows it reporting a copy moved into
+the next copy's window and a copy rule that differs from the crossbar's. Without the bands the placer packed the crossbar and the filter array into the
 middle of the die, and router2 stalled there with about 8,400 overused wires (run J of the
 full-size run record). With them the same netlist fell below 5,900 overused wires by iteration 12
 (run M). Tighter regions routed worse in every form tried: one box per supercell beside its
@@ -113,7 +137,16 @@ read tree into the middle of the die, the most congested place, and were a fifth
 left when router2 turned back up (run Z). Below the bands on the right (tiles x 72 to 104, y 60 to
 94) the same netlist routed (run AC). That region overlapped band 2 by 11 rows, where the heat map
 of run AP put 58% of the overuse, so the block now lies below the bands on the left (tiles x 16 to
-56, y 72 to 94). No run has been made with it yet.
+56, y 72 to 94).
+
+The crossing counter, the accept capture and the latency buffer's lookup of crossing numbers (the
+numbers and indexes of the last eight crossing starts, their 32-bit compares against the accepted
+and the written crossing, and the index picks) go into one box at the right of the die, tile
+columns 88 to 124 and rows 36 to 62, between receive groups 2 and 3 and above the accept pin's
+bank. These 1,626 cells meet on 32-bit buses. With the lane copy windows and no box they were
+placed in the middle of the die, where the windows of two copies overlap, and at router2's floor
+they and their buses held about 30% of the overuse left (run ZX). With the box, three of six seeds
+routed (run ZY).
 
 Each receive group's logic goes to a box beside its bank, 22 tiles wide: tile columns 1 to 22
 for groups 0 and 1 and 104 to 125 for groups 2 and 3, rows 9 to 44 for the upper groups and 64 (group
@@ -416,10 +449,10 @@ meet in band 2 (a quarter and a tenth of the overuse at iteration 8), and a cure
 group cells that legalisation moves across the die.
 
 The image now takes the two-stage crossbar of the 120 MHz netlists, which routed there. Stage 1
-registers the 448 lane bits in eight copies, each in the band of the four columns it feeds, and every
-column's select beside its column. Stage 2 is the lane mux. The long route from the receive reader
-then ends at the lane copies, a register-only hop, and each copy's nets stay within its band (copies 2
-and 5 reach across one band edge). The cycle comes from the filter, which loads the DSP operand
+registers the 448 lane bits in eight copies, each beside the three to five columns of one band
+that it feeds, and every column's select beside its column. Stage 2 is the lane mux. The long route
+from the receive reader then ends at the lane copies, a register-only hop, and each copy's nets stay
+within its window. The cycle comes from the filter, which loads the DSP operand
 registers straight from the pedestal subtraction, so the handover read still reaches the filter output
 in five stages and the latency stays 162.5 ns (timing budgets, latency allocation). The copies add
 3,584 flip-flops. Runs W and Y (full-size run record) placed it: the overuse at iteration 10 fell by
