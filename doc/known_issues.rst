@@ -4,55 +4,34 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **The image's final netlist is not routed, and the release check is not met.** The netlist of
-  commit f7fb5f7 (the pin-level mends of X35 to X48, the records across a bc reset of X49 and X50
-  and the handover read of X51) was placed on seeds 1 to 4 at grade 8 and seeds 1 and 2 at grade
-  7 (runs ZS and ZT, ``runs/pnr_full.rst``). By the placer's estimate seed 2 at grade 8 gives
-  ``clk_out`` 65.41, the word clocks 90.62 and 87.14 and ``clk_eth`` 78.87 MHz. With the router's
-  congestion weight growing by 1.3 or 1.06 an iteration takes about a minute, but every seed came
-  down to 1,960 to 4,400 overused wires by iteration 27 to 38 and then rose, with the wire count
-  growing each iteration. Routed without timing weights (run ZW, the flow now) every seed came
-  lower, to 826 to 2,871, and rose again as well. Half the history weight, which the flow now
-  takes, came lower still in three probes (591 to 1,542) and has not been run to the end. The overuse lies in the left half of band 2 and its border with band 1,
-  where the filter array, the crossbar's column selects and lane copies, the lanes into the
-  crossbar and the latency buffer's EBR rows meet. Two copies of each column select (run ZU)
-  lowered one seed and not the others. The settings of runs ZA to ZP (a weight that dies away)
-  routed netlists up to 9cee6cf at iterations 84 to 131 but took 5 to 7 minutes per iteration on
-  593469c (run ZP). The final netlist therefore has no routed timing, no routed crossing delays and
-  no bitstream, and ``make seeds``, which passes a seed only where its pnr target passed and every
-  clock met, has no passing seed. Runs ZP, ZO and ZN of the netlists before it were stopped while
-  routing as well.
-- **Only the right word clock meets its target on a routed netlist.** The last routed netlist (run
-  ZM, ``runs/pnr_full.rst``, seed 2, grade 8, before the pin-level mends) gave ``clk_out`` 63.63 MHz against 80, the word
-  clocks 62.76 and 82.88 against 80 and ``clk_eth`` 75.00 against 125. Run ZL, the netlist before
-  the handshake and receive page changes, gave 65.05, 77.59, 83.17 and 65.39 MHz, run ZK (ab0fbf6)
-  70.91 MHz for ``clk_out`` (seed 1) and run ZJ (3bf0f60) 80.22 and 83.45 MHz for the word clocks
-  (seed 2). ``clk_xing`` and the RGMII receive clock meet theirs. The worst paths of run ZM are the
-  filter's restore flag, which the ok flags of every band read from one register (13.95 ns in one
-  hop, ``clk_out``), the processing snapshot's field select in the receive page (8.61 ns in one
-  hop, ``clk_eth``), and inside receive group 1's box one route of 5.90 ns between two LUTs of the
-  half-word and CRC logic (left word clock), where group 0's word reset copy again reaches the
-  held words of its status handshake. The left word clock moved from 77.59 to 62.76 MHz between
-  runs ZL and ZM on one seed each, so how much of that is the netlist and how much the placement
-  is not known. Closure has been attempted five times, each with its cause recorded: register
-  hops and copies path by path (runs AF to AK), the 80 MHz structure with a two-stage crossbar and
-  a banded floorplan (AL to AV), router settings that made the image route (Z, ZA), selection
-  windows, group regions, pipelined register pages and timing-driven routing (ZC to ZF), and
-  copies and resets per band, group and handshake (ZJ to ZM). The release therefore goes on with
-  timing not met.
-- **The routing step has no timing weights.** Timing-driven routing gained 9 to 26% on every clock
-  of an earlier netlist (run ZE), but it left more overuse on the final netlist than routing
-  without them (runs ZT and ZW), so a route of the flow as it stands will give slower clocks than
-  the figures of runs ZF to ZM.
+- **No clock inside the image meets its target, and the release check is not met.** The image's
+  netlist (commit f3a29da and later, ``runs/pnr_full.rst``, run ZY) routed on seeds 2, 3 and 6 of
+  six at grade 8 and on seed 6 at grade 7. At grade 8 it gave ``clk_out`` 58.44 to 64.26 MHz
+  against 80, the word clocks 66.68 to 74.06 and 73.90 to 79.48 against 80 and ``clk_eth`` 63.48
+  to 75.60 against 125, and at grade 7 (seed 6) 47.58, 59.46, 68.55 and 67.11 MHz. ``clk_xing``
+  and the RGMII receive clock meet theirs. The worst paths of seed 2 are a selection unit through
+  its code stage (``clk_out``, 15.56 ns with one detour of 6.01 ns between tiles three apart), the
+  global page's status read (``clk_eth``, 15.75 ns) and a lane's pin through a receive group's
+  half-word and CRC logic (word clocks, 13.50 and 12.72 ns). The best earlier figures are
+  ``clk_out`` 70.91 MHz (run ZK, seed 1, netlist of ab0fbf6) and the word clocks 80.22 and 83.45
+  MHz (run ZJ), all routed with timing weights. Closure has been attempted six times, each with
+  its cause recorded: register hops and copies path by path (runs AF to AK), the 80 MHz structure
+  with a two-stage crossbar and a banded floorplan (AL to AV), router settings that made the image
+  route (Z, ZA), selection windows, group regions, pipelined register pages and timing-driven
+  routing (ZC to ZF), copies and resets per band, group and handshake (ZJ to ZM), and the lane
+  copy windows, the crossing hub box, the band copies of the restore flag and the per-group pick
+  of the processing snapshot (ZX, ZY). The release therefore goes on with timing not met.
+- **The routing step has no timing weights, and half the seeds route.** Without timing weights
+  three of six placements routed (iterations 84 to 136) and three levelled out at 487 to 1,945
+  overused wires and rose (run ZY). With timing weights the same placements carried two to three
+  times the overuse at iteration 20 and were stopped. Routes without timing weights take detours
+  in congested places, which cost the worst ``clk_out`` path 6.01 ns in one route, so the clocks
+  are slower than a timing-driven route of the same placement would give. Router2 does not
+  repeat itself exactly: the placement of seed 2 routed at iteration 129 in one run and at 97 in
+  another, so a seed that routed once may not route again.
 - **Timing-driven placement still routes worse.** With it the word clocks reached 68 to 81 MHz in
   placement (run W), but it left two to three times the overused wires of the wire-length
-  placement on the same seeds (runs Z and ZA), so only the routing is timing-driven.
-- **Every seed routes, with every clock short.** The flow of runs ZF to ZM routed seeds 2 and 3 (run ZF),
-  1 and 4 (run ZG), 1 and 2 (run ZK) and seed 2 of runs ZL and ZM at grade 8, at iterations 84 to
-  107. Seed 4 of runs ZJ to ZL and seed 1 of runs ZL and ZM were stopped to let the other runs
-  finish, and have no routed figure, so the image's netlist has one routed seed. Routing took 2 to
-  5 minutes per iteration on this machine, against about 1 minute in run ZG. The release needs every clock met on the
-  committed seed (2) and on one of three others.
+  placement on the same seeds (runs Z and ZA), so the placement is by wire length.
 - **Regions can stop the placer without an error.** The static placer's strict legalisation never
   ends when one packed cluster is given regions that do not overlap (design review X25). This
   stopped the output group boxes of run ZD (a carry chain named after four groups) and the
@@ -61,28 +40,20 @@ Timing closure
   ``make pack`` now fails on such a tie, but ``make pnr`` does not run that check first. The
   receive page region of X20 also stayed in legalisation with no split tie, and its cause was not
   found, so the split field stage is in the image without it.
-- **Level synchronizers within their bound on one seed only.** With the receive groups beside
-  their pins, level synchronizers into ``clk_eth`` took up to 9.86 ns (run ZC), the handover's
-  group-ok synchronizer 12.15 to 13.39 ns (runs ZD, ZJ and ZK), the filter page's processing
-  reset status 10.48 ns and at grade 7 a realign pulse's source-reset bit 15.11 ns (run ZK)
-  against the list's 8.0 ns (X23). With a copy of ``hv_ok`` for the group-ok synchronizer, a reset
-  copy for the filter page and a source-reset register per pulse, every crossing met its bound in
-  runs ZL and ZM (worst level 7.30 and 7.14 ns), but each has one routed seed at grade 8 and none
-  at grade 7, and the group-level first stages are still free (X23). The receive handover entries
-  keep 3.6 to 5.1 ns of their 10.90 ns bound (runs ZK to ZM), where run ZA left 0.15 ns.
-- **Grade 7 is not closed.** Both grades build one netlist. The image's netlist has not been
-  routed at grade 7: the grade 7 run of run ZL was stopped at iteration 34. On the netlist of ab0fbf6 seed 1
-  routed at iteration 99 with ``clk_out`` 58.82, the word clocks 69.50 and 71.09 and ``clk_eth``
-  57.30 MHz, and the check-realign pulse's source-reset bit took 15.11 ns against 8.0 (run ZK,
-  X23). With the regions and flow before it
-  (run ZG, netlist a24612b) seeds 1 to 3 routed at iterations 92 to 131 and gave ``clk_out`` 51.2
-  to 55.9 MHz, the word clocks 67.6 to 73.7 and ``clk_eth`` 38.9 to 41.0 MHz against 80, 80 and
-  125. The receive entries kept 3.1 to 4.7 ns of their bound and the crossing phase into
-  processing took up to 3.39 ns against 3.70, but a level synchronizer exceeded its 8.0 ns on
-  seeds 1 and 3 (10.85 and 11.69 ns, X23). Seed 4 was not run. Out of context every unit met its
-  grade 7 target except the filter array, which has only a placement estimate (102.5 MHz against
-  107). The three-cycle filter's pedestal path meets 113.7 MHz at speed 8 out of context, and its
-  speed 7 run did not finish (design review X13).
+- **A level synchronizer misses its bound at grade 7.** On the grade 7 route of seed 6 (run ZY)
+  the group-aligned levels' synchronizer took 8.18 ns from receive group 0 against the list's
+  8.0 ns, because one four-bit synchronizer serves all four groups and sits between them (6.87 ns
+  at grade 8 on the same placement). The next worst were the crossbar page's reset status (7.19
+  ns) and group 1's CRC toggle (7.15 ns). Every crossing met its bound on the three grade 8
+  routes, with the worst level at 6.43 to 6.87 ns and the receive handover entries at 5.59 to
+  7.22 ns against 10.90. The first registers of these synchronizers are not placed beside their
+  sources.
+- **Grade 7 is not closed.** Both grades build one netlist, and the placement does not depend on
+  the grade. Of the placements that route at grade 8, seed 6 routed at grade 7 (figures above)
+  and seed 2 levelled out at 234 overused wires and rose (run ZY). Out of context every unit met
+  its grade 7 target except the filter array, which has only a placement estimate (102.5 MHz
+  against 107). The three-cycle filter's pedestal path meets 113.7 MHz at speed 8 out of context,
+  and its speed 7 run did not finish (design review X13).
 - **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
   against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
   not run out of context.
@@ -239,6 +210,12 @@ Verification
   run use zero start values. These runs failed on one to three output frames before any PLL locks
   until the ODDRX1F model started cleared. The IDDRX1F model of the RGMII receive pins still holds
   random values until its first clock edge.
+- **A plant that only an RTL assertion notices counts as missed.** The reset plant loops
+  (``rx-reset-plant`` and the others of their kind) count a plant as caught only where the
+  testbench prints its own failing result line. ``rx-reset-plant`` now runs past Verilator's
+  first assertion error, because the receive reader's assertions stopped the ``start`` plant's
+  run before its result line and the plant showed as missed although the testbench's checks had
+  failed. The other plant loops keep Verilator's default and were not checked for the same case.
 - **The handshake bus plants are broken in part.** ``make test-top-plant`` (outside CI) fails
   before it simulates: its source-side plant looks for a reset block that ``cdc_bus`` has not had
   since the valid bit was added, so that testbench's source-reset cases are not shown to fail on a
