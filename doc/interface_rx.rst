@@ -909,10 +909,11 @@ Registers (page 1)
 
 Addresses are word offsets inside page 1 (``reg_addr[15:12]`` = 1). Group
 ``q`` (0 to 3) has its block at ``0x010 * (q + 1)``. Every register answers
-five ``clk_eth`` cycles after the request. The request is held, each snapshot
-selects its field from its own copy of the address, the field is registered
-once more on its way to the page, and the group is registered before the
-answer.
+five ``clk_eth`` cycles after the request. The request is held, each word
+snapshot and each group's part of the processing snapshot selects its field
+from its own copy of the address, the field is registered once more on its way
+to the page (the processing snapshot's group is picked there), and the group
+is registered before the answer.
 
 .. list-table::
    :header-rows: 1
