@@ -21,7 +21,8 @@ rm -rf "$out/frame_clock"
 # iteration 21 to 35 (runs ZQ to ZS).
 # A factor of 0.25 lets the weight die away, so only the history resolved overuse, and the
 # iterations slowed to several minutes (run ZP). Without timing weights, half the history took
-# the least overuse of seed 4 from 1,250 to about 900 (run ZW).
+# the least overuse of seed 4 from 1,250 to about 900 (run ZW), and with the lane copy windows and
+# the crossing hub box three of six seeds routed, at iterations 84 to 136 (run ZY).
 python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
 # PLACEMENT
@@ -38,8 +39,9 @@ status=$?
 # Routing runs from the placed design without packing it again, so the clocks are given under
 # their packed names, and without timing weights. Timing-driven routing gained 9 to 26% on every
 # clock of run ZC's placement (run ZE), but on the final netlist every timing-driven route levelled
-# out near 2,000 to 4,400 overused wires (runs ZS and ZT), and the same placements came lower
-# without timing weights (run ZW). flow/frame_clock_route.py binds the route of frame clock 0 into
+# out near 2,000 to 4,400 overused wires (runs ZS and ZT), the same placements came lower without
+# timing weights (run ZW), and on the placements that routed without them the timing-driven routes
+# carried two to three times the overuse at iteration 20 (run ZY). flow/frame_clock_route.py binds the route of frame clock 0 into
 # PLL_LL before router2 starts.
 if [ $status = 0 ]; then
   python3 flow/router_settings.py timing "$out/placed.json" "$out/placed_timing.json" || exit 1
