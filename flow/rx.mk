@@ -29,6 +29,7 @@ rx-test:
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx.log
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/tb_rx_high3.log
 	$(MAKE) -f flow/rx.mk rx-reset
+	$(MAKE) -f flow/rx.mk rx-page
 	$(MAKE) -f flow/rx.mk rx-handover-faults
 
 # The same binary, after rx-test has built it, runs only the sequence jumps of +1 to +3 and -1 and
@@ -88,6 +89,19 @@ rx-reset-plant:
 	  grep -q '^0 passed, 1 failed' $$dir/run.log || { echo "MISSED $$fault"; exit 1; }; \
 	  echo "caught $$fault: $$(grep -m 1 ERROR $$dir/run.log)"; \
 	done
+
+# Page 1 alone, every register of every group read in several orders against values that change
+# between rounds.
+RX_PAGE_VFLAGS := $(RX_VFLAGS) -Itests/unit/common --top-module tb_rx_page
+
+.PHONY: rx-page
+
+rx-page:
+	mkdir -p $(RX_BUILD)
+	verilator $(RX_PAGE_VFLAGS) --Mdir $(RX_BUILD)/obj_page -o tb_rx_page $(RX_COMMON) rtl/rx/rx_regs.sv \
+	  tests/unit/rx/tb_rx_page.sv > $(RX_BUILD)/page_build.log
+	$(RX_BUILD)/obj_page/tb_rx_page > $(RX_BUILD)/page.log; grep -E '^rx page reads|passed,' $(RX_BUILD)/page.log
+	grep -q '^1 passed, 0 failed' $(RX_BUILD)/page.log
 
 # Groups 0 and 2 of the image leave their frame lane uncaptured, so the check-lane variant is timed by default.
 RX_FRAME_CAPTURED ?= 0
