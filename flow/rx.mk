@@ -103,6 +103,32 @@ rx-page:
 	$(RX_BUILD)/obj_page/tb_rx_page > $(RX_BUILD)/page.log; grep -E '^rx page reads|passed,' $(RX_BUILD)/page.log
 	grep -q '^1 passed, 0 failed' $(RX_BUILD)/page.log
 
+# Each fault goes into a copy of the page, and rx-page must fail on it. Every fault is tried, and the
+# target fails if any was missed or did not build.
+RX_PAGE_PLANT_group      := s/assign proc_group = proc_group_select - 2'd1;/assign proc_group = proc_group_select;/
+RX_PAGE_PLANT_seq_errors := s/32'(proc_select - 4'h4)/32'(proc_select == 4'h6 ? 4'h1 : proc_select - 4'h4)/
+RX_PAGE_PLANT_armed      := s/proc_snapshot\[GROUPS\*96 + q\]/proc_snapshot[GROUPS*96]/
+RX_PAGE_PLANT_source     := s/if (field <= 4'h3) begin/if (field <= 4'h4) begin/
+RX_PAGE_PLANT_early      := s/answer_stage <= carry_stage;/answer_stage <= field_stage;/
+RX_PAGE_PLANT_late       := s/answer_stage <= carry_stage;/answer_stage <= late_stage;\n      late_stage   <= carry_stage;/; s/^  logic              answer_stage;/&\n  logic              late_stage;/
+RX_PAGE_PLANT_stale      := s/.load_src  (!proc_busy),/.load_src  (!proc_busy \&\& !proc_fresh),/
+RX_PAGE_PLANTS := group seq_errors armed source early late stale
+
+.PHONY: rx-page-plant
+
+rx-page-plant:
+	missed=0; for fault in $(RX_PAGE_PLANTS); do $(MAKE) -s -f flow/rx.mk rx-page-plant-$$fault || missed=1; done; exit $$missed
+
+rx-page-plant-%:
+	mkdir -p $(RX_BUILD)/page-plant-$*
+	sed -e "$(RX_PAGE_PLANT_$*)" rtl/rx/rx_regs.sv > $(RX_BUILD)/page-plant-$*/rx_regs.sv
+	! cmp -s rtl/rx/rx_regs.sv $(RX_BUILD)/page-plant-$*/rx_regs.sv || { echo "MISSED $*: not planted"; exit 1; }
+	verilator $(RX_PAGE_VFLAGS) --Mdir $(RX_BUILD)/page-plant-$*/obj -o tb_rx_page $(RX_COMMON) $(RX_BUILD)/page-plant-$*/rx_regs.sv \
+	  tests/unit/rx/tb_rx_page.sv > $(RX_BUILD)/page-plant-$*/build.log 2>&1 || { echo "MISSED $*: does not build"; exit 1; }
+	$(RX_BUILD)/page-plant-$*/obj/tb_rx_page > $(RX_BUILD)/page-plant-$*/run.log 2>&1; \
+	grep -q '^0 passed, 1 failed' $(RX_BUILD)/page-plant-$*/run.log || { echo "MISSED $*"; exit 1; }; \
+	echo "caught $*: $$(grep -m 1 '^ERROR' $(RX_BUILD)/page-plant-$*/run.log)"
+
 # Groups 0 and 2 of the image leave their frame lane uncaptured, so the check-lane variant is timed by default.
 RX_FRAME_CAPTURED ?= 0
 RX_OOC := $(RX_BUILD)/ooc_frame$(RX_FRAME_CAPTURED)
