@@ -1274,8 +1274,11 @@ mend is in the netlist of run ZN.
      - medium (timing)
      - Each group's words pick their field from their own copy of the offset bits, and the carry
        stage picks the group, so the page still answers five ``clk_eth`` cycles after the request.
-     - ``rx-reset``, ``tb-ci`` (every scenario that reads the receive page's counters). Run ZY:
-       the worst ``clk_eth`` path is the global page's status read.
+     - ``rx-page`` (in ``rx-test``: every register of all four groups read against values that
+       change in each of ten rounds, each answer five ``clk_eth`` cycles after the request),
+       whose plants (``rx-page-plant``) include the group of block + 4 to + 8 off by one and
+       block + 6 picking block + 5. ``rx-reset`` and ``tb-ci``. Run ZY: the worst ``clk_eth``
+       path is the global page's status read.
 
 Open after the review
 ---------------------
