@@ -4,15 +4,16 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No clock inside the image meets its target, and the release check is not met.** The image's
-  netlist (commit f3a29da and later, ``runs/pnr_full.rst``, run ZY) routed on seeds 2, 3 and 6 of
-  six at grade 8 and on seed 6 at grade 7. At grade 8 it gave ``clk_out`` 58.44 to 64.26 MHz
-  against 80, the word clocks 66.68 to 74.06 and 73.90 to 79.48 against 80 and ``clk_eth`` 63.48
-  to 75.60 against 125, and at grade 7 (seed 6) 47.58, 59.46, 68.55 and 67.11 MHz. ``clk_xing``
-  and the RGMII receive clock meet theirs. The worst paths of seed 2 are a selection unit through
-  its code stage (``clk_out``, 15.56 ns with one detour of 6.01 ns between tiles three apart), the
-  global page's status read (``clk_eth``, 15.75 ns) and a lane's pin through a receive group's
-  half-word and CRC logic (word clocks, 13.50 and 12.72 ns). The best earlier figures are
+- **No clock inside the image meets its target, and the release check is not met.** In release
+  1.1 (commit 13a6aea, ``runs/release.rst``) the image's netlist routed on seeds 6, 2 and 3 at
+  grade 8 and on seeds 6 and 2 at grade 7. At grade 8 it gave ``clk_out`` 58.4 to 61.3 MHz
+  against 80, the word clocks 72.4 to 75.2 and 68.0 to 71.5 against 80 and ``clk_eth`` 66.6 to
+  80.0 against 125, and at grade 7 ``clk_out`` 45.9 and 50.2, the word clocks 59.8 to 67.4 and
+  ``clk_eth`` 61.0 and 63.4 MHz. ``clk_xing`` and the RGMII receive clock meet theirs. The worst
+  paths of the committed seed are selection unit 28 through its code stage (``clk_out``, 16.32 ns
+  with routes of 4.94 and 3.70 ns, where run ZY's route of seed 2 had one detour of 6.01 ns
+  between tiles three apart), the global page's status read (``clk_eth``, 13.37 ns) and a lane's
+  pin through a receive group's half-word and CRC logic (word clocks, 13.66 and 13.99 ns). The best earlier figures are
   ``clk_out`` 70.91 MHz (run ZK, seed 1, netlist of ab0fbf6) and the word clocks 80.22 and 83.45
   MHz (run ZJ), all routed with timing weights. Closure has been attempted six times, each with
   its cause recorded: register hops and copies path by path (runs AF to AK), the 80 MHz structure
@@ -40,28 +41,33 @@ Timing closure
   ``make pack`` now fails on such a tie, but ``make pnr`` does not run that check first. The
   receive page region of X20 also stayed in legalisation with no split tie, and its cause was not
   found, so the split field stage is in the image without it.
-- **A level synchronizer misses its bound at grade 7.** On the grade 7 route of seed 6 (run ZY)
+- **Two crossings miss their bounds at grade 7 on some routes.** In release 1.1 the crossing
+  phase into processing took 3.75 ns against 3.70 on seed 2 at grade 7, while seed 6 met every
+  bound. On another grade 7 route of seed 6 (run ZY)
   the group-aligned levels' synchronizer took 8.18 ns from receive group 0 against the list's
   8.0 ns, because one four-bit synchronizer serves all four groups and sits between them (6.87 ns
   at grade 8 on the same placement). The next worst were the crossbar page's reset status (7.19
-  ns) and group 1's CRC toggle (7.15 ns). Every crossing met its bound on the three grade 8
-  routes, with the worst level at 6.43 to 6.87 ns and the receive handover entries at 5.59 to
-  7.22 ns against 10.90. The first registers of these synchronizers are not placed beside their
-  sources.
+  ns) and group 1's CRC toggle (7.15 ns). Every crossing met its bound on the grade 8 routes of
+  run ZY and of the release, with the worst level at 5.41 to 6.87 ns and the receive handover
+  entries at 5.52 to 7.22 ns against 10.90. The first registers of these synchronizers are not
+  placed beside their sources, and the grade 7 routes are not timing-driven.
 - **Grade 7 is not closed.** Both grades build one netlist, and the placement does not depend on
-  the grade. Of the placements that route at grade 8, seed 6 routed at grade 7 (figures above)
-  and seed 2 levelled out at 234 overused wires and rose (run ZY). Out of context every unit met
+  the grade. Of the placements that route at grade 8, seeds 6 and 2 routed at grade 7 in the
+  release (figures above), where seed 3 came down to 135 overused wires and rose. In run ZY seed
+  2 levelled out at 234 at grade 7 and seed 3 routed, so which seeds route at grade 7 changes from
+  run to run. Out of context every unit met
   its grade 7 target except the filter array, which has only a placement estimate (102.5 MHz
   against 107). The three-cycle filter's pedestal path meets 113.7 MHz at speed 8 out of context,
   and its speed 7 run did not finish (design review X13).
 - **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
   against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
   not run out of context.
-- **Release 1.0 does not meet timing.** ``make release`` ran on commit cf95235 in a clean clone
-  (``runs/release.rst``). Every simulation part passed and the bitstream packed, but the seeds
-  failed: seed 2 repeated run ZA at both grades, and seeds 1, 3 and 4 had not routed when the
-  release's limit of 9,000 s stopped them, with eight runs sharing the machine. Closure has missed
-  in four recorded attempts, so the release goes on with timing listed here.
+- **Releases 1.0 and 1.1 do not meet timing.** ``make release`` ran on commits cf95235 and
+  13a6aea in clean clones (``runs/release.rst``). Every simulation part passed and the bitstream
+  packed, but the seeds failed on timing. In release 1.1 seeds 1 and 4 at both grades and seed 3
+  at grade 7 did not route and were stopped by hand after their overuse had risen for 10 to 47
+  iterations. Closure has missed in six recorded attempts, so the release goes on with timing
+  listed here.
 - **Hold is checked in part.** nextpnr 0.11.1 analyses hold and fails a run that shows a
   violation, but ``make hold-probe`` shows that it misses a capture clock 12 LUTs late and flags
   the mirrored pair instead (design review X1). The crossing report checks the least routed delay

@@ -1,3 +1,71 @@
+Release run of commit 13a6aea
+=============================
+
+We ran ``make release`` in a clean clone of commit 13a6aea, whose RTL and floorplan are those of
+run ZY (full-size run record) with seed 6 committed. Four seeds of each grade ran at once beside
+the simulations (seeds 6, 1, 2 and 3, then seed 4). Its summary:
+
+.. code-block:: text
+
+   RELEASE_SUMMARY
+
+Timing is the failing part, as the known issues say. Seeds 6, 2 and 3 routed at grade 8 and
+seeds 6 and 2 at grade 7. Seeds 1 and 4 at both grades and seed 3 at grade 7 levelled out and rose,
+and we stopped all five at 14:29, when their overuse had risen for 10 to 47 iterations, rather
+than leave them to the release's limit of 9,000 s (another two hours). Seed 3 at grade 7 had come
+down to 135 overused wires at iteration 60 before it rose.
+
+==========  ======  ==========  ============  ======================  ===================
+Seed        Grade   Routed at   Iteration 20  Least (iteration)       Stopped at
+==========  ======  ==========  ============  ======================  ===================
+6           8       153         1,046         0                       routed
+2           8       125         1,329         0                       routed
+3           8       99          1,097         0                       routed
+1           8       --          2,234         861 (33)                6,182 (58)
+4           8       --          2,944         2,064 (29)              3,810 (43)
+6           7       160         1,676         0                       routed
+2           7       98          1,849         0                       routed
+3           7       --          1,749         135 (60)                6,175 (107)
+1           7       --          3,210         1,739 (38)              6,625 (56)
+4           7       --          3,744         2,557 (29)              4,412 (40)
+==========  ======  ==========  ============  ======================  ===================
+
+Seed 2 at grade 7 routed here, where it levelled out in run ZY. Router2 does not repeat a route
+exactly, so which seeds route differs from run to run. Routed clocks (MHz):
+
+=================================  ======  =========  =========  =========  =========  =========
+Clock                              Target  Seed 6, 8  Seed 2, 8  Seed 3, 8  Seed 6, 7  Seed 2, 7
+=================================  ======  =========  =========  =========  =========  =========
+``clk_out``                        80.0    61.3       58.4       60.4       45.9       50.2
+word clock, left                   80.0    73.2       72.4       75.2       64.6       59.8
+word clock, right                  80.0    71.5       68.0       70.0       63.3       67.4
+``clk_eth``                        125.0   74.8       66.6       80.0       61.0       63.4
+``clk_xing``                       40.0    229.5      224.2      233.9      203.6      192.8
+RGMII receive clock                125.0   207.1      237.8      261.2      199.3      210.3
+=================================  ======  =========  =========  =========  =========  =========
+
+The crossing report passed on every grade 8 route and on seed 6 at grade 7 (9 crossings, no
+fault). On seed 2 at grade 7 the crossing phase into processing took 3.75 ns against 3.70. The
+frame clock 0 route was bound on every route and left -0.337 ns at grade 8 and +0.241 ns at
+grade 7 against the 0.5 ns allowed. The worst paths of seed 6 at grade 8 are selection unit 28
+through its code stage (``clk_out``, 16.32 ns, with routes of 4.94 and 3.70 ns), the global page's
+status read (``clk_eth``, 13.37 ns) and the receive groups' half-word and CRC logic (word clocks,
+13.66 and 13.99 ns). BITSTREAM_LINE
+
+The simulations all passed:
+
+- the CI scenario list, 54 of 54;
+- RATE_LINE
+- line coverage 95.6% (3,473 of 3,634 RTL lines) against the 90% required;
+- the smoke scenario on the synthesized netlist;
+- the four-state run with the path armed: 965 output frames, 6 register answers and 2 event
+  frames, no unknown on any output pin after reset, and busy falling after reset and after the
+  processing and output resets.
+
+The release does not meet timing. Closure has been attempted six times with recorded causes (known
+issues), so the release goes on with timing listed as not met, and it is tagged v1.1 on the commit
+that adds this record.
+
 Release run of commit cf95235
 =============================
 
