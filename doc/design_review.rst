@@ -1259,7 +1259,8 @@ mend is in the netlist of run ZN.
        their selects share a window over those columns' selection windows. The crossing counter,
        the accept capture and the latency buffer's lookup of crossing numbers, which then met in
        the middle of the die, go into a box at its right.
-     - Runs ZX and ZY (three of six seeds routed at grade 8). ``make floorplan-bad`` plants a
+     - Runs ZX and ZY (three of six seeds routed at grade 8) and release 1.1 (seeds 6, 2 and 3
+       routed at grade 8, seeds 6 and 2 at grade 7). ``make floorplan-bad`` plants a
        copy moved into the next window and a copy rule that differs from the crossbar's, and the
        region check reports each.
    * - X53. Every supercell's window flags read the filter array's one restore flag, which took

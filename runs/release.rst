@@ -3,11 +3,24 @@ Release run of commit 13a6aea
 
 We ran ``make release`` in a clean clone of commit 13a6aea, whose RTL and floorplan are those of
 run ZY (full-size run record) with seed 6 committed. Four seeds of each grade ran at once beside
-the simulations (seeds 6, 1, 2 and 3, then seed 4). Its summary:
+the simulations (seeds 6, 1, 2 and 3, then seed 4), and the release took 127 minutes with an empty
+build folder. Its summary:
 
 .. code-block:: text
 
-   RELEASE_SUMMARY
+   release of commit 13a6aea354aa1c00bf7588a72c58b3493bf9274b
+   part         result  seconds
+   check-pins   pass          1
+   synth        pass        198
+   tb-build     pass        205
+   seeds8       FAIL       2988
+   seeds7       FAIL       2987
+   tb-list      pass       2754
+   tb-long      pass       4653
+   tb-coverage  pass       3369
+   tb-gate      pass       2708
+   tb-xcheck    pass       1034
+   bit          pass          4
 
 Timing is the failing part, as the known issues say. Seeds 6, 2 and 3 routed at grade 8 and
 seeds 6 and 2 at grade 7. Seeds 1 and 4 at both grades and seed 3 at grade 7 levelled out and rose,
@@ -50,12 +63,16 @@ frame clock 0 route was bound on every route and left -0.337 ns at grade 8 and +
 grade 7 against the 0.5 ns allowed. The worst paths of seed 6 at grade 8 are selection unit 28
 through its code stage (``clk_out``, 16.32 ns, with routes of 4.94 and 3.70 ns), the global page's
 status read (``clk_eth``, 13.37 ns) and the receive groups' half-word and CRC logic (word clocks,
-13.66 and 13.99 ns). BITSTREAM_LINE
+13.66 and 13.99 ns). The configuration of the committed seed at grade 8 packed into a
+bitstream (``ecppack --compress``, 1,678,155 bytes). It is not a usable image, because its clocks
+are short.
 
 The simulations all passed:
 
 - the CI scenario list, 54 of 54;
-- RATE_LINE
+- the rate run, 10,001 accepts at 384.6 kHz, 9,901 built events compared with the model's and
+  no error, line 484.2 Mb/s, no busy time, latency 162.601 to 162.617 ns, and the continuous
+  trigger run;
 - line coverage 95.6% (3,473 of 3,634 RTL lines) against the 90% required;
 - the smoke scenario on the synthesized netlist;
 - the four-state run with the path armed: 965 output frames, 6 register answers and 2 event
