@@ -41,8 +41,8 @@ status=$?
 # clock of run ZC's placement (run ZE), but on the final netlist every timing-driven route levelled
 # out near 2,000 to 4,400 overused wires (runs ZS and ZT), the same placements came lower without
 # timing weights (run ZW), and on the placements that routed without them the timing-driven routes
-# carried two to three times the overuse at iteration 20 (run ZY). flow/frame_clock_route.py binds the route of frame clock 0 into
-# PLL_LL before router2 starts.
+# carried two to three times the overuse at iteration 20 (run ZY). flow/frame_clock_route.py binds
+# the route of frame clock 0 into PLL_LL before router2 starts.
 if [ $status = 0 ]; then
   python3 flow/router_settings.py timing "$out/placed.json" "$out/placed_timing.json" || exit 1
   timeout "${PNR_TIMEOUT:-0}" nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
