@@ -1237,7 +1237,7 @@ mend is in the netlist of run ZN.
        write window (48.2 to 48.6 ns), the crossing before the jump passed the group check with
        the next crossing's samples and the crossing of the jump with those of the crossing after
        it. The read at 75.0 ns follows the next crossing's earliest write by 1.4 ns, a repeated
-       number rewrites the entry under read, and ``hv_ok`` left the crossing's own ``last_seq``
+       number rewrote the entry under read, and ``hv_ok`` left the crossing's own ``last_seq``
        compare to the match run. Found by running the image from its pins.
      - high
      - A crossing whose ``seq[1:0]`` equals that of ``last_seq`` is not written, so the entry

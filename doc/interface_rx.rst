@@ -627,12 +627,12 @@ either reader marks good must carry its own samples:
   taken again without the group check once the link resumes;
 - a jump of the sequence by -1 at crossing ``n``, with both groups 1.0 ns
   early and restarted at the divider phase that writes at 48.6 ns. Crossing
-  ``n`` then rewrites the entry of crossing ``n - 1`` 1.9 ns before the
-  80 MHz read. Crossing ``n - 1`` may pass only with its own samples. From
-  crossing ``n`` on both groups must be rejected until they are aligned again,
-  the check-lane group lost after crossing ``n + 1`` and the frame-lane group
-  realigned by the group check at its 256th rejected crossing, with
-  ``GROUP_REALIGNS`` one higher for it alone.
+  ``n`` carries the index of crossing ``n - 1``, whose entry a write would
+  reach 1.9 ns before the 80 MHz read. Crossing ``n - 1`` may pass only with
+  its own samples. From crossing ``n`` on both groups must be rejected until
+  they are aligned again, the check-lane group lost after crossing ``n + 1``
+  and the frame-lane group realigned by the group check at its 256th rejected
+  crossing, with ``GROUP_REALIGNS`` one higher for it alone.
 
 .. list-table::
    :header-rows: 1

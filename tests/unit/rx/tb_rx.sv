@@ -1171,9 +1171,9 @@ module tb_rx;
   endfunction
 
   // At crossing n the link sends the number of n - 1 again, with its CRC, and counts on from there,
-  // so crossing n rewrites the entry that n - 1 is read from. The groups run 1.0 ns early at the
-  // divider phase that writes at the start of the window, where that write lands 1.9 ns before the
-  // 80 MHz read (1.4 ns in the image).
+  // so crossing n carries the index of the entry that n - 1 is read from. The groups run 1.0 ns
+  // early at the divider phase that writes at the start of the window, where a write of that entry
+  // would land 1.9 ns before the 80 MHz read (1.4 ns in the image).
   task automatic jump_back_case(int seed);
     string       label = "sequence jump -1";
     string       names [2] = '{"frame-lane", "check-lane"};
