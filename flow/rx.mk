@@ -108,7 +108,7 @@ rx-page:
 RX_PAGE_PLANT_group      := s/assign proc_group = proc_group_select - 2'd1;/assign proc_group = proc_group_select;/
 RX_PAGE_PLANT_seq_errors := s/32'(proc_select - 4'h4)/32'(proc_select == 4'h6 ? 4'h1 : proc_select - 4'h4)/
 RX_PAGE_PLANT_armed      := s/proc_snapshot\[GROUPS\*96 + q\]/proc_snapshot[GROUPS*96]/
-RX_PAGE_PLANT_source     := s/if (field <= 4'h3) begin/if (field <= 4'h4) begin/
+RX_PAGE_PLANT_source     := s/reg_addr\[3:0\] <= 4'h3/reg_addr[3:0] <= 4'h4/; s/reg_addr\[3:0\] > 4'h3/reg_addr[3:0] > 4'h4/
 RX_PAGE_PLANT_early      := s/answer_stage <= carry_stage;/answer_stage <= field_stage;/
 RX_PAGE_PLANT_late       := s/answer_stage <= carry_stage;/answer_stage <= late_stage;\n      late_stage   <= carry_stage;/; s/^  logic              answer_stage;/&\n  logic              late_stage;/
 RX_PAGE_PLANT_stale      := s/.load_src  (!proc_busy),/.load_src  (!proc_busy \&\& !proc_fresh),/

@@ -156,8 +156,9 @@ module rx_regs
 
   // REGISTER ACCESS
   // reg_ack rises five cycles after reg_req. The request is held, each snapshot picks its field,
-  // the fields are carried towards the page, and the group and source are picked in the next
-  // cycle. A realign is refused for a group in reset at the request or at the answer.
+  // the addressed field alone is carried towards the page, and the page takes the OR of the
+  // carries in the next cycle. A realign is refused for a group in reset at the request or at the
+  // answer.
   logic              request_held;
   logic              write_held;
   logic [11:0]       offset_held;
@@ -193,7 +194,6 @@ module rx_regs
   // Groups 0 to 3 sit at 0x010, 0x020, 0x030 and 0x040. offset_held and the field copies stay
   // still until the answer, since the bus holds one request at a time.
   logic                     group_field;
-  logic [1:0]               group_index;
   logic [3:0]               field;
   logic [GROUPS-1:0]        word_field_ok;
   logic [GROUPS-1:0][31:0]  word_field_value;
@@ -206,7 +206,6 @@ module rx_regs
   logic [31:0]              group_value;
 
   assign group_field = (offset_held[11:4] >= 8'h01) && (offset_held[11:4] <= 8'h04);
-  assign group_index = 2'(offset_held[11:4] - 8'h01);
   assign field       = offset_held[3:0];
 
   // Each snapshot selects its field from its own copy of the address bits, placed beside it, and
@@ -214,17 +213,25 @@ module rx_regs
   // the word snapshots at both edges of the die and the processing snapshot took 13.8 to 14.2 ns
   // (run ZK). The copies are slice flip-flops that hold through their own LUT, because synthesis
   // would merge equal registers with an enable.
+  // The carry stage passes only the addressed source and clears the others, so the page's pick is
+  // a plain OR of registered words. A pick selected by offset_held took 12.5 to 15.0 ns (release
+  // 1.1), because its select and its data each crossed half the die.
   for (genvar q = 0; q < GROUPS; q++) begin : g_field
     logic [1:0] word_select;
+    logic       word_pick;                      // this group's field 0 to 3 is addressed
 
     copy_reg #(.WIDTH(2)) word_select_copy (
       .clk(clk_eth), .d(reg_req ? reg_addr[1:0] : word_select), .q(word_select));
 
+    copy_reg #(.WIDTH(1)) word_pick_copy (
+      .clk(clk_eth), .d(reg_req ? reg_addr[3:0] <= 4'h3 && reg_addr[11:4] == 8'(q + 1) : word_pick),
+      .q(word_pick));
+
     always_ff @(posedge clk_eth) begin
       word_field_ok[q]    <= word_fresh[q] && !word_in_reset[q];
       word_field_value[q] <= word_snapshot[q][32*word_select +: 32];
-      word_carry_ok[q]    <= word_field_ok[q];
-      word_carry_value[q] <= word_field_value[q];
+      word_carry_ok[q]    <= word_pick && word_field_ok[q];
+      word_carry_value[q] <= word_pick ? word_field_value[q] : 32'd0;
     end
   end
 
@@ -234,9 +241,13 @@ module rx_regs
   logic [GROUPS-1:0][31:0] proc_group_value;
   logic [1:0]              proc_group_select;   // copy of offset bits 5:4 for the group pick
   logic [1:0]              proc_group;
+  logic                    proc_pick;           // a field from 4 up is addressed
 
   copy_reg #(.WIDTH(2)) proc_group_copy (
     .clk(clk_eth), .d(reg_req ? reg_addr[5:4] : proc_group_select), .q(proc_group_select));
+
+  copy_reg #(.WIDTH(1)) proc_pick_copy (
+    .clk(clk_eth), .d(reg_req ? reg_addr[3:0] > 4'h3 : proc_pick), .q(proc_pick));
 
   assign proc_group = proc_group_select - 2'd1;
 
@@ -259,18 +270,26 @@ module rx_regs
 
   always_ff @(posedge clk_eth) begin
     proc_field_ok    <= proc_fresh && !proc_in_reset;
-    proc_carry_ok    <= proc_field_ok;
-    proc_carry_value <= proc_group_value[proc_group];
+    proc_carry_ok    <= proc_pick && proc_field_ok;
+    proc_carry_value <= proc_pick ? proc_group_value[proc_group] : 32'd0;
   end
 
-  always_ff @(posedge clk_eth)
-    if (field <= 4'h3) begin
-      group_read_ok <= word_carry_ok[group_index];
-      group_value   <= word_carry_value[group_index];
-    end else begin
-      group_read_ok <= proc_carry_ok;
-      group_value   <= proc_carry_value;
+  logic        pick_ok;
+  logic [31:0] pick_value;
+
+  always_comb begin
+    pick_ok    = proc_carry_ok;
+    pick_value = proc_carry_value;
+    for (int q = 0; q < GROUPS; q++) begin
+      pick_ok    = pick_ok || word_carry_ok[q];
+      pick_value = pick_value | word_carry_value[q];
     end
+  end
+
+  always_ff @(posedge clk_eth) begin
+    group_read_ok <= pick_ok;
+    group_value   <= pick_value;
+  end
 
   // ANSWER
   always_ff @(posedge clk_eth or posedge rst_eth[0])

@@ -73,6 +73,40 @@ module global_regs #(
           crc_count[q] <= crc_count[q] + 1'b1;
     end
 
+  // STATUS SNAPSHOT
+  // The status arrives from synchronizers and supervisor logic all over the die, so it is
+  // registered here before the read select. A read shows it one cycle late.
+  logic [3:0]  lock_held;
+  logic        word_good_l_held, word_good_r_held, xing_good_held;
+  logic [15:0] word_freq_l_held, word_freq_r_held, xing_freq_held;
+  logic [3:0]  group_aligned_held, group_ok_held;
+  logic [5:0]  domain_in_reset_held;
+  logic        path_up_held, out_fallback_held;
+  logic [1:0]  side_up_held, path_state_held;
+  logic [15:0] loss_count_held, recovery_count_held, retry_count_held;
+  logic [19:0] recovery_cycles_held;
+
+  always_ff @(posedge clk_eth) begin
+    lock_held            <= lock;
+    word_good_l_held     <= word_good_l;
+    word_good_r_held     <= word_good_r;
+    xing_good_held       <= xing_good;
+    word_freq_l_held     <= word_freq_l;
+    word_freq_r_held     <= word_freq_r;
+    xing_freq_held       <= xing_freq;
+    group_aligned_held   <= group_aligned;
+    group_ok_held        <= group_ok;
+    domain_in_reset_held <= domain_in_reset;
+    path_up_held         <= path_up;
+    out_fallback_held    <= out_fallback;
+    side_up_held         <= side_up;
+    path_state_held      <= path_state;
+    loss_count_held      <= loss_count;
+    recovery_count_held  <= recovery_count;
+    retry_count_held     <= retry_count;
+    recovery_cycles_held <= recovery_cycles;
+  end
+
   // ACCESS
   logic [11:0] offset;
   logic        read_only;
@@ -89,19 +123,20 @@ module global_regs #(
     case (offset)
       A_ID:              read_value = ID;
       A_VERSION:         read_value = VERSION;
-      A_STATUS:          read_value = {11'd0, xing_good, word_good_r, word_good_l, lock, group_ok, group_aligned,
-                                       path_state, side_up, out_fallback, path_up};
-      A_LOCK:            begin read_value = {24'd0, lock_lost, lock}; read_only = 1'b0; end
+      A_STATUS:          read_value = {11'd0, xing_good_held, word_good_r_held, word_good_l_held, lock_held,
+                                       group_ok_held, group_aligned_held, path_state_held, side_up_held,
+                                       out_fallback_held, path_up_held};
+      A_LOCK:            begin read_value = {24'd0, lock_lost, lock_held}; read_only = 1'b0; end
       A_DOMAIN_RESET:    begin read_value = {26'd0, domain_reset}; read_only = 1'b0; end
-      A_DOMAIN_IN_RESET: read_value = {26'd0, domain_in_reset};
+      A_DOMAIN_IN_RESET: read_value = {26'd0, domain_in_reset_held};
       A_SUPERVISOR:      begin read_value = {31'd0, force_fallback}; read_only = 1'b0; end
-      A_LOSS_COUNT:      read_value = {16'd0, loss_count};
-      A_RECOVERY_COUNT:  read_value = {16'd0, recovery_count};
-      A_RETRY_COUNT:     read_value = {16'd0, retry_count};
-      A_RECOVERY_CYCLES: read_value = {12'd0, recovery_cycles};
-      A_WORD_FREQ_L:     read_value = {16'd0, word_freq_l};
-      A_WORD_FREQ_R:     read_value = {16'd0, word_freq_r};
-      A_XING_FREQ:       read_value = {16'd0, xing_freq};
+      A_LOSS_COUNT:      read_value = {16'd0, loss_count_held};
+      A_RECOVERY_COUNT:  read_value = {16'd0, recovery_count_held};
+      A_RETRY_COUNT:     read_value = {16'd0, retry_count_held};
+      A_RECOVERY_CYCLES: read_value = {12'd0, recovery_cycles_held};
+      A_WORD_FREQ_L:     read_value = {16'd0, word_freq_l_held};
+      A_WORD_FREQ_R:     read_value = {16'd0, word_freq_r_held};
+      A_XING_FREQ:       read_value = {16'd0, xing_freq_held};
       A_CRC_ERRORS + 0:  read_value = crc_count[0];
       A_CRC_ERRORS + 1:  read_value = crc_count[1];
       A_CRC_ERRORS + 2:  read_value = crc_count[2];
