@@ -1280,6 +1280,18 @@ mend is in the netlist of run ZN.
        whose plants (``rx-page-plant``) include the group of block + 4 to + 8 off by one and
        block + 6 picking block + 5. ``rx-reset`` and ``tb-ci``. Run ZY: the worst ``clk_eth``
        path is the global page's status read.
+   * - X55. The receive page's last stage selected the group and source from ``offset_held``
+       in front of the pick, so its select and its data each crossed half the die (12.5 and
+       15.0 ns, the worst ``clk_eth`` paths of release 1.1 seeds 3 and 2). The global page read
+       its status inputs straight from the supervisor's logic and the synchronizers, nine LUT
+       levels to ``page_rdata`` (13.37 ns, seed 6).
+     - medium (timing)
+     - Each group's carry stage and the processing carry stage pass only the addressed source
+       and clear the others, by a one-hot pick copied beside each at the request, and the page
+       takes the OR of the carries. The global page registers its status inputs before the read
+       select, so a read shows the status one ``clk_eth`` cycle late.
+     - ``rx-page`` with its plants (the field boundary plant now moves the boundary in both pick
+       copies), ``rx-reset``, ``tb_global_regs`` in ``test-top`` and ``tb-ci``. Run ZZ.
 
 Open after the review
 ---------------------

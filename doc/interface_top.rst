@@ -6,7 +6,9 @@ the domain resets, the supervisor, the register decoder and the units. Page 0
 (``global_regs``) holds the identity, clock and lock status, the domain reset
 controls and the supervisor's status and counters. It answers every access in
 the cycle after the request, with an error for an unmapped word and for a
-write to a read-only word.
+write to a read-only word. The status and counter inputs are registered in the
+page before the read select, so a read returns them as they were one
+``clk_eth`` cycle before the request.
 
 Register decoder
 ----------------
