@@ -4,7 +4,7 @@ SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
 RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell find rtl -name '*.sv')))
 STAGE := python3 flow/stage.py
 
-.PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad crossings-doc clean-top \
+.PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad endpoint-report-bad crossings-doc clean-top \
         lint docs pack faults router-settings-bad seed-table-bad floorplan-bad reset-loads reset-loads-bad reset-loads-rows
 all: synth
 
@@ -16,7 +16,7 @@ include $(sort $(wildcard flow/*.mk))
 ci:
 	python3 flow/ci.py
 
-ci-top: check-pins check-pins-bad crossings-bad router-settings-bad test-top synth reset-loads reset-loads-bad
+ci-top: check-pins check-pins-bad crossings-bad endpoint-report-bad router-settings-bad test-top synth reset-loads reset-loads-bad
 
 # LINT
 lint:

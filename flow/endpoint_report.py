@@ -620,10 +620,12 @@ for entry in judged:
     if pair not in worst_of_pair or entry[5] > worst_of_pair[pair][5]:
         worst_of_pair[pair] = entry
 path_rows = []
+named_clocks = set()
 for path in report["critical_paths"]:
     launch_domain, capture_domain = parse_event(path["from"]), parse_event(path["to"])
     if launch_domain[0] != capture_domain[0] or launch_domain[0] == "<async>":
         continue
+    named_clocks.add(launch_domain[0])
     segments = path.get("path", [])
     if not segments:
         problems.append(f"the critical path {path['from']} -> {path['to']} has no segments")
@@ -649,7 +651,7 @@ for path in report["critical_paths"]:
         problems.append(f"clock {launch_domain[0]}: our worst {path['from']} -> {path['to']} path is "
                         f"{ours[5] / 1000:.3f} ns, the report's {total / 1000:.3f} ns")
     path_rows.append((path["from"], path["to"], their_end, total, ours, difference, verdict))
-for clock in sorted(set(report["fmax"]) - {parse_event(row[0])[0] for row in path_rows}):
+for clock in sorted(set(report["fmax"]) - named_clocks):
     problems.append(f"the report names no critical path of clock {clock}, so its worst path is not compared")
 
 # CLOCKS
