@@ -4,6 +4,7 @@ module cdc_bus #(
   parameter logic [WIDTH-1:0] RESET_VALUE = '0,
   parameter bit VALID_BIT = 1'b0,      // data_src[WIDTH-1] marks a command, see VALID WORDS
   parameter int LOAD_COPIES = 0,       // 0: one load enable, else registered copies, see SPLIT LOAD
+  parameter int TAKE_COPIES = 0,       // 0: held loads on take_src, else registered copies, see SPLIT TAKE
   parameter bit DATA_RESET = 1'b1      // 0: data_dst is unknown until the first update
 ) (
   input  logic             clk_src,
@@ -20,20 +21,26 @@ module cdc_bus #(
 
   initial if (VALID_BIT && WIDTH < 2) $fatal(1, "cdc_bus: a valid bit needs a word beside it");
   initial if (LOAD_COPIES < 0 || LOAD_COPIES > WIDTH) $fatal(1, "cdc_bus: LOAD_COPIES out of range");
+  initial if (TAKE_COPIES < 0 || TAKE_COPIES > WIDTH) $fatal(1, "cdc_bus: TAKE_COPIES out of range");
+  initial if (TAKE_COPIES > 0 && VALID_BIT) $fatal(1, "cdc_bus: split take is for plain words");
 
   // SOURCE SIDE
+  localparam int TAKE_SLICES = TAKE_COPIES > 0 ? TAKE_COPIES : 1;
+
   // The held word stays still from the request toggle until the acknowledge returns, so the
   // destination samples it only while it is stable.
   logic [WIDTH-1:0] held;
   logic             req_toggle;
   logic             ack_toggle_src;
   logic             take_src;
+  logic             toggle_now;        // the request toggles at the next edge
+  logic [TAKE_SLICES-1:0] take_slice;
 
   assign take_src = load_src && !busy_src;
 
   always_ff @(posedge clk_src or posedge rst_src)
-    if (rst_src)       req_toggle <= 1'b0;
-    else if (take_src) req_toggle <= ~req_toggle;
+    if (rst_src)         req_toggle <= 1'b0;
+    else if (toggle_now) req_toggle <= ~req_toggle;
 
   // VALID WORDS
   // A source reset returns the request toggle to 0, which the destination can take as one more
@@ -52,13 +59,54 @@ module cdc_bus #(
       if (take_src) held_word <= data_src[WIDTH-2:0];
 
     assign held = {held_valid, held_word};
-  end else begin : plain_word
+    assign toggle_now = take_src;
+    assign take_slice = '0;
+  end else if (TAKE_COPIES == 0) begin : plain_word
     always_ff @(posedge clk_src or posedge rst_src)
       if (rst_src)       held <= RESET_VALUE;
       else if (take_src) held <= data_src;
+
+    assign toggle_now = take_src;
+    assign take_slice = '0;
+  end else begin : split_take
+    // SPLIT TAKE
+    // The word is staged at every edge and the take is registered in TAKE_COPIES slice
+    // flip-flops, each enabling its own slice of held one cycle later, so the take's gate does not
+    // drive the enables of a wide word. The request toggles with the copies, after held is loaded
+    // from the staged word of the take, and busy_src covers the cycle between.
+    logic [WIDTH-1:0] staged;
+
+    always_ff @(posedge clk_src)
+      staged <= data_src;
+
+    copy_reg_async #(.WIDTH(TAKE_COPIES)) take_copy (
+      .clk(clk_src), .rst(rst_src), .d({TAKE_COPIES{take_src}}), .q(take_slice));
+
+    always_ff @(posedge clk_src or posedge rst_src)
+      if (rst_src)
+        held <= RESET_VALUE;
+      else
+        for (int b = 0; b < WIDTH; b++)
+          if (take_slice[b * TAKE_COPIES / WIDTH])
+            held[b] <= staged[b];
+
+    assign toggle_now = take_slice[0];
+
+`ifndef SYNTHESIS
+    // Take copies check, from the first reset on
+    logic take_reset_seen;
+
+    initial take_reset_seen = 1'b0;
+
+    always @(posedge clk_src or posedge rst_src) if (rst_src) take_reset_seen <= 1'b1;
+
+    always @(posedge clk_src)
+      if (take_reset_seen && !rst_src && take_slice != {TAKE_COPIES{take_slice[0]}})
+        $error("cdc_bus %m: take copies differ (%b)", take_slice);
+`endif
   end
 
-  assign busy_src = req_toggle ^ ack_toggle_src;
+  assign busy_src = (req_toggle ^ ack_toggle_src) || take_slice[0];
 
   // DESTINATION SIDE
   localparam int SLICES = LOAD_COPIES > 0 ? LOAD_COPIES : 1;
