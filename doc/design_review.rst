@@ -680,15 +680,17 @@ listed as open, and each covering test was seen to fail on the old form.
        simulation is single-threaded, its skews come from a fixed seed and it reads only committed
        case files, so one binary writes one log. Every end of it (a hang to the time-out, a
        crash, an assertion, a kill, a silent exit) left the runner's exit line when forced on the
-       runner of that time, and only log writes that fail, on a full 64 kB file system or under a
-       zero file-size limit, left the log empty and no coverage file. The disk of that run was not
-       recorded, so this is the likely cause and is not shown, and the empty start has not come
-       back since. The runner names a log without its own start line as not written, with the
-       free space.
+       runner of that time. Only log writes that fail (a full file system) and a failed fork of
+       the scenario's job (a process limit) gave the recorded line and no coverage file, the
+       first with an empty log and the second with none. The machine's state during that run was
+       not recorded, so the cause lies in the machine but which of the two it was is not shown,
+       and the empty start has not come back since. The runner names a log without its own start
+       line as not written and a missing log as a job that did not start, with the free space.
      - ``prims-test`` (the old model fails all nine runs), and the runs ``saturation_random3`` and
        ``saturation_random7`` of ``tb-ci`` (``TB_CI_RANDOM_START``), which fail on the old model.
-       ``tb-runner-bad`` forces an unwritable log and a silent simulation and needs both lines,
-       and it fails on the runner of b77e5b6.
+       ``tb-runner-bad`` forces an unwritable log, a log that cannot be created and a silent
+       simulation and needs the three lines, and it fails on the runners of b77e5b6 and of the
+       commit before the missing-log line.
    * - X1
      - The hold probe (``make hold-probe``) places a register pair whose capture clock passes
        through 12 LUTs: by nextpnr's own routed delays hold is violated by about 5.9 ns, and

@@ -206,10 +206,12 @@ Verification
   it passed when run again. With zero start values the simulation is single-threaded and takes its
   random skews from a fixed seed, so it writes the same log for the same arguments, and every way
   it can end (a hang, a crash, an assertion, a kill or a silent exit) leaves the exit line that the
-  runner of that time appended. Of the failures we forced on that runner, only writes to the log
-  that fail, as on a full disk, leave the log empty, and the coverage file is then lost as well. The disk of that run was not recorded, so this is the likely
-  cause and is not shown. The runner now names a log without its own start line as not written,
-  with the free space, and ``tb-runner-bad`` checks that line (run record "Saturation with random
+  runner of that time appended. Of the endings we forced on that runner, only a failed log write
+  (a full file system) and a failed fork of the scenario's job (a process limit) leave no log
+  lines and no coverage file. The machine's state during that run was not recorded, so the cause
+  lies in the machine but which of the two it was is not shown. The runner now names a log
+  without its own start line as not written and a missing log as a job that did not start, with
+  the free space, and ``tb-runner-bad`` checks those lines (run record "Saturation with random
   start values").
 - **Random start values are run on the saturation scenario only.** ``tb-ci`` runs it twice more with
   every variable random at start (Verilator seeds 3 and 7), and the other scenarios and the coverage

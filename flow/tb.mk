@@ -64,9 +64,10 @@ tb-ci: tb-build
 	TB_BUILD=$(TB_BUILD) TB_TRANSPARENT="$(TB_TRANSPARENT)" tb/run_scenarios.sh $(TB_BUILD)/obj/tb_top $(TB_CI_SCENARIOS) $(TB_CI_RANDOM_START)
 
 # RUNNER LOG FORMS
-# The runner must tell a log that it could not write from a simulation that wrote nothing. A file
-# size limit of zero, with SIGXFSZ ignored, makes every write of the log fail as a full disk does,
-# and /bin/true stands for a simulation that ends without output.
+# The runner must tell a log that it could not write, and a job that left no log, from a
+# simulation that wrote nothing. A file size limit of zero, with SIGXFSZ ignored, makes every write
+# of the log fail as a full disk does, a scenario name in a missing folder leaves no log as a failed
+# fork does, and /bin/true stands for a simulation that ends without output.
 RUNNER_BAD := build/runner_bad
 
 tb-runner-bad:
@@ -74,10 +75,12 @@ tb-runner-bad:
 	( trap '' XFSZ; ulimit -f 0; TB_BUILD=$(RUNNER_BAD)/unwritten tb/run_scenarios.sh /bin/true saturation 2>&1 ) \
 	  | cat > $(RUNNER_BAD)/unwritten.out || true
 	TB_BUILD=$(RUNNER_BAD)/silent tb/run_scenarios.sh /bin/true saturation > $(RUNNER_BAD)/silent.out 2>&1 || true
-	cat $(RUNNER_BAD)/unwritten.out $(RUNNER_BAD)/silent.out
+	TB_BUILD=$(RUNNER_BAD)/absent tb/run_scenarios.sh /bin/true absent/saturation > $(RUNNER_BAD)/absent.out 2>&1 || true
+	cat $(RUNNER_BAD)/unwritten.out $(RUNNER_BAD)/silent.out $(RUNNER_BAD)/absent.out
 	grep -q "^FAIL saturation: log not written, its start line is missing" $(RUNNER_BAD)/unwritten.out
 	grep -q "^FAIL saturation: no result line, 2 log lines, last: exit 0$$" $(RUNNER_BAD)/silent.out
-	@echo "runner: unwritten log and silent simulation told apart"
+	grep -q "^FAIL absent/saturation: no log, the job did not start or could not create its log" $(RUNNER_BAD)/absent.out
+	@echo "runner: unwritten log, absent log and silent simulation told apart"
 
 # RELEASE LIST
 # The release runs the CI list and judges a failure against the known-failure list as CI does.

@@ -139,15 +139,29 @@ present one, with a stand-in for the simulation. The log forms are below.
    * - full file system (64 kB tmpfs)
      - empty
      - no result line, (nothing after it)
+   * - failed fork of the scenario's job (process limit)
+     - none
+     - no result line, (nothing after it)
 
-Only the full file system gives the recorded form, and it loses the coverage file too. The disk of
-the 6720487 run was not recorded, so the cause is likely but not shown. The present runner wrote
+Two endings give the recorded summary line, and both lose the coverage file: a full file system,
+which leaves an empty log, and a failed fork of the scenario's background job, which leaves no log
+at all. We forced the second by running the runner as an unprivileged user under ``ulimit -u`` of
+6, 8 and 10 with four jobs at a time. In each run one or two jobs were never started and their
+lines read ``FAIL <name>: no result line,`` with nothing after, while others failed inside the job
+with ``timeout: fork system call failed``. The record of that run speaks of an empty log, but
+whether the file existed was not written down, and neither the disk nor the process and memory
+state of the machine was recorded. Both causes lie in the machine, not in the testbench or the
+design, and which of them it was cannot be shown now. The present runner wrote
 ``no result line, 0 log lines, last:`` for the full file system, which does not say why. It now
 reports a log without its own start line as ``log not written, its start line is missing`` with the
 free space of the build folder. ``make tb-runner-bad`` forces an unwritable log with a zero file-size
 limit (SIGXFSZ ignored) and a silent simulation (``/bin/true``) and needs the two different lines.
 It passes, and it fails on the runner of commit b77e5b6, whose line for the unwritable log is
-``no result line, 0 log lines, last:``.
+``no result line, 0 log lines, last:``. A job that leaves no log is now reported as ``no log, the
+job did not start or could not create its log`` with the free space, and ``tb-runner-bad`` forces
+it with a scenario name in a missing folder. The runner before that change gave ``log not
+written, its start line is missing`` for it, which the target refuses. The forced fork failure of
+the present runner gave that older line with 105,764,412 kB free, which already told it from a full disk.
 
 Not checked
 -----------
@@ -161,4 +175,6 @@ Not checked
 - The four-state run now starts the output cells cleared. It checks the pins from 100 ns after
   the output reset, by which the cells have taken many edges, and it was not rerun.
 - The stand-in runs of the empty start did not run the simulation itself, and the coverage run
-  of commit 6720487 was not repeated with a full disk.
+  of commit 6720487 was not repeated with a full disk or a process limit.
+- The fork failure is forced only by hand as an unprivileged user, because root is not held to
+  ``ulimit -u``. ``tb-runner-bad`` stands for it with a log that cannot be created.

@@ -16,7 +16,7 @@ label_of() {
 }
 
 # The runner writes the first and the last line of each log itself, so a log without them was
-# emptied or never written from outside the simulation.
+# emptied or never written from outside the simulation. A job whose fork fails leaves no log.
 run_one() {
   local scenario=${1%%:*}
   local name
@@ -49,6 +49,9 @@ for entry in "$@"; do
   if grep -q "^PASS $scenario\$" "$log" && grep -q "^exit 0\$" "$log"; then
     echo "PASS $name"
     passed=$((passed + 1))
+  elif [ ! -e "$log" ]; then
+    echo "FAIL $name: no log, the job did not start or could not create its log ($(df -P "$build" | awk 'NR == 2 {print $4}') kB free)"
+    failed=$((failed + 1))
   elif [ "$(head -n 1 "$log" 2>/dev/null | cut -d' ' -f1-2)" != "start $name" ]; then
     echo "FAIL $name: log not written, its start line is missing ($(df -P "$build" | awk 'NR == 2 {print $4}') kB free)"
     failed=$((failed + 1))
