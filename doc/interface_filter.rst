@@ -237,7 +237,7 @@ Register page 3
 ---------------
 
 Addresses are word addresses within the page (``reg_addr[11:0]``, page ``reg_addr[15:12] = 3``). Every
-access is answered three ``clk_eth`` cycles after the request.
+access is answered four ``clk_eth`` cycles after the request.
 
 .. list-table::
    :header-rows: 1

@@ -4,11 +4,12 @@ Top level and page 0
 ``scp_top`` carries every pin of the pin plan and instantiates the clocking,
 the domain resets, the supervisor, the register decoder and the units. Page 0
 (``global_regs``) holds the identity, clock and lock status, the domain reset
-controls and the supervisor's status and counters. It answers every access in
-the cycle after the request, with an error for an unmapped word and for a
-write to a read-only word. The status and counter inputs are registered in the
-page before the read select, so a read returns them as they were one
-``clk_eth`` cycle before the request.
+controls and the supervisor's status and counters. It answers every access two
+cycles after the request, with an error for an unmapped word and for a write to
+a read-only word. A write takes effect at the edge after the request. A read
+decodes its word in the cycle after the request and takes it in the next, from
+status and counter inputs registered in the page, so it returns them as they
+were in that cycle, one ``clk_eth`` cycle old.
 
 Register decoder
 ----------------

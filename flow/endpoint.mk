@@ -5,6 +5,7 @@ ENDPOINT_LPF    := --lpf constraints/scp.lpf --lpf constraints/routing_clocks.lp
 ENDPOINT_CASES  := $(ENDPOINT_BUILD)/cases
 
 # ROUTED names the folder that holds the pnr<grade>_s<seed> runs, which are read and not written.
+BUILD  ?= build/top
 ROUTED ?= $(BUILD)
 
 .PHONY: endpoint-report-bad

@@ -420,16 +420,28 @@ module filter_regs
     endcase
   end
 
-  assign reg_ack = ack_q;
-  assign reg_err = err_q;
+  // The answer is registered once more in the page, because the table read's select and the pick
+  // of the source reached the decoder's answer register over five LUT levels in 10.9 to 12.0 ns.
+  logic [31:0] answer_value;
 
   always_comb begin
-    reg_rdata = '0;
+    answer_value = '0;
     if (ack_q && !err_q) begin
-      if (from_coef)     reg_rdata = {{(32 - COEF_W){stage_rdata[COEF_W-1]}}, stage_rdata};
-      else if (from_ped) reg_rdata = {{(32 - PED_W){1'b0}}, stage_rdata[PED_W-1:0]};
-      else               reg_rdata = rdata_q;
+      if (from_coef)     answer_value = {{(32 - COEF_W){stage_rdata[COEF_W-1]}}, stage_rdata};
+      else if (from_ped) answer_value = {{(32 - PED_W){1'b0}}, stage_rdata[PED_W-1:0]};
+      else               answer_value = rdata_q;
     end
   end
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) begin
+      reg_ack   <= 1'b0;
+      reg_err   <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= ack_q;
+      reg_err   <= err_q;
+      reg_rdata <= answer_value;
+    end
 
 endmodule

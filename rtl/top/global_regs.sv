@@ -111,40 +111,74 @@ module global_regs #(
   logic [11:0] offset;
   logic        read_only;
   logic        mapped;
-  logic [31:0] read_value;
 
   assign offset     = reg_addr[11:0];
   assign clear_lost = page_req && reg_wr && offset == A_LOCK;
 
   always_comb begin
-    mapped     = 1'b1;
-    read_only  = 1'b1;
-    read_value = '0;
+    mapped    = 1'b1;
+    read_only = 1'b1;
     case (offset)
-      A_ID:              read_value = ID;
-      A_VERSION:         read_value = VERSION;
-      A_STATUS:          read_value = {11'd0, xing_good_held, word_good_r_held, word_good_l_held, lock_held,
-                                       group_ok_held, group_aligned_held, path_state_held, side_up_held,
-                                       out_fallback_held, path_up_held};
-      A_LOCK:            begin read_value = {24'd0, lock_lost, lock_held}; read_only = 1'b0; end
-      A_DOMAIN_RESET:    begin read_value = {26'd0, domain_reset}; read_only = 1'b0; end
-      A_DOMAIN_IN_RESET: read_value = {26'd0, domain_in_reset_held};
-      A_SUPERVISOR:      begin read_value = {31'd0, force_fallback}; read_only = 1'b0; end
-      A_LOSS_COUNT:      read_value = {16'd0, loss_count_held};
-      A_RECOVERY_COUNT:  read_value = {16'd0, recovery_count_held};
-      A_RETRY_COUNT:     read_value = {16'd0, retry_count_held};
-      A_RECOVERY_CYCLES: read_value = {12'd0, recovery_cycles_held};
-      A_WORD_FREQ_L:     read_value = {16'd0, word_freq_l_held};
-      A_WORD_FREQ_R:     read_value = {16'd0, word_freq_r_held};
-      A_XING_FREQ:       read_value = {16'd0, xing_freq_held};
-      A_CRC_ERRORS + 0:  read_value = crc_count[0];
-      A_CRC_ERRORS + 1:  read_value = crc_count[1];
-      A_CRC_ERRORS + 2:  read_value = crc_count[2];
-      A_CRC_ERRORS + 3:  read_value = crc_count[3];
-      A_SCRATCH:         begin read_value = scratch; read_only = 1'b0; end
-      default:           mapped = 1'b0;
+      A_ID, A_VERSION, A_STATUS, A_DOMAIN_IN_RESET, A_LOSS_COUNT, A_RECOVERY_COUNT, A_RETRY_COUNT,
+      A_RECOVERY_CYCLES, A_WORD_FREQ_L, A_WORD_FREQ_R, A_XING_FREQ, A_CRC_ERRORS + 0, A_CRC_ERRORS + 1,
+      A_CRC_ERRORS + 2, A_CRC_ERRORS + 3: ;
+      A_LOCK, A_DOMAIN_RESET, A_SUPERVISOR, A_SCRATCH: read_only = 1'b0;
+      default: mapped = 1'b0;
     endcase
   end
+
+  // READ SELECT
+  // The request is decoded into a one-hot pick of the word, and the word is taken from the pick
+  // in the next cycle, so the page answers two cycles after the request. A read value selected
+  // straight from the address took nine LUT levels and 13.4 to 14.1 ns. Word w sits at offset w.
+  localparam int WORDS = 19;
+
+  logic [31:0]      word_value [WORDS];
+  logic [WORDS-1:0] pick;
+  logic [31:0]      picked;
+  logic             answer_stage;
+  logic             answer_err;
+
+  always_comb begin
+    word_value[0]  = ID;
+    word_value[1]  = VERSION;
+    word_value[2]  = {11'd0, xing_good_held, word_good_r_held, word_good_l_held, lock_held, group_ok_held,
+                      group_aligned_held, path_state_held, side_up_held, out_fallback_held, path_up_held};
+    word_value[3]  = {24'd0, lock_lost, lock_held};
+    word_value[4]  = {26'd0, domain_reset};
+    word_value[5]  = {26'd0, domain_in_reset_held};
+    word_value[6]  = {31'd0, force_fallback};
+    word_value[7]  = {16'd0, loss_count_held};
+    word_value[8]  = {16'd0, recovery_count_held};
+    word_value[9]  = {16'd0, retry_count_held};
+    word_value[10] = {12'd0, recovery_cycles_held};
+    word_value[11] = {16'd0, word_freq_l_held};
+    word_value[12] = {16'd0, word_freq_r_held};
+    word_value[13] = {16'd0, xing_freq_held};
+    word_value[14] = crc_count[0];
+    word_value[15] = crc_count[1];
+    word_value[16] = crc_count[2];
+    word_value[17] = crc_count[3];
+    word_value[18] = scratch;
+  end
+
+  always_comb begin
+    picked = '0;
+    for (int w = 0; w < WORDS; w++)
+      if (pick[w]) picked = picked | word_value[w];
+  end
+
+  always_ff @(posedge clk_eth or posedge rst_eth)
+    if (rst_eth) begin
+      pick         <= '0;
+      answer_stage <= 1'b0;
+      answer_err   <= 1'b0;
+    end else begin
+      answer_stage <= page_req;
+      answer_err   <= page_req && (!mapped || reg_wr && read_only);
+      for (int w = 0; w < WORDS; w++)
+        pick[w] <= page_req && !reg_wr && offset == 12'(w);
+    end
 
   // RECEIVE RESET
   // A write with bit 5 set holds the receive side in reset for RX_RESET_CYCLES, and the reset ends
@@ -182,9 +216,9 @@ module global_regs #(
       restart_request <= 1'b0;
       scratch         <= '0;
     end else begin
-      page_ack        <= page_req;
-      page_err        <= page_req && (!mapped || reg_wr && read_only);
-      page_rdata      <= page_req && !reg_wr ? read_value : 32'd0;
+      page_ack        <= answer_stage;
+      page_err        <= answer_err;
+      page_rdata      <= picked;
       restart_request <= 1'b0;
       if (page_req && reg_wr && mapped && !read_only)
         case (offset)

@@ -30,7 +30,7 @@ module tb_decode_reset;
   reg_decode #(.PAGES_PRESENT(16'h01FF), .PAGES_LOCAL(16'h0100)) dut (.*);
 
   // PAGES
-  // Every page answers in the cycle after its request, as page 0 does, with a value made from
+  // Every page answers in the cycle after its request, with a value made from
   // its bus, and refuses offset 0xFFF. Page 8 takes the master's bus directly.
   int page_requests [16];
 

@@ -39,7 +39,7 @@ module tb_global_regs;
   endtask
 
   // ACCESS
-  // The page answers in the cycle after its request.
+  // The page answers two cycles after its request.
   task automatic access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                         output bit err, output logic [31:0] rdata);
     @(negedge clk_eth);
@@ -49,6 +49,8 @@ module tb_global_regs;
     reg_wdata = wdata;
     @(negedge clk_eth);
     page_req  = 1'b0;
+    if (page_ack) fail($sformatf("answer to %h one cycle after the request", addr));
+    @(negedge clk_eth);
     if (!page_ack) fail($sformatf("no answer to %s of %h", write ? "a write" : "a read", addr));
     err   = page_err;
     rdata = page_rdata;
@@ -162,14 +164,15 @@ module tb_global_regs;
     repeat (3) @(posedge clk_eth);
     read_check(DOMAIN_RESET, 32'h0, "after an Ethernet reset during the receive reset");
 
-    // pulse lengths: the restarted one lasts RX_CYCLES from its second write, 501 cycles after the first
+    // pulse lengths: the restarted one lasts RX_CYCLES from its second write, whose request comes
+    // RX_CYCLES / 2 cycles after the answer to the first, two cycles after that request
     foreach (pulse_lengths[i]) $display("receive reset %0d: %0d cycles", i, pulse_lengths[i]);
     checks++;
     if (pulse_lengths.size() != 4) fail($sformatf("%0d receive reset pulses ended by themselves, 4 expected", pulse_lengths.size()));
     else begin
       for (int i = 0; i < 4; i++) begin
         int expected;
-        expected = i == 3 ? RX_CYCLES + RX_CYCLES / 2 + 1 : RX_CYCLES;
+        expected = i == 3 ? RX_CYCLES + RX_CYCLES / 2 + 2 : RX_CYCLES;
         if (pulse_lengths[i] != expected) fail($sformatf("receive reset %0d lasted %0d cycles, %0d expected", i, pulse_lengths[i], expected));
       end
     end
