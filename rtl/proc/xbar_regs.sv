@@ -187,6 +187,24 @@ module xbar_regs
     map_word <= map_part[read_index[5:3]];
   end
 
+  // MAP ENTRY WRITE
+  // Each entry's enable is its own decoded index, registered before WRITE_MAP, and the state, so
+  // the enables sit apart from the request decisions. Merged with them, the path from the held
+  // offset to the entry enables took seven LUT levels and 12.2 ns (run ZZ).
+  logic [63:0] entry_select;
+
+  always_ff @(posedge clk_eth)
+    for (int k = 0; k < 64; k++)
+      entry_select[k] <= {map_index, cell_index} == 6'(k);
+
+  always_ff @(posedge clk_eth or posedge rst_eth[0])
+    if (rst_eth[0])
+      map_shadow <= identity_maps();
+    else
+      for (int k = 0; k < 64; k++)
+        if (state == WRITE_MAP && entry_select[k])
+          map_shadow[k / 32][k % 32] <= wdata[4:0];
+
   always_ff @(posedge clk_eth or posedge rst_eth[0])
     if (rst_eth[0]) begin
       state         <= IDLE;
@@ -194,7 +212,6 @@ module xbar_regs
       reg_ack       <= 1'b0;
       reg_err       <= 1'b0;
       reg_rdata     <= '0;
-      map_shadow    <= identity_maps();
       map_dirty     <= 1'b1;
       switch_target <= '0;
       switch_load   <= 1'b0;
@@ -272,7 +289,6 @@ module xbar_regs
         end
 
         WRITE_MAP: begin
-          map_shadow[map_index][cell_index] <= wdata[4:0];
           map_dirty   <= 1'b1;
           wait_cycles <= '0;
           state       <= WAIT_MAP;
