@@ -72,6 +72,10 @@ test-top:
 	  rtl/common/copy_reg.sv
 	vvp -n $(BUILD)/test/tb_cdc_bus_reset.vvp | tee $(BUILD)/test/tb_cdc_bus_reset.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_cdc_bus_reset.log
+	iverilog -g2012 -o $(BUILD)/test/tb_cdc_bus_take.vvp tests/unit/common/tb_cdc_bus_take.sv rtl/common/cdc_sync.sv rtl/common/cdc_bus.sv \
+	  rtl/common/copy_reg.sv
+	vvp -n $(BUILD)/test/tb_cdc_bus_take.vvp | tee $(BUILD)/test/tb_cdc_bus_take.log
+	grep -q "^[1-9][0-9]* passed, 0 failed$$" $(BUILD)/test/tb_cdc_bus_take.log
 	vvp -n $(BUILD)/test/tb_supervisor.vvp +both_sides | tee $(BUILD)/test/tb_supervisor_both_sides.log
 	grep -q "^1 passed, 0 failed" $(BUILD)/test/tb_supervisor_both_sides.log
 
