@@ -4,7 +4,7 @@ SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
 RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell find rtl -name '*.sv')))
 STAGE := python3 flow/stage.py
 
-.PHONY: all ci ci-top test-top test-top-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad endpoint-report-bad crossings-doc clean-top \
+.PHONY: all ci ci-top test-top test-top-plant test-cdc-take-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad endpoint-report-bad crossings-doc clean-top \
         lint docs pack faults router-settings-bad seed-table-bad floorplan-bad reset-loads reset-loads-bad reset-loads-rows
 all: synth
 
@@ -115,6 +115,32 @@ test-cdc-copies-plant:
 	vvp -n $(TOP_PLANT)/copies.vvp > $(TOP_PLANT)/copies.log
 	grep -q '^0 passed, 1 failed' $(TOP_PLANT)/copies.log
 	grep -m 1 'load copies differ' $(TOP_PLANT)/copies.log
+
+# Each fault breaks the split take in a copy of the handshake bus, and the split-take testbench
+# must print a failing result line on it. A copy that sed leaves unchanged or that does not build
+# fails the target. Outside CI, two runs at a time.
+TAKE_PLANTS := staged busy toggle late reset
+
+test-cdc-take-plant:
+	mkdir -p $(TOP_PLANT)
+	sed "s/held\[b\] <= staged\[b\];/held[b] <= data_src[b];/" rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_take_staged.sv
+	sed "s/assign busy_src = (req_toggle ^ ack_toggle_src) || take_slice\[0\];/assign busy_src = req_toggle ^ ack_toggle_src;/" \
+	  rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_take_busy.sv
+	sed "s/assign toggle_now = take_slice\[0\];/assign toggle_now = take_src;/" rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_take_toggle.sv
+	sed "s/\.d({TAKE_COPIES{take_src}})/.d(TAKE_COPIES'({take_slice[0], {TAKE_COPIES{take_src}}} >> 1))/" \
+	  rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_take_late.sv
+	sed "s/\.rst(rst_src), \.d({TAKE_COPIES{take_src}})/.rst(1'b0), .d({TAKE_COPIES{take_src}})/" \
+	  rtl/common/cdc_bus.sv > $(TOP_PLANT)/cdc_bus_take_reset.sv
+	for plant in $(TAKE_PLANTS); do \
+	  ! cmp -s rtl/common/cdc_bus.sv $(TOP_PLANT)/cdc_bus_take_$$plant.sv || { echo "UNBUILT $$plant: sed changed nothing"; exit 1; }; \
+	  iverilog -g2012 -o $(TOP_PLANT)/take_$$plant.vvp tests/unit/common/tb_cdc_bus_take.sv rtl/common/cdc_sync.sv \
+	    rtl/common/copy_reg.sv $(TOP_PLANT)/cdc_bus_take_$$plant.sv || { echo "UNBUILT $$plant"; exit 1; }; \
+	done
+	printf '%s\n' $(TAKE_PLANTS) | xargs -P 2 -I PLANT sh -c 'vvp -n $(TOP_PLANT)/take_PLANT.vvp > $(TOP_PLANT)/take_PLANT.log'
+	for plant in $(TAKE_PLANTS); do \
+	  grep -q '^[0-9]* passed, [1-9][0-9]* failed$$' $(TOP_PLANT)/take_$$plant.log || { echo "MISSED $$plant"; exit 1; }; \
+	  echo "caught $$plant: $$(grep -m 1 '^[0-9]* passed' $(TOP_PLANT)/take_$$plant.log), $$(grep -m 1 '^ERROR: ' $(TOP_PLANT)/take_$$plant.log)"; \
+	done
 
 # SYNTHESIS
 # One netlist serves both speed grades.
