@@ -301,15 +301,15 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[2]``
      - page 0
-     - 220
+     - 241
    * - eth
      - ``rst_eth[3]``
      - page 3 (filter)
-     - 84
+     - 118
    * - eth
      - ``rst_eth[5:4]``
      - page 2 (crossbar): page and status, map transfer
-     - 459, 323
+     - 459, 331
    * - eth
      - ``rst_eth[6]``
      - page 4 (selection)

@@ -224,6 +224,18 @@ Verification
   first assertion error, because the receive reader's assertions stopped the ``start`` plant's
   run before its result line and the plant showed as missed although the testbench's checks had
   failed. The other plant loops keep Verilator's default and were not checked for the same case.
+- **Handshake bus resets shorter than four cycles.** In the split-take testbench, resets of three
+  cycles of the slower clock lost or doubled the first word after a source reset, in the split
+  and the plain form alike, and four cycles were enough. The image's domain resets are longer,
+  but no document gives the minimum.
+- **A take in the first two source cycles of a destination reset is lost.** ``busy_src`` then
+  falls and the word never arrives, in both forms. The crossbar page sends its maps again after a
+  processing reset, so the map bus is covered, and the other users were not checked for it.
+- **The split take's early toggle is not seen on the map bus.** A plant that toggles the request
+  on the take instead of its copies is caught only on a bus with a slow source and one load enable
+  (25.0 to 8.0 ns). On the map bus's clocks the destination always sees the toggle after the held
+  word, and only the handshake bus bound of the crossing report would notice a change of the
+  routing.
 - **The handshake bus plants are broken in part.** ``make test-top-plant`` (outside CI) fails
   before it simulates: its source-side plant looks for a reset block that ``cdc_bus`` has not had
   since the valid bit was added, so that testbench's source-reset cases are not shown to fail on a

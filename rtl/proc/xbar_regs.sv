@@ -95,7 +95,8 @@ module xbar_regs
 
   // The map is loaded through eight copies of the load enable, since one enable into all 320
   // bits took 11.57 ns of clk_out (run ZK), and taken through eight copies of the take, since
-  // the take's gate into all 321 held bits took 10.94 ns of clk_eth (release 1.1).
+  // the take's gate into all 320 held bits and the request toggle took 10.94 ns of clk_eth
+  // (release 1.1).
   cdc_bus #(.WIDTH(MAP_W), .RESET_VALUE(identity_maps()), .LOAD_COPIES(8), .TAKE_COPIES(8)) map_bus (
     .clk_src(clk_eth), .rst_src(rst_eth[1]),
     .data_src(map_shadow), .load_src(map_load), .busy_src(map_busy),
