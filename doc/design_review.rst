@@ -1294,6 +1294,23 @@ mend is in the netlist of run ZN.
        select, so a read shows the status one ``clk_eth`` cycle late.
      - ``rx-page`` with its plants (the field boundary plant now moves the boundary in both pick
        copies), ``rx-reset``, ``tb_global_regs`` in ``test-top`` and ``tb-ci``. Run ZZ.
+   * - X56. Four ``clk_eth`` cones of the register pages failed on every route of release 1.1 and
+       run ZZ (endpoint report): the crossbar map bus's take gated all 320 held bits and the
+       request toggle (115 endpoints, 10.94 ns), page 0 selected its read straight from the
+       address (nine LUT levels, 14.08 ns), page 3's table read reached the decoder's answer
+       register over five LUT levels (12.0 ns), and the crossbar page wrote its map entries from
+       its request decisions (seven levels, 12.2 ns).
+     - medium (timing)
+     - The map bus stages its word and takes it through eight registered take copies, with the
+       request toggling on the copies. Page 0 decodes a one-hot pick of the word in the cycle
+       after the request and answers two cycles after it. Page 3 registers its answer once more
+       and answers four cycles after the request. The crossbar page writes each entry from a
+       registered one-hot of the held index and the state.
+     - ``tb_cdc_bus_take`` in ``test-top`` (nine buses, resets swept around every take) and
+       ``test-cdc-take-plant`` (five faults of the split take, each caught), ``tb_global_regs``
+       (requires no answer one cycle after the request), ``filter-test`` with its reset plant,
+       ``xso-test`` with ``xso-access-plant`` and ``xso-reset-plant``, the scenarios
+       ``register_pages``, ``reset_refusal``, ``mdio_access`` and ``smoke``, and ``tb-ci``.
 
 Open after the review
 ---------------------
