@@ -6,8 +6,9 @@ the domain resets, the supervisor, the register decoder and the units. Page 0
 (``global_regs``) holds the identity, clock and lock status, the domain reset
 controls and the supervisor's status and counters. It answers every access two
 cycles after the request, with an error for an unmapped word and for a write to
-a read-only word. A write takes effect at the edge after the request. A read
-decodes its word in the cycle after the request and takes it in the next, from
+a read-only word. The request is held and acted on in the next cycle, so a write
+takes effect at the edge of its answer. A read decodes a one-hot pick of its word
+in the request cycle and takes the word in the next, from
 status and counter inputs registered in the page, so it returns them as they
 were in that cycle, one ``clk_eth`` cycle old.
 

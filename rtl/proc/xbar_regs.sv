@@ -94,10 +94,10 @@ module xbar_regs
   assign map_load = map_dirty && !map_busy && !proc_in_reset;
 
   // The map is loaded through eight copies of the load enable, since one enable into all 320
-  // bits took 11.57 ns of clk_out (run ZK), and taken through eight copies of the take, since
-  // the take's gate into all 320 held bits and the request toggle took 10.94 ns of clk_eth
-  // (release 1.1).
-  cdc_bus #(.WIDTH(MAP_W), .RESET_VALUE(identity_maps()), .LOAD_COPIES(8), .TAKE_COPIES(8)) map_bus (
+  // bits took 11.57 ns of clk_out (run ZK). The bus takes the map without take copies: with them
+  // (TAKE_COPIES of 8) none of six seed routes of run ZZb finished, and without them the take met
+  // in runs ZZ and ZZc.
+  cdc_bus #(.WIDTH(MAP_W), .RESET_VALUE(identity_maps()), .LOAD_COPIES(8)) map_bus (
     .clk_src(clk_eth), .rst_src(rst_eth[1]),
     .data_src(map_shadow), .load_src(map_load), .busy_src(map_busy),
     .clk_dst(clk_proc), .rst_dst(rst_proc),

@@ -59,6 +59,10 @@ module global_regs #(
   logic [31:0] crc_count [4];
   logic [31:0] scratch;
   logic        clear_lost;
+  logic [11:0] offset_held;
+  logic        write_held;
+  logic [31:0] wdata_held;
+  logic        answer_stage;     // the cycle after the request
 
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
@@ -67,7 +71,7 @@ module global_regs #(
       for (int q = 0; q < 4; q++) crc_count[q] <= '0;
     end else begin
       lock_seen <= lock_seen | lock;
-      lock_lost <= (lock_lost & ~(clear_lost ? reg_wdata[7:4] : 4'd0)) | (lock_seen & ~lock);
+      lock_lost <= (lock_lost & ~(clear_lost ? wdata_held[7:4] : 4'd0)) | (lock_seen & ~lock);
       for (int q = 0; q < 4; q++)
         if (crc_error[q] && crc_count[q] != '1)
           crc_count[q] <= crc_count[q] + 1'b1;
@@ -108,17 +112,27 @@ module global_regs #(
   end
 
   // ACCESS
+  // The request is held and acted on in the next cycle, together with the answer, because its
+  // decode in the request cycle reached the answer error and the receive reset over ten LUT levels.
   logic [11:0] offset;
   logic        read_only;
   logic        mapped;
 
-  assign offset     = reg_addr[11:0];
-  assign clear_lost = page_req && reg_wr && offset == A_LOCK;
+  assign offset = reg_addr[11:0];
+
+  always_ff @(posedge clk_eth)
+    if (page_req) begin
+      offset_held <= offset;
+      write_held  <= reg_wr;
+      wdata_held  <= reg_wdata;
+    end
+
+  assign clear_lost = answer_stage && write_held && offset_held == A_LOCK;
 
   always_comb begin
     mapped    = 1'b1;
     read_only = 1'b1;
-    case (offset)
+    case (offset_held)
       A_ID, A_VERSION, A_STATUS, A_DOMAIN_IN_RESET, A_LOSS_COUNT, A_RECOVERY_COUNT, A_RETRY_COUNT,
       A_RECOVERY_CYCLES, A_WORD_FREQ_L, A_WORD_FREQ_R, A_XING_FREQ, A_CRC_ERRORS + 0, A_CRC_ERRORS + 1,
       A_CRC_ERRORS + 2, A_CRC_ERRORS + 3: ;
@@ -136,8 +150,6 @@ module global_regs #(
   logic [31:0]      word_value [WORDS];
   logic [WORDS-1:0] pick;
   logic [31:0]      picked;
-  logic             answer_stage;
-  logic             answer_err;
 
   always_comb begin
     word_value[0]  = ID;
@@ -172,10 +184,8 @@ module global_regs #(
     if (rst_eth) begin
       pick         <= '0;
       answer_stage <= 1'b0;
-      answer_err   <= 1'b0;
     end else begin
       answer_stage <= page_req;
-      answer_err   <= page_req && (!mapped || reg_wr && read_only);
       for (int w = 0; w < WORDS; w++)
         pick[w] <= page_req && !reg_wr && offset == 12'(w);
     end
@@ -191,7 +201,7 @@ module global_regs #(
 
   assign domain_reset = {rx_reset, domain_hold};
 
-  assign rx_reset_start = page_req && reg_wr && offset == A_DOMAIN_RESET && reg_wdata[5];
+  assign rx_reset_start = answer_stage && write_held && offset_held == A_DOMAIN_RESET && wdata_held[5];
 
   always_ff @(posedge clk_eth or posedge rst_eth)
     if (rst_eth) begin
@@ -217,14 +227,14 @@ module global_regs #(
       scratch         <= '0;
     end else begin
       page_ack        <= answer_stage;
-      page_err        <= answer_err;
+      page_err        <= answer_stage && (!mapped || write_held && read_only);
       page_rdata      <= picked;
       restart_request <= 1'b0;
-      if (page_req && reg_wr && mapped && !read_only)
-        case (offset)
-          A_DOMAIN_RESET: domain_hold <= reg_wdata[4:0];
-          A_SUPERVISOR:   begin force_fallback <= reg_wdata[0]; restart_request <= reg_wdata[1]; end
-          A_SCRATCH:      scratch <= reg_wdata;
+      if (answer_stage && write_held && mapped && !read_only)
+        case (offset_held)
+          A_DOMAIN_RESET: domain_hold <= wdata_held[4:0];
+          A_SUPERVISOR:   begin force_fallback <= wdata_held[0]; restart_request <= wdata_held[1]; end
+          A_SCRATCH:      scratch <= wdata_held;
           default: ;
         endcase
     end
