@@ -301,7 +301,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[2]``
      - page 0
-     - 241
+     - 240
    * - eth
      - ``rst_eth[3]``
      - page 3 (filter)
@@ -309,7 +309,7 @@ netlist that it synthesizes, after packing.
    * - eth
      - ``rst_eth[5:4]``
      - page 2 (crossbar): page and status, map transfer
-     - 459, 331
+     - 459, 323
    * - eth
      - ``rst_eth[6]``
      - page 4 (selection)
