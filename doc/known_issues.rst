@@ -4,27 +4,33 @@ its reason. The run records in ``runs/`` hold the figures.
 Timing closure
 ~~~~~~~~~~~~~~
 
-- **No clock inside the image meets its target, and the release check is not met.** In release
-  1.1 (commit 13a6aea, ``runs/release.rst``) the image's netlist routed on seeds 6, 2 and 3 at
-  grade 8 and on seeds 6 and 2 at grade 7. At grade 8 it gave ``clk_out`` 58.4 to 61.3 MHz
-  against 80, the word clocks 72.4 to 75.2 and 68.0 to 71.5 against 80 and ``clk_eth`` 66.6 to
-  80.0 against 125, and at grade 7 ``clk_out`` 45.9 and 50.2, the word clocks 59.8 to 67.4 and
-  ``clk_eth`` 61.0 and 63.4 MHz. ``clk_xing`` and the RGMII receive clock meet theirs. The worst
-  paths of the committed seed are selection unit 28 through its code stage (``clk_out``, 16.32 ns
-  with routes of 4.94 and 3.70 ns, where run ZY's route of seed 2 had one detour of 6.01 ns
-  between tiles three apart), the global page's status read (``clk_eth``, 13.37 ns) and a lane's
-  pin through a receive group's half-word and CRC logic (word clocks, 13.66 and 13.99 ns). The best earlier figures are
-  ``clk_out`` 70.91 MHz (run ZK, seed 1, netlist of ab0fbf6) and the word clocks 80.22 and 83.45
-  MHz (run ZJ), all routed with timing weights. Closure has been attempted six times, each with
-  its cause recorded: register hops and copies path by path (runs AF to AK), the 80 MHz structure
-  with a two-stage crossbar and a banded floorplan (AL to AV), router settings that made the image
-  route (Z, ZA), selection windows, group regions, pipelined register pages and timing-driven
-  routing (ZC to ZF), copies and resets per band, group and handshake (ZJ to ZM), and the lane
-  copy windows, the crossing hub box, the band copies of the restore flag and the per-group pick
-  of the processing snapshot (ZX, ZY). The release therefore goes on with timing not met.
-- **The routing step has no timing weights, and half the seeds route.** Without timing weights
-  three of six placements routed (iterations 84 to 136) and three levelled out at 487 to 1,945
-  overused wires and rose (run ZY). With timing weights the same placements carried two to three
+- **No clock inside the image meets its target, and the release check is not met.** The image's
+  netlist (commit 01948f3, run ZZd) routed on seed 5 of seven seeds at grade 8, with ``clk_out``
+  58.27 MHz against 80, the word clocks 72.22 and 77.87 against 80 and ``clk_eth`` 68.22 against
+  125. The other routes of this round gave ``clk_out`` 58.8 to 66.2, the word clocks 67.1 to 76.5
+  and ``clk_eth`` 71.0 to 80.1 MHz (runs ZZ and ZZc), and release 1.1 (commit 13a6aea, the RTL
+  before this round) ``clk_out`` 58.4 to 61.3 and ``clk_eth`` 66.6 to 80.0 at grade 8 and
+  ``clk_out`` 45.9 and 50.2 MHz at grade 7. ``clk_xing`` and the RGMII receive clock meet theirs.
+  The endpoint report of seed 5 lists 189 failing ``clk_out`` endpoints (worst the output
+  handover's code stage, -4.66 ns), 477 ``clk_eth`` (worst page 3's table read, -6.66 ns, then the
+  crossbar, selection and monitor pages) and 9 on the word clocks (the receive groups' half-word
+  and CRC logic). The worst path of each clock moves with the placement, and 80 to 93% of each is
+  routing. The best earlier figures are ``clk_out`` 70.91 MHz (run ZK, seed 1, netlist of
+  ab0fbf6) and the word clocks 80.22 and 83.45 MHz (run ZJ), all routed with timing weights.
+  Closure has been attempted seven times, each with its cause recorded: register hops and copies
+  path by path (runs AF to AK), the 80 MHz structure with a two-stage crossbar and a banded
+  floorplan (AL to AV), router settings that made the image route (Z, ZA), selection windows,
+  group regions, pipelined register pages and timing-driven routing (ZC to ZF), copies and resets
+  per band, group and handshake (ZJ to ZM), the lane copy windows, the crossing hub box, the band
+  copies of the restore flag and the per-group pick of the processing snapshot (ZX, ZY), and the
+  register page cones of the endpoint report (ZZ to ZZd). The release therefore goes on with
+  timing not met.
+- **The image's netlist has no grade 7 route.** Seed 5's placement was not routed at grade 7
+  before this list was written.
+- **The routing step has no timing weights, and few seeds route.** Without timing weights
+  three of six placements routed in run ZY, and in this round two of two (ZZ), none of six with
+  the map bus's take copies (ZZb), one of two (ZZc) and one of seven (ZZd). The others came down
+  to 13 to 1,560 overused wires and rose. With timing weights the same placements carried two to three
   times the overuse at iteration 20 and were stopped. Routes without timing weights take detours
   in congested places, which cost the worst ``clk_out`` path 6.01 ns in one route, so the clocks
   are slower than a timing-driven route of the same placement would give. Router2 does not
