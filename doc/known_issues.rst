@@ -25,8 +25,9 @@ Timing closure
   copies of the restore flag and the per-group pick of the processing snapshot (ZX, ZY), and the
   register page cones of the endpoint report (ZZ to ZZd). The release therefore goes on with
   timing not met.
-- **The image's netlist has no grade 7 route.** Seed 5's placement was not routed at grade 7
-  before this list was written.
+- **The image's netlist has no grade 7 route.** Seed 5's placement, the one that routed at grade
+  8, came down to 156 overused wires at iteration 64 at grade 7 and rose to 1,628 by iteration 91,
+  and it was stopped (run ZZd). Seed 6's placement at grade 7 levelled out at 1,560 and rose.
 - **The routing step has no timing weights, and few seeds route.** Without timing weights
   three of six placements routed in run ZY, and in this round two of two (ZZ), none of six with
   the map bus's take copies (ZZb), one of two (ZZc) and one of seven (ZZd). The others came down
