@@ -196,6 +196,11 @@ valid travel beside the data.
      - out
      - 1, 1
      - bank of this crossing's sample, window holds samples of both banks
+   * - ``fa_restored``
+     - out
+     - 1
+     - the bank was restored when this crossing's sample arrived, so its sample was not cleared for
+       the restore
 
 The latency from ``xb_valid`` to ``fa_valid`` is fixed by the build parameters:
 

@@ -88,7 +88,8 @@ Record
      - ``group_window_bad[3:0]``: the window ending here holds a crossing where group q was not ok
 
 ``group_window_bad[q]`` is NOT(ok(n) AND ok(n-1) AND ok(n-2) AND ok(n-3)) for group q. As in the
-filter, crossings before a processing-domain reset count as not ok.
+filter, crossings before a processing-domain reset, and the 16 crossings until the bank is
+restored, count as not ok, so the first 19 records after the reset have every group's flag set.
 
 A record is trusted only if it lies in the run of consecutive crossings written since the last
 processing-domain reset, and at least 20 crossings short of being overwritten when its read
@@ -507,10 +508,10 @@ Ports
      - clk_proc
      - in
      - One record per crossing, aligned with ``rec_valid``
-   * - ``rec_group_ok[3:0]``, ``rec_armed``, ``rec_bank``, ``rec_mixed``
+   * - ``rec_group_ok[3:0]``, ``rec_restored``, ``rec_armed``, ``rec_bank``, ``rec_mixed``
      - clk_proc
      - in
-     - Status of the same crossing
+     - Status of the same crossing (``rec_restored`` is the filter's ``fa_restored``)
    * - ``accept_async``
      - none
      - in

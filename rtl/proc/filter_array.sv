@@ -35,6 +35,7 @@ module filter_array
   output logic [CELLS-1:0][SAMPLE_W-1:0]    fa_sample,
   output logic                              fa_bank,
   output logic                              fa_mixed,
+  output logic                              fa_restored,     // the bank was restored when this crossing's sample arrived
 
   // commands from the register block
   input  logic                              command_enable,  // low while the register side restarts
@@ -503,7 +504,7 @@ module filter_array
   // label is taken into a free-running register first and the holds load from it one cycle after
   // the sample, so that xb_valid enables no label bit. The label runs in 16 slices and the ok and
   // bad flags in groups of four supercells, each slice and group with its own valid chain.
-  localparam int LABEL_W      = XNUM_W + CELLS * SAMPLE_W + 2;
+  localparam int LABEL_W      = XNUM_W + CELLS * SAMPLE_W + 3;
   localparam int LABEL_HOLDS  = (LATENCY - 3) / SLOTS;
   localparam int LABEL_SLICES = 16;
   localparam int SLICE_W      = (LABEL_W + LABEL_SLICES - 1) / LABEL_SLICES;
@@ -516,7 +517,9 @@ module filter_array
   logic [LABEL_W-1:0] label_q;
   wire  [LABEL_W-1:0] label_out;
 
-  assign label_next = {xb_xnum, xb_sample, bank_next, mixed_now};
+  // The restore flag is the one that the supercells take with the sample, so the record's window
+  // history counts the same crossings as not ok as the filter does.
+  assign label_next = {xb_xnum, xb_sample, bank_next, mixed_now, bank_restored};
 
   always_ff @(posedge clk_proc)
     label_q <= label_next;
@@ -541,7 +544,7 @@ module filter_array
     assign label_out[LOW +: WIDTH] = slice_out;
   end
 
-  assign {fa_xnum, fa_sample, fa_bank, fa_mixed} = label_out;
+  assign {fa_xnum, fa_sample, fa_bank, fa_mixed, fa_restored} = label_out;
 
   for (genvar g = 0; g < CELLS / 4; g++) begin : g_flags
     logic [LATENCY-1:0]    group_vd;

@@ -34,6 +34,7 @@ module filter_unit
   output logic [CELLS-1:0][SAMPLE_W-1:0]    fa_sample,
   output logic                              fa_bank,
   output logic                              fa_mixed,
+  output logic                              fa_restored,
 
   input  logic                              clk_eth,
   input  logic                              rst_eth,

@@ -22,6 +22,7 @@ module latency_buffer #(
   input  logic [31:0][13:0]     rec_sample,
   input  logic [31:0][17:0]     rec_e,
   input  logic [3:0]            rec_group_ok,
+  input  logic                  rec_restored,  // the filter's bank was restored when it took this crossing
   input  logic                  rec_armed,
   input  logic                  rec_bank,
   input  logic                  rec_mixed,
@@ -127,19 +128,24 @@ module latency_buffer #(
     end
 
   // GROUP WINDOW HISTORY
-  // Crossings before a reset count as bad, as in the filter.
+  // A crossing counts as not ok where the filter counts it so: its group failed the check, it came
+  // before a processing-domain reset (the history clears), or the filter took it before the bank
+  // was restored.
   logic [3:0][2:0] ok_history;
+  logic [3:0]      window_ok_now;
   logic [3:0]      group_window_bad;
+
+  assign window_ok_now = rec_group_ok & {4{rec_restored}};
 
   always_comb
     for (int q = 0; q < 4; q++)
-      group_window_bad[q] = !(rec_group_ok[q] && (&ok_history[q]));
+      group_window_bad[q] = !(window_ok_now[q] && (&ok_history[q]));
 
   always_ff @(posedge clk_proc or posedge rst_proc)
     if (rst_proc) ok_history <= '0;
     else if (rec_valid)
       for (int q = 0; q < 4; q++)
-        ok_history[q] <= {ok_history[q][1:0], rec_group_ok[q]};
+        ok_history[q] <= {ok_history[q][1:0], window_ok_now[q]};
 
   // RECORD
   logic [1034:0] record;

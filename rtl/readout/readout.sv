@@ -19,6 +19,7 @@ module readout #(
   input  logic [31:0][13:0]     rec_sample,     // post-crossbar supercell order
   input  logic [31:0][17:0]     rec_e,
   input  logic [3:0]            rec_group_ok,   // hv_ok of this crossing
+  input  logic                  rec_restored,   // the filter's bank was restored when it took this crossing
   input  logic                  rec_armed,
   input  logic                  rec_bank,
   input  logic                  rec_mixed,
@@ -87,7 +88,7 @@ module readout #(
     .find_xnum  (proc_accept_xnum),
     .found      (buffer_found),
     .found_index(buffer_found_index),
-    .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_armed, .rec_bank, .rec_mixed,
+    .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_restored, .rec_armed, .rec_bank, .rec_mixed,
     .rd_en     (buffer_rd_en),
     .rd_index  (buffer_rd_index),
     .rd_known  (buffer_rd_known),

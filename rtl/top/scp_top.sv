@@ -319,14 +319,14 @@ module scp_top #(
   logic [31:0][23:0] fa_et;
   logic [31:0] fa_bad;
   logic [31:0][13:0] fa_sample;
-  logic        fa_bank, fa_mixed;
+  logic        fa_bank, fa_mixed, fa_restored;
   // Three cycles from xb_valid to fa_valid in the image, with the pedestal subtraction in front of
   // the operand registers and the saturation in the last (five at 120 MHz).
   filter_unit #(.MULT_PER_SC(MULT_PER_SC), .SLOTS(SLOTS), .BANK_STAGE(0), .PED_STAGE(PROC80 ? 0 : 1), .MULT_PIPE(0),
                 .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(PROC80 ? 0 : 1), .CELL_RESETS(CELL_RESETS), .CELL_VALIDS(CELL_VALIDS)) filter (
     .clk_proc, .rst_proc(rst_proc[3]), .rst_cells(rst_filter_cells), .rst_regs(rst_proc[11]), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells, .xb_xnum, .xb_sample, .xb_ok,
-    .fa_valid, .fa_valid_early, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
+    .fa_valid, .fa_valid_early, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed, .fa_restored,
     .clk_eth, .rst_eth(rst_eth[3]), .reg_req(page_req[PAGE_FILTER]), .reg_wr(page_wr[PAGE_FILTER]), .reg_addr(page_addr[PAGE_FILTER]), .reg_wdata(page_wdata[PAGE_FILTER]),
     .reg_ack(page_ack[PAGE_FILTER]), .reg_err(page_err[PAGE_FILTER]), .reg_rdata(page_rdata[PAGE_FILTER])
   );
@@ -490,7 +490,7 @@ module scp_top #(
     .clk_xing, .rst_xing, .accept_xing, .accept_xnum,
     .clk_proc, .rst_proc(rst_proc[9]), .xing_start(xing_start_proc), .start_xnum(xnum_proc),
     .rec_valid(fa_valid), .rec_xnum(fa_xnum), .rec_sample(fa_sample), .rec_e(fa_e),
-    .rec_group_ok(fa_group_ok), .rec_armed(arm_proc[0]), .rec_bank(fa_bank), .rec_mixed(fa_mixed),
+    .rec_group_ok(fa_group_ok), .rec_restored(fa_restored), .rec_armed(arm_proc[0]), .rec_bank(fa_bank), .rec_mixed(fa_mixed),
     .clk_eth, .rst_eth(rst_eth[11]), .accept_async(accept), .path_up(readout_path_up), .busy,
     .evt_data, .evt_valid, .evt_last, .evt_ready,
     .reg_req(page_req[PAGE_READOUT]), .reg_wr(page_wr[PAGE_READOUT]), .reg_addr(page_addr[PAGE_READOUT]), .reg_wdata(page_wdata[PAGE_READOUT]),

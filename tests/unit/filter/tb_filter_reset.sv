@@ -63,6 +63,7 @@ module tb_filter_reset
   logic [CELLS-1:0][SAMPLE_W-1:0] fa_sample;
   logic                           fa_bank;
   logic                           fa_mixed;
+  logic                           fa_restored;
   logic                           reg_req = 1'b0;
   logic                           reg_wr = 1'b0;
   logic [15:0]                    reg_addr = '0;

@@ -142,7 +142,7 @@ module tb_latency;
     .switch_pending(), .switch_effective_xnum(), .switch_count(),
     .xb_valid, .xb_valid_copies(), .xb_xnum, .xb_sample, .xb_ok, .xb_map_sel);
 
-  logic                            fa_valid, fa_valid_early, fa_bank, fa_mixed;
+  logic                            fa_valid, fa_valid_early, fa_bank, fa_mixed, fa_restored;
   logic [XNUM_W-1:0]               fa_xnum;
   logic [CELLS-1:0][E_W-1:0]       fa_e;
   logic [CELLS-1:0][ET_W-1:0]      fa_et;
@@ -154,7 +154,7 @@ module tb_latency;
                  .SAT_STAGE(PROC80 ? 0 : 1), .OK_LAG(PROC80 ? 0 : 1)) filter (
     .clk_proc, .rst_proc, .rst_cells({9{rst_proc}}), .xing_start(xing_start_proc),
     .xb_valid, .xb_valid_cells(xb_valid), .xb_xnum, .xb_sample, .xb_ok,
-    .fa_valid, .fa_valid_early, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed,
+    .fa_valid, .fa_valid_early, .fa_xnum, .fa_e, .fa_et, .fa_bad, .fa_sample, .fa_bank, .fa_mixed, .fa_restored,
     .command_enable(1'b1), .swap_request(1'b0), .swap_target('0), .restore_request(1'b1), .restore_bank(1'b0),
     .copy_request(1'b0), .copy_set(3'd0), .stage_address(), .stage_word('0),
     .active_bank(), .bank_restored(), .xnum_seen(), .xnum_lead(), .swap_pending(), .swap_xnum(),

@@ -239,7 +239,7 @@ module tb_readout;
   readout #(.SLOTS(SLOTS)) dut (
     .clk_xing, .rst_xing, .accept_xing, .accept_xnum,
     .clk_proc, .rst_proc, .xing_start, .start_xnum (32'(xnum)),
-    .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_armed, .rec_bank, .rec_mixed,
+    .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_restored(1'b1), .rec_armed, .rec_bank, .rec_mixed,
     .clk_eth, .rst_eth, .accept_async (accept_pin), .path_up, .busy,
     .evt_data, .evt_valid, .evt_last, .evt_ready,
     .reg_req, .reg_wr, .reg_addr, .reg_wdata, .page_ack (ro_ack), .page_err (ro_err), .page_rdata (ro_rdata),
