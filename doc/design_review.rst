@@ -1301,11 +1301,13 @@ mend is in the netlist of run ZN.
        register over five LUT levels (12.0 ns), and the crossbar page wrote its map entries from
        its request decisions (seven levels, 12.2 ns).
      - medium (timing)
-     - The map bus stages its word and takes it through eight registered take copies, with the
-       request toggling on the copies. Page 0 decodes a one-hot pick of the word in the cycle
-       after the request and answers two cycles after it. Page 3 registers its answer once more
+     - Page 0 decodes a one-hot pick of the word in the cycle after the request and answers two
+       cycles after it. Page 3 registers its answer once more
        and answers four cycles after the request. The crossbar page writes each entry from a
-       registered one-hot of the held index and the state.
+       registered one-hot of the held index and the state. A split take for the map bus (eight
+       registered take copies, with the request toggling on the copies) was built in ``cdc_bus``,
+       but the image does not use it, because with it none of six seed routes finished (run ZZb)
+       and without it the take met (runs ZZ and ZZc).
      - ``tb_cdc_bus_take`` in ``test-top`` (nine buses, resets swept around every take) and
        ``test-cdc-take-plant`` (five faults of the split take, each caught), ``tb_global_regs``
        (requires no answer one cycle after the request), ``filter-test`` with its reset plant,

@@ -238,7 +238,8 @@ Verification
 - **A take in the first two source cycles of a destination reset is lost.** ``busy_src`` then
   falls and the word never arrives, in both forms. The crossbar page sends its maps again after a
   processing reset, so the map bus is covered, and the other users were not checked for it.
-- **The split take's early toggle is not seen on the map bus.** A plant that toggles the request
+- **The split take's early toggle is not seen on the map bus's clocks.** The image does not use
+  the split take. In its testbench a plant that toggles the request
   on the take instead of its copies is caught only on a bus with a slow source and one load enable
   (25.0 to 8.0 ns). On the map bus's clocks the destination always sees the toggle after the held
   word, and only the handshake bus bound of the crossing report would notice a change of the
