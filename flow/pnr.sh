@@ -13,16 +13,13 @@ rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.
 rm -rf "$out/frame_clock"
 
 # ROUTER SETTINGS
-# router2 multiplies the present congestion weight by its factor after every iteration. It starts
-# at 1 and grows by 1.06 instead of starting at 0.5 and doubling, the history counts half, and
-# each net may leave its bounding box by 8 tiles instead of 3 (flow/router_settings.py). With
-# doubling, overuse turned back up within a few iterations of the weight passing 20 (runs Y and
-# Z), and with growth by 1.2 to 1.5 it levelled out near 2,500 to 4,400 overused wires from
-# iteration 21 to 35 (runs ZQ to ZS).
-# A factor of 0.25 lets the weight die away, so only the history resolved overuse, and the
-# iterations slowed to several minutes (run ZP). Without timing weights, half the history took
-# the least overuse of seed 4 from 1,250 to about 900 (run ZW), and with the lane copy windows and
-# the crossing hub box three of six seeds routed, at iterations 84 to 136 (run ZY).
+# router2 adds its currCongWeightMult to the present congestion weight after every iteration (its
+# source adds, whatever the name says), so the weight starts at 1 and rises by 1.06 a step instead
+# of 0.5 and 2. Each net may leave its bounding box by 8 tiles instead of 3, and the history counts
+# a quarter (flow/router_settings.py). History is never forgotten. With half of it, every seed of
+# run ZZe came down to 109 to 1,186 overused wires, then turned back up with iterations slowing to
+# minutes, as the earlier rounds had done. With a quarter, seed 3's placement routed at grade 7 in
+# 308 iterations of about 3 s (run ZZe).
 python3 flow/router_settings.py write "$netlist" "$out/netlist.json" || exit 1
 
 # PLACEMENT

@@ -10,7 +10,7 @@ import sys
 SETTINGS = {
     "router2/initCurrCongWeight": 1,
     "router2/currCongWeightMult": 1.06,
-    "router2/histCongWeight": 0.5,
+    "router2/histCongWeight": 0.25,
     "router2/bbMargin/x": 8,
     "router2/bbMargin/y": 8,
 }
