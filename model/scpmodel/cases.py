@@ -18,6 +18,7 @@ class Case:
     running: np.ndarray     # [n, 4] group sends this crossing
     settings: Settings
     seq0: list
+    restart: int = 0        # crossings tabled after a processing reset at each row (0: no table)
 
 
 # COMMON PIECES
@@ -296,6 +297,18 @@ def case_stale_entries():
                 link, running, physics_settings(phys, rng, pedestal), seq0)
 
 
+def case_proc_restart():
+    rng = np.random.default_rng(SEED + 13)
+    phys = physics.Physics()
+    pedestal = cell_pedestals(phys, rng)
+    n = SEQ_MOD
+    lanes = physics_lanes(phys, rng, n, pedestal, energies=(300.0, 18000.0), rate=0.2, gain_force=0)
+    seq0 = [7, 19, 33, 58]
+    link, running = pack(lanes, seq0)
+    return Case("proc_restart", "gain 0 pulses repeated every 64 crossings, records after a processing reset at each row",
+                link, running, physics_settings(phys, rng, pedestal), seq0, restart=25)
+
+
 BUILDERS = {
     "pileup": case_pileup,
     "gain_transitions": case_gain_transitions,
@@ -310,4 +323,5 @@ BUILDERS = {
     "stuck_lane": case_stuck_lane,
     "stopped_group": case_stopped_group,
     "stale_entries": case_stale_entries,
+    "proc_restart": case_proc_restart,
 }

@@ -213,13 +213,18 @@ def code(energy, energy_time, window_bad, settings):
 
 # LATENCY-BUFFER RECORD
 
-def record(sample, energy, history, bank, mixed, armed=True):
-    """One crossing's 1,035-bit record as an integer; history[4, 4] is hv_ok of crossings n-3..n."""
+def record(sample, energy, history, bank, mixed, armed=True, group_ok=None):
+    """One crossing's 1,035-bit record as an integer; history[4, 4] is hv_ok of crossings n-3..n.
+
+    group_ok is the crossing's own group check where it differs from the newest history row, which
+    is the case for a crossing cleared while the bank is restored. record_valid and group_invalid
+    follow the group check, and the window flags the history.
+    """
     word = 0
     for s in range(CELLS):
         word |= (int(sample[s]) & 0x3FFF) << (14 * s)
         word |= (int(energy[s]) & 0x3FFFF) << (448 + 18 * s)
-    ok = [bool(v) for v in history[-1]]
+    ok = [bool(v) for v in (history[-1] if group_ok is None else group_ok)]
     word |= int(armed and all(ok)) << 1024
     for q in range(GROUPS):
         word |= int(not ok[q]) << (1025 + q)
@@ -227,6 +232,9 @@ def record(sample, energy, history, bank, mixed, armed=True):
     word |= int(bank) << 1029
     word |= int(mixed) << 1030
     return word
+
+
+GROUP_CHECK_BITS = 0x1F << 1024                # record_valid and group_invalid
 
 
 def record_mask(cell_ok):
@@ -280,6 +288,7 @@ def histogram_fill(sample, xnum, record_valid, base, gain, crossings=0, slots=3)
 class Result:
     hv_lane: np.ndarray
     hv_ok: np.ndarray
+    cleared: np.ndarray
     map_sel: np.ndarray
     bank: np.ndarray
     sample: np.ndarray
@@ -297,19 +306,22 @@ def run(link, running, settings):
     n = link.shape[0]
     epoch, cleared = proc_resets(n, settings)
     hv_lane, hv_ok, _ = receive(link, running, settings.proc_reset_at)
-    hv_ok &= ~cleared[:, None]
+    window_ok = hv_ok & ~cleared[:, None]
     map_sel = switch_state(n, settings.switch_at, settings.proc_reset_at)
     bank = switch_state(n, settings.swap_at)
-    sample, cell_ok = crossbar(hv_lane, hv_ok, settings.maps, map_sel)
+    sample, group_cell_ok = crossbar(hv_lane, hv_ok, settings.maps, map_sel)
+    cell_ok = group_cell_ok & ~cleared[:, None]
     energy, energy_time, bad, mixed = filter_array(sample, cell_ok, bank, settings.coef, settings.ped, epoch)
     codes = code(energy, energy_time, bad, settings)
     reported_bank = np.where(cleared, 0, bank)
     records, masks = [], []
     for i in range(n):
-        history = [hv_ok[m] if m >= 0 and epoch[m] == epoch[i] else np.zeros(GROUPS, dtype=bool)
+        history = [window_ok[m] if m >= 0 and epoch[m] == epoch[i] else np.zeros(GROUPS, dtype=bool)
                    for m in range(i - 3, i + 1)]
-        records.append(record(sample[i], energy[i], history, reported_bank[i], mixed[i]))
-        # The group check re-arms inside the cleared span, so its records are not compared.
-        masks.append(0 if cleared[i] else record_mask(cell_ok[i]))
-    return Result(hv_lane, hv_ok, map_sel, reported_bank, sample, cell_ok, energy, energy_time, bad,
+        records.append(record(sample[i], energy[i], history, reported_bank[i], mixed[i], group_ok=hv_ok[i]))
+        # The group check re-arms inside the cleared span at a crossing that the model does not
+        # time, so record_valid and group_invalid are open there.
+        mask = record_mask(group_cell_ok[i])
+        masks.append(mask & ~GROUP_CHECK_BITS if cleared[i] else mask)
+    return Result(hv_lane, hv_ok, cleared, map_sel, reported_bank, sample, cell_ok, energy, energy_time, bad,
                   mixed, codes, records, masks)

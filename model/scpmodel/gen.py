@@ -6,7 +6,10 @@ import numpy as np
 
 from . import CELLS, GROUPS, GAINS, TAPS, RECORD_BITS
 from .cases import BUILDERS
+from dataclasses import replace
+
 from .datapath import run
+from .link import SEQ_MOD
 from . import event
 
 NONE = 0xFFFFFFFF
@@ -39,6 +42,25 @@ def inject(case, crc_errors=(), stuck=(), stops=()):
         case.running[first:last + 1, q] = False
         case.link[first:last + 1, q] = 0
     return case
+
+
+def restart_table(case, lead=8):
+    """Records of the first case.restart crossings after a processing reset, for a reset at each row.
+
+    The case repeats, so the crossings before the reset are the rows before it, taken round the
+    end. Line case.restart * r + k holds crossing k after a reset whose first crossing is row r.
+    """
+    n = case.link.shape[0]
+    if n % SEQ_MOD or case.settings.swap_at or case.settings.switch_at:
+        raise ValueError("a restart table needs a case of whole sequence periods without swap or switch")
+    settings = replace(case.settings, proc_reset_at=[lead])
+    records, masks = [], []
+    for first in range(n):
+        rows = (first - lead + np.arange(lead + case.restart)) % n
+        result = run(case.link[rows], case.running[rows], settings)
+        records += result.records[lead:]
+        masks += result.masks[lead:]
+    return records, masks
 
 
 def write_case(case, directory, command=None):
@@ -84,6 +106,10 @@ def write_case(case, directory, command=None):
     emit("exp_event.hex", [event.pack_words(event.built_event(0, 0, 0, rec)) for rec in result.records],
          EVENT_BITS)
     emit("exp_event_mask.hex", [event.pack_words(event.event_mask(mask)) for mask in result.masks], EVENT_BITS)
+    if case.restart:
+        records, masks = restart_table(case)
+        emit("exp_restart_record.hex", records, RECORD_BITS)
+        emit("exp_restart_record_mask.hex", masks, RECORD_BITS)
 
     with open(os.path.join(directory, "index.txt"), "w") as out:
         out.write("# %s\n" % note)
@@ -99,6 +125,8 @@ def write_case(case, directory, command=None):
         out.write("selected %d\n" % int(np.count_nonzero(result.code)))
         out.write("window_bad %d\n" % int(np.count_nonzero(result.window_bad)))
         out.write("saturated_e %d\n" % int(np.count_nonzero(np.abs(result.energy + 0.5) > 131071)))
+        if case.restart:
+            out.write("restart_crossings %d\n" % case.restart)
     return result
 
 

@@ -77,6 +77,32 @@ class Coverage(unittest.TestCase):
         self.assertFalse(any(ok[i] & 8 for i in range(80, 185)))
         self.assertTrue(all(ok[i] & 8 for i in range(185, len(ok))))
 
+    def test_restart_table(self):
+        # Every row holds the first 25 records after a reset there: windows 0 to 18 flagged in every
+        # group, E zero while the bank is restored, and from window 19 the steady record of the row.
+        name = "proc_restart"
+        records = self.expected(name, "exp_restart_record.hex", 1)
+        masks = self.expected(name, "exp_restart_record_mask.hex", 1)
+        steady = self.expected(name, "exp_record.hex", 1)
+        rows, crossings = len(steady), 25
+        self.assertEqual(len(records), rows * crossings)
+        self.assertEqual(len(masks), rows * crossings)
+        nonzero = 0
+        for r in range(rows):
+            for k in range(crossings):
+                word, mask = records[crossings * r + k], masks[crossings * r + k]
+                energies = [(word >> (448 + 18 * s)) & 0x3FFFF for s in range(32)]
+                self.assertEqual((word >> 1031) & 0xF, 0xF if k < 19 else 0, "row %d crossing %d" % (r, k))
+                self.assertEqual((mask >> 1024) & 0x1F, 0 if k < 16 else 0x1F)
+                self.assertEqual((word >> 1024) & 1, int(k >= 5))
+                if k < 16:
+                    self.assertEqual(energies, [0] * 32)
+                else:
+                    nonzero += sum(1 for e in energies if e)
+                if k >= 19 and (r + k) % rows >= 3:
+                    self.assertEqual(word, steady[(r + k) % rows])
+        self.assertGreater(nonzero, 0.9 * rows * 9 * 32)
+
     def test_stopped_group_returns_after_five_matches(self):
         ok = self.expected("stopped_group", "exp_ok.hex", 1)
         self.assertEqual([i for i in range(len(ok)) if not ok[i] & 8], list(range(60, 145)))

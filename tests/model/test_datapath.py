@@ -381,9 +381,27 @@ class ProcessingReset(unittest.TestCase):
         self.assertTrue((result.bank[56:] == 1).all())       # bank 1 kept, not bank 0
         self.assertTrue((result.bank[40:56] == 0).all())     # reads 0 until restored
         self.assertFalse(result.mixed[40:].any())
-        self.assertEqual(result.masks[40], 0)
-        self.assertNotEqual(result.masks[56], 0)
         np.testing.assert_array_equal(result.code[:40], reference.code[:40])
+
+    def test_records_of_the_cleared_crossings(self):
+        link, running = steady_link(80)
+        result = run(link, running, self.settings(swap_at=[10], proc_reset_at=[40]))
+        check = 0x1F << 1024
+        for i in range(40, 59):
+            word = result.records[i]
+            self.assertEqual((word >> 1031) & 0xF, 0xF, "window %d" % i)
+            self.assertEqual(word & (1 << 1029), 0 if i < 56 else 1 << 1029)
+            # record_valid and group_invalid keep the group check, open while it re-arms
+            self.assertEqual((word >> 1024) & 1, int(result.hv_ok[i].all()))
+            self.assertEqual(result.masks[i] & check, 0 if i < 56 else check)
+        self.assertEqual([i for i in range(40, 56) if result.hv_ok[i].all()], list(range(45, 56)))
+        for i in range(40, 56):
+            energies = [(result.records[i] >> (448 + 18 * s)) & 0x3FFFF for s in range(CELLS)]
+            self.assertEqual(energies, [0] * CELLS)
+            self.assertEqual(result.masks[i] >> 448 & ((1 << 576) - 1), (1 << 576) - 1)
+        self.assertTrue(result.cleared[40:56].all())
+        self.assertFalse(result.cleared[56:].any() or result.cleared[:40].any())
+        self.assertEqual((result.records[59] >> 1031) & 0xF, 0)
 
     def test_history_cleared_at_the_reset(self):
         link, running = steady_link(80)
