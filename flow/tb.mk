@@ -39,7 +39,8 @@ TB_CI_SCENARIOS ?= smoke skew_drift mixed_gain negative_energy pileup window_edg
                    histogram_readout recovery_time sequence_jump check_lane_stuck \
                    unaligned_group_left unaligned_group_right unaligned_group_power_up \
                    output_clock_lag arp_reply mdio_access register_pages reset_refusal rx_reset_release \
-                   short_stops fallback_idle reset_xing_holds bc_reset_phases bc_reset_accepts
+                   short_stops fallback_idle reset_xing_holds bc_reset_phases bc_reset_accepts \
+                   proc_reset_windows
 
 # Saturation again with every variable random at start (runner entry scenario:seed). Seed 3 sent
 # three frames from the output cells before their first clock edge while the model left them random.

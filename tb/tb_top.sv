@@ -876,6 +876,84 @@ module tb_top;
     end
   end
 
+  // RECORDS AFTER A PROCESSING RESET
+  // The restart table of a repeating case holds the model's records of the first crossings after
+  // a processing reset whose first crossing is each row in turn (line RESTART_CROSSINGS r + k).
+  // The bank is restored for the samples of crossing RESTORE_CROSSINGS on. The first samples after
+  // the reset reach the filter some crossings late, and the crossings before them have no record.
+  localparam int RESTART_CROSSINGS = 25;
+  localparam int RESTORE_CROSSINGS = 16;
+  localparam int RESTART_LINES     = 128 * RESTART_CROSSINGS;
+
+  logic [1034:0] restart_record      [RESTART_LINES];
+  logic [1034:0] restart_record_mask [RESTART_LINES];
+  int            restart_first [int];         // accepted link crossing to the first crossing after its reset
+  int            restart_trusted [int];       // first crossing after a reset to the first record that must be in the run
+  int            restart_built [RESTART_CROSSINGS];
+  int            restart_untrusted [RESTART_CROSSINGS];
+  int            restart_before = 0;           // events of crossings before a reset
+  int            restart_cleared_good = 0;     // records of a window with a cleared crossing that read as good
+
+  function automatic void check_restart_event(string name, logic [31:0] words[$], int reason, int n);
+    logic [1034:0] want, mask;
+    logic [31:0]   status, want_status, status_mask, want_word, word_mask;
+    int            first, k;
+    first  = restart_first[n];
+    k      = n - first;
+    status = words[0];
+    name   = $sformatf("%s, crossing %0d after the processing reset (link crossing %0d)", name, k, n);
+
+    // records outside the run
+    if (reason == 2 || reason == 3) begin
+      if (k >= 0 && n >= restart_trusted[first])
+        event_fail($sformatf("%s: reason %0d, but the record was written in the run", name, reason));
+      if (status[13] != 0) event_fail($sformatf("%s: record_valid with reason %0d", name, reason));
+      for (int s = 0; s < 32; s++)
+        if (words[4 + s] != 0) begin
+          event_fail($sformatf("%s: data word %0d not zero with reason %0d", name, s, reason));
+          break;
+        end
+      if (k < 0) restart_before++;
+      else restart_untrusted[k]++;
+      return;
+    end
+    if (k < 0) begin
+      event_fail($sformatf("%s: reason %0d for a record written before the reset", name, reason));
+      return;
+    end
+    if (status[13] != (reason == 0)) event_fail($sformatf("%s: record_valid %b with reason %0d", name, status[13], reason));
+    if (status[13] != (status[11:8] == 0))
+      event_fail($sformatf("%s: record_valid %b with group_invalid %b", name, status[13], status[11:8]));
+    if (k < RESTORE_CROSSINGS + 3 && status[7:4] != 4'hF) begin
+      restart_cleared_good++;
+      event_fail($sformatf("%s: the window holds a cleared crossing, but group_window_bad is %b (reason %0d)",
+                           name, status[7:4], reason));
+    end
+    restart_built[k]++;
+
+    // model's record of the crossing
+    // A group that the design found not ok keeps its samples open, because the model does not
+    // time the re-arming of the group check inside the cleared span.
+    want = restart_record[RESTART_CROSSINGS * link.row_of(first) + k];
+    mask = restart_record_mask[RESTART_CROSSINGS * link.row_of(first) + k];
+    if (k >= RESTORE_CROSSINGS) want[1029] = want[1029] ^ configured_bank;
+    for (int s = 0; s < 32; s++)
+      if (status[8 + source_lane[s] / 8]) mask[14 * s +: 14] = '0;
+    want_status = {18'd0, want[1024], 1'b0, want[1028:1025], want[1034:1031], want[1029], want[1030], 2'd0};
+    status_mask = {18'd0, mask[1024], 1'b0, mask[1028:1025], mask[1034:1031], mask[1029], mask[1030], 2'd0};
+    if (((status ^ want_status) & status_mask) != 0)
+      event_fail($sformatf("%s: status %08h, the model's %08h under mask %08h", name, status, want_status, status_mask));
+    for (int s = 0; s < 32; s++) begin
+      want_word = {want[448 + 18 * s +: 18], want[14 * s +: 14]};
+      word_mask = {mask[448 + 18 * s +: 18], mask[14 * s +: 14]};
+      if (((words[4 + s] ^ want_word) & word_mask) != 0) begin
+        event_fail($sformatf("%s: supercell %0d word %08h (E %0d), the model's %08h (E %0d) under mask %08h", name, s,
+                             words[4 + s], $signed(words[4 + s][31:14]), want_word, $signed(want_word[31:14]), word_mask));
+        break;
+      end
+    end
+  endfunction
+
   // EVENT CHECK
   function automatic void check_event(logic [31:0] words[$], bit truncated);
     accept_t     item;
@@ -936,6 +1014,10 @@ module tb_top;
       event_fail($sformatf("%s: accepted crossing %0d, sampled %0d, latency %0d", name, words[3], words[2], item.latency));
     if (item.xnum_known && words[2] != 32'(item.crossing - zero + accept_xnum_offset))
       event_fail($sformatf("%s: sampled crossing %0d, expected %0d", name, words[2], item.crossing - zero + accept_xnum_offset));
+    if (item.xnum_known && restart_first.exists(int'(words[3]) + zero)) begin
+      check_restart_event(name, words, reason, int'(words[3]) + zero);
+      return;
+    end
 
     // record not trusted
     if (reason == 2 || reason == 3) begin
@@ -1047,7 +1129,7 @@ module tb_top;
   endtask
 
   // Case run with events, up to the point where accepts are planned.
-  task automatic start_event_case(string case_name, int latency, int extra_crossings);
+  task automatic start_event_case(string case_name, int latency, int extra_crossings, bit second_set = 1'b1);
     void'(load_case(case_name));
     $readmemh({case_directory, "/", case_name, "/exp_record.hex"}, expected_record, 0, expected_rows - 1);
     $readmemh({case_directory, "/", case_name, "/exp_event.hex"}, expected_event, 0, expected_rows - 1);
@@ -1057,7 +1139,7 @@ module tb_top;
     if (busy !== 1'b1) fail($sformatf("busy %b out of reset", busy));
     reset_crossing_counter();
     xnum_known = 1;
-    configure_case();
+    configure_case(second_set);
     set_accept_latency(latency);
     enable_events();
     link.vector_start = link.continuous_start(link.now_crossing() + 40);
@@ -2281,6 +2363,175 @@ module tb_top;
     report(name);
   endtask
 
+  // PROCESSING RESET AND THE RECORD WINDOW FLAGS
+  // The proc_restart case repeats with the bank of set 0 in use. Four resets of the processing
+  // domain from page 0 each read crossings 4 apart with the default latency, starting 4 to 1
+  // crossings before the first crossing after the reset, so that every crossing from 4 before it to
+  // 24 after it is read once. Every record read is compared with the model's restart table, and a
+  // window that holds a crossing cleared for the bank restore must carry group_window_bad 1111.
+  // The first crossing after the reset is found from the time the crossbar hands each sample to the
+  // filter: the first sample taken 16 crossing periods or more after the release is the first
+  // restored one. The codes of the 19 windows after the reset must be zero.
+`ifdef TB_GATE
+  wire        dut_xb_valid = 1'b0;
+  wire [31:0] dut_xb_xnum  = '0;
+`else
+  wire        dut_xb_valid = dut.xb_valid;
+  wire [31:0] dut_xb_xnum  = dut.xb_xnum;
+`endif
+
+  localparam real RESTORE_GUARD_PS = 4000.0;   // under half a clk_proc cycle, far above the drift of 16 crossings
+
+  int restart_resets = 0;
+  int restart_planned = 0;
+
+  // The samples after the release are watched from the release on, because the answer to the
+  // write that ends the reset arrives well after it. The crossings are marked when the first
+  // sample reaches the filter, ahead of their output frames, and the crossing found restored from
+  // that sample's time must be the one seen.
+  real restart_release_ps;
+  int  restart_assert_crossing;
+  int  restart_taken;
+  int  restart_restored;
+  bit  restart_watched;
+
+  task automatic watch_restart();
+    real threshold_ps, taken_ps;
+    int  predicted, first;
+    @(posedge dut.rst_proc[0]);
+    restart_assert_crossing = link.now_crossing();
+    mark_loose(restart_assert_crossing - 8, restart_assert_crossing + 2000);
+    @(negedge dut.rst_proc[0]);
+    restart_release_ps = $realtime;
+    threshold_ps = restart_release_ps + RESTORE_CROSSINGS * CROSSING_PS - RESTORE_GUARD_PS;
+    @(posedge dut_xb_valid);
+    taken_ps = $realtime;
+    restart_taken = int'(dut_xb_xnum) + xnum_zero;
+    predicted = restart_taken;
+    while (taken_ps + (predicted - restart_taken) * CROSSING_PS < threshold_ps) predicted++;
+    first = predicted - RESTORE_CROSSINGS;
+    for (int n = first; n < loose_all.size(); n++) begin
+      loose_all[n] = 0;
+      idle_allowed[n] = 0;
+    end
+    for (int n = first; n < predicted; n++)
+      for (int q = 0; q < 4; q++) strict_bad[n][q] = 1;
+    while (restart_restored < 0) begin
+      if ($realtime >= threshold_ps) restart_restored = int'(dut_xb_xnum) + xnum_zero;
+      else @(posedge dut_xb_valid);
+    end
+    if (restart_restored != predicted)
+      fail($sformatf("restored sample from link crossing %0d, %0d predicted from the first sample after the release",
+                     restart_restored, predicted));
+    restart_watched = 1;
+  endtask
+
+  task automatic restart_reset(int phase, real hold_ps);
+    real deadline;
+    int  taken, first, restored, k;
+    restart_watched = 0;
+    restart_taken = -1;
+    restart_restored = -1;
+    fork
+      watch_restart();
+    join_none
+    write_register(16'h0004, 32'h2);
+    #(hold_ps);
+    write_register(16'h0004, 32'h0);
+    deadline = $realtime + 20.0e6;
+    while (!restart_watched && $realtime < deadline) #5000;
+    if (!restart_watched) begin
+      fail($sformatf("processing reset %0d: no release, or no restored sample at the filter", phase));
+      return;
+    end
+    taken = restart_taken;
+    restored = restart_restored;
+    first = restored - RESTORE_CROSSINGS;
+    progress($sformatf("processing reset %0d held %0.1f us from link crossing %0d, released at %0.3f us; first crossing after the reset %0d (case row %0d), first sample taken from crossing %0d after it",
+                       phase, hold_ps / 1.0e6, restart_assert_crossing, restart_release_ps / 1.0e6, first,
+                       link.row_of(first), taken - first));
+    if (taken < first) fail($sformatf("processing reset %0d: sample of crossing %0d taken before the reset ended", phase, taken));
+
+    // The writes of the crossings that started before the reset, and of the next two, may fall
+    // outside the written run (readout interface, crossing index).
+    restart_trusted[first] = taken + 2;
+    for (k = phase - 4; k < RESTART_CROSSINGS; k += 4) begin
+      restart_first[first + k] = first;
+      accept_plan[first + k + accept_latency - accept_xnum_offset] = k < 0 ? 16'h0004 : 16'h0007;
+      restart_planned++;
+    end
+    accept_plan[first + 40 + phase + accept_latency - accept_xnum_offset] = REASONS_BUILT;
+
+    // groups back, then every event in before the next reset closes the readout
+    while (dut.hv_ok !== 4'hF && $realtime < restart_release_ps + 2.0e6) #5000;
+    if (dut.hv_ok !== 4'hF) fail($sformatf("processing reset %0d: group check %b 2 us after the release", phase, dut.hv_ok));
+    wait_crossing(first + 40 + phase + accept_latency + 8);
+    deadline = $realtime + 50.0e6;
+    while (events_checked < accepts_sent.size() && $realtime < deadline) #100000;
+    if (events_checked < accepts_sent.size())
+      fail($sformatf("processing reset %0d: %0d accepts without an event", phase, accepts_sent.size() - events_checked));
+    restart_resets++;
+  endtask
+
+  task automatic run_proc_reset_windows(string name);
+    int   rows[$];
+    int   path_falls_seen, missing;
+    string read_map;
+    logic [31:0] data;
+    logic [7:0]  status;
+    start_event_case("proc_restart", 1200, 12000, 1'b0);
+    // A record never has every bit set (record_valid with every group invalid), so all ones marks
+    // a line that the file did not fill.
+    for (int i = 0; i < RESTART_LINES; i++) restart_record[i] = '1;
+    $readmemh({case_directory, "/proc_restart/exp_restart_record.hex"}, restart_record);
+    $readmemh({case_directory, "/proc_restart/exp_restart_record_mask.hex"}, restart_record_mask);
+    if (expected_rows * RESTART_CROSSINGS >= RESTART_LINES || restart_record[expected_rows * RESTART_CROSSINGS - 1] == '1
+        || restart_record[expected_rows * RESTART_CROSSINGS] != '1) begin
+      fail($sformatf("restart table of proc_restart: not %0d lines", expected_rows * RESTART_CROSSINGS));
+      report(name);
+      return;
+    end
+    link.repeat_to = link.crossings;
+    path_falls_seen = 0;
+    fork
+      forever begin
+        @(negedge dut_path_up);
+        path_falls_seen++;
+      end
+    join_none
+
+    // steady rows, then the resets
+    for (int r = 3; r < rows_to_run; r += 6) rows.push_back(r);
+    plan_rows(rows);
+    wait_crossing(link.vector_start + rows[$] + accept_latency + 8);
+    while (events_checked < accepts_sent.size() && link.now_crossing() < link.vector_start + rows[$] + accept_latency + 2000)
+      #100000;
+    for (int phase = 0; phase < 4; phase++) begin
+      restart_reset(phase, (1 + 3 * phase) * 1.0e6);
+      read_register(16'h0002, data, status);
+      if (status != 0 || data[0] !== 1'b1)
+        fail($sformatf("processing reset %0d: data path status %08h (answer %0d)", phase, data, status));
+    end
+    finish_events(200.0e6);
+
+    // every crossing read, built (b) or outside the run (r)
+    missing = 0;
+    read_map = "";
+    for (int k = 0; k < RESTART_CROSSINGS; k++) begin
+      if (restart_built[k] + restart_untrusted[k] == 0) missing++;
+      read_map = {read_map, restart_built[k] != 0 ? "b" : restart_untrusted[k] != 0 ? "r" : "-"};
+    end
+    $display("  crossings 0 to %0d after the reset: %s", RESTART_CROSSINGS - 1, read_map);
+    $display("  processing resets: %0d, %0d accepts planned on them, %0d events before the resets, %0d cleared windows read as good",
+             restart_resets, restart_planned, restart_before, restart_cleared_good);
+    if (restart_resets != 4) fail($sformatf("%0d of 4 processing resets done", restart_resets));
+    if (missing != 0) fail($sformatf("%0d of the first %0d crossings after a reset were never read", missing, RESTART_CROSSINGS));
+    if (restart_before != 4) fail($sformatf("%0d events of crossings before a reset, 4 read", restart_before));
+    if (path_falls_seen != 0) fail($sformatf("path_up fell %0d times", path_falls_seen));
+    if (records_compared < rows.size()) fail($sformatf("%0d steady records compared, %0d read", records_compared, rows.size()));
+    report(name);
+  endtask
+
   // STOPS AND COUNTER RESETS AT THE PINS
   // The pileup case repeats for the whole run (256 rows, a multiple of 64, so the check-lane
   // sequence runs on). Every frame is then compared by the code check with the model's codes of
@@ -3501,6 +3752,7 @@ module tb_top;
         "replaced_sample_readout": run_replaced_sample_readout(scenario);
         "accept_rate":             run_accept_rate(scenario);
         "bc_reset_accepts":        run_bc_reset_accepts(scenario);
+        "proc_reset_windows":      run_proc_reset_windows(scenario);
         "clock_outage_1ms", "group3_readout", "histogram_readout", "recovery_time", "reset_accepts_proc",
         "reset_accepts_xing", "reset_accepts_out", "reset_accepts_word", "reset_accepts_rx", "reset_accepts_relock",
         "reopen_accepts":          run_review_finding(scenario);
