@@ -173,7 +173,7 @@ monitor-ooc:
 # (an accept whose count has not moved takes the next index) stays listed but is left out of the
 # run, because it is equivalent: the builder opens only on a steady count and reads the count
 # after the accept's own has arrived, so no accept reaches that branch.
-READOUT_FAULTS ?= stale bypass lost rule decode steady
+READOUT_FAULTS ?= stale bypass lost rule decode steady restored
 READOUT_FILES := accept_capture.sv latency_buffer.sv event_builder.sv event_fifo.sv event_stream.sv \
                  readout_regs.sv readout.sv monitor_hist.sv monitor_calib.sv monitor_counters.sv \
                  monitor_access.sv monitor_regs.sv monitor.sv
@@ -189,6 +189,7 @@ readout-planted:
 	    rule)   file=event_builder.sv; sed -i "s/since_accept < RULE_WIDTH'(RULE_CYCLES)/since_accept < RULE_WIDTH'(1)/" $$dir/$$file ;; \
 	    decode) file=monitor_regs.sv; sed -i "s/offset\[11:5\] == 7'h01;/offset[10:5] == 6'h01;/" $$dir/$$file ;; \
 	    steady) file=event_builder.sv; sed -i "s/ \&\& steady == STEADY_WIDTH'(STEADY);/;/" $$dir/$$file ;; \
+	    restored) file=latency_buffer.sv; sed -i "s/  assign window_ok_now = rec_group_ok \& {4{rec_restored}};/  assign window_ok_now = rec_group_ok;/" $$dir/$$file ;; \
 	  esac; \
 	  if cmp -s $$dir/$$file rtl/readout/$$file; then echo "FAIL fault $$fault was not planted"; exit 1; fi; \
 	  verilator $(READOUT_VFLAGS) --Mdir $$dir/sim rtl/common/cdc_sync.sv rtl/common/reset_sync.sv rtl/common/cdc_bus.sv rtl/common/copy_reg.sv \

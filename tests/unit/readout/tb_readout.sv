@@ -30,6 +30,7 @@ module tb_readout;
   logic [31:0][13:0]     rec_sample = '0;
   logic [31:0][17:0]     rec_e = '0;
   logic [3:0]            rec_group_ok = '0;
+  logic                  rec_restored = 1;
   logic                  rec_armed = 0;
   logic                  rec_bank = 0;
   logic                  rec_mixed = 0;
@@ -43,6 +44,11 @@ module tb_readout;
   bit            settling [int];    // written while the record index settled after a break
   int            settle_left = 0;
   logic [3:0][2:0] ok_history = '0;
+  int            unrestored_left = 0;   // records still to write without rec_restored
+  int            unrestored_first = -1; // first of them
+  bit            unrestored_read [int];   // record of such a window compared with reason 0 or 1
+  bit            unrestored_window [int];  // the window of this record holds a crossing without rec_restored
+  logic [2:0]    restore_history = 3'b111;
 
   function automatic logic [13:0] make_sample(int x, int s);
     if (record_mode == 0) return {2'((x + s) >> 3), 12'((x * 37 + s * 101) & 'hFFF)};
@@ -76,14 +82,24 @@ module tb_readout;
       r[448 + 18*s +: 18] = rec_e[s];
     end
     for (int q = 0; q < 4; q++) rec_group_ok[q] = make_ok(x, q);
+    rec_restored = unrestored_left == 0;
+    if (unrestored_left > 0) begin
+      if (unrestored_first < 0) unrestored_first = x;
+      unrestored_left--;
+    end
     r[1024] = &rec_group_ok;
     r[1028:1025] = ~rec_group_ok;
     r[1029] = rec_bank;
     r[1030] = rec_mixed;
+
+    // A crossing without rec_restored counts as not ok for every group, in its own window and the
+    // three after it, while record_valid and group_invalid keep its group check.
+    unrestored_window[x] = !rec_restored || restore_history != 3'b111;
     for (int q = 0; q < 4; q++) begin
-      r[1031 + q] = !(rec_group_ok[q] && (&ok_history[q]));
-      ok_history[q] = {ok_history[q][1:0], rec_group_ok[q]};
+      r[1031 + q] = !(rec_group_ok[q] && rec_restored && (&ok_history[q]));
+      ok_history[q] = {ok_history[q][1:0], rec_group_ok[q] && rec_restored};
     end
+    restore_history = {restore_history[1:0], rec_restored};
     // A break in the numbers is also a break of the index check in the latency buffer, and the
     // records of crossings started before the break, and the two after, may read as not written.
     if (run_start < 0 || x != last_written + 1) begin
@@ -139,6 +155,7 @@ module tb_readout;
 
   always @(posedge rst_proc) begin
     ok_history = '0;
+    restore_history = 3'b111;
     run_start = -1;
   end
 
@@ -239,7 +256,7 @@ module tb_readout;
   readout #(.SLOTS(SLOTS)) dut (
     .clk_xing, .rst_xing, .accept_xing, .accept_xnum,
     .clk_proc, .rst_proc, .xing_start, .start_xnum (32'(xnum)),
-    .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_restored(1'b1), .rec_armed, .rec_bank, .rec_mixed,
+    .rec_valid, .rec_xnum, .rec_sample, .rec_e, .rec_group_ok, .rec_restored, .rec_armed, .rec_bank, .rec_mixed,
     .clk_eth, .rst_eth, .accept_async (accept_pin), .path_up, .busy,
     .evt_data, .evt_valid, .evt_last, .evt_ready,
     .reg_req, .reg_wr, .reg_addr, .reg_wdata, .page_ack (ro_ack), .page_err (ro_err), .page_rdata (ro_rdata),
@@ -354,6 +371,12 @@ module tb_readout;
         if (reason != (r[1024] ? 0 : 1) && !((a.may_empty || settling[x]) && reason == 2))
           fail($sformatf("event %0d reason %0d, record valid %0d", events_seen, reason, r[1024]));
         if (reason <= 1) begin
+          if (unrestored_window[x]) begin
+            unrestored_read[x] = 1;
+            if (w0[7:4] != r[1034:1031])
+              fail($sformatf("event %0d of record %0d, whose window holds a crossing without rec_restored: group_window_bad %b, expected %b",
+                             events_seen, x, w0[7:4], r[1034:1031]));
+          end
           if (w0[13] != r[1024] || w0[11:8] != r[1028:1025] || w0[7:4] != r[1034:1031] ||
               w0[3] != r[1029] || w0[2] != r[1030])
             fail($sformatf("event %0d status %h, record flags %h", events_seen, w0, r[1034:1024]));
@@ -861,6 +884,54 @@ module tb_readout;
     end
     wait_crossings(1250);
     $display("INFO stale: %0d events, reason 2: %0d", events_seen, reason_count[2]);
+
+    // CROSSINGS WITHOUT rec_restored: the first 16 records after a processing reset, as while the
+    // filter restores its bank, then a stretch of 5 and a single one 40 and 20 crossings later.
+    // Each of four rounds reads every fourth record from 4 before each stretch to 8 after it,
+    // starting one record later than the round before, so every place in a stretch is read.
+    begin
+      int lengths[3] = '{16, 5, 1};
+      int stretches[3];
+      int place_read [int];
+      int unread, places;
+      for (int round = 0; round < 4; round++) begin
+        wait_crossings(30);
+        rst_proc = 1;
+        wait_crossings(10);
+        foreach (lengths[i]) begin
+          unrestored_first = -1;
+          unrestored_left = lengths[i];
+          if (i == 0) rst_proc = 0;
+          while (unrestored_left != 0) wait_crossings(1);
+          stretches[i] = unrestored_first;
+          wait_crossings(i == 0 ? 40 : 20);
+        end
+        foreach (stretches[i])
+          for (int x = stretches[i] + round - 4; x < stretches[i] + lengths[i] + 8; x += 4) begin
+            while (xnum < x + accept_latency - 1) wait_crossings(1);
+            fire_accept();
+          end
+        wait_crossings(20);
+        wait_drained();
+
+        // every record read whose window holds a crossing without rec_restored was compared
+        unread = 0;
+        foreach (stretches[i])
+          for (int x = stretches[i] + round - 4; x < stretches[i] + lengths[i] + 8; x += 4) begin
+            if (unrestored_window[x] != (x >= stretches[i] && x < stretches[i] + lengths[i] + 3))
+              fail($sformatf("record %0d: the testbench's window flag is %0d", x, unrestored_window[x]));
+            if (unrestored_read.exists(x)) place_read[64 * i + x - stretches[i]] = 1;
+            else if (unrestored_window[x] && !settling[x]) unread++;
+          end
+        if (unread != 0) fail($sformatf("round %0d: %0d records of a window without rec_restored not compared", round, unread));
+      end
+      places = 0;
+      foreach (lengths[i])
+        for (int k = i == 0 ? PIPE + 2 : 0; k < lengths[i] + 3; k++)
+          if (!place_read.exists(64 * i + k)) fail($sformatf("stretch %0d: record %0d of it never compared", i, k));
+          else places++;
+      $display("INFO window flags without rec_restored: %0d records compared, %0d places of the stretches", unrestored_read.size(), places);
+    end
 
     // REGISTER ACCESS while the processing domain is in reset
     rst_proc = 1;
