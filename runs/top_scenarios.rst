@@ -478,3 +478,69 @@ on group flags in one replay of the four, so the four replays are kept.
 of 54 (the 52 scenarios of the list and the two random-start runs of saturation). The queue's
 simulation assertion did not fire in any of them. It was seen to fire once on a copy whose read
 pointer starts at 1: smoke stopped with ``group-ok entry of crossing 2 read for crossing 1``.
+
+Record window flags after a processing reset
+--------------------------------------------
+
+After a processing reset the filter clears every sample that it takes in the 16 crossing periods
+before the bank is restored. On d240aef the record's window history was made from the group check
+alone, so once the group check had armed again a record whose window held a cleared crossing read
+as a good window: reason 0, ``group_window_bad`` 0000 and E from cleared samples. 5317b1b carries
+the filter's restore flag beside each crossing's label to the latency buffer (``rec_restored``).
+
+The scenario ``proc_reset_windows`` repeats the case ``proc_restart`` (64 rows of gain 0 pulses)
+with set 0 in bank 1 and ``ACCEPT_LATENCY`` at its default of 1,200. It resets the processing
+domain four times from page 0, held 1, 4, 7 and 10 us, and reads every fourth crossing from 4
+before the first crossing after each reset to 24 after it, one phase per reset, so each of these
+crossings is read once. The testbench takes the first restored crossing from the time at which
+the crossbar hands each sample to the filter (the first sample taken 16 crossing periods or more
+after ``rst_proc`` falls), and the first crossing after the reset lies 16 before it. Each event is
+compared word for word with the model's restart table, the table line of the case row on which
+the reset fell. The codes of the 19 windows from that crossing must be zero and the later codes
+must match the model. The readout unit testbench drives ``rec_restored`` low for the first 16
+records after a processing reset and for stretches of 5 and 1 records in mid-run, and compares
+``group_window_bad`` of those records and of the three after each stretch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``proc_reset_windows``, image (PROC80=1)
+     - ``proc_reset_windows``, PROC80=0
+     - readout unit case
+   * - d240aef (before the mend)
+     - fails: 5 records of crossings 14 to 18 after a reset read reason 0 with
+       ``group_window_bad`` 0000, one or two in each of the four resets
+     - fails: 6 records of crossings 13 to 18 after a reset read reason 0 with
+       ``group_window_bad`` 0000
+     - not built (no ``rec_restored`` port). A copy of 5317b1b's ``latency_buffer.sv`` with
+       ``window_ok_now = rec_group_ok`` fails (``readout-planted``, fault ``restored``)
+   * - 5317b1b
+     - passes (141 s, 883 us simulated)
+     - passes (133 s)
+     - passes
+
+What the runs show:
+
+- In the image the first sample reaches the filter 150 ns after ``rst_proc`` falls, which is 5
+  crossing periods, and 4 periods at PROC80=0. Only 11 (12) samples are therefore cleared, and the
+  first 14 (15) records written after the reset carry ``group_window_bad`` 1111, where the readout
+  interface's record rule and the specification's Filter section speak of 19. In an earlier run of
+  the image a probe of the filter's restore flag, not kept in the testbench, showed the first
+  restored sample where the 16-period rule puts it in all four resets.
+- The first records written after the reset are outside the written run and read reason 2 (two in
+  the image, one at PROC80=0), so the records read with data are those of crossings 7 to 24 in the
+  image and 5 to 24 at PROC80=0.
+- On d240aef the group check armed again at crossing 11 after the reset in the image (10 at
+  PROC80=0), so the records up to crossing 13 (12) were flagged for their own group check. The
+  records of crossings 14 to 18 (13 to 18) are the ones that read as good.
+
+The scenario takes about as long as ``reset_accepts_proc`` and is in the CI list. ``make -f
+flow/tb.mk tb-ci TB_JOBS=4 TB_PARALLEL=3`` on f00c408, beside other simulations and builds, passed
+55 of 55 in 2,074 s, with ``proc_reset_windows`` at 122 s against 114 s for
+``reset_accepts_proc``, 181 s for ``histogram_readout`` and 273 s for ``clkdivf_phases``.
+``make -f flow/readout.mk readout-ci`` passed on the tree of that commit (503 s), the fault ``restored``
+caught with ``group_window_bad 0000, expected 1111``. The PROC80=0 runs are outside CI.
+
+The scenario does not cover a processing reset during a bank swap or a copy, and it sends no
+accept while the processing domain is in reset or the bank is being restored.
