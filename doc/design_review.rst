@@ -1313,6 +1313,24 @@ mend is in the netlist of run ZN.
        (requires no answer one cycle after the request), ``filter-test`` with its reset plant,
        ``xso-test`` with ``xso-access-plant`` and ``xso-reset-plant``, the scenarios
        ``register_pages``, ``reset_refusal``, ``mdio_access`` and ``smoke``, and ``tb-ci``.
+   * - X57. After a processing reset the records of the windows that held a crossing cleared
+       for the bank restore read as good windows once the group check had armed again: reason 0,
+       ``record_valid`` set, ``group_window_bad`` 0000 and E = 0 from the cleared samples. The
+       record's window history was made from the group check alone, while the filter also counts a
+       crossing taken before the bank is restored as not ok.
+     - high (wrong data reported as valid)
+     - The filter array carries the restore flag that its supercells take with each sample in the
+       crossing's label (``fa_restored``), in both processing structures, and the latency buffer
+       counts a crossing without it as not ok for every group. The other readers of the group
+       check were read against the filter's rule: ``record_valid`` and ``group_invalid`` describe
+       the crossing's own check, and the monitor's histograms and calibration take the raw samples
+       of one crossing with ``record_valid``, so neither judges a window and neither changed.
+     - Scenario ``proc_reset_windows`` (four processing resets from the bus, every crossing from 4
+       before to 24 after a reset read once, each event compared with the model's restart table)
+       and the readout unit case that drives ``rec_restored`` low, with the plant ``restored`` in
+       ``readout-planted``. On d240aef the scenario failed with 5 records of crossings 14 to 18
+       after a reset read as good (6 at PROC80=0), and after the mend it passes in both structures
+       (``runs/top_scenarios.rst``).
 
 Open after the review
 ---------------------

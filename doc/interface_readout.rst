@@ -89,7 +89,7 @@ Record
 
 ``group_window_bad[q]`` is NOT(ok(n) AND ok(n-1) AND ok(n-2) AND ok(n-3)) for group q. As in the
 filter, crossings before a processing-domain reset, and the 16 crossings until the bank is
-restored, count as not ok, so the first 19 records after the reset have every group's flag set.
+restored, count as not ok.
 
 A record is trusted only if it lies in the run of consecutive crossings written since the last
 processing-domain reset, and at least 20 crossings short of being overwritten when its read

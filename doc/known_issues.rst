@@ -107,14 +107,6 @@ Function and latency
   to 66.8 us. The top-level divider-phase scenario measured every group valid 70.2 to 76.4 us
   after the return of frame clock 0 over 21 relocks (``make -f flow/rx.mk rx-recovery``, commit
   53e7134). The device's lock time was not read from its data sheet.
-- **After a processing reset 14 records carry the window flags, not 19.** The specification's
-  Filter section and the readout interface's record rule say that the first 19 windows after a
-  processing reset are bad. The bank is restored 16 crossing periods after the reset ends, as
-  specified, but in the image the first sample reaches the filter 5 periods after the release (4
-  at PROC80=0), so 11 samples are cleared and the first 14 records written (15 at PROC80=0) carry
-  ``group_window_bad`` 1111. No record of a window that holds a cleared crossing reads as good
-  (``proc_reset_windows``, ``runs/top_scenarios.rst``). Either the documents or the count of the
-  restore must change, and neither has been decided.
 - **A replayed loop of good crossings passes the sequence check in part.** A link device that
   replays a loop of eight or more crossings with good CRCs meets the free-running 6-bit expected
   number in a run of eight once every 64 crossings, so three stale crossings of every 64 pass the

@@ -218,7 +218,11 @@ running copy, but keeps the bank in use. The register side in ``clk_eth`` keeps 
 reported and sends it back, and the filter loads it exactly 16 crossing periods (``16 x SLOTS``
 ``clk_proc`` cycles, 400 ns) after the reset ends, so that the count does not depend on the clock
 crossings. The samples of those 16 crossings are cleared as if their group had failed its check, so
-the first 19 windows after the reset are ``window_bad`` and their codes are zero. The bank reads 0 in
+the first 19 windows after the reset are ``window_bad`` and their codes are zero. The first 5 of
+those crossings in the image (4 in the 120 MHz structure) do not reach the filter at all, as
+measured by the scenario ``proc_reset_windows``. They have no record, so the records written of the
+first 19 crossings are the last 14 (15) of them, and each carries every group's
+``group_window_bad`` flag. The bank reads 0 in
 status and records until it is restored, ``mixed_bank`` stays clear until the next swap, and every
 access to the page is refused. A processing reset within about ten ``clk_eth`` cycles after a swap
 took effect can restore the bank from before the swap, which status then shows.

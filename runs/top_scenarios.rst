@@ -524,8 +524,9 @@ What the runs show:
 
 - In the image the first sample reaches the filter 150 ns after ``rst_proc`` falls, which is 5
   crossing periods, and 4 periods at PROC80=0. Only 11 (12) samples are therefore cleared, and the
-  first 14 (15) records written after the reset carry ``group_window_bad`` 1111, where the readout
-  interface's record rule and the specification's Filter section speak of 19. In an earlier run of
+  first 14 (15) records written after the reset carry ``group_window_bad`` 1111. The crossings
+  before them have no record, so no record of the first 19 crossings reads as a good window, and
+  the specification now states these counts. In an earlier run of
   the image a probe of the filter's restore flag, not kept in the testbench, showed the first
   restored sample where the 16-period rule puts it in all four resets.
 - The first records written after the reset are outside the written run and read reason 2 (two in
