@@ -4,7 +4,7 @@ SEEDS := $(SEED) $(filter-out $(SEED),1 2 3 4)
 RTL   := rtl/common/scp_pkg.sv $(sort $(filter-out rtl/common/scp_pkg.sv,$(shell find rtl -name '*.sv')))
 STAGE := python3 flow/stage.py
 
-.PHONY: all ci ci-top test-top test-top-plant test-cdc-take-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad endpoint-report-bad crossings-doc clean-top \
+.PHONY: all ci ci-top route-attempts-bad test-top test-top-plant test-cdc-take-plant pins check-pins check-pins-bad synth pnr pnr7 seeds seeds7 bit release crossings-bad endpoint-report-bad crossings-doc clean-top \
         lint docs pack faults router-settings-bad seed-table-bad floorplan-bad reset-loads reset-loads-bad reset-loads-rows
 all: synth
 
@@ -157,7 +157,8 @@ synth: $(NETLIST)
 define PNR_RUN
 	rm -f $(BUILD)/pnr$(1)_s$(2)/target.status; \
 	$(STAGE) --out $(BUILD)/pnr$(1)_s$(2) --inputs $(NETLIST) constraints/scp.lpf constraints/clocks.lpf flow/pnr.sh flow/router_settings.py \
-	  constraints/routing_clocks.lpf flow/floorplan.py flow/frame_clock_route.py flow/clock_probe_routes.py flow/clock_probe.py -- flow/pnr.sh $(1) $(2) $(NETLIST) $(BUILD)/pnr$(1)_s$(2); status=$$?; \
+	  constraints/routing_clocks.lpf flow/floorplan.py flow/frame_clock_route.py flow/clock_probe_routes.py flow/clock_probe.py \
+	  flow/route_attempts.py -- flow/pnr.sh $(1) $(2) $(NETLIST) $(BUILD)/pnr$(1)_s$(2); status=$$?; \
 	python3 flow/crossing_report.py $(BUILD)/pnr$(1)_s$(2)/report.json flow/crossings.csv > $(BUILD)/pnr$(1)_s$(2)/crossings.txt; \
 	crossings=$$?; cat $(BUILD)/pnr$(1)_s$(2)/crossings.txt; [ $$status = 0 ] && [ $$crossings = 0 ]; \
 	result=$$?; mkdir -p $(BUILD)/pnr$(1)_s$(2); echo $$result > $(BUILD)/pnr$(1)_s$(2)/target.status; exit $$result
@@ -204,6 +205,14 @@ router-settings-bad:
 	! python3 flow/router_settings.py check tests/cases/router_settings_bad.json > $(BUILD)/router_settings_bad.log
 	cat $(BUILD)/router_settings_bad.log
 	test $$(grep -c '^FAIL' $(BUILD)/router_settings_bad.log) -eq 2
+
+# The give-up rule keeps a recorded route that finished, stops one that turned back up, and fails on
+# an unparsed or skipped iteration line.
+route-attempts-bad:
+	python3 tests/cases/make_route_attempt_cases.py $(BUILD)/route_attempt_cases
+	python3 flow/route_attempts.py --check $(BUILD)/route_attempt_cases/routed.log:kept \
+	  $(BUILD)/route_attempt_cases/turned_up.log:up $(BUILD)/route_attempt_cases/unparsed.log:error \
+	  $(BUILD)/route_attempt_cases/skipped.log:error
 
 crossings-doc:
 	python3 flow/crossing_report.py --doc doc/crossings.rst flow/crossings.csv

@@ -19,7 +19,7 @@ TARGETS = [
     "pack",
     "tb-ci",
     "lint",
-    "check-pins", "check-pins-bad", "crossings-bad", "endpoint-report-bad", "router-settings-bad", "seed-table-bad", "test-top", "docs", "tb-runner-bad",
+    "check-pins", "check-pins-bad", "crossings-bad", "endpoint-report-bad", "router-settings-bad", "route-attempts-bad", "seed-table-bad", "test-top", "docs", "tb-runner-bad",
     "model-test",
     "rx-test", "xso-test", "xso-plant", "filter-test", "readout-ci", "eth-test", "prims-test",
     "faults",
