@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 # Results of an earlier run in the same folder would otherwise be summarized as this run's.
 rm -f "$out/report.json" "$out/routed.json" "$out/scp_top.config" "$out/summary.txt" "$out/placement.png" \
-  "$out/placement.txt" "$out/pnr.log" "$out/pnr_attempt"*.log "$out/attempt.json" "$out/netlist.json" "$out/scripts.txt" "$out/placed.json" \
+  "$out/placement.txt" "$out/pnr.log" "$out/pnr_attempt"*.log "$out/netlist.json" "$out/scripts.txt" "$out/placed.json" \
   "$out/placed_timing.json" "$out/place.log" "$out/place.txt"
 rm -rf "$out/frame_clock"
 
@@ -40,17 +40,18 @@ status=$?
 # timing weights (run ZW), and on the placements that routed without them the timing-driven routes
 # carried two to three times the overuse at iteration 20 (run ZY). flow/frame_clock_route.py binds
 # the route of frame clock 0 into PLL_LL before router2 starts.
-# Whether a placement routes is a matter of chance: the same placement and settings routed in one
-# run and turned back up in another (run ZZe). flow/route_attempts.py therefore stops a route whose
-# overuse has risen past four times its least value and routes the placement again with another
-# seed, within the time limit.
+# A route follows from its input exactly, but small changes of the input decide whether it
+# finishes: seed 3's placement routed at grade 7 from the placed design of another run, with the
+# same cells and settings, where the flow's own route turned back up (run ZZe). flow/route_attempts.py
+# therefore stops a route whose overuse has risen past four times its least value and routes the
+# placement again with another router seed, within the time limit.
 if [ $status = 0 ]; then
   python3 flow/router_settings.py timing "$out/placed.json" "$out/placed_timing.json" || exit 1
-  timeout "${PNR_TIMEOUT:-0}" python3 flow/route_attempts.py --placed "$out/placed_timing.json" --out "$out" -- \
+  timeout "${PNR_TIMEOUT:-0}" python3 flow/route_attempts.py --seed "$seed" --out "$out" -- \
     nextpnr-ecp5 --85k --package CABGA554 --speed "$speed" \
-    --json {json} --no-pack --no-place \
+    --json "$out/placed_timing.json" --no-pack --no-place \
     --lpf constraints/scp.lpf --lpf constraints/routing_clocks.lpf \
-    --router router2 --seed "$seed" --pre-route flow/frame_clock_route.py \
+    --router router2 --seed {seed} --pre-route flow/frame_clock_route.py \
     --report "$out/report.json" --detailed-timing-report \
     --textcfg "$out/scp_top.config" --write "$out/routed.json" \
     -l "$out/pnr.log"

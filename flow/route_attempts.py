@@ -2,7 +2,6 @@
 """Route a placed design, and route it again from the same placement when router2's overuse turns back up."""
 
 import argparse
-import json
 import os
 import re
 import signal
@@ -44,26 +43,6 @@ def turned_up(history):
     return since >= SETTLE and history[-1] > max(RISE_FACTOR * least, least + RISE_FLOOR)
 
 
-def attempt_seed(setting, attempt):
-    if not re.fullmatch(r"[01]{64}", setting):
-        raise ValueError("the placed design's seed setting is not a 64-bit value: %r" % setting)
-    value = int(setting, 2) ^ ((attempt * 0x9E3779B97F4A7C15) & ((1 << 64) - 1))
-    return format(value, "064b")
-
-
-def write_attempt(placed, target, attempt):
-    design = json.load(open(placed))
-    tops = [module for module in design["modules"].values() if "top" in module.get("attributes", {})]
-    if len(tops) != 1:
-        raise ValueError("%s has %d top modules" % (placed, len(tops)))
-    settings = tops[0]["settings"]
-    if "seed" not in settings:
-        raise ValueError("%s has no seed setting" % placed)
-    settings["seed"] = attempt_seed(settings["seed"].strip(), attempt)
-    json.dump(design, open(target, "w"))
-    return settings["seed"]
-
-
 # CHECK
 # The rule and the parser are run on recorded logs: each must give the stated verdict.
 def check(cases):
@@ -84,18 +63,17 @@ def check(cases):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", nargs="+", metavar="LOG:VERDICT", help="judge recorded logs (up, kept or error)")
-    parser.add_argument("--placed", help="placed design, with the routing settings")
+    parser.add_argument("--seed", type=int, help="router seed of the first attempt")
     parser.add_argument("--out", help="run folder")
     parser.add_argument("--attempts", type=int, default=8)
-    parser.add_argument("command", nargs="*", help="nextpnr command; {json} is the attempt's design")
+    parser.add_argument("command", nargs="*", help="nextpnr command; {seed} is the attempt's router seed")
     args = parser.parse_args()
     if args.check:
         return check(args.check)
-    if not (args.placed and args.out and args.command):
-        parser.error("--placed, --out and a command are needed")
+    if args.seed is None or not (args.out and args.command):
+        parser.error("--seed, --out and a command are needed")
 
     log = os.path.join(args.out, "pnr.log")
-    attempt_json = os.path.join(args.out, "attempt.json")
     child = None
 
     def stop(signum, frame):
@@ -108,11 +86,13 @@ def main():
     signal.signal(signal.SIGTERM, stop)
     signal.signal(signal.SIGINT, stop)
 
+    # The route follows from its input exactly, and of the seeds only the command line's reaches
+    # router2, so each attempt takes its own.
     for attempt in range(args.attempts):
-        seed = write_attempt(args.placed, attempt_json, attempt)
+        seed = args.seed + 1000 * attempt
         if os.path.exists(log):
             os.remove(log)
-        command = [part.replace("{json}", attempt_json) for part in args.command]
+        command = [part.replace("{seed}", str(seed)) for part in args.command]
         with open(os.path.join(args.out, "scripts.txt"), "w") as scripts:
             child = subprocess.Popen(command, stdout=scripts, stderr=subprocess.STDOUT)
             history = []
@@ -130,15 +110,14 @@ def main():
                     child.kill()
                     child.wait()
                     least = min(history)
-                    print("route_attempts: attempt %d (seed setting %s) gave up at iteration %d with %d overused "
+                    print("route_attempts: attempt %d (seed %d) gave up at iteration %d with %d overused "
                           "wires, least %d at iteration %d" % (attempt, seed, len(history), history[-1], least,
                                                               history.index(least) + 1), file=sys.stderr)
                     os.replace(log, os.path.join(args.out, "pnr_attempt%d.log" % attempt))
                     break
             else:
-                print("route_attempts: attempt %d (seed setting %s) ended with status %d after %d iterations"
+                print("route_attempts: attempt %d (seed %d) ended with status %d after %d iterations"
                       % (attempt, seed, child.returncode, len(history)), file=sys.stderr)
-                os.remove(attempt_json)
                 return child.returncode
     print("route_attempts: no attempt of %d finished" % args.attempts, file=sys.stderr)
     return 1
