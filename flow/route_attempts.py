@@ -76,12 +76,16 @@ def main():
     log = os.path.join(args.out, "pnr.log")
     child = None
 
+    # The handler only signals the router and leaves at once: waiting for it here could deadlock
+    # with the main loop's poll, which holds the same lock.
     def stop(signum, frame):
-        if child is not None and child.poll() is None:
-            child.kill()
-            child.wait()
+        if child is not None:
+            try:
+                child.kill()
+            except OSError:
+                pass
         print("route_attempts: stopped by signal %d" % signum, file=sys.stderr)
-        sys.exit(124)
+        os._exit(124)
 
     signal.signal(signal.SIGTERM, stop)
     signal.signal(signal.SIGINT, stop)
