@@ -5,38 +5,58 @@ Timing closure
 ~~~~~~~~~~~~~~
 
 - **No clock inside the image meets its target, and the release check is not met.** The image's
-  netlist (commit 01948f3, run ZZd) routed on seed 5 of seven seeds at grade 8, with ``clk_out``
-  58.27 MHz against 80, the word clocks 72.22 and 77.87 against 80 and ``clk_eth`` 68.22 against
-  125. The other routes of this round gave ``clk_out`` 58.8 to 66.2, the word clocks 67.1 to 76.5
-  and ``clk_eth`` 71.0 to 80.1 MHz (runs ZZ and ZZc), and release 1.1 (commit 13a6aea, the RTL
-  before this round) ``clk_out`` 58.4 to 61.3 and ``clk_eth`` 66.6 to 80.0 at grade 8 and
-  ``clk_out`` 45.9 and 50.2 MHz at grade 7. ``clk_xing`` and the RGMII receive clock meet theirs.
-  The endpoint report of seed 5 lists 189 failing ``clk_out`` endpoints (worst the output
-  handover's code stage, -4.66 ns), 477 ``clk_eth`` (worst page 3's table read, -6.66 ns, then the
-  crossbar, selection and monitor pages) and 9 on the word clocks (the receive groups' half-word
-  and CRC logic). The worst path of each clock moves with the placement, and 80 to 93% of each is
-  routing. The best earlier figures are ``clk_out`` 70.91 MHz (run ZK, seed 1, netlist of
-  ab0fbf6) and the word clocks 80.22 and 83.45 MHz (run ZJ), all routed with timing weights.
-  Closure has been attempted seven times, each with its cause recorded: register hops and copies
-  path by path (runs AF to AK), the 80 MHz structure with a two-stage crossbar and a banded
-  floorplan (AL to AV), router settings that made the image route (Z, ZA), selection windows,
-  group regions, pipelined register pages and timing-driven routing (ZC to ZF), copies and resets
-  per band, group and handshake (ZJ to ZM), the lane copy windows, the crossing hub box, the band
-  copies of the restore flag and the per-group pick of the processing snapshot (ZX, ZY), and the
-  register page cones of the endpoint report (ZZ to ZZd). The release therefore goes on with
-  timing not met.
-- **The image's netlist has no grade 7 route.** Seed 5's placement, the one that routed at grade
-  8, came down to 156 overused wires at iteration 64 at grade 7 and rose to 1,628 by iteration 91,
-  and it was stopped (run ZZd). Seed 6's placement at grade 7 levelled out at 1,560 and rose.
-- **The routing step has no timing weights, and few seeds route.** Without timing weights
-  three of six placements routed in run ZY, and in this round two of two (ZZ), none of six with
-  the map bus's take copies (ZZb), one of two (ZZc) and one of seven (ZZd). The others came down
-  to 13 to 1,560 overused wires and rose. With timing weights the same placements carried two to three
-  times the overuse at iteration 20 and were stopped. Routes without timing weights take detours
-  in congested places, which cost the worst ``clk_out`` path 6.01 ns in one route, so the clocks
-  are slower than a timing-driven route of the same placement would give. Router2 does not
-  repeat itself exactly: the placement of seed 2 routed at iteration 129 in one run and at 97 in
-  another, so a seed that routed once may not route again.
+  netlist (commit 5317b1b, run ZZe) routed at grade 8 on the committed seed 4 with ``clk_out``
+  60.63 MHz against 80, the word clocks 76.88 and 77.98 against 80 and ``clk_eth`` 81.51 against
+  125, and on seeds 2 and 3 with ``clk_out`` 62.52 and 64.52, the word clocks 81.55 and 72.16, and
+  73.59 and 66.37, and ``clk_eth`` 75.55 and 88.11 MHz. The left word clock of seed 2 is the only
+  clock inside the image that met its target on a route, and not on the others. At grade 7
+  ``make pnr7-8`` routed seed 8 with ``clk_out`` 54.73, the word clocks 65.87 and 60.51 and
+  ``clk_eth`` 69.42 MHz, seed 3's placement routed by hand with the flow's settings gave
+  ``clk_out`` 53.17 and ``clk_eth`` 47.07 MHz, and release 1.1 gave ``clk_out`` 45.9 and 50.2 MHz.
+  ``clk_xing`` and the RGMII receive clock meet theirs. The endpoint report of seed 4 lists 218
+  failing ``clk_out`` endpoints (worst the receive page's realign pulse source, -3.99 ns, and the
+  output handover's groups, -3.92 ns, most in the filter cells at up to -2.53 ns), 498 ``clk_eth``
+  (worst page 0's side restart status, -4.27 ns, then the crossbar page with 120 endpoints, -4.15 ns,
+  and pages 3 and 4) and 4 on each word clock. The worst path of each clock moves with the
+  placement, and 80 to 93% of each is routing (runs ZZ to ZZd). The best earlier figures are
+  ``clk_out`` 70.91 MHz (run ZK, seed 1, netlist of ab0fbf6) and the word clocks 80.22 and 83.45
+  MHz (run ZJ), all routed with timing weights. Closure has been attempted seven times, each with
+  its cause recorded: register hops and copies path by path (runs AF to AK), the 80 MHz structure
+  with a two-stage crossbar and a banded floorplan (AL to AV), router settings that made the image
+  route (Z, ZA), selection windows, group regions, pipelined register pages and timing-driven
+  routing (ZC to ZF), copies and resets per band, group and handshake (ZJ to ZM), the lane copy
+  windows, the crossing hub box, the band copies of the restore flag and the per-group pick of the
+  processing snapshot (ZX, ZY), and the register page cones of the endpoint report (ZZ to ZZd). The
+  router's history and the route attempts of run ZZe made the netlist route, but did not aim at
+  the clocks. The release therefore goes on with timing not met.
+- **The committed seed has no grade 7 route, and grade 7 routes are few.** In run ZZe ``make
+  seeds7`` (seeds 4, 1, 2 and 3) and ``make pnr7-5`` to ``pnr7-7`` ran 23 attempts that gave up and
+  seven more that we stopped at landing, and each came down to tens or hundreds of overused wires and turned back up. ``make pnr7-8`` routed
+  seed 8 at its first attempt, with every crossing in its bound, and seed 3's placement routed by
+  hand from the placed design of another run, with one crossing over its bound (the crossbar
+  page's reset status synchronizer, 9.57 ns against 8.0). The release needs the committed seed at
+  both grades, so grade 7 is not signed off, and ``make bit`` packs the grade 8 configuration
+  only. Seed 8's grade 7 configuration was packed by hand with ``ecppack`` (1,680,424 bytes).
+- **The routing step has no timing weights, and a route is a matter of its input.** Without timing
+  weights router2 comes down to tens or hundreds of overused wires and then, on most seeds, turns
+  back up with iterations slowing to minutes. Its history never decays and nets that keep failing
+  get wider boxes, which we take to be the cause (run ZZe, from router2's source). With the history
+  at a quarter and ``flow/route_attempts.py``, which routes a placement again with a new router
+  seed once its overuse has turned up, ``make seeds`` routed seed 4 at its first attempt and seeds 2
+  and 3 at their second (ZZe), where with the history at half none of eleven routes finished. A
+  route follows from its input exactly: the release run repeated the flow's routes iteration for
+  iteration. But a copy of seed 3's placement with the same cells and settings, written by another
+  run, routed at grade 7 where the flow's route turned up, so which seed and attempt routes cannot
+  be foretold, and a route may take several attempts of 15 to 30 minutes each. With timing weights
+  the same placements carried two to three times the overuse at iteration 20 and were stopped.
+  Routes without timing weights take detours in congested places, which cost the worst ``clk_out``
+  path 6.01 ns in one route, so the clocks are slower than a timing-driven route of the same
+  placement would give.
+- **The give-up rule of the route attempts rests on the routes of one round.** It stops a route
+  that has risen past four times its least overuse (and 300 above it) for 20 iterations. On the
+  recorded routes it stopped none that would have finished, but a route that rises and comes down
+  again would be stopped, and a route that sits at a few overused wires for hundreds of iterations
+  (seed 3 at grade 8 sat at one to three for about 100) is kept until it rises.
 - **Timing-driven placement still routes worse.** With it the word clocks reached 68 to 81 MHz in
   placement (run W), but it left two to three times the overused wires of the wire-length
   placement on the same seeds (runs Z and ZA), so the placement is by wire length.
@@ -48,7 +68,11 @@ Timing closure
   ``make pack`` now fails on such a tie, but ``make pnr`` does not run that check first. The
   receive page region of X20 also stayed in legalisation with no split tie, and its cause was not
   found, so the split field stage is in the image without it.
-- **Two crossings miss their bounds at grade 7 on some routes.** In release 1.1 the crossing
+- **Crossings miss their bounds at grade 7 on some routes.** On the grade 7 route of seed 3's
+  placement of the image's netlist (run ZZe, routed by hand) the crossbar page's reset status
+  synchronizer took 9.57 ns against 8.0, where the grade 8 routes of this netlist kept every bound
+  (worst level 6.93 to 7.57 ns) and so did seed 8 at grade 7 (worst level 7.84 ns, the
+  group-aligned levels). In release 1.1 the crossing
   phase into processing took 3.75 ns against 3.70 on seed 2 at grade 7, while seed 6 met every
   bound. On another grade 7 route of seed 6 (run ZY)
   the group-aligned levels' synchronizer took 8.18 ns from receive group 0 against the list's
@@ -69,6 +93,13 @@ Timing closure
 - **The monitor's out-of-context figure is for the 120 MHz form:** 168.2 MHz on ``clk_proc``
   against 160 MHz at seed 1 (``runs/rx_monitor_area.rst``). The 80 MHz form (target 107 MHz) was
   not run out of context.
+- **No release run of this round passed.** ``make release`` ran on commits 5317b1b and 557bc1a in
+  clean clones (``runs/release.rst``). Every simulation part passed on both. On 5317b1b no seed
+  routed with the router's history at half. On 557bc1a seed 4 routed at grade 8, and the retries of
+  the other seeds repeated their first attempts because the seed did not reach router2 (mended in
+  ab3fd83), so the committed seed of that commit (3) had no configuration and its bit part failed.
+  The bitstream of the committed seed 4 was packed from ``make pnr8-4`` and ``make bit`` in the
+  working tree of bb9679e (run ZZe), not from a release run.
 - **Releases 1.0 and 1.1 do not meet timing.** ``make release`` ran on commits cf95235 and
   13a6aea in clean clones (``runs/release.rst``). Every simulation part passed and the bitstream
   packed, but the seeds failed on timing. In release 1.1 seeds 1 and 4 at both grades and seed 3

@@ -1,3 +1,62 @@
+Release runs of commits 5317b1b and 557bc1a
+============================================
+
+We ran ``make release`` in clean clones of commit 5317b1b (the record window flag mend, design
+review X57) and of commit 557bc1a (the same RTL with its tests, the router history at a quarter and
+the route attempts of run ZZe). Both summaries:
+
+.. code-block:: text
+
+   release of commit 5317b1b                 release of commit 557bc1a
+   part         result  seconds              part         result  seconds
+   check-pins   pass          0              check-pins   pass          1
+   synth        pass        235              synth        pass        282
+   tb-build     pass        239              tb-build     pass        363
+   seeds8       FAIL       4720              seeds8       FAIL       2267
+   seeds7       FAIL       4720              seeds7       FAIL       2266
+   tb-list      pass       3862              tb-list      pass       3549
+   tb-long      pass       5339              tb-long      pass       5880
+   tb-coverage  pass       4386              tb-coverage  pass       4470
+   tb-gate      pass       3498              tb-gate      pass       3633
+   tb-xcheck    pass       1418              tb-xcheck    pass       1378
+   bit          FAIL        466              bit          FAIL         16
+
+Every simulation part passed on both. The CI scenario list passed 54 of 54 on 5317b1b and 55 of 55
+on 557bc1a, which adds ``proc_reset_windows``. Line coverage was 95.6% (3,529 of 3,692 lines) on
+both. The 400 kHz rate run sent 10,000 accepts at 384.6 kHz on each and compared 9,895 built events
+with the model's with no error (105 on the first rows of a replay), with no busy time and a
+latency of 162.601 to 162.617 ns. The smoke scenario passed on the netlist and the four-state run
+passed on both.
+
+The seeds are the failing parts. On 5317b1b (history at half) all eight routes of seeds 5, 1, 2 and
+3 came down to 109 to 971 overused wires and turned back up, and we stopped them at 07:52 when
+their iterations took about five minutes (full-size run record, run ZZe). Seed 4 followed and was
+stopped at iteration 6. The bit part then started a place and route of seed 5 to make the missing
+configuration, which we stopped too.
+
+On 557bc1a (history at a quarter) seed 4 routed at grade 8 at iteration 218 of its first attempt:
+
+.. code-block:: text
+
+   clock                             target      pnr8_s3      pnr8_s1      pnr8_s2      pnr8_s4
+   $glbnet$clk_eth                    125.0            -            -            -        81.5!
+   $glbnet$clk_word_group[0]           80.0            -            -            -        76.9!
+   $glbnet$clk_word_group[2]           80.0            -            -            -        78.0!
+   $glbnet$clk_xing                    40.0            -            -            -       213.4
+   $glbnet$rgmii_rxc$TRELLIS_IO_IN    125.0            -            -            -       227.2
+   clk_out                             80.0            -            -            -        60.6!
+   seed_table: the committed seed (pnr8_s3) failed its pnr target (exit 1)
+
+Its crossing report passed (9 crossings, 0 faults) and its frame clock route left -0.337 ns. The
+other seven first attempts turned back up and gave up at the rule of ``flow/route_attempts.py``.
+Their second attempts started the same route again, iteration for iteration, because the attempt
+changed only the seed setting inside the placed design, which router2 does not read. We stopped
+those, and commit ab3fd83 passes each attempt its own seed on the command line. The routes of the
+first attempts were also those of ``make pnr8-N`` and ``pnr7-N`` on commit d7afcef, to the
+iteration: a route follows from its input exactly. The committed seed of 557bc1a was 3, so its bit
+part found no configuration and began to place and route seed 3 again, which we stopped. Seed 4,
+committed since, was packed in the working tree of bb9679e (full-size run record, run ZZe).
+
 Release run of commit 13a6aea
 =============================
 
