@@ -103,8 +103,12 @@ def main():
             while child.poll() is None:
                 time.sleep(10)
                 if os.path.exists(log):
+                    # The router may be halfway through a line, which is left for the next look.
+                    lines = open(log, errors="replace").read().splitlines(keepends=True)
+                    if lines and not lines[-1].endswith("\n"):
+                        lines.pop()
                     try:
-                        history = history_of(open(log, errors="replace"), log)
+                        history = history_of(lines, log)
                     except ValueError as error:
                         child.kill()
                         child.wait()
