@@ -14,7 +14,7 @@ ITERATION = re.compile(r"^Info:\s+iter=(\d+) wires=(\d+) overused=(\d+) overuse=
 # GIVE-UP RULE
 # Of the routes of runs ZZd and ZZe that came down and then rose past four times their least
 # overuse, none came down again. The route that finished (seed 3's placement at grade 7, run ZZe)
-# rose at most 15 wires above its least value on the way, so the floor of 300 keeps such bumps.
+# rose at most 22 wires above its least value on the way, so the floor of 300 keeps such bumps.
 RISE_FACTOR = 4
 RISE_FLOOR = 300
 SETTLE = 20
